@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+# Require a verdict line in a sign-off log
+verdict() {
+    local log=$1
+    shift
+    "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 3 "$log"
+    grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/ci
+
+check function verdict build/ci/function.out \
+    signoff run signoff/gunnlod.toml --only lock,design,bench,mutants --out build/ci/so_function
+check core_place make core-place THREADS="$THREADS"
+check core_floorplan_targets make core-check-floorplan
+check core_early verdict build/ci/core_early.out \
+    signoff run signoff/gunnlod_core.toml --early build/core/place.def --out build/ci/so_core_early
+check chip_early verdict build/ci/chip_early.out \
+    signoff run signoff/gunnlod.toml --early build/chip/synth/gunnlod.v --out build/ci/so_chip_early
+check core_eqcheck make core-eqcheck THREADS="$THREADS"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
