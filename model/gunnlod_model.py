@@ -1,0 +1,719 @@
+#!/usr/bin/env python3
+"""Gunnlod-EVB reference model
+
+Usage:
+    python3 model/gunnlod_model.py tests/cases/NAME.stim [--nbins N]
+        prints the expected records and status of one stimulus file in the
+        expected-file format
+    from gunnlod_model import Chip, Timing, read_stim
+        Chip(nbins, Timing()).run(events) returns a Result with records,
+        status and the time at which the output goes quiet
+
+The slice, sort and scanner rules are modelled exactly.  Timing (core cycles
+of 8.51 ns, link and ring latencies, sort and output rates) is approximate:
+it decides only busy drops, lag closes, idle flushes and the moment at which
+a configuration load or a reset takes effect.
+"""
+
+import argparse
+import collections
+import math
+import sys
+
+CORE_PERIOD_NS = 8.51
+LINK_PERIOD_NS = 10.0
+RING_PERIOD_NS = 100.0
+HOST_PERIOD_NS = 10.0
+
+HIT_BEATS = 8
+RING_BITS = 128
+FIFO_DEPTH = 8
+SLICE_HITS = 512
+POSITIONS = 4
+COARSE_RANGE = 4096
+HALF_COARSE = 2048
+TIME_RANGE = 1 << 22
+WINDOW = 8
+SORT_START_CYCLES = 4
+
+# Link beats accepted from this long after rst_n rises
+LINK_ACCEPT_NS = 25.0
+
+FLAG_LAG = 1
+FLAG_FORCED = 2
+FLAG_OVERFLOW = 4
+
+STATUS_FIELDS = (
+    ("late_cnt", 0, 12, "saturate"),
+    ("overflow_cnt", 12, 12, "saturate"),
+    ("busy_cnt", 24, 12, "saturate"),
+    ("jump_cnt", 36, 12, "saturate"),
+    ("forced_cnt", 48, 12, "saturate"),
+    ("frame_err0", 60, 8, "saturate"),
+    ("frame_err1", 68, 8, "saturate"),
+    ("overrun0", 76, 8, "saturate"),
+    ("overrun1", 84, 8, "saturate"),
+    ("lat_max", 92, 3, "maximum"),
+    ("lat_viol", 95, 8, "saturate"),
+    ("vetoed_cnt", 103, 16, "wrap"),
+)
+
+SCATTER_LATENCY = 3
+
+
+def coarse_of(hit):
+    return (hit >> 36) & 0xFFF
+
+
+def fine_of(hit):
+    return (hit >> 26) & 0x3FF
+
+
+def channel_of(hit):
+    return (hit >> 16) & 0x3FF
+
+
+def energy_of(hit):
+    return (hit >> 2) & 0x3FFF
+
+
+def guard_of(hit):
+    return (hit >> 1) & 1
+
+
+def pileup_of(hit):
+    return hit & 1
+
+
+def time_of(hit):
+    return hit >> 26
+
+
+def make_hit(coarse, fine, channel, energy=0, guard=0, pileup=0):
+    return ((coarse & 0xFFF) << 36) | ((fine & 0x3FF) << 26) | ((channel & 0x3FF) << 16) \
+        | ((energy & 0x3FFF) << 2) | ((guard & 1) << 1) | (pileup & 1)
+
+
+def time_distance(first, second):
+    difference = (time_of(first) - time_of(second)) % TIME_RANGE
+    if difference >= TIME_RANGE // 2:
+        difference = TIME_RANGE - difference
+    return difference
+
+
+def make_event(hit, group_start):
+    return (fine_of(hit) << 26) | (channel_of(hit) << 16) | (energy_of(hit) << 2) \
+        | (pileup_of(hit) << 1) | group_start
+
+
+def bin_of(hit, nbins):
+    return (fine_of(hit) * nbins) >> 10
+
+
+class Config:
+    """Configuration registers, bits 127:0 of the ring word."""
+
+    def __init__(self, link_en=3, veto_win=16, coinc_win=16, lag_max=1024, idle_max=8192,
+                 clear_status=0):
+        self.link_en = link_en
+        self.veto_win = veto_win
+        self.coinc_win = coinc_win
+        self.lag_max = lag_max
+        self.idle_max = idle_max
+        self.clear_status = clear_status
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(link_en=word & 0x3,
+                   veto_win=(word >> 2) & 0x3FF,
+                   coinc_win=(word >> 12) & 0x3FF,
+                   lag_max=(word >> 22) & 0xFFFF,
+                   idle_max=(word >> 38) & 0xFFFF,
+                   clear_status=(word >> 54) & 1)
+
+    def word(self):
+        return (self.link_en & 0x3) | ((self.veto_win & 0x3FF) << 2) \
+            | ((self.coinc_win & 0x3FF) << 12) | ((self.lag_max & 0xFFFF) << 22) \
+            | ((self.idle_max & 0xFFFF) << 38) | ((self.clear_status & 1) << 54)
+
+    def enabled(self, link):
+        return (self.link_en >> link) & 1 == 1
+
+
+class Timing:
+    """Approximate timing of the parts that the testbench does not control."""
+
+    def __init__(self, core_phase=0.0, link_phase=(0.0, 0.0), link_sync=(3, 3), ring_phase=0.0,
+                 sort_extra=0, framer_depth=8, framer_latency=2, name="nominal"):
+        self.core_phase = core_phase
+        self.link_phase = link_phase
+        self.link_sync = link_sync
+        self.ring_phase = ring_phase
+        self.sort_extra = sort_extra
+        self.framer_depth = framer_depth
+        self.framer_latency = framer_latency
+        self.name = name
+
+
+TIMING_VARIANTS = (
+    Timing(),
+    Timing(core_phase=4.0, link_phase=(3.0, 7.0), link_sync=(2, 4), ring_phase=50.0,
+           sort_extra=2, framer_depth=4, framer_latency=3, name="late link 1"),
+    Timing(core_phase=7.5, link_phase=(9.0, 1.0), link_sync=(4, 2), ring_phase=99.0,
+           sort_extra=0, framer_depth=16, framer_latency=1, name="late link 0"),
+    Timing(core_phase=2.0, link_phase=(5.0, 5.0), link_sync=(3, 3), ring_phase=20.0,
+           sort_extra=1, framer_depth=6, framer_latency=3, name="slow framer"),
+)
+
+
+class StimulusError(Exception):
+    pass
+
+
+def read_stim(path):
+    with open(path) as handle:
+        return read_stim_lines(handle)
+
+
+def read_stim_lines(lines):
+    events = []
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        kind = words[0]
+        time = float(words[1])
+        if kind == "hit":
+            events.append((kind, time, int(words[2]), int(words[3], 16)))
+        elif kind == "ferr":
+            events.append((kind, time, int(words[2]), int(words[3])))
+        elif kind == "cfg":
+            events.append((kind, time, int(words[2], 16)))
+        elif kind == "hostclk":
+            events.append((kind, time, float(words[2])))
+        elif kind == "reset":
+            events.append((kind, time, float(words[2])))
+        elif kind == "end":
+            events.append((kind, time))
+        else:
+            raise StimulusError("unknown stimulus line: " + line.strip())
+    return events
+
+
+def format_record(record):
+    if record[0] == "H":
+        return "H %03X %03X %X" % (record[1], record[2], record[3])
+    return "E %09X" % record[1]
+
+
+class Slice:
+    def __init__(self, coarse, position, hits, flags):
+        self.coarse = coarse
+        self.position = position
+        self.hits = hits
+        self.flags = flags
+        self.close_time = 0.0
+
+
+class Result:
+    def __init__(self):
+        self.records = []
+        self.record_times = []
+        self.status = {}
+        self.quiet_ns = 0.0
+        self.offered = 0
+        self.written = 0
+        self.events = 0
+        self.vetoed = 0
+        self.busy_times = []
+        self.lag_closes = 0
+        self.trace = []
+
+
+class Chip:
+    """Whole-chip model from the link pads to the output link."""
+
+    def __init__(self, nbins=32, timing=None):
+        if not 16 <= nbins <= 48:
+            raise ValueError("NBINS must be 16 to 48")
+        self.nbins = nbins
+        self.timing = timing or Timing()
+
+    # Reset of every domain
+    def reset_state(self):
+        self.config = Config()
+        self.counters = {name: 0 for name, _, _, _ in STATUS_FIELDS}
+        self.fifo = [collections.deque(), collections.deque()]
+        self.base = 0
+        self.base_valid = False
+        self.watermark = [0, 0]
+        self.watermark_valid = [False, False]
+        self.held = [0, 0]
+        self.held_valid = [False, False]
+        self.count = [0] * POSITIONS
+        self.slice_hits = [[] for _ in range(POSITIONS)]
+        self.overflow_flag = [False] * POSITIONS
+        self.busy = [False] * POSITIONS
+        self.lag_count = 0
+        self.idle_count = 0
+        self.close_queue = collections.deque()
+        self.sort_slice = None
+        self.sort_end = 0.0
+        self.buffer_used = [False, False]
+        self.scan_queue = collections.deque()
+        self.scan_index = 0
+        self.window = collections.deque()
+        self.position = 0
+        self.decided = 0
+        self.history = []
+        self.framer_starts = collections.deque()
+        self.framer_free = 0.0
+
+    # Counter steps
+    def count_event(self, name, amount=1):
+        self.result.trace.append((0.0, "count " + name))
+        for field, _, width, kind in STATUS_FIELDS:
+            if field == name:
+                limit = (1 << width) - 1
+                if kind == "wrap":
+                    self.counters[name] = (self.counters[name] + amount) & limit
+                else:
+                    self.counters[name] = min(limit, self.counters[name] + amount)
+                return
+        raise KeyError(name)
+
+    # Host clock period at a time
+    def host_period(self, time):
+        period = HOST_PERIOD_NS
+        for start, value in self.host_changes:
+            if start <= time:
+                period = value
+        return period
+
+    def run(self, events):
+        self.result = Result()
+        self.reset_state()
+        self.host_changes = [(event[1], event[2]) for event in events if event[0] == "hostclk"]
+        resets = [(event[1], event[1] + event[2]) for event in events if event[0] == "reset"]
+        end_times = [event[1] for event in events if event[0] == "end"]
+        if len(end_times) != 1:
+            raise StimulusError("exactly one end line is needed")
+        self.check_order(events)
+        arrivals, frame_errors = self.link_schedule(events, resets)
+        loads = self.ring_schedule(events, resets)
+        self.simulate(arrivals, frame_errors, loads, resets, end_times[0])
+        self.result.status = dict(self.counters)
+        return self.result
+
+    def check_order(self, events):
+        previous = -1.0
+        for event in events:
+            if event[1] < previous:
+                raise StimulusError("stimulus times must ascend: %r" % (event,))
+            previous = event[1]
+
+    # Link beats to FIFO arrivals
+    def link_schedule(self, events, resets):
+        arrivals = []
+        frame_errors = []
+        for link in (0, 1):
+            phase = self.timing.link_phase[link]
+            sync = self.timing.link_sync[link]
+            free = 0.0
+            partial = False
+            partial_time = 0.0
+            for event in events:
+                if event[0] not in ("hit", "ferr") or event[2] != link:
+                    continue
+                start = math.ceil((event[1] - phase) / LINK_PERIOD_NS - 1e-9) * LINK_PERIOD_NS + phase
+                if start < free - 1e-6:
+                    raise StimulusError("link %d event at %g overlaps the previous hit" % (link, event[1]))
+                beats = HIT_BEATS if event[0] == "hit" else event[3]
+                free = start + beats * LINK_PERIOD_NS
+                accepted = True
+                for assert_time, release in resets:
+                    if assert_time <= start < release + LINK_ACCEPT_NS:
+                        accepted = False
+                        if start >= release - 1e-6:
+                            raise StimulusError("link %d frame beat at %g is within %g ns of a reset release"
+                                                % (link, start, LINK_ACCEPT_NS))
+                    if partial and partial_time < assert_time <= start:
+                        partial = False
+                if not accepted:
+                    continue
+                if event[0] == "ferr":
+                    if partial:
+                        frame_errors.append((start, link))
+                    partial = True
+                    partial_time = start
+                    continue
+                if partial:
+                    frame_errors.append((start, link))
+                    partial = False
+                self.result.offered += 1
+                visible = start + HIT_BEATS * LINK_PERIOD_NS + sync * CORE_PERIOD_NS
+                lost = any(start <= assert_time < visible + CORE_PERIOD_NS for assert_time, _ in resets)
+                if not lost:
+                    arrivals.append((visible, link, event[3], start))
+        arrivals.sort(key=lambda item: (item[0], item[1]))
+        frame_errors.sort()
+        return arrivals, frame_errors
+
+    # Ring shifts to configuration loads
+    def ring_schedule(self, events, resets):
+        loads = []
+        previous_load = -1e9
+        for event in events:
+            if event[0] != "cfg":
+                continue
+            phase = self.timing.ring_phase
+            first_edge = math.ceil((event[1] - phase) / RING_PERIOD_NS - 1e-9) * RING_PERIOD_NS + phase
+            load_edge = first_edge + RING_BITS * RING_PERIOD_NS
+            for assert_time, release in resets:
+                if assert_time - RING_PERIOD_NS <= load_edge and first_edge <= release + 3 * RING_PERIOD_NS:
+                    raise StimulusError("configuration at %g overlaps a reset" % event[1])
+            if load_edge - previous_load < 8 * RING_PERIOD_NS:
+                raise StimulusError("configuration loads closer than 8 ring cycles")
+            previous_load = load_edge
+            loads.append((load_edge + 3 * CORE_PERIOD_NS, Config.from_word(event[2])))
+        return loads
+
+    def simulate(self, arrivals, frame_errors, loads, resets, end_time):
+        timing = self.timing
+        arrival_index = 0
+        error_index = 0
+        load_index = 0
+        reset_index = 0
+        core_release = 0.0
+        cycle = 0
+        last_input = max([item[0] for item in arrivals] + [item[0] for item in loads] + [0.0])
+        while True:
+            now = timing.core_phase + cycle * CORE_PERIOD_NS
+            cycle += 1
+
+            # Apply a reset
+            if reset_index < len(resets) and resets[reset_index][0] <= now:
+                assert_time, release = resets[reset_index]
+                reset_index += 1
+                self.check_quiet_at_reset(assert_time)
+                self.reset_state()
+                core_release = release + 2 * CORE_PERIOD_NS
+                while arrival_index < len(arrivals) and arrivals[arrival_index][0] < release:
+                    arrival_index += 1
+            if now < core_release:
+                continue
+
+            # Apply configuration loads
+            while load_index < len(loads) and loads[load_index][0] <= now:
+                self.apply_load(loads[load_index][1])
+                load_index += 1
+
+            # Count frame errors
+            while error_index < len(frame_errors) and frame_errors[error_index][0] <= now:
+                self.count_event("frame_err%d" % frame_errors[error_index][1])
+                error_index += 1
+
+            # Fill the link FIFOs
+            while arrival_index < len(arrivals) and arrivals[arrival_index][0] <= now:
+                _, link, hit, _ = arrivals[arrival_index]
+                arrival_index += 1
+                if len(self.fifo[link]) >= FIFO_DEPTH:
+                    self.count_event("overrun%d" % link)
+                else:
+                    self.fifo[link].append(hit)
+
+            self.merge_step(now)
+            self.close_step(now)
+            self.sort_step(now)
+            self.scan_step(now)
+
+            # Stop once every input is in and the chip is empty
+            if now > last_input and arrival_index >= len(arrivals) and reset_index >= len(resets) \
+                    and self.empty():
+                break
+            if now > end_time + 1e6:
+                raise StimulusError("the model did not go quiet")
+        last_record = max([end for _, end in self.result.record_times] + [0.0])
+        self.result.quiet_ns = max(now, last_record)
+
+    def empty(self):
+        return not (self.base_valid or any(self.held_valid) or self.fifo[0] or self.fifo[1]
+                    or self.close_queue or self.sort_slice or self.scan_queue
+                    or self.decided < self.position)
+
+    def check_quiet_at_reset(self, assert_time):
+        if self.sort_slice is not None or any(isinstance(item, Slice) for item in self.close_queue) \
+                or any(item[0] == "slice" for item in self.scan_queue):
+            raise StimulusError("reset at %g while slices wait for the output" % assert_time)
+        if self.decided < self.position:
+            raise StimulusError("reset at %g while the veto window holds hits" % assert_time)
+        last_record = max([end for _, end in self.result.record_times] + [-1e9])
+        if last_record > assert_time - 100.0:
+            raise StimulusError("reset at %g while the output link is busy (last record ends %g)"
+                                % (assert_time, last_record))
+
+    def apply_load(self, config):
+        self.result.trace.append((0.0, "load %X" % config.word()))
+        was_enabled = [self.config.enabled(0), self.config.enabled(1)]
+        self.config = config
+        for link in (0, 1):
+            if was_enabled[link] and not config.enabled(link):
+                self.watermark_valid[link] = False
+                self.held_valid[link] = False
+        if config.clear_status:
+            for name in self.counters:
+                self.counters[name] = 0
+
+    # Merge: one hit per cycle, older coarse time first
+    def merge_step(self, now):
+        for link in (0, 1):
+            if not self.config.enabled(link):
+                self.fifo[link].clear()
+        heads = [self.fifo[link][0] if self.fifo[link] else None for link in (0, 1)]
+        if heads[0] is None and heads[1] is None:
+            self.idle_count += 1
+            if self.idle_count >= self.config.idle_max:
+                self.idle_count = 0
+                self.idle_flush(now)
+            return
+        if heads[0] is not None and heads[1] is not None:
+            difference = (coarse_of(heads[1]) - coarse_of(heads[0])) % COARSE_RANGE
+            link = 1 if difference >= HALF_COARSE else 0
+        else:
+            link = 0 if heads[0] is not None else 1
+        hit = self.fifo[link].popleft()
+        self.idle_count = 0
+        self.take(link, hit, now)
+
+    def far_ahead(self, hit):
+        if not self.base_valid:
+            return False
+        distance = (coarse_of(hit) - self.base) % COARSE_RANGE
+        return POSITIONS <= distance < HALF_COARSE
+
+    def take(self, link, hit, now):
+        if self.held_valid[link]:
+            held = self.held[link]
+            self.held_valid[link] = False
+            if not self.far_ahead(held):
+                self.judge(link, held, now)
+            elif (coarse_of(hit) - coarse_of(held)) % COARSE_RANGE < HALF_COARSE:
+                self.force_close(now)
+                self.count_event("forced_cnt")
+                self.base = coarse_of(held)
+                self.watermark_valid[1 - link] = False
+                self.judge(link, held, now)
+            else:
+                self.count_event("jump_cnt")
+        self.judge(link, hit, now)
+
+    def judge(self, link, hit, now):
+        coarse = coarse_of(hit)
+        self.result.trace.append((now, "judge link %d coarse %d base %s" % (
+            link, coarse, self.base if self.base_valid else "-")))
+        if not self.base_valid:
+            self.base = coarse
+            self.base_valid = True
+            self.lag_count = 0
+        distance = (coarse - self.base) % COARSE_RANGE
+        if distance >= HALF_COARSE:
+            self.count_event("late_cnt")
+            return
+        if distance >= POSITIONS:
+            self.held[link] = hit
+            self.held_valid[link] = True
+            return
+        position = coarse % POSITIONS
+        if self.busy[position]:
+            self.count_event("busy_cnt")
+            self.result.busy_times.append(now)
+            return
+        if self.count[position] == SLICE_HITS:
+            self.count_event("overflow_cnt")
+            self.overflow_flag[position] = True
+            return
+        self.count[position] += 1
+        self.slice_hits[position].append(hit)
+        self.watermark[link] = coarse
+        self.watermark_valid[link] = True
+        self.result.written += 1
+        self.counters["lat_max"] = max(self.counters["lat_max"], SCATTER_LATENCY)
+
+    # Close of the base slice
+    def close_base(self, flags, now):
+        position = self.base % POSITIONS
+        self.result.trace.append((now, "close %d count %d flags %d" % (self.base, self.count[position], flags)))
+        if self.count[position] > 0:
+            if self.overflow_flag[position]:
+                flags |= FLAG_OVERFLOW
+            item = Slice(self.base, position, self.slice_hits[position], flags)
+            item.close_time = now
+            self.close_queue.append(item)
+            self.busy[position] = True
+            if flags & FLAG_LAG:
+                self.result.lag_closes += 1
+        else:
+            self.close_queue.append("flush")
+        self.count[position] = 0
+        self.slice_hits[position] = []
+        self.overflow_flag[position] = False
+        self.base = (self.base + 1) % COARSE_RANGE
+        self.lag_count = 0
+
+    def force_close(self, now):
+        had_hits = any(self.count)
+        for _ in range(POSITIONS):
+            self.close_base(FLAG_FORCED, now)
+        self.close_queue.append("flush")
+        return had_hits
+
+    def idle_flush(self, now):
+        if not self.base_valid and not any(self.held_valid):
+            return
+        if self.base_valid:
+            if self.force_close(now):
+                self.count_event("forced_cnt")
+        self.base_valid = False
+        self.watermark_valid = [False, False]
+        for link in (0, 1):
+            if self.held_valid[link]:
+                self.held_valid[link] = False
+                self.judge(link, self.held[link], now)
+
+    def passed(self, link):
+        if not (self.config.enabled(link) and self.watermark_valid[link]):
+            return False
+        distance = (self.watermark[link] - self.base) % COARSE_RANGE
+        return 1 <= distance < HALF_COARSE
+
+    def close_step(self, now):
+        if not self.base_valid:
+            self.lag_count = 0
+            return
+        enabled = [link for link in (0, 1) if self.config.enabled(link)]
+        passed = [link for link in enabled if self.passed(link)]
+        if enabled and len(passed) == len(enabled):
+            self.close_base(0, now)
+        elif passed:
+            self.lag_count += 1
+            if self.lag_count >= self.config.lag_max:
+                self.close_base(FLAG_LAG, now)
+        else:
+            self.lag_count = 0
+
+    # Counting sort into the free slice buffer
+    def sort_step(self, now):
+        if self.sort_slice is not None:
+            if now < self.sort_end:
+                return
+            item, buffer = self.sort_slice
+            self.sort_slice = None
+            self.busy[item.position] = False
+            ordered = sorted(item.hits, key=lambda hit: bin_of(hit, self.nbins))
+            self.scan_queue.append(("slice", buffer, item, ordered))
+        while self.close_queue:
+            item = self.close_queue[0]
+            if item == "flush":
+                self.close_queue.popleft()
+                self.scan_queue.append(("flush",))
+                continue
+            if now < item.close_time + SORT_START_CYCLES * CORE_PERIOD_NS:
+                return
+            if all(self.buffer_used):
+                return
+            buffer = self.buffer_used.index(False)
+            self.buffer_used[buffer] = True
+            self.close_queue.popleft()
+            cycles = max(len(item.hits) + 8, self.nbins // 4) + self.timing.sort_extra
+            self.sort_slice = (item, buffer)
+            self.sort_end = now + cycles * CORE_PERIOD_NS
+            return
+
+    # Scanner: veto stage, then coincidence stage
+    def scan_step(self, now):
+        if not self.scan_queue:
+            return
+        head = self.scan_queue[0]
+        if head[0] == "flush":
+            self.scan_queue.popleft()
+            while self.decided < self.position:
+                self.decide(now)
+            self.window.clear()
+            self.history = []
+            return
+        if self.framer_occupancy(now) >= self.timing.framer_depth:
+            return
+        _, buffer, item, ordered = head
+        hit = ordered[self.scan_index]
+        self.window.append((self.position, hit, item, self.scan_index == 0))
+        self.position += 1
+        self.scan_index += 1
+        if self.scan_index == len(ordered):
+            self.scan_index = 0
+            self.buffer_used[buffer] = False
+            self.scan_queue.popleft()
+        if self.position - self.decided >= WINDOW:
+            self.decide(now)
+
+    def decide(self, now):
+        """Decide the oldest undecided entry once it sees 7 entries on each side."""
+        offset = self.decided - self.window[0][0]
+        position, hit, item, first = self.window[offset]
+        self.decided += 1
+        if first:
+            self.emit(("H", item.coarse, len(item.hits), item.flags), now)
+        vetoed = guard_of(hit) == 1
+        if not vetoed:
+            for other_position, other, _, _ in self.window:
+                if guard_of(other) and abs(other_position - position) < WINDOW \
+                        and time_distance(hit, other) <= self.config.veto_win:
+                    vetoed = True
+                    break
+        if vetoed:
+            self.count_event("vetoed_cnt")
+            self.result.vetoed += 1
+        else:
+            group_start = 1
+            for previous in self.history:
+                if abs(channel_of(previous) - channel_of(hit)) <= 1 \
+                        and time_distance(previous, hit) <= self.config.coinc_win:
+                    group_start = 0
+                    break
+            self.history.append(hit)
+            del self.history[:-WINDOW]
+            self.emit(("E", make_event(hit, group_start)), now)
+            self.result.events += 1
+        while self.window and self.window[0][0] < self.decided - (WINDOW - 1):
+            self.window.popleft()
+
+    # Framer: three host cycles a record
+    def framer_occupancy(self, now):
+        while self.framer_starts and self.framer_starts[0] <= now:
+            self.framer_starts.popleft()
+        return len(self.framer_starts)
+
+    def emit(self, record, now):
+        period = self.host_period(now)
+        start = max(now + self.timing.framer_latency * period, self.framer_free)
+        end = start + 3 * self.host_period(start)
+        self.framer_free = end
+        self.framer_starts.append(start)
+        self.result.records.append(record)
+        self.result.record_times.append((start, end))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Gunnlod-EVB reference model")
+    parser.add_argument("stim")
+    parser.add_argument("--nbins", type=int, default=32)
+    arguments = parser.parse_args()
+    result = Chip(arguments.nbins).run(read_stim(arguments.stim))
+    for record in result.records:
+        print(format_record(record))
+    for name, _, _, _ in STATUS_FIELDS:
+        print("S %s %d" % (name, result.status[name]))
+    print("# quiet at %.0f ns" % result.quiet_ns, file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
