@@ -308,9 +308,6 @@ def case_jumps(nbins):
     time = start + 6000
 
     # Sparse traffic: every hit far ahead of the base
-    case.notes.append("busy_cnt: the held hit of each confirmed jump by link 0 (coarse 14, 18, 22) "
-                      "lands in the ring position of the slice that the jump closed, whose sort "
-                      "pass has not ended")
     for coarse in (10, 14, 18, 22):
         case.send(0, case.random_hit(0, coarse, time), time)
         case.send(1, case.random_hit(1, coarse, time + 300), time + 300)

@@ -250,6 +250,7 @@ class Chip:
         self.watermark_valid = [False, False]
         self.held = [0, 0]
         self.held_valid = [False, False]
+        self.pending = collections.deque()
         self.count = [0] * POSITIONS
         self.slice_hits = [[] for _ in range(POSITIONS)]
         self.overflow_flag = [False] * POSITIONS
@@ -437,7 +438,7 @@ class Chip:
         self.result.quiet_ns = max(now, last_record)
 
     def empty(self):
-        return not (self.base_valid or any(self.held_valid) or self.fifo[0] or self.fifo[1]
+        return not (self.base_valid or any(self.held_valid) or self.pending or self.fifo[0] or self.fifo[1]
                     or self.close_queue or self.sort_slice or self.scan_queue
                     or self.decided < self.position)
 
@@ -469,6 +470,9 @@ class Chip:
         for link in (0, 1):
             if not self.config.enabled(link):
                 self.fifo[link].clear()
+        if self.pending:
+            self.judge_pending(now)
+            return
         heads = [self.fifo[link][0] if self.fifo[link] else None for link in (0, 1)]
         if heads[0] is None and heads[1] is None:
             self.idle_count += 1
@@ -500,11 +504,25 @@ class Chip:
             elif (coarse_of(hit) - coarse_of(held)) % COARSE_RANGE < HALF_COARSE:
                 self.force_close(now)
                 self.count_event("forced_cnt")
-                self.base = coarse_of(held)
-                self.watermark_valid[1 - link] = False
-                self.judge(link, held, now)
+                self.base_valid = False
+                self.watermark_valid = [False, False]
+                self.pending.append((link, held))
+                self.pending.append((link, hit))
+                return
             else:
                 self.count_event("jump_cnt")
+        if not self.base_valid:
+            self.pending.append((link, hit))
+            self.judge_pending(now)
+            return
+        self.judge(link, hit, now)
+
+    def judge_pending(self, now):
+        """Judge one waiting hit; a hit that loads the base waits while its position is busy."""
+        link, hit = self.pending[0]
+        if not self.base_valid and self.busy[coarse_of(hit) % POSITIONS]:
+            return
+        self.pending.popleft()
         self.judge(link, hit, now)
 
     def judge(self, link, hit, now):
@@ -575,10 +593,12 @@ class Chip:
                 self.count_event("forced_cnt")
         self.base_valid = False
         self.watermark_valid = [False, False]
-        for link in (0, 1):
-            if self.held_valid[link]:
-                self.held_valid[link] = False
-                self.judge(link, self.held[link], now)
+        order = [link for link in (0, 1) if self.held_valid[link]]
+        if len(order) == 2 and (coarse_of(self.held[1]) - coarse_of(self.held[0])) % COARSE_RANGE >= HALF_COARSE:
+            order.reverse()
+        for link in order:
+            self.held_valid[link] = False
+            self.pending.append((link, self.held[link]))
 
     def passed(self, link):
         if not (self.config.enabled(link) and self.watermark_valid[link]):
