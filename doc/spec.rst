@@ -1,9 +1,179 @@
 Gunnlod-EVB specification
 =========================
 
-.. Working draft of the binding rules. Every unit, the model and the testbench
-   follow these rules exactly. Sections marked (draft) are expanded later into
-   the user guide form without changing any rule.
+Gunnlod-EVB is a time-slice event builder for a silicon drift detector array.
+It takes the hits of two 512-channel pulse-processor front-ends over two
+serial links, sorts them by time in slices of one coarse-time tick, drops hits
+near a guard-channel hit, tags coincidence groups, and sends the slices to a
+host FPGA as a header and a stream of 36-bit events. The chip is built in IHP
+SG13G2, runs its core at 117.5 MHz, and sits in a 56-lead QFN with 55 pads.
+
+Every unit, the reference model and the testbench follow the rules in this
+document exactly. What you see at the ports and registers, with the outcome of
+every pair of requests that can meet, is given in the interface description.
+
+Design
+------
+
+Data flow
+~~~~~~~~~
+
+A hit travels through these stages, one hit per core cycle in each:
+
+1. A link receiver (``gl_lrx``, one a link) assembles eight 6-bit beats into a
+   48-bit hit on the link clock and passes it into ``core_clk`` through an
+   8-entry asynchronous FIFO.
+2. The merge (``gl_merge``) takes the older of the two FIFO heads, judges the
+   hit against the ring base, and writes it through a one-station pipe into
+   the bank array (``gl_banks``, eight 256x48 single-port SRAMs). The ring
+   holds four open slices, one in each ring position (two banks each).
+3. The histogram (``gl_hist``) counts each written hit in the fine-time bin of
+   its slice. When a slice closes, a prefix sum turns the counts into offsets.
+4. The counting sort (``gl_sort``) reads the closed slice from its banks and
+   writes each hit to its offset in the free one of two 512x64 slice buffers
+   (``gl_slicebuf``), so each slice leaves in fine-time order.
+5. The scanner (``gl_coinc``) reads the slice buffer, vetoes hits near a guard
+   hit, and marks the start of each coincidence group.
+6. The framer (``gl_framer``) sends a header for each slice and three beats for
+   each event on the 12-bit output link, through an asynchronous FIFO into
+   ``host_clk``.
+7. The control ring (``gl_ring``) on ``ring_clk`` loads the configuration and
+   reads the status counters.
+
+The merge never stalls the links, which have no back-pressure: each hit that
+is not sent is either vetoed or counted by cause.
+
+Units
+~~~~~
+
+=================  ==========================  ================================================
+module             instance                    function
+=================  ==========================  ================================================
+``gl_lrx``         ``u_lrx0``, ``u_lrx1``      link capture, framing, FIFO, error counts
+``gl_merge``       ``u_merge``                 selection, judgement, slices, write pipe
+``gl_banks``       ``u_banks``                 8 banks, write-over-read arbiter, latency monitor
+``gl_hist``        ``u_hist``                  per-slice bin counters, prefix sum
+``gl_sort``        ``u_sort``                  read pass and scatter into a slice buffer
+``gl_slicebuf``    ``u_sbuf``                  2 ping-pong slice buffers, scanner stream
+``gl_coinc``       ``u_coinc``                 veto stage, coincidence stage, records
+``gl_framer``      ``u_framer``                output FIFO and link
+``gl_ring``        ``u_ring``                  shift ring, configuration, status snapshot
+``gl_clkrst``      ``u_clkrst``                test clock muxes, reset synchronisers
+=================  ==========================  ================================================
+
+The chip level ``gunnlod`` holds the pad ring and one instance ``u_core`` of
+``gunnlod_core``, whose ports carry the chip's port names one to one.
+
+Ports and pads
+--------------
+
+=============  =====  ====  =====  ==============  ===============================================
+port           dir    bits  side   clock           timing at the pad
+=============  =====  ====  =====  ==============  ===============================================
+``lk0_clk``    in     1     West   (clock)         forwarded by front-end 0, 100 MHz
+``lk0_frame``  in     1     West   ``lk0_clk``     input delay 1.0 ns min, 4.5 ns max
+``lk0_d``      in     6     West   ``lk0_clk``     input delay 1.0 ns min, 4.5 ns max
+``lk1_clk``    in     1     West   (clock)         forwarded by front-end 1, 100 MHz
+``lk1_frame``  in     1     West   ``lk1_clk``     input delay 1.0 ns min, 4.5 ns max
+``lk1_d``      in     6     West   ``lk1_clk``     input delay 1.0 ns min, 4.5 ns max
+``out_d``      out    12    East   ``out_clk``     output delay 4.0 ns, 8 pF load
+``out_frame``  out    1     East   ``out_clk``     output delay 4.0 ns, 8 pF load
+``out_clk``    out    1     East   (clock)         ``host_clk`` forwarded in phase, 8 pF load
+``host_clk``   in     1     East   (clock)         from the host, 100 MHz
+``core_clk``   in     1     South  (clock)         117.5 MHz
+``rst_n``      in     1     South  asynchronous    synchronised on chip, low active
+``test_mode``  in     1     South  static          0 in functional use
+``scan_en``    in     1     South  static          0 in functional use
+``ring_clk``   in     1     South  (clock)         10 MHz
+``ring_in``    in     1     South  ``ring_clk``    45 ns to the ring clock
+``ring_load``  in     1     South  ``ring_clk``    45 ns to the ring clock
+``ring_out``   out    1     South  ``ring_clk``    45 ns to the ring clock
+=============  =====  ====  =====  ==============  ===============================================
+
+- The 39 signal pads, 4 core supply pairs and 4 I/O supply pairs make 55
+  pads: 16 on the west side, 17 on the east, 12 on the south and 10 on the
+  north.
+- The east side holds its 15 signals in the middle of the side, beside the
+  framer, with one I/O supply pair among the outputs.
+- The south side holds its 8 signals, one core pair and one I/O pair at its
+  east end. The north side holds 3 core pairs and 2 I/O pairs at its east end.
+- Leads are numbered counter-clockwise from pin 1 at the top of the west
+  side, 14 a side. A pad bonds to a lead of its own side or at most two leads
+  round a corner. VDD and VSS of a pair sit side by side. The one unbonded
+  lead is a corner lead.
+- Outputs use ``sg13g2_IOPadOut30mA`` unless the slow-corner output delay
+  proves the 16 mA pad enough.
+
+Clocks and modes
+----------------
+
+=============  ===========================  =============  ============  ==============
+clock          period                       setup uncert.  hold uncert.  source
+=============  ===========================  =============  ============  ==============
+``core_clk``   8.51 ns (117.5 MHz)          0.256 ns       0.05 ns       south pad
+``lk0_clk``    10.0 ns                      0.30 ns        0.05 ns       west pad
+``lk1_clk``    10.0 ns                      0.30 ns        0.05 ns       west pad
+``host_clk``   10.0 ns                      0.30 ns        0.05 ns       east pad
+``out_clk``    10.0 ns, from ``host_clk``   0.30 ns        0.05 ns       east pad (out)
+``ring_clk``   100 ns                       3.0 ns         0.05 ns       south pad
+=============  ===========================  =============  ============  ==============
+
+- The five input clocks are mutually asynchronous. Each crossing is bounded
+  by a maximum delay of one destination period at most, and hold is not timed
+  across it. A Gray-pointer crossing is bounded below the shorter of its two
+  periods, less the launch-clock skew.
+- Corners: slow 1.08 V 125 C, fast 1.32 V -40 C and typical 1.20 V 25 C. Setup
+  and hold are timed and repaired at every corner with 5% on-chip variation.
+
+=========  ===========  =========  ============================================
+mode       test_mode    scan_en    clocks
+=========  ===========  =========  ============================================
+func       0            0          as in the table above
+shift      1            1          every domain on ``core_clk`` at 40 ns (25 MHz),
+                                   setup uncertainty 1.2 ns
+capture    1            0          every domain on ``core_clk`` at 40 ns
+=========  ===========  =========  ============================================
+
+Reset
+-----
+
+- ``rst_n`` is asserted low asynchronously and released through a two-stage
+  synchroniser in each domain (core, lk0, lk1, host, ring).
+- Minimum ``rst_n`` low time: 400 ns with every clock running (four
+  ``ring_clk`` periods).
+- Every domain enters reset at once when ``rst_n`` falls. Each domain leaves
+  reset on the second rising edge of its own clock after ``rst_n`` rises, so
+  with every clock running the whole chip is out of reset 200 ns after the
+  release.
+- No port accepts a transfer while the logic behind it is in reset. A link
+  accepts a frame beat from the third rising edge of its clock after
+  ``rst_n`` rises; a hit whose frame beat comes earlier is lost without a
+  count, and its remaining beats are idle beats. The ring accepts a shift or a
+  load from the third rising edge of ``ring_clk``. The output link is idle
+  (``out_frame = 0``, ``out_d = 0``) from ``rst_n`` falling until the first
+  record after the release.
+
+A domain whose clock is stopped stays in reset after ``rst_n`` rises, until
+its clock gives two edges. That is how one domain is in reset alone:
+
+=======================  ==============================================================
+domain in reset          what the others see
+=======================  ==============================================================
+core                     Slices, sort, scanner, counters and configuration are at their
+                         reset values. A completed hit is not passed to the core and is
+                         not counted. The ring refuses loads. The output link is idle.
+lk0 or lk1               The link's FIFO is empty, so the link delivers no hit and no
+                         count. An enabled link holds slices open only until
+                         ``lag_max`` runs out once the other link has passed them.
+host                     The output link is idle. The scanner waits on the full output
+                         FIFO, and new hits in a still-busy ring position are dropped
+                         and counted (busy).
+ring                     No load is accepted. The configuration keeps its values.
+=======================  ==============================================================
+
+With every clock running, a reset clears every hit in flight and every
+configuration and status register, and the chip starts again as after
+power-up: the next hit loads the ring base.
 
 Hit and event formats
 ---------------------
@@ -45,6 +215,8 @@ Link receiver (gl_lrx)
 - Frame errors and overruns are counted in the core domain in 8-bit
   saturating counters. The link domain passes each event as a step of a 3-bit
   Gray event count, which the core side synchronises and differences.
+- Hits of one link may follow back to back (8 beats, 80 ns). Each front-end
+  sends its hits in coarse-time order.
 
 Merge and slices (gl_merge)
 ---------------------------
@@ -64,7 +236,10 @@ link whose ``link_en`` bit is 0 is popped and discarded without a count.
 
 Judgement of a hit with coarse time ``c`` from link ``L``:
 
-1. With ``base_valid = 0`` the hit loads ``base = c`` and is written.
+1. With ``base_valid = 0`` the hit loads ``base = c`` and is written. While
+   ring position ``c mod 4`` is still busy from an earlier slice, the merge
+   waits and takes no other hit, and writes the hit once that position's sort
+   pass has ended.
 2. Otherwise ``d = (c - base) mod 4096``.
 3. ``d >= 2048``: late. Dropped, ``late_cnt`` counts it.
 4. ``d <= 3``: position ``q = c mod 4``. If ``busy[q]``: dropped,
@@ -87,8 +262,15 @@ Jump rule. A far-ahead hit from link ``L`` with ``held_valid[L] = 0`` is held in
    closed (a forced close, ``forced_cnt`` counts the event), a flush token
    follows them, ``base = c_held``, the other link's watermark is
    invalidated, the held hit is written, and then ``n`` is judged normally.
+   The held hit is written as in step 1 of the judgement: it waits while its
+   ring position is still busy.
 3. Otherwise the held hit is dropped and counted in ``jump_cnt``, and ``n`` is
    judged normally.
+
+The open slices are the four slices ``base`` to ``base + 3``. A forced close
+closes them in that order, each as a normal close (a slice with hits goes to
+the sort, an empty one sends a flush token). A forced close and the writes that
+follow it are complete before the merge judges any other hit.
 
 Close. Slice ``base`` closes when ``base_valid`` and either
 
@@ -96,6 +278,11 @@ Close. Slice ``base`` closes when ``base_valid`` and either
   (``(wm[L] - base) mod 4096`` in 1..2047), or
 - some enabled link has passed ``base`` for ``lag_max`` core cycles
   (the lag timer restarts at each close).
+
+The first condition needs at least one enabled link. The lag timer counts the
+core cycles in which at least one enabled link has passed ``base``, and stays
+at 0 while none has. A hit of slice ``base`` that the merge would judge in
+the cycle in which ``base`` closes is judged after the close, so it is late.
 
 At most one slice closes per cycle. A closed slice with ``count > 0`` goes to
 the sort and ``busy[q]`` is set until the sort's read pass over its banks
@@ -109,6 +296,15 @@ it reaches ``idle_max``: every open slice closes (a forced close, counted in
 ``base_valid`` and both ``wm_valid`` clear, and each held hit is then judged as
 a new hit (so a held hit loads the base). ``idle_max`` is set above
 ``lag_max``.
+
+The idle timer restarts at each hit taken and at each idle flush. With no
+slice open and no hit held, an idle flush changes nothing. When both links
+hold a hit, the older one (coarse time compared as in the selection, link 0
+on a tie) is judged first.
+
+Link enable. A load that clears ``link_en[L]`` also clears ``wm_valid[L]`` and
+discards ``held[L]`` without a count. A link that is enabled again starts with
+no watermark, so it holds slices open once its first hit is written.
 
 Header flags carried with each closed slice: bit 0 closed by the lag timer,
 bit 1 closed by a forced close (jump or idle flush), bit 2 a hit of this
@@ -159,6 +355,13 @@ time by this rule.
 A flush token empties the veto window in order and clears the coincidence
 history.
 
+Positions count every hit of the stream, guard and vetoed hits included.
+Because times compare as ``{coarse, fine}``, both windows reach across the
+boundary between two consecutive slices unless a flush token lies between
+them. A hit leaves the veto window when the eighth hit after it arrives or a
+flush token empties the window, so the last hits of a slice wait for the next
+slice or for the next flush token.
+
 Output link (gl_framer)
 -----------------------
 
@@ -175,6 +378,8 @@ Output link (gl_framer)
   their own slice's header.
 - Records cross into ``host_clk`` through an asynchronous FIFO, which
   back-pressures the scanner.
+- An empty slice sends nothing. A slice whose hits are all vetoed sends its
+  header alone.
 
 Control ring (gl_ring)
 ----------------------
@@ -188,6 +393,14 @@ Control ring (gl_ring)
   holding register, clears the counters if ``clear_status`` was set, and
   toggles an acknowledge back. A read therefore returns the snapshot of the
   previous load. Loads must be at least 8 ``ring_clk`` cycles apart.
+- The snapshot holds each counter as it stood before the cycle of the copy.
+  With ``clear_status`` the counter restarts from the events of that cycle, so
+  no event is lost or counted twice.
+- A load while the previous handshake is still open, or while the core is in
+  reset, is refused: ``sr`` holds for that cycle and nothing else changes.
+- A value shifted in most significant bit first is in place after 128
+  shifts. The bits that leave on ``ring_out`` are the previous content, most
+  significant first, and enter the next chip's ring.
 
 Configuration, taken from ``sr`` at a load:
 
@@ -223,13 +436,57 @@ bits       field          meaning
 127:119    0
 =========  =============  =====================================
 
-Clocks, resets and test (gl_clkrst)
------------------------------------
+At the default ``lag_max`` (1024 cycles) a slice waits at most 8.7 us for a
+lagging link; at the default ``idle_max`` (8192 cycles) the chip flushes after
+69.7 us without a hit.
 
-- ``rst_n`` is asserted low asynchronously and released through a two-stage
-  synchroniser in each domain (core, lk0, lk1, host, ring).
-- Minimum ``rst_n`` low time: 400 ns with every clock running (four
-  ``ring_clk`` periods).
+Throughput
+----------
+
+- The links offer at most 25 Mhits/s together (one hit every 4.7 core
+  cycles); each link alone can send one hit every 80 ns (12.5 Mhits/s).
+- The merge, the write pipe and the scanner each move one hit per core cycle
+  (117.5 Mhits/s).
+- The sort spends ``max(hits + 8, NBINS / 4)`` cycles on a slice, with the
+  prefix sum of the next slice overlapped. A slice of 3 hits costs 11 cycles
+  (94 ns) at every NBINS from 16 to 48.
+- The output link carries one record in 30 ns, 33.3 Mrecords/s. A slice of
+  ``n`` hits needs ``n + 1`` records, so the link carries 25 Mhits/s when the
+  slices hold 3 hits or more on average (4 records in 120 ns, exactly its
+  rate). Vetoed and guard hits send no record.
+- The throughput figure of the workload run is 25 x (events sent + hits
+  vetoed, guard hits included) / hits offered, in Mhits/s. It is 25.0 when no
+  hit is dropped.
+
+Timing-dependent outputs
+------------------------
+
+These outputs depend on timing that the host and the front-ends do not
+control. The reference model predicts them only approximately, and a test
+that checks them exactly keeps a margin of at least 1 us from each boundary
+below.
+
+- Busy drops: whether a hit finds its ring position still sorting depends on
+  the sort and output progress. Without output back-pressure and with slices
+  of 3 hits or more on average, no hit is dropped busy.
+- Lag closes: the cycle in which ``lag_max`` runs out, so flag bit 0 and the
+  late drops of a link that lags by close to ``lag_max``.
+- Idle flush: the cycle in which ``idle_max`` runs out, so whether a hit that
+  arrives after about ``idle_max`` cycles of silence joins the open slices.
+- Merge order: the order of two hits of different links that reach the merge
+  within a few core cycles of each other. It sets their order inside one bin
+  and, in a full slice, which of them is the 513th hit.
+- Configuration loads: a load reaches the core 2 to 3 core cycles after its
+  ``ring_clk`` edge. Hits taken from the next cycle use the new ``link_en``,
+  and scanner decisions made from the next cycle use the new windows.
+- Status snapshots taken while hits flow.
+- Record timing on the output link, and how long the last hits of a slice
+  wait in the veto window.
+- FIFO overruns, which do not occur at the rates in this specification.
+
+Scan and test
+-------------
+
 - ``test_mode = 1``: kit clock muxes ``u_tm_lk0``, ``u_tm_lk1``, ``u_tm_host``,
   ``u_tm_ring`` put every domain on ``core_clk``, and the reset synchronisers
   are bypassed.
@@ -238,6 +495,92 @@ Clocks, resets and test (gl_clkrst)
   scan-out muxes on ``scan_en``; the RTL has none.
 - Register groups with a common enable use clock gates through the wrapper
   ``gl_ckgate`` (kit ``sg13g2_slgcp_1``), test enable on ``scan_en``.
+- Every flop is a scan flop. A chain that changes clock domain does so through
+  a lockup latch. ``test_mode`` and ``scan_en`` are static in functional use.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is a transaction-level model of the whole chip in Python:
+the hits of each link with their send times go in, and the output records
+and final status counters come out. It applies every rule of this
+specification exactly and models time approximately (core cycles of 8.51 ns,
+link and ring latencies, sort and output rates). Its generator writes a
+stimulus file and an expected-results file for each testbench run. It runs
+each case under several timing variants (link phases, synchroniser depths,
+sort and framer speeds) and rejects a case whose records differ between them.
+A status counter that differs is marked unchecked.
+
+Hits of the two links that share a slice and a bin are sent at least 200 ns
+apart in every case, so the order inside each bin does not depend on link
+timing. The expected records are then exact, in order.
+
+Stimulus format
+~~~~~~~~~~~~~~~
+
+One event a line, times in ns from the release of ``rst_n``, ascending.
+Lines starting with ``#`` are comments.
+
+- ``hit T L HHHHHHHHHHHH``: link L (0 or 1) starts the 8 beats of the 48-bit
+  hit H (12 hex digits) at its first link clock edge at or after T.
+  Consecutive hits of a link may be back to back.
+- ``ferr T L K``: link L sends K beats (1..7) of a hit starting with
+  ``lkN_frame = 1`` and then stops; the next hit then counts a frame error.
+- ``cfg T HHHHHHHHHHHHHHHH``: shift configuration bits 63:0 (bits 127:64
+  zero) into the ring, most significant bit first, and pulse ``ring_load``,
+  starting at T. The load takes effect about 12.9 us later.
+- ``hostclk T P``: from T the host clock period is P ns (10 is nominal).
+- ``reset T D``: drive ``rst_n`` low for D ns from T; later times still count
+  from the first release.
+- ``end T``: the last event. The testbench then waits for the output to go
+  quiet, reads the status over the ring with two loads that shift in the last
+  configuration written (``clear_status = 0``), and checks.
+
+Expected-results format
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One line each, in output order. Lines starting with ``#`` are comments.
+
+- ``O exact``: the records must match in order; ``O slices``: compare per
+  slice as a multiset. This is the first line after the opening comments.
+- ``H CCC NNN F``: header with coarse time, hit count and flags (hex).
+- ``E HHHHHHHHH``: event, 36 bits (hex).
+- ``S FIELD VALUE``: final status counter (decimal), named as in the status
+  table.
+- ``X FIELD``: a counter that the testbench does not check, after a comment
+  line with the reason.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+================  ===========================================================================
+run               what it covers
+================  ===========================================================================
+``workload``      both links back to back at 25 Mhits/s, 2,000 hits in slices of 10 through
+                  the coarse-time wrap, guard hits and neighbours; prints the throughput figure
+``short_slices``  900 hits in slices of 3 at 25 Mhits/s, output link at its full rate
+``drops``         late hits, a held hit that the base reaches, a confirmed jump of both links,
+                  520 hits in one slice (8 overflow drops, flag bit 2)
+``links``         link 1 lagging by 2 us within ``lag_max``, link 1 silent (lag closes), late
+                  beyond ``lag_max``, link 1 disabled and enabled again, frame errors
+``jumps``         wrap 4090 to 5, sparse traffic at coarse 10, 14, 18, 22 on both links
+                  (every hit sent), single corrupted coarse times (unconfirmed jump, late)
+``idle``          silence past ``idle_max``, resume 3,000 slices later, resume after exactly
+                  4,096 slices, a held hit released by the idle flush
+``reset``         400 ns reset in mid-traffic with open slices and hits in flight, a hit at the
+                  first accepted link edge, defaults after the reset
+``ring``          configuration writes and status reads while hits flow, window changes, a
+                  status clear mid-stream with late and guard hits on both sides of it
+``backpressure``  host clock at 30 ns for 8 slices of 32 hits offered at 25 Mhits/s
+``scanner``       DR-01 and DR-02 cases, position windows of both stages, a flush between
+                  two consecutive slices
+================  ===========================================================================
+
+Every run checks the records and status exactly, and reads the scatter
+latency monitor (``lat_max = 3``, ``lat_viol = 0``).
 
 Unit interfaces (gunnlod_core)
 ------------------------------
