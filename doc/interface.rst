@@ -50,7 +50,9 @@ beat    lkN_frame    lkN_d
   to back, one each 80 ns.
 - A beat with ``lkN_frame = 1`` inside a hit is a frame error: the partial
   hit is dropped, ``frame_errN`` counts one, and the beat starts a new hit.
-- A partial hit followed only by idle beats is dropped without a count.
+- Beats with ``lkN_frame = 0`` always continue a hit in progress. A
+  front-end that stops in mid-hit must start its next hit within the eight
+  beats, or the idle beats complete the hit with whatever they carry.
 - The first beat is accepted from the third rising edge of ``lkN_clk`` after
   ``rst_n`` rises. A hit whose first beat is earlier is dropped without a
   count, and its remaining beats are idle.

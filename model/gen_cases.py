@@ -260,7 +260,8 @@ def case_links(nbins):
         for link, delay in ((0, 0), (1, 2000)):
             time = start + number * 1000 + delay
             if (number, link) in frame_errors:
-                case.frame_error(link, frame_errors[(number, link)], time - 100)
+                beats = frame_errors[(number, link)]
+                case.frame_error(link, beats, time - 10 * beats)
             case.burst(link, 300 + number, time, 4)
 
     # Silent link 1: link 0 alone, one slice each 5 us

@@ -344,11 +344,17 @@ class Chip:
                     continue
                 if event[0] == "ferr":
                     if partial:
+                        if start - partial_time >= HIT_BEATS * LINK_PERIOD_NS - 1e-6:
+                            raise StimulusError("link %d partial hit at %g is completed by idle beats"
+                                                % (link, partial_time))
                         frame_errors.append((start, link))
                     partial = True
                     partial_time = start
                     continue
                 if partial:
+                    if start - partial_time >= HIT_BEATS * LINK_PERIOD_NS - 1e-6:
+                        raise StimulusError("link %d partial hit at %g is completed by idle beats"
+                                            % (link, partial_time))
                     frame_errors.append((start, link))
                     partial = False
                 self.result.offered += 1
@@ -356,6 +362,9 @@ class Chip:
                 lost = any(start <= assert_time < visible + CORE_PERIOD_NS for assert_time, _ in resets)
                 if not lost:
                     arrivals.append((visible, link, event[3], start))
+            if partial and not any(partial_time < assert_time for assert_time, _ in resets):
+                raise StimulusError("link %d partial hit at %g is completed by idle beats"
+                                    % (link, partial_time))
         arrivals.sort(key=lambda item: (item[0], item[1]))
         frame_errors.sort()
         return arrivals, frame_errors
