@@ -21,6 +21,8 @@ module gl_afifo #(
     reg  [3:0]       write_gray;
     reg  [3:0]       read_binary;
     reg  [3:0]       read_gray;
+    wire             read_alive;
+    wire             write_alive;
     wire [3:0]       read_gray_synced;
     wire [3:0]       write_gray_synced;
     wire [3:0]       write_binary_next;
@@ -29,6 +31,23 @@ module gl_afifo #(
     wire             write_accept;
     wire             read_accept;
     integer          index;
+
+    // See each side's reset from the other
+    // Each flag drops with the other side's reset at once and rises two edges after its release.
+    // A side whose partner is in reset empties itself, so both restart from zero.
+    gl_sync2 u_sync_read_alive (
+        .clk   (wclk),
+        .rst_n (rrst_n),
+        .d     (1'b1),
+        .q     (read_alive)
+    );
+
+    gl_sync2 u_sync_write_alive (
+        .clk   (rclk),
+        .rst_n (wrst_n),
+        .d     (1'b1),
+        .q     (write_alive)
+    );
 
     // Synchronise the pointers
     gl_sync2 #(.WIDTH(4)) u_sync_rptr (
@@ -47,7 +66,7 @@ module gl_afifo #(
 
     // Compare for full
     assign full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
-    assign wr_full = full | ~write_ready;
+    assign wr_full = full | ~write_ready | ~read_alive;
     assign write_accept = wr_valid & ~wr_full;
     assign write_binary_next = write_binary + 4'd1;
 
@@ -63,6 +82,9 @@ module gl_afifo #(
     // Advance the write pointer
     always @(posedge wclk or negedge wrst_n) begin
         if (!wrst_n) begin
+            write_binary <= 4'd0;
+            write_gray <= 4'd0;
+        end else if (!read_alive) begin
             write_binary <= 4'd0;
             write_gray <= 4'd0;
         end else if (write_accept) begin
@@ -83,13 +105,16 @@ module gl_afifo #(
     end
 
     // Compare for empty
-    assign rd_valid = (read_gray != write_gray_synced);
+    assign rd_valid = write_alive & (read_gray != write_gray_synced);
     assign read_accept = rd_valid & rd_pop;
     assign read_binary_next = read_binary + 4'd1;
 
     // Advance the read pointer
     always @(posedge rclk or negedge rrst_n) begin
         if (!rrst_n) begin
+            read_binary <= 4'd0;
+            read_gray <= 4'd0;
+        end else if (!write_alive) begin
             read_binary <= 4'd0;
             read_gray <= 4'd0;
         end else if (read_accept) begin

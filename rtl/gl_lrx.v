@@ -24,6 +24,8 @@ module gl_lrx (
     reg  [2:0]  frame_err_gray;
     reg  [2:0]  overrun_binary;
     reg  [2:0]  overrun_gray;
+    wire        core_alive;
+    wire        link_alive;
     wire        hit_done;
     wire        frame_err;
     wire        fifo_full;
@@ -97,12 +99,24 @@ module gl_lrx (
 
     assign overrun = hit_done & fifo_full;
 
+    // See the core reset from the link domain
+    // While the core is in reset the event counts stay at zero, so the core restarts level with them.
+    gl_sync2 u_sync_core_alive (
+        .clk   (lk_clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (core_alive)
+    );
+
     // Step the Gray event counts
     assign frame_err_binary_next = frame_err_binary + 3'd1;
     assign overrun_binary_next = overrun_binary + 3'd1;
 
     always @(posedge lk_clk or negedge lk_rst_n) begin
         if (!lk_rst_n) begin
+            frame_err_binary <= 3'd0;
+            frame_err_gray <= 3'd0;
+        end else if (!core_alive) begin
             frame_err_binary <= 3'd0;
             frame_err_gray <= 3'd0;
         end else if (frame_err) begin
@@ -113,6 +127,9 @@ module gl_lrx (
 
     always @(posedge lk_clk or negedge lk_rst_n) begin
         if (!lk_rst_n) begin
+            overrun_binary <= 3'd0;
+            overrun_gray <= 3'd0;
+        end else if (!core_alive) begin
             overrun_binary <= 3'd0;
             overrun_gray <= 3'd0;
         end else if (overrun) begin
@@ -136,6 +153,15 @@ module gl_lrx (
         .q     (overrun_gray_synced)
     );
 
+    // See the link reset from the core domain
+    // A link reset drops its counts to zero, which the core takes in without counting.
+    gl_sync2 u_sync_link_alive (
+        .clk   (clk),
+        .rst_n (lk_rst_n),
+        .d     (1'b1),
+        .q     (link_alive)
+    );
+
     // Difference the counts
     assign frame_err_seen = {frame_err_gray_synced[2],
                              frame_err_gray_synced[2] ^ frame_err_gray_synced[1],
@@ -143,8 +169,8 @@ module gl_lrx (
     assign overrun_seen = {overrun_gray_synced[2],
                            overrun_gray_synced[2] ^ overrun_gray_synced[1],
                            ^overrun_gray_synced};
-    assign frame_err_step = frame_err_seen - frame_err_last;
-    assign overrun_step = overrun_seen - overrun_last;
+    assign frame_err_step = link_alive ? frame_err_seen - frame_err_last : 3'd0;
+    assign overrun_step = link_alive ? overrun_seen - overrun_last : 3'd0;
     assign frame_err_sum = {1'b0, frame_err_count} + {6'd0, frame_err_step};
     assign overrun_sum = {1'b0, overrun_count} + {6'd0, overrun_step};
 

@@ -35,13 +35,13 @@ module gl_ring (
     reg  [54:0]  shadow;
     reg          load_toggle;
     reg          acknowledge;
-    reg          core_ready;
     reg  [53:0]  configuration;
     reg          capture_pending;
     reg          clear_pending;
     reg  [118:0] holding;
     wire         acknowledge_synced;
-    wire         core_ready_synced;
+    wire         core_alive;
+    wire         ring_alive;
     wire         load_toggle_synced;
     wire         handshake_busy;
     wire         load_accept;
@@ -53,6 +53,22 @@ module gl_ring (
     wire         holding_clock;
     wire [118:0] status;
 
+    // See each domain's reset from the other
+    // Each flag drops with the other domain's reset at once and rises two edges after its release.
+    gl_sync2 u_sync_core_alive (
+        .clk   (ring_clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (core_alive)
+    );
+
+    gl_sync2 u_sync_ring_alive (
+        .clk   (clk),
+        .rst_n (ring_rst_n),
+        .d     (1'b1),
+        .q     (ring_alive)
+    );
+
     // Accept a load only with the core out of reset and the last handshake done
     gl_sync2 u_sync_ack (
         .clk   (ring_clk),
@@ -61,15 +77,8 @@ module gl_ring (
         .q     (acknowledge_synced)
     );
 
-    gl_sync2 u_sync_ready (
-        .clk   (ring_clk),
-        .rst_n (ring_rst_n),
-        .d     (core_ready),
-        .q     (core_ready_synced)
-    );
-
     assign handshake_busy = load_toggle ^ acknowledge_synced;
-    assign load_accept = ring_load & ~handshake_busy & core_ready_synced;
+    assign load_accept = ring_load & ~handshake_busy & core_alive;
 
     // Shift, or load the snapshot
     // A refused load stops the clock, so the register holds for that cycle.
@@ -111,8 +120,11 @@ module gl_ring (
     end
 
     // Toggle the load flag
+    // A core reset clears the acknowledge, so the flag clears with it.
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
+            load_toggle <= 1'b0;
+        end else if (!core_alive) begin
             load_toggle <= 1'b0;
         end else if (load_accept) begin
             load_toggle <= ~load_toggle;
@@ -127,16 +139,16 @@ module gl_ring (
         .q     (load_toggle_synced)
     );
 
-    assign load_event = load_toggle_synced ^ acknowledge;
+    // Ignore the flag clearing in a ring reset
+    // The configuration then keeps its values through a ring reset alone.
+    assign load_event = ring_alive & (load_toggle_synced ^ acknowledge);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            core_ready <= 1'b0;
             acknowledge <= 1'b0;
             capture_pending <= 1'b0;
             clear_pending <= 1'b0;
         end else begin
-            core_ready <= 1'b1;
             acknowledge <= load_toggle_synced;
             capture_pending <= load_event;
             clear_pending <= load_event & shadow[54];
