@@ -113,16 +113,19 @@ module gl_coinc (
 
     // Decide this cycle's step
     // A header leaves as soon as its slice's first hit is the oldest entry, so it
-    // never waits for the push that moves that hit out.
+    // seldom waits for the push that moves that hit out. Only a sent first hit
+    // needs two records, and its push waits one cycle behind the header.
     wire        leaving_valid = window_valid[7];
     wire        leaving_first = window_first[7];
     wire        leaving_veto = window_veto[7];
     wire        leaving_sent = leaving_valid & ~leaving_veto;
+    wire        leaving_records = leaving_valid & (leaving_first | ~leaving_veto);
+    wire        leaving_two = leaving_sent & leaving_first;
     wire        window_empty = (window_valid == 8'h00);
     wire        slot_free = ~record_valid | rec_ready;
     wire        header_go = leaving_valid & leaving_first & slot_free;
     wire        shift_want = input_valid & (~input_flush | ~window_empty);
-    wire        shift_go = shift_want & ~(leaving_valid & leaving_first) & (~leaving_sent | slot_free);
+    wire        shift_go = shift_want & ~leaving_two & (~leaving_records | slot_free);
     wire        arrive_go = shift_go & ~input_flush;
     wire        event_go = shift_go & leaving_sent;
     wire        flush_go = input_valid & input_flush & window_empty;
