@@ -1,0 +1,129 @@
+# Gunnlod-EVB core partition (gunnlod_core): sign-off configuration
+include = "signoff/gunnlod_core.limits.toml"
+design = "designs/gunnlod_core.json"
+
+# Build folder of the core's flow; -D core=FOLDER judges another build
+[vars]
+core = "build/core"
+
+[files]
+synth = "$core/synth/gunnlod_core.v"
+def = "$core/final.def"
+gds = "$core/final.gds"
+
+# Modes: SIGNOFF_MODE selects each one's clocks, case analysis and budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/gunnlod_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gunnlod_core.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gunnlod_core.sdc"]
+
+# SRAMs: 8 banks and 2 slice buffers
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Port budgets at the core's pins: the chip's budgets plus the pads' skew
+# (derivation in the constraints document)
+[[timing.port]]
+name = ["lk0_d*", "lk0_frame", "lk1_d*", "lk1_frame"]
+modes = ["func"]
+input_ns = [0.98, 5.21]
+against = "pin"
+
+[[timing.port]]
+name = ["ring_in", "ring_load"]
+modes = ["func"]
+input_ns = [-0.02, 45.71]
+against = "pin"
+
+[[timing.port]]
+name = ["ring_out"]
+modes = ["func"]
+output_ns = [1.23, 48.99]
+against = "pin"
+
+[[timing.port]]
+name = ["out_d*", "out_frame"]
+modes = ["func"]
+output_ns = [-0.59, 4.41]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [-0.02, 10.71]
+output_ns = [1.23, 13.99]
+against = "pin"
+
+# Pad drivers and loads: an input pad's p2c drives no harder than
+# sg13g2_buf_2; an output pad's c2p pin and its wire take 80 fF
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "capture"]
+driver = "sg13g2_buf_2"
+load_ff = 80.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lrx*/u_fifo/write_gray*", "u_lrx*/u_fifo/read_gray*",
+        "u_framer/u_records/write_gray*", "u_framer/u_records/read_gray*"]
+reason = "FIFO Gray pointers, one bit changing a step, each read through a gl_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lrx*/frame_err_gray*", "u_lrx*/overrun_gray*"]
+reason = "frame-error and overrun event counts, 3-bit Gray, read through a gl_sync2 in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring/load_toggle*", "u_ring/acknowledge*"]
+reason = "ring load toggle and its acknowledge, one bit changing once a load"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lrx*/u_fifo/storage*", "u_framer/u_records/storage*"]
+reason = "FIFO words, written before their write pointer is synchronised and read only behind it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring/shadow*"]
+reason = "configuration shadow, held from the load until the next acknowledged load, taken on the synchronised load toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring/holding*"]
+reason = "status holding register, written before the acknowledge returns, loaded into the ring only after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released in each domain by its own gl_rstsync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst/u_rst_*/stage2"]
+modes = ["func"]
+reason = "each domain's synchronised reset clears the other domains' u_sync_*_alive flags, which release it in two stages of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives rst_n on core_clk and the reset synchronisers are bypassed"
+
+# Scan: swapped and stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flip-flops, chains and scan-out muxes are added by the layout flow; scan_en = 0 is functional mode"
