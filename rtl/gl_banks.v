@@ -22,22 +22,18 @@ module gl_banks (
 );
 
     // Bank input registers
-    reg  [7:0]     bank_enable;
-    reg  [7:0]     bank_write;
-    reg  [7:0]     bank_read;
-    reg  [8*8-1:0] bank_addr;
+    reg  [7:0]      bank_enable;
+    reg  [7:0]      bank_write;
+    reg  [7:0]      bank_read;
+    reg  [8*8-1:0]  bank_addr;
     wire [48*8-1:0] bank_din;
 
     // Read data path
     reg  [7:0]      read_open;
     wire [48*8-1:0] bank_dout;
     wire [48*8-1:0] bank_capture;
-    reg  [2:0]      read_bank1;
-    reg  [2:0]      read_bank2;
-    reg  [2:0]      read_bank3;
-    reg             read_valid1;
-    reg             read_valid2;
-    reg             read_valid3;
+    reg  [2:0]      read_bank;
+    reg             read_valid;
     reg  [47:0]     channel_a;
     reg  [47:0]     channel_b;
     wire            read_data_clock;
@@ -210,34 +206,28 @@ module gl_banks (
         .dout (bank_dout[383:336])
     );
 
-    // Follow each read to its capture
+    // Encode the bank being captured
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid1 <= 1'b0;
-            read_valid2 <= 1'b0;
-            read_valid3 <= 1'b0;
-            read_bank1 <= 3'd0;
-            read_bank2 <= 3'd0;
-            read_bank3 <= 3'd0;
+            read_valid <= 1'b0;
+            read_bank <= 3'd0;
         end else begin
-            read_valid1 <= read_accept;
-            read_valid2 <= read_valid1;
-            read_valid3 <= read_valid2;
-            read_bank1 <= rd_bank;
-            read_bank2 <= read_bank1;
-            read_bank3 <= read_bank2;
+            read_valid <= |read_open;
+            read_bank[2] <= |read_open[7:4];
+            read_bank[1] <= |{read_open[7:6], read_open[3:2]};
+            read_bank[0] <= |{read_open[7], read_open[5], read_open[3], read_open[1]};
         end
     end
 
     // Select within each channel
     always @(*) begin
-        case (read_bank3[1:0])
+        case (read_bank[1:0])
             2'd0: channel_a = bank_capture[47:0];
             2'd1: channel_a = bank_capture[95:48];
             2'd2: channel_a = bank_capture[143:96];
             default: channel_a = bank_capture[191:144];
         endcase
-        case (read_bank3[1:0])
+        case (read_bank[1:0])
             2'd0: channel_b = bank_capture[239:192];
             2'd1: channel_b = bank_capture[287:240];
             2'd2: channel_b = bank_capture[335:288];
@@ -246,9 +236,12 @@ module gl_banks (
     end
 
     // Return the read data four cycles after the accepted request
+    // A read accepted in cycle R passes the bank input register, the SRAM edge,
+    // the capture register and this register, so rd_data_valid is high in
+    // cycle R + 4, in request order.
     gl_ckgate u_read_data_gate (
         .clk  (clk),
-        .en   (read_valid3),
+        .en   (read_valid),
         .te   (scan_en),
         .gclk (read_data_clock)
     );
@@ -257,7 +250,7 @@ module gl_banks (
         if (!rst_n) begin
             rd_data <= 48'd0;
         end else begin
-            rd_data <= read_bank3[2] ? channel_b : channel_a;
+            rd_data <= read_bank[2] ? channel_b : channel_a;
         end
     end
 
@@ -265,7 +258,7 @@ module gl_banks (
         if (!rst_n) begin
             rd_data_valid <= 1'b0;
         end else begin
-            rd_data_valid <= read_valid3;
+            rd_data_valid <= read_valid;
         end
     end
 
