@@ -53,7 +53,7 @@
   "model": "model/gunnlod_model.py",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": null},
+  "flow": {"config": null, "sdc": ["constraints/gunnlod_core.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
