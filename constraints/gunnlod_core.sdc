@@ -15,6 +15,7 @@ if {$mode ni {func shift capture flow}} {
     error "gunnlod_core.sdc: unknown mode '$mode'"
 }
 set test [expr {$mode in {shift capture}}]
+set view [expr {[info exists ::env(CORE_VIEW)] && $::env(CORE_VIEW)}]
 puts "constraints: gunnlod_core, mode $mode"
 
 # Periods
@@ -31,10 +32,17 @@ if {!$test} {
     create_clock -name lk1_clk -period $link_period [get_ports lk1_clk]
     create_clock -name host_clk -period $host_period [get_ports host_clk]
     create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-    create_generated_clock -name out_clk -source [get_ports host_clk] -divide_by 1 [get_ports out_clk]
     set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
-    set_clock_uncertainty -setup 0.30 [get_clocks {lk0_clk lk1_clk host_clk out_clk}]
+    set_clock_uncertainty -setup 0.30 [get_clocks {lk0_clk lk1_clk host_clk}]
     set_clock_uncertainty -setup 3.0 [get_clocks ring_clk]
+}
+
+# Forwarded clock
+# The chip's timing views are written without it, so that they keep the
+# arc from host_clk to out_clk and the chip can generate out_clk at its pad.
+if {!$test && !$view} {
+    create_generated_clock -name out_clk -source [get_ports host_clk] -divide_by 1 [get_ports out_clk]
+    set_clock_uncertainty -setup 0.30 [get_clocks out_clk]
 }
 
 # Test clock
@@ -54,7 +62,7 @@ set_timing_derate -late 1.05
 # Test controls
 # test_mode selects the clock muxes and the reset bypass; scan_en selects the
 # scan path of every flip-flop and opens every clock gate. Each mode holds
-# them as the design review's mode table gives.
+# them at its own values.
 set_case_analysis [expr {$test ? 1 : 0}] [get_ports test_mode]
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
@@ -64,8 +72,12 @@ if {$mode eq "shift"} {
 
 # Drivers and loads
 # An input pad's p2c pin drives no harder than sg13g2_buf_2; an output pad's
-# c2p pin and its wire load each output with 80 fF.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# c2p pin and its wire load each output with 80 fF. The chip's timing views
+# are written with CORE_VIEW = 1 and no driving cell, since the chip's pads
+# drive the core's inputs themselves.
+if {!$view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.080 [all_outputs]
 
 # Link inputs
@@ -83,7 +95,7 @@ if {!$test} {
 # out_clk leaves through the same pad type as the data, so the data counts
 # from out_clk at the core's port.
 set link_outputs [get_ports {out_d[*] out_frame}]
-if {!$test} {
+if {!$test && !$view} {
     set_output_delay -clock out_clk -max 4.41 $link_outputs
     set_output_delay -clock out_clk -min -0.59 $link_outputs
 }

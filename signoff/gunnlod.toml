@@ -1,0 +1,71 @@
+# Gunnlod-EVB chip (gunnlod): sign-off configuration
+include = "signoff/gunnlod.limits.toml"
+design = "design.json"
+
+# Build folders of the chip's and the core's flows; -D chip=FOLDER judges another build
+[vars]
+chip = "build/chip"
+views = "build/core/views"
+io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
+
+[files]
+synth = "$chip/synth/gunnlod.v"
+def = "$chip/final.def"
+gds = "$chip/final.gds"
+
+# Pad cells' timing at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes: SIGNOFF_MODE selects each one's clocks, case analysis and budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/gunnlod.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gunnlod.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gunnlod.sdc"]
+
+# The hardened core and the SRAMs inside it
+[[macro]]
+name = "gunnlod_core"
+lef = "$views/gunnlod_core.lef"
+gds = "$views/gunnlod_core.gds"
+lib = { slow = "$views/gunnlod_core_slow.lib", typical = "$views/gunnlod_core_typ.lib", fast = "$views/gunnlod_core_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Board loads beyond the output pads' Liberty limit
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_ring_out/pad"]
+reason = "the board's 8 pF exceeds the pad's 2.63 pF max_capacitance; its delay tables reach 30 pF"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released in each domain of the core by its own gl_rstsync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives rst_n on core_clk and the core bypasses its reset synchronisers"
