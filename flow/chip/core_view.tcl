@@ -1,0 +1,38 @@
+# Core timing view of one corner
+
+set_thread_count $::env(THREADS)
+set corner $::env(CHIP_VIEW_CORNER)
+
+# Read the core and its views
+foreach lib $::env(CHIP_VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(CHIP_CORE_DB)
+set block [ord::get_db_block]
+
+# Read its constraints without the driving cells
+# A driving cell in the constraints would count into every input arc of
+# the view, and the chip's pads drive the core's inputs themselves.
+read_sdc $::env(CHIP_VIEW_SDC)
+source $::env(RC_FILE)
+
+# Estimate the wires
+# A core that is not yet placed gives arcs of its cells alone.
+set placed 0
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        incr placed
+    }
+}
+set total [llength [$block getInsts]]
+if {$placed == $total} {
+    estimate_parasitics -placement
+    puts "core_view: $corner, wires estimated from placement"
+} else {
+    puts "core_view: $corner, [expr {$total - $placed}] of $total instances unplaced, no wire estimate"
+}
+
+# Write the view
+file mkdir [file dirname $::env(CHIP_VIEW_LIB)]
+write_timing_model -library_name gunnlod_core_$corner -cell_name gunnlod_core $::env(CHIP_VIEW_LIB)
+puts "core_view: written $::env(CHIP_VIEW_LIB)"
