@@ -5,11 +5,25 @@ design = "designs/gunnlod_core.json"
 # Build folder of the core's flow; -D core=FOLDER judges another build
 [vars]
 core = "build/core"
+io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
 synth = "$core/synth/gunnlod_core.v"
 def = "$core/final.def"
 gds = "$core/final.gds"
+
+# Pad cells' views at each corner: the bench runs the core inside the chip's pad ring
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Modes: SIGNOFF_MODE selects each one's clocks, case analysis and budgets
 [[mode]]
