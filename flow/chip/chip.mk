@@ -8,15 +8,14 @@ export CHIP_DIR := $(CHIP)
 CHIP_CORE_DB ?= $(CORE)/place.odb
 export CHIP_CORE_DB
 export CHIP_CORE_LEF := $(CHIP)/core/gunnlod_core.lef
-CHIP_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
-CHIP_VIEW_SDC := $(CHIP)/core/gunnlod_core_views.sdc
+CHIP_CORNERS := slow fast typ
 CHIP_CORE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP)/core/gunnlod_core_$(corner).lib)
 TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(PLATFORM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib \
                  $(PLATFORM_DIR)/lib/$(SLICE_MACRO)_typ_1p20V_25C.lib
-CHIP_CORE_CELLS_slow_1p08V_125C := $(SLOW_LIB_FILES)
-CHIP_CORE_CELLS_fast_1p32V_m40C := $(FAST_LIB_FILES)
-CHIP_CORE_CELLS_typ_1p20V_25C := $(TYP_LIB_FILES)
+CHIP_CORE_CELLS_slow := $(SLOW_LIB_FILES)
+CHIP_CORE_CELLS_fast := $(FAST_LIB_FILES)
+CHIP_CORE_CELLS_typ  := $(TYP_LIB_FILES)
 
 # Chip views
 export CHIP_IO_LEF   := $(PLATFORM_DIR)/lef/sg13g2_io.lef
@@ -24,7 +23,7 @@ export CHIP_BOND_PAD := bondpad_70x70
 export CHIP_BOND_LEF := $(PLATFORM_DIR)/lef/$(CHIP_BOND_PAD).lef
 export CHIP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                         $(CHIP)/core/gunnlod_core_slow_1p08V_125C.lib
+                         $(CHIP)/core/gunnlod_core_slow.lib
 export CHIP_RTL_FILES := rtl/gunnlod.v
 export CHIP_SDC_FILE ?= constraints/gunnlod.sdc
 export CHIP_DONT_USE_CELLS := sg13g2_IOPad*
@@ -95,19 +94,15 @@ $(CHIP_CORE_LEF): $(CHIP)/stamp/core_lef
 	$(call run_layout,flow/chip/core_lef.tcl,core_lef)
 
 # Core timing views, one session a corner
-# The views' constraints leave out the driving cells, which would count
+# CORE_VIEW drops the core constraints' driving cells, which would count
 # into every input arc.
-$(CHIP_VIEW_SDC): $(SDC_FILE)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-
-$(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(CHIP_VIEW_SDC) flow/chip/core_view.tcl $(CHIP_COMMON) FORCE
+$(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(chip_settings) $(settings))
 
 $(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_CORNER = $*
 $(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIB = $@
 $(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIBS = $(CHIP_CORE_CELLS_$*)
-$(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_SDC = $(CHIP)/core/gunnlod_core_views.sdc
+$(CHIP)/core/gunnlod_core_%.lib: export CORE_VIEW = 1
 
 $(CHIP)/core/gunnlod_core_%.lib: $(CHIP)/stamp/core_view
 	$(call run_layout,flow/chip/core_view.tcl,core_view_$*)
@@ -118,7 +113,7 @@ mkdir -p $(CHIP)/synth $(CHIP)/logs
 $(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
 endef
 
-$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP)/core/gunnlod_core_slow_1p08V_125C.lib \
+$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP)/core/gunnlod_core_slow.lib \
                      tools/synth_chip.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
@@ -156,5 +151,7 @@ doc/images/chip_floorplan.png: $(CHIP)/place.odb flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
 # Early sign-off on the chip's netlist
-$(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v signoff/gunnlod.toml constraints/gunnlod.sdc
-	signoff run signoff/gunnlod.toml --early $< --out $(@D)
+# The core's views are this flow's own until the core flow writes them.
+$(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v $(CHIP_CORE_LEF) $(CHIP_CORE_LIBS) signoff/gunnlod.toml \
+                              $(CHIP_SDC_FILE)
+	signoff run signoff/gunnlod.toml --early $< -D views=$(CHIP)/core --out $(@D)

@@ -11,9 +11,13 @@ read_db $::env(CHIP_CORE_DB)
 set block [ord::get_db_block]
 
 # Read its constraints without the driving cells
-# A driving cell in the constraints would count into every input arc of
-# the view, and the chip's pads drive the core's inputs themselves.
-read_sdc $::env(CHIP_VIEW_SDC)
+# With CORE_VIEW set, the core's constraints leave out the driving cells,
+# which would count into every input arc of the view; the chip's pads
+# drive the core's inputs themselves.
+if {![info exists ::env(CORE_VIEW)] || !$::env(CORE_VIEW)} {
+    error "core_view: CORE_VIEW must be 1"
+}
+read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 
 # Estimate the wires
