@@ -1,0 +1,27 @@
+# Tool commands
+
+# Tools and their versions
+SYNTHESIS := gatesyn
+ROUTER    := laypnr
+VIEWER    := openroad
+
+# Synthesis
+# The script reads its settings from the environment (flow/common.mk).
+define run_synthesis
+mkdir -p $(CORE)/synth $(CORE)/logs
+$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(CORE)/logs/1_synth.log | awk '/^(synth|Note: \[FLOW-04[0-2]\]|ERROR|Error)/ {print; fflush()}'
+endef
+
+# Layout stage: script, log name
+# The router runs the OpenROAD scripts of flow/core with a pinned thread count.
+define run_layout
+mkdir -p $(CORE)/logs $(CORE)/reports
+$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(CORE)/logs/$(2).log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
+endef
+
+# Picture of a DEF: script
+# The viewer draws only with its window, which stays off screen; the script exits.
+define run_viewer
+mkdir -p $(CORE)/logs
+QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(CORE)/logs/image.log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
+endef
