@@ -1,0 +1,27 @@
+# Core picture
+
+set core_dir $::env(CORE_DIR)
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "doc/images/core_place.png"}]
+
+# Read the layout as DEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $core_dir/$stage.def
+puts "image: read $core_dir/$stage.def"
+
+# Show cells, macros and pins, no grid or wires
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+
+# Save the picture
+save_image -width 1200 $image
+exit
+puts "image: written $image"

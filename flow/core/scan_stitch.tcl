@@ -1,0 +1,185 @@
+# Scan stitch by location
+
+# Sourced by the placement stage once the cells have places. Chain k enters
+# on lk0_d[k] (lk1_d[k-6] from k = 6) and leaves on out_d[k] through a mux on
+# scan_en in front of the port's driver.
+set chain_count $::env(SCAN_CHAINS)
+set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+set mux_master [[ord::get_db] findMaster $::env(SCAN_MUX_CELL)]
+set tie_master [[ord::get_db] findMaster $::env(SCAN_TIE_CELL)]
+set scan_enable [$block findNet scan_en]
+
+# Find the clock root of a flop
+# Walk up through clock gates and buffers to a port or a test-mode clock mux.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            error "scan: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *slgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match *buf* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+}
+
+# Collect the scan flops by domain
+# Domains run west to east in the chain: links, ring, core, host.
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    set rank 3
+    foreach key {lk0 lk1 ring core host} order {0 1 2 3 4} {
+        if {[string match *$key* $root]} {
+            set rank $order
+        }
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $root $rank $x $y]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+    error "scan: only $flop_count scan flops"
+}
+set domains {}
+foreach flop $flops {
+    dict incr domains [lindex $flop 1]
+}
+dict for {root count} $domains {
+    puts "scan: domain $root, $count flops"
+}
+
+# Cut the die into bands of equal flop count
+# Bands run north to south for chains 7 down to 0, so each chain meets its
+# output pin in the east pins' order.
+set flops [lsort -real -decreasing -index 4 $flops]
+set per_chain [expr {double($flop_count) / $chain_count}]
+set column_width [expr {40 * $dbu}]
+for {set band 0} {$band < $chain_count} {incr band} {
+    set chain [expr {$chain_count - 1 - $band}]
+    set first [expr {round($band * $per_chain)}]
+    set last [expr {round(($band + 1) * $per_chain) - 1}]
+    set members [lrange $flops $first $last]
+
+    # Order by domain, then in columns up and down
+    set keyed {}
+    foreach flop $members {
+        lassign $flop inst root rank x y
+        set column [expr {$x / $column_width}]
+        set along [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $rank $column $along $flop]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set order {}
+    foreach entry $keyed {
+        lappend order [lindex $entry 3]
+    }
+
+    # Keep synchroniser first stages off the chain's end
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match *stage1* [[lindex $order $end 0] getName]]} {
+        incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+        set moved [lindex $order $end]
+        set order [lreplace $order $end $end]
+        lappend order $moved
+    }
+    set chains($chain) $order
+}
+
+# Stitch each chain
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set input_port [expr {$chain < 6 ? "lk0_d\[$chain\]" : "lk1_d\[[expr {$chain - 6}]\]"}]
+    set output_port "out_d\[$chain\]"
+    set previous_net [[$block findBTerm $input_port] getNet]
+    set previous_root ""
+    set previous_clock ""
+    set previous_place {}
+    set index 0
+    foreach flop $chains($chain) {
+        lassign $flop inst root rank x y
+
+        # Put a lockup latch where the chain changes domain
+        # The latch opens while the launching clock is low, so the next
+        # domain takes the bit half a cycle late whatever their skew.
+        if {$previous_root ne "" && $root ne $previous_root} {
+            set name "scan_lockup_${chain}_$index"
+            set latch [odb::dbInst_create $block $lockup_master $name]
+            set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+            set latch_out [odb::dbNet_create $block "${name}_q"]
+            set tie_out [odb::dbNet_create $block "${name}_high"]
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect $previous_clock
+            [$latch findITerm RESET_B] connect $tie_out
+            [$tie findITerm L_HI] connect $tie_out
+            [$latch findITerm Q] connect $latch_out
+            lassign $previous_place px py
+            $latch setLocation [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
+            $latch setPlacementStatus PLACED
+            $tie setLocation [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
+            $tie setPlacementStatus PLACED
+            set previous_net $latch_out
+            incr lockups
+        }
+
+        # Chain the flop
+        set scan_in [$inst findITerm SCD]
+        $scan_in disconnect
+        $scan_in connect $previous_net
+        set previous_net [[$inst findITerm Q] getNet]
+        set previous_root $root
+        set previous_clock [[$inst findITerm CLK] getNet]
+        set previous_place [list $x $y]
+        incr index
+    }
+
+    # Put the scan-out mux in front of the port's driver
+    set port [$block findBTerm $output_port]
+    set port_net [$port getNet]
+    set function_net [odb::dbNet_create $block "scan_function_$chain"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $function_net
+    }
+    set mux [odb::dbInst_create $block $mux_master "scan_out_mux_$chain"]
+    [$mux findITerm A0] connect $function_net
+    [$mux findITerm A1] connect $previous_net
+    [$mux findITerm S] connect $scan_enable
+    [$mux findITerm X] connect $port_net
+    set pin_box [$port getBBox]
+    set pin_x [expr {[$pin_box xMin] - 20 * $dbu}]
+    $mux setLocation [expr {min($pin_x, [[$block getCoreArea] xMax] - [[$mux getMaster] getWidth])}] [$pin_box yMin]
+    $mux setPlacementStatus PLACED
+
+    set tail [lindex $chains($chain) end 0]
+    puts "scan: chain $chain from $input_port to $output_port, [llength $chains($chain)] flops, ends at [$tail getName]"
+}
+puts "scan: $chain_count chains stitched, $lockups lockup latches"
+
+# Join the new cells' supplies
+global_connect
