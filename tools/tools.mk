@@ -14,9 +14,10 @@ endef
 
 # Layout stage: script, log name
 # The router runs the OpenROAD scripts of flow/core with a pinned thread count.
+layout = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 define run_layout
 mkdir -p $(CORE)/logs $(CORE)/reports
-$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(CORE)/logs/$(2).log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
+$(layout) $(1) 2>&1 | tee $(CORE)/logs/$(2).log | awk '/^([a-z_]+: |\[ERROR|Error)|passed, [0-9]+ failed$$/ {print; fflush()}'
 endef
 
 # Picture of a DEF: script
