@@ -36,6 +36,7 @@ export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 \
 
 # Floorplan
 export CORE_UTILISATION := 56
+export PLACED_UTILISATION_MAX := 62
 export CORE_SIDE        ?=
 export CORE_MARGIN_X    := 7.68
 export CORE_MARGIN_Y    := 7.56
