@@ -1,17 +1,16 @@
 # Core timing constraints
 
 # Select the mode
-# Sign-off sets SIGNOFF_MODE to func, shift or capture. Without it the flow
-# variant applies: func timing with scan_en left free, so that repair sees the
-# scan shift paths.
+# Sign-off sets SIGNOFF_MODE to func, shift or capture; the flow takes func
+# when it is unset.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
-    set mode flow
+    set mode func
 }
-if {$mode ni {func shift capture flow}} {
+if {$mode ni {func shift capture}} {
     error "gunnlod_core.sdc: unknown mode '$mode'"
 }
 set test [expr {$mode in {shift capture}}]
@@ -64,11 +63,7 @@ set_timing_derate -late 1.05
 # scan path of every flip-flop and opens every clock gate. Each mode holds
 # them at its own values.
 set_case_analysis [expr {$test ? 1 : 0}] [get_ports test_mode]
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode in {func capture}} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # Drivers and loads
 # An input pad's p2c pin drives no harder than sg13g2_buf_2; an output pad's
@@ -229,21 +224,40 @@ if {!$test} {
     set_max_delay -ignore_clock_latency $core_period -from $reset_sources -to $alive_pins
     set_false_path -hold -from $reset_sources -to $alive_pins
 
+    # Scan chain entries
+    # The scan flip-flops' SCD checks hold whatever scan_en is, so func
+    # timing covers the chains and repair fixes their hold. Outside shift a
+    # chain carries no data, so where it enters from a link data pin its path
+    # is bounded by the shortest period and has no hold check.
+    # The bound names the chains' first SCD pins alone, through the input
+    # buffers, so that the link pins keep their input delays as the only
+    # constraint on their data paths.
+    if {[llength [get_pins -quiet */SCD]]} {
+        set scan_heads {}
+        set nets [get_nets {lk0_d[*] lk1_d[0] lk1_d[1]}]
+        while {[llength $nets]} {
+            set next {}
+            foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $pin lib_pin_name] eq "SCD"} {
+                    lappend scan_heads $pin
+                } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                    lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+            }
+            set nets $next
+        }
+        set_max_delay -ignore_clock_latency $core_period -to $scan_heads
+        set_false_path -hold -to $scan_heads
+    }
+
     # Scan lockup latches
-    # A lockup latch joins two domains in a scan chain. Outside shift the
-    # chain carries no data, so its path is bounded by the shortest period.
+    # A lockup latch joins two domains in a chain and carries no data outside
+    # shift, so its path is bounded by the shortest period and has no hold
+    # check.
     set lockups [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
     if {[llength $lockups]} {
         set_max_delay -ignore_clock_latency $core_period -from $lockups
         set_false_path -hold -from $lockups
     }
-}
-
-# Scan enable in the flow
-# The flow variant leaves scan_en free so that shift paths get hold repair.
-# scan_en is static within each test mode and settles within one 40 ns test
-# cycle, so one core period bounds its tree and it has no hold check.
-if {$mode eq "flow"} {
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
 }

@@ -137,6 +137,11 @@ modes = ["shift", "capture"]
 reason = "in test mode the tester drives rst_n on core_clk and the reset synchronisers are bypassed"
 
 # Scan: swapped and stitched in the layout flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one where a chain changes clock domain, open while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 stage = "layout"
