@@ -15,28 +15,25 @@ if {$mode ni {func shift capture}} {
 set test [expr {$mode in {shift capture}}]
 puts "constraints: gunnlod, mode $mode"
 
-# Periods
-# The tester runs every clock pin at 25 MHz in test mode. Inside the core the
-# kit muxes then put every domain on core_clk, which the core's own test
-# modes time; here each clock pin keeps the arcs of the core's view.
-if {$test} {
-    set core_period 40.0
-    set link_period 40.0
-    set host_period 40.0
-    set ring_period 40.0
-} else {
-    set core_period 8.51
-    set link_period 10.0
-    set host_period 10.0
-    set ring_period 100.0
+# Functional clocks
+if {!$test} {
+    create_clock -name core_clk -period 8.51 [get_ports core_clk]
+    create_clock -name lk0_clk -period 10.0 [get_ports lk0_clk]
+    create_clock -name lk1_clk -period 10.0 [get_ports lk1_clk]
+    create_clock -name host_clk -period 10.0 [get_ports host_clk]
+    create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 }
 
-# Clocks
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name lk0_clk -period $link_period [get_ports lk0_clk]
-create_clock -name lk1_clk -period $link_period [get_ports lk1_clk]
-create_clock -name host_clk -period $host_period [get_ports host_clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+# Test clock
+# The tester drives every clock pin with its 25 MHz clock. Inside the core
+# the kit muxes then put every domain on core_clk, which the core's own test
+# modes time; here each clock pin keeps the arcs of the core's view, all on
+# one clock.
+if {$test} {
+    create_clock -name core_clk -period 40.0 [get_ports {core_clk lk0_clk lk1_clk host_clk ring_clk}]
+}
+
+# Forwarded clock
 create_generated_clock -name out_clk -source [get_ports host_clk] -divide_by 1 [get_ports out_clk]
 
 # Uncertainty
@@ -106,6 +103,6 @@ if {$test} {
 # through its own synchroniser, so the path to the core's pin is bounded by
 # the shortest period and has no removal check.
 if {!$test} {
-    set_max_delay -ignore_clock_latency $core_period -to [get_pins u_core/rst_n]
+    set_max_delay -ignore_clock_latency 8.51 -to [get_pins u_core/rst_n]
     set_false_path -hold -to [get_pins u_core/rst_n]
 }

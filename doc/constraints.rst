@@ -16,8 +16,9 @@ mode       test_mode    scan_en     core_clk   other clocks
 =========  ===========  ==========  =========  ====================================
 func       0            0           8.51 ns    lk0_clk, lk1_clk, host_clk 10 ns;
                                                ring_clk 100 ns; out_clk generated
-shift      1            1           40 ns      none in the core; 40 ns at the chip
-capture    1            0           40 ns      none in the core; 40 ns at the chip
+shift      1            1           40 ns      none; at the chip core_clk on every
+                                               clock pin
+capture    1            0           40 ns      as shift
 =========  ===========  ==========  =========  ====================================
 
 Both pins are held by case analysis in every sign-off mode. In test mode the
@@ -26,9 +27,10 @@ shift and capture modes have ``core_clk`` as their only clock, and
 ``out_clk`` is generated from it. Former crossings are then paths of one
 clock with their hold checks, and get no exception.
 
-The chip's Liberty view of the core is written in func mode. The chip's test
-modes therefore define all five clock pins at 40 ns, so that every arc of the
-view stays timed; the core's own test modes time what lies behind the pins.
+The chip's Liberty view of the core is written in func mode. In the chip's
+test modes the tester drives all five clock pins with one 40 ns clock,
+``core_clk``, so that every arc of the view stays timed within one clock; the
+core's own test modes time what lies behind the pins.
 
 Mode of the flow
 ~~~~~~~~~~~~~~~~
@@ -186,7 +188,8 @@ func. Each lockup latch is listed as an allowed latch.
 
 The chip sees the crossings only as the core's view gives them. Its one
 exception bounds ``rst_n`` at the core's pin by one core period, with no hold
-check.
+check, and its crossing entry is of scheme ``other``, since the reset
+synchronisers lie inside the core.
 
 Runs
 ----
@@ -202,8 +205,9 @@ core ``--early``, same checks                    flow's placed core,     PARTIAL
                                                                          exceptions
 core ``--only crossings``                        core, synthesized       PASS, 15 items
 core ``--only crossings``                        flow's placed core      FAIL, 2 items
-chip ``--early`` with core views written from    ``rtl/gunnlod.v``       PARTIAL, all
-the synthesized core                                                     pass
+chip ``--early`` with the flow's views of the     flow's chip netlist     PARTIAL, all
+placed core                                                              pass
+chip ``--only crossings``, same views             flow's placed chip      PASS, 7 items
 core and chip ``--only bench``                   RTL                     PASS
 ===============================================  ======================  ==============
 
@@ -214,5 +218,4 @@ scan lockup latch as well as its second stage (``u_clkrst/u_rst_ring`` and
 ``u_lrx1/u_fifo/u_sync_read_alive``). The chain must leave a synchroniser's
 first stage only into another scan flip-flop.
 
-Not run yet: slack, clocks and electrical (they need the routed layouts),
-and the chip against the flow's own views of the core.
+Not run yet: slack, clocks and electrical, which need the routed layouts.

@@ -1,6 +1,7 @@
 # Gunnlod-EVB chip (gunnlod): sign-off configuration
 include = "signoff/gunnlod.limits.toml"
 design = "design.json"
+cells = 56                         # planned: 55 pads and the hardened core
 
 # Build folders of the chip's and the core's flows; -D chip=FOLDER judges another build
 [vars]
@@ -12,6 +13,16 @@ io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 synth = "$chip/synth/gunnlod.v"
 def = "$chip/final.def"
 gds = "$chip/final.gds"
+
+# Kit views with the pad ring's cells: pads, corners and fillers
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # Pad cells' timing at each corner
 [[corner]]
@@ -49,6 +60,12 @@ lib = { slow = "$views/gunnlod_core_slow.lib", typical = "$views/gunnlod_core_ty
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Bond pads over the pad cells, from the flow's platform
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -58,14 +75,8 @@ name = ["u_pad_out_*/pad", "u_pad_ring_out/pad"]
 reason = "the board's 8 pF exceeds the pad's 2.63 pF max_capacitance; its delay tables reach 30 pF"
 
 # Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, released in each domain of the core by its own gl_rstsync"
-
+# The reset synchronisers lie inside the hardened core and are judged there.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the tester drives rst_n on core_clk and the core bypasses its reset synchronisers"
+reason = "asynchronous reset pin into the core, released in each domain by the core's own gl_rstsync; in test mode the tester drives it on core_clk"
