@@ -219,10 +219,11 @@ if {!$test} {
     # Each u_sync_*_alive takes another domain's synchronised reset as its
     # clear and releases it in two stages of its own clock, so that path is
     # bounded by the shortest period and has no removal check.
-    set reset_sources [get_cells u_clkrst/u_rst_*/stage2*]
-    set alive_pins [get_pins */u_sync_*_alive/stage*/RESET_B]
-    set_max_delay -ignore_clock_latency $core_period -from $reset_sources -to $alive_pins
-    set_false_path -hold -from $reset_sources -to $alive_pins
+    # Synthesis matches one level of the name for each *, so both depths are
+    # named.
+    set alive_pins [get_pins {*/u_sync_*_alive/stage*/RESET_B */*/u_sync_*_alive/stage*/RESET_B}]
+    set_max_delay -ignore_clock_latency $core_period -to $alive_pins
+    set_false_path -hold -to $alive_pins
 
     # Scan chain entries
     # The scan flip-flops' SCD checks hold whatever scan_en is, so func
