@@ -131,8 +131,8 @@ Crossings
 
 Every crossing has ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold`` in func, and none has a clock group or a plain false
-path. Other crossings take one destination period as
-their bound, the upper limit that the plan allows.
+path. A crossing other than a Gray code is bounded by one destination period,
+the upper limit that the plan allows.
 
 A Gray code is bounded more tightly. With a bound of one destination period,
 a pointer from ``core_clk`` (8.51 ns) into a 10 ns clock can have bit 0 land
@@ -142,25 +142,24 @@ must land before any bit of the next, so the bound is the shorter of the two
 periods less 1.0 ns for the skew of the launch and capture clocks:
 8.51 - 1.0 = 7.51 ns for every Gray pointer and Gray count here.
 
-==================================  ==============  =========  ===============  ========
-registers (from)                    clocks          bound      scheme           to
-==================================  ==============  =========  ===============  ========
-``u_lrx*/u_fifo/write_gray``        lkN to core     7.51 ns    synchroniser     u_sync_wptr
-``u_lrx*/u_fifo/read_gray``         core to lkN     7.51 ns    synchroniser     u_sync_rptr
-``u_lrx*/frame_err_gray``,          lkN to core     7.51 ns    synchroniser     u_sync_frame_err,
-``u_lrx*/overrun_gray``                                                         u_sync_overrun
-``u_framer/u_records/write_gray``   core to host    7.51 ns    synchroniser     u_sync_wptr
-``u_framer/u_records/read_gray``    host to core    7.51 ns    synchroniser     u_sync_rptr
-``u_lrx*/u_fifo/storage``           lkN to core     8.51 ns    qualified        head readers
-``u_framer/u_records/storage``      core to host    10.0 ns    qualified        head readers
-``u_ring/load_toggle``              ring to core    8.51 ns    synchroniser     u_sync_load
-``u_ring/acknowledge``              core to ring    100 ns     synchroniser     u_sync_ack
-``u_ring/shadow``                   ring to core    8.51 ns    qualified        configuration
-``u_ring/holding``                  core to ring    100 ns     qualified        shift register
-``rst_n`` (port)                    to every domain 8.51 ns    reset (func)     gl_rstsync
-``u_clkrst/u_rst_*/stage2``         each domain to  8.51 ns    reset (func)     u_sync_*_alive
-                                    the others
-==================================  ==============  =========  ===============  ========
+=================================  ====================  =======  ============  ====================
+registers (from)                   clocks                bound    scheme        to
+=================================  ====================  =======  ============  ====================
+``u_lrx*/u_fifo/write_gray``       lkN to core           7.51 ns  synchroniser  ``u_sync_wptr``
+``u_lrx*/u_fifo/read_gray``        core to lkN           7.51 ns  synchroniser  ``u_sync_rptr``
+``u_lrx*/frame_err_gray``          lkN to core           7.51 ns  synchroniser  ``u_sync_frame_err``
+``u_lrx*/overrun_gray``            lkN to core           7.51 ns  synchroniser  ``u_sync_overrun``
+``u_framer/u_records/write_gray``  core to host          7.51 ns  synchroniser  ``u_sync_wptr``
+``u_framer/u_records/read_gray``   host to core          7.51 ns  synchroniser  ``u_sync_rptr``
+``u_lrx*/u_fifo/storage``          lkN to core           8.51 ns  qualified     the head's readers
+``u_framer/u_records/storage``     core to host          10.0 ns  qualified     the head's readers
+``u_ring/load_toggle``             ring to core          8.51 ns  synchroniser  ``u_sync_load``
+``u_ring/acknowledge``             core to ring          100 ns   synchroniser  ``u_sync_ack``
+``u_ring/shadow``                  ring to core          8.51 ns  qualified     ``configuration``
+``u_ring/holding``                 core to ring          100 ns   qualified     ``shift_register``
+``rst_n`` (port)                   every domain          8.51 ns  reset (func)  each ``gl_rstsync``
+``u_clkrst/u_rst_*/stage2``        one domain to others  8.51 ns  reset (func)  ``u_sync_*_alive``
+=================================  ====================  =======  ============  ====================
 
 The reasons:
 
@@ -194,28 +193,27 @@ synchronisers lie inside the core.
 Runs
 ----
 
-===============================================  ======================  ==============
-run                                              netlist                 result
-===============================================  ======================  ==============
-core ``--early``: sdc, constrained, exceptions   core, synthesized       PARTIAL, all
-in func, shift, capture at 3 corners                                     pass; 28
-                                                                         exceptions
-core ``--early``, same checks                    flow's placed core,     PARTIAL, all
-                                                 chains stitched         pass; 32
-                                                                         exceptions
-core ``--only crossings``                        core, synthesized       PASS, 15 items
-core ``--only crossings``                        flow's placed core      FAIL, 2 items
-chip ``--early`` with the flow's views of the     flow's chip netlist     PARTIAL, all
-placed core                                                              pass
-chip ``--only crossings``, same views             flow's placed chip      PASS, 7 items
-core and chip ``--only bench``                   RTL                     PASS
-===============================================  ======================  ==============
+===================================================================  ===================================  ================================
+run                                                                  netlist                              result
+===================================================================  ===================================  ================================
+core ``--early`` (sdc, constrained, exceptions; 3 modes, 3 corners)  synthesized core                     PARTIAL; all pass, 28 exceptions
+core ``--early``                                                     flow's placed core, chains stitched  PARTIAL; all pass, 32 exceptions
+core ``--only crossings``                                            synthesized core                     PASS, 15 items
+core ``--only crossings``                                            flow's placed core                   FAIL, 2 of 13 items
+chip ``--early`` with the flow's views of the placed core            flow's chip netlist                  PARTIAL; all pass
+chip ``--only crossings``, same views                                flow's placed chip                   PASS, 7 items
+core and chip ``--only bench``                                       RTL                                  PASS
+===================================================================  ===================================  ================================
 
-In every mode of both runs on the core, each path between two clocks is in
-the path delay group, so no crossing is timed as a path of one clock. The
-placed core fails crossings at two synchronisers whose first stage drives a
-scan lockup latch as well as its second stage (``u_clkrst/u_rst_ring`` and
-``u_lrx1/u_fifo/u_sync_read_alive``). The chain must leave a synchroniser's
-first stage only into another scan flip-flop.
+In func on both core netlists, ``report_checks`` between each pair of clocks
+finds every path in the path delay group, so no crossing is left to the
+clocks' edges. The placed core fails crossings at two synchronisers whose
+first stage drives a scan lockup latch as well as its second stage
+(``u_clkrst/u_rst_ring`` and ``u_lrx1/u_fifo/u_sync_read_alive``). A chain
+may leave a synchroniser's first stage only into another scan flip-flop.
+
+Synthesis matches each ``*`` of a name to one level only, where the layout's
+timer matches any depth, so the SDC names nested cells at each depth that
+they have.
 
 Not run yet: slack, clocks and electrical, which need the routed layouts.
