@@ -80,3 +80,9 @@ reason = "the board's 8 pF exceeds the pad's 2.63 pF max_capacitance; its delay 
 scheme = "other"
 from = ["rst_n"]
 reason = "asynchronous reset pin into the core, released in each domain by the core's own gl_rstsync; in test mode the tester drives it on core_clk"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "gl_banks"
+text = ["end else if (write_late && lat_viol != 8'hff) begin"]
+reason = "the scatter-latency violation count steps only on a write over 4 cycles, and the fixed 3-cycle write pipe makes none; every run checks lat_viol = 0"

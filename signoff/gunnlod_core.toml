@@ -146,3 +146,9 @@ reason = "scan lockup latches, one where a chain changes clock domain, open whil
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and scan-out muxes are added by the layout flow; scan_en = 0 is functional mode"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "gl_banks"
+text = ["end else if (write_late && lat_viol != 8'hff) begin"]
+reason = "the scatter-latency violation count steps only on a write over 4 cycles, and the fixed 3-cycle write pipe makes none; every run checks lat_viol = 0"
