@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-netlist=
+netlists=()
 rtl_dir=rtl
 out=build/xcheck
 seed=1
@@ -13,11 +13,11 @@ pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 # Read the options
 while [ $# -gt 0 ]; do
     case $1 in
-        --netlist) netlist=$2; shift 2 ;;
+        --netlist) netlists+=("$2"); shift 2 ;;
         --rtl) rtl_dir=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
-        *) echo "usage: scripts/xcheck.sh [--netlist FILE] [--rtl DIR] [--out DIR] [--seed N]"; exit 1 ;;
+        *) echo "usage: scripts/xcheck.sh [--netlist FILE]... [--rtl DIR] [--out DIR] [--seed N]"; exit 1 ;;
     esac
 done
 
@@ -38,13 +38,13 @@ for model in "${kit_models[@]}"; do
     echo "$model" >> "$file_list"
 done
 
-if [ -n "$netlist" ]; then
+if [ ${#netlists[@]} -gt 0 ]; then
     kind=netlist
     name=netlist
-    echo "$netlist" >> "$file_list"
+    printf '%s\n' "${netlists[@]}" >> "$file_list"
 
-    # Add the pad ring when the netlist is the core alone
-    if ! grep -q -E '^module gunnlod *\(' "$netlist"; then
+    # Add the pad ring when the netlists hold the core alone
+    if ! grep -q -E '^module gunnlod *\(' "${netlists[@]}"; then
         echo "$rtl_dir/gunnlod.v" >> "$file_list"
     fi
 else
