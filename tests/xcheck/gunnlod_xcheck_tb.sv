@@ -70,7 +70,7 @@ module gunnlod_xcheck_tb;
     bit    in_reset;
     bit    checking;
     int    unknowns;
-    int    idle_faults;
+    int    other_faults;
     int    headers;
     int    events;
     int    ring_bits_known;
@@ -78,9 +78,9 @@ module gunnlod_xcheck_tb;
 
     // Note a fault
     function automatic void fault(input string reason);
-        if (unknowns + idle_faults == 0)
+        if (unknowns + other_faults == 0)
             first_fault = reason;
-        if (unknowns + idle_faults < 20)
+        if (unknowns + other_faults < 20)
             $display("FAULT at %0.1f ns: %s", $realtime, reason);
     endfunction
 
@@ -159,7 +159,7 @@ module gunnlod_xcheck_tb;
     always @(posedge core_clk) begin
         if (in_reset && $realtime > POWER_NS + 1.0 && (out_frame !== 1'b0 || out_d !== 12'd0)) begin
             fault($sformatf("output link not idle in reset: out_frame %b out_d %b", out_frame, out_d));
-            idle_faults++;
+            other_faults++;
         end
     end
 
@@ -311,17 +311,17 @@ module gunnlod_xcheck_tb;
         // Judge the run
         $display("%0d headers and %0d events received, %0d of 128 status bits known",
                  headers, events, ring_bits_known);
-        $display("%0d unknown outputs after reset, %0d output faults in reset", unknowns, idle_faults);
+        $display("%0d unknown outputs after reset, %0d output faults in reset", unknowns, other_faults);
         if (ring_bits_known != 128) begin
             fault($sformatf("%0d of 128 status bits known", ring_bits_known));
-            idle_faults++;
+            other_faults++;
         end
         if (headers < MIN_HEADERS || events < MIN_EVENTS) begin
             fault($sformatf("too little traffic came out: %0d headers (at least %0d), %0d events (at least %0d)",
                             headers, MIN_HEADERS, events, MIN_EVENTS));
-            idle_faults++;
+            other_faults++;
         end
-        if (unknowns + idle_faults > 0) begin
+        if (unknowns + other_faults > 0) begin
             $display("XCHECK FAIL %s", first_fault);
             $error("four-state reset check failed");
             $fatal(1);
