@@ -53,7 +53,7 @@ module gl_coinc (
     // Successor test without a carry chain
     // b + 1 flips a run of low bits of b, ones to zeros and the bit above to one.
     // The run must end inside the word, so all ones followed by zero is not a step.
-    function one_step_12;
+    function automatic one_step_12;
         input [11:0] value_a;
         input [11:0] value_b;
         reg   [11:0] flipped;
@@ -63,7 +63,7 @@ module gl_coinc (
         end
     endfunction
 
-    function one_step_10;
+    function automatic one_step_10;
         input [9:0] value_a;
         input [9:0] value_b;
         reg   [9:0] flipped;
@@ -76,7 +76,7 @@ module gl_coinc (
     // Time distance within a window
     // The coarse parts are equal or one apart (coarse time wraps), so only the
     // fine parts need a subtractor, and no carry runs through all 22 bits.
-    function near_in_time;
+    function automatic near_in_time;
         input [21:0] time_a;
         input [21:0] time_b;
         input [9:0]  limit;
@@ -103,7 +103,7 @@ module gl_coinc (
 
     // Channel distance of one at most
     // Channels do not wrap, so 0 and 1023 are far apart.
-    function adjacent_channel;
+    function automatic adjacent_channel;
         input [9:0] channel_a;
         input [9:0] channel_b;
         begin

@@ -57,7 +57,7 @@ module gl_hist #(
     integer     lane_index;
 
     // Find a position's last group in a select
-    function last_of;
+    function automatic last_of;
         input [4*GROUPS-1:0] select;
         begin
             last_of = select[GROUPS-1] | select[2*GROUPS-1] | select[3*GROUPS-1] | select[4*GROUPS-1];

@@ -153,7 +153,7 @@ module gl_merge (
     // Step a saturating status counter
     // A clear keeps the event of its own cycle, because the snapshot has
     // already taken the value before it.
-    function [11:0] counter_next;
+    function automatic [11:0] counter_next;
         input [11:0] value;
         input        event_seen;
         input        clear;
@@ -169,7 +169,7 @@ module gl_merge (
     endfunction
 
     // Tell whether time a comes before time b, modulo 4096
-    function earlier;
+    function automatic earlier;
         input [11:0] a;
         input [11:0] b;
         begin
@@ -178,7 +178,7 @@ module gl_merge (
     endfunction
 
     // Tell whether time a lies four or more slices after time b
-    function far_ahead;
+    function automatic far_ahead;
         input [11:0] a;
         input [11:0] b;
         begin
