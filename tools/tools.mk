@@ -21,8 +21,9 @@ $(layout) $(1) 2>&1 | tee $(CORE)/logs/$(2).log | awk '/^([a-z_]+: |\[ERROR|Erro
 endef
 
 # Picture of a DEF: script
-# The viewer draws only with its window, which stays off screen; the script exits.
+# The viewer draws only with its window, which stays off screen. The window
+# outlives a failing script, so a time limit ends it.
 define run_viewer
 mkdir -p $(CORE)/logs
-QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(CORE)/logs/image.log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
+QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(CORE)/logs/image.log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
 endef
