@@ -22,6 +22,14 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 
 # Save the picture
-save_image -width 1200 $image
-exit
+# The viewer writes only to a full path.
+file delete $image
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -resolution [expr {[lindex $area 2] / 1000}] [file normalize $image]
+if {![file exists $image]} {
+    error "image: $image was not written"
+}
 puts "image: written $image"
+exit
