@@ -277,6 +277,7 @@ proc clock_root {net} {
 set chains 0
 set lengths {}
 set unguarded 0
+set first_stage_exits 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
     set input [expr {$chain < 6 ? "lk0_d\[$chain\]" : "lk1_d\[[expr {$chain - 6}]\]"}]
     set output "out_d\[$chain\]"
@@ -294,6 +295,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         set inst [[lindex $next 0] getInst]
         set pin [[[lindex $next 0] getMTerm] getName]
+        if {$pin ne "SCD" && [string match *stage1* $last]} {
+            incr first_stage_exits
+            puts "check: chain $chain leaves a domain at the synchroniser first stage $last"
+        }
         if {$pin eq "A1"} {
             set reached [port_of [[$inst findITerm X] getNet]]
             break
@@ -318,13 +323,13 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         set net [[$inst findITerm Q] getNet]
     }
-    set ends_ok [expr {$last ne "" && ![string match *stage1* $last]}]
-    verdict [expr {$reached eq $output && $ends_ok}] "chain $chain runs from $input to $output over $length flops"
+    verdict [expr {$reached eq $output}] "chain $chain runs from $input to $output over $length flops"
     if {$reached eq $output} {
         incr chains
         lappend lengths $length
     }
 }
+verdict [expr {$first_stage_exits == 0}] "no chain leaves a domain at a synchroniser first stage ($first_stage_exits)"
 verdict [expr {$unguarded == 0}] "a lockup latch at every change of clock domain ($unguarded missing)"
 set unchained 0
 dict for {name on_chain} $flops {

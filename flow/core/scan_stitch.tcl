@@ -98,15 +98,27 @@ for {set band 0} {$band < $chain_count} {incr band} {
         lappend order [lindex $entry 3]
     }
 
-    # Keep synchroniser first stages off the chain's end
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match *stage1* [[lindex $order $end 0] getName]]} {
-        incr end -1
-    }
-    if {$end < [llength $order] - 1} {
-        set moved [lindex $order $end]
-        set order [lreplace $order $end $end]
-        lappend order $moved
+    # Keep synchroniser first stages off the end of each domain's run
+    # The last flop of a run drives a lockup latch or the scan-out mux, and a
+    # first stage must feed nothing but its second stage and the chain inside
+    # its own domain.
+    set count [llength $order]
+    for {set index 0} {$index < $count} {incr index} {
+        set run_ends [expr {$index == $count - 1 || [lindex $order $index 1] ne [lindex $order [expr {$index + 1}] 1]}]
+        if {!$run_ends || ![string match *stage1* [[lindex $order $index 0] getName]]} {
+            continue
+        }
+        set other [expr {$index - 1}]
+        while {$other >= 0 && [lindex $order $other 1] eq [lindex $order $index 1] &&
+               [string match *stage1* [[lindex $order $other 0] getName]]} {
+            incr other -1
+        }
+        if {$other < 0 || [lindex $order $other 1] ne [lindex $order $index 1]} {
+            error "scan: chain $chain has a domain run of first stages only"
+        }
+        set moved [lindex $order $other]
+        lset order $other [lindex $order $index]
+        lset order $index $moved
     }
     set chains($chain) $order
 }
