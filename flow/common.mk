@@ -60,6 +60,7 @@ export SCAN_LOCKUP_CELL := sg13g2_dllrq_1
 export SCAN_MUX_CELL    := sg13g2_mux2_2
 export SCAN_TIE_CELL    := sg13g2_tiehi
 
-# Placement and timing
-export PLACE_DENSITY    ?= 0.60
-export TIMING_DERATE    := 0.05
+# Placement
+# At 0.60 the global route estimate put up to 4 gcell edges beside the bank
+# pins over the adjusted capacity; at 0.55 none.
+export PLACE_DENSITY    ?= 0.55

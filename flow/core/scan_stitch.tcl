@@ -80,41 +80,86 @@ for {set band 0} {$band < $chain_count} {incr band} {
     set chain [expr {$chain_count - 1 - $band}]
     set first [expr {round($band * $per_chain)}]
     set last [expr {round(($band + 1) * $per_chain) - 1}]
-    set members [lrange $flops $first $last]
 
     # Order by domain, then in columns up and down
     set keyed {}
-    foreach flop $members {
+    foreach flop [lrange $flops $first $last] {
         lassign $flop inst root rank x y
         set column [expr {$x / $column_width}]
         set along [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $rank $column $along $flop]
+        lappend keyed [list $rank $root $column $along $flop]
     }
+    set keyed [lsort -integer -index 3 $keyed]
     set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    set order {}
+    set chains($chain) {}
     foreach entry $keyed {
-        lappend order [lindex $entry 3]
+        lappend chains($chain) [lindex $entry 4]
     }
+}
 
-    # Keep synchroniser first stages off the end of each domain's run
-    # The last flop of a run drives a lockup latch or the scan-out mux, and a
-    # first stage must feed nothing but its second stage and the chain inside
-    # its own domain.
+# Keep synchroniser first stages off the end of each domain's run
+# The last flop of a run drives a lockup latch or the scan-out mux, and a
+# first stage must feed nothing but its second stage and flops of its own
+# domain. A run of first stages alone joins the start of another chain's run
+# of its domain; in other runs a first stage at the end trades places with
+# the latest flop of the run that is none.
+proc first_stage {flop} {
+    return [string match *stage1* [[lindex $flop 0] getName]]
+}
+set homeless {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set kept {}
+    set run {}
+    foreach flop [concat $chains($chain) [list {"" ""}]] {
+        if {[llength $run] && [lindex $flop 1] ne [lindex $run 0 1]} {
+            set alone 1
+            foreach member $run {
+                if {![first_stage $member]} {
+                    set alone 0
+                }
+            }
+            if {$alone} {
+                lappend homeless {*}$run
+            } else {
+                lappend kept {*}$run
+            }
+            set run {}
+        }
+        lappend run $flop
+    }
+    set chains($chain) $kept
+}
+foreach flop $homeless {
+    set placed 0
+    for {set chain 0} {$chain < $chain_count && !$placed} {incr chain} {
+        set order $chains($chain)
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            set starts [expr {$index == 0 || [lindex $order [expr {$index - 1}] 1] ne [lindex $order $index 1]}]
+            if {$starts && [lindex $order $index 1] eq [lindex $flop 1]} {
+                set chains($chain) [linsert $order $index $flop]
+                set placed 1
+                break
+            }
+        }
+    }
+    if {!$placed} {
+        error "scan: no run of domain [lindex $flop 1] takes [[lindex $flop 0] getName]"
+    }
+    puts "scan: [[lindex $flop 0] getName] moved to chain [expr {$chain - 1}]"
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order $chains($chain)
     set count [llength $order]
     for {set index 0} {$index < $count} {incr index} {
         set run_ends [expr {$index == $count - 1 || [lindex $order $index 1] ne [lindex $order [expr {$index + 1}] 1]}]
-        if {!$run_ends || ![string match *stage1* [[lindex $order $index 0] getName]]} {
+        if {!$run_ends || ![first_stage [lindex $order $index]]} {
             continue
         }
         set other [expr {$index - 1}]
-        while {$other >= 0 && [lindex $order $other 1] eq [lindex $order $index 1] &&
-               [string match *stage1* [[lindex $order $other 0] getName]]} {
+        while {[first_stage [lindex $order $other]]} {
             incr other -1
-        }
-        if {$other < 0 || [lindex $order $other 1] ne [lindex $order $index 1]} {
-            error "scan: chain $chain has a domain run of first stages only"
         }
         set moved [lindex $order $other]
         lset order $other [lindex $order $index]
