@@ -154,7 +154,7 @@ set west_pins {
     lk0_d[5] lk0_d[4] lk0_d[3] lk0_clk lk0_frame lk0_d[2] lk0_d[1] lk0_d[0]
     lk1_d[5] lk1_d[4] lk1_d[3] lk1_clk lk1_frame lk1_d[2] lk1_d[1] lk1_d[0]
 }
-set south_pins {ring_in ring_load ring_clk ring_out rst_n test_mode scan_en core_clk}
+set south_pins {core_clk rst_n test_mode scan_en ring_clk ring_in ring_load ring_out}
 set east_pins {
     out_d[0] out_d[1] out_d[2] out_d[3] out_d[4] out_d[5] out_frame host_clk
     out_clk out_d[6] out_d[7] out_d[8] out_d[9] out_d[10] out_d[11]
