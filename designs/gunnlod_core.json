@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=ring",
       "+test=backpressure",
-      "+test=scanner"
+      "+test=scanner",
+      "+test=capacity"
     ]
   },
   "spec": "doc/spec.rst",

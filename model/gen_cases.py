@@ -35,6 +35,8 @@ SEEDS = {
     "ring": 2608,
     "backpressure": 2609,
     "scanner": 2610,
+    "capacity": 2611,
+    "domain_resets": 2613,
 }
 
 HIT_NS = 80
@@ -362,7 +364,7 @@ def case_reset(nbins):
     case.burst(1, 507, time + 300, 3)
 
     # Reset with hits before, across and during it
-    reset_time = start + 9500
+    reset_time = start + 9575
     case.send(0, case.random_hit(0, 507, reset_time - 40), reset_time - 40)
     case.send(1, case.random_hit(1, 508, reset_time - 300), reset_time - 300)
     case.reset(reset_time, 400)
@@ -415,17 +417,58 @@ def case_ring(nbins):
     return case
 
 
+def stall_output(case, time, link, count, coarse):
+    """Fill both slice buffers behind a 2 us host clock; after the idle flush, send count
+    back-to-back hits of one link into the busy position, where the base load waits."""
+    case.host_clock(time, 2000)
+    for number in range(6):
+        case.burst(0, coarse + number, time, 20)
+        case.burst(1, coarse + number, time + 40, 20)
+        time = max(case.link_free) + 200
+    time = max(case.link_free) + 8000
+    for index in range(count):
+        channel = 10 + index % 200 + 512 * link
+        case.send(link, make_hit(coarse + 6, index % 1024, channel, 100 + index), time + index * HIT_NS)
+    time += count * HIT_NS + 10000
+    case.host_clock(time, 10)
+    return time + 80000
+
+
 def case_backpressure(nbins):
     case = Case("backpressure", nbins, "host clock 30 ns (output at a third of its rate) for 8 "
-                "slices of 32 hits offered at 25 Mhits/s, then back to 10 ns")
+                "slices of 32 hits offered at 25 Mhits/s; output stalled behind a 2 us host clock "
+                "with 29 and 300 back-to-back hits waiting on a busy position (20 overruns of link 1, "
+                "link 0 saturated); close port held by a 20 us host clock after 560 us with no "
+                "slice open")
     case.host_clock(0, 30)
     case.configure(400, **RUN_CONFIG)
     start = 14000
+
+    # Output at a third of its rate
     case.stream(start, start + 8 * 1280, 1000, 1280, guard_rate=0.03, neighbour_rate=0.15)
     time = start + 8 * 1280 + 400
     case.send(0, make_hit(1008, 100, 50, 9000), time)
     case.send(1, make_hit(1008, 700, 650, 9001), time + 300)
     case.host_clock(start + 20000, 10)
+
+    # Overruns behind a waiting base load
+    time = start + 30000
+    case.configure(time, lag_max=200, idle_max=400)
+    time = stall_output(case, time + 14000, 1, 29, 1500)
+    time = stall_output(case, time, 0, 300, 1600)
+
+    # Idle and lag timers at their limits
+    case.configure(time, lag_max=200, idle_max=60000)
+    time += 14000 + 560000
+    case.host_clock(time - 1000, 20000)
+    for number in range(6):
+        case.burst(0, 1700 + number, time, 20)
+        case.burst(1, 1700 + number, time + 40, 20)
+        time = max(case.link_free) + 200
+    for number in range(6, 40):
+        case.send(0, make_hit(1700 + number, 500, 10 + number, number), time)
+        time += 2000
+    case.host_clock(time + 20000, 10)
     return case
 
 
@@ -498,8 +541,72 @@ def case_scanner(nbins):
     return case
 
 
+def case_capacity(nbins):
+    case = Case("capacity", nbins, "slices over 256 hits in positions 0 and 2 and 140 hits in one "
+                "bin; held hits of both links at an idle flush and a jump confirmed by link 1; "
+                "idle_max 1280 against a 9.8 us silence; frame_err0 saturated")
+    case.configure(400, lag_max=400, idle_max=1500)
+    time = 14000
+
+    # Slices 400 and 402 over 256 hits, slice 401 between them
+    for coarse in (400, 401, 402):
+        count = 150 if coarse != 401 else 3
+        case.stream(time, time + count * HIT_NS, coarse, 1 << 30)
+        time = max(case.link_free) + 400
+
+    # Slice 403: 140 hits of link 0 in fine 576 to 607 (one bin), link 1 in later bins
+    for index in range(140):
+        case.send(0, make_hit(403, 576 + index % 32, 100 + index % 50, 500 + index), time + index * HIT_NS)
+    for index in range(40):
+        case.send(1, make_hit(403, 640 + 9 * index, 600 + index, 900 + index), time + 100 + index * 200)
+    time = max(case.link_free) + 400
+    case.send(0, make_hit(404, 10, 5, 1), time)
+    case.send(1, make_hit(404, 900, 605, 2), time + 300)
+    time += 20000
+
+    # Idle flush with both links holding a far-ahead hit, link 1's older
+    case.burst(0, 900, time, 3)
+    case.burst(1, 900, time + 40, 3)
+    time = max(case.link_free) + 200
+    case.send(0, make_hit(1000, 100, 10, 1), time)
+    case.send(1, make_hit(999, 200, 610, 2), time + 300)
+    time += 20000
+
+    # Jump to 1100 confirmed by link 1 while link 0 holds 1600; link 0's next hit drops it
+    case.burst(0, 1001, time, 2)
+    case.burst(1, 1001, time + 40, 2)
+    time = max(case.link_free) + 200
+    case.send(0, make_hit(1600, 5, 11, 3), time)
+    case.send(1, make_hit(1100, 300, 611, 4), time + 300)
+    case.send(1, make_hit(1100, 400, 612, 5), time + 600)
+    case.send(0, make_hit(1101, 500, 12, 6), time + 1200)
+    case.send(1, make_hit(1101, 700, 613, 7), time + 1500)
+    case.send(0, make_hit(1102, 500, 13, 8), time + 2500)
+    case.send(1, make_hit(1102, 700, 614, 9), time + 2800)
+    time += 20000
+
+    # A hit 9.8 us into a silence joins the open slice: idle_max 1280 is 10.9 us
+    case.configure(time, lag_max=256, idle_max=1280)
+    time += 14000
+    case.burst(0, 1800, time, 3)
+    case.burst(1, 1800, time + 40, 3)
+    last = max(case.link_free)
+    case.send(0, make_hit(1800, 1000, 30, 77), last + 9800)
+    time = last + 30000
+
+    # 260 one-beat frame errors on link 0
+    for _ in range(260):
+        case.frame_error(0, 1, time)
+        time += 20
+    case.send(0, make_hit(2000, 100, 10, 1), time)
+    case.send(1, make_hit(2000, 200, 610, 2), time + 300)
+    case.send(0, make_hit(2001, 100, 11, 3), time + 1000)
+    case.send(1, make_hit(2001, 300, 611, 4), time + 1300)
+    return case
+
+
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
-         case_reset, case_ring, case_backpressure, case_scanner)
+         case_reset, case_ring, case_backpressure, case_scanner, case_capacity)
 
 
 def built_nbins():
