@@ -110,3 +110,4 @@ ci:
 	bash scripts/ci.sh
 
 include flow/chip/chip.mk
+include flow/checks.mk
