@@ -27,7 +27,7 @@ file delete $image
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -resolution [expr {[lindex $area 2] / 1000}] [file normalize $image]
+save_image -area $area -resolution [expr {[lindex $area 2] / 800}] [file normalize $image]
 if {![file exists $image]} {
     error "image: $image was not written"
 }
