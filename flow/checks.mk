@@ -90,12 +90,16 @@ checks-clock-tree: $(CHECKS_KIT_COPIES)
 
 # Supply current density of both levels
 # The chip's pad pins and core ring, and the core's own grid, against the
-# technology LEF's limits.
+# technology LEF's limits. The core's abstract is the one that the chip's
+# sign-off reads.
+CHECKS_CORE_LEF ?= build/core/views/gunnlod_core.lef
+
 checks-em:
 	mkdir -p $(CHECKS)/em
 	status=0; \
 	$(PYTHON_EXE) scripts/em_check.py $(CHECKS_CHIP_OUT) --level gunnlod --lef $(TECH_LEF) \
-	    --cell-lef $(CHIP_IO_LEF) --report $(CHECKS)/em/gunnlod.txt || status=1; \
+	    --cell-lef $(CHIP_IO_LEF) --cell-lef $(CHIP_BOND_LEF) --block-lef $(CHECKS_CORE_LEF) \
+	    --report $(CHECKS)/em/gunnlod.txt || status=1; \
 	$(PYTHON_EXE) scripts/em_check.py $(CHECKS_CORE_OUT) --level gunnlod_core --lef $(TECH_LEF) \
 	    --report $(CHECKS)/em/gunnlod_core.txt || status=1; \
 	exit $$status

@@ -5,6 +5,7 @@ import argparse
 import csv
 import fnmatch
 import glob
+import json
 import math
 import os
 import re
@@ -13,6 +14,8 @@ from collections import defaultdict
 
 TILE = 20.0
 TOLERANCE = 0.01
+STUB = 2.0
+REACH = 5.0
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -83,8 +86,18 @@ def read_lef_vias_and_sizes(paths, layers):
                 vias[match.group(1)] = (cut_layer, cuts)
         for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2), re.M)
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            if not size:
+                continue
+            pins = defaultdict(list)
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", match.group(2), re.M | re.S):
+                layer = None
+                for line in pin.group(2).splitlines():
+                    words = line.replace(";", " ").split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"] and layer is not None:
+                        pins[pin.group(1)].append((layer,) + tuple(float(word) for word in words[1:5]))
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), pins)
     return vias, sizes
 
 
@@ -240,11 +253,71 @@ def read_pad_boxes(text, unit, pattern, sizes):
             if word in ("PLACED", "FIXED"):
                 x, y = float(words[at + 2]) / unit, float(words[at + 3]) / unit
                 orient = words[at + 5]
-                width, height = sizes[words[2]]
+                width, height = sizes[words[2]][:2]
                 if orient in ("E", "W", "FE", "FW"):
                     width, height = height, width
                 boxes.append((x, y, x + width, y + height, words[1]))
     return boxes
+
+
+# Add the supply pins of the pad ring's cells
+# The net's own list names each connection, '*' for every instance with
+# that pin. A pin shape in a pad counts as a pad pin, in a filler, corner or
+# bond pad as the pad ring. The kit's I/O cells give their supply rails as
+# narrow stubs at the cell's edges, while the rails run across the cell, so
+# each stub is widened to the whole cell.
+PLACE = {
+    "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x), "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x), "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def add_cell_pins(special, components, unit, nets, sizes, pattern, blocks, wires):
+    placed = {}
+    for statement in components.split(" ;"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in sizes:
+            continue
+        for at, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                placed[words[1]] = (words[2], float(words[at + 2]) / unit, float(words[at + 3]) / unit, words[at + 5])
+    added = 0
+    for statement in special.split(" ;"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in nets:
+            continue
+        net = words[1]
+        header = words[2:words.index("+")] if "+" in words else words[2:]
+        for at in range(len(header) - 3):
+            if header[at] != "(" or header[at + 3] != ")":
+                continue
+            instance, pin = header[at + 1], header[at + 2]
+            names = [name for name, entry in placed.items() if pin in sizes[entry[0]][2]] if instance == "*" else [instance]
+            for name in names:
+                if name not in placed or pin not in sizes[placed[name][0]][2]:
+                    continue
+                master, x, y, orient = placed[name]
+                width, height, pins = sizes[master]
+                kind = "BLOCK" if master in blocks else "PADPIN" if fnmatch.fnmatch(master, pattern) else "PADRING"
+                for layer, x1, y1, x2, y2 in pins[pin]:
+                    if kind == "BLOCK":
+                        pass
+                    elif x2 - x1 < STUB and (x1 <= TOLERANCE or x2 >= width - TOLERANCE):
+                        x1, x2 = 0.0, width
+                    if y2 - y1 < STUB and (y1 <= TOLERANCE or y2 >= height - TOLERANCE):
+                        y1, y2 = 0.0, height
+                    (ax, ay), (bx, by) = PLACE[orient](x1, y1, width, height), PLACE[orient](x2, y2, width, height)
+                    wires[(net, layer)].append((x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by), kind))
+                    added += 1
+    return added
+
+
+def note_unmatched(entry, milliamps, x, y):
+    entry[0] += 1
+    if milliamps >= entry[1]:
+        entry[1:] = [milliamps, x, y]
 
 
 # Index rectangles by tile
@@ -270,11 +343,39 @@ def covering(tiles, x0, y0, x1, y1):
     return found
 
 
+# Cover a segment by abutting rectangles
+# A segment may run over several abutting cells' rails. It is covered when
+# the rectangles that hold its line leave no gap; the narrowest of them sets
+# the width.
+def covering_chain(tiles, x0, y0, x1, y1):
+    along_x = abs(x1 - x0) >= abs(y1 - y0)
+    low, high = (min(x0, x1), max(x0, x1)) if along_x else (min(y0, y1), max(y0, y1))
+    line = y0 if along_x else x0
+    spans = {}
+    for step in range(int(math.floor(low / TILE)), int(math.floor(high / TILE)) + 1):
+        key = (step, int(math.floor(line / TILE))) if along_x else (int(math.floor(line / TILE)), step)
+        for rectangle in tiles.get(key, []):
+            across = (rectangle[1], rectangle[3]) if along_x else (rectangle[0], rectangle[2])
+            span = (rectangle[0], rectangle[2]) if along_x else (rectangle[1], rectangle[3])
+            if across[0] - TOLERANCE <= line <= across[1] + TOLERANCE and span[1] >= low and span[0] <= high:
+                spans[rectangle] = span
+    reach = low
+    for rectangle, span in sorted(spans.items(), key=lambda item: item[1][0]):
+        if span[0] > reach + TOLERANCE:
+            break
+        reach = max(reach, span[1])
+    if reach + TOLERANCE < high:
+        return None
+    narrowest = min(spans, key=lambda box: (box[3] - box[1]) if along_x else (box[2] - box[0]))
+    return narrowest
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of supply nets against the LEF's limits")
     parser.add_argument("signoff_out", help="a sign-off output folder with ir/NET.current.csv and layout/final.def")
     parser.add_argument("--lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--cell-lef", action="append", default=[], help="LEF of pad cells and their vias")
+    parser.add_argument("--block-lef", action="append", default=[], help="LEF of hardened blocks placed in the level")
     parser.add_argument("--pads", default="sg13g2_IOPad*", help="pad cell names whose area counts as pad pins")
     parser.add_argument("--report", required=True, help="table to write")
     parser.add_argument("--level", required=True, help="level name for the table")
@@ -283,7 +384,7 @@ def main():
     # Inputs
     layout_path = os.path.join(arguments.signoff_out, "layout", "final.def")
     currents = sorted(glob.glob(os.path.join(arguments.signoff_out, "ir", "*.current.csv")))
-    for path in [arguments.lef, layout_path] + arguments.cell_lef:
+    for path in [arguments.lef, layout_path] + arguments.cell_lef + arguments.block_lef:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     if not currents:
@@ -293,16 +394,22 @@ def main():
 
     layers, order = read_lef_layers(arguments.lef)
     lef_vias, sizes = read_lef_vias_and_sizes([arguments.lef] + arguments.cell_lef, layers)
+    block_vias, block_sizes = read_lef_vias_and_sizes(arguments.block_lef, layers)
+    lef_vias.update(block_vias)
+    sizes.update(block_sizes)
     sections = def_sections(layout_path)
     unit = sections["UNITS"]
     vias = dict(lef_vias)
     vias.update(read_def_vias(sections.get("VIAS", ""), layers, unit))
     wires, placed_vias = read_special_nets(sections["SPECIALNETS"], unit, set(nets))
     read_pins(sections.get("PINS", ""), unit, set(nets), wires)
+    cell_pins = add_cell_pins(sections["SPECIALNETS"], sections.get("COMPONENTS", ""), unit, set(nets), sizes,
+                              arguments.pads, set(block_sizes), wires)
     pad_boxes = read_pad_boxes(sections.get("COMPONENTS", ""), unit, arguments.pads, sizes)
     pad_tiles = index(pad_boxes)
     progress(f"{sum(len(value) for value in wires.values())} supply wires, "
-             f"{sum(len(value) for value in placed_vias.values())} supply vias, {len(pad_boxes)} pads")
+             f"{sum(len(value) for value in placed_vias.values())} supply vias, {cell_pins} pin shapes of "
+             f"pad ring cells, {len(pad_boxes)} pads")
 
     # Cut layer between two routing layers
     def cut_between(lower, upper):
@@ -315,14 +422,14 @@ def main():
     # Judge every segment
     worst = {}
     counts = defaultdict(int)
-    unmatched = defaultdict(lambda: [0, 0.0])
+    unmatched = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for net, path in zip(nets, currents):
         tiles = {key[1]: index(value) for key, value in wires.items() if key[0] == net}
         via_at = defaultdict(list)
         for x, y, name, shape in placed_vias[net]:
             if name not in vias:
                 fail(f"via {name} of {net} is defined nowhere")
-            via_at[(round(x, 2), round(y, 2))].append((vias[name], shape))
+            via_at[(int(math.floor(x / TILE)), int(math.floor(y / TILE)))].append((x, y, vias[name], shape))
         if not tiles:
             fail(f"{layout_path} has no wires of {net}")
         with open(path) as table:
@@ -343,29 +450,36 @@ def main():
                 if layer0 == layer1:
                     candidates = covering(tiles.get(layer0, {}), x0, y0, x1, y1)
                     if not candidates:
-                        unmatched[(net, layer0)][0] += 1
-                        unmatched[(net, layer0)][1] = max(unmatched[(net, layer0)][1], milliamps)
+                        chained = covering_chain(tiles.get(layer0, {}), x0, y0, x1, y1)
+                        candidates = [chained] if chained else []
+                    if not candidates:
+                        note_unmatched(unmatched[(net, layer0)], milliamps, x0, y0)
                         continue
                     along_x = abs(x1 - x0) >= abs(y1 - y0)
                     best = max(candidates, key=lambda box: (box[4] != "DRCFILL", (box[3] - box[1]) if along_x else (box[2] - box[0])))
                     width = (best[3] - best[1]) if along_x else (best[2] - best[0])
                     use = milliamps / width / layers[layer0]["limit"]
-                    kind = "pad" if pad else best[4]
+                    kind = "PADPIN" if pad else best[4]
                     key = (net, kind, layer0)
                     counts[key] += 1
                     if key not in worst or use > worst[key][0]:
                         worst[key] = (use, milliamps / width, layers[layer0]["limit"], "mA/um", x0, y0)
                 else:
                     cut = cut_between(layer0, layer1)
-                    found = [entry for point in ((x0, y0), (x1, y1))
-                             for entry in via_at.get((round(point[0], 2), round(point[1], 2)), []) if entry[0][0] == cut]
+                    found = []
+                    for column in range(int(math.floor((min(x0, x1) - REACH) / TILE)), int(math.floor((max(x0, x1) + REACH) / TILE)) + 1):
+                        for row in range(int(math.floor((min(y0, y1) - REACH) / TILE)), int(math.floor((max(y0, y1) + REACH) / TILE)) + 1):
+                            for x, y, definition, shape in via_at.get((column, row), []):
+                                if (definition[0] == cut and min(x0, x1) - REACH <= x <= max(x0, x1) + REACH
+                                        and min(y0, y1) - REACH <= y <= max(y0, y1) + REACH):
+                                    found.append((abs(x - (x0 + x1) / 2) + abs(y - (y0 + y1) / 2), definition, shape))
+                    found = [(definition, shape) for distance, definition, shape in sorted(found, key=lambda entry: entry[0])[:1]]
                     if not found:
-                        unmatched[(net, cut)][0] += 1
-                        unmatched[(net, cut)][1] = max(unmatched[(net, cut)][1], milliamps)
+                        note_unmatched(unmatched[(net, cut)], milliamps, x0, y0)
                         continue
-                    (cut_layer, cuts), shape = max(found, key=lambda entry: entry[0][1])
+                    (cut_layer, cuts), shape = found[0]
                     use = milliamps / cuts / layers[cut]["limit"]
-                    kind = "pad" if pad else shape
+                    kind = "PADPIN" if pad else shape
                     key = (net, kind, cut)
                     counts[key] += 1
                     if key not in worst or use > worst[key][0]:
@@ -374,12 +488,19 @@ def main():
         fail("no segment of any net lies on a supply wire or via of the layout")
 
     # Write the table
-    names = {"RING": "ring", "pad": "pad pins", "STRIPE": "straps", "FOLLOWPIN": "rails", "PIN": "block pins",
+    names = {"RING": "ring", "STRIPE": "straps", "FOLLOWPIN": "rails", "PIN": "block pins",
              "COREWIRE": "core wires", "BLOCKWIRE": "block wires", "PADRING": "pad ring", "IOWIRE": "pad wires",
-             "DRCFILL": "patches", "OTHER": "other"}
+             "DRCFILL": "patches", "OTHER": "other", "PADPIN": "pad pins", "PADRING": "pad ring cells", "BLOCK": "block pins"}
     verdict = "PASS"
+    power = "not in its report"
+    report_path = os.path.join(arguments.signoff_out, "report.json")
+    if os.path.isfile(report_path):
+        with open(report_path) as report:
+            figures = json.load(report).get("figures", {})
+        if "power_mw" in figures:
+            power = f"{figures['power_mw']:.2f} mW"
     lines = [f"Supply current density of {arguments.level}, generated by scripts/em_check.py",
-             f"from {arguments.signoff_out} (sign-off's static IR currents at its workload power)",
+             f"from {arguments.signoff_out}: sign-off's static IR currents at its workload power, {power}",
              "limits: the technology LEF's DCCURRENTDENSITY AVERAGE, mA/um of width or mA per cut",
              "",
              f"{'net':<8} {'where':<12} {'layer':<10} {'segments':>9} {'worst':>10} {'limit':>7} {'unit':<7} {'use %':>7}  at (um)"]
@@ -390,9 +511,9 @@ def main():
         lines.append(f"{key[0]:<8} {names.get(key[1], key[1]):<12} {key[2]:<10} {counts[key]:>9} {density:>10.4f} "
                      f"{limit:>7.2f} {unit_name:<7} {100 * use:>7.2f}  ({x:.2f}, {y:.2f})")
     lines.append("")
-    for (net, layer), (number, milliamps) in sorted(unmatched.items()):
+    for (net, layer), (number, milliamps, x, y) in sorted(unmatched.items()):
         lines.append(f"{net:<8} not on a supply wire of the layout (inside cells): {layer:<10} {number:>7} segments, "
-                     f"largest {milliamps:.4f} mA")
+                     f"largest {milliamps:.4f} mA at ({x:.2f}, {y:.2f})")
     lines.append("")
     lines.append(f"verdict {verdict}")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
