@@ -36,8 +36,9 @@ checks-placed checks-flat-timing checks-clock-tree checks-bus-plan: private THRE
 # The placed databases give netlists and estimated parasitics in the
 # folders that sign-off writes. The databases are read as they stand, never
 # rebuilt from here. Clocks are ideal before the tree, so hold and the
-# forwarded clock are shown, not judged; the clock tree check waits for a
-# built tree.
+# forwarded clock's setup read worse than they will, and the flat timing
+# fails on them as it would on a routed chip. The clock tree check waits
+# for a built tree.
 checks-placed: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/logs
 	CHECK_DATABASE=$(CORE)/place.odb CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_OUT=$(CHECKS)/placed/core \
