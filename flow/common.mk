@@ -2,7 +2,7 @@
 
 # Design
 export DESIGN       := gunnlod_core
-export NBINS        ?= 32
+export NBINS        ?= 36
 export SIGNOFF_MODE ?= func
 export THREADS      ?= 4
 

@@ -227,25 +227,41 @@ module gl_slicebuf (
         end
     end
 
-    // Memories and their capture flops
+    // Slice buffers
+    // verilator lint_off UNUSEDSIGNAL
+    // A hit fills 48 of the 64 bits
+    wire [63:0] sb0_dout;
+    wire [63:0] sb1_dout;
+    // verilator lint_on UNUSEDSIGNAL
+
+    gl_sram512x64 u_sb0 (
+        .clk  (clk),
+        .men  (port_men[0]),
+        .wen  (port_wen[0]),
+        .ren  (port_ren[0]),
+        .addr (port_addr[0]),
+        .din  ({16'd0, port_din}),
+        .dout (sb0_dout)
+    );
+
+    gl_sram512x64 u_sb1 (
+        .clk  (clk),
+        .men  (port_men[1]),
+        .wen  (port_wen[1]),
+        .ren  (port_ren[1]),
+        .addr (port_addr[1]),
+        .din  ({16'd0, port_din}),
+        .dout (sb1_dout)
+    );
+
+    // Capture flops beside each buffer
     genvar memory;
     generate
         for (memory = 0; memory < 2; memory = memory + 1) begin : gen_memory
-            // verilator lint_off UNUSEDSIGNAL
-            // A hit fills 48 of the 64 bits
-            wire [63:0] dout;
-            // verilator lint_on UNUSEDSIGNAL
+            wire [47:0] dout;
             reg  [47:0] hit;
 
-            gl_sram512x64 u_sram (
-                .clk  (clk),
-                .men  (port_men[memory]),
-                .wen  (port_wen[memory]),
-                .ren  (port_ren[memory]),
-                .addr (port_addr[memory]),
-                .din  ({16'd0, port_din}),
-                .dout (dout)
-            );
+            assign dout = (memory == 0) ? sb0_dout[47:0] : sb1_dout[47:0];
 
             assign capture_enable[memory] = memory_valid & ~memory_flush & (memory_sel == memory);
 
@@ -261,7 +277,7 @@ module gl_slicebuf (
                 if (!rst_n) begin
                     hit <= 48'd0;
                 end else begin
-                    hit <= dout[47:0];
+                    hit <= dout;
                 end
             end
 

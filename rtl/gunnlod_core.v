@@ -1,7 +1,7 @@
 // Event builder core
 
 module gunnlod_core #(
-    parameter NBINS = 32
+    parameter NBINS = 36
 ) (
     input         lk0_clk,
     input         lk0_frame,
