@@ -44,6 +44,7 @@
       "+test=jumps",
       "+test=idle",
       "+test=reset",
+      "+test=domain_resets",
       "+test=ring",
       "+test=backpressure",
       "+test=scanner",

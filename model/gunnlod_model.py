@@ -12,10 +12,12 @@ Usage:
 The slice, sort and scanner rules are modelled exactly.  Timing (core cycles
 of 8.51 ns, link and ring latencies, sort and output rates) is approximate:
 it decides only busy drops, lag closes, idle flushes and the moment at which
-a configuration load or a reset takes effect.
+a configuration load or a reset takes effect.  Reset releases and clock stops
+are counted in clock edges, exactly as the specification states them.
 """
 
 import argparse
+import bisect
 import collections
 import math
 import sys
@@ -36,8 +38,18 @@ TIME_RANGE = 1 << 22
 WINDOW = 8
 SORT_START_CYCLES = 4
 
-# Link beats accepted from this long after rst_n rises
-LINK_ACCEPT_NS = 25.0
+CLOCK_NAMES = ("core_clk", "lk0_clk", "lk1_clk", "host_clk", "ring_clk")
+LINK_CLOCKS = ("lk0_clk", "lk1_clk")
+
+# Testbench clocks: first rising edge in bench time; stimulus time starts at
+# the bench's first rst_n release
+BENCH_ORIGIN_NS = 650.0
+BENCH_FIRST_EDGE_NS = {"core_clk": 2.0, "lk0_clk": 1.0, "lk1_clk": 6.0, "host_clk": 3.3,
+                       "ring_clk": 30.0}
+
+# Edges after a release: a domain leaves reset on the second, a port takes its first transfer on the third
+RELEASE_EDGE = 2
+ACCEPT_EDGE = 3
 
 FLAG_LAG = 1
 FLAG_FORCED = 2
@@ -144,30 +156,129 @@ class Timing:
     """Approximate timing of the parts that the testbench does not control."""
 
     def __init__(self, core_phase=0.0, link_phase=(0.0, 0.0), link_sync=(3, 3), ring_phase=0.0,
-                 sort_extra=0, framer_depth=8, framer_latency=2, name="nominal"):
+                 sort_extra=0, framer_depth=8, framer_latency=2, scan_ahead=5, name="nominal"):
         self.core_phase = core_phase
         self.link_phase = link_phase
         self.link_sync = link_sync
         self.ring_phase = ring_phase
+        self.host_first_edge = BENCH_FIRST_EDGE_NS["host_clk"] - BENCH_ORIGIN_NS
         self.sort_extra = sort_extra
         self.framer_depth = framer_depth
         self.framer_latency = framer_latency
+        self.scan_ahead = scan_ahead
         self.name = name
+
+    def with_bench_clocks(self):
+        """The same latencies on the testbench's own clock phases."""
+        def phase(clock, period):
+            return (BENCH_FIRST_EDGE_NS[clock] - BENCH_ORIGIN_NS) % period
+
+        return Timing(core_phase=phase("core_clk", CORE_PERIOD_NS),
+                      link_phase=(phase("lk0_clk", LINK_PERIOD_NS), phase("lk1_clk", LINK_PERIOD_NS)),
+                      link_sync=self.link_sync, ring_phase=phase("ring_clk", RING_PERIOD_NS),
+                      sort_extra=self.sort_extra, framer_depth=self.framer_depth,
+                      framer_latency=self.framer_latency, scan_ahead=self.scan_ahead,
+                      name=self.name + ", bench clocks")
 
 
 TIMING_VARIANTS = (
     Timing(),
     Timing(core_phase=4.0, link_phase=(3.0, 7.0), link_sync=(2, 4), ring_phase=50.0,
-           sort_extra=2, framer_depth=4, framer_latency=3, name="late link 1"),
+           sort_extra=2, framer_depth=4, framer_latency=3, scan_ahead=4, name="late link 1"),
     Timing(core_phase=7.5, link_phase=(9.0, 1.0), link_sync=(4, 2), ring_phase=99.0,
-           sort_extra=0, framer_depth=16, framer_latency=1, name="late link 0"),
+           sort_extra=0, framer_depth=16, framer_latency=1, scan_ahead=6, name="late link 0"),
     Timing(core_phase=2.0, link_phase=(5.0, 5.0), link_sync=(3, 3), ring_phase=20.0,
-           sort_extra=1, framer_depth=6, framer_latency=3, name="slow framer"),
+           sort_extra=1, framer_depth=6, framer_latency=3, scan_ahead=3, name="slow framer"),
 )
 
 
 class StimulusError(Exception):
     pass
+
+
+class Clocks:
+    """Rising edges of every clock in stimulus time; a stopped span has none."""
+
+    def __init__(self, timing, stops, host_changes):
+        self.stops = stops
+        self.grid = {"core_clk": (CORE_PERIOD_NS, timing.core_phase),
+                     "lk0_clk": (LINK_PERIOD_NS, timing.link_phase[0]),
+                     "lk1_clk": (LINK_PERIOD_NS, timing.link_phase[1]),
+                     "ring_clk": (RING_PERIOD_NS, timing.ring_phase)}
+        self.host_changes = sorted(host_changes)
+        self.host_edges = [timing.host_first_edge]
+
+    def stopped(self, clock, time):
+        return any(start - 1e-6 <= time <= end + 1e-6 for start, end in self.stops.get(clock, ()))
+
+    def overlaps_stop(self, clock, start, end):
+        return any(start - 1e-6 <= stop_end and stop_start <= end + 1e-6
+                   for stop_start, stop_end in self.stops.get(clock, ()))
+
+    def host_period(self, time):
+        period = HOST_PERIOD_NS
+        for start, value in self.host_changes:
+            if start <= time:
+                period = value
+        return period
+
+    # The host clock follows the testbench: each half period takes the period set when it starts
+    def extend_host(self, time):
+        while self.host_edges[-1] <= time:
+            rise = self.host_edges[-1]
+            fall = rise + self.host_period(rise) / 2.0
+            self.host_edges.append(fall + self.host_period(fall) / 2.0)
+
+    def grid_edges(self, clock, time):
+        """Edges from the first one strictly after time, stopped ones included."""
+        if clock == "host_clk":
+            self.extend_host(time + 1.0)
+            index = bisect.bisect_right(self.host_edges, time + 1e-6)
+            while True:
+                self.extend_host(self.host_edges[-1] + 1.0)
+                yield self.host_edges[index]
+                index += 1
+        period, phase = self.grid[clock]
+        number = math.floor((time - phase) / period + 1e-9) + 1
+        while True:
+            yield phase + number * period
+            number += 1
+
+    def edges_after(self, clock, time, count):
+        """The first count running edges strictly after time."""
+        edges = []
+        for edge in self.grid_edges(clock, time):
+            if edge <= time + 1e-6 or self.stopped(clock, edge):
+                continue
+            edges.append(edge)
+            if len(edges) == count:
+                return edges
+
+    def edge_from(self, clock, time):
+        """The first running edge at or after time."""
+        return self.edges_after(clock, time - 1e-3, 1)[0]
+
+
+class ResetTimes:
+    """Edges at which each domain and port comes out of one rst_n pulse."""
+
+    def __init__(self, clocks, assert_time, release):
+        self.assert_time = assert_time
+        self.release = release
+        self.domain = {clock: clocks.edges_after(clock, release, RELEASE_EDGE)[-1] for clock in CLOCK_NAMES}
+        core = self.domain["core_clk"]
+
+        # Link frame beats, and FIFO writes once the link domain sees the core alive
+        self.link_accept = [clocks.edges_after(clock, release, ACCEPT_EDGE)[-1] for clock in LINK_CLOCKS]
+        self.fifo_accept = [clocks.edges_after(clock, core, ACCEPT_EDGE)[-1] for clock in LINK_CLOCKS]
+
+        # Ring shifts, and loads once the ring domain sees the core alive
+        self.ring_accept = clocks.edges_after("ring_clk", release, ACCEPT_EDGE)[-1]
+        self.load_accept = clocks.edges_after("ring_clk", core, ACCEPT_EDGE)[-1]
+
+        # Output records once the core sees the host domain alive
+        host_seen = clocks.edges_after("core_clk", self.domain["host_clk"], ACCEPT_EDGE)[-1]
+        self.record_accept = max(host_seen, clocks.edges_after("core_clk", core, 1)[0])
 
 
 def read_stim(path):
@@ -193,6 +304,10 @@ def read_stim_lines(lines):
             events.append((kind, time, float(words[2])))
         elif kind == "reset":
             events.append((kind, time, float(words[2])))
+        elif kind == "clkstop":
+            if words[2] not in CLOCK_NAMES:
+                raise StimulusError("unknown clock: " + line.strip())
+            events.append((kind, time, words[2], float(words[3])))
         elif kind == "end":
             events.append((kind, time))
         else:
@@ -227,6 +342,7 @@ class Result:
         self.vetoed = 0
         self.busy_times = []
         self.lag_closes = 0
+        self.refused_loads = []
         self.trace = []
 
 
@@ -269,6 +385,7 @@ class Chip:
         self.history = []
         self.framer_starts = collections.deque()
         self.framer_free = 0.0
+        self.framer_exact = False
 
     # Counter steps
     def count_event(self, name, amount=1):
@@ -285,17 +402,18 @@ class Chip:
 
     # Host clock period at a time
     def host_period(self, time):
-        period = HOST_PERIOD_NS
-        for start, value in self.host_changes:
-            if start <= time:
-                period = value
-        return period
+        return self.clocks.host_period(time)
 
     def run(self, events):
         self.result = Result()
         self.reset_state()
         self.host_changes = [(event[1], event[2]) for event in events if event[0] == "hostclk"]
-        resets = [(event[1], event[1] + event[2]) for event in events if event[0] == "reset"]
+        stops = collections.defaultdict(list)
+        for event in events:
+            if event[0] == "clkstop":
+                stops[event[2]].append((event[1], event[1] + event[3]))
+        self.clocks = Clocks(self.timing, stops, self.host_changes)
+        resets = [ResetTimes(self.clocks, event[1], event[1] + event[2]) for event in events if event[0] == "reset"]
         end_times = [event[1] for event in events if event[0] == "end"]
         if len(end_times) != 1:
             raise StimulusError("exactly one end line is needed")
@@ -318,27 +436,28 @@ class Chip:
         arrivals = []
         frame_errors = []
         for link in (0, 1):
-            phase = self.timing.link_phase[link]
+            clock = LINK_CLOCKS[link]
             sync = self.timing.link_sync[link]
-            free = 0.0
+            free = -1e9
             partial = False
             partial_time = 0.0
             for event in events:
                 if event[0] not in ("hit", "ferr") or event[2] != link:
                     continue
-                start = math.ceil((event[1] - phase) / LINK_PERIOD_NS - 1e-9) * LINK_PERIOD_NS + phase
+                start = self.clocks.edge_from(clock, event[1])
                 if start < free - 1e-6:
                     raise StimulusError("link %d event at %g overlaps the previous hit" % (link, event[1]))
                 beats = HIT_BEATS if event[0] == "hit" else event[3]
                 free = start + beats * LINK_PERIOD_NS
+                if self.clocks.overlaps_stop(clock, event[1], free):
+                    raise StimulusError("link %d event at %g meets a stop of %s" % (link, event[1], clock))
+
+                # Frame beats before the link's third edge after a release are lost
                 accepted = True
-                for assert_time, release in resets:
-                    if assert_time <= start < release + LINK_ACCEPT_NS:
+                for reset in resets:
+                    if reset.assert_time <= start < reset.link_accept[link]:
                         accepted = False
-                        if start >= release - 1e-6:
-                            raise StimulusError("link %d frame beat at %g is within %g ns of a reset release"
-                                                % (link, start, LINK_ACCEPT_NS))
-                    if partial and partial_time < assert_time <= start:
+                    if partial and partial_time < reset.assert_time <= start:
                         partial = False
                 if not accepted:
                     continue
@@ -347,7 +466,7 @@ class Chip:
                         if start - partial_time >= HIT_BEATS * LINK_PERIOD_NS - 1e-6:
                             raise StimulusError("link %d partial hit at %g is completed by idle beats"
                                                 % (link, partial_time))
-                        frame_errors.append((start, link))
+                        self.add_frame_error(frame_errors, link, start, resets)
                     partial = True
                     partial_time = start
                     continue
@@ -355,19 +474,29 @@ class Chip:
                     if start - partial_time >= HIT_BEATS * LINK_PERIOD_NS - 1e-6:
                         raise StimulusError("link %d partial hit at %g is completed by idle beats"
                                             % (link, partial_time))
-                    frame_errors.append((start, link))
+                    self.add_frame_error(frame_errors, link, start, resets)
                     partial = False
                 self.result.offered += 1
-                visible = start + HIT_BEATS * LINK_PERIOD_NS + sync * CORE_PERIOD_NS
-                lost = any(start <= assert_time < visible + CORE_PERIOD_NS for assert_time, _ in resets)
+
+                # The FIFO write follows the last beat; the core must be alive in the link domain
+                write = start + HIT_BEATS * LINK_PERIOD_NS
+                visible = write + sync * CORE_PERIOD_NS
+                lost = any(start <= reset.assert_time < visible + CORE_PERIOD_NS
+                           or reset.assert_time <= write < reset.fifo_accept[link] for reset in resets)
                 if not lost:
                     arrivals.append((visible, link, event[3], start))
-            if partial and not any(partial_time < assert_time for assert_time, _ in resets):
+            if partial and not any(partial_time < reset.assert_time for reset in resets):
                 raise StimulusError("link %d partial hit at %g is completed by idle beats"
                                     % (link, partial_time))
         arrivals.sort(key=lambda item: (item[0], item[1]))
         frame_errors.sort()
         return arrivals, frame_errors
+
+    def add_frame_error(self, frame_errors, link, start, resets):
+        """Count a frame error unless the link domain sees the core in reset when it steps."""
+        step = start + LINK_PERIOD_NS
+        if not any(reset.assert_time <= step < reset.fifo_accept[link] for reset in resets):
+            frame_errors.append((step, link))
 
     # Ring shifts to configuration loads
     def ring_schedule(self, events, resets):
@@ -376,16 +505,26 @@ class Chip:
         for event in events:
             if event[0] != "cfg":
                 continue
-            phase = self.timing.ring_phase
-            first_edge = math.ceil((event[1] - phase) / RING_PERIOD_NS - 1e-9) * RING_PERIOD_NS + phase
+            first_edge = self.clocks.edge_from("ring_clk", event[1])
             load_edge = first_edge + RING_BITS * RING_PERIOD_NS
-            for assert_time, release in resets:
-                if assert_time - RING_PERIOD_NS <= load_edge and first_edge <= release + 3 * RING_PERIOD_NS:
+            if self.clocks.overlaps_stop("ring_clk", event[1], load_edge + RING_PERIOD_NS):
+                raise StimulusError("configuration at %g meets a stop of ring_clk" % event[1])
+
+            # Shifts must all be taken; a load is refused while the ring sees the core in reset
+            refused = False
+            for reset in resets:
+                if first_edge - RING_PERIOD_NS <= reset.assert_time <= load_edge \
+                        or reset.assert_time < first_edge < reset.ring_accept:
                     raise StimulusError("configuration at %g overlaps a reset" % event[1])
+                if reset.assert_time <= load_edge < reset.load_accept:
+                    refused = True
             if load_edge - previous_load < 8 * RING_PERIOD_NS:
                 raise StimulusError("configuration loads closer than 8 ring cycles")
             previous_load = load_edge
-            loads.append((load_edge + 3 * CORE_PERIOD_NS, Config.from_word(event[2])))
+            if refused:
+                self.result.refused_loads.append(load_edge)
+            else:
+                loads.append((load_edge + 3 * CORE_PERIOD_NS, Config.from_word(event[2])))
         return loads
 
     def simulate(self, arrivals, frame_errors, loads, resets, end_time):
@@ -394,23 +533,30 @@ class Chip:
         error_index = 0
         load_index = 0
         reset_index = 0
-        core_release = 0.0
+        core_release = -1e9
+        self.record_blocks = [(reset.assert_time, reset.record_accept) for reset in resets]
         cycle = 0
         last_input = max([item[0] for item in arrivals] + [item[0] for item in loads] + [0.0])
         while True:
             now = timing.core_phase + cycle * CORE_PERIOD_NS
             cycle += 1
 
-            # Apply a reset
-            if reset_index < len(resets) and resets[reset_index][0] <= now:
-                assert_time, release = resets[reset_index]
+            # Apply a reset, which clears every domain at once
+            if reset_index < len(resets) and resets[reset_index].assert_time <= now:
+                reset = resets[reset_index]
                 reset_index += 1
-                self.check_quiet_at_reset(assert_time)
+                self.check_quiet_at_reset(reset.assert_time)
                 self.reset_state()
-                core_release = release + 2 * CORE_PERIOD_NS
-                while arrival_index < len(arrivals) and arrivals[arrival_index][0] < release:
+                core_release = reset.domain["core_clk"]
+                while arrival_index < len(arrivals) and arrivals[arrival_index][0] < reset.release:
                     arrival_index += 1
-            if now < core_release:
+                while error_index < len(frame_errors) and frame_errors[error_index][0] < reset.release:
+                    error_index += 1
+                while load_index < len(loads) and loads[load_index][0] < reset.release:
+                    load_index += 1
+
+            # Run no cycle while the core clock stops or the core is in reset
+            if now <= core_release or self.clocks.stopped("core_clk", now):
                 continue
 
             # Apply configuration loads
@@ -443,7 +589,7 @@ class Chip:
                 break
             if now > end_time + 1e6:
                 raise StimulusError("the model did not go quiet")
-        last_record = max([end for _, end in self.result.record_times] + [0.0])
+        last_record = max([item[1] for item in self.result.record_times] + [0.0])
         self.result.quiet_ns = max(now, last_record)
 
     def empty(self):
@@ -457,10 +603,23 @@ class Chip:
             raise StimulusError("reset at %g while slices wait for the output" % assert_time)
         if self.decided < self.position:
             raise StimulusError("reset at %g while the veto window holds hits" % assert_time)
-        last_record = max([end for _, end in self.result.record_times] + [-1e9])
-        if last_record > assert_time - 100.0:
-            raise StimulusError("reset at %g while the output link is busy (last record ends %g)"
-                                % (assert_time, last_record))
+
+        # Drop records that the reset cuts off or that never left the FIFO
+        # A record timed from a host clock restart is exact; any other needs 100 ns of margin.
+        while self.result.record_times:
+            start, end, received, exact = self.result.record_times[-1]
+            if exact and abs(received - assert_time) < 1.0:
+                raise StimulusError("reset at %g within 1 ns of a record's last beat" % assert_time)
+            if received < assert_time - (0.0 if exact else 100.0):
+                break
+            if not exact:
+                raise StimulusError("reset at %g while the output link is busy (last record ends %g)"
+                                    % (assert_time, end))
+            record = self.result.records.pop()
+            self.result.record_times.pop()
+            if record[0] == "E":
+                self.result.events -= 1
+            self.result.trace.append((assert_time, "record cut " + format_record(record)))
 
     def apply_load(self, config):
         self.result.trace.append((0.0, "load %X" % config.word()))
@@ -660,28 +819,31 @@ class Chip:
 
     # Scanner: veto stage, then coincidence stage
     def scan_step(self, now):
-        if not self.scan_queue:
-            return
-        head = self.scan_queue[0]
-        if head[0] == "flush":
-            self.scan_queue.popleft()
-            while self.decided < self.position:
-                self.decide(now)
-            self.window.clear()
-            self.history = []
-            return
-        if self.framer_occupancy(now) >= self.timing.framer_depth:
-            return
-        _, buffer, item, ordered = head
-        hit = ordered[self.scan_index]
-        self.window.append((self.position, hit, item, self.scan_index == 0))
-        self.position += 1
-        self.scan_index += 1
-        if self.scan_index == len(ordered):
-            self.scan_index = 0
-            self.buffer_used[buffer] = False
-            self.scan_queue.popleft()
-        if self.position - self.decided >= WINDOW:
+        blocked = self.framer_occupancy(now) >= self.timing.framer_depth
+        if self.scan_queue:
+            head = self.scan_queue[0]
+            if head[0] == "flush":
+                if self.decided < self.position and any(start <= now < end for start, end in self.record_blocks):
+                    return
+                self.scan_queue.popleft()
+                while self.decided < self.position:
+                    self.decide(now)
+                self.window.clear()
+                self.history = []
+                return
+
+            # Read ahead into the window and the scanner's input pipeline while the output waits
+            if not blocked or self.position - self.decided < WINDOW + self.timing.scan_ahead:
+                _, buffer, item, ordered = head
+                hit = ordered[self.scan_index]
+                self.window.append((self.position, hit, item, self.scan_index == 0))
+                self.position += 1
+                self.scan_index += 1
+                if self.scan_index == len(ordered):
+                    self.scan_index = 0
+                    self.buffer_used[buffer] = False
+                    self.scan_queue.popleft()
+        if not blocked and self.position - self.decided >= WINDOW:
             self.decide(now)
 
     def decide(self, now):
@@ -717,6 +879,8 @@ class Chip:
 
     # Framer: three host cycles a record
     def framer_occupancy(self, now):
+        if any(start <= now < end for start, end in self.record_blocks):
+            return self.timing.framer_depth
         while self.framer_starts and self.framer_starts[0] <= now:
             self.framer_starts.popleft()
         return len(self.framer_starts)
@@ -724,11 +888,26 @@ class Chip:
     def emit(self, record, now):
         period = self.host_period(now)
         start = max(now + self.timing.framer_latency * period, self.framer_free)
-        end = start + 3 * self.host_period(start)
+        exact = False
+
+        # A record written while the host clock stops leaves on the third edge after the restart
+        for stop_start, stop_end in self.clocks.stops.get("host_clk", ()):
+            if stop_start <= now <= stop_end:
+                restart = self.clocks.edges_after("host_clk", stop_end, ACCEPT_EDGE)[-1]
+                exact = self.framer_free <= restart or self.framer_exact
+                start = max(restart, self.framer_free)
+            elif now < stop_start <= start + 3 * self.host_period(start) + 100.0:
+                raise StimulusError("host_clk stops at %g while a record is on the output link" % stop_start)
+        period = self.host_period(start)
+        end = start + 3 * period
+
+        # The testbench takes the last beat on the falling edge before the host's capture edge
+        received = start + 2.5 * period
         self.framer_free = end
+        self.framer_exact = exact
         self.framer_starts.append(start)
         self.result.records.append(record)
-        self.result.record_times.append((start, end))
+        self.result.record_times.append((start, end, received, exact))
 
 
 def main():
