@@ -111,3 +111,4 @@ ci:
 
 include flow/chip/chip.mk
 include flow/checks.mk
+include flow/core/backend.mk

@@ -1,0 +1,64 @@
+# Core GDS
+
+import os
+import sys
+
+import klayout.db as db
+
+core_dir = os.environ["CORE_DIR"]
+platform = os.environ["PLATFORM_DIR"]
+design = os.environ["DESIGN"]
+def_file = os.path.join(core_dir, "final.def")
+gds_file = os.path.join(core_dir, "final.gds")
+lef_files = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["MACRO_LEFS"].split()
+cell_gds = os.environ["CELL_GDS_FILES"].split()
+empty_allowed = os.environ["GDS_EMPTY_CELLS"].split()
+
+# Read the kit's layer map
+# The LEF and map paths are given in full, since the kit's technology file
+# finds them from the DEF's folder, and vias are lost without a warning
+# where it misses them.
+technology = db.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
+lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
+lefdef.read_lef_with_def = False
+lefdef.paths_relative_to_cwd = True
+
+# Take the cells' layouts from the kit's GDS
+# Mode 2 takes every macro from the given layouts, never from its LEF.
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
+
+# Read the layout
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"gds: read {def_file}, top cell {top.name}, {layout.cells()} cells")
+if top.name != design:
+    sys.exit(f"gds: top cell {top.name}, expected {design}")
+
+# Check that every cell has a layout
+# The SRAMs' GDS holds a few empty cells of their bit-cell kit.
+empty = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_empty() and cell.child_cells() == 0:
+        if not any(cell.name.startswith(prefix) for prefix in empty_allowed):
+            empty.append(cell.name)
+if empty:
+    sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
+
+# Count the placed instances
+instances = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    instances[name] = instances.get(name, 0) + 1
+print(f"gds: {sum(instances.values())} instances of {len(instances)} cells")
+
+# Write the stream
+layout.write(gds_file)
+print(f"gds: written {gds_file}")
