@@ -55,7 +55,12 @@ beat    lkN_frame    lkN_d
   beats, or the idle beats complete the hit with whatever they carry.
 - The first beat is accepted from the third rising edge of ``lkN_clk`` after
   ``rst_n`` rises. A hit whose first beat is earlier is dropped without a
-  count, and its remaining beats are idle.
+  count, and its remaining beats are idle. When ``lkN_clk`` is stopped through
+  the reset, the edges count from its restart.
+- A hit reaches the core only if its eighth beat comes on or after the second
+  rising edge of ``lkN_clk`` after the core leaves reset. An earlier hit is
+  dropped without a count, which matters when ``core_clk`` is stopped through
+  the reset.
 - A hit from a link whose ``link_en`` bit is 0 is dropped without a count.
 
 Output link
@@ -92,6 +97,8 @@ idle      any        0                     0
   close (confirmed jump or idle flush), bit 2 a hit was dropped as overflow.
 - The output is idle from ``rst_n`` falling until the first record after the
   release. A record being sent when ``rst_n`` falls is cut off.
+- A record that waits in the chip while ``host_clk`` is stopped starts on the
+  third rising edge of ``host_clk`` after the restart.
 - The host cannot stall the link except by slowing ``host_clk``. A slower
   ``host_clk`` slows every record; when the slices waiting for the output fill
   the ring, new hits are dropped and counted busy.
@@ -128,7 +135,9 @@ The ring is a 128-bit shift register between ``ring_in`` and ``ring_out``.
   core is in reset, is refused: the shift register holds for that edge, and
   neither the configuration nor the snapshot changes.
 - Shifts and loads are accepted from the third rising edge of ``ring_clk``
-  after ``rst_n`` rises. The shift register reads 0 after a reset.
+  after ``rst_n`` rises, or after its restart when it was stopped through the
+  reset. A load is also refused until the third rising edge of ``ring_clk``
+  after the core leaves reset. The shift register reads 0 after a reset.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~

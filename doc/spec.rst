@@ -171,6 +171,17 @@ host                     The output link is idle. The scanner waits on the full 
 ring                     No load is accepted. The configuration keeps its values.
 =======================  ==============================================================
 
+Because every flip-flop resets asynchronously, ``rst_n`` clears a domain whose
+clock is stopped as well. Once that domain leaves reset, its ports count their
+edges from the restart of its clock: a link accepts a frame beat from the third
+rising edge of its clock after the restart, and the ring a shift or a load from
+the third rising edge of ``ring_clk``. A transfer into the core also waits until
+the core has left reset and the other domain has seen it. A hit reaches the
+core only if its eighth beat comes on or after the second rising edge of its
+link clock after the core leaves reset, and earlier hits are lost without a
+count. A load is refused until the third rising edge of ``ring_clk`` after the
+core leaves reset.
+
 With every clock running, a reset clears every hit in flight and every
 configuration and status register, and the chip starts again as after
 power-up: the next hit loads the ring base.
@@ -380,6 +391,9 @@ Output link (gl_framer)
   back-pressures the scanner.
 - An empty slice sends nothing. A slice whose hits are all vetoed sends its
   header alone.
+- A record written into the output FIFO while ``host_clk`` is stopped leaves
+  on the third rising edge of ``host_clk`` after the clock restarts, and the
+  records waiting behind it follow without a gap.
 
 Control ring (gl_ring)
 ----------------------
@@ -511,8 +525,12 @@ specification exactly and models time approximately (core cycles of 8.51 ns,
 link and ring latencies, sort and output rates). Its generator writes a
 stimulus file and an expected-results file for each testbench run. It runs
 each case under several timing variants (link phases, synchroniser depths,
-sort and framer speeds) and rejects a case whose records differ between them.
-A status counter that differs is marked unchecked.
+sort and framer speeds, and how far the scanner reads ahead of a waiting
+output) and rejects a case whose records differ between them. A status counter
+that differs is marked unchecked. The runs whose resets and clock stops fall on
+chosen clock edges (``reset``, ``domain_resets``) keep the testbench's own
+clock phases in every variant, because this specification counts reset
+releases in edges.
 
 Hits of the two links that share a slice and a bin are sent at least 200 ns
 apart in every case, so the order inside each bin does not depend on link
@@ -534,7 +552,13 @@ Lines starting with ``#`` are comments.
   starting at T. The load takes effect about 12.9 us later.
 - ``hostclk T P``: from T the host clock period is P ns (10 is nominal).
 - ``reset T D``: drive ``rst_n`` low for D ns from T; later times still count
-  from the first release.
+  from the first release. T may carry one decimal.
+- ``clkstop T CLOCK D``: CLOCK (``core_clk``, ``lk0_clk``, ``lk1_clk``,
+  ``host_clk`` or ``ring_clk``) gives no rising edge from T to T + D, and its
+  other edges keep their times. A link's transmitter and the ring's driver
+  follow their clocks, so no hit or configuration line falls inside the stop.
+  A ``reset`` inside the stop puts that domain in reset alone until its clock
+  has restarted.
 - ``end T``: the last event. The testbench then waits for the output to go
   quiet, reads the status over the ring with two loads that shift in the last
   configuration written (``clear_status = 0``), and checks.
@@ -556,31 +580,50 @@ One line each, in output order. Lines starting with ``#`` are comments.
 Testbench runs
 ~~~~~~~~~~~~~~
 
-================  ===========================================================================
-run               what it covers
-================  ===========================================================================
-``workload``      both links back to back at 25 Mhits/s, 2,000 hits in slices of 10 through
-                  the coarse-time wrap, guard hits and neighbours; prints the throughput figure
-``short_slices``  900 hits in slices of 3 at 25 Mhits/s, output link at its full rate
-``drops``         late hits, a held hit that the base reaches, a confirmed jump of both links,
-                  520 hits in one slice (8 overflow drops, flag bit 2)
-``links``         link 1 lagging by 2 us within ``lag_max``, link 1 silent (lag closes), late
-                  beyond ``lag_max``, link 1 disabled and enabled again, frame errors
-``jumps``         wrap 4090 to 5, sparse traffic at coarse 10, 14, 18, 22 on both links
-                  (every hit sent), single corrupted coarse times (unconfirmed jump, late)
-``idle``          silence past ``idle_max``, resume 3,000 slices later, resume after exactly
-                  4,096 slices, a held hit released by the idle flush
-``reset``         400 ns reset in mid-traffic with open slices and hits in flight, a hit at the
-                  first accepted link edge, defaults after the reset
-``ring``          configuration writes and status reads while hits flow, window changes, a
-                  status clear mid-stream with late and guard hits on both sides of it
-``backpressure``  host clock at 30 ns for 8 slices of 32 hits offered at 25 Mhits/s
-``scanner``       DR-01 and DR-02 cases, position windows of both stages, a flush between
-                  two consecutive slices
-================  ===========================================================================
+=================  ==========================================================================
+run                what it covers
+=================  ==========================================================================
+``workload``       both links back to back at 25 Mhits/s, 2,000 hits in slices of 10 through
+                   the coarse-time wrap, guard hits and neighbours; prints the throughput
+                   figure
+``short_slices``   900 hits in slices of 3 at 25 Mhits/s, output link at its full rate
+``drops``          late hits, a held hit that the base reaches, a confirmed jump of both
+                   links, 520 hits in one slice (8 overflow drops, flag bit 2)
+``links``          link 1 lagging by 2 us within ``lag_max``, link 1 silent (lag closes), late
+                   beyond ``lag_max``, link 1 disabled and enabled again, frame errors
+``jumps``          wrap 4090 to 5, sparse traffic at coarse 10, 14, 18, 22 on both links
+                   (every hit sent), single corrupted coarse times (unconfirmed jump, late)
+``idle``           silence past ``idle_max``, resume 3,000 slices later, resume after exactly
+                   4,096 slices, a held hit released by the idle flush
+``reset``          400 ns resets with every clock running: in mid-traffic with open slices and
+                   hits in flight, released 5 ns before a ``ring_clk`` edge, frame beats on
+                   the second (lost) and third (taken) link edge after the release; ``rst_n``
+                   falling in each cycle of a hit's FIFO crossing with a frame error count
+                   behind it (15 offsets over 48 ns), of a load's handshake (9 offsets from
+                   3 to 305 ns, each followed by a load that must be taken), and of a
+                   record's crossing into ``host_clk`` (7 offsets over its first 5 edges)
+``domain_resets``  each domain's 400 ns reset alone, its clock stopped around ``rst_n``, in
+                   mid-traffic: link 0 back after ``lag_max`` (lag close), link 1 back within
+                   it (slice held open), ring, host (both slice buffers full, busy drops) and
+                   core (hits, a frame error and a load lost without a count); then the first
+                   frame beat, shift, load or FIFO write that each port takes
+``ring``           configuration writes and status reads while hits flow, window changes, a
+                   status clear mid-stream with late and guard hits on both sides of it
+``backpressure``   host clock at 30 ns for 8 slices of 32 hits offered at 25 Mhits/s; a
+                   2 us host clock with back-to-back hits behind a base load on a busy
+                   position (20 overruns of link 1, link 0's count saturated); 560 us with
+                   no slice open, then a 20 us host clock while link 0 runs ahead
+``scanner``        DR-01 and DR-02 cases, position windows of both stages, a flush between
+                   two consecutive slices
+``capacity``       slices of 303 hits over both banks of positions 0 and 2, 140 hits in one
+                   bin, held hits of both links at an idle flush, a jump confirmed by link 1
+                   while link 0 holds, a hit 9.8 us into a silence with ``idle_max`` at
+                   10.9 us, 260 frame errors (``frame_err0`` saturated)
+=================  ==========================================================================
 
-Every run checks the records and status exactly, and reads the scatter
-latency monitor (``lat_max = 3``, ``lat_viol = 0``).
+Every run checks the records and status exactly, reads the scatter latency
+monitor (``lat_max = 3``, ``lat_viol = 0``), and checks that the ring's shift
+register reads 0 after each reset.
 
 Unit interfaces (gunnlod_core)
 ------------------------------
