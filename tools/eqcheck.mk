@@ -1,0 +1,58 @@
+# Equivalence check and scan flush
+
+EQ := build/eq
+
+.PHONY: core-eqcheck core-eqcheck-synth core-scan-flush
+
+# Job folder: name
+# Each run starts from an empty folder with the reference, the synthesis
+# stages as hints and the job file. The reference takes NBINS from the
+# synthesis report, so that it is built as the netlist was. eqcheck reads
+# the Liberty views by their real paths, since it refuses a path through a
+# symbolic link.
+EQ_SYNTH ?= $(CORE)/synth
+define prepare_job
+rm -rf $(EQ)/$(1)
+mkdir -p $(EQ)/$(1)/in
+bins=$$(sed -n 's/^NBINS \([0-9][0-9]*\)$$/\1/p' $(EQ_SYNTH)/units.rpt); \
+test -n "$$bins"; \
+echo "eqcheck: reference at NBINS $$bins"; \
+$(SYNTHESIS) ref --top $(DESIGN) -G NBINS=$$bins $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(THREADS) \
+    --findings $(EQ)/$(1)/in/ref.findings -o $(EQ)/$(1)/in/ref.v $(RTL_FILES) > $(EQ)/$(1)/ref.log 2>&1 \
+    || { tail -n 20 $(EQ)/$(1)/ref.log; exit 1; }
+cp -r $(EQ_SYNTH)/stages $(EQ)/$(1)/in/stages
+libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
+sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/core_job.yaml > $(EQ)/$(1)/job.yaml
+endef
+
+# Netlist of a layout database: database, output file, log
+write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/eqcheck/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
+# Placed core against the RTL
+# This is the last netlist of the CI flow, with the scan chains stitched.
+EQ_DB ?= $(CORE)/place.odb
+core-eqcheck: $(EQ_DB) $(SLOW_LIB_FILES)
+	$(call prepare_job,place)
+	$(call write_netlist,$(EQ_DB),$(EQ)/place/in/netlist.v,$(EQ)/place/netlist.log)
+	tools/eqcheck/run.sh $(EQ)/place placed
+
+# Synthesized core against the RTL
+core-eqcheck-synth: $(EQ_SYNTH)/$(DESIGN).v $(SLOW_LIB_FILES)
+	$(call prepare_job,synth)
+	cp $(EQ_SYNTH)/$(DESIGN).v $(EQ)/synth/in/netlist.v
+	tools/eqcheck/run.sh $(EQ)/synth synthesized
+
+# Scan flush on the placed core
+# The cell models come from the slow Liberty view. Their registers take the
+# clock by nonblocking assignment, so a flop behind a clock gate or buffer
+# still takes the bit from before the edge.
+FLUSH_DB ?= $(CORE)/place.odb
+FLUSH_REPORT ?= $(CORE)/logs/place.log
+core-scan-flush: $(FLUSH_DB) $(SLOW_LIB_FILES)
+	rm -rf $(EQ)/flush
+	mkdir -p $(EQ)/flush
+	cp $(FLUSH_REPORT) $(EQ)/flush/stitch.log
+	$(call write_netlist,$(FLUSH_DB),$(EQ)/flush/netlist.v,$(EQ)/flush/netlist.log)
+	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(EQ)/flush/cells.v > $(EQ)/flush/models.log 2>&1
+	grep -q 'IQ <= SCE ? SCD : D;' $(EQ)/flush/cells.v
+	scripts/scan_flush.sh --netlist $(EQ)/flush/netlist.v --models $(EQ)/flush/cells.v --report $(EQ)/flush/stitch.log --out $(EQ)/flush
