@@ -112,3 +112,4 @@ ci:
 include flow/chip/chip.mk
 include flow/checks.mk
 include flow/core/backend.mk
+include tools/eqcheck.mk
