@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-4}
 passed=0
 failed=0
 failures=()
@@ -38,14 +38,16 @@ verdict() {
 mkdir -p build/ci
 
 check function verdict build/ci/function.out \
-    signoff run signoff/gunnlod.toml --only lock,design,bench,mutants --out build/ci/so_function
+    signoff run signoff/gunnlod.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/so_function
+check reset_xcheck bash scripts/xcheck.sh --out build/ci/xcheck
 check core_place make core-place THREADS="$THREADS"
-check core_floorplan_targets make core-check-floorplan
+check core_floorplan_targets make core-check-floorplan THREADS="$THREADS"
 check core_early verdict build/ci/core_early.out \
     signoff run signoff/gunnlod_core.toml --early build/core/place.def --out build/ci/so_core_early
-check chip_early verdict build/ci/chip_early.out \
-    signoff run signoff/gunnlod.toml --early build/chip/synth/gunnlod.v --out build/ci/so_chip_early
+check chip_early make chip-early THREADS="$THREADS"
 check core_eqcheck make core-eqcheck THREADS="$THREADS"
+check core_eqcheck_synth make core-eqcheck-synth THREADS="$THREADS"
+check core_scan_flush make core-scan-flush THREADS="$THREADS"
 
 echo
 for name in "${failures[@]}"; do
