@@ -110,6 +110,35 @@ ci:
 	bash scripts/ci.sh
 
 include flow/chip/chip.mk
-include flow/checks.mk
 include flow/core/backend.mk
 include tools/eqcheck.mk
+include flow/checks.mk
+
+# Sign-off of every level
+# The core runs first, since the chip's levels check reads the core's verdict.
+# Each step runs even when one before it fails; the target then fails at the end.
+SIGNOFF_STEPS := signoff-core signoff-chip checks scan-flush-final xcheck-netlist
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-core: core-backend
+	signoff run signoff/gunnlod_core.toml --out build/signoff/gunnlod_core
+
+signoff-chip: chip-gds
+	signoff run signoff/gunnlod.toml --out build/signoff/gunnlod
+
+scan-flush-final: $(CORE)/final.odb
+	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(CORE)/final.odb
+
+xcheck-netlist:
+	bash scripts/xcheck.sh --netlist build/signoff/gunnlod/layout/final.v \
+	    --netlist build/signoff/gunnlod_core/layout/final.v --out build/xcheck_final
