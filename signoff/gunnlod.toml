@@ -14,6 +14,21 @@ synth = "$chip/synth/gunnlod.v"
 def = "$chip/final.def"
 gds = "$chip/final.gds"
 
+# Feed points: the supply pads' rails, where the straps to the ring leave
+# them; the chip's power-grid stage prints them
+[power]
+sources.VDD = [["TopMetal2", 411.50, 2191.00], ["TopMetal2", 426.50, 2191.00], ["TopMetal2", 779.50, 2191.00],
+               ["TopMetal2", 794.50, 2191.00], ["TopMetal2", 1147.50, 2191.00], ["TopMetal2", 1162.50, 2191.00],
+               ["TopMetal2", 1621.50, 289.00], ["TopMetal2", 1636.50, 289.00]]
+sources.VSS = [["TopMetal1", 589.00, 2171.00], ["TopMetal1", 613.00, 2171.00], ["TopMetal1", 964.00, 2171.00],
+               ["TopMetal1", 991.00, 2171.00], ["TopMetal1", 1332.00, 2171.00], ["TopMetal1", 1307.00, 2171.00],
+               ["TopMetal1", 1785.00, 309.00], ["TopMetal1", 1761.00, 309.00]]
+
+# Decks: the kit's main rules, as at a release of over 10,000 cells; the
+# density rules come from the limits
+[decks]
+extra_rules = false
+
 # Kit views with the pad ring's cells: pads, corners and fillers
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",

@@ -4,12 +4,24 @@ CHIP := build/chip
 export CHIP_DIR := $(CHIP)
 
 # Core views
-# The core's database gives its abstract and one timing view a corner.
-CHIP_CORE_DB ?= $(CORE)/place.odb
+# The routed core's hand-off views once they exist. Until then, and for a
+# chip flow that runs ahead of the core, the chip's own estimates from a
+# core database (CHIP_CORE_DB), which chip-views writes into build/chip/core.
+# Both are fixed here, since the layout stages' own CORE points at the chip.
+ifndef CHIP_VIEWS
+CHIP_VIEWS := $(if $(wildcard $(CORE)/views/gunnlod_core.lef),$(CORE)/views,$(CHIP)/core)
+endif
+export CHIP_VIEWS
+ifndef CHIP_CORE_DB
+CHIP_CORE_DB := $(CORE)/place.odb
+endif
 export CHIP_CORE_DB
-export CHIP_CORE_LEF := $(CHIP)/core/gunnlod_core.lef
 CHIP_CORNERS := slow fast typ
-CHIP_CORE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP)/core/gunnlod_core_$(corner).lib)
+CHIP_ESTIMATE_LEF := $(CHIP)/core/gunnlod_core.lef
+CHIP_ESTIMATE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP)/core/gunnlod_core_$(corner).lib)
+export CHIP_CORE_LEF := $(CHIP_VIEWS)/gunnlod_core.lef
+CHIP_CORE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEWS)/gunnlod_core_$(corner).lib)
+CHIP_CORE_VIEWS := $(CHIP_CORE_LEF) $(CHIP_CORE_LIBS)
 TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(PLATFORM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib \
                  $(PLATFORM_DIR)/lib/$(SLICE_MACRO)_typ_1p20V_25C.lib
@@ -23,7 +35,7 @@ export CHIP_BOND_PAD := bondpad_70x70
 export CHIP_BOND_LEF := $(PLATFORM_DIR)/lef/$(CHIP_BOND_PAD).lef
 export CHIP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                         $(CHIP)/core/gunnlod_core_slow.lib
+                         $(CHIP_VIEWS)/gunnlod_core_slow.lib
 export CHIP_RTL_FILES := rtl/gunnlod.v
 export CHIP_SDC_FILE ?= constraints/gunnlod.sdc
 export CHIP_DONT_USE_CELLS := sg13g2_IOPad*
@@ -60,20 +72,59 @@ export CHIP_DIODE_CELL  := sg13g2_antennanp
 export CHIP_STRAP_WIDTH := 10
 export CHIP_STRAP_PITCH := 75.6
 
-# Routing layers
+# Supply pads to the ring: cell and supply pin, straps of the ring's width
+export CHIP_SUPPLY_PADS     := sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss
+export CHIP_PAD_STRAPS      := 2
+export CHIP_PAD_STRAP_PITCH := 15
+
+# Routing layers and antenna repair
 export CHIP_MIN_ROUTING_LAYER := Metal2
 export CHIP_MAX_ROUTING_LAYER := TopMetal1
+export CHIP_ANTENNA_MARGIN    := 10
 
-CHIP_SETTINGS = CHIP_CORE_DB CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
+# Layout merge
+# The core's routed layout, and the kit's cells, pads and bond pad, are read
+# at run time. The core's layout carries its SRAMs, whose bit-cell kit
+# leaves a few empty cells.
+ifndef CHIP_CORE_GDS
+CHIP_CORE_GDS := $(CORE)/final.gds
+endif
+export CHIP_CORE_GDS
+export CHIP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/$(CHIP_BOND_PAD).gds
+export CHIP_GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_
+CHIP_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+# Fill
+# Device fill: Activ square, GatPoly bar width, row step, row pitch (um).
+# Metal fill: layer, GDS number, square and pitch, small square and pitch
+# or -, spacing to the layer (um).
+export CHIP_FILL_SEAL_MARGIN := 6
+export CHIP_FILL_CELL_MARGIN := 2
+export CHIP_FILL_DEVICE      := 4.6 3.8 9.6 5.4
+export CHIP_FILL_METALS      := Metal1:8:4.8:6.0:-:-:0.5 Metal2:10:4.8:5.3:1.4:1.9:0.5 \
+                                Metal3:30:4.8:6.0:1.4:1.9:0.5 Metal4:50:4.8:6.0:1.4:1.9:0.5 Metal5:67:4.8:6.0:-:-:0.5
+CHIP_PYTHON ?= python3
+
+CHIP_SETTINGS = CHIP_CORE_DB CHIP_VIEWS CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
                 CHIP_RING_CORE_OFFSET CHIP_RING_PAD_GAP CHIP_CHANNEL CHIP_DIE_STEP CHIP_CORE_GRID_X \
-                CHIP_CORE_GRID_Y CHIP_CORE_HALO CHIP_STRAP_WIDTH CHIP_STRAP_PITCH
+                CHIP_CORE_GRID_Y CHIP_CORE_HALO CHIP_STRAP_WIDTH CHIP_STRAP_PITCH CHIP_SUPPLY_PADS CHIP_PAD_STRAPS \
+                CHIP_PAD_STRAP_PITCH CHIP_ANTENNA_MARGIN
 chip_settings = $(foreach name,$(CHIP_SETTINGS),$(name)=$($(name)))
-CHIP_KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(CHIP_IO_LEF) $(CHIP_BOND_LEF) $(filter-out $(CHIP)/%,$(CHIP_SLOW_LIBS))
+CHIP_KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(CHIP_IO_LEF) $(CHIP_BOND_LEF) $(filter-out $(CHIP)/% $(CHIP_VIEWS)/%,$(CHIP_SLOW_LIBS))
 CHIP_COMMON = flow/chip/chip.mk flow/common.mk tools/tools.mk
 
-.PHONY: chip-views chip-synth chip-floorplan chip-pdn chip-place chip-padlist chip-image chip-early
+# Views of the core that the stages read
+# The core's hand-off views are hashed into the stamps, not made here: the
+# core's own flow builds them. The estimates in the chip's folder are made
+# by chip-views.
+CHIP_VIEW_DEPS := $(filter $(CHIP)/%,$(CHIP_CORE_VIEWS))
+chip_views_stamp = $(CHIP_KIT_VIEWS) $(CHIP_CORE_VIEWS)
 
-chip-views: $(CHIP_CORE_LEF) $(CHIP_CORE_LIBS)
+.PHONY: chip-views chip-synth chip-floorplan chip-pdn chip-place chip-padlist chip-image chip-early \
+        chip-route chip-final chip-gds chip-final-image chip-signoff
+
+chip-views: $(CHIP_ESTIMATE_LEF) $(CHIP_ESTIMATE_LIBS)
 chip-synth: $(CHIP)/synth/gunnlod.v
 chip-floorplan: $(CHIP)/floorplan.odb
 chip-pdn: $(CHIP)/pdn.odb
@@ -81,19 +132,26 @@ chip-place: $(CHIP)/place.odb
 chip-padlist: doc/padlist.rst
 chip-image: doc/images/chip_floorplan.png
 chip-early: $(CHIP)/so_early/report.json
+chip-route: $(CHIP)/route.odb
+chip-final: $(CHIP)/final.odb
+chip-gds: $(CHIP)/final.gds
+chip-final-image: doc/images/chip_final.png
+chip-signoff: $(CHIP)/so_full/report.json
 
 # Layout stages write their logs under the chip's folder
-$(CHIP)/core/gunnlod_core.lef $(CHIP_CORE_LIBS) $(CHIP)/floorplan.odb $(CHIP)/pdn.odb \
-$(CHIP)/place.odb doc/padlist.rst doc/images/chip_floorplan.png: private CORE := $(CHIP)
+$(CHIP_ESTIMATE_LEF) $(CHIP_ESTIMATE_LIBS) $(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb \
+$(CHIP)/route.odb $(CHIP)/route.def $(CHIP)/final.odb $(CHIP)/final.def doc/padlist.rst doc/images/chip_floorplan.png \
+doc/images/chip_final.png: private CORE := $(CHIP)
 
-# Core abstract
+# Core abstract estimate
 $(CHIP)/stamp/core_lef: $(CHIP_CORE_DB) flow/chip/core_lef.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,,$(chip_settings))
 
-$(CHIP_CORE_LEF): $(CHIP)/stamp/core_lef
+$(CHIP_ESTIMATE_LEF): export CHIP_VIEW_LEF = $@
+$(CHIP_ESTIMATE_LEF): $(CHIP)/stamp/core_lef
 	$(call run_layout,flow/chip/core_lef.tcl,core_lef)
 
-# Core timing views, one session a corner
+# Core timing view estimates, one session a corner
 # CORE_VIEW drops the core constraints' driving cells, which would count
 # into every input arc.
 $(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) FORCE
@@ -113,34 +171,70 @@ mkdir -p $(CHIP)/synth $(CHIP)/logs
 $(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
 endef
 
-$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP)/core/gunnlod_core_slow.lib \
-                     tools/synth_chip.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
+$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_VIEW_DEPS) tools/synth_chip.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
 
 $(CHIP)/synth/gunnlod.v: $(CHIP)/stamp/synth
 	$(run_chip_synthesis)
 
 # Floorplan and pad ring
-$(CHIP)/stamp/floorplan: $(CHIP)/synth/gunnlod.v $(CHIP_CORE_LEF) flow/chip/open.tcl flow/chip/floorplan.tcl \
+$(CHIP)/stamp/floorplan: $(CHIP)/synth/gunnlod.v $(CHIP_VIEW_DEPS) flow/chip/open.tcl flow/chip/floorplan.tcl \
                          $(CHIP_COMMON) FORCE
-	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
 
 $(CHIP)/floorplan.odb: $(CHIP)/stamp/floorplan
 	$(call run_layout,flow/chip/floorplan.tcl,floorplan)
 
 # Power grid
 $(CHIP)/stamp/pdn: $(CHIP)/floorplan.odb flow/chip/pdn.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
 
 $(CHIP)/pdn.odb: $(CHIP)/stamp/pdn
 	$(call run_layout,flow/chip/pdn.tcl,pdn)
 
 # Placement: antenna diodes at the core's edge
 $(CHIP)/stamp/place: $(CHIP)/pdn.odb flow/chip/place.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
 
 $(CHIP)/place.odb: $(CHIP)/stamp/place
 	$(call run_layout,flow/chip/place.tcl,place)
+
+# Routing with antenna repair
+$(CHIP)/stamp/route: $(CHIP)/place.odb flow/chip/route.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
+
+$(CHIP)/route.odb $(CHIP)/route.def &: $(CHIP)/stamp/route
+	$(call run_layout,flow/chip/route.tcl,route)
+
+# Final database
+$(CHIP)/stamp/final: $(CHIP)/route.odb flow/chip/final.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(chip_views_stamp),$(chip_settings))
+
+$(CHIP)/final.odb $(CHIP)/final.def &: $(CHIP)/stamp/final
+	$(call run_layout,flow/chip/final.tcl,final)
+
+# Layout merge
+$(CHIP)/stamp/gds: $(CHIP)/final.def flow/chip/gds.py $(CHIP_COMMON) FORCE
+	$(call stamp,$(chip_views_stamp) $(CHIP_CORE_GDS) $(CHIP_CELL_GDS),$(chip_settings))
+
+$(CHIP)/merged.gds: $(CHIP)/stamp/gds
+	mkdir -p $(CHIP)/logs
+	$(CHIP_PYTHON) flow/chip/gds.py 2>&1 | tee $(CHIP)/logs/gds.log
+
+# Seal ring
+# The kit's script draws its seal-ring cell over the whole die, in the top
+# cell, from the die size in the DEF.
+$(CHIP)/sealed.gds: $(CHIP)/merged.gds $(CHIP)/final.def
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(CHIP)/final.def); \
+	echo "seal: $$die um die"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_DIR) klayout -n sg13g2 -zz \
+	    -r $(CHIP_KLAYOUT_DIR)/tech/scripts/sealring.py \
+	    -rd input=$(CHIP)/merged.gds -rd output=$@ -rd width=$$die -rd height=$$die 2>&1 | tee $(CHIP)/logs/seal.log
+	test -s $@
+
+# Fill
+$(CHIP)/final.gds: $(CHIP)/sealed.gds flow/chip/fill.py flow/chip/chip.mk
+	$(CHIP_PYTHON) flow/chip/fill.py 2>&1 | tee $(CHIP)/logs/fill.log
 
 # Pad list from the placed chip
 doc/padlist.rst: $(CHIP)/place.odb scripts/padlist.tcl flow/chip/chip.mk
@@ -150,8 +244,12 @@ doc/padlist.rst: $(CHIP)/place.odb scripts/padlist.tcl flow/chip/chip.mk
 doc/images/chip_floorplan.png: $(CHIP)/place.odb flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
+# Picture of the routed chip
+doc/images/chip_final.png: export IMAGE_STAGE = final
+doc/images/chip_final.png: export IMAGE_FILE = doc/images/chip_final.png
+doc/images/chip_final.png: $(CHIP)/final.def flow/chip/image.tcl
+	$(call run_viewer,flow/chip/image.tcl)
+
 # Early sign-off on the chip's netlist
-# The core's views are this flow's own until the core flow writes them.
-$(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v $(CHIP_CORE_LEF) $(CHIP_CORE_LIBS) signoff/gunnlod.toml \
-                              $(CHIP_SDC_FILE)
-	signoff run signoff/gunnlod.toml --early $< -D views=$(CHIP)/core --out $(@D)
+$(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v $(CHIP_VIEW_DEPS) signoff/gunnlod.toml $(CHIP_SDC_FILE)
+	signoff run signoff/gunnlod.toml --early $< -D views=$(CHIP_VIEWS) --out $(@D)

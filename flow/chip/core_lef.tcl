@@ -13,6 +13,6 @@ puts [format "core_lef: %s from %s, %.2f x %.2f um" [$block getName] $::env(CHIP
 # Write the abstract
 # Every layer that the core uses is blocked whole, so the chip routes no
 # signal over the core and its TopMetal2 straps reach the TopMetal1 pins.
-file mkdir [file dirname $::env(CHIP_CORE_LEF)]
-write_abstract_lef -bloat_occupied_layers $::env(CHIP_CORE_LEF)
-puts "core_lef: written $::env(CHIP_CORE_LEF)"
+file mkdir [file dirname $::env(CHIP_VIEW_LEF)]
+write_abstract_lef -bloat_occupied_layers $::env(CHIP_VIEW_LEF)
+puts "core_lef: written $::env(CHIP_VIEW_LEF)"

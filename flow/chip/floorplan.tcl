@@ -157,6 +157,33 @@ connect_by_abutment
 place_bondpad -bond $::env(CHIP_BOND_PAD) u_pad_* -offset [list [expr {($pad_width - $bond_size) / 2}] [expr {-$bond_size}]]
 remove_io_rows
 
+# Put the signal ports on TopMetal1
+# The bond pad carries its pin on every layer from Metal2 up, and the ports
+# land on its TopMetal2, which the specification keeps for the supply. The
+# same bond pad on TopMetal1 holds each signal port instead.
+set port_layer [$tech findLayer $::env(CHIP_MAX_ROUTING_LAYER)]
+set moved 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        set boxes {}
+        foreach box [$pin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $port]
+        foreach box $boxes {
+            odb::dbBox_create $pin $port_layer {*}$box
+        }
+        $pin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "floorplan: $moved signal ports on [$port_layer getName] of their bond pads"
+
 # Place the core
 place_macro -macro_name u_core -location [list $core_x $core_y] -orientation R0 -exact
 $core setPlacementStatus FIRM

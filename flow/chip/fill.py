@@ -1,0 +1,140 @@
+# Chip fill
+
+import os
+import sys
+import time
+
+import klayout.db as db
+
+chip_dir = os.environ["CHIP_DIR"]
+sealed_file = os.path.join(chip_dir, "sealed.gds")
+gds_file = os.path.join(chip_dir, "final.gds")
+lef_files = [os.environ[name] for name in ("TECH_LEF", "SC_LEF", "CHIP_IO_LEF", "CHIP_BOND_LEF", "CHIP_CORE_LEF")]
+seal_margin = float(os.environ["CHIP_FILL_SEAL_MARGIN"])
+cell_margin = float(os.environ["CHIP_FILL_CELL_MARGIN"])
+started = time.time()
+
+
+def say(text):
+    print(f"fill: {text} ({time.time() - started:.0f} s)", flush=True)
+
+
+# Read the sealed chip
+layout = db.Layout()
+layout.read(sealed_file)
+top = layout.top_cell()
+unit = 1 / layout.dbu
+say(f"read {sealed_file}, top cell {top.name}")
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def flat(*layers):
+    region = db.Region()
+    for number, datatype in layers:
+        region += db.Region(top.begin_shapes_rec(layer(number, datatype)))
+    return region.merged()
+
+
+def um(value):
+    return round(value * unit)
+
+
+# Find the inside of the seal ring
+# The seal ring's EdgeSeal outline holds the die's inner area in its hole.
+edge_seal = flat((39, 0))
+inside = edge_seal.holes()
+if inside.is_empty():
+    sys.exit("fill: no seal ring with an inner edge in the top cell")
+inside = inside.sized(-um(seal_margin))
+say(f"inside the seal ring: {inside.area() / unit**2 / 1e6:.3f} mm2")
+
+# Find the placed cells
+# Cells that the LEF files name are pads, bond pads, corners, I/O fillers,
+# diodes and the core. Vias and the seal ring are not among them.
+macros = set()
+for path in lef_files:
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macros.add(words[1])
+outlines = db.Region()
+core = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name in macros:
+        outlines.insert(instance.bbox())
+        if instance.cell.name == "gunnlod_core":
+            core.insert(instance.bbox())
+if core.is_empty():
+    sys.exit("fill: the top cell holds no gunnlod_core")
+say(f"{outlines.count()} placed cells")
+
+# Make the fill cells
+# Each pattern is one cell, placed on a grid from the die's origin.
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for (number, datatype), box in shapes:
+        cell.shapes(layer(number, datatype)).insert(db.Box(*[um(value) for value in box]))
+    return cell
+
+
+def fill(region, cell, step_x, step_y, margin=None):
+    """Fills the region; with a margin, returns what is left at that distance from the fill."""
+    footprint = cell.bbox()
+    left = db.Region() if margin is not None else None
+    top.fill_region(region, cell.cell_index(), footprint, db.Vector(um(step_x), 0), db.Vector(0, um(step_y)),
+                    db.Point(0, 0), left, db.Vector(um(margin or 0), um(margin or 0)))
+    return left
+
+
+# Fill Activ and GatPoly beside the cells
+# Device layers stay off every cell, and CHIP_FILL_CELL_MARGIN clear of
+# its outline. Activ squares and GatPoly bars alternate in each row, apart
+# by their rules' spacing.
+activ, poly, step_x, step_y = (float(value) for value in os.environ["CHIP_FILL_DEVICE"].split())
+device_cell = fill_cell("chip_fill_device", [((1, 22), (0, 0, activ, activ)),
+                                             ((5, 22), (step_x - poly - (step_x - activ - poly) / 2, 0,
+                                                        step_x - (step_x - activ - poly) / 2, activ))])
+device_region = inside - outlines.sized(um(cell_margin))
+fill(device_region, device_cell, step_x, step_y)
+say(f"Activ and GatPoly fill over {device_region.area() / unit**2 / 1e6:.3f} mm2")
+
+# Fill the metals
+# Metal fill also covers the core, clear of the core's own shapes by the
+# layer's fill spacing, of its no-fill marks and of the transistor marks;
+# it stays off every other cell. Large squares go first; where a layer
+# names small ones, they take what the large leave, such as the gaps
+# between the core's wires.
+others = outlines - core
+for entry in os.environ["CHIP_FILL_METALS"].split():
+    name, number, size, step, small, small_step, spacing = entry.split(":")
+    number, size, step, spacing = int(number), float(size), float(step), float(spacing)
+    blocked = flat((number, 0), (number, 2), (number, 23), (160, 0)).sized(um(spacing))
+    blocked += flat((26, 0)).sized(um(max(spacing, 1.0)))
+    blocked += others.sized(um(cell_margin))
+    region = inside - blocked
+    cell = fill_cell(f"chip_fill_{name}", [((number, 22), (0, 0, size, size))])
+    left = fill(region, cell, step, step, step - size)
+    say(f"{name} fill, {size} um squares at {step} um, over {region.area() / unit**2 / 1e6:.3f} mm2")
+    if small != "-":
+        small, small_step = float(small), float(small_step)
+        cell = fill_cell(f"chip_fill_{name}_small", [((number, 22), (0, 0, small, small))])
+        fill(left, cell, small_step, small_step)
+        say(f"{name} fill, {small} um squares at {small_step} um, over {left.area() / unit**2 / 1e6:.3f} mm2 left")
+
+# Report the densities
+die = top.bbox()
+die_area = die.area()
+for name, number in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
+                     ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)):
+    total = flat((number, 0), (number, 22))
+    share = total.area() / die_area
+    core_share = (total & core).area() / core.area()
+    say(f"{name:9s} {100 * share:5.1f}% of the die, {100 * core_share:5.1f}% over the core")
+
+# Write the stream
+layout.write(gds_file)
+say(f"written {gds_file}")

@@ -1,0 +1,91 @@
+# Chip GDS merge
+
+import os
+import sys
+
+import klayout.db as db
+
+chip_dir = os.environ["CHIP_DIR"]
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.path.join(chip_dir, "final.def")
+gds_file = os.path.join(chip_dir, "merged.gds")
+lef_files = [os.environ[name] for name in ("TECH_LEF", "SC_LEF", "CHIP_IO_LEF", "CHIP_BOND_LEF", "CHIP_CORE_LEF")]
+cell_gds = os.environ["CHIP_CELL_GDS"].split()
+core_gds = os.environ["CHIP_CORE_GDS"]
+core_name = "gunnlod_core"
+empty_allowed = os.environ["CHIP_GDS_EMPTY_CELLS"].split()
+
+# Read the kit's layer map
+# Paths are given in full, since the kit's technology file finds them from
+# the DEF's folder and drops vias without an error where it misses them.
+# The map puts pins on datatype 2 and their labels on 25.
+technology = db.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
+lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
+lefdef.read_lef_with_def = False
+lefdef.paths_relative_to_cwd = True
+
+# Take pads, bond pads and cells from the kit's layouts
+# Mode 2 never draws a macro from its LEF, so the core stays an empty
+# ghost cell until its own layout is read.
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
+
+# Read the chip
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"gds: read {def_file}, top cell {top.name}, {layout.cells()} cells")
+if top.name != "gunnlod":
+    sys.exit(f"gds: top cell {top.name}, expected gunnlod")
+core = layout.cell(core_name)
+if core is None or not core.is_ghost_cell():
+    sys.exit(f"gds: {core_name} is not an empty ghost cell after the DEF")
+
+# Read the core
+# The ghost takes the core's layout. Kit cells that the chip already holds
+# are kept, since the core's copies are the same layouts under the same
+# names.
+if not os.path.exists(core_gds):
+    sys.exit(f"gds: no core layout {core_gds}")
+chip_names = {cell.name for cell in layout.each_cell()}
+core_layout = db.Layout()
+core_layout.read(core_gds)
+core_names = {cell.name for cell in core_layout.each_cell()}
+core_options = db.LoadLayoutOptions()
+core_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+layout.read(core_gds, core_options)
+tops = [cell.name for cell in layout.top_cells()]
+if tops != ["gunnlod"]:
+    sys.exit(f"gds: top cells after the core's layout: {' '.join(tops)}")
+core = layout.cell(core_name)
+print(f"gds: read {core_gds}, {core_name} holds {core.child_cells()} cells")
+
+# Check that every cell has a layout
+# The SRAMs' layouts hold a few empty cells of their bit-cell kit.
+empty = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_ghost_cell() or (cell.is_empty() and cell.child_cells() == 0):
+        if not any(cell.name.startswith(prefix) for prefix in empty_allowed):
+            empty.append(cell.name)
+renamed = [cell.name for cell in layout.each_cell() if cell.name not in chip_names | core_names]
+if empty:
+    sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
+if renamed:
+    sys.exit(f"gds: {len(renamed)} cells were renamed on merging: {' '.join(sorted(renamed)[:20])}")
+
+# Count the placed instances
+instances = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    instances[name] = instances.get(name, 0) + 1
+print(f"gds: {sum(instances.values())} instances of {len(instances)} cells in the top cell")
+
+# Write the stream
+layout.write(gds_file)
+print(f"gds: written {gds_file}")
