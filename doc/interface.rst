@@ -202,6 +202,8 @@ hit of slice ``base`` in the cycle      the close goes first and the hit is late
 ``base`` closes
 watermark close and lag close in one    watermark close, flag bit 0 clear
 cycle
+close and idle flush in one cycle       the close goes first, with its own flags; the idle
+                                        flush follows in the next cycle
 hit while a forced close runs           waits; the forced close and the held hit's write
                                         finish first
 hit that loads the base, ring position  the merge waits until the sort pass there ends, then

@@ -309,7 +309,9 @@ a new hit (so a held hit loads the base). ``idle_max`` is set above
 ``lag_max``.
 
 The idle timer restarts at each hit taken and at each idle flush. With no
-slice open and no hit held, an idle flush changes nothing. When both links
+slice open and no hit held, an idle flush changes nothing. A close due in the
+cycle in which the idle timer reaches ``idle_max`` goes first, and the flush
+follows in the next cycle. When both links
 hold a hit, the older one (coarse time compared as in the selection, link 0
 on a tie) is judged first.
 
@@ -615,9 +617,12 @@ run                what it covers
                    no slice open, then a 20 us host clock while link 0 runs ahead
 ``scanner``        DR-01 and DR-02 cases, position windows of both stages, a flush between
                    two consecutive slices
-``capacity``       slices of 303 hits over both banks of positions 0 and 2, 140 hits in one
-                   bin, held hits of both links at an idle flush, a jump confirmed by link 1
-                   while link 0 holds, a hit 9.8 us into a silence with ``idle_max`` at
+``capacity``       slices of 300 hits over both banks of positions 0 and 2, with 260, 150 and
+                   140 hits of one bin in positions 0, 2 and 3; held hits of both links at
+                   an idle flush, a jump confirmed by link 1 while link 0 holds, a jump onto
+                   the slice after four open slices with hits (the flush token ends the
+                   groups), neighbours across a slice boundary at each depth of the
+                   coincidence history, a hit 9.8 us into a silence with ``idle_max`` at
                    10.9 us, 260 frame errors (``frame_err0`` saturated)
 =================  ==========================================================================
 

@@ -644,7 +644,9 @@ class Chip:
         heads = [self.fifo[link][0] if self.fifo[link] else None for link in (0, 1)]
         if heads[0] is None and heads[1] is None:
             self.idle_count += 1
-            if self.idle_count >= self.config.idle_max:
+
+            # A close due in the same cycle goes first; the flush follows a cycle later
+            if self.idle_count >= self.config.idle_max and not self.close_due():
                 self.idle_count = 0
                 self.idle_flush(now)
             return
@@ -773,6 +775,15 @@ class Chip:
             return False
         distance = (self.watermark[link] - self.base) % COARSE_RANGE
         return 1 <= distance < HALF_COARSE
+
+    def close_due(self):
+        if not self.base_valid:
+            return False
+        enabled = [link for link in (0, 1) if self.config.enabled(link)]
+        passed = [link for link in enabled if self.passed(link)]
+        if enabled and len(passed) == len(enabled):
+            return True
+        return bool(passed) and self.lag_count + 1 >= self.config.lag_max
 
     def close_step(self, now):
         if not self.base_valid:
