@@ -231,8 +231,9 @@ if {!$test} {
     # chain carries no data, so where it enters from a link data pin its path
     # is bounded by the shortest period and has no hold check.
     # The bound names the chains' first SCD pins alone, through the input
-    # buffers, so that the link pins keep their input delays as the only
-    # constraint on their data paths.
+    # buffers and the hold delay cells that repair puts behind them, so that
+    # the link pins keep their input delays as the only constraint on their
+    # data paths.
     if {[llength [get_pins -quiet */SCD]]} {
         set scan_heads {}
         set nets [get_nets {lk0_d[*] lk1_d[0] lk1_d[1]}]
@@ -242,14 +243,16 @@ if {!$test} {
                 set cell [get_cells -of_objects $pin]
                 if {[get_property $pin lib_pin_name] eq "SCD"} {
                     lappend scan_heads $pin
-                } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                } elseif {[get_property $cell is_buffer]} {
                     lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 }
             }
             set nets $next
         }
-        set_max_delay -ignore_clock_latency $core_period -to $scan_heads
-        set_false_path -hold -to $scan_heads
+        if {[llength $scan_heads]} {
+            set_max_delay -ignore_clock_latency $core_period -to $scan_heads
+            set_false_path -hold -to $scan_heads
+        }
     }
 
     # Scan lockup latches
