@@ -608,7 +608,8 @@ run                what it covers
                    mid-traffic: link 0 back after ``lag_max`` (lag close), link 1 back within
                    it (slice held open), ring, host (both slice buffers full, busy drops) and
                    core (hits, a frame error and a load lost without a count); then the first
-                   frame beat, shift, load or FIFO write that each port takes
+                   frame beat, shift, load or FIFO write that each port takes, and a load on
+                   the second ``ring_clk`` edge after the core's release (refused)
 ``ring``           configuration writes and status reads while hits flow, window changes, a
                    status clear mid-stream with late and guard hits on both sides of it
 ``backpressure``   host clock at 30 ns for 8 slices of 32 hits offered at 25 Mhits/s; a

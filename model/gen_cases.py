@@ -392,8 +392,8 @@ RECORD_SWEEP = (-3.3, 1.7, 11.7, 21.7, 31.7, 41.7, 46.7)
 
 
 def quiet_close(case, time, coarse):
-    """Hits of slice coarse + 1 on both links: slice coarse closes and the empty slice after it
-    flushes the scanner, so the output goes quiet while coarse + 1 stays open."""
+    """Hits of slice coarse + 2 on both links: slice coarse closes and the empty slice
+    coarse + 1 flushes the scanner, so the output goes quiet while coarse + 2 stays open."""
     case.burst(0, coarse + 2, time, 2)
     case.burst(1, coarse + 2, time + 300, 2)
     return max(case.link_free)
@@ -490,8 +490,9 @@ def case_domain_resets(nbins):
     case = Case("domain_resets", nbins, "a 400 ns reset of each domain alone, its clock stopped "
                 "around rst_n, in mid-traffic: link 0 past lag_max (lag close) and link 1 within it "
                 "(slice held open), ring, host (busy drops behind the waiting output) and core (hits "
-                "lost and a load refused without a count); after each, the first link beat, shift, "
-                "load or FIFO write that its port takes", bench_clocks=True)
+                "lost and a load refused without a count, a load on the second ring edge after the "
+                "release refused); after each, the first link beat, shift, load or FIFO write that "
+                "its port takes", bench_clocks=True)
     time = 1000
 
     # Slices 100 to 103, then 105 (104 empty flushes the scanner)
@@ -560,6 +561,19 @@ def case_domain_resets(nbins):
         time += 1500
     time = quiet_close(case, restart + 1000, 747) + 1500
 
+    # Core alone, with its load on the second ring_clk edge after the release: refused, so the
+    # default windows stay
+    stop = time
+    release = case.reset(stop + 200, 400)
+    case.burst(0, 750, release + 1000, 2)
+    case.burst(1, 750, release + 1300, 2)
+    first = case.bench_edges().edges_after("ring_clk", release, 3)[-1] + 100
+    load = first + 128 * 100
+    core_restart(case, stop, load, 2)
+    case.configure(first, **WIDE_WINDOWS)
+    time = window_slices(case, load + 1000, 752)
+    time = quiet_close(case, time + 500, 755) + 1500
+
     # Core alone: hits, a frame error and a load during its reset go uncounted
     stop = time
     release = case.reset(stop + 200, 400)
@@ -572,19 +586,7 @@ def case_domain_resets(nbins):
 
     # The core restarts so that the second load comes on the third ring_clk edge after its release
     second = first + 128 * 100 + 200
-    load = second + 128 * 100
-    restart = load - 270
-    while True:
-        edges = Clocks(BENCH_TIMING, dict(case.stops, core_clk=[(stop, restart)]), case.host_changes)
-        core_release = edges.edges_after("core_clk", restart, 2)[-1]
-        near = min(abs(edge - core_release) for clock in ("lk0_clk", "lk1_clk")
-                   for edge in edges.edges_after(clock, core_release - 20, 4))
-        if near >= 1.0:
-            break
-        restart += 1
-    if edges.edges_after("ring_clk", core_release, 3)[-1] != load:
-        raise RuntimeError("domain_resets: the load is not on the third ring edge after the core release")
-    case.clock_stop(stop, "core_clk", restart - stop)
+    edges, core_release = core_restart(case, stop, second + 128 * 100, 3)
     effect = case.configure(second, **WIDE_WINDOWS)
 
     # FIFO writes: link 0's on the third edge after the core release (taken), link 1's on its second (lost)
@@ -597,6 +599,27 @@ def case_domain_resets(nbins):
     case.frame_error(1, 4, time + 300)
     case.send(1, make_hit(774, 800, 701, 6))
     return case
+
+
+def core_restart(case, stop, load, edge):
+    """Stop core_clk from stop until the core leaves reset so that load falls on the given
+    ring_clk edge after that release, with no link clock edge within 1 ns of it."""
+    restart = load - 100 * edge + 30
+    while True:
+        stops = {clock: list(spans) for clock, spans in case.stops.items()}
+        stops.setdefault("core_clk", []).append((stop, restart))
+        edges = Clocks(BENCH_TIMING, stops, case.host_changes)
+        core_release = edges.edges_after("core_clk", restart, 2)[-1]
+        near = min(abs(link_edge - core_release) for clock in ("lk0_clk", "lk1_clk")
+                   for link_edge in edges.edges_after(clock, core_release - 20, 4))
+        if near >= 1.0:
+            break
+        restart += 1
+    if edges.edges_after("ring_clk", core_release, edge)[-1] != load:
+        raise RuntimeError("%s: the load does not fall on ring_clk edge %d after the core release"
+                           % (case.name, edge))
+    case.clock_stop(stop, "core_clk", restart - stop)
+    return edges, core_release
 
 
 def window_slices(case, time, coarse):
@@ -934,7 +957,8 @@ def write_case(case, directory):
         for note in case.notes:
             handle.write("# %s\n" % note)
         for load_edge in nominal.refused_loads:
-            handle.write("# configuration load at %.1f ns refused: the core is in reset\n" % load_edge)
+            handle.write("# configuration load at %.1f ns refused: the ring does not see the core out of "
+                         "reset\n" % load_edge)
         handle.write("O exact\n")
         for record in nominal.records:
             handle.write(format_record(record) + "\n")
