@@ -136,7 +136,6 @@ chip-route: $(CHIP)/route.odb
 chip-final: $(CHIP)/final.odb
 chip-gds: $(CHIP)/final.gds
 chip-final-image: doc/images/chip_final.png
-chip-signoff: $(CHIP)/so_full/report.json
 
 # Layout stages write their logs under the chip's folder
 $(CHIP_ESTIMATE_LEF) $(CHIP_ESTIMATE_LIBS) $(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb \
@@ -249,6 +248,11 @@ doc/images/chip_final.png: export IMAGE_STAGE = final
 doc/images/chip_final.png: export IMAGE_FILE = doc/images/chip_final.png
 doc/images/chip_final.png: $(CHIP)/final.def flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
+
+# Whole sign-off of the chip
+# The run takes its time in the decks; it needs the core's own whole run.
+chip-signoff: $(CHIP)/final.gds $(CHIP)/final.def
+	signoff run signoff/gunnlod.toml -D views=$(CHIP_VIEWS) --out $(CHIP)/so_full
 
 # Early sign-off on the chip's netlist
 $(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v $(CHIP_VIEW_DEPS) signoff/gunnlod.toml $(CHIP_SDC_FILE)
