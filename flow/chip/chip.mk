@@ -153,7 +153,8 @@ $(CHIP_ESTIMATE_LEF): $(CHIP)/stamp/core_lef
 # Core timing view estimates, one session a corner
 # CORE_VIEW drops the core constraints' driving cells, which would count
 # into every input arc.
-$(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) FORCE
+$(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) \
+                         $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES)) FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(chip_settings) $(settings))
 
 $(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_CORNER = $*
