@@ -24,11 +24,6 @@ sources.VSS = [["TopMetal1", 589.00, 2171.00], ["TopMetal1", 613.00, 2171.00], [
                ["TopMetal1", 991.00, 2171.00], ["TopMetal1", 1332.00, 2171.00], ["TopMetal1", 1307.00, 2171.00],
                ["TopMetal1", 1785.00, 309.00], ["TopMetal1", 1761.00, 309.00]]
 
-# Decks: the kit's main rules, as at a release of over 10,000 cells; the
-# density rules come from the limits
-[decks]
-extra_rules = false
-
 # Kit views with the pad ring's cells: pads, corners and fillers
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
