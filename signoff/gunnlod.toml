@@ -93,6 +93,13 @@ scheme = "other"
 from = ["rst_n"]
 reason = "asynchronous reset pin into the core, released in each domain by the core's own gl_rstsync; in test mode the tester drives it on core_clk"
 
+# Scan chain entries at the core's link pins
+[[crossing]]
+scheme = "other"
+from = ["lk0_d", "lk1_d"]
+to = ["u_core.lk0_d", "u_core.lk1_d"]
+reason = "scan chain entries: inside the core each link data pin also feeds the first scan input of a chain whose register may be on another clock; a chain carries data only in shift, where every domain runs on core_clk; the core's own crossings check judges the link receivers"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "gl_banks"
