@@ -110,15 +110,19 @@ if {!$test} {
 # Scan chain entries
 # The core's view carries a check on each link data pin against the clock of
 # the register where that pin's scan chain begins (core_clk, ring_clk or the
-# other link's clock). Outside shift a chain carries no data, so the core
-# bounds that entry by its shortest period with no hold check, and the chip
-# bounds the same paths at the core's pins alike. Each link's own clock keeps
-# its input delay as the only constraint on the link's data.
+# other link's clock). A chain carries data only in shift, so outside shift
+# each entry is bounded by one period of its destination clock, as every
+# crossing is, and has no hold check. Each link's own clock keeps its input
+# delay as the only constraint on the link's data.
 if {!$test} {
     set link0_scan [get_ports {lk0_d[*]}]
     set link1_scan [get_ports {lk1_d[0] lk1_d[1]}]
-    set_max_delay -ignore_clock_latency 8.51 -from $link0_scan -to [get_clocks {core_clk lk1_clk ring_clk}]
-    set_false_path -hold -from $link0_scan -to [get_clocks {core_clk lk1_clk ring_clk}]
-    set_max_delay -ignore_clock_latency 8.51 -from $link1_scan -to [get_clocks {core_clk lk0_clk ring_clk}]
-    set_false_path -hold -from $link1_scan -to [get_clocks {core_clk lk0_clk ring_clk}]
+    foreach {destination period} {core_clk 8.51 lk1_clk 10.0 ring_clk 100.0} {
+        set_max_delay -ignore_clock_latency $period -from $link0_scan -to [get_clocks $destination]
+        set_false_path -hold -from $link0_scan -to [get_clocks $destination]
+    }
+    foreach {destination period} {core_clk 8.51 lk0_clk 10.0 ring_clk 100.0} {
+        set_max_delay -ignore_clock_latency $period -from $link1_scan -to [get_clocks $destination]
+        set_false_path -hold -from $link1_scan -to [get_clocks $destination]
+    }
 }
