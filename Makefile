@@ -141,4 +141,4 @@ scan-flush-final: $(CORE)/final.odb
 
 xcheck-netlist:
 	bash scripts/xcheck.sh --netlist build/signoff/gunnlod/layout/final.v \
-	    --netlist build/signoff/gunnlod_core/layout/final.v --out build/xcheck_final
+	    --netlist build/signoff/gunnlod_core/layout/final.v --netlist views/bondpad_70x70.v --out build/xcheck_final
