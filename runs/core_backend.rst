@@ -202,3 +202,41 @@ Sign-off's density rules did not run (``[decks] density`` is not set). The
 views under ``build/core_be/views`` come from ``core_be_3``; ``make
 core-views`` in ``build/core`` stops at the route gate until the scan entry
 walk is mended.
+
+Scan entry bound restored
+-------------------------
+
+``core_1`` stopped at the route gate on the same -6.87 ns path as
+``core_be_3``. The constraints' search for the scan chain entries followed
+only ``sg13g2_buf_*`` cells from the link data pins, and test-mode hold
+repair had put ``sg13g2_dlygate4sd3_1`` delay cells behind seven of the eight
+entries, so the bound matched no pin::
+
+    fail setup/func/slow_1p08V_125C: -6.837 ns (at least 0), lk0_d[1] to
+        u_coinc/history_time[7][16]$_DFFE_PN0P_/SCD
+    fail read/func: constraints/gunnlod_core.sdc:251, constraints/gunnlod_core.sdc:252:
+        no valid objects specified for -to
+
+The search now follows every cell that the timer reads as a buffer. The
+rerun of ``make core-backend`` (``core_2``) took 77 s and gave a clean whole
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - core_be_3
+     - core_2
+   * - Setup WNS, func slow (ns)
+     - -6.837
+     - +0.157
+   * - Hold WNS, every mode (ns)
+     - +0.053
+     - +0.053
+   * - Router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - Sign-off verdict
+     - FAIL (slack, sdc, exceptions)
+     - PASS, 29 checks

@@ -5,3 +5,4 @@ core_be_2_walk,NBINS 32,route,flow extracted,0.287,0,0.058,4,0,,,core_backend.rs
 core_1,NBINS 36,global route (gate),flow,-6.869,-6.869,0.100,22,,,1606318,core_backend.rst
 core_be_3,NBINS 36,final and GDS,signoff full,-6.837,-7.068,0.053,22,0,0,1608270,core_backend.rst
 core_2,NBINS 36,whole sign-off PASS,signoff full (build/signoff/gunnlod_core),0.157,0,0.053,25,0,0,1608270,signoff_core.txt
+chip_1,core_2 views,whole sign-off PASS,signoff full (build/signoff/gunnlod),1.292,0,0.214,,0,0,,chip.rst

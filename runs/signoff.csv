@@ -1,4 +1,18 @@
 name,figure,value
+gunnlod,bench_sustained_mhits,25
+gunnlod,cell_area_um2,212.285
+gunnlod,core_area_um2,3.13078e+06
+gunnlod,die_area_um2,6.1504e+06
+gunnlod,excepted_endpoints,12
+gunnlod,exceptions,8
+gunnlod,hold_slack_ns,0.213802
+gunnlod,max_delays_ns,118.51
+gunnlod,period_ns,8.51
+gunnlod,power_mw,60.932
+gunnlod,setup_slack_ns,1.29158
+gunnlod,synth_cells,39
+gunnlod,timed_endpoints,93
+gunnlod,wire_length_um,45590.4
 gunnlod_core,bench_sustained_mhits,25
 gunnlod_core,cell_area_um2,741266
 gunnlod_core,core_area_um2,2.76144e+06
