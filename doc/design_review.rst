@@ -7,8 +7,8 @@ operation, limits and mode changes, and budgets. A second review of the plan
 added four cases (R2-1 to R2-4). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that shows
 the fix. A row stays open until that test or run passes. The states are those of
-the function sign-off of the chip and the whole sign-off of the core at the
-commit named in the README.
+the whole sign-off runs of the core and of the chip at the commits named in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +70,13 @@ commit named in the README.
      - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
        on each crossing.
      - Sign-off timing, both levels
-     - Core closed (constrained, exceptions pass); chip open
+     - Closed: constrained and exceptions pass at both levels
    * - DR-08
      - Test capture untimed.
      - Medium
      - Mode ``capture`` timed and hold-repaired.
      - Sign-off slack in ``capture``
-     - Core closed (slack passes in capture at slow and fast); chip open
+     - Closed: slack passes in capture at slow, typical and fast, both levels
    * - DR-09
      - The floorplan did not fit.
      - High
@@ -89,7 +89,7 @@ commit named in the README.
      - High
      - Hold timed and repaired at every corner; early SRAM clock branch.
      - Sign-off hold slack, slow and fast
-     - Core closed: hold +0.053 ns worst, SRAM inputs +0.081 ns
+     - Closed: hold +0.053 ns worst at the core, SRAM inputs +0.081 ns
    * - DR-11
      - A serial prefix sum made throughput depend on NBINS.
      - High
@@ -128,4 +128,4 @@ commit named in the README.
      - Every Gray-pointer crossing is bounded below the shorter of the two
        periods, less the launch-clock skew.
      - Sign-off timing (constrained, exceptions)
-     - Core closed (constrained, exceptions pass); chip open
+     - Closed: constrained and exceptions pass at both levels
