@@ -185,10 +185,18 @@ another domain, and a scan lockup latch (``sg13g2_dllrq_1``) joins two
 domains. Both paths are bounded by one core period with no hold check in
 func. Each lockup latch is listed as an allowed latch.
 
-The chip sees the crossings only as the core's view gives them. Its one
-exception bounds ``rst_n`` at the core's pin by one core period, with no hold
-check, and its crossing entry is of scheme ``other``, since the reset
-synchronisers lie inside the core.
+The chip sees the crossings only as the core's view gives them. It bounds
+``rst_n`` at the core's pin by one core period, with no hold check, and its
+crossing entry is of scheme ``other``, since the reset synchronisers lie
+inside the core.
+
+The core's view also carries a check on each link data pin against the clock
+of the register where that pin's scan chain begins (``core_clk``,
+``ring_clk`` or the other link's clock). The chip bounds each such entry by
+one period of its destination clock (8.51, 10 or 100 ns) with no hold check,
+from the link data ports to that clock alone, so each link's own clock keeps
+its input delay as the only constraint on the link's data. The crossing entry
+for these pins is of scheme ``other``.
 
 Runs
 ----
@@ -216,4 +224,10 @@ Synthesis matches each ``*`` of a name to one level only, where the layout's
 timer matches any depth, so the SDC names nested cells at each depth that
 they have.
 
-Not run yet: slack, clocks and electrical, which need the routed layouts.
+The placed-core failure above was mended in the scan stitch. On the routed
+layouts both whole sign-off runs pass (``runs/signoff_core.txt``,
+``runs/signoff_chip.txt``). Flat timing of the two levels together misses by
+0.499 ns in func at the slow corner on four scan entries and the reset
+assertion: each level meets its share of these bounds, but the input pads and
+the hold delay cells behind them take 1.27 ns more than the core's 5.21 ns
+input budget (``runs/chip.rst``).
