@@ -11,6 +11,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 | target | requirement or limit | measured | run |
 |---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C), 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.256 ns | setup slack +0.157 ns (func), +17.05 ns (shift, capture) | core sign-off |
+| placed timing, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | func WNS +1.162 ns, TNS 0 ns; shift and capture WNS +17.804 ns, TNS 0 ns | `make core-timing` at commit 05efb4b (`runs/core_place_timing.txt`) |
 | hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | +0.053 ns worst (shift, fast); func +0.231 / +0.083 ns (slow / fast) | core sign-off |
 | link, host and ring clocks | 100, 100 and 10 MHz | met in every mode and corner | core sign-off |
 | throughput, both links back to back | 25 Mhits/s | 25.0 Mhits/s (`FIGURE sustained_mhits`) | bench `workload` |
