@@ -15,7 +15,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 | hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | +0.053 ns worst (shift, fast); func +0.231 / +0.083 ns (slow / fast) | core sign-off |
 | link, host and ring clocks | 100, 100 and 10 MHz | met in every mode and corner | core sign-off |
 | throughput, both links back to back | 25 Mhits/s | 25.0 Mhits/s (`FIGURE sustained_mhits`) | bench `workload` |
-| scatter latency, merge register to bank write | 4 cycles at most | 3 cycles, 0 violations, asserted in all 12 runs | bench |
+| scatter latency, merge register to bank write | 4 cycles at most | 3 cycles, 0 violations, asserted at the end of all 12 runs on the RTL, the synthesized and the final netlists | bench; sign-off `gatesim` at both levels |
 | cells | about 30,000 (ceiling 60,000) | 30,032 logic cells at NBINS 36 (32,285 with buffers) | core sign-off `size` |
 | utilisation | 56% at the start | 55.9% at the floorplan, 58.2% routed | core floorplan, core sign-off |
 | core outline | fixed at RTL freeze | 1675.68 x 1678.32 um block, core area 1660.32 x 1663.20 um | core floorplan |
