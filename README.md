@@ -47,7 +47,7 @@ Closed:
 Open:
 - Flat timing across the hierarchy misses by 0.499 ns in func at the slow corner (`signoff/pending`, `runs/chip.rst`): four scan chain entries and the reset assertion, paths bounded by exceptions that carry no functional data. Each level meets its own share. The design is therefore not signed off as a whole until the core's bounds take the chip's pad delay and both levels are run again.
 - The own clock-tree script counts every register that core_clk reaches through the test-mode clock muxes, so its func core_clk skew (1.42 ns at slow) is not the functional skew; the core's sign-off gives 0.269 ns over its core_clk registers.
-- Three mutants survive at the chip and five at the core, inside the bars; three branches stay uncovered (99.2%). Each is listed with the case that would reach it in the function run's report.
+- Three mutants survive at the chip and five at the core, inside the bars; three branches stay uncovered (99.2%). Each is listed with the case that would reach it in `runs/verification.rst`.
 - The chip's crossings of the scan entries and of rst_n are listed with their reasons and not verified by sign-off.
 
 RTL freeze:
