@@ -40,7 +40,7 @@ Closed:
 - The core `gunnlod_core` signs off: `signoff run signoff/gunnlod_core.toml` gives SIGNOFF PASS, 29 checks passed (`runs/signoff_core.txt`).
 - Bench: 12 runs pass in Verilator and in Poppy; `make ci` from a clean clone at commit af11af0, with an empty HOME, closed with `9 passed, 0 failed` in 4 min 4 s.
 - Review findings DR-01 to DR-11 and R2-1 to R2-4 are closed (`doc/design_review.rst`).
-- The chip `gunnlod` signs off: `signoff run signoff/gunnlod.toml` gives SIGNOFF PASS, 30 checks passed, with the core's PASS found by the levels check (`runs/signoff_chip.txt`). The GDS has the pad ring, the kit's seal ring and fill, and the tools named in `tools/README.rst` made it.
+- The chip `gunnlod` signs off: `signoff run signoff/gunnlod.toml` gives SIGNOFF PASS, 30 checks passed, with the core's PASS found by the levels check (`runs/signoff_chip.txt`). The GDS has the pad ring, the kit's seal ring and fill.
 - Pad list with bond order: `doc/padlist.rst`, generated from the placed chip.
 
 Open:
