@@ -69,6 +69,13 @@ foreach clock [all_clocks] {
     set registers {}
     set memories {}
     foreach pin [all_registers -clock_pins -clock $clock] {
+        # Keep only pins that the clock reaches under case analysis
+        # all_registers follows the clock through the test-mode clock muxes
+        # whatever their select, so a pin counts only when the timer gives it
+        # this clock.
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0} {
+            continue
+        }
         if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend memories $pin
         } else {

@@ -28,7 +28,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 | equivalence | netlists equal to the RTL | placed and synthesized core proved equal | `make core-eqcheck`, `core-eqcheck-synth` |
 | pads | 55 pads, 56-lead QFN | 55 pads, bond plan checked (lead 15 unbonded) | `make chip-padlist` |
 | chip | GDS with pad ring, seal ring and fill signs off | SIGNOFF PASS, 30 checks: setup +1.292 ns, hold +0.214 ns, 0 DRC markers (main and extra rules, density), LVS clean; die 2480 x 2480 um (6.15 mm2) | chip sign-off |
-| clock insertion and skew | registers at ports within 2% of the period or 300 ps of the mean (3% or 500 ps with macros); clock slew 150 ps at typical | core: core_clk insertion 1.768 ns at slow, skew 0.269 ns, port skew 0.148 ns, clock slew 53 ps; chip flat at slow: lk0_clk 1.557 to 1.661 ns, lk1_clk 1.622 to 1.734 ns, host_clk 1.387 to 1.438 ns, ring_clk 2.097 to 2.179 ns, out_clk 6.283 ns at its port | core sign-off, `make checks-clock-tree` |
+| clock insertion and skew | registers at ports within 2% of the period or 300 ps of the mean (3% or 500 ps with macros); clock slew 150 ps at typical | core sign-off: core_clk skew 0.269 ns, port skew 0.148 ns, clock slew 53 ps; chip flat at slow: core_clk 2.538 to 2.809 ns (skew 0.271 ns, SRAM clocks 1.799 to 2.001 ns, early on purpose), lk0_clk 1.557 to 1.661 ns, lk1_clk 1.622 to 1.734 ns, host_clk 1.387 to 1.438 ns, ring_clk 2.097 to 2.179 ns, out_clk 6.283 ns at its port | core sign-off, `make checks-clock-tree` |
 | flat timing across both levels | setup and hold met in every mode and corner | func slow setup -0.499 ns on 5 bounded non-functional paths; all other modes and corners met (hold +0.054 ns worst) | `make checks-flat-timing` |
 | scan flush on the routed netlist | every chain shifts | 8 of 8 chains pass | `make scan-flush-final` |
 | four-state reset check on the final netlists | no unknown control output after reset | 0 unknown outputs | `make xcheck-netlist` |
@@ -45,7 +45,6 @@ Closed:
 
 Open:
 - Flat timing across the hierarchy misses by 0.499 ns in func at the slow corner (`signoff/pending`, `runs/chip.rst`): four scan chain entries and the reset assertion, paths bounded by exceptions that carry no functional data. Each level meets its own share. The design is therefore not signed off as a whole until the core's bounds take the chip's pad delay and both levels are run again.
-- The own clock-tree script counts every register that core_clk reaches through the test-mode clock muxes, so its func core_clk skew (1.42 ns at slow) is not the functional skew; the core's sign-off gives 0.269 ns over its core_clk registers.
 - Three mutants survive at the chip and five at the core, inside the bars; three branches stay uncovered (99.2%). Each is listed with the case that would reach it in `runs/verification.rst`.
 - The chip's crossings of the scan entries and of rst_n are listed with their reasons and not verified by sign-off.
 
