@@ -38,7 +38,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 Closed:
 - RTL complete at full size, one module per file, frozen at commit 9e67a8e (30,044 logic cells at NBINS 36 in synthesis; outline below).
 - The core `gunnlod_core` signs off: `signoff run signoff/gunnlod_core.toml` gives SIGNOFF PASS, 29 checks passed (`runs/signoff_core.txt`).
-- Bench: 12 runs pass in Verilator and in Poppy; `make ci` from a clean clone at commit af11af0, with an empty HOME, closed with `9 passed, 0 failed` in 4 min 4 s.
+- Bench: 12 runs pass in Verilator and in Poppy; `make ci` from a clean clone at commit 2debd70, with an empty HOME, closed with `9 passed, 0 failed` (4 min 4 s at af11af0).
 - Review findings DR-01 to DR-11 and R2-1 to R2-4 are closed (`doc/design_review.rst`).
 - The chip `gunnlod` signs off: `signoff run signoff/gunnlod.toml` gives SIGNOFF PASS, 30 checks passed, with the core's PASS found by the levels check (`runs/signoff_chip.txt`). The GDS has the pad ring, the kit's seal ring and fill.
 - Pad list with bond order: `doc/padlist.rst`, generated from the placed chip.
