@@ -2,7 +2,7 @@
 
 EQ := build/eq
 
-.PHONY: core-eqcheck core-eqcheck-synth core-scan-flush
+.PHONY: core-equivalence core-equivalence-synth core-scan-flush
 
 # Job folder: name
 # Each run starts from an empty folder with the reference, the synthesis
@@ -31,13 +31,13 @@ write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/eqcheck/write_n
 # Placed core against the RTL
 # This is the last netlist of the CI flow, with the scan chains stitched.
 EQ_DB ?= $(CORE)/place.odb
-core-eqcheck: $(EQ_DB) $(SLOW_LIB_FILES)
+core-equivalence: $(EQ_DB) $(SLOW_LIB_FILES)
 	$(call prepare_job,place)
 	$(call write_netlist,$(EQ_DB),$(EQ)/place/in/netlist.v,$(EQ)/place/netlist.log)
 	tools/eqcheck/run.sh $(EQ)/place placed
 
 # Synthesized core against the RTL
-core-eqcheck-synth: $(EQ_SYNTH)/$(DESIGN).v $(SLOW_LIB_FILES)
+core-equivalence-synth: $(EQ_SYNTH)/$(DESIGN).v $(SLOW_LIB_FILES)
 	$(call prepare_job,synth)
 	cp $(EQ_SYNTH)/$(DESIGN).v $(EQ)/synth/in/netlist.v
 	tools/eqcheck/run.sh $(EQ)/synth synthesized
