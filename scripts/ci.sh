@@ -45,8 +45,8 @@ check core_floorplan_targets make core-check-floorplan THREADS="$THREADS"
 check core_early verdict build/ci/core_early.out \
     signoff run signoff/gunnlod_core.toml --early build/core/place.def --out build/ci/so_core_early
 check chip_early make chip-early THREADS="$THREADS"
-check core_eqcheck make core-eqcheck THREADS="$THREADS"
-check core_eqcheck_synth make core-eqcheck-synth THREADS="$THREADS"
+check core_equivalence make core-equivalence THREADS="$THREADS"
+check core_equivalence_synth make core-equivalence-synth THREADS="$THREADS"
 check core_scan_flush make core-scan-flush THREADS="$THREADS"
 
 echo

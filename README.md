@@ -25,7 +25,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 | coverage | 90% lines and branches | 100% lines, 99.2% branches | core sign-off |
 | mutants | 85% of 30, 70% of 20 in control | chip bench 96.7% (29 of 30), 90% (18 of 20); core 93.3% (28 of 30), 85% (17 of 20) | chip and core sign-off |
 | scan | 8 chains, full scan | 8 chains of 880 to 881 flops, 18 lockup latches; flush passes on every chain | `make core-scan-flush` |
-| equivalence | netlists equal to the RTL | placed and synthesized core proved equal | `make core-eqcheck`, `core-eqcheck-synth` |
+| equivalence | netlists equal to the RTL | placed and synthesized core proved equal | `make core-equivalence`, `core-equivalence-synth` |
 | pads | 55 pads, 56-lead QFN | 55 pads, bond plan checked (lead 15 unbonded) | `make chip-padlist` |
 | chip | GDS with pad ring, seal ring and fill signs off | SIGNOFF PASS, 30 checks: setup +1.292 ns, hold +0.214 ns, 0 DRC markers (main and extra rules, density), LVS clean; die 2480 x 2480 um (6.15 mm2) | chip sign-off |
 | clock insertion and skew | registers at ports within 2% of the period or 300 ps of the mean (3% or 500 ps with macros); clock slew 150 ps at typical | core sign-off: core_clk skew 0.269 ns, port skew 0.148 ns, clock slew 53 ps; chip flat at slow: core_clk 2.538 to 2.809 ns (skew 0.271 ns, SRAM clocks 1.799 to 2.001 ns, early on purpose), lk0_clk 1.557 to 1.661 ns, lk1_clk 1.622 to 1.734 ns, host_clk 1.387 to 1.438 ns, ring_clk 2.097 to 2.179 ns, out_clk 6.283 ns at its port | core sign-off, `make checks-clock-tree` |
@@ -38,7 +38,7 @@ Figures come from the whole sign-off of the core at commit 85700c6 (`runs/signof
 Closed:
 - RTL complete at full size, one module per file, frozen at commit 9e67a8e (30,044 logic cells at NBINS 36 in synthesis; outline below).
 - The core `gunnlod_core` signs off: `signoff run signoff/gunnlod_core.toml` gives SIGNOFF PASS, 29 checks passed (`runs/signoff_core.txt`).
-- Bench: 12 runs pass in Verilator and in Poppy; `make ci` from a clean clone at commit 2debd70, with an empty HOME, closed with `9 passed, 0 failed` (4 min 4 s at af11af0).
+- Bench: 12 runs pass in sign-off's bench check on the RTL and both netlists; `make ci` from a clean clone at commit 2debd70, with an empty HOME, closed with `9 passed, 0 failed` (4 min 4 s at af11af0).
 - Review findings DR-01 to DR-11 and R2-1 to R2-4 are closed (`doc/design_review.rst`).
 - The chip `gunnlod` signs off: `signoff run signoff/gunnlod.toml` gives SIGNOFF PASS, 30 checks passed, with the core's PASS found by the levels check (`runs/signoff_chip.txt`). The GDS has the pad ring, the kit's seal ring and fill.
 - Pad list with bond order: `doc/padlist.rst`, generated from the placed chip.
