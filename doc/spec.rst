@@ -514,6 +514,256 @@ Scan and test
 - Every flop is a scan flop. A chain that changes clock domain does so through
   a lockup latch. ``test_mode`` and ``scan_en`` are static in functional use.
 
+Physical plan
+-------------
+
+The core ``gunnlod_core`` is one hardened block. Its floorplan follows the
+path of a hit: in on the west side, up into the bank array in the north,
+down into the logic band for the sort, into the slice-buffer pair in the
+south, and out on the east side. Every figure below is that of the routed
+core at NBINS 36 (``make core-backend``). Coordinates are in um from the
+block's lower-left corner.
+
+Outline
+~~~~~~~
+
+============================  ==============================================
+item                          value
+============================  ==============================================
+block (abstract)              1675.68 x 1678.32 um, 2.81 mm2
+core area                     1660.32 x 1663.20 um at (7.68, 7.56)
+margin, x                     7.68 um (16 tracks of 0.48 um)
+margin, y                     7.56 um (18 tracks of 0.42 um)
+cell area, scan flops         675,844 um2 (30,044 logic cells, 2,251 buffers)
+macro area                    867,004 um2 (8 x 70,850 + 2 x 150,102 um2)
+utilisation                   55.9% floorplan, 57.0% placed, 58.2% routed
+chip die                      2480 x 2480 um, core at (401.28, 399.00) um
+============================  ==============================================
+
+- The side is derived from the area at 56% utilisation:
+  sqrt((675,844 + 867,004) um2 / 0.56) = 1,659.8 um.
+- Every flip-flop counts at its scan twin's area (63.5 um2 in place of
+  49.0 um2), since the twins are what is placed. The 7,046 flip-flops add
+  102,000 um2 to the synthesized cells.
+- The side is rounded up to whole sites (0.48 um) across and whole rows
+  (3.78 um) up: 1,660.32 x 1,663.20 um.
+- The macro plan sets a floor of 1,432.0 um: the bank array's
+  height (659.32 um), the slice-buffer band (472.68 um) and a logic band of
+  300 um. Across, the array and its halos need 1,312.96 um. The area sets
+  the side, so the logic band is 531.20 um tall.
+- The outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+=========  ============  ===========  ==========================  ===========
+macro      kit view      orientation  lower-left to upper-right   pins face
+=========  ============  ===========  ==========================  ===========
+B0         256x48        R0           (191.52, 1551.98) to        down
+                                      (788.00, 1670.76)
+B1         256x48        R0           (888.00, 1551.98) to        down
+                                      (1484.48, 1670.76)
+B2         256x48        MX           (191.52, 1343.20) to        up
+                                      (788.00, 1461.98)
+B3         256x48        MX           (888.00, 1343.20) to        up
+                                      (1484.48, 1461.98)
+B4         256x48        R0           (191.52, 1220.22) to        down
+                                      (788.00, 1339.00)
+B5         256x48        R0           (888.00, 1220.22) to        down
+                                      (1484.48, 1339.00)
+B6         256x48        MX           (191.52, 1011.44) to        up
+                                      (788.00, 1130.22)
+B7         256x48        MX           (888.00, 1011.44) to        up
+                                      (1484.48, 1130.22)
+SB0        512x64        R0           (445.44, 288.90) to         down
+                                      (1229.92, 480.24)
+SB1        512x64        MX           (445.44, 7.56) to           up
+                                      (1229.92, 198.90)
+=========  ============  ===========  ==========================  ===========
+
+- 256x48 is ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x 118.78 um.
+  512x64 is ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um.
+- Each SRAM has its signal pins on one long edge: 108 used on a bank
+  (48 ``A_DIN``, 48 ``A_DOUT``, 8 ``A_ADDR``, clock, enables), 141 on a
+  slice buffer. Bit masks, ``A_DLY`` and the BIST pins are tied at the
+  macro.
+- Rows stop 10 um short of every SRAM (halo).
+- The SRAMs block Metal1 to Metal4. Only Metal5 and TopMetal1 cross them.
+
+Bank array, channels and spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Two columns of four banks across the north edge, 1,292.96 x 659.32 um,
+  centred.
+- Channel A (90 um) lies between B0/B1 (pins down) and B2/B3 (pins up).
+  Channel B (90 um) lies between B4/B5 and B6/B7. Each channel serves the
+  pins of four banks.
+- B2/B3 and B4/B5 stand back to back, 4.2 um apart, with no pins between
+  them.
+- The spine (100 um) runs between the columns and joins both channels to
+  the logic band.
+- A channel holds its banks' write registers, the write-over-read arbiter,
+  the read capture flops and the 4:1 read mux at the spine.
+- A 90 um channel keeps 70 um of rows inside its halos, 18 rows. It offers
+  214 horizontal tracks a layer on Metal3 and Metal5 (0.42 um), 289 after
+  the router's capacity adjustment (Metal3 to 50%, Metal5 to 85%).
+- The 100 um spine offers 208 vertical tracks a layer on Metal2 and Metal4
+  (0.48 um), 250 after adjustment (Metal2 to 35%, Metal4 to 85%), and 37 on
+  TopMetal1. It carries about 160 bus wires: 63 up (bus A) and 96 down
+  (bus B, two 48-bit halves).
+- Placement left 10 gcell edges one track over the adjusted capacity, where
+  channel B meets the spine (x 799 to 878 um, y 1,217 um); each had free
+  tracks. Routing left 0 violations.
+
+Slice-buffer pair
+~~~~~~~~~~~~~~~~~
+
+- SB0 (R0, pins down) over SB1 (MX, pins up), centred on the south edge.
+- Channel S (90 um) between them holds the write registers and the capture
+  flops of both slice buffers. It opens west to the sort's writes and east
+  to the scanner's reads.
+- The capture flops sit beside the ``A_DOUT`` pins: 26 um of routed wire,
+  no repeater.
+
+Logic band
+~~~~~~~~~~
+
+- The band runs from y = 480.24 to 1011.44 um across the whole core.
+- It holds the link receivers, the merge and its station, the histogram,
+  the sort, the scanner, the framer, the control ring and the clock and
+  reset unit. The placer arranges them by connectivity (Core flow, Units
+  at placement).
+
+Buses across the die
+~~~~~~~~~~~~~~~~~~~~
+
+=====  ==================================  ===========  ========  =========
+bus    path                                length (um)  stations  slack (ns)
+=====  ==================================  ===========  ========  =========
+A      link receivers to the banks, 63     6,088        1         2.504
+       bits
+B      banks to the sort, eight 48-bit     4,263        1         2.556
+       read buses
+C      slice buffers to the east pads      4,780        none      1.837
+=====  ==================================  ===========  ========  =========
+
+- Bus A: the merge register, one station at the spine's foot, then the
+  bank input register. A hit reaches its SRAM edge 3 cycles after the merge
+  register, within the 4-cycle bound of slice close.
+- Bus B: capture flops in the channels, the read mux at the spine, then
+  down the spine to the sort.
+- Bus C: channel S to the scanner, the framer, and its output registers to
+  the east pins.
+- Lengths, layers, repeaters and slack are from the routed core with
+  extracted slow-corner parasitics (Bus plan).
+
+Pins
+~~~~
+
+======  =====  ==============  ==========  ===========================================
+side    pins   layer           pitch (um)  place
+======  =====  ==============  ==========  ===========================================
+West    16     Metal3          20          centred on the logic band (y = 745.84 um)
+East    15     Metal3          20          centred on the logic band
+South   8      Metal4          40          from x = 67.68 um, under the control ring
+North   0      \-              \-          no pin
+======  =====  ==============  ==========  ===========================================
+
+- Each side lists its pins in the pad ring's order, so no wire between a
+  pad and its pin crosses another on the same side.
+- Each link clock sits in the middle of its link's six data pins.
+
+Read-path budgets
+~~~~~~~~~~~~~~~~~
+
+Slow corner (1.08 V, 125 C), 5% derate, ``core_clk`` at 8.51 ns with 0.256 ns
+setup uncertainty.
+
+===============================  ============  ======  ====
+item                             slice buffer  bank    unit
+===============================  ============  ======  ====
+clock to ``A_DOUT``, placed      6.758         5.641   ns
+capture flop setup               0.334         0.331   ns
+slack, ideal clocks              1.162         1.871   ns
+SRAM clock advance, target       0.6           0.6     ns
+slack, routed                    1.893         2.556   ns
+===============================  ============  ======  ====
+
+- The bank column is the worst bank, B5.
+- No logic stands between ``A_DOUT`` and its capture flop in the RTL.
+  Repair may add buffers: two on B5's worst bit (0.411 ns) at placement.
+- 8.51 - 0.256 - 0.334 - 6.758 = 1.162 ns, the slice buffers' read with
+  ideal clocks, the core's worst path at placement.
+- Every SRAM clock pin hangs on an earlier branch of the ``core_clk`` tree,
+  0.6 ns ahead of its channel's registers (tolerance 0.1 ns). Routed, the
+  advance is 0.79 to 0.98 ns. It adds to the read budget and covers most of
+  the SRAMs' input hold.
+- SRAM input hold at slow is about 1.08 ns on ``A_DIN`` and 0.85 ns on
+  ``A_ADDR``. Delay cells take the rest: 460 in the routed core, worst hold
+  +0.208 ns at slow and +0.081 ns at fast.
+
+Port budgets
+~~~~~~~~~~~~
+
+The core's port budgets are the chip's board budgets at the pads, widened by
+the skew that the pads add between a data pin and its clock pin (Timing
+constraints, Core port budgets).
+
+=============================  =============  ================  ==================
+ports, clock                   board (ns)     pad skew (ns)     core pin (ns)
+=============================  =============  ================  ==================
+lk0_d, lk1_d, frames; lkN_clk  1.0, 4.5       -0.015, +0.706    0.98, 5.21
+out_d, out_frame; out_clk      0.0, 4.0       -0.582, +0.402    -0.59, 4.41
+ring_in, ring_load; ring_clk   0.0, 45.0      -0.015, +0.706    -0.02, 45.71
+ring_out; ring_clk             0.0, 45.0      +1.234, +3.981    1.23, 48.99
+=============================  =============  ================  ==================
+
+Each pair is (minimum, maximum), func mode.
+
+Clocking
+~~~~~~~~
+
+- Five clock pins: ``core_clk``, ``ring_clk`` (south), ``lk0_clk``,
+  ``lk1_clk`` (west) and ``host_clk`` (east). ``out_clk`` leaves on the east
+  side as ``host_clk`` forwarded through the framer.
+- Each clock has its own tree. Leaves drive 8 sinks at most (the kit's
+  fanout limit), with a skew target of 0.15 ns.
+- The trees hold 1,201 buffers for 7,046 registers and 10 SRAMs, in 9 to
+  10 levels.
+- ``core_clk`` reaches its registers 1.768 ns after its pin at slow, with
+  0.269 ns of skew (core sign-off).
+- Every crossing is a two-stage synchroniser or a word qualified by one:
+  link FIFOs (``lkN_clk`` to ``core_clk``, 8 entries, Gray pointers), the
+  record FIFO (``core_clk`` to ``host_clk``) and the ring's load and
+  acknowledge toggles (``ring_clk`` and ``core_clk``).
+- A Gray pointer is bounded by 7.51 ns (8.51 ns less 1.0 ns of clock skew),
+  every other crossing by one destination period.
+- In test mode the kit muxes ``u_clkrst/u_tm_*`` put every domain on
+  ``core_clk`` at 40 ns. A scan chain that changes domain does so through a
+  lockup latch.
+
+Power grid
+~~~~~~~~~~
+
+==========================  ============  ==========  ==========  ==============================
+part                        layer         width (um)  pitch (um)  role
+==========================  ============  ==========  ==========  ==============================
+rails                       Metal1        0.44        3.78        cell rows
+straps                      TopMetal1     2.2         75.6        22 VDD and 22 VSS, the core's
+                                                                  supply pins
+SRAM straps                 Metal5        2.0         36.0        over each SRAM, crossing its
+                                                                  Metal4 supply pins
+chip straps                 TopMetal2     10          75.6        the chip's, one via array at
+                                                                  each crossing
+==========================  ============  ==========  ==========  ==============================
+
+- The SRAMs' array supply (``VDDARRAY!``) joins VDD.
+- Signals route on Metal2 to TopMetal1. TopMetal2 carries only power and
+  is left to the chip.
+- Static IR drop: 2.0% of a rail inside the core and 1.0% from the pads to
+  the core's pins, 3% in all. The routed core draws 26.97 mW with 0.056%
+  drop. The chip shows 0.567% at 60.93 mW.
+
 Verification
 ------------
 
