@@ -113,6 +113,7 @@ include flow/chip/chip.mk
 include flow/core/backend.mk
 include tools/eqcheck.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.

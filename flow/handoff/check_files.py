@@ -1,0 +1,102 @@
+"""Hand-off check of the files"""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+
+import klayout.db
+
+MODE_CASES = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", "0")}
+failures = []
+
+
+def report(level, text):
+    print(f"handoff-check: {level}: {text}", flush=True)
+    if text.startswith("FAIL"):
+        failures.append(text)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_gds(level, path):
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        report(level, f"FAIL {path} has top cells {tops}, not {level}")
+        return
+    box = layout.top_cell().dbbox()
+    report(level, f"GDS top cell {level}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")
+
+
+def check_sdc(level, path):
+    """The mode in the file's name is the one that its case analysis selects."""
+    mode = path.rsplit("_", 1)[1].removesuffix(".sdc")
+    text = open(path).read()
+    found = []
+    for port in ("test_mode", "scan_en"):
+        match = re.search(r"^set_case_analysis (\S+) .*\b" + port + r"\b", text, re.M)
+        found.append(match.group(1) if match else None)
+    if tuple(found) != MODE_CASES[mode]:
+        report(level, f"FAIL {path} holds test_mode and scan_en at {found}, not {list(MODE_CASES[mode])}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--level", nargs="+", action="append", required=True, metavar="LEVEL FOLDER VIEW")
+    args = parser.parse_args()
+
+    # Read the manifest
+    manifest = {}
+    if os.path.isfile(args.manifest):
+        manifest = json.load(open(args.manifest))
+    else:
+        report("manifest", f"FAIL {args.manifest} is missing")
+    listed = {view["file"]: view for view in manifest.get("views", [])}
+    if manifest and not manifest.get("coherent"):
+        for entry in manifest["built_on"]:
+            if not entry["held"]:
+                report(entry["level"], f"FAIL built on another {entry['file']} ({entry['stamp']} does not hold it)")
+
+    for level, folder, *names in args.level:
+        # Check presence, size and the manifest
+        for name in names:
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                report(level, f"FAIL missing or empty {path}")
+                continue
+            view = listed.get(path)
+            if manifest and view is None:
+                report(level, f"FAIL {path} is not in the manifest")
+            elif view and (view["bytes"] != os.path.getsize(path) or view["sha256"] != sha256(path)):
+                report(level, f"FAIL {path} differs from its manifest entry")
+        for name in sorted(set(os.listdir(folder)) - set(names)) if os.path.isdir(folder) else []:
+            report(level, f"FAIL {os.path.join(folder, name)} is no hand-off view")
+
+        # Read the GDS and the modes of the constraints
+        for name in names:
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                continue
+            if name.endswith(".gds"):
+                check_gds(level, path)
+            elif name.endswith(".sdc"):
+                check_sdc(level, path)
+        report(level, f"{len(names)} views checked")
+
+    if failures:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
