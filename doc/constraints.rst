@@ -101,13 +101,18 @@ lk0_d, lk1_d, frames; lkN_clk  1.0, 4.5 ns      -0.015, +0.706    0.98, 5.21 ns
 ring_in, ring_load; ring_clk   0.0, 45.0 ns     -0.015, +0.706    -0.02, 45.71 ns
 out_d, out_frame; out_clk      0.0, 4.0 ns      -0.582, +0.402    -0.59, 4.41 ns
 ring_out; ring_clk             0.0, 45.0 ns     +1.234, +3.981    1.23, 48.99 ns
-test inputs; core_clk          0.0, 10.0 ns     -0.015, +0.706    -0.02, 10.71 ns
+test inputs; core_clk          9.0, 11.0 ns     -0.015, +0.706    8.98, 11.71 ns
 test outputs; core_clk         0.0, 10.0 ns     +1.234, +3.981    1.23, 13.99 ns
 =============================  ===============  ================  ==================
 
 The test rows cover the link data and frame pins, ``ring_in``, ``ring_load``
 and ``rst_n`` as inputs, and ``out_d``, ``out_frame`` and ``ring_out`` as
-outputs, all against ``core_clk``, which the tester drives. Note the
+outputs, all against ``core_clk``, which the tester drives. The tester
+changes each input 10 ns after ``core_clk`` rises at the chip pin, within
+1 ns, and strobes each output 10 ns before the next rise. An input that
+changed with the clock edge would need about 3 ns of hold delay behind its
+pad against the 2.5 ns test-mode clock insertion, on the same wire that the
+func scan-entry and reset bounds time. Note the
 ``out_d`` hold budget: data must leave the core 0.59 ns after ``out_clk``,
 because a data pad's fall with the early derate leads the clock pad's rise
 with the late derate by 0.58 ns at the slow corner.
@@ -157,7 +162,7 @@ registers (from)                   clocks                bound    scheme        
 ``u_ring/acknowledge``             core to ring          100 ns   synchroniser  ``u_sync_ack``
 ``u_ring/shadow``                  ring to core          8.51 ns  qualified     ``configuration``
 ``u_ring/holding``                 core to ring          100 ns   qualified     ``shift_register``
-``rst_n`` (port)                   every domain          8.51 ns  reset (func)  each ``gl_rstsync``
+``rst_n`` (port)                   every domain          7.51 ns  reset (func)  each ``gl_rstsync``
 ``u_clkrst/u_rst_*/stage2``        one domain to others  8.51 ns  reset (func)  ``u_sync_*_alive``
 =================================  ====================  =======  ============  ====================
 
@@ -177,6 +182,11 @@ The reasons:
 - In shift and capture the tester drives ``rst_n`` on ``core_clk`` and the
   reset synchronisers are bypassed, so ``rst_n`` has an input delay there and
   its crossing entry is of scheme ``other``.
+- The reset assertion bound is one requirement for both levels: 8.51 ns from
+  the chip pin ``rst_n`` to the clear of each reset synchroniser. The pad
+  takes 1.0 ns of it at most (0.62 ns measured at the slow corner), so the
+  core bounds its share at 7.51 ns from its port and the chip bounds the pad
+  at 1.0 ns to the core's pin.
 
 Two further bounds apply only once the chains are stitched, since a chain
 carries no data outside shift. A chain that enters from a link data pin
@@ -185,15 +195,23 @@ another domain, and a scan lockup latch (``sg13g2_dllrq_1``) joins two
 domains. Both paths are bounded by one core period with no hold check in
 func. Each lockup latch is listed as an allowed latch.
 
+The scan-entry bound is one requirement for both levels: 8.51 ns from the
+link clock's edge at the chip pin to the chain's first SCD pin, input delay
+included. The core's input budget (5.21 ns: the chip's 4.5 ns and the pad)
+starts it, so core and chip state the same figure. A chain never begins on
+its entry pin's own link clock: the scan stitch moves a band's first run of
+that domain behind the next run, and stops if any chain still begins there.
+The bound and its hold exception therefore always join two clocks.
+
 The chip sees the crossings only as the core's view gives them. It bounds
-``rst_n`` at the core's pin by one core period, with no hold check, and its
+``rst_n`` at the core's pin by the pad's 1.0 ns share, with no hold check, and its
 crossing entry is of scheme ``other``, since the reset synchronisers lie
 inside the core.
 
 The core's view also carries a check on each link data pin against the clock
 of the register where that pin's scan chain begins (``core_clk``,
 ``ring_clk`` or the other link's clock). The chip bounds each such entry by
-one period of its destination clock (8.51, 10 or 100 ns) with no hold check,
+8.51 ns, the core's bound, whatever its destination clock, with no hold check,
 from the link data ports to that clock alone, so each link's own clock keeps
 its input delay as the only constraint on the link's data. The crossing entry
 for these pins is of scheme ``other``.

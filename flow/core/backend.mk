@@ -14,6 +14,8 @@ export SRAM_CLOCK_ADVANCE      := 0.6
 export SRAM_CLOCK_TOLERANCE    := 0.1
 export SRAM_CLOCK_BUFFER       := sg13g2_buf_4
 export SRAM_CLOCK_BUFFER_DELAY := 0.12
+# The kit's fanout limit: a tree net takes no SRAM clock buffer beyond it.
+export SRAM_CLOCK_MAX_FANOUT   := 8
 
 # Timing repair
 # Every mode of the sign-off is timed and repaired at slow and fast.

@@ -58,6 +58,7 @@ foreach sram [get_cells * -filter "is_memory==1"] {
 # still meets the target.
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
+set max_fanout $::env(SRAM_CLOCK_MAX_FANOUT)
 set index 0
 set placed_pins {}
 foreach entry $sram_pins {
@@ -83,9 +84,14 @@ foreach entry $sram_pins {
     }
 
     # Take the deepest net that is early enough
+    # A net takes a buffer only while its loads stay within the kit's
+    # fanout limit.
     set source ""
     foreach step $branch {
         lassign $step net arrival
+        if {[llength [[sta::sta_to_db_net $net] getITerms]] > $max_fanout} {
+            continue
+        }
         if {$arrival + $buffer_delay <= $target} {
             set source $net
             set source_arrival $arrival
@@ -93,7 +99,15 @@ foreach entry $sram_pins {
         }
     }
     if {$source eq ""} {
-        lassign [lindex $branch end] source source_arrival
+        foreach step [lreverse $branch] {
+            if {[llength [[sta::sta_to_db_net [lindex $step 0]] getITerms]] <= $max_fanout} {
+                lassign $step source source_arrival
+                break
+            }
+        }
+    }
+    if {$source eq ""} {
+        error "cts: no net of [get_full_name $clock_pin]'s branch has room for its buffer"
     }
 
     # Move the pin onto a buffer from that net
@@ -148,6 +162,11 @@ foreach entry $sram_pins {
     }
     lassign [lindex $branch $net_index] source source_arrival
     lassign [lindex $branch [expr {$net_index + 1}]] upper upper_arrival
+    if {[llength [[sta::sta_to_db_net $upper] getITerms]] > $max_fanout} {
+        puts [format "cts: %s late by %.3f ns, left on %s: %s is full" [get_full_name $clock_pin] \
+            [expr {$arrival - $target}] [get_full_name $source] [get_full_name $upper]]
+        continue
+    }
     set buffer_input [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms]
     foreach candidate $buffer_input {
         if {[$candidate isOutputSignal]} {

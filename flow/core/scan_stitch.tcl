@@ -99,6 +99,38 @@ for {set band 0} {$band < $chain_count} {incr band} {
     }
 }
 
+# Begin no chain on its entry pin's own link clock
+# A chain enters on a link data pin, whose input delay counts from that
+# link's clock. Its first flop must be in another domain, so that the
+# func bound on the entry and its hold exception join two clocks and never
+# lie inside one. Where a band's order starts with the pin's own domain,
+# that run trades places with the run after it, which keeps the number of
+# domain changes.
+proc own_link {chain} {
+    return [expr {$chain < 6 ? "lk0" : "lk1"}]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order $chains($chain)
+    set own [own_link $chain]
+    if {![string match *$own* [lindex $order 0 1]]} {
+        continue
+    }
+    set split 0
+    while {$split < [llength $order] && [lindex $order $split 1] eq [lindex $order 0 1]} {
+        incr split
+    }
+    if {$split == [llength $order]} {
+        error "scan: chain $chain holds only its entry pin's domain [lindex $order 0 1]"
+    }
+    set next $split
+    while {$next < [llength $order] && [lindex $order $next 1] eq [lindex $order $split 1]} {
+        incr next
+    }
+    set chains($chain) [concat [lrange $order $split [expr {$next - 1}]] \
+        [lrange $order 0 [expr {$split - 1}]] [lrange $order $next end]]
+    puts "scan: chain $chain begins in [lindex $order $split 1], not in its entry pin's domain [lindex $order 0 1]"
+}
+
 # Keep synchroniser first stages off the end of each domain's run
 # The last flop of a run drives a lockup latch or the scan-out mux, and a
 # first stage must feed nothing but its second stage and flops of its own
@@ -166,6 +198,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lset order $index $moved
     }
     set chains($chain) $order
+}
+
+# Check each chain's head
+# The moves above may put a run of first stages at a chain's start: the
+# stitch stops if any chain then begins in its entry pin's own link domain.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head [lindex $chains($chain) 0]
+    if {[string match *[own_link $chain]* [lindex $head 1]]} {
+        error "scan: chain $chain begins at [[lindex $head 0] getName] in [lindex $head 1], its entry pin's own link domain"
+    }
 }
 
 # Stitch each chain
