@@ -115,6 +115,11 @@ include tools/eqcheck.mk
 include flow/checks.mk
 include flow/handoff.mk
 
+# Integration tables from the core's hand-off views as they stand
+.PHONY: core-integration-tables
+core-integration-tables:
+	tclsh scripts/integration_views.tcl $(VIEW_DIR) doc/integration_views.rst
+
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.

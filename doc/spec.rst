@@ -521,8 +521,8 @@ The core ``gunnlod_core`` is one hardened block. Its floorplan follows the
 path of a hit: in on the west side, up into the bank array in the north,
 down into the logic band for the sort, into the slice-buffer pair in the
 south, and out on the east side. Every figure below is that of the routed
-core at NBINS 36 (``make core-backend``). Coordinates are in um from the
-block's lower-left corner.
+core at NBINS 36 (``make core-backend``) whose whole sign-off passed at
+commit 85700c6. Coordinates are in um from the block's lower-left corner.
 
 Outline
 ~~~~~~~

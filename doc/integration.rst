@@ -1,0 +1,259 @@
+Gunnlod-EVB integration
+=======================
+
+``gunnlod_core`` is the hardened core of Gunnlod-EVB: every unit of the event
+builder and its ten SRAMs in one block of 1675.68 x 1678.32 um. Its 39 signal
+ports carry the chip's port names one to one, so each pad connects straight
+to the core pin of the same name, with no logic between them. The chip
+``gunnlod`` places the core in the centre of a 2480 um die inside a ring of 55
+pads in a 56-lead QFN.
+
+This guide gives what you need to place the core in a chip, and what the
+package and the board need from the chip. Its sizes and budgets are derived
+in the specification (Physical plan). The timing rules behind each budget
+are in Timing constraints.
+
+Views
+-----
+
+======================  ==========================================================
+view                    content
+======================  ==========================================================
+``gunnlod_core.lef``    abstract: outline, pins, supply straps, obstructions
+``gunnlod_core.gds``    layout with the SRAMs' cells
+``gunnlod_core_slow``   Liberty, 1.08 V 125 C (``.lib``)
+``gunnlod_core_typ``    Liberty, 1.20 V 25 C (``.lib``)
+``gunnlod_core_fast``   Liberty, 1.32 V -40 C (``.lib``)
+======================  ==========================================================
+
+- ``make core-views`` writes them to ``build/core/views`` from the routed
+  core, the abstract from the final database and each Liberty view in a
+  session of its own with the core's routed wires extracted.
+- Each Liberty view is written in func mode from the core's constraints with
+  ``CORE_VIEW=1``: no driving cells on the inputs, since your pads drive the
+  core themselves, and no generated ``out_clk``, so that the view keeps the
+  arc from ``host_clk`` to ``out_clk`` and you generate ``out_clk`` at its
+  pad.
+
+Pins
+----
+
+The tables below are generated from the views of the routed core.
+
+.. include:: integration_views.rst
+
+- Place the core in R0. Its west, east and south pins then face the pads of
+  the same side, in the pad ring's order, and no wire between a pad and its
+  pin crosses another on the same side.
+- Put the core's origin on a multiple of 9.12 um in x (0.48 and 2.28 um
+  tracks) and 15.96 um in y (0.42 and 2.28 um tracks), so that the core's
+  Metal and TopMetal1 tracks continue on yours. The chip places it at
+  (401.28, 399.00) um.
+- Leave a channel of 40 um or more between the core and the pad ring's
+  supply ring. It takes the pad nets and the antenna diodes in front of the
+  core's inputs and the output pads' ``c2p`` pins.
+
+Blockages and halos
+-------------------
+
+- The abstract obstructs the whole outline on Metal1 to TopMetal1. Route no
+  signal over the core.
+- TopMetal2 is free over the whole core for your supply straps.
+- Keep rows 4 um clear of the core (the chip's halo). The core keeps its own
+  cells 10 um clear of every SRAM inside the outline.
+- Antenna areas are in the abstract for every signal pin. The core's own
+  wires pass the kit's antenna rules.
+
+Supply
+------
+
+- One supply domain, VDD and VSS, 1.2 V nominal (1.08 V at the slow corner).
+  The SRAMs' array supply is joined to VDD inside the core.
+- The supply pins are 22 VDD and 22 VSS TopMetal1 straps, 2.2 um wide at a
+  75.6 um pitch, running the core's full height.
+- The core expects your TopMetal2 straps to cross its TopMetal1 straps with a
+  via array at each crossing. The chip uses 10 um TopMetal2 straps at a
+  75.6 um pitch: 484 vias on each rail.
+- Static IR drop: the core has 2.0% of each rail, you have 1.0% from the pads
+  to the core's pins, 3% in all. The core's drop is 0.056% at 26.97 mW
+  (core sign-off). The chip's, pads included, is 0.567% (6.8 mV) at 60.93 mW
+  (chip sign-off).
+- The chip's sign-off feeds VDD and VSS only at the pads, so the 1.0% share
+  covers the pads, the supply ring and your straps.
+
+Timing views and budgets
+------------------------
+
+The core's budgets assume the pads in front of its pins. An input is driven
+by ``sg13g2_buf_2``, the strongest kit buffer that drives no harder than an
+input pad's ``p2c`` pin. Each output carries 80 fF: an output pad's ``c2p``
+pin (41.8 fF at the fast corner) and 200 um of wire at 0.173 fF/um.
+
+Input and output delays at the core's pins, against the clock at the core's
+own clock pin (minimum, maximum):
+
+=====================================  =========  =================  ==================
+ports                                  mode       clock              delay (ns)
+=====================================  =========  =================  ==================
+``lkN_d``, ``lkN_frame`` (in)          func       ``lkN_clk``        0.98, 5.21
+``out_d``, ``out_frame`` (out)         func       ``out_clk``        -0.59, 4.41
+``ring_in``, ``ring_load`` (in)        func       ``ring_clk``       -0.02, 45.71
+``ring_out`` (out)                     func       ``ring_clk``       1.23, 48.99
+link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   8.98, 11.71
+                                       capture
+``out_d``, ``out_frame``,              shift,     ``core_clk``, 40   1.23, 13.99
+``ring_out``                           capture
+=====================================  =========  =================  ==================
+
+- These are the chip's board budgets at the pads, widened by the skew that
+  an input or output pad adds between a data pin and its clock pin (Timing
+  constraints, Core port budgets). If your pads differ from
+  ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut30mA``, work the skew out again.
+- ``test_mode`` and ``scan_en`` are static: held by case analysis, no delay.
+- ``rst_n`` is asynchronous in func. Its assertion is bounded at 8.51 ns
+  from the chip pin to each synchroniser's clear, with no removal check. The
+  core takes 7.51 ns of it from its own pin, so bound the path from the chip
+  pin to the core's pin by 1.0 ns with no hold check, as the chip does.
+- Each link data pin that starts a scan chain (``lk0_d[5:0]``,
+  ``lk1_d[1:0]``) also carries a check against the clock of the chain's first
+  register (``core_clk``, ``ring_clk`` or the other link's clock). The chain
+  carries data only in shift. Bound each such entry by 8.51 ns from the
+  link clock's edge at the chip pin, input delay included, with no hold
+  check, as the chip does. The core states the same bound from its pin.
+- The core meets every budget on its own: setup +0.157 ns and hold +0.053 ns
+  worst over every mode and corner (core sign-off at commit 85700c6).
+- Flat timing of chip and core together misses by 0.499 ns in func at slow
+  on four scan chain entries and the reset assertion, paths that carry no
+  functional data. The input pads and the hold delay cells behind them take
+  1.27 ns more than the core's 5.21 ns input budget (Chip runs, Flat timing).
+
+Clock insertion
+---------------
+
+The last table under Pins gives the insertion delay that each Liberty view
+carries for each clock pin, from the pin to the earliest and the latest register or SRAM
+clock pin, at two input transitions. The earliest ``core_clk`` sinks are the
+SRAM clock pins, which stand about 0.6 ns ahead of their channel registers
+on purpose.
+
+Measured on the routed core and on the flat chip at the slow corner:
+
+============  ===============================  ===============================
+clock         core (core sign-off)             chip pad to sink (flat)
+============  ===============================  ===============================
+core_clk      1.768 ns, skew 0.269 ns          2.538 to 2.809 ns; SRAM clocks
+                                               1.799 to 2.001 ns
+lk0_clk       \-                               1.557 to 1.661 ns
+lk1_clk       \-                               1.622 to 1.734 ns
+host_clk      \-                               1.387 to 1.438 ns
+ring_clk      \-                               2.097 to 2.179 ns
+out_clk       \-                               6.283 ns at its pad
+============  ===============================  ===============================
+
+- The flat figures come from ``make checks-clock-tree`` on both final
+  netlists and their extracted wires (commit 2debd70).
+- The port skew at the core's port registers is 0.148 ns and the clock slew
+  at typical 53 ps (core sign-off).
+- A data pin's budget counts from the clock at the core's clock pin, not
+  from the registers, so the insertion delay needs no second reading after
+  your clock tree.
+
+Reset and test mode
+-------------------
+
+- ``rst_n`` is active low and asynchronous. Hold it low for at least 400 ns
+  with every clock running (specification, Reset).
+- Each domain releases the reset through its own two-stage synchroniser
+  inside the core. Drive ``rst_n`` from the pad alone.
+- Tie nothing to ``test_mode`` and ``scan_en`` in the chip: in functional
+  use the board holds both at 0.
+- In test mode (``test_mode`` = 1) the kit muxes ``u_clkrst/u_tm_*`` put every
+  domain on ``core_clk``. The tester drives all five clock pins with one
+  40 ns clock, so that every arc of the view stays within one clock.
+- Scan: 8 chains. Chain k enters on ``lk0_d[k]`` (k < 6) or ``lk1_d[k-6]``
+  and leaves on ``out_d[k]`` while ``scan_en`` = 1. The chains are 880 to 881
+  flip-flops long, with 18 lockup latches.
+
+Package and board
+-----------------
+
+The pad list with bond order (Pad list) gives each pad's lead, cell, signal,
+side and the centres of the pad and its bond pad. ``make chip-padlist``
+writes it from the chip's database and checks the bond plan.
+
+- Package: QFN56, 14 leads a side. Lead 1 is at the top of the west side and
+  leads count counter-clockwise.
+- Leads by side: west 55, 56 and 1 to 14 (16 pads), south 16 to 27 (12),
+  east 28 to 44 (17), north 45 to 54 (10). Lead 15, at the south-west
+  corner, is not bonded.
+- Signal pads: 24 ``sg13g2_IOPadIn`` and 15 ``sg13g2_IOPadOut30mA``.
+
+Supply pairs:
+
+=======  ======  =================  =============================
+pair     side    leads (VDD, VSS)   pads
+=======  ======  =================  =============================
+core 1   south   24, 25             ``u_pad_vdd_s0``, ``u_pad_vss_s0``
+core 2   north   54, 53             ``u_pad_vdd_n0``, ``u_pad_vss_n0``
+core 3   north   52, 51             ``u_pad_vdd_n1``, ``u_pad_vss_n1``
+core 4   north   50, 49             ``u_pad_vdd_n2``, ``u_pad_vss_n2``
+I/O 1    south   26, 27             ``u_pad_iovdd_s0``, ``u_pad_iovss_s0``
+I/O 2    east    35, 36             ``u_pad_iovdd_e0``, ``u_pad_iovss_e0``
+I/O 3    north   48, 47             ``u_pad_iovdd_n0``, ``u_pad_iovss_n0``
+I/O 4    north   46, 45             ``u_pad_iovdd_n1``, ``u_pad_iovss_n1``
+=======  ======  =================  =============================
+
+- The I/O pairs stand nearest the output pads: one among the east outputs,
+  the others at the east ends of the south and north sides.
+- VDD and VSS of a pair sit side by side on adjacent leads.
+- Core supply 1.2 V nominal (1.08 to 1.32 V over the corners). I/O supply
+  3.3 V nominal (3.0 to 3.6 V over the corners).
+
+Board timing, at the chip's pads:
+
+=============================  ==============  ======================  ==========================
+signals                        clock           board budget            load or drive
+=============================  ==============  ======================  ==========================
+``lkN_d``, ``lkN_frame``       ``lkN_clk``     input delay 1.0 to      driven like
+                                               4.5 ns                  ``sg13g2_buf_4``
+``out_d``, ``out_frame``       ``out_clk``     output delay 0.0 to     8 pF
+                                               4.0 ns
+``out_clk``                    from            forwarded in phase      8 pF
+                               ``host_clk``
+``ring_in``, ``ring_load``     ``ring_clk``    input delay 0 to 45 ns  driven like
+                                                                       ``sg13g2_buf_4``
+``ring_out``                   ``ring_clk``    output delay 0 to       8 pF
+                                               45 ns
+``rst_n``                      asynchronous    400 ns low at least     \-
+``test_mode``, ``scan_en``     static          0 in functional use     \-
+test inputs, ``rst_n``         ``core_clk``,   input delay 9.0 to      driven like
+                               40 ns in test   11.0 ns                 ``sg13g2_buf_4``
+test outputs                   ``core_clk``,   output delay 0 to       8 pF
+                               40 ns in test   10 ns
+=============================  ==============  ======================  ==========================
+
+- In test mode the tester changes every input 10 ns after ``core_clk`` rises
+  at the pin, within 1 ns, and strobes every output 10 ns before the next
+  rise. No test input then needs hold delay behind its pad.
+
+- The board's link clocks and ``host_clk`` run at 100 MHz, ``ring_clk`` at
+  10 MHz and ``core_clk`` at 117.5 MHz. All are mutually asynchronous.
+- The host captures ``out_d`` and ``out_frame`` on the rising edge of
+  ``out_clk``.
+
+Output drive into 8 pF:
+
+- Every output pad is ``sg13g2_IOPadOut30mA``. Into 8 pF it takes 3.927 ns
+  (rise) and 3.728 ns (fall) at the slow corner, 1.723 and 1.368 ns at the
+  fast corner.
+- The pad's Liberty view limits its ``pad`` pin to 2.63 pF, and its delay
+  tables reach 30 pF. The chip's sign-off lists the output pads' ``pad``
+  pins (``u_pad_out_*/pad``, ``u_pad_ring_out/pad``) under
+  ``[[timing.macro_pin]]``, with the reason, so that the 8 pF load is held to
+  the tables' range in place of the pad's limit.
+- ``out_clk`` leaves through the same pad type as its data, so the pad
+  delays cancel but for the edge and the derate. A data pad's fall with the
+  early derate leads the clock pad's rise with the late derate by 0.58 ns at
+  the slow corner. The core therefore launches its data at least 0.59 ns
+  after ``out_clk`` at its pins, and the board's hold budget of 0.0 ns holds
+  at the pads.
