@@ -150,9 +150,8 @@ handoff: $(HANDOFF_VIEWS)
 # are read into the timer, one session a corner. This is no sign-off check.
 handoff_check_run = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
     HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_MODES="$(HANDOFF_MODES)" \
-    $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 \
-    || { tail -n 5 $(HANDOFF_WORK)/logs/check_$(1)_$(2).log; failed=1; }; \
-    grep '^handoff-check:' $(HANDOFF_WORK)/logs/check_$(1)_$(2).log || true;
+    $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \
+    grep -E '^(handoff-check:|\[ERROR|Error)' $(HANDOFF_WORK)/logs/check_$(1)_$(2).log || true;
 
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)/logs

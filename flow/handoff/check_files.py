@@ -63,9 +63,10 @@ def main():
     else:
         report("manifest", f"FAIL {args.manifest} is missing")
     listed = {view["file"]: view for view in manifest.get("views", [])}
+    levels = [level for level, *_ in args.level]
     if manifest and not manifest.get("coherent"):
         for entry in manifest["built_on"]:
-            if not entry["held"]:
+            if entry["level"] in levels and not entry["held"]:
                 report(entry["level"], f"FAIL built on another {entry['file']} ({entry['stamp']} does not hold it)")
 
     for level, folder, *names in args.level:
