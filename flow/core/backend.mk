@@ -6,8 +6,8 @@ BACKEND_THREADS := 8
 
 # Clock tree
 # The kit's fanout limit of 8 binds the clock tree's leaves. SRAM clocks
-# run SRAM_CLOCK_ADVANCE ahead of their channel registers (architecture,
-# Memories and timing budgets).
+# run SRAM_CLOCK_ADVANCE ahead of their channel registers (specification,
+# Physical plan, Read-path budgets).
 export CTS_CLUSTER_SIZE        := 8
 export CTS_MAX_SKEW            := 0.15
 export SRAM_CLOCK_ADVANCE      := 0.6

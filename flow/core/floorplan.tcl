@@ -26,10 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The architecture fixes the utilisation, cells and macros over the core:
+# Cells and macros fill the core to the utilisation (specification,
+# Physical plan):
 #   side = sqrt((cell area + macro area) / utilisation)
-# With the plan's 600,000 um2 of cells and 867,000 um2 of macros at 56% this
-# is 1,619 um. The macro plan sets a floor: two bank columns and the spine
+# At NBINS 36, 675,844 um2 of cells and 867,004 um2 of macros at 56% give
+# 1,659.8 um. The macro plan sets a floor: two bank columns and the spine
 # across, and four bank rows, two channels, the slice-buffer pair and a logic
 # band of 300 um up the side.
 set bank_master [[ord::get_db] findMaster $::env(BANK_MACRO)]
