@@ -631,8 +631,14 @@ Logic band
 - The band runs from y = 480.24 to 1011.44 um across the whole core.
 - It holds the link receivers, the merge and its station, the histogram,
   the sort, the scanner, the framer, the control ring and the clock and
-  reset unit. The placer arranges them by connectivity (Core flow, Units
-  at placement).
+  reset unit.
+- The floorplan's intent: link receivers at the band's west end beside
+  their pins, the merge and its station at the spine's foot, the histogram
+  and the sort under the spine, the framer at the east end beside the
+  output pins, the scanner at channel S's east end, the control ring and
+  the clock and reset unit in the south-west beside the south pins.
+- The placer arranges the units by connectivity. Timing and routing are met
+  with the places it chose (Core flow, Units at placement).
 
 Buses across the die
 ~~~~~~~~~~~~~~~~~~~~

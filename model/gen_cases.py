@@ -13,6 +13,7 @@ differs is written as unchecked.
 """
 
 import argparse
+import math
 import os
 import random
 import re
@@ -21,7 +22,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gunnlod_model import (  # noqa: E402
-    CORE_PERIOD_NS, STATUS_FIELDS, TIMING_VARIANTS, Chip, Clocks, Config, Timing, bin_of,
+    CORE_PERIOD_NS, LINK_CLOCKS, STATUS_FIELDS, TIMING_VARIANTS, Chip, Clocks, Config, Timing, bin_of,
     coarse_of, format_record, make_hit, read_stim_lines)
 
 SEEDS = {
@@ -487,13 +488,16 @@ def case_reset(nbins):
 
 
 def case_domain_resets(nbins):
-    case = Case("domain_resets", nbins, "a 400 ns reset of each domain alone, its clock stopped "
+    case = Case("domain_resets", nbins, "release sweeps: the core alone released in each 5 ns of a "
+                "link hit and so that a load falls on each of the first four ring_clk edges after it, "
+                "the ring alone released in each eighth of the core period, rst_n low for 13 or 400 ns; "
+                "then a 400 ns reset of each domain alone, its clock stopped "
                 "around rst_n, in mid-traffic: link 0 past lag_max (lag close) and link 1 within it "
                 "(slice held open), ring, host (busy drops behind the waiting output) and core (hits "
                 "lost and a load refused without a count, a load on the second ring edge after the "
                 "release refused); after each, the first link beat, shift, load or FIFO write that "
                 "its port takes", bench_clocks=True)
-    time = 1000
+    time = release_sweeps(case, 1000)
 
     # Slices 100 to 103, then 105 (104 empty flushes the scanner)
     for number in range(4):
@@ -635,6 +639,137 @@ def window_slices(case, time, coarse):
         case.send(1, make_hit(slice_coarse, 300, 660 + number, 15), time + 350)
         time += 1000
     return time
+
+
+# Release sweeps
+# A core-alone or ring-alone release falls in each cycle of a link's FIFO write and of a
+# configuration load, while the other clocks run and hits flow. The rst_n pulses alternate
+# between the specification's minimum low time and 400 ns.
+RESET_MIN_NS = 13
+SWEEP_RESETS = (RESET_MIN_NS, 400)
+LINK_OFFSETS = tuple(range(0, 80, 5))
+LOAD_EDGES = (1, 2, 3, 4)
+LOAD_PHASES = (4, 50, 96)
+RING_PHASES = 8
+
+
+def grid_edges(clock, low, high):
+    """Rising edges of a running clock from low to high, stops ignored."""
+    period, phase = Clocks(BENCH_TIMING, {}, []).grid[clock]
+    number = math.ceil((low - phase) / period - 1e-9)
+    edges = []
+    while phase + number * period <= high:
+        edges.append(phase + number * period)
+        number += 1
+    return edges
+
+
+def clear_of(time, clocks):
+    """No edge of the named clocks within 1 ns of time."""
+    return all(abs(edge - time) >= 1.0 for clock in clocks for edge in grid_edges(clock, time - 2, time + 2))
+
+
+def hold_in_reset(case, clock, stop, release):
+    """Stop clock from stop so that its domain leaves reset on its grid edge release."""
+    before = grid_edges(clock, release - 3 * 100, release - 1e-3)
+    case.clock_stop(stop, clock, int(before[-2]) + 1 - stop)
+    if case.bench_edges().edges_after(clock, int(before[-2]) + 1, 2)[-1] != release:
+        raise RuntimeError("%s: %s does not leave reset at %g" % (case.name, clock, release))
+
+
+def sweep_hit(link, coarse, number):
+    """A hit that no window setting groups or vetoes."""
+    return make_hit(coarse, 20 + 25 * number + 580 * link, 100 + 600 * link + 3 * number, number + 1)
+
+
+def sweep_stream(case, link, coarse, start, stop, spacing=HIT_NS):
+    """Hits of one slice on one link, one each spacing from its first accepting edge."""
+    time = case.bench_edges().edge_from(LINK_CLOCKS[link], start)
+    number = 0
+    while time < stop:
+        case.send(link, sweep_hit(link, coarse, number % 12), time, exact=True)
+        time += spacing
+        number += 1
+
+
+def sweep_close(case, time, coarse):
+    """Hits of slice coarse + 2 on both links, so that coarse closes and coarse + 1 flushes the
+    scanner; the output is quiet 3 us later."""
+    case.send(0, make_hit(coarse + 2, 100, 40, 7), time)
+    case.send(1, make_hit(coarse + 2, 900, 940, 8), time + 300)
+    return max(case.link_free) + 3000
+
+
+def window_probe(case, time, coarse):
+    """One slice whose neighbours lie 30 and guard neighbours 25 fine units apart, so that the
+    default windows of 16 and the wide ones decide it differently."""
+    case.send(0, make_hit(coarse, 100, 50, 10), time)
+    case.send(1, make_hit(coarse, 500, 600, 12, 1), time + 50)
+    case.send(0, make_hit(coarse, 130, 51, 11), time + 100)
+    case.send(1, make_hit(coarse, 525, 640, 13), time + 150)
+    case.send(0, make_hit(coarse, 810, 70, 14), time + 300)
+    case.send(1, make_hit(coarse, 300, 660, 15), time + 350)
+    return max(case.link_free)
+
+
+def release_sweeps(case, time):
+    coarse = 1800
+
+    # Core alone, released in each 5 ns of link 0's 80 ns hit; link 1 runs 40 ns behind it
+    for index, offset in enumerate(LINK_OFFSETS):
+        assert_time = time + 200
+        release = case.reset(assert_time, SWEEP_RESETS[index % 2])
+        first = case.bench_edges().edges_after("lk0_clk", release, 3)[-1]
+        candidates = [edge for edge in grid_edges("core_clk", first + 300, first + 700)
+                      if clear_of(edge, LINK_CLOCKS)]
+        core_release = min(candidates, key=lambda edge: ((edge - first - offset) % HIT_NS, edge))
+        hold_in_reset(case, "core_clk", assert_time - 33, core_release)
+        sweep_stream(case, 0, coarse, first, core_release + 250)
+        sweep_stream(case, 1, coarse, first + 40, core_release + 250)
+        time = sweep_close(case, max(case.link_free) + 500, coarse)
+        coarse += 4
+
+    # Core alone, released so that a load falls on each of the first four ring_clk edges after
+    # it, early, mid and late in the ring period; hits are lost during the reset and flow through
+    # the release
+    for index, (edge, phase) in enumerate((edge, phase) for edge in LOAD_EDGES for phase in LOAD_PHASES):
+        assert_time = time + 200
+        release = case.reset(assert_time, SWEEP_RESETS[index % 2])
+        first = case.bench_edges().edges_after("ring_clk", release, 3)[-1]
+        load = first + 128 * 100
+        target = load - 100 * edge + phase
+        window = grid_edges("core_clk", load - 100 * edge + 1, load - 100 * (edge - 1) - 1)
+        core_release = min((candidate for candidate in window if clear_of(candidate, LINK_CLOCKS)),
+                           key=lambda candidate: abs(candidate - target))
+        hold_in_reset(case, "core_clk", assert_time - 33, core_release)
+        case.configure(first, **WIDE_WINDOWS)
+        sweep_stream(case, 0, coarse, release + 100, core_release + 200, spacing=400)
+        sweep_stream(case, 1, coarse, release + 300, core_release + 200, spacing=400)
+        time = window_probe(case, load + 1000, coarse + 1)
+        time = sweep_close(case, time + 500, coarse + 1)
+        coarse += 4
+
+    # Ring alone, released in each eighth of the core period; its first shift on the third or
+    # fourth edge after the restart; hits flow under the default windows meanwhile
+    for index in range(RING_PHASES):
+        stop = case.bench_edges().edge_from("ring_clk", time) + 30
+        release = case.reset(stop + 20, SWEEP_RESETS[index % 2])
+        phase = CORE_PERIOD_NS * (index + 0.5) / RING_PHASES
+        core = Clocks(BENCH_TIMING, {}, []).grid["core_clk"]
+        ring_release = min((edge for edge in grid_edges("ring_clk", release + 1000, release + 6000)
+                            if clear_of(edge, ("core_clk",) + LINK_CLOCKS)),
+                           key=lambda edge: abs((edge - core[1]) % CORE_PERIOD_NS - phase))
+        hold_in_reset(case, "ring_clk", int(stop), ring_release)
+        sweep_stream(case, 0, coarse, release + 100, ring_release + 200, spacing=400)
+        sweep_stream(case, 1, coarse, release + 300, ring_release + 200, spacing=400)
+        first = case.bench_edges().edges_after("ring_clk", ring_release, 1 + index % 2)[-1]
+        effect = case.configure(first, **WIDE_WINDOWS)
+        time = window_probe(case, effect + 1000, coarse + 1)
+        time = sweep_close(case, time + 500, coarse + 1)
+        coarse += 4
+
+    # Clear the open slice, so that the next hit loads the base
+    return case.reset(time + 200, RESET_MIN_NS) + 1000
 
 
 def case_ring(nbins):
