@@ -137,7 +137,7 @@ Crossings
 Every crossing has ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold`` in func, and none has a clock group or a plain false
 path. A crossing other than a Gray code is bounded by one destination period,
-the upper limit that the plan allows.
+the upper limit that the specification allows (Clocks and modes).
 
 A Gray code is bounded more tightly. With a bound of one destination period,
 a pointer from ``core_clk`` (8.51 ns) into a 10 ns clock can have bit 0 land
