@@ -4,7 +4,8 @@ Core placement runs
 These runs took the core from synthesis through placement at NBINS 32, at the
 slow corner with 5% derate and ideal clocks, with wires from the global route
 estimate. Each line of the table is one ``make core-place``; the last is the
-committed flow.
+flow as committed then. The placement at the frozen NBINS 36 is recorded in
+Core flow (Results at placement).
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +72,8 @@ Core side
 ---------
 
 The floorplan counts every flip-flop at its scan twin's area, which gives
-1,646 um. Counting the synthesized flip-flops gives 1,591 um, the
-architecture's figure. At 1,591 um the core's reset tree missed recovery by
-67 ps and 23 gcell edges were over the reduced capacity, before the clock
+1,646 um. Counting the synthesized flip-flops gives 1,591 um. At 1,591 um
+the core's reset tree missed recovery by 67 ps and 23 gcell edges were over the reduced capacity, before the clock
 tree and hold repair add their cells, so the flow keeps 1,646 um.
 
 Scan stitch and synchroniser first stages
