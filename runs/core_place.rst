@@ -73,8 +73,9 @@ Core side
 
 The floorplan counts every flip-flop at its scan twin's area, which gives
 1,646 um. Counting the synthesized flip-flops gives 1,591 um. At 1,591 um
-the core's reset tree missed recovery by 67 ps and 23 gcell edges were over the reduced capacity, before the clock
-tree and hold repair add their cells, so the flow keeps 1,646 um.
+the core's reset tree missed recovery by 67 ps and 23 gcell edges were over
+the reduced capacity, before the clock tree and hold repair add their cells,
+so the flow keeps 1,646 um.
 
 Scan stitch and synchroniser first stages
 -----------------------------------------
