@@ -1,11 +1,18 @@
 Gunnlod-EVB interface
 =====================
 
-This is what you see at the chip's ports and in its registers, with enough
-detail to verify the chip from outside. Where two requests can meet on one
-address or resource, the outcome is given, or it is stated that the order is
-free. The rules behind each outcome are in the specification; the section
-names below match its sections.
+Gunnlod-EVB takes 48-bit hits from two front-ends over two 6-bit links,
+sorts them into time slices, and sends each slice to a host FPGA as a header
+and a stream of 36-bit events on a 12-bit output link. A register ring on
+its own 10 MHz clock configures the chip and reads its status counters. You
+drive the chip through its 39 signal pins: the two links, the output link,
+the core clock, the reset, the ring and two test pins.
+
+What you see at these pins and in the ring's registers is given here fully
+enough to verify the chip from outside. Where two requests can meet on one
+address or resource, the outcome is given, or the order is stated to be
+free. The rules behind each outcome are in the specification, in the
+sections of the same names.
 
 Ports
 -----
