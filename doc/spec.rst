@@ -612,7 +612,7 @@ Bank array, channels and spine
   TopMetal1. It carries about 160 bus wires: 63 up (bus A) and 96 down
   (bus B, two 48-bit halves).
 - Placement left 10 gcell edges one track over the adjusted capacity, where
-  channel B meets the spine (x 799 to 878 um, y 1,217 um); each had free
+  channel B meets the spine (x 799 to 878 um, y 1,217 um). Each had free
   tracks. Routing left 0 violations.
 
 Slice-buffer pair
