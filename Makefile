@@ -114,6 +114,7 @@ include flow/core/backend.mk
 include tools/eqcheck.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/bench.mk
 
 # Integration tables from the core's hand-off views as they stand
 .PHONY: core-integration-tables

@@ -1,0 +1,30 @@
+# Testbench runs outside CI
+
+.PHONY: bench-scatter bench-scatter-fault bench-nbins
+
+# Levels that the scatter-latency assertion runs on
+# core-synth and core-final put the core's netlist inside the RTL pad ring;
+# chip-synth and chip-final are the chip's netlists around the core's.
+BENCH_LEVELS := rtl core-synth core-final chip-synth chip-final
+
+# Run every case with the scatter-latency assertion on each level
+bench-scatter:
+	for level in $(BENCH_LEVELS); do \
+	    scripts/bench_runs.sh --level $$level --scatter --out build/bench_scatter/$$level; \
+	done
+
+# Hold bank 2's writes back at its SRAM pins
+# One cycle more lands at the bound of 4 and must pass; two cycles more must
+# fail on the assertion.
+bench-scatter-fault:
+	scripts/bench_runs.sh --level rtl --runs workload --scatter --delay-bank 2 --delay-cycles 1 \
+	    --out build/bench_scatter/delay1
+	if scripts/bench_runs.sh --level rtl --runs workload --scatter --delay-bank 2 --delay-cycles 2 \
+	    --out build/bench_scatter/delay2; then \
+	    echo "bench-scatter-fault: a write 2 cycles late passed"; exit 1; \
+	fi
+	grep -m 1 '^ERROR.*scatter check' build/bench_scatter/delay2/workload.log
+
+# Run the full-rate cases at NBINS 16, 32, 36 and 48 and write runs/nbins_sweep.rst
+bench-nbins:
+	scripts/nbins_sweep.sh
