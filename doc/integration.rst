@@ -29,6 +29,9 @@ view                    content
 - ``make core-views`` writes them to ``build/core/views`` from the routed
   core, the abstract from the final database and each Liberty view in a
   session of its own with the core's routed wires extracted.
+- ``make handoff`` gathers the views of both levels into ``build/handoff``,
+  with the netlists, SPEF by corner and SDC by mode (Core flow, Hand-off
+  views).
 - Each Liberty view is written in func mode from the core's constraints with
   ``CORE_VIEW=1``: no driving cells on the inputs, since your pads drive the
   core themselves, and no generated ``out_clk``, so that the view keeps the
