@@ -1,8 +1,10 @@
 Timing constraints
 ==================
 
-Each level has one SDC: ``constraints/gunnlod_core.sdc`` for the core
-partition and ``constraints/gunnlod.sdc`` for the chip. Both are arranged by
+Gunnlod-EVB has five mutually asynchronous clocks and three modes, and is
+timed at two levels: the hardened core and the chip around it. Each level
+has one SDC, ``constraints/gunnlod_core.sdc`` for the core partition and
+``constraints/gunnlod.sdc`` for the chip. Both are arranged by
 clock and interface, and both take their mode from the Tcl or environment
 variable ``SIGNOFF_MODE``, which sign-off sets for each ``[[mode]]``. The
 core's port budgets are the chip's budgets at the pins, widened by the skew
