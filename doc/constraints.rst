@@ -250,4 +250,4 @@ layouts both whole sign-off runs pass (``runs/signoff_core.txt``,
 0.499 ns in func at the slow corner on four scan entries and the reset
 assertion: each level meets its share of these bounds, but the input pads and
 the hold delay cells behind them take 1.27 ns more than the core's 5.21 ns
-input budget (``runs/chip.rst``).
+input budget (Chip runs, Flat timing).
