@@ -139,8 +139,8 @@ Reset
 
 - ``rst_n`` is asserted low asynchronously and released through a two-stage
   synchroniser in each domain (core, lk0, lk1, host, ring).
-- Minimum ``rst_n`` low time: 400 ns with every clock running (four
-  ``ring_clk`` periods).
+- Minimum ``rst_n`` low time: 13 ns in functional use, with the clocks
+  running or stopped, and 34 ns in test mode (derived below).
 - Every domain enters reset at once when ``rst_n`` falls. Each domain leaves
   reset on the second rising edge of its own clock after ``rst_n`` rises, so
   with every clock running the whole chip is out of reset 200 ns after the
@@ -185,6 +185,89 @@ core leaves reset.
 With every clock running, a reset clears every hit in flight and every
 configuration and status register, and the chip starts again as after
 power-up: the next hit loads the ring base.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop, synchroniser stage and partner flag resets asynchronously, so
+``rst_n`` needs no clock edge while it is low. Both ends of every crossing are
+cleared at the same moment and restart from their reset values, so no pipeline
+or handshake has to drain during the pulse. The pulse only has to reach the
+clear of every reset synchroniser and be long enough there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Quantity
+     - Value
+     - Source
+   * - Assertion from the ``rst_n`` pin to the clear of every synchroniser,
+       latest
+     - 8.51 ns
+     - bound in the constraints (1.0 ns pad, 7.51 ns core)
+   * - Release on the same path, earliest
+     - 0 ns
+     - not bounded below (no removal check)
+   * - ``RESET_B`` minimum low pulse of ``sg13g2_sdfrbpq_1`` and ``_2``
+     - 4.14 ns
+     - kit Liberty, slow corner, at the 2.51 ns slew limit
+   * - Minimum ``rst_n`` low time, functional
+     - 12.65 ns, so 13 ns
+     - 8.51 - 0 + 4.14 ns
+
+Each domain's own logic, and each partner flag that watches it, stays in
+reset from the assertion until the second edge of the domain's clock after the
+release, which is longer than the pulse. The crossings set when each port
+accepts again, not the length of the pulse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 35 25
+
+   * - What is cleared
+     - Clocks
+     - Depth and length
+     - Cleared by
+   * - Reset synchronisers
+     - each domain
+     - 2 stages
+     - ``rst_n``
+   * - Domain logic
+     - its own clock
+     - released on the 2nd edge: at most 17.0 ns (core), 20 ns (links,
+       host), 200 ns (ring)
+     - its synchroniser
+   * - Partner flags (``u_sync_*_alive``)
+     - the reader's clock
+     - 2 stages, cleared within 8.51 ns (constraint bound)
+     - the writer domain's synchronised reset
+   * - Link FIFO
+     - ``lkN_clk`` to ``core_clk``
+     - hit 80 ns, pointer 2 core stages (17.0 ns)
+     - both pointers and the storage
+   * - Load handshake
+     - ``ring_clk`` to ``core_clk`` and back
+     - toggle 3 core cycles (25.5 ns), acknowledge 2 ring stages (200 ns)
+     - toggle, acknowledge and their synchronisers
+   * - Output FIFO
+     - ``core_clk`` to ``host_clk``
+     - 2 host stages (20 ns)
+     - both pointers
+
+A domain held in reset by its stopped clock needs the same 13 ns of ``rst_n``.
+It stays in reset until the second edge after its clock restarts, however long
+the clock stays stopped.
+
+In test mode the synchronisers are bypassed and ``rst_n`` drives the clear of
+every flip-flop through the domain reset trees. It is then a test input timed
+on ``core_clk`` at 40 ns with an input delay of 9.0 to 11.0 ns, so the
+assertion reaches the last clear within 40 - 11.0 = 29.0 ns. With the release
+again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 33.14 ns, so
+34 ns. A tester that changes ``rst_n`` once a shift cycle gives 40 ns.
+
+The testbench holds ``rst_n`` low for 400 ns in its resets and for 13 ns in
+half of the release sweeps of the ``domain_resets`` run.
 
 Hit and event formats
 ---------------------
