@@ -123,6 +123,9 @@ class Case:
         self.link_free = [max(free, time) for free in self.link_free]
         return time + length
 
+    def test_pins(self, time, test_mode, scan_en=0):
+        self.events.append((time, len(self.events), "mode %s %d %d" % (stim_time(time), test_mode, scan_en)))
+
     def uncheck(self, field, reason):
         self.unchecked[field] = reason
 
@@ -477,6 +480,8 @@ def case_reset(nbins):
         restart = case.bench_edges().edges_after("host_clk", stop + 4000, 1)[0]
         time = case.reset(restart + offset, 400) + 1000
 
+    time = test_mode_reset(case, time)
+
     # Recover, with a frame error and a late hit counted after the last reset
     effect = case.configure(time, **RUN_CONFIG)
     time = effect + 1000
@@ -485,6 +490,22 @@ def case_reset(nbins):
     case.send(0, make_hit(1600, 10, 5, 9))
     case.send(1, make_hit(1603, 900, 700, 9), max(case.link_free) + 200)
     return case
+
+
+def test_mode_reset(case, time):
+    """Test mode with the chip idle, and an rst_n pulse between the second and third beats
+    of a link 1 frame. The reset synchronisers are bypassed, so the pulse clears every
+    domain at once: the frame is lost without a count, and the chip starts again as after
+    power-up once test mode ends."""
+    edges = case.bench_edges()
+    enter = edges.edge_from("core_clk", time) + 1.0
+    case.test_pins(enter, 1)
+    frame = case.frame_error(1, 2, enter + 500)
+    second_beat = edges.edges_after("core_clk", edges.edge_from("core_clk", frame), 1)[0]
+    release = case.reset(round(second_beat + CORE_PERIOD_NS / 2.0, 1), 9)
+    leave = release + 1000
+    case.test_pins(leave, 0)
+    return leave + 1000
 
 
 def case_domain_resets(nbins):

@@ -308,6 +308,8 @@ def read_stim_lines(lines):
             if words[2] not in CLOCK_NAMES:
                 raise StimulusError("unknown clock: " + line.strip())
             events.append((kind, time, words[2], float(words[3])))
+        elif kind == "mode":
+            events.append((kind, time, int(words[2]), int(words[3])))
         elif kind == "end":
             events.append((kind, time))
         else:
@@ -418,6 +420,7 @@ class Chip:
         if len(end_times) != 1:
             raise StimulusError("exactly one end line is needed")
         self.check_order(events)
+        self.test_spans = self.test_mode_spans(events)
         arrivals, frame_errors = self.link_schedule(events, resets)
         loads = self.ring_schedule(events, resets)
         self.simulate(arrivals, frame_errors, loads, resets, end_times[0])
@@ -430,6 +433,37 @@ class Chip:
             if event[1] < previous:
                 raise StimulusError("stimulus times must ascend: %r" % (event,))
             previous = event[1]
+
+    # Test mode spans
+    # Test mode puts every domain on core_clk and passes rst_n straight to every flip-flop.
+    # The model takes a span only while the chip is idle: no hit completes, no record leaves
+    # and the ring is not used, and a frame cut inside it is cut by a reset.
+    def test_mode_spans(self, events):
+        spans = []
+        start = None
+        for event in events:
+            if event[0] != "mode":
+                continue
+            if event[3] != 0:
+                raise StimulusError("scan shift (scan_en = 1) at %g is not modelled" % event[1])
+            if event[2] and start is None:
+                start = event[1]
+            elif not event[2] and start is not None:
+                spans.append((start, event[1]))
+                start = None
+        if start is not None:
+            raise StimulusError("test mode entered at %g is not left" % start)
+        for low, high in spans:
+            for event in events:
+                if event[0] in ("hit", "hostclk", "clkstop") and low - HIT_BEATS * LINK_PERIOD_NS <= event[1] <= high:
+                    raise StimulusError("%s at %g inside test mode" % (event[0], event[1]))
+                if event[0] == "ferr" and low <= event[1] <= high and not any(event[1] < reset_event[1] <= high for reset_event in events
+                                                  if reset_event[0] == "reset"):
+                    raise StimulusError("frame at %g in test mode is not cut by a reset" % event[1])
+                if event[0] == "cfg" and event[1] - RING_PERIOD_NS <= high \
+                        and low <= event[1] + (RING_BITS + 2) * RING_PERIOD_NS:
+                    raise StimulusError("configuration at %g meets test mode" % event[1])
+        return spans
 
     # Link beats to FIFO arrivals
     def link_schedule(self, events, resets):
@@ -555,6 +589,11 @@ class Chip:
                 while load_index < len(loads) and loads[load_index][0] < reset.release:
                     load_index += 1
 
+            # Enter test mode only with the chip idle
+            for low, _ in self.test_spans:
+                if low <= now < low + CORE_PERIOD_NS and not (self.empty() and self.quiet_before(low)):
+                    raise StimulusError("test mode at %g while the chip is busy" % low)
+
             # Run no cycle while the core clock stops or the core is in reset
             if now <= core_release or self.clocks.stopped("core_clk", now):
                 continue
@@ -596,6 +635,9 @@ class Chip:
         return not (self.base_valid or any(self.held_valid) or self.pending or self.fifo[0] or self.fifo[1]
                     or self.close_queue or self.sort_slice or self.scan_queue
                     or self.decided < self.position)
+
+    def quiet_before(self, time):
+        return all(received < time - 100.0 for _, _, received, _ in self.result.record_times[-1:])
 
     def check_quiet_at_reset(self, assert_time):
         if self.sort_slice is not None or any(isinstance(item, Slice) for item in self.close_queue) \
