@@ -164,8 +164,8 @@ out_clk       \-                               6.283 ns at its pad
 Reset and test mode
 -------------------
 
-- ``rst_n`` is active low and asynchronous. Hold it low for at least 400 ns
-  with every clock running (specification, Reset).
+- ``rst_n`` is active low and asynchronous. Hold it low for at least 13 ns
+  in functional use and 34 ns in test mode (specification, Reset).
 - Each domain releases the reset through its own two-stage synchroniser
   inside the core. Drive ``rst_n`` from the pad alone.
 - Tie nothing to ``test_mode`` and ``scan_en`` in the chip: in functional
@@ -227,7 +227,8 @@ signals                        clock           board budget            load or d
                                                                        ``sg13g2_buf_4``
 ``ring_out``                   ``ring_clk``    output delay 0 to       8 pF
                                                45 ns
-``rst_n``                      asynchronous    400 ns low at least     \-
+``rst_n``                      asynchronous    low 13 ns at least,     \-
+                                               34 ns in test
 ``test_mode``, ``scan_en``     static          0 in functional use     \-
 test inputs, ``rst_n``         ``core_clk``,   input delay 9.0 to      driven like
                                40 ns in test   11.0 ns                 ``sg13g2_buf_4``
