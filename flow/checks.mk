@@ -110,3 +110,25 @@ checks-bus-plan: export BUS_DOC = doc/bus_plan.rst
 checks-bus-plan: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/logs
 	$(layout) scripts/bus_plan.tcl 2>&1 | tee $(CHECKS)/logs/bus_plan.log | grep -E '^bus_plan:|^Error'
+
+# Scan flush through the chip's pads
+# The chip's final netlist is read with the core's and the kit's pad models,
+# so each chain enters at its link pad and leaves at its output pad. Chains
+# and lengths come from the core's stitch report; both databases are read as
+# the current build left them.
+SCAN_CHIP := build/scan_chip
+SCAN_CHIP_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v views/bondpad_70x70.v
+
+.PHONY: scan-flush-chip
+
+scan-flush-chip: $(CHIP)/final.odb $(CORE)/final.odb $(SLOW_LIB_FILES)
+	rm -rf $(SCAN_CHIP)
+	mkdir -p $(SCAN_CHIP)
+	cp $(FLUSH_REPORT) $(SCAN_CHIP)/stitch.log
+	$(call write_netlist,$(CHIP)/final.odb,$(SCAN_CHIP)/chip.v,$(SCAN_CHIP)/chip_netlist.log)
+	$(call write_netlist,$(CORE)/final.odb,$(SCAN_CHIP)/core.v,$(SCAN_CHIP)/core_netlist.log)
+	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(SCAN_CHIP)/cells.v > $(SCAN_CHIP)/models.log 2>&1
+	grep -q 'IQ <= SCE ? SCD : D;' $(SCAN_CHIP)/cells.v
+	scripts/scan_flush.sh --top gunnlod --netlist $(SCAN_CHIP)/chip.v --netlist $(SCAN_CHIP)/core.v \
+	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(SCAN_CHIP)/cells.v \
+	    --report $(SCAN_CHIP)/stitch.log --out $(SCAN_CHIP)

@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-netlist=
+netlists=()
+top=gunnlod_core
 models=
 report=
 out=build/eq/flush
@@ -14,28 +15,31 @@ pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 # Read the options
 while [ $# -gt 0 ]; do
     case $1 in
-        --netlist) netlist=$2; shift 2 ;;
+        --netlist) netlists+=("$2"); shift 2 ;;
+        --top) top=$2; shift 2 ;;
         --models) models=$2; shift 2 ;;
         --report) report=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
-        *) echo "usage: scripts/scan_flush.sh --netlist FILE --models FILE --report FILE [--out DIR]"; exit 1 ;;
+        *) echo "usage: scripts/scan_flush.sh --netlist FILE [--netlist FILE ...] --models FILE --report FILE [--top MODULE] [--out DIR]"; exit 1 ;;
     esac
 done
-if [ -z "$netlist" ] || [ -z "$models" ] || [ -z "$report" ]; then
-    echo "usage: scripts/scan_flush.sh --netlist FILE --models FILE --report FILE [--out DIR]"
+if [ ${#netlists[@]} -eq 0 ] || [ -z "$models" ] || [ -z "$report" ]; then
+    echo "usage: scripts/scan_flush.sh --netlist FILE [--netlist FILE ...] --models FILE --report FILE [--top MODULE] [--out DIR]"
     exit 1
 fi
 
 # Find every input
 # The cell models come from the Liberty views; the clock gate's model is the
-# project's own, since its Liberty function is a state table.
+# project's own, since its Liberty function is a state table. The chip's
+# netlist comes with the core's and the pad models, and the bench then
+# drives the chip's pins.
 inputs=(
     "$models"
     tests/scan/sg13g2_slgcp_1.v
     "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
     "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    "$netlist"
+    "${netlists[@]}"
     tests/scan/gunnlod_scan_flush_tb.sv
 )
 missing=0
@@ -54,7 +58,7 @@ fi
 # Chain k must enter on lk0_d[k] (lk1_d[k-6] from k = 6) and leave on out_d[k].
 mkdir -p "$out"
 file_list=$out/files.f
-printf '%s\n' "${inputs[@]}" > "$file_list"
+{ echo "+define+FLUSH_TOP=$top"; printf '%s\n' "${inputs[@]}"; } > "$file_list"
 total=0
 for ((chain = 0; chain < chains; chain++)); do
     if [ $chain -lt 6 ]; then
@@ -74,9 +78,9 @@ for ((chain = 0; chain < chains; chain++)); do
     total=$((total + length))
 done
 
-# Hold the report to the netlist
+# Hold the report to the netlists
 # A report from another run of the stitch would give the wrong lengths.
-flops=$(grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ ' "$netlist")
+flops=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ ')
 if [ "$total" -ne "$flops" ]; then
     echo "scan flush: the report's chains hold $total flops, the netlist $flops scan flops"
     missing=1
@@ -84,7 +88,7 @@ fi
 
 # Shift through every chain
 log=$out/flush.log
-echo "scan flush: $(basename "$netlist"), log $log"
+echo "scan flush: $top from ${netlists[*]}, log $log"
 start=$SECONDS
 tools/simulate.sh "$file_list" gunnlod_scan_flush_tb 1 "$threads" > "$log" 2>&1
 status=$?

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Core or chip under test; both carry the chip's pin names
+`ifndef FLUSH_TOP
+`define FLUSH_TOP gunnlod_core
+`endif
+
 module gunnlod_scan_flush_tb;
 
     // Shift timing
@@ -14,7 +19,7 @@ module gunnlod_scan_flush_tb;
     localparam int       PATTERN_BITS = 64;
     localparam bit [7:0] PATTERN      = 8'b0011_0101;
 
-    // Core pins
+    // Pins
     logic       core_clk = 1'b0;
     logic       rst_n = 1'b0;
     logic       test_mode = 1'b1;
@@ -26,7 +31,7 @@ module gunnlod_scan_flush_tb;
     wire        out_clk;
     wire        ring_out;
 
-    gunnlod_core dut (
+    `FLUSH_TOP dut (
         .lk0_clk   (1'b0),
         .lk0_frame (1'b0),
         .lk0_d     (lk0_d),
