@@ -146,8 +146,9 @@ handoff: $(HANDOFF_VIEWS)
 
 # Check that the set is complete and readable
 # Every view is present and not empty and matches the manifest, each GDS has
-# its level's top cell, and each level's LEF, Liberty, netlists, SPEF and SDC
-# are read into the timer, one session a corner. This is no sign-off check.
+# its level's top cell at the abstract's size, the chip's GDS holds the core
+# handed off, and each level's LEF, Liberty, netlists, SPEF and SDC are read
+# into the timer, one session a corner. This is no sign-off check.
 handoff_check_run = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
     HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_MODES="$(HANDOFF_MODES)" \
     $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \

@@ -27,15 +27,40 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_gds(level, path):
+def lef_size(path):
+    match = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", open(path).read(), re.M)
+    return (float(match.group(1)), float(match.group(2))) if match else None
+
+
+def fingerprint(layout, cell):
+    """Hash of a cell's own shapes and of its instances' places, by layer."""
+    digest = hashlib.sha256()
+    for index in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
+        shapes = cell.shapes(index)
+        if shapes.size():
+            digest.update(str(layout.get_info(index)).encode())
+            digest.update("\n".join(sorted(str(shape) for shape in shapes.each())).encode())
+    digest.update("\n".join(sorted(f"{inst.cell.name} {inst.trans}" for inst in cell.each_inst())).encode())
+    return digest.hexdigest()
+
+
+def check_gds(level, path, lef):
+    """The level's top cell, at the abstract's size."""
     layout = klayout.db.Layout()
     layout.read(path)
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [level]:
         report(level, f"FAIL {path} has top cells {tops}, not {level}")
-        return
+        return None
     box = layout.top_cell().dbbox()
     report(level, f"GDS top cell {level}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")
+    size = lef_size(lef) if os.path.isfile(lef) else None
+    if size is None:
+        report(level, f"FAIL no SIZE in {lef}")
+    elif abs(size[0] - box.width()) > 0.005 or abs(size[1] - box.height()) > 0.005:
+        report(level, f"FAIL the GDS measures {box.width():.2f} x {box.height():.2f} um, the abstract "
+               f"{size[0]:.2f} x {size[1]:.2f} um")
+    return layout
 
 
 def check_sdc(level, path):
@@ -69,6 +94,7 @@ def main():
             if entry["level"] in levels and not entry["held"]:
                 report(entry["level"], f"FAIL built on another {entry['file']} ({entry['stamp']} does not hold it)")
 
+    layouts = {}
     for level, folder, *names in args.level:
         # Check presence, size and the manifest
         for name in names:
@@ -90,10 +116,22 @@ def main():
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 continue
             if name.endswith(".gds"):
-                check_gds(level, path)
+                layouts[level] = check_gds(level, path, os.path.join(folder, f"{level}.lef"))
             elif name.endswith(".sdc"):
                 check_sdc(level, path)
         report(level, f"{len(names)} views checked")
+
+    # Check that a level's GDS holds the GDS handed off for a level inside it
+    # The chip's copy of the core must have the core's own wires and placed
+    # cells, whatever the stamps say.
+    for level, layout in layouts.items():
+        for inner, inner_layout in layouts.items():
+            if inner == level or layout is None or inner_layout is None or not layout.has_cell(inner):
+                continue
+            if fingerprint(layout, layout.cell(inner)) != fingerprint(inner_layout, inner_layout.top_cell()):
+                report(level, f"FAIL its GDS holds another {inner} than the one handed off")
+            else:
+                report(level, f"GDS holds the {inner} handed off")
 
     if failures:
         sys.exit(1)
