@@ -106,7 +106,7 @@ if {$test} {
 # through its own synchroniser. The assertion is bounded at 8.51 ns, the
 # shortest period, from the chip pin to each synchroniser's clear, with no
 # removal check. The chip's share is the pad, 1.0 ns at most, which the
-# core's bound reserves (constraints document, Exceptions).
+# core's bound reserves (constraints document, Crossings).
 if {!$test} {
     set_max_delay -ignore_clock_latency 1.0 -from [get_ports rst_n] -to [get_pins u_core/rst_n]
     set_false_path -hold -from [get_ports rst_n]

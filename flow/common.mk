@@ -37,7 +37,11 @@ export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 \
 # Floorplan
 export CORE_UTILISATION := 56
 export PLACED_UTILISATION_MAX := 62
-export CORE_SIDE        ?=
+# The outline is fixed at RTL freeze (commit 9e67a8e): 56% of that
+# synthesis gave a 1660.32 x 1663.20 um core area in a 1675.68 x 1678.32 um
+# block. Later synthesis runs vary a little with the constraints, so the
+# floorplan takes the frozen side rather than deriving it again.
+export CORE_SIDE        ?= 1660.32
 export CORE_MARGIN_X    := 7.68
 export CORE_MARGIN_Y    := 7.56
 export BANK_CHANNEL     := 90

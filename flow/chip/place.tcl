@@ -42,15 +42,19 @@ foreach iterm $targets {
         error "place: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
     # Keep out of the core and its halo
+    # A core pin lies just inside the core's box: the diode goes out past
+    # the nearest edge.
     if {[[$iterm getInst] getName] eq "u_core"} {
-        if {$x <= [$row_box xMin]} {
-            set x [expr {[$row_box xMin] - $halo - $diode_w}]
-        } elseif {$x >= [$row_box xMax]} {
-            set x [expr {[$row_box xMax] + $halo}]
-        } elseif {$y <= [$row_box yMin]} {
-            set y [expr {[$row_box yMin] - $halo - $diode_h}]
-        } else {
-            set y [expr {[$row_box yMax] + $halo}]
+        set edges [list \
+            [list [expr {$x - [$row_box xMin]}] west] \
+            [list [expr {[$row_box xMax] - $x}] east] \
+            [list [expr {$y - [$row_box yMin]}] south] \
+            [list [expr {[$row_box yMax] - $y}] north]]
+        switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+            west  { set x [expr {[$row_box xMin] - $halo - $diode_w}] }
+            east  { set x [expr {[$row_box xMax] + $halo}] }
+            south { set y [expr {[$row_box yMin] - $halo - $diode_h}] }
+            north { set y [expr {[$row_box yMax] + $halo}] }
         }
     }
     set x [expr {max([$core_area xMin], min($x, [$core_area xMax] - $diode_w))}]
