@@ -65,7 +65,11 @@ the README.
      - Bench run ``ring``; crossings check
      - Closed: bench passes; core crossings pass
    * - DR-07
-     - Clock groups remove the crossing bounds.
+     - Clock groups remove the crossing bounds: ``set_clock_groups
+       -asynchronous`` between the link, core, host and ring clocks leaves
+       the FIFO Gray pointers and the ring's 128-bit configuration word,
+       about 1,500 um from the ring to its readers, with no timing at all,
+       and sign-off's constrained check fails on every crossing.
      - High
      - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
        on each crossing.
@@ -78,14 +82,21 @@ the README.
      - Sign-off slack in ``capture``
      - Closed: slack passes in capture at slow, typical and fast, both levels
    * - DR-09
-     - The floorplan did not fit.
+     - The floorplan did not fit: a single column of eight banks is 1,270
+       to 1,350 um tall, and with the slice-buffer pair (463 um) it
+       exceeds a 1,590 um core; side by side, 150 + 596 + 784 = 1,531 um
+       leaves 59 um for the scanner, the framer and 236 bus wires.
      - High
      - Bank array as two columns of four across the north, slice buffers
        in the south band.
      - Core placement and global route
      - Closed: 0 router violations, placed setup +1.162 ns
    * - DR-10
-     - SRAM hold at the slow corner.
+     - SRAM hold at the slow corner: the 256x48 bank's A_DIN needs 1.08 ns
+       of hold at slow (0.42 ns at fast) and its address 0.85 ns; a channel
+       flip-flop with 0.39 ns clock-to-output misses by 0.69 ns at slow,
+       and hold repair at the fast corner alone leaves -0.03 to -0.06 ns at
+       slow on 512 pins.
      - High
      - Hold timed and repaired at every corner; early SRAM clock branch.
      - Sign-off hold slack, slow and fast
