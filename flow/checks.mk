@@ -132,3 +132,21 @@ scan-flush-chip: $(CHIP)/final.odb $(CORE)/final.odb $(SLOW_LIB_FILES)
 	scripts/scan_flush.sh --top gunnlod --netlist $(SCAN_CHIP)/chip.v --netlist $(SCAN_CHIP)/core.v \
 	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(SCAN_CHIP)/cells.v \
 	    --report $(SCAN_CHIP)/stitch.log --out $(SCAN_CHIP)
+
+# Scan capture on the core's final netlist
+# One pattern is shifted in, one capture edge is given in test mode, and the
+# bits shifted out are compared with the RTL's next state from the same load,
+# which the RTL takes directly into its registers.
+SCAN_CAPTURE := build/scan_capture
+
+.PHONY: scan-capture
+
+scan-capture: $(CORE)/final.odb $(SLOW_LIB_FILES)
+	rm -rf $(SCAN_CAPTURE)
+	mkdir -p $(SCAN_CAPTURE)
+	cp $(FLUSH_REPORT) $(SCAN_CAPTURE)/stitch.log
+	$(call write_netlist,$(CORE)/final.odb,$(SCAN_CAPTURE)/core.v,$(SCAN_CAPTURE)/core_netlist.log)
+	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(SCAN_CAPTURE)/cells.v > $(SCAN_CAPTURE)/models.log 2>&1
+	grep -q 'IQ <= SCE ? SCD : D;' $(SCAN_CAPTURE)/cells.v
+	scripts/scan_capture.sh --netlist $(SCAN_CAPTURE)/core.v --models $(SCAN_CAPTURE)/cells.v \
+	    --report $(SCAN_CAPTURE)/stitch.log --out $(SCAN_CAPTURE)/run
