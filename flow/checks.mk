@@ -113,25 +113,23 @@ checks-bus-plan: $(CHECKS_KIT_COPIES)
 
 # Scan flush through the chip's pads
 # The chip's final netlist is read with the core's and the kit's pad models,
-# so each chain enters at its link pad and leaves at its output pad. Chains
-# and lengths come from the core's stitch report; both databases are read as
-# the current build left them.
+# so each chain enters at its link pad and leaves at its output pad. The
+# core's final netlist, its cell models and the stitch report are those that
+# scan-flush-final has just used, so both databases are read as the current
+# build left them.
 SCAN_CHIP := build/scan_chip
 SCAN_CHIP_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v views/bondpad_70x70.v
+SCAN_CORE := $(EQ)/flush
 
-.PHONY: scan-flush-chip
+.PHONY: scan-flush-chip scan-capture
 
-scan-flush-chip: $(CHIP)/final.odb $(CORE)/final.odb $(SLOW_LIB_FILES)
+scan-flush-chip: scan-flush-final $(CHIP)/final.odb
 	rm -rf $(SCAN_CHIP)
 	mkdir -p $(SCAN_CHIP)
-	cp $(FLUSH_REPORT) $(SCAN_CHIP)/stitch.log
 	$(call write_netlist,$(CHIP)/final.odb,$(SCAN_CHIP)/chip.v,$(SCAN_CHIP)/chip_netlist.log)
-	$(call write_netlist,$(CORE)/final.odb,$(SCAN_CHIP)/core.v,$(SCAN_CHIP)/core_netlist.log)
-	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(SCAN_CHIP)/cells.v > $(SCAN_CHIP)/models.log 2>&1
-	grep -q 'IQ <= SCE ? SCD : D;' $(SCAN_CHIP)/cells.v
-	scripts/scan_flush.sh --top gunnlod --netlist $(SCAN_CHIP)/chip.v --netlist $(SCAN_CHIP)/core.v \
-	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(SCAN_CHIP)/cells.v \
-	    --report $(SCAN_CHIP)/stitch.log --out $(SCAN_CHIP)
+	scripts/scan_flush.sh --top gunnlod --netlist $(SCAN_CHIP)/chip.v --netlist $(SCAN_CORE)/netlist.v \
+	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(SCAN_CORE)/cells.v \
+	    --report $(SCAN_CORE)/stitch.log --out $(SCAN_CHIP)
 
 # Scan capture on the core's final netlist
 # One pattern is shifted in, one capture edge is given in test mode, and the
@@ -139,14 +137,6 @@ scan-flush-chip: $(CHIP)/final.odb $(CORE)/final.odb $(SLOW_LIB_FILES)
 # which the RTL takes directly into its registers.
 SCAN_CAPTURE := build/scan_capture
 
-.PHONY: scan-capture
-
-scan-capture: $(CORE)/final.odb $(SLOW_LIB_FILES)
-	rm -rf $(SCAN_CAPTURE)
-	mkdir -p $(SCAN_CAPTURE)
-	cp $(FLUSH_REPORT) $(SCAN_CAPTURE)/stitch.log
-	$(call write_netlist,$(CORE)/final.odb,$(SCAN_CAPTURE)/core.v,$(SCAN_CAPTURE)/core_netlist.log)
-	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(SCAN_CAPTURE)/cells.v > $(SCAN_CAPTURE)/models.log 2>&1
-	grep -q 'IQ <= SCE ? SCD : D;' $(SCAN_CAPTURE)/cells.v
-	scripts/scan_capture.sh --netlist $(SCAN_CAPTURE)/core.v --models $(SCAN_CAPTURE)/cells.v \
-	    --report $(SCAN_CAPTURE)/stitch.log --out $(SCAN_CAPTURE)/run
+scan-capture: scan-flush-final
+	scripts/scan_capture.sh --netlist $(SCAN_CORE)/netlist.v --models $(SCAN_CORE)/cells.v \
+	    --report $(SCAN_CORE)/stitch.log --out $(SCAN_CAPTURE)
