@@ -77,3 +77,112 @@ Surviving mutants
 
 None of these readings was proved; they are the reasons no further run was
 added.
+
+Resets and test mode
+--------------------
+
+Release sweeps
+~~~~~~~~~~~~~~
+
+The ``domain_resets`` run opens with 36 releases of one domain alone. In each,
+``rst_n`` is low for 13 ns (the specification's minimum) or 400 ns in turn,
+the domain's clock stays stopped past the release, and the other clocks run
+while both links send hits. The model gives every outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - Sweep
+     - Points
+     - Placement of the release
+     - Outcome checked
+   * - Core alone, link FIFO
+     - 16
+     - the core leaves reset in each 5 ns of link 0's 80 ns hit; link 1
+       runs 40 ns behind on its own phase
+     - a hit written before the third link edge after the core's release is
+       lost without a count; later hits are sorted and sent
+   * - Core alone, load
+     - 12
+     - a load on the 1st, 2nd, 3rd or 4th ``ring_clk`` edge after the core's
+       release, which falls 4, 50 or 96 ns after the ring edge before it
+     - loads on the 1st and 2nd edges refused (6), on the 3rd and 4th taken;
+       one slice after each shows which windows hold
+   * - Ring alone
+     - 8
+     - the ring leaves reset in each eighth of the core period; its first
+       shift on the 3rd or 4th edge after its clock restarts
+     - every load taken, ``ring_out`` 0 through the first shift, hits sent
+       under the default windows meanwhile
+
+``signoff run signoff/gunnlod.toml --only design,bench`` and the same for
+``signoff/gunnlod_core.toml`` at commit 86efb05: 12 runs pass at both levels.
+``domain_resets`` offers 1,676 hits with 43 resets and 24 configurations, and
+expects 612 records; it simulates 695 us in 1.06 s. All runs take 4.9 s of
+RTL simulation at each level, against 40 s.
+
+The sweep fails on a wrong release. Two copies of the RTL in a scratch
+folder, built with the bench's own command and never committed:
+
+- the ring's ``core_alive`` flag after one stage instead of two: 51 records
+  missing and 44 extra, from slice 758, where a load on the 2nd ring edge
+  after the core's release was taken;
+- the link FIFO's ``read_alive`` flag after one stage: slices 71C, 720, 738
+  and 73C carry 8 hits against 7, one hit taken an edge early.
+
+Reset length
+~~~~~~~~~~~~
+
+The specification derives 13 ns in functional use and 34 ns in test mode
+(Reset, Minimum reset length). The bench holds ``rst_n`` low for 400 ns in
+the ``reset`` and ``domain_resets`` runs and for 13 ns in half of the
+release sweeps, which meets 13 ns. The ``reset`` run's test-mode pulse is
+9 ns, under the 34 ns of test mode. The simulation has no delays, so it passes
+there, but that case is not a pulse that the chip is specified to take.
+
+Scan flush through the pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-flush-chip`` writes the chip's netlist from ``build/chip/final.odb``
+and shifts every chain from the chip's link pins to its output pins, through
+the kit's pad models and the core's final netlist. At commit 86efb05 on the
+databases of that build: 8 of 8 chains pass, 880 or 881 flops a chain, 945
+or 946 bits checked on each. A copy of the chip's netlist with the pads of
+``lk0_d[1]`` and ``lk0_d[2]`` swapped fails chains 1 and 2 with 48 wrong bits
+each (6 passed, 2 failed, exit 1).
+
+Scan capture
+~~~~~~~~~~~~
+
+``make scan-capture`` traces the 8 chains through the core's final netlist
+(buffers, inverter pairs and lockup latches between flops) and holds their
+entries, lengths and tails to the stitch report and the ``out_d`` muxes. It
+shifts a random pattern (seed 1) into every chain, gives one rising edge of
+``core_clk`` with ``test_mode = 1``, ``scan_en = 0`` and every data input at 0,
+and shifts out. The RTL takes the same state straight into its registers,
+with no shift, gets one ``core_clk`` edge under the same pins, and gives the
+expected next state. The check compares each bit shifted out at ``out_d[k]``
+with the RTL register that the flop at that chain position implements. Twelve
+registers that reset to 1 sit in reset-to-0 flops that hold the complement,
+and are compared inverted.
+
+At commit 86efb05: 8 of 8 chains pass. 6,713 bits are compared and 1,496 of
+them differ from the loaded bit, so the capture changed them. 333 bits are not
+compared because the RTL leaves them unknown: 144 capture flops of three banks
+that were never written, 180 histogram counter bits whose counter's bit 9 has
+no flop in the netlist, and 9 bits of ``u_sort.settle_next``.
+
+The check fails on a bad input:
+
+- one predicted bit inverted (``--flip 4:100``): chain 4 fails, exit 1;
+- a netlist copy with the D inputs of ``u_merge.forced_cnt[11]`` and
+  ``u_merge.jump_cnt[0]`` swapped: chain 4 fails with 2 wrong bits. The
+  first swap tried, of ``lag_timer[0]`` and ``lag_timer[1]``, passed, since
+  this pattern gives both bits the same next value.
+
+Its limits: one pattern finds only the faults that it excites; bits that the
+RTL leaves unknown are not compared; an RTL condition that is unknown takes
+its else branch, which can predict a known value that the netlist does not
+share. The capture runs on the final netlist of the core alone, not through
+the pads.
