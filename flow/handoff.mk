@@ -48,10 +48,12 @@ HANDOFF_COMMON = $(COMMON) flow/handoff.mk
 handoff_settings = $(foreach name,DESIGN THREADS RCX_RULES FILL_CELLS CHIP_IO_FILLERS,$(name)=$($(name)))
 
 # Layout session: script, log name, environment
-# A session's own lines start with 'handoff:'; the log keeps the rest.
+# A session's own lines start with 'handoff:'; the log keeps the rest. A
+# session that hangs is ended after HANDOFF_TIMEOUT seconds, and fails.
+HANDOFF_TIMEOUT := 900
 define handoff_run
 mkdir -p $(HANDOFF_WORK)/logs $(@D)
-$(3) $(layout) $(1) > $(HANDOFF_WORK)/logs/$(2).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/$(2).log; exit 1; }
+$(3) timeout $(HANDOFF_TIMEOUT) $(layout) $(1) > $(HANDOFF_WORK)/logs/$(2).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/$(2).log; exit 1; }
 @grep '^handoff:' $(HANDOFF_WORK)/logs/$(2).log
 endef
 
@@ -151,7 +153,7 @@ handoff: $(HANDOFF_VIEWS)
 # into the timer, one session a corner. This is no sign-off check.
 handoff_check_run = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
     HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_MODES="$(HANDOFF_MODES)" \
-    $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \
+    timeout $(HANDOFF_TIMEOUT) $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \
     grep -E '^(handoff-check:|\[ERROR|Error)' $(HANDOFF_WORK)/logs/check_$(1)_$(2).log || true;
 
 handoff-check:
