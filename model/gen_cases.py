@@ -826,6 +826,30 @@ def case_ring(nbins):
                 hit = case.random_hit(link, coarse, send_time, guard_rate=0.08)
             case.send(link, hit, send_time)
         time += 240
+    return clear_in_write_burst(case, stop + 30000, 900)
+
+
+# Status clear inside a run of bank writes: core_clk stops for 600 ns while both links fill
+# their FIFOs, so that the merge then writes one hit a cycle from 50 ns before the load edge
+CLEAR_BURST_HITS = 7
+
+
+def clear_in_write_burst(case, time, coarse):
+    """A load with clear_status lands 2 or 3 core cycles after its ring_clk edge, inside a
+    run of 14 bank writes on consecutive core cycles, so that a write lands in the clear's
+    own cycle. The writes of that cycle and later count after the clear: lat_max reads 3.
+    A second slice follows, and both close before the status is read."""
+    first = case.bench_edges().edge_from("ring_clk", time)
+    case.configure(first, clear_status=1, **RUN_CONFIG)
+    load = first + 128 * 100
+    case.clock_stop(int(load) - 700, "core_clk", 600)
+    for index in range(CLEAR_BURST_HITS):
+        case.send(0, make_hit(coarse, 30 * index, 10 + index, 500 + index), load - 690 + index * HIT_NS)
+        case.send(1, make_hit(coarse, 520 + 30 * index, 610 + index, 600 + index), load - 690 + index * HIT_NS)
+    case.burst(0, coarse + 1, load + 3000, 2)
+    case.burst(1, coarse + 1, load + 3040, 2)
+    case.burst(0, coarse + 2, load + 5000, 1)
+    case.burst(1, coarse + 2, load + 5040, 1)
     return case
 
 
