@@ -186,3 +186,159 @@ RTL leaves unknown are not compared; an RTL condition that is unknown takes
 its else branch, which can predict a known value that the netlist does not
 share. The capture runs on the final netlist of the core alone, not through
 the pads.
+
+Scatter-latency assertion
+-------------------------
+
+The testbench asserts the scatter latency at the bank SRAM pins. Every write
+that the merge stage sends to a bank must reach that bank's macro pins
+(``A_MEN`` and ``A_WEN`` high, with the same ``A_ADDR`` and ``A_DIN``) within
+4 core_clk cycles of the merge register, in every run. The check works in
+every cycle, so a reset or a status clear cannot hide an early violation. The
+chip's own monitor (``lat_max``, ``lat_viol``) is still read over the ring at
+the end of each run, as a status check.
+
+The observation point upstream is the station register (``wr_valid``,
+``wr_bank``, ``wr_addr`` and ``wr_data`` in ``gl_merge``, 60 flip-flops). The
+merge register can hold a hit for several cycles before its judgement, and a
+far-ahead hit is judged from a held register, so the merge register's load
+does not mark the hit's start. The station loads at the end of the cycle in
+which the hit is judged. A write seen at the station after edge S therefore
+left the merge register at edge S - 1, and its SRAM edge W must satisfy
+W - S <= 3. The design's pipe gives W - S = 2, which is 3 cycles from the
+merge register.
+
+The station registers and the SRAMs keep their names through synthesis and
+layout (``u_merge/wr_valid$_DFF_PN0_``, ``u_banks/u_bank0/u_mem`` and so on).
+``scripts/bench_runs.sh --scatter`` writes the connections for the RTL or
+finds them in the core's netlist, and fails when a register or an SRAM is
+missing. The assertion is compiled only with ``SCATTER_CHECK`` defined.
+Sign-off's function checks therefore run without it, for two reasons. The
+design check refuses a bench that names anything inside ``dut``, and the
+gate-level runs flatten each netlist and rename its nets. Run
+``make bench-scatter`` to check the RTL and the four netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 14 8 8
+
+   * - Level
+     - Design
+     - Runs passed
+     - Writes checked
+     - Latency (cycles)
+     - Time (s)
+   * - ``rtl``
+     - RTL
+     - 12 of 12
+     - 7,240
+     - 3
+     - 22
+   * - ``core-synth``
+     - synthesized core in the RTL pad ring
+     - 12 of 12
+     - 7,240
+     - 3
+     - 20
+   * - ``core-final``
+     - final core netlist in the RTL pad ring
+     - 12 of 12
+     - 7,240
+     - 3
+     - 44
+   * - ``chip-synth``
+     - synthesized chip around the synthesized core
+     - 12 of 12
+     - 7,240
+     - 3
+     - 41
+   * - ``chip-final``
+     - final chip netlist around the final core
+     - 12 of 12
+     - 7,240
+     - 3
+     - 47
+
+These figures come from ``make bench-scatter`` on commit 8547fa7, with the
+netlists of ``build/core/synth``, ``build/chip/synth`` and the last whole
+sign-off runs of both levels.
+
+``make bench-scatter-fault`` shows the assertion at its bound and over it. A
+force at bank 2's SRAM pins holds each of its writes back, while its reads
+pass at their own time:
+
+- Writes 1 cycle late (``--delay-bank 2 --delay-cycles 1``): the run passes,
+  with writes of 3 and 4 cycles. The bound of 4 cycles is inclusive.
+- Writes 2 cycles late (``--delay-bank 2 --delay-cycles 2``): the run fails.
+  The first failure line is at 2,184.8 ns:
+  ``scatter check: station write to bank 2 at 00 of fa16c17411a0 after edge
+  255 not at its SRAM pins within 4 cycles of the merge register``.
+
+In both runs the chip's monitor read ``lat_max`` 3 and ``lat_viol`` 0, since it
+measures at the bank input register, ahead of the pins. The connection
+script was seen to fail on a core netlist with one station register renamed
+(``holds 47 of the 48 station registers wr_data``, exit 1).
+
+Limits of the check:
+
+- It counts the edges of the testbench's ``core_clk``. In a simulation without
+  delays the SRAM clock pins switch on the same edges. Clock insertion is
+  left to timing.
+- Writes are matched by bank, address and data. Two waiting writes with the
+  same bank, address and data cannot be told apart.
+- It judges only while ``rst_n`` is high, ``test_mode`` is 0 and ``scan_en`` is 0.
+- Banks 1, 3, 5 and 7 take writes only in the ``capacity`` run, whose slices
+  hold more than 256 hits.
+- It is not part of CI. ``make bench-scatter`` needs the netlists of the
+  last whole sign-off runs.
+
+Throughput
+----------
+
+The ``workload`` and ``short_slices`` runs offer both links back to back at
+25 Mhits/s, and each prints ``FIGURE sustained_mhits``. The figure is measured
+at the output pins. The window runs from the header of the 11th slice
+received to the header of the 11th slice before the last, so that the fill
+and the last closes (by the lag and idle timers) stay out. Its hits are the
+header hit counts of the slices that start inside the window, and its time
+is the span between the two headers' arrival at the testbench. The offered
+rate is taken from the stimulus times of all hits. A run fails when the
+sustained rate is below 99.8% of the offered rate. Losses are checked
+separately: the drop counters must match the model, and every offered hit
+must be sent, vetoed or counted as dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Run
+     - Window
+     - Sustained (Mhits/s)
+     - Offered (Mhits/s)
+   * - ``workload``
+     - slices 10 to 188 of 200, 1,790 hits in 71.61 us
+     - 24.997
+     - 25.000
+   * - ``short_slices``
+     - slices 10 to 288 of 300, 837 hits in 33.48 us
+     - 25.000
+     - 25.000
+
+The figures are the same on the RTL and on the four netlists
+(``make bench-scatter``). Sign-off's chip and core function checks on commit
+8547fa7 read ``bench_sustained_mhits`` 24.997.
+
+The figure used to be 25 x (events sent + hits vetoed) / hits offered, a ratio
+of counts. It read 25.0 for any run that lost no hit, however slowly the
+output drained. A scratch run of ``workload`` with ``host_clk`` at 12.5 ns
+(a ``hostclk 0 12.5`` line, vectors through ``+cases=``) shows the difference.
+No hit is lost and every record matches, so the old figure reads 25.000. The
+new figure reads 24.896, and the run fails:
+``throughput: 24.896 Mhits/s sustained at the output pins, 25.000 Mhits/s
+offered``. With ``host_clk`` at 13 ns or slower, the chip drops hits as busy
+and the record compare fails as well.
+
+``make bench-nbins`` runs both cases at NBINS 16, 32, 36 and 48, with the
+vectors generated at the same NBINS. Every run passes, at 24.990 to 25.000
+Mhits/s, with no busy drops and 3-cycle writes. The figures are in the NBINS
+sweep record (Throughput against NBINS).
