@@ -492,17 +492,22 @@ def case_reset(nbins):
     return case
 
 
+# Shortest rst_n pulse in test mode (specification, section Reset)
+TEST_MODE_RESET_NS = 34
+
+
 def test_mode_reset(case, time):
-    """Test mode with the chip idle, and an rst_n pulse between the second and third beats
-    of a link 1 frame. The reset synchronisers are bypassed, so the pulse clears every
-    domain at once: the frame is lost without a count, and the chip starts again as after
-    power-up once test mode ends."""
+    """Test mode with the chip idle, and an rst_n pulse of the test-mode minimum from half a
+    core cycle after the frame beat of a link 1 hit, so that the pulse ends before the hit's
+    last beat. The reset synchronisers are bypassed, so the pulse clears every domain at
+    once: the hit is lost without a count, and the chip starts again as after power-up once
+    test mode ends."""
     edges = case.bench_edges()
     enter = edges.edge_from("core_clk", time) + 1.0
     case.test_pins(enter, 1)
-    frame = case.frame_error(1, 2, enter + 500)
-    second_beat = edges.edges_after("core_clk", edges.edge_from("core_clk", frame), 1)[0]
-    release = case.reset(round(second_beat + CORE_PERIOD_NS / 2.0, 1), 9)
+    frame = case.frame_error(1, 1, enter + 500)
+    frame_beat = edges.edge_from("core_clk", frame)
+    release = case.reset(round(frame_beat + CORE_PERIOD_NS / 2.0, 1), TEST_MODE_RESET_NS)
     leave = release + 1000
     case.test_pins(leave, 0)
     return leave + 1000
