@@ -341,4 +341,7 @@ and the record compare fails as well.
 ``make bench-nbins`` runs both cases at NBINS 16, 32, 36 and 48, with the
 vectors generated at the same NBINS. Every run passes, at 24.990 to 25.000
 Mhits/s, with no busy drops and 3-cycle writes. The figures are in the NBINS
-sweep record (Throughput against NBINS).
+sweep record (Throughput against NBINS). The sweep depends on the RTL and the
+vectors having the same NBINS. The RTL at NBINS 16 with the vectors of NBINS
+48 fails both runs, because events of one bin leave in another order
+(``workload``: ``expected records 13 to 13 missing``).
