@@ -45,7 +45,7 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v) $(call hand
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
 HANDOFF_COMMON = $(COMMON) flow/handoff.mk
-handoff_settings = $(foreach name,DESIGN THREADS RCX_RULES FILL_CELLS CHIP_IO_FILLERS,$(name)=$($(name)))
+handoff_settings = $(foreach name,DESIGN RCX_RULES,$(name)=$($(name)))
 
 # Layout session: script, log name, environment
 # A session's own lines start with 'handoff:'; the log keeps the rest. A
