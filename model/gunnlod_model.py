@@ -4,22 +4,30 @@
 Usage:
     python3 model/gunnlod_model.py tests/cases/NAME.stim [--nbins N]
         prints the expected records and status of one stimulus file in the
-        expected-file format
+        expected-file format, on the testbench's clocks; NBINS defaults to the
+        core RTL's parameter
     from gunnlod_model import Chip, Timing, read_stim
         Chip(nbins, Timing()).run(events) returns a Result with records,
         status and the time at which the output goes quiet
 
-The slice, sort and scanner rules are modelled exactly.  Timing (core cycles
-of 8.51 ns, link and ring latencies, sort and output rates) is approximate:
-it decides only busy drops, lag closes, idle flushes and the moment at which
-a configuration load or a reset takes effect.  Reset releases and clock stops
-are counted in clock edges, exactly as the specification states them.
+The slice, sort and scanner rules are modelled exactly.  On the testbench's
+clocks the merge, the closes and the sort's busy time follow the RTL cycle by
+cycle: a hit is judged in the cycle of the third core_clk edge after its FIFO
+write, and a ring position stays busy from its close to the end of its read
+pass, so busy drops without output back-pressure are exact.  The rest of the
+timing (scanner, output FIFO and link, ring and reset latencies) is
+approximate: it decides only busy drops behind a waiting output, lag closes,
+idle flushes and the moment at which a configuration load or a reset takes
+effect.  Reset releases and clock stops are counted in clock edges, exactly
+as the specification states them.
 """
 
 import argparse
 import bisect
 import collections
 import math
+import os
+import re
 import sys
 
 CORE_PERIOD_NS = 8.51
@@ -36,7 +44,15 @@ COARSE_RANGE = 4096
 HALF_COARSE = 2048
 TIME_RANGE = 1 << 22
 WINDOW = 8
-SORT_START_CYCLES = 4
+
+# Sort pipeline, in core cycles from the model's close step (the cycle in which the merge
+# writes the hit that passes the slice; the RTL's close follows one cycle later): the prefix
+# starts 3 cycles later and reads (NBINS + 3) / 4 groups, the read pass starts 2 cycles after
+# the last group and reads one hit a cycle, and the position is free 5 cycles after the
+# last read.
+PREFIX_START_CYCLES = 3
+PREFIX_TAIL_CYCLES = 2
+READ_TAIL_CYCLES = 5
 
 CLOCK_NAMES = ("core_clk", "lk0_clk", "lk1_clk", "host_clk", "ring_clk")
 LINK_CLOCKS = ("lk0_clk", "lk1_clk")
@@ -71,6 +87,17 @@ STATUS_FIELDS = (
 )
 
 SCATTER_LATENCY = 3
+
+CORE_RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "gunnlod_core.v")
+
+
+def built_nbins():
+    """NBINS as the core's RTL parameter sets it, the one place that holds the built value."""
+    with open(CORE_RTL) as handle:
+        match = re.search(r"parameter\s+NBINS\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise ValueError("no NBINS parameter in " + CORE_RTL)
+    return int(match.group(1))
 
 
 def coarse_of(hit):
@@ -330,6 +357,10 @@ class Slice:
         self.hits = hits
         self.flags = flags
         self.close_time = 0.0
+        self.close_cycle = 0
+        self.array = 0
+        self.prefix_end = 0
+        self.free_cycle = 0
 
 
 class Result:
@@ -351,7 +382,9 @@ class Result:
 class Chip:
     """Whole-chip model from the link pads to the output link."""
 
-    def __init__(self, nbins=32, timing=None):
+    def __init__(self, nbins=None, timing=None):
+        if nbins is None:
+            nbins = built_nbins()
         if not 16 <= nbins <= 48:
             raise ValueError("NBINS must be 16 to 48")
         self.nbins = nbins
@@ -376,9 +409,17 @@ class Chip:
         self.lag_count = 0
         self.idle_count = 0
         self.close_queue = collections.deque()
-        self.sort_slice = None
-        self.sort_end = 0.0
+        self.read_queue = collections.deque()
+        self.sorted_queue = collections.deque()
+        self.next_array = 0
+        self.prefix_free = 0
+        self.array_free = [0, 0]
+        self.read_free = 0
         self.buffer_used = [False, False]
+        self.close_stall = False
+        self.closed_last = False
+        self.held_from = 0
+        self.merge_resume = 0
         self.scan_queue = collections.deque()
         self.scan_index = 0
         self.window = collections.deque()
@@ -517,8 +558,10 @@ class Chip:
                 visible = write + sync * CORE_PERIOD_NS
                 lost = any(start <= reset.assert_time < visible + CORE_PERIOD_NS
                            or reset.assert_time <= write < reset.fifo_accept[link] for reset in resets)
+                # The merge judges the hit in the cycle of the sync-th core edge after the write
                 if not lost:
-                    arrivals.append((visible, link, event[3], start))
+                    arrive = self.clocks.edges_after("core_clk", write, sync)[-1]
+                    arrivals.append((arrive, link, event[3], start))
             if partial and not any(partial_time < reset.assert_time for reset in resets):
                 raise StimulusError("link %d partial hit at %g is completed by idle beats"
                                     % (link, partial_time))
@@ -573,6 +616,7 @@ class Chip:
         last_input = max([item[0] for item in arrivals] + [item[0] for item in loads] + [0.0])
         while True:
             now = timing.core_phase + cycle * CORE_PERIOD_NS
+            self.cycle = cycle
             cycle += 1
 
             # Apply a reset, which clears every domain at once
@@ -609,7 +653,7 @@ class Chip:
                 error_index += 1
 
             # Fill the link FIFOs
-            while arrival_index < len(arrivals) and arrivals[arrival_index][0] <= now:
+            while arrival_index < len(arrivals) and arrivals[arrival_index][0] <= now + 1e-6:
                 _, link, hit, _ = arrivals[arrival_index]
                 arrival_index += 1
                 if len(self.fifo[link]) >= FIFO_DEPTH:
@@ -633,14 +677,15 @@ class Chip:
 
     def empty(self):
         return not (self.base_valid or any(self.held_valid) or self.pending or self.fifo[0] or self.fifo[1]
-                    or self.close_queue or self.sort_slice or self.scan_queue
+                    or self.close_queue or self.read_queue or self.sorted_queue or self.scan_queue
                     or self.decided < self.position)
 
     def quiet_before(self, time):
         return all(received < time - 100.0 for _, _, received, _ in self.result.record_times[-1:])
 
     def check_quiet_at_reset(self, assert_time):
-        if self.sort_slice is not None or any(isinstance(item, Slice) for item in self.close_queue) \
+        if any(isinstance(item, Slice) for queue in (self.close_queue, self.read_queue, self.sorted_queue)
+               for item in queue) \
                 or any(item[0] == "slice" for item in self.scan_queue):
             raise StimulusError("reset at %g while slices wait for the output" % assert_time)
         if self.decided < self.position:
@@ -680,10 +725,18 @@ class Chip:
         for link in (0, 1):
             if not self.config.enabled(link):
                 self.fifo[link].clear()
+        heads = [self.fifo[link][0] if self.fifo[link] else None for link in (0, 1)]
+
+        # A close of the slice step before stalls the merge for one cycle
+        stall = self.close_stall
+        self.close_stall = False
+        if stall and (self.pending or heads != [None, None]):
+            return
         if self.pending:
             self.judge_pending(now)
             return
-        heads = [self.fifo[link][0] if self.fifo[link] else None for link in (0, 1)]
+        if self.cycle < self.merge_resume and heads != [None, None]:
+            return
         if heads[0] is None and heads[1] is None:
             self.idle_count += 1
 
@@ -718,23 +771,35 @@ class Chip:
                 self.count_event("forced_cnt")
                 self.base_valid = False
                 self.watermark_valid = [False, False]
-                self.pending.append((link, held))
-                self.pending.append((link, hit))
+                self.pending.append((link, held, True))
+                self.pending.append((link, hit, False))
                 return
             else:
                 self.count_event("jump_cnt")
+
+            # The held hit takes the cycle, and the link's next hit is judged in the next one
+            self.pending.append((link, hit, False))
+            self.merge_resume = self.cycle + 1
+            return
         if not self.base_valid:
-            self.pending.append((link, hit))
+            self.pending.append((link, hit, False))
             self.judge_pending(now)
             return
         self.judge(link, hit, now)
 
     def judge_pending(self, now):
         """Judge one waiting hit; a hit that loads the base waits while its position is busy."""
-        link, hit = self.pending[0]
+        link, hit, held = self.pending[0]
+
+        # Held hits follow the forced close's sequence, and the merge resumes two cycles after
+        # the last of them
+        if self.cycle < (self.held_from if held else self.merge_resume):
+            return
         if not self.base_valid and self.busy[coarse_of(hit) % POSITIONS]:
             return
         self.pending.popleft()
+        if held:
+            self.merge_resume = self.cycle + 2
         self.judge(link, hit, now)
 
     def judge(self, link, hit, now):
@@ -770,7 +835,7 @@ class Chip:
         self.counters["lat_max"] = max(self.counters["lat_max"], SCATTER_LATENCY)
 
     # Close of the base slice
-    def close_base(self, flags, now):
+    def close_base(self, flags, now, close_cycle=None):
         position = self.base % POSITIONS
         self.result.trace.append((now, "close %d count %d flags %d" % (self.base, self.count[position], flags)))
         if self.count[position] > 0:
@@ -778,6 +843,7 @@ class Chip:
                 flags |= FLAG_OVERFLOW
             item = Slice(self.base, position, self.slice_hits[position], flags)
             item.close_time = now
+            item.close_cycle = self.cycle if close_cycle is None else close_cycle
             self.close_queue.append(item)
             self.busy[position] = True
             if flags & FLAG_LAG:
@@ -791,10 +857,24 @@ class Chip:
         self.lag_count = 0
 
     def force_close(self, now):
+        """Close the open slices as the RTL's sequence does from the next cycle: one ring position
+        a cycle, a close at most every other cycle, then the flush token, then the held hits."""
         had_hits = any(self.count)
+        cycle = self.cycle + 1
+        last_close = None
         for _ in range(POSITIONS):
-            self.close_base(FLAG_FORCED, now)
+            has_hits = self.count[self.base % POSITIONS] > 0
+            if has_hits and last_close is not None and cycle == last_close + 1:
+                cycle += 1
+            if has_hits:
+                last_close = cycle
+            self.close_base(FLAG_FORCED, now, close_cycle=cycle - 1)
+            cycle += 1
+        if last_close is not None and cycle == last_close + 1:
+            cycle += 1
         self.close_queue.append("flush")
+        self.held_from = cycle + 1
+        self.merge_resume = cycle + 2
         return had_hits
 
     def idle_flush(self, now):
@@ -810,7 +890,7 @@ class Chip:
             order.reverse()
         for link in order:
             self.held_valid[link] = False
-            self.pending.append((link, self.held[link]))
+            self.pending.append((link, self.held[link], True))
 
     def passed(self, link):
         if not (self.config.enabled(link) and self.watermark_valid[link]):
@@ -828,47 +908,90 @@ class Chip:
         return bool(passed) and self.lag_count + 1 >= self.config.lag_max
 
     def close_step(self, now):
+        closed_last = self.closed_last
+        self.closed_last = False
         if not self.base_valid:
             self.lag_count = 0
             return
         enabled = [link for link in (0, 1) if self.config.enabled(link)]
         passed = [link for link in enabled if self.passed(link)]
+
+        # The close port takes one close every other cycle
+        if closed_last:
+            self.lag_count = self.lag_count + 1 if passed else 0
+            return
         if enabled and len(passed) == len(enabled):
             self.close_base(0, now)
+            self.closed_last = True
+            self.close_stall = True
         elif passed:
             self.lag_count += 1
             if self.lag_count >= self.config.lag_max:
                 self.close_base(FLAG_LAG, now)
+                self.closed_last = True
+                self.close_stall = True
         else:
             self.lag_count = 0
 
-    # Counting sort into the free slice buffer
+    # Counting sort: prefix, read pass and free, cycle by cycle as the RTL runs them
+    # The prefix reads (NBINS + 3) / 4 groups and takes the next slice in the cycle of its
+    # last group; the two offset arrays and slice buffers alternate in slice order, and an
+    # array takes its next prefix once its read pass has returned its last hit.
     def sort_step(self, now):
-        if self.sort_slice is not None:
-            if now < self.sort_end:
-                return
-            item, buffer = self.sort_slice
-            self.sort_slice = None
+        cycle = self.cycle
+        groups = (self.nbins + 3) // 4
+
+        # Free the position and hand the slice to the scanner
+        while self.sorted_queue:
+            item = self.sorted_queue[0]
+            if item == "flush":
+                self.sorted_queue.popleft()
+                self.scan_queue.append(("flush",))
+                continue
+            if cycle < item.free_cycle:
+                break
+            self.sorted_queue.popleft()
             self.busy[item.position] = False
+            self.result.trace.append((now, "free %d" % item.position))
             ordered = sorted(item.hits, key=lambda hit: bin_of(hit, self.nbins))
-            self.scan_queue.append(("slice", buffer, item, ordered))
+            self.scan_queue.append(("slice", item.array, item, ordered))
+
+        # Start a prefix
         while self.close_queue:
             item = self.close_queue[0]
             if item == "flush":
                 self.close_queue.popleft()
-                self.scan_queue.append(("flush",))
+                self.read_queue.append(item)
                 continue
-            if now < item.close_time + SORT_START_CYCLES * CORE_PERIOD_NS:
-                return
-            if all(self.buffer_used):
-                return
-            buffer = self.buffer_used.index(False)
-            self.buffer_used[buffer] = True
+            if cycle < max(item.close_cycle + PREFIX_START_CYCLES, self.prefix_free,
+                           self.array_free[self.next_array]):
+                break
             self.close_queue.popleft()
-            cycles = max(len(item.hits) + 8, self.nbins // 4) + self.timing.sort_extra
-            self.sort_slice = (item, buffer)
-            self.sort_end = now + cycles * CORE_PERIOD_NS
-            return
+            item.array = self.next_array
+            self.next_array ^= 1
+            self.array_free[item.array] = float("inf")
+            self.prefix_free = cycle + groups
+            item.prefix_end = cycle + groups + PREFIX_TAIL_CYCLES
+            self.read_queue.append(item)
+            break
+
+        # Start a read pass
+        while self.read_queue:
+            item = self.read_queue[0]
+            if item == "flush":
+                self.read_queue.popleft()
+                self.sorted_queue.append(item)
+                continue
+            if cycle < max(item.prefix_end, self.read_free) or self.buffer_used[item.array]:
+                break
+            self.read_queue.popleft()
+            hits = len(item.hits)
+            self.buffer_used[item.array] = True
+            self.read_free = cycle + hits + 1
+            item.free_cycle = cycle + hits + READ_TAIL_CYCLES + self.timing.sort_extra
+            self.array_free[item.array] = item.free_cycle
+            self.sorted_queue.append(item)
+            break
 
     # Scanner: veto stage, then coincidence stage
     def scan_step(self, now):
@@ -966,9 +1089,9 @@ class Chip:
 def main():
     parser = argparse.ArgumentParser(description="Gunnlod-EVB reference model")
     parser.add_argument("stim")
-    parser.add_argument("--nbins", type=int, default=32)
+    parser.add_argument("--nbins", type=int, default=None)
     arguments = parser.parse_args()
-    result = Chip(arguments.nbins).run(read_stim(arguments.stim))
+    result = Chip(arguments.nbins, Timing().with_bench_clocks()).run(read_stim(arguments.stim))
     for record in result.records:
         print(format_record(record))
     for name, _, _, _ in STATUS_FIELDS:
