@@ -119,7 +119,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Manifest
-# Each view with its size, hash, source and the stage that made it. It is
+# Each view with its size, hash, sources and the stage that made it. It is
 # written on every call, since the commit and the tree's state change without
 # any view changing.
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.json
@@ -127,7 +127,9 @@ handoff_source = $(strip \
     $(if $(filter %.gds,$(1)),$(HANDOFF_GDS_$(2)) $(if $(filter gunnlod,$(2)),$(CHIP)/stamp/gds $(CHIP)/logs/fill.log,$(CORE)/stamp/gds $(CORE)/logs/gds.log), \
     $(if $(filter $(HANDOFF_CORE_LEF),$(1)),$(VIEW_DIR)/$(DESIGN).lef $(CORE)/stamp/views $(CORE)/logs/views_abstract.log, \
     $(if $(filter %.lib,$(1)),$(VIEW_DIR)/$(notdir $(1)) $(CORE)/stamp/views $(CORE)/logs/views_$(lastword $(subst _, ,$(basename $(notdir $(1))))).log, \
-    $(HANDOFF_DB_$(2)) $(HANDOFF_WORK)/stamp/$(call handoff_step,$(1),$(2)) $(HANDOFF_WORK)/logs/$(call handoff_step,$(1),$(2)).log))))
+    $(HANDOFF_DB_$(2))$(if $(filter %.sdc,$(1)),$(comma)$(HANDOFF_SDC_$(2)))$(if $(filter %.spef,$(1)),$(comma)$(HANDOFF_RCX_$(lastword $(subst _, ,$(basename $(notdir $(1))))))) \
+    $(HANDOFF_WORK)/stamp/$(call handoff_step,$(1),$(2)) $(HANDOFF_WORK)/logs/$(call handoff_step,$(1),$(2)).log))))
+comma := ,
 handoff_step = $(strip $(if $(filter %.lef,$(1)),abstract_$(2),$(if $(filter %.v,$(1)),netlist_$(2), \
     $(if $(filter %.spef,$(1)),spef_$(2)_$(lastword $(subst _, ,$(basename $(notdir $(1))))), \
     sdc_$(2)_$(lastword $(subst _, ,$(basename $(notdir $(1)))))))))

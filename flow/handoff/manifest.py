@@ -32,7 +32,7 @@ def described(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sources", required=True, help="level, view, source, stamp and log a line")
+    parser.add_argument("--sources", required=True, help="level, view, sources (comma-separated), stamp and log a line")
     parser.add_argument("--built-on", nargs="+", action="append", default=[],
                         metavar="LEVEL STAMP FILE", help="files whose content a level's stamp must hold")
     parser.add_argument("--out", required=True)
@@ -48,7 +48,8 @@ def main():
                 sys.exit(f"manifest: {path} is missing or empty")
             hashes[path] = sha256(path)
             views.append({"level": level, "file": path, "bytes": os.path.getsize(path), "sha256": hashes[path],
-                          "source": described(source), "stamp": described(stamp), "log": described(log)})
+                          "sources": [described(one) for one in source.split(",")],
+                          "stamp": described(stamp), "log": described(log)})
             print(f"manifest: {path} {views[-1]['bytes']} bytes")
 
     # Check that a level was built on the views handed off beside it
