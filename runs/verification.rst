@@ -231,37 +231,38 @@ gate-level runs flatten each netlist and rename its nets. Run
    * - ``rtl``
      - RTL
      - 12 of 12
-     - 7,240
+     - 7,260
      - 3
-     - 22
+     - 23
    * - ``core-synth``
      - synthesized core in the RTL pad ring
      - 12 of 12
-     - 7,240
+     - 7,260
      - 3
      - 20
    * - ``core-final``
      - final core netlist in the RTL pad ring
      - 12 of 12
-     - 7,240
+     - 7,260
      - 3
-     - 44
+     - 43
    * - ``chip-synth``
      - synthesized chip around the synthesized core
      - 12 of 12
-     - 7,240
+     - 7,260
      - 3
-     - 41
+     - 20
    * - ``chip-final``
      - final chip netlist around the final core
      - 12 of 12
-     - 7,240
+     - 7,260
      - 3
      - 47
 
-These figures come from ``make bench-scatter`` on commit 8547fa7, with the
-netlists of ``build/core/synth``, ``build/chip/synth`` and the last whole
-sign-off runs of both levels.
+These figures come from ``make bench-scatter`` on commit 056decf, whose
+``reset`` run includes a span in test mode, with the netlists of
+``build/core/synth``, ``build/chip/synth`` and the last whole sign-off runs of
+both levels. On commit 8547fa7 the same target also passed 60 of 60 runs.
 
 ``make bench-scatter-fault`` shows the assertion at its bound and over it. A
 force at bank 2's SRAM pins holds each of its writes back, while its reads
