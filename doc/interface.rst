@@ -113,9 +113,14 @@ idle      any        0                     0
 Sorted order inside a slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hits leave a slice in order of ``bin = (fine * NBINS) >> 10``, and within a
-bin in the order in which the merge took them. The merge takes the older of
-the two links' FIFO heads each core cycle, link 0 on equal coarse times.
+The chip is built with NBINS = 36. Hits leave a slice in order of
+``bin = (fine * 36) >> 10``, and within a bin in the order in which the merge
+took them, not in fine-time order. Bin ``b`` starts at fine time
+``ceil(1024 * b / 36)``, so each bin is 28 or 29 fine units wide. For example,
+fine 30 (bin 1) leaves after fine 28 (bin 0) whichever came first, while fine
+20 and fine 5 (both bin 0) leave in the order in which the merge took them.
+The merge takes the older of the two links' FIFO heads each core cycle, link 0
+on equal coarse times.
 Hits of one link keep their link order. For two hits of different links in
 the same slice and bin that reach the chip within a few core cycles of each
 other, the order is free.
@@ -186,6 +191,13 @@ bits       field          kind        counts
 
 Every counter reads 0 after a reset. ``lat_max`` is 0 until the first write
 after a reset or clear, then 3.
+
+``busy_cnt`` stays 0 at 25 Mhits/s without output back-pressure while the
+links stay within the skew that the specification tabulates by slice length
+(Timing-dependent outputs): link 1 up to 150 ns behind link 0 for slices of
+3 hits, 230 ns for 4 hits. Past it, hits are dropped busy, and further past
+it ``forced_cnt`` counts forced closes and ``late_cnt`` the later link's hits
+of the slices that they closed.
 
 Conservation
 ~~~~~~~~~~~~

@@ -31,7 +31,8 @@ A hit travels through these stages, one hit per core cycle in each:
    its slice. When a slice closes, a prefix sum turns the counts into offsets.
 4. The counting sort (``gl_sort``) reads the closed slice from its banks and
    writes each hit to its offset in the free one of two 512x64 slice buffers
-   (``gl_slicebuf``), so each slice leaves in fine-time order.
+   (``gl_slicebuf``), so each slice leaves in bin order (36 bins of the fine
+   time), and in arrival order within a bin.
 5. The scanner (``gl_coinc``) reads the slice buffer, vetoes hits near a guard
    hit, and marks the start of each coincidence group.
 6. The framer (``gl_framer``) sends a header for each slice and three beats for
@@ -415,18 +416,33 @@ the cycle of its SRAM write, keeps the maximum (3 bits) and counts writes over
 Counting sort (gl_hist, gl_sort)
 --------------------------------
 
-- Bin of a hit: ``bin = (fine * NBINS) >> 10``. NBINS is 16..48.
+- Bin of a hit: ``bin = (fine * NBINS) >> 10``. NBINS is 16..48, and the
+  chip is built with NBINS = 36 (the ``NBINS`` parameter of
+  ``gunnlod_core``). Bin ``b`` then starts at fine time
+  ``ceil(1024 * b / 36)``, so 16 bins are 29 fine units wide and 20 are 28
+  wide.
 - Each position has NBINS 10-bit counters in flops, counting written hits.
 - At close the prefix sum reads and clears the position's counters, 4 bins a
-  cycle, into an offset array: ``offset[b] = sum of count[0..b-1]``. Two
-  offset arrays let the prefix of the next closed slice run during the
-  current slice's read pass.
+  cycle in ``(NBINS + 3) / 4`` groups (9 at NBINS 36), into an offset array:
+  ``offset[b] = sum of count[0..b-1]``. Two offset arrays let the prefix of
+  the next closed slice run during the current slice's read pass.
 - The read pass reads the slice's hits in bank address order (arrival
   order), one a cycle when the bank is free (a write always wins; a read that
   loses retries the next cycle), and writes each to the free slice buffer at
   ``offset[bin]``, then increments ``offset[bin]``. Within a bin the order is
-  arrival order.
-- A slice costs ``max(hits + 8, NBINS / 4)`` cycles.
+  arrival order, not fine-time order: at NBINS 36, fine 20 and fine 5 share
+  bin 0, and the one that the merge took first leaves first.
+- Timing, in core cycles after the cycle in which the merge closes the slice.
+  The prefix starts 2 cycles later and reads one group a cycle, and the next
+  slice's prefix may start in the cycle of the last group. The read pass
+  starts 2 cycles after the last group, reads one hit a cycle, and the next
+  read pass may start in the cycle after its last read. The last hit returns
+  4 cycles after its read, and the next cycle frees the ring position and the
+  offset array. With the sort idle at the close, the position is therefore
+  busy for ``(NBINS + 3) / 4 + hits + 9`` cycles after the close (21 cycles,
+  179 ns, for 3 hits at NBINS 36).
+- An offset array and its slice buffer take the next slice but one, so the
+  prefix of slice ``n + 2`` waits until the position of slice ``n`` is free.
 - The two slice buffers are ping-pong: the sort fills one while the scanner
   reads the other.
 - Slices and flush tokens keep close order all the way to the output.
@@ -546,9 +562,21 @@ Throughput
   cycles); each link alone can send one hit every 80 ns (12.5 Mhits/s).
 - The merge, the write pipe and the scanner each move one hit per core cycle
   (117.5 Mhits/s).
-- The sort spends ``max(hits + 8, NBINS / 4)`` cycles on a slice, with the
-  prefix sum of the next slice overlapped. A slice of 3 hits costs 11 cycles
-  (94 ns) at every NBINS from 16 to 48.
+- The sort takes a new slice every ``max((NBINS + 3) / 4, hits + 1)`` core
+  cycles, and two slices of the same size take at least
+  ``(NBINS + 3) / 4 + hits + 7`` cycles, because the two offset arrays
+  alternate. A slice of 3 hits costs 9.5 cycles (81 ns) at NBINS 36 and
+  12 cycles (102 ns) at NBINS 48, where the prefix reads 12 groups. Slices of
+  3 hits arrive every 120 ns (14.1 cycles) at 25 Mhits/s, so the sort keeps up
+  at every NBINS from 16 to 48.
+- Throughput does not depend on NBINS from 16 to 48 within this envelope:
+  slices of 3 hits or more each at 25 Mhits/s, neither link more than 110 ns
+  behind the other, and no output back-pressure. Outside it NBINS sets the
+  limit. Slices of 2 hits every 80 ns (9.4 cycles, half of them guard hits or
+  more, so that the output link keeps up) lose no hit at NBINS 16, 32 and 36,
+  and lose about half of them busy at 48. The formula above puts the limit
+  between 36 and 37. The link skew that 3-hit slices tolerate falls from
+  200 ns at NBINS 16 to 110 ns at 48 (see Timing-dependent outputs).
 - The output link carries one record in 30 ns, 33.3 Mrecords/s. A slice of
   ``n`` hits needs ``n + 1`` records, so the link carries 25 Mhits/s when the
   slices hold 3 hits or more on average (4 records in 120 ns, exactly its
@@ -561,13 +589,41 @@ Timing-dependent outputs
 ------------------------
 
 These outputs depend on timing that the host and the front-ends do not
-control. The reference model predicts them only approximately, and a test
-that checks them exactly keeps a margin of at least 1 us from each boundary
-below.
+control. On the testbench's clocks the reference model follows the merge, the
+closes and the sort cycle by cycle, so it predicts busy drops exactly when the
+output does not back-pressure. It predicts the other outputs only
+approximately, and a test that checks them exactly keeps a margin of at least
+1 us from each boundary below.
 
-- Busy drops: whether a hit finds its ring position still sorting depends on
-  the sort and output progress. Without output back-pressure and with slices
-  of 3 hits or more on average, no hit is dropped busy.
+- Busy drops: a hit is dropped busy when its ring position is still sorting
+  the slice four before it. A slice closes only when the later link has
+  passed it, so link skew shortens the time between a position's close and
+  its next hit. The table gives the largest delay ``D`` of link 1 behind
+  link 0 with no busy drop at 25 Mhits/s, the links sending alternately,
+  without output back-pressure, at NBINS 36. It comes from RTL runs of 300
+  slices in 10 ns steps of ``D``.
+
+  ==========  ============  ===========  ==================================
+  hits        slice length  tolerated D  first busy drops
+  ==========  ============  ===========  ==================================
+  3           120 ns        150 ns       160 ns, 18 of 900 hits
+  4           160 ns        230 ns       240 ns, 159 of 1,200 hits
+  5           200 ns        380 ns       390 ns, 124 of 1,500 hits
+  6           240 ns        450 ns       460 ns, 114 of 1,800 hits
+  8           320 ns        670 ns       680 ns, 113 of 2,400 hits
+  10          400 ns        890 ns       900 ns, 6 of 3,000 hits
+  ==========  ============  ===========  ==================================
+
+  With 3 and 4 hits a slice the same runs tolerate 200 and 270 ns at NBINS 16,
+  160 and 230 ns at 32, and 110 and 200 ns at 48. With link 0 behind link 1 at
+  NBINS 36 they tolerate 160 ns (3 hits) and 280 ns or more (4 hits).
+- Busy drops further beyond the tolerance hold the base back. A hit dropped
+  busy does not move its link's watermark, so the slice before it stays open,
+  and the earlier link's next slice is 4 ahead of the base. Its first hit is
+  held and its second confirms a jump, which force-closes every open slice
+  (flag bit 1, ``forced_cnt``), and the later link's hits of those slices are
+  late. With 3 hits a slice at NBINS 36 this starts at ``D`` = 250 ns (31
+  forced closes and 59 late drops of 900 hits).
 - Lag closes: the cycle in which ``lag_max`` runs out, so flag bit 0 and the
   late drops of a link that lags by close to ``lag_max``.
 - Idle flush: the cycle in which ``idle_max`` runs out, so whether a hit that
@@ -862,8 +918,10 @@ Reference model
 The reference model is a transaction-level model of the whole chip in Python:
 the hits of each link with their send times go in, and the output records
 and final status counters come out. It applies every rule of this
-specification exactly and models time approximately (core cycles of 8.51 ns,
-link and ring latencies, sort and output rates). Its generator writes a
+specification exactly. On the testbench's clocks it follows the merge, the
+closes and the sort cycle by cycle as the RTL runs them, and it models the
+rest of the timing approximately (scanner, output FIFO and link, ring
+latency). Its generator writes a
 stimulus file and an expected-results file for each testbench run. It runs
 each case under several timing variants (link phases, synchroniser depths,
 sort and framer speeds, and how far the scanner reads ahead of a waiting
@@ -871,7 +929,9 @@ output) and rejects a case whose records differ between them. A status counter
 that differs is marked unchecked. The runs whose resets and clock stops fall on
 chosen clock edges (``reset``, ``domain_resets``) keep the testbench's own
 clock phases in every variant, because this specification counts reset
-releases in edges.
+releases in edges. The link-skew part of ``drops``, whose busy drops rest on
+the cycle timing, is taken from the testbench's clocks alone, and the variants
+are compared on the run before it.
 
 Hits of the two links that share a slice and a bin are sent at least 200 ns
 apart in every case, so the order inside each bin does not depend on link
@@ -929,7 +989,9 @@ run                what it covers
                    figure
 ``short_slices``   900 hits in slices of 3 at 25 Mhits/s, output link at its full rate
 ``drops``          late hits, a held hit that the base reaches, a confirmed jump of both
-                   links, 520 hits in one slice (8 overflow drops, flag bit 2)
+                   links, 520 hits in one slice (8 overflow drops, flag bit 2); then the
+                   ``short_slices`` stream with link 1 delayed 150, 160 and 170 ns, each
+                   after an idle flush (0, 26 and 214 busy drops at NBINS 36)
 ``links``          link 1 lagging by 2 us within ``lag_max``, link 1 silent (lag closes), late
                    beyond ``lag_max``, link 1 disabled and enabled again, frame errors
 ``jumps``          wrap 4090 to 5, sparse traffic at coarse 10, 14, 18, 22 on both links
