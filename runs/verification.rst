@@ -120,7 +120,11 @@ while both links send hits. The model gives every outcome.
 ``signoff/gunnlod_core.toml`` at commit 86efb05: 12 runs pass at both levels.
 ``domain_resets`` offers 1,676 hits with 43 resets and 24 configurations, and
 expects 612 records; it simulates 695 us in 1.06 s. All runs take 4.9 s of
-RTL simulation at each level, against 40 s.
+RTL simulation at each level, against 40 s. On the core's synthesized and
+final netlists, ``signoff run signoff/gunnlod_core.toml --only gatesim`` at
+the same commit passes every run from three random starts and from all ones
+(24 of 24 items, 412 s); ``domain_resets`` takes 7 to 14 s on the synthesized
+netlist and 148 to 162 s on the final one.
 
 The sweep fails on a wrong release. Two copies of the RTL in a scratch
 folder, built with the bench's own command and never committed:
