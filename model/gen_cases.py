@@ -716,9 +716,9 @@ def grid_edges(clock, low, high):
     return edges
 
 
-def clear_of(time, clocks):
-    """No edge of the named clocks within 1 ns of time."""
-    return all(abs(edge - time) >= 1.0 for clock in clocks for edge in grid_edges(clock, time - 2, time + 2))
+def clear_of(time, clocks, margin=1.0):
+    """No edge of the named clocks within margin ns of time."""
+    return all(abs(edge - time) >= margin for clock in clocks for edge in grid_edges(clock, time - 2, time + 2))
 
 
 def hold_in_reset(case, clock, stop, release):
@@ -803,13 +803,15 @@ def release_sweeps(case, time):
 
     # Ring alone, released in each eighth of the core period; its first shift on the third or
     # fourth edge after the restart; hits flow under the default windows meanwhile
+    # The ring and core grids drift by 0.03 ns every 4 ring periods, so the release is looked
+    # for over 16 us to reach every eighth.
     for index in range(RING_PHASES):
         stop = case.bench_edges().edge_from("ring_clk", time) + 30
         release = case.reset(stop + 20, SWEEP_RESETS[index % 2])
         phase = CORE_PERIOD_NS * (index + 0.5) / RING_PHASES
         core = Clocks(BENCH_TIMING, {}, []).grid["core_clk"]
-        ring_release = min((edge for edge in grid_edges("ring_clk", release + 1000, release + 6000)
-                            if clear_of(edge, ("core_clk",) + LINK_CLOCKS)),
+        ring_release = min((edge for edge in grid_edges("ring_clk", release + 1000, release + 16000)
+                            if clear_of(edge, LINK_CLOCKS) and clear_of(edge, ("core_clk",), 0.3)),
                            key=lambda edge: abs((edge - core[1]) % CORE_PERIOD_NS - phase))
         hold_in_reset(case, "ring_clk", int(stop), ring_release)
         sweep_stream(case, 0, coarse, release + 100, ring_release + 200, spacing=400)
