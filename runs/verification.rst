@@ -106,25 +106,29 @@ while both links send hits. The model gives every outcome.
    * - Core alone, load
      - 12
      - a load on the 1st, 2nd, 3rd or 4th ``ring_clk`` edge after the core's
-       release, which falls 4, 50 or 96 ns after the ring edge before it
+       release, which falls early (3 to 14 ns), mid (42 to 55 ns) or late
+       (83 to 98 ns) in the ring period
      - loads on the 1st and 2nd edges refused (6), on the 3rd and 4th taken;
        one slice after each shows which windows hold
    * - Ring alone
      - 8
-     - the ring leaves reset in each eighth of the core period; its first
-       shift on the 3rd or 4th edge after its clock restarts
+     - the ring leaves reset in each eighth of the core period (0.5 to
+       7.9 ns after a core edge); its first shift on the 3rd or 4th edge
+       after its clock restarts
      - every load taken, ``ring_out`` 0 through the first shift, hits sent
        under the default windows meanwhile
 
 ``signoff run signoff/gunnlod.toml --only design,bench`` and the same for
-``signoff/gunnlod_core.toml`` at commit 86efb05: 12 runs pass at both levels.
-``domain_resets`` offers 1,676 hits with 43 resets and 24 configurations, and
-expects 612 records; it simulates 695 us in 1.06 s. All runs take 4.9 s of
-RTL simulation at each level, against 40 s. On the core's synthesized and
-final netlists, ``signoff run signoff/gunnlod_core.toml --only gatesim`` at
-the same commit passes every run from three random starts and from all ones
-(24 of 24 items, 412 s); ``domain_resets`` takes 7 to 14 s on the synthesized
-netlist and 148 to 162 s on the final one.
+``signoff/gunnlod_core.toml`` at commit 2bd335c: 12 runs pass at both levels.
+``domain_resets`` offers 1,843 hits with 43 resets and 24 configurations, and
+expects 779 records; it simulates 728 us in 0.99 s. All runs take 4.3 s of
+RTL simulation at the chip and 5.8 s at the core, against 40 s. At commit
+86efb05, with the ring-alone releases still looked for over 6 us (six of the
+eight eighths reached), ``signoff run signoff/gunnlod_core.toml --only
+gatesim`` passed every run on the core's synthesized and final netlists from
+three random starts and from all ones (24 of 24 items, 412 s);
+``domain_resets`` took 7 to 14 s on the synthesized netlist and 148 to 162 s
+on the final one.
 
 The sweep fails on a wrong release. Two copies of the RTL in a scratch
 folder, built with the bench's own command and never committed:
