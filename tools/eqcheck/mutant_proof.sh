@@ -1,0 +1,112 @@
+#!/usr/bin/env bash
+# Mutant against the RTL
+set -u
+
+# Read the arguments
+# A proof is a patch of one RTL file that writes the mutant as the mutant
+# check draws it, and a job fragment that names the top, its clocks, its
+# reset and the claim.
+name=$1
+out=$2
+threads=${3:-4}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+patch_file=$here/mutants/$name.patch
+fragment=$here/mutants/$name.yaml
+for file in "$patch_file" "$fragment"; do
+    if [ ! -f "$file" ]; then
+        echo "mutant-proof: $name: no $file"
+        exit 4
+    fi
+done
+top=$(sed -n "s/^verilog_design1_top: '\(.*\)'$/\1/p" "$fragment")
+bins=$(sed -n 's/^# NBINS \([0-9][0-9]*\)$/\1/p' "$fragment")
+if [ -z "$top" ]; then
+    echo "mutant-proof: $name: the job fragment names no top"
+    exit 4
+fi
+
+# Lay out the job folder
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so the job runs in the real folder with its inputs in in/.
+mkdir -p "$out"
+job=$(realpath "$out")/$name
+rm -rf "$job"
+mkdir -p "$job/in" "$job/original" "$job/mutant"
+cp -r "$root/rtl" "$job/original/rtl"
+cp -r "$root/rtl" "$job/mutant/rtl"
+if ! patch -s -d "$job/mutant" -p1 < "$patch_file"; then
+    echo "mutant-proof: $name: the patch does not apply to rtl/"
+    exit 4
+fi
+if diff -rq "$job/original/rtl" "$job/mutant/rtl" > /dev/null; then
+    echo "mutant-proof: $name: the patch changes nothing"
+    exit 4
+fi
+
+# Write the original as the reference and synthesize the mutant
+# The mutant is synthesized as the netlist that eqcheck proves, with its
+# synthesis stages as hints.
+libraries=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
+for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist; do
+    libraries+=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/${macro}_slow_1p08V_125C.lib")")
+done
+library_options=()
+for library in "${libraries[@]}"; do
+    library_options+=(--lib "$library")
+done
+parameters=()
+if [ -n "$bins" ]; then
+    parameters=(-G "NBINS=$bins")
+fi
+sources() {
+    echo "$job/$1/rtl/gunnlod_core.v"
+    ls "$job/$1"/rtl/gl_*.v
+}
+if ! gatesyn ref --top "$top" "${parameters[@]}" "${library_options[@]}" --threads "$threads" \
+        --findings "$job/in/original.findings" -o "$job/in/original.v" $(sources original) > "$job/original.log" 2>&1; then
+    echo "mutant-proof: $name: the reference was not written"
+    tail -n 5 "$job/original.log"
+    exit 4
+fi
+if ! gatesyn --top "$top" "${parameters[@]}" "${library_options[@]}" --threads "$threads" --same-polarity \
+        --stages "$job/in/stages" -o "$job/in/mutant.v" $(sources mutant) > "$job/mutant.log" 2>&1; then
+    echo "mutant-proof: $name: the mutant was not synthesized"
+    tail -n 5 "$job/mutant.log"
+    exit 4
+fi
+
+# Write the job file
+{
+    echo "# Mutant $name against the RTL"
+    echo "input_paths:"
+    echo "  - ['in/original.v', 'in/original.v.boxes']"
+    echo "  - ['in/mutant.v', 'in/original.v.boxes']"
+    printf "liberty_files: ["
+    printf "'%s', " "${libraries[@]:0:${#libraries[@]}-1}"
+    printf "'%s']\n" "${libraries[-1]}"
+    echo "hints: ['in/stages']"
+    grep -v '^#' "$fragment"
+    echo "threads: $threads"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+} > "$job/job.yaml"
+
+# Run the proof
+# Only exit 0 is a proof; 1 is a difference, 2 no answer within the budget.
+cd "$job" || exit 5
+echo "mutant-proof: $name: $top, $(grep -c . "$patch_file") patch lines, job in $job"
+start=$SECONDS
+eqcheck --config job.yaml > eqcheck.out 2>&1
+status=$?
+verdict=$(grep -h 'Verdict:' eqcheck.out | tail -n 1 | sed 's/.*Verdict: //')
+echo "mutant-proof: $name: exit $status after $((SECONDS - start)) s: ${verdict:-no verdict line}"
+if [ -z "$verdict" ]; then
+    tail -n 10 eqcheck.out
+fi
+if [ $status -eq 0 ] && grep -q '^EQUIVALENT' <<< "$verdict"; then
+    echo "mutant-proof: $name PROVED"
+    exit 0
+fi
+echo "mutant-proof: $name NOT PROVED"
+exit $((status == 0 ? 1 : status))
