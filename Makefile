@@ -112,6 +112,7 @@ ci:
 include flow/chip/chip.mk
 include flow/core/backend.mk
 include tools/eqcheck.mk
+include tools/mutant_proofs.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/bench.mk
