@@ -122,13 +122,12 @@ while both links send hits. The model gives every outcome.
 ``signoff/gunnlod_core.toml`` at commit 2bd335c: 12 runs pass at both levels.
 ``domain_resets`` offers 1,843 hits with 43 resets and 24 configurations, and
 expects 779 records; it simulates 728 us in 0.99 s. All runs take 4.3 s of
-RTL simulation at the chip and 5.8 s at the core, against 40 s. At commit
-86efb05, with the ring-alone releases still looked for over 6 us (six of the
-eight eighths reached), ``signoff run signoff/gunnlod_core.toml --only
-gatesim`` passed every run on the core's synthesized and final netlists from
-three random starts and from all ones (24 of 24 items, 412 s);
-``domain_resets`` took 7 to 14 s on the synthesized netlist and 148 to 162 s
-on the final one.
+RTL simulation at the chip and 5.8 s at the core, against 40 s. On the
+core's synthesized and final netlists (the build of 03:10),
+``signoff run signoff/gunnlod_core.toml --only gatesim`` at the same commit
+passes every run from three random starts and from all ones (24 of 24 items,
+354 s); ``domain_resets`` takes 10 to 13 s on the synthesized netlist and
+137 to 140 s on the final one.
 
 The sweep fails on a wrong release. Two copies of the RTL in a scratch
 folder, built with the bench's own command and never committed:
