@@ -9,9 +9,11 @@ BENCH_LEVELS := rtl core-synth core-final chip-synth chip-final
 
 # Run every case with the scatter-latency assertion on each level
 bench-scatter:
+	status=0; \
 	for level in $(BENCH_LEVELS); do \
-	    scripts/bench_runs.sh --level $$level --scatter --out build/bench_scatter/$$level; \
-	done
+	    scripts/bench_runs.sh --level $$level --scatter --out build/bench_scatter/$$level || status=1; \
+	done; \
+	exit $$status
 
 # Hold bank 2's writes back at its SRAM pins
 # One cycle more lands at the bound of 4 and must pass; two cycles more must

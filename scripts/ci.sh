@@ -40,6 +40,7 @@ mkdir -p build/ci
 check function verdict build/ci/function.out \
     signoff run signoff/gunnlod.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/so_function
 check reset_xcheck bash scripts/xcheck.sh --out build/ci/xcheck
+check scatter_assertion make bench-scatter BENCH_LEVELS=rtl
 check core_place make core-place THREADS="$THREADS"
 check core_floorplan_targets make core-check-floorplan THREADS="$THREADS"
 check core_early verdict build/ci/core_early.out \
