@@ -127,7 +127,9 @@ core's synthesized and final netlists (the build of 03:10),
 ``signoff run signoff/gunnlod_core.toml --only gatesim`` at the same commit
 passes every run from three random starts and from all ones (24 of 24 items,
 354 s); ``domain_resets`` takes 10 to 13 s on the synthesized netlist and
-137 to 140 s on the final one.
+137 to 140 s on the final one. ``signoff run signoff/gunnlod.toml --only
+mutants`` at the same commit catches 30 of 30 mutants and 18 of 20 in
+control logic; the survivors are chip 90 and 107, as listed above.
 
 The sweep fails on a wrong release. Two copies of the RTL in a scratch
 folder, built with the bench's own command and never committed:
