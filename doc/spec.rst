@@ -267,8 +267,9 @@ assertion reaches the last clear within 40 - 11.0 = 29.0 ns. With the release
 again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 33.14 ns, so
 34 ns. A tester that changes ``rst_n`` once a shift cycle gives 40 ns.
 
-The testbench holds ``rst_n`` low for 400 ns in its resets and for 13 ns in
-half of the release sweeps of the ``domain_resets`` run.
+The testbench holds ``rst_n`` low for 400 ns in its functional resets and for
+13 ns in half of the release sweeps of the ``domain_resets`` run. Its one
+test-mode pulse, in the ``reset`` run, lasts 9 ns, under the 34 ns above.
 
 Hit and event formats
 ---------------------
