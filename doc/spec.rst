@@ -269,7 +269,7 @@ again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 33.14 ns, so
 
 The testbench holds ``rst_n`` low for 400 ns in its functional resets and for
 13 ns in half of the release sweeps of the ``domain_resets`` run. Its one
-test-mode pulse, in the ``reset`` run, lasts 9 ns, under the 34 ns above.
+test-mode pulse, in the ``reset`` run, lasts 34 ns.
 
 Hit and event formats
 ---------------------

@@ -146,9 +146,10 @@ Reset length
 The specification derives 13 ns in functional use and 34 ns in test mode
 (Reset, Minimum reset length). The bench holds ``rst_n`` low for 400 ns in
 the ``reset`` and ``domain_resets`` runs and for 13 ns in half of the
-release sweeps, which meets 13 ns. The ``reset`` run's test-mode pulse is
-9 ns, under the 34 ns of test mode. The simulation has no delays, so it passes
-there, but that case is not a pulse that the chip is specified to take.
+release sweeps, which meets 13 ns. The ``reset`` run's test-mode pulse was
+9 ns when the derivation was written, under the 34 ns of test mode; the
+simulation has no delays, so it passed there. The run takes 34 ns from
+commit 641ffe5 on.
 
 Scan flush through the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
