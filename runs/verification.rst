@@ -156,8 +156,8 @@ Scan flush through the pads
 
 ``make scan-flush-chip`` writes the chip's netlist from ``build/chip/final.odb``
 and shifts every chain from the chip's link pins to its output pins, through
-the kit's pad models and the core's final netlist. At commit 86efb05 on the
-databases of that build: 8 of 8 chains pass, 880 or 881 flops a chain, 945
+the kit's pad models and the core's final netlist. At commits 86efb05 and
+c5fa12a, the second on a rebuilt core: 8 of 8 chains pass, 880 or 881 flops a chain, 945
 or 946 bits checked on each. A copy of the chip's netlist with the pads of
 ``lk0_d[1]`` and ``lk0_d[2]`` swapped fails chains 1 and 2 with 48 wrong bits
 each (6 passed, 2 failed, exit 1).
@@ -177,7 +177,8 @@ with the RTL register that the flop at that chain position implements. Twelve
 registers that reset to 1 sit in reset-to-0 flops that hold the complement,
 and are compared inverted.
 
-At commit 86efb05: 8 of 8 chains pass. 6,713 bits are compared and 1,496 of
+At commits 86efb05 and c5fa12a, the second on a rebuilt core, with the same
+figures: 8 of 8 chains pass. 6,713 bits are compared and 1,496 of
 them differ from the loaded bit, so the capture changed them. 333 bits are not
 compared because the RTL leaves them unknown: 144 capture flops of three banks
 that were never written, 180 histogram counter bits whose counter's bit 9 has
