@@ -89,14 +89,14 @@ if {!$test} {
 # Tester timing
 # The tester drives and strobes every data pin on core_clk, the reset
 # included, since the core bypasses its reset synchronisers in test mode.
-# It changes each input 10 ns after core_clk rises at the pin, within 1 ns,
-# so that no input needs hold delay behind its pad; it strobes each output
-# 10 ns before the next rise.
+# It may change each input anywhere from the rise of core_clk at the pin to
+# 10 ns after it, a quarter of the period, and strobes each output 10 ns
+# before the next rise.
 if {$test} {
     set test_inputs [get_ports {lk0_d[*] lk0_frame lk1_d[*] lk1_frame ring_in ring_load rst_n}]
     set test_outputs [get_ports {out_d[*] out_frame ring_out}]
-    set_input_delay -clock core_clk -max 11.0 $test_inputs
-    set_input_delay -clock core_clk -min 9.0 $test_inputs
+    set_input_delay -clock core_clk -max 10.0 $test_inputs
+    set_input_delay -clock core_clk -min 0.0 $test_inputs
     set_output_delay -clock core_clk -max 10.0 $test_outputs
     set_output_delay -clock core_clk -min 0.0 $test_outputs
 }
@@ -105,28 +105,30 @@ if {$test} {
 # rst_n clears every domain of the core at once and each domain releases it
 # through its own synchroniser. The assertion is bounded at 8.51 ns, the
 # shortest period, from the chip pin to each synchroniser's clear, with no
-# removal check. The chip's share is the pad, 1.0 ns at most, which the
-# core's bound reserves (constraints document, Crossings).
+# removal check. The core's view carries its 7.51 ns share as the check on
+# its rst_n pin, so the bound to that pin covers the whole path (constraints
+# document, Crossings).
 if {!$test} {
-    set_max_delay -ignore_clock_latency 1.0 -from [get_ports rst_n] -to [get_pins u_core/rst_n]
-    set_false_path -hold -from [get_ports rst_n]
+    set_max_delay -ignore_clock_latency 8.51 -to [get_pins u_core/rst_n]
+    set_false_path -hold -to [get_pins u_core/rst_n]
 }
 
 # Scan chain entries
 # The core's view carries a check on each link data pin against the clock of
 # the register where that pin's scan chain begins: core_clk, ring_clk or the
 # other link's clock, never the pin's own link clock (the scan stitch stops
-# on one). A chain carries data only in shift, so outside shift each entry is
-# bounded at 8.51 ns, the shortest period, from the link clock's edge at the
-# chip pin, input delay included, and has no hold check. The core states the
-# same bound from its port with the chip's input delay and pad in its input
-# budget. Each link's own clock keeps its input delay as the only constraint
-# on the link's data.
+# on one). A chain carries data only in shift, where the 40 ns test clock and
+# the tester's budget time it. Outside shift scan_en deselects every first
+# scan input, so the entry carries nothing; it is bounded by the test period,
+# 40 ns, from the link clock's edge at the chip pin, input delay included,
+# and has no hold check. The core states the same bound from its port with
+# the chip's input delay and pad in its input budget. Each link's own clock
+# keeps its input delay as the only constraint on the link's data.
 if {!$test} {
     set link0_scan [get_ports {lk0_d[*]}]
     set link1_scan [get_ports {lk1_d[0] lk1_d[1]}]
-    set_max_delay -ignore_clock_latency 8.51 -from $link0_scan -to [get_clocks {core_clk lk1_clk ring_clk}]
+    set_max_delay -ignore_clock_latency 40.0 -from $link0_scan -to [get_clocks {core_clk lk1_clk ring_clk}]
     set_false_path -hold -from $link0_scan -to [get_clocks {core_clk lk1_clk ring_clk}]
-    set_max_delay -ignore_clock_latency 8.51 -from $link1_scan -to [get_clocks {core_clk lk0_clk ring_clk}]
+    set_max_delay -ignore_clock_latency 40.0 -from $link1_scan -to [get_clocks {core_clk lk0_clk ring_clk}]
     set_false_path -hold -from $link1_scan -to [get_clocks {core_clk lk0_clk ring_clk}]
 }

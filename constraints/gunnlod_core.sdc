@@ -107,14 +107,11 @@ if {!$test} {
 # Tester timing
 # In test mode the tester drives and strobes every data pin on core_clk,
 # the reset included, since the reset synchronisers are bypassed.
-# The tester changes each input 10 ns after core_clk rises at the chip pin,
-# within 1 ns (chip budget 9.0 to 11.0 ns), so that no input needs hold delay
-# behind its pad on a path that func shares.
 if {$test} {
     set test_inputs [get_ports {lk0_d[*] lk0_frame lk1_d[*] lk1_frame ring_in ring_load rst_n}]
     set test_outputs [get_ports {out_d[*] out_frame ring_out}]
-    set_input_delay -clock core_clk -max 11.71 $test_inputs
-    set_input_delay -clock core_clk -min 8.98 $test_inputs
+    set_input_delay -clock core_clk -max 10.71 $test_inputs
+    set_input_delay -clock core_clk -min -0.02 $test_inputs
     set_output_delay -clock core_clk -max 13.99 $test_outputs
     set_output_delay -clock core_clk -min 1.23 $test_outputs
 }
@@ -233,15 +230,18 @@ if {!$test} {
     # Scan chain entries
     # The scan flip-flops' SCD checks hold whatever scan_en is, so func
     # timing covers the chains and repair fixes their hold. Outside shift a
-    # chain carries no data, so where it enters from a link data pin its path
-    # is bounded by the shortest period and has no hold check: 8.51 ns from
-    # the link clock's edge at the chip pin, which the input delay (board and
-    # pad, 5.21 ns) starts, as the chip states it. A chain never begins on its
-    # entry pin's own link clock (the scan stitch stops on one), so this
-    # bound and its hold exception always join two clocks.
+    # chain carries no data: scan_en deselects every first scan input. The
+    # entry from a link data pin matters only in shift, where the 40 ns test
+    # clock and the tester's budget time it, with the hold delay that repair
+    # puts behind the pad. Outside shift it is bounded by the test period,
+    # 40 ns, from the link clock's edge at the chip pin, which the input delay
+    # (board and pad, 5.21 ns) starts, as the chip states it, and has no hold
+    # check. A chain never begins on its entry pin's own link clock (the scan
+    # stitch stops on one), so this bound and its hold exception always join
+    # two clocks.
     # The bound names the chains' first SCD pins alone, through the input
-    # buffers that repair puts behind them, so that the link pins keep their
-    # input delays as the only constraint on their data paths.
+    # buffers and hold delay cells behind them, so that the link pins keep
+    # their input delays as the only constraint on their data paths.
     if {[llength [get_pins -quiet */SCD]]} {
         set scan_heads {}
         set nets [get_nets {lk0_d[*] lk1_d[0] lk1_d[1]}]
@@ -258,7 +258,7 @@ if {!$test} {
             set nets $next
         }
         if {[llength $scan_heads]} {
-            set_max_delay -ignore_clock_latency $core_period -to $scan_heads
+            set_max_delay -ignore_clock_latency $test_period -to $scan_heads
             set_false_path -hold -to $scan_heads
         }
     }

@@ -103,18 +103,18 @@ lk0_d, lk1_d, frames; lkN_clk  1.0, 4.5 ns      -0.015, +0.706    0.98, 5.21 ns
 ring_in, ring_load; ring_clk   0.0, 45.0 ns     -0.015, +0.706    -0.02, 45.71 ns
 out_d, out_frame; out_clk      0.0, 4.0 ns      -0.582, +0.402    -0.59, 4.41 ns
 ring_out; ring_clk             0.0, 45.0 ns     +1.234, +3.981    1.23, 48.99 ns
-test inputs; core_clk          9.0, 11.0 ns     -0.015, +0.706    8.98, 11.71 ns
+test inputs; core_clk          0.0, 10.0 ns     -0.015, +0.706    -0.02, 10.71 ns
 test outputs; core_clk         0.0, 10.0 ns     +1.234, +3.981    1.23, 13.99 ns
 =============================  ===============  ================  ==================
 
 The test rows cover the link data and frame pins, ``ring_in``, ``ring_load``
 and ``rst_n`` as inputs, and ``out_d``, ``out_frame`` and ``ring_out`` as
-outputs, all against ``core_clk``, which the tester drives. The tester
-changes each input 10 ns after ``core_clk`` rises at the chip pin, within
-1 ns, and strobes each output 10 ns before the next rise. An input that
-changed with the clock edge would need about 3 ns of hold delay behind its
-pad against the 2.5 ns test-mode clock insertion, on the same wire that the
-func scan-entry and reset bounds time. Note the
+outputs, all against ``core_clk``, which the tester drives. The tester may
+change each input anywhere from the rise of ``core_clk`` at the chip pin to
+10 ns after it, and strobes each output 10 ns before the next rise. An input
+that changes with the clock edge needs about 3 ns of hold delay behind its
+pad against the 2.5 ns test-mode clock insertion; on a chain entry and on
+``rst_n`` that delay lies on wires that func also times. Note the
 ``out_d`` hold budget: data must leave the core 0.59 ns after ``out_clk``,
 because a data pad's fall with the early derate leads the clock pad's rise
 with the late derate by 0.58 ns at the slow corner.
@@ -187,33 +187,42 @@ The reasons:
 - The reset assertion bound is one requirement for both levels: 8.51 ns from
   the chip pin ``rst_n`` to the clear of each reset synchroniser. The pad
   takes 1.0 ns of it at most (0.62 ns measured at the slow corner), so the
-  core bounds its share at 7.51 ns from its port and the chip bounds the pad
-  at 1.0 ns to the core's pin.
+  core bounds its share at 7.51 ns from its port. The core's view carries
+  that share as the check on its ``rst_n`` pin, so the chip bounds the whole
+  8.51 ns to that pin, and flat timing reads the same 8.51 ns from the chip
+  pin to each clear.
 
 Two further bounds apply only once the chains are stitched, since a chain
 carries no data outside shift. A chain that enters from a link data pin
 (``lk0_d[0]`` to ``lk0_d[5]``, ``lk1_d[0]``, ``lk1_d[1]``) may start in
 another domain, and a scan lockup latch (``sg13g2_dllrq_1``) joins two
-domains. Both paths are bounded by one core period with no hold check in
-func. Each lockup latch is listed as an allowed latch.
+domains. The lockup latch's path is bounded by one core period, and the
+chain entry by the test period (below), both with no hold check in func. Each lockup latch is listed as an allowed latch.
 
-The scan-entry bound is one requirement for both levels: 8.51 ns from the
-link clock's edge at the chip pin to the chain's first SCD pin, input delay
-included. The core's input budget (5.21 ns: the chip's 4.5 ns and the pad)
-starts it, so core and chip state the same figure. A chain never begins on
+The scan-entry bound is one requirement for both levels. A chain carries
+data only in shift, where the 40 ns test clock and the tester's 0 to 10 ns
+budget time its entry, hold delay included. Outside shift ``scan_en``
+deselects every first scan input, so the entry carries nothing; it is
+bounded by the test period, 40 ns, from the link clock's edge at the chip
+pin to the chain's first SCD pin, input delay included, and has no hold
+check. The core's input budget (5.21 ns: the chip's 4.5 ns and the pad)
+starts it, so core and chip state the same figure. A bound of one core
+period cannot hold both levels: the chip's 4.5 ns budget, the pad's 0.95 ns
+and the shift-mode hold delay of about 2.9 ns behind it reach 8.4 ns before
+the first scan flip-flop's setup. A chain never begins on
 its entry pin's own link clock: the scan stitch moves a band's first run of
 that domain behind the next run, and stops if any chain still begins there.
 The bound and its hold exception therefore always join two clocks.
 
 The chip sees the crossings only as the core's view gives them. It bounds
-``rst_n`` at the core's pin by the pad's 1.0 ns share, with no hold check, and its
+``rst_n`` at the core's pin by the whole 8.51 ns, with no hold check, and its
 crossing entry is of scheme ``other``, since the reset synchronisers lie
 inside the core.
 
 The core's view also carries a check on each link data pin against the clock
 of the register where that pin's scan chain begins (``core_clk``,
 ``ring_clk`` or the other link's clock). The chip bounds each such entry by
-8.51 ns, the core's bound, whatever its destination clock, with no hold check,
+40 ns, the core's bound, whatever its destination clock, with no hold check,
 from the link data ports to that clock alone, so each link's own clock keeps
 its input delay as the only constraint on the link's data. The crossing entry
 for these pins is of scheme ``other``.

@@ -102,7 +102,7 @@ ports                                  mode       clock              delay (ns)
 ``out_d``, ``out_frame`` (out)         func       ``out_clk``        -0.59, 4.41
 ``ring_in``, ``ring_load`` (in)        func       ``ring_clk``       -0.02, 45.71
 ``ring_out`` (out)                     func       ``ring_clk``       1.23, 48.99
-link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   8.98, 11.71
+link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.71
                                        capture
 ``out_d``, ``out_frame``,              shift,     ``core_clk``, 40   1.23, 13.99
 ``ring_out``                           capture
@@ -165,7 +165,7 @@ Reset and test mode
 -------------------
 
 - ``rst_n`` is active low and asynchronous. Hold it low for at least 13 ns
-  in functional use and 34 ns in test mode (specification, Reset).
+  in functional use and 35 ns in test mode (specification, Reset).
 - Each domain releases the reset through its own two-stage synchroniser
   inside the core. Drive ``rst_n`` from the pad alone.
 - Tie nothing to ``test_mode`` and ``scan_en`` in the chip: in functional
@@ -228,10 +228,10 @@ signals                        clock           board budget            load or d
 ``ring_out``                   ``ring_clk``    output delay 0 to       8 pF
                                                45 ns
 ``rst_n``                      asynchronous    low 13 ns at least,     \-
-                                               34 ns in test
+                                               35 ns in test
 ``test_mode``, ``scan_en``     static          0 in functional use     \-
-test inputs, ``rst_n``         ``core_clk``,   input delay 9.0 to      driven like
-                               40 ns in test   11.0 ns                 ``sg13g2_buf_4``
+test inputs, ``rst_n``         ``core_clk``,   input delay 0 to        driven like
+                               40 ns in test   10.0 ns                 ``sg13g2_buf_4``
 test outputs                   ``core_clk``,   output delay 0 to       8 pF
                                40 ns in test   10 ns
 =============================  ==============  ======================  ==========================

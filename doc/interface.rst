@@ -28,7 +28,7 @@ port               dir    clock          use
 ``out_frame``      out    ``out_clk``    record strobe
 ``out_d[11:0]``    out    ``out_clk``    record beats
 ``core_clk``       in     (clock)        core clock, 117.5 MHz
-``rst_n``          in     asynchronous   chip reset, low active, 13 ns minimum (34 ns in test)
+``rst_n``          in     asynchronous   chip reset, low active, 13 ns minimum (35 ns in test)
 ``ring_clk``       in     (clock)        ring clock, 10 MHz
 ``ring_in``        in     ``ring_clk``   ring data in
 ``ring_load``      in     ``ring_clk``   load strobe

@@ -141,7 +141,7 @@ Reset
 - ``rst_n`` is asserted low asynchronously and released through a two-stage
   synchroniser in each domain (core, lk0, lk1, host, ring).
 - Minimum ``rst_n`` low time: 13 ns in functional use, with the clocks
-  running or stopped, and 34 ns in test mode (derived below).
+  running or stopped, and 35 ns in test mode (derived below).
 - Every domain enters reset at once when ``rst_n`` falls. Each domain leaves
   reset on the second rising edge of its own clock after ``rst_n`` rises, so
   with every clock running the whole chip is out of reset 200 ns after the
@@ -262,14 +262,14 @@ the clock stays stopped.
 
 In test mode the synchronisers are bypassed and ``rst_n`` drives the clear of
 every flip-flop through the domain reset trees. It is then a test input timed
-on ``core_clk`` at 40 ns with an input delay of 9.0 to 11.0 ns, so the
-assertion reaches the last clear within 40 - 11.0 = 29.0 ns. With the release
-again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 33.14 ns, so
-34 ns. A tester that changes ``rst_n`` once a shift cycle gives 40 ns.
+on ``core_clk`` at 40 ns with an input delay of 0 to 10.0 ns, so the
+assertion reaches the last clear within 40 - 10.0 = 30.0 ns. With the release
+again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 34.14 ns, so
+35 ns. A tester that changes ``rst_n`` once a shift cycle gives 40 ns.
 
 The testbench holds ``rst_n`` low for 400 ns in its functional resets and for
 13 ns in half of the release sweeps of the ``domain_resets`` run. Its one
-test-mode pulse, in the ``reset`` run, lasts 34 ns.
+test-mode pulse, in the ``reset`` run, lasts 40 ns, one shift cycle.
 
 Hit and event formats
 ---------------------

@@ -518,8 +518,9 @@ def case_reset(nbins):
     return case
 
 
-# Shortest rst_n pulse in test mode (specification, section Reset)
-TEST_MODE_RESET_NS = 34
+# rst_n pulse in test mode: one shift cycle, over the 35 ns minimum
+# (specification, section Reset)
+TEST_MODE_RESET_NS = 40
 
 
 def test_mode_reset(case, time):

@@ -143,13 +143,14 @@ folder, built with the bench's own command and never committed:
 Reset length
 ~~~~~~~~~~~~
 
-The specification derives 13 ns in functional use and 34 ns in test mode
+The specification derives 13 ns in functional use and 35 ns in test mode
 (Reset, Minimum reset length). The bench holds ``rst_n`` low for 400 ns in
 the ``reset`` and ``domain_resets`` runs and for 13 ns in half of the
 release sweeps, which meets 13 ns. The ``reset`` run's test-mode pulse was
-9 ns when the derivation was written, under the 34 ns of test mode; the
-simulation has no delays, so it passed there. The run takes 34 ns from
-commit 641ffe5 on.
+9 ns when the derivation was written, under the test-mode minimum; the
+simulation has no delays, so it passed there. The run took 34 ns from
+commit 641ffe5, and takes 40 ns, one shift cycle, once the minimum became
+35 ns with the tester's 0 to 10 ns input budget.
 
 Scan flush through the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ against = "pin"
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [8.98, 11.71]
+input_ns = [-0.02, 10.71]
 output_ns = [1.23, 13.99]
 against = "pin"
 
