@@ -189,8 +189,8 @@ The reasons:
   takes 1.0 ns of it at most (0.62 ns measured at the slow corner), so the
   core bounds its share at 7.51 ns from its port. The core's view carries
   that share as the check on its ``rst_n`` pin, so the chip bounds the whole
-  8.51 ns to that pin, and flat timing reads the same 8.51 ns from the chip
-  pin to each clear.
+  8.51 ns to that pin. Flat timing applies the core's 7.51 ns from the chip
+  pin, the stricter reading, and the path meets it.
 
 Two further bounds apply only once the chains are stitched, since a chain
 carries no data outside shift. A chain that enters from a link data pin
@@ -255,8 +255,7 @@ they have.
 
 The placed-core failure above was mended in the scan stitch. On the routed
 layouts both whole sign-off runs pass (``runs/signoff_core.txt``,
-``runs/signoff_chip.txt``). Flat timing of the two levels together misses by
-0.499 ns in func at the slow corner on four scan entries and the reset
-assertion: each level meets its share of these bounds, but the input pads and
-the hold delay cells behind them take 1.27 ns more than the core's 5.21 ns
-input budget (Chip runs, Flat timing).
+``runs/signoff_chip.txt``). Flat timing of the two levels together missed by 0.499 ns in func at the
+slow corner on four scan entries and the reset assertion, when the entries
+were bounded at one core period. With the bounds above, one for both levels,
+flat timing passes in every mode at slow and fast (Flat timing runs).
