@@ -138,11 +138,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# SIGNOFF_FLAGS passes options to both runs: --record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-core: core-backend
-	signoff run signoff/gunnlod_core.toml --out build/signoff/gunnlod_core
+	signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
 
 signoff-chip: chip-gds
-	signoff run signoff/gunnlod.toml --out build/signoff/gunnlod
+	signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
 
 scan-flush-final: $(CORE)/final.odb
 	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(CORE)/final.odb
