@@ -1,6 +1,6 @@
 # Testbench runs outside CI
 
-.PHONY: bench-scatter bench-scatter-fault bench-nbins
+.PHONY: bench-scatter bench-scatter-fault bench-nbins bench-sweeps bench-sweeps-fault
 
 # Levels that the scatter-latency assertion runs on
 # core-synth and core-final put the core's netlist inside the RTL pad ring;
@@ -27,6 +27,23 @@ bench-scatter-fault:
 	fi
 	grep -m 1 '^ERROR.*scatter check' build/bench_scatter/delay2/workload.log
 
-# Run the full-rate cases at NBINS 16, 32, 36 and 48 and write runs/nbins_sweep.rst
-bench-nbins:
+# Run the full-rate cases, the link-skew steps and the short slices at NBINS 16,
+# 32, 36 and 48, and write runs/nbins_sweep.rst
+# Each run is checked against the model at its NBINS, and the specification's
+# skew and envelope figures against the measured ones.
+bench-sweeps:
 	scripts/nbins_sweep.sh
+
+bench-nbins: bench-sweeps
+
+# Judge the RTL at NBINS 36 against the model at NBINS 48
+# The sweep must fail on the first run that differs.
+bench-sweeps-fault:
+	grep -q '^    parameter NBINS = 36$$' rtl/gunnlod_core.v
+	rm -rf build/bench_nbins/fault
+	mkdir -p build/bench_nbins/fault
+	if python3 scripts/skew_sweep.py --out build/bench_nbins/fault --nbins 36 --rtl rtl --model-nbins 48 \
+	    > build/bench_nbins/fault/sweep.txt 2>&1; then \
+	    echo "bench-sweeps-fault: the model at NBINS 48 passed against the RTL at 36"; exit 1; \
+	fi
+	grep -m 3 -E 'FAIL .*(ERROR|differ)' build/bench_nbins/fault/sweep.txt
