@@ -617,7 +617,7 @@ approximately, and a test that checks them exactly keeps a margin of at least
 
   With 3 and 4 hits a slice the same runs tolerate 200 and 270 ns at NBINS 16,
   160 and 230 ns at 32, and 110 and 200 ns at 48. With link 0 behind link 1 at
-  NBINS 36 they tolerate 160 ns (3 hits) and 280 ns or more (4 hits).
+  NBINS 36 they tolerate 160 ns (3 hits) and 320 ns (4 hits).
 - Busy drops further beyond the tolerance hold the base back. A hit dropped
   busy does not move its link's watermark, so the slice before it stays open,
   and the earlier link's next slice is 4 ahead of the base. Its first hit is
