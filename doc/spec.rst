@@ -582,9 +582,14 @@ Throughput
   ``n`` hits needs ``n + 1`` records, so the link carries 25 Mhits/s when the
   slices hold 3 hits or more on average (4 records in 120 ns, exactly its
   rate). Vetoed and guard hits send no record.
-- The throughput figure of the workload run is 25 x (events sent + hits
-  vetoed, guard hits included) / hits offered, in Mhits/s. It is 25.0 when no
-  hit is dropped.
+- The throughput figure of the workload run (``sustained_mhits``) is a rate
+  measured at the output pins: the least-squares slope of the hits delivered
+  before each slice header against that header's arrival, over the steady
+  window (the 11th slice received to the 11th before the last). It is given
+  to 0.01 Mhits/s, the window's resolution: a header's arrival moves by up to
+  one ``core_clk`` and one ``host_clk`` period (18.5 ns) with the clocks'
+  phases, 0.026% of the 71.6 us window. Losses are a separate check: every
+  offered hit is sent, vetoed or counted as dropped.
 
 Timing-dependent outputs
 ------------------------

@@ -314,9 +314,14 @@ at the output pins. The window runs from the header of the 11th slice
 received to the header of the 11th slice before the last, so that the fill
 and the last closes (by the lag and idle timers) stay out. Its hits are the
 header hit counts of the slices that start inside the window, and its time
-is the span between the two headers' arrival at the testbench. The offered
-rate is taken from the stimulus times of all hits. A run fails when the
-sustained rate is below 99.8% of the offered rate. Losses are checked
+is the span between the two headers' arrival at the testbench. The figure is
+the least-squares slope of the hits delivered before each header against the
+header's arrival, over every header of the window, and is printed to
+0.01 Mhits/s: a header's arrival moves by up to one ``core_clk`` and one
+``host_clk`` period (18.5 ns) with the clocks' phases, 0.026% of the
+workload's window. The log line gives the span rate and the slope to three
+decimals. The offered rate is taken from the stimulus times of all hits. A
+run fails when the sustained rate is below 99.8% of the offered rate. Losses are checked
 separately: the drop counters must match the model, and every offered hit
 must be sent, vetoed or counted as dropped.
 
@@ -329,12 +334,14 @@ must be sent, vetoed or counted as dropped.
      - Sustained (Mhits/s)
      - Offered (Mhits/s)
    * - ``workload``
-     - slices 10 to 188 of 200, 1,790 hits in 71.61 us
-     - 24.997
+     - slices 10 to 188 of 200, 1,790 hits in 71.61 us; span 24.997, slope
+       of 180 headers 24.998
+     - 25.00
      - 25.000
    * - ``short_slices``
-     - slices 10 to 288 of 300, 837 hits in 33.48 us
-     - 25.000
+     - slices 10 to 288 of 300, 837 hits in 33.48 us; span 25.000, slope
+       of 280 headers 25.000
+     - 25.00
      - 25.000
 
 The figures are the same on the RTL and on the four netlists
