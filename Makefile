@@ -125,7 +125,8 @@ core-integration-tables:
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.
-SIGNOFF_STEPS := signoff-core signoff-chip checks scan-flush-final scan-flush-chip scan-capture xcheck-netlist bench-scatter
+SIGNOFF_STEPS := signoff-core signoff-chip checks core-check-floorplan scan-flush-final scan-flush-chip \
+                 scan-capture xcheck-netlist bench-scatter generated-docs
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -137,6 +138,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Generated documents and pictures of the final layouts
+# The pad list reads the routed chip; the integration tables read the core's
+# hand-off views.
+.PHONY: generated-docs
+generated-docs: chip-final-image core-final-image core-integration-tables
+	PADLIST_STAGE=final $(MAKE) --no-print-directory -B chip-padlist -o $(CHIP)/place.odb
 
 # SIGNOFF_FLAGS passes options to both runs: --record renews
 # runs/signoff.csv after a change that moves the figures.
