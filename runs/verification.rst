@@ -32,51 +32,141 @@ makes, and every run checks that it reads 0.
 Uncovered branches
 ------------------
 
+``signoff run signoff/gunnlod.toml --only function`` on an export of commit
+ff47d23 covers 916 of 916 lines and 378 of 380 branches (99.47%), and the
+core's run on the same export the same. The ``ring`` run now covers
+``gl_banks.v:285``, and two branches of ``gl_merge`` stay uncovered.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 12 66
 
    * - Branch
-     - Case that would reach it
-   * - ``gl_banks.v:285``
-     - a status clear in the cycle a write lands; the ring run keeps hits
-       away from loads because load timing is timing-dependent
-   * - ``gl_merge.v:495``
-     - the lag timer reaching 65,535 cycles (558 us) with a close pending
-   * - ``gl_merge.v:536``
-     - the sort's close queue full: 8 or more closes or flush tokens behind
-       a stalled output; the model has no back-pressure on that queue
+     - State
+     - Run or reason
+   * - ``gl_banks.v:285``, a status clear in the cycle a write lands
+     - Covered
+     - The ``ring`` run ends with a load carrying ``clear_status`` inside 14
+       bank writes on consecutive core cycles: ``core_clk`` stops for 600 ns
+       while both links fill their FIFOs, and the merge then writes one hit
+       a cycle from 50 ns before the load edge. The clear lands in the cycle
+       of the eleventh write. ``lat_max`` reads 3 after the clear, as the
+       interface description states, and every counter is checked.
+   * - ``gl_merge.v:536``, a close held for want of a close-queue entry
+     - Uncovered
+     - A scratch run reached it and was not kept: ``host_clk`` stopped, a
+       first slice of 20 hits, then slices of 2 hits two coarse times apart
+       and two idle flushes. The close queue held 8 entries and the merge
+       held a close for 91,418 cycles. Two of the model's four timing
+       variants drop 2 more hits busy in that case, so the generator
+       rejects it. The model does not yet hold the scanner window (8), the
+       output FIFO (8), the descriptor queue (4) and the close queue (8) at
+       their RTL depths, and it has no bound on the close queue.
+   * - ``gl_merge.v:495``, the lag timer at 65,535 cycles with a close
+       pending
+     - Uncovered
+     - The timer saturates only while a close is held with a link past the
+       base. In the scratch run above the close was held and no link was
+       past the base. Filling the queue took every ring position, so no hit
+       could pass the base while the close waited. That reading is not
+       proved.
+
+The ``ring`` run covers the clear but does not tell a wrong value in that
+branch, because the writes after the clear's cycle set ``lat_max`` to 3 as
+well. A clear on the last write of a run needs the model to place each
+write's landing to the cycle.
 
 Surviving mutants
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 28 28 28
+
+   * - Level
+     - Lines and branches
+     - Mutants
+     - Control mutants
+   * - Chip
+     - 100%, 99.47%
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+   * - Core
+     - 100%, 99.47%
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+
+The figures come from the function checks above (chip and core, export of
+ff47d23). Each survivor that was read as equivalent is a patch of the RTL in
+``tools/eqcheck/mutants``, proved against the RTL by ``make mutant-proofs``
+(mode reset, registers free, from ``rst_n`` held low). A name without a
+suffix proves the mutated unit alone with every input free. A name ending in
+``_core`` proves the whole core with ``scan_en`` and ``test_mode`` held at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
 
    * - Mutant
-     - Reading
-   * - chip 13, ``gl_rstsync.v:26`` bypass input
-     - needs a run in test mode that pulses ``rst_n`` with link 1 running;
-       every run has ``test_mode = 0``
-   * - chip 90, ``flush_emit`` stuck at 0
-     - changes only a flush token's flags, which reach no output
-   * - chip 107 and core 107
-     - need a lag close in the exact cycle the idle timer runs out (chip), or
-       a gated offset array's settle compare (core); both cycles are
-       timing-dependent by the specification
+     - State
+     - Run or proof
+   * - chip 13, ``rst_n`` stuck at 1 at the bypass mux of the link 1 reset
+       synchroniser
+     - Caught
+     - The ``reset`` run enters test mode with the chip idle and
+       ``core_clk`` low, pulses ``rst_n`` for 34 ns from half a core cycle
+       after a link 1 frame beat, and leaves test mode with ``core_clk``
+       high. The pulse clears every domain, so the hit is lost. The mutant
+       completes it: 2 extra records (slice A80), ``forced_cnt`` 2 against 1.
+   * - chip 90, ``flush_emit`` stuck at 0 for ``close_flags``
+     - Survives, undecided
+     - ``chip90``: ``close_flags`` differs at ``gl_merge``'s outputs (exit 1,
+       3 s). ``chip90_core``: undecided, exit 2 after 976 s (2 threads) and
+       after 1,624 s (1 thread, 2,400 s budget).
+   * - chip 107, ``idle_fire`` without ``~close_fire``
+     - Survives
+     - The mutant starts the idle flush in the cycle of a close instead of
+       the next one, which closes the same slices with the same flags. An
+       output differs only when a hit enters the merge register in the
+       cycle after that close. The link FIFO's pointer synchroniser sets
+       that cycle, and the model places it only within its timing variants.
    * - core 26, ``held_hit0`` without reset
-     - the register is read only while its reset valid bit is set
-   * - core 30, ``issue_ptr - out_ptr == 7``
-     - cannot occur with a 4-entry descriptor queue
+     - Survives, undecided
+     - ``core26``: ``inc_fine`` differs at ``gl_merge``'s outputs (exit 1,
+       8 s). ``core26_core``: undecided, exit 2 after 984 s (2 threads).
+       A second run with a 2,400 s budget had not ended when this record
+       was written.
+   * - core 30, bit 0 of ``issue_ptr - out_ptr`` stuck at 1 in
+       ``out_ahead``
+     - Survives, undecided
+     - ``core30``: ``desc_ready`` differs at ``gl_slicebuf``'s outputs with
+       free descriptor inputs (exit 1, 5 s). ``core30_core``: undecided,
+       exit 2 after 991 s (2 threads) and after 1,653 s (1 thread).
    * - core 92, ``leaving_valid`` stuck at 1 in ``header_go``
-     - ``window_first[7]`` is set only together with ``window_valid[7]``
-   * - core 99, output FIFO ``write_ready`` stuck at 1
-     - matters only for a write in the first core cycle after reset, when
-       the scanner has nothing to write
+     - Proved equivalent
+     - ``core92``: exit 0 after 3 s, "EQUIVALENT (exit 0): the Lean checker
+       accepted the certificate of mode reset, with registers free". The
+       term serves no function (review item R3-09a).
+   * - core 99, ``write_ready`` of ``u_records`` stuck at 1
+     - Proved equivalent
+     - ``core99_core``: exit 0 after 368 s, "EQUIVALENT (exit 0) ...
+       assuming inputs held at constants: scan_en=0, test_mode=0". The
+       record register that writes the FIFO is cleared by the same reset,
+       so no write comes in the first cycle after it (review item R3-09b).
+   * - core 107, ``settle_array`` stuck at 0 in a gated offset array's
+       settle compare
+     - Caught
+     - The ``drops`` run catches it since commit 1604246, whose full-rate
+       stream runs link 1 150 to 170 ns behind: 2 records differ from
+       slice 82A.
 
-None of these readings was proved; they are the reasons no further run was
-added.
+A proof fails on a real difference: ``make mutant-proofs MUTANT_PROOFS="core92
+chip90"`` proves ``core92`` and ends with "mutant-proofs: not proved:
+chip90", exit 1 from the recipe.
+
+The twelve runs simulate 4,749 us at the chip. In the chip's function check
+they took 6.6 s of simulation, run beside two equivalence jobs, against the
+40 s allowed (4.1 s before on an idle machine).
 
 Resets and test mode
 --------------------
