@@ -133,9 +133,8 @@ suffix proves the mutated unit alone with every input free. A name ending in
    * - core 26, ``held_hit0`` without reset
      - Survives, undecided
      - ``core26``: ``inc_fine`` differs at ``gl_merge``'s outputs (exit 1,
-       8 s). ``core26_core``: undecided, exit 2 after 984 s (2 threads).
-       A second run with a 2,400 s budget had not ended when this record
-       was written.
+       8 s). ``core26_core``: undecided, exit 2 after 984 s (2 threads) and
+       after 1,584 s (1 thread, 2,400 s budget).
    * - core 30, bit 0 of ``issue_ptr - out_ptr`` stuck at 1 in
        ``out_ahead``
      - Survives, undecided
@@ -162,7 +161,10 @@ suffix proves the mutated unit alone with every input free. A name ending in
 
 A proof fails on a real difference: ``make mutant-proofs MUTANT_PROOFS="core92
 chip90"`` proves ``core92`` and ends with "mutant-proofs: not proved:
-chip90", exit 1 from the recipe.
+chip90", exit 1 from the recipe. The ``mode`` line fails when it is
+malformed: ``mode 495162.6 2 0`` in a copy of the ``reset`` vectors stops the
+bench with "line 484 unparsed", and the model refuses a hit sent inside a
+test-mode span ("hit at 495362 inside test mode").
 
 The twelve runs simulate 4,749 us at the chip. In the chip's function check
 they took 6.6 s of simulation, run beside two equivalence jobs, against the
