@@ -210,20 +210,21 @@ test or run passes. The states are those of the runs named in the README.
    * - R3-05
      - Chip mutant 107 (``idle_fire`` without ``~close_fire``) and core
        mutant 107 (``settle_array`` stuck at 0 in a gated offset array's
-       settle compare) survive.
+       settle compare) survived.
      - Low
-     - None yet. Chip 107 starts the idle flush in the cycle of a close
-       instead of the next one. Both orders close the same slices with the
-       same flags and counts, so an output differs only when a hit enters
-       the merge register in the cycle after that close: the RTL takes it
-       and restarts the idle timer, the mutant has already begun the flush.
-       That cycle follows the link FIFO's pointer synchroniser, which the
-       model places only within its timing variants, so no run can state
-       the outcome. A sweep of ``idle_max`` from ``lag_max`` + 1 to
-       ``lag_max`` + 6 cycles passed on the RTL and on the mutant, and was
-       not kept. Core 107 is not analysed.
-     - None
-     - Open: both survive (control mutants 18 of 20 at the chip)
+     - Core 107 is caught by the ``drops`` run since commit 1604246 (its
+       full-rate stream with link 1 150 to 170 ns behind). Chip 107 starts
+       the idle flush in the cycle of a close instead of the next one. Both
+       orders close the same slices with the same flags and counts, so an
+       output differs only when a hit enters the merge register in the
+       cycle after that close: the RTL takes it and restarts the idle
+       timer, the mutant has already begun the flush. The link FIFO's
+       pointer synchroniser sets that cycle, and the model places it only
+       within its timing variants, so no run can state the outcome. A sweep
+       of ``idle_max`` from ``lag_max`` + 1 to ``lag_max`` + 6 cycles passed
+       on the RTL and on the mutant, and was not kept.
+     - Bench run ``drops`` (core 107)
+     - Open: chip 107 survives (control mutants 18 of 20 at the chip)
    * - R3-06
      - No run cleared the status in the cycle a bank write lands
        (``gl_banks.v:285`` uncovered), so the rule that a cleared cycle's
@@ -278,11 +279,12 @@ test or run passes. The states are those of the runs named in the README.
        with ``gl_coinc`` alone and every input free (exit 0, 3 s), core 99
        in the whole core (exit 0, 368 s): findings R3-09a and R3-09b.
        Chip 90, core 26 and core 30 differ at their unit's outputs with
-       free inputs (``close_flags``, ``inc_fine``, ``desc_ready``; exit 1),
-       and in the whole core the search ends undecided (exit 2 after 976,
-       984 and 991 s).
+       free inputs (``close_flags``, ``inc_fine``, ``desc_ready``; exit 1).
+       In the whole core the search ends undecided: exit 2 after 976, 984
+       and 991 s on 2 threads, and again after 1,624, 1,584 and 1,653 s
+       with a 2,400 s budget on 1 thread.
      - ``make mutant-proofs``
-     - Open: chip 90, core 26 and core 30 undecided
+     - Open: chip 90, core 26 and core 30 undecided and still survivors
    * - R3-09a
      - The ``leaving_valid`` term of ``header_go`` in ``gl_coinc`` serves
        no function: ``window_first[7]`` is set only with
@@ -353,11 +355,12 @@ test or run passes. The states are those of the runs named in the README.
        test-mode pulse under the test-mode minimum.
      - Medium
      - The specification derives 13 ns in functional use (8.51 ns assertion
-       bound, 0 ns release bound, 4.14 ns minimum reset pulse) and 34 ns in
-       test mode, and lists what each reset clears; the test-mode pulse
-       takes 34 ns.
+       bound, 0 ns release bound, 4.14 ns minimum reset pulse) and 35 ns in
+       test mode (30 ns assertion within the 40 ns test clock after the
+       tester's 10 ns), and lists what each reset clears; the test-mode
+       pulse takes 40 ns, one shift cycle.
      - Bench runs ``reset``, ``domain_resets``
-     - Closed: pulses of 400, 13 and 34 ns, bench passes
+     - Closed: pulses of 400, 13 and 40 ns, bench passes
    * - R3-14
      - The scan flush shows that every chain shifts, not that one capture
        edge in test mode takes each flop's functional input, so a wrong test
@@ -524,15 +527,32 @@ test or run passes. The states are those of the runs named in the README.
        link more than 110 ns behind the other, and no output back-pressure;
        2-hit slices every 80 ns lose no hit at 16, 32 and 36 and about half
        at 48, and the 3-hit skew tolerance falls from 200 ns at 16 to 110 ns
-       at 48.
-     - RTL runs outside the bench, each against the model's expected
-       results at its NBINS: 2-hit slices every 80 ns, all or half guard
-       hits, 0, 0, 0 and 448 of 900 busy at NBINS 16, 32, 36 and 48; 3- to
-       6-hit slices with link 1 0 to 400 ns behind at each NBINS; records and
-       counters equal in every run
-     - Open: the specification is corrected, but these runs are not a
-       committed target (``make bench-nbins`` runs only ``workload`` and
-       ``short_slices``), and the bench runs at the built NBINS 36 only
+       at 48. ``make bench-sweeps`` regenerates these figures: it copies the
+       RTL at NBINS 16, 32, 36 and 48, generates each run with the model at
+       the same NBINS, steps the late link's delay by 10 ns from 0 to the
+       first busy drop (3 to 10 hits a slice at 36, 3 and 4 at the others,
+       either link late), runs 2-hit slices every 80 ns (half or all guard
+       hits) and 1-hit slices every 100 ns, and fails when a run's records
+       or any of the twelve counters differ from the model or when a
+       figure of the specification's skew table, skew sentences or
+       envelope differs from the measured one. The specification's 4-hit
+       figure with link 0 late at NBINS 36, 280 ns or more, is corrected to
+       the measured 320 ns.
+     - ``make bench-sweeps`` at dd0a7e6, 553 s at two runs at a time (NBINS
+       sweep record, Link skew and short slices against NBINS): 650 of 650
+       RTL runs equal to the model; tolerated skew at NBINS 36 150, 230,
+       380, 450, 670 and 890 ns for 3, 4, 5, 6, 8 and 10 hits; 3 and 4 hits
+       200 and 270 ns at 16, 160 and 230 ns at 32, 110 and 200 ns at 48;
+       link 0 late 210, 170, 160 and 120 ns (3 hits) at 16, 32, 36 and 48;
+       forced closes from 250 ns (3 hits, NBINS 36, 31 forced, 59 late);
+       2-hit slices 0, 0, 0 and 297 of 600 hits busy at 16, 32, 36 and 48,
+       1-hit slices 0, 0, 0 and 111 of 300; every specification figure
+       equal. ``make bench-sweeps-fault`` (model at NBINS 48, RTL at 36)
+       fails on the first run of every series; a specification copy with
+       the 4-hit tolerance at 240 ns, the envelope at 120 ns or a reworded
+       sentence fails the figure check
+     - Closed: ``make bench-sweeps`` passes at dd0a7e6. The sweep runs
+       outside CI, on the RTL only, and samples NBINS at 16, 32, 36 and 48
    * - R4-13
      - The record order on the output link depends on NBINS, and neither
        the interface description nor the specification's function sections
