@@ -93,7 +93,7 @@ test or run passes. The states are those of the runs named in the README.
      - Bank array as two columns of four across the north, slice buffers
        in the south band.
      - Core placement and global route
-     - Closed: 0 router violations, placed setup +1.162 ns
+     - Closed: 0 router violations, placed setup +1.161 ns
    * - DR-10
      - SRAM hold at the slow corner: the 256x48 bank's A_DIN needs 1.08 ns
        of hold at slow (0.42 ns at fast) and its address 0.85 ns; a channel
@@ -103,7 +103,8 @@ test or run passes. The states are those of the runs named in the README.
      - High
      - Hold timed and repaired at every corner; early SRAM clock branch.
      - Sign-off hold slack, slow and fast
-     - Closed: hold +0.053 ns worst at the core, SRAM inputs +0.081 ns
+     - Closed: hold +0.074 ns worst at the core (fast corner), every SRAM
+       pin met
    * - DR-11
      - A serial prefix sum made throughput depend on NBINS.
      - High
@@ -466,7 +467,8 @@ test or run passes. The states are those of the runs named in the README.
      - Whole sign-off of both levels on the frozen outline, with the
        outline goals in the limits.
      - make signoff from a clean checkout (Release 1.0)
-     - Closed by the release run
+     - Closed: release run at 54f5264, goals pass (core
+       2,812,327 um2, chip 6,150,400 um2)
    * - R4-11
      - Link skew at full rate drops hits busy, and the skew tolerated
        shrinks as NBINS grows. Slices of 3 hits at 25 Mhits/s (the

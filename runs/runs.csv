@@ -6,3 +6,10 @@ core_1,NBINS 36,global route (gate),flow,-6.869,-6.869,0.100,22,,,1606318,core_b
 core_be_3,NBINS 36,final and GDS,signoff full,-6.837,-7.068,0.053,22,0,0,1608270,core_backend.rst
 core_2,NBINS 36,whole sign-off PASS,signoff full (build/signoff/gunnlod_core),0.157,0,0.053,25,0,0,1608270,signoff_core.txt
 chip_1,core_2 views,whole sign-off PASS,signoff full (build/signoff/gunnlod),1.292,0,0.214,,0,0,,chip.rst
+core_3,NBINS 36 stitch heads off own link clock; tester 9 to 11 ns (rejected),route (flow),flow extracted (89938b2),1.747,0,0.089,11,0,,,flat_timing.rst
+core_4,NBINS 36 CORE_SIDE fixed; SRAM clock fanout 8,layout and timing sign-off (no function),signoff --only (3e38290),1.970,0,0.074,1,0,0,,flat_timing.rst
+chip_2,core_4 views; diodes past nearest core edge,layout and timing sign-off,signoff --only (3e38290): slack FAIL (rst_n pad bound 1.0 ns) and sdc FAIL (tester 9 to 11 ns against locked 0 to 10 ns),,,,0,0,,,flat_timing.rst
+core_5,NBINS 36 tester 0 to 10 ns; scan entries 40 ns,whole sign-off but record,signoff full (ff47d23),1.648,0,0.074,2,0,0,,flat_timing.rst
+chip_3,core_5 views,layout and timing sign-off; DRC alone,signoff --only (ff47d23); flat timing PASS every mode,1.485,0,0.459,0,0,0,,flat_timing.rst
+release_core,NBINS 36 release 1.0,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.648,0,0.074,2,0,0,1609409,release_1.0.rst
+release_chip,release_core views,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.461,0,0.454,0,0,0,,release_1.0.rst
