@@ -6,7 +6,7 @@ Gunnlod-EVB is a time-slice event builder for a silicon drift detector array, bu
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`). The next commit adds that run's records (the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README, and is tagged `v1.0`; `make signoff` on it repeats the run and compares the record.
+Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`). The commits after it add only that run's records (the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README; tag `v1.0` marks the last of them, and `make signoff` there repeats the run and compares the record.
 
 | step | verdict |
 |---|---|
