@@ -98,7 +98,7 @@ Surviving mutants
 
 The figures come from the function checks above (chip and core, export of
 ff47d23). Each survivor that was read as equivalent is a patch of the RTL in
-``tools/eqcheck/mutants``, proved against the RTL by ``make mutant-proofs``
+the mutant-proof folder under ``tools/``, proved against the RTL by ``make mutant-proofs``
 (mode reset, registers free, from ``rst_n`` held low). A name without a
 suffix proves the mutated unit alone with every input free. A name ending in
 ``_core`` proves the whole core with ``scan_en`` and ``test_mode`` held at 0.
