@@ -240,6 +240,8 @@ core ``--only crossings``                                            flow's plac
 chip ``--early`` with the flow's views of the placed core            flow's chip netlist                  PARTIAL; all pass
 chip ``--only crossings``, same views                                flow's placed chip                   PASS, 7 items
 core and chip ``--only bench``                                       RTL                                  PASS
+core whole sign-off, release run (commit 54f5264)                    routed core                          SIGNOFF PASS; crossings 13 of 13
+chip whole sign-off, release run (commit 54f5264)                    routed chip on the core's views      SIGNOFF PASS; crossings 8 of 8
 ===================================================================  ===================================  ================================
 
 In func on both core netlists, ``report_checks`` between each pair of clocks
@@ -254,8 +256,10 @@ timer matches any depth, so the SDC names nested cells at each depth that
 they have.
 
 The placed-core failure above was mended in the scan stitch. On the routed
-layouts both whole sign-off runs pass (``runs/signoff_core.txt``,
-``runs/signoff_chip.txt``). Flat timing of the two levels together missed by 0.499 ns in func at the
+layouts of the release run (commit 54f5264) both whole sign-off runs pass.
+Flat timing of the two levels together missed by 0.499 ns in func at the
 slow corner on four scan entries and the reset assertion, when the entries
 were bounded at one core period. With the bounds above, one for both levels,
-flat timing passes in every mode at slow and fast (Flat timing runs).
+flat timing passes in every mode at slow and fast (Flat timing runs). In the
+release run its worst setup is +1.346 ns (func, slow) and its worst hold
++0.074 ns (fast).

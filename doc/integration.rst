@@ -78,9 +78,10 @@ Supply
   via array at each crossing. The chip uses 10 um TopMetal2 straps at a
   75.6 um pitch: 484 vias on each rail.
 - Static IR drop: the core has 2.0% of each rail, you have 1.0% from the pads
-  to the core's pins, 3% in all. The core's drop is 0.056% at 26.97 mW
-  (core sign-off). The chip's, pads included, is 0.567% (6.8 mV) at 60.93 mW
-  (chip sign-off).
+  to the core's pins, 3% in all. The core's drop is 0.082% (0.99 mV) at
+  26.94 mW (core sign-off). The chip's, pads included, is 0.566% (6.79 mV)
+  at 60.82 mW (chip sign-off). Both figures are from the release run
+  (commit 54f5264).
 - The chip's sign-off feeds VDD and VSS only at the pads, so the 1.0% share
   covers the pads, the supply ring and your straps.
 
@@ -123,12 +124,13 @@ link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.7
   carries data only in shift. Bound each such entry by 8.51 ns from the
   link clock's edge at the chip pin, input delay included, with no hold
   check, as the chip does. The core states the same bound from its pin.
-- The core meets every budget on its own: setup +0.157 ns and hold +0.053 ns
-  worst over every mode and corner (core sign-off at commit 85700c6).
-- Flat timing of chip and core together misses by 0.499 ns in func at slow
-  on four scan chain entries and the reset assertion, paths that carry no
-  functional data. The input pads and the hold delay cells behind them take
-  1.27 ns more than the core's 5.21 ns input budget (Chip runs, Flat timing).
+- The core meets every budget on its own: setup +1.648 ns (func, slow) and
+  hold +0.074 ns (fast) worst over every mode and corner (core sign-off of
+  the release run, commit 54f5264).
+- Flat timing of chip and core together passes in func, shift and capture
+  at slow and fast in the release run's ``make signoff`` (commit 54f5264).
+  The worst setup is +1.346 ns (func, slow) and the worst hold +0.074 ns
+  (fast).
 
 Clock insertion
 ---------------
@@ -144,19 +146,20 @@ Measured on the routed core and on the flat chip at the slow corner:
 ============  ===============================  ===============================
 clock         core (core sign-off)             chip pad to sink (flat)
 ============  ===============================  ===============================
-core_clk      1.768 ns, skew 0.269 ns          2.538 to 2.809 ns; SRAM clocks
-                                               1.799 to 2.001 ns
-lk0_clk       \-                               1.557 to 1.661 ns
-lk1_clk       \-                               1.622 to 1.734 ns
-host_clk      \-                               1.387 to 1.438 ns
-ring_clk      \-                               2.097 to 2.179 ns
-out_clk       \-                               6.283 ns at its pad
+core_clk      1.687 ns, skew 0.411 ns          1.964 to 2.394 ns; SRAM clocks
+                                               1.047 to 1.585 ns
+lk0_clk       \-                               1.462 to 1.566 ns
+lk1_clk       \-                               1.417 to 1.513 ns
+host_clk      \-                               1.301 to 1.344 ns
+ring_clk      \-                               1.584 to 1.712 ns
+out_clk       \-                               6.203 ns at its pad
 ============  ===============================  ===============================
 
 - The flat figures come from ``make checks-clock-tree`` on both final
-  netlists and their extracted wires (commit 2debd70).
-- The port skew at the core's port registers is 0.148 ns and the clock slew
-  at typical 53 ps (core sign-off).
+  netlists and their extracted wires, as ``make signoff`` runs it in the
+  release run (commit 54f5264).
+- The port skew at the core's port registers is 0.222 ns and the clock slew
+  at typical 61 ps (core sign-off).
 - A data pin's budget counts from the clock at the core's clock pin, not
   from the registers, so the insertion delay needs no second reading after
   your clock tree.

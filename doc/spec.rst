@@ -666,8 +666,9 @@ The core ``gunnlod_core`` is one hardened block. Its floorplan follows the
 path of a hit: in on the west side, up into the bank array in the north,
 down into the logic band for the sort, into the slice-buffer pair in the
 south, and out on the east side. Every figure below is that of the routed
-core at NBINS 36 (``make core-backend``) whose whole sign-off passed at
-commit 85700c6. Coordinates are in um from the block's lower-left corner.
+core at NBINS 36 of the release run (commit 54f5264, ``make signoff``),
+whose whole sign-off passed. Coordinates are in um from the block's
+lower-left corner.
 
 Outline
 ~~~~~~~
@@ -681,7 +682,7 @@ margin, x                     7.68 um (16 tracks of 0.48 um)
 margin, y                     7.56 um (18 tracks of 0.42 um)
 cell area, scan flops         675,844 um2 (30,044 logic cells, 2,251 buffers)
 macro area                    867,004 um2 (8 x 70,850 + 2 x 150,102 um2)
-utilisation                   55.9% floorplan, 57.0% placed, 58.2% routed
+utilisation                   55.9% floorplan, 57.0% placed, 58.3% routed
 chip die                      2480 x 2480 um, core at (401.28, 399.00) um
 ============================  ==============================================
 
@@ -756,9 +757,9 @@ Bank array, channels and spine
   (0.48 um), 250 after adjustment (Metal2 to 35%, Metal4 to 85%), and 37 on
   TopMetal1. It carries about 160 bus wires: 63 up (bus A) and 96 down
   (bus B, two 48-bit halves).
-- Placement left 10 gcell edges one track over the adjusted capacity, where
-  channel B meets the spine (x 799 to 878 um, y 1,217 um). Each had free
-  tracks. Routing left 0 violations.
+- Placement left 1 gcell edge one track over the adjusted capacity (24
+  tracks, 25 used), where channel B meets the spine (x 885.6 to 892.8 um,
+  y 1,209.6 to 1,216.8 um). Routing left 0 violations.
 
 Slice-buffer pair
 ~~~~~~~~~~~~~~~~~
@@ -767,7 +768,7 @@ Slice-buffer pair
 - Channel S (90 um) between them holds the write registers and the capture
   flops of both slice buffers. It opens west to the sort's writes and east
   to the scanner's reads.
-- The capture flops sit beside the ``A_DOUT`` pins: 26 um of routed wire,
+- The capture flops sit beside the ``A_DOUT`` pins: 29 um of routed wire,
   no repeater.
 
 Logic band
@@ -791,11 +792,11 @@ Buses across the die
 =====  ==================================  ===========  ========  =========
 bus    path                                length (um)  stations  slack (ns)
 =====  ==================================  ===========  ========  =========
-A      link receivers to the banks, 63     6,088        1         2.504
+A      link receivers to the banks, 63     7,275        1         2.999
        bits
-B      banks to the sort, eight 48-bit     4,263        1         2.556
+B      banks to the sort, eight 48-bit     3,334        1         2.426
        read buses
-C      slice buffers to the east pads      4,780        none      1.837
+C      slice buffers to the east pads      4,602        none      1.964
 =====  ==================================  ===========  ========  =========
 
 - Bus A: the merge register, one station at the spine's foot, then the
@@ -833,25 +834,28 @@ setup uncertainty.
 ===============================  ============  ======  ====
 item                             slice buffer  bank    unit
 ===============================  ============  ======  ====
-clock to ``A_DOUT``, placed      6.758         5.641   ns
-capture flop setup               0.334         0.331   ns
-slack, ideal clocks              1.162         1.871   ns
+clock to ``A_DOUT``, placed      6.759         5.579   ns
+capture flop setup               0.334         0.334   ns
+slack, ideal clocks              1.161         1.874   ns
 SRAM clock advance, target       0.6           0.6     ns
-slack, routed                    1.893         2.556   ns
+slack, routed                    1.964         2.426   ns
 ===============================  ============  ======  ====
 
 - The bank column is the worst bank, B5.
 - No logic stands between ``A_DOUT`` and its capture flop in the RTL.
-  Repair may add buffers: two on B5's worst bit (0.411 ns) at placement.
-- 8.51 - 0.256 - 0.334 - 6.758 = 1.162 ns, the slice buffers' read with
+  Repair may add buffers: two on B5's worst bit (0.467 ns) at placement.
+- 8.51 - 0.256 - 0.334 - 6.759 = 1.161 ns, the slice buffers' read with
   ideal clocks, the core's worst path at placement.
 - Every SRAM clock pin hangs on an earlier branch of the ``core_clk`` tree,
   0.6 ns ahead of its channel's registers (tolerance 0.1 ns). Routed, the
-  advance is 0.79 to 0.98 ns. It adds to the read budget and covers most of
-  the SRAMs' input hold.
+  advance is 0.51 to 1.04 ns at slow (B5 least). It adds to the read budget
+  and covers most of the SRAMs' input hold.
+- At the clock tree stage the advance is 0.27 to 0.84 ns. B4 and B5 stay on
+  their leaf branch, 0.32 and 0.27 ns ahead, because the earlier branch is
+  full. B0 to B3 stand 0.40 to 0.44 ns ahead.
 - SRAM input hold at slow is about 1.08 ns on ``A_DIN`` and 0.85 ns on
-  ``A_ADDR``. Delay cells take the rest: 460 in the routed core, worst hold
-  +0.208 ns at slow and +0.081 ns at fast.
+  ``A_ADDR``. Delay cells take the rest: 801 in the routed core, worst SRAM
+  input hold +0.200 ns at slow and +0.074 ns at fast (B4, ``A_DIN``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -879,10 +883,10 @@ Clocking
   side as ``host_clk`` forwarded through the framer.
 - Each clock has its own tree. Leaves drive 8 sinks at most (the kit's
   fanout limit), with a skew target of 0.15 ns.
-- The trees hold 1,201 buffers for 7,046 registers and 10 SRAMs, in 9 to
-  10 levels.
-- ``core_clk`` reaches its registers 1.768 ns after its pin at slow, with
-  0.269 ns of skew (core sign-off).
+- The routed trees hold 1,191 buffers and 10 SRAM clock buffers for 7,046
+  registers and 10 SRAMs. The tree builder reports 11 levels at most.
+- ``core_clk`` reaches its registers 1.687 ns after its pin at slow, with
+  0.411 ns of skew (core sign-off).
 - Every crossing is a two-stage synchroniser or a word qualified by one:
   link FIFOs (``lkN_clk`` to ``core_clk``, 8 entries, Gray pointers), the
   record FIFO (``core_clk`` to ``host_clk``) and the ring's load and
@@ -912,8 +916,8 @@ chip straps                 TopMetal2     10          75.6        the chip's, on
 - Signals route on Metal2 to TopMetal1. TopMetal2 carries only power and
   is left to the chip.
 - Static IR drop: 2.0% of a rail inside the core and 1.0% from the pads to
-  the core's pins, 3% in all. The routed core draws 26.97 mW with 0.056%
-  drop. The chip shows 0.567% at 60.93 mW.
+  the core's pins, 3% in all. The routed core draws 26.94 mW with 0.082%
+  drop. The chip shows 0.566% at 60.82 mW.
 
 Verification
 ------------
