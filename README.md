@@ -70,6 +70,8 @@ Open:
 - The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs, since sign-off's design check bars names inside the design from the bench (tool: design check `bench/inside`); sign-off's bench reads the chip's own latency counters instead.
 - The SPEF of each level is extracted at one nominal corner; sign-off scales its own corners.
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
+- SRAM clock advance: the flow aims at 0.6 ns ahead of each SRAM's channel registers within 0.1 ns; routed, the advance is 0.51 to 1.04 ns, since two banks' earlier branches are full at the fanout limit of 8. Timing is met at every SRAM pin (specification, Physical plan).
+- The chip's deck writes 845 markers inside the core's outline (M2.a and M2.b slivers, M2.d to M5.d minimum area) to its marker files; sign-off does not count them, since the core is a black box at the chip and its own deck run found 0 markers. They were not judged further.
 
 RTL freeze:
 - Commit 9e67a8e. Later RTL changes need a reason from a report, a review or a failing test; none was made.
