@@ -61,7 +61,7 @@ Closed:
 - Both levels sign off in one `make signoff` from a clean checkout (Release 1.0), and their flat timing passes in every mode and corner (`runs/flat_timing.rst`).
 - Review findings DR-01 to DR-11, R2-1 to R2-4, and the later rows closed in `doc/design_review.rst`, with the runs that show them.
 - Hand-off views of both levels: `make handoff` (GDS, LEF, Liberty by corner, netlists with and without supplies, SPEF by corner, SDC by mode, manifest and check).
-- CI: `.ci/run` runs `make ci`; a clean clone of 2265af4 with an empty HOME closed with `10 passed, 0 failed` in 4 min 57 s.
+- CI: `.ci/run` runs `make ci`; a clean clone of 44586ce with an empty HOME closed with `10 passed, 0 failed` in 5 min 6 s (the later commit changes this README line only).
 
 Open:
 - Surviving mutants, inside the bars: chip 90 and 107, core 26, 30, 92 and 99. Core 92 and 99 are proved equivalent by the equivalence tool; chip 90, core 26 and core 30 are undecided in the whole core after 2,400 s, so `make mutant-proofs` fails; chip 107 needs a hit in the cycle after a close, which no run can place (`runs/verification.rst`; review rows R3-05 and R3-09).
