@@ -6,7 +6,11 @@ Gunnlod-EVB is a time-slice event builder for a silicon drift detector array, bu
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`). The commits after it add only that run's records (the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README; tag `v1.0` marks the last of them, and `make signoff` there repeats the run and compares the record.
+Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`).
+
+- Rebuild release 1.0: `git checkout 54f5264 && make signoff` in a clean clone with an empty `build/`; the run takes about 50 min on 15 cores.
+- Commits 2286e75 to 0d6c265 follow the run. They add its records (`runs/release_1.0.rst`, the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README; a0bd217 also rewrites the specification (Physical plan), the flow, integration and constraints documents and the chip document with the run's figures. None of them changes RTL, constraints, flow or sign-off configuration.
+- Commit 0d6c265 is the last commit of release 1.0; `make signoff` there repeated the run (47 min, every step passed, record check passing).
 
 | step | verdict |
 |---|---|
@@ -23,7 +27,7 @@ Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--recor
 | scatter-latency assertion (`make bench-scatter`) | PASS on the RTL and four netlists |
 | hand-off views (`make handoff`, after the run) | `PASS, 23 views of 2 levels` |
 
-Nothing is open in sign-off. The open items of the verification are listed under State.
+Both sign-off runs give SIGNOFF PASS with no pending row. Outside sign-off, `make mutant-proofs` fails: three surviving mutants are undecided after 2,400 s (State, Open).
 
 ## Targets and results
 
