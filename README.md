@@ -10,7 +10,7 @@ Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--recor
 
 - Rebuild release 1.0: `git checkout 54f5264 && make signoff` in a clean clone with an empty `build/`; the run takes about 50 min on 15 cores.
 - Commits 2286e75 to 0d6c265 follow the run. They add its records (`runs/release_1.0.rst`, the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README; a0bd217 also rewrites the specification (Physical plan), the flow, integration and constraints documents and the chip document with the run's figures. None of them changes RTL, constraints, flow or sign-off configuration.
-- Commit 0d6c265 is the last commit of release 1.0; `make signoff` there repeated the run (47 min, every step passed, record check passing).
+- Commit 0d6c265 is the last commit of release 1.0.
 
 | step | verdict |
 |---|---|
