@@ -1,4 +1,4 @@
-# Own checks: flat timing, clock insertion and skew, supply EM, bus plan
+# Own checks: flat timing, clock insertion and skew, supply EM, bus plan, IR feed points
 
 CHECKS := build/checks
 CHECKS_THREADS := 3
@@ -140,3 +140,17 @@ SCAN_CAPTURE := build/scan_capture
 scan-capture: scan-flush-final
 	scripts/scan_capture.sh --netlist $(SCAN_CORE)/netlist.v --models $(SCAN_CORE)/cells.v \
 	    --report $(SCAN_CORE)/stitch.log --out $(SCAN_CAPTURE)
+
+# IR feed points against the pad ring
+# Sign-off feeds the chip's supplies at the points that its configuration
+# lists. They must lie where the power-grid stage joins each supply pad's
+# rail to the ring, so the check fails on any point that differs.
+FEED_DATABASE ?= $(CHIP)/pdn.odb
+FEED_CONFIG   ?= signoff/gunnlod.toml
+export FEED_DATABASE FEED_CONFIG
+
+.PHONY: checks-feed-points
+
+checks-feed-points: private CORE := $(CHECKS)
+checks-feed-points: $(FEED_DATABASE)
+	$(call run_layout,scripts/check_feed_points.tcl,feed_points)

@@ -15,7 +15,8 @@ def = "$chip/final.def"
 gds = "$chip/final.gds"
 
 # Feed points: the supply pads' rails, where the straps to the ring leave
-# them; the chip's power-grid stage prints them
+# them; the chip's power-grid stage prints them, and make checks-feed-points
+# fails when a point differs from the chip's pad ring
 [power]
 sources.VDD = [["TopMetal2", 411.50, 2191.00], ["TopMetal2", 426.50, 2191.00], ["TopMetal2", 779.50, 2191.00],
                ["TopMetal2", 794.50, 2191.00], ["TopMetal2", 1147.50, 2191.00], ["TopMetal2", 1162.50, 2191.00],
