@@ -36,7 +36,7 @@ view                    content
   ``CORE_VIEW=1``: no driving cells on the inputs, since your pads drive the
   core themselves, and no generated ``out_clk``, so that the view keeps the
   arc from ``host_clk`` to ``out_clk`` and you generate ``out_clk`` at its
-  pad.
+  pad. No view represents shift or capture (Timing views by mode).
 
 Pins
 ----
@@ -114,16 +114,37 @@ link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.7
   constraints, Core port budgets). If your pads differ from
   ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut30mA``, work the skew out again.
 - ``test_mode`` and ``scan_en`` are static: held by case analysis, no delay.
-- ``rst_n`` is asynchronous in func. Its assertion is bounded at 8.51 ns
-  from the chip pin to each synchroniser's clear, with no removal check. The
-  core takes 7.51 ns of it from its own pin, so bound the path from the chip
-  pin to the core's pin by 1.0 ns with no hold check, as the chip does.
+- ``rst_n`` is asynchronous in func. Its assertion is bounded at 8.51 ns,
+  the shortest period, from the chip pin to each synchroniser's clear, with
+  no removal check. The core bounds its 7.51 ns share from its own pin, and
+  each view carries that share as a setup check on ``rst_n`` against every
+  clock pin. Bound the path from the chip pin to the core's ``rst_n`` pin by
+  the whole 8.51 ns (``set_max_delay -ignore_clock_latency 8.51``) with
+  ``set_false_path -hold``, as the chip does. With the view's check, that
+  bound covers the path to every synchroniser.
+- The pad takes 1.0 ns of the 8.51 ns at most. In the chip sign-off of the
+  release run (commit 54f5264) the path reaches the core's pin at 0.423 ns
+  against a required 4.996 ns (8.51 ns less the slow view's 3.514 ns
+  check), +4.573 ns at the slow corner.
 - Each link data pin that starts a scan chain (``lk0_d[5:0]``,
   ``lk1_d[1:0]``) also carries a check against the clock of the chain's first
-  register (``core_clk``, ``ring_clk`` or the other link's clock). The chain
-  carries data only in shift. Bound each such entry by 8.51 ns from the
-  link clock's edge at the chip pin, input delay included, with no hold
-  check, as the chip does. The core states the same bound from its pin.
+  register (``core_clk``, ``ring_clk`` or the other link's clock, never the
+  pin's own link clock). In the release views ``lk0_d[5:2]`` check against
+  ``lk1_clk``, ``lk0_d[1:0]`` against ``ring_clk`` and ``lk1_d[1:0]``
+  against ``lk0_clk``.
+- A chain carries data only in shift, where the 40 ns test clock and the
+  tester's 0 to 10 ns budget time it. In func, bound each such entry by
+  40 ns, the test period, from the link clock's edge at the chip pin, input
+  delay included, with ``set_false_path -hold``, as the chip does. Name the
+  other three clocks as the bound's end (``-to [get_clocks ...]``), so that
+  the link's own clock keeps its input delay as the only constraint on the
+  link's data. The core states the same 40 ns bound from its pin, with the
+  chip's 4.5 ns and the pad inside its 5.21 ns input budget.
+- In the same run the worst entry (``lk0_d[4]`` into ``lk1_clk``) reaches
+  the core's pin at 5.684 ns against a required 37.087 ns, +31.403 ns at the
+  slow corner. A bound of one core period cannot hold: the same entry misses
+  8.51 ns by 0.087 ns (Integration bound runs), since its 4.5 ns budget, the
+  pad and the shift-mode hold delay behind it come first.
 - The core meets every budget on its own: setup +1.648 ns (func, slow) and
   hold +0.074 ns (fast) worst over every mode and corner (core sign-off of
   the release run, commit 54f5264).
@@ -131,6 +152,60 @@ link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.7
   at slow and fast in the release run's ``make signoff`` (commit 54f5264).
   The worst setup is +1.346 ns (func, slow) and the worst hold +0.074 ns
   (fast).
+
+Timing views by mode
+~~~~~~~~~~~~~~~~~~~~
+
+Every Liberty view (slow, typ and fast) represents func mode alone.
+``flow/core/views.tcl`` reads the core's constraints with ``SIGNOFF_MODE`` =
+func, the flow's setting, so ``test_mode`` and ``scan_en`` are held at 0 by
+case analysis.
+
+- Clocks: ``core_clk`` 8.51 ns, ``lk0_clk``, ``lk1_clk`` and ``host_clk``
+  10 ns, ``ring_clk`` 100 ns, each from its own pin, with the func bounds on
+  every crossing (Timing constraints, Crossings).
+- ``out_clk`` is a combinational arc from ``host_clk``. ``out_d`` and
+  ``out_frame`` are clock-to-output arcs from ``host_clk``.
+- Every scan flip-flop checks its scan input whatever ``scan_en`` is, so the
+  views keep each chain entry's setup and hold check (Timing views and
+  budgets).
+
+A view leaves out what only ``test_mode`` = 1 or ``scan_en`` = 1 selects:
+
+- Scan out: chain k leaves on ``out_d[k]`` through ``scan_out_mux_k``,
+  which selects the chain's last flip-flop only with ``scan_en`` = 1. In the
+  views ``out_d[7:0]`` carry ``host_clk`` arcs alone.
+- Test-mode clocks: the kit muxes ``u_clkrst/u_tm_*`` put every domain on
+  ``core_clk`` only with ``test_mode`` = 1. The views' arcs start at each
+  domain's own clock pin, with func insertion delays.
+- ``rst_n`` in test mode: the reset synchronisers are bypassed and ``rst_n``
+  is a test input on ``core_clk``. The views carry only its func assertion
+  checks, with no hold.
+
+You time shift and capture in three parts, as the chip does:
+
+- At your level with the func views, in both test modes: one 40 ns clock,
+  ``core_clk``, on all five clock pins, ``test_mode`` = 1, ``scan_en`` = 1
+  in shift and 0 in capture by case analysis, 1.2 ns setup uncertainty, and
+  the tester's 0 to 10 ns input and output delays at the chip pins. Every
+  arc of the view then stays within one clock. This times your pads and
+  wires up to the core's pins. The chip's sign-off runs it in every mode at
+  every corner.
+- Inside the core, by the core's own sign-off in shift and capture against
+  the test budgets at its pins (-0.02 to 10.71 ns in, 1.23 to 13.99 ns out,
+  against ``core_clk`` at its pin). Keep your pads and wires within those
+  budgets.
+- Flat, for the paths that a view leaves out: link ``u_core`` from the
+  core's netlist, read each level's SPEF (the core's with
+  ``read_spef -path u_core``) and your constraints for the mode. The core's
+  constraints set no exception in shift and capture, so nothing more is
+  needed inside ``u_core`` there. In func, apply the core's crossing, reset
+  and scan exceptions inside ``u_core``, skipping its clocks, budgets,
+  drivers and loads. The chip does this in ``scripts/flat_timing.tcl``
+  (``make checks-flat-timing``).
+- Flat timing in the release run's ``make signoff`` (commit 54f5264) passes
+  in shift and capture at slow and fast. The worst setup is +17.026 ns
+  (slow) and the worst hold +0.074 ns (fast).
 
 Clock insertion
 ---------------
@@ -239,9 +314,12 @@ test outputs                   ``core_clk``,   output delay 0 to       8 pF
                                40 ns in test   10 ns
 =============================  ==============  ======================  ==========================
 
-- In test mode the tester changes every input 10 ns after ``core_clk`` rises
-  at the pin, within 1 ns, and strobes every output 10 ns before the next
-  rise. No test input then needs hold delay behind its pad.
+- In test mode the tester may change each input anywhere from the rise of
+  ``core_clk`` at the pin to 10 ns after it, and strobes each output 10 ns
+  before the next rise. An input that changes with the clock edge needs about
+  3 ns of hold delay behind its pad against the 2.5 ns test-mode clock
+  insertion. The core's hold repair in shift and capture puts that delay
+  behind its own input pins, so you add none.
 
 - The board's link clocks and ``host_clk`` run at 100 MHz, ``ring_clk`` at
   10 MHz and ``core_clk`` at 117.5 MHz. All are mutually asynchronous.
