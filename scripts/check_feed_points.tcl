@@ -121,13 +121,16 @@ foreach inst [$block getInsts] {
     lassign $rail layer rail_x0 rail_y0 rail_x1 rail_y1
 
     # Take each strap that leaves the rail
+    # A feed point is the strap's centre line at the rail's middle, so the
+    # strap must cover that height.
+    set middle [expr {($rail_y0 + $rail_y1) / 2}]
     set found 0
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [$wire getWireShapeType] ne "STRIPE" || [[$wire getTechLayer] getName] ne $layer} {
                 continue
             }
-            if {[$wire xMin] < $rail_x0 || [$wire xMax] > $rail_x1 || [$wire yMax] <= $rail_y0 || [$wire yMin] >= $rail_y1} {
+            if {[$wire xMin] < $rail_x0 || [$wire xMax] > $rail_x1 || [$wire yMin] > $middle || [$wire yMax] < $middle} {
                 continue
             }
             set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
