@@ -125,7 +125,7 @@ core-integration-tables:
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.
-SIGNOFF_STEPS := signoff-core signoff-chip checks core-check-floorplan scan-flush-final scan-flush-chip \
+SIGNOFF_STEPS := signoff-core signoff-chip checks-feed-points checks core-check-floorplan scan-flush-final scan-flush-chip \
                  scan-capture xcheck-netlist bench-scatter generated-docs
 
 .PHONY: signoff $(SIGNOFF_STEPS)
