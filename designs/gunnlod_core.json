@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=short_slices",
+      "+test=rate +link_period_ns=9.709",
       "+test=drops",
       "+test=links",
       "+test=jumps",

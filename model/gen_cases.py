@@ -40,6 +40,7 @@ SEEDS = {
     "scanner": 2610,
     "capacity": 2611,
     "domain_resets": 2612,
+    "rate": 2613,
 }
 
 HIT_NS = 80
@@ -245,6 +246,30 @@ def case_short_slices(nbins):
                 "300 slices of 120 ns (output link at its full rate)")
     case.configure(400, **RUN_CONFIG)
     case.stream(1000, 37000, 2000, 120)
+    return case
+
+
+# Rate run: both link clocks 3% fast in the testbench
+RATE_LINK_PERIOD_NS = 9.709
+
+
+def case_rate(nbins):
+    """The workload's stream without guard hits, played on fast link clocks.
+
+    The stimulus stays on the 10.0 ns link grid that the model simulates; the testbench
+    runs both link clocks at RATE_LINK_PERIOD_NS (+link_period_ns) and offers each hit at
+    its time scaled by the same ratio.  The model's records do not depend on the link
+    timing here (the timing variants agree), and with no guard hit every hit leaves as an
+    event, so the run fails on any hit lost.
+    """
+    offered = 25.0 * 10.0 / RATE_LINK_PERIOD_NS
+    case = Case("rate", nbins, "both links back to back on link clocks of %.3f ns, %.3f Mhits/s offered, "
+                "slices of 10 hits through the coarse-time wrap, neighbours, no guard hits"
+                % (RATE_LINK_PERIOD_NS, offered))
+    case.configure(400, **RUN_CONFIG)
+    case.stream(1000, 73000, 3900, 400, neighbour_rate=0.15)
+    case.notes.append("played with +link_period_ns=%.3f: link items at %.4f of their times"
+                      % (RATE_LINK_PERIOD_NS, RATE_LINK_PERIOD_NS / 10.0))
     return case
 
 
@@ -1116,7 +1141,8 @@ def case_capacity(nbins):
 
 
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
-         case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity)
+         case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity,
+         case_rate)
 
 
 def simulate(case, lines):

@@ -13,6 +13,7 @@ scatter=0
 delay_bank=""
 delay_cycles=1
 seed=1
+plusargs=""
 threads=${THREADS:-4}
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 core_synth=${CORE_SYNTH:-build/core/synth/gunnlod_core.v}
@@ -23,6 +24,7 @@ chip_final=${CHIP_FINAL:-build/signoff/gunnlod/layout/final.v}
 usage() {
     echo "usage: scripts/bench_runs.sh [--level rtl|core-synth|core-final|chip-synth|chip-final] [--runs 'NAME ...']"
     echo "       [--cases DIR] [--rtl DIR] [--out DIR] [--scatter] [--delay-bank K [--delay-cycles N]] [--seed N]"
+    echo "       [--plusargs '+NAME=VALUE ...']"
     exit 1
 }
 
@@ -38,12 +40,32 @@ while [ $# -gt 0 ]; do
         --delay-bank) delay_bank=$2; shift 2 ;;
         --delay-cycles) delay_cycles=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
+        --plusargs) plusargs=$2; shift 2 ;;
         *) usage ;;
     esac
 done
+
+# List each run with its plusargs
+# A run named in design.json keeps the plusargs that follow its +test=NAME there;
+# --plusargs go before them, so that they take precedence.
+mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
 if [ -z "$runs" ]; then
-    runs=$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
+    for entry in "${listed[@]}"; do
+        runs+=" ${entry%% *}"
+    done
 fi
+entries=()
+for run in $runs; do
+    run=${run#+test=}
+    rest=""
+    for entry in "${listed[@]}"; do
+        read -r -a words <<< "$entry"
+        if [ "${words[0]}" = "+test=$run" ]; then
+            rest=${words[*]:1}
+        fi
+    done
+    entries+=("+test=$run $plusargs $rest")
+done
 
 # List the design's files for the level
 design=()
@@ -139,10 +161,12 @@ fi
 
 # Run each case
 failed=0
-for run in $runs; do
+for entry in "${entries[@]}"; do
+    read -r -a run_args <<< "$entry"
+    run=${run_args[0]#+test=}
     list=$out/$run.f
     log=$out/$run.log
-    printf '%s\n' "${kit_models[@]}" "${design[@]}" tb/gunnlod_tb.sv "${defines[@]}" "+test=$run" "+cases=$cases" > "$list"
+    printf '%s\n' "${kit_models[@]}" "${design[@]}" tb/gunnlod_tb.sv "${defines[@]}" "${run_args[@]}" "+cases=$cases" > "$list"
     start=$SECONDS
     tools/simulate.sh "$list" gunnlod_tb "$seed" "$threads" > "$log" 2>&1
     status=$?
