@@ -47,3 +47,30 @@ bench-sweeps-fault:
 	    echo "bench-sweeps-fault: the model at NBINS 48 passed against the RTL at 36"; exit 1; \
 	fi
 	grep -m 3 -E 'FAIL .*(ERROR|differ)' build/bench_nbins/fault/sweep.txt
+
+# Rate run: both link clocks at 9.709 ns, 25.749 Mhits/s offered
+# The run prints FIGURE sustained_mhits, the rate delivered at the output pins,
+# only when no hit is lost.
+.PHONY: bench-rate bench-rate-fault
+RATE_LEVELS := rtl
+
+bench-rate:
+	status=0; \
+	for level in $(RATE_LEVELS); do \
+	    scripts/bench_runs.sh --level $$level --runs rate --out build/bench_rate/$$level || status=1; \
+	    grep -m 1 '^FIGURE sustained_mhits' build/bench_rate/$$level/rate.log || status=1; \
+	done; \
+	exit $$status
+
+# Offer 31.25 Mhits/s on link clocks of 8.0 ns, past the output link's 30.3 Mhits/s
+# for slices of 10 hits
+# The run must fail on its loss check and print no figure.
+bench-rate-fault:
+	if scripts/bench_runs.sh --level rtl --runs rate --plusargs +link_period_ns=8.0 \
+	    --out build/bench_rate/overrun; then \
+	    echo "bench-rate-fault: 31.25 Mhits/s offered passed"; exit 1; \
+	fi
+	grep -m 1 '^ERROR.*loss: [1-9][0-9]* of' build/bench_rate/overrun/rate.log
+	if grep '^FIGURE sustained_mhits' build/bench_rate/overrun/rate.log; then \
+	    echo "bench-rate-fault: a run with lost hits printed a figure"; exit 1; \
+	fi
