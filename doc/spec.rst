@@ -582,14 +582,50 @@ Throughput
   ``n`` hits needs ``n + 1`` records, so the link carries 25 Mhits/s when the
   slices hold 3 hits or more on average (4 records in 120 ns, exactly its
   rate). Vetoed and guard hits send no record.
-- The throughput figure of the workload run (``sustained_mhits``) is a rate
-  measured at the output pins: the least-squares slope of the hits delivered
-  before each slice header against that header's arrival, over the steady
-  window (the 11th slice received to the 11th before the last). It is given
-  to 0.01 Mhits/s, the window's resolution: a header's arrival moves by up to
-  one ``core_clk`` and one ``host_clk`` period (18.5 ns) with the clocks'
-  phases, 0.026% of the 71.6 us window. Losses are a separate check: every
-  offered hit is sent, vetoed or counted as dropped.
+- The throughput figure (``sustained_mhits``) is the rate of hits delivered
+  at the output pins, in Mhits/s, measured in the ``rate`` run, in which no
+  hit may be lost. It is the least-squares slope of the hits delivered before
+  each slice header against that header's arrival, over the steady window
+  (the 11th slice received to the 11th before the last), printed to
+  0.001 Mhits/s. A header's arrival moves by up to one ``core_clk`` and one
+  ``host_clk`` period (18.5 ns) with the clocks' phases, 0.03% of the
+  61.8 us window, so the figure resolves about 0.008 Mhits/s.
+- The ``rate`` run offers more than the links' 25 Mhits/s. The testbench
+  runs both link clocks at 9.709 ns (103.0 MHz) and offers each hit at
+  0.9709 of its stimulus time, 25.749 Mhits/s back to back, in slices of
+  10 hits with no guard hits. The RTL delivers 25.746 Mhits/s with none of
+  its 1,800 hits lost.
+- A hit lost in the ``rate`` run fails it: the events sent must equal the
+  hits offered, and every drop counter must read 0. The run then prints no
+  figure.
+- The ``workload`` and ``short_slices`` runs offer exactly 25 Mhits/s and
+  fail below 99.8% of the offered rate. They print no figure, because at the
+  links' own rate a delivered rate reads above 25 Mhits/s only by noise. The
+  ``workload`` run gives the activity for power.
+- For slices of 10 hits the output link sets the limit: 1.1 records a hit
+  at 33.3 Mrecords/s is 30.3 Mhits/s. With link clocks at 8.0 ns
+  (31.25 Mhits/s offered) the ``rate`` run loses 20 of 1,800 hits busy and
+  fails.
+
+Link clocks of the rate run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The requirements give the link clocks at 100 MHz, with no tolerance
+  stated, and the links' rate as at most 25 Mhits/s. The ``rate`` run lies
+  3% above both to show the margin, and the chip's timing holds there as
+  below.
+- The constraints time ``lk0_clk`` and ``lk1_clk`` at 10.0 ns with 0.30 ns
+  setup uncertainty. At 9.709 ns each setup path launched or captured on a
+  link clock, the link inputs included, loses 0.291 ns; hold does not change.
+- The worst link-clock setup slack at the slow corner in func is +1.485 ns
+  at the chip (``lk0_d[4]`` to the core's pin) and +1.648 ns in the core
+  (``lk0_d[4]`` to ``u_lrx0/beat_d[4]``), so +1.194 and +1.357 ns at
+  9.709 ns. These are the timing checks of both levels on the layouts of the
+  release flow (``signoff run ... --only parasitics,slack``), where the link
+  inputs are also the worst setup paths of each level.
+- The link FIFOs' Gray-pointer paths are bounded at the shorter of the link
+  and ``core_clk`` periods less the skew allowance. ``core_clk`` (8.51 ns)
+  sets that bound at both link periods.
 
 Timing-dependent outputs
 ------------------------
@@ -974,6 +1010,10 @@ Lines starting with ``#`` are comments.
   quiet, reads the status over the ring with two loads that shift in the last
   configuration written (``clear_status = 0``), and checks.
 
+The plusarg ``+link_period_ns=P`` (5.0 to 10.0) runs both link clocks at P ns
+and offers each ``hit`` and ``ferr`` line at its time times P / 10, so a
+back-to-back stream stays back to back. Other lines keep their times.
+
 Expected-results format
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -995,9 +1035,13 @@ Testbench runs
 run                what it covers
 =================  ==========================================================================
 ``workload``       both links back to back at 25 Mhits/s, 2,000 hits in slices of 10 through
-                   the coarse-time wrap, guard hits and neighbours; prints the throughput
-                   figure
-``short_slices``   900 hits in slices of 3 at 25 Mhits/s, output link at its full rate
+                   the coarse-time wrap, guard hits and neighbours; the activity for power
+``rate``           link clocks at 9.709 ns (``+link_period_ns=9.709``), 1,800 hits back to back
+                   at 25.749 Mhits/s in slices of 10, neighbours, no guard hits; prints the
+                   throughput figure, and fails on any hit lost
+``short_slices``   900 hits in slices of 3 at 25 Mhits/s, output link at its full rate; run by
+                   the NBINS sweep, and not one of sign-off's twelve runs, since ``drops``
+                   plays the same stream three times with link 1 delayed
 ``drops``          late hits, a held hit that the base reaches, a confirmed jump of both
                    links, 520 hits in one slice (8 overflow drops, flag bit 2); then the
                    ``short_slices`` stream with link 1 delayed 150, 160 and 170 ns, each

@@ -400,22 +400,22 @@ Limits of the check:
 Throughput
 ----------
 
-The ``workload`` and ``short_slices`` runs offer both links back to back at
-25 Mhits/s, and each prints ``FIGURE sustained_mhits``. The figure is measured
-at the output pins. The window runs from the header of the 11th slice
-received to the header of the 11th slice before the last, so that the fill
-and the last closes (by the lag and idle timers) stay out. Its hits are the
-header hit counts of the slices that start inside the window, and its time
-is the span between the two headers' arrival at the testbench. The figure is
-the least-squares slope of the hits delivered before each header against the
-header's arrival, over every header of the window, and is printed to
-0.01 Mhits/s: a header's arrival moves by up to one ``core_clk`` and one
-``host_clk`` period (18.5 ns) with the clocks' phases, 0.026% of the
-workload's window. The log line gives the span rate and the slope to three
-decimals. The offered rate is taken from the stimulus times of all hits. A
-run fails when the sustained rate is below 99.8% of the offered rate. Losses are checked
-separately: the drop counters must match the model, and every offered hit
-must be sent, vetoed or counted as dropped.
+The ``rate`` run carries the throughput figure. The testbench runs both link
+clocks at 9.709 ns (``+link_period_ns=9.709``, 3% fast) and offers each hit
+at 0.9709 of its stimulus time, so both links stay back to back and offer
+25.749 Mhits/s together. Its 1,800 hits fall in slices of 10, with
+neighbours and no guard hits, so every hit must leave as an event. The
+figure is the least-squares slope of the hits delivered before each slice
+header against the header's arrival at the output pins, over the headers of
+the 11th slice received to the 11th before the last, printed to
+0.001 Mhits/s. A header's arrival moves by up to 18.5 ns (one ``core_clk``
+and one ``host_clk`` period) with the clocks' phases, 0.03% of the window.
+
+Losses are a separate check in the same run: the events sent must equal the
+hits offered and every drop counter must read 0, or the run fails and prints
+no figure. The ``workload`` and ``short_slices`` runs offer exactly
+25 Mhits/s, check their delivered rate against 99.8% of the offered rate,
+and print no figure. The ``workload`` run stays the activity for power.
 
 .. list-table::
    :header-rows: 1
@@ -423,29 +423,51 @@ must be sent, vetoed or counted as dropped.
 
    * - Run
      - Window
-     - Sustained (Mhits/s)
+     - Delivered (Mhits/s)
      - Offered (Mhits/s)
+   * - ``rate``
+     - slices 10 to 168 of 180, 1,590 hits in 61.76 us; span 25.745, slope
+       of 160 headers 25.746; 0 of 1,800 hits lost
+     - 25.746
+     - 25.749
    * - ``workload``
      - slices 10 to 188 of 200, 1,790 hits in 71.61 us; span 24.997, slope
        of 180 headers 24.998
-     - 25.00
+     - 24.998
      - 25.000
    * - ``short_slices``
      - slices 10 to 288 of 300, 837 hits in 33.48 us; span 25.000, slope
        of 280 headers 25.000
-     - 25.00
+     - 25.000
      - 25.000
 
-The figures are the same on the RTL and on the four netlists
-(``make bench-scatter``). Sign-off's chip and core function checks on commit
-8547fa7 read ``bench_sustained_mhits`` 24.997.
+Runs: ``scripts/bench_runs.sh --level rtl`` on commit 5d899b4 (the rate line
+also from ``make bench-rate``). Sign-off's chip function check,
+``signoff run signoff/gunnlod.toml --only function``, reads
+``bench_sustained_mhits`` 25.746 from the rate run on commit 5d899b4 (design,
+bench, coverage, gatesim and mutants pass; lines 100%, branches 99.47%,
+mutants 100% and control 90%). Gate-level runs of the rate run pass on the
+synthesized and final chip netlists from three random starts and from all
+ones.
+
+The rate run takes the place of ``short_slices`` among sign-off's twelve
+runs, the most that the design check allows. The ``drops`` run plays the
+short-slice stream three times with link 1 delayed, and the NBINS sweep runs
+``short_slices`` at every NBINS. Coverage and mutant scores are those of the
+release runs.
+
+``make bench-rate-fault`` offers 31.25 Mhits/s on link clocks of 8.0 ns,
+past the output link's 30.3 Mhits/s for slices of 10 hits (1.1 records a
+hit at 33.3 Mrecords/s). The run fails on its loss check and prints no
+figure: ``loss: 20 of 1800 hits lost, 20 counted drops, in a rate run``.
+The delivered rate there reads 30.279 Mhits/s.
 
 The figure used to be 25 x (events sent + hits vetoed) / hits offered, a ratio
 of counts. It read 25.0 for any run that lost no hit, however slowly the
 output drained. A scratch run of ``workload`` with ``host_clk`` at 12.5 ns
 (a ``hostclk 0 12.5`` line, vectors through ``+cases=``) shows the difference.
 No hit is lost and every record matches, so the old figure reads 25.000. The
-new figure reads 24.896, and the run fails:
+measured rate reads 24.896, and the run fails:
 ``throughput: 24.896 Mhits/s sustained at the output pins, 25.000 Mhits/s
 offered``. With ``host_clk`` at 13 ns or slower, the chip drops hits as busy
 and the record compare fails as well.
