@@ -1,5 +1,5 @@
 name,figure,value
-gunnlod,bench_sustained_mhits,25
+gunnlod,bench_sustained_mhits,25.746
 gunnlod,cell_area_um2,212.285
 gunnlod,core_area_um2,3.13078e+06
 gunnlod,die_area_um2,6.1504e+06
@@ -13,7 +13,7 @@ gunnlod,setup_slack_ns,1.46081
 gunnlod,synth_cells,39
 gunnlod,timed_endpoints,93
 gunnlod,wire_length_um,18826.7
-gunnlod_core,bench_sustained_mhits,25
+gunnlod_core,bench_sustained_mhits,25.746
 gunnlod_core,cell_area_um2,742405
 gunnlod_core,core_area_um2,2.76144e+06
 gunnlod_core,die_area_um2,2.81233e+06
