@@ -441,26 +441,51 @@ and print no figure. The ``workload`` run stays the activity for power.
      - 25.000
      - 25.000
 
-Runs: ``scripts/bench_runs.sh --level rtl`` on commit 5d899b4 (the rate line
-also from ``make bench-rate``). Sign-off's chip function check,
-``signoff run signoff/gunnlod.toml --only function``, reads
-``bench_sustained_mhits`` 25.746 from the rate run on commit 5d899b4 (design,
-bench, coverage, gatesim and mutants pass; lines 100%, branches 99.47%,
-mutants 100% and control 90%). Gate-level runs of the rate run pass on the
-synthesized and final chip netlists from three random starts and from all
-ones.
+Runs on the code of commit 5d899b4 (the test files are unchanged since), with
+the layouts of the release flow in the build folder:
+
+- ``make bench-rate RATE_LEVELS="rtl core-synth core-final chip-synth
+  chip-final"``: the rate run passes on the RTL and the four netlists,
+  25.746 Mhits/s on each, 0 of 1,800 hits lost.
+- ``make bench-scatter BENCH_LEVELS="rtl core-synth chip-synth"``: the
+  twelve runs of design.json pass, the rate run with every write 3 cycles
+  from the merge register.
+- The rate run at NBINS 16, 32, 36 and 48 (RTL and vectors at the same
+  NBINS, as in the NBINS sweep): 25.747, 25.747, 25.746 and 25.747 Mhits/s,
+  no busy drops.
+- ``signoff run signoff/gunnlod.toml --only function``: design, bench,
+  coverage, mutants and gatesim pass; ``bench_sustained_mhits`` 25.746;
+  lines 100%, branches 99.47%, mutants 100%, control 90%. The rate run
+  passes on the synthesized and final chip netlists from three random
+  starts and from all ones.
+- ``signoff run signoff/gunnlod_core.toml --only function``: the same five
+  checks pass; lines 100%, branches 99.47%, mutants 93.3%, control 90%, the
+  survivors those of the release run (26, 30, 92, 99).
+- ``signoff run signoff/gunnlod.toml --only bench,placement,goals``: goal
+  ``bench_sustained_mhits`` 25.746 (at least 25) passes.
+- ``signoff run ... --only bench --record`` at both levels renewed
+  ``bench_sustained_mhits`` in the sign-off record from 25 to 25.746.
 
 The rate run takes the place of ``short_slices`` among sign-off's twelve
-runs, the most that the design check allows. The ``drops`` run plays the
+runs, the most that the design check allows (13 runs fail it:
+``bench/runs: 13 runs (at most 12)``). The ``drops`` run plays the
 short-slice stream three times with link 1 delayed, and the NBINS sweep runs
-``short_slices`` at every NBINS. Coverage and mutant scores are those of the
-release runs.
+``short_slices`` at every NBINS. Coverage and mutant scores at both levels
+equal those of the release run.
 
-``make bench-rate-fault`` offers 31.25 Mhits/s on link clocks of 8.0 ns,
-past the output link's 30.3 Mhits/s for slices of 10 hits (1.1 records a
-hit at 33.3 Mrecords/s). The run fails on its loss check and prints no
-figure: ``loss: 20 of 1800 hits lost, 20 counted drops, in a rate run``.
-The delivered rate there reads 30.279 Mhits/s.
+Checks seen to fail:
+
+- ``make bench-rate-fault`` offers 31.25 Mhits/s on link clocks of 8.0 ns,
+  past the output link's 30.3 Mhits/s for slices of 10 hits (1.1 records a
+  hit at 33.3 Mrecords/s). The run fails on its loss check and prints no
+  figure: ``loss: 20 of 1800 hits lost, 20 counted drops, in a rate run``.
+  The delivered rate there reads 30.279 Mhits/s. In sign-off
+  (``--only bench,placement,goals`` with the run's plusarg at 8.0 in a
+  scratch design.json) the bench check fails on that run and the goal
+  errors: ``this run measured no figure bench_sustained_mhits``.
+- The rate run at the links' own 10.0 ns (the plusarg at 10.0 in a scratch
+  design.json) offers 25.000 Mhits/s and delivers 24.998. Sign-off's goal
+  then fails: ``fail bench_sustained_mhits: 24.998 (at least 25)``.
 
 The figure used to be 25 x (events sent + hits vetoed) / hits offered, a ratio
 of counts. It read 25.0 for any run that lost no hit, however slowly the
@@ -472,9 +497,11 @@ measured rate reads 24.896, and the run fails:
 offered``. With ``host_clk`` at 13 ns or slower, the chip drops hits as busy
 and the record compare fails as well.
 
-``make bench-nbins`` runs both cases at NBINS 16, 32, 36 and 48, with the
-vectors generated at the same NBINS. Every run passes, at 24.990 to 25.000
-Mhits/s, with no busy drops and 3-cycle writes. The figures are in the NBINS
+``make bench-nbins`` runs the ``workload``, ``short_slices`` and ``rate``
+cases at NBINS 16, 32, 36 and 48, with the vectors generated at the same
+NBINS. In the committed sweep record, made before the ``rate`` case, every
+run passes at 24.990 to 25.000 Mhits/s, with no busy drops and 3-cycle
+writes. The figures are in the NBINS
 sweep record (Throughput against NBINS). The sweep depends on the RTL and the
 vectors having the same NBINS. The RTL at NBINS 16 with the vectors of NBINS
 48 fails both runs, because events of one bin leave in another order
