@@ -441,15 +441,14 @@ and print no figure. The ``workload`` run stays the activity for power.
      - 25.000
      - 25.000
 
-Runs on the code of commit 5d899b4 (the test files are unchanged since), with
-the layouts of the release flow in the build folder:
+Runs on commit b26d977, with the layouts of the release flow in the build
+folder:
 
 - ``make bench-rate RATE_LEVELS="rtl core-synth core-final chip-synth
   chip-final"``: the rate run passes on the RTL and the four netlists,
   25.746 Mhits/s on each, 0 of 1,800 hits lost.
-- ``make bench-scatter BENCH_LEVELS="rtl core-synth chip-synth"``: the
-  twelve runs of design.json pass, the rate run with every write 3 cycles
-  from the merge register.
+- ``make bench-scatter``: the twelve runs of design.json pass on the five
+  levels, the rate run with every write 3 cycles from the merge register.
 - The rate run at NBINS 16, 32, 36 and 48 (RTL and vectors at the same
   NBINS, as in the NBINS sweep): 25.747, 25.747, 25.746 and 25.747 Mhits/s,
   no busy drops.
