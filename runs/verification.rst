@@ -400,22 +400,22 @@ Limits of the check:
 Throughput
 ----------
 
-The ``workload`` and ``short_slices`` runs offer both links back to back at
-25 Mhits/s, and each prints ``FIGURE sustained_mhits``. The figure is measured
-at the output pins. The window runs from the header of the 11th slice
-received to the header of the 11th slice before the last, so that the fill
-and the last closes (by the lag and idle timers) stay out. Its hits are the
-header hit counts of the slices that start inside the window, and its time
-is the span between the two headers' arrival at the testbench. The figure is
-the least-squares slope of the hits delivered before each header against the
-header's arrival, over every header of the window, and is printed to
-0.01 Mhits/s: a header's arrival moves by up to one ``core_clk`` and one
-``host_clk`` period (18.5 ns) with the clocks' phases, 0.026% of the
-workload's window. The log line gives the span rate and the slope to three
-decimals. The offered rate is taken from the stimulus times of all hits. A
-run fails when the sustained rate is below 99.8% of the offered rate. Losses are checked
-separately: the drop counters must match the model, and every offered hit
-must be sent, vetoed or counted as dropped.
+The ``rate`` run carries the throughput figure. The testbench runs both link
+clocks at 9.709 ns (``+link_period_ns=9.709``, 3% fast) and offers each hit
+at 0.9709 of its stimulus time, so both links stay back to back and offer
+25.749 Mhits/s together. Its 1,800 hits fall in slices of 10, with
+neighbours and no guard hits, so every hit must leave as an event. The
+figure is the least-squares slope of the hits delivered before each slice
+header against the header's arrival at the output pins, over the headers of
+the 11th slice received to the 11th before the last, printed to
+0.001 Mhits/s. A header's arrival moves by up to 18.5 ns (one ``core_clk``
+and one ``host_clk`` period) with the clocks' phases, 0.03% of the window.
+
+Losses are a separate check in the same run: the events sent must equal the
+hits offered and every drop counter must read 0, or the run fails and prints
+no figure. The ``workload`` and ``short_slices`` runs offer exactly
+25 Mhits/s, check their delivered rate against 99.8% of the offered rate,
+and print no figure. The ``workload`` run stays the activity for power.
 
 .. list-table::
    :header-rows: 1
@@ -423,36 +423,84 @@ must be sent, vetoed or counted as dropped.
 
    * - Run
      - Window
-     - Sustained (Mhits/s)
+     - Delivered (Mhits/s)
      - Offered (Mhits/s)
+   * - ``rate``
+     - slices 10 to 168 of 180, 1,590 hits in 61.76 us; span 25.745, slope
+       of 160 headers 25.746; 0 of 1,800 hits lost
+     - 25.746
+     - 25.749
    * - ``workload``
      - slices 10 to 188 of 200, 1,790 hits in 71.61 us; span 24.997, slope
        of 180 headers 24.998
-     - 25.00
+     - 24.998
      - 25.000
    * - ``short_slices``
      - slices 10 to 288 of 300, 837 hits in 33.48 us; span 25.000, slope
        of 280 headers 25.000
-     - 25.00
+     - 25.000
      - 25.000
 
-The figures are the same on the RTL and on the four netlists
-(``make bench-scatter``). Sign-off's chip and core function checks on commit
-8547fa7 read ``bench_sustained_mhits`` 24.997.
+Runs on commit b26d977, with the layouts of the release flow in the build
+folder:
+
+- ``make bench-rate RATE_LEVELS="rtl core-synth core-final chip-synth
+  chip-final"``: the rate run passes on the RTL and the four netlists,
+  25.746 Mhits/s on each, 0 of 1,800 hits lost.
+- ``make bench-scatter``: the twelve runs of design.json pass on the five
+  levels, the rate run with every write 3 cycles from the merge register.
+- The rate run at NBINS 16, 32, 36 and 48 (RTL and vectors at the same
+  NBINS, as in the NBINS sweep): 25.747, 25.747, 25.746 and 25.747 Mhits/s,
+  no busy drops.
+- ``signoff run signoff/gunnlod.toml --only function``: design, bench,
+  coverage, mutants and gatesim pass; ``bench_sustained_mhits`` 25.746;
+  lines 100%, branches 99.47%, mutants 100%, control 90%. The rate run
+  passes on the synthesized and final chip netlists from three random
+  starts and from all ones.
+- ``signoff run signoff/gunnlod_core.toml --only function``: the same five
+  checks pass; lines 100%, branches 99.47%, mutants 93.3%, control 90%, the
+  survivors those of the release run (26, 30, 92, 99).
+- ``signoff run signoff/gunnlod.toml --only bench,placement,goals``: goal
+  ``bench_sustained_mhits`` 25.746 (at least 25) passes.
+- ``signoff run ... --only bench --record`` at both levels renewed
+  ``bench_sustained_mhits`` in the sign-off record from 25 to 25.746.
+
+The rate run takes the place of ``short_slices`` among sign-off's twelve
+runs, the most that the design check allows (13 runs fail it:
+``bench/runs: 13 runs (at most 12)``). The ``drops`` run plays the
+short-slice stream three times with link 1 delayed, and the NBINS sweep runs
+``short_slices`` at every NBINS. Coverage and mutant scores at both levels
+equal those of the release run.
+
+Checks seen to fail:
+
+- ``make bench-rate-fault`` offers 31.25 Mhits/s on link clocks of 8.0 ns,
+  past the output link's 30.3 Mhits/s for slices of 10 hits (1.1 records a
+  hit at 33.3 Mrecords/s). The run fails on its loss check and prints no
+  figure: ``loss: 20 of 1800 hits lost, 20 counted drops, in a rate run``.
+  The delivered rate there reads 30.279 Mhits/s. In sign-off
+  (``--only bench,placement,goals`` with the run's plusarg at 8.0 in a
+  scratch design.json) the bench check fails on that run and the goal
+  errors: ``this run measured no figure bench_sustained_mhits``.
+- The rate run at the links' own 10.0 ns (the plusarg at 10.0 in a scratch
+  design.json) offers 25.000 Mhits/s and delivers 24.998. Sign-off's goal
+  then fails: ``fail bench_sustained_mhits: 24.998 (at least 25)``.
 
 The figure used to be 25 x (events sent + hits vetoed) / hits offered, a ratio
 of counts. It read 25.0 for any run that lost no hit, however slowly the
 output drained. A scratch run of ``workload`` with ``host_clk`` at 12.5 ns
 (a ``hostclk 0 12.5`` line, vectors through ``+cases=``) shows the difference.
 No hit is lost and every record matches, so the old figure reads 25.000. The
-new figure reads 24.896, and the run fails:
+measured rate reads 24.896, and the run fails:
 ``throughput: 24.896 Mhits/s sustained at the output pins, 25.000 Mhits/s
 offered``. With ``host_clk`` at 13 ns or slower, the chip drops hits as busy
 and the record compare fails as well.
 
-``make bench-nbins`` runs both cases at NBINS 16, 32, 36 and 48, with the
-vectors generated at the same NBINS. Every run passes, at 24.990 to 25.000
-Mhits/s, with no busy drops and 3-cycle writes. The figures are in the NBINS
+``make bench-nbins`` runs the ``workload``, ``short_slices`` and ``rate``
+cases at NBINS 16, 32, 36 and 48, with the vectors generated at the same
+NBINS. In the committed sweep record, made before the ``rate`` case, every
+run passes at 24.990 to 25.000 Mhits/s, with no busy drops and 3-cycle
+writes. The figures are in the NBINS
 sweep record (Throughput against NBINS). The sweep depends on the RTL and the
 vectors having the same NBINS. The RTL at NBINS 16 with the vectors of NBINS
 48 fails both runs, because events of one bin leave in another order
