@@ -84,6 +84,9 @@ $(CORE)/stamp/place: $(CORE)/scan.odb flow/core/place.tcl flow/core/scan_stitch.
 $(CORE)/place.odb: $(CORE)/stamp/place
 	$(call run_layout,flow/core/place.tcl,place)
 
+# Placement guides
+$(CORE)/stamp/place: flow/core/guides.tcl
+
 # Placed timing by mode
 # Each mode needs a session of its own, since its constraints cannot be taken
 # back.

@@ -68,3 +68,12 @@ export SCAN_TIE_CELL    := sg13g2_tiehi
 # At 0.60 the global route estimate put up to 4 gcell edges beside the bank
 # pins over the adjusted capacity; at 0.55 none.
 export PLACE_DENSITY    ?= 0.55
+
+# Placement guides
+# PLACE_GUIDES names the guides that global placement follows (output,
+# links, merge, hist, sort, framer, coinc; flow/core/guides.tcl). The
+# output group is a strip this deep along the east edge, reaching this far
+# past the outer output pins. A unit's guide holds its cells at GUIDE_FILL.
+export PLACE_GUIDES       ?= output links merge hist sort framer coinc
+export OUTPUT_GROUP_DEPTH ?= 40
+export GUIDE_FILL         ?= 0.5

@@ -11,9 +11,22 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
+# Guide the output stage and the units
+source flow/core/guides.tcl
+
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: global placement done"
+
+# Release the guides and place again from there
+# The guides set the arrangement. A second pass from those places spreads
+# the cells of no guide, which the boxes had kept out.
+release_guides
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+puts "place: incremental placement done"
+
+# Set the output stage beside its pins
+align_output_stage
 
 # Stitch the scan chains
 source flow/core/scan_stitch.tcl

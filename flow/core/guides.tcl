@@ -1,0 +1,266 @@
+# Placement guides
+
+# Sourced by the placement stage before global placement. Every box is
+# measured from the placed SRAMs, the core area and the east pins, and every
+# member is found by its name in the netlist.
+
+# Measure the floorplan
+proc guide_box {insts} {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+proc guide_insts {patterns} {
+    set insts {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            lappend insts [sta::sta_to_db_inst $cell]
+        }
+    }
+    return $insts
+}
+set guide_halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set guide_core [$block getCoreArea]
+lassign [list [$guide_core xMin] [$guide_core yMin] [$guide_core xMax] [$guide_core yMax]] core_x0 core_y0 core_x1 core_y1
+set guide_banks [guide_insts {*/u_bank*/u_mem}]
+set guide_slices [guide_insts {*/u_sb*/u_mem}]
+if {[llength $guide_banks] != 8 || [llength $guide_slices] != 2} {
+    error "guides: found [llength $guide_banks] banks and [llength $guide_slices] slice buffers, expected 8 and 2"
+}
+lassign [guide_box $guide_banks] array_x0 array_y0 array_x1 array_y1
+lassign [guide_box $guide_slices] slice_x0 slice_y0 slice_x1 slice_y1
+
+# Find the spine between the bank columns
+set spine_x0 $array_x0
+set spine_x1 $array_x1
+foreach bank $guide_banks {
+    set box [$bank getBBox]
+    if {[$box xMax] < ($array_x0 + $array_x1) / 2} {
+        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+}
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
+
+# Bound the logic band
+# The band runs between the slice-buffer pair and the bank array, inside
+# their halos.
+set band_y0 [expr {$slice_y1 + $guide_halo}]
+set band_y1 [expr {$array_y0 - $guide_halo}]
+set band_centre [expr {($band_y0 + $band_y1) / 2}]
+puts [format "guides: band %.2f to %.2f um, spine %.2f to %.2f um" \
+    [expr {double($band_y0) / $dbu}] [expr {double($band_y1) / $dbu}] \
+    [expr {double($spine_x0) / $dbu}] [expr {double($spine_x1) / $dbu}]]
+
+# Make a guide: name, box in database units, members
+# A region of the inclusive kind keeps its members inside its box and lets
+# other cells in too, so neighbouring guides may overlap.
+proc make_guide {name box insts} {
+    global block dbu
+    if {[llength $insts] == 0} {
+        error "guides: no cell for the $name guide"
+    }
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $insts {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set fill [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
+    puts [format "guides: %-8s %5d cells in (%.0f, %.0f) to (%.0f, %.0f) um, %.0f%% of its box" $name [llength $insts] \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $fill]
+}
+
+# Group the output stage at its pins
+# The link registers drive out_d and out_frame, and the host clock's
+# test-mode mux drives out_clk. All of them stand in one strip along the
+# east edge, over the span of the output pins, so that the data and its
+# forwarded clock leave side by side.
+set output_ports {}
+foreach bterm [$block getBTerms] {
+    if {[string match out_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        lappend output_ports $bterm
+    }
+}
+if {[llength $output_ports] != 14} {
+    error "guides: found [llength $output_ports] output link ports, expected 14"
+}
+proc port_driver {bterm} {
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "guides: port [$bterm getName] has [llength $drivers] drivers, expected 1"
+    }
+    return [lindex $drivers 0]
+}
+set output_insts {}
+set pin_y0 $core_y1
+set pin_y1 $core_y0
+foreach bterm $output_ports {
+    set box [$bterm getBBox]
+    set pin_y0 [expr {min($pin_y0, [$box yMin])}]
+    set pin_y1 [expr {max($pin_y1, [$box yMax])}]
+    lappend output_insts [port_driver $bterm]
+}
+set output_depth [expr {round($::env(OUTPUT_GROUP_DEPTH) * $dbu)}]
+set grouped {}
+if {"output" in $::env(PLACE_GUIDES)} {
+    make_guide output [list [expr {$core_x1 - $output_depth}] [expr {$pin_y0 - $output_depth}] \
+        $core_x1 [expr {$pin_y1 + $output_depth}]] $output_insts
+    foreach inst $output_insts {
+        dict set grouped [$inst getName] 1
+    }
+}
+
+# Guide the units along the data flow
+# Each box holds its unit's cell area at GUIDE_FILL, so that the cells of no
+# guide still find room between the boxes. Link receivers at the band's
+# west end beside their pins, the merge at the spine's foot, the histogram
+# under the spine, the framer at the band's east end beside the output
+# group. The sort writes the slice buffers from channel S's west end, so it
+# fills the corner west of the slice-buffer pair, and the scanner, which
+# reads them from the east end, the corner east of it.
+proc unit_area {patterns} {
+    set area 0.0
+    foreach inst [guide_insts $patterns] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {$area / $::env(GUIDE_FILL)}]
+}
+set band_h [expr {$band_y1 - $band_y0}]
+set west_x1 [expr {$slice_x0 - $guide_halo}]
+set east_x0 [expr {$slice_x1 + $guide_halo}]
+set width [expr {round([unit_area {u_lrx0/* u_lrx1/*}] / $band_h)}]
+set links_box [list $core_x0 $band_y0 [expr {$core_x0 + $width}] $band_y1]
+set side [expr {round(sqrt([unit_area {u_merge/*}]))}]
+set merge_box [list [expr {$spine_centre - $side / 2}] [expr {$band_y1 - $side}] [expr {$spine_centre + $side / 2}] $band_y1]
+set width [expr {round([unit_area {u_hist/*}] / $band_h)}]
+set hist_box [list [expr {$spine_centre - $width / 2}] $band_y0 [expr {$spine_centre + $width / 2}] $band_y1]
+set width [expr {round([unit_area {u_framer/*}] / $band_h)}]
+set framer_box [list [expr {$core_x1 - $width}] $band_y0 $core_x1 $band_y1]
+set height [expr {round([unit_area {u_sort/*}] / ($west_x1 - $core_x0))}]
+set sort_box [list $core_x0 [expr {max($core_y0, $band_y0 - $height)}] $west_x1 $band_y0]
+set height [expr {round([unit_area {u_coinc/*}] / ($core_x1 - $east_x0))}]
+set coinc_box [list $east_x0 [expr {max($core_y0, $band_y0 - $height)}] $core_x1 $band_y0]
+set guides [list \
+    links  $links_box  {u_lrx0/* u_lrx1/*} \
+    merge  $merge_box  {u_merge/*} \
+    hist   $hist_box   {u_hist/*} \
+    sort   $sort_box   {u_sort/*} \
+    framer $framer_box {u_framer/*} \
+    coinc  $coinc_box  {u_coinc/*} \
+]
+set guide_names output
+foreach {name box patterns} $guides {
+    lappend guide_names $name
+}
+foreach name $::env(PLACE_GUIDES) {
+    if {$name ni $guide_names} {
+        error "guides: no guide named $name"
+    }
+}
+foreach {name box patterns} $guides {
+    if {$name ni $::env(PLACE_GUIDES)} {
+        continue
+    }
+    set insts {}
+    foreach inst [guide_insts $patterns] {
+        if {![dict exists $grouped [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend insts $inst
+            dict set grouped [$inst getName] 1
+        }
+    }
+    make_guide $name $box $insts
+}
+
+# Release the guides after global placement
+# The legaliser keeps every cell outside a group out of its region, which
+# would bar the port buffers, the repair buffers and the clock tree from the
+# boxes. The places that global placement found stay.
+proc release_guides {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    puts "guides: released"
+}
+
+# Set the output stage beside its pins
+# Each port's driving chain (the link register or the host clock's mux,
+# with any buffers and inverters that placement put after it) stands in the row of its
+# own pin, packed west from the place that the stitch gives the scan-out
+# mux. Legalisation then moves them by a few sites at most.
+proc driving_chain {bterm} {
+    set inst [port_driver $bterm]
+    set chain [list $inst]
+    while {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        set drivers {}
+        foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $drivers] != 1} {
+            error "guides: no single driver behind [$inst getName]"
+        }
+        set inst [lindex $drivers 0]
+        lappend chain $inst
+    }
+    return $chain
+}
+proc align_output_stage {} {
+    global block dbu core_x1 core_y0 output_ports
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_w [$site getWidth]
+    set row_h [$site getHeight]
+    set moved 0.0
+    foreach bterm $output_ports {
+        set box [$bterm getBBox]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set y [expr {$core_y0 + ($pin_y - $core_y0) / $row_h * $row_h}]
+        set x [expr {$core_x1 - [[[ord::get_db] findMaster $::env(SCAN_MUX_CELL)] getWidth] - $site_w}]
+        set chain [driving_chain $bterm]
+        foreach inst $chain {
+            set x [expr {($x - [[$inst getMaster] getWidth]) / $site_w * $site_w}]
+            lassign [$inst getLocation] old_x old_y
+            set moved [expr {max($moved, abs($x - $old_x) + abs($y - $old_y))}]
+            $inst setLocation $x $y
+        }
+        set last [lindex $chain end]
+        if {![[$last getMaster] isSequential] && [$bterm getName] ne "out_clk"} {
+            error "guides: [$bterm getName] is driven by [$last getName], not by a register"
+        }
+    }
+    puts [format "guides: output stage set beside its pins, farthest move %.1f um" [expr {double($moved) / $dbu}]]
+}
