@@ -667,8 +667,9 @@ path of a hit: in on the west side, up into the bank array in the north,
 down into the logic band for the sort, into the slice-buffer pair in the
 south, and out on the east side. Every figure below is that of the routed
 core at NBINS 36 of the release run (commit 54f5264, ``make signoff``),
-whose whole sign-off passed. Coordinates are in um from the block's
-lower-left corner.
+whose whole sign-off passed, but those of the unit guides and the output
+group, which come from the guided placement (Core placement guides).
+Coordinates are in um from the block's lower-left corner.
 
 Outline
 ~~~~~~~
@@ -774,17 +775,87 @@ Slice-buffer pair
 Logic band
 ~~~~~~~~~~
 
-- The band runs from y = 480.24 to 1011.44 um across the whole core.
-- It holds the link receivers, the merge and its station, the histogram,
-  the sort, the scanner, the framer, the control ring and the clock and
-  reset unit.
-- The floorplan's intent: link receivers at the band's west end beside
-  their pins, the merge and its station at the spine's foot, the histogram
-  and the sort under the spine, the framer at the east end beside the
-  output pins, the scanner at channel S's east end, the control ring and
-  the clock and reset unit in the south-west beside the south pins.
-- The placer arranges the units by connectivity. Timing and routing are met
-  with the places it chose (Core flow, Units at placement).
+- The band runs from y = 480.24 to 1011.44 um across the whole core, and
+  from 490.24 to 1001.44 um inside the SRAM halos.
+- Global placement follows one guide a unit. Each guide is a region that
+  holds its unit's cells and lets other cells in, sized to hold the unit's
+  cell area at a fill of 0.5 and measured from the SRAMs and the core area
+  by query.
+- The band cannot hold every unit at the placement density of 0.55, since
+  its units and top-level cells would need 833,000 um2 of its 848,000 um2.
+  The sort and the scanner therefore take the corners beside the
+  slice-buffer pair.
+- The guides are released after global placement, and an incremental
+  global placement spreads the cells of no guide (slice-buffer logic, bank
+  logic, buffers) from there. A guide kept to legalisation would bar every
+  other cell from its box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 38 20
+
+   * - Guide
+     - Units
+     - Box, lower-left to upper-right (um)
+     - Median, placed (um)
+   * - links
+     - ``u_lrx0``, ``u_lrx1``
+     - (8, 490) to (371, 1001), the band's west end
+     - (124, 960), (212, 699)
+   * - merge
+     - ``u_merge``
+     - (694, 714) to (982, 1001), the spine's foot
+     - (844, 854)
+   * - hist
+     - ``u_hist``
+     - (529, 490) to (1147, 1001), under the spine
+     - (912, 718)
+   * - sort
+     - ``u_sort``
+     - (8, 8) to (435, 490), west of the slice-buffer pair
+     - (265, 321)
+   * - framer
+     - ``u_framer``
+     - (1544, 490) to (1668, 1001), the band's east end
+     - (1548, 786)
+   * - coinc
+     - ``u_coinc``
+     - (1240, 8) to (1668, 490), east of the slice-buffer pair
+     - (1494, 302)
+   * - output
+     - the 13 link registers and ``u_tm_host``
+     - (1628, 566) to (1668, 926)
+     - beside each pin
+
+- Medians are of each unit's cells' lower-left corners in the placed core
+  (Core placement guides, run ``g_plan5``).
+- The sort writes the slice buffers from channel S's west end, and the
+  scanner reads them from its east end.
+- The control ring, the clock and reset unit, the bank logic and the
+  slice-buffer logic have no guide. The ring's configuration registers feed
+  every unit, and its median stands at (1,275, 835) um.
+
+Output group
+~~~~~~~~~~~~
+
+- The output registers (``u_framer/link_data[11:0]``, ``link_frame``) and
+  the host clock's test-mode mux ``u_clkrst/u_tm_host/u_cell``, which
+  forwards ``host_clk`` to ``out_clk`` and roots the ``host_clk`` tree,
+  form one group. Each is found as the driver of its output port.
+- The group's guide is a strip 40 um deep along the east edge, 40 um past
+  the outer output pins.
+- After placement each port's driving chain (the register or the mux, with
+  the buffers and inverters that placement put after it) is set in its
+  pin's row, one scan-out mux and one site in from the east edge.
+  Legalisation moves it by a few sites.
+- The routed output hop (framer to pads) is 155 um with 26 repeaters and
+  52 delay cells, against 1,337 um, 20 and 51 in the release run. The
+  ``host_clk`` pin reaches the mux in 0.535 ns at slow, against 0.788 ns
+  (Core placement guides).
+- Data to ``out_clk`` skew at the chip's pads is +1.471 to +4.151 ns at slow
+  and +0.394 to +1.697 ns at fast (``make checks-output-skew``). Hold delay
+  cells on every output and the chip's wires to the pads set it, not the
+  core's placement.
 
 Buses across the die
 ~~~~~~~~~~~~~~~~~~~~

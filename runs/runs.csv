@@ -13,3 +13,19 @@ core_5,NBINS 36 tester 0 to 10 ns; scan entries 40 ns,whole sign-off but record,
 chip_3,core_5 views,layout and timing sign-off; DRC alone,signoff --only (ff47d23); flat timing PASS every mode,1.485,0,0.459,0,0,0,,flat_timing.rst
 release_core,NBINS 36 release 1.0,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.648,0,0.074,2,0,0,1609409,release_1.0.rst
 release_chip,release_core views,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.461,0,0.454,0,0,0,,release_1.0.rst
+place_g_none,NBINS 36 no guides (release 1.0 flow),placement,flow (build/runs_place/g_none),1.161,0,-0.735,1,,,1574230,core_place_guides.rst
+place_g_none_seed2,no guides; placer seed 2,placement,flow (build/runs_place/g_none_seed2),1.161,0,,3,,,1573958,core_place_guides.rst
+place_guides_first,all guides; full-band boxes kept through legalisation,detailed placement stopped (DPL-0036),flow,,,,,,,,core_place_guides.rst
+place_guides_second,all guides; full-band boxes released before legalisation,placement,flow,0.512,0,,5993,,,,core_place_guides.rst
+place_g_output,output group,placement,flow (build/runs_place/g_output),1.162,0,,41,,,1573876,core_place_guides.rst
+place_g_out_fr_co,output; framer; scanner,placement,flow (build/runs_place/g_out_fr_co),1.162,0,,38,,,1577461,core_place_guides.rst
+place_g_ofcs,output; framer; scanner; histogram and sort in one box,placement,flow (build/runs_place/g_ofcs),1.047,0,,126,,,1579016,core_place_guides.rst
+place_g_ofcsm,output; framer; scanner; merge; sort,placement,flow (build/runs_place/g_ofcsm),0.928,0,,122,,,1581743,core_place_guides.rst
+place_g_ofcs2,output; framer; scanner; sort,placement,flow (build/runs_place/g_ofcs2),1.162,0,,23,,,1580257,core_place_guides.rst
+place_g_ofcl,output; framer; scanner; links,placement,flow (build/runs_place/g_ofcl),0.773,0,,32,,,1575950,core_place_guides.rst
+place_g_plan2,all guides; boxes over the whole band,placement,flow (build/runs_place/g_plan2),-1.555,-44.481,,7387,,,1605378,core_place_guides.rst
+place_g_plan3,all guides; boxes at 0.5 fill,placement,flow (build/runs_place/g_plan3),1.162,0,,84,,,1582805,core_place_guides.rst
+place_g_plan3_inc,all guides at 0.5 fill; incremental pass,placement,flow (build/runs_place/g_plan3_inc),1.162,0,,8,,,1576142,core_place_guides.rst
+place_g_plan5,all guides at 0.5 fill; incremental pass; output chains in their pins' rows (6c3972d),placement,flow and make core-timing,1.162,0,-0.736,10,,,1576164,core_place_guides.rst
+core_guides,g_plan5 placement (6c3972d),route,signoff --only slack (build/so_place/core),1.679,0,0.060,3,0,,1607464,core_place_guides.rst
+chip_guides,core_guides views,route,signoff --only slack (build/so_place/chip),1.644,0,0.232,,,,,core_place_guides.rst

@@ -1,0 +1,349 @@
+Core placement guides
+=====================
+
+Release 1.0 placed the core with one plain timing-driven global placement,
+which arranged the logic band by connectivity. The framer's median stood
+mid-band at (626, 703) um, the scanner in the south-west at (255, 438) um,
+``u_lrx0`` up the west edge beside the bank array at (87, 1,274) um and the
+histogram along the east edge. Three link registers (``link_data[6]``,
+``[7]`` and ``[11]``) stood at x = 980 to 1,000 um, 650 um from their pins,
+and the host clock's test-mode mux ``u_clkrst/u_tm_host/u_cell``, which
+forwards ``host_clk`` to ``out_clk``, stood mid-die at (824, 745) um. The
+routed output hop was 1,337 um with 20 repeaters and 51 delay cells.
+
+The placement stage now follows guides (``flow/core/guides.tcl``), and each
+output port's driving chain is set in its pin's row. This record gives the
+runs that decided the guides, the routed core and chip that came of them,
+and the output skew at the pads before and after.
+
+Figures are at NBINS 36 on the frozen RTL. Placement runs are slow corner,
+5% derate, ideal clocks and wires from the global route estimate; each is a
+``make core-place THREADS=4`` whose database, logs and bus plan
+(``make checks-bus-plan`` on that database, ``BUS_SPEF`` empty) are kept in
+``build/runs_place/RUN``. Bus lengths and repeaters are the bus plan's
+(Bus plan). Edges are gcell edges over the adjusted capacity.
+
+Placement runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 9 9 10 10 10 10
+
+   * - Run
+     - Guides
+     - WNS (ns)
+     - Edges over
+     - Bus A (um)
+     - Bus B (um)
+     - Bus C (um)
+     - Framer to pads (um)
+   * - ``g_none``
+     - none (release 1.0 flow)
+     - +1.161
+     - 1
+     - 3,512
+     - 2,068
+     - 2,940
+     - 784
+   * - ``g_none_seed2``
+     - none, placer seed 2
+     - +1.161
+     - 3
+     - 3,528
+     - 2,355
+     - 2,230
+     - 94
+   * - (first)
+     - all, full-band boxes, kept through legalisation
+     - stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - (second)
+     - all, full-band boxes
+     - +0.512
+     - 5,993
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``g_output``
+     - output
+     - +1.162
+     - 41
+     - 4,967
+     - 2,454
+     - 2,404
+     - 141
+   * - ``g_out_fr_co``
+     - output, framer, scanner
+     - +1.162
+     - 38
+     - 4,078
+     - 3,370
+     - 2,253
+     - 67
+   * - ``g_ofcs``
+     - as above, histogram and sort in one 900 um box
+     - +1.047
+     - 126
+     - 4,994
+     - 2,539
+     - 2,485
+     - 69
+   * - ``g_ofcsm``
+     - output, framer, scanner, merge, sort under the spine
+     - +0.928
+     - 122
+     - 4,127
+     - 3,998
+     - 2,463
+     - 61
+   * - ``g_ofcs2``
+     - output, framer, scanner, sort under the spine
+     - +1.162
+     - 23
+     - 5,401
+     - 2,543
+     - 2,118
+     - 102
+   * - ``g_ofcl``
+     - output, framer, scanner, links
+     - +0.773
+     - 32
+     - 4,676
+     - 3,387
+     - 2,117
+     - 104
+   * - ``g_plan2``
+     - all, boxes over the whole band
+     - -1.555
+     - 7,387
+     - 4,004
+     - 3,532
+     - 6,158
+     - 88
+   * - ``g_plan3``
+     - all, boxes sized at 0.5 fill
+     - +1.162
+     - 84
+     - 3,644
+     - 3,497
+     - 3,002
+     - 171
+   * - ``g_plan3_inc``
+     - as above, then released for an incremental pass
+     - +1.162
+     - 8
+     - 3,837
+     - 2,888
+     - 2,376
+     - 162
+   * - ``g_plan5``
+     - as above, output chains set in their pins' rows (committed)
+     - +1.162
+     - 10
+     - 3,837
+     - 2,880
+     - 2,256
+     - 40
+
+The first and second runs used an earlier form of the guides, with the
+histogram and the sort in one box and a control-ring guide; their databases
+were not kept. ``g_none`` reproduces the release 1.0 placement exactly. Where the worst
+setup slack is +1.161 or +1.162 ns it is the slice buffers' read
+(Specification, Physical plan, Read-path budgets). In ``g_ofcs``,
+``g_ofcsm``, ``g_ofcl`` and the second run it is the recovery path of the
+core's reset synchroniser ``u_clkrst/u_rst_core``, whose tree crossed
+the die.
+
+Diagnosis
+---------
+
+- The first run kept the regions through legalisation and stopped:
+  ``[ERROR DPL-0036] Detailed placement failed, 26020 sites short``. The
+  legaliser keeps every cell outside a group out of every region, so the
+  port buffers, repair buffers and scan muxes had no room.
+- With the regions released before legalisation, boxes that cover the band
+  still bar every cell of no guide during global placement. The slice
+  buffers' logic, the bank logic and the placer's own buffers were pushed
+  into channels A and B: 5,993 and 7,387 edges over, and in ``g_plan2`` the
+  slice buffers' capture flops 971 um from their SRAM (-0.030 ns).
+- One guide moves the units that it does not hold. Without a histogram
+  guide the sort went south-west and bus B grew to 3,370 um
+  (``g_out_fr_co``); a full-height sort box pushed the histogram and the
+  merge into the bank channels (``g_ofcs2``: bus A 5,401 um).
+- Placement draws vary the buses by up to a quarter with no guide:
+  ``g_none_seed2`` gives bus C 2,230 um and a framer hop of 94 um against
+  2,940 and 784 um. The release's long output hop was a draw; the output
+  group removes it by construction.
+- The band (1,660 x 511 um) cannot hold every band unit at the placer's
+  0.55 density: 458,000 um2 of link receivers, merge, histogram, sort,
+  framer and top-level cells needs 833,000 um2 of its 848,000 um2.
+
+Fixes
+-----
+
+- Each box holds its unit's cell area at ``GUIDE_FILL`` = 0.5, anchored at
+  the unit's place in the plan: link receivers at the band's west end,
+  merge at the spine's foot, histogram centred under the spine, framer at
+  the east end, sort in the corner west of the slice-buffer pair (it writes
+  them from channel S's west end), scanner in the corner east of it. Boxes,
+  band and spine are measured from the SRAMs and the core area by query.
+- Global placement follows the guides, which are then released, and an
+  incremental global placement spreads the cells of no guide from there
+  (84 edges over became 8).
+- The output group (the 13 link registers and ``u_tm_host``, found as the
+  drivers of the output ports) is a 40 um strip along the east pins. After
+  placement each port's driving chain, with the buffers and inverters that
+  placement put after the register, is set in its pin's row next to the
+  scan-out mux: the framer-to-pads hop went from 162 um (``g_plan3_inc``)
+  to 40 um.
+- Kept: all seven guides, sized, released and followed by the incremental
+  pass, and the output alignment. The control ring is not guided: its
+  configuration registers feed every unit, and the south-west corner holds
+  the sort.
+
+Routed core and chip
+--------------------
+
+``make core-backend THREADS=4 BACKEND_THREADS=4`` on the ``g_plan5``
+placement (commit 6c3972d), then ``signoff run signoff/gunnlod_core.toml
+--only slack --out build/so_place/core``; ``make chip-final`` on the new
+core views, then ``signoff run signoff/gunnlod.toml --only slack --out
+build/so_place/chip``. Bus figures are ``make checks-bus-plan`` on the
+routed core with the sign-off run's slow-corner parasitics. Release 1.0
+figures are those of its release run (commit 54f5264).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.0
+     - Guided
+   * - Core setup, flow extracted, func slow
+     - +1.617 ns
+     - +1.666 ns
+   * - Core hold, flow extracted, func fast
+     - +0.071 ns
+     - +0.075 ns
+   * - Core sign-off slack, setup / hold
+     - +1.648 / +0.074 ns
+     - +1.679 / +0.060 ns
+   * - Chip sign-off slack, setup / hold
+     - +1.461 / +0.454 ns
+     - +1.644 / +0.232 ns
+   * - Gcell edges over at global route
+     - 2
+     - 3
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Delay cells (area)
+     - 801 (12,445 um2)
+     - 538 (8,528 um2)
+   * - Repeaters, clock tree cells
+     - 10,303, 1,191
+     - 10,334, 1,207
+   * - Core design area, routed
+     - 1,609,409 um2 (58%)
+     - 1,607,464 um2 (58%)
+   * - Bus A: length, repeaters, delay cells, slack
+     - 7,275 um, 432, 373, +2.999 ns
+     - 6,852 um, 433, 378, +2.410 ns
+   * - Bus B
+     - 3,334 um, 85, 0, +2.426 ns
+     - 4,041 um, 62, 0, +2.654 ns
+   * - Bus C
+     - 4,602 um, 698, 52, +1.964 ns
+     - 2,796 um, 676, 52, +1.679 ns
+   * - Framer to pads hop
+     - 1,337 um, 20, 51, +1.981 ns
+     - 155 um, 26, 52, +2.090 ns
+   * - ``host_clk`` pin to the ``u_tm_host`` output, slow, early
+     - 0.788 ns
+     - 0.535 ns
+
+Bus C's worst slack is the slice buffers' read (SRAMs to capture). It
+follows the slice buffers' clock advance at the tree stage, 0.52 and
+0.56 ns against 0.75 ns in release 1.0. Bus B is longer
+because the sort now stands south-west of the spine's foot.
+
+Output skew at the pads
+-----------------------
+
+``make checks-output-skew`` (``scripts/output_skew.tcl``) times the flat
+chip at each corner in func mode and gives, for each of ``out_d[11:0]`` and
+``out_frame``, the data edge at its pad less ``out_clk``'s edge at its pad,
+both from the same ``host_clk`` edge at its pin, as the setup check reads
+them (late data, early clock) and as the hold check reads them (early data,
+late clock), each with the 5% derate and without the reconvergence credit
+(0.16 ns). Before: the release run's sign-off folders
+(``SKEW_CHIP_OUT``, ``SKEW_CORE_OUT``); after: ``build/so_place``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0
+     - Guided
+   * - Slow, skew range
+     - +1.646 to +4.232 ns
+     - +1.471 to +4.151 ns
+   * - Slow, spread between pins (late / early)
+     - 0.749 / 0.325 ns
+     - 0.901 / 0.558 ns
+   * - Slow, ``out_clk`` at its pad (early / late)
+     - 5.512 / 6.203 ns
+     - 5.352 / 6.026 ns
+   * - Fast, skew range
+     - +0.460 to +1.687 ns
+     - +0.394 to +1.697 ns
+   * - Fast, spread between pins (late / early)
+     - 0.183 / 0.107 ns
+     - 0.283 / 0.194 ns
+   * - Fast, ``out_clk`` at its pad (early / late)
+     - 2.343 / 2.635 ns
+     - 2.270 / 2.554 ns
+
+The guides shortened the forwarded clock's path (the mux now stands beside
+the ``out_clk`` pin) and gave every data pin the same driving chain: four
+``sg13g2_dlygate4sd3_1`` after the register, where release 1.0 had one to
+four. They did not narrow the skew window, and the spread between pins grew:
+
+- Hold repair pads each output to the core's output hold budget (-0.59 ns
+  at the core pin) at both corners. It resized the port buffer to a delay
+  cell and added three more after it: on ``out_d[11]`` at slow 2.78 ns
+  early and 3.03 ns late. The last one drives the chip's wire to the pad
+  and takes 1.08 to 1.26 ns of it.
+- That last stage follows the chip's wire from the core pin to its pad,
+  which is longest for the outer pins (``out_d[0]``, ``out_d[11]``), and
+  ``out_d[0]`` to ``out_d[7]`` pass the scan-out mux while ``out_d[8]`` to
+  ``out_d[11]`` and ``out_frame`` do not. ``out_frame`` is the earliest pin
+  at both corners, before and after; ``out_d[0]`` is the latest but at slow
+  in release 1.0 (``out_d[11]``).
+
+Check seen to fail
+------------------
+
+``make checks-output-skew`` stopped with ``Error: output_skew.tcl, 59
+Invalid method ... (class PathEnd, asked for source_clk_offset)`` while the
+script asked the timer for a value it does not give, and with ``the max
+path to out_d[11] starts at u_core/u_framer/link_data[11]$_DFF_PN0_/Q, not
+at host_clk`` on a path read from its first point. The target fails on
+either, and on a missing path, a check that is not an output delay on
+``out_clk`` or a path not launched by ``host_clk``.
+
+Not run
+-------
+
+- No whole sign-off ran on the guided layouts; the core and the chip ran
+  ``--only slack``. The clock checks, power, IR drop, DRC and LVS are
+  unjudged on them.
+- The placement picture (``doc/images/core_place.png``) and the flow
+  document's placement tables still show release 1.0.
