@@ -77,3 +77,4 @@ export PLACE_DENSITY    ?= 0.55
 export PLACE_GUIDES       ?= output links merge hist sort framer coinc
 export OUTPUT_GROUP_DEPTH ?= 40
 export GUIDE_FILL         ?= 0.5
+export OUTPUT_PORT_BUFFER ?= sg13g2_buf_4

@@ -264,3 +264,26 @@ proc align_output_stage {} {
     }
     puts [format "guides: output stage set beside its pins, farthest move %.1f um" [expr {double($moved) / $dbu}]]
 }
+
+# Keep the output port buffers
+# Hold repair would otherwise turn each port buffer into a delay cell that
+# drives the chip's wire to its pad, so that the pin's delay follows that
+# wire. Every output port, out_clk too, keeps a buffer of one size, and hold
+# delay goes in front of it.
+proc keep_output_drivers {} {
+    global output_ports
+    set master [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
+    if {$master eq "NULL"} {
+        error "guides: no cell $::env(OUTPUT_PORT_BUFFER)"
+    }
+    foreach bterm $output_ports {
+        set inst [port_driver $bterm]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            error "guides: [$bterm getName] is driven by [$inst getName], not by a port buffer"
+        }
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        [$bterm getNet] setDoNotTouch 1
+    }
+    puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER)"
+}

@@ -41,6 +41,7 @@ read_sdc $::env(SDC_FILE)
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
+keep_output_drivers
 puts "place: design repaired"
 
 # Legalise
