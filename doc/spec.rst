@@ -828,7 +828,7 @@ Logic band
      - beside each pin
 
 - Medians are of each unit's cells' lower-left corners in the placed core
-  (Core placement guides, run ``g_plan5``).
+  (Core placement guides, run ``g_plan6``).
 - The sort writes the slice buffers from channel S's west end, and the
   scanner reads them from its east end.
 - The control ring, the clock and reset unit, the bank logic and the
@@ -848,14 +848,16 @@ Output group
   the buffers and inverters that placement put after it) is set in its
   pin's row, one scan-out mux and one site in from the east edge.
   Legalisation moves it by a few sites.
-- The routed output hop (framer to pads) is 155 um with 26 repeaters and
+- Every output port, ``out_clk`` included, is driven by an
+  ``sg13g2_buf_4`` that later repair keeps. Hold delay cells stand in front
+  of it, so that no delay cell drives the chip's wire to a pad.
+- The routed output hop (framer to pads) is 176 um with 40 repeaters and
   52 delay cells, against 1,337 um, 20 and 51 in the release run. The
-  ``host_clk`` pin reaches the mux in 0.535 ns at slow, against 0.788 ns
-  (Core placement guides).
-- Data to ``out_clk`` skew at the chip's pads is +1.471 to +4.151 ns at slow
-  and +0.394 to +1.697 ns at fast (``make checks-output-skew``). Hold delay
-  cells on every output and the chip's wires to the pads set it, not the
-  core's placement.
+  ``host_clk`` pin reaches the mux in 0.560 ns at slow, against 0.788 ns.
+- Data to ``out_clk`` skew at the chip's pads is +1.771 to +3.680 ns at slow
+  and +0.478 to +1.553 ns at fast, with 0.343 and 0.128 ns between the pins
+  (``make checks-output-skew``). Release 1.0 read +1.646 to +4.232 ns and
+  +0.460 to +1.687 ns, with 0.749 and 0.183 ns (Core placement guides).
 
 Buses across the die
 ~~~~~~~~~~~~~~~~~~~~

@@ -11,10 +11,11 @@ and the host clock's test-mode mux ``u_clkrst/u_tm_host/u_cell``, which
 forwards ``host_clk`` to ``out_clk``, stood mid-die at (824, 745) um. The
 routed output hop was 1,337 um with 20 repeaters and 51 delay cells.
 
-The placement stage now follows guides (``flow/core/guides.tcl``), and each
-output port's driving chain is set in its pin's row. This record gives the
-runs that decided the guides, the routed core and chip that came of them,
-and the output skew at the pads before and after.
+The placement stage now follows guides (``flow/core/guides.tcl``), each
+output port's driving chain is set in its pin's row, and every output port
+keeps one buffer size through hold repair. This record gives the runs that
+decided the guides, the routed core and chip that came of them, and the
+output skew at the pads before and after.
 
 Figures are at NBINS 36 on the frozen RTL. Placement runs are slow corner,
 5% derate, ideal clocks and wires from the global route estimate; each is a
@@ -143,12 +144,20 @@ Placement runs
      - 2,376
      - 162
    * - ``g_plan5``
-     - as above, output chains set in their pins' rows (committed)
+     - as above, output chains set in their pins' rows (6c3972d)
      - +1.162
      - 10
      - 3,837
      - 2,880
      - 2,256
+     - 40
+   * - ``g_plan6``
+     - as above, output port buffers kept (cc0131e)
+     - +1.162
+     - 10
+     - 3,837
+     - 2,880
+     - 2,258
      - 40
 
 The first and second runs used an earlier form of the guides, with the
@@ -202,76 +211,121 @@ Fixes
   placement put after the register, is set in its pin's row next to the
   scan-out mux: the framer-to-pads hop went from 162 um (``g_plan3_inc``)
   to 40 um.
+- Hold repair had resized each output port buffer to a delay cell and put
+  more after it, so that the last delay cell drove the chip's wire to its
+  pad (see Output skew at the pads). After ``repair_design`` every output
+  port buffer, ``out_clk``'s too, becomes ``OUTPUT_PORT_BUFFER``
+  (``sg13g2_buf_4``) and is kept, with its port net, from later repair.
+  Hold delay then goes in front of it.
 - Kept: all seven guides, sized, released and followed by the incremental
-  pass, and the output alignment. The control ring is not guided: its
+  pass, the output alignment and the kept port buffers. The control ring is not guided: its
   configuration registers feed every unit, and the south-west corner holds
   the sort.
 
 Routed core and chip
 --------------------
 
-``make core-backend THREADS=4 BACKEND_THREADS=4`` on the ``g_plan5``
-placement (commit 6c3972d), then ``signoff run signoff/gunnlod_core.toml
---only slack --out build/so_place/core``; ``make chip-final`` on the new
-core views, then ``signoff run signoff/gunnlod.toml --only slack --out
-build/so_place/chip``. Bus figures are ``make checks-bus-plan`` on the
-routed core with the sign-off run's slow-corner parasitics. Release 1.0
-figures are those of its release run (commit 54f5264).
+Each guided column is ``make core-backend THREADS=4 BACKEND_THREADS=4`` on
+that commit's placement, then ``signoff run signoff/gunnlod_core.toml
+--only slack``; ``make chip-final`` on the new core views, then ``signoff
+run signoff/gunnlod.toml --only slack``. The sign-off folders are
+``build/so_place/core`` and ``chip`` (6c3972d), ``core6`` and ``chip6``
+(cc0131e); clock figures of cc0131e come from ``--only clocks,electrical``
+(``core6_ce``, ``chip6_ce``, both PASS). Bus figures are
+``make checks-bus-plan`` on the routed core with the sign-off run's
+slow-corner parasitics. Release 1.0 figures are those of its release run
+(commit 54f5264).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Item
      - Release 1.0
-     - Guided
+     - Guides (6c3972d)
+     - Port buffers kept (cc0131e)
    * - Core setup, flow extracted, func slow
      - +1.617 ns
      - +1.666 ns
+     - +1.629 ns
    * - Core hold, flow extracted, func fast
      - +0.071 ns
      - +0.075 ns
+     - +0.087 ns
    * - Core sign-off slack, setup / hold
      - +1.648 / +0.074 ns
      - +1.679 / +0.060 ns
+     - +1.634 / +0.073 ns
    * - Chip sign-off slack, setup / hold
      - +1.461 / +0.454 ns
      - +1.644 / +0.232 ns
+     - +2.051 / +0.222 ns
    * - Gcell edges over at global route
      - 2
      - 3
+     - 7
    * - Router violations, antenna violations
+     - 0, 0
      - 0, 0
      - 0, 0
    * - Delay cells (area)
      - 801 (12,445 um2)
      - 538 (8,528 um2)
+     - 519 (8,328 um2)
    * - Repeaters, clock tree cells
      - 10,303, 1,191
      - 10,334, 1,207
+     - 10,431, 1,148
    * - Core design area, routed
      - 1,609,409 um2 (58%)
      - 1,607,464 um2 (58%)
+     - 1,607,207 um2 (58%)
    * - Bus A: length, repeaters, delay cells, slack
      - 7,275 um, 432, 373, +2.999 ns
      - 6,852 um, 433, 378, +2.410 ns
+     - 6,218 um, 416, 364, +2.563 ns
    * - Bus B
      - 3,334 um, 85, 0, +2.426 ns
      - 4,041 um, 62, 0, +2.654 ns
+     - 4,031 um, 63, 0, +2.581 ns
    * - Bus C
      - 4,602 um, 698, 52, +1.964 ns
      - 2,796 um, 676, 52, +1.679 ns
+     - 2,741 um, 697, 52, +1.633 ns
    * - Framer to pads hop
      - 1,337 um, 20, 51, +1.981 ns
      - 155 um, 26, 52, +2.090 ns
+     - 176 um, 40, 52, +2.107 ns
    * - ``host_clk`` pin to the ``u_tm_host`` output, slow, early
      - 0.788 ns
      - 0.535 ns
+     - 0.560 ns
+   * - Core clock skew, port skew (sign-off)
+     - 0.411, 0.222 ns
+     - not run
+     - 0.238, 0.148 ns
+   * - ``host_clk`` mean arrival at its registers, slow
+     - 0.830 ns
+     - not run
+     - 0.652 ns
 
 Bus C's worst slack is the slice buffers' read (SRAMs to capture). It
 follows the slice buffers' clock advance at the tree stage, 0.52 and
-0.56 ns against 0.75 ns in release 1.0. Bus B is longer
-because the sort now stands south-west of the spine's foot.
+0.56 ns at 6c3972d against 0.75 ns in release 1.0. Bus B is longer because
+the sort now stands south-west of the spine's foot.
+
+Flat timing
+~~~~~~~~~~~
+
+``make checks-flat-timing CHECKS_CHIP_OUT=build/so_place/chip6
+CHECKS_CORE_OUT=build/so_place/core6`` passes in every mode and corner.
+Func slow setup is +0.850 ns (release 1.0: +1.346 ns) on the reset
+assertion from ``rst_n`` to ``u_core/u_clkrst/u_rst_core/u_bypass/A1``:
+6.660 ns against the 7.51 ns bound, where release 1.0 took 6.164 ns. The
+core's reset synchroniser now stands at (899, 529) um, against (745, 559)
+um, and the trunk from the south-west pin carries 16 buffers and 6 delay
+cells. Func fast
+hold is +0.073 ns (+0.074 ns).
 
 Output skew at the pads
 -----------------------
@@ -282,51 +336,64 @@ chip at each corner in func mode and gives, for each of ``out_d[11:0]`` and
 both from the same ``host_clk`` edge at its pin, as the setup check reads
 them (late data, early clock) and as the hold check reads them (early data,
 late clock), each with the 5% derate and without the reconvergence credit
-(0.16 ns). Before: the release run's sign-off folders
-(``SKEW_CHIP_OUT``, ``SKEW_CORE_OUT``); after: ``build/so_place``.
+(0.16 ns). The spread is the difference between the most and the least
+skewed pin. Release 1.0 reads the release run's sign-off folders
+(``SKEW_CHIP_OUT``, ``SKEW_CORE_OUT``), the guided columns
+``build/so_place``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.0
-     - Guided
+     - Guides (6c3972d)
+     - Port buffers kept (cc0131e)
    * - Slow, skew range
      - +1.646 to +4.232 ns
      - +1.471 to +4.151 ns
-   * - Slow, spread between pins (late / early)
+     - +1.771 to +3.680 ns
+   * - Slow, spread (late / early)
      - 0.749 / 0.325 ns
      - 0.901 / 0.558 ns
+     - 0.343 / 0.309 ns
    * - Slow, ``out_clk`` at its pad (early / late)
      - 5.512 / 6.203 ns
      - 5.352 / 6.026 ns
+     - 4.973 / 5.568 ns
    * - Fast, skew range
      - +0.460 to +1.687 ns
      - +0.394 to +1.697 ns
-   * - Fast, spread between pins (late / early)
+     - +0.478 to +1.553 ns
+   * - Fast, spread (late / early)
      - 0.183 / 0.107 ns
      - 0.283 / 0.194 ns
+     - 0.125 / 0.128 ns
    * - Fast, ``out_clk`` at its pad (early / late)
      - 2.343 / 2.635 ns
      - 2.270 / 2.554 ns
+     - 2.146 / 2.400 ns
 
-The guides shortened the forwarded clock's path (the mux now stands beside
-the ``out_clk`` pin) and gave every data pin the same driving chain: four
-``sg13g2_dlygate4sd3_1`` after the register, where release 1.0 had one to
-four. They did not narrow the skew window, and the spread between pins grew:
-
+- The guides alone shortened the forwarded clock's path, since the mux now
+  stands beside the ``out_clk`` pin, and gave every data pin the same
+  chain of four ``sg13g2_dlygate4sd3_1`` where release 1.0 had one to four.
+  They did not narrow the window, and the spread grew.
 - Hold repair pads each output to the core's output hold budget (-0.59 ns
-  at the core pin) at both corners. It resized the port buffer to a delay
-  cell and added three more after it: on ``out_d[11]`` at slow 2.78 ns
-  early and 3.03 ns late. The last one drives the chip's wire to the pad
-  and takes 1.08 to 1.26 ns of it.
-- That last stage follows the chip's wire from the core pin to its pad,
-  which is longest for the outer pins (``out_d[0]``, ``out_d[11]``), and
-  ``out_d[0]`` to ``out_d[7]`` pass the scan-out mux while ``out_d[8]`` to
-  ``out_d[11]`` and ``out_frame`` do not. ``out_frame`` is the earliest pin
-  at both corners, before and after; ``out_d[0]`` is the latest but at slow
-  in release 1.0 (``out_d[11]``).
+  at the core pin) at both corners. It had resized the port buffer to a
+  delay cell and added three more after it: on ``out_d[11]`` at slow
+  2.78 ns early and 3.03 ns late. The last one drove the chip's wire to the
+  pad and took 1.08 to 1.26 ns of it, so each pin's delay followed its
+  chip wire, longest at the outer pins.
+- With the port buffers kept at ``sg13g2_buf_4``, the delay cells stand in
+  front of them. The slow window narrowed from 2.586 to 1.909 ns and the
+  fast one from 1.227 to 1.075 ns, and the spread fell to 0.343 ns at slow
+  and 0.128 ns at fast.
+- What spread is left follows the scan-out mux, which ``out_d[0]`` to
+  ``out_d[7]`` pass and ``out_d[8]`` to ``out_d[11]`` and ``out_frame`` do
+  not, and the number of delay cells that hold repair chose for each pin
+  (one on ``out_d[6]``, three on ``out_d[2]``, four on the others).
+- The lower bound of the window is the hold side. At fast it is +0.478 ns
+  against the board's 0 ns hold at the pads.
 
 Check seen to fail
 ------------------
@@ -342,8 +409,9 @@ either, and on a missing path, a check that is not an output delay on
 Not run
 -------
 
-- No whole sign-off ran on the guided layouts; the core and the chip ran
-  ``--only slack``. The clock checks, power, IR drop, DRC and LVS are
-  unjudged on them.
+- No whole sign-off ran on the guided layouts. The core and the chip ran
+  ``--only slack`` and ``--only clocks,electrical``. Power, IR drop, DRC,
+  LVS, the benches and equivalence of the final netlist are unjudged on
+  them.
 - The placement picture (``doc/images/core_place.png``) and the flow
   document's placement tables still show release 1.0.

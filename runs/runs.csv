@@ -29,3 +29,6 @@ place_g_plan3_inc,all guides at 0.5 fill; incremental pass,placement,flow (build
 place_g_plan5,all guides at 0.5 fill; incremental pass; output chains in their pins' rows (6c3972d),placement,flow and make core-timing,1.162,0,-0.736,10,,,1576164,core_place_guides.rst
 core_guides,g_plan5 placement (6c3972d),route,signoff --only slack (build/so_place/core),1.679,0,0.060,3,0,,1607464,core_place_guides.rst
 chip_guides,core_guides views,route,signoff --only slack (build/so_place/chip),1.644,0,0.232,,,,,core_place_guides.rst
+place_g_plan6,g_plan5 and output port buffers kept (cc0131e),placement,flow and make core-timing,1.162,0,-0.736,10,,,1576266,core_place_guides.rst
+core_guides_ports,g_plan6 placement (cc0131e),route,signoff --only slack (build/so_place/core6),1.634,0,0.073,7,0,,1607207,core_place_guides.rst
+chip_guides_ports,core_guides_ports views,route,signoff --only slack (build/so_place/chip6); flat timing PASS every mode,2.051,0,0.222,,,,,core_place_guides.rst
