@@ -57,14 +57,14 @@ set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
 # their halos.
 set band_y0 [expr {$slice_y1 + $guide_halo}]
 set band_y1 [expr {$array_y0 - $guide_halo}]
-set band_centre [expr {($band_y0 + $band_y1) / 2}]
 puts [format "guides: band %.2f to %.2f um, spine %.2f to %.2f um" \
     [expr {double($band_y0) / $dbu}] [expr {double($band_y1) / $dbu}] \
     [expr {double($spine_x0) / $dbu}] [expr {double($spine_x1) / $dbu}]]
 
 # Make a guide: name, box in database units, members
-# A region of the inclusive kind keeps its members inside its box and lets
-# other cells in too, so neighbouring guides may overlap.
+# A region keeps its members inside its box. Global placement also keeps
+# every other cell out of it, whatever the region's kind, so each box is
+# sized to its unit.
 proc make_guide {name box insts} {
     global block dbu
     if {[llength $insts] == 0} {
@@ -212,9 +212,9 @@ proc release_guides {} {
 
 # Set the output stage beside its pins
 # Each port's driving chain (the link register or the host clock's mux,
-# with any buffers and inverters that placement put after it) stands in the row of its
-# own pin, packed west from the place that the stitch gives the scan-out
-# mux. Legalisation then moves them by a few sites at most.
+# with any buffers and inverters that placement put after it) stands in the
+# row of its own pin, packed west from the place that the stitch gives the
+# scan-out mux. Legalisation then moves them by a few sites at most.
 proc driving_chain {bterm} {
     set inst [port_driver $bterm]
     set chain [list $inst]
