@@ -28,7 +28,7 @@ export BUS_DATABASE BUS_SPEF
 
 .PHONY: checks checks-placed checks-flat-timing checks-clock-tree checks-em checks-bus-plan
 
-checks: checks-flat-timing checks-clock-tree checks-em checks-bus-plan
+checks: checks-flat-timing checks-clock-tree checks-em checks-bus-plan checks-output-skew
 
 checks-placed checks-flat-timing checks-clock-tree checks-bus-plan: private THREADS := $(CHECKS_THREADS)
 

@@ -404,7 +404,10 @@ script asked the timer for a value it does not give, and with ``the max
 path to out_d[11] starts at u_core/u_framer/link_data[11]$_DFF_PN0_/Q, not
 at host_clk`` on a path read from its first point. The target fails on
 either, and on a missing path, a check that is not an output delay on
-``out_clk`` or a path not launched by ``host_clk``.
+``out_clk`` or a path not launched by ``host_clk``. Pointed at a chip
+folder that does not exist, it stops with ``flat:
+build/nonexistent/layout/final.v is missing`` and make fails. ``make
+checks`` runs it with the other own checks.
 
 Not run
 -------
