@@ -6,10 +6,10 @@ which arranged the logic band by connectivity. The framer's median stood
 mid-band at (626, 703) um, the scanner in the south-west at (255, 438) um,
 ``u_lrx0`` up the west edge beside the bank array at (87, 1,274) um and the
 histogram along the east edge. Three link registers (``link_data[6]``,
-``[7]`` and ``[11]``) stood at x = 980 to 1,000 um, 650 um from their pins,
-and the host clock's test-mode mux ``u_clkrst/u_tm_host/u_cell``, which
-forwards ``host_clk`` to ``out_clk``, stood mid-die at (824, 745) um. The
-routed output hop was 1,337 um with 20 repeaters and 51 delay cells.
+``[7]`` and ``[11]``) stood at x = 980 to 1,000 um, about 670 um from their
+pins, and the host clock's test-mode mux ``u_clkrst/u_tm_host/u_cell``,
+which forwards ``host_clk`` to ``out_clk``, stood mid-die at (824, 745) um.
+The routed output hop was 1,337 um with 20 repeaters and 51 delay cells.
 
 The placement stage now follows guides (``flow/core/guides.tcl``), each
 output port's driving chain is set in its pin's row, and every output port
@@ -187,8 +187,8 @@ Diagnosis
   merge into the bank channels (``g_ofcs2``: bus A 5,401 um).
 - Placement draws vary the buses by up to a quarter with no guide:
   ``g_none_seed2`` gives bus C 2,230 um and a framer hop of 94 um against
-  2,940 and 784 um. The release's long output hop was a draw; the output
-  group removes it by construction.
+  2,940 and 784 um. The release's long output hop was a draw, which the
+  output group removes by construction.
 - The band (1,660 x 511 um) cannot hold every band unit at the placer's
   0.55 density: 458,000 um2 of link receivers, merge, histogram, sort,
   framer and top-level cells needs 833,000 um2 of its 848,000 um2.
@@ -218,9 +218,9 @@ Fixes
   (``sg13g2_buf_4``) and is kept, with its port net, from later repair.
   Hold delay then goes in front of it.
 - Kept: all seven guides, sized, released and followed by the incremental
-  pass, the output alignment and the kept port buffers. The control ring is not guided: its
-  configuration registers feed every unit, and the south-west corner holds
-  the sort.
+  pass, the output alignment and the kept port buffers. The control ring
+  has no guide, since its configuration registers feed every unit and the
+  south-west corner holds the sort.
 
 Routed core and chip
 --------------------
@@ -244,6 +244,14 @@ slow-corner parasitics. Release 1.0 figures are those of its release run
      - Release 1.0
      - Guides (6c3972d)
      - Port buffers kept (cc0131e)
+   * - Core placed, func slow setup / hold (ideal clocks)
+     - +1.161 / -0.735 ns
+     - +1.162 / -0.736 ns
+     - +1.162 / -0.736 ns
+   * - Core at global route, func slow setup / fast hold
+     - +1.511 / -0.060 ns
+     - +1.355 / -0.003 ns
+     - +1.611 / +0.037 ns
    * - Core setup, flow extracted, func slow
      - +1.617 ns
      - +1.666 ns
