@@ -778,17 +778,16 @@ Logic band
 - The band runs from y = 480.24 to 1011.44 um across the whole core, and
   from 490.24 to 1001.44 um inside the SRAM halos.
 - Global placement follows one guide a unit. Each guide is a region that
-  holds its unit's cells and lets other cells in, sized to hold the unit's
-  cell area at a fill of 0.5 and measured from the SRAMs and the core area
-  by query.
+  holds its unit's cells, sized to hold the unit's cell area at a fill of
+  0.5 and measured from the SRAMs and the core area by query.
 - The band cannot hold every unit at the placement density of 0.55, since
   its units and top-level cells would need 833,000 um2 of its 848,000 um2.
   The sort and the scanner therefore take the corners beside the
   slice-buffer pair.
-- The guides are released after global placement, and an incremental
-  global placement spreads the cells of no guide (slice-buffer logic, bank
-  logic, buffers) from there. A guide kept to legalisation would bar every
-  other cell from its box.
+- While a guide stands, the placer and the legaliser keep every other cell
+  out of its box. The guides are therefore released after global
+  placement, and an incremental global placement spreads the cells of no
+  guide (slice-buffer logic, bank logic, buffers) from there.
 
 .. list-table::
    :header-rows: 1
@@ -855,9 +854,10 @@ Output group
   52 delay cells, against 1,337 um, 20 and 51 in the release run. The
   ``host_clk`` pin reaches the mux in 0.560 ns at slow, against 0.788 ns.
 - Data to ``out_clk`` skew at the chip's pads is +1.771 to +3.680 ns at slow
-  and +0.478 to +1.553 ns at fast, with 0.343 and 0.128 ns between the pins
-  (``make checks-output-skew``). Release 1.0 read +1.646 to +4.232 ns and
-  +0.460 to +1.687 ns, with 0.749 and 0.183 ns (Core placement guides).
+  and +0.478 to +1.553 ns at fast, with at most 0.343 and 0.128 ns between
+  the pins (``make checks-output-skew``). Release 1.0 read +1.646 to
+  +4.232 ns and +0.460 to +1.687 ns, with 0.749 and 0.183 ns (Core
+  placement guides).
 
 Buses across the die
 ~~~~~~~~~~~~~~~~~~~~
