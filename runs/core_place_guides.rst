@@ -162,7 +162,10 @@ Placement runs
 
 The first and second runs used an earlier form of the guides, with the
 histogram and the sort in one box and a control-ring guide; their databases
-were not kept. ``g_none`` reproduces the release 1.0 placement exactly. Where the worst
+were not kept. The runs up to ``g_plan2`` took fixed boxes: 400 um wide at
+the band's ends, 900 um wide under the spine, and the scanner's from the
+south edge to the band's middle. From ``g_plan3`` on every box is sized
+from its unit's cell area, as ``flow/core/guides.tcl`` now does. ``g_none`` reproduces the release 1.0 placement exactly. Where the worst
 setup slack is +1.161 or +1.162 ns it is the slice buffers' read
 (Specification, Physical plan, Read-path budgets). In ``g_ofcs``,
 ``g_ofcsm``, ``g_ofcl`` and the second run it is the recovery path of the
