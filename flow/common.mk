@@ -71,11 +71,15 @@ export PLACE_DENSITY    ?= 0.55
 
 # Placement guides
 # PLACE_GUIDES names the guides that global placement follows (output,
-# links, merge, hist, sort, framer, coinc; flow/core/guides.tcl). The
+# ring, station, links, merge, hist, sort, framer, coinc;
+# flow/core/guides.tcl). The
 # output group is a strip this deep along the east edge, reaching this far
 # past the outer output pins. A unit's guide holds its cells at GUIDE_FILL.
 # Every output port keeps an OUTPUT_PORT_BUFFER through hold repair.
-export PLACE_GUIDES       ?= output links merge hist sort framer coinc
+export PLACE_GUIDES       ?= output ring station links merge hist sort framer coinc
 export OUTPUT_GROUP_DEPTH ?= 40
 export GUIDE_FILL         ?= 0.5
 export OUTPUT_PORT_BUFFER ?= sg13g2_buf_4
+# Each reset synchroniser's branch of rst_n starts at a RESET_SPLIT_BUFFER
+# beside the pin.
+export RESET_SPLIT_BUFFER ?= sg13g2_buf_4

@@ -152,25 +152,107 @@ proc unit_area {patterns} {
 set band_h [expr {$band_y1 - $band_y0}]
 set west_x1 [expr {$slice_x0 - $guide_halo}]
 set east_x0 [expr {$slice_x1 + $guide_halo}]
-set width [expr {round([unit_area {u_lrx0/* u_lrx1/*}] / $band_h)}]
+# The clock and reset unit has no box of its own: each reset synchroniser
+# joins the box of its domain's units, beside that clock's pin and test-mode
+# mux (lk0 and lk1 at the links, host at the framer, core and the ring's
+# test-mode mux in the south-west corner with the south pins, ring in the
+# ring's box).
+set links_units {u_lrx0/* u_lrx1/* u_clkrst/u_rst_lk0/* u_clkrst/u_rst_lk1/*}
+set framer_units {u_framer/* u_clkrst/u_rst_host/*}
+set sort_units {u_sort/* u_clkrst/u_rst_core/* u_clkrst/u_tm_ring/*}
+set width [expr {round([unit_area $links_units] / $band_h)}]
 set links_box [list $core_x0 $band_y0 [expr {$core_x0 + $width}] $band_y1]
 set side [expr {round(sqrt([unit_area {u_merge/*}]))}]
 set merge_box [list [expr {$spine_centre - $side / 2}] [expr {$band_y1 - $side}] [expr {$spine_centre + $side / 2}] $band_y1]
 set width [expr {round([unit_area {u_hist/*}] / $band_h)}]
 set hist_box [list [expr {$spine_centre - $width / 2}] $band_y0 [expr {$spine_centre + $width / 2}] $band_y1]
-set width [expr {round([unit_area {u_framer/*}] / $band_h)}]
+set width [expr {round([unit_area $framer_units] / $band_h)}]
 set framer_box [list [expr {$core_x1 - $width}] $band_y0 $core_x1 $band_y1]
-set height [expr {round([unit_area {u_sort/*}] / ($west_x1 - $core_x0))}]
+set height [expr {round([unit_area $sort_units] / ($west_x1 - $core_x0))}]
 set sort_box [list $core_x0 [expr {max($core_y0, $band_y0 - $height)}] $west_x1 $band_y0]
 set height [expr {round([unit_area {u_coinc/*}] / ($core_x1 - $east_x0))}]
 set coinc_box [list $east_x0 [expr {max($core_y0, $band_y0 - $height)}] $core_x1 $band_y0]
+
+# Guide the control ring's shift path beside the south pins
+# The shift register, the load mux in front of each of its stages, the load
+# and acknowledge logic with their synchronisers, and the ring's reset
+# synchroniser stand at the band's west end, on the sort's box, between the
+# links and the histogram. The configuration registers feed every unit and
+# stay free.
+proc fanin_cells {sinks prefix} {
+    set cells {}
+    foreach inst $sinks {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && ![[$driver getMaster] isSequential]
+                    && [string match $prefix [string map {\\ {}} [$driver getName]]]} {
+                    dict set cells [$driver getName] $driver
+                }
+            }
+        }
+    }
+    return [dict values $cells]
+}
+set ring_regs [guide_insts {u_ring/shift_register*}]
+if {[llength $ring_regs] != 128} {
+    error "guides: found [llength $ring_regs] ring shift register cells, expected 128"
+}
+set ring_insts [concat $ring_regs [fanin_cells $ring_regs {u_ring/_*}] \
+    [guide_insts {u_ring/load_toggle* u_ring/capture_pending* u_ring/clear_pending* u_ring/acknowledge*
+                  u_ring/u_sync_load/* u_ring/u_sync_ack/* u_ring/u_gate_shift/* u_clkrst/u_rst_ring/*}]]
+set ring_area 0.0
+foreach inst $ring_insts {
+    set master [$inst getMaster]
+    set ring_area [expr {$ring_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set ring_x0 [lindex $links_box 2]
+set ring_x1 [lindex $hist_box 0]
+if {$ring_x1 - $ring_x0 < 50 * $dbu} {
+    error "guides: [expr {($ring_x1 - $ring_x0) / $dbu}] um between the links and the histogram, too narrow for the ring"
+}
+set height [expr {round($ring_area / $::env(GUIDE_FILL) / ($ring_x1 - $ring_x0))}]
+set ring_box [list $ring_x0 $band_y0 $ring_x1 [expr {$band_y0 + $height}]]
+
+# Guide the bus B station to the spine's foot
+# The read data register and the two 4:1 read muxes in front of it stand
+# in the spine between the bank columns, at its south end, so that bus B
+# leaves the bank array by the spine and no read bus crosses a bank column.
+set station_regs [guide_insts {u_banks/rd_data*}]
+if {[llength $station_regs] != 49} {
+    error "guides: found [llength $station_regs] bus B station registers, expected 49"
+}
+set station_insts $station_regs
+set front $station_regs
+for {set level 0} {$level < 4} {incr level} {
+    set front [fanin_cells $front {u_banks/_*}]
+    set station_insts [concat $station_insts $front]
+}
+set station_insts [lsort -unique $station_insts]
+set station_area 0.0
+foreach inst $station_insts {
+    set master [$inst getMaster]
+    set station_area [expr {$station_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set station_x0 [expr {$spine_x0 + $guide_halo}]
+set station_x1 [expr {$spine_x1 - $guide_halo}]
+set height [expr {round($station_area / $::env(GUIDE_FILL) / ($station_x1 - $station_x0))}]
+set station_box [list $station_x0 $band_y1 $station_x1 [expr {$band_y1 + $height}]]
+
+# The ring and the station come first, so that their members are theirs
+# and not a wider unit's.
 set guides [list \
-    links  $links_box  {u_lrx0/* u_lrx1/*} \
-    merge  $merge_box  {u_merge/*} \
-    hist   $hist_box   {u_hist/*} \
-    sort   $sort_box   {u_sort/*} \
-    framer $framer_box {u_framer/*} \
-    coinc  $coinc_box  {u_coinc/*} \
+    ring    $ring_box    $ring_insts \
+    station $station_box $station_insts \
+    links   $links_box   $links_units \
+    merge   $merge_box   {u_merge/*} \
+    hist    $hist_box    {u_hist/*} \
+    sort    $sort_box    $sort_units \
+    framer  $framer_box  $framer_units \
+    coinc   $coinc_box   {u_coinc/*} \
 ]
 set guide_names output
 foreach {name box patterns} $guides {
@@ -186,7 +268,12 @@ foreach {name box patterns} $guides {
         continue
     }
     set insts {}
-    foreach inst [guide_insts $patterns] {
+    if {$name in {ring station}} {
+        set members $patterns
+    } else {
+        set members [guide_insts $patterns]
+    }
+    foreach inst $members {
         if {![dict exists $grouped [$inst getName]] && ![[$inst getMaster] isBlock]} {
             lappend insts $inst
             dict set grouped [$inst getName] 1
@@ -286,4 +373,112 @@ proc keep_output_drivers {} {
         [$bterm getNet] setDoNotTouch 1
     }
     puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER)"
+}
+
+# Split the reset trunk at its pin
+# In shift and capture rst_n reaches every flip-flop's clear through the
+# bypass muxes, and hold repair at the fast corner puts delay in front of
+# each removal check. On one trunk that delay stands in front of every
+# synchroniser and takes the neediest branch's delay from the assertion
+# bound (7.51 ns) of all. Before global placement the port net gets one
+# buffer a synchroniser, which serves as that branch's input buffer; the
+# port net and the split buffers are kept from repair, so that hold delay
+# stands only on the branch whose removal check needs it.
+proc split_reset_trunk {} {
+    global block
+    set master [[ord::get_db] findMaster $::env(RESET_SPLIT_BUFFER)]
+    if {$master eq "NULL"} {
+        error "guides: no cell $::env(RESET_SPLIT_BUFFER)"
+    }
+    set port_net [[$block findBTerm rst_n] getNet]
+    # Synthesis fans rst_n out through buffers and inverter pairs; each of
+    # its loads behind them is a synchroniser's pin, taken in true polarity.
+    set branches {}
+    set tree {}
+    set front [list $port_net 0]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach {net parity} $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                set name [string map {\\ {}} [$inst getName]]
+                if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+                    lappend tree $inst
+                    set out {}
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set out [$other getNet]
+                        }
+                    }
+                    lappend next $out [expr {$kind eq "inv" ? 1 - $parity : $parity}]
+                } elseif {[regexp {^u_clkrst/(u_rst_[a-z0-9]+)/} $name -> sync] && $parity == 0} {
+                    dict lappend branches $sync $iterm
+                } else {
+                    error "guides: rst_n reaches $name/[[$iterm getMTerm] getName] in polarity $parity, outside the reset synchronisers"
+                }
+            }
+        }
+        set front $next
+    }
+    if {[dict size $branches] != 5} {
+        error "guides: rst_n feeds [dict size $branches] synchronisers, expected 5"
+    }
+    # The split buffers take the place of that tree.
+    foreach inst $tree {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    puts "guides: rst_n tree of [llength $tree] buffers and inverters from synthesis removed"
+    set splits {}
+    dict for {sync iterms} $branches {
+        set inst [odb::dbInst_create $block $master "rst_split_$sync"]
+        set net [odb::dbNet_create $block "rst_n_$sync"]
+        [$inst findITerm A] connect $port_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$inst findITerm X] connect $net
+        $inst setDoNotTouch 1
+        lappend splits $inst
+    }
+    $port_net setDoNotTouch 1
+    puts "guides: rst_n split at its pin into [llength $splits] branches, kept from repair"
+    return $splits
+}
+
+# Set the split buffers beside the rst_n pin
+# Global placement draws each split buffer towards its synchroniser; the
+# port net, which is kept from repair, stays short only if they stand in
+# the row of the pin.
+proc place_reset_split {splits} {
+    global block dbu core_y0
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_w [$site getWidth]
+    set box [[$block findBTerm rst_n] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set total 0
+    foreach inst $splits {
+        incr total [[$inst getMaster] getWidth]
+    }
+    set x [expr {($x - $total / 2) / $site_w * $site_w}]
+    foreach inst $splits {
+        $inst setLocation $x $core_y0
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    puts [format "guides: rst_n split buffers set in the pin's row at x %.1f um" [expr {double([$box xMin]) / $dbu}]]
 }

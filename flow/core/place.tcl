@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Guide the output stage and the units
 source flow/core/guides.tcl
+set reset_splits [split_reset_trunk]
 
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -25,8 +26,9 @@ release_guides
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: incremental placement done"
 
-# Set the output stage beside its pins
+# Set the output stage beside its pins, and the reset split beside its pin
 align_output_stage
+place_reset_split $reset_splits
 
 # Stitch the scan chains
 source flow/core/scan_stitch.tcl
