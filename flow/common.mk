@@ -71,12 +71,12 @@ export PLACE_DENSITY    ?= 0.55
 
 # Placement guides
 # PLACE_GUIDES names the guides that global placement follows (output,
-# ring, station, mux_a, mux_b, links, merge, hist, sort, framer, coinc;
+# ring, station, links, merge, hist, sort, framer, coinc;
 # flow/core/guides.tcl). The
 # output group is a strip this deep along the east edge, reaching this far
 # past the outer output pins. A unit's guide holds its cells at GUIDE_FILL.
 # Every output port keeps an OUTPUT_PORT_BUFFER through hold repair.
-export PLACE_GUIDES       ?= output ring station mux_a mux_b links merge hist sort framer coinc
+export PLACE_GUIDES       ?= output ring station links merge hist sort framer coinc
 export OUTPUT_GROUP_DEPTH ?= 40
 export GUIDE_FILL         ?= 0.5
 export OUTPUT_PORT_BUFFER ?= sg13g2_buf_4

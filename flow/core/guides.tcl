@@ -217,102 +217,36 @@ if {$ring_x1 - $ring_x0 < 50 * $dbu} {
 set height [expr {round($ring_area / $::env(GUIDE_FILL) / ($ring_x1 - $ring_x0))}]
 set ring_box [list $ring_x0 $band_y0 $ring_x1 [expr {$band_y0 + $height}]]
 
-# Guide the bus B station and its read muxes to the spine
-# Each channel's 4:1 read mux stands in the spine beside the gap where its
-# banks' capture registers face each other, and the 2:1 mux and the read
-# data register at the spine's foot, so that bus B leaves the bank array by
-# the spine and no read bus crosses a bank column. A mux cell belongs to a
-# channel when every capture register behind it is that channel's.
+# Guide the bus B station to the spine's foot
+# The read data register and the two 4:1 read muxes in front of it stand
+# in the spine between the bank columns, at its south end, so that bus B
+# leaves the bank array by the spine and no read bus crosses a bank column.
 set station_regs [guide_insts {u_banks/rd_data*}]
 if {[llength $station_regs] != 49} {
     error "guides: found [llength $station_regs] bus B station registers, expected 49"
 }
-set station_logic {}
+set station_insts $station_regs
 set front $station_regs
 for {set level 0} {$level < 4} {incr level} {
     set front [fanin_cells $front {u_banks/_*}]
-    foreach inst $front {
-        dict set station_logic [$inst getName] $inst
-    }
+    set station_insts [concat $station_insts $front]
 }
-proc capture_banks {inst logic memo_name} {
-    upvar 1 $memo_name memo
-    set key [$inst getName]
-    if {[dict exists $memo $key]} {
-        return [dict get $memo $key]
-    }
-    set banks {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach other [[$iterm getNet] getITerms] {
-            if {![$other isOutputSignal]} {
-                continue
-            }
-            set driver [$other getInst]
-            set name [string map {\\ {}} [$driver getName]]
-            if {[regexp {^u_banks/bank_regs\[([0-9])\]\.capture} $name -> bank]} {
-                lappend banks $bank
-            } elseif {[dict exists $logic [$driver getName]]} {
-                set banks [concat $banks [capture_banks $driver $logic memo]]
-            }
-        }
-    }
-    set banks [lsort -unique $banks]
-    dict set memo $key $banks
-    return $banks
-}
-set memo {}
-set mux_a {}
-set mux_b {}
-set station_insts $station_regs
-foreach inst [dict values $station_logic] {
-    set banks [capture_banks $inst $station_logic memo]
-    if {[llength $banks] > 0 && [lindex $banks end] <= 3} {
-        lappend mux_a $inst
-    } elseif {[llength $banks] > 0 && [lindex $banks 0] >= 4} {
-        lappend mux_b $inst
-    } else {
-        lappend station_insts $inst
-    }
-}
-if {[llength $mux_a] < 48 || [llength $mux_b] < 48} {
-    error "guides: read muxes of [llength $mux_a] and [llength $mux_b] cells, expected 48 or more each"
-}
-proc insts_area {insts} {
-    set area 0.0
-    foreach inst $insts {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-    return $area
-}
-# The gap between a channel's lower and upper banks in the west column
-proc channel_gap {lower upper} {
-    set lower_box [[lindex [guide_insts [list u_banks/u_bank$lower/u_mem]] 0] getBBox]
-    set upper_box [[lindex [guide_insts [list u_banks/u_bank$upper/u_mem]] 0] getBBox]
-    return [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]
+set station_insts [lsort -unique $station_insts]
+set station_area 0.0
+foreach inst $station_insts {
+    set master [$inst getMaster]
+    set station_area [expr {$station_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set station_x0 [expr {$spine_x0 + $guide_halo}]
 set station_x1 [expr {$spine_x1 - $guide_halo}]
-set station_w [expr {$station_x1 - $station_x0}]
-set height [expr {round([insts_area $station_insts] / $::env(GUIDE_FILL) / $station_w)}]
+set height [expr {round($station_area / $::env(GUIDE_FILL) / ($station_x1 - $station_x0))}]
 set station_box [list $station_x0 $band_y1 $station_x1 [expr {$band_y1 + $height}]]
-set height [expr {round([insts_area $mux_b] / $::env(GUIDE_FILL) / $station_w)}]
-set gap [channel_gap 6 4]
-set mux_b_box [list $station_x0 [expr {max([lindex $station_box 3], $gap - $height / 2)}] $station_x1 [expr {max([lindex $station_box 3], $gap - $height / 2) + $height}]]
-set height [expr {round([insts_area $mux_a] / $::env(GUIDE_FILL) / $station_w)}]
-set gap [channel_gap 2 0]
-set mux_a_box [list $station_x0 [expr {$gap - $height / 2}] $station_x1 [expr {$gap - $height / 2 + $height}]]
 
-# The ring, the station and the read muxes come first, so that their
-# members are theirs and not a wider unit's.
+# The ring and the station come first, so that their members are theirs
+# and not a wider unit's.
 set guides [list \
     ring    $ring_box    $ring_insts \
     station $station_box $station_insts \
-    mux_a   $mux_a_box   $mux_a \
-    mux_b   $mux_b_box   $mux_b \
     links   $links_box   $links_units \
     merge   $merge_box   {u_merge/*} \
     hist    $hist_box    {u_hist/*} \
@@ -334,7 +268,7 @@ foreach {name box patterns} $guides {
         continue
     }
     set insts {}
-    if {$name in {ring station mux_a mux_b}} {
+    if {$name in {ring station}} {
         set members $patterns
     } else {
         set members [guide_insts $patterns]
