@@ -221,9 +221,10 @@ Fixes
   (``sg13g2_buf_4``) and is kept, with its port net, from later repair.
   Hold delay then goes in front of it.
 - Kept: all seven guides, sized, released and followed by the incremental
-  pass, the output alignment and the kept port buffers. The control ring
-  has no guide, since its configuration registers feed every unit and the
-  south-west corner holds the sort.
+  pass, the output alignment and the kept port buffers. The control
+  ring's shift path and the bus B station have guides of their own from
+  d67d468 (Reset trunk, control ring and bus B station); the ring's
+  configuration registers, which feed every unit, stay free.
 
 Routed core and chip
 --------------------
@@ -405,6 +406,242 @@ skewed pin. Release 1.0 reads the release run's sign-off folders
   (one on ``out_d[6]``, three on ``out_d[2]``, four on the others).
 - The lower bound of the window is the hold side. At fast it is +0.478 ns
   against the board's 0 ns hold at the pads.
+
+Reset trunk, control ring and bus B station
+-------------------------------------------
+
+Runs on commit d67d468 against the guided layout of 5c5a694 (cc0131e
+core, ``build/so_place/core6`` and ``chip6``). Placement ``p2_a``:
+``make core-place THREADS=4``, kept in ``build/runs_place/p2_a``. Routed:
+``make core-backend THREADS=4 BACKEND_THREADS=4``, ``make chip-gds
+THREADS=4``, ``signoff run ... --only slack`` into ``build/so_x/core`` and
+``build/so_x/chip``, then ``make checks-flat-timing`` and ``make
+checks-output-skew`` on those folders.
+
+Causes
+~~~~~~
+
+- Synthesis fans ``rst_n`` out through two inverter pairs, one to the
+  bypass muxes and one to the ten synchroniser stages; the port buffer
+  and repair then made one trunk to all five synchronisers.
+- In shift and capture ``rst_n`` meets each stage's removal check against
+  ``core_clk`` through its domain's test-mode mux. Hold repair at the fast
+  corner put delay where it served every check at once, ahead of the
+  trunk's first split: five delay cells, 2.817 ns at slow, sized to the
+  ring's stages (+0.352 ns left). Each synchroniser's assertion bound
+  (7.51 ns) carried that delay.
+- The ring had no guide, so timing-driven placement spread its shift
+  register over the band and the bank rows.
+- The bus B station and read muxes had no guide and stood on the sort's
+  side of the spine.
+
+Fixes
+~~~~~
+
+- ``split_reset_trunk`` (``flow/core/guides.tcl``), before global
+  placement: the synthesis tree of ``rst_n`` (4 buffers and inverters) is
+  removed, the port net drives one ``RESET_SPLIT_BUFFER``
+  (``sg13g2_buf_4``) a synchroniser, and each split buffer drives its
+  synchroniser's two stages and bypass mux. The port net and the five
+  split buffers are kept from repair, so hold delay stands only on the
+  branch whose removal check needs it.
+- ``place_reset_split``: after the incremental pass the five split
+  buffers stand in the row of the ``rst_n`` pin, at x 97.9 to 113.3 um.
+- Clock and reset unit: each reset synchroniser joins its domain's box
+  (``u_rst_lk0`` and ``u_rst_lk1`` the links, ``u_rst_host`` the framer,
+  ``u_rst_core`` and ``u_tm_ring`` the sort's south-west corner,
+  ``u_rst_ring`` the ring).
+- ``ring`` guide: 268 cells (128 shift register stages, their load muxes,
+  load and acknowledge logic, their synchronisers, ``u_rst_ring``) in
+  (372, 490) to (529, 620) um, between the links and the histogram on the
+  sort's box. The configuration registers stay free.
+- ``station`` guide: the 49 station registers and the read muxes in front
+  of them (366 cells) in (798, 1001) to (878, 1163) um, the spine's foot
+  inside the macro halos.
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Figure
+     - Release 1.0 (``g_none``)
+     - Guided (``g_plan6``)
+     - ``p2_a``
+   * - WNS at placement, func slow
+     - +1.161 ns
+     - +1.162 ns
+     - +1.161 ns
+   * - Gcell edges over at placement
+     - 1
+     - 10
+     - 10
+   * - ``shift_register[0]`` to ``ring_in``
+     - 868 um
+     - 1,902 um
+     - 905 um
+   * - ``shift_register[127]`` to ``ring_out``
+     - 642 um
+     - 1,674 um
+     - 596 um
+   * - ``u_ring`` cells north of the band (y over 1,001 um)
+     - \-
+     - 87
+     - 0
+   * - Ring shift register extent
+     - \-
+     - x 378 to 1,438, y 650 to 1,198 um
+     - x 333 to 697, y 510 to 779 um
+   * - ``u_tm_ring``
+     - (228, 8) um
+     - (225, 529) um
+     - (177, 8) um
+   * - Station registers, x range (median)
+     - 771 to 1,040 um (848 um)
+     - 338 to 789 um (483 um)
+     - 729 to 870 um (808 um)
+   * - Station registers between x 788 and 888 um
+     - \-
+     - \-
+     - 35 of 49
+
+- The 10 edges over of ``p2_a`` are the same vertical edges over B4 as in
+  ``g_plan6`` (x 496.8 to 604.8 um, y 1,209.6 to 1,252.8 um). Their nets
+  are B2's capture bits to the read mux in the spine
+  (``bank_regs[2].capture[25]``, ``[28]``), scan links from B2's capture
+  to B4's write registers, ``u_sort/read_index[0]`` into the bank logic,
+  and ``bank_read[0]``.
+- Run ``p2_b`` (commit bf5a8d9) gave each channel's 4:1 mux its own box in
+  the spine beside its banks' capture gap (48 and 52 cells). Placement
+  still had 10 edges over, now over B5 (x 1,058 um, y 1,210 to 1,267 um),
+  all on write data and bank control nets, none a read bus; the routed
+  flow's global route had 1 edge over, but hold repair took 631 delay
+  cells (357 in ``u_banks``). Those boxes were withdrawn (e2ca066).
+
+Routed core and chip
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Guided (cc0131e)
+     - Split reset (d67d468)
+   * - Core sign-off slack, setup / hold
+     - +1.634 / +0.073 ns
+     - +1.721 / +0.060 ns
+   * - Chip sign-off slack, setup / hold
+     - +2.051 / +0.222 ns
+     - +1.625 / +0.370 ns
+   * - Flat timing, func slow setup (worst)
+     - +0.850 ns (``rst_n`` to ``u_rst_core/u_bypass/A1``)
+     - +1.636 ns (``lk1_d[1]`` to ``u_lrx1/beat_d[1]``)
+   * - Flat timing, fast hold (worst)
+     - +0.073 ns
+     - +0.059 ns
+   * - Flat, capture fast, hold into the core
+     - +0.126 ns (``ring_in`` to ``shift_register[0]``)
+     - +0.232 ns (``lk0_d[0]`` to ``u_lrx0/beat_d[0]``)
+   * - Gcell edges over at global route
+     - 7
+     - 7
+   * - Router violations
+     - 0
+     - 0
+   * - Delay cells
+     - 519
+     - 466
+   * - Delay cells ending at ``u_clkrst``
+     - 5 (plus 4 shared with ``u_lrx0``)
+     - 20 (plus 4 shared with ``u_lrx0``)
+   * - Delay cells ending at ``u_ring``
+     - 24 (plus 6 shared)
+     - 70 (plus 6 shared)
+   * - Bus B, SRAMs to capture
+     - 267 um, 17 repeaters, +2.581 ns
+     - 1,072 um, 52 repeaters, +2.397 ns
+   * - Bus B, capture to read data
+     - 1,794 um, 15 repeaters, +4.068 ns
+     - 1,271 um, 0 repeaters, +5.054 ns
+   * - Bus B, read data to sort
+     - 1,969 um, 31 repeaters, +3.516 ns
+     - 2,161 um, 60 repeaters, +2.984 ns
+
+Reset assertion, func slow, flat (slack against 7.51 ns from the chip pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Synchroniser
+     - Release 1.0, ``u_bypass/A1``
+     - Guided, ``u_bypass/A1``
+     - Split, ``u_bypass/A1``
+     - Split, worst stage ``RESET_B``
+   * - ``u_rst_core``
+     - +1.345 ns
+     - +0.850 ns
+     - +4.647 ns
+     - +3.332 ns
+   * - ``u_rst_host``
+     - +2.399 ns
+     - +0.998 ns
+     - +3.258 ns
+     - +3.699 ns
+   * - ``u_rst_lk0``
+     - +2.775 ns or more
+     - +1.014 ns
+     - +3.108 ns
+     - +3.644 ns
+   * - ``u_rst_lk1``
+     - \-
+     - +1.297 ns
+     - +3.276 ns
+     - +3.721 ns
+   * - ``u_rst_ring``
+     - \-
+     - +1.728 ns
+     - +6.249 ns
+     - +4.199 ns
+
+- Removal of the ten synchroniser stages, capture and shift, fast:
+  +0.278 ns (``u_rst_host/stage1``) to +0.491 ns (guided: +0.352 to
+  +1.325 ns). Flat timing passes in every mode and corner.
+- The core's slow view checks ``rst_n`` at 2.815 ns against ``host_clk``,
+  2.514 ns against ``lk0_clk``, 2.453 ns against ``lk1_clk``, 1.983 ns
+  against ``core_clk`` and 1.754 ns against ``ring_clk`` (guided: 4.926,
+  4.700, 4.266, 4.109 and 1.748 ns). The chip's share of the 8.51 ns bound
+  is 5.70 ns.
+- The reset per-pin slacks come from a timer query on the flat layouts of
+  ``build/so_x`` and ``build/so_place`` (func slow max and capture fast
+  min to each synchroniser pin), with the sessions that
+  ``make checks-flat-timing`` opens.
+
+Output skew at the pads, ``build/so_x``:
+
+- Slow: skew +1.783 to +3.650 ns, spread 0.379 ns late, 0.311 ns early
+  (cc0131e: 0.343 / 0.309 ns).
+- Fast: skew +0.482 to +1.540 ns, spread 0.150 ns late, 0.123 ns early
+  (cc0131e: 0.125 / 0.128 ns).
+- The spread follows hold repair's delay on each output pin:
+  ``out_d[6]``, ``out_d[3]`` and ``out_frame`` stand 0.2 to 0.3 ns under
+  ``out_d[0]`` to ``out_d[2]`` at slow.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- ``split_reset_trunk`` stopped the placement stage with ``guides: rst_n
+  trunk feeds rebuffer3249, outside the reset synchronisers`` when it ran
+  after timing-driven placement, and with ``guides: rst_n feeds
+  u_clkrst/_07_, outside the reset synchronisers`` before it followed the
+  synthesis tree. It stops on any ``rst_n`` load outside the five
+  synchronisers, on a load in inverted polarity and on a count other
+  than five.
+- The ring and station guides stop on a shift register of other than 128
+  stages or a station of other than 49 registers.
 
 Check seen to fail
 ------------------

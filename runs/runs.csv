@@ -32,3 +32,7 @@ chip_guides,core_guides views,route,signoff --only slack (build/so_place/chip),1
 place_g_plan6,g_plan5 and output port buffers kept (cc0131e),placement,flow and make core-timing,1.162,0,-0.736,10,,,1576266,core_place_guides.rst
 core_guides_ports,g_plan6 placement (cc0131e),route,signoff --only slack (build/so_place/core6),1.634,0,0.073,7,0,,1607207,core_place_guides.rst
 chip_guides_ports,core_guides_ports views,route,signoff --only slack (build/so_place/chip6); flat timing PASS every mode,2.051,0,0.222,,,,,core_place_guides.rst
+place_p2_a,g_plan6 with ring and station guides and the rst_n split (d67d468),placement,flow (build/runs_place/p2_a),1.161,0,,10,,,,core_place_guides.rst
+core_split_reset,place_p2_a placement (d67d468),route,signoff --only slack (build/so_x/core),1.721,0,0.060,7,0,,,core_place_guides.rst
+chip_split_reset,core_split_reset views,route,signoff --only slack (build/so_x/chip); flat timing PASS every mode,1.625,0,0.370,,,,,core_place_guides.rst
+core_read_mux_boxes,place_p2_b placement (bf5a8d9; withdrawn),route,flow (global route gate; build/exp),1.647,,,1,,,,core_place_guides.rst
