@@ -7,13 +7,20 @@ BACKEND_THREADS := 8
 # Clock tree
 # The kit's fanout limit of 8 binds the clock tree's leaves. SRAM clocks
 # run SRAM_CLOCK_ADVANCE ahead of their channel registers (specification,
-# Physical plan, Read-path budgets).
+# Physical plan, Read-path budgets); the clock tree stage stops when one
+# lies outside SRAM_CLOCK_TOLERANCE of it.
 export CTS_CLUSTER_SIZE        := 8
 export CTS_MAX_SKEW            := 0.15
 export SRAM_CLOCK_ADVANCE      := 0.6
 export SRAM_CLOCK_TOLERANCE    := 0.1
+# Each channel's SRAMs share one branch: a chain of branch buffers from a
+# tree net to the channel, a repeater every SRAM_CLOCK_REPEATER_SPACING um,
+# and one buffer beside each SRAM clock pin, sized from the list.
+export SRAM_CLOCK_CHANNEL      := 90
+export SRAM_CLOCK_REPEATER_SPACING := 400
+export SRAM_CLOCK_BRANCH_BUFFER := sg13g2_buf_16
 export SRAM_CLOCK_BUFFER       := sg13g2_buf_4
-export SRAM_CLOCK_BUFFER_DELAY := 0.12
+export SRAM_CLOCK_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The kit's fanout limit: a tree net takes no SRAM clock buffer beyond it.
 export SRAM_CLOCK_MAX_FANOUT   := 8
 

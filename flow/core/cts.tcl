@@ -20,22 +20,30 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Find each SRAM's clock pin and channel registers
-# The launching registers of the SRAM's inputs set its target: it is clocked
-# SRAM_CLOCK_ADVANCE ahead of their mean arrival, so that their hold into
-# DIN and ADDR needs fewer delay cells and DOUT capture gains the same.
+# SRAM clock settings
+# Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean arrival of the
+# registers that launch its inputs, so that their hold into DIN and ADDR
+# needs fewer delay cells and DOUT capture gains the same.
 set advance $::env(SRAM_CLOCK_ADVANCE)
-set sram_pins {}
-foreach sram [get_cells * -filter "is_memory==1"] {
-    set clock_pin ""
-    foreach pin [get_pins -of_objects $sram -filter "is_clock==1"] {
-        if {[llength [get_property $pin clocks]]} {
-            set clock_pin $pin
-        }
+set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+set max_fanout $::env(SRAM_CLOCK_MAX_FANOUT)
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set channel_width [expr {round($::env(SRAM_CLOCK_CHANNEL) * $dbu)}]
+set spacing [expr {round($::env(SRAM_CLOCK_REPEATER_SPACING) * $dbu)}]
+set branch_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BRANCH_BUFFER)]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set buffer_sizes {}
+foreach name $::env(SRAM_CLOCK_BUFFER_SIZES) {
+    lappend buffer_sizes [[ord::get_db] findMaster $name]
+}
+foreach master [concat [list $branch_master $buffer_master] $buffer_sizes] {
+    if {$master eq "NULL" || $master eq ""} {
+        error "cts: an SRAM clock buffer setting names no cell of the kit"
     }
-    if {$clock_pin eq ""} {
-        error "cts: [get_full_name $sram] has no clocked pin"
-    }
+}
+
+# Mean launch arrival of an SRAM's inputs
+proc launch_mean {sram} {
     set inputs [get_pins -of_objects $sram -filter "direction==input && is_clock==0"]
     set sum 0.0
     set count 0
@@ -48,25 +56,49 @@ foreach sram [get_cells * -filter "is_memory==1"] {
     if {$count == 0} {
         error "cts: [get_full_name $sram] has no launching register"
     }
-    set channel [expr {$sum / $count}]
-    lappend sram_pins [list $clock_pin [expr {$channel - $advance}] $channel $count]
+    return [list [expr {$sum / $count}] $count]
 }
 
-# Hang each SRAM clock on an earlier branch
-# The SRAM leaves its leaf net, and a buffer beside its clock pin takes the
-# deepest net of the same branch whose arrival, with the buffer's own delay,
-# still meets the target.
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
-set max_fanout $::env(SRAM_CLOCK_MAX_FANOUT)
-set index 0
-set placed_pins {}
-foreach entry $sram_pins {
-    lassign $entry clock_pin target channel count
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set leaf [$iterm getNet]
+# Place of a cell just outside a macro edge
+# The edge is the one of the macro's outline, as placed and oriented, that
+# lies nearest the pin's centre. The cell stands beyond the halo, where the
+# rows begin, facing the pin.
+proc outside_point {inst iterm master} {
+    global halo
+    set box [$inst getBBox]
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set gaps [list [list west [expr {$px - [$box xMin]}]] [list east [expr {[$box xMax] - $px}]] \
+                  [list south [expr {$py - [$box yMin]}]] [list north [expr {[$box yMax] - $py}]]]
+    set edge [lindex [lsort -integer -index 1 $gaps] 0 0]
+    switch $edge {
+        west  { return [list $edge [expr {[$box xMin] - $halo - $width}] [expr {$py - $height / 2}]] }
+        east  { return [list $edge [expr {[$box xMax] + $halo}] [expr {$py - $height / 2}]] }
+        south { return [list $edge [expr {$px - $width / 2}] [expr {[$box yMin] - $halo - $height}]] }
+        north { return [list $edge [expr {$px - $width / 2}] [expr {[$box yMax] + $halo}]] }
+    }
+}
 
-    # Walk up the branch
+# Find each SRAM's clock pin, branch and channel registers
+set srams {}
+foreach sram [get_cells * -filter "is_memory==1"] {
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $sram -filter "is_clock==1"] {
+        if {[llength [get_property $pin clocks]]} {
+            set clock_pin $pin
+        }
+    }
+    if {$clock_pin eq ""} {
+        error "cts: [get_full_name $sram] has no clocked pin"
+    }
+    lassign [launch_mean $sram] channel count
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set inst [sta::sta_to_db_inst $sram]
+
+    # Walk up the branch, leaf first
     set branch {}
     set net [get_nets -of_objects $clock_pin]
     while {1} {
@@ -78,118 +110,320 @@ foreach entry $sram_pins {
         if {![get_property $cell is_buffer]} {
             break
         }
-        set input [get_pins -of_objects $cell -filter "direction==input"]
-        set net [get_nets -of_objects $input]
-        lappend branch [list $net [get_property $input arrival_max_rise]]
+        lappend branch [list [get_full_name $net] [get_property $driver arrival_max_rise]]
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
     }
+    lassign [outside_point $inst $iterm $buffer_master] edge x y
+    set axis [expr {$edge in {south north} ? "y" : "x"}]
+    lappend srams [dict create name [get_full_name $sram] pin [get_full_name $clock_pin] channel $channel \
+                       count $count branch $branch edge $edge axis $axis x $x y $y]
+}
 
-    # Take the deepest net that is early enough
-    # A net takes a buffer only while its loads stay within the kit's
-    # fanout limit.
-    set source ""
-    foreach step $branch {
-        lassign $step net arrival
-        if {[llength [[sta::sta_to_db_net $net] getITerms]] > $max_fanout} {
-            continue
-        }
-        if {$arrival + $buffer_delay <= $target} {
-            set source $net
-            set source_arrival $arrival
-            break
-        }
-    }
-    if {$source eq ""} {
-        foreach step [lreverse $branch] {
-            if {[llength [[sta::sta_to_db_net [lindex $step 0]] getITerms]] <= $max_fanout} {
-                lassign $step source source_arrival
-                break
+# Group the SRAMs by channel
+# Pins on parallel edges whose outside points lie within one channel width
+# across face the same channel and share its branch.
+set groups {}
+foreach sram $srams {
+    set joined -1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        foreach other [lindex $groups $g] {
+            set across [expr {[dict get $sram axis] eq "y" ? \
+                abs([dict get $sram y] - [dict get $other y]) : abs([dict get $sram x] - [dict get $other x])}]
+            if {[dict get $sram axis] eq [dict get $other axis] && $across <= $channel_width} {
+                set joined $g
             }
         }
     }
-    if {$source eq ""} {
-        error "cts: no net of [get_full_name $clock_pin]'s branch has room for its buffer"
+    if {$joined < 0} {
+        lappend groups [list $sram]
+    } else {
+        lset groups $joined [concat [lindex $groups $joined] [list $sram]]
     }
-
-    # Move the pin onto a buffer from that net
-    set name "sram_clock_$index"
-    $iterm disconnect
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set buffer_net [odb::dbNet_create $block "${name}_net"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect [sta::sta_to_db_net $source]
-    [$buffer findITerm X] connect $buffer_net
-    $iterm connect $buffer_net
-    set pin_box [$iterm getBBox]
-    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$buffer_master getHeight]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s from %s (%.3f ns), channel %.3f ns over %d registers, target %.3f ns" \
-        [get_full_name $clock_pin] [get_full_name $source] $source_arrival $channel $count $target]
-
-    # Remove the emptied leaf buffers
-    while {[llength [$leaf getITerms]] == 1} {
-        set driver_inst [[lindex [$leaf getITerms] 0] getInst]
-        set upper [[$driver_inst findITerm A] getNet]
-        puts "cts: removed [$driver_inst getName], its only load moved"
-        odb::dbInst_destroy $driver_inst
-        odb::dbNet_destroy $leaf
-        set leaf $upper
-    }
-    lappend placed_pins [list $clock_pin $target $channel $count $branch $source]
-    incr index
 }
-set sram_pins $placed_pins
+
+# Hang each SRAM on a buffer of its own beside its pin
+# The SRAM leaves its leaf net, and the leaf buffers that this empties go.
+set created {}
+set index 0
+for {set g 0} {$g < [llength $groups]} {incr g} {
+    set channel_net [odb::dbNet_create $block "sram_channel_${g}_net"]
+    $channel_net setSigType CLOCK
+    set members {}
+    foreach sram [lindex $groups $g] {
+        set iterm [sta::sta_to_db_pin [get_pins [dict get $sram pin]]]
+        set leaf [$iterm getNet]
+        set name "sram_clock_$index"
+        $iterm disconnect
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer_net [odb::dbNet_create $block "${name}_net"]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $channel_net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm connect $buffer_net
+        $buffer setLocation [dict get $sram x] [dict get $sram y]
+        $buffer setPlacementStatus PLACED
+        lappend created $name
+        while {[llength [$leaf getITerms]] == 1} {
+            set driver_inst [[lindex [$leaf getITerms] 0] getInst]
+            set upper [[$driver_inst findITerm A] getNet]
+            puts "cts: removed [$driver_inst getName], its only load moved"
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $leaf
+            set leaf $upper
+        }
+        dict set sram buffer $name
+        lappend members $sram
+        incr index
+    }
+    lset groups $g $members
+}
+
+# Measure a channel's SRAMs
+# Each gives its advance over the registers that launch its inputs, measured
+# afresh, and its distance from the target.
+proc measure {members} {
+    global advance
+    set rows {}
+    set worst 0.0
+    foreach sram $members {
+        set arrival [get_property [get_pins [dict get $sram pin]] arrival_max_rise]
+        lassign [launch_mean [get_cells [dict get $sram name]]] channel count
+        set ahead [expr {$channel - $arrival}]
+        lappend rows [list [dict get $sram pin] $arrival $channel $count $ahead]
+        set worst [expr {max($worst, abs($ahead - $advance))}]
+    }
+    return [list $worst $rows]
+}
+
+# Feed a channel from a tree net
+# A chain of branch buffers runs from beside the tree net's driver to the
+# channel's centre, one every SRAM_CLOCK_REPEATER_SPACING, so that the tree
+# net takes one short load and the chain's wire no more than the spacing.
+proc feed_length {tap_net cx cy} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $tap_net] -filter "direction==output"]]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
+    return [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $dx $dy]
+}
+proc build_feed {g tap_net cx cy repeaters} {
+    global block branch_master
+    lassign [feed_length $tap_net $cx $cy] length dx dy
+    set names {}
+    set input [sta::sta_to_db_net [get_nets $tap_net]]
+    for {set k 0} {$k <= $repeaters} {incr k} {
+        # Along the x leg first, then the y leg
+        set along [expr {$repeaters == 0 ? 0.0 : double($k) / $repeaters * $length}]
+        set leg [expr {abs($cx - $dx)}]
+        if {$along <= $leg} {
+            set x [expr {round($dx + ($cx > $dx ? 1 : -1) * $along)}]
+            set y $dy
+        } else {
+            set x $cx
+            set y [expr {round($dy + ($cy > $dy ? 1 : -1) * ($along - $leg))}]
+        }
+        set name "sram_branch_${g}_$k"
+        set buffer [odb::dbInst_create $block $branch_master $name]
+        [$buffer findITerm A] connect $input
+        if {$k == $repeaters} {
+            set output [$block findNet "sram_channel_${g}_net"]
+        } else {
+            set output [odb::dbNet_create $block "${name}_net"]
+            $output setSigType CLOCK
+        }
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend names $name
+        set input $output
+    }
+    return $names
+}
+proc remove_feed {names} {
+    global block
+    foreach name $names {
+        set inst [$block findInst $name]
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {![string match sram_channel_* [$output getName]]} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# Take each channel's feed from the net that lands it nearest its target
+# Every tree net above all of the channel's SRAMs that has room under the
+# kit's fanout limit is tried, deepest first, with one repeater every
+# SRAM_CLOCK_REPEATER_SPACING and with one fewer, one and two more, each
+# measured at the placement estimate. Of the feeds within half the
+# tolerance, the one with the fewest buffers is kept; failing that, the
+# nearest.
+proc choose_feed {g members} {
+    global max_fanout spacing tolerance advance
+    set cx 0
+    set cy 0
+    foreach sram $members {
+        set cx [expr {$cx + [dict get $sram x]}]
+        set cy [expr {$cy + [dict get $sram y]}]
+    }
+    set cx [expr {$cx / [llength $members]}]
+    set cy [expr {$cy / [llength $members]}]
+    set common {}
+    foreach step [dict get [lindex $members 0] branch] {
+        lassign $step net arrival
+        set shared 1
+        foreach sram [lrange $members 1 end] {
+            if {[lsearch -index 0 [dict get $sram branch] $net] < 0} {
+                set shared 0
+            }
+        }
+        if {$shared && [llength [get_nets -quiet $net]]} {
+            lappend common $net
+        }
+    }
+    set trials {}
+    foreach net $common {
+        if {[llength [[sta::sta_to_db_net [get_nets $net]] getITerms]] > $max_fanout} {
+            continue
+        }
+        set nominal [expr {int([lindex [feed_length $net $cx $cy] 0] / $spacing)}]
+        foreach repeaters [lsort -integer -unique [list [expr {max(0, $nominal - 1)}] $nominal \
+                                                         [expr {$nominal + 1}] [expr {$nominal + 2}]]] {
+            set names [build_feed $g $net $cx $cy $repeaters]
+            estimate_parasitics -placement
+            lassign [measure $members] worst rows
+            set low 1e9
+            set high -1e9
+            foreach row $rows {
+                set low [expr {min($low, [lindex $row 4])}]
+                set high [expr {max($high, [lindex $row 4])}]
+            }
+            puts [format "cts: channel %d (%d SRAMs) from %s through %d buffers: %.3f to %.3f ns ahead" \
+                $g [llength $members] $net [llength $names] $low $high]
+            lappend trials [list $worst [llength $names] $net $repeaters]
+            remove_feed $names
+        }
+    }
+    if {![llength $trials]} {
+        error "cts: no tree net above channel $g has room for its feed"
+    }
+    set close {}
+    foreach trial $trials {
+        if {[lindex $trial 0] <= $tolerance / 2.0} {
+            lappend close $trial
+        }
+    }
+    if {[llength $close]} {
+        set best [lindex [lsort -integer -index 1 [lsort -real -index 0 $close]] 0]
+    } else {
+        set best [lindex [lsort -real -index 0 $trials] 0]
+    }
+    lassign $best worst count net repeaters
+    return [list $g $net [build_feed $g $net $cx $cy $repeaters]]
+}
+set feeds {}
+for {set g 0} {$g < [llength $groups]} {incr g} {
+    lappend feeds [choose_feed $g [lindex $groups $g]]
+}
 global_connect
 
 # Legalise the new buffers
 detailed_placement
 estimate_parasitics -placement
 
-# Move a late SRAM clock one net up
-# The first choice counts the buffer's delay alone; where the wire to a far
-# branch makes the SRAM late by more than the tolerance, its buffer takes
-# the next net up with the delay now measured.
-set tolerance $::env(SRAM_CLOCK_TOLERANCE)
-set moved 0
-foreach entry $sram_pins {
-    lassign $entry clock_pin target channel count branch source
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {$arrival <= $target + $tolerance} {
+# Choose again where legalisation or a later channel moved a channel
+# The other channels' feeds stay as they are.
+for {set g 0} {$g < [llength $groups]} {incr g} {
+    lassign [measure [lindex $groups $g]] worst rows
+    if {$worst <= $tolerance} {
         continue
     }
-    set net_index [lsearch -index 0 $branch $source]
-    if {$net_index + 1 >= [llength $branch]} {
-        continue
-    }
-    lassign [lindex $branch $net_index] source source_arrival
-    lassign [lindex $branch [expr {$net_index + 1}]] upper upper_arrival
-    if {[llength [[sta::sta_to_db_net $upper] getITerms]] > $max_fanout} {
-        puts [format "cts: %s late by %.3f ns, left on %s: %s is full" [get_full_name $clock_pin] \
-            [expr {$arrival - $target}] [get_full_name $source] [get_full_name $upper]]
-        continue
-    }
-    set buffer_input [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms]
-    foreach candidate $buffer_input {
-        if {[$candidate isOutputSignal]} {
-            set buffer_pin [[$candidate getInst] findITerm A]
-        }
-    }
-    $buffer_pin disconnect
-    $buffer_pin connect [sta::sta_to_db_net $upper]
-    puts [format "cts: %s late by %.3f ns, moved from %s to %s (%.3f ns)" [get_full_name $clock_pin] \
-        [expr {$arrival - $target}] [get_full_name $source] [get_full_name $upper] $upper_arrival]
-    incr moved
-}
-if {$moved} {
+    set feed [lsearch -inline -index 0 $feeds $g]
+    puts [format "cts: channel %d is %.3f ns from its target once legal, its feed is chosen again" $g $worst]
+    remove_feed [lindex $feed 2]
+    lset feeds [lsearch -index 0 $feeds $g] [choose_feed $g [lindex $groups $g]]
+    detailed_placement
     estimate_parasitics -placement
 }
-
-# Report the SRAM clocks
-foreach entry $sram_pins {
-    lassign $entry clock_pin target channel count
-    set arrival [get_property $clock_pin arrival_max_rise]
-    puts [format "cts: %s at %.3f ns, %.3f ns ahead of its channel" \
-        [get_full_name $clock_pin] $arrival [expr {$channel - $arrival}]]
+# Size each SRAM's own buffer
+# The buffer size that brings its SRAM nearest the target is kept; the
+# channel's other SRAMs are measured with it.
+for {set g 0} {$g < [llength $groups]} {incr g} {
+    set members [lindex $groups $g]
+    foreach sram $members {
+        set inst [$block findInst [dict get $sram buffer]]
+        set choice ""
+        foreach master $buffer_sizes {
+            $inst swapMaster $master
+            estimate_parasitics -placement
+            lassign [measure $members] worst rows
+            set ahead [lindex [lsearch -inline -index 0 $rows [dict get $sram pin]] 4]
+            set miss [expr {abs($ahead - $advance)}]
+            if {$choice eq "" || $miss < [lindex $choice 0]} {
+                set choice [list $miss $master]
+            }
+        }
+        $inst swapMaster [lindex $choice 1]
+    }
 }
+detailed_placement
+estimate_parasitics -placement
+
+set created {}
+foreach sram [concat {*}$groups] {
+    lappend created [dict get $sram buffer]
+}
+foreach feed $feeds {
+    set created [concat $created [lindex $feed 2]]
+}
+
+# Keep the new buffers outside every macro
+# Each SRAM clock and branch buffer must lie clear of every macro's outline.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach name $created {
+    set box [[$block findInst $name] getBBox]
+    foreach macro $macros {
+        set outline [$macro getBBox]
+        if {[$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin] &&
+            [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
+            error "cts: $name lies inside [$macro getName]"
+        }
+    }
+}
+puts "cts: [llength $created] SRAM clock buffers, each outside every macro"
+
+# Check the SRAM clocks
+# The stage stops when an SRAM is clocked outside the window.
+proc check_sram_clocks {stage} {
+    global groups feeds advance tolerance
+    set misses 0
+    set low 1e9
+    set high -1e9
+    foreach feed $feeds {
+        lassign $feed g tap names
+        lassign [measure [lindex $groups $g]] worst rows
+        foreach row $rows {
+            lassign $row pin arrival channel count ahead
+            set low [expr {min($low, $ahead)}]
+            set high [expr {max($high, $ahead)}]
+            set verdict ok
+            if {abs($ahead - $advance) > $tolerance + 1e-9} {
+                set verdict outside
+                incr misses
+            }
+            puts [format "cts: %s %s at %.3f ns, %.3f ns ahead of its channel (%.3f ns over %d registers), channel %d from %s, %s" \
+                $stage $pin $arrival $ahead $channel $count $g $tap $verdict]
+        }
+    }
+    puts [format "cts: %s SRAM clock advance %.3f to %.3f ns, window %.3f +/- %.3f ns" $stage $low $high $advance $tolerance]
+    if {$misses} {
+        error "cts: $misses SRAM clocks outside the window of $advance +/- $tolerance ns"
+    }
+}
+check_sram_clocks placed
 report_clock_latency -scenes func_slow -digits 3 > $reports/cts_latency.rpt
 report_scenes "cts: tree"
 
@@ -209,6 +443,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_scenes "cts: legal"
+check_sram_clocks legal
 
 # Check the scan enable tree
 # scan_en reaches every scan flop and clock gate through buffers and
