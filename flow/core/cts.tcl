@@ -23,9 +23,15 @@ estimate_parasitics -placement
 # SRAM clock settings
 # Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean arrival of the
 # registers that launch its inputs, so that their hold into DIN and ADDR
-# needs fewer delay cells and DOUT capture gains the same.
+# needs fewer delay cells and DOUT capture gains the same. The stage aims
+# at SRAM_CLOCK_AIM on the global routes, whose advances read below the
+# extracted ones, and stops outside the window.
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+set aim $::env(SRAM_CLOCK_AIM)
+if {abs($aim - $advance) >= $tolerance} {
+    error "cts: the aim of $aim ns lies outside the window of $advance +/- $tolerance ns"
+}
 set max_fanout $::env(SRAM_CLOCK_MAX_FANOUT)
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set channel_width [expr {round($::env(SRAM_CLOCK_CHANNEL) * $dbu)}]
@@ -57,6 +63,15 @@ proc launch_mean {sram} {
         error "cts: [get_full_name $sram] has no launching register"
     }
     return [list [expr {$sum / $count}] $count]
+}
+
+# Wires of the SRAM clocks
+# SRAM clocks are judged on the global routes, whose delays follow the
+# extracted layout closer than the placement estimate, which reads long
+# trunk wires slow. The route stage routes afresh.
+proc sram_parasitics {} {
+    global_route
+    estimate_parasitics -global_routing
 }
 
 # Place of a cell just outside a macro edge
@@ -180,9 +195,9 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 
 # Measure a channel's SRAMs
 # Each gives its advance over the registers that launch its inputs, measured
-# afresh, and its distance from the target.
+# afresh, and its distance from the aim.
 proc measure {members} {
-    global advance
+    global aim
     set rows {}
     set worst 0.0
     foreach sram $members {
@@ -190,7 +205,7 @@ proc measure {members} {
         lassign [launch_mean [get_cells [dict get $sram name]]] channel count
         set ahead [expr {$channel - $arrival}]
         lappend rows [list [dict get $sram pin] $arrival $channel $count $ahead]
-        set worst [expr {max($worst, abs($ahead - $advance))}]
+        set worst [expr {max($worst, abs($ahead - $aim))}]
     }
     return [list $worst $rows]
 }
@@ -252,12 +267,13 @@ proc remove_feed {names} {
 # Take each channel's feed from the net that lands it nearest its target
 # Every tree net above all of the channel's SRAMs that has room under the
 # kit's fanout limit is tried, deepest first, with one repeater every
-# SRAM_CLOCK_REPEATER_SPACING and with one fewer, one and two more, each
-# measured at the placement estimate. Of the feeds within half the
-# tolerance, the one with the fewest buffers is kept; failing that, the
-# nearest.
+# SRAM_CLOCK_REPEATER_SPACING and with up to two fewer and two more, each
+# measured on the global routes. Of the feeds that keep every SRAM
+# of the channel inside the window, the one whose SRAM furthest from the
+# aim lies nearest it is kept; of feeds within 10 ps of that, the one with
+# the fewest buffers.
 proc choose_feed {g members} {
-    global max_fanout spacing tolerance advance
+    global max_fanout spacing tolerance advance aim
     set cx 0
     set cy 0
     foreach sram $members {
@@ -285,10 +301,13 @@ proc choose_feed {g members} {
             continue
         }
         set nominal [expr {int([lindex [feed_length $net $cx $cy] 0] / $spacing)}]
-        foreach repeaters [lsort -integer -unique [list [expr {max(0, $nominal - 1)}] $nominal \
-                                                         [expr {$nominal + 1}] [expr {$nominal + 2}]]] {
+        set counts {}
+        for {set repeaters [expr {max(0, $nominal - 2)}]} {$repeaters <= $nominal + 2} {incr repeaters} {
+            lappend counts $repeaters
+        }
+        foreach repeaters $counts {
             set names [build_feed $g $net $cx $cy $repeaters]
-            estimate_parasitics -placement
+            sram_parasitics
             lassign [measure $members] worst rows
             set low 1e9
             set high -1e9
@@ -298,24 +317,31 @@ proc choose_feed {g members} {
             }
             puts [format "cts: channel %d (%d SRAMs) from %s through %d buffers: %.3f to %.3f ns ahead" \
                 $g [llength $members] $net [llength $names] $low $high]
-            lappend trials [list $worst [llength $names] $net $repeaters]
+            set inside [expr {$low >= $advance - $tolerance && $high <= $advance + $tolerance}]
+            lappend trials [list $worst [llength $names] $net $repeaters $inside]
             remove_feed $names
         }
     }
     if {![llength $trials]} {
         error "cts: no tree net above channel $g has room for its feed"
     }
+    set inside {}
+    foreach trial $trials {
+        if {[lindex $trial 4]} {
+            lappend inside $trial
+        }
+    }
+    if {[llength $inside]} {
+        set trials $inside
+    }
+    set nearest [lindex [lsort -real -index 0 $trials] 0 0]
     set close {}
     foreach trial $trials {
-        if {[lindex $trial 0] <= $tolerance / 2.0} {
+        if {[lindex $trial 0] <= $nearest + 0.010} {
             lappend close $trial
         }
     }
-    if {[llength $close]} {
-        set best [lindex [lsort -integer -index 1 [lsort -real -index 0 $close]] 0]
-    } else {
-        set best [lindex [lsort -real -index 0 $trials] 0]
-    }
+    set best [lindex [lsort -integer -index 1 [lsort -real -index 0 $close]] 0]
     lassign $best worst count net repeaters
     return [list $g $net [build_feed $g $net $cx $cy $repeaters]]
 }
@@ -327,24 +353,30 @@ global_connect
 
 # Legalise the new buffers
 detailed_placement
-estimate_parasitics -placement
+sram_parasitics
 
 # Choose again where legalisation or a later channel moved a channel
 # The other channels' feeds stay as they are.
 for {set g 0} {$g < [llength $groups]} {incr g} {
     lassign [measure [lindex $groups $g]] worst rows
-    if {$worst <= $tolerance} {
+    set outside 0
+    foreach row $rows {
+        if {abs([lindex $row 4] - $advance) > $tolerance} {
+            incr outside
+        }
+    }
+    if {$outside == 0} {
         continue
     }
     set feed [lsearch -inline -index 0 $feeds $g]
-    puts [format "cts: channel %d is %.3f ns from its target once legal, its feed is chosen again" $g $worst]
+    puts [format "cts: channel %d has %d SRAMs outside the window once legal, its feed is chosen again" $g $outside]
     remove_feed [lindex $feed 2]
     lset feeds [lsearch -index 0 $feeds $g] [choose_feed $g [lindex $groups $g]]
     detailed_placement
-    estimate_parasitics -placement
+    sram_parasitics
 }
 # Size each SRAM's own buffer
-# The buffer size that brings its SRAM nearest the target is kept; the
+# The buffer size that brings its SRAM nearest the aim is kept; the
 # channel's other SRAMs are measured with it.
 for {set g 0} {$g < [llength $groups]} {incr g} {
     set members [lindex $groups $g]
@@ -353,10 +385,10 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
         set choice ""
         foreach master $buffer_sizes {
             $inst swapMaster $master
-            estimate_parasitics -placement
+            sram_parasitics
             lassign [measure $members] worst rows
             set ahead [lindex [lsearch -inline -index 0 $rows [dict get $sram pin]] 4]
-            set miss [expr {abs($ahead - $advance)}]
+            set miss [expr {abs($ahead - $aim)}]
             if {$choice eq "" || $miss < [lindex $choice 0]} {
                 set choice [list $miss $master]
             }
@@ -365,7 +397,7 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
     }
 }
 detailed_placement
-estimate_parasitics -placement
+sram_parasitics
 
 set created {}
 foreach sram [concat {*}$groups] {
@@ -424,6 +456,7 @@ proc check_sram_clocks {stage} {
     }
 }
 check_sram_clocks placed
+estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 3 > $reports/cts_latency.rpt
 report_scenes "cts: tree"
 
@@ -443,7 +476,9 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_scenes "cts: legal"
+sram_parasitics
 check_sram_clocks legal
+estimate_parasitics -placement
 
 # Check the scan enable tree
 # scan_en reaches every scan flop and clock gate through buffers and
