@@ -14,7 +14,7 @@ export CTS_MAX_SKEW            := 0.15
 export SRAM_CLOCK_ADVANCE      := 0.6
 export SRAM_CLOCK_TOLERANCE    := 0.1
 # The stage judges the SRAM clocks on global routes, where an advance reads
-# 0.035 to 0.08 ns below sign-off's extraction: it aims below the window's
+# up to 0.11 ns below sign-off's extraction: it aims below the window's
 # centre.
 export SRAM_CLOCK_AIM          := 0.55
 # Each channel's SRAMs share one branch: a chain of branch buffers from a

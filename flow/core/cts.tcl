@@ -97,6 +97,51 @@ proc outside_point {inst iterm master} {
     }
 }
 
+# Macro outlines, widened by the halo where no row stands
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# Move a cell's place off every widened macro outline
+# A place on a macro goes to the nearest side of its outline.
+proc clear_of_macros {x y width height} {
+    global macros
+    foreach macro $macros {
+        lassign $macro name x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+            set moves [list [list [expr {$x0 - $width - $x}] 0] [list [expr {$x1 - $x}] 0] \
+                           [list 0 [expr {$y0 - $height - $y}]] [list 0 [expr {$y1 - $y}]]]
+            set best [lindex [lsort -integer -command {apply {{a b} {
+                expr {abs([lindex $a 0]) + abs([lindex $a 1]) - abs([lindex $b 0]) - abs([lindex $b 1])}}}} $moves] 0]
+            set x [expr {$x + [lindex $best 0]}]
+            set y [expr {$y + [lindex $best 1]}]
+        }
+    }
+    return [list $x $y]
+}
+
+# Check that cells lie clear of every macro's outline
+proc check_clear {names stage} {
+    global block macros
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        foreach macro $macros {
+            lassign $macro macro_name
+            set outline [[$block findInst $macro_name] getBBox]
+            if {[$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin] &&
+                [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
+                error "cts: $name lies inside $macro_name $stage"
+            }
+        }
+    }
+    puts "cts: [llength $names] SRAM clock buffers $stage, each outside every macro"
+}
+
 # Find each SRAM's clock pin, branch and channel registers
 set srams {}
 foreach sram [get_cells * -filter "is_memory==1"] {
@@ -235,6 +280,7 @@ proc build_feed {g tap_net cx cy repeaters} {
             set x $cx
             set y [expr {round($dy + ($cy > $dy ? 1 : -1) * ($along - $leg))}]
         }
+        lassign [clear_of_macros $x $y [$branch_master getWidth] [$branch_master getHeight]] x y
         set name "sram_branch_${g}_$k"
         set buffer [odb::dbInst_create $block $branch_master $name]
         [$buffer findITerm A] connect $input
@@ -352,6 +398,19 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 global_connect
 
 # Legalise the new buffers
+# Each is checked clear of the macros where the stage puts it, before the
+# legaliser moves it, and its move is reported.
+set created {}
+foreach sram [concat {*}$groups] {
+    lappend created [dict get $sram buffer]
+}
+foreach feed $feeds {
+    set created [concat $created [lindex $feed 2]]
+}
+check_clear $created "as placed"
+foreach name $created {
+    set intended($name) [[$block findInst $name] getLocation]
+}
 detailed_placement
 sram_parasitics
 
@@ -371,10 +430,16 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
     set feed [lsearch -inline -index 0 $feeds $g]
     puts [format "cts: channel %d has %d SRAMs outside the window once legal, its feed is chosen again" $g $outside]
     remove_feed [lindex $feed 2]
-    lset feeds [lsearch -index 0 $feeds $g] [choose_feed $g [lindex $groups $g]]
+    set feed [choose_feed $g [lindex $groups $g]]
+    lset feeds [lsearch -index 0 $feeds $g] $feed
+    check_clear [lindex $feed 2] "as placed"
+    foreach name [lindex $feed 2] {
+        set intended($name) [[$block findInst $name] getLocation]
+    }
     detailed_placement
     sram_parasitics
 }
+
 # Size each SRAM's own buffer
 # The buffer size that brings its SRAM nearest the aim is kept; the
 # channel's other SRAMs are measured with it.
@@ -399,6 +464,9 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 detailed_placement
 sram_parasitics
 
+# Keep the new buffers outside every macro
+# Each SRAM clock and branch buffer must lie clear of every macro's outline
+# once legal; the legaliser's largest move is reported.
 set created {}
 foreach sram [concat {*}$groups] {
     lappend created [dict get $sram buffer]
@@ -406,26 +474,16 @@ foreach sram [concat {*}$groups] {
 foreach feed $feeds {
     set created [concat $created [lindex $feed 2]]
 }
-
-# Keep the new buffers outside every macro
-# Each SRAM clock and branch buffer must lie clear of every macro's outline.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
+check_clear $created legal
+set largest 0
 foreach name $created {
-    set box [[$block findInst $name] getBBox]
-    foreach macro $macros {
-        set outline [$macro getBBox]
-        if {[$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin] &&
-            [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
-            error "cts: $name lies inside [$macro getName]"
-        }
+    if {[info exists intended($name)]} {
+        lassign $intended($name) x0 y0
+        lassign [[$block findInst $name] getLocation] x1 y1
+        set largest [expr {max($largest, abs($x1 - $x0) + abs($y1 - $y0))}]
     }
 }
-puts "cts: [llength $created] SRAM clock buffers, each outside every macro"
+puts [format "cts: the legaliser moved an SRAM clock buffer %.2f um at most" [expr {double($largest) / $dbu}]]
 
 # Check the SRAM clocks
 # The stage stops when an SRAM is clocked outside the window.
