@@ -13,3 +13,9 @@ core_5,NBINS 36 tester 0 to 10 ns; scan entries 40 ns,whole sign-off but record,
 chip_3,core_5 views,layout and timing sign-off; DRC alone,signoff --only (ff47d23); flat timing PASS every mode,1.485,0,0.459,0,0,0,,flat_timing.rst
 release_core,NBINS 36 release 1.0,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.648,0,0.074,2,0,0,1609409,release_1.0.rst
 release_chip,release_core views,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.461,0,0.454,0,0,0,,release_1.0.rst
+core_sram_1,NBINS 36 release placement; SRAM channel feeds on the placement estimate; fewest buffers near 0.6 ns,route; slack and electrical,signoff --only slack and electrical (ac76894),1.688,0,0.056,1,0,,1608950,core_sram_clocks.rst
+core_sram_2,NBINS 36 release placement; feeds nearest 0.6 ns on the placement estimate,route; slack and electrical,signoff --only slack and electrical (working copy after ac76894),1.621,0,0.056,5,0,,1609925,core_sram_clocks.rst
+core_sram_3,NBINS 36 release placement; feeds nearest 0.66 ns on the placement estimate,route; slack and electrical,signoff --only slack and electrical (working copy after ac76894),1.710,0,0.060,2,0,,1610110,core_sram_clocks.rst
+core_sram_4,NBINS 36 release placement; feeds on global routes kept for repair (rejected),route,flow extracted (working copy after ac76894),1.669,0,0.088,1,0,,1619287,core_sram_clocks.rst
+core_sram_5,NBINS 36 release placement; feeds nearest 0.55 ns on global routes,route; slack and electrical,signoff --only slack and electrical (5735153),1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
+core_sram_6,NBINS 36 release placement; core_sram_5 with outline checks (final DEF equal to core_sram_5's),final and GDS; clocks and power,signoff --only clocks and power (39ed284); slack from core_sram_5,1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
