@@ -22,7 +22,7 @@ Runs
 - Flow figures: the clock tree and route logs of each run; core arrivals
   on the route stage's own extraction (``RCX_RULES``).
 - Run time: ``make core-backend`` took 8 min 7 s on 4 threads with other
-  jobs on the machine (run 5); the feed trials, 71 global routes at 1 to
+  jobs on the machine (run 5); the feed trials, 85 global routes at 1 to
   3 s each, are most of the clock tree stage.
 
 Before
