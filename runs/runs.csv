@@ -36,3 +36,9 @@ place_p2_a,g_plan6 with ring and station guides and the rst_n split (d67d468),pl
 core_split_reset,place_p2_a placement (d67d468),route,signoff --only slack (build/so_x/core),1.721,0,0.060,7,0,,,core_place_guides.rst
 chip_split_reset,core_split_reset views,route,signoff --only slack (build/so_x/chip); flat timing PASS every mode,1.625,0,0.370,,,,,core_place_guides.rst
 core_read_mux_boxes,place_p2_b placement (bf5a8d9; withdrawn),route,flow (global route gate; build/exp),1.647,,,1,,,,core_place_guides.rst
+core_sram_1,NBINS 36 release placement; SRAM channel feeds on the placement estimate; fewest buffers near 0.6 ns,route; slack and electrical,signoff --only slack and electrical (ac76894),1.688,0,0.056,1,0,,1608950,core_sram_clocks.rst
+core_sram_2,NBINS 36 release placement; feeds nearest 0.6 ns on the placement estimate,route; slack and electrical,signoff --only slack and electrical (working copy after ac76894),1.621,0,0.056,5,0,,1609925,core_sram_clocks.rst
+core_sram_3,NBINS 36 release placement; feeds nearest 0.66 ns on the placement estimate,route; slack and electrical,signoff --only slack and electrical (working copy after ac76894),1.710,0,0.060,2,0,,1610110,core_sram_clocks.rst
+core_sram_4,NBINS 36 release placement; feeds on global routes kept for repair (rejected),route,flow extracted (working copy after ac76894),1.669,0,0.088,1,0,,1619287,core_sram_clocks.rst
+core_sram_5,NBINS 36 release placement; feeds nearest 0.55 ns on global routes,route; slack and electrical,signoff --only slack and electrical (5735153),1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
+core_sram_6,NBINS 36 release placement; core_sram_5 with outline checks (final DEF equal to core_sram_5's),final and GDS; clocks and power,signoff --only clocks and power (39ed284); slack from core_sram_5,1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
