@@ -78,7 +78,7 @@ $(CORE)/scan.odb: $(CORE)/stamp/scan
 	$(call run_layout,flow/core/scan_swap.tcl,scan)
 
 # Placement, scan stitch and congestion estimate
-$(CORE)/stamp/place: $(CORE)/scan.odb flow/core/place.tcl flow/core/scan_stitch.tcl flow/core/open.tcl $(COMMON) $(KIT_VIEWS) FORCE
+$(CORE)/stamp/place: $(CORE)/scan.odb flow/core/place.tcl flow/core/scan_stitch.tcl flow/core/spares.tcl flow/core/open.tcl $(COMMON) $(KIT_VIEWS) FORCE
 	$(call stamp,,$(settings))
 
 $(CORE)/place.odb: $(CORE)/stamp/place

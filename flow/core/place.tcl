@@ -17,6 +17,7 @@ puts "place: global placement done"
 
 # Stitch the scan chains
 source flow/core/scan_stitch.tcl
+source flow/core/spares.tcl
 
 # Read the constraints again
 # Their scan exceptions find the lockup latches that the stitch has just added.
