@@ -1,9 +1,11 @@
 # Spare cells
 
 # Sourced by the placement stage after the scan stitch, so no spare joins a
-# chain. Each unit gets a cluster for each 2,000 of its cells, spread along
-# its longer side; detailed placement legalises them with the rest.
+# chain. Each cluster is placed on a cell of its unit; detailed placement
+# legalises them with the rest.
 set spare_cells_per_cluster 2000
+set spare_cells_min 500
+set spare_reach 400
 set spare_mix {
     sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
     sg13g2_xnor2_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 2
@@ -81,23 +83,86 @@ proc spare_tie {cluster level iterm} {
     set ties($key) [list $net [expr {$count + 1}] $index]
 }
 
+# Group a unit's cells round k centres
+# Seeds are taken farthest first from the median cell, then each centre
+# moves to its group's median for a few rounds (k-medians, Manhattan).
+proc spare_median {cells} {
+    set middle [expr {[llength $cells] / 2}]
+    return [list [lindex [lsort -integer [lmap cell $cells {lindex $cell 1}]] $middle] \
+                 [lindex [lsort -integer [lmap cell $cells {lindex $cell 2}]] $middle]]
+}
+proc spare_groups {cells k} {
+    set centres [list [spare_median $cells]]
+    while {[llength $centres] < $k} {
+        set farthest ""
+        set far -1
+        foreach cell $cells {
+            lassign $cell inst x y
+            set near ""
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$near eq "" || $distance < $near} {
+                    set near $distance
+                }
+            }
+            if {$near > $far} {
+                set far $near
+                set farthest [list $x $y]
+            }
+        }
+        lappend centres $farthest
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        array unset members
+        set reach 0
+        foreach cell $cells {
+            lassign $cell inst x y
+            set near ""
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$near eq "" || $distance < $near} {
+                    set near $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            lappend members($nearest) $cell
+            set reach [expr {max($reach, $near)}]
+        }
+        set groups {}
+        foreach index [lsort -integer [array names members]] {
+            lappend groups $members($index)
+        }
+        set centres [lmap group $groups {spare_median $group}]
+    }
+    return [list $groups $reach]
+}
+
 # Place the clusters
+# A unit takes a cluster for each 2,000 of its cells, and more while one of
+# its cells lies over 400 um from the nearest, up to one for each 500 cells.
 set spare_insts {}
 set spare_clusters {}
 dict for {unit cells} $units {
     set count [llength $cells]
     set clusters [expr {max(1, round(double($count) / $spare_cells_per_cluster))}]
-
-    # Cut the unit along its longer side into runs of equal cell count
-    set xs [lsort -integer [lmap cell $cells {lindex $cell 1}]]
-    set ys [lsort -integer [lmap cell $cells {lindex $cell 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set cells [lsort -integer -index $axis $cells]
+    set most [expr {max($clusters, int(ceil(double($count) / $spare_cells_min)))}]
+    while {1} {
+        lassign [spare_groups $cells $clusters] runs reach
+        if {$reach <= $spare_reach * $dbu || $clusters >= $most} {
+            break
+        }
+        incr clusters
+    }
+    puts [format "spares: %s, %d cells, %d clusters, reach %.0f um" $unit $count [llength $runs] \
+        [expr {double($reach) / $dbu}]]
     set unit_name [regsub {^u_} $unit ""]
-    for {set index 0} {$index < $clusters} {incr index} {
-        set first [expr {$index * $count / $clusters}]
-        set last [expr {($index + 1) * $count / $clusters - 1}]
-        set run [lrange $cells $first $last]
+    set index -1
+    foreach run $runs {
+        incr index
 
         # Take the run's cell nearest its median point
         set middle_x [lindex [lsort -integer [lmap cell $run {lindex $cell 1}]] [expr {[llength $run] / 2}]]
