@@ -122,6 +122,12 @@ include flow/bench.mk
 core-integration-tables:
 	tclsh scripts/integration_views.tcl $(VIEW_DIR) doc/integration_views.rst
 
+# Spare cell table from the routed core
+.PHONY: core-spare-table
+core-spare-table: export SPARE_TABLE = doc/integration_spares.rst
+core-spare-table:
+	$(call run_layout,scripts/spare_table.tcl,spare_table)
+
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.
