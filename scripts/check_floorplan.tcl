@@ -182,9 +182,40 @@ verdict [expr {$top_supply == 0}] "no core wire on TopMetal2 ($top_supply)"
 # front of its output port. Every flop must be a scan flop on one chain.
 set flops {}
 set plain 0
+
+# Spare flops stand outside the chains
+# A spare (spare_*) counts as such only while D, SCD and SCE sit on tie
+# cells and Q drives nothing; a spare that an ECO has used must be chained.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {D SCD SCE} {
+        if {![tied [$inst findITerm $pin]]} {
+            return 0
+        }
+    }
+    set q [[$inst findITerm Q] getNet]
+    return [expr {$q eq "NULL" || [llength [$q getITerms]] + [llength [$q getBTerms]] == 1}]
+}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm SCD] ne "NULL"} {
+    if {[$master findMTerm SCD] ne "NULL" && [spare_flop $inst]} {
+        incr spare_flops
+    } elseif {[$master findMTerm SCD] ne "NULL"} {
         dict set flops [$inst getName] 0
     } elseif {[$master isSequential] && ![$master isBlock] &&
               ![string match *dll* [$master getName]] && ![string match *gcp* [$master getName]]} {
@@ -338,7 +369,7 @@ dict for {name on_chain} $flops {
     }
 }
 verdict [expr {$chains == $target_chains && $unchained == 0}] \
-    "$target_chains chains hold every scan flop ($chains chains, $unchained flops left out)"
+    "$target_chains chains hold every scan flop ($chains chains, $unchained flops left out, $spare_flops tied spares apart)"
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict [expr {$spread <= 0.02 * [tcl::mathfunc::max {*}$lengths]}] "chains balanced within 2% (lengths $lengths)"

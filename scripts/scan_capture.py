@@ -111,6 +111,23 @@ def trace_chains(cells, drivers):
     return chains, tails
 
 
+def spare_flops(cells):
+    """Spare flops (spare_*) whose D, SCD and SCE sit on tie cells and whose Q drives nothing."""
+    ties = {pins[pin] for kind, pins in cells.values() if kind.startswith("sg13g2_tie")
+            for pin in ("L_LO", "L_HI") if pin in pins}
+    loads = {}
+    for kind, pins in cells.values():
+        for pin, net in pins.items():
+            loads[net] = loads.get(net, 0) + 1
+    spares = set()
+    for name, (kind, pins) in cells.items():
+        if not FLOP.match(kind) or not name.startswith("spare_"):
+            continue
+        if all(pins.get(pin) in ties for pin in ("D", "SCD", "SCE")) and loads.get(pins.get("Q"), 1) <= 1:
+            spares.add(name)
+    return spares
+
+
 def rtl_name(flop):
     """The RTL register bit of a netlist flop, as a path below the core."""
     name = flop[1:] if flop.startswith("\\") else flop
@@ -135,10 +152,12 @@ def read_lengths(report):
 
 def prepare(arguments):
     cells, drivers = read_netlist(arguments.netlist)
-    flops = sum(1 for kind, _ in cells.values() if FLOP.match(kind))
+    spares = spare_flops(cells)
+    flops = sum(1 for name, (kind, _) in cells.items() if FLOP.match(kind) and name not in spares)
     chains, tails = trace_chains(cells, drivers)
     lengths = read_lengths(arguments.report)
-    print("scan capture: %d cells, %d scan flops in %s" % (len(cells), flops, arguments.netlist))
+    print("scan capture: %d cells, %d scan flops in %s, %d tied spare flops apart"
+          % (len(cells), flops, arguments.netlist, len(spares)))
 
     # Hold the traced chains to the stitch report and the outputs
     faults = 0

@@ -80,7 +80,11 @@ done
 
 # Hold the report to the netlists
 # A report from another run of the stitch would give the wrong lengths.
-flops=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ ')
+# Spare flops (spare_*) stand outside the chains; the floorplan check holds
+# each one to its ties.
+flops=$(cat "${netlists[@]}" | grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' | grep -c -v -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
+spares=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
+echo "scan flush: $flops scan flops in the netlists, $spares spare flops apart"
 if [ "$total" -ne "$flops" ]; then
     echo "scan flush: the report's chains hold $total flops, the netlist $flops scan flops"
     missing=1
