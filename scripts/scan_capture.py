@@ -76,11 +76,12 @@ def source_of(net, cells, drivers):
     return ("loop", net)
 
 
-def trace_chains(cells, drivers):
-    """Every chain from its entry port, head first, and the flop behind each out_d bit."""
+def trace_chains(cells, drivers, spares=frozenset()):
+    """Every chain from its entry port, head first, and the flop behind each out_d bit.
+    Tied spare flops share their tie nets and stand on no chain."""
     successor = {}
     for name, (kind, pins) in cells.items():
-        if FLOP.match(kind):
+        if FLOP.match(kind) and name not in spares:
             source = source_of(pins["SCD"], cells, drivers)
             if source in successor:
                 raise SystemExit("scan capture: %s and %s both shift from %s"
@@ -154,7 +155,7 @@ def prepare(arguments):
     cells, drivers = read_netlist(arguments.netlist)
     spares = spare_flops(cells)
     flops = sum(1 for name, (kind, _) in cells.items() if FLOP.match(kind) and name not in spares)
-    chains, tails = trace_chains(cells, drivers)
+    chains, tails = trace_chains(cells, drivers, spares)
     lengths = read_lengths(arguments.report)
     print("scan capture: %d cells, %d scan flops in %s, %d tied spare flops apart"
           % (len(cells), flops, arguments.netlist, len(spares)))
