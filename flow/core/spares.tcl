@@ -4,7 +4,7 @@
 # chain. Each cluster is placed on a cell of its unit; detailed placement
 # legalises them with the rest.
 set spare_cells_per_cluster 2000
-set spare_cells_min 500
+set spare_cells_min 250
 set spare_reach 400
 set spare_mix {
     sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
@@ -143,7 +143,7 @@ proc spare_groups {cells k} {
 
 # Place the clusters
 # A unit takes a cluster for each 2,000 of its cells, and more while one of
-# its cells lies over 400 um from the nearest, up to one for each 500 cells.
+# its cells lies over 400 um from the nearest, up to one for each 250 cells.
 set spare_insts {}
 set spare_clusters {}
 dict for {unit cells} $units {
