@@ -17,10 +17,12 @@ set tie_high_master [[ord::get_db] findMaster sg13g2_tiehi]
 
 # Find the units
 # A unit is the first level of an instance's name (u_hist, u_sort, ...).
+# Its tie cells, which sit at the SRAM pins, take no part.
 set units {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(u_[a-z0-9_]+)\\?/} [$inst getName] -> unit]} {
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]] ||
+        ![regexp {^(u_[a-z0-9_]+)\\?/} [$inst getName] -> unit]} {
         continue
     }
     lassign [$inst getLocation] x y
