@@ -180,6 +180,29 @@ Reset and test mode
   and leaves on ``out_d[k]`` while ``scan_en`` = 1. The chains are 880 to 881
   flip-flops long, with 18 lockup latches.
 
+Spare cells
+-----------
+
+The core carries spare cells for a metal-only change: 38 clusters of
+14 cells each (``flow/core/spares.tcl``; the core flow's document, Spare
+cells, gives the mix and the reason).
+
+- Names: ``spare_UNIT_N_CELL_K`` for a spare and ``spare_UNIT_N_tie_LEVEL_K``
+  for its tie cells, with ``UNIT`` the unit's instance name without ``u_``.
+- Gate inputs sit on ``sg13g2_tielo`` nets (``spare_UNIT_N_low_K``), 8 pins
+  at most a net. Outputs are open.
+- Flip-flops (``sg13g2_sdfrbpq_1``): ``D``, ``SCD`` and ``SCE`` low,
+  ``RESET_B`` high (``spare_UNIT_N_high_K``), ``Q`` open, ``CLK`` on a leaf
+  of the clock tree named in the cluster table. They stand on no scan chain.
+- Gates, tie cells and tie nets are ``dont_touch``. A change that uses a
+  spare clears the tie net's ``dont_touch``, moves the pin from the tie net
+  to its new net, and reroutes only the nets it touches.
+- ``make core-spare-table`` writes the tables below from the routed
+  database. A spare whose output drives a net, or whose input has left its
+  tie, is listed as used.
+
+.. include:: integration_spares.rst
+
 Package and board
 -----------------
 
