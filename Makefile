@@ -147,9 +147,9 @@ signoff:
 
 # Generated documents and pictures of the final layouts
 # The pad list reads the routed chip; the integration tables read the core's
-# hand-off views.
+# hand-off views; the spare table reads the routed core.
 .PHONY: generated-docs
-generated-docs: chip-final-image core-final-image core-integration-tables
+generated-docs: chip-final-image core-final-image core-integration-tables core-spare-table
 	PADLIST_STAGE=final $(MAKE) --no-print-directory -B chip-padlist -o $(CHIP)/place.odb
 
 # SIGNOFF_FLAGS passes options to both runs: --record renews
