@@ -188,7 +188,9 @@ The core carries spare cells for a metal-only change: 38 clusters of
 cells, gives the mix and the reason).
 
 - Names: ``spare_UNIT_N_CELL_K`` for a spare and ``spare_UNIT_N_tie_LEVEL_K``
-  for its tie cells, with ``UNIT`` the unit's instance name without ``u_``.
+  for its tie cells, with ``UNIT`` the unit's instance name without ``u_``,
+  ``CELL`` the kit cell without ``sg13g2_`` and ``LEVEL`` ``low`` or
+  ``high``.
 - Gate inputs sit on ``sg13g2_tielo`` nets (``spare_UNIT_N_low_K``), 8 pins
   at most a net. Outputs are open.
 - Flip-flops (``sg13g2_sdfrbpq_1``): ``D``, ``SCD`` and ``SCE`` low,
