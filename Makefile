@@ -78,7 +78,7 @@ $(CORE)/scan.odb: $(CORE)/stamp/scan
 	$(call run_layout,flow/core/scan_swap.tcl,scan)
 
 # Placement, scan stitch and congestion estimate
-$(CORE)/stamp/place: $(CORE)/scan.odb flow/core/place.tcl flow/core/scan_stitch.tcl flow/core/open.tcl $(COMMON) $(KIT_VIEWS) FORCE
+$(CORE)/stamp/place: $(CORE)/scan.odb flow/core/place.tcl flow/core/scan_stitch.tcl flow/core/spares.tcl flow/core/open.tcl $(COMMON) $(KIT_VIEWS) FORCE
 	$(call stamp,,$(settings))
 
 $(CORE)/place.odb: $(CORE)/stamp/place
@@ -125,6 +125,12 @@ include flow/bench.mk
 core-integration-tables:
 	tclsh scripts/integration_views.tcl $(VIEW_DIR) doc/integration_views.rst
 
+# Spare cell table from the routed core
+.PHONY: core-spare-table
+core-spare-table: export SPARE_TABLE = doc/integration_spares.rst
+core-spare-table:
+	$(call run_layout,scripts/spare_table.tcl,spare_table)
+
 # Sign-off of every level
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.
@@ -144,9 +150,9 @@ signoff:
 
 # Generated documents and pictures of the final layouts
 # The pad list reads the routed chip; the integration tables read the core's
-# hand-off views.
+# hand-off views; the spare table reads the routed core.
 .PHONY: generated-docs
-generated-docs: chip-final-image core-final-image core-integration-tables
+generated-docs: chip-final-image core-final-image core-integration-tables core-spare-table
 	PADLIST_STAGE=final $(MAKE) --no-print-directory -B chip-padlist -o $(CHIP)/place.odb
 
 # SIGNOFF_FLAGS passes options to both runs: --record renews

@@ -32,6 +32,7 @@ place_reset_split $reset_splits
 
 # Stitch the scan chains
 source flow/core/scan_stitch.tcl
+source flow/core/spares.tcl
 
 # Read the constraints again
 # Their scan exceptions find the lockup latches that the stitch has just added.
