@@ -152,3 +152,7 @@ reason = "scan flip-flops, chains and scan-out muxes are added by the layout flo
 module = "gl_banks"
 text = ["end else if (write_late && lat_viol != 8'hff) begin"]
 reason = "the scatter-latency violation count steps only on a write over 4 cycles, and the fixed 3-cycle write pipe makes none; every run checks lat_viol = 0"
+
+# Decks: the kit's density rules on the block's own metal fill
+[decks]
+density = true

@@ -43,6 +43,8 @@ export CELL_GDS_FILES  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                           $(PLATFORM_DIR)/gds/$(BANK_MACRO).gds \
                           $(PLATFORM_DIR)/gds/$(SLICE_MACRO).gds
 export GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_
+# Metal fill of the block, Metal1 to Metal5, from the project's rules file
+export CORE_FILL_RULES := flow/core/fill.json
 PYTHON_EXE ?= python3
 
 # Hand-off views, named as the chip's sign-off reads them
@@ -89,8 +91,8 @@ $(CORE)/stamp/route: $(CORE)/cts.odb flow/core/route.tcl $(SDC_FILE) $(BACKEND_C
 $(CORE)/route.odb $(CORE)/route.def &: $(CORE)/stamp/route
 	$(call run_layout,flow/core/route.tcl,route)
 
-# Fill and final database
-$(CORE)/stamp/final: $(CORE)/route.odb flow/core/finish.tcl $(SDC_FILE) $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
+# Fill cells, metal fill and final database
+$(CORE)/stamp/final: $(CORE)/route.odb flow/core/finish.tcl $(CORE_FILL_RULES) $(SDC_FILE) $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
 	$(call stamp,,$(backend_settings))
 
 $(CORE)/final.odb $(CORE)/final.def &: $(CORE)/stamp/final

@@ -19,6 +19,53 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $fillers fill cells"
 
+# Fill Metal1 to Metal5
+# The rules file follows the kit's metal fill rules: squares of 2 to 5 um
+# (MFil.a1, MFil.a2), 0.6 um apart (MFil.b) and 0.42 um from other metal
+# (MFil.c). Metal5 squares stand 1.2 um apart, which keeps that layer under
+# its 60% density limit over the SRAMs.
+set stream [open $::env(CORE_FILL_RULES)]
+set fill_rules [read $stream]
+close $stream
+set fill_edge 0.0
+foreach {match value} [regexp -all -inline {"space_to_outline":\s*([0-9.]+)} $fill_rules] {
+    set fill_edge [expr {max($fill_edge, $value)}]
+}
+
+# Keep the fill inside the outline by the rules' outline spacing
+# density_fill takes the outline spacing from a GDS layer that the block
+# doesn't have, so the area is cut back here. The chip's fill stays as far
+# outside, so fill never meets fill or a chip wire at the core's edge.
+set die [$block getDieArea]
+set edge [expr {round($fill_edge * $dbu)}]
+set fill_box [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] \
+    [expr {[$die xMax] - $edge}] [expr {[$die yMax] - $edge}]]
+density_fill -rules $::env(CORE_FILL_RULES) -area [lmap value $fill_box {expr {$value / double($dbu)}}]
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    if {[$box xMin] < [lindex $fill_box 0] || [$box yMin] < [lindex $fill_box 1] ||
+        [$box xMax] > [lindex $fill_box 2] || [$box yMax] > [lindex $fill_box 3]} {
+        error "finish: fill at ([$box xMin] [$box yMin]) lies within $fill_edge um of the outline"
+    }
+}
+
+# Report the fill of each layer
+set fill_area [dict create]
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    dict incr fill_area [[$fill getTechLayer] getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {![dict exists $fill_area $layer]} {
+        error "finish: no $layer fill"
+    }
+    set area [dict get $fill_area $layer]
+    puts [format "finish: %s fill %.0f um2, %.1f%% of the block" $layer [expr {$area / double($dbu * $dbu)}] \
+        [expr {100.0 * $area / $die_area}]]
+}
+puts "finish: [llength [$block getFills]] fill shapes"
+
 # Check every supply pin
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -52,6 +52,38 @@ for cell in layout.each_cell():
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
+# Move the metal fill into the top cell
+# The DEF reader puts the FILLS section into a cell of its own, and
+# sign-off takes added shapes only in the design's top cell.
+fill_cell = layout.cell(f"{design}_DEF_FILL")
+if fill_cell is None:
+    sys.exit(f"gds: no {design}_DEF_FILL cell after reading {def_file}")
+for instance in list(top.each_inst()):
+    if instance.cell_index == fill_cell.cell_index():
+        for layer_index in layout.layer_indexes():
+            top.shapes(layer_index).insert(fill_cell.shapes(layer_index), instance.cplx_trans)
+layout.delete_cell(fill_cell.cell_index())
+
+# Check that the metal fill is streamed
+# The DEF's FILLS section maps to datatype 22 of each metal, one box a fill.
+def_fills = 0
+with open(def_file) as stream:
+    for line in stream:
+        if line.startswith("FILLS "):
+            def_fills = int(line.split()[1])
+            break
+if def_fills == 0:
+    sys.exit(f"gds: {def_file} holds no metal fill")
+streamed = 0
+for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
+    shapes = top.shapes(layout.layer(number, 22)).size()
+    print(f"gds: {name} fill, {shapes} shapes")
+    if shapes == 0:
+        sys.exit(f"gds: no {name} fill in the stream")
+    streamed += shapes
+if streamed != def_fills:
+    sys.exit(f"gds: {streamed} fill shapes streamed of {def_fills} in the DEF")
+
 # Count the placed instances
 instances = {}
 for instance in top.each_inst():
