@@ -96,11 +96,14 @@ export CHIP_GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_
 CHIP_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # Fill
+# The core carries its own metal fill; the chip's fills the rest of the die.
 # Device fill: Activ square, GatPoly bar width, row step, row pitch (um).
 # Metal fill: layer, GDS number, square and pitch, small square and pitch
 # or -, spacing to the layer (um).
 export CHIP_FILL_SEAL_MARGIN := 6
 export CHIP_FILL_CELL_MARGIN := 2
+# The kit's rule values, for the fill's spacing to the core's outline
+export CHIP_FILL_KIT_RULES   := $(CHIP_KLAYOUT_DIR)/tech/drc/rule_decks/sg13g2_tech_default.json
 export CHIP_FILL_DEVICE      := 4.6 3.8 9.6 5.4
 export CHIP_FILL_METALS      := Metal1:8:4.8:6.0:-:-:0.5 Metal2:10:4.8:5.3:1.4:1.9:0.5 \
                                 Metal3:30:4.8:6.0:1.4:1.9:0.5 Metal4:50:4.8:6.0:1.4:1.9:0.5 Metal5:67:4.8:6.0:-:-:0.5
@@ -233,7 +236,7 @@ $(CHIP)/sealed.gds: $(CHIP)/merged.gds $(CHIP)/final.def
 	test -s $@
 
 # Fill
-$(CHIP)/final.gds: $(CHIP)/sealed.gds flow/chip/fill.py flow/chip/chip.mk
+$(CHIP)/final.gds: $(CHIP)/sealed.gds flow/chip/fill.py flow/chip/chip.mk $(CHIP_FILL_KIT_RULES)
 	$(CHIP_PYTHON) flow/chip/fill.py 2>&1 | tee $(CHIP)/logs/fill.log
 
 # Pad list from the placed chip

@@ -1,5 +1,6 @@
 # Chip fill
 
+import json
 import os
 import sys
 import time
@@ -31,10 +32,12 @@ def layer(number, datatype):
     return layout.layer(number, datatype)
 
 
-def flat(*layers):
+def flat(*layers, skip=()):
     region = db.Region()
     for number, datatype in layers:
-        region += db.Region(top.begin_shapes_rec(layer(number, datatype)))
+        shapes = top.begin_shapes_rec(layer(number, datatype))
+        shapes.unselect_cells([cell.cell_index() for cell in skip])
+        region += db.Region(shapes)
     return region.merged()
 
 
@@ -102,19 +105,28 @@ device_region = inside - outlines.sized(um(cell_margin))
 fill(device_region, device_cell, step_x, step_y)
 say(f"Activ and GatPoly fill over {device_region.area() / unit**2 / 1e6:.3f} mm2")
 
+# Read the kit's metal fill spacings
+# The core carries its own fill. Chip fill stays off the core's outline by
+# the larger of the fill-to-fill (MFil.b) and fill-to-metal (MFil.c)
+# spacings, so it keeps clear of the core's fill, wires and pins.
+with open(os.environ["CHIP_FILL_KIT_RULES"]) as stream:
+    kit_rules = json.load(stream)["drc_rules"]
+core_spacing = max(kit_rules["MFil_b"], kit_rules["MFil_c"])
+say(f"metal fill {core_spacing} um off the core's outline")
+
 # Fill the metals
-# Metal fill also covers the core, clear of the core's own shapes by the
-# layer's fill spacing, of its no-fill marks and of the transistor marks;
-# it stays off every other cell. Large squares go first; where a layer
-# names small ones, they take what the large leave, such as the gaps
-# between the core's wires.
-others = outlines - core
+# Metal fill stays clear of the chip's shapes by the layer's fill spacing,
+# of no-fill and transistor marks, and off every cell. The core's shapes
+# all lie inside its blocked outline, so they are not read. Large squares
+# go first; where a layer names small ones, they take what the large leave.
+core_cell = layout.cell("gunnlod_core")
 for entry in os.environ["CHIP_FILL_METALS"].split():
     name, number, size, step, small, small_step, spacing = entry.split(":")
     number, size, step, spacing = int(number), float(size), float(step), float(spacing)
-    blocked = flat((number, 0), (number, 2), (number, 23), (160, 0)).sized(um(spacing))
+    blocked = flat((number, 0), (number, 2), (number, 23), (160, 0), skip=[core_cell]).sized(um(spacing))
     blocked += flat((26, 0)).sized(um(max(spacing, 1.0)))
-    blocked += others.sized(um(cell_margin))
+    blocked += (outlines - core).sized(um(cell_margin))
+    blocked += core.sized(um(max(core_spacing, spacing)))
     region = inside - blocked
     cell = fill_cell(f"chip_fill_{name}", [((number, 22), (0, 0, size, size))])
     left = fill(region, cell, step, step, step - size)
@@ -124,6 +136,19 @@ for entry in os.environ["CHIP_FILL_METALS"].split():
         cell = fill_cell(f"chip_fill_{name}_small", [((number, 22), (0, 0, small, small))])
         fill(left, cell, small_step, small_step)
         say(f"{name} fill, {small} um squares at {small_step} um, over {left.area() / unit**2 / 1e6:.3f} mm2 left")
+
+# Check that the chip's fill keeps off the core
+# The core's own fill lies in the core's cell, which the check leaves out.
+near_core = core.sized(um(core_spacing))
+for entry in os.environ["CHIP_FILL_METALS"].split():
+    name, number = entry.split(":")[:2]
+    shapes = top.begin_shapes_rec_touching(layer(int(number), 22), near_core.bbox())
+    shapes.unselect_cells([core_cell.cell_index()])
+    chip_fill = db.Region(shapes) & near_core
+    if not chip_fill.is_empty():
+        sys.exit(f"fill: {name} fill of the chip within {core_spacing} um of the core: "
+                 f"{chip_fill.count()} shapes, first at {chip_fill.bbox().to_dtype(layout.dbu)}")
+say("no chip metal fill within the core's outline and its spacing")
 
 # Report the densities
 die = top.bbox()

@@ -45,16 +45,45 @@ core = layout.cell(core_name)
 if core is None or not core.is_ghost_cell():
     sys.exit(f"gds: {core_name} is not an empty ghost cell after the DEF")
 
-# Read the core
-# The ghost takes the core's layout. Kit cells that the chip already holds
-# are kept, since the core's copies are the same layouts under the same
-# names.
+# Read the core's layout
 if not os.path.exists(core_gds):
     sys.exit(f"gds: no core layout {core_gds}")
 chip_names = {cell.name for cell in layout.each_cell()}
 core_layout = db.Layout()
 core_layout.read(core_gds)
 core_names = {cell.name for cell in core_layout.each_cell()}
+
+
+def drawn_differently(chip_cell, core_cell):
+    """Returns the first layer on which two cells, flattened, differ."""
+    infos = {core_layout.get_info(index) for index in core_layout.layer_indexes()}
+    infos |= {layout.get_info(index) for index in layout.layer_indexes()}
+    for info in sorted(infos, key=lambda info: (info.layer, info.datatype)):
+        chip_index = layout.find_layer(info)
+        core_index = core_layout.find_layer(info)
+        chip_shapes = db.Region(chip_cell.begin_shapes_rec(chip_index)) if chip_index is not None else db.Region()
+        core_shapes = db.Region(core_cell.begin_shapes_rec(core_index)) if core_index is not None else db.Region()
+        if not (chip_shapes ^ core_shapes).is_empty():
+            return f"{info.layer}/{info.datatype}"
+    return None
+
+
+# Stop on a cell-name clash
+# The merge keeps the chip's copy of a cell that both layouts name, so each
+# such cell must be drawn the same in both: the kit's cells and vias are.
+# The core's own top cell fills the chip's empty ghost.
+shared = sorted((chip_names & core_names) - {core_name})
+clashes = []
+for name in shared:
+    layer_name = drawn_differently(layout.cell(name), core_layout.cell(name))
+    if layer_name is not None:
+        clashes.append(f"{name} ({layer_name})")
+print(f"gds: {len(shared)} cells named in both layouts, {len(clashes)} drawn differently")
+if clashes:
+    sys.exit(f"gds: cell-name clash between chip and core, drawn differently: {' '.join(clashes[:20])}")
+
+# Read the core into the ghost
+# The same-named cells are identical, so the chip's copies stay.
 core_options = db.LoadLayoutOptions()
 core_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 layout.read(core_gds, core_options)
