@@ -147,7 +147,7 @@ for entry in os.environ["CHIP_FILL_METALS"].split():
     chip_fill = db.Region(shapes) & near_core
     if not chip_fill.is_empty():
         sys.exit(f"fill: {name} fill of the chip within {core_spacing} um of the core: "
-                 f"{chip_fill.count()} shapes, first at {chip_fill.bbox().to_dtype(layout.dbu)}")
+                 f"{chip_fill.count()} shapes within {chip_fill.bbox().to_dtype(layout.dbu)} um")
 say("no chip metal fill within the core's outline and its spacing")
 
 # Report the densities
