@@ -40,6 +40,9 @@ SEEDS = {
     "scanner": 2610,
     "capacity": 2611,
     "domain_resets": 2612,
+    "close_phase": 2613,
+    "lag_hold": 2614,
+    "close_hold": 2615,
 }
 
 HIT_NS = 80
@@ -1115,8 +1118,41 @@ def case_capacity(nbins):
     return case
 
 
+# Survivor and branch runs: sign-off's extra bench runs them (signoff/*.toml, [[extra_bench]])
+
+# An idle flush meets a lag close: lag_max 100 and idle_max 101 cycles put both timers at
+# their limits in one core cycle, and a link 0 hit sent CLOSE_PHASE_STEPS times, 10 ns apart,
+# reaches the merge register on each core cycle around it
+CLOSE_PHASE_LAG = 100
+CLOSE_PHASE_STEPS = tuple(range(-40, 50, 10))
+CLOSE_PHASE_STARTS = (0, 10, 20, 30, 40, 50)
+
+
+def case_close_phase(nbins):
+    case = Case("close_phase", nbins, "a lag close and the idle limit in one core cycle, with a link 0 "
+                "hit swept against it in 10 ns steps (%d arrivals on six link phases)"
+                % (len(CLOSE_PHASE_STEPS) * len(CLOSE_PHASE_STARTS)))
+    case.configure(400, lag_max=CLOSE_PHASE_LAG, idle_max=CLOSE_PHASE_LAG + 1)
+    start = 14000
+    case.exact_from = start
+    time = start
+    coarse = 500
+    lag_ns = (CLOSE_PHASE_LAG + 2) * CORE_PERIOD_NS
+    for shift in CLOSE_PHASE_STARTS:
+        for step in CLOSE_PHASE_STEPS:
+            # Slice coarse opens on link 0; link 1 passes it, and the lag timer runs
+            case.send(0, make_hit(coarse, 100, 20, 1), time + shift)
+            passed = case.send(1, make_hit(coarse + 1, 400, 620, 2), time + shift + 200)
+            # The swept hit of slice coarse + 1, around the lag close
+            case.send(0, make_hit(coarse + 1, 700, 21, 3), passed + lag_ns + step)
+            time = max(case.link_free) + 4000
+            coarse += 4
+    return case
+
+
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
-         case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity)
+         case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity,
+         case_close_phase)
 
 
 def simulate(case, lines):

@@ -740,8 +740,9 @@ class Chip:
         if heads[0] is None and heads[1] is None:
             self.idle_count += 1
 
-            # A close due in the same cycle goes first; the flush follows a cycle later
-            if self.idle_count >= self.config.idle_max and not self.close_due():
+            # A close in the cycle before, which is the RTL's close cycle, goes first; the
+            # flush follows a cycle later, unless a hit is taken in between
+            if self.idle_count >= self.config.idle_max and not self.closed_last:
                 self.idle_count = 0
                 self.idle_flush(now)
             return
@@ -905,7 +906,7 @@ class Chip:
         passed = [link for link in enabled if self.passed(link)]
         if enabled and len(passed) == len(enabled):
             return True
-        return bool(passed) and self.lag_count + 1 >= self.config.lag_max
+        return bool(passed) and self.lag_count + 1 > self.config.lag_max
 
     def close_step(self, now):
         closed_last = self.closed_last
@@ -926,7 +927,7 @@ class Chip:
             self.close_stall = True
         elif passed:
             self.lag_count += 1
-            if self.lag_count >= self.config.lag_max:
+            if self.lag_count > self.config.lag_max:
                 self.close_base(FLAG_LAG, now)
                 self.closed_last = True
                 self.close_stall = True
