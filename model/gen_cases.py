@@ -1150,9 +1150,58 @@ def case_close_phase(nbins):
     return case
 
 
+# The lag timer at its limit: lag_max and idle_max 65,535 cycles. Link 1 passes the base
+# slice and both links then stay silent; the idle flush starts in the cycle before the lag
+# timer reaches 65,535, so the timer holds at its limit for a cycle while the flush runs
+LAG_HOLD_MAX = 65535
+
+
+def case_lag_hold(nbins):
+    case = Case("lag_hold", nbins, "lag_max and idle_max 65,535 cycles: link 0 silent for 558 us "
+                "behind a slice that link 1 has passed, the idle flush one cycle before the lag limit")
+    case.configure(400, lag_max=LAG_HOLD_MAX, idle_max=LAG_HOLD_MAX)
+    start = 14000
+    case.exact_from = start
+    case.send(0, make_hit(700, 100, 20, 1), start)
+    case.send(1, make_hit(701, 400, 620, 2), start + 200)
+    return case
+
+
+# The close queue full: host_clk stops behind a slice of 30 hits, so that the output, the
+# scanner and one slice buffer fill. Both links then move three slices ahead at a time, so
+# that each step closes a slice and two empty slices (flush tokens): the descriptor queue (4)
+# and the sort's close queue (8) fill, and the merge holds the next close until host_clk runs
+# again. A hit of the held base slice, sent while it waits, meets the base there and is
+# dropped busy, since its ring position still holds a slice behind the output
+CLOSE_HOLD_STEPS = 5
+CLOSE_HOLD_STOP_NS = 30000
+
+
+def case_close_hold(nbins):
+    case = Case("close_hold", nbins, "host_clk stopped for 30 us behind a slice of 30 hits; both "
+                "links three slices ahead %d times (a slice and two flush tokens each) fill the "
+                "descriptor and close queues, the merge holds a close, and a hit meets the held base"
+                % CLOSE_HOLD_STEPS)
+    case.configure(400, lag_max=600, idle_max=4000)
+    start = 14000
+    case.exact_from = start
+    case.clock_stop(start, "host_clk", CLOSE_HOLD_STOP_NS)
+    coarse = 800
+    case.burst(0, coarse, start + 100, 15)
+    case.burst(1, coarse, start + 140, 15)
+    time = max(case.link_free) + 1000
+    for number in range(1, CLOSE_HOLD_STEPS + 1):
+        case.send(0, case.random_hit(0, coarse + 3 * number, time), time)
+        case.send(1, case.random_hit(1, coarse + 3 * number, time + 40), time + 40)
+        time += 1000
+    held = coarse + 3 * CLOSE_HOLD_STEPS - 2
+    case.send(0, case.random_hit(0, held, time), time)
+    case.send(1, case.random_hit(1, held + 2, time + 1000), time + 1000)
+    return case
+
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
          case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity,
-         case_close_phase)
+         case_close_phase, case_lag_hold, case_close_hold)
 
 
 def simulate(case, lines):

@@ -38,6 +38,14 @@ HOST_PERIOD_NS = 10.0
 HIT_BEATS = 8
 RING_BITS = 128
 FIFO_DEPTH = 8
+
+# Close entries from the merge's close port to the scanner: the sort's close queue holds 8,
+# the slice buffer's descriptor queue 4 (each entry until its first beat has left for the
+# scanner and its last read is issued, which the 4 beats of the buffer's output pipe and FIFO
+# allow), and the merge's close register one more, which waits while the close queue is full
+CLOSE_QUEUE_DEPTH = 8
+DESC_QUEUE_DEPTH = 4
+SLICE_BUFFER_BEATS = 4
 SLICE_HITS = 512
 POSITIONS = 4
 COARSE_RANGE = 4096
@@ -350,6 +358,11 @@ def format_record(record):
     return "E %09X" % record[1]
 
 
+class StepFlush(str):
+    """An empty ring position passed by a forced close: the model queues a flush for it, the
+    RTL's close sequence sends nothing, so it holds no close-queue entry."""
+
+
 class Slice:
     def __init__(self, coarse, position, hits, flags):
         self.coarse = coarse
@@ -375,6 +388,7 @@ class Result:
         self.vetoed = 0
         self.busy_times = []
         self.lag_closes = 0
+        self.held_closes = 0
         self.refused_loads = []
         self.trace = []
 
@@ -418,6 +432,7 @@ class Chip:
         self.buffer_used = [False, False]
         self.close_stall = False
         self.closed_last = False
+        self.close_waiting = False
         self.held_from = 0
         self.merge_resume = 0
         self.scan_queue = collections.deque()
@@ -836,7 +851,7 @@ class Chip:
         self.counters["lat_max"] = max(self.counters["lat_max"], SCATTER_LATENCY)
 
     # Close of the base slice
-    def close_base(self, flags, now, close_cycle=None):
+    def close_base(self, flags, now, close_cycle=None, step=False):
         position = self.base % POSITIONS
         self.result.trace.append((now, "close %d count %d flags %d" % (self.base, self.count[position], flags)))
         if self.count[position] > 0:
@@ -850,17 +865,38 @@ class Chip:
             if flags & FLAG_LAG:
                 self.result.lag_closes += 1
         else:
-            self.close_queue.append("flush")
+            self.close_queue.append(StepFlush("flush") if step else "flush")
         self.count[position] = 0
         self.slice_hits[position] = []
         self.overflow_flag[position] = False
         self.base = (self.base + 1) % COARSE_RANGE
         self.lag_count = 0
 
+    def close_entries(self):
+        """Closes not yet handed on to the scanner, as the RTL holds them: the sort's close
+        queue, the descriptor queue beyond its depth, and the merge's close register."""
+        waiting = sum(1 for queue in (self.close_queue, self.read_queue, self.sorted_queue)
+                      for item in queue if not isinstance(item, StepFlush))
+        unstarted = 0
+        for index, item in enumerate(self.scan_queue):
+            if isinstance(item[0], StepFlush):
+                continue
+            if item[0] == "flush" or index > 0:
+                unstarted += 1
+            elif len(item[3]) - self.scan_index > SLICE_BUFFER_BEATS:
+                # The slice at the scanner holds its entry until its last read is issued,
+                # while more beats remain than the slice buffer's output holds
+                unstarted += 1
+        return waiting + max(0, unstarted - DESC_QUEUE_DEPTH)
+
     def force_close(self, now):
         """Close the open slices as the RTL's sequence does from the next cycle: one ring position
         a cycle, a close at most every other cycle, then the flush token, then the held hits."""
         had_hits = any(self.count)
+        closes = sum(1 for count in self.count if count > 0) + 1
+        if self.close_entries() + closes > CLOSE_QUEUE_DEPTH + 1:
+            raise StimulusError("a forced close at %g meets a close queue of %d entries, which the model "
+                                "does not follow" % (now, self.close_entries()))
         cycle = self.cycle + 1
         last_close = None
         for _ in range(POSITIONS):
@@ -869,7 +905,7 @@ class Chip:
                 cycle += 1
             if has_hits:
                 last_close = cycle
-            self.close_base(FLAG_FORCED, now, close_cycle=cycle - 1)
+            self.close_base(FLAG_FORCED, now, close_cycle=cycle - 1, step=True)
             cycle += 1
         if last_close is not None and cycle == last_close + 1:
             cycle += 1
@@ -921,6 +957,17 @@ class Chip:
         if closed_last:
             self.lag_count = self.lag_count + 1 if passed else 0
             return
+
+        # A close waits while the close queue is full and the merge's close register holds
+        # the last one; the lag timer runs on
+        if self.close_entries() > CLOSE_QUEUE_DEPTH and passed:
+            self.lag_count += 1
+            if not self.close_waiting:
+                self.result.held_closes += 1
+                self.result.trace.append((now, "close %d waits for the close queue" % self.base))
+            self.close_waiting = True
+            return
+        self.close_waiting = False
         if enabled and len(passed) == len(enabled):
             self.close_base(0, now)
             self.closed_last = True
@@ -947,7 +994,7 @@ class Chip:
             item = self.sorted_queue[0]
             if item == "flush":
                 self.sorted_queue.popleft()
-                self.scan_queue.append(("flush",))
+                self.scan_queue.append((item,))
                 continue
             if cycle < item.free_cycle:
                 break
