@@ -377,14 +377,40 @@ Close. Slice ``base`` closes when ``base_valid`` and either
 
 The first condition needs at least one enabled link. The lag timer counts the
 core cycles in which at least one enabled link has passed ``base``, and stays
-at 0 while none has. A hit of slice ``base`` that the merge would judge in
-the cycle in which ``base`` closes is judged after the close, so it is late.
+at 0 while none has. It stops at 65,535: with ``lag_max`` 65,535 it holds
+there in each cycle in which the close cannot fire (a close waiting for the
+close queue, or a forced close under way). A hit of slice ``base`` that the
+merge would judge in the cycle in which ``base`` closes is judged after the
+close, so it is late.
 
 At most one slice closes per cycle. A closed slice with ``count > 0`` goes to
 the sort and ``busy[q]`` is set until the sort's read pass over its banks
 ends; an empty slice sends a flush token instead. Then ``base`` steps by one.
 The sort starts a slice's read pass no earlier than 4 cycles after its close,
 so every write in flight has landed.
+
+Close queue. Each close, a slice or a flush token, takes an entry of the
+sort's close queue, and then of the slice buffer's descriptor queue:
+
+- close queue: 8 entries, each from its close until the slice buffer takes
+  its descriptor;
+- descriptor queue: 4 entries, each until the slice's first beat has left for
+  the scanner and its last read is issued (a flush token: until it leaves);
+- the merge's close register: 1 close, from the cycle after its close until
+  the close queue has room for it.
+
+With the output stalled, 12 closes fill the two queues and the 13th waits in
+the merge's close register. While it waits:
+
+- no slice closes: ``base`` stays at the slice after the waiting close, and
+  the lag timer runs on to its stop at 65,535;
+- the merge judges hits against that ``base`` by the rules above: a hit of a
+  ring position whose slice is still sorting is dropped and counted in
+  ``busy_cnt``, a hit of a free position is written, a far-ahead hit is held;
+- an idle flush or a confirmed jump starts as usual, and each of its closes
+  and its flush token waits for the close register in turn;
+- the waiting close enters the close queue in the first cycle in which the
+  queue has room, and closes resume in order.
 
 Idle flush. The idle timer counts core cycles in which no hit is taken. When
 it reaches ``idle_max``: every open slice closes (a forced close, counted in
@@ -396,7 +422,8 @@ a new hit (so a held hit loads the base). ``idle_max`` is set above
 The idle timer restarts at each hit taken and at each idle flush. With no
 slice open and no hit held, an idle flush changes nothing. A close due in the
 cycle in which the idle timer reaches ``idle_max`` goes first, and the flush
-follows in the next cycle. When both links
+follows in the next cycle. A hit taken in the close's cycle restarts the idle
+timer, so no flush follows. When both links
 hold a hit, the older one (coarse time compared as in the selection, link 0
 on a tie) is judged first.
 

@@ -14,12 +14,18 @@ The slice, sort and scanner rules are modelled exactly.  On the testbench's
 clocks the merge, the closes and the sort's busy time follow the RTL cycle by
 cycle: a hit is judged in the cycle of the third core_clk edge after its FIFO
 write, and a ring position stays busy from its close to the end of its read
-pass, so busy drops without output back-pressure are exact.  The rest of the
-timing (scanner, output FIFO and link, ring and reset latencies) is
-approximate: it decides only busy drops behind a waiting output, lag closes,
-idle flushes and the moment at which a configuration load or a reset takes
-effect.  Reset releases and clock stops are counted in clock edges, exactly
-as the specification states them.
+pass, so busy drops without output back-pressure are exact.  A lag close
+comes in the cycle of the RTL's close less one, as every close does, and an
+idle flush in the RTL's cycle, after a close of the cycle before.  The close
+queue holds 8 closes and the descriptor queue 4, and a close waits in the
+merge while both are full; the model refuses a forced close that would find
+them full, since the RTL's close sequence then waits step by step.  The rest
+of the timing (scanner, output FIFO and link, ring and reset latencies) is
+approximate: it decides only busy drops behind a waiting output, the moment at
+which a waiting close goes on, lag closes and idle flushes after a stalled
+output, and the moment at which a configuration load or a reset takes effect.
+Reset releases and clock stops are counted in clock edges, exactly as the
+specification states them.
 """
 
 import argparse
