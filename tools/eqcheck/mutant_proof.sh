@@ -21,6 +21,13 @@ for file in "$patch_file" "$fragment"; do
 done
 top=$(sed -n "s/^verilog_design1_top: '\(.*\)'$/\1/p" "$fragment")
 bins=$(sed -n 's/^# NBINS \([0-9][0-9]*\)$/\1/p' "$fragment")
+# A proof top that joins units lies beside the fragments and is named on a
+# line '# SOURCE FILE'; both designs read it unchanged.
+extra=$(sed -n 's/^# SOURCE \(.*\)$/\1/p' "$fragment")
+if [ -n "$extra" ] && [ ! -f "$here/mutants/$extra" ]; then
+    echo "mutant-proof: $name: no $here/mutants/$extra"
+    exit 4
+fi
 if [ -z "$top" ]; then
     echo "mutant-proof: $name: the job fragment names no top"
     exit 4
@@ -38,6 +45,11 @@ cp -r "$root/rtl" "$job/mutant/rtl"
 if ! patch -s -d "$job/mutant" -p1 < "$patch_file"; then
     echo "mutant-proof: $name: the patch does not apply to rtl/"
     exit 4
+fi
+if [ -n "$extra" ]; then
+    mkdir -p "$job/original/top" "$job/mutant/top"
+    cp "$here/mutants/$extra" "$job/original/top/"
+    cp "$here/mutants/$extra" "$job/mutant/top/"
 fi
 if diff -rq "$job/original/rtl" "$job/mutant/rtl" > /dev/null; then
     echo "mutant-proof: $name: the patch changes nothing"
@@ -62,6 +74,9 @@ fi
 sources() {
     echo "$job/$1/rtl/gunnlod_core.v"
     ls "$job/$1"/rtl/gl_*.v
+    if [ -n "$extra" ]; then
+        echo "$job/$1/top/$extra"
+    fi
 }
 if ! gatesyn ref --top "$top" "${parameters[@]}" "${library_options[@]}" --threads "$threads" \
         --findings "$job/in/original.findings" -o "$job/in/original.v" $(sources original) > "$job/original.log" 2>&1; then
