@@ -27,8 +27,8 @@ mutant-proofs-core:
 define run_mutant_proofs
 proved=""; missed=""; \
 for proof in $(1); do \
-    tools/eqcheck/mutant_proof.sh $$proof $(MUTANT_PROOF_DIR) $(THREADS); \
-    status=$$?; \
+    status=0; \
+    tools/eqcheck/mutant_proof.sh $$proof $(MUTANT_PROOF_DIR) $(THREADS) || status=$$?; \
     case $$status in \
         0) proved="$$proved $$proof" ;; \
         1) missed="$$missed $$proof(differs)" ;; \
