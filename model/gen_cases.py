@@ -41,6 +41,9 @@ SEEDS = {
     "capacity": 2611,
     "domain_resets": 2612,
     "rate": 2613,
+    "close_phase": 2613,
+    "lag_hold": 2614,
+    "close_hold": 2615,
 }
 
 HIT_NS = 80
@@ -1140,9 +1143,90 @@ def case_capacity(nbins):
     return case
 
 
+# Survivor and branch runs: sign-off's extra bench runs them (signoff/*.toml, [[extra_bench]])
+
+# An idle flush meets a lag close: lag_max 100 and idle_max 101 cycles put both timers at
+# their limits in one core cycle, and a link 0 hit sent CLOSE_PHASE_STEPS times, 10 ns apart,
+# reaches the merge register on each core cycle around it
+CLOSE_PHASE_LAG = 100
+CLOSE_PHASE_STEPS = tuple(range(-40, 50, 10))
+CLOSE_PHASE_STARTS = (0, 10, 20, 30, 40, 50)
+
+
+def case_close_phase(nbins):
+    case = Case("close_phase", nbins, "a lag close and the idle limit in one core cycle, with a link 0 "
+                "hit swept against it in 10 ns steps (%d arrivals on six link phases)"
+                % (len(CLOSE_PHASE_STEPS) * len(CLOSE_PHASE_STARTS)))
+    case.configure(400, lag_max=CLOSE_PHASE_LAG, idle_max=CLOSE_PHASE_LAG + 1)
+    start = 14000
+    case.exact_from = start
+    time = start
+    coarse = 500
+    lag_ns = (CLOSE_PHASE_LAG + 2) * CORE_PERIOD_NS
+    for shift in CLOSE_PHASE_STARTS:
+        for step in CLOSE_PHASE_STEPS:
+            # Slice coarse opens on link 0; link 1 passes it, and the lag timer runs
+            case.send(0, make_hit(coarse, 100, 20, 1), time + shift)
+            passed = case.send(1, make_hit(coarse + 1, 400, 620, 2), time + shift + 200)
+            # The swept hit of slice coarse + 1, around the lag close
+            case.send(0, make_hit(coarse + 1, 700, 21, 3), passed + lag_ns + step)
+            time = max(case.link_free) + 4000
+            coarse += 4
+    return case
+
+
+# The lag timer at its limit: lag_max and idle_max 65,535 cycles. Link 1 passes the base
+# slice and both links then stay silent; the idle flush starts in the cycle before the lag
+# timer reaches 65,535, so the timer holds at its limit for a cycle while the flush runs
+LAG_HOLD_MAX = 65535
+
+
+def case_lag_hold(nbins):
+    case = Case("lag_hold", nbins, "lag_max and idle_max 65,535 cycles: link 0 silent for 558 us "
+                "behind a slice that link 1 has passed, the idle flush one cycle before the lag limit")
+    case.configure(400, lag_max=LAG_HOLD_MAX, idle_max=LAG_HOLD_MAX)
+    start = 14000
+    case.exact_from = start
+    case.send(0, make_hit(700, 100, 20, 1), start)
+    case.send(1, make_hit(701, 400, 620, 2), start + 200)
+    return case
+
+
+# The close queue full: host_clk stops behind a slice of 30 hits, so that the output, the
+# scanner and one slice buffer fill. Both links then move three slices ahead at a time, so
+# that each step closes a slice and two empty slices (flush tokens): the descriptor queue (4)
+# and the sort's close queue (8) fill, and the merge holds the next close until host_clk runs
+# again. A hit of the held base slice, sent while it waits, meets the base there and is
+# dropped busy, since its ring position still holds a slice behind the output
+CLOSE_HOLD_STEPS = 5
+CLOSE_HOLD_STOP_NS = 30000
+
+
+def case_close_hold(nbins):
+    case = Case("close_hold", nbins, "host_clk stopped for 30 us behind a slice of 30 hits; both "
+                "links three slices ahead %d times (a slice and two flush tokens each) fill the "
+                "descriptor and close queues, the merge holds a close, and a hit meets the held base"
+                % CLOSE_HOLD_STEPS)
+    case.configure(400, lag_max=600, idle_max=4000)
+    start = 14000
+    case.exact_from = start
+    case.clock_stop(start, "host_clk", CLOSE_HOLD_STOP_NS)
+    coarse = 800
+    case.burst(0, coarse, start + 100, 15)
+    case.burst(1, coarse, start + 140, 15)
+    time = max(case.link_free) + 1000
+    for number in range(1, CLOSE_HOLD_STEPS + 1):
+        case.send(0, case.random_hit(0, coarse + 3 * number, time), time)
+        case.send(1, case.random_hit(1, coarse + 3 * number, time + 40), time + 40)
+        time += 1000
+    held = coarse + 3 * CLOSE_HOLD_STEPS - 2
+    case.send(0, case.random_hit(0, held, time), time)
+    case.send(1, case.random_hit(1, held + 2, time + 1000), time + 1000)
+    return case
+
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
          case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity,
-         case_rate)
+         case_rate, case_close_phase, case_lag_hold, case_close_hold)
 
 
 def simulate(case, lines):

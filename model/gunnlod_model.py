@@ -14,12 +14,18 @@ The slice, sort and scanner rules are modelled exactly.  On the testbench's
 clocks the merge, the closes and the sort's busy time follow the RTL cycle by
 cycle: a hit is judged in the cycle of the third core_clk edge after its FIFO
 write, and a ring position stays busy from its close to the end of its read
-pass, so busy drops without output back-pressure are exact.  The rest of the
-timing (scanner, output FIFO and link, ring and reset latencies) is
-approximate: it decides only busy drops behind a waiting output, lag closes,
-idle flushes and the moment at which a configuration load or a reset takes
-effect.  Reset releases and clock stops are counted in clock edges, exactly
-as the specification states them.
+pass, so busy drops without output back-pressure are exact.  A lag close
+comes in the cycle of the RTL's close less one, as every close does, and an
+idle flush in the RTL's cycle, after a close of the cycle before.  The close
+queue holds 8 closes and the descriptor queue 4, and a close waits in the
+merge while both are full; the model refuses a forced close that would find
+them full, since the RTL's close sequence then waits step by step.  The rest
+of the timing (scanner, output FIFO and link, ring and reset latencies) is
+approximate: it decides only busy drops behind a waiting output, the moment at
+which a waiting close goes on, lag closes and idle flushes after a stalled
+output, and the moment at which a configuration load or a reset takes effect.
+Reset releases and clock stops are counted in clock edges, exactly as the
+specification states them.
 """
 
 import argparse
@@ -38,6 +44,14 @@ HOST_PERIOD_NS = 10.0
 HIT_BEATS = 8
 RING_BITS = 128
 FIFO_DEPTH = 8
+
+# Close entries from the merge's close port to the scanner: the sort's close queue holds 8,
+# the slice buffer's descriptor queue 4 (each entry until its first beat has left for the
+# scanner and its last read is issued, which the 4 beats of the buffer's output pipe and FIFO
+# allow), and the merge's close register one more, which waits while the close queue is full
+CLOSE_QUEUE_DEPTH = 8
+DESC_QUEUE_DEPTH = 4
+SLICE_BUFFER_BEATS = 4
 SLICE_HITS = 512
 POSITIONS = 4
 COARSE_RANGE = 4096
@@ -350,6 +364,11 @@ def format_record(record):
     return "E %09X" % record[1]
 
 
+class StepFlush(str):
+    """An empty ring position passed by a forced close: the model queues a flush for it, the
+    RTL's close sequence sends nothing, so it holds no close-queue entry."""
+
+
 class Slice:
     def __init__(self, coarse, position, hits, flags):
         self.coarse = coarse
@@ -375,6 +394,7 @@ class Result:
         self.vetoed = 0
         self.busy_times = []
         self.lag_closes = 0
+        self.held_closes = 0
         self.refused_loads = []
         self.trace = []
 
@@ -418,6 +438,7 @@ class Chip:
         self.buffer_used = [False, False]
         self.close_stall = False
         self.closed_last = False
+        self.close_waiting = False
         self.held_from = 0
         self.merge_resume = 0
         self.scan_queue = collections.deque()
@@ -740,8 +761,9 @@ class Chip:
         if heads[0] is None and heads[1] is None:
             self.idle_count += 1
 
-            # A close due in the same cycle goes first; the flush follows a cycle later
-            if self.idle_count >= self.config.idle_max and not self.close_due():
+            # A close in the cycle before, which is the RTL's close cycle, goes first; the
+            # flush follows a cycle later, unless a hit is taken in between
+            if self.idle_count >= self.config.idle_max and not self.closed_last:
                 self.idle_count = 0
                 self.idle_flush(now)
             return
@@ -835,7 +857,7 @@ class Chip:
         self.counters["lat_max"] = max(self.counters["lat_max"], SCATTER_LATENCY)
 
     # Close of the base slice
-    def close_base(self, flags, now, close_cycle=None):
+    def close_base(self, flags, now, close_cycle=None, step=False):
         position = self.base % POSITIONS
         self.result.trace.append((now, "close %d count %d flags %d" % (self.base, self.count[position], flags)))
         if self.count[position] > 0:
@@ -849,17 +871,38 @@ class Chip:
             if flags & FLAG_LAG:
                 self.result.lag_closes += 1
         else:
-            self.close_queue.append("flush")
+            self.close_queue.append(StepFlush("flush") if step else "flush")
         self.count[position] = 0
         self.slice_hits[position] = []
         self.overflow_flag[position] = False
         self.base = (self.base + 1) % COARSE_RANGE
         self.lag_count = 0
 
+    def close_entries(self):
+        """Closes not yet handed on to the scanner, as the RTL holds them: the sort's close
+        queue, the descriptor queue beyond its depth, and the merge's close register."""
+        waiting = sum(1 for queue in (self.close_queue, self.read_queue, self.sorted_queue)
+                      for item in queue if not isinstance(item, StepFlush))
+        unstarted = 0
+        for index, item in enumerate(self.scan_queue):
+            if isinstance(item[0], StepFlush):
+                continue
+            if item[0] == "flush" or index > 0:
+                unstarted += 1
+            elif len(item[3]) - self.scan_index > SLICE_BUFFER_BEATS:
+                # The slice at the scanner holds its entry until its last read is issued,
+                # while more beats remain than the slice buffer's output holds
+                unstarted += 1
+        return waiting + max(0, unstarted - DESC_QUEUE_DEPTH)
+
     def force_close(self, now):
         """Close the open slices as the RTL's sequence does from the next cycle: one ring position
         a cycle, a close at most every other cycle, then the flush token, then the held hits."""
         had_hits = any(self.count)
+        closes = sum(1 for count in self.count if count > 0) + 1
+        if self.close_entries() + closes > CLOSE_QUEUE_DEPTH + 1:
+            raise StimulusError("a forced close at %g meets a close queue of %d entries, which the model "
+                                "does not follow" % (now, self.close_entries()))
         cycle = self.cycle + 1
         last_close = None
         for _ in range(POSITIONS):
@@ -868,7 +911,7 @@ class Chip:
                 cycle += 1
             if has_hits:
                 last_close = cycle
-            self.close_base(FLAG_FORCED, now, close_cycle=cycle - 1)
+            self.close_base(FLAG_FORCED, now, close_cycle=cycle - 1, step=True)
             cycle += 1
         if last_close is not None and cycle == last_close + 1:
             cycle += 1
@@ -905,7 +948,7 @@ class Chip:
         passed = [link for link in enabled if self.passed(link)]
         if enabled and len(passed) == len(enabled):
             return True
-        return bool(passed) and self.lag_count + 1 >= self.config.lag_max
+        return bool(passed) and self.lag_count + 1 > self.config.lag_max
 
     def close_step(self, now):
         closed_last = self.closed_last
@@ -920,13 +963,24 @@ class Chip:
         if closed_last:
             self.lag_count = self.lag_count + 1 if passed else 0
             return
+
+        # A close waits while the close queue is full and the merge's close register holds
+        # the last one; the lag timer runs on
+        if self.close_entries() > CLOSE_QUEUE_DEPTH and passed:
+            self.lag_count += 1
+            if not self.close_waiting:
+                self.result.held_closes += 1
+                self.result.trace.append((now, "close %d waits for the close queue" % self.base))
+            self.close_waiting = True
+            return
+        self.close_waiting = False
         if enabled and len(passed) == len(enabled):
             self.close_base(0, now)
             self.closed_last = True
             self.close_stall = True
         elif passed:
             self.lag_count += 1
-            if self.lag_count >= self.config.lag_max:
+            if self.lag_count > self.config.lag_max:
                 self.close_base(FLAG_LAG, now)
                 self.closed_last = True
                 self.close_stall = True
@@ -946,7 +1000,7 @@ class Chip:
             item = self.sorted_queue[0]
             if item == "flush":
                 self.sorted_queue.popleft()
-                self.scan_queue.append(("flush",))
+                self.scan_queue.append((item,))
                 continue
             if cycle < item.free_cycle:
                 break
