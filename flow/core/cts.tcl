@@ -522,6 +522,36 @@ report_scenes "cts: tree"
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/cts_hold_before.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/cts_hold_before.rpt
 
+# Keep the scan enable tree out of timing repair
+# scan_en is held by case analysis in every mode, so its tree has no timed
+# path; setup repair would otherwise remove its buffers as it does on slack
+# paths and join their loads past the fanout limit (11 loads seen with the
+# spare cells in). Its buffers, inverters and nets are kept as built at
+# placement.
+proc keep_scan_enable_tree {} {
+    set nets [get_nets scan_en]
+    set kept_cells 0
+    set kept_nets 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set_dont_touch $net
+            incr kept_nets
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set_dont_touch $cell
+                    incr kept_cells
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+                }
+            }
+        }
+        set nets $next
+    }
+    puts "cts: scan_en tree kept from repair: $kept_cells cells, $kept_nets nets"
+}
+keep_scan_enable_tree
+
 # Repair setup, then hold, at both corners
 # Hold into the SRAMs needs a margin that survives extraction; the same
 # margin holds at the fast corner on flop paths.
