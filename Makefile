@@ -135,7 +135,7 @@ core-spare-table:
 # The core runs first, since the chip's levels check reads the core's verdict.
 # Each step runs even when one before it fails; the target then fails at the end.
 SIGNOFF_STEPS := signoff-core signoff-chip checks-feed-points checks core-check-floorplan scan-flush-final scan-flush-chip \
-                 scan-capture xcheck-netlist bench-scatter generated-docs
+                 scan-capture xcheck-netlist bench-scatter generated-docs signoff-core-density
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -161,6 +161,11 @@ SIGNOFF_FLAGS ?=
 
 signoff-core: core-backend
 	signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
+
+# The kit's density rules on the core with its own fill, in a variant of the
+# core's sign-off (its misses on the die-wide rules stand in signoff/pending).
+signoff-core-density: core-gds
+	signoff run signoff/gunnlod_core_density.toml --only drc --out build/density/gunnlod_core
 
 signoff-chip: chip-gds
 	signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
