@@ -9,7 +9,9 @@ constraints and the records against the requirements added R3-01 to R3-14.
 Two changes since the plan were each reviewed by one fresh reader with the
 requirements and the changed plan: the outline, from 1,591 um to
 1675.68 x 1678.32 um (R4-01 to R4-05), and NBINS, from 32 to 36 (R4-11 to
-R4-15). Each row gives the failing case, its severity, the fix or the reason
+R4-15). A read of release 1.0 as a hand-off added R5-01 to R5-52, and
+one fresh reader reviewed the changed physical plan (placement guides and
+the output group) against the requirements (R5-61 to R5-64). Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that shows it. A row stays open until that
 test or run passes. The states are those of the runs named in the README.
 
@@ -616,3 +618,479 @@ test or run passes. The states are those of the runs named in the README.
      - Core synthesis at NBINS 36: 30,044 logic cells, 2,251 buffers
        (Core flow, Cells by unit)
      - Closed: kept, basis stated
+   * - R5-01
+     - The chip's fill drew Metal1 to Metal5 squares over the core, between
+       the core's wires, and no counted DRC run checked them: the chip's
+       sign-off counts no marker inside the core's outline, and the core's
+       own run never saw the chip's fill. A fill square too close to a core
+       wire would have reached the foundry unseen.
+     - High
+     - The core fills Metal1 to Metal5 in its final database
+       (``density_fill``, kit rules MFil.a1, MFil.a2, MFil.b, MFil.c, 1 um
+       inside the outline; 16.7, 23.3, 22.8, 32.6 and 46.2% of the block);
+       its main and extra rules check that fill in the core's sign-off, and
+       the kit's density rules run on it in a variant of that sign-off
+       (``make signoff-core-density``). The chip's metal fill
+       stays 0.6 um outside the core's outline (MFil.b, MFil.c), checked by
+       the fill script; its supply straps over the core stay. Chip density
+       with the core's fill: Metal1 to Metal5 42.80, 38.74, 53.30, 57.50,
+       57.14% (release 36.36, 36.61, 50.47, 53.62, 49.47%).
+     - ``make signoff-core-density`` (all rules
+       clean but AFil.g 32.58%, TM1.c 10.62%, TM2.c 0.00% of the block);
+       ``--only lvs`` passes; ``signoff run signoff/gunnlod.toml --only
+       drc`` (density clean; no marker of the fill's rules); the fill
+       script on the release's filled GDS stops: 3,156 Metal1 squares of
+       the chip within 0.6 um of the core
+     - Open: the density variant misses the die-wide rules AFil.g, TM1.c
+       and TM2.c on the block alone (no room for Activ fill in full rows;
+       TopMetal2 is the chip's mesh; TopMetal1 fill left out beside the
+       buses), listed in the sign-off's pending list; the chip's density
+       run over the die passes
+   * - R5-02
+     - The chip's GDS merge read the core's layout with ``SkipNewCell``: a
+       cell that both layouts name kept the chip's copy without a word, so
+       a core cell drawn differently under a kit or via name would reach
+       the foundry in the chip's drawing.
+     - Medium
+     - ``flow/chip/gds.py`` compares, layer by layer, the flattened layouts
+       of every cell that chip and core both name, and stops the merge on
+       the first that differ. Identical cells pass and the chip's copy
+       stays. The filled chip shares 5 via cells with the core
+       (``VIA_Via1_YY``, ``VIA_Via2_YX``, ``VIA_Via3_XY``,
+       ``VIA_Via4_YX``, ``VIA_TopVia1EWNS``), all drawn the same.
+     - ``make chip-gds``: 5 cells named in both layouts, 0 drawn
+       differently; the merge on a copy of the core's GDS whose
+       ``VIA_Via2_YX`` has a Metal2 pad 0.1 um longer stops with
+       ``cell-name clash between chip and core, drawn differently:
+       VIA_Via2_YX (10/0)``, exit 1, no merged GDS
+     - Closed: clash stops the merge
+   * - R5-03
+     - The chip's deck wrote 845 markers inside the core's outline (M2.a and
+       M2.b 15, M2.d to M5.d 830) and none was judged. At (1646.735,
+       1881.08) um the Metal3 wire is 4.849 um2 in the delivered GDS and
+       0.058 um2 in sign-off's checked copy.
+     - Medium
+     - None in the layout: every class was read in the delivered GDS
+       against the checked copy, three examples a class, and each is legal
+       as drawn. The checked copy of a chip whose core has a passed run
+       keeps part of the core's metal and none of its vias (Via1 0 against
+       39,871 um2), so lone via pads break the minimum area and cut wires
+       leave steps. After the fix the core is checked flat in the chip and
+       these classes are gone; 8,192 metal1_pin_Offgrid markers stand on
+       Metal1 pins of the kit's SRAM layouts (192 and 256 shapes off the
+       5 nm grid in the 256x48 and 512x64 GDS), black boxes at the core.
+     - Chip DRC inside the core's outline record (Release 1.0 markers,
+       Chip DRC after the fix); ``signoff run signoff/gunnlod.toml --only
+       drc --out build/so_chip_drc``
+     - Open: tool: sign-off's flattening drops core shapes behind a passed
+       core, and checks the kit's SRAMs inside an unpassed one
+   * - R5-04
+     - The core's parasitics, timing views, hand-off SPEF and the flat
+       timing left out the metal fill over the core, which the chip drew
+       after the core's extraction.
+     - Medium
+     - The fill is drawn in the core's final database before ``final.odb``
+       and ``final.def``, so the views, the hand-off SPEF and sign-off's
+       layout read it. The router's extraction reads fill: net capacitance
+       314.48 pF without, 338.15 pF with (+7.5%). Sign-off's extraction
+       and OpenROAD's do not (302.7676 pF with and without the 317,787
+       fills), so sign-off's slack and the flat timing leave it out. The
+       router's run stands in: with fill the worst setup path gains
+       0.014 ns (slow, ``u_lrx0/beat_d[4]``, 1.631 ns) and the worst hold
+       path 0.001 ns (fast, ``u_merge/wr_data[38]``, 0.072 ns); the largest
+       setup loss is 0.144 ns on paths with 2.19 ns or more, the largest
+       hold loss 0.0007 ns.
+     - Router extraction with and without fill at slow, typical and fast
+       (chip DRC inside the core's outline record, Fill in the
+       parasitics); ``signoff run signoff/gunnlod_core.toml --only
+       parasitics,slack``: setup +1.648 ns, hold +0.074 ns
+     - Open: tool: sign-off's extraction does not read fill; the router's
+       figures stand in
+   * - R5-11
+     - SRAM clocks outside their window, and the stage went on. Release
+       1.0, slow, sign-off netlist and extraction: advance 0.513 to
+       1.038 ns against 0.6 +/- 0.1 ns, 9 of 10 SRAMs outside; the clock
+       tree stage printed B4 and B5 left on full leaf branches and wrote
+       its database. Each SRAM buffer hung on a trunk net with its wire:
+       ``clknet_2_1__f_core_clk`` took 7 loads, its subtree's registers
+       came 0.29 ns late, and core clock skew was 0.411 ns against the
+       flow's 0.15 ns. 801 delay cells, 373 of them at SRAM inputs.
+     - Medium
+     - A branch for each SRAM channel (B0 to B3, B4 to B7, slice pair):
+       a ``sg13g2_buf_16`` feed from beside a tree net's driver, a
+       repeater every 400 um, and a sized buffer beside each pin; every
+       tree net with room and two fewer to two more repeaters tried on
+       global routes, the feed nearest the aim of 0.55 ns inside the
+       window kept. The stage stops when an SRAM clock lies outside the
+       window once legal or after repair. ``make checks-clock-tree``
+       reports each routed advance against the window and the delay
+       cells that hold SRAM inputs.
+     - ``make core-backend`` at 39ed284 and ``signoff run
+       signoff/gunnlod_core.toml --only slack,electrical`` (SRAM clock
+       runs): stage 0.532 to 0.574 ns, sign-off extraction 0.528 to
+       0.660 ns, every SRAM inside; setup +1.744 ns, hold +0.069 ns;
+       clock skew 0.229 ns (``--only clocks``); core power 27.032 mW
+       against 26.938 mW (``--only power``); 584 delay cells, 437 at SRAM
+       inputs. With a 0.005 ns tolerance the stage stops on the release
+       placement (``cts: 6 SRAM clocks outside the window of 0.55 +/-
+       0.005 ns``)
+     - Closed for the window (stage and routed). Skew 0.229 ns stays over
+       the flow's 0.15 ns aim: gated branches and the slice side's extra
+       tree level (SRAM clock runs, Core skew)
+   * - R5-12
+     - An SRAM clock buffer placed inside a macro. The stage put each
+       buffer two rows below its pin's lower edge; on the MX-oriented
+       SRAMs (B2, B3, B6, B7, S1) the pin lies on the upper edge, so the
+       buffer's place fell 7.56 um inside the macro and only the
+       legaliser moved it out (B2's to 1,474.2 um, 20 um off its place).
+     - Low
+     - The stage reads the macro's placed outline from the database,
+       takes the edge nearest the pin's centre, and puts the buffer
+       beyond the 10 um halo facing the pin; feed buffers that would fall
+       on a macro move to the nearest side of its halo. It stops when a
+       new cell lies on a macro, where it puts it and once legal, and
+       reports the legaliser's largest move.
+     - ``make core-backend`` at 39ed284 (SRAM clock runs): 16 SRAM clock
+       cells outside every macro as placed and legal, largest legaliser
+       move 8.79 um. A scratch copy of the stage with the release rule
+       stops before legalisation (``cts: sram_clock_2 lies inside
+       u_banks/u_bank2/u_mem as placed``)
+     - Closed
+   * - R5-21
+     - Release 1.0 carries no spare cells. A logic fault found after the base
+       layers (an inverted enable, a missing qualifier term, one register
+       bit short) has no gate or flip-flop to reconnect, so the fix needs a
+       new base-layer set rather than a metal-only change.
+     - Medium
+     - ``flow/core/spares.tcl``, sourced by the placement stage after the
+       scan stitch, adds 38 clusters on the units' own cells (one for each
+       2,000 cells, more while a cell lies over 400 um away, at most one
+       for each 250 cells). Each holds 2 INV, 2 NAND2, 2 NOR2, AND2, OR2,
+       XNOR2, A22OI, MUX2, BUF_2 and 2 ``sg13g2_sdfrbpq_1``: 532 spares and
+       190 ties, 10,411.0 um2 (1.40% of the release cell area). Inputs are
+       tied, 8 pins at most a tie; gates, ties and tie nets are
+       ``dont_touch``; flip-flops stay free and take their cluster's clock
+       from the tree builder. The floorplan check, scan flush and scan
+       capture set tied spare flip-flops apart from the chains.
+       ``make core-spare-table`` writes every spare's type and place from
+       the routed core into the integration guide.
+     - ``make core-backend`` at 129bc47; ``signoff run
+       signoff/gunnlod_core.toml --only`` design, size, structure, equiv,
+       rtl, crossings, gatesim, placement, macros, grid, routing, antenna,
+       power, ir, corners, parasitics, slack, clocks, electrical, sdc,
+       constrained, exceptions, lvs (23 pass, setup +1.728 ns, hold
+       +0.076 ns); ``--only drc`` (pass); ``make core-check-floorplan``,
+       ``scan-flush-final``, ``scan-capture`` (pass, 76 spares apart); the
+       floorplan check and scan capture fail with one spare's ``D`` moved
+       off its tie; the table generator stops on the release database
+     - Closed: every check run passes, DRC 0 markers (density not checked)
+   * - R5-31
+     - Chip mutant 107 (``idle_fire`` without ``~close_fire``) survived: it
+       starts the idle flush in the cycle of a close, and an output differs
+       only when a hit enters the merge register in that cycle with the idle
+       timer at ``idle_max``. No run placed a hit there, and the model put
+       lag closes one cycle early against the RTL and let a close due one
+       cycle later hold off an idle flush.
+     - Low
+     - The model takes a lag close in the RTL's cycle and defers an idle
+       flush only after a close of the cycle before; the twelve runs' vectors
+       are unchanged by it. The ``close_phase`` run sets ``lag_max`` 100 and
+       ``idle_max`` 101 cycles, so that both timers reach their limits in one
+       core cycle, and sends the link 0 hit 10 ns apart from 40 ns early to
+       40 ns late on six link phases (54 arrivals, 1.49 ns of phase a step);
+       4 of them reach the merge register in the close's cycle. The RTL
+       writes that hit into the open slice; the mutant flushes first and
+       splits slice 205.
+     - ``signoff run signoff/gunnlod.toml --only function``: chip 107 caught
+       by ``test=close_phase``, control mutants 19 of 20; the run passes on
+       the RTL (``scripts/bench_runs.sh --runs close_phase``) and fails on a
+       copy with the mutant (record 22: slice 205 count 1 against 2)
+     - Closed: caught
+   * - R5-32
+     - ``gl_merge.v:495`` (the lag timer at 65,535 with a close that cannot
+       fire) was not reached. With ``lag_max`` 65,535 alone the lag close
+       fires in the cycle the timer reaches 65,535, which restarts it; the
+       timer holds there only in a cycle in which the close cannot fire.
+     - Low
+     - The ``lag_hold`` run sets ``lag_max`` and ``idle_max`` to 65,535.
+       Link 0 writes slice 700, link 1 passes it with slice 701, and both
+       links stay silent for 558 us. The idle timer reaches 65,535 one cycle
+       before the lag timer, so the idle flush starts first and the lag
+       timer holds at 65,535 through the close steps. The records carry the
+       forced flag, not the lag flag, as the model gives them.
+     - ``signoff run signoff/gunnlod.toml --only function``: branches 380
+       of 380; ``scripts/bench_runs.sh --runs lag_hold``; fails on a copy
+       with the idle compare made strict (4 records missing)
+     - Closed: covered
+   * - R5-33
+     - ``gl_merge.v:536`` (a close held for want of a close-queue entry) was
+       reached only in a scratch run, the model had no bound on the close
+       queue, and the specification gave no outcome for a full queue.
+     - Medium
+     - The model holds the sort's close queue at 8 closes and the slice
+       buffer's descriptor queue at 4 (an entry until its slice's first beat
+       has left and its last read is issued), with one close waiting in the
+       merge; it refuses a forced close that would find them full. The
+       specification's merge section states the queues and what the merge
+       does while a close waits. The ``close_hold`` run stops ``host_clk``
+       for 30 us behind a slice of 30 hits; both links step three slices
+       ahead five times, so that slices 801 to 811 (a slice and two flush
+       tokens each step) fill both queues with slice 800, and the close of
+       812 waits in the merge while ``base`` stays at 813. A link 0 hit of
+       slice 813 is then dropped busy; the unbounded model read it late.
+     - ``signoff run signoff/gunnlod.toml --only function``: branches 380
+       of 380; ``scripts/bench_runs.sh --runs close_hold``; the vectors of
+       the unbounded model fail it (``late_cnt`` 0 against 1, ``busy_cnt`` 1
+       against 0)
+     - Closed: covered, model and specification bound
+   * - R5-34
+     - Chip mutant 90 (``flush_emit`` stuck at 0 for ``close_flags``), core
+       mutant 26 (``held_hit0`` without reset) and core mutant 30 (bit 0 of
+       ``issue_ptr - out_ptr`` stuck at 1 in ``out_ahead``) survive, and
+       their whole-core proofs end undecided after 2,400 s, so ``make
+       mutant-proofs`` failed with no list of what it missed.
+     - Low
+     - Each is now proved on a smaller top, with every input free but
+       ``scan_en``, held at 0 as the core's claim holds it: core 26 on
+       ``gl_merge`` alone (``core26_func``); chip 90 on ``gl_merge`` to
+       ``gl_coinc`` and core 30 on ``gl_merge`` to ``gl_slicebuf``, joined as
+       in the core (``chip90_chain``, ``core30_chain``), since their unit
+       alone differs at its outputs under free inputs (a flush token's
+       flags; a descriptor of 0 hits). All three end undecided: exit 2
+       after 1,555 s (1,800 s budget), 2,237 s and 2,237 s (2,400 s), and
+       again after 1,368, 2,205 and 2,169 s in ``make mutant-proofs``, "no
+       relation between the registers was found"; core 26 also with
+       ``unset_registers: unseen``, exit 2 after 756 s. No run can show
+       them: the flags of a flush token reach only a bubble of the
+       scanner's window, ``held_hit0`` is read before its first write only
+       with ``scan_en`` at 1, which the model refuses, and the merge closes
+       a slice with 1 to 512 hits. ``make mutant-proofs`` now runs every
+       proof and lists each miss (differs, undecided or not run).
+     - ``make mutant-proofs``: core 92 and core 99 proved; chip90_chain,
+       core26_func and core30_chain listed as undecided, exit 2;
+       ``signoff run ... --only function``: chip 90 and core 26 and 30
+       survive, inside the bars (chip 30 of 30 and 19 of 20; core 28 of 30
+       and 18 of 20)
+     - Open: three undecided proofs, survivors inside the bars
+   * - R5-35
+     - The bench holds twelve runs at most (the design check fails a
+       thirteenth), and all twelve are taken, so the runs that catch chip
+       107 and cover ``gl_merge.v:495`` and ``gl_merge.v:536`` cannot join
+       them.
+     - Low
+     - ``close_phase``, ``lag_hold`` and ``close_hold`` run as an extra
+       bench of the same bench file and vectors (``[[extra_bench]]`` in both
+       sign-off configurations). Coverage and mutants count them in ``make
+       signoff``; at a release the twelve alone bind, where branches read
+       378 of 380 and chip control mutants 18 of 20, both inside the bars.
+     - ``signoff run signoff/gunnlod.toml --only function`` and the core's:
+       branches 380 of 380 with the extra bench, 99.5% by the twelve alone
+     - Open: the three runs count outside a release only
+   * - R5-41
+     - The throughput figure met its bar only by rounding. The ``workload``
+       run offers exactly 25.000 Mhits/s, measured 24.998 Mhits/s by its
+       slope over 71.6 us, and printed ``FIGURE sustained_mhits 25.00``
+       against the chip's minimum of 25.0. At the links' own rate a
+       delivered rate reads above 25 Mhits/s only by noise (resolution
+       about 0.007 Mhits/s), so the goal could not show margin.
+     - Medium
+     - A ``rate`` run offers 25.749 Mhits/s: both link clocks at 9.709 ns
+       (3% fast, ``+link_period_ns=9.709``), each hit at 0.9709 of its
+       stimulus time, slices of 10 hits with no guard hits. It alone prints
+       ``sustained_mhits``, the rate delivered at the output pins to
+       0.001 Mhits/s, and only when no hit is lost. Its loss check (events
+       sent equal to hits offered, every drop counter 0) fails the run. The
+       ``workload`` run keeps its own rate check, prints no figure and stays
+       the activity for power. At 9.709 ns the worst link-clock setup slack
+       at the slow corner is +1.194 ns at the chip and +1.357 ns in the core
+       (+1.485 and +1.648 ns at 10.0 ns). The rate run takes the place of
+       ``short_slices`` among the twelve sign-off runs.
+     - ``signoff run signoff/gunnlod.toml --only function`` (figure
+       25.746); ``--only bench,placement,goals`` (goal 25.746, at least
+       25); ``make bench-rate``; ``make bench-rate-fault`` (31.25 Mhits/s
+       on 8.0 ns link clocks: 20 of 1,800 hits lost, run fails, no figure);
+       the rate run at link period 10.0 ns reads 24.998 and fails the goal
+     - Closed: 25.746 Mhits/s delivered of 25.749 offered, 0 hits lost
+   * - R5-51
+     - The integration guide bounded ``rst_n`` from the chip pin to the
+       core's pin by 1.0 ns and each scan chain entry by 8.51 ns, "as the
+       chip does"; the chip's constraints bound them at 8.51 ns and 40 ns.
+       On the release chip (commit 54f5264) at the slow corner, the guide's
+       bounds fail ``rst_n`` by 2.937 ns (the core's view checks it 3.514 ns
+       before the bound) and ``lk0_d[4]`` and ``lk0_d[5]`` into ``lk1_clk``
+       by 0.087 and 0.028 ns. The guide also had the tester change inputs
+       10 ns after the clock, so that no test input needed hold delay, where
+       the constraints allow 0 to 10 ns. It did not say which mode the core's
+       Liberty views represent, nor how shift and capture are timed.
+     - Medium
+     - The guide quotes the constraints: ``rst_n`` 8.51 ns to the core's pin
+       with no hold check, the view's check carrying the core's 7.51 ns;
+       scan entries 40 ns from the link clock's edge at the chip pin to the
+       other clocks, no hold check; tester inputs 0 to 10 ns, with the hold
+       delay inside the core. Every Liberty view is func mode
+       (``test_mode`` and ``scan_en`` at 0); the guide lists what the views
+       leave out (scan-out muxes, test-mode clocks, ``rst_n`` in test mode)
+       and times shift and capture at the chip on the views with one 40 ns
+       clock, inside the core by its own sign-off, and flat.
+     - Integration bound runs (release chip, slow: ``rst_n`` +4.573 ns,
+       worst scan entry +31.403 ns with the constraints' bounds);
+       ``make checks-flat-timing`` (shift and capture at slow and fast)
+     - Closed: guide and constraints agree; both runs pass
+   * - R5-52
+     - The IR feed points of the chip's sign-off (``[power] sources``, 8 on
+       VDD and 8 on VSS) were typed from the power-grid stage's printout,
+       and nothing compared them with the layout. A change of the pad ring,
+       or a point typed 10 um off (VDD at 1646.50 um in place of 1636.50 um
+       on ``u_pad_vdd_s0``), left the configuration feeding the grid where
+       no pad strap lies, unseen.
+     - Medium
+     - ``make checks-feed-points`` reads the chip's power-grid database,
+       finds each supply pad's rail at its inner edge and the straps that
+       leave it, and fails when a configured point lies on no strap or a
+       strap has no point, printing both lists in the configuration's form.
+       It is a step of ``make signoff``.
+     - ``make checks-feed-points`` on the release chip's power-grid and final
+       databases; a copy of the configuration with one VDD point moved
+       10 um (IR feed point check runs)
+     - Closed: PASS on the release chip (8 and 8 points); FAIL on the moved
+       point (2 differences)
+   * - R5-61
+     - The guided core's ``rst_n`` trunk takes margin from every reset
+       synchroniser's assertion bound (7.51 ns). Flat timing, func, slow
+       corner, on the cc0131e core and chip: ``u_rst_core/u_bypass/A1``
+       +0.850 ns (release 1.0: +1.345 ns), ``u_rst_host/u_bypass/A1``
+       +0.998 ns (+2.399 ns), ``u_rst_lk0/u_bypass/A1`` +1.014 ns (+2.775 ns
+       or more). The path to ``u_rst_core`` holds six delay cells, 3.449 ns,
+       against four, 2.252 ns, and 2.164 ns of buffers against 2.865 ns:
+       hold delay, not wire, takes the margin. Five of the delay cells
+       (2.817 ns) stand between the pad and the trunk's first split
+       (``u_core/input9516``), which also feeds ``u_rst_ring``, whose
+       removal check in capture at the fast corner is the nearest behind
+       them (+0.352 ns). Release 1.0 split the trunk at its input buffer
+       and kept the ring's delay cells on their own branch. The clock and
+       reset unit has no guide: ``u_rst_core`` moved from (746, 559) to
+       (900, 529) um, ``u_rst_host`` from (516, 767) to (776, 726) um. The
+       core's slow view now checks ``rst_n`` at 4.926 ns against
+       ``host_clk`` and 4.700 ns against ``lk0_clk`` (release 1.0: 3.178
+       and 2.580 ns, worst 3.530 ns against ``core_clk``), so the chip's
+       share of the 8.51 ns bound falls from 4.98 to 3.58 ns, while the
+       integration guide (Timing views and budgets) quotes 3.514 ns.
+     - Medium
+     - Before hold repair, ``rst_n`` is split at its pin into one branch
+       a synchroniser: the synthesis tree (4 buffers and inverters) is
+       removed, the port net drives one ``sg13g2_buf_4`` a synchroniser
+       in the pin's row, and the port net and the five split buffers are
+       kept from repair, so that each removal check's delay stands on
+       its own branch. Each reset synchroniser is guided in its
+       domain's box during global placement (links, framer, sort corner,
+       ring). Commit d67d468. The
+       integration guide (Timing views and budgets) takes the new slow
+       view's figure, 2.815 ns against ``host_clk``.
+     - ``make checks-flat-timing`` on the rebuilt core and chip: each
+       ``u_bypass/A1`` in func at slow at or above release 1.0's margin
+       (+1.345 ns for ``u_rst_core``), every removal check in capture at
+       fast met; the ``rst_n`` checks of the core's slow view
+     - Open, timing met: ``make checks-flat-timing`` on ``build/so_x``
+       (d67d468) passes in every mode and corner; ``u_bypass/A1`` func
+       slow +4.647 ns (``u_rst_core``), +3.258 ns (``u_rst_host``),
+       +3.108 ns (``u_rst_lk0``), +3.276 ns (``u_rst_lk1``), +6.249 ns
+       (``u_rst_ring``); stage removal in capture at fast +0.278 ns or
+       more; the core's slow view checks ``rst_n`` at 2.815 ns worst.
+       Closes when the integration guide (Timing views and budgets)
+       takes 2.815 ns for its 3.514 ns.
+   * - R5-62
+     - The plan takes bus B from the channels' read muxes down the spine to
+       the sort. On the guided core the bus B station (``u_banks/rd_data``,
+       49 registers) stands in channel B's west half, on the sort's side of
+       the spine, at x 338 to 789 um (median 483 um). Release 1.0 had it on
+       the spine, at x 771 to 1,040 um (median 848 um). Channel A's read
+       data then takes the way over B2 and B4, where only Metal5 and
+       TopMetal1 are free (5 of B2's 48 capture nets are routed over them).
+       All 10 gcell edges over at placement (run ``g_plan6``; 1 in
+       ``g_none``) are vertical edges one track over B4's pin edge, x 496.8
+       to 604.8 um, y 1,209.6 to 1,252.8 um, and their nets include B2's
+       capture bits (``bank_regs[2].capture[25]``, ``[28]``) and B5's
+       (``bank_regs[5].capture[16]``). The routed flow's global route
+       leaves 7 edges over against 2. In the bus plan the hop from capture
+       to read data grows from 1,245 to 1,794 um and from 2 to 15
+       repeaters (slack +5.145 to +4.068 ns), and the hop from read data to
+       the sort from 1,664 to 1,969 um and from 21 to 31 repeaters
+       (+3.731 to +3.516 ns).
+     - Low
+     - Station guide (d67d468): the 49 station registers and the read
+       muxes in front of them (366 cells) in (798, 1001) to (878, 1163)
+       um, the spine's foot inside the macro halos. Tried and withdrawn
+       (bf5a8d9, e2ca066): each channel's 4:1 mux in its own box in the
+       spine beside its banks' capture gap, which left 10 edges over at
+       placement over B5 on write data and bank control nets, 1 at the
+       routed flow's global route, and 631 delay cells against 519.
+     - ``make core-place``: no more than 1 gcell edge over at placement and
+       none over an SRAM, station registers between x 788 and 888 um;
+       ``make checks-bus-plan`` on the routed core
+     - Open: ``make core-place`` (run ``p2_a``) leaves 10 gcell edges
+       over at placement, the same vertical edges over B4 (x 496.8 to
+       604.8 um), now on B2's capture bits to the mux in the spine, scan
+       links from B2 to B4, ``u_sort/read_index[0]`` and
+       ``bank_read[0]``; 35 of 49 station registers between x 788 and
+       888 um (median 808 um); routed global route 7 edges over. Routed
+       bus plan: capture to read data 1,271 um, 0 repeaters, +5.054 ns;
+       read data to sort 2,161 um, 60 repeaters, +2.984 ns.
+   * - R5-63
+     - The plan places the control ring and the clock and reset unit in
+       the south-west beside the south pins. The guided core gives that
+       corner to the sort and leaves the ring without a guide. Its 128-bit
+       shift register spreads over x 378 to 1,438 um and y 650 to
+       1,198 um, with 64 ring cells in the bank array's rows.
+       ``shift_register[0]`` stands at (1,331, 839) um, 1,902 um of
+       Manhattan distance from ``ring_in`` (release 1.0: 868 um), and
+       ``shift_register[127]`` 1,674 um from ``ring_out`` (642 um). The
+       ring's test clock mux ``u_tm_ring`` moved from (228, 8) to
+       (225, 529) um, and ``u_rst_ring/u_bypass`` stands 525 um north of its
+       two stages. The worst capture hold into the core at the fast corner is
+       now ``ring_in`` to ``shift_register[0]``, +0.126 ns (release 1.0
+       worst: +0.251 ns). The specification (Physical plan, Pins) still
+       places the south pins under the control ring.
+     - Low
+     - Ring guide (d67d468): 268 cells (128 shift register stages, their
+       load muxes, load and acknowledge logic with their synchronisers,
+       ``u_rst_ring``) in (372, 490) to (529, 620) um, between the links
+       and the histogram on the sort's box; ``u_tm_ring`` and
+       ``u_rst_core`` join the sort's south-west box beside the south
+       pins; the configuration registers stay free.
+     - ``make core-place`` (ring positions, ``ring_in`` and ``ring_out``
+       distances); ``make checks-flat-timing``: capture hold into the core
+       at fast
+     - Closed: ``make core-place`` (run ``p2_a``): shift register at x
+       333 to 697, y 510 to 779 um, no ring cell north of the band;
+       ``shift_register[0]`` 905 um from ``ring_in``,
+       ``shift_register[127]`` 596 um from ``ring_out``; ``u_tm_ring``
+       at (177, 8) um. ``make checks-flat-timing`` on ``build/so_x``:
+       capture hold into the core at fast +0.232 ns (``lk0_d[0]``), the
+       ring's inputs at or above it. ``u_rst_ring``'s stages and bypass mux
+       stand together at (106 to 110, 11 to 19) um, beside ``rst_n``.
+   * - R5-64
+     - The flow now builds the guided core, but the specification's
+       Physical plan (all but the guide table and the Output group), the
+       bus plan and the integration guide give the routed release 1.0
+       core's figures, and no whole sign-off ran on the guided core. Bus A,
+       B and C: 7,275, 3,334 and 4,602 um with slack +2.999, +2.426 and
+       +1.964 ns, against 6,218, 4,031 and 2,741 um with +2.563, +2.581 and
+       +1.633 ns. Slice-buffer read, routed: +1.964 ns, against +1.633 ns,
+       since SB0's clock advance at the tree stage is 0.530 ns against
+       0.746 ns. Placement: 1 gcell edge over, against 10. Delay cells: 801,
+       against 519. Clock trees: 1,191 cells and 0.411 ns core skew,
+       against 1,148 and 0.238 ns. The spine is said to carry bus B down
+       (R5-62). ``out_clk`` at its pad: 6.203 ns, against 5.568 ns late at
+       slow. Power (26.94 mW), IR drop (0.082%), DRC, LVS, the benches on
+       the netlists and the final netlist's equivalence are not judged on
+       the guided core (Core placement guides, Not run).
+     - Medium
+     - A whole ``make signoff`` from a clean checkout of the guided flow.
+       The bus plan is regenerated from that run, and the Physical plan,
+       Clocking, Power grid and the integration guide's figures are
+       restated from it. Until then the Physical plan marks each figure
+       that belongs to release 1.0.
+     - ``make signoff`` from a clean checkout at the commit that carries
+       the guides; ``make checks-bus-plan`` on its routed core
+     - Open: closes when that run gives SIGNOFF PASS at both levels and
+       the documents carry its figures
