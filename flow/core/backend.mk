@@ -7,16 +7,17 @@ BACKEND_THREADS := 8
 # Clock tree
 # The kit's fanout limit of 8 binds the clock tree's leaves. SRAM clocks
 # run SRAM_CLOCK_ADVANCE ahead of their channel registers (specification,
-# Physical plan, Read-path budgets); the clock tree stage stops when one
-# lies outside SRAM_CLOCK_TOLERANCE of it.
+# Physical plan, Read-path budgets); the route stage stops when one lies
+# outside SRAM_CLOCK_TOLERANCE of it on the extracted routes.
 export CTS_CLUSTER_SIZE        := 8
 export CTS_MAX_SKEW            := 0.15
 export SRAM_CLOCK_ADVANCE      := 0.6
 export SRAM_CLOCK_TOLERANCE    := 0.1
-# The stage judges the SRAM clocks on global routes, where an advance reads
-# up to 0.11 ns below sign-off's extraction: it aims below the window's
-# centre.
-export SRAM_CLOCK_AIM          := 0.55
+# The clock tree stage judges the SRAM clocks on global routes, where an
+# advance reads 0.02 to 0.12 ns below the extracted one: it aims below the
+# window's centre and stops outside SRAM_CLOCK_TOLERANCE of the aim. The
+# route stage stops when an extracted advance lies outside the window.
+export SRAM_CLOCK_AIM          := 0.52
 # Each channel's SRAMs share one branch: a chain of branch buffers from a
 # tree net to the channel, a repeater every SRAM_CLOCK_REPEATER_SPACING um,
 # and one buffer beside each SRAM clock pin, sized from the list.
@@ -72,7 +73,7 @@ CORE_VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).gds \
 # Stamps hold the common settings and these
 BACKEND_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/core/backend.mk)
 backend_settings = $(settings) $(foreach name,$(BACKEND_SETTINGS),$(name)=$($(name)))
-BACKEND_COMMON = $(COMMON) flow/core/backend.mk flow/core/open_scenes.tcl
+BACKEND_COMMON = $(COMMON) flow/core/backend.mk flow/core/open_scenes.tcl flow/core/sram_clock.tcl
 BACKEND_VIEWS = $(KIT_VIEWS) $(FAST_LIB_FILES)
 
 .PHONY: core-cts core-route core-final core-gds core-views core-final-image core-backend

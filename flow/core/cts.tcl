@@ -23,9 +23,11 @@ estimate_parasitics -placement
 # SRAM clock settings
 # Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean arrival of the
 # registers that launch its inputs, so that their hold into DIN and ADDR
-# needs fewer delay cells and DOUT capture gains the same. The stage aims
-# at SRAM_CLOCK_AIM on the global routes, whose advances read below the
-# extracted ones, and stops outside the window.
+# needs fewer delay cells and DOUT capture gains the same. The stage judges
+# on global routes, whose advances read up to 0.12 ns below the extracted
+# ones: it aims at SRAM_CLOCK_AIM and stops outside SRAM_CLOCK_TOLERANCE of
+# the aim. The route stage holds the extracted advance to the window
+# itself.
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 set aim $::env(SRAM_CLOCK_AIM)
@@ -48,22 +50,7 @@ foreach master [concat [list $branch_master $buffer_master] $buffer_sizes] {
     }
 }
 
-# Mean launch arrival of an SRAM's inputs
-proc launch_mean {sram} {
-    set inputs [get_pins -of_objects $sram -filter "direction==input && is_clock==0"]
-    set sum 0.0
-    set count 0
-    foreach start [get_fanin -to $inputs -startpoints_only] {
-        if {[get_property $start is_register_clock] && [llength [get_property $start clocks]]} {
-            set sum [expr {$sum + [get_property $start arrival_max_rise]}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "cts: [get_full_name $sram] has no launching register"
-    }
-    return [list [expr {$sum / $count}] $count]
-}
+source flow/core/sram_clock.tcl
 
 # Wires of the SRAM clocks
 # SRAM clocks are judged on the global routes, whose delays follow the
@@ -363,7 +350,7 @@ proc choose_feed {g members} {
             }
             puts [format "cts: channel %d (%d SRAMs) from %s through %d buffers: %.3f to %.3f ns ahead" \
                 $g [llength $members] $net [llength $names] $low $high]
-            set inside [expr {$low >= $advance - $tolerance && $high <= $advance + $tolerance}]
+            set inside [expr {$low >= $aim - $tolerance && $high <= $aim + $tolerance}]
             lappend trials [list $worst [llength $names] $net $repeaters $inside]
             remove_feed $names
         }
@@ -420,7 +407,7 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
     lassign [measure [lindex $groups $g]] worst rows
     set outside 0
     foreach row $rows {
-        if {abs([lindex $row 4] - $advance) > $tolerance} {
+        if {abs([lindex $row 4] - $aim) > $tolerance} {
             incr outside
         }
     }
@@ -486,9 +473,10 @@ foreach name $created {
 puts [format "cts: the legaliser moved an SRAM clock buffer %.2f um at most" [expr {double($largest) / $dbu}]]
 
 # Check the SRAM clocks
-# The stage stops when an SRAM is clocked outside the window.
+# The stage stops when an SRAM is clocked outside the stage window, the aim
+# +/- SRAM_CLOCK_TOLERANCE on global routes.
 proc check_sram_clocks {stage} {
-    global groups feeds advance tolerance
+    global groups feeds aim tolerance
     set misses 0
     set low 1e9
     set high -1e9
@@ -500,7 +488,7 @@ proc check_sram_clocks {stage} {
             set low [expr {min($low, $ahead)}]
             set high [expr {max($high, $ahead)}]
             set verdict ok
-            if {abs($ahead - $advance) > $tolerance + 1e-9} {
+            if {abs($ahead - $aim) > $tolerance + 1e-9} {
                 set verdict outside
                 incr misses
             }
@@ -508,9 +496,9 @@ proc check_sram_clocks {stage} {
                 $stage $pin $arrival $ahead $channel $count $g $tap $verdict]
         }
     }
-    puts [format "cts: %s SRAM clock advance %.3f to %.3f ns, window %.3f +/- %.3f ns" $stage $low $high $advance $tolerance]
+    puts [format "cts: %s SRAM clock advance %.3f to %.3f ns, stage window %.3f +/- %.3f ns" $stage $low $high $aim $tolerance]
     if {$misses} {
-        error "cts: $misses SRAM clocks outside the window of $advance +/- $tolerance ns"
+        error "cts: $misses SRAM clocks outside the stage window of $aim +/- $tolerance ns"
     }
 }
 check_sram_clocks placed

@@ -83,6 +83,17 @@ puts "route: written $core_dir/route.odb"
 # Time the extracted routes
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_scenes "route: extracted"
+
+# Check the SRAM clocks on the extracted routes
+# The clock tree stage judges them on global routes; the routed advance is
+# the one that the read paths get. The stage stops and takes back its
+# database when an SRAM lies outside the window.
+source flow/core/sram_clock.tcl
+set outside [report_sram_advances "route: extracted"]
+if {$outside > 0} {
+    file delete $core_dir/route.odb $core_dir/route.def
+    error "route: $outside SRAM clocks outside the window of $::env(SRAM_CLOCK_ADVANCE) +/- $::env(SRAM_CLOCK_TOLERANCE) ns on the extracted routes; route.odb taken back"
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
