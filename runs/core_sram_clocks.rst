@@ -234,3 +234,33 @@ Checks seen to fail
   both checks.
 - Routed report: ``make checks-clock-tree`` on the release sign-off
   folders marks 9 SRAMs outside the window (above).
+
+Routed check
+------------
+
+- Run: ``make signoff`` from a clean checkout of 65f715f (spare cells,
+  placement guides and fill in), ``make checks-clock-tree`` on its
+  sign-off folders: routed advance 0.596 to 0.704 ns at slow; B5 at
+  0.700 ns and B6 at 0.704 ns lie outside the window by up to 0.004 ns.
+- Clock tree stage, same run, on global routes: 0.543 to 0.592 ns; B4 to
+  B7 read 0.09 to 0.12 ns below the extracted routes, B0 to B3 0.09 to
+  0.11 ns, the slice pair 0.04 to 0.05 ns.
+- The stage's window on global routes could not hold the extracted
+  advance: B4 to B7's feeds that read 0.50 to 0.53 ns on global routes
+  were barred by the window's floor of 0.50 ns.
+- Fix (commit 00bb808): the route stage measures every SRAM's advance on
+  its own extraction after detailed routing (``flow/core/sram_clock.tcl``,
+  shared with the clock tree stage) and stops outside 0.6 +/- 0.1 ns,
+  taking back ``route.odb`` and ``route.def``. The clock tree stage aims
+  at 0.52 ns and stops outside 0.1 ns of its aim.
+- Seen to fail: the route stage with the aim of 0.55 ns on the 65f715f
+  placement (scratch build) stopped with ``route: 3 SRAM clocks outside
+  the window of 0.6 +/- 0.1 ns on the extracted routes; route.odb taken
+  back`` (B4 0.703, B5 0.707, B6 0.707 ns).
+- With the aim of 0.52 ns on the same placement (scratch build): stage
+  0.505 to 0.612 ns on global routes; route stage 0.537 to 0.650 ns;
+  sign-off extraction (``--only parasitics,slack,clocks,electrical,power``
+  and ``make checks-clock-tree``) 0.552 to 0.667 ns, every SRAM inside;
+  setup +1.572 ns, hold +0.064 ns; 738 delay cells, 598 of them at SRAM
+  inputs.
+- Release 1.1 figures stand in ``runs/release_1.1.rst``.

@@ -42,3 +42,5 @@ core_sram_3,NBINS 36 release placement; feeds nearest 0.66 ns on the placement e
 core_sram_4,NBINS 36 release placement; feeds on global routes kept for repair (rejected),route,flow extracted (working copy after ac76894),1.669,0,0.088,1,0,,1619287,core_sram_clocks.rst
 core_sram_5,NBINS 36 release placement; feeds nearest 0.55 ns on global routes,route; slack and electrical,signoff --only slack and electrical (5735153),1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
 core_sram_6,NBINS 36 release placement; core_sram_5 with outline checks (final DEF equal to core_sram_5's),final and GDS; clocks and power,signoff --only clocks and power (39ed284); slack from core_sram_5,1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
+release_1_1,NBINS 36 guided placement; commit 00bb808,final; whole sign-off,make signoff from a clean checkout,1.572,0,0.064,2,0,0,1629928,release_1.1.rst
+release_1_1_first,NBINS 36 guided placement; commit 65f715f,final; whole sign-off,make signoff from a clean checkout,1.630,0,0.069,2,0,0,,release_1.1.rst

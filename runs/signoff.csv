@@ -5,25 +5,25 @@ gunnlod,core_area_um2,3.13078e+06
 gunnlod,die_area_um2,6.1504e+06
 gunnlod,excepted_endpoints,18
 gunnlod,exceptions,8
-gunnlod,hold_slack_ns,0.453538
+gunnlod,hold_slack_ns,0.324986
 gunnlod,max_delays_ns,48.51
 gunnlod,period_ns,8.51
-gunnlod,power_mw,60.8166
-gunnlod,setup_slack_ns,1.46081
+gunnlod,power_mw,61.8201
+gunnlod,setup_slack_ns,2.14876
 gunnlod,synth_cells,39
 gunnlod,timed_endpoints,93
-gunnlod,wire_length_um,18826.7
+gunnlod,wire_length_um,18832.8
 gunnlod_core,bench_sustained_mhits,25.746
-gunnlod_core,cell_area_um2,742405
+gunnlod_core,cell_area_um2,762924
 gunnlod_core,core_area_um2,2.76144e+06
 gunnlod_core,die_area_um2,2.81233e+06
-gunnlod_core,excepted_endpoints,912
+gunnlod_core,excepted_endpoints,910
 gunnlod_core,exceptions,32
-gunnlod_core,hold_slack_ns,0.073656
+gunnlod_core,hold_slack_ns,0.063583
 gunnlod_core,max_delays_ns,166.02
 gunnlod_core,period_ns,8.51
-gunnlod_core,power_mw,26.9385
-gunnlod_core,setup_slack_ns,1.64796
+gunnlod_core,power_mw,27.9219
+gunnlod_core,setup_slack_ns,1.57207
 gunnlod_core,synth_cells,32159
-gunnlod_core,timed_endpoints,65330
-gunnlod_core,wire_length_um,2.17743e+06
+gunnlod_core,timed_endpoints,65327
+gunnlod_core,wire_length_um,2.43028e+06
