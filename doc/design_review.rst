@@ -11,7 +11,7 @@ requirements and the changed plan: the outline, from 1,591 um to
 1675.68 x 1678.32 um (R4-01 to R4-05), and NBINS, from 32 to 36 (R4-11 to
 R4-15). A read of release 1.0 as a hand-off added R5-01 to R5-52, and
 one fresh reader reviewed the changed physical plan (placement guides and
-the output group) against the requirements (R5-61 to R5-64). Each row gives the failing case, its severity, the fix or the reason
+the output group) against the requirements (R5-61 to R5-64); the first whole sign-off of release 1.1 added R5-65. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that shows it. A row stays open until that
 test or run passes. The states are those of the runs named in the README.
 
@@ -682,7 +682,10 @@ test or run passes. The states are those of the runs named in the README.
      - Chip DRC inside the core's outline record (Release 1.0 markers,
        Chip DRC after the fix); ``signoff run signoff/gunnlod.toml --only
        drc --out build/so_chip_drc``
-     - Open: tool: sign-off's flattening drops core shapes behind a passed
+     - Closed for release 1.1: the chip drc's marker files of the release
+       1.1 run (commit 00bb808) hold 0 markers inside the core's outline
+       (730 Pad.fR markers outside it). Tool finding kept: sign-off's
+       flattening drops core shapes behind a passed
        core, and checks the kit's SRAMs inside an unpassed one
    * - R5-04
      - The core's parasitics, timing views, hand-off SPEF and the flat
@@ -734,9 +737,11 @@ test or run passes. The states are those of the runs named in the README.
        inputs. With a 0.005 ns tolerance the stage stops on the release
        placement (``cts: 6 SRAM clocks outside the window of 0.55 +/-
        0.005 ns``)
-     - Closed for the window (stage and routed). Skew 0.229 ns stays over
-       the flow's 0.15 ns aim: gated branches and the slice side's extra
-       tree level (SRAM clock runs, Core skew)
+     - Closed for the window: release 1.1 run (commit 00bb808), routed
+       advance 0.552 to 0.667 ns at sign-off's extraction, every SRAM
+       inside; the route stage holds it (R5-65). Skew 0.216 ns (core
+       sign-off) stays over the flow's 0.15 ns aim: gated branches and
+       the slice side's extra tree level (SRAM clock runs, Core skew)
    * - R5-12
      - An SRAM clock buffer placed inside a macro. The stage put each
        buffer two rows below its pin's lower edge; on the MX-oriented
@@ -996,8 +1001,11 @@ test or run passes. The states are those of the runs named in the README.
        +3.108 ns (``u_rst_lk0``), +3.276 ns (``u_rst_lk1``), +6.249 ns
        (``u_rst_ring``); stage removal in capture at fast +0.278 ns or
        more; the core's slow view checks ``rst_n`` at 2.815 ns worst.
-       Closes when the integration guide (Timing views and budgets)
-       takes 2.815 ns for its 3.514 ns.
+       Closed: release 1.1 run (commit 00bb808), flat timing passes in
+       every mode and corner; the core's slow view checks ``rst_n`` at
+       3.334 ns, and in the chip sign-off the path reaches the core's pin
+       at 0.448 ns against a required 5.176 ns (+4.728 ns), the figures
+       that the integration guide (Timing views and budgets) gives.
    * - R5-62
      - The plan takes bus B from the channels' read muxes down the spine to
        the sort. On the guided core the bus B station (``u_banks/rd_data``,
@@ -1027,7 +1035,11 @@ test or run passes. The states are those of the runs named in the README.
      - ``make core-place``: no more than 1 gcell edge over at placement and
        none over an SRAM, station registers between x 788 and 888 um;
        ``make checks-bus-plan`` on the routed core
-     - Open: ``make core-place`` (run ``p2_a``) leaves 10 gcell edges
+     - Open: release 1.1 run (commit 00bb808): placement leaves 2 gcell
+       edges over the adjusted capacity (GRT-9010, each with free tracks),
+       the routed flow's global route 2, detailed routing 0 violations;
+       the edges' places are not read in that run. Before:
+       ``make core-place`` (run ``p2_a``) leaves 10 gcell edges
        over at placement, the same vertical edges over B4 (x 496.8 to
        604.8 um), now on B2's capture bits to the mux in the spine, scan
        links from B2 to B4, ``u_sort/read_index[0]`` and
@@ -1092,5 +1104,25 @@ test or run passes. The states are those of the runs named in the README.
        that belongs to release 1.0.
      - ``make signoff`` from a clean checkout at the commit that carries
        the guides; ``make checks-bus-plan`` on its routed core
-     - Open: closes when that run gives SIGNOFF PASS at both levels and
-       the documents carry its figures
+     - Closed: release 1.1 run (commit 00bb808), SIGNOFF PASS at both
+       levels; the bus plan is regenerated from it, and the Physical plan,
+       Clocking, Power grid and the integration guide carry its figures
+   * - R5-65
+     - The first whole sign-off of the guided core (commit 65f715f) passed
+       every step, yet ``make checks-clock-tree`` read the routed SRAM
+       clock advance 0.596 to 0.704 ns: B5 (0.700 ns) and B6 (0.704 ns)
+       outside 0.6 +/- 0.1 ns. The clock tree stage judged on global
+       routes (0.543 to 0.592 ns), which read B4 to B7 0.09 to 0.12 ns
+       below the extracted routes, and its window barred the feeds that
+       would have landed inside.
+     - Medium
+     - The route stage measures every SRAM's advance on its own extraction
+       after detailed routing and stops outside the window, taking back
+       its database (``flow/core/sram_clock.tcl``, shared with the clock
+       tree stage). The clock tree stage aims at 0.52 ns and stops outside
+       0.1 ns of its aim. Commit 00bb808.
+     - Route stage with the old aim of 0.55 ns on the 65f715f placement:
+       stops with 3 SRAMs outside (seen failing); release 1.1 run and
+       ``make checks-clock-tree``
+     - Closed: release 1.1 run, route stage 0.537 to 0.650 ns, sign-off
+       extraction 0.552 to 0.667 ns, every SRAM inside

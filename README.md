@@ -4,78 +4,114 @@ Gunnlod-EVB is a time-slice event builder for a silicon drift detector array, bu
 
 <img src="doc/images/chip_final.png" width="320" alt="Routed chip: pad ring around the hardened core">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit 54f5264. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`).
-
-- Rebuild release 1.0: `git checkout 54f5264 && make signoff` in a clean clone with an empty `build/`; the run takes about 50 min on 15 cores.
-- Commits 2286e75 to 0d6c265 follow the run. They add its records (`runs/release_1.0.rst`, the renewed `runs/signoff.csv`, the regenerated bus plan and picture) and this README; a0bd217 also rewrites the specification (Physical plan), the flow, integration and constraints documents and the chip document with the run's figures. None of them changes RTL, constraints, flow or sign-off configuration.
-- Commit 0d6c265 is the last commit of release 1.0.
+Release 1.1 is the design at commit 00bb808: the same RTL (frozen at 9e67a8e, NBINS 36) with a new layout. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 3,213 s (53 min 33 s) on 15 cores (`runs/release_1.1.rst`). `make handoff` on the same build gave `handoff-check: PASS, 23 views of 2 levels`, its manifest recorded there. The commits after 00bb808 add the run's records, the regenerated documents and this README; none changes RTL, constraints, flow or sign-off configuration, except that the reason text of the three density rows in `signoff/pending` now gives the release's figures.
 
 | step | verdict |
 |---|---|
 | core sign-off (`signoff run signoff/gunnlod_core.toml`) | SIGNOFF PASS, 29 checks |
 | chip sign-off (`signoff run signoff/gunnlod.toml`) | SIGNOFF PASS, 30 checks, the core's PASS found by the levels check |
+| IR-drop feed points against the pad ring (`make checks-feed-points`) | PASS, 8 VDD and 8 VSS |
 | flat timing of both levels (`make checks-flat-timing`) | PASS in func, shift and capture at slow and fast |
-| clock insertion and skew (`make checks-clock-tree`) | written for every clock at slow and fast |
+| clock insertion, skew, SRAM clock advance, delay cells (`make checks-clock-tree`) | written; every SRAM inside 0.6 +/- 0.1 ns |
 | supply current density (`make checks-em`) | PASS at both levels |
-| bus plan (`make checks-bus-plan`) | `doc/bus_plan.rst` regenerated |
-| floorplan and scan targets (`make core-check-floorplan`) | every target passes |
+| bus plan, output skew (`make checks-bus-plan`, `checks-output-skew`) | written |
+| floorplan and scan targets (`make core-check-floorplan`) | 42 passed, 0 failed |
 | scan flush, core netlist and chip netlist through the pads | 8 of 8 chains at each |
-| scan capture (`make scan-capture`) | 8 of 8 chains, 6,713 bits compared |
+| scan capture (`make scan-capture`) | 8 of 8 chains |
 | four-state reset check on the final netlists (`make xcheck-netlist`) | PASS |
 | scatter-latency assertion (`make bench-scatter`) | PASS on the RTL and four netlists |
-| hand-off views (`make handoff`, after the run) | `PASS, 23 views of 2 levels` |
+| generated documents | pad list, pictures, integration tables, spare table |
+| density rules on the core alone (`make signoff-core-density`) | SIGNOFF PARTIAL: AFil.g, TM1.c, TM2.c open, each a row of `signoff/pending`; the chip's density run passes |
 
-Both sign-off runs give SIGNOFF PASS with no pending row. Outside sign-off, `make mutant-proofs` fails: three surviving mutants are undecided after 2,400 s (State, Open).
+Changes since release 1.0, release run against release run:
+
+| figure | release 1.0 (54f5264) | release 1.1 (00bb808) |
+|---|---|---|
+| chip DRC markers inside the core's outline (marker files, not counted by sign-off) | 845 (M2.a 4, M2.b 11, M2.d 638, M3.d 139, M4.d 16, M5.d 37) | 0 |
+| metal fill over the core | the chip's, unchecked at either level | the core's own, Metal1 to Metal5, checked by the core's DRC |
+| SRAM clock advance, routed, slow | 0.513 to 1.038 ns, 9 of 10 outside 0.6 +/- 0.1 ns | 0.552 to 0.667 ns, all inside |
+| delay cells | 801, 12,445 um2, 0.093 mW (0.34%) | 738, 11,716 um2, 0.074 mW (0.26%) |
+| core clock skew, port skew (core sign-off) | 0.411 ns, 0.222 ns | 0.216 ns, 0.132 ns |
+| bus A, B, C: length, repeaters on the worst paths | 7,275 um, 432; 3,334 um, 85; 4,602 um, 698 | 6,855 um, 554; 4,293 um, 116; 3,028 um, 705 |
+| framer to pads hop: length, repeaters, delay cells | 1,337 um, 20, 51 | 163 um, 13, 52 |
+| data to `out_clk` skew at the pads, slow; pin spread | +1.646 to +4.232 ns; 0.749 ns | +1.772 to +3.631 ns; 0.363 ns |
+| same, fast | +0.460 to +1.687 ns; 0.183 ns | +0.478 to +1.544 ns; 0.153 ns |
+| spare cells | none | 546 in 39 clusters, 195 ties, 10,685 um2 |
+| utilisation, routed | 58.3% | 59.0% |
+| core power; chip power | 26.94 mW; 60.82 mW | 27.92 mW; 61.82 mW |
+| core setup, hold; chip setup, hold | +1.648, +0.074 ns; +1.461, +0.454 ns | +1.572, +0.064 ns; +2.149, +0.325 ns |
+| throughput figure | 25.00 Mhits/s at an offered 25.000 | 25.746 Mhits/s at an offered 25.749, 0 hits lost |
+
+- Core power rises 0.98 mW: spare cells and ties 0.37 mW (78 spare flip-flops on the clock trees), SRAM clock cells 0.22 mW (16 against 10), the rest the new placement's trees and repair (`runs/release_1.1.rst`).
+- Bus B is longer, since the sort stands south-west of the spine's foot (`runs/core_place_guides.rst`); bus A's repeaters include the station-to-bank fan-out.
+- The 845 markers of release 1.0 came from sign-off's flattened copy of the chip, which held the core's shapes in part; the delivered GDS was legal there (`runs/chip_core_markers.rst`). One example a class: M2.a (823.300, 1160.605) um, a 0.005 um step not drawn in the GDS; M2.b (463.300, 824.560) um, the same; M2.d (1850.30, 1881.645) um, a 0.1449 um2 polygon copied as 0.104 um2; M3.d (1646.735, 1881.08) um, a 4.849 um2 wire copied as its 0.058 um2 via pad; M4.d (1368.86, 1571.685) um, as M2.d; M5.d (1646.735, 1916.78) um, as M3.d.
+
+## Release 1.0
+
+Release 1.0 is the design at commit 54f5264 (records 2286e75 to 0d6c265; a0bd217 also rewrote the specification, flow, integration, constraints and chip documents with its figures). Its run ended with `signoff: every step passed` after 51 min (`runs/release_1.0.rst`).
+
+- Rebuild release 1.0: `git checkout 54f5264 && make signoff` in a clean clone with an empty `build/`; about 50 min on 15 cores.
 
 ## Targets and results
 
-Every figure below comes from the release run at commit 54f5264 (`runs/release_1.0.rst`, `runs/signoff_core.txt`, `runs/signoff_chip.txt`), unless the row names another run.
+Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/release_1.1.rst`, `runs/signoff_core.txt`, `runs/signoff_chip.txt`), unless the row names another run.
 
 | target | requirement or limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.256 ns | setup slack +1.648 ns (func), +17.764 ns (shift, capture) | core sign-off |
-| placed timing, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | func WNS +1.161 ns, TNS 0 ns | `make core-timing` on the release build (`runs/core_place_timing.txt`) |
-| hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | core +0.074 ns worst (fast); chip +0.454 ns | core and chip sign-off |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.256 ns | setup slack +1.572 ns (func) | core sign-off |
+| placed timing, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | func WNS +1.161 ns, TNS 0 ns | `make core-timing` at release 1.0 (`runs/core_place_timing.txt`); not rerun on the guided placement |
+| hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns worst (fast); chip +0.325 ns | core and chip sign-off |
 | link, host and ring clocks | 100, 100 and 10 MHz | met in every mode and corner | core sign-off |
-| timing across both levels | setup and hold met in every mode and corner | flat: setup +1.346 ns (func, slow), hold +0.074 ns (fast); every mode passes | `make checks-flat-timing` |
-| throughput, both links back to back | 25 Mhits/s sustained | 25.00 Mhits/s measured at the output pins (slope 24.998 over the 71.6 us window, resolution 0.01 Mhits/s); 0 hits lost | bench `workload`, RTL and four netlists |
-| throughput against NBINS | independent of NBINS 16 to 48 within the specification's envelope | 650 of 650 skew and short-slice runs equal to the model; envelope and skew table in the specification (Throughput) | `make bench-sweeps` at dd0a7e6 (`runs/nbins_sweep.rst`) |
-| scatter latency, merge register to bank write | 4 cycles at most, as a testbench assertion | every write at 3 cycles, at the bank SRAM pins, in all 12 runs on the RTL and four netlists | `make bench-scatter` |
+| timing across both levels | setup and hold met in every mode and corner | flat: setup +1.572 ns (func, slow), hold +0.063 ns (fast); every mode passes | `make checks-flat-timing` |
+| throughput, both links back to back | 25 Mhits/s sustained, measured at the output pins | 25.746 Mhits/s delivered at an offered 25.749 Mhits/s (link clocks 3% fast), 0 hits lost | bench `rate`, RTL and four netlists, and both sign-off runs |
+| throughput against NBINS | independent of NBINS 16 to 48 within the specification's envelope | 650 of 650 skew and short-slice runs equal to the model | `make bench-sweeps` at dd0a7e6 (`runs/nbins_sweep.rst`) |
+| scatter latency, merge register to bank write | 4 cycles at most, as a testbench assertion | every write at 3 cycles, at the bank SRAM pins, in all runs on the RTL and four netlists | `make bench-scatter` |
 | cells | about 30,000 (ceiling 60,000) | 30,052 logic cells at NBINS 36 (32,159 with the mapper's buffers) | core sign-off `size` |
-| utilisation | 56% at the start | 55.8% at the floorplan, 57.0% placed, 58.3% routed | core floorplan, floorplan check, core sign-off |
+| utilisation | 56% at the start | 55.8% at the floorplan, 57.5% placed, 59.0% routed | core floorplan, floorplan check, core sign-off |
 | outline | fixed at RTL freeze; locked goals 2,812,400 um2 (core), 6,150,400 um2 (chip) | block 1675.68 x 1678.32 um (2,812,327 um2); die 2480 x 2480 um (6,150,400 um2) | sign-off goals at both levels |
-| static IR drop | 2.0% in the core, 1.0% pads to core (3% a rail) | core 0.082% at 26.94 mW; chip 0.566% (6.79 mV) at 60.82 mW with the pads | core and chip sign-off |
-| supply current density | DC limits of the technology LEF | worst 10.1% of the limit (core Metal1 rails); chip pads, ring and straps under 5% | `make checks-em` |
-| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers at both levels (main, extra and density rules at the chip), LVS clean, 0 antenna violations | core and chip sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (378 of 380) | core and chip sign-off |
-| mutants | 85% of 30, 70% of 20 in control | chip 100% (30 of 30), 90% (18 of 20); core 93.3% (28 of 30), 90% (18 of 20) | chip and core sign-off |
-| scan | 8 chains through the link and output data pads, full scan | 8 chains of 880 to 881 flops, 18 lockup latches, no chain begins on its entry pin's own link clock; flush passes on the core's and the chip's final netlists; one capture pattern passes | `make scan-flush-final`, `scan-flush-chip`, `scan-capture` |
+| static IR drop | 2.0% in the core, 1.0% pads to core (3% a rail) | core 0.070% (0.83 mV) at 27.92 mW; chip 0.587% (7.04 mV) at 61.82 mW with the pads | core and chip sign-off |
+| supply current density | DC limits of the technology LEF | worst 10.2% of the limit (core Metal1 rails); chip 4.8% | `make checks-em` |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers counted at both levels (main, extra and density rules at the chip; 0 markers inside the core's outline in the chip's marker files), LVS clean, 0 antenna violations | core and chip sign-off |
+| density of the core alone | the kit's density rules | AFil.g 32.69% (35), TM1.c 10.98% (25), TM2.c 0.00% (25) below their minimum; every other layer inside its limits | `make signoff-core-density`, pending rows |
+| coverage | 90% lines and branches | 100% lines at both levels; branches 100% with the extra bench, 99.5% (378 of 380) by the twelve release runs alone | core and chip sign-off |
+| mutants | 85% of 30, 70% of 20 in control | chip 100% (30 of 30), control 95% (19 of 20) with the extra bench, 90% by the release runs alone; core 93.3% (28 of 30), control 90% (18 of 20) | chip and core sign-off |
+| scan | 8 chains through the link and output data pads, full scan | 8 chains of 880 to 881 flops, 17 lockup latches, 78 tied spare flops apart; flush passes on the core's and the chip's final netlists; one capture pattern passes | `make scan-flush-final`, `scan-flush-chip`, `scan-capture` |
 | equivalence | netlists equal to the RTL | final netlist equal to the synthesized one and to the RTL at both levels | sign-off `equiv`, `rtl` |
-| resets | minimum length derived; each reset alone, in mid-traffic and in each cycle of a transfer | 13 ns functional, 35 ns in test mode (specification, Reset); release sweeps across the link-FIFO and ring-load handshakes pass | bench `domain_resets`, `reset` |
+| resets | minimum length derived; each reset alone, in mid-traffic and in each cycle of a transfer | 13 ns functional, 35 ns in test mode (specification, Reset) | bench `domain_resets`, `reset` |
 | pads | 55 pads, 56-lead QFN | 55 pads, bond plan checked (lead 15 unbonded) | `generated-docs` (`doc/padlist.rst`) |
-| clock insertion and skew | registers at ports within 2% of the period or 300 ps of the mean (3% or 500 ps with macros); clock slew 150 ps at typical | core sign-off: skew 0.411 ns, port skew 0.222 ns, clock slew 61 ps; flat at slow: core_clk 1.964 to 2.394 ns, SRAM clocks 1.047 to 1.585 ns (early on purpose), lk0_clk 1.462 to 1.566 ns, lk1_clk 1.417 to 1.513 ns, host_clk 1.301 to 1.344 ns, ring_clk 1.584 to 1.712 ns | core sign-off, `make checks-clock-tree` |
+| clock insertion and skew | registers at ports within 2% of the period or 300 ps of the mean (3% or 500 ps with macros); clock slew 150 ps at typical | core sign-off: skew 0.216 ns, port skew 0.132 ns, clock slew 54 ps; flat at slow: core_clk 1.955 to 2.182 ns, SRAM clocks 1.430 to 1.533 ns (0.552 to 0.667 ns ahead of their channels), lk0_clk 1.428 to 1.526 ns, lk1_clk 1.356 to 1.466 ns, host_clk 1.005 to 1.055 ns, ring_clk 1.799 to 1.917 ns | core sign-off, `make checks-clock-tree` |
 | four-state reset check | no unknown control output after reset | 0 unknown outputs on the final netlists | `make xcheck-netlist` |
 
 ## State
 
 Closed:
-- RTL complete at full size, one module per file, frozen at commit 9e67a8e; NBINS 36 (30,044 logic cells in synthesis at the freeze).
-- Both levels sign off in one `make signoff` from a clean checkout (Release 1.0), and their flat timing passes in every mode and corner (`runs/flat_timing.rst`).
-- Review findings DR-01 to DR-11, R2-1 to R2-4, and the later rows closed in `doc/design_review.rst`, with the runs that show them.
-- Hand-off views of both levels: `make handoff` (GDS, LEF, Liberty by corner, netlists with and without supplies, SPEF by corner, SDC by mode, manifest and check).
-- CI: `.ci/run` runs `make ci`; a clean clone of 44586ce with an empty HOME closed with `10 passed, 0 failed` in 5 min 6 s (the later commit changes this README line only).
+- RTL complete at full size, one module per file, frozen at commit 9e67a8e; NBINS 36.
+- Both levels sign off in one `make signoff` from a clean checkout (Release 1.1), and their flat timing passes in every mode and corner.
+- The core carries its own Metal1 to Metal5 fill, checked by its DRC; the chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input (`runs/chip_core_markers.rst`).
+- Output group at the east pins, unit guides along the plan's data flow, `rst_n` split at its pin (`runs/core_place_guides.rst`).
+- SRAM clock branch per channel; the route stage stops when a routed advance leaves 0.6 +/- 0.1 ns, seen failing on the 65f715f placement (`runs/core_sram_clocks.rst`).
+- Spare cells: 546 in 39 clusters, their types and places in `doc/integration_spares.rst`.
+- IR-drop feed points held to the pad ring by `make checks-feed-points`.
+- Throughput shown with margin: 25.746 Mhits/s delivered at an offered 25.749 Mhits/s.
+- Chip 107 killed (`close_phase`); `gl_merge.v:495` and `gl_merge.v:536` reached (`lag_hold`, `close_hold`) against the reference model with the close queue's bound.
+- Review findings and their rows in `doc/design_review.rst`, with the runs that show them.
+- Hand-off views of both levels: `make handoff` (manifest in `runs/release_1.1.rst`).
+- CI: `.ci/run` runs `make ci` (see Building for its last run).
 
 Open:
-- Surviving mutants, inside the bars: chip 90 and 107, core 26, 30, 92 and 99. Core 92 and 99 are proved equivalent by the equivalence tool; chip 90, core 26 and core 30 are undecided in the whole core after 2,400 s, so `make mutant-proofs` fails; chip 107 needs a hit in the cycle after a close, which no run can place (`runs/verification.rst`; review rows R3-05 and R3-09).
-- Uncovered branches `gl_merge.v:495` (lag timer at 65,535 cycles with a close pending, not reached) and `gl_merge.v:536` (close queue full, reached only in a scratch run, since the reference model has no bound on that queue); rows R3-07 and R3-08.
-- The throughput figure is given to 0.01 Mhits/s; at three decimals the workload reads 24.998 Mhits/s by the slope and 24.997 by the span, against an offered 25.000, within the window's resolution of 0.0065 Mhits/s.
-- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs, since sign-off's design check bars names inside the design from the bench (tool: design check `bench/inside`); sign-off's bench reads the chip's own latency counters instead.
+- Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
+- Sign-off's extraction does not read metal fill (tool: its SPEF is equal with and without the core's 317,787 fill squares). The router's extraction stands in: fill adds 7.5% of net capacitance and moves the worst setup by +0.014 ns and hold by +0.001 ns (`runs/chip_core_markers.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
+- `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 stay undecided in the core and in their unit chains. On their units alone with free inputs each differs only through inputs that the core never gives (a flush token's flags in a bubble, `scan_en` at 1, a descriptor of 0 or over 512 hits), and no run can give them (`runs/verification.rst`).
+- `close_phase`, `lag_hold` and `close_hold` run as an extra bench, which sign-off counts outside a release only: by the twelve release runs alone the core's branches read 99.5% (R5-35).
+- Core clock skew 0.216 ns against the tree builder's bound of 0.15 ns: ungated bank registers come earliest and the gated slice-buffer capture registers latest (`runs/core_sram_clocks.rst`, Core skew).
+- Placement leaves gcell edges over capacity above bank B4 (R5-62); the routed flow's global route leaves 2 edges over and detailed routing 0 violations.
+- Spare reach over 400 um for 3 of 39 clusters (`u_banks` 508, `u_clkrst` 1,633, `u_ring` 432 um).
 - The SPEF of each level is extracted at one nominal corner; sign-off scales its own corners.
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
-- SRAM clock advance: the flow aims at 0.6 ns ahead of each SRAM's channel registers within 0.1 ns; routed, the advance is 0.51 to 1.04 ns, since two banks' earlier branches are full at the fanout limit of 8. Timing is met at every SRAM pin (specification, Physical plan).
-- The chip's deck writes 845 markers inside the core's outline (M2.a and M2.b slivers, M2.d to M5.d minimum area) to its marker files; sign-off does not count them, since the core is a black box at the chip and its own deck run found 0 markers. They were not judged further.
+- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench).
+- Placed timing at release 1.1's placement is not recorded in `runs/core_place_timing.txt`, which holds release 1.0's.
 
 RTL freeze:
 - Commit 9e67a8e. Later RTL changes need a reason from a report, a review or a failing test; none was made.
