@@ -1037,8 +1037,10 @@ test or run passes. The states are those of the runs named in the README.
        ``make checks-bus-plan`` on the routed core
      - Open: release 1.1 run (commit 00bb808): placement leaves 2 gcell
        edges over the adjusted capacity (GRT-9010, each with free tracks),
-       the routed flow's global route 2, detailed routing 0 violations;
-       the edges' places are not read in that run. Before:
+       the routed flow's global route 2, detailed routing 0 violations.
+       Both placement edges are vertical, in channel B at B5's pin edge
+       (x 1,216.8 to 1,224.0 um, y 1,216.8 to 1,231.2 um), none over B4.
+       Before:
        ``make core-place`` (run ``p2_a``) leaves 10 gcell edges
        over at placement, the same vertical edges over B4 (x 496.8 to
        604.8 um), now on B2's capture bits to the mux in the spine, scan

@@ -78,10 +78,10 @@ Supply
   via array at each crossing. The chip uses 10 um TopMetal2 straps at a
   75.6 um pitch: 484 vias on each rail.
 - Static IR drop: the core has 2.0% of each rail, you have 1.0% from the pads
-  to the core's pins, 3% in all. The core's drop is 0.082% (0.99 mV) at
-  26.94 mW (core sign-off). The chip's, pads included, is 0.566% (6.79 mV)
-  at 60.82 mW (chip sign-off). Both figures are from the release run
-  (commit 54f5264).
+  to the core's pins, 3% in all. The core's drop is 0.0695% (0.834 mV) at
+  27.92 mW (core sign-off). The chip's, pads included, is 0.587% (7.04 mV)
+  at 61.82 mW (chip sign-off). Both figures are from the release 1.1 run
+  (commit 00bb808).
 - The chip's sign-off feeds VDD and VSS only at the pads, so the 1.0% share
   covers the pads, the supply ring and your straps.
 
@@ -123,14 +123,15 @@ link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.7
   ``set_false_path -hold``, as the chip does. With the view's check, that
   bound covers the path to every synchroniser.
 - The pad takes 1.0 ns of the 8.51 ns at most. In the chip sign-off of the
-  release run (commit 54f5264) the path reaches the core's pin at 0.423 ns
-  against a required 4.996 ns (8.51 ns less the slow view's 3.514 ns
-  check), +4.573 ns at the slow corner.
+  release 1.1 run (commit 00bb808) the path reaches the core's pin at
+  0.448 ns against a required 5.176 ns (8.51 ns less the slow view's
+  3.334 ns check), +4.728 ns at the slow corner.
 - Each link data pin that starts a scan chain (``lk0_d[5:0]``,
   ``lk1_d[1:0]``) also carries a check against the clock of the chain's first
   register (``core_clk``, ``ring_clk`` or the other link's clock, never the
-  pin's own link clock). In the release views ``lk0_d[5:2]`` check against
-  ``lk1_clk``, ``lk0_d[1:0]`` against ``ring_clk`` and ``lk1_d[1:0]``
+  pin's own link clock). In the views of the release 1.1 run (commit
+  00bb808) ``lk0_d[5:2]`` check against ``lk1_clk``, ``lk0_d[1]`` against
+  ``core_clk``, ``lk0_d[0]`` against ``ring_clk`` and ``lk1_d[1:0]``
   against ``lk0_clk``.
 - A chain carries data only in shift, where the 40 ns test clock and the
   tester's 0 to 10 ns budget time it. In func, bound each such entry by
@@ -140,18 +141,19 @@ link inputs, ring inputs, ``rst_n``    shift,     ``core_clk``, 40   -0.02, 10.7
   the link's own clock keeps its input delay as the only constraint on the
   link's data. The core states the same 40 ns bound from its pin, with the
   chip's 4.5 ns and the pad inside its 5.21 ns input budget.
-- In the same run the worst entry (``lk0_d[4]`` into ``lk1_clk``) reaches
-  the core's pin at 5.684 ns against a required 37.087 ns, +31.403 ns at the
-  slow corner. A bound of one core period cannot hold: the same entry misses
-  8.51 ns by 0.087 ns (Integration bound runs), since its 4.5 ns budget, the
-  pad and the shift-mode hold delay behind it come first.
-- The core meets every budget on its own: setup +1.648 ns (func, slow) and
-  hold +0.074 ns (fast) worst over every mode and corner (core sign-off of
-  the release run, commit 54f5264).
+- In the same run the worst entry (``lk1_d[0]`` into ``lk0_clk``) reaches
+  the core's pin at 5.664 ns against a required 37.884 ns, +32.220 ns at the
+  slow corner. A bound of one core period leaves it +0.730 ns (8.51 ns less
+  the view's 2.116 ns check). On the views of the Integration bound runs
+  ``lk0_d[4]`` misses 8.51 ns by 0.087 ns, since its 4.5 ns budget, the pad
+  and the shift-mode hold delay behind it come first.
+- The core meets every budget on its own: setup +1.572 ns (func, slow) and
+  hold +0.064 ns (fast) worst over every mode and corner (core sign-off of
+  the release 1.1 run, commit 00bb808).
 - Flat timing of chip and core together passes in func, shift and capture
-  at slow and fast in the release run's ``make signoff`` (commit 54f5264).
-  The worst setup is +1.346 ns (func, slow) and the worst hold +0.074 ns
-  (fast).
+  at slow and fast in the release 1.1 run's ``make signoff`` (commit
+  00bb808). The worst setup is +1.572 ns (func, slow) and the worst hold
+  +0.063 ns (fast).
 
 Timing views by mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,9 +205,9 @@ You time shift and capture in three parts, as the chip does:
   and scan exceptions inside ``u_core``, skipping its clocks, budgets,
   drivers and loads. The chip does this in ``scripts/flat_timing.tcl``
   (``make checks-flat-timing``).
-- Flat timing in the release run's ``make signoff`` (commit 54f5264) passes
-  in shift and capture at slow and fast. The worst setup is +17.026 ns
-  (slow) and the worst hold +0.074 ns (fast).
+- Flat timing in the release 1.1 run's ``make signoff`` (commit 00bb808)
+  passes in shift and capture at slow and fast. The worst setup is
+  +16.591 ns (slow) and the worst hold +0.063 ns (fast).
 
 Clock insertion
 ---------------
@@ -221,20 +223,20 @@ Measured on the routed core and on the flat chip at the slow corner:
 ============  ===============================  ===============================
 clock         core (core sign-off)             chip pad to sink (flat)
 ============  ===============================  ===============================
-core_clk      1.687 ns, skew 0.411 ns          1.964 to 2.394 ns; SRAM clocks
-                                               1.047 to 1.585 ns
-lk0_clk       \-                               1.462 to 1.566 ns
-lk1_clk       \-                               1.417 to 1.513 ns
-host_clk      \-                               1.301 to 1.344 ns
-ring_clk      \-                               1.584 to 1.712 ns
-out_clk       \-                               6.203 ns at its pad
+core_clk      1.589 ns, skew 0.216 ns          1.955 to 2.182 ns; SRAM clocks
+                                               1.430 to 1.533 ns
+lk0_clk       \-                               1.428 to 1.526 ns
+lk1_clk       \-                               1.356 to 1.466 ns
+host_clk      \-                               1.005 to 1.055 ns
+ring_clk      \-                               1.799 to 1.917 ns
+out_clk       \-                               5.401 ns at its pad
 ============  ===============================  ===============================
 
 - The flat figures come from ``make checks-clock-tree`` on both final
   netlists and their extracted wires, as ``make signoff`` runs it in the
-  release run (commit 54f5264).
-- The port skew at the core's port registers is 0.222 ns and the clock slew
-  at typical 61 ps (core sign-off).
+  release 1.1 run (commit 00bb808).
+- The port skew at the core's port registers is 0.132 ns and the clock slew
+  at typical 54 ps (core sign-off).
 - A data pin's budget counts from the clock at the core's clock pin, not
   from the registers, so the insertion delay needs no second reading after
   your clock tree.
@@ -253,12 +255,12 @@ Reset and test mode
   40 ns clock, so that every arc of the view stays within one clock.
 - Scan: 8 chains. Chain k enters on ``lk0_d[k]`` (k < 6) or ``lk1_d[k-6]``
   and leaves on ``out_d[k]`` while ``scan_en`` = 1. The chains are 880 to 881
-  flip-flops long, with 18 lockup latches.
+  flip-flops long, with 17 lockup latches.
 
 Spare cells
 -----------
 
-The core carries spare cells for a metal-only change: 38 clusters of
+The core carries spare cells for a metal-only change: 39 clusters of
 14 cells each (``flow/core/spares.tcl``; the core flow's document, Spare
 cells, gives the mix and the reason).
 

@@ -644,12 +644,11 @@ Link clocks of the rate run
 - The constraints time ``lk0_clk`` and ``lk1_clk`` at 10.0 ns with 0.30 ns
   setup uncertainty. At 9.709 ns each setup path launched or captured on a
   link clock, the link inputs included, loses 0.291 ns; hold does not change.
-- The worst link-clock setup slack at the slow corner in func is +1.485 ns
-  at the chip (``lk0_d[4]`` to the core's pin) and +1.648 ns in the core
-  (``lk0_d[4]`` to ``u_lrx0/beat_d[4]``), so +1.194 and +1.357 ns at
-  9.709 ns. These are the timing checks of both levels on the layouts of the
-  release flow (``signoff run ... --only parasitics,slack``), where the link
-  inputs are also the worst setup paths of each level.
+- The worst link-clock setup slack at the slow corner in func is +2.156 ns
+  at the chip (``lk1_frame`` to the core's pin) and +2.327 ns in the core
+  (``lk1_frame`` to ``u_lrx1/beat_frame``), so +1.865 and +2.036 ns at
+  9.709 ns. These are the sign-off timing checks of both levels in the
+  release 1.1 run (commit 00bb808, ``make signoff``).
 - The link FIFOs' Gray-pointer paths are bounded at the shorter of the link
   and ``core_clk`` periods less the skew allowance. ``core_clk`` (8.51 ns)
   sets that bound at both link periods.
@@ -729,9 +728,9 @@ The core ``gunnlod_core`` is one hardened block. Its floorplan follows the
 path of a hit: in on the west side, up into the bank array in the north,
 down into the logic band for the sort, into the slice-buffer pair in the
 south, and out on the east side. Every figure below is that of the routed
-core at NBINS 36 of the release run (commit 54f5264, ``make signoff``),
-whose whole sign-off passed, but those of the unit guides and the output
-group, which come from the guided placement (Core placement guides).
+core at NBINS 36 of the release 1.1 run (commit 00bb808, ``make signoff``),
+whose whole sign-off passed, or of its placed core where a figure says so.
+Release 1.0's figures stand only as the before of a comparison.
 Coordinates are in um from the block's lower-left corner.
 
 Outline
@@ -744,14 +743,14 @@ block (abstract)              1675.68 x 1678.32 um, 2.81 mm2
 core area                     1660.32 x 1663.20 um at (7.68, 7.56)
 margin, x                     7.68 um (16 tracks of 0.48 um)
 margin, y                     7.56 um (18 tracks of 0.42 um)
-cell area, scan flops         675,844 um2 (30,044 logic cells, 2,251 buffers)
+cell area, scan flops         674,189 um2 (30,064 logic cells, 2,105 buffers)
 macro area                    867,004 um2 (8 x 70,850 + 2 x 150,102 um2)
-utilisation                   55.9% floorplan, 57.0% placed, 58.3% routed
+utilisation                   55.8% floorplan, 57.5% placed, 59.0% routed
 chip die                      2480 x 2480 um, core at (401.28, 399.00) um
 ============================  ==============================================
 
 - The side is derived from the area at 56% utilisation:
-  sqrt((675,844 + 867,004) um2 / 0.56) = 1,659.8 um.
+  sqrt((674,189 + 867,004) um2 / 0.56) = 1,659.0 um.
 - Every flip-flop counts at its scan twin's area (63.5 um2 in place of
   49.0 um2), since the twins are what is placed. The 7,046 flip-flops add
   102,000 um2 to the synthesized cells.
@@ -821,9 +820,9 @@ Bank array, channels and spine
   (0.48 um), 250 after adjustment (Metal2 to 35%, Metal4 to 85%), and 37 on
   TopMetal1. It carries about 160 bus wires: 63 up (bus A) and 96 down
   (bus B, two 48-bit halves).
-- Placement left 1 gcell edge one track over the adjusted capacity (24
-  tracks, 25 used), where channel B meets the spine (x 885.6 to 892.8 um,
-  y 1,209.6 to 1,216.8 um). Routing left 0 violations.
+- Placement left 2 gcell edges one track over the adjusted capacity, both
+  vertical, in channel B at B5's pin edge (x 1,216.8 to 1,224.0 um,
+  y 1,216.8 to 1,231.2 um). Routing left 0 violations.
 
 Slice-buffer pair
 ~~~~~~~~~~~~~~~~~
@@ -863,39 +862,48 @@ Logic band
    * - links
      - ``u_lrx0``, ``u_lrx1``
      - (8, 490) to (371, 1001), the band's west end
-     - (124, 960), (212, 699)
+     - (125, 971), (227, 760)
    * - merge
      - ``u_merge``
      - (694, 714) to (982, 1001), the spine's foot
-     - (844, 854)
+     - (874, 843)
    * - hist
      - ``u_hist``
      - (529, 490) to (1147, 1001), under the spine
-     - (912, 718)
+     - (962, 771)
    * - sort
      - ``u_sort``
      - (8, 8) to (435, 490), west of the slice-buffer pair
-     - (265, 321)
+     - (250, 318)
    * - framer
      - ``u_framer``
      - (1544, 490) to (1668, 1001), the band's east end
-     - (1548, 786)
+     - (1554, 767)
    * - coinc
      - ``u_coinc``
      - (1240, 8) to (1668, 490), east of the slice-buffer pair
-     - (1494, 302)
+     - (1490, 302)
+   * - ring
+     - ``u_ring`` shift register, load and acknowledge logic,
+       ``u_rst_ring``
+     - (372, 490) to (529, 620), between the links and the histogram
+     - (519, 663)
+   * - station
+     - bus B station registers (``u_banks/rd_data``) and read muxes
+     - (798, 1001) to (878, 1163), the spine's foot
+     - (808, 1183)
    * - output
      - the 13 link registers and ``u_tm_host``
      - (1628, 566) to (1668, 926)
      - beside each pin
 
 - Medians are of each unit's cells' lower-left corners in the placed core
-  (Core placement guides, run ``g_plan6``).
+  of the release 1.1 run; the station's is of its 49 registers.
 - The sort writes the slice buffers from channel S's west end, and the
   scanner reads them from its east end.
-- The control ring, the clock and reset unit, the bank logic and the
-  slice-buffer logic have no guide. The ring's configuration registers feed
-  every unit, and its median stands at (1,275, 835) um.
+- The ring's configuration registers, the clock and reset unit, the bank
+  logic and the slice-buffer logic have no guide. The ring's configuration
+  registers feed every unit.
 
 Output group
 ~~~~~~~~~~~~
@@ -913,11 +921,11 @@ Output group
 - Every output port, ``out_clk`` included, is driven by an
   ``sg13g2_buf_4`` that later repair keeps. Hold delay cells stand in front
   of it, so that no delay cell drives the chip's wire to a pad.
-- The routed output hop (framer to pads) is 176 um with 40 repeaters and
-  52 delay cells, against 1,337 um, 20 and 51 in the release run. The
-  ``host_clk`` pin reaches the mux in 0.560 ns at slow, against 0.788 ns.
-- Data to ``out_clk`` skew at the chip's pads is +1.771 to +3.680 ns at slow
-  and +0.478 to +1.553 ns at fast, with at most 0.343 and 0.128 ns between
+- The routed output hop (framer to pads) is 163 um with 13 repeaters and
+  52 delay cells, against 1,337 um, 20 and 51 in release 1.0. The
+  ``host_clk`` pin reaches the mux in 0.564 ns at slow, against 0.788 ns.
+- Data to ``out_clk`` skew at the chip's pads is +1.772 to +3.631 ns at slow
+  and +0.478 to +1.544 ns at fast, with at most 0.363 and 0.153 ns between
   the pins (``make checks-output-skew``). Release 1.0 read +1.646 to
   +4.232 ns and +0.460 to +1.687 ns, with 0.749 and 0.183 ns (Core
   placement guides).
@@ -928,11 +936,11 @@ Buses across the die
 =====  ==================================  ===========  ========  =========
 bus    path                                length (um)  stations  slack (ns)
 =====  ==================================  ===========  ========  =========
-A      link receivers to the banks, 63     7,275        1         2.999
+A      link receivers to the banks, 63     6,855        1         2.765
        bits
-B      banks to the sort, eight 48-bit     3,334        1         2.426
+B      banks to the sort, eight 48-bit     4,293        1         2.122
        read buses
-C      slice buffers to the east pads      4,602        none      1.964
+C      slice buffers to the east pads      3,028        none      1.572
 =====  ==================================  ===========  ========  =========
 
 - Bus A: the merge register, one station at the spine's foot, then the
@@ -970,28 +978,35 @@ setup uncertainty.
 ===============================  ============  ======  ====
 item                             slice buffer  bank    unit
 ===============================  ============  ======  ====
-clock to ``A_DOUT``, placed      6.759         5.579   ns
+clock to ``A_DOUT``, placed      6.759         5.530   ns
 capture flop setup               0.334         0.334   ns
-slack, ideal clocks              1.161         1.874   ns
+slack, ideal clocks              1.161         1.776   ns
 SRAM clock advance, target       0.6           0.6     ns
-slack, routed                    1.964         2.426   ns
+slack, routed                    1.572         2.122   ns
 ===============================  ============  ======  ====
 
-- The bank column is the worst bank, B5.
+- The bank column is the worst bank, B3.
 - No logic stands between ``A_DOUT`` and its capture flop in the RTL.
-  Repair may add buffers: two on B5's worst bit (0.467 ns) at placement.
+  Repair may add buffers: two on B3's worst bit (0.613 ns) at placement.
 - 8.51 - 0.256 - 0.334 - 6.759 = 1.161 ns, the slice buffers' read with
   ideal clocks, the core's worst path at placement.
-- Every SRAM clock pin hangs on an earlier branch of the ``core_clk`` tree,
-  0.6 ns ahead of its channel's registers (tolerance 0.1 ns). Routed, the
-  advance is 0.51 to 1.04 ns at slow (B5 least). It adds to the read budget
-  and covers most of the SRAMs' input hold.
-- At the clock tree stage the advance is 0.27 to 0.84 ns. B4 and B5 stay on
-  their leaf branch, 0.32 and 0.27 ns ahead, because the earlier branch is
-  full. B0 to B3 stand 0.40 to 0.44 ns ahead.
+- Each SRAM channel has its own branch of the ``core_clk`` tree: channel 0
+  (B0 to B3), channel 1 (B4 to B7) and channel 2 (SB0, SB1), each fed from
+  a tree net through branch buffers (``sram_branch_*``), with one SRAM
+  clock buffer a SRAM. Every SRAM clock pin stands 0.6 ns ahead of its
+  channel's registers (tolerance 0.1 ns). The advance adds to the read
+  budget and covers most of the SRAMs' input hold.
+- The clock tree stage aims at 0.52 ns on global routes, which read up to
+  0.12 ns low, and stops when an SRAM clock lies more than 0.1 ns from that
+  aim. The route stage stops when an extracted advance leaves
+  0.6 +/- 0.1 ns.
+- At the clock tree stage the advance is 0.505 to 0.612 ns (B7 least, B3
+  most). Routed, it is 0.552 to 0.667 ns at slow (B7 least, B2 most), every
+  SRAM inside the window (``make checks-clock-tree``).
 - SRAM input hold at slow is about 1.08 ns on ``A_DIN`` and 0.85 ns on
-  ``A_ADDR``. Delay cells take the rest: 801 in the routed core, worst SRAM
-  input hold +0.200 ns at slow and +0.074 ns at fast (B4, ``A_DIN``).
+  ``A_ADDR``. Delay cells take the rest: 738 in the routed core, 598 of them
+  at SRAM inputs; worst SRAM input hold +0.241 ns at slow and +0.064 ns at
+  fast (SB1, ``A_DIN``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1019,10 +1034,12 @@ Clocking
   side as ``host_clk`` forwarded through the framer.
 - Each clock has its own tree. Leaves drive 8 sinks at most (the kit's
   fanout limit), with a skew target of 0.15 ns.
-- The routed trees hold 1,191 buffers and 10 SRAM clock buffers for 7,046
-  registers and 10 SRAMs. The tree builder reports 11 levels at most.
-- ``core_clk`` reaches its registers 1.687 ns after its pin at slow, with
-  0.411 ns of skew (core sign-off).
+- The routed trees hold 1,478 buffers, 10 SRAM clock buffers and 6 SRAM
+  branch buffers (``sram_branch_*``) for 7,151 clock pins: 7,046 registers,
+  the lockup latches, the spare flip-flops and 10 SRAMs. The tree builder
+  reports 10 levels at most.
+- ``core_clk`` reaches its registers 1.589 ns after its pin at slow, with
+  0.216 ns of skew (core sign-off).
 - Every crossing is a two-stage synchroniser or a word qualified by one:
   link FIFOs (``lkN_clk`` to ``core_clk``, 8 entries, Gray pointers), the
   record FIFO (``core_clk`` to ``host_clk``) and the ring's load and
@@ -1052,8 +1069,8 @@ chip straps                 TopMetal2     10          75.6        the chip's, on
 - Signals route on Metal2 to TopMetal1. TopMetal2 carries only power and
   is left to the chip.
 - Static IR drop: 2.0% of a rail inside the core and 1.0% from the pads to
-  the core's pins, 3% in all. The routed core draws 26.94 mW with 0.082%
-  drop. The chip shows 0.566% at 60.82 mW.
+  the core's pins, 3% in all. The routed core draws 27.92 mW with 0.0695%
+  drop. The chip shows 0.587% at 61.82 mW.
 
 Verification
 ------------

@@ -98,7 +98,7 @@ Closed:
 - Chip 107 killed (`close_phase`); `gl_merge.v:495` and `gl_merge.v:536` reached (`lag_hold`, `close_hold`) against the reference model with the close queue's bound.
 - Review findings and their rows in `doc/design_review.rst`, with the runs that show them.
 - Hand-off views of both levels: `make handoff` (manifest in `runs/release_1.1.rst`).
-- CI: `.ci/run` runs `make ci` (see Building for its last run).
+- CI: `.ci/run` runs `make ci`; a clean clone of e0e2732 with an empty HOME closed with `10 passed, 0 failed` in 4 min 25 s (the later commits change documents only).
 
 Open:
 - Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
@@ -106,7 +106,7 @@ Open:
 - `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 stay undecided in the core and in their unit chains. On their units alone with free inputs each differs only through inputs that the core never gives (a flush token's flags in a bubble, `scan_en` at 1, a descriptor of 0 or over 512 hits), and no run can give them (`runs/verification.rst`).
 - `close_phase`, `lag_hold` and `close_hold` run as an extra bench, which sign-off counts outside a release only: by the twelve release runs alone the core's branches read 99.5% (R5-35).
 - Core clock skew 0.216 ns against the tree builder's bound of 0.15 ns: ungated bank registers come earliest and the gated slice-buffer capture registers latest (`runs/core_sram_clocks.rst`, Core skew).
-- Placement leaves gcell edges over capacity above bank B4 (R5-62); the routed flow's global route leaves 2 edges over and detailed routing 0 violations.
+- Placement leaves 2 gcell edges one track over the adjusted capacity, in channel B at B5's pin edge (R5-62); the routed flow's global route leaves 2 edges over and detailed routing 0 violations.
 - Spare reach over 400 um for 3 of 39 clusters (`u_banks` 508, `u_clkrst` 1,633, `u_ring` 432 um).
 - The SPEF of each level is extracted at one nominal corner; sign-off scales its own corners.
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
