@@ -1,0 +1,81 @@
+Release 1.2: pile-up veto as a metal-only ECO
+=============================================
+
+Release 1.2 adds configuration bit 55, ``pileup_veto``, to release 1.1 by a
+metal-only change on release 1.1's routed core. Release 1.1's RTL, flow
+scripts and sign-off configurations stay as they are; ``make`` builds release
+1.1 from them and applies the change on top.
+
+Contents
+--------
+
+- ``patches/``: the RTL change and the bench's additions, applied in name
+  order to a copy of the sources under ``build/eco/src``.
+- ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,
+  the ECO stage, its views, the chip on the ECO'd core, sign-off).
+
+Function
+--------
+
+- Bit 55 of the ring's configuration, ``pileup_veto``, reset 0.
+- Shadow bit: ``ring_clk``, reset by the ring's reset, loaded from ``sr[55]``
+  on an accepted load, as the other shadow bits.
+- Configuration bit: ``core_clk``, reset by the core's reset, taken from the
+  shadow bit on the core edge that takes the other configuration bits.
+- Veto stage: a hit with its pile-up flag (bit 0) leaves the veto window as
+  a vetoed hit when ``pileup_veto`` is 1 on the cycle that it leaves. It sends
+  no record and counts once in ``vetoed_cnt``. Guard hits are vetoed as
+  before. With the bit at 0 the logic is release 1.1's.
+
+ECO plan
+--------
+
+Cells: spares placed by release 1.1's placement stage only; no cell is
+added, removed, moved or resized.
+
+=====================  ==================  ===========================================
+new logic              spare               choice
+=====================  ==================  ===========================================
+shadow bit             ``sg13g2_sdfrbpq_1``  free spare of a ``u_ring`` cluster on the
+                                           ``ring_clk`` tree, nearest ``shift_register[55]``
+shadow hold mux        ``sg13g2_mux2_1``     free spare nearest the shadow bit
+configuration bit      ``sg13g2_sdfrbpq_1``  free spare on the ``core_clk`` tree nearest
+                                           ``u_coinc/window_veto[7]``
+configuration mux      ``sg13g2_mux2_1``     free spare nearest the configuration bit
+veto AND               ``sg13g2_and2_1``     ``pileup_veto & window_hit[7][0]``, nearest
+                                           ``window_veto[7]``
+veto OR                ``sg13g2_or2_1``      ``window_veto[7] | AND``, nearest ``window_veto[7]``
+repeaters              ``sg13g2_buf_2``      where a new net's slack or slew needs one
+=====================  ==================  ===========================================
+
+Nets:
+
+- Each used spare pin leaves its tie net.
+- Hold muxes: shadow ``D = load_accept ? sr[55] : Q``; configuration
+  ``D = load_event ? shadow : Q``. ``load_accept`` and ``load_event`` are the
+  enable nets of the clock gates of ``u_ring/shadow`` and
+  ``u_ring/configuration``, found through the clock tree from those
+  registers.
+- ``window_veto[7]``'s functional loads move to the OR's output; its scan
+  load (the next chain flop's scan input) stays.
+- Reset: each used flip-flop's ``RESET_B`` joins the reset net of the
+  nearest register of its domain (``u_ring/shadow`` for the shadow bit,
+  ``u_coinc`` for the configuration bit).
+- Scan: each used flip-flop joins the chain of the nearest chain register
+  of its clock, right after it; its ``SCE`` joins that register's scan
+  enable net. Each of the two chains grows by one register.
+- Routing: only the touched nets are rerouted; metal fill is stripped and
+  redrawn only in the boxes that their routes cross.
+
+Timing of the new paths:
+
+- ``sr[55]`` to the shadow bit: ``ring_clk``, 100 ns.
+- Shadow bit to the configuration bit: a ``ring_clk`` to ``core_clk``
+  crossing, qualified like the other shadow bits (taken on the synchronised
+  load toggle).
+- ``load_event`` to the configuration mux and the configuration bit to the
+  veto gates: ``core_clk``, across the core from ``u_ring`` to ``u_coinc``.
+- ``window_veto[7]`` and ``window_hit[7][0]`` through the veto gates into
+  the scanner's step logic: ``core_clk``.
+- Scan shift into and out of each used flip-flop: ``shift`` mode hold.
+- No new timing exception.
