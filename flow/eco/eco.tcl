@@ -1,0 +1,570 @@
+# ECO stage: configuration bit 55, pileup_veto, on the spare cells
+#
+# Reads release 1.1's routed core (CORE_DIR/final.odb) and writes the changed
+# core to ECO_DIR. Only spare cells that the placement stage put down are
+# used: no cell is added, removed, moved or resized, and only metal and via
+# layers change. The stage stops on an open or unrouted net, a router DRC
+# marker, an antenna violation, a fanout over the kit's limit or a negative
+# slack in any scene.
+
+set ::clock_tree_built 1
+set stage_input final
+source flow/core/open_scenes.tcl
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+file mkdir $reports
+set report [open $reports/eco_changes.txt w]
+proc note {text} {
+    puts "eco: $text"
+    puts $::report $text
+}
+
+# Names and places
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+proc find_inst {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [plain [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] instances match $pattern, not one"
+    }
+    return [lindex $found 0]
+}
+proc place {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+proc distance {a b} {
+    lassign [place $a] ax ay
+    lassign [place $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc um {value} {
+    return [format %.2f [expr {$value / double($::dbu)}]]
+}
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [plain [$inst getName]] has no pin $pin"
+    }
+    return [$iterm getNet]
+}
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# Walk up a clock net to its root
+# Through clock gates and buffers to a port or a test-mode clock mux, as the
+# scan stitch does.
+proc clock_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: clock net [plain [$net getName]] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *slgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match *buf* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [plain [$inst getName]]
+        }
+    }
+}
+
+# The enable of the clock gate that clocks a register
+# Walks up the register's clock through the tree's buffers to the first
+# clock gate and returns the net on its GATE pin.
+proc gate_enable {inst} {
+    set net [pin_net $inst CLK]
+    while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: no clock gate above [plain [$inst getName]]"
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match *slgcp* $master] || [string match *lgcp* $master]} {
+            return [pin_net $gate GATE]
+        } elseif {[string match *buf* $master]} {
+            set net [pin_net $gate A]
+        } else {
+            error "eco: [plain [$inst getName]] is clocked through $master, not a clock gate"
+        }
+    }
+}
+
+# Free spares
+# A spare is free while every signal input is on a tie net of its cluster
+# and its output drives nothing.
+proc spare_free {inst} {
+    set name [plain [$inst getName]]
+    if {![regexp {^(spare_[a-z0-9]+_[0-9]+)_} $name -> cluster]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                return 0
+            }
+        } elseif {[$mterm getName] ne "CLK"} {
+            if {$net eq "NULL" || ![string match "${cluster}_*" [plain [$net getName]]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set used_spares {}
+proc nearest_spare {master near {root ""}} {
+    set best ""
+    set best_distance ""
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || [lsearch -exact $::used_spares $inst] >= 0 ||
+            ![spare_free $inst]} {
+            continue
+        }
+        if {$root ne "" && [clock_root [pin_net $inst CLK]] ne $root} {
+            continue
+        }
+        set d [distance $inst $near]
+        if {$best eq "" || $d < $best_distance} {
+            set best $inst
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free $master [expr {$root eq "" ? "" : "on $root "}]left"
+    }
+    lappend ::used_spares $best
+    return $best
+}
+
+# Connections
+# Every net whose pins change is kept for rerouting.
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
+        lappend ::touched $net
+    }
+}
+proc join_net {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    touch $old
+    if {$old ne "NULL"} {
+        set old_keep [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_keep
+    }
+    set new_keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $new_keep
+    $inst setDoNotTouch $keep
+    touch $net
+    puts $::report [format "  %s/%s: %s -> %s" [plain [$inst getName]] $pin \
+        [expr {$old eq "NULL" ? "-" : [plain [$old getName]]}] [plain [$net getName]]]
+}
+proc new_net {name} {
+    if {[$::block findNet $name] ne "NULL"} {
+        error "eco: net $name exists"
+    }
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType SIGNAL
+    return $net
+}
+
+# Find the logic that the change joins
+# Registers keep their RTL names through synthesis and layout.
+set shift_bit [find_inst {u_ring/shift_register\[55\]$*}]
+set shadow_ref [find_inst {u_ring/shadow\[54\]$*}]
+set config_ref [find_inst {u_ring/configuration\[0\]$*}]
+set veto_flop [find_inst {u_coinc/window_veto\[7\]$*}]
+set pileup_flop [find_inst {u_coinc/window_hit\[7\]\[0\]$*}]
+set load_accept [gate_enable $shadow_ref]
+set load_event [gate_enable $config_ref]
+if {$load_accept eq $load_event} {
+    error "eco: the shadow and configuration clock gates share an enable"
+}
+set ring_root [clock_root [pin_net $shadow_ref CLK]]
+set core_root [clock_root [pin_net $veto_flop CLK]]
+if {[clock_root [pin_net $config_ref CLK]] ne $core_root} {
+    error "eco: configuration and scanner are on different clocks"
+}
+note "load_accept: [plain [$load_accept getName]], load_event: [plain [$load_event getName]]"
+note "clocks: shadow bit on $ring_root, configuration bit on $core_root"
+
+# Pick the spares
+set flop_master $::env(ECO_SPARE_FLOP)
+set shadow_flop [nearest_spare $flop_master $shift_bit $ring_root]
+set shadow_mux [nearest_spare sg13g2_mux2_1 $shadow_flop]
+set config_flop [nearest_spare $flop_master $veto_flop $core_root]
+set config_mux [nearest_spare sg13g2_mux2_1 $config_flop]
+set veto_and [nearest_spare sg13g2_and2_1 $veto_flop]
+set veto_or [nearest_spare sg13g2_or2_1 $veto_flop]
+
+# Find a chain register of a clock beside a flop
+# The nearest scan register on the same clock root whose output feeds the
+# scan input of one register on that root: the new flop goes between them.
+proc chain_slot {flop root} {
+    set best ""
+    set best_distance ""
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master findMTerm SCD] eq "NULL" || [lsearch -exact $::used_spares $inst] >= 0 ||
+            [string match spare_* [plain [$inst getName]]]} {
+            continue
+        }
+        set q [pin_net $inst Q]
+        if {$q eq "NULL"} {
+            continue
+        }
+        set next ""
+        set scan_loads 0
+        foreach iterm [$q getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                incr scan_loads
+                set next [$iterm getInst]
+            }
+        }
+        if {$scan_loads != 1 || [string match spare_* [plain [$next getName]]]} {
+            continue
+        }
+        if {[clock_root [pin_net $inst CLK]] ne $root || [clock_root [pin_net $next CLK]] ne $root} {
+            continue
+        }
+        if {[fanout [pin_net $inst SCE]] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        set d [distance $inst $flop]
+        if {$best eq "" || $d < $best_distance} {
+            set best [list $inst $next]
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chain register on $root for [plain [$flop getName]]"
+    }
+    return $best
+}
+
+# Find a reset net of a domain with room for one more load
+proc reset_net {flop pattern} {
+    set best ""
+    set best_distance ""
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [plain [$inst getName]]] || [$inst findITerm RESET_B] eq "NULL"} {
+            continue
+        }
+        set net [pin_net $inst RESET_B]
+        if {$net eq "NULL" || [fanout $net] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        set d [distance $inst $flop]
+        if {$best eq "" || $d < $best_distance} {
+            set best $net
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no reset net of $pattern with room near [plain [$flop getName]]"
+    }
+    return $best
+}
+
+# Start the incremental global route
+# Moved pins take their routes in the same round.
+global_route -start_incremental
+
+# Connect the shadow bit
+# D = load_accept ? sr[55] : Q on the ring clock, reset by the ring's reset.
+puts $report "Connections"
+set shadow_q [new_net eco_shadow_pileup]
+set shadow_d [new_net eco_shadow_pileup_d]
+join_net $shadow_flop Q $shadow_q
+join_net $shadow_mux A0 $shadow_q
+join_net $shadow_mux A1 [pin_net $shift_bit Q]
+join_net $shadow_mux S $load_accept
+join_net $shadow_mux X $shadow_d
+join_net $shadow_flop D $shadow_d
+join_net $shadow_flop RESET_B [reset_net $shadow_flop {u_ring/shadow[[]*}]
+
+# Connect the configuration bit
+# D = load_event ? shadow : Q on the core clock, reset by the core's reset.
+set config_q [new_net eco_pileup_veto]
+set config_d [new_net eco_pileup_veto_d]
+join_net $config_flop Q $config_q
+join_net $config_mux A0 $config_q
+join_net $config_mux A1 $shadow_q
+join_net $config_mux S $load_event
+join_net $config_mux X $config_d
+join_net $config_flop D $config_d
+join_net $config_flop RESET_B [reset_net $config_flop {u_coinc/*}]
+
+# Veto a pile-up hit as it leaves the window
+# leaving_veto = window_veto[7] | (pileup_veto & window_hit[7][0]); the
+# register's scan load stays on its output.
+set veto_q [pin_net $veto_flop Q]
+set pileup_hit [new_net eco_pileup_hit]
+set leaving_veto [new_net eco_leaving_veto]
+set moved 0
+foreach iterm [$veto_q getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $veto_flop || [[$iterm getMTerm] getName] eq "SCD"} {
+        continue
+    }
+    join_net $inst [[$iterm getMTerm] getName] $leaving_veto
+    incr moved
+}
+if {$moved == 0} {
+    error "eco: window_veto[7] has no functional load"
+}
+join_net $veto_and A $config_q
+join_net $veto_and B [pin_net $pileup_flop Q]
+join_net $veto_and X $pileup_hit
+join_net $veto_or A $veto_q
+join_net $veto_or B $pileup_hit
+join_net $veto_or X $leaving_veto
+note "window_veto\[7\]: $moved functional loads moved to eco_leaving_veto"
+
+# Put the new flops on scan chains
+# Each goes right after the nearest chain register of its clock, whose
+# scan enable net it shares.
+foreach flop [list $shadow_flop $config_flop] root [list $ring_root $core_root] {
+    lassign [chain_slot $flop $root] previous next
+    join_net $flop SCD [pin_net $previous Q]
+    join_net $next SCD [pin_net $flop Q]
+    join_net $flop SCE [pin_net $previous SCE]
+    note "scan: [plain [$flop getName]] after [plain [$previous getName]], before [plain [$next getName]]"
+}
+
+# Constrain the new crossing
+# The ECO's constraints name its nets, so each mode reads them now.
+foreach mode $::env(SCENE_MODES) {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::env(ECO_SDC_FILE)
+    set_mode $mode
+}
+set_mode [lindex $::env(SCENE_MODES) 0]
+
+# Spares used
+puts $report "Spares"
+foreach {role inst} [list shadow_bit $shadow_flop shadow_mux $shadow_mux configuration_bit $config_flop \
+                         configuration_mux $config_mux veto_and $veto_and veto_or $veto_or] {
+    lassign [place $inst] x y
+    set out [expr {[$inst findITerm Q] ne "NULL" ? [pin_net $inst Q] : [pin_net $inst X]}]
+    note [format "spare %-18s %-26s %-18s (%s, %s) drives %s" $role [plain [$inst getName]] \
+        [[$inst getMaster] getName] [um $x] [um $y] [plain [$out getName]]]
+}
+
+# Check the loads
+foreach net $touched {
+    if {[fanout $net] > $::env(ECO_MAX_FANOUT) && [lsearch -exact [list $veto_q] $net] < 0} {
+        set name [plain [$net getName]]
+        if {[string match scan_en* $name] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        error "eco: [plain [$net getName]] drives [fanout $net] loads, over $::env(ECO_MAX_FANOUT)"
+    }
+}
+
+# Take up the touched nets' wires
+# Tie nets that lost a pin are rerouted too.
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+note "[llength $touched] nets touched: [lsort [lmap net $touched {plain [$net getName]}]]"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Strip the metal fill where the new routes go
+# Every gcell that a touched net's guide covers, with its neighbours, loses
+# its fill on every fill layer; fill that reaches within ECO_FILL_MARGIN of
+# such a tile goes too, so that new fill stays clear of the fill kept.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+proc grid_index {grid value} {
+    set index 0
+    for {set i 0} {$i < [llength $grid]} {incr i} {
+        if {[lindex $grid $i] <= $value} {
+            set index $i
+        }
+    }
+    return $index
+}
+array unset tiles
+foreach net $touched {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set ix0 [grid_index $grid_x [$box xMin]]
+        set ix1 [grid_index $grid_x [expr {[$box xMax] - 1}]]
+        set iy0 [grid_index $grid_y [$box yMin]]
+        set iy1 [grid_index $grid_y [expr {[$box yMax] - 1}]]
+        for {set ix [expr {$ix0 - 1}]} {$ix <= $ix1 + 1} {incr ix} {
+            for {set iy [expr {$iy0 - 1}]} {$iy <= $iy1 + 1} {incr iy} {
+                if {$ix >= 0 && $iy >= 0 && $ix < [llength $grid_x] && $iy < [llength $grid_y]} {
+                    set tiles($ix,$iy) 1
+                }
+            }
+        }
+    }
+}
+if {[array size tiles] == 0} {
+    error "eco: the touched nets have no global route guides"
+}
+set die [$block getDieArea]
+proc tile_box {key} {
+    lassign [split $key ,] ix iy
+    set x0 [lindex $::grid_x $ix]
+    set y0 [lindex $::grid_y $iy]
+    set x1 [expr {$ix + 1 < [llength $::grid_x] ? [lindex $::grid_x [expr {$ix + 1}]] : [$::die xMax]}]
+    set y1 [expr {$iy + 1 < [llength $::grid_y] ? [lindex $::grid_y [expr {$iy + 1}]] : [$::die yMax]}]
+    return [list $x0 $y0 $x1 $y1]
+}
+# Rows of tiles: runs of adjacent tiles in one gcell row
+set runs {}
+foreach iy [lsort -integer -unique [lmap key [array names tiles] {lindex [split $key ,] 1}]] {
+    set xs [lsort -integer [lmap key [array names tiles "*,$iy"] {lindex [split $key ,] 0}]]
+    set start [lindex $xs 0]
+    set last $start
+    foreach ix [concat [lrange $xs 1 end] [list ""]] {
+        if {$ix ne "" && $ix == $last + 1} {
+            set last $ix
+            continue
+        }
+        lassign [tile_box $start,$iy] x0 y0
+        lassign [tile_box $last,$iy] - - x1 y1
+        lappend runs [list $x0 $y0 $x1 $y1]
+        set start $ix
+        set last $ix
+    }
+}
+set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
+set stripped 0
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    foreach run $runs {
+        lassign $run x0 y0 x1 y1
+        if {[$box xMax] > $x0 - $margin && [$box xMin] < $x1 + $margin &&
+            [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
+            odb::dbFill_destroy $fill
+            incr stripped
+            break
+        }
+    }
+}
+note "fill: $stripped squares stripped in [array size tiles] gcells ([llength $runs] runs)"
+
+# Route the touched nets
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# Stop on a router marker, an open net or an antenna violation
+set violations 0
+set drc [open $reports/eco_drc.rpt]
+foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $drc
+note "route: $violations DRC markers"
+set opens {}
+foreach net $touched {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        lappend opens [plain [$net getName]]
+    }
+}
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+note "route: [llength $opens] touched nets unrouted, $antennas antenna violations"
+if {$violations > 0 || [llength $opens] > 0 || $antennas > 0} {
+    write_db $eco_dir/eco_failed.odb
+    error "eco: $violations DRC markers, unrouted [join $opens {, }], $antennas antenna violations; written eco_failed.odb"
+}
+
+# Redraw the fill in the stripped runs
+# Each run is filled inside its tiles, kept half the fill spacing from the
+# run's edge, so fill of two runs stays the rule's distance apart.
+set inset [expr {round($::env(ECO_FILL_INSET) * $dbu)}]
+set before [llength [$block getFills]]
+foreach run $runs {
+    lassign $run x0 y0 x1 y1
+    set area [list [expr {($x0 + $inset) / double($dbu)}] [expr {($y0 + $inset) / double($dbu)}] \
+                   [expr {($x1 - $inset) / double($dbu)}] [expr {($y1 - $inset) / double($dbu)}]]
+    density_fill -rules $::env(CORE_FILL_RULES) -area $area
+}
+note "fill: [expr {[llength [$block getFills]] - $before}] squares drawn"
+
+# Save the stage
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+note "written $eco_dir/final.odb, final.def and final.v"
+
+# Time the extracted routes
+# Every scene, both corners, the new paths among them; the stage fails on a
+# negative slack and takes its database back.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_scenes "eco: extracted"
+set failed {}
+foreach scene [get_scenes] {
+    foreach check {max min} {
+        set slack [expr {1e9 * [sta::worst_slack_scene $scene $check]}]
+        if {$slack < $::env(ECO_MIN_SLACK)} {
+            lappend failed [format "%s %s %.3f ns" [get_name $scene] $check $slack]
+        }
+    }
+}
+set paths $reports/eco_paths.rpt
+file delete $paths
+foreach name {eco_pileup_veto eco_shadow_pileup eco_leaving_veto eco_pileup_hit} {
+    report_checks -through [get_nets $name] -path_delay max -format full_clock_expanded -digits 3 >> $paths
+    report_checks -through [get_nets $name] -path_delay min -format full_clock_expanded -digits 3 >> $paths
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+close $report
+if {[llength $failed] > 0} {
+    file delete $eco_dir/final.odb $eco_dir/final.def $eco_dir/final.v
+    error "eco: slack under $::env(ECO_MIN_SLACK) ns in [join $failed {, }]; final.odb taken back"
+}
+puts "eco: every scene's setup and hold at least $::env(ECO_MIN_SLACK) ns"
