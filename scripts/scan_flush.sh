@@ -84,7 +84,12 @@ done
 # each one to its ties.
 flops=$(cat "${netlists[@]}" | grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' | grep -c -v -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
 spares=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
-echo "scan flush: $flops scan flops in the netlists, $spares spare flops apart"
+# A spare flop that an ECO put on a chain is named in the report and counts
+# with the chains.
+chained=$(grep -c -E '^scan: spare spare_[A-Za-z0-9_]+ in chain [0-9]+$' "$report" || true)
+flops=$((flops + chained))
+spares=$((spares - chained))
+echo "scan flush: $flops scan flops in the netlists ($chained of them used spares), $spares spare flops apart"
 if [ "$total" -ne "$flops" ]; then
     echo "scan flush: the report's chains hold $total flops, the netlist $flops scan flops"
     missing=1

@@ -384,6 +384,90 @@ foreach mode $::env(SCENE_MODES) {
 }
 set_mode [lindex $::env(SCENE_MODES) 0]
 
+# Trace the scan chains
+# From each chain's scan input port through scan inputs and lockup latches
+# to its scan-out mux; the lines take the scan stitch's form, so the scan
+# flush reads the new lengths. A used spare is named in its chain.
+# The next chain pin from a net
+# Searches the net's loads through buffers, inverters and delay cells (timing
+# repair puts them on scan paths) for one scan input, lockup latch or
+# scan-out mux.
+proc chain_next {net chain} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[lsearch -exact $seen $current] >= 0} {
+            continue
+        }
+        lappend seen $current
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set name [plain [$inst getName]]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* $name]) ||
+                ($pin eq "A1" && $name eq "scan_out_mux_$chain")} {
+                lappend found [list $inst $pin]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                       [string match sg13g2_dlygate* $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: chain $chain has [llength $found] next scan pins from [plain [$net getName]]"
+    }
+    return [lindex $found 0]
+}
+set stitch [open $reports/eco_stitch.log w]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [expr {$chain < 6 ? "lk0_d\[$chain\]" : "lk1_d\[[expr {$chain - 6}]\]"}]
+    set bterm ""
+    foreach candidate [$block getBTerms] {
+        if {[plain [$candidate getName]] eq $port} {
+            set bterm $candidate
+        }
+    }
+    if {$bterm eq ""} {
+        error "eco: no scan input port $port for chain $chain"
+    }
+    set net [$bterm getNet]
+    set flops 0
+    set ended 0
+    while {!$ended} {
+        set next [chain_next $net $chain]
+        lassign $next inst pin
+        set name [plain [$inst getName]]
+        if {$pin eq "A1"} {
+            set ended 1
+        } else {
+            if {$pin eq "SCD"} {
+                incr flops
+                if {[string match spare_* $name]} {
+                    puts $stitch "scan: spare $name in chain $chain"
+                }
+            }
+            set net [pin_net $inst Q]
+        }
+        if {$flops > 100000} {
+            error "eco: chain $chain does not end"
+        }
+    }
+    set line "scan: chain $chain from $port to out_d\[$chain\], $flops flops"
+    puts $stitch $line
+    note $line
+}
+close $stitch
+
 # Spares used
 puts $report "Spares"
 foreach {role inst} [list shadow_bit $shadow_flop shadow_mux $shadow_mux configuration_bit $config_flop \
