@@ -125,17 +125,27 @@ set forward_row [list out_clk [llength $launches] [format %.3f $forwarded] $laun
 # Each SRAM clock pin against the mean arrival of the registers that launch
 # its other inputs, the measure by which the clock tree stage places it
 # SRAM_CLOCK_ADVANCE ahead, within SRAM_CLOCK_TOLERANCE. The window is the
-# slow corner's, as the stage sets it; other corners give the figure alone.
+# slow corner's, as the stage sets it, and the check fails after writing its
+# table when an SRAM lies outside it there; other corners give the figure
+# alone. Beside the mean, the earliest and the latest launching register
+# are measured: the latest launches the data that reaches the advanced SRAM
+# clock with the least setup margin (the largest advance), the earliest the
+# data with the least hold margin (the smallest advance). They are figures,
+# not judged: the window is set on the mean.
 foreach name {SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE} {
     if {![info exists ::env($name)]} {
         error "clock_tree: setting $name is missing"
+    }
+    if {![string is double -strict $::env($name)]} {
+        error "clock_tree: setting $name is '$::env($name)', not a number"
     }
 }
 if {[llength $sram_pins] == 0} {
     error "clock_tree: no SRAM clock pin is clocked"
 }
 set sram_rows {}
-set sram_outside 0
+set sram_outside {}
+set judged [string match slow* $corner]
 foreach pin $sram_pins {
     set sram [get_cells -of_objects $pin]
     set inputs [get_pins -of_objects $sram -filter "direction==input && is_clock==0"]
@@ -148,18 +158,36 @@ foreach pin $sram_pins {
     if {[llength $launches] == 0} {
         error "clock_tree: [get_full_name $sram] has no launching register"
     }
-    lassign [spread [arrivals $launches]] - channel - -
+    set launch_arrivals [arrivals $launches]
+    lassign [spread $launch_arrivals] - channel - -
     set arrival [lindex [arrivals [list $pin]] 0]
     set ahead [expr {$channel - $arrival}]
+    # Earliest and latest launching register
+    set first_index 0
+    set last_index 0
+    for {set index 1} {$index < [llength $launch_arrivals]} {incr index} {
+        if {[lindex $launch_arrivals $index] < [lindex $launch_arrivals $first_index]} {
+            set first_index $index
+        }
+        if {[lindex $launch_arrivals $index] > [lindex $launch_arrivals $last_index]} {
+            set last_index $index
+        }
+    }
+    set first_arrival [lindex $launch_arrivals $first_index]
+    set last_arrival [lindex $launch_arrivals $last_index]
+    set first_name [get_full_name [get_cells -of_objects [lindex $launches $first_index]]]
+    set last_name [get_full_name [get_cells -of_objects [lindex $launches $last_index]]]
     set verdict inside
-    if {![string match slow* $corner]} {
+    if {!$judged} {
         set verdict -
     } elseif {abs($ahead - $::env(SRAM_CLOCK_ADVANCE)) > $::env(SRAM_CLOCK_TOLERANCE) + 1e-9} {
         set verdict outside
-        incr sram_outside
+        lappend sram_outside [get_full_name $sram]
     }
     lappend sram_rows [list [get_full_name $sram] [format %.3f $arrival] $channel [llength $launches] \
-                           [format %.3f $ahead] $verdict]
+                           [format %.3f $ahead] $verdict \
+                           [format %.3f [expr {$first_arrival - $arrival}]] [format %.3f [expr {$last_arrival - $arrival}]] \
+                           $first_name [format %.3f $first_arrival] $last_name [format %.3f $last_arrival]]
 }
 
 # Delay cells
@@ -211,10 +239,17 @@ puts $out [format "%-9s %9s %9s %11s %11s %11s %11s" clock launches "at port" "l
     "offset min" "offset max"]
 puts $out [format "%-9s %9s %9s %11s %11s %11s %11s" {*}$forward_row]
 puts $out ""
-puts $out "SRAM clock advance over the launching registers' mean, window $::env(SRAM_CLOCK_ADVANCE) +/- $::env(SRAM_CLOCK_TOLERANCE) ns"
-puts $out [format "%-28s %9s %9s %9s %9s %8s" sram "at pin" "launches" registers advance window]
+puts $out "SRAM clock advance over the launching registers' mean, window $::env(SRAM_CLOCK_ADVANCE) +/- $::env(SRAM_CLOCK_TOLERANCE) ns[expr {$judged ? {} : { (not judged at this corner)}}]"
+puts $out "and over the earliest and the latest launching register (figures, not judged)"
+puts $out [format "%-28s %9s %9s %9s %9s %8s %9s %9s" sram "at pin" "launches" registers advance window earliest latest]
 foreach row $sram_rows {
-    puts $out [format "%-28s %9s %9s %9s %9s %8s" {*}$row]
+    puts $out [format "%-28s %9s %9s %9s %9s %8s %9s %9s" {*}[lrange $row 0 7]]
+}
+puts $out ""
+puts $out [format "%-28s %-46s %9s %-46s %9s" sram "earliest launching register" "at clock" "latest launching register" "at clock"]
+foreach row $sram_rows {
+    lassign $row name - - - - - - - first_name first_arrival last_name last_arrival
+    puts $out [format "%-28s %-46s %9s %-46s %9s" $name $first_name $first_arrival $last_name $last_arrival]
 }
 puts $out ""
 puts $out [format "%-12s %9s %9s %10s %10s" "delay cells" count "area um2" "to SRAMs" "area um2"]
@@ -228,11 +263,21 @@ foreach row $rows {
 }
 lassign $forward_row name launches forwarded - - offset_low offset_high
 puts "clock_tree: $mode $corner out_clk at its port $forwarded ns, $offset_low..$offset_high ns after its $launches launching registers"
+set advance_low 1e9
+set advance_high -1e9
+set worst_low 1e9
+set worst_high -1e9
 foreach row $sram_rows {
-    lassign $row name arrival channel count ahead verdict
-    set judged [expr {$verdict eq "-" ? "not judged at this corner" : "$verdict the window"}]
-    puts "clock_tree: $mode $corner SRAM $name at $arrival ns, $ahead ns ahead of its $count launching registers ($channel ns), $judged"
+    lassign $row name arrival channel count ahead verdict first_ahead last_ahead first_name - last_name -
+    set judgement [expr {$verdict eq "-" ? "not judged at this corner" : "$verdict the window"}]
+    puts "clock_tree: $mode $corner SRAM $name at $arrival ns, $ahead ns ahead of its $count launching registers ($channel ns), $judgement; $first_ahead ns ahead of the earliest ($first_name), $last_ahead ns of the latest ($last_name)"
+    set advance_low [expr {min($advance_low, $ahead)}]
+    set advance_high [expr {max($advance_high, $ahead)}]
+    set worst_low [expr {min($worst_low, $first_ahead)}]
+    set worst_high [expr {max($worst_high, $last_ahead)}]
 }
+puts [format "clock_tree: %s %s SRAM clock advance %.3f to %.3f ns over the mean, %.3f ns over an earliest and %.3f ns over a latest launching register" \
+          $mode $corner $advance_low $advance_high $worst_low $worst_high]
 set delay_file $::env(FLAT_OUT)/delay_cells_${mode}_${corner}.txt
 set out [open $delay_file w]
 puts $out "# Delay cells of gunnlod with u_core from its netlist, generated by scripts/clock_tree.tcl"
@@ -244,6 +289,10 @@ close $out
 lassign $delay_row count area sram_count sram_area
 puts "clock_tree: $mode $corner $count delay cells, $area um2; $sram_count of them hold SRAM inputs, $sram_area um2"
 puts "clock_tree: wrote $summary"
-if {$sram_outside} {
-    puts "clock_tree: $mode $corner $sram_outside SRAM clocks outside the window"
+if {[llength $sram_outside]} {
+    puts "clock_tree: $mode $corner [llength $sram_outside] SRAM clocks outside the window"
+    error "clock_tree: $mode $corner [llength $sram_outside] SRAM clocks outside the window of $::env(SRAM_CLOCK_ADVANCE) +/- $::env(SRAM_CLOCK_TOLERANCE) ns: $sram_outside"
+}
+if {$judged} {
+    puts "clock_tree: $mode $corner every SRAM clock inside the window of $::env(SRAM_CLOCK_ADVANCE) +/- $::env(SRAM_CLOCK_TOLERANCE) ns"
 }
