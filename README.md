@@ -102,7 +102,7 @@ Closed:
 
 Open:
 - Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
-- Sign-off's extraction does not read metal fill (tool: on release 1.1's core its SPEF is equal with and without the 307,387 fill shapes, 344.9047 pF raw at every corner). The chip is timed on a core view that includes the fill (the router's extraction of `final.odb`), while the core's sign-off leaves it out. `make checks-fill-timing` stands in: on release 1.1 the fill adds 6.63% of net capacitance (357.1491 to 380.8280 pF) and moves the worst setup by +0.0069 ns and the worst hold by +0.0090 ns; the largest changes are recovery -0.1115 ns, `ring_clk` -0.1244 ns, `host_clk` -0.0836 ns, `path delay` -0.0615 ns and `out_clk` -0.0162 ns, at slow with the 5% derate (`runs/fill_timing.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
+- Sign-off's extraction does not read metal fill (tool: on release 1.1's core its SPEF is equal with and without the 307,387 fill shapes, 344.9047 pF raw at every corner). The chip is timed on a core view that includes the fill (the router's extraction of `final.odb`), while the core's sign-off leaves it out. `make checks-fill-timing` stands in: on release 1.1 the fill adds 6.63% of net capacitance (357.1491 to 380.8280 pF) and moves the worst setup by +0.0069 ns and the worst hold by +0.0090 ns; the worst slack of each other group moves by recovery -0.1115 ns, `ring_clk` -0.1244 ns, `host_clk` -0.0836 ns, `path delay` -0.0615 ns, `out_clk` -0.0162 ns (setup, slow) and removal +0.0048 ns (fast), with the 5% derate (`runs/fill_timing.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
 - `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 stay undecided in the core and in their unit chains. On their units alone with free inputs each differs only through inputs that the core never gives (a flush token's flags in a bubble, `scan_en` at 1, a descriptor of 0 or over 512 hits), and no run can give them (`runs/verification.rst`).
 - `close_phase`, `lag_hold` and `close_hold` run as an extra bench, which sign-off counts outside a release only: by the twelve release runs alone the core's branches read 99.5% (R5-35).
 - Core clock skew 0.216 ns against the tree builder's bound of 0.15 ns: ungated bank registers come earliest and the gated slice-buffer capture registers latest (`runs/core_sram_clocks.rst`, Core skew).
