@@ -7,15 +7,21 @@ ECO_CORE := $(ECO)/core
 
 # ECO stage settings
 # The change uses spare flip-flops of this type, keeps every touched net at
-# the kit's fanout limit, and stops on any slack under ECO_MIN_SLACK. Metal
+# the kit's fanout limit, and stops on any slack under ECO_MIN_SLACK or any
+# slew, capacitance or fanout violation. A new branch longer than
+# ECO_REPEATER_REACH um gets a spare ECO_REPEATER beside its driver. Metal
 # fill is stripped ECO_FILL_MARGIN um round the tiles that new routes cross
-# and redrawn ECO_FILL_INSET um inside them (half the fill spacing).
+# and redrawn ECO_FILL_INSET um inside them (half the fill spacing). The ECO's
+# constraints add the new crossing's bound.
 export ECO_SPARE_FLOP  := sg13g2_sdfrbpq_1
 export ECO_MAX_FANOUT  := 8
 export ECO_FILL_MARGIN := 1.0
 export ECO_FILL_INSET  := 0.3
 export ECO_MIN_SLACK   := 0.0
 export ECO_SDC_FILE    := constraints/gunnlod_core_eco.sdc
+export ECO_REPEATER    := sg13g2_buf_2
+export ECO_REPEATER_REACH := 600
+export ECO_HOLD_NETS   := 1
 ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) .*/\1/p' eco/eco.mk)
 eco_settings = $(backend_settings) $(foreach name,$(ECO_SETTINGS),$(name)=$($(name)))
 
@@ -149,3 +155,116 @@ eco-equivalence-release: $(ECO_CORE)/final.odb $(CORE)/final.odb eco/release_job
 	libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
 	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' eco/release_job.yaml > $(ECO_EQ)/release/job.yaml
 	tools/eqcheck/run.sh $(ECO_EQ)/release eco_held_release
+
+# The ECO stage's stops, each seen to fail once on a bad input
+# Each run writes to its own folder and must stop with its own message: no
+# free spare of the type asked for, a short at a used pin, an open net after
+# routing, and a slack under a bound that release 1.1 does not meet.
+ECO_FAULTS := spare short open slack
+.PHONY: eco-stage-faults
+eco-stage-faults: private THREADS := $(BACKEND_THREADS)
+eco-stage-faults: $(CORE)/final.odb
+	rm -rf $(ECO)/faults
+	status=0; \
+	for fault in $(ECO_FAULTS); do \
+	    mkdir -p $(ECO)/faults/$$fault; \
+	    case $$fault in \
+	        spare) settings="ECO_SPARE_FLOP=sg13g2_dfrbpq_1"; expect="no free sg13g2_dfrbpq_1" ;; \
+	        short) settings="ECO_FAULT=short"; expect="eco: [1-9][0-9]* DRC markers" ;; \
+	        open)  settings="ECO_FAULT=open"; expect="unrouted eco_pileup_veto" ;; \
+	        slack) settings="ECO_MIN_SLACK=2.0"; expect="slack under 2.0 ns" ;; \
+	    esac; \
+	    if env ECO_DIR=$(ECO)/faults/$$fault $$settings $(layout) flow/eco/eco.tcl > $(ECO)/faults/$$fault/eco.log 2>&1; then \
+	        echo "eco-stage-faults: $$fault ($$settings) passed the stage"; status=1; \
+	    elif grep -q -E "$$expect" $(ECO)/faults/$$fault/eco.log; then \
+	        echo "eco-stage-faults: $$fault ($$settings) stopped: $$(grep -m 1 '^Error' $(ECO)/faults/$$fault/eco.log)"; \
+	    else \
+	        echo "eco-stage-faults: $$fault ($$settings) stopped without '$$expect'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Sign-off of the ECO at both levels
+# The core runs first: the chip's levels check reads its verdict.
+ECO_CORE_OUT := build/signoff/gunnlod_core-eco
+ECO_CHIP_OUT := build/signoff/gunnlod-eco
+.PHONY: signoff-eco-core signoff-eco-chip
+
+signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC)/stamp
+	signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
+
+signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC)/stamp
+	signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
+
+# Own checks on the ECO, as on the release
+# Flat timing, clock tree and SRAM advance, supply EM, bus plan and output
+# skew read the ECO's sign-off folders; the core's constraints take the ECO's
+# additions. The bus plan and the fill timing write under build/eco.
+ECO_CHECKS := $(ECO)/checks
+.PHONY: eco-checks eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
+        eco-fill-timing
+
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS=$(ECO_CHECKS) CHECKS_CORE_OUT=$(ECO_CORE_OUT) \
+	    CHECKS_CHIP_OUT=$(ECO_CHIP_OUT) CHECKS_CORE_LEF=$(ECO_VIEW_DIR)/gunnlod_core.lef \
+	    BUS_DATABASE=$(ECO_CORE)/final.odb BUS_DOC=$(ECO_CHECKS)/bus_plan.rst CORE_EXTRA_SDC=$(ECO_SDC_FILE)
+
+eco-fill-timing:
+	$(MAKE) --no-print-directory checks-fill-timing FILL_TIMING_DB=$(ECO_CORE)/final.odb \
+	    FILL_TIMING_DIR=$(ECO_CHECKS)/fill_timing
+
+# Floorplan and scan targets on the ECO'd core: every used spare flop chained
+eco-check-floorplan: private CORE := $(ECO_CORE)
+eco-check-floorplan: private export CORE_DIR = $(ECO_CORE)
+eco-check-floorplan: private export CHECK_STAGE = final
+eco-check-floorplan: $(ECO_CORE)/final.odb
+	$(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
+
+# Scan flush through every chain with the ECO's lengths, at the core's and the
+# chip's netlists, and capture against the patched RTL
+eco-scan-flush: $(ECO_CORE)/final.odb
+	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(ECO_CORE)/final.odb \
+	    FLUSH_REPORT=$(ECO_CORE)/reports/eco_stitch.log EQ=$(ECO)/eq
+
+eco-scan-flush-chip: eco-scan-flush
+	rm -rf $(ECO)/scan_chip
+	mkdir -p $(ECO)/scan_chip
+	$(call write_netlist,$(ECO_CHIP)/final.odb,$(ECO)/scan_chip/chip.v,$(ECO)/scan_chip/chip_netlist.log)
+	scripts/scan_flush.sh --top gunnlod --netlist $(ECO)/scan_chip/chip.v --netlist $(ECO)/eq/flush/netlist.v \
+	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(ECO)/eq/flush/cells.v \
+	    --report $(ECO)/eq/flush/stitch.log --out $(ECO)/scan_chip
+
+eco-scan-capture: eco-scan-flush
+	scripts/scan_capture.sh --netlist $(ECO)/eq/flush/netlist.v --models $(ECO)/eq/flush/cells.v \
+	    --report $(ECO)/eq/flush/stitch.log --design designs/gunnlod_core_eco.json --out $(ECO)/scan_capture
+
+# Four-state reset check on the ECO's netlists with the patched RTL's pad ring
+eco-xcheck:
+	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(ECO_CHIP_OUT)/layout/final.v \
+	    --netlist $(ECO_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(ECO)/xcheck_final
+
+# Picture of the ECO'd core
+doc/images/core_eco.png: private CORE := $(ECO_CORE)
+doc/images/core_eco.png: private export CORE_DIR = $(ECO_CORE)
+doc/images/core_eco.png: private export IMAGE_STAGE = final
+doc/images/core_eco.png: private export IMAGE_FILE = doc/images/core_eco.png
+doc/images/core_eco.png: $(ECO_CORE)/final.def flow/core/image.tcl
+	$(call run_viewer,flow/core/image.tcl)
+
+# Spare table of the ECO'd core, with the spares it uses
+.PHONY: eco-spare-table
+eco-spare-table: private CORE := $(ECO_CORE)
+eco-spare-table: private export CORE_DIR = $(ECO_CORE)
+eco-spare-table: private export SPARE_TABLE = doc/integration_spares_eco.rst
+eco-spare-table: $(ECO_CORE)/final.odb
+	$(call run_layout,scripts/spare_table.tcl,spare_table)
+
+# A trial of the ECO stage in a folder of its own, with settings from the
+# command line; the ECO's database is left as it is
+.PHONY: eco-stage-trial
+eco-stage-trial: private THREADS := $(BACKEND_THREADS)
+eco-stage-trial: $(CORE)/final.odb
+	rm -rf $(ECO)/trial
+	mkdir -p $(ECO)/trial
+	ECO_DIR=$(ECO)/trial $(layout) flow/eco/eco.tcl > $(ECO)/trial/eco.log 2>&1; \
+	status=$$?; grep -E '^(eco: |Error)' $(ECO)/trial/eco.log | grep -v 'eco: spare\|nets touched'; exit $$status

@@ -86,7 +86,23 @@ foreach command $skipped {
     proc $command {args} {}
 }
 current_instance u_core
-set sourced [catch {source $::env(SDC_FILE)} message]
+# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+set core_constraints [list $::env(SDC_FILE)]
+if {[info exists ::env(CORE_EXTRA_SDC)]} {
+    lappend core_constraints {*}$::env(CORE_EXTRA_SDC)
+}
+set sourced 0
+foreach constraints $core_constraints {
+    if {![file exists $constraints]} {
+        set sourced 1
+        set message "no file $constraints"
+        break
+    }
+    set sourced [catch {source $constraints} message]
+    if {$sourced} {
+        break
+    }
+}
 current_instance
 foreach command $skipped {
     rename $command {}

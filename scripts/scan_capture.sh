@@ -10,8 +10,9 @@ out=build/scan_capture
 seed=1
 flip=
 threads=${THREADS:-4}
+design=designs/gunnlod_core.json
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-usage="usage: scripts/scan_capture.sh --netlist FILE --models FILE --report FILE [--out DIR] [--seed N] [--flip CHAIN:POSITION]"
+usage="usage: scripts/scan_capture.sh --netlist FILE --models FILE --report FILE [--out DIR] [--seed N] [--flip CHAIN:POSITION] [--design JSON]"
 
 # Read the options
 while [ $# -gt 0 ]; do
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
         --out) out=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         --flip) flip=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
         *) echo "$usage"; exit 1 ;;
     esac
 done
@@ -31,8 +33,9 @@ if [ -z "$netlist" ] || [ -z "$models" ] || [ -z "$report" ]; then
 fi
 
 # Find every input
-# The RTL's kit cells and the SRAMs take the same models as the netlist.
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/gunnlod_core.json"))["files"]))')
+# The RTL's kit cells and the SRAMs take the same models as the netlist. The
+# RTL is the design file's (an ECO's patched RTL with --design).
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 models_common=(
     "$models"
     tests/scan/sg13g2_slgcp_1.v

@@ -173,11 +173,13 @@ files = ["build/eco/src/rtl/gunnlod.v", "build/eco/src/tb/gunnlod_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=close_phase", "+test=lag_hold", "+test=close_hold"]
 
-# Release 1.1's routed core is the start: the ECO changes metal and vias only
+# Release 1.1's routed core is the start. [frozen] layers names the layers
+# that stay unchanged: the ECO redraws wires, vias and fill on Metal1 to
+# Metal5, TopMetal1 and their vias, so none of the core's is listed. The base
+# layers (every cell, fill cells too, in its place) are kept.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "metal-only ECO on the placed spares: the touched nets' wires and vias, and the metal fill stripped and redrawn where they run"
 
 # The ECO's own targets: no cell added, removed, moved or resized; only the

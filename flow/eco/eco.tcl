@@ -338,6 +338,36 @@ join_net $config_mux X $config_d
 join_net $config_flop D $config_d
 join_net $config_flop RESET_B [reset_net $config_flop {u_coinc/*}]
 
+# Repeat the long branches
+# A branch longer than ECO_REPEATER_REACH from its driver gets a spare buffer
+# beside the driver, which then drives the long wire alone; the driver's own
+# net keeps its release 1.1 loads.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: net [plain [$net getName]] has no driver"
+}
+proc repeat_branch {net inst pin name} {
+    set driver [net_driver $net]
+    set reach [expr {round($::env(ECO_REPEATER_REACH) * $::dbu)}]
+    if {[distance $driver $inst] <= $reach} {
+        return
+    }
+    set buffer [nearest_spare $::env(ECO_REPEATER) $driver]
+    set far [new_net $name]
+    join_net $buffer A $net
+    join_net $buffer X $far
+    join_net $inst $pin $far
+    lappend ::repeaters [list $buffer $far]
+    note "repeater: [plain [$buffer getName]] drives [plain [$inst getName]]/$pin, [um [distance $driver $inst]] um from [plain [$driver getName]]"
+}
+set repeaters {}
+repeat_branch $load_event $config_mux S eco_load_event_far
+repeat_branch $shadow_q $config_mux A1 eco_shadow_pileup_far
+
 # Veto a pile-up hit as it leaves the window
 # leaving_veto = window_veto[7] | (pileup_veto & window_hit[7][0]); the
 # register's scan load stays on its output.
@@ -471,7 +501,8 @@ close $stitch
 # Spares used
 puts $report "Spares"
 foreach {role inst} [list shadow_bit $shadow_flop shadow_mux $shadow_mux configuration_bit $config_flop \
-                         configuration_mux $config_mux veto_and $veto_and veto_or $veto_or] {
+                         configuration_mux $config_mux veto_and $veto_and veto_or $veto_or \
+                         {*}[concat {*}[lmap repeater $repeaters {list repeater [lindex $repeater 0]}]]] {
     lassign [place $inst] x y
     set out [expr {[$inst findITerm Q] ne "NULL" ? [pin_net $inst Q] : [pin_net $inst X]}]
     note [format "spare %-18s %-26s %-18s (%s, %s) drives %s" $role [plain [$inst getName]] \
@@ -578,11 +609,49 @@ foreach fill [$block getFills] {
 }
 note "fill: $stripped squares stripped in [array size tiles] gcells ([llength $runs] runs)"
 
+# Bad input for the stage's own test (make eco-stage-faults)
+# ECO_FAULT=short puts a supply shape on the configuration bit's output pin,
+# a short that the router cannot mend; ECO_FAULT=open takes that net's wire
+# back after routing.
+set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
+if {$fault ni {"" short open}} {
+    error "eco: unknown ECO_FAULT '$fault'"
+}
+if {$fault eq "short"} {
+    set short_net [odb::dbNet_create $block eco_fault_short]
+    $short_net setSpecial
+    $short_net setSigType POWER
+    set short_wire [odb::dbSWire_create $short_net ROUTED]
+    set pin_box [[$config_flop findITerm Q] getBBox]
+    odb::dbSBox_create $short_wire [$tech findLayer Metal1] [expr {[$pin_box xMin] - 400}] [$pin_box yMin] \
+        [expr {[$pin_box xMax] + 400}] [$pin_box yMax] STRIPE
+    note "fault: supply shape over [plain [$config_flop getName]]/Q on Metal1"
+}
+
+# Hold every other net
+# Nets that the change does not touch keep their wires: each is held
+# dont_touch through the route, which the router then neither reroutes nor
+# moves, and released after it.
+set held {}
+if {$::env(ECO_HOLD_NETS)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [lsearch -exact $touched $net] >= 0} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    note "route: [llength $held] other nets held"
+}
+
 # Route the touched nets
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Stop on a router marker, an open net or an antenna violation
+foreach net $held {
+    $net setDoNotTouch 0
+}
 set violations 0
 set drc [open $reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {
@@ -592,6 +661,10 @@ foreach line [split [read $drc] \n] {
 }
 close $drc
 note "route: $violations DRC markers"
+if {$fault eq "open"} {
+    odb::dbWire_destroy [$config_q getWire]
+    note "fault: wire of [plain [$config_q getName]] taken back"
+}
 set opens {}
 foreach net $touched {
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -641,11 +714,18 @@ foreach scene [get_scenes] {
 }
 set paths $reports/eco_paths.rpt
 file delete $paths
-foreach name {eco_pileup_veto eco_shadow_pileup eco_leaving_veto eco_pileup_hit} {
+foreach name [concat {eco_pileup_veto eco_pileup_veto_d eco_shadow_pileup eco_shadow_pileup_d eco_leaving_veto eco_pileup_hit} \
+                   [lmap repeater $repeaters {plain [[lindex $repeater 1] getName]}]] {
     report_checks -through [get_nets $name] -path_delay max -format full_clock_expanded -digits 3 >> $paths
     report_checks -through [get_nets $name] -path_delay min -format full_clock_expanded -digits 3 >> $paths
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+set electrical [open $reports/eco_electrical.rpt]
+set over [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
+if {$over > 0} {
+    lappend failed "$over slew, capacitance or fanout violations"
+}
 close $report
 if {[llength $failed] > 0} {
     file delete $eco_dir/final.odb $eco_dir/final.def $eco_dir/final.v
