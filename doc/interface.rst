@@ -90,7 +90,7 @@ idle      any        0                     0
 ========  =========  ====================  =======================================
 
 - The event is ``{fine[9:0], channel[9:0], energy[13:0], pileup,
-  group_start}``. A record starts on the beat after the previous record ends,
+  group_start}``. With ``pileup_veto`` at 1 no event has ``pileup`` set. A record starts on the beat after the previous record ends,
   or after idle beats.
 - A header starts with ``out_frame = 1`` on three beats in a row; an event has
   ``out_frame = 1`` on its first beat only. Two headers in a row mean that the
@@ -163,10 +163,19 @@ bits       field         reset  meaning
 37:22      lag_max       1024   lag timer limit, core cycles
 53:38      idle_max      8192   idle timer limit, core cycles, above lag_max
 54         clear_status  0      clear the counters after this load's snapshot
-127:55     reserved      0      ignored
+55         pileup_veto   0      veto non-guard hits with the pile-up flag
+                                (release 1.2)
+127:56     reserved      0      ignored
 =========  ============  =====  ==============================================
 
 Every load writes every field. A reset restores the reset column.
+
+``pileup_veto`` (release 1.2): at 1, a non-guard hit with its pile-up flag
+(hit bit 0) set is vetoed as a hit near a guard hit is. It sends no event,
+counts once in ``vetoed_cnt``, and takes no part in coincidence groups; its
+slice's header and ``count`` are as before. Guard hits are unchanged. At 0,
+the default, the chip behaves as release 1.1 and the flag rides in the
+event.
 
 Status word
 ~~~~~~~~~~~
@@ -185,7 +194,8 @@ bits       field          kind        counts
 91:84      overrun1       saturating  hits lost to a full link 1 FIFO
 94:92      lat_max        maximum     largest scatter latency, core cycles (3)
 102:95     lat_viol       saturating  writes with a scatter latency over 4 cycles
-118:103    vetoed_cnt     wrapping    vetoed hits and guard hits
+118:103    vetoed_cnt     wrapping    vetoed hits and guard hits, pile-up hits vetoed by
+                                         ``pileup_veto`` included
 127:119    (zero)
 =========  =============  ==========  ==================================================
 
@@ -248,6 +258,19 @@ load that clears ``link_en[N]``         link N's FIFO heads, watermark and held 
 load that changes a window or a limit   hits taken and scanner decisions from the next core
                                         cycle use the new value; a timer already at or above
                                         a new limit acts in the next cycle
+load that changes ``pileup_veto``       hits that leave the veto window from the next core
+                                        cycle use the new value: the last 8 hits of the
+                                        stream, held in the window until more hits or a
+                                        flush token push them out, and every later hit; a
+                                        slice whose hits are held splits at that point
+pile-up hit near a guard hit,           vetoed once; ``vetoed_cnt`` counts one
+``pileup_veto`` 1
+pile-up hit that would start or join    vetoed: no event; the hits after it are grouped
+a group, ``pileup_veto`` 1              against the sent hits alone
+every hit of a slice vetoed             the header alone, with the slice's full ``count``
+``rst_n`` with ``pileup_veto`` 1        ``pileup_veto`` reads 0 after the reset; with the
+                                        ring alone held in reset the configuration keeps
+                                        its value
 ``rst_n`` falls during a record         the record is cut off; the output goes idle
 ``rst_n`` falls during a ring shift     the shifted bits are lost; the shift register reads 0
 frame beat inside a hit                 frame error; the beat starts a new hit

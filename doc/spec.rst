@@ -486,6 +486,36 @@ vetoed when a guard hit ``j`` of the same segment lies within 7 positions of
 it in the stream (``|i - j| <= 7``) and ``|t_i - t_j| <= veto_win``. Guard
 hits are never sent. Vetoed hits and guard hits count in ``vetoed_cnt``.
 
+Pile-up veto (release 1.2). With ``pileup_veto`` at 1, a non-guard hit with
+its pile-up flag (hit bit 0) set is vetoed as well, on the value that
+``pileup_veto`` holds in the core cycle in which the hit leaves the window.
+With ``pileup_veto`` at 0 the flag only rides in the event, as in release 1.1.
+
+- A pile-up hit that also lies near a guard hit is vetoed once and counts
+  once in ``vetoed_cnt``.
+- A vetoed pile-up hit is a vetoed hit in every other rule: it sends no
+  record, it does not enter the coincidence history, so it neither starts a
+  group nor joins one, and the sent hits after it are judged against the
+  sent hits alone. It still counts as a stream position.
+- A pile-up hit vetoes no other hit; only guard hits do. A guard hit with
+  its pile-up flag set is a guard hit and counts once.
+- A slice whose hits are all vetoed, by guard hits, by ``pileup_veto`` or by
+  both, sends its header alone.
+- With ``pileup_veto`` at 1, no event leaves with its pile-up bit set.
+- A load that changes ``pileup_veto`` is taken on one core edge, with the
+  other configuration fields (Control ring). Every hit that leaves the window
+  from that edge on is judged with the new value, every hit that left before
+  it with the old one. The window holds the last 8 hits of the stream until
+  more hits or a flush token push them out, so those 8 hits, the last hits of
+  earlier slices, are judged with the new value, as are all hits that reach
+  the scanner after the load. A slice whose hits are in the window at the
+  load splits there: with the stream waiting, its hits before the last 8 of
+  the stream see the old value and the rest the new one.
+- ``pileup_veto`` reads 0 after a reset: ``rst_n`` clears the ring's shadow
+  bit and the core's configuration bit. With the core alone in reset the
+  bit stays 0 and loads are refused; with the ring alone in reset the
+  configuration keeps its value (Reset).
+
 Coincidence stage. Over the surviving (sent) stream of a segment, hit ``k``
 has ``group_start = 0`` when one of the previous 8 sent hits ``m`` of the same
 segment has ``|channel_k - channel_m| <= 1`` and ``|t_k - t_m| <= coinc_win``;
@@ -556,7 +586,9 @@ bits       field         reset  meaning
 37:22      lag_max       1024   core cycles
 53:38      idle_max      8192   core cycles, above lag_max
 54         clear_status  0      clear the counters after this snapshot
-127:55     reserved      0      ignored
+55         pileup_veto   0      veto non-guard hits with the pile-up flag
+                                (release 1.2)
+127:56     reserved      0      ignored
 =========  ============  =====  =====================================
 
 Status, loaded into ``sr`` at a load (the previous snapshot):
@@ -575,7 +607,8 @@ bits       field          meaning
 91:84      overrun1       link 1 FIFO overruns, saturating
 94:92      lat_max        largest scatter latency, cycles
 102:95     lat_viol       writes over 4 cycles, saturating
-118:103    vetoed_cnt     vetoed and guard hits, wrapping
+118:103    vetoed_cnt     vetoed, pile-up vetoed and guard hits,
+                          wrapping
 127:119    0
 =========  =============  =====================================
 
@@ -701,7 +734,10 @@ approximately, and a test that checks them exactly keeps a margin of at least
   and, in a full slice, which of them is the 513th hit.
 - Configuration loads: a load reaches the core 2 to 3 core cycles after its
   ``ring_clk`` edge. Hits taken from the next cycle use the new ``link_en``,
-  and scanner decisions made from the next cycle use the new windows.
+  and scanner decisions made from the next cycle use the new windows and the
+  new ``pileup_veto``. A test that changes ``pileup_veto`` loads it while the
+  scanner waits, so that every hit leaves the window at least 1 us from the
+  load.
 - Status snapshots taken while hits flow.
 - Record timing on the output link, and how long the last hits of a slice
   wait in the veto window.
