@@ -3,7 +3,8 @@
 #
 # Usage: eco/make_src.sh [OUT]     (OUT defaults to build/eco/src)
 #
-# Takes rtl/, tb/, model/, tests/, designs/, scripts/ and design.json as committed
+# Takes rtl/, tb/, model/, tests/, designs/, scripts/, design.json and the bench's simulator
+# hook and pad view (tools/simulate.sh, views/bondpad_70x70.v) as committed
 # (git archive HEAD), applies every eco/patches/*.patch in name order with patch -p1, and
 # stops on the first patch that fails. The patched generator, model/gen_cases.py, then
 # writes every case's vectors again; they must equal, byte for byte, the vectors that the
@@ -14,7 +15,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${1:-build/eco/src}
-sources=(rtl tb model tests designs scripts design.json)
+sources=(rtl tb model tests designs scripts design.json tools/simulate.sh views/bondpad_70x70.v)
 inputs=("${sources[@]}" eco/patches)
 
 # Stamp: the committed tree or blob of each input, and this script
