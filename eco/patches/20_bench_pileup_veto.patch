@@ -30,7 +30,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # Stimulus lines
      def send(self, link, hit, time=None, exact=False):
-@@ -1224,9 +1226,133 @@
+@@ -1224,9 +1226,134 @@
      case.send(1, case.random_hit(1, held + 2, time + 1000), time + 1000)
      return case
  
@@ -75,11 +75,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def pileup_load(case, effect, **fields):
-+    """Load a configuration whose effect lands at effect (at least 13.3 us after the
-+    previous configuration's start, so that the bench shifts it on time)."""
++    """Load a configuration whose effect lands at effect, at least 26.5 us after the previous
++    configuration's start, so that the bench shifts it on time after reading the status."""
 +    start = int(effect - config_effect_ns(0))
 +    configs = [event[0] for event in case.events if event[2].startswith("cfg ")]
-+    if configs and start < max(configs) + 13300:
++    if configs and start < max(configs) + READ_BACK_SPACING_NS:
 +        raise RuntimeError("%s: configuration at %d ns too close to the one at %d ns"
 +                           % (case.name, start, max(configs)))
 +    return case.configure(start, **fields)
@@ -119,7 +119,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    fields = dict(pileup_veto=1, **PILEUP_WINDOWS)
 +
 +    # Configuration 0: the bit at 0; every pile-up hit is sent with its flag
-+    time = case.configure(400, pileup_veto=0, **PILEUP_WINDOWS) + 1000
++    time = case.configure(400, pileup_veto=0, **PILEUP_WINDOWS) + 4500
 +    flush = pileup_block(case, time, 100) + 12800
 +
 +    # Configuration 1: the bit at 1, 1.5 us after the idle flush
@@ -132,20 +132,21 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # Configuration 3: 0 to 1 at slice 400; positions 2 and 3 are sent, 4 and 9 vetoed
 +    time = pileup_mid_slice(case, time + 5000, 400, (2, 3, 4, 9), 1)
 +
-+    # Configurations 4 to 6 bring out the snapshots of loads 2 to 4
-+    for _ in range(3):
-+        time = pileup_load(case, time, **fields) + 13400
++    # Configurations 4 and 5 bring out the snapshots of loads 3 and 4
++    for _ in range(2):
++        time = pileup_load(case, time + 13000, **fields) + 14000
 +
 +    # A reset with every clock running: the bit reads 0 after it, under the reset windows
 +    # (idle_max 8192 cycles, 69.7 us)
 +    time = case.reset(time, 400) + 1000
 +    time = pileup_block(case, time, 500) + 69800 + 1500
 +
-+    # Configuration 7: the bit at 1 again; 8 to 10 bring out the snapshots of loads 7 and 8
++    # Configuration 6: the bit at 1 again; its read-back is the reset snapshot
++    # Configuration 7 brings out the snapshot of load 6 (block 500), 8 that of load 7
 +    time = pileup_load(case, time, **fields) + 2000
 +    time = pileup_block(case, time, 600) + 12800 + 1500
-+    for _ in range(3):
-+        time = pileup_load(case, time, **fields) + 13400
++    for _ in range(2):
++        time = pileup_load(case, time + 13000, **fields) + 14000
 +
 +    # The ring alone in reset: its clock stops around rst_n and restarts 15 us later; the
 +    # bit reads 0 from the reset on, while the ring is held in reset and after
@@ -165,7 +166,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def simulate(case, lines):
-@@ -1249,6 +1375,8 @@
+@@ -1249,6 +1376,8 @@
                  index += 1
              raise RuntimeError("%s: records differ under timing variant '%s' from record %d"
                                 % (case.name, timing.name, index))
@@ -174,7 +175,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for name, _, _, _ in STATUS_FIELDS:
              if result.status[name] != nominal.status[name] and name not in case.unchecked:
                  case.uncheck(name, "differs across the model's timing variants (%d and %d)"
-@@ -1294,9 +1422,36 @@
+@@ -1294,9 +1423,41 @@
                  handle.write("X %s\n" % name)
              else:
                  handle.write("S %s %d\n" % (name, nominal.status[name]))
@@ -185,20 +186,24 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
 +def read_back_lines(lines, result):
-+    """Status fields that leave the ring while each configuration is shifted in.
++    """Status fields that leave the ring in the 128 shifts right after each load.
 +
-+    The word is the snapshot of the load before the previous one. It is checked only where
-+    both loads were taken and no reset lies between the first of them and this shift."""
++    The load puts the snapshot of the load before it into the shift register. It is checked
++    only where both loads were taken and no reset lies between them; the bench then shifts
++    the word out before the next configuration, which must start 26.5 us after this one."""
 +    events = read_stim_lines(lines)
 +    configs = [event[1] for event in events if event[0] == "cfg"]
 +    resets = [event[1] for event in events if event[0] == "reset"]
 +    found = []
-+    for number in range(2, len(configs)):
-+        if number - 2 not in result.snapshots or number - 1 not in result.snapshots:
++    for number in range(1, len(configs)):
++        if number - 1 not in result.snapshots or number not in result.snapshots:
 +            continue
-+        if any(configs[number - 2] <= reset <= configs[number] + RING_SHIFT_NS for reset in resets):
++        if any(configs[number - 1] <= reset <= configs[number] + RING_SHIFT_NS for reset in resets):
 +            continue
-+        snapshot = result.snapshots[number - 2]
++        if number + 1 < len(configs) and configs[number + 1] - configs[number] < READ_BACK_SPACING_NS:
++            raise RuntimeError("configuration %d at %d ns starts before the read-back of %d ends"
++                               % (number + 1, configs[number + 1], number))
++        snapshot = result.snapshots[number - 1]
 +        found.extend((number, name, snapshot[name]) for name, _, _, _ in STATUS_FIELDS)
 +    if not found:
 +        raise RuntimeError("no status can be read back")
@@ -206,6 +211,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +RING_SHIFT_NS = 130 * 100
++READ_BACK_SPACING_NS = 26500
 +
 +
  def main():
@@ -363,13 +369,14 @@ diff -ruN a/tb/gunnlod_tb.sv b/tb/gunnlod_tb.sv
                  "X": begin
                      fields = $sscanf(line, "%s %s", word, name);
                      if (fields != 2 || field_index(name) < 0) begin
-@@ -869,6 +885,30 @@
+@@ -869,6 +885,31 @@
          end
      endtask
  
-+    // Check the status that leaves the ring while a configuration is shifted in
-+    // It is the snapshot of the load before the previous one; an R line names the
-+    // configuration by its number in the stimulus, from 0.
++    // Check the status that leaves the ring right after a configuration's load
++    // The load puts the snapshot of the load before it into the shift register, and the
++    // 128 shifts that follow the load edge bring it out. An R line names the configuration
++    // by its number in the stimulus, from 0; the bench reads only after those loads.
 +    task automatic check_readback(input int config_index, input logic [127:0] captured);
 +        int  field;
 +        bit  checked;
@@ -378,15 +385,15 @@ diff -ruN a/tb/gunnlod_tb.sv b/tb/gunnlod_tb.sv
 +            if (readback_config[index] != config_index)
 +                continue;
 +            if (!checked && $isunknown(captured))
-+                fail($sformatf("ring_out unknown while configuration %0d is shifted in: %h", config_index, captured));
++                fail($sformatf("ring_out unknown after configuration %0d: %h", config_index, captured));
 +            checked = 1'b1;
 +            readback_checked++;
 +            field = field_index(readback_name[index]);
 +            if (status_field(captured, field) != readback_value[index])
-+                fail($sformatf("status read back during configuration %0d: %s is %0d, expected %0d", config_index,
++                fail($sformatf("status read back after configuration %0d: %s is %0d, expected %0d", config_index,
 +                               readback_name[index], status_field(captured, field), readback_value[index]));
 +            else if (readback_name[index] == "vetoed_cnt")
-+                $display("status read back during configuration %0d: vetoed_cnt = %0d", config_index,
++                $display("status read back after configuration %0d: vetoed_cnt = %0d", config_index,
 +                         status_field(captured, field));
 +        end
 +    endtask
@@ -394,15 +401,18 @@ diff -ruN a/tb/gunnlod_tb.sv b/tb/gunnlod_tb.sv
      // Check that every hit offered is accounted for
      task automatic check_conservation();
          longint events;
-@@ -1177,6 +1217,7 @@
-             if (start_ns > $realtime)
-                 #(start_ns - $realtime);
-             ring_shift({64'd0, config_word[index]}, captured);
-+            check_readback(index, captured);
+@@ -1180,6 +1221,10 @@
              ring_load_cycle();
              config_written = {64'd0, config_word[index]};
              config_written[CLEAR_BIT] = 1'b0;
-@@ -1213,6 +1254,8 @@
++            if (readback_config.size() > 0 && index inside {readback_config}) begin
++                ring_shift({64'd0, config_word[index]}, captured);
++                check_readback(index, captured);
++            end
+             ring_idle_cycle();
+             $display("configuration %016h loaded at %0.1f ns", config_word[index], $realtime - RING_SAMPLE_NS);
+             ring_free_ns = $realtime;
+@@ -1213,6 +1258,8 @@
          else
              compare_exact();
          check_status();
@@ -618,35 +628,47 @@ diff -ruN a/tests/cases/pileup.exp b/tests/cases/pileup.exp
 +S lat_max 3
 +S lat_viol 0
 +S vetoed_cnt 6
++R 1 late_cnt 0
++R 1 overflow_cnt 0
++R 1 busy_cnt 0
++R 1 jump_cnt 0
++R 1 forced_cnt 0
++R 1 frame_err0 0
++R 1 frame_err1 0
++R 1 overrun0 0
++R 1 overrun1 0
++R 1 lat_max 0
++R 1 lat_viol 0
++R 1 vetoed_cnt 0
 +R 2 late_cnt 0
 +R 2 overflow_cnt 0
 +R 2 busy_cnt 0
 +R 2 jump_cnt 0
-+R 2 forced_cnt 0
++R 2 forced_cnt 1
 +R 2 frame_err0 0
 +R 2 frame_err1 0
 +R 2 overrun0 0
 +R 2 overrun1 0
-+R 2 lat_max 0
++R 2 lat_max 3
 +R 2 lat_viol 0
-+R 2 vetoed_cnt 0
++R 2 vetoed_cnt 4
 +R 3 late_cnt 0
 +R 3 overflow_cnt 0
 +R 3 busy_cnt 0
 +R 3 jump_cnt 0
-+R 3 forced_cnt 1
++R 3 forced_cnt 2
 +R 3 frame_err0 0
 +R 3 frame_err1 0
 +R 3 overrun0 0
 +R 3 overrun1 0
 +R 3 lat_max 3
 +R 3 lat_viol 0
-+R 3 vetoed_cnt 4
++R 3 vetoed_cnt 19
 +R 4 late_cnt 0
 +R 4 overflow_cnt 0
 +R 4 busy_cnt 0
 +R 4 jump_cnt 0
-+R 4 forced_cnt 2
++R 4 forced_cnt 3
 +R 4 frame_err0 0
 +R 4 frame_err1 0
 +R 4 overrun0 0
@@ -658,260 +680,246 @@ diff -ruN a/tests/cases/pileup.exp b/tests/cases/pileup.exp
 +R 5 overflow_cnt 0
 +R 5 busy_cnt 0
 +R 5 jump_cnt 0
-+R 5 forced_cnt 3
++R 5 forced_cnt 4
 +R 5 frame_err0 0
 +R 5 frame_err1 0
 +R 5 overrun0 0
 +R 5 overrun1 0
 +R 5 lat_max 3
 +R 5 lat_viol 0
-+R 5 vetoed_cnt 19
-+R 6 late_cnt 0
-+R 6 overflow_cnt 0
-+R 6 busy_cnt 0
-+R 6 jump_cnt 0
-+R 6 forced_cnt 4
-+R 6 frame_err0 0
-+R 6 frame_err1 0
-+R 6 overrun0 0
-+R 6 overrun1 0
-+R 6 lat_max 3
-+R 6 lat_viol 0
-+R 6 vetoed_cnt 24
-+R 9 late_cnt 0
-+R 9 overflow_cnt 0
-+R 9 busy_cnt 0
-+R 9 jump_cnt 0
-+R 9 forced_cnt 1
-+R 9 frame_err0 0
-+R 9 frame_err1 0
-+R 9 overrun0 0
-+R 9 overrun1 0
-+R 9 lat_max 3
-+R 9 lat_viol 0
-+R 9 vetoed_cnt 4
-+R 10 late_cnt 0
-+R 10 overflow_cnt 0
-+R 10 busy_cnt 0
-+R 10 jump_cnt 0
-+R 10 forced_cnt 2
-+R 10 frame_err0 0
-+R 10 frame_err1 0
-+R 10 overrun0 0
-+R 10 overrun1 0
-+R 10 lat_max 3
-+R 10 lat_viol 0
-+R 10 vetoed_cnt 17
++R 5 vetoed_cnt 24
++R 7 late_cnt 0
++R 7 overflow_cnt 0
++R 7 busy_cnt 0
++R 7 jump_cnt 0
++R 7 forced_cnt 1
++R 7 frame_err0 0
++R 7 frame_err1 0
++R 7 overrun0 0
++R 7 overrun1 0
++R 7 lat_max 3
++R 7 lat_viol 0
++R 7 vetoed_cnt 4
++R 8 late_cnt 0
++R 8 overflow_cnt 0
++R 8 busy_cnt 0
++R 8 jump_cnt 0
++R 8 forced_cnt 2
++R 8 frame_err0 0
++R 8 frame_err1 0
++R 8 overrun0 0
++R 8 overrun1 0
++R 8 lat_max 3
++R 8 lat_viol 0
++R 8 vetoed_cnt 17
 diff -ruN a/tests/cases/pileup.stim b/tests/cases/pileup.stim
 --- a/tests/cases/pileup.stim
 +++ b/tests/cases/pileup.stim
-@@ -0,0 +1,206 @@
+@@ -0,0 +1,204 @@
 +# Generated by model/gen_cases.py from the reference model; do not edit.
 +# run pileup: pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits that would start, join or close coincidence groups, a slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each with the bit at 1; the status read back through the ring after each phase
 +cfg 400 0001770096014053
-+hit 14330 1 064FA3847B00
-+hit 14530 0 06419028AA39
-+hit 14730 0 06432050CDA0
-+hit 14930 0 0644B078AA55
-+hit 15130 0 064640A0F7C8
-+hit 15730 1 065FA38507BC
-+hit 15930 0 06519028C0F2
-+hit 16130 0 0651B92CCA45
-+hit 16330 0 0657D0C85485
-+hit 16930 1 066FA3867B48
-+hit 17130 0 06619028C9D7
-+hit 17330 0 0664B064F8B4
-+hit 17930 1 067FA3877DA0
-+hit 18130 0 067190329B61
-+hit 18330 0 0671A433E9F0
-+hit 18530 0 0671B83472FC
-+hit 19130 1 068FA3882D38
-+hit 19330 0 0681903C63D4
-+hit 19530 0 0681A43DF845
-+hit 19730 0 0681B83EF514
-+hit 20330 1 069FA3894E08
-+hit 20530 0 069190146CBC
-+hit 20730 0 0691B015D741
-+hit 20930 0 069960DC74A8
-+hit 21530 1 06AFA38ABC79
-+hit 21730 0 06A1904638D1
-+hit 21930 0 06A4B05AD759
-+hit 22130 0 06A9601E81F2
-+cfg 23584 0081770096014053
-+hit 38510 1 0C8FA3845728
-+hit 38710 0 0C81902837A9
-+hit 38910 0 0C832050725C
-+hit 39110 0 0C84B0789B8D
-+hit 39310 0 0C8640A0C414
-+hit 39910 1 0C9FA385B2A4
-+hit 40110 0 0C919028F87E
-+hit 40310 0 0C91B92C2A51
-+hit 40510 0 0C97D0C87245
-+hit 41110 1 0CAFA386B3C4
-+hit 41310 0 0CA1902899B7
-+hit 41510 0 0CA4B06490C4
-+hit 42110 1 0CBFA3874C54
-+hit 42310 0 0CB190329C99
-+hit 42510 0 0CB1A4337E3C
-+hit 42710 0 0CB1B834B5EC
-+hit 43310 1 0CCFA38881E4
-+hit 43510 0 0CC1903CE450
-+hit 43710 0 0CC1A43DE02D
-+hit 43910 0 0CC1B83E6884
-+hit 44510 1 0CDFA389E344
-+hit 44710 0 0CD19014D558
-+hit 44910 0 0CD1B01571B1
-+hit 45110 0 0CD960DC8734
-+hit 45710 1 0CEFA38A581D
-+hit 45910 0 0CE19046F0D1
-+hit 46110 0 0CE4B05A9EE1
-+hit 46310 0 0CE9601E2206
-+cfg 55364 0001770096014053
-+hit 60690 0 12C0A0148814
-+hit 60890 0 12C1E032DE21
-+hit 61090 0 12C32050C1A8
-+hit 61290 0 12C4606E7611
-+hit 61490 0 12C5A08C052D
-+hit 61690 0 12C6E0AABA90
-+hit 61890 0 12C820C8A24C
-+hit 62090 0 12C960E6C391
-+hit 62290 0 12CAA104F62C
-+hit 62490 0 12CBE1228064
-+hit 62690 0 12CD21400CF8
-+hit 62890 0 12CE615E1C39
-+hit 63090 0 12D191F4C8A5
-+hit 63290 1 12D96384F1FC
-+hit 70290 0 12E192586878
-+hit 70390 1 12EAF385EAA8
-+hit 70490 0 12E3225C5BF5
-+hit 70690 0 12E4B2602610
-+hit 71290 0 12F192BC6C89
-+hit 71490 1 12FAF3863B00
-+cfg 85544 0081770096014053
-+hit 90870 0 1900A0140460
-+hit 91070 0 1901E0326E80
-+hit 91270 0 19032050F2B5
-+hit 91470 0 1904606EB46D
-+hit 91670 0 1905A08CD7C5
-+hit 91870 0 1906E0AABD54
-+hit 92070 0 190820C8DF04
-+hit 92270 0 190960E664D8
-+hit 92470 0 190AA1047040
-+hit 92670 0 190BE122E6B1
-+hit 92870 0 190D21400844
-+hit 93070 0 190E615EA6B8
-+hit 93270 0 191191F47549
-+hit 93470 1 19196384ECF4
-+hit 100470 0 192192582354
-+hit 100570 1 192AF385E960
-+hit 100670 0 1923225CE959
-+hit 100870 0 1924B260E12C
-+hit 101470 0 193192BCDA35
-+hit 101670 1 193AF386C1D0
-+cfg 103124 0081770096014053
-+cfg 116524 0081770096014053
-+cfg 129924 0081770096014053
-+reset 156249.5 400
-+hit 157650 1 1F4FA384397C
-+hit 157850 0 1F419028B0A9
-+hit 158050 0 1F43205087F8
-+hit 158250 0 1F44B0781675
-+hit 158450 0 1F4640A0F77C
-+hit 159050 1 1F5FA3856CB8
-+hit 159250 0 1F519028B4AA
-+hit 159450 0 1F51B92C9BD1
-+hit 159650 0 1F57D0C8AA81
-+hit 160250 1 1F6FA3865E4C
-+hit 160450 0 1F61902865EB
-+hit 160650 0 1F64B064F7AC
-+hit 161250 1 1F7FA38764F0
-+hit 161450 0 1F7190320AD1
-+hit 161650 0 1F71A433F6A4
-+hit 161850 0 1F71B834B7BC
-+hit 162450 1 1F8FA3889AAC
-+hit 162650 0 1F81903C5384
-+hit 162850 0 1F81A43D3135
-+hit 163050 0 1F81B83EC0EC
-+hit 163650 1 1F9FA3897C48
-+hit 163850 0 1F919014725C
-+hit 164050 0 1F91B01532A9
-+hit 164250 0 1F9960DC1B44
-+hit 164850 1 1FAFA38A7A3D
-+hit 165050 0 1FA190469FCD
-+hit 165250 0 1FA4B05AADC5
-+hit 165450 0 1FA9601E71A6
-+cfg 223904 0081770096014053
-+hit 238830 1 258FA3842B14
-+hit 239030 0 25819028DF81
-+hit 239230 0 25832050C530
-+hit 239430 0 2584B0784D29
-+hit 239630 0 258640A0D998
-+hit 240230 1 259FA385795C
-+hit 240430 0 25919028F246
-+hit 240630 0 2591B92C40F9
-+hit 240830 0 2597D0C8C1B9
-+hit 241430 1 25AFA386ED04
-+hit 241630 0 25A190286527
-+hit 241830 0 25A4B0647BB4
-+hit 242430 1 25BFA387CDA4
-+hit 242630 0 25B19032C935
-+hit 242830 0 25B1A43388EC
-+hit 243030 0 25B1B8349694
-+hit 243630 1 25CFA388E91C
-+hit 243830 0 25C1903C9B40
-+hit 244030 0 25C1A43DCAD1
-+hit 244230 0 25C1B83EBB78
-+hit 244830 1 25DFA389F714
-+hit 245030 0 25D190149E90
-+hit 245230 0 25D1B015CCF5
-+hit 245430 0 25D960DCC340
-+hit 246030 1 25EFA38A6389
-+hit 246230 0 25E190466681
-+hit 246430 0 25E4B05A1CC1
-+hit 246630 0 25E9601E7CCA
-+cfg 248084 0081770096014053
-+cfg 261484 0081770096014053
-+cfg 274884 0081770096014053
-+clkstop 301330 ring_clk 15600
-+reset 301530 400
-+hit 302930 1 2BCFA384EF0C
-+hit 303130 0 2BC1902849B5
-+hit 303330 0 2BC32050D4EC
-+hit 303530 0 2BC4B078AA3D
-+hit 303730 0 2BC640A08938
-+hit 304330 1 2BDFA38503F8
-+hit 304530 0 2BD19028B2F2
-+hit 304730 0 2BD1B92CAB89
-+hit 304930 0 2BD7D0C84D2D
-+hit 305530 1 2BEFA3864220
-+hit 305730 0 2BE19028CEDB
-+hit 305930 0 2BE4B064BE40
-+hit 306530 1 2BFFA3870BD4
-+hit 306730 0 2BF19032E425
-+hit 306930 0 2BF1A4333178
-+hit 307130 0 2BF1B834E1F4
-+hit 307730 1 2C0FA3880F30
-+hit 307930 0 2C01903CD9A4
-+hit 308130 0 2C01A43D9BB5
-+hit 308330 0 2C01B83E80E4
-+hit 308930 1 2C1FA389A1A4
-+hit 309130 0 2C11901476B4
-+hit 309330 0 2C11B01527C5
-+hit 309530 0 2C1960DC6D70
-+hit 310130 1 2C2FA38AAA15
-+hit 310330 0 2C2190467789
-+hit 310530 0 2C24B05A2491
-+hit 310730 0 2C29601E5366
-+hit 317930 1 2C6FA38493B4
-+hit 318130 0 2C61902806F1
-+hit 318330 0 2C6320501018
-+hit 318530 0 2C64B07883F5
-+hit 318730 0 2C6640A08ABC
-+hit 319330 1 2C7FA385D674
-+hit 319530 0 2C7190286B3E
-+hit 319730 0 2C71B92CC47D
-+hit 319930 0 2C77D0C82105
-+end 391300
++hit 17830 1 064FA3847B00
++hit 18030 0 06419028AA39
++hit 18230 0 06432050CDA0
++hit 18430 0 0644B078AA55
++hit 18630 0 064640A0F7C8
++hit 19230 1 065FA38507BC
++hit 19430 0 06519028C0F2
++hit 19630 0 0651B92CCA45
++hit 19830 0 0657D0C85485
++hit 20430 1 066FA3867B48
++hit 20630 0 06619028C9D7
++hit 20830 0 0664B064F8B4
++hit 21430 1 067FA3877DA0
++hit 21630 0 067190329B61
++hit 21830 0 0671A433E9F0
++hit 22030 0 0671B83472FC
++hit 22630 1 068FA3882D38
++hit 22830 0 0681903C63D4
++hit 23030 0 0681A43DF845
++hit 23230 0 0681B83EF514
++hit 23830 1 069FA3894E08
++hit 24030 0 069190146CBC
++hit 24230 0 0691B015D741
++hit 24430 0 069960DC74A8
++hit 25030 1 06AFA38ABC79
++hit 25230 0 06A1904638D1
++hit 25430 0 06A4B05AD759
++hit 25630 0 06A9601E81F2
++cfg 27084 0081770096014053
++hit 42010 1 0C8FA3845728
++hit 42210 0 0C81902837A9
++hit 42410 0 0C832050725C
++hit 42610 0 0C84B0789B8D
++hit 42810 0 0C8640A0C414
++hit 43410 1 0C9FA385B2A4
++hit 43610 0 0C919028F87E
++hit 43810 0 0C91B92C2A51
++hit 44010 0 0C97D0C87245
++hit 44610 1 0CAFA386B3C4
++hit 44810 0 0CA1902899B7
++hit 45010 0 0CA4B06490C4
++hit 45610 1 0CBFA3874C54
++hit 45810 0 0CB190329C99
++hit 46010 0 0CB1A4337E3C
++hit 46210 0 0CB1B834B5EC
++hit 46810 1 0CCFA38881E4
++hit 47010 0 0CC1903CE450
++hit 47210 0 0CC1A43DE02D
++hit 47410 0 0CC1B83E6884
++hit 48010 1 0CDFA389E344
++hit 48210 0 0CD19014D558
++hit 48410 0 0CD1B01571B1
++hit 48610 0 0CD960DC8734
++hit 49210 1 0CEFA38A581D
++hit 49410 0 0CE19046F0D1
++hit 49610 0 0CE4B05A9EE1
++hit 49810 0 0CE9601E2206
++cfg 58864 0001770096014053
++hit 64190 0 12C0A0148814
++hit 64390 0 12C1E032DE21
++hit 64590 0 12C32050C1A8
++hit 64790 0 12C4606E7611
++hit 64990 0 12C5A08C052D
++hit 65190 0 12C6E0AABA90
++hit 65390 0 12C820C8A24C
++hit 65590 0 12C960E6C391
++hit 65790 0 12CAA104F62C
++hit 65990 0 12CBE1228064
++hit 66190 0 12CD21400CF8
++hit 66390 0 12CE615E1C39
++hit 66590 0 12D191F4C8A5
++hit 66790 1 12D96384F1FC
++hit 73790 0 12E192586878
++hit 73890 1 12EAF385EAA8
++hit 73990 0 12E3225C5BF5
++hit 74190 0 12E4B2602610
++hit 74790 0 12F192BC6C89
++hit 74990 1 12FAF3863B00
++cfg 89044 0081770096014053
++hit 94370 0 1900A0140460
++hit 94570 0 1901E0326E80
++hit 94770 0 19032050F2B5
++hit 94970 0 1904606EB46D
++hit 95170 0 1905A08CD7C5
++hit 95370 0 1906E0AABD54
++hit 95570 0 190820C8DF04
++hit 95770 0 190960E664D8
++hit 95970 0 190AA1047040
++hit 96170 0 190BE122E6B1
++hit 96370 0 190D21400844
++hit 96570 0 190E615EA6B8
++hit 96770 0 191191F47549
++hit 96970 1 19196384ECF4
++hit 103970 0 192192582354
++hit 104070 1 192AF385E960
++hit 104170 0 1923225CE959
++hit 104370 0 1924B260E12C
++hit 104970 0 193192BCDA35
++hit 105170 1 193AF386C1D0
++cfg 119624 0081770096014053
++cfg 146624 0081770096014053
++reset 173549.5 400
++hit 174950 1 1F4FA384397C
++hit 175150 0 1F419028B0A9
++hit 175350 0 1F43205087F8
++hit 175550 0 1F44B0781675
++hit 175750 0 1F4640A0F77C
++hit 176350 1 1F5FA3856CB8
++hit 176550 0 1F519028B4AA
++hit 176750 0 1F51B92C9BD1
++hit 176950 0 1F57D0C8AA81
++hit 177550 1 1F6FA3865E4C
++hit 177750 0 1F61902865EB
++hit 177950 0 1F64B064F7AC
++hit 178550 1 1F7FA38764F0
++hit 178750 0 1F7190320AD1
++hit 178950 0 1F71A433F6A4
++hit 179150 0 1F71B834B7BC
++hit 179750 1 1F8FA3889AAC
++hit 179950 0 1F81903C5384
++hit 180150 0 1F81A43D3135
++hit 180350 0 1F81B83EC0EC
++hit 180950 1 1F9FA3897C48
++hit 181150 0 1F919014725C
++hit 181350 0 1F91B01532A9
++hit 181550 0 1F9960DC1B44
++hit 182150 1 1FAFA38A7A3D
++hit 182350 0 1FA190469FCD
++hit 182550 0 1FA4B05AADC5
++hit 182750 0 1FA9601E71A6
++cfg 241204 0081770096014053
++hit 256130 1 258FA3842B14
++hit 256330 0 25819028DF81
++hit 256530 0 25832050C530
++hit 256730 0 2584B0784D29
++hit 256930 0 258640A0D998
++hit 257530 1 259FA385795C
++hit 257730 0 25919028F246
++hit 257930 0 2591B92C40F9
++hit 258130 0 2597D0C8C1B9
++hit 258730 1 25AFA386ED04
++hit 258930 0 25A190286527
++hit 259130 0 25A4B0647BB4
++hit 259730 1 25BFA387CDA4
++hit 259930 0 25B19032C935
++hit 260130 0 25B1A43388EC
++hit 260330 0 25B1B8349694
++hit 260930 1 25CFA388E91C
++hit 261130 0 25C1903C9B40
++hit 261330 0 25C1A43DCAD1
++hit 261530 0 25C1B83EBB78
++hit 262130 1 25DFA389F714
++hit 262330 0 25D190149E90
++hit 262530 0 25D1B015CCF5
++hit 262730 0 25D960DCC340
++hit 263330 1 25EFA38A6389
++hit 263530 0 25E190466681
++hit 263730 0 25E4B05A1CC1
++hit 263930 0 25E9601E7CCA
++cfg 278384 0081770096014053
++cfg 305384 0081770096014053
++clkstop 332430 ring_clk 15600
++reset 332630 400
++hit 334030 1 2BCFA384EF0C
++hit 334230 0 2BC1902849B5
++hit 334430 0 2BC32050D4EC
++hit 334630 0 2BC4B078AA3D
++hit 334830 0 2BC640A08938
++hit 335430 1 2BDFA38503F8
++hit 335630 0 2BD19028B2F2
++hit 335830 0 2BD1B92CAB89
++hit 336030 0 2BD7D0C84D2D
++hit 336630 1 2BEFA3864220
++hit 336830 0 2BE19028CEDB
++hit 337030 0 2BE4B064BE40
++hit 337630 1 2BFFA3870BD4
++hit 337830 0 2BF19032E425
++hit 338030 0 2BF1A4333178
++hit 338230 0 2BF1B834E1F4
++hit 338830 1 2C0FA3880F30
++hit 339030 0 2C01903CD9A4
++hit 339230 0 2C01A43D9BB5
++hit 339430 0 2C01B83E80E4
++hit 340030 1 2C1FA389A1A4
++hit 340230 0 2C11901476B4
++hit 340430 0 2C11B01527C5
++hit 340630 0 2C1960DC6D70
++hit 341230 1 2C2FA38AAA15
++hit 341430 0 2C2190467789
++hit 341630 0 2C24B05A2491
++hit 341830 0 2C29601E5366
++hit 349030 1 2C6FA38493B4
++hit 349230 0 2C61902806F1
++hit 349430 0 2C6320501018
++hit 349630 0 2C64B07883F5
++hit 349830 0 2C6640A08ABC
++hit 350430 1 2C7FA385D674
++hit 350630 0 2C7190286B3E
++hit 350830 0 2C71B92CC47D
++hit 351030 0 2C77D0C82105
++end 422400
 diff -ruN a/tests/cases/rate.stim b/tests/cases/rate.stim
 --- a/tests/cases/rate.stim
 +++ b/tests/cases/rate.stim
