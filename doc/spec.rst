@@ -1180,6 +1180,12 @@ One line each, in output order. Lines starting with ``#`` are comments.
   table.
 - ``X FIELD``: a counter that the testbench does not check, after a comment
   line with the reason.
+- ``R K FIELD VALUE`` (release 1.2 bench): status counter (decimal) read back
+  over the ring in the 128 shifts right after the load of configuration K
+  (the K-th ``cfg`` line, from 0), that is the snapshot of the load before it.
+  The generator writes these lines only where both loads are taken and no
+  reset lies between them, and spaces the next configuration 26.5 us after
+  configuration K, so that the read ends before it starts.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -1233,6 +1239,15 @@ run                what it covers
                    groups), neighbours across a slice boundary at each depth of the
                    coincidence history, a hit 9.8 us into a silence with ``idle_max`` at
                    10.9 us, 260 frame errors (``frame_err0`` saturated)
+``pileup``         release 1.2 bench: ``pileup_veto`` at 0 and at 1 over isolated pile-up hits,
+                   pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up
+                   hits that would start, bridge or join a coincidence group, and a slice
+                   whose hits are all vetoed (header alone); loads that change the bit from
+                   1 to 0 and from 0 to 1 while the last 8 hits of a 12-hit slice wait in
+                   the veto window (its first 4 hits see the old value, the 8 the new); a
+                   reset with every clock running and a reset of the ring alone with the
+                   bit at 1 (pile-up hits sent after each); ``vetoed_cnt`` and every other
+                   counter read back over the ring after each phase (R lines)
 =================  ==========================================================================
 
 Every run checks the records and status exactly, reads the scatter latency
