@@ -47,9 +47,8 @@
       "+test=domain_resets +cases=build/eco/src/tests/cases",
       "+test=ring +cases=build/eco/src/tests/cases",
       "+test=backpressure +cases=build/eco/src/tests/cases",
-      "+test=scanner +cases=build/eco/src/tests/cases",
-      "+test=capacity +cases=build/eco/src/tests/cases",
-      "+test=pileup +cases=build/eco/src/tests/cases"
+      "+test=pileup +cases=build/eco/src/tests/cases",
+      "+test=capacity +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1239,15 +1239,17 @@ run                what it covers
                    groups), neighbours across a slice boundary at each depth of the
                    coincidence history, a hit 9.8 us into a silence with ``idle_max`` at
                    10.9 us, 260 frame errors (``frame_err0`` saturated)
-``pileup``         release 1.2 bench: ``pileup_veto`` at 0 and at 1 over isolated pile-up hits,
-                   pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up
-                   hits that would start, bridge or join a coincidence group, and a slice
-                   whose hits are all vetoed (header alone); loads that change the bit from
-                   1 to 0 and from 0 to 1 while the last 8 hits of a 12-hit slice wait in
-                   the veto window (its first 4 hits see the old value, the 8 the new); a
-                   reset with every clock running and a reset of the ring alone with the
-                   bit at 1 (pile-up hits sent after each); ``vetoed_cnt`` and every other
-                   counter read back over the ring after each phase (R lines)
+``pileup``         release 1.2 bench, in place of ``scanner`` (the bench holds 12 runs): the
+                   ``scanner`` run's stimulus, its records and every counter read back; then
+                   ``pileup_veto`` at 0 and at 1 over isolated pile-up hits, pile-up hits
+                   near guard hits, a guard hit with its pile-up flag, pile-up hits that
+                   would start, bridge or join a coincidence group, and a slice whose hits
+                   are all vetoed (header alone); loads that change the bit from 1 to 0 and
+                   from 0 to 1 while the last 8 hits of a 12-hit slice wait in the veto
+                   window (its first 4 hits see the old value, the 8 the new); a reset with
+                   every clock running and a reset of the ring alone with the bit at 1
+                   (pile-up hits sent after each); every counter read back over the ring
+                   after each phase (R lines)
 =================  ==========================================================================
 
 Every run checks the records and status exactly, reads the scatter latency

@@ -18,7 +18,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      "close_phase": 2613,
      "lag_hold": 2614,
      "close_hold": 2615,
-+    "pileup": 2616,
++    "pileup": 2610,
  }
  
  HIT_NS = 80
@@ -30,7 +30,23 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # Stimulus lines
      def send(self, link, hit, time=None, exact=False):
-@@ -1224,9 +1226,134 @@
+@@ -970,10 +972,11 @@
+     return case
+ 
+ 
+-def case_scanner(nbins):
+-    case = Case("scanner", nbins, "design-review cases DR-01 (interleaved groups, vetoed group head) "
+-                "and DR-02 (veto and coincidence across a slice boundary, both directions), the "
+-                "position windows of both stages, and a flush between consecutive slices")
++def case_scanner(nbins, case=None):
++    if case is None:
++        case = Case("scanner", nbins, "design-review cases DR-01 (interleaved groups, vetoed group head) "
++                    "and DR-02 (veto and coincidence across a slice boundary, both directions), the "
++                    "position windows of both stages, and a flush between consecutive slices")
+     case.configure(400, veto_win=20, coinc_win=20, **RUN_CONFIG)
+     state = {"time": 14000, "coarse": 100}
+ 
+@@ -1224,9 +1227,140 @@
      case.send(1, case.random_hit(1, held + 2, time + 1000), time + 1000)
      return case
  
@@ -109,42 +125,48 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def case_pileup(nbins):
-+    case = Case("pileup", nbins, "pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up "
-+                "hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits "
-+                "that would start, join or close coincidence groups, a slice whose hits are all vetoed; "
-+                "loads that change the bit while the last 8 hits of a slice wait in the veto window (1 "
-+                "to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each "
-+                "with the bit at 1; the status read back through the ring after each phase")
++    case = Case("pileup", nbins, "the scanner run's stimulus, then pileup_veto (configuration bit 55) "
++                "at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with "
++                "its pile-up flag, pile-up hits that would start, bridge or join coincidence groups, a "
++                "slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a "
++                "slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running "
++                "and a reset of the ring alone, each with the bit at 1; every counter read back through "
++                "the ring after each phase")
 +    case.read_back = True
 +    fields = dict(pileup_veto=1, **PILEUP_WINDOWS)
 +
-+    # Configuration 0: the bit at 0; every pile-up hit is sent with its flag
-+    time = case.configure(400, pileup_veto=0, **PILEUP_WINDOWS) + 4500
-+    flush = pileup_block(case, time, 100) + 12800
++    # The scanner run's stimulus and seed, with pileup_veto at its reset value 0: its counters
++    # are read back after configuration 2, which brings out the snapshot of configuration 1
++    case_scanner(nbins, case)
++    start = max(case.link_free) + 12800 + 1500
 +
-+    # Configuration 1: the bit at 1, 1.5 us after the idle flush
++    # Configuration 1: the bit at 0; every pile-up hit is sent with its flag
++    time = case.configure(start, pileup_veto=0, **PILEUP_WINDOWS) + 4500
++    flush = pileup_block(case, time, 1100) + 12800
++
++    # Configuration 2: the bit at 1, 1.5 us after the idle flush
 +    time = pileup_load(case, flush + 1500, **fields) + 2000
-+    time = pileup_block(case, time, 200) + 12800 + 1500
++    time = pileup_block(case, time, 1200) + 12800 + 1500
 +
-+    # Configuration 2: 1 to 0 while the last 8 hits of slice 300 wait; positions 1 and 3
++    # Configuration 3: 1 to 0 while the last 8 hits of slice 1300 wait; positions 1 and 3
 +    # leave before the load and are vetoed, positions 4, 7 and 11 after it and are sent
-+    time = pileup_mid_slice(case, time, 300, (1, 3, 4, 7, 11), 0)
-+    # Configuration 3: 0 to 1 at slice 400; positions 2 and 3 are sent, 4 and 9 vetoed
-+    time = pileup_mid_slice(case, time + 5000, 400, (2, 3, 4, 9), 1)
++    time = pileup_mid_slice(case, time, 1300, (1, 3, 4, 7, 11), 0)
++    # Configuration 4: 0 to 1 at slice 1400; positions 2 and 3 are sent, 4 and 9 vetoed
++    time = pileup_mid_slice(case, time + 5000, 1400, (2, 3, 4, 9), 1)
 +
-+    # Configurations 4 and 5 bring out the snapshots of loads 3 and 4
++    # Configurations 5 and 6 bring out the snapshots of loads 4 and 5
 +    for _ in range(2):
 +        time = pileup_load(case, time + 13000, **fields) + 14000
 +
 +    # A reset with every clock running: the bit reads 0 after it, under the reset windows
 +    # (idle_max 8192 cycles, 69.7 us)
 +    time = case.reset(time, 400) + 1000
-+    time = pileup_block(case, time, 500) + 69800 + 1500
++    time = pileup_block(case, time, 1500) + 69800 + 1500
 +
-+    # Configuration 6: the bit at 1 again; its read-back is the reset snapshot
-+    # Configuration 7 brings out the snapshot of load 6 (block 500), 8 that of load 7
++    # Configuration 7: the bit at 1 again; its read-back is the reset snapshot
++    # Configuration 8 brings out the snapshot of load 7 (block 1500), 9 that of load 8
 +    time = pileup_load(case, time, **fields) + 2000
-+    time = pileup_block(case, time, 600) + 12800 + 1500
++    time = pileup_block(case, time, 1600) + 12800 + 1500
 +    for _ in range(2):
 +        time = pileup_load(case, time + 13000, **fields) + 14000
 +
@@ -154,8 +176,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    release = case.reset(stop + 200, 400)
 +    restart = release + 15000
 +    case.clock_stop(stop, "ring_clk", restart - stop)
-+    pileup_block(case, release + 1000, 700)
-+    pileup_block(case, restart + 1000, 710, PILEUP_PATTERN[:2])
++    pileup_block(case, release + 1000, 1700)
++    pileup_block(case, restart + 1000, 1710, PILEUP_PATTERN[:2])
 +    return case
 +
 +
@@ -166,7 +188,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def simulate(case, lines):
-@@ -1249,6 +1376,8 @@
+@@ -1249,6 +1383,8 @@
                  index += 1
              raise RuntimeError("%s: records differ under timing variant '%s' from record %d"
                                 % (case.name, timing.name, index))
@@ -175,7 +197,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for name, _, _, _ in STATUS_FIELDS:
              if result.status[name] != nominal.status[name] and name not in case.unchecked:
                  case.uncheck(name, "differs across the model's timing variants (%d and %d)"
-@@ -1294,9 +1423,41 @@
+@@ -1294,9 +1430,41 @@
                  handle.write("X %s\n" % name)
              else:
                  handle.write("S %s %d\n" % (name, nominal.status[name]))
@@ -424,198 +446,285 @@ diff -ruN a/tb/gunnlod_tb.sv b/tb/gunnlod_tb.sv
 diff -ruN a/tests/cases/pileup.exp b/tests/cases/pileup.exp
 --- a/tests/cases/pileup.exp
 +++ b/tests/cases/pileup.exp
-@@ -0,0 +1,287 @@
+@@ -0,0 +1,386 @@
 +# Generated by model/gen_cases.py from the reference model; do not edit.
-+# run pileup: pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits that would start, join or close coincidence groups, a slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each with the bit at 1; the status read back through the ring after each phase
-+# NBINS 36, seed 2616, 189 hits offered, 142 events, 47 vetoed or guard, 187 records
++# run pileup: the scanner run's stimulus, then pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits that would start, bridge or join coincidence groups, a slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each with the bit at 1; every counter read back through the ring after each phase
++# NBINS 36, seed 2610, 289 hits offered, 212 events, 77 vetoed or guard, 274 records
 +O exact
-+H 064 005 0
-+E 19028AA3B
-+E 32050CDA1
-+E 4B078AA57
-+E 640A0F7C9
-+E FA3847B01
-+H 065 004 0
-+E 7D0C85487
-+E FA38507BD
-+H 066 003 0
-+E 4B064F8B5
-+E FA3867B49
-+H 067 004 0
-+E 190329B63
-+E 1A433E9F0
-+E 1B83472FC
-+E FA3877DA1
-+H 068 004 0
-+E 1903C63D5
-+E 1A43DF846
-+E 1B83EF514
-+E FA3882D39
-+H 069 004 0
-+E 190146CBD
-+E 1B015D742
-+E 960DC74A9
-+E FA3894E09
-+H 06A 004 2
-+E 1904638D3
-+E 4B05AD75B
-+E FA38ABC7B
-+H 0C8 005 0
-+E 32050725D
-+E 640A0C415
-+E FA3845729
-+H 0C9 004 0
-+E FA385B2A5
-+H 0CA 003 0
-+E 4B06490C5
-+E FA386B3C5
-+H 0CB 004 0
-+E 1A4337E3D
-+E 1B834B5EC
-+E FA3874C55
-+H 0CC 004 0
-+E 1903CE451
-+E 1B83E6885
-+E FA38881E5
-+H 0CD 004 0
-+E 19014D559
-+E 960DC8735
-+E FA389E345
-+H 0CE 004 2
-+H 12C 00C 0
-+E 0A0148815
-+E 32050C1A9
-+E 5A08C052F
-+E 6E0AABA91
-+E 820C8A24D
-+E 960E6C393
-+E AA104F62D
-+E BE1228065
-+E D21400CF9
-+E E615E1C3B
-+H 12D 002 0
-+E 191F4C8A7
-+E 96384F1FD
-+H 12E 004 0
-+E 192586879
-+E 3225C5BF7
-+E 4B2602611
-+E AF385EAA9
-+H 12F 002 2
-+E 192BC6C8B
-+E AF3863B01
-+H 190 00C 0
-+E 0A0140461
-+E 1E0326E81
-+E 32050F2B7
-+E 4606EB46F
-+E 6E0AABD55
-+E 820C8DF05
-+E 960E664D9
-+E AA1047041
-+E D21400845
-+E E615EA6B9
-+H 191 002 0
-+E 96384ECF5
-+H 192 004 0
-+E 192582355
-+E 4B260E12D
-+E AF385E961
-+H 193 002 2
-+E AF386C1D1
-+H 1F4 005 0
-+E 19028B0AB
-+E 3205087F9
-+E 4B0781677
-+E 640A0F77D
-+E FA384397D
-+H 1F5 004 0
-+E 7D0C8AA83
-+E FA3856CB9
-+H 1F6 003 0
-+E 4B064F7AD
-+E FA3865E4D
-+H 1F7 004 0
-+E 190320AD3
-+E 1A433F6A4
-+E 1B834B7BC
-+E FA38764F1
-+H 1F8 004 0
-+E 1903C5385
-+E 1A43D3136
-+E 1B83EC0EC
-+E FA3889AAD
-+H 1F9 004 0
-+E 19014725D
-+E 1B01532AA
-+E 960DC1B45
-+E FA3897C49
-+H 1FA 004 2
-+E 190469FCF
-+E 4B05AADC7
-+E FA38A7A3F
-+H 258 005 0
-+E 32050C531
-+E 640A0D999
-+E FA3842B15
-+H 259 004 0
-+E FA385795D
-+H 25A 003 0
-+E 4B0647BB5
-+E FA386ED05
-+H 25B 004 0
-+E 1A43388ED
-+E 1B8349694
-+E FA387CDA5
-+H 25C 004 0
-+E 1903C9B41
-+E 1B83EBB79
-+E FA388E91D
-+H 25D 004 0
-+E 190149E91
-+E 960DCC341
-+E FA389F715
-+H 25E 004 2
-+H 2BC 005 0
-+E 1902849B7
-+E 32050D4ED
-+E 4B078AA3F
-+E 640A08939
-+E FA384EF0D
-+H 2BD 004 0
-+E 7D0C84D2F
-+E FA38503F9
-+H 2BE 003 0
-+E 4B064BE41
-+E FA3864221
-+H 2BF 004 0
-+E 19032E427
-+E 1A4333178
-+E 1B834E1F4
-+E FA3870BD5
-+H 2C0 004 0
-+E 1903CD9A5
-+E 1A43D9BB6
-+E 1B83E80E4
-+E FA3880F31
-+H 2C1 004 0
-+E 1901476B5
-+E 1B01527C6
-+E 960DC6D71
-+E FA389A1A5
-+H 2C2 004 2
-+E 19046778B
-+E 4B05A2493
-+E FA38AAA17
-+H 2C6 005 0
-+E 1902806F3
-+E 320501019
-+E 4B07883F7
-+E 640A08ABD
-+E FA38493B5
-+H 2C7 004 2
-+E 7D0C82107
-+E FA385D675
++H 064 009 0
++E 190288211
++E 1965863A1
++E 19C2920EC
++E 4B0C8AB29
++E 4BABCA96D
++E 4C4C96EFC
++E 4CABDC688
++E 7D12E1CDD
++E 8C322D94D
++H 066 005 0
++E 38829CD35
++E 7D1302D81
++E 8C3248661
++H 068 00B 0
++E 660F039B1
++E 7D132C01D
++E 8C3261381
++H 06A 00B 0
++E 64464B709
++E 7D12D9785
++E 8C32128F9
++H 06C 00C 0
++E 7D12F6CC9
++E 8C323CA15
++E 96032FB65
++E 9647807AD
++E 9688CF2DD
++E 96CA02EA1
++E 970B40DD9
++E 974C83EB9
++E 978DC24ED
++E 97CF06B41
++E 981044E5D
++E 9843320AD
++H 06D 00B 0
++E 7D1302769
++E 8C32497C1
++E 9603C32D1
++E 96478B6A5
++E 9688C1465
++E 96CA035AD
++E 970B493A1
++E 974C89ABD
++E 978DCF075
++E 97CF0BF65
++E 9803D1C90
++H 06F 003 0
++E 7D132A929
++E 8C326A455
++H 070 003 0
++E 7D12C622D
++E 8C3201D85
++H 072 003 0
++E 7D12ED59D
++E 8C32281AD
++H 073 003 0
++E 7D12FAF69
++E 8C323D63D
++H 075 004 0
++E 7D1317325
++E 8C32582A1
++E FE864BDC5
++E FE096BDC9
++H 076 004 0
++E 01065340C
++E 018951D2C
++E 7D132BF75
++E 8C326BE5D
++H 078 003 0
++E 7D12D20B1
++E 8C3212259
++E FC9FF92F9
++H 079 003 0
++E 016001C9C
++E 7D12E2A2D
++E 8C3227E71
++H 07B 00A 2
++E 8C3242261
++E FC0C80191
++H 07C 003 0
++E 010C90199
++E 0052D019D
++E 8C32564E5
++H 07D 002 2
++E 7D1323139
++E 8C3263C75
++H 44C 005 0
++E 190286C6B
++E 32050B699
++E 4B07816CF
++E 640A054D5
++E FA3847AE9
++H 44D 004 0
++E 7D0C8D6DB
++E FA3856EE1
++H 44E 003 0
++E 4B06421C1
++E FA3862281
++H 44F 004 0
++E 190325BBF
++E 1A433D638
++E 1B8349F68
++E FA38798FD
++H 450 004 0
++E 1903CFBED
++E 1A43D9E82
++E 1B83ED6FC
++E FA38820F1
++H 451 004 0
++E 190142161
++E 1B0159D4E
++E 960DCC775
++E FA3891B41
++H 452 004 2
++E 19046B90F
++E 4B05A2E7B
++E FA38A86B3
++H 4B0 005 0
++E 32050BF45
++E 640A05FC1
++E FA38425BD
++H 4B1 004 0
++E FA38594F9
++H 4B2 003 0
++E 4B06422D5
++E FA38616D9
++H 4B3 004 0
++E 1A4330339
++E 1B8348EF0
++E FA3872AFD
++H 4B4 004 0
++E 1903CA0C1
++E 1B83ED3D9
++E FA3880ABD
++H 4B5 004 0
++E 190142335
++E 960DC8D29
++E FA389C69D
++H 4B6 004 2
++H 514 00C 0
++E 0A0146F0D
++E 32050BAB1
++E 5A08CF073
++E 6E0AA6EA1
++E 820C84DD9
++E 960E64A4B
++E AA104DA49
++E BE122C52D
++E D2140BD69
++E E615E4DFB
++H 515 002 0
++E 191F46F27
++E 963846DDD
++H 516 004 0
++E 19258869D
++E 3225C53E7
++E 4B2605B21
++E AF38578CD
++H 517 002 2
++E 192BCA65B
++E AF38671FD
++H 578 00C 0
++E 0A014A24D
++E 1E032EBC5
++E 32050144F
++E 4606E1EDB
++E 6E0AA34C1
++E 820C86D49
++E 960E683F1
++E AA10404A1
++E D214039D1
++E E615E6405
++H 579 002 0
++E 96384CED1
++H 57A 004 0
++E 1925870E1
++E 4B2606D95
++E AF385E481
++H 57B 002 2
++E AF386FEF9
++H 5DC 005 0
++E 190284F9F
++E 32050BBB9
++E 4B078296F
++E 640A0F39D
++E FA38473D5
++H 5DD 004 0
++E 7D0C8530B
++E FA385A381
++H 5DE 003 0
++E 4B064BF55
++E FA386B9B1
++H 5DF 004 0
++E 19032B623
++E 1A433F5FC
++E 1B8344720
++E FA387F9F1
++H 5E0 004 0
++E 1903C77AD
++E 1A43D0A92
++E 1B83EA0BC
++E FA3883A65
++H 5E1 004 0
++E 1901418F1
++E 1B0158B26
++E 960DC3F55
++E FA389A861
++H 5E2 004 2
++E 19046F6CB
++E 4B05AFF93
++E FA38AEF5B
++H 640 005 0
++E 320503855
++E 640A036E1
++E FA38440FD
++H 641 004 0
++E FA3851F91
++H 642 003 0
++E 4B064E775
++E FA3861BDD
++H 643 004 0
++E 1A433B6B9
++E 1B834F3C4
++E FA38765DD
++H 644 004 0
++E 1903C76A1
++E 1B83E8CC9
++E FA3883B4D
++H 645 004 0
++E 19014452D
++E 960DCFEDD
++E FA3894A0D
++H 646 004 2
++H 6A4 005 0
++E 1902838DF
++E 320508839
++E 4B0787063
++E 640A00C19
++E FA3846AD5
++H 6A5 004 0
++E 7D0C892EF
++E FA3859109
++H 6A6 003 0
++E 4B064DBA9
++E FA386E36D
++H 6A7 004 0
++E 19032C8DF
++E 1A4335F64
++E 1B8347C48
++E FA3879F51
++H 6A8 004 0
++E 1903CBC69
++E 1A43D166A
++E 1B83E2434
++E FA388340D
++H 6A9 004 0
++E 190141BC9
++E 1B015A10A
++E 960DCCEE1
++E FA389F0FD
++H 6AA 004 2
++E 1904645D3
++E 4B05A9D97
++E FA38A4653
++H 6AE 005 0
++E 190284CC7
++E 32050A88D
++E 4B078519F
++E 640A01B61
++E FA3849795
++H 6AF 004 2
++E 7D0C83FBB
++E FA385F8A9
 +S late_cnt 0
 +S overflow_cnt 0
 +S busy_cnt 0
@@ -644,282 +753,395 @@ diff -ruN a/tests/cases/pileup.exp b/tests/cases/pileup.exp
 +R 2 overflow_cnt 0
 +R 2 busy_cnt 0
 +R 2 jump_cnt 0
-+R 2 forced_cnt 1
++R 2 forced_cnt 2
 +R 2 frame_err0 0
 +R 2 frame_err1 0
 +R 2 overrun0 0
 +R 2 overrun1 0
 +R 2 lat_max 3
 +R 2 lat_viol 0
-+R 2 vetoed_cnt 4
++R 2 vetoed_cnt 30
 +R 3 late_cnt 0
 +R 3 overflow_cnt 0
 +R 3 busy_cnt 0
 +R 3 jump_cnt 0
-+R 3 forced_cnt 2
++R 3 forced_cnt 3
 +R 3 frame_err0 0
 +R 3 frame_err1 0
 +R 3 overrun0 0
 +R 3 overrun1 0
 +R 3 lat_max 3
 +R 3 lat_viol 0
-+R 3 vetoed_cnt 19
++R 3 vetoed_cnt 34
 +R 4 late_cnt 0
 +R 4 overflow_cnt 0
 +R 4 busy_cnt 0
 +R 4 jump_cnt 0
-+R 4 forced_cnt 3
++R 4 forced_cnt 4
 +R 4 frame_err0 0
 +R 4 frame_err1 0
 +R 4 overrun0 0
 +R 4 overrun1 0
 +R 4 lat_max 3
 +R 4 lat_viol 0
-+R 4 vetoed_cnt 19
++R 4 vetoed_cnt 49
 +R 5 late_cnt 0
 +R 5 overflow_cnt 0
 +R 5 busy_cnt 0
 +R 5 jump_cnt 0
-+R 5 forced_cnt 4
++R 5 forced_cnt 5
 +R 5 frame_err0 0
 +R 5 frame_err1 0
 +R 5 overrun0 0
 +R 5 overrun1 0
 +R 5 lat_max 3
 +R 5 lat_viol 0
-+R 5 vetoed_cnt 24
-+R 7 late_cnt 0
-+R 7 overflow_cnt 0
-+R 7 busy_cnt 0
-+R 7 jump_cnt 0
-+R 7 forced_cnt 1
-+R 7 frame_err0 0
-+R 7 frame_err1 0
-+R 7 overrun0 0
-+R 7 overrun1 0
-+R 7 lat_max 3
-+R 7 lat_viol 0
-+R 7 vetoed_cnt 4
++R 5 vetoed_cnt 49
++R 6 late_cnt 0
++R 6 overflow_cnt 0
++R 6 busy_cnt 0
++R 6 jump_cnt 0
++R 6 forced_cnt 6
++R 6 frame_err0 0
++R 6 frame_err1 0
++R 6 overrun0 0
++R 6 overrun1 0
++R 6 lat_max 3
++R 6 lat_viol 0
++R 6 vetoed_cnt 54
 +R 8 late_cnt 0
 +R 8 overflow_cnt 0
 +R 8 busy_cnt 0
 +R 8 jump_cnt 0
-+R 8 forced_cnt 2
++R 8 forced_cnt 1
 +R 8 frame_err0 0
 +R 8 frame_err1 0
 +R 8 overrun0 0
 +R 8 overrun1 0
 +R 8 lat_max 3
 +R 8 lat_viol 0
-+R 8 vetoed_cnt 17
++R 8 vetoed_cnt 4
++R 9 late_cnt 0
++R 9 overflow_cnt 0
++R 9 busy_cnt 0
++R 9 jump_cnt 0
++R 9 forced_cnt 2
++R 9 frame_err0 0
++R 9 frame_err1 0
++R 9 overrun0 0
++R 9 overrun1 0
++R 9 lat_max 3
++R 9 lat_viol 0
++R 9 vetoed_cnt 17
 diff -ruN a/tests/cases/pileup.stim b/tests/cases/pileup.stim
 --- a/tests/cases/pileup.stim
 +++ b/tests/cases/pileup.stim
-@@ -0,0 +1,204 @@
+@@ -0,0 +1,305 @@
 +# Generated by model/gen_cases.py from the reference model; do not edit.
-+# run pileup: pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits that would start, join or close coincidence groups, a slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each with the bit at 1; the status read back through the ring after each phase
++# run pileup: the scanner run's stimulus, then pileup_veto (configuration bit 55) at 0 and at 1: isolated pile-up hits, pile-up hits near guard hits, a guard hit with its pile-up flag, pile-up hits that would start, bridge or join coincidence groups, a slice whose hits are all vetoed; loads that change the bit while the last 8 hits of a slice wait in the veto window (1 to 0 and 0 to 1); a reset with every clock running and a reset of the ring alone, each with the bit at 1; every counter read back through the ring after each phase
 +cfg 400 0001770096014053
-+hit 17830 1 064FA3847B00
-+hit 18030 0 06419028AA39
-+hit 18230 0 06432050CDA0
-+hit 18430 0 0644B078AA55
-+hit 18630 0 064640A0F7C8
-+hit 19230 1 065FA38507BC
-+hit 19430 0 06519028C0F2
-+hit 19630 0 0651B92CCA45
-+hit 19830 0 0657D0C85485
-+hit 20430 1 066FA3867B48
-+hit 20630 0 06619028C9D7
-+hit 20830 0 0664B064F8B4
-+hit 21430 1 067FA3877DA0
-+hit 21630 0 067190329B61
-+hit 21830 0 0671A433E9F0
-+hit 22030 0 0671B83472FC
-+hit 22630 1 068FA3882D38
-+hit 22830 0 0681903C63D4
-+hit 23030 0 0681A43DF845
-+hit 23230 0 0681B83EF514
-+hit 23830 1 069FA3894E08
-+hit 24030 0 069190146CBC
-+hit 24230 0 0691B015D741
-+hit 24430 0 069960DC74A8
-+hit 25030 1 06AFA38ABC79
-+hit 25230 0 06A1904638D1
-+hit 25430 0 06A4B05AD759
-+hit 25630 0 06A9601E81F2
-+cfg 27084 0081770096014053
-+hit 42010 1 0C8FA3845728
-+hit 42210 0 0C81902837A9
-+hit 42410 0 0C832050725C
-+hit 42610 0 0C84B0789B8D
-+hit 42810 0 0C8640A0C414
-+hit 43410 1 0C9FA385B2A4
-+hit 43610 0 0C919028F87E
-+hit 43810 0 0C91B92C2A51
-+hit 44010 0 0C97D0C87245
-+hit 44610 1 0CAFA386B3C4
-+hit 44810 0 0CA1902899B7
-+hit 45010 0 0CA4B06490C4
-+hit 45610 1 0CBFA3874C54
-+hit 45810 0 0CB190329C99
-+hit 46010 0 0CB1A4337E3C
-+hit 46210 0 0CB1B834B5EC
-+hit 46810 1 0CCFA38881E4
-+hit 47010 0 0CC1903CE450
-+hit 47210 0 0CC1A43DE02D
-+hit 47410 0 0CC1B83E6884
-+hit 48010 1 0CDFA389E344
-+hit 48210 0 0CD19014D558
-+hit 48410 0 0CD1B01571B1
-+hit 48610 0 0CD960DC8734
-+hit 49210 1 0CEFA38A581D
-+hit 49410 0 0CE19046F0D1
-+hit 49610 0 0CE4B05A9EE1
-+hit 49810 0 0CE9601E2206
-+cfg 58864 0001770096014053
-+hit 64190 0 12C0A0148814
-+hit 64390 0 12C1E032DE21
-+hit 64590 0 12C32050C1A8
-+hit 64790 0 12C4606E7611
-+hit 64990 0 12C5A08C052D
-+hit 65190 0 12C6E0AABA90
-+hit 65390 0 12C820C8A24C
-+hit 65590 0 12C960E6C391
-+hit 65790 0 12CAA104F62C
-+hit 65990 0 12CBE1228064
-+hit 66190 0 12CD21400CF8
-+hit 66390 0 12CE615E1C39
-+hit 66590 0 12D191F4C8A5
-+hit 66790 1 12D96384F1FC
-+hit 73790 0 12E192586878
-+hit 73890 1 12EAF385EAA8
-+hit 73990 0 12E3225C5BF5
-+hit 74190 0 12E4B2602610
-+hit 74790 0 12F192BC6C89
-+hit 74990 1 12FAF3863B00
-+cfg 89044 0081770096014053
-+hit 94370 0 1900A0140460
-+hit 94570 0 1901E0326E80
-+hit 94770 0 19032050F2B5
-+hit 94970 0 1904606EB46D
-+hit 95170 0 1905A08CD7C5
-+hit 95370 0 1906E0AABD54
-+hit 95570 0 190820C8DF04
-+hit 95770 0 190960E664D8
-+hit 95970 0 190AA1047040
-+hit 96170 0 190BE122E6B1
-+hit 96370 0 190D21400844
-+hit 96570 0 190E615EA6B8
-+hit 96770 0 191191F47549
-+hit 96970 1 19196384ECF4
-+hit 103970 0 192192582354
-+hit 104070 1 192AF385E960
-+hit 104170 0 1923225CE959
-+hit 104370 0 1924B260E12C
-+hit 104970 0 193192BCDA35
-+hit 105170 1 193AF386C1D0
-+cfg 119624 0081770096014053
-+cfg 146624 0081770096014053
-+reset 173549.5 400
-+hit 174950 1 1F4FA384397C
-+hit 175150 0 1F419028B0A9
-+hit 175350 0 1F43205087F8
-+hit 175550 0 1F44B0781675
-+hit 175750 0 1F4640A0F77C
-+hit 176350 1 1F5FA3856CB8
-+hit 176550 0 1F519028B4AA
-+hit 176750 0 1F51B92C9BD1
-+hit 176950 0 1F57D0C8AA81
-+hit 177550 1 1F6FA3865E4C
-+hit 177750 0 1F61902865EB
-+hit 177950 0 1F64B064F7AC
-+hit 178550 1 1F7FA38764F0
-+hit 178750 0 1F7190320AD1
-+hit 178950 0 1F71A433F6A4
-+hit 179150 0 1F71B834B7BC
-+hit 179750 1 1F8FA3889AAC
-+hit 179950 0 1F81903C5384
-+hit 180150 0 1F81A43D3135
-+hit 180350 0 1F81B83EC0EC
-+hit 180950 1 1F9FA3897C48
-+hit 181150 0 1F919014725C
-+hit 181350 0 1F91B01532A9
-+hit 181550 0 1F9960DC1B44
-+hit 182150 1 1FAFA38A7A3D
-+hit 182350 0 1FA190469FCD
-+hit 182550 0 1FA4B05AADC5
-+hit 182750 0 1FA9601E71A6
-+cfg 241204 0081770096014053
-+hit 256130 1 258FA3842B14
-+hit 256330 0 25819028DF81
-+hit 256530 0 25832050C530
-+hit 256730 0 2584B0784D29
-+hit 256930 0 258640A0D998
-+hit 257530 1 259FA385795C
-+hit 257730 0 25919028F246
-+hit 257930 0 2591B92C40F9
-+hit 258130 0 2597D0C8C1B9
-+hit 258730 1 25AFA386ED04
-+hit 258930 0 25A190286527
-+hit 259130 0 25A4B0647BB4
-+hit 259730 1 25BFA387CDA4
-+hit 259930 0 25B19032C935
-+hit 260130 0 25B1A43388EC
-+hit 260330 0 25B1B8349694
-+hit 260930 1 25CFA388E91C
-+hit 261130 0 25C1903C9B40
-+hit 261330 0 25C1A43DCAD1
-+hit 261530 0 25C1B83EBB78
-+hit 262130 1 25DFA389F714
-+hit 262330 0 25D190149E90
-+hit 262530 0 25D1B015CCF5
-+hit 262730 0 25D960DCC340
-+hit 263330 1 25EFA38A6389
-+hit 263530 0 25E190466681
-+hit 263730 0 25E4B05A1CC1
-+hit 263930 0 25E9601E7CCA
-+cfg 278384 0081770096014053
-+cfg 305384 0081770096014053
-+clkstop 332430 ring_clk 15600
-+reset 332630 400
-+hit 334030 1 2BCFA384EF0C
-+hit 334230 0 2BC1902849B5
-+hit 334430 0 2BC32050D4EC
-+hit 334630 0 2BC4B078AA3D
-+hit 334830 0 2BC640A08938
-+hit 335430 1 2BDFA38503F8
-+hit 335630 0 2BD19028B2F2
-+hit 335830 0 2BD1B92CAB89
-+hit 336030 0 2BD7D0C84D2D
-+hit 336630 1 2BEFA3864220
-+hit 336830 0 2BE19028CEDB
-+hit 337030 0 2BE4B064BE40
-+hit 337630 1 2BFFA3870BD4
-+hit 337830 0 2BF19032E425
-+hit 338030 0 2BF1A4333178
-+hit 338230 0 2BF1B834E1F4
-+hit 338830 1 2C0FA3880F30
-+hit 339030 0 2C01903CD9A4
-+hit 339230 0 2C01A43D9BB5
-+hit 339430 0 2C01B83E80E4
-+hit 340030 1 2C1FA389A1A4
-+hit 340230 0 2C11901476B4
-+hit 340430 0 2C11B01527C5
-+hit 340630 0 2C1960DC6D70
-+hit 341230 1 2C2FA38AAA15
-+hit 341430 0 2C2190467789
-+hit 341630 0 2C24B05A2491
-+hit 341830 0 2C29601E5366
-+hit 349030 1 2C6FA38493B4
-+hit 349230 0 2C61902806F1
-+hit 349430 0 2C6320501018
-+hit 349630 0 2C64B07883F5
-+hit 349830 0 2C6640A08ABC
-+hit 350430 1 2C7FA385D674
-+hit 350630 0 2C7190286B3E
-+hit 350830 0 2C71B92CC47D
-+hit 351030 0 2C77D0C82105
-+end 422400
++hit 14000 1 0648C322D94C
++hit 14200 0 064190288210
++hit 14400 1 0641965863A0
++hit 14600 0 06419C2920EC
++hit 14800 0 0644B0C8AB28
++hit 15000 1 0644BABCA96C
++hit 15200 0 0644C4C96EFC
++hit 15400 1 0644CABDC688
++hit 15600 0 0647D12E1CDC
++hit 16400 1 0668C3248660
++hit 16600 0 06632027623A
++hit 16800 0 0663502811D8
++hit 17000 0 06638829CD34
++hit 17200 0 0667D1302D80
++hit 18000 1 0688C3261380
++hit 18200 0 0686400A2776
++hit 18400 0 06864464F0C0
++hit 18600 0 068648781C84
++hit 18800 0 06864C8CB904
++hit 19000 0 068650A0C1E4
++hit 19200 0 068654B4401C
++hit 19400 0 068658C829A4
++hit 19600 0 06865CDC0500
++hit 19800 0 068660F039B0
++hit 20000 0 0687D132C01C
++hit 20800 1 06A8C32128F8
++hit 21000 0 06A64464B708
++hit 21200 0 06A64878E418
++hit 21400 0 06A64C8CFC60
++hit 21600 0 06A650A0B28C
++hit 21800 0 06A654B4A9E4
++hit 22000 0 06A658C882D8
++hit 22200 0 06A65CDC74D8
++hit 22400 0 06A660F0C8F4
++hit 22600 0 06A6640A5C6A
++hit 22800 0 06A7D12D9784
++hit 23600 1 06C8C323CA14
++hit 23800 0 06C96032FB64
++hit 24000 0 06C9647807AC
++hit 24200 0 06C9688CF2DC
++hit 24400 0 06C96CA02EA0
++hit 24600 0 06C970B40DD8
++hit 24800 0 06C974C83EB8
++hit 25000 0 06C978DC24EC
++hit 25200 0 06C97CF06B40
++hit 25400 0 06C981044E5C
++hit 25600 0 06C9843320AC
++hit 25800 0 06C7D12F6CC8
++hit 26200 1 06D8C32497C0
++hit 26400 0 06D9603C32D0
++hit 26600 0 06D96478B6A4
++hit 26800 0 06D9688C1464
++hit 27000 0 06D96CA035AC
++hit 27200 0 06D970B493A0
++hit 27400 0 06D974C89ABC
++hit 27600 0 06D978DCF074
++hit 27800 0 06D97CF0BF64
++hit 28000 0 06D9803D1C90
++hit 28200 0 06D7D1302768
++hit 29000 1 06F8C326A454
++hit 29200 0 06FFF0286A44
++hit 29400 0 06F7D132A928
++hit 29800 1 0708C3201D84
++hit 30000 0 07000829637E
++hit 30200 0 0707D12C622C
++hit 31000 1 0728C32281AC
++hit 31200 0 072FF8295532
++hit 31400 0 0727D12ED59C
++hit 31800 1 0738C323D63C
++hit 32000 0 07300C286D30
++hit 32200 0 0737D12FAF68
++hit 33000 1 0758C32582A0
++hit 33200 0 075FE864BDC4
++hit 33400 0 075FE096BDC8
++hit 33600 0 0757D1317324
++hit 34000 1 0768C326BE5C
++hit 34200 0 07601065340C
++hit 34400 0 076018951D2C
++hit 34600 0 0767D132BF74
++hit 35400 1 0788C3212258
++hit 35600 0 078FC9FF92F8
++hit 35800 0 0787D12D20B0
++hit 36200 1 0798C3227E70
++hit 36400 1 079016001C9C
++hit 36600 0 0797D12E2A2C
++hit 37400 1 07B8C3242260
++hit 37600 0 07BFC0C80190
++hit 37680 0 07BFC59001B8
++hit 37760 0 07BFC9A401BC
++hit 37840 0 07BFCDB801C0
++hit 37920 0 07BFD1CC01C4
++hit 38000 0 07BFD5E001C8
++hit 38080 0 07BFD9F401CC
++hit 38160 0 07BFDE0801D0
++hit 38240 0 07BFFD2C0196
++hit 54240 0 07C010C90198
++hit 54440 0 07C0052D019C
++hit 54840 1 07C8C32564E4
++hit 55240 0 07D7D1323138
++hit 55440 1 07D8C3263C74
++cfg 69820 0001770096014053
++hit 87250 1 44CFA3847AE8
++hit 87450 0 44C190286C69
++hit 87650 0 44C32050B698
++hit 87850 0 44C4B07816CD
++hit 88050 0 44C640A054D4
++hit 88650 1 44DFA3856EE0
++hit 88850 0 44D19028E636
++hit 89050 0 44D1B92C7ADD
++hit 89250 0 44D7D0C8D6D9
++hit 89850 1 44EFA3862280
++hit 90050 0 44E190287483
++hit 90250 0 44E4B06421C0
++hit 90850 1 44FFA38798FC
++hit 91050 0 44F190325BBD
++hit 91250 0 44F1A433D638
++hit 91450 0 44F1B8349F68
++hit 92050 1 450FA38820F0
++hit 92250 0 4501903CFBEC
++hit 92450 0 4501A43D9E81
++hit 92650 0 4501B83ED6FC
++hit 93250 1 451FA3891B40
++hit 93450 0 451190142160
++hit 93650 0 4511B0159D4D
++hit 93850 0 451960DCC774
++hit 94450 1 452FA38A86B1
++hit 94650 0 45219046B90D
++hit 94850 0 4524B05A2E79
++hit 95050 0 4529601EE63E
++cfg 96504 0081770096014053
++hit 111430 1 4B0FA38425BC
++hit 111630 0 4B019028CC81
++hit 111830 0 4B032050BF44
++hit 112030 0 4B04B078C349
++hit 112230 0 4B0640A05FC0
++hit 112830 1 4B1FA38594F8
++hit 113030 0 4B11902819AE
++hit 113230 0 4B11B92C609D
++hit 113430 0 4B17D0C88975
++hit 114030 1 4B2FA38616D8
++hit 114230 0 4B219028C577
++hit 114430 0 4B24B06422D4
++hit 115030 1 4B3FA3872AFC
++hit 115230 0 4B3190324449
++hit 115430 0 4B31A4330338
++hit 115630 0 4B31B8348EF0
++hit 116230 1 4B4FA3880ABC
++hit 116430 0 4B41903CA0C0
++hit 116630 0 4B41A43DB63D
++hit 116830 0 4B41B83ED3D8
++hit 117430 1 4B5FA389C69C
++hit 117630 0 4B5190142334
++hit 117830 0 4B51B01562F5
++hit 118030 0 4B5960DC8D28
++hit 118630 1 4B6FA38AC799
++hit 118830 0 4B619046D2ED
++hit 119030 0 4B64B05A3D7D
++hit 119230 0 4B69601E7896
++cfg 128284 0001770096014053
++hit 133610 0 5140A0146F0C
++hit 133810 0 5141E0323571
++hit 134010 0 51432050BAB0
++hit 134210 0 5144606EC28D
++hit 134410 0 5145A08CF071
++hit 134610 0 5146E0AA6EA0
++hit 134810 0 514820C84DD8
++hit 135010 0 514960E64A49
++hit 135210 0 514AA104DA48
++hit 135410 0 514BE122C52C
++hit 135610 0 514D2140BD68
++hit 135810 0 514E615E4DF9
++hit 136010 0 515191F46F25
++hit 136210 1 515963846DDC
++hit 143210 0 51619258869C
++hit 143310 1 516AF38578CC
++hit 143410 0 5163225C53E5
++hit 143610 0 5164B2605B20
++hit 144210 0 517192BCA659
++hit 144410 1 517AF38671FC
++cfg 158464 0081770096014053
++hit 163790 0 5780A014A24C
++hit 163990 0 5781E032EBC4
++hit 164190 0 57832050144D
++hit 164390 0 5784606E1ED9
++hit 164590 0 5785A08C8FFD
++hit 164790 0 5786E0AA34C0
++hit 164990 0 578820C86D48
++hit 165190 0 578960E683F0
++hit 165390 0 578AA10404A0
++hit 165590 0 578BE1220415
++hit 165790 0 578D214039D0
++hit 165990 0 578E615E6404
++hit 166190 0 579191F4A641
++hit 166390 1 57996384CED0
++hit 173390 0 57A1925870E0
++hit 173490 1 57AAF385E480
++hit 173590 0 57A3225C4C39
++hit 173790 0 57A4B2606D94
++hit 174390 0 57B192BC3F55
++hit 174590 1 57BAF386FEF8
++cfg 189044 0081770096014053
++cfg 216044 0081770096014053
++reset 242969.5 400
++hit 244370 1 5DCFA38473D4
++hit 244570 0 5DC190284F9D
++hit 244770 0 5DC32050BBB8
++hit 244970 0 5DC4B078296D
++hit 245170 0 5DC640A0F39C
++hit 245770 1 5DDFA385A380
++hit 245970 0 5DD19028D702
++hit 246170 0 5DD1B92C4E85
++hit 246370 0 5DD7D0C85309
++hit 246970 1 5DEFA386B9B0
++hit 247170 0 5DE19028ED23
++hit 247370 0 5DE4B064BF54
++hit 247970 1 5DFFA387F9F0
++hit 248170 0 5DF19032B621
++hit 248370 0 5DF1A433F5FC
++hit 248570 0 5DF1B8344720
++hit 249170 1 5E0FA3883A64
++hit 249370 0 5E01903C77AC
++hit 249570 0 5E01A43D0A91
++hit 249770 0 5E01B83EA0BC
++hit 250370 1 5E1FA389A860
++hit 250570 0 5E11901418F0
++hit 250770 0 5E11B0158B25
++hit 250970 0 5E1960DC3F54
++hit 251570 1 5E2FA38AEF59
++hit 251770 0 5E219046F6C9
++hit 251970 0 5E24B05AFF91
++hit 252170 0 5E29601E543A
++cfg 310624 0081770096014053
++hit 325550 1 640FA38440FC
++hit 325750 0 64019028B801
++hit 325950 0 640320503854
++hit 326150 0 6404B0784305
++hit 326350 0 640640A036E0
++hit 326950 1 641FA3851F90
++hit 327150 0 6411902858FA
++hit 327350 0 6411B92C9845
++hit 327550 0 6417D0C80B0D
++hit 328150 1 642FA3861BDC
++hit 328350 0 64219028B33F
++hit 328550 0 6424B064E774
++hit 329150 1 643FA38765DC
++hit 329350 0 64319032EE35
++hit 329550 0 6431A433B6B8
++hit 329750 0 6431B834F3C4
++hit 330350 1 644FA3883B4C
++hit 330550 0 6441903C76A0
++hit 330750 0 6441A43D0E55
++hit 330950 0 6441B83E8CC8
++hit 331550 1 645FA3894A0C
++hit 331750 0 64519014452C
++hit 331950 0 6451B015521D
++hit 332150 0 645960DCFEDC
++hit 332750 1 646FA38A3369
++hit 332950 0 64619046436D
++hit 333150 0 6464B05AFF25
++hit 333350 0 6469601EA92E
++cfg 347804 0081770096014053
++cfg 374804 0081770096014053
++clkstop 401830 ring_clk 15600
++reset 402030 400
++hit 403430 1 6A4FA3846AD4
++hit 403630 0 6A41902838DD
++hit 403830 0 6A4320508838
++hit 404030 0 6A44B0787061
++hit 404230 0 6A4640A00C18
++hit 404830 1 6A5FA3859108
++hit 405030 0 6A5190286E22
++hit 405230 0 6A51B92C3441
++hit 405430 0 6A57D0C892ED
++hit 406030 1 6A6FA386E36C
++hit 406230 0 6A6190283DC3
++hit 406430 0 6A64B064DBA8
++hit 407030 1 6A7FA3879F50
++hit 407230 0 6A719032C8DD
++hit 407430 0 6A71A4335F64
++hit 407630 0 6A71B8347C48
++hit 408230 1 6A8FA388340C
++hit 408430 0 6A81903CBC68
++hit 408630 0 6A81A43D1669
++hit 408830 0 6A81B83E2434
++hit 409430 1 6A9FA389F0FC
++hit 409630 0 6A9190141BC8
++hit 409830 0 6A91B015A109
++hit 410030 0 6A9960DCCEE0
++hit 410630 1 6AAFA38A4651
++hit 410830 0 6AA1904645D1
++hit 411030 0 6AA4B05A9D95
++hit 411230 0 6AA9601EC45E
++hit 418430 1 6AEFA3849794
++hit 418630 0 6AE190284CC5
++hit 418830 0 6AE32050A88C
++hit 419030 0 6AE4B078519D
++hit 419230 0 6AE640A01B60
++hit 419830 1 6AFFA385F8A8
++hit 420030 0 6AF1902876DE
++hit 420230 0 6AF1B92C1E45
++hit 420430 0 6AF7D0C83FB9
++end 491800
 diff -ruN a/tests/cases/rate.stim b/tests/cases/rate.stim
 --- a/tests/cases/rate.stim
 +++ b/tests/cases/rate.stim
