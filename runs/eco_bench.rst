@@ -42,9 +42,10 @@ file                           change
                                bench shifts the ring's 128 bits out and checks each field; it
                                fails when a line is never checked
 ``tests/cases/pileup.*``       vectors of the new run (289 hits, 274 records, 491.8 us)
-``tests/cases/{rate,reset,     the ``end`` line 100 ns later (87,800, 529,600, 95,800 ns): with
-workload}.stim``               8 hits waiting at the last flush, the model's last record leaves
-                               30 ns later; every record and counter is unchanged
+``tests/cases/*.stim``         ``rate``, ``reset``, ``workload``: the ``end`` line 100 ns later
+                               (87,800, 529,600, 95,800 ns); with 8 hits waiting at the last
+                               flush, the model's last record leaves 30 ns later; every record
+                               and counter is unchanged
 ``design.json`` (copy)         ``+test=pileup`` after the twelve runs, for
                                ``scripts/bench_runs.sh`` in the copy
 =============================  ===================================================================
@@ -101,14 +102,14 @@ slice      load       pile-up positions before the     pile-up positions from th
 read after load    snapshot of                                    pileup      release 1.1
 =================  =============================================  ==========  ===========
 2                  the ``scanner`` part                           30          30
-3                  + block 1100, bit 0                            34          34
-4                  + block 1200, bit 1; slice 1300's first 4      49          38
-5                  + slice 1300's last 8, slices 1301 to 1303,    49          38
+3                  plus block 1100, bit 0                            34          34
+4                  plus block 1200, bit 1; slice 1300's first 4      49          38
+5                  plus slice 1300's last 8, slices 1301 to 1303,    49          38
                    slice 1400's first 4, bit 0
-6                  + slice 1400's last 8, slices 1401 to 1403,    54          38
+6                  plus slice 1400's last 8, slices 1401 to 1403,    54          38
                    bit 1
 8                  block 1500 after a reset, bit 0                4           4
-9                  + block 1600, bit 1                            17          8
+9                  plus block 1600, bit 1                            17          8
 final status       blocks 1700 and 1710 after a reset of the      6           6
                    ring alone (``ring_clk`` stopped 15.6 us),
                    bit 0
@@ -122,30 +123,27 @@ Commit 7c27ad0, ``build/eco/src`` from ``eco/make_src.sh``, on 2026-12-24
 Each command runs in ``build/eco/src``; ``REL`` is release 1.1's build,
 ``/var/cache/gunnlod/release11b/build``.
 
-=================================================  ==========================================
-command                                            result
-=================================================  ==========================================
-``scripts/bench_runs.sh --level rtl --scatter``    PASS, all 13 runs (the twelve and pileup),
-                                                   each with the scatter assertion (pileup
-                                                   289 writes, 3 to 3 cycles); rate
-                                                   25.746 Mhits/s
-``scripts/bench_runs.sh --level rtl --runs         PASS, 4 runs
-"scanner close_phase lag_hold close_hold"``
-``scripts/bench_runs.sh --level rtl --rtl          pileup FAIL (13 errors), scanner PASS
-/work/wt_bench/rtl --runs "pileup scanner"``
-(release 1.1's RTL)
-``CORE_SYNTH=<patched RTL's netlist>               PASS, all 13 runs with the scatter
-scripts/bench_runs.sh --level core-synth           assertion
---scatter``
-``CORE_SYNTH=$REL/core/synth/gunnlod_core.v        pileup FAIL (13 errors), scanner PASS
-... --level core-synth --runs "pileup scanner"``
-``CORE_FINAL=$REL/signoff/gunnlod_core/layout/     pileup FAIL (13 errors), scanner PASS
-final.v ... --level core-final --runs "pileup
-scanner"``
-``CORE_FINAL=... CHIP_FINAL=$REL/signoff/gunnlod/  pileup FAIL (13 errors), scanner PASS
-layout/final.v ... --level chip-final --runs
-"pileup scanner"``
-=================================================  ==========================================
+- ``scripts/bench_runs.sh --level rtl --scatter``: PASS, all 13 runs (the
+  twelve and pileup), each with the scatter assertion (pileup 289 writes, 3
+  to 3 cycles); rate 25.746 Mhits/s.
+- ``scripts/bench_runs.sh --level rtl --runs "scanner close_phase lag_hold
+  close_hold"``: PASS, 4 runs.
+- Release 1.1's RTL, ``scripts/bench_runs.sh --level rtl --rtl
+  /work/wt_bench/rtl --runs "pileup scanner"``: pileup FAIL (13 errors),
+  scanner PASS.
+- The patched RTL's netlist, ``CORE_SYNTH=<netlist>
+  scripts/bench_runs.sh --level core-synth --scatter``: PASS, all 13 runs
+  with the scatter assertion.
+- Release 1.1's synthesized core, ``CORE_SYNTH=$REL/core/synth/gunnlod_core.v
+  scripts/bench_runs.sh --level core-synth --runs "pileup scanner"``: pileup
+  FAIL (13 errors), scanner PASS.
+- Release 1.1's routed core,
+  ``CORE_FINAL=$REL/signoff/gunnlod_core/layout/final.v
+  scripts/bench_runs.sh --level core-final --runs "pileup scanner"``: pileup
+  FAIL (13 errors), scanner PASS.
+- Release 1.1's routed chip, the same ``CORE_FINAL`` and
+  ``CHIP_FINAL=$REL/signoff/gunnlod/layout/final.v``, ``--level chip-final
+  --runs "pileup scanner"``: pileup FAIL (13 errors), scanner PASS.
 
 The patched RTL's netlist is a synthesis of ``build/eco/src/rtl`` for the
 bench alone (``make core-synth CORE=build/eco/synth THREADS=3
