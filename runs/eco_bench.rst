@@ -102,14 +102,15 @@ slice      load       pile-up positions before the     pile-up positions from th
 read after load    snapshot of                                    pileup      release 1.1
 =================  =============================================  ==========  ===========
 2                  the ``scanner`` part                           30          30
-3                  plus block 1100, bit 0                            34          34
-4                  plus block 1200, bit 1; slice 1300's first 4      49          38
-5                  plus slice 1300's last 8, slices 1301 to 1303,    49          38
-                   slice 1400's first 4, bit 0
-6                  plus slice 1400's last 8, slices 1401 to 1403,    54          38
-                   bit 1
+3                  plus block 1100, bit 0                         34          34
+4                  plus block 1200, bit 1, and slice 1300's       49          38
+                   first 4 hits
+5                  plus slice 1300's last 8, slices 1301 to 1303  49          38
+                   and slice 1400's first 4, bit 0
+6                  plus slice 1400's last 8 and slices 1401 to    54          38
+                   1403, bit 1
 8                  block 1500 after a reset, bit 0                4           4
-9                  plus block 1600, bit 1                            17          8
+9                  plus block 1600, bit 1                         17          8
 final status       blocks 1700 and 1710 after a reset of the      6           6
                    ring alone (``ring_clk`` stopped 15.6 us),
                    bit 0
