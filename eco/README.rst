@@ -11,8 +11,22 @@ Contents
 
 - ``patches/``: the RTL change and the bench's additions, applied in name
   order to a copy of the sources under ``build/eco/src``.
+  ``10_rtl_pileup_veto.patch`` is the RTL; ``20_bench_pileup_veto.patch``
+  the reference model, the vector generator, the testbench's status
+  read-back, the ``pileup`` run's vectors and the copy's ``design.json``.
+- ``make_src.sh``: builds ``build/eco/src`` from the committed sources and
+  patches, stops on a patch that fails, and checks that the patched
+  generator writes the copy's vectors byte for byte; a stamp of the inputs
+  skips an unchanged copy.
+- ``src.mk``: ``eco-src``, ``eco-bench`` (every run on the patched RTL or an
+  ECO netlist, ``ECO_BENCH_LEVEL``) and ``eco-bench-fault`` (the ``pileup``
+  run must fail on release 1.1's routed core).
 - ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,
   the ECO stage, its views, the chip on the ECO'd core, sign-off).
+- ``designs/gunnlod_core_eco.json`` and ``designs/gunnlod_eco.json`` (in the
+  repository's ``designs/``): release 1.1's designs on ``build/eco/src``,
+  with ``pileup`` in place of ``scanner`` (the bench holds 12 runs).
+  Record: ``runs/eco_bench.rst``.
 
 Function
 --------
