@@ -47,20 +47,20 @@ ECO plan
 Cells: spares placed by release 1.1's placement stage only; no cell is
 added, removed, moved or resized.
 
-=====================  =====================  ===========================================
-new logic              spare                  choice
-=====================  =====================  ===========================================
+=====================  ====================  ===========================================
+new logic              spare                 choice
+=====================  ====================  ===========================================
 shadow bit             ``sg13g2_sdfrbpq_1``  free spare of a ``u_ring`` cluster on the
-                                           ``ring_clk`` tree, nearest ``shift_register[55]``
+                                             ``ring_clk`` tree, nearest ``shift_register[55]``
 shadow hold mux        ``sg13g2_mux2_1``     free spare nearest the shadow bit
 configuration bit      ``sg13g2_sdfrbpq_1``  free spare on the ``core_clk`` tree nearest
-                                           ``u_coinc/window_veto[7]``
+                                             ``u_coinc/window_veto[7]``
 configuration mux      ``sg13g2_mux2_1``     free spare nearest the configuration bit
 veto AND               ``sg13g2_and2_1``     ``pileup_veto & window_hit[7][0]``, nearest
-                                           ``window_veto[7]``
+                                             ``window_veto[7]``
 veto OR                ``sg13g2_or2_1``      ``window_veto[7] | AND``, nearest ``window_veto[7]``
 repeaters              ``sg13g2_buf_2``      where a new net's slack or slew needs one
-=====================  =====================  ===========================================
+=====================  ====================  ===========================================
 
 Nets:
 
