@@ -90,8 +90,9 @@ idle      any        0                     0
 ========  =========  ====================  =======================================
 
 - The event is ``{fine[9:0], channel[9:0], energy[13:0], pileup,
-  group_start}``. With ``pileup_veto`` at 1 no event has ``pileup`` set. A record starts on the beat after the previous record ends,
-  or after idle beats.
+  group_start}``. With ``pileup_veto`` at 1 no event has ``pileup`` set. A
+  record starts on the beat after the previous record ends, or after idle
+  beats.
 - A header starts with ``out_frame = 1`` on three beats in a row; an event has
   ``out_frame = 1`` on its first beat only. Two headers in a row mean that the
   first slice had every hit vetoed.
@@ -195,7 +196,7 @@ bits       field          kind        counts
 94:92      lat_max        maximum     largest scatter latency, core cycles (3)
 102:95     lat_viol       saturating  writes with a scatter latency over 4 cycles
 118:103    vetoed_cnt     wrapping    vetoed hits and guard hits, pile-up hits vetoed by
-                                         ``pileup_veto`` included
+                                      ``pileup_veto`` included
 127:119    (zero)
 =========  =============  ==========  ==================================================
 
