@@ -208,6 +208,15 @@ validate``: "The keys, types and limits are valid").
   PASS, lines 926 of 926, branches 386 of 386 (release 1.1: 916 and 380),
   the patch's new lines and branches included; lines 100.0% and branches
   99.5% by the twelve runs alone.
+- ``--only mutants`` on the core's (``--out build/so_eco_mut``, 322 s,
+  16:59 to 17:05 UTC): PASS, 28 of 30 caught (93.3%, at least 85%; 2 proved
+  equivalent, 1 set aside) and 18 of 20 control mutants (90%, at least 70%).
+  Survivors: 26 (``gl_merge.v:359``, ``u_merge.held_hit0`` never reset), 30
+  (``gl_slicebuf.v:93``, ``u_sbuf.out_ahead``), 93 (``gl_coinc.v:128``,
+  ``leaving_valid`` stuck at 1 in ``header_go``) and 100 (``gl_afifo.v:69``,
+  ``u_framer.u_records.wr_full``). The draw covers the patched line: mutant
+  92, ``window_veto[7]`` inverted in ``leaving_veto``, is caught by
+  ``links``.
 
 Seen to fail on a bad input
 ---------------------------
