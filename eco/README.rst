@@ -11,8 +11,22 @@ Contents
 
 - ``patches/``: the RTL change and the bench's additions, applied in name
   order to a copy of the sources under ``build/eco/src``.
+  ``10_rtl_pileup_veto.patch`` is the RTL; ``20_bench_pileup_veto.patch``
+  the reference model, the vector generator, the testbench's status
+  read-back, the ``pileup`` run's vectors and the copy's ``design.json``.
+- ``make_src.sh``: builds ``build/eco/src`` from the committed sources and
+  patches, stops on a patch that fails, and checks that the patched
+  generator writes the copy's vectors byte for byte; a stamp of the inputs
+  skips an unchanged copy.
+- ``src.mk``: ``eco-src``, ``eco-bench`` (every run on the patched RTL or an
+  ECO netlist, ``ECO_BENCH_LEVEL``) and ``eco-bench-fault`` (the ``pileup``
+  run must fail on release 1.1's routed core).
 - ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,
   the ECO stage, its views, the chip on the ECO'd core, sign-off).
+- ``designs/gunnlod_core_eco.json`` and ``designs/gunnlod_eco.json`` (in the
+  repository's ``designs/``): release 1.1's designs on ``build/eco/src``,
+  with ``pileup`` in place of ``scanner`` (the bench holds 12 runs).
+  Record: ``runs/eco_bench.rst``.
 
 Function
 --------
@@ -33,20 +47,20 @@ ECO plan
 Cells: spares placed by release 1.1's placement stage only; no cell is
 added, removed, moved or resized.
 
-=====================  ==================  ===========================================
-new logic              spare               choice
-=====================  ==================  ===========================================
+=====================  ====================  ===========================================
+new logic              spare                 choice
+=====================  ====================  ===========================================
 shadow bit             ``sg13g2_sdfrbpq_1``  free spare of a ``u_ring`` cluster on the
-                                           ``ring_clk`` tree, nearest ``shift_register[55]``
+                                             ``ring_clk`` tree, nearest ``shift_register[55]``
 shadow hold mux        ``sg13g2_mux2_1``     free spare nearest the shadow bit
 configuration bit      ``sg13g2_sdfrbpq_1``  free spare on the ``core_clk`` tree nearest
-                                           ``u_coinc/window_veto[7]``
+                                             ``u_coinc/window_veto[7]``
 configuration mux      ``sg13g2_mux2_1``     free spare nearest the configuration bit
 veto AND               ``sg13g2_and2_1``     ``pileup_veto & window_hit[7][0]``, nearest
-                                           ``window_veto[7]``
+                                             ``window_veto[7]``
 veto OR                ``sg13g2_or2_1``      ``window_veto[7] | AND``, nearest ``window_veto[7]``
 repeaters              ``sg13g2_buf_2``      where a new net's slack or slew needs one
-=====================  ==================  ===========================================
+=====================  ====================  ===========================================
 
 Nets:
 
