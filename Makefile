@@ -119,6 +119,7 @@ include tools/mutant_proofs.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/bench.mk
+include eco/src.mk
 include eco/eco.mk
 
 # Integration tables from the core's hand-off views as they stand

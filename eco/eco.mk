@@ -41,9 +41,13 @@ $(ECO_CORE)/final.odb $(ECO_CORE)/final.def $(ECO_CORE)/final.v &: $(ECO_CORE)/s
 	$(call run_layout,flow/eco/eco.tcl,eco)
 
 # Patched sources
-# eco/patches applied in name order to a copy of the sources (eco-src).
-ECO_SRC := $(ECO)/src
+# eco/patches applied in name order to a copy of the sources by
+# eco/make_src.sh (eco/src.mk), which rewrites the copy and its stamp only
+# when an input changes.
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO_SRC).stamp: FORCE
+	eco/make_src.sh $(ECO_SRC)
 
 # Synthesis of the patched RTL
 # The reference of the ECO's equivalence check (files.synth of its sign-off),
@@ -51,7 +55,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/gunnlod_core.v
 
-$(ECO)/stamp/synth: $(ECO_SRC)/stamp $(SDC_FILE) tools/synth.tcl $(COMMON) $(KIT_VIEWS) FORCE
+$(ECO)/stamp/synth: $(ECO_SRC).stamp $(SDC_FILE) tools/synth.tcl $(COMMON) $(KIT_VIEWS) FORCE
 	$(call stamp,$(ECO_RTL_FILES),$(settings))
 
 $(ECO)/synth/gunnlod_core.v: private CORE := $(ECO)
@@ -190,10 +194,10 @@ ECO_CORE_OUT := build/signoff/gunnlod_core-eco
 ECO_CHIP_OUT := build/signoff/gunnlod-eco
 .PHONY: signoff-eco-core signoff-eco-chip
 
-signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC)/stamp
+signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC).stamp
 	signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
 
-signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC)/stamp
+signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC).stamp
 	signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
 
 # Own checks on the ECO, as on the release
