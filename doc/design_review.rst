@@ -11,7 +11,7 @@ requirements and the changed plan: the outline, from 1,591 um to
 1675.68 x 1678.32 um (R4-01 to R4-05), and NBINS, from 32 to 36 (R4-11 to
 R4-15). A read of release 1.0 as a hand-off added R5-01 to R5-52, and
 one fresh reader reviewed the changed physical plan (placement guides and
-the output group) against the requirements (R5-61 to R5-64); the first whole sign-off of release 1.1 added R5-65. Each row gives the failing case, its severity, the fix or the reason
+the output group) against the requirements (R5-61 to R5-64); the first whole sign-off of release 1.1 added R5-65. One fresh reader reviewed the release 1.2 change, configuration bit 55 and its ECO plan, against the requirements (R6-01 to R6-14, in their own section below). Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that shows it. A row stays open until that
 test or run passes. The states are those of the runs named in the README.
 
@@ -1128,3 +1128,263 @@ test or run passes. The states are those of the runs named in the README.
        ``make checks-clock-tree``
      - Closed: release 1.1 run, route stage 0.537 to 0.650 ns, sign-off
        extraction 0.552 to 0.667 ns, every SRAM inside
+
+Release 1.2: pile-up veto and its ECO plan
+------------------------------------------
+
+One fresh reader reviewed the specification change for configuration bit 55
+(``pileup_veto``: the specification's Control ring and Scanner sections, the
+interface description's Configuration word and Where requests meet), the
+ECO plan (``eco/README.rst``), the RTL patch, the ECO stage
+(``flow/eco/eco.tcl``), the ECO's constraints and both ECO sign-off
+configurations against the requirements, at commit cf18600. The stage's run
+of 2026-12-24 16:57 UTC on release 1.1's routed core (``build/eco/core``,
+``reports/eco_changes.txt`` and ``reports/eco_paths.rpt``) predates commit
+3df96d8, which adds the repeaters. The ``pileup`` run on that run's
+``final.v`` was made for this review: ``eco/make_src.sh`` at cf18600, then
+``CORE_FINAL=<final.v> scripts/bench_runs.sh --level core-final --runs
+pileup`` in ``build/eco/src`` (2026-12-24, 17:11 UTC, 5 s). R6-01 to R6-05 and R6-14 must be closed before
+the release 1.2 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R6-01
+     - The stage moves every functional load of ``u_coinc/window_veto[7]``
+       to ``eco_leaving_veto``, the register's own hold path included.
+       The register is an enable flip-flop on a free-running clock leaf. Its
+       hold mux ``u_coinc/_08378_`` (``sg13g2_a22oi_1``) takes the inverted
+       output through ``u_coinc/_05358_``, which also feeds the leaving
+       logic (``_05359_``, ``_05360_``) and is one of the 3 loads moved. In
+       every cycle without a shift the register now loads
+       ``window_veto[7] | (pileup_veto & window_hit[7][0])``. A pile-up hit
+       that waits at the window's exit while the bit is 1 therefore stays
+       vetoed after a load sets the bit to 0, where the specification and
+       the patched RTL send it. Case: ``pileup`` run, slice 1300, load 1 to
+       0 while the last 8 hits wait: the hit at fine 360, channel 140 is
+       lost. The run on the ECO netlist fails: ``vetoed_cnt is 50,
+       expected 49`` after configuration 5, ``55, expected 54`` after 6,
+       ``records: 1 missing``, 273 of 274 records. The equivalence with
+       ``pileup_veto`` held at 0 passes (exit 0) and cannot see it. No stop
+       of the stage sees it either.
+     - High
+     - Keep the register's hold path on its own output. ``_05358_``
+       stays on ``window_veto[7]`` (the hold mux's input is then its only
+       load). A spare ``sg13g2_nor2_1`` of ``spare_coinc_3`` gives
+       ``~leaving_veto`` from ``window_veto[7]`` and ``eco_pileup_hit`` to
+       ``_05359_/A1`` and ``_05360_/A1``. ``_08396_/C`` and ``_05618_/B``
+       take the OR's output. The stage finds by query each load whose
+       output reaches the register's own D pin, leaves those loads in place,
+       and splits a shared cell as above.
+     - ``pileup`` run on the ECO core and chip netlists
+       (``make eco-bench``); ``make eco-equivalence``; sign-off ``equiv``
+       and ``rtl`` of the ECO core
+     - Open: ``pileup`` FAIL on the 16:57 ECO netlist
+   * - R6-02
+     - The plan says "No new timing exception", but the ECO's constraints
+       add ``set_max_delay -ignore_clock_latency`` 8.51 ns and
+       ``set_false_path -hold`` from the spare that drives
+       ``eco_shadow_pileup`` to ``core_clk``. That crossing is about 1.4 mm
+       long: shadow bit at (506.88, 672.84) um, configuration mux at
+       (1395.36, 147.42) um. Its correctness rests on the shadow bit being
+       stable from two core edges before ``load_event`` until the next
+       acknowledged load. Sign-off's crossing check (scheme qualified)
+       checks the mux select's source, not data stability. No proof or
+       bench assertion shows that stability for this bit.
+     - Medium
+     - The plan lists the exception with its reason. A netlist bench beside
+       ``make bench-scatter`` asserts that ``eco_shadow_pileup`` does not
+       change in the last 2 core cycles before the edge on which
+       ``load_event`` takes it, on the ECO core and chip netlists, in every
+       run. It is seen to fail once with the net forced to change one core
+       cycle before that edge.
+     - The new assertion run on both ECO netlists; its fault run
+     - Open
+   * - R6-03
+     - The goal ``nets_rerouted`` at most 24 is the count of the stage's run
+       without repeaters, not of the plan. Commit 3df96d8 adds a spare
+       ``sg13g2_buf_2`` on each new branch longer than 600 um. The shadow
+       bit to the configuration mux is 1,414 um (Manhattan), and the
+       ``load_event`` branch (``u_ring/_0018_``) broke the slow slew limit.
+       That adds ``eco_load_event_far`` and ``eco_shadow_pileup_far`` and
+       the buffers' tie nets: 26 nets or more, so the goal fails. The core's
+       ``[frozen]`` lists no layer, so sign-off counts the nets that changed
+       and never compares them with the plan's list.
+     - Medium
+     - The plan lists every net that the ECO touches: new, moved from,
+       scan, reset, repeater and tie nets. The goal takes that count. The
+       stage stops when its touched list differs from the plan's list.
+     - ECO stage report; sign-off goals of the ECO core
+     - Open
+   * - R6-04
+     - Nothing compares the masks. ``[frozen]`` ``base_layers`` compares the
+       databases (cells, places, fill cells) at each level, but the chip GDS
+       that becomes the masks is remade by the merge, seal ring and fill
+       scripts. ``flow/chip/fill.py`` draws the Activ and GatPoly fill. A
+       change between the two builds in a script, a setting or the kit
+       would alter a base mask of a taped-out chip, and no check would see
+       it. The claim "only metal and via layers change" rests on reading
+       the scripts.
+     - Medium
+     - An own check compares release 1.1's and the ECO's final GDS, chip
+       and core, layer by layer (XOR). Every layer and datatype below
+       Metal1 (Activ, GatPoly, Cont, NWell, pSD, nSD, ThickGateOx, their
+       fill datatypes) must show 0 differences. Metal and via differences
+       are listed by layer and must lie inside the core. The check is seen
+       to fail once on a copy with one cell moved, and is a step of
+       ``make signoff``.
+     - The base-layer comparison at both levels; its fault run
+     - Open
+   * - R6-05
+     - The stage's record does not time the paths that the plan names.
+       ``eco_paths.rpt`` gives one path per endpoint through 6 nets, so it
+       has no line for ``load_event`` (``u_ring/u_sync_load`` across the
+       core to the configuration mux's select), for the scan links into the
+       spares (``u_ring/shift_register[31]``,
+       ``u_coinc/window_hit[4][42]``), or for recovery and removal at the
+       two ``RESET_B`` joins. In the 16:57 run both long nets had no
+       repeater, and the shadow spare's output took 1.175 ns at slow. The
+       stage's slew and capacitance report was still empty, while sign-off
+       found the ``load_event`` branch 0.025 ns over the slow slew limit
+       (commit 3df96d8). The stage's electrical stop reads lower than
+       sign-off.
+     - Medium
+     - The stage reports, at each scene, the worst setup and hold path from
+       and to every new or rewired pin (``-from``/``-to``, recovery and
+       removal included), and the slew and load of every touched net. It
+       stops on a slew within 10% of the limit, because its extraction
+       reads below sign-off's. The record quotes each path's slack.
+     - ECO stage report; sign-off ``timing`` of the ECO core
+     - Open
+   * - R6-06
+     - The specification and the interface description say that
+       ``pileup_veto`` "reads 0" after a reset, but nothing reads the
+       configuration: status bits 127:119 read 0. A refused load (handshake
+       still open, loads under 8 ``ring_clk`` cycles apart, core in reset)
+       leaves the old value in force, and the host cannot see it. On a
+       release 1.1 chip bit 55 is ignored, and nothing tells the host which
+       release it drives. Case: the host writes bit 55 = 1 to a release 1.1
+       chip or into a refused load. Pile-up hits are sent and counted as
+       events, and no status shows it.
+     - Medium
+     - Status bit 119 carries ``pileup_veto`` as the previous load applied
+       it: a spare ``sg13g2_mux2_1`` on ``sr[119]``'s load input, fed from
+       the configuration bit. That bit changes only on a ``load_event``, so
+       a load reads it as it reads the holding register, qualified by the
+       acknowledge, with its own crossing entry. Until then the documents
+       say "is 0", not "reads 0", and state that a refused load is not
+       reported.
+     - ``pileup`` run: status bit 119 read back after each load
+     - Open
+   * - R6-07
+     - Every domain enters reset when ``rst_n`` falls, so ``pileup_veto``
+       is 0 whichever domain is held in reset longer. The row "with the ring
+       alone held in reset the configuration keeps its value" can only keep
+       0. The ``pileup`` run's "reset of the ring alone with the bit at 1"
+       (``ring_clk`` stopped 15.6 us from 401.83 us, ``rst_n`` low 400 ns
+       from 402.03 us) shows the clear by ``rst_n`` (``vetoed_cnt`` 6, as
+       release 1.1), not a kept value. No run holds the core alone in
+       reset with the bit at 1, and no run makes the first accepted load
+       after a reset carry the bit, as the requirements ask for an access in
+       the first cycle after each reset.
+     - Low
+     - The interface row says that after ``rst_n`` the bit is 0 until the
+       first accepted load, whichever domain stays in reset longer. The
+       ``pileup`` run adds a reset with ``core_clk`` stopped and a load
+       with bit 55 = 1 on the first ``ring_clk`` edge that accepts a load
+       after the core leaves reset, then a second such reset with the load
+       one edge earlier (refused), each followed by pile-up hits.
+     - ``pileup`` run on the patched RTL and the ECO netlists
+     - Open
+   * - R6-08
+     - With the bit at 1 the host loses the pile-up count. Events no longer
+       carry the flag, and ``vetoed_cnt`` adds pile-up vetoes to guard hits
+       and hits near them. The rate of rejected pile-up, which a
+       spectrometer's count-rate correction needs, cannot be told apart
+       from the guard channels' rate.
+     - Low
+     - The interface says that with the bit at 1 the pile-up count is not
+       available. A separate pile-up counter goes on the list for the next
+       base-layer release.
+     - Document review
+     - Open
+   * - R6-09
+     - ``vetoed_cnt`` wraps at 16 bits, and the interface gives no longest
+       interval between reads. With pile-up vetoes added it can step at the
+       full 25 Mhits/s, so it wraps every 2.62 ms (65,536 hits), and a host
+       that reads less often cannot count the wraps.
+     - Low
+     - The interface states the longest read interval: 65,536 hits at the
+       links' 25 Mhits/s, 2.6 ms.
+     - Document review
+     - Open
+   * - R6-10
+     - A load that changes ``pileup_veto`` applies to the last 8 hits of
+       the stream, which can belong to slices closed up to ``idle_max``
+       earlier (8,192 cycles, 69.7 us at reset; 558 us at 65,535). The
+       output does not show which value a hit saw. The documents give the
+       test's way to place a load (while the scanner waits), but not the
+       host's way to switch at a known slice.
+     - Low
+     - The interface gives the host's procedure: pause the front-ends for
+       ``idle_max`` so that an idle flush empties the window, then load.
+       Otherwise up to 8 earlier hits take the new value.
+     - Document review
+     - Open
+   * - R6-11
+     - The chain choice ignores chain length. Both new flip-flops joined
+       chains of 881 (chains 0 and 3, now 882), while chains 1 and 5 hold
+       880. The longest chain grows by one, so release 1.2 parts need their
+       own shift count on the tester. The integration guide, the flow
+       document and the README give 880 to 881.
+     - Low
+     - Among chain slots within reach that meet hold, the stage prefers the
+       shortest chain. The integration guide gives the chain lengths of
+       each release.
+     - ECO stage report (chain lengths); scan flush on the ECO netlists
+     - Open
+   * - R6-12
+     - The fill redraw is not measured. The stage stripped 12,278 fill
+       squares in 1,604 gcells and drew 8,330. No figure gives the metal
+       density of those tiles or of the block before and after. The core's
+       DRC does not check density, and the chip's density run counts the
+       whole die.
+     - Low
+     - The stage reports the fill area stripped and drawn on each layer
+       and the block's density on each layer before and after. The density
+       variant runs on the ECO core, and the README quotes it.
+     - ECO stage report; density variant on the ECO core
+     - Open
+   * - R6-13
+     - The crossing entry names the spare instance
+       (``spare_ring_0_sdfrbpq_1_0``) that the stage picks by query, while
+       the ECO's constraints find it by its net. If the query picks another
+       spare, sign-off's crossing check fails on a name that matches nothing
+       until someone edits the entry by hand.
+     - Low
+     - Name the register by its output net: ``from =
+       ["eco_shadow_pileup"]``.
+     - Sign-off ``crossings`` of the ECO core
+     - Open
+   * - R6-14
+     - No stop and no step checks the ECO's function before sign-off. The
+       stage's stops (spares, DRC, opens, antennas, slack, electrical) all
+       pass R6-01. ``eco-bench`` on the ECO netlists, ``eco-equivalence``,
+       ``eco-equivalence-release`` and ``eco-stage-faults`` are not steps
+       of ``make signoff``, and no ECO view waits for them. The first check
+       to see a functional fault is then sign-off's ``equiv`` or ``bench``
+       on the ECO core, at the end of the build.
+     - Medium
+     - The ECO's views wait for the ``pileup`` run on the stage's netlist
+       (5 s). ``make signoff`` runs ``eco-bench`` (core and chip final),
+       both equivalence runs and ``eco-stage-faults`` as steps. Only exit
+       0 passes.
+     - ``make signoff``; the ``pileup`` run on the ECO netlists
+     - Open
