@@ -1143,8 +1143,8 @@ of 2026-12-24 16:57 UTC on release 1.1's routed core (``build/eco/core``,
 3df96d8, which adds the repeaters. The ``pileup`` run on that run's
 ``final.v`` was made for this review: ``eco/make_src.sh`` at cf18600, then
 ``CORE_FINAL=<final.v> scripts/bench_runs.sh --level core-final --runs
-pileup`` in ``build/eco/src`` (2026-12-24, 17:11 UTC, 5 s). R6-01 to R6-05 and R6-14 must be closed before
-the release 1.2 sign-off run.
+pileup`` in ``build/eco/src`` (2026-12-24, 17:11 UTC, 5 s). R6-01 to
+R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
 
 .. list-table::
    :header-rows: 1
