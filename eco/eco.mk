@@ -21,7 +21,6 @@ export ECO_MIN_SLACK   := 0.0
 export ECO_SDC_FILE    := constraints/gunnlod_core_eco.sdc
 export ECO_REPEATER    := sg13g2_buf_2
 export ECO_REPEATER_REACH := 600
-export ECO_HOLD_NETS   := 1
 ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) .*/\1/p' eco/eco.mk)
 eco_settings = $(backend_settings) $(foreach name,$(ECO_SETTINGS),$(name)=$($(name)))
 

@@ -369,18 +369,42 @@ repeat_branch $load_event $config_mux S eco_load_event_far
 repeat_branch $shadow_q $config_mux A1 eco_shadow_pileup_far
 
 # Veto a pile-up hit as it leaves the window
-# leaving_veto = window_veto[7] | (pileup_veto & window_hit[7][0]); the
-# register's scan load stays on its output.
+# leaving_veto = window_veto[7] | (pileup_veto & window_hit[7][0]) takes the
+# place of window_veto[7] for every reader but two: the register's own
+# next-state gate, which holds the raw bit while the window stands, and its
+# scan load. A reader that is an inverter feeding that gate stays on the raw
+# bit, and its other loads take ~leaving_veto from a spare NOR.
 set veto_q [pin_net $veto_flop Q]
+set veto_d_gate [net_driver [pin_net $veto_flop D]]
 set pileup_hit [new_net eco_pileup_hit]
 set leaving_veto [new_net eco_leaving_veto]
 set moved 0
+set inverted {}
 foreach iterm [$veto_q getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $veto_flop || [[$iterm getMTerm] getName] eq "SCD"} {
+    set pin [[$iterm getMTerm] getName]
+    if {$inst eq $veto_flop || $pin eq "SCD" || $inst eq $veto_d_gate} {
         continue
     }
-    join_net $inst [[$iterm getMTerm] getName] $leaving_veto
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set out [pin_net $inst Y]
+        set feeds_gate 0
+        foreach load [$out getITerms] {
+            if {[$load getInst] eq $veto_d_gate} {
+                set feeds_gate 1
+            }
+        }
+        if {$feeds_gate} {
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $veto_d_gate} {
+                    lappend inverted [list [$load getInst] [[$load getMTerm] getName]]
+                }
+            }
+            note "window_veto\[7\]: [plain [$inst getName]] stays on the raw bit for the register's own next state"
+            continue
+        }
+    }
+    join_net $inst $pin $leaving_veto
     incr moved
 }
 if {$moved == 0} {
@@ -392,7 +416,19 @@ join_net $veto_and X $pileup_hit
 join_net $veto_or A $veto_q
 join_net $veto_or B $pileup_hit
 join_net $veto_or X $leaving_veto
-note "window_veto\[7\]: $moved functional loads moved to eco_leaving_veto"
+set veto_nor ""
+if {[llength $inverted] > 0} {
+    set veto_nor [nearest_spare sg13g2_nor2_1 $veto_flop]
+    set leaving_veto_n [new_net eco_leaving_veto_n]
+    join_net $veto_nor A $veto_q
+    join_net $veto_nor B $pileup_hit
+    join_net $veto_nor Y $leaving_veto_n
+    foreach load $inverted {
+        lassign $load inst pin
+        join_net $inst $pin $leaving_veto_n
+    }
+}
+note "window_veto\[7\]: $moved functional loads moved to eco_leaving_veto, [llength $inverted] to eco_leaving_veto_n"
 
 # Put the new flops on scan chains
 # Each goes right after the nearest chain register of its clock, whose
@@ -502,9 +538,15 @@ close $stitch
 puts $report "Spares"
 foreach {role inst} [list shadow_bit $shadow_flop shadow_mux $shadow_mux configuration_bit $config_flop \
                          configuration_mux $config_mux veto_and $veto_and veto_or $veto_or \
+                         {*}[expr {$veto_nor eq "" ? {} : [list veto_nor $veto_nor]}] \
                          {*}[concat {*}[lmap repeater $repeaters {list repeater [lindex $repeater 0]}]]] {
     lassign [place $inst] x y
-    set out [expr {[$inst findITerm Q] ne "NULL" ? [pin_net $inst Q] : [pin_net $inst X]}]
+    set out ""
+    foreach pin {Q X Y} {
+        if {$out eq "" && [$inst findITerm $pin] ne "NULL"} {
+            set out [pin_net $inst $pin]
+        }
+    }
     note [format "spare %-18s %-26s %-18s (%s, %s) drives %s" $role [plain [$inst getName]] \
         [[$inst getMaster] getName] [um $x] [um $y] [plain [$out getName]]]
 }
@@ -628,30 +670,11 @@ if {$fault eq "short"} {
     note "fault: supply shape over [plain [$config_flop getName]]/Q on Metal1"
 }
 
-# Hold every other net
-# Nets that the change does not touch keep their wires: each is held
-# dont_touch through the route, which the router then neither reroutes nor
-# moves, and released after it.
-set held {}
-if {$::env(ECO_HOLD_NETS)} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch] || [lsearch -exact $touched $net] >= 0} {
-            continue
-        }
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-    note "route: [llength $held] other nets held"
-}
-
 # Route the touched nets
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Stop on a router marker, an open net or an antenna violation
-foreach net $held {
-    $net setDoNotTouch 0
-}
 set violations 0
 set drc [open $reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {
@@ -673,10 +696,11 @@ foreach net $touched {
     }
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-note "route: [llength $opens] touched nets unrouted, $antennas antenna violations"
-if {$violations > 0 || [llength $opens] > 0 || $antennas > 0} {
+set wiring [check_wiring -verbose]
+note "route: [llength $opens] touched nets unrouted, $wiring wiring faults (opens, dead ends, rings), $antennas antenna violations"
+if {$violations > 0 || [llength $opens] > 0 || $wiring > 0 || $antennas > 0} {
     write_db $eco_dir/eco_failed.odb
-    error "eco: $violations DRC markers, unrouted [join $opens {, }], $antennas antenna violations; written eco_failed.odb"
+    error "eco: $violations DRC markers, unrouted [join $opens {, }], $wiring wiring faults, $antennas antenna violations; written eco_failed.odb"
 }
 
 # Redraw the fill in the stripped runs
@@ -715,6 +739,7 @@ foreach scene [get_scenes] {
 set paths $reports/eco_paths.rpt
 file delete $paths
 foreach name [concat {eco_pileup_veto eco_pileup_veto_d eco_shadow_pileup eco_shadow_pileup_d eco_leaving_veto eco_pileup_hit} \
+                   [expr {$veto_nor eq "" ? {} : {eco_leaving_veto_n}}] \
                    [lmap repeater $repeaters {plain [[lindex $repeater 1] getName]}]] {
     report_checks -through [get_nets $name] -path_delay max -format full_clock_expanded -digits 3 >> $paths
     report_checks -through [get_nets $name] -path_delay min -format full_clock_expanded -digits 3 >> $paths
