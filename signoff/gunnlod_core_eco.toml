@@ -4,11 +4,12 @@
 # with the patched RTL and bench, the ECO's layout and constraints, the new
 # shadow bit's crossing, and the [frozen] comparison with release 1.1.
 include = "signoff/gunnlod_core.limits.toml"
-name = "gunnlod_core-eco"
+name = "gunnlod_core-$variant"
 design = "designs/gunnlod_core_eco.json"
 
 # Build folders: the ECO'd core, and release 1.1's core as the start
 [vars]
+variant = "eco"
 core = "build/eco/core"
 release = "build/core"
 io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"

@@ -635,6 +635,15 @@ foreach iy [lsort -integer -unique [lmap key [array names tiles] {lindex [split 
         set last $ix
     }
 }
+proc fill_areas {} {
+    set areas [dict create]
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        dict incr areas [[$fill getTechLayer] getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+    return $areas
+}
+set fill_before [fill_areas]
 set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
 set stripped 0
 foreach fill [$block getFills] {
@@ -715,6 +724,14 @@ foreach run $runs {
     density_fill -rules $::env(CORE_FILL_RULES) -area $area
 }
 note "fill: [expr {[llength [$block getFills]] - $before}] squares drawn"
+set fill_after [fill_areas]
+set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set a [expr {[dict exists $fill_before $layer] ? [dict get $fill_before $layer] : 0}]
+    set b [expr {[dict exists $fill_after $layer] ? [dict get $fill_after $layer] : 0}]
+    note [format "fill: %s %.0f um2 before, %.0f um2 after, %.2f%% to %.2f%% of the block" $layer \
+        [expr {$a / double($dbu * $dbu)}] [expr {$b / double($dbu * $dbu)}] [expr {100.0 * $a / $die_area}] [expr {100.0 * $b / $die_area}]]
+}
 
 # Save the stage
 write_db $eco_dir/final.odb
@@ -743,6 +760,15 @@ foreach name [concat {eco_pileup_veto eco_pileup_veto_d eco_shadow_pileup eco_sh
                    [lmap repeater $repeaters {plain [[lindex $repeater 1] getName]}]] {
     report_checks -through [get_nets $name] -path_delay max -format full_clock_expanded -digits 3 >> $paths
     report_checks -through [get_nets $name] -path_delay min -format full_clock_expanded -digits 3 >> $paths
+}
+# Every pin of the used flip-flops: data, scan and reset (recovery and
+# removal), worst at each check
+foreach flop [list $shadow_flop $config_flop] {
+    foreach pin {D SCD RESET_B} {
+        set target [get_pins "[plain [$flop getName]]/$pin"]
+        report_checks -to $target -path_delay max -format full_clock_expanded -digits 3 >> $paths
+        report_checks -to $target -path_delay min -format full_clock_expanded -digits 3 >> $paths
+    }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 set electrical [open $reports/eco_electrical.rpt]
