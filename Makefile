@@ -134,10 +134,15 @@ core-spare-table:
 	$(call run_layout,scripts/spare_table.tcl,spare_table)
 
 # Sign-off of every level
-# The core runs first, since the chip's levels check reads the core's verdict.
-# Each step runs even when one before it fails; the target then fails at the end.
-SIGNOFF_STEPS := signoff-core signoff-chip checks-feed-points checks core-check-floorplan scan-flush-final scan-flush-chip \
-                 scan-capture xcheck-netlist bench-scatter generated-docs signoff-core-density
+# Release 1.1 first, then the release 1.2 ECO on it (eco/eco.mk). At each
+# level the core runs first, since the chip's levels check reads the core's
+# verdict. Each chip's flat DRC starts in the background once its GDS exists
+# and the last step waits for both. Each step runs even when one before it
+# fails; the target then fails at the end.
+RELEASE_STEPS := signoff-core signoff-chip flat-start-release checks-feed-points checks checks-fill-timing \
+                 core-check-floorplan scan-flush-final scan-flush-chip scan-capture xcheck-netlist bench-scatter \
+                 bench-rate-envelope generated-docs signoff-core-density
+SIGNOFF_STEPS := $(RELEASE_STEPS) $(ECO_SIGNOFF_STEPS) flat-wait
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

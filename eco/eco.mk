@@ -271,3 +271,68 @@ eco-stage-trial: $(CORE)/final.odb
 	mkdir -p $(ECO)/trial
 	ECO_DIR=$(ECO)/trial $(layout) flow/eco/eco.tcl > $(ECO)/trial/eco.log 2>&1; \
 	status=$$?; grep -E '^(eco: |Error)' $(ECO)/trial/eco.log | grep -v 'eco: spare\|nets touched'; exit $$status
+
+# Release 1.2 steps of make signoff, after release 1.1's
+# The equivalence runs and the bench on the ECO's netlists check its function
+# before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
+ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-bench-netlists eco-bench-fault \
+                     signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
+                     eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
+                     eco-docs signoff-eco-core-density
+.PHONY: $(ECO_SIGNOFF_STEPS) eco-bench-netlists eco-docs signoff-eco-core-density
+
+CHIP_FINAL_NETLIST := build/signoff/gunnlod/layout/final.v
+
+# The bench on the patched RTL and the ECO's core and chip netlists, every run
+# with the scatter assertion; the chip's netlist is release 1.1's chip around
+# the ECO's core
+eco-bench-netlists: $(ECO_CORE)/final.v
+	status=0; \
+	for level in rtl core-final chip-final; do \
+	    $(MAKE) --no-print-directory eco-bench ECO_BENCH_LEVEL=$$level ECO_CORE_FINAL=$(ECO_CORE)/final.v \
+	        ECO_CHIP_FINAL=$(CHIP_FINAL_NETLIST) || status=1; \
+	done; \
+	exit $$status
+
+# Pictures and tables of the ECO'd core
+eco-docs: doc/images/core_eco.png eco-spare-table
+
+# The kit's density rules on the ECO'd core with its own fill
+signoff-eco-core-density: $(ECO_CORE)/final.gds
+	signoff run signoff/gunnlod_core_eco_density.toml -D variant=eco_density --only drc \
+	    --out build/density/gunnlod_core-eco
+
+# Flat chip DRC of both releases in the background
+# Each run's log and exit status go to its folder; flat-wait fails unless
+# both end with 0.
+FLAT_RUNS := release eco
+flat_chip_release := $(CHIP)
+flat_views_release := $(CORE)/views
+flat_chip_eco := $(ECO_CHIP)
+flat_views_eco := $(ECO_VIEW_DIR)
+.PHONY: $(addprefix flat-start-,$(FLAT_RUNS)) flat-wait
+
+flat-start-release: $(CHIP)/final.gds $(CORE_VIEWS)
+flat-start-eco: $(ECO_CHIP)/final.gds $(ECO_VIEWS)
+$(addprefix flat-start-,$(FLAT_RUNS)): flat-start-%:
+	rm -rf build/chip_flat/$*
+	mkdir -p build/chip_flat/$*
+	setsid nohup bash -c '$(MAKE) --no-print-directory signoff-chip-flat FLAT_CHIP=$(flat_chip_$*) \
+	    FLAT_VIEWS=$(flat_views_$*) FLAT_DIR=build/chip_flat/$* > build/chip_flat/$*/run.log 2>&1; \
+	    echo $$? > build/chip_flat/$*/rc' > /dev/null 2>&1 &
+	echo "flat-start-$*: flat chip DRC started, log build/chip_flat/$*/run.log"
+
+flat-wait:
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    waited=0; \
+	    while [ ! -f build/chip_flat/$$run/rc ]; do \
+	        if [ ! -d build/chip_flat/$$run ] || [ $$waited -gt 14400 ]; then echo "flat-wait: $$run not running or over 4 h"; break; fi; \
+	        sleep 60; waited=$$((waited + 60)); \
+	    done; \
+	    grep -h -E '^(PASS|FAIL|SIGNOFF|flat)' build/chip_flat/$$run/run.log 2>/dev/null | tail -n 6; \
+	    rc=$$(cat build/chip_flat/$$run/rc 2>/dev/null || echo none); \
+	    echo "flat-wait: $$run exit $$rc"; \
+	    [ "$$rc" = 0 ] || status=1; \
+	done; \
+	exit $$status
