@@ -28,7 +28,14 @@ Comparison, by cell name (exact, not a flat XOR):
 Equal top cells, equal own base shapes and equal base instances in every
 cell give equal flat base layers. Any difference in the hierarchy that
 could change a base layer (a base cell added, removed, moved, renamed or
-arrayed differently) is a difference; no flat XOR stands in for it.
+arrayed differently) is a difference; no flat XOR stands in for it. Such
+a difference is reported even where the flat base layers would come out
+equal (the same shapes under another cell name or array): the check is
+stricter than a flat XOR, never weaker.
+
+Information, not judged: flat shape counts of every base and metal/via
+layer in both files, and the cells whose own metal/via shapes or
+metal/via-only instances differ.
 
 Exit status: 0 every base layer identical; 1 a difference (the first
 --max-diffs are listed); 2 the comparison could not run (missing file,
@@ -173,20 +180,33 @@ class Side:
                 self.placements[child] += self.placements[index] * count
 
     def base_instances(self, name, bearing_names):
-        """Instances of base cells in a cell, as a multiset of (cell name, transformation, array)."""
+        """Instances of base cells in a cell, as a multiset of (cell name, transformation, array),
+        and a digest of the other (metal/via-only) instances with their count."""
         instances = collections.Counter()
-        skipped = 0
+        skipped = []
         cell = self.layout.cell(name)
         for instance in cell.each_inst():
             child = self.names[instance.cell_index]
-            if child not in bearing_names:
-                skipped += 1
-                continue
             key = f"{child} {instance.cplx_trans}"
             if instance.is_regular_array():
                 key += f" array {instance.a} {instance.b} {instance.na}x{instance.nb}"
-            instances[key] += 1
-        return instances, skipped
+            if child in bearing_names:
+                instances[key] += 1
+            else:
+                skipped.append(key)
+        skipped.sort()
+        return instances, (len(skipped), hashlib.sha256("\n".join(skipped).encode()).hexdigest())
+
+    def metal_digest(self, name):
+        """Own metal and via shapes of a cell, per layer: (count, digest). Information only."""
+        cell = self.layout.cell(name)
+        digest = {}
+        for key, index in self.metal.items():
+            shapes = cell.shapes(index)
+            if shapes.size():
+                keys = sorted(shape_key(shape) for shape in shapes.each())
+                digest[key] = (len(keys), hashlib.sha256("\n".join(keys).encode()).hexdigest())
+        return digest
 
     def own_shapes(self, name, key):
         index = self.base.get(key)
@@ -231,11 +251,20 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
     cells = sorted(bearing)
     instances_compared = [0, 0]
     instances_skipped = [0, 0]
-    for name in cells:
+    metal_changed = []
+    for name in sorted(set(release.own) | set(eco.own)):
         present = [name in side.own for side in sides]
         if not all(present):
             where = "release" if present[0] else "eco"
-            differ(f"cell {name}: only in {where}, holds base shapes")
+            if name in bearing:
+                differ(f"cell {name}: only in {where}, holds base shapes")
+            else:
+                metal_changed.append(f"{name} (only in {where})")
+            continue
+        if name not in bearing:
+            if release.metal_digest(name) != eco.metal_digest(name) or \
+                    release.base_instances(name, bearing)[1] != eco.base_instances(name, bearing)[1]:
+                metal_changed.append(name)
             continue
         own = [side.own[name] for side in sides]
         for key in sorted(set(own[0]) | set(own[1])):
@@ -250,11 +279,15 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
                 for shape in new[:3]:
                     differ(f"  only in eco: {shape}")
         placed = []
+        others = []
         for number, side in enumerate(sides):
             instances, skipped = side.base_instances(name, bearing)
             instances_compared[number] += sum(instances.values())
-            instances_skipped[number] += skipped
+            instances_skipped[number] += skipped[0]
             placed.append(instances)
+            others.append(skipped)
+        if others[0] != others[1] or release.metal_digest(name) != eco.metal_digest(name):
+            metal_changed.append(name)
         if placed[0] != placed[1]:
             gone = sorted((placed[0] - placed[1]).elements())
             new = sorted((placed[1] - placed[0]).elements())
@@ -282,6 +315,9 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
         counts = [side.flat_count(key) for side in sides]
         say(f"  metal {layer_name(key, names):28s} flat shapes {counts[0]:>9d} release {counts[1]:>9d} eco "
             f"({counts[1] - counts[0]:+d})")
+    say(f"metal/via content changed (information): {len(metal_changed)} cells"
+        + (": " + ", ".join(metal_changed[:20]) if metal_changed else "")
+        + (f", ... {len(metal_changed) - 20} more" if len(metal_changed) > 20 else ""))
     return diffs
 
 
