@@ -1233,15 +1233,29 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        it. The claim "only metal and via layers change" rests on reading
        the scripts.
      - Medium
-     - An own check compares release 1.1's and the ECO's final GDS, chip
-       and core, layer by layer (XOR). Every layer and datatype below
-       Metal1 (Activ, GatPoly, Cont, NWell, pSD, nSD, ThickGateOx, their
-       fill datatypes) must show 0 differences. Metal and via differences
-       are listed by layer and must lie inside the core. The check is seen
-       to fail once on a copy with one cell moved, and is a step of
-       ``make signoff``.
-     - The base-layer comparison at both levels; its fault run
-     - Open
+     - ``make eco-base-layers`` (``eco/base.mk``) runs
+       ``scripts/gds_base_compare.py`` on release 1.1's and the ECO's final
+       GDS, core and chip. Metal and via layers are the 13 layer numbers of
+       Metal1 to TopMetal2 and Via1 to TopVia2 in the kit's layer map, read
+       at run time; every datatype of them is skipped. Every other layer and
+       datatype (Activ, GatPoly and their fill 1/22 and 5/22, Cont, NWell,
+       pSD, ThickGateOx, EdgeSeal, Passiv, TEXT, prBoundary) must be
+       identical: the top cells, each cell's own base shapes (hash of the
+       sorted shapes per layer/datatype) and each cell's instances of cells
+       that hold base shapes (name, transformation, array), by cell name.
+       A base cell added, removed, renamed or moved fails, exit 1, with the
+       first differences listed. Metal and via shape counts per layer and
+       the cells whose metal changed are listed as information; a metal
+       change outside the core does not fail.
+     - ``runs/eco_base_layers.rst``: fault run (one ``sg13g2_sdfrbpq_1``
+       instance moved 0.005 um, one Activ shape of ``sg13g2_inv_1`` moved
+       0.005 um: both FAIL, exit 1; a metal-only move passes); release 1.1
+       against the 17:21 ECO core and 17:26 ECO chip GDS, 2026-12-24 17:29
+       UTC, commit d73e591: core PASS (10 base layers, 133,756 instances,
+       10.4 s), chip PASS (20 base layers, 134,280 instances, 15.7 s), metal
+       changed in ``gunnlod_core`` only
+     - Open: not yet a step of ``make signoff`` (``eco/base.mk`` to be
+       included after ``eco/eco.mk``, the target after ``eco-chip-gds``)
    * - R6-05
      - The stage's record does not time the paths that the plan names.
        ``eco_paths.rpt`` gives one path per endpoint through 6 nets, so it

@@ -23,6 +23,10 @@ Contents
   run must fail on release 1.1's routed core).
 - ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,
   the ECO stage, its views, the chip on the ECO'd core, sign-off).
+- ``base.mk``: ``eco-base-layers``, release 1.1's and the ECO's final GDS
+  (core and chip) compared by ``scripts/gds_base_compare.py``: every layer
+  but Metal1 to TopMetal2 and their vias identical. Record:
+  ``runs/eco_base_layers.rst``.
 - ``designs/gunnlod_core_eco.json`` and ``designs/gunnlod_eco.json`` (in the
   repository's ``designs/``): release 1.1's designs on ``build/eco/src``,
   with ``pileup`` in place of ``scanner`` (the bench holds 12 runs).
