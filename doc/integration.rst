@@ -282,6 +282,103 @@ cells, gives the mix and the reason).
 
 .. include:: integration_spares.rst
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's core with configuration bit 55,
+``pileup_veto``, added by a metal-only change on the core's spare cells
+(Core flow, ECO stage (release 1.2)). What follows is what changes for you;
+everything else in this guide holds for both releases.
+
+Views
+~~~~~
+
+- The core's views are rebuilt from the ECO'd core by release 1.1's
+  scripts: ``make eco-views`` writes ``gunnlod_core.lef``,
+  ``gunnlod_core.gds`` and the slow, typ and fast Liberty views to
+  ``build/eco/core/views``, from ``build/eco/core/final.odb`` and
+  ``final.gds``.
+- ``make handoff`` gathers release 1.1's views into ``build/handoff``.
+  Release 1.2's core views stand in ``build/eco/core/views``.
+- The abstract is unchanged: the ECO'd core's ``gunnlod_core.lef`` is byte
+  for byte release 1.1's (sha256 ``828c83da...``; ``make eco-views`` of
+  2026-12-24, 17:21 UTC, at commit c2c406f, against release 1.1's build).
+  Outline, pins, pin order, supply straps, obstructions and antenna areas
+  are those of the tables under Pins.
+- The Liberty views keep every pin and arc of release 1.1's. Their values
+  differ by 0.0053 ns at most in the slow view, 0.0034 ns in the typical
+  and 0.0022 ns in the fast (the same views compared number by number).
+- The GDS changes only in the metal and via layers inside the outline:
+  the touched nets' wires and vias, and the metal fill stripped and redrawn
+  where they run. Base-layer comparison with release 1.1 (``make
+  eco-base-layers``): (figure from the release 1.2 run)
+- Placement in your chip, halos, blockages, the channel to the pad ring and
+  the core's origin grid are unchanged.
+
+Chip
+~~~~
+
+- The chip on the ECO'd core keeps release 1.1's chip database: pads, bond
+  plan, package, the routes to the core's pins and the supply straps are
+  release 1.1's.
+- Only the core's layout inside it changes. The chip's layout merge, seal
+  ring and fill are redone with the ECO'd core's GDS (``make
+  eco-chip-gds``).
+
+Configuration bit
+~~~~~~~~~~~~~~~~~
+
+- Bit 55 of the ring's configuration word, reserved in release 1.1, is
+  ``pileup_veto``, reset 0 (Interface, Control ring, Configuration word).
+- At 1 a non-guard hit with its pile-up flag set is vetoed and counts once
+  in ``vetoed_cnt``. At 0 the chip behaves as release 1.1.
+- A host that writes 0 to bit 55 sees release 1.1's behaviour. Release
+  1.1 ignored the bit; a host that sets it now turns the veto on.
+
+Timing and supply
+~~~~~~~~~~~~~~~~~
+
+- Port budgets, input drivers, output loads and clock definitions are
+  release 1.1's: the core's constraints are unchanged, and the ECO's
+  additions lie inside the core.
+- The new shadow bit crosses from ``ring_clk`` to ``core_clk`` inside the
+  core under the bound of the other shadow bits (8.51 ns, no hold).
+- Core sign-off of the ECO'd core, setup and hold: (figure from the release
+  1.2 run)
+- Power and static IR drop of the ECO'd core and of the chip on it: (figure
+  from the release 1.2 run)
+- Flat timing of chip and ECO'd core: (figure from the release 1.2 run)
+
+Scan
+~~~~
+
+- Chains 0 and 3 are 882 flip-flops long, one more than in release 1.1:
+  each holds one of the two new flip-flops. The other chains are
+  unchanged, 880 to 881 flip-flops (ECO stage run of 2026-12-24, 17:21 UTC,
+  at commit c2c406f).
+- Shift 882 cycles to load every chain.
+- No lockup latch is added: each new flip-flop stands between two
+  registers of its own clock.
+- The configuration bit follows ``u_coinc/window_hit[4][42]`` on chain 0;
+  the shadow bit follows ``u_ring/shift_register[31]`` on chain 3.
+- Scan flush and capture of the ECO'd core and of the chip on it: (figure
+  from the release 1.2 run)
+
+Spare cells
+~~~~~~~~~~~
+
+- The change uses 9 of the 546 spares: 2 flip-flops, 2 muxes, an AND2, an
+  OR2, a NOR2 and 2 buffers, in ``spare_ring_0``, ``spare_coinc_1`` and
+  ``spare_coinc_3`` (Core flow, ECO stage (release 1.2), Results of the
+  run). 537 stay free: 76 flip-flops and 461 gates.
+- The two used flip-flops stand on chains 0 and 3; the other spare
+  flip-flops stand on no chain.
+- ``make eco-spare-table`` writes the spare table of the ECO'd core, with
+  the used spares marked, to ``integration_spares_eco.rst`` from
+  ``build/eco/core/final.odb``. ``make signoff`` runs it in its step
+  ``eco-docs``. The table is not yet written: (figure from the release 1.2
+  run)
+
 Package and board
 -----------------
 
