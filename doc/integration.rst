@@ -312,8 +312,8 @@ Views
   the touched nets' wires and vias, and the metal fill stripped and redrawn
   where they run. Base-layer comparison with release 1.1 (``make
   eco-base-layers``): (figure from the release 1.2 run)
-- Placement in your chip, halos, blockages, the channel to the pad ring and
-  the core's origin grid are unchanged.
+- The rules for placing the core in your chip are unchanged: orientation,
+  origin grid, halos, blockages and the channel to the pad ring.
 
 Chip
 ~~~~
@@ -376,8 +376,8 @@ Spare cells
 - ``make eco-spare-table`` writes the spare table of the ECO'd core, with
   the used spares marked, to ``integration_spares_eco.rst`` from
   ``build/eco/core/final.odb``. ``make signoff`` runs it in its step
-  ``eco-docs``. The table is not yet written: (figure from the release 1.2
-  run)
+  ``eco-docs``. Table of the ECO'd core's spares: (figure from the release
+  1.2 run)
 
 Package and board
 -----------------
