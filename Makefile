@@ -121,6 +121,7 @@ include flow/handoff.mk
 include flow/bench.mk
 include eco/src.mk
 include eco/eco.mk
+include eco/base.mk
 
 # Integration tables from the core's hand-off views as they stand
 .PHONY: core-integration-tables

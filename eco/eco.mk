@@ -275,7 +275,7 @@ eco-stage-trial: $(CORE)/final.odb
 # Release 1.2 steps of make signoff, after release 1.1's
 # The equivalence runs and the bench on the ECO's netlists check its function
 # before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
-ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-bench-netlists eco-bench-fault \
+ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
                      signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density
@@ -336,3 +336,20 @@ flat-wait:
 	    [ "$$rc" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Nets that the ECO reroutes, and those that the router reroutes on its own
+# eco-net-changes compares release 1.1's routed core with the ECO's, net by
+# net, against the stage's list of touched nets; eco-reroute-noedit routes
+# release 1.1's database again with no edit and compares it the same way.
+.PHONY: eco-net-changes eco-reroute-noedit
+eco-net-changes: $(ECO_CORE)/final.def
+	$(PYTHON_EXE) eco/net_changes.py $(CORE)/final.def $(ECO_CORE)/final.def \
+	    --touched $(ECO_CORE)/reports/eco_changes.txt | tee $(ECO_CORE)/reports/net_changes.txt
+
+eco-reroute-noedit: private THREADS := $(BACKEND_THREADS)
+eco-reroute-noedit: $(CORE)/final.odb
+	rm -rf $(ECO)/reroute
+	mkdir -p $(ECO)/reroute
+	ECO_DIR=$(ECO)/reroute $(layout) flow/eco/reroute.tcl > $(ECO)/reroute/reroute.log 2>&1 \
+	    || { tail -n 20 $(ECO)/reroute/reroute.log; exit 1; }
+	$(PYTHON_EXE) eco/net_changes.py $(CORE)/final.def $(ECO)/reroute/reroute.def | tee $(ECO)/reroute/net_changes.txt
