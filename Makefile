@@ -27,11 +27,12 @@ core-timing: runs/core_place_timing.txt
 
 # Stamp a stage's inputs by content
 # A stamp is rewritten only when an input file or a setting differs, so a
-# stage reruns on content, never on dates.
+# stage reruns on content, never on dates. Each call writes its own scratch
+# file, so that two make runs that check one stamp at once do not collide.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(2)'; } > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@F) changed"; fi
+@{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(2)'; } > $@.next.$$$$; \
+if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; echo "stamp: $(@F) changed"; fi
 endef
 
 # Settings that a stage's stamp holds: all of flow/common.mk and the inputs

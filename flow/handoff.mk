@@ -11,6 +11,12 @@ HANDOFF_CORNERS := slow typ fast
 # Sources of each level
 # The core's GDS, abstract and Liberty come from its own back end; the chip's
 # GDS is the sealed and filled one.
+# HANDOFF_CORE_DIR, HANDOFF_CHIP_DIR and HANDOFF_VIEW_DIR name the build
+# folders that the views come from: release 1.1's by default, the ECO's for
+# make handoff-eco (eco/eco.mk).
+HANDOFF_CORE_DIR ?= $(CORE)
+HANDOFF_CHIP_DIR ?= $(CHIP)
+HANDOFF_VIEW_DIR ?= $(VIEW_DIR)
 HANDOFF_DB_gunnlod_core  := $(CORE)/final.odb
 HANDOFF_DB_gunnlod       := $(CHIP)/final.odb
 HANDOFF_GDS_gunnlod_core := $(CORE)/final.gds
@@ -73,8 +79,8 @@ $(1): $(HANDOFF_WORK)/stamp/copy_$(notdir $(1))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).gds,$(HANDOFF_GDS_$(level)))))
-$(eval $(call handoff_copy,$(HANDOFF_CORE_LEF),$(VIEW_DIR)/$(DESIGN).lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/gunnlod_core/gunnlod_core_$(corner).lib,$(VIEW_DIR)/$(DESIGN)_$(corner).lib)))
+$(eval $(call handoff_copy,$(HANDOFF_CORE_LEF),$(HANDOFF_VIEW_DIR)/$(DESIGN).lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/gunnlod_core/gunnlod_core_$(corner).lib,$(HANDOFF_VIEW_DIR)/$(DESIGN)_$(corner).lib)))
 
 # Chip abstract with its bond pads
 $(HANDOFF_WORK)/stamp/abstract_gunnlod: $(HANDOFF_DB_gunnlod) flow/handoff/abstract.tcl $(HANDOFF_COMMON) FORCE
@@ -124,9 +130,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # any view changing.
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.json
 handoff_source = $(strip \
-    $(if $(filter %.gds,$(1)),$(HANDOFF_GDS_$(2)) $(if $(filter gunnlod,$(2)),$(CHIP)/stamp/gds $(CHIP)/logs/fill.log,$(CORE)/stamp/gds $(CORE)/logs/gds.log), \
-    $(if $(filter $(HANDOFF_CORE_LEF),$(1)),$(VIEW_DIR)/$(DESIGN).lef $(CORE)/stamp/views $(CORE)/logs/views_abstract.log, \
-    $(if $(filter %.lib,$(1)),$(VIEW_DIR)/$(notdir $(1)) $(CORE)/stamp/views $(CORE)/logs/views_$(lastword $(subst _, ,$(basename $(notdir $(1))))).log, \
+    $(if $(filter %.gds,$(1)),$(HANDOFF_GDS_$(2)) $(if $(filter gunnlod,$(2)),$(HANDOFF_CHIP_DIR)/stamp/gds $(HANDOFF_CHIP_DIR)/logs/fill.log,$(HANDOFF_CORE_DIR)/stamp/gds $(HANDOFF_CORE_DIR)/logs/gds.log), \
+    $(if $(filter $(HANDOFF_CORE_LEF),$(1)),$(HANDOFF_VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CORE_DIR)/stamp/views $(HANDOFF_CORE_DIR)/logs/views_abstract.log, \
+    $(if $(filter %.lib,$(1)),$(HANDOFF_VIEW_DIR)/$(notdir $(1)) $(HANDOFF_CORE_DIR)/stamp/views $(HANDOFF_CORE_DIR)/logs/views_$(lastword $(subst _, ,$(basename $(notdir $(1))))).log, \
     $(HANDOFF_DB_$(2))$(if $(filter %.sdc,$(1)),$(comma)$(HANDOFF_SDC_$(2)))$(if $(filter %.spef,$(1)),$(comma)$(HANDOFF_RCX_$(lastword $(subst _, ,$(basename $(notdir $(1))))))) \
     $(HANDOFF_WORK)/stamp/$(call handoff_step,$(1),$(2)) $(HANDOFF_WORK)/logs/$(call handoff_step,$(1),$(2)).log))))
 comma := ,
@@ -140,7 +146,7 @@ handoff-manifest:
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)), \
 	    printf '%s\t%s\t%s\t%s\t%s\n' $(level) $(view) $(call handoff_source,$(view),$(level)) >> $(HANDOFF_WORK)/sources.tsv;))
 	$(PYTHON_EXE) flow/handoff/manifest.py --sources $(HANDOFF_WORK)/sources.tsv \
-	    --built-on gunnlod $(CHIP)/stamp/gds $(HANDOFF_CORE_LEF) $(call handoff_lib_views,gunnlod_core) \
+	    --built-on gunnlod $(HANDOFF_CHIP_DIR)/stamp/gds $(HANDOFF_CORE_LEF) $(call handoff_lib_views,gunnlod_core) \
 	    $(HANDOFF)/gunnlod_core/gunnlod_core.gds --out $(HANDOFF_MANIFEST)
 
 # Hand-off and its check
