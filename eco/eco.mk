@@ -117,7 +117,9 @@ $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private exp
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_GDS = $(ECO_CORE)/final.gds
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_LEF = $(ECO_VIEW_DIR)/gunnlod_core.lef
 
-$(ECO_CHIP)/stamp/gds: $(ECO_CHIP)/final.def $(ECO_CORE)/final.gds $(ECO_VIEW_DIR)/gunnlod_core.lef flow/chip/gds.py $(CHIP_COMMON) FORCE
+# The stamp holds the ECO'd core's views too: the chip on the ECO'd core is
+# judged with them, as release 1.1's chip with its own.
+$(ECO_CHIP)/stamp/gds: $(ECO_CHIP)/final.def $(ECO_CORE)/final.gds $(ECO_VIEWS) flow/chip/gds.py $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_CELL_GDS),$(chip_settings))
 
 $(ECO_CHIP)/merged.gds: $(ECO_CHIP)/stamp/gds
