@@ -118,6 +118,7 @@ include tools/eqcheck.mk
 include tools/mutant_proofs.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/flat.mk
 include flow/bench.mk
 
 # Integration tables from the core's hand-off views as they stand
