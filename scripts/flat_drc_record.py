@@ -13,7 +13,7 @@ line and the run's decks/*.lef or the views given by -D.
 markers: every marker of RUN/drc/*.lyrdb by deck file and rule, counted
 outside and inside the core's outline (by the centre of the marker's box),
 and those inside split by the kit SRAM instance that holds them (instances of
-RM_IHPSG13_* found in CHIP.gds); three examples of each class. Exits 1 if a
+RM_IHPSG13_1P_*_bm_bist found in CHIP.gds, named by their lower left corner); three examples of each class. Exits 1 if a
 report can't be read or RUN/drc holds no report.
 
 areas: for each layer and datatype, the merged area inside the core's
@@ -125,7 +125,7 @@ def markers(run, def_path, gds_path, instance):
                 place = "inside the core, outside the SRAMs"
                 for name, sbox in sram_boxes:
                     if sbox.contains(c):
-                        place = "inside the core, in " + name
+                        place = f"inside the core, in {name} at ({sbox.left:.3f}, {sbox.bottom:.3f})"
                         break
             else:
                 place = "outside the core"
