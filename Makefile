@@ -119,6 +119,7 @@ include tools/eqcheck.mk
 include tools/mutant_proofs.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/flat.mk
 include flow/bench.mk
 include eco/src.mk
 include eco/eco.mk
