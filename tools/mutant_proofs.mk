@@ -2,11 +2,12 @@
 
 MUTANT_PROOF_DIR := build/mutant_proofs
 
-# Proofs: the patch and job fragment of each lie in tools/eqcheck/mutants
+# Proofs: the RTL patch of each, and the proof tops, lie in tests/mutants; its
+# eqcheck job fragment in tools/eqcheck/mutants
 # A unit's name proves the mutated unit alone with every input free; _func
 # holds scan_en at 0, as the whole core's claim does. A name ending in _chain
 # proves the mutated unit joined to the units that its differing outputs reach
-# (tools/eqcheck/mutants/gl_proof_chain.v), every other input free. A name
+# (tests/mutants/gl_proof_chain.v), every other input free. A name
 # ending in _core proves it in the whole core, with the test inputs held at
 # their functional values.
 MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
@@ -15,6 +16,7 @@ MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
 # undecided within its budget
 MUTANT_PROOFS_CORE := chip90_core core26_core core30_core
 
+# MUTANT_BUDGET_S in the environment replaces each fragment's budget_wall_s.
 # Only exit 0 is a proof. Exit 1 is a difference, 2 no answer within the
 # budget (undecided), any other the proof could not run; each is a miss.
 .PHONY: mutant-proofs mutant-proofs-core

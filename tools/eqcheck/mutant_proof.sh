@@ -4,15 +4,23 @@ set -u
 
 # Read the arguments
 # A proof is a patch of one RTL file that writes the mutant as the mutant
-# check draws it, and a job fragment that names the top, its clocks, its
-# reset and the claim.
+# check draws it (tests/mutants, with the proof tops), and an eqcheck job
+# fragment that names the top, its clocks, its reset and the claim
+# (tools/eqcheck/mutants). MUTANT_BUDGET_S, where set, replaces the
+# fragment's budget_wall_s.
 name=$1
 out=$2
 threads=${3:-4}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-patch_file=$here/mutants/$name.patch
+tests=$root/tests/mutants
+patch_file=$tests/$name.patch
 fragment=$here/mutants/$name.yaml
+budget=${MUTANT_BUDGET_S:-}
+if [ -n "$budget" ] && ! [[ $budget =~ ^[1-9][0-9]*$ ]]; then
+    echo "mutant-proof: $name: MUTANT_BUDGET_S '$budget' is not a number of seconds"
+    exit 4
+fi
 for file in "$patch_file" "$fragment"; do
     if [ ! -f "$file" ]; then
         echo "mutant-proof: $name: no $file"
@@ -21,11 +29,11 @@ for file in "$patch_file" "$fragment"; do
 done
 top=$(sed -n "s/^verilog_design1_top: '\(.*\)'$/\1/p" "$fragment")
 bins=$(sed -n 's/^# NBINS \([0-9][0-9]*\)$/\1/p' "$fragment")
-# A proof top that joins units lies beside the fragments and is named on a
-# line '# SOURCE FILE'; both designs read it unchanged.
+# A proof top that joins units lies beside the patches and is named on a
+# line '# SOURCE FILE' of the fragment; both designs read it unchanged.
 extra=$(sed -n 's/^# SOURCE \(.*\)$/\1/p' "$fragment")
-if [ -n "$extra" ] && [ ! -f "$here/mutants/$extra" ]; then
-    echo "mutant-proof: $name: no $here/mutants/$extra"
+if [ -n "$extra" ] && [ ! -f "$tests/$extra" ]; then
+    echo "mutant-proof: $name: no $tests/$extra"
     exit 4
 fi
 if [ -z "$top" ]; then
@@ -48,8 +56,8 @@ if ! patch -s -d "$job/mutant" -p1 < "$patch_file"; then
 fi
 if [ -n "$extra" ]; then
     mkdir -p "$job/original/top" "$job/mutant/top"
-    cp "$here/mutants/$extra" "$job/original/top/"
-    cp "$here/mutants/$extra" "$job/mutant/top/"
+    cp "$tests/$extra" "$job/original/top/"
+    cp "$tests/$extra" "$job/mutant/top/"
 fi
 if diff -rq "$job/original/rtl" "$job/mutant/rtl" > /dev/null; then
     echo "mutant-proof: $name: the patch changes nothing"
@@ -101,7 +109,12 @@ fi
     printf "'%s', " "${libraries[@]:0:${#libraries[@]}-1}"
     printf "'%s']\n" "${libraries[-1]}"
     echo "hints: ['in/stages']"
-    grep -v '^#' "$fragment"
+    if [ -n "$budget" ]; then
+        grep -v -e '^#' -e '^budget_wall_s:' "$fragment"
+        echo "budget_wall_s: $budget"
+    else
+        grep -v '^#' "$fragment"
+    fi
     echo "threads: $threads"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
