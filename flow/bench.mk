@@ -74,3 +74,31 @@ bench-rate-fault:
 	if grep '^FIGURE sustained_mhits' build/bench_rate/overrun/rate.log; then \
 	    echo "bench-rate-fault: a run with lost hits printed a figure"; exit 1; \
 	fi
+
+# Rate at the envelope: slices of 3 hits at 25.0 Mhits/s on 10.0 ns link clocks,
+# where the output link runs at exactly its capacity (4 records in 120 ns)
+# The run prints FIGURE envelope_mhits, the events seen at the output pins
+# between the steady window's first and last headers over the time between them,
+# and FIGURE envelope_lost; it fails on any hit lost or below 99.8% of the
+# offered rate. Not one of sign-off's twelve runs.
+.PHONY: bench-rate-envelope
+bench-rate-envelope:
+	status=0; \
+	for level in $(RATE_LEVELS); do \
+	    scripts/bench_runs.sh --level $$level --runs rate_envelope --out build/bench_rate/envelope_$$level || status=1; \
+	    grep -m 1 '^envelope:' build/bench_rate/envelope_$$level/rate_envelope.log || status=1; \
+	    grep -m 2 '^FIGURE envelope_' build/bench_rate/envelope_$$level/rate_envelope.log || status=1; \
+	done; \
+	exit $$status
+
+# The same stream on link clocks 3% fast (9.709 ns, 25.749 Mhits/s offered), past
+# the output link's capacity for slices of 3 hits
+# The run must fail on its loss check.
+.PHONY: bench-rate-envelope-fault
+bench-rate-envelope-fault:
+	if scripts/bench_runs.sh --level rtl --runs rate_envelope --plusargs +link_period_ns=9.709 \
+	    --out build/bench_rate/envelope_fast; then \
+	    echo "bench-rate-envelope-fault: 25.749 Mhits/s offered in slices of 3 hits passed"; exit 1; \
+	fi
+	grep -m 1 '^ERROR.*loss: [1-9][0-9]* of' build/bench_rate/envelope_fast/rate_envelope.log
+	grep -m 2 '^FIGURE envelope_' build/bench_rate/envelope_fast/rate_envelope.log

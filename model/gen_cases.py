@@ -44,6 +44,7 @@ SEEDS = {
     "close_phase": 2613,
     "lag_hold": 2614,
     "close_hold": 2615,
+    "rate_envelope": 2616,
 }
 
 HIT_NS = 80
@@ -273,6 +274,22 @@ def case_rate(nbins):
     case.stream(1000, 73000, 3900, 400, neighbour_rate=0.15)
     case.notes.append("played with +link_period_ns=%.3f: link items at %.4f of their times"
                       % (RATE_LINK_PERIOD_NS, RATE_LINK_PERIOD_NS / 10.0))
+    return case
+
+
+def case_rate_envelope(nbins):
+    """The output link at exactly its capacity: slices of 3 hits at 25.0 Mhits/s.
+
+    Both links send back to back on their own 10.0 ns clocks, link 1 40 ns behind
+    link 0, one hit every 40 ns, in slices of 120 ns: 4 records in 120 ns, the output
+    link's whole rate.  No guard hits, so every hit offered must leave as an event.
+    Not one of sign-off's twelve runs; make bench-rate-envelope runs it.
+    """
+    case = Case("rate_envelope", nbins, "both links back to back at 25.0 Mhits/s on 10.0 ns link "
+                "clocks, slices of 3 hits (120 ns, output link at its capacity) through the "
+                "coarse-time wrap, neighbours, no guard hits")
+    case.configure(400, **RUN_CONFIG)
+    case.stream(1000, 73000, 3700, 120, neighbour_rate=0.15)
     return case
 
 
@@ -1226,7 +1243,7 @@ def case_close_hold(nbins):
 
 CASES = (case_workload, case_short_slices, case_drops, case_links, case_jumps, case_idle,
          case_reset, case_domain_resets, case_ring, case_backpressure, case_scanner, case_capacity,
-         case_rate, case_close_phase, case_lag_hold, case_close_hold)
+         case_rate, case_close_phase, case_lag_hold, case_close_hold, case_rate_envelope)
 
 
 def simulate(case, lines):
