@@ -633,6 +633,13 @@ Throughput
   at 33.3 Mrecords/s is 30.3 Mhits/s. With link clocks at 8.0 ns
   (31.25 Mhits/s offered) the ``rate`` run loses 20 of 1,800 hits busy and
   fails.
+- The ``rate_envelope`` run holds the output link at its capacity: slices
+  of 3 hits at 25.0 Mhits/s on 10.0 ns link clocks, 1,800 hits, no guard
+  hits. Its figure (``envelope_mhits``) counts the events seen at the
+  output pins between the steady window's first and last headers, over the
+  time between them. The RTL delivers 25.000 Mhits/s with none of its
+  1,800 hits lost. At 3-hit slices no margin stands: on link clocks of
+  9.709 ns the same run loses 52 hits busy and delivers 24.809 Mhits/s.
 
 Link clocks of the rate run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1156,6 +1163,10 @@ run                what it covers
 ``rate``           link clocks at 9.709 ns (``+link_period_ns=9.709``), 1,800 hits back to back
                    at 25.749 Mhits/s in slices of 10, neighbours, no guard hits; prints the
                    throughput figure, and fails on any hit lost
+``rate_envelope``  1,800 hits in slices of 3 at 25.0 Mhits/s, output link at its capacity,
+                   no guard hits; prints the rate from the events seen at the output pins and
+                   fails on any hit lost; run by ``make bench-rate-envelope``, and not one of
+                   sign-off's twelve runs
 ``short_slices``   900 hits in slices of 3 at 25 Mhits/s, output link at its full rate; run by
                    the NBINS sweep, and not one of sign-off's twelve runs, since ``drops``
                    plays the same stream three times with link 1 delayed

@@ -65,7 +65,7 @@ Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/relea
 | hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns worst (fast); chip +0.325 ns | core and chip sign-off |
 | link, host and ring clocks | 100, 100 and 10 MHz | met in every mode and corner | core sign-off |
 | timing across both levels | setup and hold met in every mode and corner | flat: setup +1.572 ns (func, slow), hold +0.063 ns (fast); every mode passes | `make checks-flat-timing` |
-| throughput, both links back to back | 25 Mhits/s sustained, measured at the output pins | 25.746 Mhits/s delivered at an offered 25.749 Mhits/s (link clocks 3% fast), 0 hits lost | bench `rate`, RTL and four netlists, and both sign-off runs |
+| throughput, both links back to back | 25 Mhits/s sustained, measured at the output pins | 25.746 Mhits/s delivered at an offered 25.749 Mhits/s (link clocks 3% fast, 9.709 ns; slices of 10 hits), 0 hits lost. At the envelope, slices of 3 hits with the output link at its capacity (4 records in 120 ns) and link clocks at 10.0 ns: 25.000 Mhits/s at an offered 25.000, events counted at the output pins, 0 of 1,800 lost; no margin there (3% fast: 24.809 Mhits/s, 52 lost busy) | bench `rate`, RTL and four netlists, and both sign-off runs; `make bench-rate-envelope` at 4f1be98, RTL (`runs/rate_envelope.rst`) |
 | throughput against NBINS | independent of NBINS 16 to 48 within the specification's envelope | 650 of 650 skew and short-slice runs equal to the model | `make bench-sweeps` at dd0a7e6 (`runs/nbins_sweep.rst`) |
 | scatter latency, merge register to bank write | 4 cycles at most, as a testbench assertion | every write at 3 cycles, at the bank SRAM pins, in all runs on the RTL and four netlists | `make bench-scatter` |
 | cells | about 30,000 (ceiling 60,000) | 30,052 logic cells at NBINS 36 (32,159 with the mapper's buffers) | core sign-off `size` |
@@ -94,7 +94,7 @@ Closed:
 - SRAM clock branch per channel; the route stage stops when a routed advance leaves 0.6 +/- 0.1 ns, seen failing on the 65f715f placement (`runs/core_sram_clocks.rst`).
 - Spare cells: 546 in 39 clusters, their types and places in `doc/integration_spares.rst`.
 - IR-drop feed points held to the pad ring by `make checks-feed-points`.
-- Throughput shown with margin: 25.746 Mhits/s delivered at an offered 25.749 Mhits/s.
+- Throughput: 25.746 Mhits/s delivered at an offered 25.749 Mhits/s on link clocks 3% fast in slices of 10 hits; 25.000 Mhits/s at an offered 25.000 in slices of 3 hits, where the output link is full and no margin stands (`runs/rate_envelope.rst`).
 - Chip 107 killed (`close_phase`); `gl_merge.v:495` and `gl_merge.v:536` reached (`lag_hold`, `close_hold`) against the reference model with the close queue's bound.
 - Review findings and their rows in `doc/design_review.rst`, with the runs that show them.
 - Hand-off views of both levels: `make handoff` (manifest in `runs/release_1.1.rst`).
