@@ -136,9 +136,14 @@ spare cells and ties                   none                    741, 0.3701 mW
 core power                             26.938 mW               27.922 mW
 =====================================  ======================  ======================
 
-- The core draws 0.984 mW more: spare cells and ties 0.370 mW (76 spare
+- The core draws 0.984 mW more: spare cells and ties 0.370 mW (78 spare
   flip-flops on the clock trees), SRAM clock cells 0.221 mW, delay cells
   0.019 mW less; the rest follows the new placement's trees and repair.
+- Spare flip-flops: 78 ``sg13g2_sdfrbpq_1`` (2 in each of the 39 clusters),
+  each with its CLK on a clock net, counted in the release build's
+  ``build/core/final.def`` by ``awk '$1=="-" && $2 ~ /^spare_/ {print $3}'
+  build/core/final.def | sort | uniq -c`` and in ``final.odb`` by a laypnr
+  query of the instances named ``spare_*`` (2026-12-24).
 
 Hand-off
 --------

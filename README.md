@@ -30,7 +30,7 @@ Changes since release 1.0, release run against release run:
 | figure | release 1.0 (54f5264) | release 1.1 (00bb808) |
 |---|---|---|
 | chip DRC markers inside the core's outline (marker files, not counted by sign-off) | 845 (M2.a 4, M2.b 11, M2.d 638, M3.d 139, M4.d 16, M5.d 37) | 0 |
-| metal fill over the core | the chip's, unchecked at either level | the core's own, Metal1 to Metal5, checked by the core's DRC |
+| metal fill over the core | the chip's, unchecked at either level | the core's own, Metal1 to Metal5: shapes and spacing (M1Fil to M5Fil .a1, .b, .d) in the core's sign-off DRC, which checks no density; density rules in `make signoff-core-density` and in the chip's DRC over the die |
 | SRAM clock advance, routed, slow | 0.513 to 1.038 ns, 9 of 10 outside 0.6 +/- 0.1 ns | 0.552 to 0.667 ns, all inside |
 | delay cells | 801, 12,445 um2, 0.093 mW (0.34%) | 738, 11,716 um2, 0.074 mW (0.26%) |
 | core clock skew, port skew (core sign-off) | 0.411 ns, 0.222 ns | 0.216 ns, 0.132 ns |
@@ -89,7 +89,7 @@ Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/relea
 Closed:
 - RTL complete at full size, one module per file, frozen at commit 9e67a8e; NBINS 36.
 - Both levels sign off in one `make signoff` from a clean checkout (Release 1.1), and their flat timing passes in every mode and corner.
-- The core carries its own Metal1 to Metal5 fill, checked by its DRC; the chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input (`runs/chip_core_markers.rst`).
+- The core carries its own Metal1 to Metal5 fill. The core's sign-off DRC (`make signoff-core`: main and extra rules) checks the fill's sizes and spacing (the extra deck's AFil, GFil, M1Fil to M5Fil, TM1Fil and TM2Fil rules but their density ones) and notes "density was not checked"; `make signoff-core-density` runs the kit's density rules on the block (AFil.g to TM2.d, three open); the chip's sign-off DRC runs main, extra and density rules over the die. The chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input in the runs that review rows R5-01 and R5-02 give (`doc/design_review.rst`: 3,156 Metal1 squares within 0.6 um; a `VIA_Via2_YX` 0.1 um longer), whose logs are not kept; no file under `runs/` records them.
 - Output group at the east pins, unit guides along the plan's data flow, `rst_n` split at its pin (`runs/core_place_guides.rst`).
 - SRAM clock branch per channel; the route stage stops when a routed advance leaves 0.6 +/- 0.1 ns, seen failing on the 65f715f placement (`runs/core_sram_clocks.rst`).
 - Spare cells: 546 in 39 clusters, their types and places in `doc/integration_spares.rst`.
