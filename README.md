@@ -110,7 +110,7 @@ Open:
 - Spare reach over 400 um for 3 of 39 clusters (`u_banks` 508, `u_clkrst` 1,633, `u_ring` 432 um).
 - The SPEF of each level is extracted at one nominal corner; sign-off scales its own corners.
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
-- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench).
+- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench; tried again on 2026-12-24: 36 places refused, and an `[[extra_bench]]` runs in coverage and mutants only, not at a release; pending row `bench_scatter:assertion`, `runs/verification.rst`).
 - Placed timing at release 1.1's placement is not recorded in `runs/core_place_timing.txt`, which holds release 1.0's.
 
 RTL freeze:
