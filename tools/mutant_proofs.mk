@@ -42,3 +42,23 @@ echo "mutant-proofs: proved:$${proved:- none}"; \
 if [ -n "$$missed" ]; then echo "mutant-proofs: miss:$$missed"; exit 1; fi; \
 echo "mutant-proofs: all proved"
 endef
+
+# A second engine: property-directed reachability (SymbiYosys, abc pdr) on a
+# mutant of gl_merge against the RTL's unit (tools/sby/mutant_sby.sh, the
+# miter tests/mutants/miter_merge.sv). core26_func holds scan_en at 0, as
+# eqcheck's job of that name does. MUTANT_SBY_TIMEOUT (s, 5400 by default)
+# bounds each run; exit as above.
+MUTANT_SBY ?= core26_func
+MUTANT_SBY_DIR := build/mutant_sby
+
+.PHONY: mutant-proofs-sby mutant-proofs-sby-fault
+mutant-proofs-sby:
+	tools/sby/mutant_sby.sh $(MUTANT_SBY) $(MUTANT_SBY_DIR)
+
+# The same claim on a lost reset that shows at the unit's outputs: late_cnt
+# without reset (tests/mutants/merge_late_noreset_func.patch) must be reported
+# as a difference, with its trace.
+mutant-proofs-sby-fault:
+	status=0; MUTANT_SBY_TIMEOUT=1800 tools/sby/mutant_sby.sh merge_late_noreset_func $(MUTANT_SBY_DIR) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-proofs-sby-fault: merge_late_noreset_func ended with exit $$status, not as a difference"; exit 1; fi; \
+	ls $(MUTANT_SBY_DIR)/merge_late_noreset_func/merge_late_noreset_func/engine_0/trace*
