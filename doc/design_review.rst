@@ -1128,3 +1128,44 @@ test or run passes. The states are those of the runs named in the README.
        ``make checks-clock-tree``
      - Closed: release 1.1 run, route stage 0.537 to 0.650 ns, sign-off
        extraction 0.552 to 0.667 ns, every SRAM inside
+   * - BL-01
+     - The core's fill stage places plain fill cells only, on the statement
+       that the kit's decap cells break rule M1.b. No run behind it is
+       recorded: it comes from sign-off's documentation (``signoff help
+       decks``). The core carries no decap cells.
+     - Low
+     - Next base-layer release: decap cells in the core's fill stage, judged
+       by the core's sign-off DRC. The kit's deck (main and extra rules) on
+       two small blocks of decap cells beside 17 cell types in every
+       orientation finds 0 markers, M1.b included; with 0.05 um between
+       cells it finds 25 M1.b markers (``runs/base_layer_items.rst``).
+     - ``scripts/decap_rows.py`` and the kit's ``run_drc.py``, 2026-12-24
+     - Open: for the next base-layer release
+   * - BL-02
+     - The ring and station guides are released after global placement, and
+       the incremental pass moves their cells out of their boxes: ring
+       median (519, 663) um against (372, 490) to (529, 620), 580 of 589
+       cells outside; station median (808, 1183) um against (798, 1001) to
+       (878, 1163), 44 of 49 registers outside (release 1.1's placement).
+     - Low
+     - Next base-layer release: keep the two groups bounded through the
+       incremental pass, and check each guide's median against its box in
+       the placement stage. Timing holds with the cells where they stand
+       (core setup +1.572 ns).
+     - ``python3 scripts/guide_drift.py build/core/final.def`` on release
+       1.1's build, 2026-12-24 (``runs/base_layer_items.rst``)
+     - Open: for the next base-layer release
+   * - BL-03
+     - Activ density of the core alone is 32.69% against at least 35%
+       (AFil.g): the rows hold cells and fill cells, and no Activ fill is
+       drawn in the SRAM halos or the block margin.
+     - Low
+     - Next base-layer release: Activ fill in the SRAM halos (117,619 um2)
+       and the block margin (50,883 um2) at the core's fill step. AFil.g
+       needs 64,965 um2 more Activ, 159,158 um2 of fill area at the chip's
+       pattern (40.8%). The chip's density run passes Activ over the die.
+     - ``make signoff-core-density`` (release 1.1 run, pending row);
+       ``scripts/activ_room.py build/core/final.def 10 32.69``, 2026-12-24
+       (``runs/base_layer_items.rst``)
+     - Open: for the next base-layer release; pending row of the density
+       variant

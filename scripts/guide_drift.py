@@ -1,0 +1,55 @@
+"""Where the guided units stand after placement, against their guide boxes
+
+Usage: python3 scripts/guide_drift.py PLACED.def
+
+The placement stage releases its guides after global placement, and an
+incremental global placement follows. This reads a placed or final DEF and
+prints, for the ring and station guides, each group's cell count, the median
+of its cells' lower-left corners, and how many cells lie outside the guide's
+box. The boxes are the release 1.1 placement's, as the specification's
+physical plan gives them (um).
+"""
+
+import re
+import statistics
+import sys
+
+GUIDES = (
+    ("ring, shift register", (372, 490, 529, 620), (r"u_ring/shift_register",)),
+    ("ring, unit and reset", (372, 490, 529, 620), (r"u_ring/", r"u_clkrst/u_rst_ring/")),
+    ("station registers", (798, 1001, 878, 1163), (r"u_banks/rd_data",)),
+)
+
+def_file = sys.argv[1]
+dbu = None
+places = []
+in_components = False
+for line in open(def_file):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        dbu = int(line.split()[3])
+    elif line.startswith("COMPONENTS"):
+        in_components = True
+    elif line.startswith("END COMPONENTS"):
+        break
+    elif in_components:
+        match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            places.append((match.group(1).replace("\\", ""), int(match.group(3)), int(match.group(4))))
+if dbu is None or not places:
+    sys.exit("guide_drift: no units or placed components in %s" % def_file)
+failed = False
+for name, box, prefixes in GUIDES:
+    cells = [(x / dbu, y / dbu) for inst, x, y in places if inst.startswith(prefixes)]
+    if not cells:
+        print("guide_drift: %s: no cell found" % name)
+        failed = True
+        continue
+    x0, y0, x1, y1 = box
+    outside = sum(1 for x, y in cells if not (x0 <= x <= x1 and y0 <= y <= y1))
+    mx = statistics.median(x for x, _ in cells)
+    my = statistics.median(y for _, y in cells)
+    inside = x0 <= mx <= x1 and y0 <= my <= y1
+    print("guide_drift: %-22s %4d cells, median (%.0f, %.0f) um, box (%d, %d) to (%d, %d) um: median %s, %d cells (%.0f%%) outside"
+          % (name, len(cells), mx, my, x0, y0, x1, y1, "inside" if inside else "outside", outside,
+             100.0 * outside / len(cells)))
+sys.exit(1 if failed else 0)
