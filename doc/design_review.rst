@@ -1144,7 +1144,7 @@ test or run passes. The states are those of the runs named in the README.
    * - BL-02
      - The ring and station guides are released after global placement, and
        the incremental pass moves their cells out of their boxes: ring
-       median (519, 663) um against (372, 490) to (529, 620), 580 of 589
+       median (519, 663) um against (372, 490) to (529, 620), 577 of 586
        cells outside; station median (808, 1183) um against (798, 1001) to
        (878, 1163), 44 of 49 registers outside (release 1.1's placement).
      - Low
@@ -1152,7 +1152,7 @@ test or run passes. The states are those of the runs named in the README.
        incremental pass, and check each guide's median against its box in
        the placement stage. Timing holds with the cells where they stand
        (core setup +1.572 ns).
-     - ``python3 scripts/guide_drift.py build/core/final.def`` on release
+     - ``python3 scripts/guide_drift.py build/core/place.def`` on release
        1.1's build, 2026-12-24 (``runs/base_layer_items.rst``)
      - Open: for the next base-layer release
    * - BL-03

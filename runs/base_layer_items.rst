@@ -53,8 +53,9 @@ Guides after incremental placement
 - The placement stage releases its guides after global placement, and an
   incremental global placement spreads the cells from there. The ring and
   station groups leave their boxes.
-- ``python3 scripts/guide_drift.py build/core/final.def`` (and
-  ``place.def``, with the same figures) on release 1.1's build; the boxes are
+- ``python3 scripts/guide_drift.py build/core/place.def`` (and
+  ``final.def``, the same figures but the ring unit's median) on release
+  1.1's build; the boxes are
   those of the placement log (``guides: ring 268 cells in (372, 490) to
   (529, 620) um``, ``guides: station 366 cells in (798, 1001) to (878, 1163)
   um``):
@@ -73,18 +74,18 @@ Guides after incremental placement
      - (507, 646)
      - (372, 490) to (529, 620)
      - 124 (97%)
-   * - ring unit and its reset (``u_ring/``, ``u_clkrst/u_rst_ring/``)
-     - 589
-     - (519, 665); (518, 662) in ``place.def``
+   * - ring unit (``u_ring/``)
+     - 586
+     - (519, 663) in ``place.def``; (520, 665) in ``final.def``
      - (372, 490) to (529, 620)
-     - 580 (98%)
+     - 577 (98%)
    * - station registers (``u_banks/rd_data*``)
      - 49
      - (808, 1183)
      - (798, 1001) to (878, 1163)
      - 44 (90%)
 
-- The ring unit's median stands 45 um above its box (its shift register's
+- The ring unit's median stands 43 um above its box (its shift register's
   26 um), the station's 20 um above its box. Release 1.1 meets timing with them there (core setup
   +1.572 ns); the specification's physical plan gives the medians (808,
   1183) and (519, 663) um.

@@ -16,7 +16,7 @@ import sys
 
 GUIDES = (
     ("ring, shift register", (372, 490, 529, 620), (r"u_ring/shift_register",)),
-    ("ring, unit and reset", (372, 490, 529, 620), (r"u_ring/", r"u_clkrst/u_rst_ring/")),
+    ("ring unit", (372, 490, 529, 620), (r"u_ring/",)),
     ("station registers", (798, 1001, 878, 1163), (r"u_banks/rd_data",)),
 )
 

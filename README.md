@@ -112,7 +112,7 @@ Open:
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
 - The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench; tried again on 2026-12-24: 36 places refused, and an `[[extra_bench]]` runs in coverage and mutants only, not at a release; pending row `bench_scatter:assertion`, `runs/verification.rst`).
 - Placed timing at release 1.1's placement is not recorded in `runs/core_place_timing.txt`, which holds release 1.0's.
-- Next base-layer release (`runs/base_layer_items.rst`, review rows BL-01 to BL-03): decap cells in the core's fill (no run behind "decap cells break rule M1.b" is recorded; the kit's deck on small blocks of decap cells finds no M1.b marker); the ring and station guides drift out of their boxes after incremental placement (station median (808, 1183) um, 44 of 49 registers outside; ring (519, 663) um, 580 of 589 cells outside); Activ fill in the SRAM halos and block margin for AFil.g (32.69% against 35%: 64,965 um2 more Activ, 168,502 um2 of halos and margin).
+- Next base-layer release (`runs/base_layer_items.rst`, review rows BL-01 to BL-03): decap cells in the core's fill (no run behind "decap cells break rule M1.b" is recorded; the kit's deck on small blocks of decap cells finds no M1.b marker); the ring and station guides drift out of their boxes after incremental placement (station median (808, 1183) um, 44 of 49 registers outside; ring (519, 663) um, 577 of 586 cells outside); Activ fill in the SRAM halos and block margin for AFil.g (32.69% against 35%: 64,965 um2 more Activ, 168,502 um2 of halos and margin).
 
 RTL freeze:
 - Commit 9e67a8e. Later RTL changes need a reason from a report, a review or a failing test; none was made.
