@@ -132,8 +132,10 @@ You need the machine's tools: `signoff` (the project's sign-off command), the sy
 | `make signoff` | whole sign-off of the core, then of the chip, then the project's own checks and generated documents (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | hand-off views of both levels into `build/handoff/`, with a manifest and a check |
 | `make bench-scatter` | the bench with the scatter-latency assertion on the RTL and the four netlists |
+| `make bench-rate-envelope` | the rate at the envelope, slices of 3 hits at 25.0 Mhits/s, counted at the output pins (outside CI) |
 | `make bench-sweeps` | NBINS and link-skew sweeps against the model (outside CI, about 10 min) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (outside CI) |
+| `make mutant-proofs-sby` | the same for a mutant of `gl_merge` by a second engine, SymbiYosys's PDR (outside CI) |
 | `make core-equivalence`, `make core-equivalence-synth` | equivalence of the placed and synthesized core to the RTL |
 
 `.ci/run` installs what the checks use and runs `make ci`.
