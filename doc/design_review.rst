@@ -287,7 +287,8 @@ test or run passes. The states are those of the runs named in the README.
        and 991 s on 2 threads, and again after 1,624, 1,584 and 1,653 s
        with a 2,400 s budget on 1 thread.
      - ``make mutant-proofs``
-     - Open: chip 90, core 26 and core 30 undecided and still survivors
+     - Open: chip 90, core 26 and core 30 argued, not shown (proofs
+       undecided); still survivors
    * - R3-09a
      - The ``leaving_valid`` term of ``header_go`` in ``gl_coinc`` serves
        no function: ``window_first[7]`` is set only with
@@ -855,7 +856,7 @@ test or run passes. The states are those of the runs named in the README.
        their whole-core proofs end undecided after 2,400 s, so ``make
        mutant-proofs`` failed with no list of what it missed.
      - Low
-     - Each is now proved on a smaller top, with every input free but
+     - Each is now tried on a smaller top, with every input free but
        ``scan_en``, held at 0 as the core's claim holds it: core 26 on
        ``gl_merge`` alone (``core26_func``); chip 90 on ``gl_merge`` to
        ``gl_coinc`` and core 30 on ``gl_merge`` to ``gl_slicebuf``, joined as
@@ -865,18 +866,19 @@ test or run passes. The states are those of the runs named in the README.
        after 1,555 s (1,800 s budget), 2,237 s and 2,237 s (2,400 s), and
        again after 1,368, 2,205 and 2,169 s in ``make mutant-proofs``, "no
        relation between the registers was found"; core 26 also with
-       ``unset_registers: unseen``, exit 2 after 756 s. No run can show
-       them: the flags of a flush token reach only a bubble of the
-       scanner's window, ``held_hit0`` is read before its first write only
-       with ``scan_en`` at 1, which the model refuses, and the merge closes
-       a slice with 1 to 512 hits. ``make mutant-proofs`` now runs every
+       ``unset_registers: unseen``, exit 2 after 756 s. They are argued,
+       not shown: the flags of a flush token reach only a bubble of the
+       scanner's window; ``held_hit0`` is read before its first write only
+       with ``scan_en`` at 1, which the core takes throughout shift and the
+       model refuses; and the merge closes a slice with 1 to 512 hits. ``make mutant-proofs`` now runs every
        proof and lists each miss (differs, undecided or not run).
      - ``make mutant-proofs``: core 92 and core 99 proved; chip90_chain,
        core26_func and core30_chain listed as undecided, exit 2;
        ``signoff run ... --only function``: chip 90 and core 26 and 30
        survive, inside the bars (chip 30 of 30 and 19 of 20; core 28 of 30
        and 18 of 20)
-     - Open: three undecided proofs, survivors inside the bars
+     - Open: three undecided proofs; chip 90, core 26 and core 30 argued,
+       not shown; survivors inside the bars
    * - R5-35
      - The bench holds twelve runs at most (the design check fails a
        thirteenth), and all twelve are taken, so the runs that catch chip
