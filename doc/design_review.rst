@@ -287,7 +287,8 @@ test or run passes. The states are those of the runs named in the README.
        and 991 s on 2 threads, and again after 1,624, 1,584 and 1,653 s
        with a 2,400 s budget on 1 thread.
      - ``make mutant-proofs``
-     - Open: chip 90, core 26 and core 30 undecided and still survivors
+     - Open: chip 90, core 26 and core 30 argued, not shown (proofs
+       undecided); still survivors
    * - R3-09a
      - The ``leaving_valid`` term of ``header_go`` in ``gl_coinc`` serves
        no function: ``window_first[7]`` is set only with
@@ -855,7 +856,7 @@ test or run passes. The states are those of the runs named in the README.
        their whole-core proofs end undecided after 2,400 s, so ``make
        mutant-proofs`` failed with no list of what it missed.
      - Low
-     - Each is now proved on a smaller top, with every input free but
+     - Each is now tried on a smaller top, with every input free but
        ``scan_en``, held at 0 as the core's claim holds it: core 26 on
        ``gl_merge`` alone (``core26_func``); chip 90 on ``gl_merge`` to
        ``gl_coinc`` and core 30 on ``gl_merge`` to ``gl_slicebuf``, joined as
@@ -865,18 +866,19 @@ test or run passes. The states are those of the runs named in the README.
        after 1,555 s (1,800 s budget), 2,237 s and 2,237 s (2,400 s), and
        again after 1,368, 2,205 and 2,169 s in ``make mutant-proofs``, "no
        relation between the registers was found"; core 26 also with
-       ``unset_registers: unseen``, exit 2 after 756 s. No run can show
-       them: the flags of a flush token reach only a bubble of the
-       scanner's window, ``held_hit0`` is read before its first write only
-       with ``scan_en`` at 1, which the model refuses, and the merge closes
-       a slice with 1 to 512 hits. ``make mutant-proofs`` now runs every
+       ``unset_registers: unseen``, exit 2 after 756 s. They are argued,
+       not shown: the flags of a flush token reach only a bubble of the
+       scanner's window; ``held_hit0`` is read before its first write only
+       with ``scan_en`` at 1, which the core takes throughout shift and the
+       model refuses; and the merge closes a slice with 1 to 512 hits. ``make mutant-proofs`` now runs every
        proof and lists each miss (differs, undecided or not run).
      - ``make mutant-proofs``: core 92 and core 99 proved; chip90_chain,
        core26_func and core30_chain listed as undecided, exit 2;
        ``signoff run ... --only function``: chip 90 and core 26 and 30
        survive, inside the bars (chip 30 of 30 and 19 of 20; core 28 of 30
        and 18 of 20)
-     - Open: three undecided proofs, survivors inside the bars
+     - Open: three undecided proofs; chip 90, core 26 and core 30 argued,
+       not shown; survivors inside the bars
    * - R5-35
      - The bench holds twelve runs at most (the design check fails a
        thirteenth), and all twelve are taken, so the runs that catch chip
@@ -1128,6 +1130,47 @@ test or run passes. The states are those of the runs named in the README.
        ``make checks-clock-tree``
      - Closed: release 1.1 run, route stage 0.537 to 0.650 ns, sign-off
        extraction 0.552 to 0.667 ns, every SRAM inside
+   * - BL-01
+     - The core's fill stage places plain fill cells only, on the statement
+       that the kit's decap cells break rule M1.b. No run behind it is
+       recorded: it comes from sign-off's documentation (``signoff help
+       decks``). The core carries no decap cells.
+     - Low
+     - Next base-layer release: decap cells in the core's fill stage, judged
+       by the core's sign-off DRC. The kit's deck (main and extra rules) on
+       two small blocks of decap cells beside 17 cell types in every
+       orientation finds 0 markers, M1.b included; with 0.05 um between
+       cells it finds 25 M1.b markers (``runs/base_layer_items.rst``).
+     - ``scripts/decap_rows.py`` and the kit's ``run_drc.py``, 2026-12-24
+     - Open: for the next base-layer release
+   * - BL-02
+     - The ring and station guides are released after global placement, and
+       the incremental pass moves their cells out of their boxes: ring
+       median (519, 663) um against (372, 490) to (529, 620), 577 of 586
+       cells outside; station median (808, 1183) um against (798, 1001) to
+       (878, 1163), 44 of 49 registers outside (release 1.1's placement).
+     - Low
+     - Next base-layer release: keep the two groups bounded through the
+       incremental pass, and check each guide's median against its box in
+       the placement stage. Timing holds with the cells where they stand
+       (core setup +1.572 ns).
+     - ``python3 scripts/guide_drift.py build/core/place.def`` on release
+       1.1's build, 2026-12-24 (``runs/base_layer_items.rst``)
+     - Open: for the next base-layer release
+   * - BL-03
+     - Activ density of the core alone is 32.69% against at least 35%
+       (AFil.g): the rows hold cells and fill cells, and no Activ fill is
+       drawn in the SRAM halos or the block margin.
+     - Low
+     - Next base-layer release: Activ fill in the SRAM halos (117,619 um2)
+       and the block margin (50,883 um2) at the core's fill step. AFil.g
+       needs 64,965 um2 more Activ, 159,158 um2 of fill area at the chip's
+       pattern (40.8%). The chip's density run passes Activ over the die.
+     - ``make signoff-core-density`` (release 1.1 run, pending row);
+       ``scripts/activ_room.py build/core/final.def 10 32.69``, 2026-12-24
+       (``runs/base_layer_items.rst``)
+     - Open: for the next base-layer release; pending row of the density
+       variant
 
 Release 1.2: pile-up veto and its ECO plan
 ------------------------------------------

@@ -2,11 +2,12 @@
 
 MUTANT_PROOF_DIR := build/mutant_proofs
 
-# Proofs: the patch and job fragment of each lie in tools/eqcheck/mutants
+# Proofs: the RTL patch of each, and the proof tops, lie in tests/mutants; its
+# eqcheck job fragment in tools/eqcheck/mutants
 # A unit's name proves the mutated unit alone with every input free; _func
 # holds scan_en at 0, as the whole core's claim does. A name ending in _chain
 # proves the mutated unit joined to the units that its differing outputs reach
-# (tools/eqcheck/mutants/gl_proof_chain.v), every other input free. A name
+# (tests/mutants/gl_proof_chain.v), every other input free. A name
 # ending in _core proves it in the whole core, with the test inputs held at
 # their functional values.
 MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
@@ -15,6 +16,7 @@ MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
 # undecided within its budget
 MUTANT_PROOFS_CORE := chip90_core core26_core core30_core
 
+# MUTANT_BUDGET_S in the environment replaces each fragment's budget_wall_s.
 # Only exit 0 is a proof. Exit 1 is a difference, 2 no answer within the
 # budget (undecided), any other the proof could not run; each is a miss.
 .PHONY: mutant-proofs mutant-proofs-core
@@ -40,3 +42,23 @@ echo "mutant-proofs: proved:$${proved:- none}"; \
 if [ -n "$$missed" ]; then echo "mutant-proofs: miss:$$missed"; exit 1; fi; \
 echo "mutant-proofs: all proved"
 endef
+
+# A second engine: property-directed reachability (SymbiYosys, abc pdr) on a
+# mutant of gl_merge against the RTL's unit (tools/sby/mutant_sby.sh, the
+# miter tests/mutants/miter_merge.sv). core26_func holds scan_en at 0, as
+# eqcheck's job of that name does. MUTANT_SBY_TIMEOUT (s, 5400 by default)
+# bounds each run; exit as above.
+MUTANT_SBY ?= core26_func
+MUTANT_SBY_DIR := build/mutant_sby
+
+.PHONY: mutant-proofs-sby mutant-proofs-sby-fault
+mutant-proofs-sby:
+	tools/sby/mutant_sby.sh $(MUTANT_SBY) $(MUTANT_SBY_DIR)
+
+# The same claim on a lost reset that shows at the unit's outputs: late_cnt
+# without reset (tests/mutants/merge_late_noreset_func.patch) must be reported
+# as a difference, with its trace.
+mutant-proofs-sby-fault:
+	status=0; MUTANT_SBY_TIMEOUT=1800 tools/sby/mutant_sby.sh merge_late_noreset_func $(MUTANT_SBY_DIR) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-proofs-sby-fault: merge_late_noreset_func ended with exit $$status, not as a difference"; exit 1; fi; \
+	ls $(MUTANT_SBY_DIR)/merge_late_noreset_func/merge_late_noreset_func/engine_0/trace*

@@ -30,7 +30,7 @@ Changes since release 1.0, release run against release run:
 | figure | release 1.0 (54f5264) | release 1.1 (00bb808) |
 |---|---|---|
 | chip DRC markers inside the core's outline (marker files, not counted by sign-off) | 845 (M2.a 4, M2.b 11, M2.d 638, M3.d 139, M4.d 16, M5.d 37) | 0 |
-| metal fill over the core | the chip's, unchecked at either level | the core's own, Metal1 to Metal5, checked by the core's DRC |
+| metal fill over the core | the chip's, unchecked at either level | the core's own, Metal1 to Metal5: shapes and spacing (M1Fil to M5Fil .a1, .b, .d) in the core's sign-off DRC, which checks no density; density rules in `make signoff-core-density` and in the chip's DRC over the die |
 | SRAM clock advance, routed, slow | 0.513 to 1.038 ns, 9 of 10 outside 0.6 +/- 0.1 ns | 0.552 to 0.667 ns, all inside |
 | delay cells | 801, 12,445 um2, 0.093 mW (0.34%) | 738, 11,716 um2, 0.074 mW (0.26%) |
 | core clock skew, port skew (core sign-off) | 0.411 ns, 0.222 ns | 0.216 ns, 0.132 ns |
@@ -65,7 +65,7 @@ Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/relea
 | hold, slow and fast, every mode | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns worst (fast); chip +0.325 ns | core and chip sign-off |
 | link, host and ring clocks | 100, 100 and 10 MHz | met in every mode and corner | core sign-off |
 | timing across both levels | setup and hold met in every mode and corner | flat: setup +1.572 ns (func, slow), hold +0.063 ns (fast); every mode passes | `make checks-flat-timing` |
-| throughput, both links back to back | 25 Mhits/s sustained, measured at the output pins | 25.746 Mhits/s delivered at an offered 25.749 Mhits/s (link clocks 3% fast), 0 hits lost | bench `rate`, RTL and four netlists, and both sign-off runs |
+| throughput, both links back to back | 25 Mhits/s sustained, measured at the output pins | 25.746 Mhits/s delivered at an offered 25.749 Mhits/s (link clocks 3% fast, 9.709 ns; slices of 10 hits), 0 hits lost. At the envelope, slices of 3 hits with the output link at its capacity (4 records in 120 ns) and link clocks at 10.0 ns: 25.000 Mhits/s at an offered 25.000, events counted at the output pins, 0 of 1,800 lost; no margin there (3% fast: 24.809 Mhits/s, 52 lost busy) | bench `rate`, RTL and four netlists, and both sign-off runs; `make bench-rate-envelope` at 4f1be98, RTL (`runs/rate_envelope.rst`) |
 | throughput against NBINS | independent of NBINS 16 to 48 within the specification's envelope | 650 of 650 skew and short-slice runs equal to the model | `make bench-sweeps` at dd0a7e6 (`runs/nbins_sweep.rst`) |
 | scatter latency, merge register to bank write | 4 cycles at most, as a testbench assertion | every write at 3 cycles, at the bank SRAM pins, in all runs on the RTL and four netlists | `make bench-scatter` |
 | cells | about 30,000 (ceiling 60,000) | 30,052 logic cells at NBINS 36 (32,159 with the mapper's buffers) | core sign-off `size` |
@@ -89,12 +89,12 @@ Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/relea
 Closed:
 - RTL complete at full size, one module per file, frozen at commit 9e67a8e; NBINS 36.
 - Both levels sign off in one `make signoff` from a clean checkout (Release 1.1), and their flat timing passes in every mode and corner.
-- The core carries its own Metal1 to Metal5 fill, checked by its DRC; the chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input (`runs/chip_core_markers.rst`).
+- The core carries its own Metal1 to Metal5 fill. The core's sign-off DRC (`make signoff-core`: main and extra rules) checks the fill's sizes and spacing (the extra deck's AFil, GFil, M1Fil to M5Fil, TM1Fil and TM2Fil rules but their density ones) and notes "density was not checked"; `make signoff-core-density` runs the kit's density rules on the block (AFil.g to TM2.d, three open); the chip's sign-off DRC runs main, extra and density rules over the die. The chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input in the runs that review rows R5-01 and R5-02 give (`doc/design_review.rst`: 3,156 Metal1 squares within 0.6 um; a `VIA_Via2_YX` 0.1 um longer), whose logs are not kept; no file under `runs/` records them.
 - Output group at the east pins, unit guides along the plan's data flow, `rst_n` split at its pin (`runs/core_place_guides.rst`).
 - SRAM clock branch per channel; the route stage stops when a routed advance leaves 0.6 +/- 0.1 ns, seen failing on the 65f715f placement (`runs/core_sram_clocks.rst`).
 - Spare cells: 546 in 39 clusters, their types and places in `doc/integration_spares.rst`.
 - IR-drop feed points held to the pad ring by `make checks-feed-points`.
-- Throughput shown with margin: 25.746 Mhits/s delivered at an offered 25.749 Mhits/s.
+- Throughput: 25.746 Mhits/s delivered at an offered 25.749 Mhits/s on link clocks 3% fast in slices of 10 hits; 25.000 Mhits/s at an offered 25.000 in slices of 3 hits, where the output link is full and no margin stands (`runs/rate_envelope.rst`).
 - Chip 107 killed (`close_phase`); `gl_merge.v:495` and `gl_merge.v:536` reached (`lag_hold`, `close_hold`) against the reference model with the close queue's bound.
 - Review findings and their rows in `doc/design_review.rst`, with the runs that show them.
 - Hand-off views of both levels: `make handoff` (manifest in `runs/release_1.1.rst`).
@@ -103,15 +103,16 @@ Closed:
 Open:
 - Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
 - Sign-off's extraction does not read metal fill (tool: on release 1.1's core its SPEF is equal with and without the 307,387 fill shapes, 344.9047 pF raw at every corner). The chip is timed on a core view that includes the fill (the router's extraction of `final.odb`), while the core's sign-off leaves it out. `make checks-fill-timing` stands in: on release 1.1 the fill adds 6.63% of net capacitance (357.1491 to 380.8280 pF) and moves the worst setup by +0.0069 ns and the worst hold by +0.0090 ns; the worst slack of each other group moves by recovery -0.1115 ns, `ring_clk` -0.1244 ns, `host_clk` -0.0836 ns, `path delay` -0.0615 ns, `out_clk` -0.0162 ns (setup, slow) and removal +0.0048 ns (fast), with the 5% derate (`runs/fill_timing.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
-- `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 stay undecided in the core and in their unit chains. On their units alone with free inputs each differs only through inputs that the core never gives (a flush token's flags in a bubble, `scan_en` at 1, a descriptor of 0 or over 512 hits), and no run can give them (`runs/verification.rst`).
+- `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 are argued, not shown: their proofs stay undecided in the core and in their unit chains. With free inputs each differs at its unit's outputs: chip 90 by a flush token's flags, which reach only a bubble of the scanner's window; core 30 by a descriptor of 0 or over 512 hits, which the merge never closes; core 26 when `scan_en` is free, and `scan_en` is 1 throughout shift, so its reading holds only with `scan_en` at 0 from reset on (`runs/verification.rst`).
 - `close_phase`, `lag_hold` and `close_hold` run as an extra bench, which sign-off counts outside a release only: by the twelve release runs alone the core's branches read 99.5% (R5-35).
 - Core clock skew 0.216 ns against the tree builder's bound of 0.15 ns: ungated bank registers come earliest and the gated slice-buffer capture registers latest (`runs/core_sram_clocks.rst`, Core skew).
 - Placement leaves 2 gcell edges one track over the adjusted capacity, in channel B at B5's pin edge (R5-62); the routed flow's global route leaves 2 edges over and detailed routing 0 violations.
 - Spare reach over 400 um for 3 of 39 clusters (`u_banks` 508, `u_clkrst` 1,633, `u_ring` 432 um).
 - The SPEF of each level is extracted at one nominal corner; sign-off scales its own corners.
 - The chip's crossings of the scan entries and of `rst_n` are listed with their reasons and not verified by sign-off.
-- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench).
+- The scatter-latency assertion runs in `make bench-scatter`, not in sign-off's own bench runs (tool: design check `bench/inside` bars names inside the design from the bench; tried again on 2026-12-24: 36 places refused, and an `[[extra_bench]]` runs in coverage and mutants only, not at a release; pending row `bench_scatter:assertion`, `runs/verification.rst`).
 - Placed timing at release 1.1's placement is not recorded in `runs/core_place_timing.txt`, which holds release 1.0's.
+- Next base-layer release (`runs/base_layer_items.rst`, review rows BL-01 to BL-03): decap cells in the core's fill (no run behind "decap cells break rule M1.b" is recorded; the kit's deck on small blocks of decap cells finds no M1.b marker); the ring and station guides drift out of their boxes after incremental placement (station median (808, 1183) um, 44 of 49 registers outside; ring (519, 663) um, 577 of 586 cells outside); Activ fill in the SRAM halos and block margin for AFil.g (32.69% against 35%: 64,965 um2 more Activ, 168,502 um2 of halos and margin).
 
 RTL freeze:
 - Commit 9e67a8e. Later RTL changes need a reason from a report, a review or a failing test; none was made.
@@ -131,8 +132,10 @@ You need the machine's tools: `signoff` (the project's sign-off command), the sy
 | `make signoff` | whole sign-off of the core, then of the chip, then the project's own checks and generated documents (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | hand-off views of both levels into `build/handoff/`, with a manifest and a check |
 | `make bench-scatter` | the bench with the scatter-latency assertion on the RTL and the four netlists |
+| `make bench-rate-envelope` | the rate at the envelope, slices of 3 hits at 25.0 Mhits/s, counted at the output pins (outside CI) |
 | `make bench-sweeps` | NBINS and link-skew sweeps against the model (outside CI, about 10 min) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (outside CI) |
+| `make mutant-proofs-sby` | the same for a mutant of `gl_merge` by a second engine, SymbiYosys's PDR (outside CI) |
 | `make core-equivalence`, `make core-equivalence-synth` | equivalence of the placed and synthesized core to the RTL |
 
 `.ci/run` installs what the checks use and runs `make ci`.
