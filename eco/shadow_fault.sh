@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# The shadow check seen to fail: two faulty copies of the patched ring under build/
+#
+# Usage: eco/shadow_fault.sh [SRC [OUT]]   (SRC defaults to build/eco/src, OUT to build/eco/shadow_fault)
+#
+# Each fault is a copy of SRC/rtl with one change to gl_ring.v; the committed RTL and the ECO
+# patches are not touched. The pileup run with the shadow check (scripts/bench_runs.sh --shadow)
+# must fail on each, in poppy and in Verilator, with its shadow check line as the first error:
+#   sync1  the load toggle crosses into core_clk through one flop, not two: the core takes the
+#          configuration one core edge after the first edge that sees the new shadow
+#   hold   shadow_pileup follows shift_register[55] while the handshake is open: the shadow
+#          bit changes after the core has taken it, before the acknowledge is back in the ring
+# The script stops (exit 1) where a fault passes, where its change does not apply, or where a
+# run fails on anything but the shadow check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+top=$PWD
+src=${1:-build/eco/src}
+out=$(mkdir -p "${2:-build/eco/shadow_fault}" && cd "${2:-build/eco/shadow_fault}" && pwd)
+threads=${THREADS:-3}
+
+rm -rf "$out"/sync1 "$out"/hold
+for fault in sync1 hold; do
+    mkdir -p "$out/$fault"
+    cp -r "$src/rtl" "$out/$fault/rtl"
+done
+python3 - "$out" <<'FAULTS' || { echo "shadow-fault: FAIL: a fault does not apply"; exit 1; }
+import sys
+
+out = sys.argv[1]
+changes = {
+    "sync1": ("""    gl_sync2 u_sync_load (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (load_toggle),
+        .q     (load_toggle_synced)
+    );
+""", """    // FAULT sync1: the load toggle crosses through one flop, not two
+    reg load_toggle_once;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            load_toggle_once <= 1'b0;
+        else
+            load_toggle_once <= load_toggle;
+    end
+    assign load_toggle_synced = load_toggle_once;
+"""),
+    "hold": ("""        end else if (load_accept) begin
+            shadow_pileup <= shift_register[55];""",
+             """        end else if (load_accept | handshake_busy) begin // FAULT hold
+            shadow_pileup <= shift_register[55];"""),
+}
+for fault, (old, new) in changes.items():
+    path = "%s/%s/rtl/gl_ring.v" % (out, fault)
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit("%s: the change does not apply to %s" % (fault, path))
+    open(path, "w").write(text.replace(old, new))
+FAULTS
+
+status=0
+for fault in sync1 hold; do
+    diff -u "$src/rtl/gl_ring.v" "$out/$fault/rtl/gl_ring.v" > "$out/$fault.diff"
+    for sim in poppy verilator; do
+        run=$out/$fault/$sim
+        if (cd "$src" && THREADS=$threads scripts/bench_runs.sh --level rtl --rtl "$out/$fault/rtl" --runs pileup \
+                --shadow --sim $sim --out "$run") > "$run.txt" 2>&1; then
+            echo "shadow-fault: FAIL: $fault passed in $sim"
+            status=1
+        elif grep -q '^BENCH FAIL shadow check: ' "$run/pileup.log"; then
+            echo "shadow-fault: $fault fails in $sim: $(grep -m 1 '^ERROR.*shadow check: ' "$run/pileup.log")"
+            echo "shadow-fault:   $(grep -m 1 '^BENCH FAIL' "$run/pileup.log")"
+        else
+            echo "shadow-fault: FAIL: $fault failed in $sim without the shadow check first"
+            tail -n 5 "$run.txt"
+            status=1
+        fi
+    done
+done
+[ $status -eq 0 ] && echo "shadow-fault: PASS: both faults caught by the shadow check"
+exit $status
