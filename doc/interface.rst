@@ -151,6 +151,8 @@ The ring is a 128-bit shift register between ``ring_in`` and ``ring_out``.
   after ``rst_n`` rises, or after its restart when it was stopped through the
   reset. A load is also refused until the third rising edge of ``ring_clk``
   after the core leaves reset. The shift register reads 0 after a reset.
+- A refused load is not reported. The shift register holds for its edge, so
+  the next 128 shift edges return the word shifted in, not a snapshot.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -171,12 +173,52 @@ bits       field         reset  meaning
 
 Every load writes every field. A reset restores the reset column.
 
+The configuration is write-only: no read returns it, and status bits 127:119
+read 0. The host knows that a field is in force from the load rules alone:
+
+- The load came at least 8 ``ring_clk`` cycles after the previous one, and
+  on or after the third rising edge of ``ring_clk`` after the core left
+  reset.
+- The read after the load returned a snapshot, not the word shifted in. A
+  word with one reserved bit of 127:119 set makes this plain: that bit reads
+  back 1 after a refused load and 0 in every snapshot.
+- The chip is of a release that has the field. Release 1.1 ignores bit 55,
+  and no register gives the release.
+
+With ``pileup_veto`` at 1 no event has ``pileup`` set, so an event with
+``pileup`` set shows that the bit was 0 when that hit left the veto window.
+
 ``pileup_veto`` (release 1.2): at 1, a non-guard hit with its pile-up flag
 (hit bit 0) set is vetoed as a hit near a guard hit is. It sends no event,
 counts once in ``vetoed_cnt``, and takes no part in coincidence groups; its
 slice's header and ``count`` are as before. Guard hits are unchanged. At 0,
 the default, the chip behaves as release 1.1 and the flag rides in the
 event.
+
+- After ``rst_n`` the bit is 0 until the first accepted load, whichever
+  domain stays in reset longer: every domain enters reset when ``rst_n``
+  falls.
+- With the bit at 1 the pile-up count is not available: pile-up vetoes add
+  to ``vetoed_cnt`` with guard hits and the hits near them, and no event
+  carries the flag. A separate pile-up counter is left for a base-layer
+  release.
+
+Switching ``pileup_veto`` at a known slice boundary:
+
+1. Pause the front-ends' hits on both links.
+2. Wait for the idle flush, ``idle_max`` core cycles after the last hit
+   (69.7 us at the reset value 8,192), and until the last slice's records
+   have left the output link. The flush token has then emptied the veto
+   window.
+3. Load the word with the new ``pileup_veto``, and read the status once more
+   to see the load taken.
+4. Resume the hits. Every hit sent before the pause was judged with the old
+   value and every hit after it with the new one.
+
+A load while hits flow applies the new value to the last 8 hits of the
+stream as well, which can belong to slices closed up to ``idle_max`` core
+cycles earlier (558 us at 65,535), and no record shows which value a hit
+saw.
 
 Status word
 ~~~~~~~~~~~
@@ -199,6 +241,16 @@ bits       field          kind        counts
                                       ``pileup_veto`` included
 127:119    (zero)
 =========  =============  ==========  ==================================================
+
+``vetoed_cnt`` counts guard hits, hits vetoed near a guard hit and pile-up
+vetoes in one counter, with no field to tell them apart. It wraps at 65,536
+and steps at most once per hit:
+
+- Longest interval between snapshots with no wrap lost: 2.62 ms, 65,535
+  steps at the rated 25 Mhits/s (65,536 / 25e6 = 2.62 ms).
+- With both link clocks 3% fast (25.75 Mhits/s): 2.54 ms.
+- A host whose snapshots are at most that far apart gets each interval's
+  count as the difference of two reads, modulo 65,536.
 
 Every counter reads 0 after a reset. ``lat_max`` is 0 until the first write
 after a reset or clear, then 3.
@@ -269,9 +321,14 @@ pile-up hit near a guard hit,           vetoed once; ``vetoed_cnt`` counts one
 pile-up hit that would start or join    vetoed: no event; the hits after it are grouped
 a group, ``pileup_veto`` 1              against the sent hits alone
 every hit of a slice vetoed             the header alone, with the slice's full ``count``
-``rst_n`` with ``pileup_veto`` 1        ``pileup_veto`` reads 0 after the reset; with the
-                                        ring alone held in reset the configuration keeps
-                                        its value
+``rst_n`` with ``pileup_veto`` 1        ``pileup_veto`` is 0 from ``rst_n`` falling until
+                                        the first accepted load, whichever domain stays in
+                                        reset longer
+first load after the core leaves        refused on the first and second rising edges of
+reset, ``pileup_veto`` 1                ``ring_clk`` after the core's release, taken from the
+                                        third; a refused load leaves the bit at 0
+refused load                            nothing reports it; the configuration keeps its
+                                        value; the next 128 shifts return the word shifted in
 ``rst_n`` falls during a record         the record is cut off; the output goes idle
 ``rst_n`` falls during a ring shift     the shifted bits are lost; the shift register reads 0
 frame beat inside a hit                 frame error; the beat starts a new hit

@@ -169,7 +169,8 @@ lk0 or lk1               The link's FIFO is empty, so the link delivers no hit a
 host                     The output link is idle. The scanner waits on the full output
                          FIFO, and new hits in a still-busy ring position are dropped
                          and counted (busy).
-ring                     No load is accepted. The configuration keeps its values.
+ring                     No load is accepted. The configuration keeps its reset values,
+                         ``pileup_veto`` = 0 included, until the first accepted load.
 =======================  ==============================================================
 
 Because every flip-flop resets asynchronously, ``rst_n`` clears a domain whose
@@ -511,10 +512,26 @@ With ``pileup_veto`` at 0 the flag only rides in the event, as in release 1.1.
   the scanner after the load. A slice whose hits are in the window at the
   load splits there: with the stream waiting, its hits before the last 8 of
   the stream see the old value and the rest the new one.
-- ``pileup_veto`` reads 0 after a reset: ``rst_n`` clears the ring's shadow
-  bit and the core's configuration bit. With the core alone in reset the
-  bit stays 0 and loads are refused; with the ring alone in reset the
-  configuration keeps its value (Reset).
+- ``pileup_veto`` is 0 after a reset until the first accepted load:
+  ``rst_n`` clears the ring's shadow bit and the core's configuration bit,
+  and every domain enters reset when it falls, whichever domain stays in
+  reset longer (Reset). A load is refused until the third rising edge of
+  ``ring_clk`` after the core leaves reset; the first load on or after that
+  edge sets the bit.
+- ``vetoed_cnt`` counts pile-up vetoes, hits vetoed near a guard hit and
+  guard hits together, in one 16-bit wrapping counter. With the bit at 1 no
+  counter and no event gives the number of pile-up hits, so the rate of
+  rejected pile-up cannot be told from the guard channels' rate. A separate
+  pile-up counter is a base-layer change.
+- A switch at a known slice boundary: the host pauses the front-ends' hits
+  until an idle flush (``idle_max`` core cycles after the last hit) has
+  emptied the window and the last slice's records have left the output link,
+  then loads, then resumes. Every hit before the pause is judged with the old
+  value and every hit after it with the new one. A load while hits flow
+  applies the new value to the last 8 hits of the stream as well, which can
+  belong to slices closed up to ``idle_max`` cycles earlier (69.7 us at the
+  reset value, 558 us at 65,535), and the output does not show which value a
+  hit saw.
 
 Coincidence stage. Over the surviving (sent) stream of a segment, hit ``k``
 has ``group_start = 0`` when one of the previous 8 sent hits ``m`` of the same
@@ -574,6 +591,20 @@ Control ring (gl_ring)
 - A value shifted in most significant bit first is in place after 128
   shifts. The bits that leave on ``ring_out`` are the previous content, most
   significant first, and enter the next chip's ring.
+- The configuration is write-only: no read returns it, and status bits
+  127:119 read 0. A load is known to be in force only from the load rules:
+  at least 8 ``ring_clk`` cycles after the previous load, from the third
+  rising edge of ``ring_clk`` after the core leaves reset, and on a chip of
+  the release that has the field (release 1.1 ignores bit 55, and no
+  register gives the release). A refused load is not reported, but ``sr``
+  holds for its cycle, so the next 128 shifts return the word that was
+  shifted in, not a snapshot. A word with a reserved bit of 127:119 set
+  therefore shows a refused load at the next read: that bit reads back 1,
+  and a snapshot has it 0.
+- ``vetoed_cnt`` wraps at 65,536 and steps at most once per hit. At the
+  links' rated 25 Mhits/s it passes 65,535 steps in 65,535 / 25e6 = 2.62 ms
+  (2.54 ms with both link clocks 3% fast), so snapshots at most 2.62 ms
+  apart give every count as the difference of two reads, modulo 65,536.
 
 Configuration, taken from ``sr`` at a load:
 
@@ -1186,6 +1217,9 @@ One line each, in output order. Lines starting with ``#`` are comments.
   The generator writes these lines only where both loads are taken and no
   reset lies between them, and spaces the next configuration 26.5 us after
   configuration K, so that the read ends before it starts.
+- ``F K`` (release 1.2 bench): the load of configuration K is refused, so the
+  128 shifts right after it must return the word shifted in. The generator
+  writes one for each refused load of a run that has ``R`` lines.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -1248,13 +1282,26 @@ run                what it covers
                    from 0 to 1 while the last 8 hits of a 12-hit slice wait in the veto
                    window (its first 4 hits see the old value, the 8 the new); a reset with
                    every clock running and a reset of the ring alone with the bit at 1
-                   (pile-up hits sent after each); every counter read back over the ring
-                   after each phase (R lines)
+                   (pile-up hits sent after each); two resets of the core alone with the bit
+                   at 1 (``core_clk`` stopped around ``rst_n``): after the first, a load with
+                   the bit at 1 on the third rising edge of ``ring_clk`` after the core's
+                   release, the first that takes a load (pile-up hits vetoed after it);
+                   after the second, the same load one edge earlier, refused (pile-up hits
+                   sent, and the read after it returns the word shifted in: ``F`` line);
+                   every counter read back over the ring after each phase (``R`` lines)
 =================  ==========================================================================
 
 Every run checks the records and status exactly, reads the scatter latency
 monitor (``lat_max = 3``, ``lat_viol = 0``), and checks that the ring's shift
 register reads 0 after each reset.
+
+The release 1.2 bench adds a shadow assertion (``SHADOW_CHECK``), which
+probes the ring and so runs outside sign-off's bench. At each core edge that
+takes the configuration (``load_event``), all 56 shadow bits, ``shadow`` and
+``shadow_pileup``, read the same at that edge and at the 2 core edges before
+it. From that edge they do not change until a ``ring_clk`` edge finds the
+acknowledge back (``load_toggle`` equal to the synchronised acknowledge). This
+is the premise of the shadow's crossing bound: one core period, no hold check.
 
 Unit interfaces (gunnlod_core)
 ------------------------------

@@ -19,8 +19,11 @@ Contents
   generator writes the copy's vectors byte for byte; a stamp of the inputs
   skips an unchanged copy.
 - ``src.mk``: ``eco-src``, ``eco-bench`` (every run on the patched RTL or an
-  ECO netlist, ``ECO_BENCH_LEVEL``) and ``eco-bench-fault`` (the ``pileup``
-  run must fail on release 1.1's routed core).
+  ECO netlist, ``ECO_BENCH_LEVEL``, with the scatter and shadow assertions,
+  in poppy or Verilator, ``ECO_BENCH_SIM``), ``eco-bench-fault`` (the
+  ``pileup`` run must fail on release 1.1's routed core) and
+  ``eco-shadow-fault`` (the shadow assertion must fail on two faulty copies
+  of the patched ring, ``shadow_fault.sh``).
 - ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,
   the ECO stage, its views, the chip on the ECO'd core, sign-off).
 - ``designs/gunnlod_core_eco.json`` and ``designs/gunnlod_eco.json`` (in the
@@ -92,4 +95,10 @@ Timing of the new paths:
 - ``window_veto[7]`` and ``window_hit[7][0]`` through the veto gates into
   the scanner's step logic: ``core_clk``.
 - Scan shift into and out of each used flip-flop: ``shift`` mode hold.
-- No new timing exception.
+- One timing exception, the shadow bit's crossing into ``core_clk``: the
+  other shadow bits' bound, ``set_max_delay -ignore_clock_latency`` of one
+  core period (8.51 ns) and no hold check (``constraints/gunnlod_core_eco.sdc``).
+  Its premise, the shadow unchanged at the 2 core edges before the edge that
+  takes it and until the acknowledge is back in the ring domain, is the
+  bench's shadow assertion (``scripts/bench_runs.sh --shadow`` in the patched
+  copy, on every run of ``eco-bench``; record: ``runs/eco_bench.rst``).

@@ -36,12 +36,22 @@ file                           change
                                when the eighth hit after it arrives or a flush token empties the
                                window (was: the seventh), as the specification states, so the
                                bit is read on the cycle the hit leaves; a snapshot of every
-                               counter at each load
-``model/gen_cases.py``         case ``pileup``; ``R`` lines for a case that reads its status back
+                               counter at each load; the number of each refused load
+``model/gen_cases.py``         case ``pileup`` (on the bench's clock phases in every timing
+                               variant, as ``reset`` and ``domain_resets``); ``R`` lines for a
+                               case that reads its status back, and an ``F`` line for each of its
+                               refused loads
 ``tb/gunnlod_tb.sv``           ``R K FIELD VALUE`` lines: after the load of configuration K the
-                               bench shifts the ring's 128 bits out and checks each field; it
-                               fails when a line is never checked
-``tests/cases/pileup.*``       vectors of the new run (289 hits, 274 records, 491.8 us)
+                               bench shifts the ring's 128 bits out and checks each field; ``F K``
+                               lines: the 128 bits after the refused load of configuration K must
+                               be the word shifted in; it fails when a line is never checked;
+                               the shadow assertion (``SHADOW_CHECK``, below)
+``tb/verilator_pads.v``        pad cells with directed pins, for Verilator runs of the bench (the
+                               kit's pad models make every pad pin inout)
+``scripts/bench_runs.sh``      ``--shadow``: the shadow assertion, with its probes written for the
+                               RTL or found in a netlist; ``--sim verilator``: the bench built by
+                               Verilator (``--binary --timing``) instead of ``poppy``
+``tests/cases/pileup.*``       vectors of the new run (316 hits, 295 records, 629.5 us)
 ``tests/cases/*.stim``         ``rate``, ``reset``, ``workload``: the ``end`` line 100 ns later
                                (87,800, 529,600, 95,800 ns); with 8 hits waiting at the last
                                flush, the model's last record leaves 30 ns later; every record
@@ -96,6 +106,28 @@ slice      load       pile-up positions before the     pile-up positions from th
 1400       0 to 1     2, 3: sent                       4, 9: vetoed
 =========  =========  ===============================  =================================
 
+Resets of the core alone (review row R6-07): after the ring-alone reset,
+configuration 10 sets the bit to 1, then two resets of the core alone
+(``core_clk`` stopped around ``rst_n``, 13.5 us), each with the bit at 1 when
+``rst_n`` falls. Each load is shifted in from the ring's third edge after the
+reset and lands on a chosen ``ring_clk`` edge after the core's release. Each
+phase sends the first two slices of the pattern (isolated pile-up hits; a
+guard hit with pile-up hits near it and far from it).
+
+=======  ==============================  ============================  ===========================
+slices   before                          load                          pile-up hits
+=======  ==============================  ============================  ===========================
+1800-1   configuration 10, bit 1         taken                         vetoed: 3 events, 1 event
+1900-1   core-alone reset at 510.39 us   configuration 11, bit 1, on   vetoed: 3 events, 1 event
+                                         the third ``ring_clk`` edge
+                                         after the core's release:
+                                         taken
+2000-1   core-alone reset at 541.56 us   configuration 12, bit 1, on   sent (the bit is 0 from the
+                                         the second edge: refused at   reset): 5 events, 2 events
+                                         555,080 ns; the read after
+                                         it returns the word
+=======  ==============================  ============================  ===========================
+
 ``vetoed_cnt`` read back over the ring (every other counter is checked too):
 
 =================  =============================================  ==========  ===========
@@ -111,13 +143,126 @@ read after load    snapshot of                                    pileup      re
                    1403, bit 1
 8                  block 1500 after a reset, bit 0                4           4
 9                  plus block 1600, bit 1                         17          8
-final status       blocks 1700 and 1710 after a reset of the      6           6
-                   ring alone (``ring_clk`` stopped 15.6 us),
-                   bit 0
+final status       slices 2000 and 2001 after the second reset    2           2
+                   of the core alone, load refused, bit 0
 =================  =============================================  ==========  ===========
 
-Runs
-----
+The reads after configurations 10 and 11 are not checked: a reset lies
+between each and the load before it. Blocks 1700 and 1710 (the ring alone
+in reset, bit 0) are checked by their records.
+
+Shadow assertion
+----------------
+
+The ECO's constraints give the shadow bit ``eco_shadow_pileup``
+(``u_ring.shadow_pileup`` in the RTL) the other shadow bits' crossing bound:
+``set_max_delay -ignore_clock_latency`` of one core period (8.51 ns) and no
+hold check into ``core_clk``. Its premise is the load handshake. The bench
+asserts it (review row R6-02):
+
+- Probes: the 55 bits of ``u_ring.shadow`` and ``shadow_pileup``, ``load_event``
+  (the enable of ``configuration_pileup`` and ``u_gate_configuration``),
+  ``load_toggle`` and ``acknowledge_synced``. In a netlist: the shadow
+  registers' ``Q``, the register that drives ``eco_shadow_pileup`` (or
+  ``u_ring/shadow_pileup``), the ``GATE`` pin of
+  ``u_ring/u_gate_configuration/u_cell``, and the ``Q`` of ``load_toggle``
+  and ``u_sync_ack/stage2``. The probe writer stops where one is missing.
+- Sampled at the bench's ``core_clk`` and ``ring_clk`` pins, before any
+  register behind them moves.
+- Take: at each ``core_clk`` edge with ``load_event`` at 1, all 56 bits read
+  the same at that edge and at the 2 edges before it, and none is unknown.
+- Hold: from that edge, no bit changes at any ``core_clk`` or ``ring_clk``
+  edge until a ``ring_clk`` edge finds ``load_toggle`` equal to
+  ``acknowledge_synced``, the first edge that can accept the next load.
+- A fall of ``rst_n`` ends a hold; test mode and scan shift, which clock the
+  ring from ``core_clk``, are not judged. A run fails when it loads a
+  configuration and no load is taken, or no hold closes.
+- Window that the RTL gives, seen in every run below: the take comes exactly
+  2 core edges after the first edge that sees the new shadow (the load
+  toggle's two synchroniser stages), and the shadow holds until the third
+  ``ring_clk`` edge after the take (two for the acknowledge's synchroniser,
+  then the first that can accept).
+- ``scripts/bench_runs.sh --shadow`` (poppy) and ``--shadow --sim verilator``
+  (Verilator 5.046, ``--binary --timing``, as sign-off builds the bench).
+  ``make -f eco/src.mk eco-bench`` runs it with the scatter assertion on
+  every run; ``ECO_BENCH_SIM=verilator`` builds with Verilator.
+- Sign-off's own ``bench`` check runs the bench without ``SHADOW_CHECK``: the
+  design check admits no bench that reaches inside ``dut``.
+
+Seen to fail (``make -f eco/src.mk eco-shadow-fault``, ``eco/shadow_fault.sh``,
+commit 477909a, 2026-12-24 17:31 UTC): two faulty copies of the patched
+``gl_ring.v`` under ``build/eco/shadow_fault``, the committed RTL and patches
+untouched; the ``pileup`` run fails on each with the shadow check as its first
+error, in both simulators (exit 1 for each run, exit 0 for the target):
+
+- ``sync1``, the load toggle through one flop instead of ``u_sync_load``'s
+  two: ``ERROR at 13941.4 ns: shadow check: load taken at core_clk edge 1639,
+  1 core edges after the shadow last changed (first seen at edge 1638), at
+  least 2 needed`` (8 errors, poppy and Verilator alike). No record or
+  counter differs: only the assertion sees it.
+- ``hold``, ``shadow_pileup`` loaded while the handshake is open
+  (``load_accept | handshake_busy``): ``ERROR at 110138.4 ns: shadow check:
+  shadow changed shadow_pileup 1 to 0 before core_clk edge 12943, 10 core
+  edges after the load taken at edge 12933, with the acknowledge not yet
+  back in the ring domain`` (11 errors, poppy and Verilator alike). No
+  record or counter differs.
+- Release 1.1's routed core (no ``shadow_pileup``), ``--shadow``: the probe
+  writer stops, ``bench: .../final.v has no register shadow_pileup and 0
+  drivers of eco_shadow_pileup`` (exit 1).
+
+Runs at commit 477909a
+----------------------
+
+``build/eco/src`` from ``eco/make_src.sh`` (``eco-src: 34 vector files
+generated, equal to the copy's``), 2026-12-24, 17:25 to 17:35 UTC, 3
+threads, from the repository's root; ``REL`` is release 1.1's build,
+``/var/cache/gunnlod/release11b/build``. Verdict lines, each ending with its shadow check line, for example
+``shadow check: 14 loads taken, each 2 to 8157 core_clk edges after the
+shadow's last change (at least 2), the shadow held to ring_clk edge 3 to 3
+after the take`` (pileup).
+
+- ``make -f eco/src.mk eco-bench ECO_BENCH_LEVEL=rtl`` (poppy): ``BENCH RUNS
+  PASS (rtl)``, 13 of 13 runs; every take 2 core edges or more after the
+  shadow's last change, every hold to ring edge 3; pileup 316 scatter writes
+  and 14 loads taken; rate 25.746 Mhits/s.
+- The same with ``ECO_BENCH_SIM=verilator``: ``BENCH RUNS PASS (rtl)``, 13 of
+  13 runs, the same shadow and scatter lines.
+- ``scripts/bench_runs.sh --level rtl --runs "short_slices close_phase
+  lag_hold close_hold" --scatter --shadow``, in poppy and with ``--sim
+  verilator``: ``BENCH RUNS PASS (rtl)``, 4 of 4 each.
+- ``make -f eco/src.mk eco-bench ECO_BENCH_LEVEL=core-final
+  ECO_CORE_FINAL=<trial>/final.v`` (poppy): ``BENCH RUNS PASS
+  (core-final)``, 13 of 13 runs with both assertions; pileup ``PASS in 6 s``
+  with the same shadow line as the RTL.
+- ``make -f eco/src.mk eco-bench-fault
+  RELEASE_CORE_FINAL=$REL/signoff/gunnlod_core/layout/final.v``: the pileup
+  run fails on release 1.1's routed core, ``ERROR at 184720.0 ns: status read
+  back after configuration 4: vetoed_cnt is 38, expected 49``, 326 of 295
+  records (31 extra, 4 differ); the target exits 0.
+- ``signoff run signoff/gunnlod_core_eco.toml -j 3 --only design,bench --out
+  build/so_eco_bench``: ``PASS design 14 of 14 items``, ``PASS bench 19 of
+  19 items`` (15 s, 7.57 s of simulation for the 12 runs), ``SIGNOFF
+  PARTIAL``.
+- The same for ``signoff/gunnlod_eco.toml`` (``--out
+  build/so_eco_bench_gunnlod``): ``PASS design 14 of 14 items``, ``PASS bench
+  19 of 19 items`` (14 s), ``SIGNOFF PARTIAL``.
+
+``<trial>`` is ``/var/cache/gunnlod/build/eco/trial``: the ECO stage's netlist
+with R6-01's correction (``eco.log``: ``window_veto[7]: u_coinc/_05358_ stays
+on the raw bit for the register's own next state``; 9 spares, 29 nets
+touched; 0 DRC markers; 0 unrouted nets; every scene's setup and hold at 0.0
+ns or more, ``func_slow`` setup 1.571 ns, ``func_fast`` hold 0.091 ns). No
+ECO chip netlist existed, so the chip-final level is not run.
+
+Seen to fail on a bad input: in a scratch copy of the vectors whose
+``pileup.exp`` reads ``F 11`` for ``F 12`` (load 11 is taken), the pileup run
+on the patched RTL fails: ``read after the refused load of configuration 11:
+00000000000000000000000000000000, the word shifted in was
+00000000000000000081770096014053`` (the reset snapshot that the taken load
+brings out).
+
+Runs of the first revision
+--------------------------
 
 Commit 7c27ad0, ``build/eco/src`` from ``eco/make_src.sh``, on 2026-12-24
 (16:55 to 16:57 UTC), four-state simulation (``poppy sim``), 3 threads.
