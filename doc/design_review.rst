@@ -1199,14 +1199,26 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        checks the mux select's source, not data stability. No proof or
        bench assertion shows that stability for this bit.
      - Medium
-     - The plan lists the exception with its reason. A netlist bench beside
-       ``make bench-scatter`` asserts that ``eco_shadow_pileup`` does not
-       change in the last 2 core cycles before the edge on which
-       ``load_event`` takes it, on the ECO core and chip netlists, in every
-       run. It is seen to fail once with the net forced to change one core
-       cycle before that edge.
-     - The new assertion run on both ECO netlists; its fault run
-     - Open
+     - The plan lists the exception with its reason (ECO plan, Timing of the
+       new paths). The patched bench's shadow assertion
+       (``scripts/bench_runs.sh --shadow``, in poppy and in Verilator) checks
+       all 56 shadow bits, ``shadow_pileup`` included: at each core edge with
+       ``load_event`` at 1 they read the same at that edge and the 2 before
+       it, and they hold until a ``ring_clk`` edge finds the acknowledge back.
+       Probes come from the RTL or are found in a netlist. In every run of
+       the patched RTL and of the ECO core netlist the shortest margin is 2
+       core edges and every hold ends on the third ring edge after the
+       take. ``make -f eco/src.mk eco-shadow-fault`` fails two faulty ring
+       copies under ``build/`` (toggle through one flop: take 1 edge after
+       the change; ``shadow_pileup`` loaded while the handshake is open:
+       changed 10 core edges after the take), in both simulators, where no
+       record or counter differs.
+     - ``make -f eco/src.mk eco-bench`` (``rtl``, poppy and Verilator, 13 of
+       13 runs; ``core-final`` on the corrected stage's trial netlist, 13 of
+       13) and ``eco-shadow-fault``, commit 477909a, 2026-12-24
+       (Release 1.2 bench record, Shadow assertion)
+     - Closed for the RTL and the ECO core netlist. The ECO chip netlist's
+       run (``ECO_BENCH_LEVEL=chip-final``) waits for that netlist
    * - R6-03
      - The goal ``nets_rerouted`` at most 24 is the count of the stage's run
        without repeaters, not of the plan. Commit 3df96d8 adds a spare
@@ -1281,8 +1293,20 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        acknowledge, with its own crossing entry. Until then the documents
        say "is 0", not "reads 0", and state that a refused load is not
        reported.
-     - ``pileup`` run: status bit 119 read back after each load
-     - Open
+       Done: the RTL of release 1.2 is fixed, so no status bit carries the
+       field. The specification (Control ring) and the interface description
+       (Ring, Configuration word) say "is 0", state that the configuration is
+       write-only, that a refused load is not reported, how a host knows a
+       load is in force (the load rules, a read that returns a snapshot, a
+       reserved bit of 127:119 set in the word reads back 1 after a refused
+       load, the release known to the host), and that an event with
+       ``pileup`` set shows the bit at 0. The bench checks that the read after
+       a refused load returns the word shifted in (``F`` lines).
+     - ``pileup`` run, ``F 12`` (load refused on the second ``ring_clk`` edge
+       after the core's release), on the patched RTL and the ECO core
+       netlist, commit 477909a; its fault run (``F 11``)
+     - Closed in the documents and the bench. Status bit 119 carrying the
+       field is left for a release that changes the RTL
    * - R6-07
      - Every domain enters reset when ``rst_n`` falls, so ``pileup_veto``
        is 0 whichever domain is held in reset longer. The row "with the ring
@@ -1301,8 +1325,20 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        with bit 55 = 1 on the first ``ring_clk`` edge that accepts a load
        after the core leaves reset, then a second such reset with the load
        one edge earlier (refused), each followed by pile-up hits.
-     - ``pileup`` run on the patched RTL and the ECO netlists
-     - Open
+       Done as written: configuration 10 sets the bit, then two core-alone
+       resets (``core_clk`` stopped 13.5 us around ``rst_n``). Configuration
+       11 (bit 1) on the third ``ring_clk`` edge after the core's release is
+       taken and slices 1900 and 1901 lose their pile-up hits; configuration
+       12 on the second edge is refused and slices 2000 and 2001 send them
+       (the bit is 0 from the reset). The specification and the interface
+       say that the bit is 0 after ``rst_n`` until the first accepted load,
+       whichever domain stays in reset longer. The run stays one of the 12.
+     - ``pileup`` run (316 hits, 295 records) on the patched RTL in poppy and
+       Verilator and on the ECO core netlist, commit 477909a; sign-off
+       ``design`` and ``bench`` of both ECO configurations (12 runs, 7.57 s
+       of simulation)
+     - Closed for the RTL and the ECO core netlist. The ECO chip netlist's
+       run waits for that netlist
    * - R6-08
      - With the bit at 1 the host loses the pile-up count. Events no longer
        carry the flag, and ``vetoed_cnt`` adds pile-up vetoes to guard hits
@@ -1313,8 +1349,14 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - The interface says that with the bit at 1 the pile-up count is not
        available. A separate pile-up counter goes on the list for the next
        base-layer release.
-     - Document review
-     - Open
+       Done: the specification (Scanner) and the interface description
+       (Configuration word, Status word) state that ``vetoed_cnt`` counts
+       guard hits, hits near them and pile-up vetoes together, with no field
+       to tell them apart, and leave a pile-up counter to a base-layer
+       release. No RTL change.
+     - Document review of the specification and the interface description,
+       commit 728bec3
+     - Closed
    * - R6-09
      - ``vetoed_cnt`` wraps at 16 bits, and the interface gives no longest
        interval between reads. With pile-up vetoes added it can step at the
@@ -1323,8 +1365,13 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - Low
      - The interface states the longest read interval: 65,536 hits at the
        links' 25 Mhits/s, 2.6 ms.
-     - Document review
-     - Open
+       Done: snapshots at most 2.62 ms apart (65,535 steps at the rated
+       25 Mhits/s; 65,536 / 25e6 = 2.62 ms), 2.54 ms with both link clocks
+       3% fast; each interval's count is the difference of two reads modulo
+       65,536 (specification, Control ring; interface, Status word).
+     - Document review of the specification and the interface description,
+       commit 728bec3
+     - Closed
    * - R6-10
      - A load that changes ``pileup_veto`` applies to the last 8 hits of
        the stream, which can belong to slices closed up to ``idle_max``
@@ -1336,8 +1383,15 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - The interface gives the host's procedure: pause the front-ends for
        ``idle_max`` so that an idle flush empties the window, then load.
        Otherwise up to 8 earlier hits take the new value.
-     - Document review
-     - Open
+       Done: the interface (Configuration word) gives the four steps (pause
+       both links; wait for the idle flush and for the last slice's records
+       to leave; load and read once more; resume), and states that a load
+       while hits flow gives the new value to the last 8 hits of the stream,
+       up to ``idle_max`` cycles old (558 us at 65,535), which no record
+       shows; the specification (Scanner) says the same. The ``pileup`` run
+       loads after an idle flush in each phase and in mid-slice twice.
+     - Document review, commit 728bec3; ``pileup`` run
+     - Closed
    * - R6-11
      - The chain choice ignores chain length. Both new flip-flops joined
        chains of 881 (chains 0 and 3, now 882), while chains 1 and 5 hold

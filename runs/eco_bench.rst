@@ -177,11 +177,12 @@ asserts it (review row R6-02):
 - A fall of ``rst_n`` ends a hold; test mode and scan shift, which clock the
   ring from ``core_clk``, are not judged. A run fails when it loads a
   configuration and no load is taken, or no hold closes.
-- Window that the RTL gives, seen in every run below: the take comes exactly
-  2 core edges after the first edge that sees the new shadow (the load
-  toggle's two synchroniser stages), and the shadow holds until the third
-  ``ring_clk`` edge after the take (two for the acknowledge's synchroniser,
-  then the first that can accept).
+- Window that the RTL gives, seen in every run below: the shortest margin
+  is 2 core edges between the first edge that sees a new shadow and the take
+  (the load toggle's two synchroniser stages; a load whose word equals the
+  shadow shows a longer one), and every hold ends on the third ``ring_clk``
+  edge after the take (two for the acknowledge's synchroniser, then the
+  first that can accept).
 - ``scripts/bench_runs.sh --shadow`` (poppy) and ``--shadow --sim verilator``
   (Verilator 5.046, ``--binary --timing``, as sign-off builds the bench).
   ``make -f eco/src.mk eco-bench`` runs it with the scatter assertion on
