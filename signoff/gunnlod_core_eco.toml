@@ -171,7 +171,8 @@ reason = "the scatter-latency violation count steps only on a write over 4 cycle
 top = "gunnlod_tb"
 files = ["build/eco/src/rtl/gunnlod.v", "build/eco/src/tb/gunnlod_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=close_phase", "+test=lag_hold", "+test=close_hold", "+cases=build/eco/src/tests/cases"]
+plusargs = ["+test=close_phase +cases=build/eco/src/tests/cases", "+test=lag_hold +cases=build/eco/src/tests/cases",
+            "+test=close_hold +cases=build/eco/src/tests/cases"]
 
 # Release 1.1's routed core is the start. [frozen] layers names the layers
 # that stay unchanged: the ECO redraws wires, vias and fill on Metal1 to
