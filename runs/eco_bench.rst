@@ -211,8 +211,8 @@ error, in both simulators (exit 1 for each run, exit 0 for the target):
   writer stops, ``bench: .../final.v has no register shadow_pileup and 0
   drivers of eco_shadow_pileup`` (exit 1).
 
-Runs at commit 477909a
-----------------------
+Runs at commits 477909a and 5e7e804
+-----------------------------------
 
 ``build/eco/src`` from ``eco/make_src.sh`` (``eco-src: 34 vector files
 generated, equal to the copy's``), 2026-12-24, 17:25 to 17:35 UTC, 3
@@ -247,6 +247,17 @@ after the take`` (pileup).
 - The same for ``signoff/gunnlod_eco.toml`` (``--out
   build/so_eco_bench_gunnlod``): ``PASS design 14 of 14 items``, ``PASS bench
   19 of 19 items`` (14 s), ``SIGNOFF PARTIAL``.
+- ``signoff run signoff/gunnlod_core_eco.toml -j 3 --only coverage --out
+  build/so_eco_cov`` at commit 5e7e804 (17:39 UTC, 33 s): PASS, lines 926 of
+  926, branches 386 of 386; lines 100.0% and branches 99.5% by the 12 runs
+  alone. At commit 477909a it failed (``ERROR coverage``, ``run cases=cases
+  of gunnlod_tb does not pass: BENCH FAIL no +test=NAME given``): the
+  configurations' extra bench gave ``+cases=...`` as a plusargs entry of its
+  own, which ran as a fourth run; commit 5e7e804 gives it with each run.
+- ``--only mutants`` the same way (``--out build/so_eco_mut``, 17:40 to 17:46
+  UTC, 326 s): PASS, 28 of 30 caught (93.3%; 2 proved equivalent, 1 set
+  aside) and 18 of 20 control mutants (90.0%); survivors 26, 30, 93 and 100,
+  as at 7c27ad0.
 
 ``<trial>`` is ``/var/cache/gunnlod/build/eco/trial``: the ECO stage's netlist
 with R6-01's correction (``eco.log``: ``window_veto[7]: u_coinc/_05358_ stays
