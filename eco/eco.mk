@@ -278,6 +278,7 @@ eco-stage-trial: $(CORE)/final.odb
 # The equivalence runs and the bench on the ECO's netlists check its function
 # before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
 ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
+                     eco-shadow-fault \
                      signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density

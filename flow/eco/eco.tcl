@@ -589,22 +589,25 @@ proc grid_index {grid value} {
     return $index
 }
 array unset tiles
-foreach net $touched {
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set ix0 [grid_index $grid_x [$box xMin]]
-        set ix1 [grid_index $grid_x [expr {[$box xMax] - 1}]]
-        set iy0 [grid_index $grid_y [$box yMin]]
-        set iy1 [grid_index $grid_y [expr {[$box yMax] - 1}]]
-        for {set ix [expr {$ix0 - 1}]} {$ix <= $ix1 + 1} {incr ix} {
-            for {set iy [expr {$iy0 - 1}]} {$iy <= $iy1 + 1} {incr iy} {
-                if {$ix >= 0 && $iy >= 0 && $ix < [llength $grid_x] && $iy < [llength $grid_y]} {
-                    set tiles($ix,$iy) 1
+proc mark_tiles {nets} {
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set ix0 [grid_index $::grid_x [$box xMin]]
+            set ix1 [grid_index $::grid_x [expr {[$box xMax] - 1}]]
+            set iy0 [grid_index $::grid_y [$box yMin]]
+            set iy1 [grid_index $::grid_y [expr {[$box yMax] - 1}]]
+            for {set ix [expr {$ix0 - 1}]} {$ix <= $ix1 + 1} {incr ix} {
+                for {set iy [expr {$iy0 - 1}]} {$iy <= $iy1 + 1} {incr iy} {
+                    if {$ix >= 0 && $iy >= 0 && $ix < [llength $::grid_x] && $iy < [llength $::grid_y]} {
+                        set ::tiles($ix,$iy) 1
+                    }
                 }
             }
         }
     }
 }
+mark_tiles $touched
 if {[array size tiles] == 0} {
     error "eco: the touched nets have no global route guides"
 }
@@ -618,23 +621,27 @@ proc tile_box {key} {
     return [list $x0 $y0 $x1 $y1]
 }
 # Rows of tiles: runs of adjacent tiles in one gcell row
-set runs {}
-foreach iy [lsort -integer -unique [lmap key [array names tiles] {lindex [split $key ,] 1}]] {
-    set xs [lsort -integer [lmap key [array names tiles "*,$iy"] {lindex [split $key ,] 0}]]
-    set start [lindex $xs 0]
-    set last $start
-    foreach ix [concat [lrange $xs 1 end] [list ""]] {
-        if {$ix ne "" && $ix == $last + 1} {
+proc tile_runs {} {
+    set runs {}
+    foreach iy [lsort -integer -unique [lmap key [array names ::tiles] {lindex [split $key ,] 1}]] {
+        set xs [lsort -integer [lmap key [array names ::tiles "*,$iy"] {lindex [split $key ,] 0}]]
+        set start [lindex $xs 0]
+        set last $start
+        foreach ix [concat [lrange $xs 1 end] [list ""]] {
+            if {$ix ne "" && $ix == $last + 1} {
+                set last $ix
+                continue
+            }
+            lassign [tile_box $start,$iy] x0 y0
+            lassign [tile_box $last,$iy] - - x1 y1
+            lappend runs [list $x0 $y0 $x1 $y1]
+            set start $ix
             set last $ix
-            continue
         }
-        lassign [tile_box $start,$iy] x0 y0
-        lassign [tile_box $last,$iy] - - x1 y1
-        lappend runs [list $x0 $y0 $x1 $y1]
-        set start $ix
-        set last $ix
     }
+    return $runs
 }
+set runs [tile_runs]
 proc fill_areas {} {
     set areas [dict create]
     foreach fill [$::block getFills] {
@@ -645,19 +652,23 @@ proc fill_areas {} {
 }
 set fill_before [fill_areas]
 set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
-set stripped 0
-foreach fill [$block getFills] {
-    set box [$fill getRect]
-    foreach run $runs {
-        lassign $run x0 y0 x1 y1
-        if {[$box xMax] > $x0 - $margin && [$box xMin] < $x1 + $margin &&
-            [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
-            odb::dbFill_destroy $fill
-            incr stripped
-            break
+proc strip_fill {runs} {
+    set stripped 0
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        foreach run $runs {
+            lassign $run x0 y0 x1 y1
+            if {[$box xMax] > $x0 - $::margin && [$box xMin] < $x1 + $::margin &&
+                [$box yMax] > $y0 - $::margin && [$box yMin] < $y1 + $::margin} {
+                odb::dbFill_destroy $fill
+                incr stripped
+                break
+            }
         }
     }
+    return $stripped
 }
+set stripped [strip_fill $runs]
 note "fill: $stripped squares stripped in [array size tiles] gcells ([llength $runs] runs)"
 
 # Bad input for the stage's own test (make eco-stage-faults)
@@ -711,6 +722,37 @@ if {$violations > 0 || [llength $opens] > 0 || $wiring > 0 || $antennas > 0} {
     write_db $eco_dir/eco_failed.odb
     error "eco: $violations DRC markers, unrouted [join $opens {, }], $wiring wiring faults, $antennas antenna violations; written eco_failed.odb"
 }
+
+# Strip the fill where the router moved other nets
+# The router reroutes some nets that the change does not touch (neighbours
+# that make way, and wires that it reloads anew). The routed DEF is compared
+# with release 1.1's net by net; each other net that changed loses the fill
+# in its gcells as the touched nets did.
+flush $report
+write_def $eco_dir/routed.def
+set compare [exec $::env(PYTHON_EXE) eco/net_changes.py $core_dir/final.def $eco_dir/routed.def \
+    --touched $reports/eco_changes.txt]
+file delete $eco_dir/routed.def
+set others {}
+foreach line [split $compare \n] {
+    if {[regexp {touched, (\d+) other: ?(.*)$} $line -> count names]} {
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: changed net $name is not in the database"
+            }
+            lappend others $net
+        }
+        if {[llength $others] != $count} {
+            error "eco: the comparison lists $count other nets, [llength $others] read"
+        }
+    }
+}
+mark_tiles $others
+set runs [tile_runs]
+set stripped [strip_fill $runs]
+note "route: [llength $others] other nets rerouted by the router: [lsort [lmap net $others {plain [$net getName]}]]"
+note "fill: $stripped more squares stripped round them, [array size tiles] gcells ([llength $runs] runs) in all"
 
 # Redraw the fill in the stripped runs
 # Each run is filled inside its tiles, kept half the fill spacing from the
