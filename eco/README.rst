@@ -66,7 +66,11 @@ configuration mux      ``sg13g2_mux2_1``     free spare nearest the configuratio
 veto AND               ``sg13g2_and2_1``     ``pileup_veto & window_hit[7][0]``, nearest
                                              ``window_veto[7]``
 veto OR                ``sg13g2_or2_1``      ``window_veto[7] | AND``, nearest ``window_veto[7]``
-repeaters              ``sg13g2_buf_2``      where a new net's slack or slew needs one
+veto NOR               ``sg13g2_nor2_1``     ``~(window_veto[7] | AND)`` for the loads of an
+                                             inverter that also feeds the register's own
+                                             next state, nearest ``window_veto[7]``
+repeaters              ``sg13g2_buf_2``      one beside the driver of each new branch over
+                                             600 um (``ECO_REPEATER_REACH``)
 =====================  ====================  ===========================================
 
 Nets:
@@ -77,16 +81,23 @@ Nets:
   enable nets of the clock gates of ``u_ring/shadow`` and
   ``u_ring/configuration``, found through the clock tree from those
   registers.
-- ``window_veto[7]``'s functional loads move to the OR's output; its scan
-  load (the next chain flop's scan input) stays.
+- ``window_veto[7]``'s functional loads move to the OR's output, but for
+  two: the register's own next-state gate, which holds the raw bit while the
+  window stands, and its scan load (the next chain flop's scan input). An
+  inverter on the raw bit that feeds that gate stays; its other loads take
+  the NOR's output.
 - Reset: each used flip-flop's ``RESET_B`` joins the reset net of the
   nearest register of its domain (``u_ring/shadow`` for the shadow bit,
   ``u_coinc`` for the configuration bit).
 - Scan: each used flip-flop joins the chain of the nearest chain register
   of its clock, right after it; its ``SCE`` joins that register's scan
   enable net. Each of the two chains grows by one register.
-- Routing: only the touched nets are rerouted; metal fill is stripped and
-  redrawn only in the boxes that their routes cross.
+- Routing: the touched nets are rerouted: 29 nets, 9 of them new (the
+  plan's count, ``eco_changes.txt``). The router also reroutes nets that
+  the change does not touch: on any reload it routes 8 clock nets anew
+  (``make eco-reroute-noedit``: release 1.1's database routed again with no
+  edit), and it moves neighbours to make way. Metal fill is stripped and
+  redrawn in the gcells of every net that changed.
 
 Timing of the new paths:
 

@@ -185,8 +185,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 reason = "metal-only ECO on the placed spares: the touched nets' wires and vias, and the metal fill stripped and redrawn where they run"
 
 # The ECO's own targets: no cell added, removed, moved or resized; only the
-# plan's touched nets rerouted (flow/eco/eco.tcl reports 24); power and IR
-# drop within 1% of release 1.1's (27.922 mW, 0.0695%)
+# plan's 29 touched nets rerouted (eco/README.rst, ECO plan; the stage lists
+# them in reports/eco_changes.txt); power and IR drop within 1% of release
+# 1.1's (27.922 mW, 0.0695%)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -205,7 +206,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 29
 
 [[goal]]
 figure = "power_mw"
