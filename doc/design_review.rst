@@ -1499,3 +1499,138 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        0 passes.
      - ``make signoff``; the ``pileup`` run on the ECO netlists
      - Open
+
+Release 1.1 review corrections
+------------------------------
+
+A read of release 1.1 as taped out (records to e8dd32f) found the items
+below; they change no base layer. R7-01 to R7-09 give each finding, its fix
+and the run that covers it; the base-layer items stand as BL-01 to BL-03
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R7-01
+     - The chip's sign-off takes the core as a passed black box and its
+       checked copy holds the core's shapes only in part, so chip shapes
+       that meet the core (supply vias onto the core's TopMetal1, wires at
+       its pins) are checked only against that copy. The one flat check
+       was on a pre-release GDS, and the README's 845-to-0 comparison reads
+       as a flat result.
+     - Medium
+     - Sign-off variant ``gunnlod-flat`` (``signoff/gunnlod_flat.toml``)
+       and ``make signoff-chip-flat`` (``flow/flat.mk``): the core's GDS
+       is given under its own library date, so no passed core run covers
+       it and the chip's DRC checks it inside; the target stops if the run
+       still names the core a black box. ``make signoff`` runs it on
+       release 1.1's and the ECO's chip beside the other steps. Its 8,192
+       ``metal1_pin_Offgrid`` markers lie in the kit's SRAM layouts
+       (pending row). The README says that 845 to 0 compares two
+       black-box runs.
+     - ``runs/chip_flat_drc.rst``: release 1.1's chip, 4,101 s, every
+       layer's area inside the core's outline equal to the delivered GDS
+       (36 of 36); the release 1.2 run for both chips
+     - Closed for release 1.1; the ECO's chip in the release 1.2 run
+   * - R7-02
+     - Fill in timing rested on a scratch script, on release 1.0's
+       placement, with two capacitance baselines that did not agree
+       (302.7676 pF against 314.48 pF), and on the worst endpoint of each
+       group only.
+     - Medium
+     - ``make checks-fill-timing`` (``scripts/fill_timing.tcl``): the
+       router's extraction with and without the fill, slow setup and fast
+       hold with the 5% derate, every endpoint within 0.2 ns of each
+       group's worst; it fails on negative slack with the fill or on a
+       database without fill. The baselines differ by extraction engine
+       (router against OpenRCX, 3.55%), not by DEF against database. The
+       README quotes the table and that the chip is timed on a core view
+       with the fill while the core's sign-off leaves it out.
+     - ``runs/fill_timing.rst``: release 1.1, +6.63% net capacitance,
+       setup +0.0069 ns, hold +0.0090 ns, recovery -0.1115 ns,
+       ``ring_clk`` -0.1244 ns, ``host_clk`` -0.0836 ns; the release 1.2
+       run on both cores
+     - Closed; the tool row on sign-off's extraction stays open
+   * - R7-03
+     - ``make checks-clock-tree`` printed an SRAM outside the 0.6 +/- 0.1 ns
+       window and passed; the route stage reads the router's nominal
+       extraction, release 1.1 stood 0.033 ns under the ceiling, and only
+       the launching registers' mean was measured.
+     - Medium
+     - The check fails (exit 2) on an SRAM outside the window at
+       sign-off's slow SPEF and gives the earliest and latest launching
+       register beside the mean; the stops' exit status is recorded.
+     - ``runs/sram_advance_check.rst``: release 1.1 passes (0.552 to
+       0.667 ns over the mean, 0.424 to 0.706 ns over the earliest and
+       latest register); a window narrowed to 0.05 ns and a doctored SPEF
+       fail
+     - Closed
+   * - R7-04
+     - The README's throughput row said "with margin" without its
+       conditions, and no run stood at the envelope where the output link
+       is full (slices of 3 hits).
+     - Medium
+     - The conditions are stated (link clocks 9.709 ns, 3% fast; slices of
+       10 hits). ``make bench-rate-envelope``: slices of 3 hits offered at
+       25.0 Mhits/s on 100 MHz link clocks, events counted at the output
+       pins inside the window; ``make bench-rate-envelope-fault`` runs the
+       same stream 3% fast and must lose hits.
+     - ``runs/rate_envelope.rst``: 25.000 Mhits/s delivered of 25.000,
+       0 of 1,800 lost; 3% fast, 24.809 and 52 lost
+     - Closed
+   * - R7-05
+     - Records: the README placed the chip stops' failing runs in a record
+       that holds none; it said the core's fill is checked by the core's
+       DRC while that run reports density unchecked; the release record and
+       the flow document counted 76 spare flip-flops, the README 78.
+     - Low
+     - The README says where each stop's bad-input run stands (review rows
+       R5-01, R5-02) and which run checks which rule (core DRC: fill sizes
+       and spacing; density variant: the kit's density rules; chip: the
+       die). 78 spare flip-flops, counted from release 1.1's database.
+     - DEF and database count of release 1.1's core
+     - Closed
+   * - R7-06
+     - Core mutant 26 differs when ``scan_en`` is free, and ``scan_en`` is 1
+       throughout shift; chip 90, core 26 and core 30 were called proved
+       by argument without a proof.
+     - Low
+     - They are called argued, not shown. The undecided proofs were tried
+       again with a longer bound and with a second engine (SymbiYosys,
+       ``make mutant-proofs-sby``).
+     - ``runs/verification.rst``
+     - Open: undecided
+   * - R7-07
+     - ``tools/`` held a proof top and RTL mutant patches among the
+       files that name the tools.
+     - Low
+     - Moved to ``tests/mutants``; ``tools/`` keeps the job fragments and
+       the proof script.
+     - ``make -n mutant-proofs``
+     - Closed
+   * - R7-08
+     - The core alone misses TM1.c (TopMetal1 10.98% of the block against
+       25%); a scratch run drew TopMetal1 fill of 20.8% of the block.
+     - Low
+     - Not drawn in release 1.2: the ECO's fill step redraws Metal1 to
+       Metal5 where its routes go, and the core's stream script counts
+       fill on those five layers only, so TopMetal1 fill needs its own
+       stream step and a check of its coupling to the buses over the
+       SRAMs. The row of the density variant stays, with the ECO's figure.
+     - ``make signoff-eco-core-density`` in the release 1.2 run
+     - Open
+   * - R7-09
+     - Release 1.2's ECO can change only metal: the chip's merge, seal
+       ring and fill are rebuilt, and ``[frozen]`` compares databases.
+     - Medium
+     - ``make eco-base-layers`` compares every base layer of release
+       1.1's and the ECO's GDS at both levels (R6-04).
+     - ``runs/eco_base_layers.rst``; the release 1.2 run
+     - Closed with R6-04

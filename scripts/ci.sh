@@ -50,6 +50,14 @@ check core_equivalence make core-equivalence THREADS="$THREADS"
 check core_equivalence_synth make core-equivalence-synth THREADS="$THREADS"
 check core_scan_flush make core-scan-flush THREADS="$THREADS"
 
+# Release 1.2's function on the patched sources (eco/patches)
+check eco_sources make eco-src
+check eco_function_chip verdict build/ci/eco_function_chip.out \
+    signoff run signoff/gunnlod_eco.toml -j 6 --only lock,design,bench --out build/ci/so_eco_function_chip
+check eco_function_core verdict build/ci/eco_function_core.out \
+    signoff run signoff/gunnlod_core_eco.toml -j 6 --only lock,design,bench --out build/ci/so_eco_function_core
+check eco_bench_rtl make eco-bench ECO_BENCH_LEVEL=rtl
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
