@@ -269,7 +269,8 @@ proc scan_next {net} {
         if {$pin eq "SCD" || ($pin eq "D" && [string match *dll* $master]) ||
             ($pin eq "A1" && [string match *mux* $master] && [from_port [[$inst findITerm S] getNet] scan_en])} {
             lappend found $iterm
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                  [string match sg13g2_dlygate* $master]} {
             foreach out_iterm [$inst getITerms] {
                 if {[$out_iterm isOutputSignal] && [$out_iterm getNet] ne "NULL"} {
                     lappend found {*}[scan_next [$out_iterm getNet]]

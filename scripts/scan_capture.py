@@ -129,9 +129,16 @@ def spare_flops(cells):
     return spares
 
 
+# Spare flops that an ECO put on a chain, by the RTL register that each holds
+# (stitch report lines "scan: spare NAME in chain K as PATH")
+ALIASES = {}
+
+
 def rtl_name(flop):
     """The RTL register bit of a netlist flop, as a path below the core."""
     name = flop[1:] if flop.startswith("\\") else flop
+    if name in ALIASES:
+        return ALIASES[name]
     return REGISTER.sub("", name).replace("/", ".")
 
 
@@ -144,6 +151,9 @@ def read_lengths(report):
     lengths = {}
     with open(report) as handle:
         for line in handle:
+            alias = re.match(r"^scan: spare (spare_\w+) in chain \d+ as (\S+)$", line)
+            if alias:
+                ALIASES[alias.group(1)] = alias.group(2).replace("/", ".")
             match = re.match(r"^scan: chain (\d+) from (\S+) to out_d\[(\d+)\], (\d+) flops", line)
             if match and match.group(2) == entry_port(int(match.group(1))) \
                     and match.group(1) == match.group(3):

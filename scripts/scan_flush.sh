@@ -86,7 +86,7 @@ flops=$(cat "${netlists[@]}" | grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' | grep -c -v -
 spares=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
 # A spare flop that an ECO put on a chain is named in the report and counts
 # with the chains.
-chained=$(grep -c -E '^scan: spare spare_[A-Za-z0-9_]+ in chain [0-9]+$' "$report" || true)
+chained=$(grep -c -E '^scan: spare spare_[A-Za-z0-9_]+ in chain [0-9]+( as [^ ]+)?$' "$report" || true)
 flops=$((flops + chained))
 spares=$((spares - chained))
 echo "scan flush: $flops scan flops in the netlists ($chained of them used spares), $spares spare flops apart"

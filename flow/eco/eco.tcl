@@ -453,7 +453,8 @@ set_mode [lindex $::env(SCENE_MODES) 0]
 # Trace the scan chains
 # From each chain's scan input port through scan inputs and lockup latches
 # to its scan-out mux; the lines take the scan stitch's form, so the scan
-# flush reads the new lengths. A used spare is named in its chain.
+# flush reads the new lengths. A used spare is named in its chain with the
+# RTL register that it holds, for the scan capture's comparison.
 # The next chain pin from a net
 # Searches the net's loads through buffers, inverters and delay cells (timing
 # repair puts them on scan paths) for one scan input, lockup latch or
@@ -494,6 +495,7 @@ proc chain_next {net chain} {
     }
     return [lindex $found 0]
 }
+set rtl_of [dict create $shadow_flop u_ring/shadow_pileup $config_flop u_ring/configuration_pileup]
 set stitch [open $reports/eco_stitch.log w]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set port [expr {$chain < 6 ? "lk0_d\[$chain\]" : "lk1_d\[[expr {$chain - 6}]\]"}]
@@ -519,7 +521,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             if {$pin eq "SCD"} {
                 incr flops
                 if {[string match spare_* $name]} {
-                    puts $stitch "scan: spare $name in chain $chain"
+                    if {![dict exists $rtl_of $inst]} {
+                        error "eco: spare $name in chain $chain is not a register of the change"
+                    }
+                    puts $stitch "scan: spare $name in chain $chain as [dict get $rtl_of $inst]"
                 }
             }
             set net [pin_net $inst Q]
