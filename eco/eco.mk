@@ -112,6 +112,8 @@ eco-chip-gds: $(ECO_CHIP)/final.gds
 $(ECO_CHIP)/final.def: $(CHIP)/final.def $(CHIP)/final.odb
 	mkdir -p $(@D)
 	cp $(CHIP)/final.def $(CHIP)/final.odb $(@D)/
+	cmp $(CHIP)/final.def $@
+	cmp $(CHIP)/final.odb $(ECO_CHIP)/final.odb
 
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_DIR = $(ECO_CHIP)
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_GDS = $(ECO_CORE)/final.gds
@@ -216,7 +218,7 @@ eco-checks:
 
 eco-fill-timing:
 	$(MAKE) --no-print-directory checks-fill-timing FILL_TIMING_DB=$(ECO_CORE)/final.odb \
-	    FILL_TIMING_DIR=$(ECO_CHECKS)/fill_timing
+	    FILL_TIMING_DIR=$(ECO_CHECKS)/fill_timing CORE_EXTRA_SDC=$(ECO_SDC_FILE)
 
 # Floorplan and scan targets on the ECO'd core: every used spare flop chained
 eco-check-floorplan: private CORE := $(ECO_CORE)

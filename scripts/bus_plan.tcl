@@ -55,6 +55,15 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
+# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+if {[info exists ::env(CORE_EXTRA_SDC)]} {
+    foreach constraints $::env(CORE_EXTRA_SDC) {
+        if {![file exists $constraints]} {
+            error "bus_plan: no file $constraints"
+        }
+        read_sdc $constraints
+    }
+}
 source $::env(RC_FILE)
 puts "bus_plan: [$block getName] from $database, [llength [$block getInsts]] instances"
 

@@ -246,7 +246,8 @@ proc port_of {net} {
     while {[llength [$net getBTerms]] == 0} {
         set next ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
                 set next [[[$iterm getInst] findITerm X] getNet]
             }
         }
@@ -255,7 +256,8 @@ proc port_of {net} {
         }
         set net $next
     }
-    return [[lindex [$net getBTerms] 0] getName]
+    # A database read from DEF keeps the DEF's escapes in its names
+    return [string map {\\ ""} [[lindex [$net getBTerms] 0] getName]]
 }
 proc scan_next {net} {
     set found {}

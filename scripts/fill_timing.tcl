@@ -56,6 +56,15 @@ set block [ord::get_db_block]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+if {[info exists ::env(CORE_EXTRA_SDC)]} {
+    foreach constraints $::env(CORE_EXTRA_SDC) {
+        if {![file exists $constraints]} {
+            error "fill_timing: no file $constraints"
+        }
+        read_sdc $constraints
+    }
+}
 set_propagated_clock [all_clocks]
 # Sign-off's derate: 5% early and late on cells and nets ('signoff help
 # timing'), which the SDC sets too.
