@@ -877,8 +877,10 @@ test or run passes. The states are those of the runs named in the README.
        ``signoff run ... --only function``: chip 90 and core 26 and 30
        survive, inside the bars (chip 30 of 30 and 19 of 20; core 28 of 30
        and 18 of 20)
-     - Open: three undecided proofs; chip 90, core 26 and core 30 argued,
-       not shown; survivors inside the bars
+     - Open: three undecided proofs, again undecided on 2026-12-24 with a
+       7,200 s budget and by two other engines (SymbiYosys's PDR, ABC's
+       dprove); chip 90, core 26 and core 30 argued, not shown; survivors
+       inside the bars
    * - R5-35
      - The bench holds twelve runs at most (the design check fails a
        thirteenth), and all twelve are taken, so the runs that catch chip

@@ -62,3 +62,20 @@ mutant-proofs-sby-fault:
 	status=0; MUTANT_SBY_TIMEOUT=1800 tools/sby/mutant_sby.sh merge_late_noreset_func $(MUTANT_SBY_DIR) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-proofs-sby-fault: merge_late_noreset_func ended with exit $$status, not as a difference"; exit 1; fi; \
 	ls $(MUTANT_SBY_DIR)/merge_late_noreset_func/merge_late_noreset_func/engine_0/trace*
+
+# A third engine on the same miter: ABC's dprove (BMC, retiming, induction,
+# interpolation, then PDR for MUTANT_DPROVE_PDR_S seconds) on the AIGER that
+# mutant-proofs-sby wrote for MUTANT_SBY. "Networks are equivalent" is a
+# proof; "not equivalent" a difference; anything else undecided.
+MUTANT_DPROVE_PDR_S ?= 2400
+
+.PHONY: mutant-proofs-dprove
+mutant-proofs-dprove:
+	aig=$(MUTANT_SBY_DIR)/$(MUTANT_SBY)/$(MUTANT_SBY)/model/design_aiger.aig; \
+	test -s $$aig || { echo "mutant-proofs-dprove: no $$aig (run make mutant-proofs-sby first)"; exit 4; }; \
+	yosys-abc -c "read_aiger $$aig; fold; strash; print_stats; dprove -v -T $(MUTANT_DPROVE_PDR_S)" \
+	    > $(MUTANT_SBY_DIR)/$(MUTANT_SBY)/dprove.log 2>&1 || { echo "mutant-proofs-dprove: ABC failed"; exit 5; }; \
+	grep -E 'Networks are|Reached timeout' $(MUTANT_SBY_DIR)/$(MUTANT_SBY)/dprove.log; \
+	if grep -q 'Networks are equivalent' $(MUTANT_SBY_DIR)/$(MUTANT_SBY)/dprove.log; then echo "mutant-proofs-dprove: $(MUTANT_SBY) PROVED"; \
+	elif grep -q 'Networks are not equivalent' $(MUTANT_SBY_DIR)/$(MUTANT_SBY)/dprove.log; then echo "mutant-proofs-dprove: $(MUTANT_SBY) DIFFERS"; exit 1; \
+	else echo "mutant-proofs-dprove: $(MUTANT_SBY) UNDECIDED"; exit 2; fi

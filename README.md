@@ -103,7 +103,7 @@ Closed:
 Open:
 - Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
 - Sign-off's extraction does not read metal fill (tool: its SPEF is equal with and without the core's 317,787 fill squares). The router's extraction stands in: fill adds 7.5% of net capacitance and moves the worst setup by +0.014 ns and hold by +0.001 ns (`runs/chip_core_markers.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
-- `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 are argued, not shown: their proofs stay undecided in the core and in their unit chains. With free inputs each differs at its unit's outputs: chip 90 by a flush token's flags, which reach only a bubble of the scanner's window; core 30 by a descriptor of 0 or over 512 hits, which the merge never closes; core 26 when `scan_en` is free, and `scan_en` is 1 throughout shift, so its reading holds only with `scan_en` at 0 from reset on (`runs/verification.rst`).
+- `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 are argued, not shown: their proofs stay undecided in the core and in their unit chains. With free inputs each differs at its unit's outputs: chip 90 by a flush token's flags, which reach only a bubble of the scanner's window; core 30 by a descriptor of 0 or over 512 hits, which the merge never closes; core 26 when `scan_en` is free, and `scan_en` is 1 throughout shift, so its reading holds only with `scan_en` at 0 from reset on. Tried again on 2026-12-24: the chains with a 7,200 s budget (undecided at 5,758 and 5,265 s), core 26 by SymbiYosys's PDR (time-out at 5,400 s) and ABC's dprove (undecided at 2,440 s); each is undecided, and no trace was found (`runs/verification.rst`).
 - `close_phase`, `lag_hold` and `close_hold` run as an extra bench, which sign-off counts outside a release only: by the twelve release runs alone the core's branches read 99.5% (R5-35).
 - Core clock skew 0.216 ns against the tree builder's bound of 0.15 ns: ungated bank registers come earliest and the gated slice-buffer capture registers latest (`runs/core_sram_clocks.rst`, Core skew).
 - Placement leaves 2 gcell edges one track over the adjusted capacity, in channel B at B5's pin edge (R5-62); the routed flow's global route leaves 2 edges over and detailed routing 0 violations.
