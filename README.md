@@ -47,6 +47,7 @@ Changes since release 1.0, release run against release run:
 - Core power rises 0.98 mW: spare cells and ties 0.37 mW (78 spare flip-flops on the clock trees), SRAM clock cells 0.22 mW (16 against 10), the rest the new placement's trees and repair (`runs/release_1.1.rst`).
 - Bus B is longer, since the sort stands south-west of the spine's foot (`runs/core_place_guides.rst`); bus A's repeaters include the station-to-bank fan-out.
 - The 845 markers of release 1.0 came from sign-off's flattened copy of the chip, which held the core's shapes in part; the delivered GDS was legal there (`runs/chip_core_markers.rst`). One example a class: M2.a (823.300, 1160.605) um, a 0.005 um step not drawn in the GDS; M2.b (463.300, 824.560) um, the same; M2.d (1850.30, 1881.645) um, a 0.1449 um2 polygon copied as 0.104 um2; M3.d (1646.735, 1881.08) um, a 4.849 um2 wire copied as its 0.058 um2 via pad; M4.d (1368.86, 1571.685) um, as M2.d; M5.d (1646.735, 1916.78) um, as M3.d.
+- The 845-to-0 comparison is of two black-box runs: in both releases the chip's sign-off took the core as a passed black box, and its checked copy held the core's shapes in part (in release 1.1, none of the core's vias, devices or fill). The chip's DRC with the core checked flat inside it is `make signoff-chip-flat` (variant `gunnlod-flat`, `signoff/gunnlod_flat.toml`); on release 1.1's released chip GDS it writes 8,192 metal1_pin_Offgrid markers inside the core's outline, all in the kit's SRAM layouts (a row of `signoff/pending`), and no other marker there (`runs/chip_flat_drc.rst`).
 
 ## Release 1.0
 
