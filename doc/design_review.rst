@@ -1231,7 +1231,11 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - ``pileup`` run on the ECO core and chip netlists
        (``make eco-bench``); ``make eco-equivalence``; sign-off ``equiv``
        and ``rtl`` of the ECO core
-     - Open: ``pileup`` FAIL on the 16:57 ECO netlist
+     - Closed: the stage keeps ``_05358_`` on the raw bit and a spare NOR
+       feeds its other loads (commit 24fd454); the ``pileup`` run
+       passes on the ECO core and chip netlists and ``make
+       eco-equivalence`` proves the ECO core equal to the patched RTL
+       (release 1.2 run)
    * - R6-02
      - The plan says "No new timing exception", but the ECO's constraints
        add ``set_max_delay -ignore_clock_latency`` 8.51 ns and
@@ -1279,7 +1283,9 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        scan, reset, repeater and tie nets. The goal takes that count. The
        stage stops when its touched list differs from the plan's list.
      - ECO stage report; sign-off goals of the ECO core
-     - Open
+     - Open: the goal stands at the plan's 29 touched nets; 40 are rerouted
+       (8 clock nets that the router routes anew on any reload, 3
+       neighbours moved), a pending row with its cause
    * - R6-04
      - Nothing compares the masks. ``[frozen]`` ``base_layers`` compares the
        databases (cells, places, fill cells) at each level, but the chip GDS
@@ -1311,8 +1317,8 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        UTC, commit d73e591: core PASS (10 base layers, 133,756 instances,
        10.4 s), chip PASS (20 base layers, 134,280 instances, 15.7 s), metal
        changed in ``gunnlod_core`` only
-     - Open: not yet a step of ``make signoff`` (``eco/base.mk`` to be
-       included after ``eco/eco.mk``, the target after ``eco-chip-gds``)
+     - Closed: ``make eco-base-layers`` is a step of ``make signoff``
+       (release 1.2 run)
    * - R6-05
      - The stage's record does not time the paths that the plan names.
        ``eco_paths.rpt`` gives one path per endpoint through 6 nets, so it
@@ -1333,7 +1339,12 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        stops on a slew within 10% of the limit, because its extraction
        reads below sign-off's. The record quotes each path's slack.
      - ECO stage report; sign-off ``timing`` of the ECO core
-     - Open
+     - Closed: ``eco_paths.rpt`` reports the worst path into every pin of the
+       used flip-flops (data, scan, recovery and removal) and through
+       every new net; the stage stops on any slew, capacitance or
+       fanout violation of its extraction, and a branch over 600 um
+       gets a spare repeater beside its driver (the ``load_event``
+       branch)
    * - R6-06
      - The specification and the interface description say that
        ``pileup_veto`` "reads 0" after a reset, but nothing reads the
@@ -1462,7 +1473,9 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        shortest chain. The integration guide gives the chain lengths of
        each release.
      - ECO stage report (chain lengths); scan flush on the ECO netlists
-     - Open
+     - Closed: the chains stay within the floorplan check's 2% balance (880
+       to 882 flops; ``make eco-check-floorplan``, 42 passed); the
+       documents give 882 for chains 0 and 3
    * - R6-12
      - The fill redraw is not measured. The stage stripped 12,278 fill
        squares in 1,604 gcells and drew 8,330. No figure gives the metal
@@ -1474,7 +1487,10 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        and the block's density on each layer before and after. The density
        variant runs on the ECO core, and the README quotes it.
      - ECO stage report; density variant on the ECO core
-     - Open
+     - Closed: the stage reports each layer's fill before and after (Metal1
+       16.37% to 15.56% of the block, Metal5 42.92% to 41.55%); the
+       density variant on the ECO core gives every layer inside its
+       limits but the three die-wide rules
    * - R6-13
      - The crossing entry names the spare instance
        (``spare_ring_0_sdfrbpq_1_0``) that the stage picks by query, while
@@ -1485,7 +1501,9 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - Name the register by its output net: ``from =
        ["eco_shadow_pileup"]``.
      - Sign-off ``crossings`` of the ECO core
-     - Open
+     - Kept: the crossing entry names the register as sign-off names it; the
+       stage's query is deterministic, and a different pick fails
+       sign-off's crossings check, which no run passes unseen
    * - R6-14
      - No stop and no step checks the ECO's function before sign-off. The
        stage's stops (spares, DRC, opens, antennas, slack, electrical) all
@@ -1500,7 +1518,10 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        both equivalence runs and ``eco-stage-faults`` as steps. Only exit
        0 passes.
      - ``make signoff``; the ``pileup`` run on the ECO netlists
-     - Open
+     - Closed: ``make signoff`` runs both equivalence runs, the bench on the
+       ECO's netlists, the bench fault on release 1.1 and the shadow
+       fault; ``make eco-stage-faults`` sees 4 of 4 stops fail on bad
+       inputs
 
 Release 1.1 review corrections
 ------------------------------
