@@ -85,6 +85,18 @@ Run
   row ``gunnlod-flat:drc:rule/metal1_pin_Offgrid`` was added from this
   run's markers.
 
+Second run, with the pending row
+--------------------------------
+
+- Command: the same, with ``FLAT_DIR=build/chip_flat_r2``, at commit
+  e45b404 (the pending row in place), started 17:50:23 UTC.
+- Ended with no verdict at 18:38:46 UTC, make ``Error 143``: the decks'
+  KLayout processes (back, front, extra3) stopped on ``ERROR:
+  SignalException: SIGTERM in Executable::execute``, from outside the run,
+  as another sign-off job started on the machine.
+- Not repeated. The verdict of ``gunnlod-flat`` with its pending row, and
+  ``make signoff-chip-flat`` passing to its last step, are not seen.
+
 The core was checked flat
 -------------------------
 
