@@ -1657,3 +1657,23 @@ above.
        1.1's and the ECO's GDS at both levels (R6-04).
      - ``runs/eco_base_layers.rst``; the release 1.2 run
      - Closed with R6-04
+   * - R7-10
+     - ``flow/chip/chip.mk`` fixes ``CHIP_VIEWS`` at the first parse and
+       exports it. In a clean ``make signoff`` the core's hand-off views do
+       not exist yet, so every step builds the chip on the chip's own
+       estimate of the core (``build/chip/core``); a later ``make`` in the
+       same build (``make handoff``) parses with the hand-off views present,
+       takes ``build/core/views`` and routes the chip again. Release 1.1's
+       signed-off chip (final.def sha256 255498ff...) is therefore not the
+       chip that its hand-off of 14:29 UTC carried (9f097a07...), and the
+       chip's layout was judged on hand-off views it was not routed with.
+     - High
+     - Release 1.2 hands off the signed-off chip: ``make handoff
+       CHIP_VIEWS=build/chip/core`` keeps the layout that both releases'
+       sign-off judged, and the hand-off check reports that the chip was
+       routed on the estimate. The fix, one choice of the core's views for
+       every step (the hand-off views once the core is routed), changes the
+       chip's layout and waits for a release that signs off the chip again.
+     - Release 1.2 run (``runs/release_1.2.rst``): chip final.def
+       255498ff... at sign-off and after it
+     - Open
