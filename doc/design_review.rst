@@ -1266,8 +1266,10 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        13 runs; ``core-final`` on the corrected stage's trial netlist, 13 of
        13) and ``eco-shadow-fault``, commit 477909a, 2026-12-24
        (Release 1.2 bench record, Shadow assertion)
-     - Closed for the RTL and the ECO core netlist. The ECO chip netlist's
-       run (``ECO_BENCH_LEVEL=chip-final``) waits for that netlist
+     - Closed: the shadow assertion passes on the RTL, the ECO core netlist
+       and the chip netlist around it (``eco-bench-netlists``, release
+       1.2 run) and catches both faulty ring copies
+       (``eco-shadow-fault``)
    * - R6-03
      - The goal ``nets_rerouted`` at most 24 is the count of the stage's run
        without repeaters, not of the plan. Commit 3df96d8 adds a spare
@@ -1407,8 +1409,9 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        Verilator and on the ECO core netlist, commit 477909a; sign-off
        ``design`` and ``bench`` of both ECO configurations (12 runs, 7.57 s
        of simulation)
-     - Closed for the RTL and the ECO core netlist. The ECO chip netlist's
-       run waits for that netlist
+     - Closed: the ``pileup`` run with its core-alone resets passes on the
+       RTL, the ECO core netlist and the chip netlist (release 1.2
+       run)
    * - R6-08
      - With the bit at 1 the host loses the pile-up count. Events no longer
        carry the flag, and ``vetoed_cnt`` adds pile-up vetoes to guard hits

@@ -13,6 +13,20 @@ gunnlod,setup_slack_ns,2.14876
 gunnlod,synth_cells,39
 gunnlod,timed_endpoints,93
 gunnlod,wire_length_um,18832.8
+gunnlod-eco,bench_sustained_mhits,25.746
+gunnlod-eco,cell_area_um2,212.285
+gunnlod-eco,core_area_um2,3.13078e+06
+gunnlod-eco,die_area_um2,6.1504e+06
+gunnlod-eco,excepted_endpoints,18
+gunnlod-eco,exceptions,8
+gunnlod-eco,hold_slack_ns,0.326216
+gunnlod-eco,max_delays_ns,48.51
+gunnlod-eco,period_ns,8.51
+gunnlod-eco,power_mw,61.8076
+gunnlod-eco,setup_slack_ns,2.14876
+gunnlod-eco,synth_cells,39
+gunnlod-eco,timed_endpoints,93
+gunnlod-eco,wire_length_um,18832.8
 gunnlod_core,bench_sustained_mhits,25.746
 gunnlod_core,cell_area_um2,762924
 gunnlod_core,core_area_um2,2.76144e+06
@@ -27,3 +41,17 @@ gunnlod_core,setup_slack_ns,1.57207
 gunnlod_core,synth_cells,32159
 gunnlod_core,timed_endpoints,65327
 gunnlod_core,wire_length_um,2.43028e+06
+gunnlod_core-eco,bench_sustained_mhits,25.746
+gunnlod_core-eco,cell_area_um2,762924
+gunnlod_core-eco,core_area_um2,2.76144e+06
+gunnlod_core-eco,die_area_um2,2.81233e+06
+gunnlod_core-eco,excepted_endpoints,912
+gunnlod_core-eco,exceptions,34
+gunnlod_core-eco,hold_slack_ns,0.063769
+gunnlod_core-eco,max_delays_ns,166.02
+gunnlod_core-eco,period_ns,8.51
+gunnlod_core-eco,power_mw,27.9228
+gunnlod_core-eco,setup_slack_ns,1.5727
+gunnlod_core-eco,synth_cells,32124
+gunnlod_core-eco,timed_endpoints,65345
+gunnlod_core-eco,wire_length_um,2.43496e+06

@@ -4,6 +4,65 @@ Gunnlod-EVB is a time-slice event builder for a silicon drift detector array, bu
 
 <img src="doc/images/chip_final.png" width="320" alt="Routed chip: pad ring around the hardened core">
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with configuration bit 55, `pileup_veto`, added as a metal-only ECO on release 1.1's routed core (commit 6fbf4cd; plan in `eco/README.rst`). With the bit at 1 a non-guard hit with its pile-up flag is vetoed as it leaves the veto window: it sends no record and counts once in `vetoed_cnt` (specification, Control ring and Scanner). Release 1.1's RTL (9e67a8e), flow scripts and sign-off configurations are unchanged; the RTL change and the bench's additions are patches in `eco/patches/`, applied to a copy under `build/eco/src`.
+
+- Run: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 6fbf4cd with an empty build folder, 18:42 to 21:38 UTC, 10,584 s (2 h 56 min), exit 0, `signoff: every step passed` (`runs/release_1.2.rst`). The commits after 6fbf4cd add records, documents and review rows only. It builds and signs off release 1.1, then the ECO at both levels.
+- Rebuild release 1.1 alone: `git checkout 00bb808 && make signoff`.
+
+| step | verdict |
+|---|---|
+| release 1.1 core and chip sign-off | SIGNOFF PASS, 29 and 30 checks (setup +1.572 / +2.149 ns, hold +0.064 / +0.325 ns, as release 1.1) |
+| release 1.1 own checks, scan, bench, density variant | as release 1.1; `checks-fill-timing` PASS; `bench-rate-envelope` 25.000 Mhits/s |
+| ECO equivalence: ECO core against the patched RTL; ECO core with `pileup_veto` held at 0 against release 1.1's routed core | EQUIVALENT (exit 0), both |
+| bench on the patched RTL, the ECO core netlist and the chip netlist around it, scatter and shadow assertions | BENCH RUNS PASS at each; the `pileup` run fails on release 1.1's routed core as it must (`vetoed_cnt is 38, expected 49`) |
+| ECO core sign-off (`signoff/gunnlod_core_eco.toml`) | SIGNOFF OPEN, 29 passed; open: goals (`nets_rerouted` 40 against the plan's 29, pending row) |
+| ECO chip sign-off (`signoff/gunnlod_eco.toml`) | SIGNOFF OPEN, 29 passed; open: frozen (tool: start equal to the final layout), levels (the core's run is OPEN) |
+| base layers of both GDS against release 1.1 (`make eco-base-layers`) | PASS: every base layer identical at core and chip |
+| flat timing, clock tree, EM, bus plan, output skew, fill timing on the ECO | PASS; every SRAM clock inside 0.6 +/- 0.1 ns (0.553 to 0.667 ns) |
+| floorplan and scan targets, scan flush at core and chip, capture, four-state reset check | 42 passed; 8 of 8 chains; PASS |
+| density variant of the ECO core | SIGNOFF OPEN: AFil.g 32.69%, TM1.c 11.01%, TM2.c 0.00%, each a pending row; every other rule clean |
+| flat chip DRC, release 1.1 and ECO (`gunnlod-flat`) | SIGNOFF PARTIAL at both chips: drc open on `metal1_pin_Offgrid` alone (8,192 markers, all in the kit's SRAM layouts, pending row); the core checked inside the chip (3,872 s and 3,877 s) |
+| hand-off | `make handoff CHIP_VIEWS=build/chip/core` (keeps the signed-off chip): the ECO's set `handoff-check: PASS, 23 views of 2 levels`; release 1.1's set written (23 views) and its check FAILS on the chip's 4 "built on another" items, since the chip is routed on the chip's estimate of the core (R7-10); its chip GDS (8ae06537...) signed off again, `SIGNOFF PASS gunnlod: 31 passed` |
+
+Spares used (ECO stage, `build/eco/core/reports/eco_changes.txt`; table `doc/integration_spares_eco.rst`):
+
+| spare | type | place (um) | net it drives |
+|---|---|---|---|
+| `spare_ring_0_sdfrbpq_1_0` | shadow bit, `sg13g2_sdfrbpq_1` on `ring_clk` | (506.88, 672.84) | `eco_shadow_pileup` |
+| `spare_ring_0_mux2_1_0` | shadow hold mux, `sg13g2_mux2_1` | (504.48, 665.28) | `eco_shadow_pileup_d` |
+| `spare_coinc_3_sdfrbpq_1_1` | configuration bit, `sg13g2_sdfrbpq_1` on `core_clk` | (1398.72, 151.20) | `eco_pileup_veto` |
+| `spare_coinc_3_mux2_1_0` | configuration hold mux, `sg13g2_mux2_1` | (1395.36, 147.42) | `eco_pileup_veto_d` |
+| `spare_coinc_3_and2_1_0` | `pileup_veto & window_hit[7][0]`, `sg13g2_and2_1` | (1389.12, 147.42) | `eco_pileup_hit` |
+| `spare_coinc_3_or2_1_0` | leaving veto, `sg13g2_or2_1` | (1389.60, 151.20) | `eco_leaving_veto` |
+| `spare_coinc_3_nor2_1_1` | inverted leaving veto, `sg13g2_nor2_1` | (1387.68, 151.20) | `eco_leaving_veto_n` |
+| `spare_ring_0_buf_2_0` | repeater, `sg13g2_buf_2` | (501.60, 665.28) | `eco_load_event_far` (1,438 um branch of `load_event`) |
+| `spare_coinc_1_buf_2_0` | repeater, `sg13g2_buf_2` | (427.68, 752.22) | `eco_shadow_pileup_far` (1,414 um branch) |
+
+- Nets rerouted: the 29 touched nets (9 new, 8 tie nets, `load_accept`, `load_event`, `shift_register[55]`, `window_hit[7][0]`, `window_veto[7]` and its inverter's output, 2 reset nets, 2 scan-enable nets, 2 chain links), and 11 nets the router changed on its own: 8 clock nets that it routes anew on any reload (`make eco-reroute-noedit` changes the same 8 with no edit) and 3 neighbours moved (`u_sbuf/_0814_`, `u_sort/_00661_`, `u_sort/_01032_`); 40 in all (`make eco-net-changes`).
+- Cells added, removed, moved, resized: 0 (core `[frozen]`: ports, pins, pin order, outline, placement, base layers, clock tree kept).
+
+| figure | release 1.1 | release 1.2 (ECO) |
+|---|---|---|
+| core setup, hold (sign-off) | +1.572, +0.064 ns | +1.573, +0.064 ns |
+| chip setup, hold (sign-off) | +2.149, +0.325 ns | +2.149, +0.326 ns |
+| flat timing, func slow setup; fast hold | +1.572 ns; +0.063 ns | +1.572 ns; +0.063 ns |
+| new paths (ECO stage, router's extraction): setup, hold, recovery, removal | - | +2.285, +0.155, +3.953, +1.448 ns; shadow-to-configuration crossing +6.681 ns within its 8.51 ns bound |
+| core power; chip power | 27.922 mW; 61.820 mW | 27.923 mW; 61.808 mW |
+| core IR drop; chip IR drop | 0.0695%; 0.587% | 0.0695%; 0.587% |
+| core metal fill, Metal1 to Metal5, share of the block | 16.37, 22.61, 21.23, 31.56, 42.92% | 15.56, 21.73, 20.46, 29.90, 41.55% |
+| core density (density variant), Metal1 to Metal5, TopMetal1 | 43.82, 38.56, 39.88, 49.91, 50.14%, 10.98% | 43.01, 37.68, 39.12, 48.27, 48.78%, 11.01% |
+| scan chains | 880 to 881 flops, 78 spare flops apart | chains 0 and 3 at 882, 76 spare flops apart |
+| SRAM clock advance, slow, over the mean | 0.552 to 0.667 ns | 0.553 to 0.667 ns |
+| fill in timing (`checks-fill-timing`): capacitance, setup, hold | +6.63%, +0.0069 ns, +0.0090 ns | +6.04%, +0.0052 ns, +0.0085 ns |
+
+Open in release 1.2:
+- `nets_rerouted` 40 against the plan's 29 (pending row): the router reroutes 8 clock nets on reload and moves 3 neighbours; no cell or connection of those 11 changes.
+- The chip's `[frozen]` cannot run (tool: sign-off refuses a start equal to the final layout; the chip database is release 1.1's byte for byte, checked by `cmp`, and `make eco-base-layers` stands in); the chip's levels check is open while the core's ECO run is OPEN.
+- TopMetal1 fill is not drawn (R7-08); the ECO core's TM1.c stays at 11.01%.
+- `make signoff` builds the chip on the chip's own estimate of the core's views, since `CHIP_VIEWS` is fixed by the first parse of a clean build and exported to every step, while a later `make` in the same build takes the core's hand-off views and routes the chip again (R7-10). Both releases' signed-off chip is the estimate-built one (final.def sha256 255498ff...); release 1.1's hand-off of 14:29 UTC carried a chip routed again on the hand-off views (9f097a07...).
+
 ## Release 1.1
 
 Release 1.1 is the design at commit 00bb808: the same RTL (frozen at 9e67a8e, NBINS 36) with a new layout. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of it with an empty build folder, ended with `signoff: every step passed` after 3,213 s (53 min 33 s) on 15 cores (`runs/release_1.1.rst`). `make handoff` on the same build gave `handoff-check: PASS, 23 views of 2 levels`, its manifest recorded there. The commits after 00bb808 add the run's records, the regenerated documents and this README; none changes RTL, constraints, flow or sign-off configuration, except that the reason text of the three density rows in `signoff/pending` now gives the release's figures.
@@ -57,7 +116,7 @@ Release 1.0 is the design at commit 54f5264 (records 2286e75 to 0d6c265; a0bd217
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/release_1.1.rst`, `runs/signoff_core.txt`, `runs/signoff_chip.txt`), unless the row names another run.
+Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/release_1.1.rst`, `runs/signoff_core.txt`, `runs/signoff_chip.txt`), unless the row names another run; the release 1.2 run at 6fbf4cd repeats each of release 1.1's figures, and release 1.2's own are in its section above (`runs/release_1.2.rst`).
 
 | target | requirement or limit | measured | run |
 |---|---|---|---|
@@ -88,6 +147,7 @@ Every figure below comes from the release 1.1 run at commit 00bb808 (`runs/relea
 ## State
 
 Closed:
+- Release 1.2: configuration bit 55, `pileup_veto`, by a metal-only ECO on 9 spare cells of release 1.1's routed core; the ECO core is equal to the patched RTL and, with the bit held at 0, to release 1.1's core; every base layer of both GDS equals release 1.1's; the bench's `pileup` run passes on the patched RTL and the ECO's netlists and fails on release 1.1's (`runs/release_1.2.rst`).
 - RTL complete at full size, one module per file, frozen at commit 9e67a8e; NBINS 36.
 - Both levels sign off in one `make signoff` from a clean checkout (Release 1.1), and their flat timing passes in every mode and corner.
 - The core carries its own Metal1 to Metal5 fill. The core's sign-off DRC (`make signoff-core`: main and extra rules) checks the fill's sizes and spacing (the extra deck's AFil, GFil, M1Fil to M5Fil, TM1Fil and TM2Fil rules but their density ones) and notes "density was not checked"; `make signoff-core-density` runs the kit's density rules on the block (AFil.g to TM2.d, three open); the chip's sign-off DRC runs main, extra and density rules over the die. The chip's fill keeps 0.6 um off the core's outline (`flow/chip/fill.py` stops otherwise), and the chip's GDS merge stops on a cell-name clash (`flow/chip/gds.py`); both stops were seen to fail on a bad input in the runs that review rows R5-01 and R5-02 give (`doc/design_review.rst`: 3,156 Metal1 squares within 0.6 um; a `VIA_Via2_YX` 0.1 um longer), whose logs are not kept; no file under `runs/` records them.
@@ -99,9 +159,12 @@ Closed:
 - Chip 107 killed (`close_phase`); `gl_merge.v:495` and `gl_merge.v:536` reached (`lag_hold`, `close_hold`) against the reference model with the close queue's bound.
 - Review findings and their rows in `doc/design_review.rst`, with the runs that show them.
 - Hand-off views of both levels: `make handoff` (manifest in `runs/release_1.1.rst`).
-- CI: `.ci/run` runs `make ci`; a clean clone of e0e2732 with an empty HOME closed with `10 passed, 0 failed` in 4 min 25 s (the later commits change documents only).
+- CI: `.ci/run` runs `make ci`; a clean clone of 7ec244b with an empty HOME closed with `14 passed, 0 failed` in 331 s, release 1.2's function checks among them (the later commits change records and documents only).
 
 Open:
+- Release 1.2's sign-off is OPEN at both levels: the core's `nets_rerouted` is 40 against the plan's 29 (the router reroutes 8 clock nets on any reload and moves 3 neighbours); the chip's `[frozen]` cannot run on a database equal to its start (tool:), and its levels check follows the core's OPEN. Each is a row of `signoff/pending`.
+- The chip of both releases is routed on the chip's own estimate of the core's views, and a later `make` in the same build routes it again on the hand-off views (R7-10); release 1.2's hand-off keeps the signed-off chip (`CHIP_VIEWS=build/chip/core`), and its check reports the chip as built on other core views.
+- TopMetal1 fill of the core is not drawn (R7-08): TM1.c 11.01% on the ECO core.
 - Density of the core alone: AFil.g (Activ 32.69% against 35%), TM1.c (TopMetal1 10.98% against 25%) and TM2.c (TopMetal2 0.00% against 25%) fail in `make signoff-core-density`, each a pending row with its cause; these rules are written for a whole die, and the chip's density run passes them with the core's fill counted.
 - Sign-off's extraction does not read metal fill (tool: on release 1.1's core its SPEF is equal with and without the 307,387 fill shapes, 344.9047 pF raw at every corner). The chip is timed on a core view that includes the fill (the router's extraction of `final.odb`), while the core's sign-off leaves it out. `make checks-fill-timing` stands in: on release 1.1 the fill adds 6.63% of net capacitance (357.1491 to 380.8280 pF) and moves the worst setup by +0.0069 ns and the worst hold by +0.0090 ns; the worst slack of each other group moves by recovery -0.1115 ns, `ring_clk` -0.1244 ns, `host_clk` -0.0836 ns, `path delay` -0.0615 ns, `out_clk` -0.0162 ns (setup, slow) and removal +0.0048 ns (fast), with the 5% derate (`runs/fill_timing.rst`). Flat timing reads sign-off's SPEF and leaves the fill out too.
 - `make mutant-proofs` fails (exit 2): core 92 and 99 are proved equivalent; chip 90, core 26 and core 30 are argued, not shown: their proofs stay undecided in the core and in their unit chains. With free inputs each differs at its unit's outputs: chip 90 by a flush token's flags, which reach only a bubble of the scanner's window; core 30 by a descriptor of 0 or over 512 hits, which the merge never closes; core 26 when `scan_en` is free, and `scan_en` is 1 throughout shift, so its reading holds only with `scan_en` at 0 from reset on. Tried again on 2026-12-24: the chains with a 7,200 s budget (undecided at 5,758 and 5,265 s), core 26 by SymbiYosys's PDR (time-out at 5,400 s) and ABC's dprove (undecided at 2,440 s); each is undecided, and no trace was found (`runs/verification.rst`).
@@ -130,16 +193,21 @@ You need the machine's tools: `signoff` (the project's sign-off command), the sy
 | `make core-place` | core synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make core-backend` | core clock trees, routing, fill, GDS and timing views |
 | `make chip-gds` | chip synthesis, pad ring, power grid, routing, seal ring, fill and GDS |
-| `make signoff` | whole sign-off of the core, then of the chip, then the project's own checks and generated documents (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | hand-off views of both levels into `build/handoff/`, with a manifest and a check |
+| `make signoff` | release 1.1: sign-off of the core, then of the chip, the project's own checks and generated documents; then release 1.2: the ECO's equivalence and bench runs, sign-off of both ECO levels, base-layer compare and own checks; the flat chip DRC of both chips beside them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | hand-off views of both levels into `build/handoff/` and of the ECO into `build/handoff_eco/`, each with a manifest and a check |
 | `make bench-scatter` | the bench with the scatter-latency assertion on the RTL and the four netlists |
 | `make bench-rate-envelope` | the rate at the envelope, slices of 3 hits at 25.0 Mhits/s, counted at the output pins (outside CI) |
 | `make bench-sweeps` | NBINS and link-skew sweeps against the model (outside CI, about 10 min) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants (outside CI) |
 | `make mutant-proofs-sby` | the same for a mutant of `gl_merge` by a second engine, SymbiYosys's PDR (outside CI) |
 | `make core-equivalence`, `make core-equivalence-synth` | equivalence of the placed and synthesized core to the RTL |
+| `make eco-core` | release 1.2's ECO stage on release 1.1's routed core (`flow/eco/eco.tcl`), into `build/eco/core` |
+| `make eco-src`, `make eco-bench` | the patched sources in `build/eco/src`, and the bench on them (`ECO_BENCH_LEVEL`) |
+| `make eco-equivalence`, `make eco-equivalence-release` | the ECO core against the patched RTL, and with `pileup_veto` held at 0 against release 1.1's |
+| `make eco-stage-faults`, `make eco-reroute-noedit` | the ECO stage's stops on bad inputs; release 1.1's core routed again with no edit |
+| `make handoff-eco` | hand-off views of the ECO into `build/handoff_eco/` (also part of `make handoff`) |
 
-`.ci/run` installs what the checks use and runs `make ci`.
+`.ci/run` installs what the checks use and runs `make ci`, which also builds the patched sources and runs release 1.2's function checks (`--only lock,design,bench` of both ECO configurations, and the bench on the patched RTL).
 
 ## Documents
 
@@ -150,6 +218,8 @@ You need the machine's tools: `signoff` (the project's sign-off command), the sy
 | `doc/integration.rst` | placing the core in a chip, and the chip on a board: pins, supplies, timing views and budgets, reset and test use, package |
 | `doc/integration_views.rst` | pin, supply and clock-insertion tables from the core's views (generated) |
 | `doc/design_review.rst` | review findings, their fixes and the runs that show them |
+| `eco/README.rst` | release 1.2's ECO: function, plan, patches and make rules |
+| `doc/integration_spares_eco.rst` | spare cells of the ECO'd core, the used ones marked (generated) |
 | `doc/constraints.rst` | port budgets and every timing exception with its reason |
 | `doc/flow.rst` | core flow stages and their settings; hand-off views |
 | `doc/chip.rst` | chip floorplan and die size |
