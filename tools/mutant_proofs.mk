@@ -3,7 +3,7 @@
 MUTANT_PROOF_DIR := build/mutant_proofs
 
 # Proofs: the RTL patch of each, and the proof tops, lie in tests/mutants; its
-# eqcheck job fragment in tools/eqcheck/mutants
+# eqcheck job fragment in tools/equivalence/mutants
 # A unit's name proves the mutated unit alone with every input free; _func
 # holds scan_en at 0, as the whole core's claim does. A name ending in _chain
 # proves the mutated unit joined to the units that its differing outputs reach
@@ -30,7 +30,7 @@ define run_mutant_proofs
 proved=""; missed=""; \
 for proof in $(1); do \
     status=0; \
-    tools/eqcheck/mutant_proof.sh $$proof $(MUTANT_PROOF_DIR) $(THREADS) || status=$$?; \
+    tools/equivalence/mutant_proof.sh $$proof $(MUTANT_PROOF_DIR) $(THREADS) || status=$$?; \
     case $$status in \
         0) proved="$$proved $$proof" ;; \
         1) missed="$$missed $$proof(differs)" ;; \

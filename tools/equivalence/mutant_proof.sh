@@ -6,7 +6,7 @@ set -u
 # A proof is a patch of one RTL file that writes the mutant as the mutant
 # check draws it (tests/mutants, with the proof tops), and an eqcheck job
 # fragment that names the top, its clocks, its reset and the claim
-# (tools/eqcheck/mutants). MUTANT_BUDGET_S, where set, replaces the
+# (tools/equivalence/mutants). MUTANT_BUDGET_S, where set, replaces the
 # fragment's budget_wall_s.
 name=$1
 out=$2

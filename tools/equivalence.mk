@@ -22,11 +22,11 @@ $(SYNTHESIS) ref --top $(DESIGN) -G NBINS=$$bins $(addprefix --lib ,$(SLOW_LIB_F
     || { tail -n 20 $(EQ)/$(1)/ref.log; exit 1; }
 cp -r $(EQ_SYNTH)/stages $(EQ)/$(1)/in/stages
 libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
-sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/core_job.yaml > $(EQ)/$(1)/job.yaml
+sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/core_job.yaml > $(EQ)/$(1)/job.yaml
 endef
 
 # Netlist of a layout database: database, output file, log
-write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/eqcheck/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/equivalence/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 # Placed core against the RTL
 # This is the last netlist of the CI flow, with the scan chains stitched.
@@ -34,13 +34,13 @@ EQ_DB ?= $(CORE)/place.odb
 core-equivalence: $(EQ_DB) $(SLOW_LIB_FILES)
 	$(call prepare_job,place)
 	$(call write_netlist,$(EQ_DB),$(EQ)/place/in/netlist.v,$(EQ)/place/netlist.log)
-	tools/eqcheck/run.sh $(EQ)/place placed
+	tools/equivalence/run.sh $(EQ)/place placed
 
 # Synthesized core against the RTL
 core-equivalence-synth: $(EQ_SYNTH)/$(DESIGN).v $(SLOW_LIB_FILES)
 	$(call prepare_job,synth)
 	cp $(EQ_SYNTH)/$(DESIGN).v $(EQ)/synth/in/netlist.v
-	tools/eqcheck/run.sh $(EQ)/synth synthesized
+	tools/equivalence/run.sh $(EQ)/synth synthesized
 
 # Scan flush on the placed core
 # The cell models come from the slow Liberty view. Their registers take the
