@@ -115,7 +115,7 @@ ci:
 
 include flow/chip/chip.mk
 include flow/core/backend.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/mutant_proofs.mk
 include flow/checks.mk
 include flow/handoff.mk
