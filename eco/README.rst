@@ -20,8 +20,8 @@ Contents
   skips an unchanged copy.
 - ``src.mk``: ``eco-src``, ``eco-bench`` (every run on the patched RTL or an
   ECO netlist, ``ECO_BENCH_LEVEL``, with the scatter and shadow assertions,
-  in poppy or Verilator, ``ECO_BENCH_SIM``), ``eco-bench-fault`` (the
-  ``pileup`` run must fail on release 1.1's routed core) and
+  in the four-state simulator or in Verilator, ``ECO_BENCH_SIM``),
+  ``eco-bench-fault`` (the ``pileup`` run must fail on release 1.1's routed core) and
   ``eco-shadow-fault`` (the shadow assertion must fail on two faulty copies
   of the patched ring, ``shadow_fault.sh``).
 - ``eco.mk``: the ECO's make rules (sources, synthesis of the patched RTL,

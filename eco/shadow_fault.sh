@@ -1,29 +1,24 @@
 #!/usr/bin/env bash
-# The shadow check seen to fail: two faulty copies of the patched ring under build/
-#
-# Usage: eco/shadow_fault.sh [SRC [OUT]]   (SRC defaults to build/eco/src, OUT to build/eco/shadow_fault)
-#
-# Each fault is a copy of SRC/rtl with one change to gl_ring.v; the committed RTL and the ECO
-# patches are not touched. The pileup run with the shadow check (scripts/bench_runs.sh --shadow)
-# must fail on each, in poppy and in Verilator, with its shadow check line as the first error:
-#   sync1  the load toggle crosses into core_clk through one flop, not two: the core takes the
-#          configuration one core edge after the first edge that sees the new shadow
-#   hold   shadow_pileup follows shift_register[55] while the handshake is open: the shadow
-#          bit changes after the core has taken it, before the acknowledge is back in the ring
-# The script stops (exit 1) where a fault passes, where its change does not apply, or where a
-# run fails on anything but the shadow check.
+# Shadow check faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
-top=$PWD
 src=${1:-build/eco/src}
 out=$(mkdir -p "${2:-build/eco/shadow_fault}" && cd "${2:-build/eco/shadow_fault}" && pwd)
 threads=${THREADS:-3}
 
+# Copy the patched RTL for each fault
+# Neither the committed RTL nor the ECO patches are touched.
 rm -rf "$out"/sync1 "$out"/hold
 for fault in sync1 hold; do
     mkdir -p "$out/$fault"
     cp -r "$src/rtl" "$out/$fault/rtl"
 done
+
+# Apply each fault to its copy of gl_ring.v
+# sync1 takes the load toggle into core_clk through one flop, so the core
+# takes the configuration one edge after it first sees the new shadow. hold
+# lets shadow_pileup follow shift_register[55] while the handshake is open, so
+# the shadow bit changes after the core has taken it.
 python3 - "$out" <<'FAULTS' || { echo "shadow-fault: FAIL: a fault does not apply"; exit 1; }
 import sys
 
@@ -58,13 +53,18 @@ for fault, (old, new) in changes.items():
     open(path, "w").write(text.replace(old, new))
 FAULTS
 
+# Run pileup on each fault in both simulators
+# Each run must fail, and the shadow check must be its first error. The
+# four-state simulator is the bench's default, so only Verilator is named.
 status=0
 for fault in sync1 hold; do
     diff -u "$src/rtl/gl_ring.v" "$out/$fault/rtl/gl_ring.v" > "$out/$fault.diff"
-    for sim in poppy verilator; do
+    for sim in four-state verilator; do
         run=$out/$fault/$sim
+        sim_option=()
+        [ $sim = verilator ] && sim_option=(--sim verilator)
         if (cd "$src" && THREADS=$threads scripts/bench_runs.sh --level rtl --rtl "$out/$fault/rtl" --runs pileup \
-                --shadow --sim $sim --out "$run") > "$run.txt" 2>&1; then
+                --shadow "${sim_option[@]}" --out "$run") > "$run.txt" 2>&1; then
             echo "shadow-fault: FAIL: $fault passed in $sim"
             status=1
         elif grep -q '^BENCH FAIL shadow check: ' "$run/pileup.log"; then
