@@ -34,12 +34,12 @@ run). Scripts: ``scripts/fill_timing.tcl`` and the target in
     fill`` (core_clk worst -0.1393 ns with fill); fast passes.
 
 - Net capacitance, router's extraction, with and without fill, of the
-  database and of the DEF: ``laypnr -threads 2 -exit scripts/fill_rc.tcl``
-  with ``FILL_LAYOUT`` each of ``final.odb`` and ``final.def``,
+  database and of the DEF: ``scripts/fill_rc.tcl`` in the router on 2
+  threads, with ``FILL_LAYOUT`` each of ``final.odb`` and ``final.def``,
   ``FILL_LEFS`` the kit's technology, cell and SRAM LEF files and
   ``RCX_RULES`` the flow's.
-- Timing view with and without fill: ``laypnr -threads 2 -exit
-  scripts/fill_view.tcl`` at slow, ``FILL_KEEP`` 1 and 0, each view
+- Timing view with and without fill: ``scripts/fill_view.tcl`` in the
+  router on 2 threads at slow, ``FILL_KEEP`` 1 and 0, each view
   compared with the release's ``build/core/views/gunnlod_core_slow.lib``.
 - Sign-off with fill:
   ``signoff run signoff/gunnlod_core.toml -D core=/var/cache/gunnlod/release11b/build/core --only parasitics,slack --out build/so_fill``:
@@ -354,8 +354,8 @@ Two baselines reconciled
   extracts once and writes each corner's SPEF with the same values and its
   own ``*C_UNIT`` (1.12 pF slow, 1 pF typical, 0.88 pF fast), so the raw sum
   is the same at each corner.
-- 314.48 and 338.15 pF are the router's extraction (laypnr 0.25.0, its own
-  engine), the route stage's and the timing views' extraction.
+- 314.48 and 338.15 pF are the router's extraction (its own engine, the version
+  in ``tools/README.rst``), the route stage's and the timing views' extraction.
 - The earlier runs' files are not kept. On release 1.1 the same figures
   are:
 

@@ -1,7 +1,7 @@
 Throughput at the envelope
 ==========================
 
-Runs of 2026-12-24 on the RTL (four-state, Poppy, 1 thread), commit 4f1be98.
+Runs of 2026-12-24 on the RTL (four-state simulator, 1 thread), commit 4f1be98.
 
 Conditions of the two rate runs
 -------------------------------

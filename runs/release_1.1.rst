@@ -142,8 +142,8 @@ core power                             26.938 mW               27.922 mW
 - Spare flip-flops: 78 ``sg13g2_sdfrbpq_1`` (2 in each of the 39 clusters),
   each with its CLK on a clock net, counted in the release build's
   ``build/core/final.def`` by ``awk '$1=="-" && $2 ~ /^spare_/ {print $3}'
-  build/core/final.def | sort | uniq -c`` and in ``final.odb`` by a laypnr
-  query of the instances named ``spare_*`` (2026-12-24).
+  build/core/final.def | sort | uniq -c`` and in ``final.odb`` by a query in the
+  router of the instances named ``spare_*`` (2026-12-24).
 
 Hand-off
 --------

@@ -9,10 +9,15 @@ Run
   commit with an empty build folder; ``--record`` wrote the rows of the
   release 1.2 configurations into ``runs/signoff.csv`` (committed after the
   run).
-- Started 18:42 UTC, ended 21:38 UTC with ``signoff: every step passed``, exit 0, after
-  10,584 s (2 h 56 min) on 15 cores. Release 1.1's steps ran first (18:42 to 19:50), then
-  release 1.2's (19:50 to 20:50), then the wait for the flat chip DRC of
-  the ECO's chip.
+- Started 18:42 UTC, ended 21:38 UTC with ``signoff: every step passed``,
+  exit 0, after 10,584 s (2 h 56 min) on 15 cores. Release 1.1's steps ran
+  first (18:42 to 19:50), then release 1.2's (19:50 to 20:50), then the wait
+  for the flat chip DRC of the ECO's chip.
+- That exit 0 is of ``make signoff`` alone, and the run was not alone in
+  its build. A ``make handoff-views`` started by hand at 20:13 UTC ran
+  beside it in the same build and routed the chip again. The hand-off
+  afterwards exited 2, because release 1.1's set failed its check on a chip
+  built on other core views (see The chip during the run, and Hand-off).
 - The clone's files after the run: only ``runs/signoff.csv`` differs from
   the commit; every generated document and picture came out equal to the
   committed one (``doc/images/core_eco.png`` and
@@ -44,9 +49,8 @@ bench-rate-envelope        ``BENCH RUNS PASS (rtl)``, 25.000 Mhits/s, 0 lost
 generated-docs             equal to the committed documents
 signoff-core-density       ``SIGNOFF PARTIAL gunnlod_core_density``: AFil.g, TM1.c, TM2.c
                            open (pending rows)
-eco-equivalence            ``eqcheck: eco_patched_rtl: exit 0 after 9 s: EQUIVALENT``
-eco-equivalence-release    ``eqcheck: eco_held_release: exit 0 after 2 s: EQUIVALENT``
-                           (``pileup_veto`` held at 0)
+eco-equivalence            equivalent, exit 0 after 9 s
+eco-equivalence-release    equivalent, exit 0 after 2 s (``pileup_veto`` held at 0)
 eco-net-changes            31 changed, 9 new, 0 gone; 20 of the changed touched, 11 other
 eco-reroute-noedit         8 changed, 0 new, 0 gone: the 8 clock nets
 eco-bench-netlists         ``BENCH RUNS PASS`` (rtl, core-final, chip-final), scatter and

@@ -17,7 +17,7 @@ The check
   68b176e) times the flat chip with the core's sign-off netlist and
   sign-off's SPEF of each level, at slow and fast, propagated clocks, func
   mode.
-- At slow it fails (laypnr exits 1, make 2) when an SRAM's advance over
+- At slow it fails (the router exits 1, make 2) when an SRAM's advance over
   its launching registers' mean lies outside ``SRAM_CLOCK_ADVANCE`` +/-
   ``SRAM_CLOCK_TOLERANCE`` (0.6 +/- 0.1 ns, ``flow/core/backend.mk``),
   after writing its table. Before, it printed the miss and exited 0.
@@ -183,7 +183,7 @@ The stages' stops
        B5 0.707, B6 0.707 ns outside; ``Error: route.tcl, 96 route: 3 SRAM
        clocks outside the window of 0.6 +/- 0.1 ns on the extracted routes;
        route.odb taken back``
-     - laypnr 1; make's recipe ``Error 1``; make 2 (``trial55/rc``)
+     - router 1; make's recipe ``Error 1``; make 2 (``trial55/rc``)
    * - route
      - release 1.1 (``/var/cache/gunnlod/release11b``), aim 0.52
      - 0.537 to 0.650 ns, every SRAM ok
@@ -196,7 +196,7 @@ The stages' stops
        outside 0.52 +/- 0.09 ns; ``Error: cts.tcl, 556 cts: 1 SRAM clocks
        outside the stage window of 0.52 +/- 0.09 ns``; no ``cts.odb``
        written
-     - laypnr 1; make's recipe ``Error 1``; make 2
+     - router 1; make's recipe ``Error 1``; make 2
    * - clock tree
      - release 1.1, aim 0.52, tolerance 0.1
      - placed 0.479 to 0.537 ns, legal 0.505 to 0.612 ns, every SRAM ok
