@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a net of a flat netlist at a constant.
-
-The driver's output pin moves to a new net, NET_held, and NET is assigned the
-constant, so every load of NET reads it. Used to compare the ECO's netlist,
-pileup_veto held at 0, with release 1.1's. Stops unless exactly one driver
-pin is found.
-
-usage: eco/hold_net.py --net NAME --value 0|1 --pin PIN IN.v OUT.v
-"""
+"""Net held at a constant"""
 import argparse
 import re
 import sys
@@ -20,6 +12,9 @@ parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
 
+# Move the driver pin to NET_held
+# Every load of NET then reads the constant. Exactly one driver pin must be
+# found, or the compare would hold the wrong net.
 text = open(args.source).read()
 pattern = re.compile(r"\.%s\(\s*%s\s*\)" % (re.escape(args.pin), re.escape(args.net)))
 hits = pattern.findall(text)

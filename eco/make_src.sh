@@ -1,24 +1,18 @@
 #!/usr/bin/env bash
-# Sources of release 1.2: release 1.1's committed sources with eco/patches applied
-#
-# Usage: eco/make_src.sh [OUT]     (OUT defaults to build/eco/src)
-#
-# Takes rtl/, tb/, model/, tests/, designs/, scripts/, design.json and the bench's simulator
-# hook and pad view (tools/simulate.sh, views/bondpad_70x70.v) as committed
-# (git archive HEAD), applies every eco/patches/*.patch in name order with patch -p1, and
-# stops on the first patch that fails. The patched generator, model/gen_cases.py, then
-# writes every case's vectors again; they must equal, byte for byte, the vectors that the
-# copy holds (release 1.1's and those that the patches add), or the script stops.
-# The stamp OUT.stamp holds the committed trees of the inputs and this script's content,
-# so the copy is made again only when an input changes.
+# Patched sources of release 1.2
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Read the output folder and the inputs
+# The bench's simulator hook and pad view come along, so that the copy's bench
+# runs as the committed one does.
 out=${1:-build/eco/src}
 sources=(rtl tb model tests designs scripts design.json tools/simulate.sh views/bondpad_70x70.v)
 inputs=("${sources[@]}" eco/patches)
 
-# Stamp: the committed tree or blob of each input, and this script
+# Skip an unchanged copy
+# The stamp holds the committed tree or blob of each input and this script's
+# content. Uncommitted changes are never copied.
 stamp=$(for path in "${inputs[@]}"; do
             printf '%s %s\n' "$(git rev-parse "HEAD:$path")" "$path"
         done
@@ -58,6 +52,8 @@ fi
 rm -rf "$work/eco"
 
 # Generate the vectors again and compare them with the copy's
+# They must equal byte for byte the vectors that the copy holds, release 1.1's
+# and those that the patches add.
 mkdir -p "$work.vectors"
 if ! python3 "$work/model/gen_cases.py" --out "$work.vectors" > "$work.gen.log" 2>&1; then
     tail -n 5 "$work.gen.log"

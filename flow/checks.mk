@@ -1,4 +1,4 @@
-# Own checks: flat timing, clock insertion and skew, supply EM, bus plan, IR feed points
+# Own checks
 
 CHECKS := build/checks
 CHECKS_THREADS := 3

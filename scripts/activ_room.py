@@ -1,14 +1,4 @@
-"""Room for Activ fill in a placed core: SRAM halos and the block margin
-
-Usage: $PYTHON_EXE scripts/activ_room.py FINAL.def [HALO_UM] [ACTIV_PERCENT]
-
-Reads the rows, the SRAMs (sizes from the kit's LEF) and the core area from a
-DEF, and prints the area free of rows and SRAMs, split into the SRAMs' halos
-inside the core area, the block margin outside it and the rest, against the
-Activ that the kit's AFil.g (35% of the block) still needs at a measured Activ
-density. The chip's Activ fill pattern (4.6 um squares on a 9.6 x 5.4 um step)
-covers 40.8% of the area it fills. Clearances to cells are not taken off.
-"""
+"""Room for Activ fill"""
 
 import os
 import re
@@ -16,11 +6,16 @@ import sys
 
 import klayout.db as db
 
+# Read the arguments
+if len(sys.argv) < 2:
+    sys.exit("usage: activ_room.py FINAL.def [HALO_UM] [ACTIV_PERCENT]")
 def_file = sys.argv[1]
 halo_um = float(sys.argv[2]) if len(sys.argv) > 2 else 10.0
 activ_percent = float(sys.argv[3]) if len(sys.argv) > 3 else None
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 
+# Read the rows, the SRAMs and the die area
+# SRAM sizes come from the kit's LEF.
 sizes = {}
 rows = db.Region()
 macros = db.Region()
@@ -49,6 +44,9 @@ for line in open(def_file):
         macros.insert(db.Box(x, y, x + width, y + height))
 if block is None or rows.is_empty() or macros.is_empty():
     sys.exit("activ_room: no die area, rows or SRAMs in %s" % def_file)
+
+# Split the free area into halos, margin and the rest
+# Clearances to cells are not taken off, so the figures are upper bounds.
 rows.merge()
 macros.merge()
 core = db.Region(rows.bbox() + macros.bbox())
@@ -62,6 +60,10 @@ print("activ_room: %s: block %.0f um2, core area %.0f um2, rows %.0f um2, %d SRA
       % (def_file, area(block_region), area(core), area(rows), macros.count(), area(macros)))
 print("activ_room: free of rows and SRAMs %.0f um2: SRAM halos (%.1f um) %.0f um2, block margin %.0f um2, rest %.0f um2"
       % (area(free), halo_um, area(halos), area(margin), area(rest)))
+
+# Compare with what AFil.g still needs
+# The chip's Activ fill pattern, 4.6 um squares on a 9.6 x 5.4 um step,
+# covers 40.8% of the area that it fills.
 if activ_percent is not None:
     need = (35.0 - activ_percent) / 100.0 * area(block_region)
     print("activ_room: AFil.g needs %.0f um2 more Activ at %.2f%%; the chip's pattern (40.8%%) needs %.0f um2 of fill area"

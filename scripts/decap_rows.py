@@ -1,23 +1,15 @@
-"""Small blocks of the kit's decap cells for the kit's DRC deck
-
-Usage: $PYTHON_EXE scripts/decap_rows.py OUT.gds rows|neighbours [DECAP] [GAP_UM]
-
-rows: two rail-sharing rows (N and FS) of decap_8, decap_8, decap_4, decap_4,
-inv_1, decap_8, abutted. neighbours: DECAP (default sg13g2_decap_8) between
-each of 17 cell types on both sides, in N, FN, FS and S, in 34 rail-sharing
-rows. GAP_UM leaves that gap between cells in a row, which breaks the
-spacing rules (the bad input). The top cell is decap_rows; the cells come
-from the kit's GDS, read at run time and not copied into the repository.
-Run the kit's deck on the result:
-python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
---path=OUT.gds --topcell=decap_rows --run_dir=DIR --no_density --mp=1
-"""
+"""Decap cell blocks for the DRC deck"""
 
 import os
 import sys
 
 import klayout.db as db
 
+# Read the arguments
+# GAP_UM leaves a gap between the cells of a row, which breaks the spacing
+# rules and serves as the bad input.
+if len(sys.argv) < 3:
+    sys.exit("usage: decap_rows.py OUT.gds rows|neighbours [DECAP] [GAP_UM]")
 out, mode = sys.argv[1], sys.argv[2]
 decap = sys.argv[3] if len(sys.argv) > 3 else "sg13g2_decap_8"
 gap = float(sys.argv[4]) if len(sys.argv) > 4 else 0.0
@@ -52,6 +44,10 @@ def place(name, x, row, flip):
     return box.width()
 
 
+# Draw the rows
+# rows: two rail-sharing rows (N and FS) of abutted decap and inverter cells.
+# neighbours: DECAP between each of 17 cell types on both sides, in N, FN, FS
+# and S, in 34 rail-sharing rows.
 count = 0
 if mode == "rows":
     for row in (0, 1):
@@ -71,5 +67,9 @@ elif mode == "neighbours":
             rows += 1
 else:
     sys.exit("decap_rows: mode is rows or neighbours")
+
+# Write the block
+# Check it with the kit's deck: run_drc.py --path=OUT.gds --topcell=decap_rows
+# --no_density --mp=1.
 layout.write(out)
 print("decap_rows: %s: %d cells in %d rows, %s, gap %.3f um" % (out, count, rows, decap, gap))

@@ -1,12 +1,6 @@
-# Net capacitance of the core with and without its metal fill, router's extraction
-#
-# Reads FILL_LAYOUT, a database (.odb) or a DEF (.def, with the kit's LEF
-# files in FILL_LEFS), extracts it with RCX_RULES as the flow does
-# (-for_timing), deletes every fill shape and extracts again. Prints the
-# number of fill shapes, the pieces of metal and each total: the sum of every
-# net's wire capacitance, couplings grounded on both nets. Settings:
-# FILL_LAYOUT, FILL_LEFS (for a DEF), FILL_LIBS, RCX_RULES, THREADS.
+# Net capacitance with and without fill
 
+# Check the settings
 foreach name {FILL_LAYOUT FILL_LIBS RCX_RULES THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_rc: setting $name is missing"
@@ -16,6 +10,10 @@ set layout $::env(FILL_LAYOUT)
 if {![file readable $layout]} {
     error "fill_rc: $layout is missing"
 }
+
+# Read the layout
+# FILL_LAYOUT is a database or a DEF, and a DEF needs the LEF files in
+# FILL_LEFS.
 set_thread_count $::env(THREADS)
 foreach lib $::env(FILL_LIBS) {
     read_liberty $lib
@@ -38,6 +36,8 @@ if {$fills == 0} {
     error "fill_rc: $layout holds no fill"
 }
 
+# Total the wire capacitance of every net
+# Couplings are grounded on both nets, so each counts twice.
 proc total {} {
     set sum 0.0
     set nets 0
@@ -47,6 +47,8 @@ proc total {} {
     }
     return [list $nets [expr {1e12 * $sum}]]
 }
+
+# Extract with and without the fill
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 lassign [total] nets with_fill
 foreach fill [$block getFills] {

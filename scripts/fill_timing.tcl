@@ -1,25 +1,9 @@
-# Metal fill in the core's timing, router's extraction with and without fill
-#
-# One corner a session: slow judges setup and recovery, fast judges hold and
-# removal. The database is read as it stands, extracted with the flow's
-# rules (RCX_RULES, as the route stage and the core's timing views extract
-# it), timed with the func constraints, propagated clocks and sign-off's 5%
-# derate; then every fill shape is deleted, the same wires are extracted
-# again and the same endpoints are timed again. The database on disk is not
-# written.
-#
-# Settings: FILL_DATABASE (the core's final.odb), FILL_CORNER (slow or fast),
-# FILL_LIBS (that corner's cell and SRAM views), FILL_WINDOW (ns: endpoints
-# within this of their group's worst slack count), FILL_OUT (folder),
-# RCX_RULES, SDC_FILE, THREADS.
-#
-# The session stops when a setting or file is missing, when the database
-# holds no fill (nothing to compare), when an extraction leaves nets bare,
-# or when a window endpoint has no path in one of the two extractions. It
-# ends with an error when any window endpoint has negative slack with the
-# fill, since the core's sign-off extraction leaves the fill out and this
-# check stands in for it.
+# Metal fill in the core's timing
 
+# Check the settings
+# A session times one corner (slow for setup and recovery, fast for hold and
+# removal). FILL_WINDOW is in ns: the endpoints within it of their group's
+# worst slack are compared.
 foreach name {FILL_DATABASE FILL_CORNER FILL_LIBS FILL_WINDOW FILL_OUT RCX_RULES SDC_FILE THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_timing: setting $name is missing"
@@ -320,6 +304,10 @@ foreach row $table {
     puts "fill_timing: $corner $role $group: $count endpoints, worst $bare ns without fill, $filled ns with it ($change ns), largest loss $loss ns, largest gain $gain ns, mean $mean ns"
 }
 puts "fill_timing: wrote $summary_file and $out_dir/endpoints_$corner.tsv"
+
+# Fail on negative slack with the fill
+# The core's sign-off extraction leaves the fill out, so this check stands in
+# for sign-off on the filled core.
 if {$negative} {
     error "fill_timing: $negative endpoints have negative $delay slack with the fill"
 }

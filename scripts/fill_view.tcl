@@ -1,17 +1,13 @@
-# Core timing view of one corner with or without the database's metal fill
-#
-# Writes the view as flow/core/views.tcl writes it (CORE_VIEW constraints,
-# propagated clocks, the router's extraction with RCX_RULES,
-# write_timing_model), from FILL_DATABASE with its fill (FILL_KEEP = 1) or
-# with every fill deleted (FILL_KEEP = 0), so that a released view can be
-# compared with both. Settings: FILL_DATABASE, FILL_KEEP, VIEW_CORNER,
-# VIEW_LIBS, FILL_VIEW (output .lib), RCX_RULES, SDC_FILE, DESIGN, THREADS.
+# Core timing view with or without fill
 
+# Check the settings
 foreach name {FILL_DATABASE FILL_KEEP VIEW_CORNER VIEW_LIBS FILL_VIEW RCX_RULES SDC_FILE DESIGN THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_view: setting $name is missing"
     }
 }
+
+# Read the database
 set_thread_count $::env(THREADS)
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
@@ -22,11 +18,15 @@ set fills [llength [$block getFills]]
 if {$fills == 0} {
     error "fill_view: $::env(FILL_DATABASE) holds no fill"
 }
+
+# Delete the fill unless FILL_KEEP is set
 if {!$::env(FILL_KEEP)} {
     foreach fill [$block getFills] {
         odb::dbFill_destroy $fill
     }
 }
+
+# Write the view as flow/core/views.tcl does
 set ::env(CORE_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

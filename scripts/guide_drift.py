@@ -1,25 +1,21 @@
-"""Where the guided units stand after placement, against their guide boxes
-
-Usage: python3 scripts/guide_drift.py PLACED.def
-
-The placement stage releases its guides after global placement, and an
-incremental global placement follows. This reads a placed or final DEF and
-prints, for the ring and station guides, each group's cell count, the median
-of its cells' lower-left corners, and how many cells lie outside the guide's
-box. The boxes are the release 1.1 placement's, as the specification's
-physical plan gives them (um).
-"""
+"""Guide drift after placement"""
 
 import re
 import statistics
 import sys
 
+# Guide boxes of release 1.1's placement (um)
+# The placement stage releases its guides after global placement, and the
+# incremental placement that follows can move the units out of them.
 GUIDES = (
     ("ring, shift register", (372, 490, 529, 620), (r"u_ring/shift_register",)),
     ("ring unit", (372, 490, 529, 620), (r"u_ring/",)),
     ("station registers", (798, 1001, 878, 1163), (r"u_banks/rd_data",)),
 )
 
+# Read the placed components
+if len(sys.argv) != 2:
+    sys.exit("usage: guide_drift.py PLACED.def")
 def_file = sys.argv[1]
 dbu = None
 places = []
@@ -37,6 +33,8 @@ for line in open(def_file):
             places.append((match.group(1).replace("\\", ""), int(match.group(3)), int(match.group(4))))
 if dbu is None or not places:
     sys.exit("guide_drift: no units or placed components in %s" % def_file)
+
+# Count the cells outside each box
 failed = False
 for name, box, prefixes in GUIDES:
     cells = [(x / dbu, y / dbu) for inst, x, y in places if inst.startswith(prefixes)]

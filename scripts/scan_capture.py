@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Scan capture check
-
-Usage:
-    scripts/scan_capture.py prepare --netlist CORE.v --report STITCH.log --out DIR [--seed N]
-        traces every chain in the netlist, draws a pattern and writes the
-        files that both simulations read
-    scripts/scan_capture.py judge --out DIR [--flip CHAIN:POSITION]
-        compares the bits unloaded from the netlist with the RTL's
-        prediction; --flip inverts one predicted bit, to see the check fail
-"""
+"""Scan capture check"""
 
 import argparse
 import json
@@ -292,14 +283,14 @@ def judge(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Scan capture check")
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("prepare")
+    command = commands.add_parser("prepare", help="trace every chain, draw a pattern and write the files that both simulations read")
     command.add_argument("--netlist", required=True)
     command.add_argument("--report", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--seed", type=int, default=1)
-    command = commands.add_parser("judge")
+    command = commands.add_parser("judge", help="compare the bits unloaded from the netlist with the RTL's prediction")
     command.add_argument("--out", required=True)
-    command.add_argument("--flip")
+    command.add_argument("--flip", help="CHAIN:POSITION, one predicted bit inverted to see the check fail")
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)

@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
-"""Total net capacitance of SPEF files.
-
-Sums the total capacitance of every *D_NET, which counts each coupling on
-both of its nets, as the timer grounds it. Prints the raw sum in the file's
-C_UNIT and the sum in pF with the unit applied. Stops on a file without a
-*C_UNIT line or without nets.
-"""
+"""Total net capacitance of SPEF files"""
 import re
 import sys
 
 UNITS = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
 
 
+# Sum every *D_NET total
+# Each coupling counts on both of its nets, as the timer grounds it.
 def total(path):
     unit = None
     raw = 0.0

@@ -1,8 +1,9 @@
-// Proof tops for mutant proofs
+// Mutant proof tops
+
 // Each top joins the mutated unit to the units that its differing outputs
-// reach, as gunnlod_core joins them. Every net that comes from another unit
-// of the core is a free input; every net that goes to another unit is an
-// output. A proof of such a top therefore holds in the core.
+// reach, as gunnlod_core joins them. Every net from another unit of the core
+// is a free input and every net to another unit is an output, so a proof of
+// a top holds in the core.
 
 // Merge, sort and slice buffer: the descriptors of the slice buffer come
 // from the close port of the merge through the sort's close queue.

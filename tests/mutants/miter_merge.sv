@@ -1,9 +1,7 @@
-// Miter for a mutant of gl_merge: the RTL's unit (gl_merge_orig) and the
-// mutant (gl_merge_mut) on the same inputs, registers free at the start.
-// rst_n is low for the first four steps of the formal clock; from then on
-// every output must agree, with every input free. scan_en is held at 0, or
-// free with SCAN_FREE defined. Read by tools/sby/mutant_sby.sh, which writes
-// both modules from the RTL and the mutant's patch.
+// Merge mutant miter
+
+// The proof script writes gl_merge_orig from the RTL and gl_merge_mut from the
+// mutant's patch. Registers start free.
 module miter_merge (
     input         clk,
     input         rst_n,
@@ -22,6 +20,7 @@ module miter_merge (
     , input       scan_en
 `endif
 );
+    // Hold scan_en at 0 unless SCAN_FREE is defined
 `ifndef SCAN_FREE
     wire scan_en = 1'b0;
 `endif
