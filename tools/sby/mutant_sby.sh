@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Mutant of gl_merge against the RTL by property-directed reachability
-# (SymbiYosys, abc pdr), as a second engine beside eqcheck
+# Merge mutant by property-directed reachability
 set -u
 
 # Read the arguments
