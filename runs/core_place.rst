@@ -50,11 +50,8 @@ SRAM read pins
 
 The kit's SRAM Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 under a
 unit of 1 pF. Repair met it the only way it could, with a buffer on each of
-the 480 read bits::
-
-    [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met
-    at 480 driver(s), such as u_banks\/u_bank0\/u_mem/A_DOUT[24].
-
+the 480 read bits, and the router still warned that the limit less its margin
+was not met at 480 drivers (``u_banks/u_bank0/u_mem/A_DOUT[24]`` among them).
 Each buffer cost the slice buffers' read 0.116 ns of the 1.1 ns that it has
 to spare. The flow now reads run-time copies of the SRAM views with a limit of
 0.064 pF, the range of the pin's own tables; no read bit has a buffer, and the

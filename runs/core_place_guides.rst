@@ -175,8 +175,8 @@ the die.
 Diagnosis
 ---------
 
-- The first run kept the regions through legalisation and stopped:
-  ``[ERROR DPL-0036] Detailed placement failed, 26020 sites short``. The
+- The first run kept the regions through legalisation and stopped in
+  detailed placement, 26,020 sites short. The
   legaliser keeps every cell outside a group out of every region, so the
   port buffers, repair buffers and scan muxes had no room.
 - With the regions released before legalisation, boxes that cover the band

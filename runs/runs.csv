@@ -15,7 +15,7 @@ release_core,NBINS 36 release 1.0,whole sign-off PASS,make signoff from a clean 
 release_chip,release_core views,whole sign-off PASS,make signoff from a clean checkout (54f5264),1.461,0,0.454,0,0,0,,release_1.0.rst
 place_g_none,NBINS 36 no guides (release 1.0 flow),placement,flow (build/runs_place/g_none),1.161,0,-0.735,1,,,1574230,core_place_guides.rst
 place_g_none_seed2,no guides; placer seed 2,placement,flow (build/runs_place/g_none_seed2),1.161,0,,3,,,1573958,core_place_guides.rst
-place_guides_first,all guides; full-band boxes kept through legalisation,detailed placement stopped (DPL-0036),flow,,,,,,,,core_place_guides.rst
+place_guides_first,all guides; full-band boxes kept through legalisation,detailed placement stopped 26020 sites short,flow,,,,,,,,core_place_guides.rst
 place_guides_second,all guides; full-band boxes released before legalisation,placement,flow,0.512,0,,5993,,,,core_place_guides.rst
 place_g_output,output group,placement,flow (build/runs_place/g_output),1.162,0,,41,,,1573876,core_place_guides.rst
 place_g_out_fr_co,output; framer; scanner,placement,flow (build/runs_place/g_out_fr_co),1.162,0,,38,,,1577461,core_place_guides.rst

@@ -14,7 +14,7 @@ The mission die's figures come from the release 1.1 run at 00bb808 and the ECO's
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | core and chip PASS (29 and 30 checks) | core and chip OPEN on their pending rows | `make signoff` |
 | setup, slow corner, every mode | 117.5 MHz (8.51 ns), 5% OCV, 0.256 ns uncertainty | core +1.572 ns, chip +2.149 ns | core +1.573 ns, chip same | core and chip sign-off |
-| hold, every mode and corner | 0 ns, 0.05 ns uncertainty | core +0.064 ns, chip +0.325 ns | core same, chip +0.326 ns | core and chip sign-off |
+| hold, every mode and corner | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns, chip +0.325 ns | core same, chip +0.326 ns | core and chip sign-off |
 | timing across both levels | met in every mode and corner | setup +1.572 ns, hold +0.063 ns | same | `make checks-flat-timing` |
 | placed timing, ideal clocks | within 5% of the period | WNS +1.161 ns | same placement | `make core-timing` at release 1.0 |
 | throughput at the output pins | 25 Mhits/s sustained | 25.746 Mhits/s with the links 3% fast, 0 lost (25.000 at the envelope, with no margin) | bench passes | bench `rate`, and `make bench-rate-envelope` at 4f1be98 |
@@ -29,7 +29,7 @@ The mission die's figures come from the release 1.1 run at 00bb808 and the ECO's
 | density of the core alone | the kit's density rules | AFil.g 32.69%, TM1.c 10.98%, TM2.c 0.00% under their minimum | TM1.c 11.01%, the others same | `make signoff-core-density` |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | same | core sign-off |
 | mutants | 85%, 70% in control | core 93.3%, control 90% | same | core sign-off |
-| scan | 8 chains through the pads | 880 to 881 flops a chain, flush and capture pass | chains 0 and 3 at 882 | `make scan-flush-chip`, `scan-capture` |
+| scan | 8 chains through the pads | 880 to 881 flops a chain, flush and capture pass | chains 0 and 3 at 882, flush and capture pass | `make scan-flush-chip`, `scan-capture` |
 | equivalence | netlists equal to the RTL | equal at both levels | equal to the patched RTL, and to release 1.1 with the bit at 0 | sign-off, `make eco-equivalence-release` |
 | rerouted nets (ECO) | 29, the plan's count | not an ECO | 40 | `make eco-net-changes` |
 
