@@ -43,14 +43,14 @@ again on the chip's estimate of the core. The hand-off that followed
    * - Release 1.1 core and chip sign-off
      - SIGNOFF PASS, 29 and 30 checks, with release 1.1's figures
    * - Release 1.1 own checks, scan, bench, density variant
-     - as release 1.1; ``checks-fill-timing`` PASS;
-       ``bench-rate-envelope`` 25.000 Mhits/s
+     - as release 1.1, with ``checks-fill-timing`` PASS and
+       ``bench-rate-envelope`` at 25.000 Mhits/s
    * - ECO equivalence: the ECO core against the patched RTL, and the ECO
        core with ``pileup_veto`` held at 0 against release 1.1's routed core
      - equivalent (exit 0) in both
    * - Bench on the patched RTL, the ECO core netlist and the chip netlist
        around it, with the scatter and shadow assertions
-     - BENCH RUNS PASS at each; the ``pileup`` run fails on release 1.1's
+     - BENCH RUNS PASS at each. The ``pileup`` run fails on release 1.1's
        routed core as it must (``vetoed_cnt is 38, expected 49``)
    * - ECO core sign-off (``signoff/gunnlod_core_eco.toml``)
      - SIGNOFF OPEN, 29 passed; open: goals (``nets_rerouted`` 40 against
@@ -62,17 +62,18 @@ again on the chip's estimate of the core. The hand-off that followed
      - PASS, every base layer identical at core and chip
    * - Flat timing, clock tree, EM, bus plan, output skew and fill timing
        on the ECO
-     - PASS; every SRAM clock inside 0.6 +/- 0.1 ns (0.553 to 0.667 ns)
+     - PASS, with every SRAM clock inside 0.6 +/- 0.1 ns (0.553 to
+       0.667 ns)
    * - Floorplan and scan targets, scan flush at core and chip, capture,
        four-state reset check
-     - 42 passed; 8 of 8 chains; PASS
+     - 42 passed, 8 of 8 chains, PASS
    * - Density variant of the ECO core
-     - SIGNOFF OPEN: AFil.g 32.69%, TM1.c 11.01%, TM2.c 0.00%, each a
-       pending row; every other rule clean
+     - SIGNOFF PARTIAL, open on AFil.g 32.69%, TM1.c 11.01% and TM2.c
+       0.00% (each a pending row), every other rule clean
    * - Flat chip DRC of release 1.1 and of the ECO (``gunnlod-flat``)
      - SIGNOFF PARTIAL at both chips, open on ``metal1_pin_Offgrid`` alone
-       (8,192 markers, all in the kit's SRAM layouts, pending row); the
-       core checked inside the chip (3,872 s and 3,877 s)
+       (8,192 markers, all in the kit's SRAM layouts, pending row), with
+       the core checked inside the chip (3,872 s and 3,877 s)
    * - Hand-off, ``make handoff CHIP_VIEWS=build/chip/core``
      - exit 2. The ECO's set passes its check (23 views of 2 levels).
        Release 1.1's set is written (23 views), and its check fails on the
@@ -611,9 +612,9 @@ Open after release 1.1
 Release 1.0
 -----------
 
-Release 1.0 is the design at commit 54f5264 (records 2286e75 to 0d6c265;
-a0bd217 also rewrote the specification, flow, integration, constraints and
-chip documents with its figures). Its run ended with ``signoff: every step
+Release 1.0 is the design at commit 54f5264, with records from 2286e75 to
+0d6c265. Commit a0bd217 also rewrote the specification, flow, integration,
+constraints and chip documents with its figures. Its run ended with ``signoff: every step
 passed`` after 51 min (``runs/release_1.0.rst``). You rebuild it with
 ``git checkout 54f5264 && make signoff`` in a clean clone with an empty
 ``build/``, which takes about 50 min on 15 cores.
