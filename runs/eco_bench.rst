@@ -50,7 +50,8 @@ file                           change
                                kit's pad models make every pad pin inout)
 ``scripts/bench_runs.sh``      ``--shadow``: the shadow assertion, with its probes written for the
                                RTL or found in a netlist; ``--sim verilator``: the bench built by
-                               Verilator (``--binary --timing``) instead of ``poppy``
+                               Verilator (``--binary --timing``) instead of the
+                               four-state simulator
 ``tests/cases/pileup.*``       vectors of the new run (316 hits, 295 records, 629.5 us)
 ``tests/cases/*.stim``         ``rate``, ``reset``, ``workload``: the ``end`` line 100 ns later
                                (87,800, 529,600, 95,800 ns); with 8 hits waiting at the last
@@ -183,7 +184,7 @@ asserts it (review row R6-02):
   shadow shows a longer one), and every hold ends on the third ``ring_clk``
   edge after the take (two for the acknowledge's synchroniser, then the
   first that can accept).
-- ``scripts/bench_runs.sh --shadow`` (poppy) and ``--shadow --sim verilator``
+- ``scripts/bench_runs.sh --shadow`` (four-state simulator) and ``--shadow --sim verilator``
   (Verilator 5.046, ``--binary --timing``, as sign-off builds the bench).
   ``make -f eco/src.mk eco-bench`` runs it with the scatter assertion on
   every run; ``ECO_BENCH_SIM=verilator`` builds with Verilator.
@@ -199,13 +200,13 @@ error, in both simulators (exit 1 for each run, exit 0 for the target):
 - ``sync1``, the load toggle through one flop instead of ``u_sync_load``'s
   two: ``ERROR at 13941.4 ns: shadow check: load taken at core_clk edge 1639,
   1 core edges after the shadow last changed (first seen at edge 1638), at
-  least 2 needed`` (8 errors, poppy and Verilator alike). No record or
+  least 2 needed`` (8 errors, both simulators alike). No record or
   counter differs: only the assertion sees it.
 - ``hold``, ``shadow_pileup`` loaded while the handshake is open
   (``load_accept | handshake_busy``): ``ERROR at 110138.4 ns: shadow check:
   shadow changed shadow_pileup 1 to 0 before core_clk edge 12943, 10 core
   edges after the load taken at edge 12933, with the acknowledge not yet
-  back in the ring domain`` (11 errors, poppy and Verilator alike). No
+  back in the ring domain`` (11 errors, both simulators alike). No
   record or counter differs.
 - Release 1.1's routed core (no ``shadow_pileup``), ``--shadow``: the probe
   writer stops, ``bench: .../final.v has no register shadow_pileup and 0
@@ -222,24 +223,26 @@ threads, from the repository's root; ``REL`` is release 1.1's build,
 shadow's last change (at least 2), the shadow held to ring_clk edge 3 to 3
 after the take`` (pileup).
 
-- ``make -f eco/src.mk eco-bench ECO_BENCH_LEVEL=rtl`` (poppy): ``BENCH RUNS
+- ``make -f eco/src.mk eco-bench ECO_BENCH_LEVEL=rtl`` (four-state): ``BENCH RUNS
   PASS (rtl)``, 13 of 13 runs; every take 2 core edges or more after the
   shadow's last change, every hold to ring edge 3; pileup 316 scatter writes
   and 14 loads taken; rate 25.746 Mhits/s.
 - The same with ``ECO_BENCH_SIM=verilator``: ``BENCH RUNS PASS (rtl)``, 13 of
   13 runs, the same shadow and scatter lines.
 - ``scripts/bench_runs.sh --level rtl --runs "short_slices close_phase
-  lag_hold close_hold" --scatter --shadow``, in poppy and with ``--sim
+  lag_hold close_hold" --scatter --shadow``, four-state and with ``--sim
   verilator``: ``BENCH RUNS PASS (rtl)``, 4 of 4 each.
 - ``make -f eco/src.mk eco-bench ECO_BENCH_LEVEL=core-final
-  ECO_CORE_FINAL=<trial>/final.v`` (poppy): ``BENCH RUNS PASS
+  ECO_CORE_FINAL=<trial>/final.v`` (four-state): ``BENCH RUNS PASS
   (core-final)``, 13 of 13 runs with both assertions; pileup ``PASS in 6 s``
   with the same shadow line as the RTL.
 - ``make -f eco/src.mk eco-bench-fault
   RELEASE_CORE_FINAL=$REL/signoff/gunnlod_core/layout/final.v``: the pileup
   run fails on release 1.1's routed core, ``ERROR at 184720.0 ns: status read
-  back after configuration 4: vetoed_cnt is 38, expected 49``, 326 of 295
-  records (31 extra, 4 differ); the target exits 0.
+  back after configuration 4: vetoed_cnt is 38, expected 49``, 326 records
+  received of the 295 expected (31 extra, 4 differ); the target exits 0.
+  The lines of this run are under Release 1.1's routed core on the current
+  vectors, below.
 - ``signoff run signoff/gunnlod_core_eco.toml -j 3 --only design,bench --out
   build/so_eco_bench``: ``PASS design 14 of 14 items``, ``PASS bench 19 of
   19 items`` (15 s, 7.57 s of simulation for the 12 runs), ``SIGNOFF
@@ -277,9 +280,12 @@ Runs of the first revision
 --------------------------
 
 Commit 7c27ad0, ``build/eco/src`` from ``eco/make_src.sh``, on 2026-12-24
-(16:55 to 16:57 UTC), four-state simulation (``poppy sim``), 3 threads.
+(16:55 to 16:57 UTC), four-state simulation, 3 threads.
 Each command runs in ``build/eco/src``; ``REL`` is release 1.1's build,
-``/var/cache/gunnlod/release11b/build``.
+``/var/cache/gunnlod/release11b/build``. The pileup run of this revision
+was shorter than the current one: 289 hits, 274 records and 491.8 us, with
+no core-alone resets (its ``pileup.exp`` header in the patch of that
+commit).
 
 - ``scripts/bench_runs.sh --level rtl --scatter``: PASS, all 13 runs (the
   twelve and pileup), each with the scatter assertion (pileup 289 writes, 3
@@ -309,21 +315,10 @@ RTL_FILES="build/eco/src/rtl/gunnlod_core.v build/eco/src/rtl/gl_*.v"``,
 29,950 logic cells, 2,184 buffers; release 1.1's: 30,064 and 2,105). It is
 not the ECO's netlist, which is made on release 1.1's routed core.
 
-Release 1.1's routed core netlist (``core-final``, the netlist that
-``scripts/bench_runs.sh`` takes at that level), the pileup run::
-
-    bench: core-final pileup FAIL in 4 s
-    ERROR at 184720.0 ns: status read back after configuration 4: vetoed_cnt is 38, expected 49
-    ERROR at 215320.0 ns: status read back after configuration 5: vetoed_cnt is 38, expected 49
-    ERROR at 242320.0 ns: status read back after configuration 6: vetoed_cnt is 38, expected 54
-    ERROR at 401120.0 ns: status read back after configuration 9: vetoed_cnt is 8, expected 17
-    299 of 274 records received, 0 protocol errors
-    ERROR at 544020.0 ns: 1 extra records from 115358.3 ns, from event fine 100 channel 40 energy 13088 pileup 1 group_start 1 (19028cc83)
-    ERROR at 544020.0 ns: record 128 at 119908.3 ns: expected event fine 105 channel 51 energy 206 pileup 0 group_start 1 (1a4330339), got event fine 100 channel 50 energy 4370 pileup 1 group_start 1 (19032444b)
-    ERROR at 544020.0 ns: record 133 at 133098.3 ns: expected event fine 110 channel 62 energy 13558 pileup 0 group_start 1 (1b83ed3d9), got event fine 105 channel 61 energy 11663 pileup 1 group_start 0 (1a43db63e)
-    ERROR at 544020.0 ns: records: 0 missing, 25 extra, 4 differ
-    BENCH FAIL status read back after configuration 4: vetoed_cnt is 38, expected 49 (13 errors)
-    BENCH RUNS FAIL (core-final)
+On release 1.1's routed core netlist (``core-final``) the first revision's
+pileup run received 299 records of its 274 (0 missing, 25 extra, 4 differ)
+and failed on the same four read-backs as the current run below, with the
+last record checked at 544,020 ns.
 
 Release 1.1's RTL, its synthesized core and its routed chip fail on the same
 lines. Their read-backs after loads 2, 3 and 8 (``pileup_veto`` at 0) equal
@@ -332,6 +327,27 @@ the patched RTL's; the ``scanner`` run passes on each.
 ``make -f eco/src.mk eco-bench-fault
 RELEASE_CORE_FINAL=$REL/signoff/gunnlod_core/layout/final.v`` (16:57 UTC)
 passes: the pileup run fails there and the target finds the read-back line.
+
+Release 1.1's routed core on the current vectors
+-------------------------------------------------
+
+``make -f eco/src.mk eco-bench-fault`` at commit b3b996d (2026-12-25, 02:53
+UTC, 9 s), on ``build/signoff/gunnlod_core/layout/final.v`` of the release
+1.2 run's build. The pileup run expects 295 records, and release 1.1's
+core, which ignores bit 55, sends every vetoed pile-up hit::
+
+    RUN pileup: 316 hits and 0 cut hits offered, 13 configurations, 4 resets, end at 629500.0 ns; 295 records expected (exact order)
+    ERROR at 184720.0 ns: status read back after configuration 4: vetoed_cnt is 38, expected 49
+    ERROR at 215320.0 ns: status read back after configuration 5: vetoed_cnt is 38, expected 49
+    ERROR at 242320.0 ns: status read back after configuration 6: vetoed_cnt is 38, expected 54
+    ERROR at 401120.0 ns: status read back after configuration 9: vetoed_cnt is 8, expected 17
+    326 of 295 records received, 0 protocol errors
+    ERROR at 681720.0 ns: record 128 at 119908.3 ns: expected event fine 105 channel 51 energy 206 pileup 0 group_start 1 (1a4330339), got event fine 100 channel 50 energy 4370 pileup 1 group_start 1 (19032444b)
+    ERROR at 681720.0 ns: records: 0 missing, 31 extra, 4 differ
+    BENCH FAIL status read back after configuration 4: vetoed_cnt is 38, expected 49 (13 errors)
+    bench: core-final pileup FAIL in 8 s
+
+The target passes, since it finds the read-back line.
 
 Sign-off's function checks
 --------------------------
