@@ -354,17 +354,32 @@ Timing and supply
 Scan
 ~~~~
 
-- Chains 0 and 3 are 882 flip-flops long, one more than in release 1.1:
-  each holds one of the two new flip-flops. The other chains are
-  unchanged, 880 to 881 flip-flops (ECO stage run of 2026-12-24, 17:21 UTC,
-  at commit c2c406f).
-- Shift 882 cycles to load every chain.
-- No lockup latch is added: each new flip-flop stands between two
-  registers of its own clock.
-- The configuration bit follows ``u_coinc/window_hit[4][42]`` on chain 0;
-  the shadow bit follows ``u_ring/shift_register[31]`` on chain 3.
-- Scan flush and capture of the ECO'd core and of the chip on it: (figure
-  from the release 1.2 run)
+Chains 0 and 3 hold 882 flip-flops each in release 1.2, one more than in
+release 1.1, because each takes one of the two new flip-flops. The
+configuration bit follows ``u_coinc/window_hit[4][42]`` on chain 0 and the
+shadow bit follows ``u_ring/shift_register[31]`` on chain 3. Every other
+chain is unchanged.
+
+Release 1.1's test patterns therefore do not apply to release 1.2. The new
+flip-flops move the pattern bits of chains 0 and 3 by one shift cycle, and
+loading every chain takes 882 shift cycles. Generate the patterns again from
+the ECO'd core's netlist.
+
+The table below gives what the tester needs. It is written by ``make
+eco-scan-table`` (one of ``make eco-docs``), which walks each chain in the
+ECO'd core's database and stops if a chain forks or stops, or if its ports
+or length differ from the ECO stage's stitch report.
+
+- No lockup latch is added. Each new flip-flop stands between two registers
+  of its own clock, so chain 0 keeps 1 lockup latch and chain 3 keeps 4,
+  17 in all as in release 1.1.
+- In test mode every domain runs on ``core_clk``. The domains name the
+  functional clocks, so that you can see where each lockup latch sits.
+- Scan flush and capture pass on the ECO'd core and on the chip on it
+  (release 1.2 run, ``make eco-scan-flush``, ``eco-scan-flush-chip`` and
+  ``eco-scan-capture``).
+
+.. include:: integration_scan_eco.rst
 
 Spare cells
 ~~~~~~~~~~~

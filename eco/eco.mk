@@ -300,7 +300,17 @@ eco-bench-netlists: $(ECO_CORE)/final.v
 	exit $$status
 
 # Pictures and tables of the ECO'd core
-eco-docs: doc/images/core_eco.png eco-spare-table
+eco-docs: doc/images/core_eco.png eco-spare-table eco-scan-table
+
+# Scan chain table of the ECO'd core
+.PHONY: eco-scan-table
+eco-scan-table: doc/integration_scan_eco.rst
+doc/integration_scan_eco.rst: private CORE := $(ECO_CORE)
+doc/integration_scan_eco.rst: private export CORE_DIR = $(ECO_CORE)
+doc/integration_scan_eco.rst: private export SCAN_TABLE = doc/integration_scan_eco.rst
+doc/integration_scan_eco.rst: private export STITCH_REPORT = $(ECO_CORE)/reports/eco_stitch.log
+doc/integration_scan_eco.rst: $(ECO_CORE)/final.odb $(ECO_CORE)/reports/eco_stitch.log scripts/scan_table.tcl
+	$(call run_layout,scripts/scan_table.tcl,scan_table)
 
 # The kit's density rules on the ECO'd core with its own fill
 signoff-eco-core-density: $(ECO_CORE)/final.gds
