@@ -251,12 +251,13 @@ eco-xcheck:
 	    --netlist $(ECO_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(ECO)/xcheck_final
 
 # Picture of the ECO'd core
+# The used spares and the changed nets over a dimmed core
 doc/images/core_eco.png: private CORE := $(ECO_CORE)
 doc/images/core_eco.png: private export CORE_DIR = $(ECO_CORE)
-doc/images/core_eco.png: private export IMAGE_STAGE = final
+doc/images/core_eco.png: private export ECO_CHANGES = $(ECO_CORE)/reports/eco_changes.txt
 doc/images/core_eco.png: private export IMAGE_FILE = doc/images/core_eco.png
-doc/images/core_eco.png: $(ECO_CORE)/final.def flow/core/image.tcl
-	$(call run_viewer,flow/core/image.tcl)
+doc/images/core_eco.png: $(ECO_CORE)/final.def $(ECO_CORE)/reports/eco_changes.txt scripts/eco_image.tcl
+	$(call run_viewer,scripts/eco_image.tcl)
 
 # Spare table of the ECO'd core, with the spares it uses
 .PHONY: eco-spare-table
