@@ -5,25 +5,15 @@
 proc def_name {name} {
     return [string map {/ \\/ [ \\[ ] \\]} $name]
 }
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$::block findNet [def_name $name]]
+proc find_named {kind name} {
+    set object [$::block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$::block find$kind [def_name $name]]
     }
-    if {$net eq "NULL"} {
-        error "no net $name in the DEF"
+    if {$object eq "NULL"} {
+        error "no [string tolower $kind] $name in the DEF"
     }
-    return [$net getName]
-}
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$::block findInst [def_name $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "no instance $name in the DEF"
-    }
-    return [$inst getName]
+    return [$object getName]
 }
 
 # Run the picture inside one catch
@@ -82,13 +72,13 @@ if {[catch {
     # Touched nets in green, the router's own reroutes in yellow, the used
     # spares in red.
     foreach name $touched {
-        gui::highlight_net [find_net $name] 0
+        gui::highlight_net [find_named Net $name] 0
     }
     foreach name $others {
-        gui::highlight_net [find_net $name] 1
+        gui::highlight_net [find_named Net $name] 1
     }
     foreach name $spares {
-        gui::highlight_inst [find_inst $name] 4
+        gui::highlight_inst [find_named Inst $name] 4
     }
 
     # Label the spare clusters
@@ -96,7 +86,7 @@ if {[catch {
     set clusters {}
     foreach name $spares {
         regexp {^(spare_[a-z0-9]+_[0-9]+)_} $name -> cluster
-        dict lappend clusters $cluster [$block findInst [find_inst $name]]
+        dict lappend clusters $cluster [$block findInst [find_named Inst $name]]
     }
     dict for {cluster insts} $clusters {
         set x 0.0
