@@ -251,13 +251,15 @@ eco-xcheck:
 	    --netlist $(ECO_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(ECO)/xcheck_final
 
 # Picture of the ECO'd core
-# The used spares and the changed nets over a dimmed core
+# The used spares and the changed nets over a dimmed core. The viewer exits
+# with 0 even after an error, so the rule reads its log.
 doc/images/core_eco.png: private CORE := $(ECO_CORE)
 doc/images/core_eco.png: private export CORE_DIR = $(ECO_CORE)
 doc/images/core_eco.png: private export ECO_CHANGES = $(ECO_CORE)/reports/eco_changes.txt
 doc/images/core_eco.png: private export IMAGE_FILE = doc/images/core_eco.png
 doc/images/core_eco.png: $(ECO_CORE)/final.def $(ECO_CORE)/reports/eco_changes.txt scripts/eco_image.tcl
 	$(call run_viewer,scripts/eco_image.tcl)
+	grep -q '^image: written' $(ECO_CORE)/logs/image.log
 
 # Spare table of the ECO'd core, with the spares it uses
 .PHONY: eco-spare-table
