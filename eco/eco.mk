@@ -355,6 +355,15 @@ flat-wait:
 	done; \
 	exit $$status
 
+# Worst sign-off paths through the rerouted clock nets
+# Reads the core sign-off's timing folder and the list that eco-net-changes
+# writes, so it runs after both.
+.PHONY: eco-clock-paths
+eco-clock-paths:
+	mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) scripts/eco_clock_paths.py --timing $(ECO_CORE_OUT)/timing --netlist $(ECO_CORE_OUT)/layout/final.v \
+	    $(addprefix --liberty ,$(SLOW_LIB_FILES)) --nets $(ECO_CORE)/reports/net_changes.txt | tee $(ECO_CHECKS)/clock_paths.txt
+
 # Nets that the ECO reroutes, and those that the router reroutes on its own
 # eco-net-changes compares release 1.1's routed core with the ECO's, net by
 # net, against the stage's list of touched nets; eco-reroute-noedit routes
