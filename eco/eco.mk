@@ -284,7 +284,7 @@ eco-stage-trial: $(CORE)/final.odb
 # before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
 ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
                      eco-shadow-fault \
-                     signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
+                     signoff-eco-core signoff-eco-chip eco-clock-paths flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density
 .PHONY: $(ECO_SIGNOFF_STEPS) eco-bench-netlists eco-docs signoff-eco-core-density
