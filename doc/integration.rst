@@ -366,7 +366,7 @@ loading every chain takes 882 shift cycles. Generate the patterns again from
 the ECO'd core's netlist.
 
 The table below gives what the tester needs. It is written by ``make
-eco-scan-table`` (one of ``make eco-docs``), which walks each chain in the
+eco-scan-table`` (part of ``make eco-docs``), which walks each chain in the
 ECO'd core's database and stops if a chain forks or stops, or if its ports
 or length differ from the ECO stage's stitch report.
 
@@ -375,6 +375,10 @@ or length differ from the ECO stage's stitch report.
   17 in all as in release 1.1.
 - In test mode every domain runs on ``core_clk``. The domains name the
   functional clocks, so that you can see where each lockup latch sits.
+- Inverters on a scan path (hold-fix and repeater pairs) invert the bits
+  between them. Every chain has an even count, so each scan-out pin gives
+  its chain's last bit true, but take the places of the inverters from the
+  netlist when you write patterns.
 - Scan flush and capture pass on the ECO'd core and on the chip on it
   (release 1.2 run, ``make eco-scan-flush``, ``eco-scan-flush-chip`` and
   ``eco-scan-capture``).
