@@ -375,10 +375,9 @@ or length differ from the ECO stage's stitch report.
   17 in all as in release 1.1.
 - In test mode every domain runs on ``core_clk``. The domains name the
   functional clocks, so that you can see where each lockup latch sits.
-- Inverters on a scan path (hold-fix and repeater pairs) invert the bits
-  between them. Every chain has an even count, so each scan-out pin gives
-  its chain's last bit true, but take the places of the inverters from the
-  netlist when you write patterns.
+- The inverters on the scan paths stand in pairs between two scan
+  elements, so no link inverts its bit and every bit shifts in and out
+  true.
 - Scan flush and capture pass on the ECO'd core and on the chip on it
   (release 1.2 run, ``make eco-scan-flush``, ``eco-scan-flush-chip`` and
   ``eco-scan-capture``).

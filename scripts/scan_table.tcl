@@ -119,6 +119,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set latches {}
     set domain ""
     set inverters 0
+    set inverting 0
     while {$scan_out eq ""} {
         set next [scan_loads $net]
         if {[llength $next] != 1} {
@@ -128,6 +129,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         lassign [lindex $next 0] iterm passed
         incr inverters $passed
+        incr inverting [expr {$passed % 2}]
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "A1"} {
@@ -155,8 +157,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [[$inst findITerm Q] getNet]
     }
     incr total $length
-    puts "scan_table: chain $chain from $scan_in to $scan_out, $length flops, [llength $latches] lockup latches, $inverters inverters"
-    lappend rows [list $chain $scan_in $scan_out $length $segments $latches $inverters]
+    puts "scan_table: chain $chain from $scan_in to $scan_out, $length flops, [llength $latches] lockup latches, $inverters inverters, $inverting links inverted"
+    lappend rows [list $chain $scan_in $scan_out $length $segments $latches $inverters $inverting]
 }
 
 # Compare with the stitch report
@@ -192,7 +194,8 @@ puts $out "The core holds $total scan flip-flops on $chain_count chains. Domains
 puts $out "in shift order from the scan-in pin, with the flip-flops of each run. A lockup latch is"
 puts $out "placed after the flip-flop whose position it names, and it is clocked from the domain in"
 puts $out "parentheses. Inverters counts the inverting cells on the chain's scan path, from the"
-puts $out "scan-in pin to the scan-out pin."
+puts $out "scan-in pin to the scan-out pin, and in parentheses the links between two scan elements (or a"
+puts $out "pin) that pass an odd number of them, and so invert the bit."
 puts $out ""
 puts $out ".. list-table:: Scan chains"
 puts $out "   :header-rows: 1"
@@ -206,7 +209,7 @@ puts $out "     - Domains in chain order"
 puts $out "     - Lockup latches"
 puts $out "     - Inverters"
 foreach row $rows {
-    lassign $row chain scan_in scan_out length segments latches inverters
+    lassign $row chain scan_in scan_out length segments latches inverters inverting
     set domains [join [lmap segment $segments {
         format "``%s`` %d" [lindex $segment 0] [lindex $segment 1]
     }] ", "]
@@ -216,7 +219,7 @@ foreach row $rows {
     puts $out "     - $length"
     puts $out "     - $domains"
     puts $out "     - [expr {[llength $latches] ? [join $latches {, }] : {none}}]"
-    puts $out "     - $inverters"
+    puts $out "     - $inverters ($inverting)"
 }
 close $out
 puts "scan_table: written $out_file"
