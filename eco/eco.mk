@@ -251,12 +251,15 @@ eco-xcheck:
 	    --netlist $(ECO_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(ECO)/xcheck_final
 
 # Picture of the ECO'd core
+# The used spares and the changed nets over a dimmed core. The viewer exits
+# with 0 even after an error, so the rule reads its log.
 doc/images/core_eco.png: private CORE := $(ECO_CORE)
 doc/images/core_eco.png: private export CORE_DIR = $(ECO_CORE)
-doc/images/core_eco.png: private export IMAGE_STAGE = final
+doc/images/core_eco.png: private export ECO_CHANGES = $(ECO_CORE)/reports/eco_changes.txt
 doc/images/core_eco.png: private export IMAGE_FILE = doc/images/core_eco.png
-doc/images/core_eco.png: $(ECO_CORE)/final.def flow/core/image.tcl
-	$(call run_viewer,flow/core/image.tcl)
+doc/images/core_eco.png: $(ECO_CORE)/final.def $(ECO_CORE)/reports/eco_changes.txt scripts/eco_image.tcl
+	$(call run_viewer,scripts/eco_image.tcl)
+	grep -q '^image: written' $(ECO_CORE)/logs/image.log
 
 # Spare table of the ECO'd core, with the spares it uses
 .PHONY: eco-spare-table
@@ -281,7 +284,7 @@ eco-stage-trial: $(CORE)/final.odb
 # before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
 ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
                      eco-shadow-fault \
-                     signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
+                     signoff-eco-core signoff-eco-chip eco-clock-paths flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density
 .PHONY: $(ECO_SIGNOFF_STEPS) eco-bench-netlists eco-docs signoff-eco-core-density
@@ -300,7 +303,17 @@ eco-bench-netlists: $(ECO_CORE)/final.v
 	exit $$status
 
 # Pictures and tables of the ECO'd core
-eco-docs: doc/images/core_eco.png eco-spare-table
+eco-docs: doc/images/core_eco.png eco-spare-table eco-scan-table
+
+# Scan chain table of the ECO'd core
+.PHONY: eco-scan-table
+eco-scan-table: doc/integration_scan_eco.rst
+doc/integration_scan_eco.rst: private CORE := $(ECO_CORE)
+doc/integration_scan_eco.rst: private export CORE_DIR = $(ECO_CORE)
+doc/integration_scan_eco.rst: private export SCAN_TABLE = doc/integration_scan_eco.rst
+doc/integration_scan_eco.rst: private export STITCH_REPORT = $(ECO_CORE)/reports/eco_stitch.log
+doc/integration_scan_eco.rst: $(ECO_CORE)/final.odb $(ECO_CORE)/reports/eco_stitch.log scripts/scan_table.tcl
+	$(call run_layout,scripts/scan_table.tcl,scan_table)
 
 # The kit's density rules on the ECO'd core with its own fill
 signoff-eco-core-density: $(ECO_CORE)/final.gds
@@ -341,6 +354,15 @@ flat-wait:
 	    [ "$$rc" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Worst sign-off paths through the rerouted clock nets
+# Reads the core sign-off's timing folder and the list that eco-net-changes
+# writes, so it runs after both.
+.PHONY: eco-clock-paths
+eco-clock-paths:
+	mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) scripts/eco_clock_paths.py --timing $(ECO_CORE_OUT)/timing --netlist $(ECO_CORE_OUT)/layout/final.v \
+	    $(addprefix --liberty ,$(SLOW_LIB_FILES)) --nets $(ECO_CORE)/reports/net_changes.txt | tee $(ECO_CHECKS)/clock_paths.txt
 
 # Nets that the ECO reroutes, and those that the router reroutes on its own
 # eco-net-changes compares release 1.1's routed core with the ECO's, net by
