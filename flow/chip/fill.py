@@ -7,6 +7,9 @@ import time
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from device_fill import Filler  # noqa: E402
+
 chip_dir = os.environ["CHIP_DIR"]
 sealed_file = os.path.join(chip_dir, "sealed.gds")
 gds_file = os.path.join(chip_dir, "final.gds")
@@ -75,34 +78,14 @@ if core.is_empty():
     sys.exit("fill: the top cell holds no gunnlod_core")
 say(f"{outlines.count()} placed cells")
 
-# Make the fill cells
-# Each pattern is one cell, placed on a grid from the die's origin.
-def fill_cell(name, shapes):
-    cell = layout.create_cell(name)
-    for (number, datatype), box in shapes:
-        cell.shapes(layer(number, datatype)).insert(db.Box(*[um(value) for value in box]))
-    return cell
-
-
-def fill(region, cell, step_x, step_y, margin=None):
-    """Fills the region; with a margin, returns what is left at that distance from the fill."""
-    footprint = cell.bbox()
-    left = db.Region() if margin is not None else None
-    top.fill_region(region, cell.cell_index(), footprint, db.Vector(um(step_x), 0), db.Vector(0, um(step_y)),
-                    db.Point(0, 0), left, db.Vector(um(margin or 0), um(margin or 0)))
-    return left
-
-
 # Fill Activ and GatPoly beside the cells
 # Device layers stay off every cell, and CHIP_FILL_CELL_MARGIN clear of
 # its outline. Activ squares and GatPoly bars alternate in each row, apart
 # by their rules' spacing.
-activ, poly, step_x, step_y = (float(value) for value in os.environ["CHIP_FILL_DEVICE"].split())
-device_cell = fill_cell("chip_fill_device", [((1, 22), (0, 0, activ, activ)),
-                                             ((5, 22), (step_x - poly - (step_x - activ - poly) / 2, 0,
-                                                        step_x - (step_x - activ - poly) / 2, activ))])
+filler = Filler(layout, top)
+device_cell, step_x, step_y = filler.device_cell("chip_fill_device", os.environ["CHIP_FILL_DEVICE"])
 device_region = inside - outlines.sized(um(cell_margin))
-fill(device_region, device_cell, step_x, step_y)
+filler.fill(device_region, device_cell, step_x, step_y)
 say(f"Activ and GatPoly fill over {device_region.area() / unit**2 / 1e6:.3f} mm2")
 
 # Read the kit's metal fill spacings
@@ -128,13 +111,13 @@ for entry in os.environ["CHIP_FILL_METALS"].split():
     blocked += (outlines - core).sized(um(cell_margin))
     blocked += core.sized(um(max(core_spacing, spacing)))
     region = inside - blocked
-    cell = fill_cell(f"chip_fill_{name}", [((number, 22), (0, 0, size, size))])
-    left = fill(region, cell, step, step, step - size)
+    cell = filler.cell(f"chip_fill_{name}", [((number, 22), (0, 0, size, size))])
+    left = filler.fill(region, cell, step, step, step - size)
     say(f"{name} fill, {size} um squares at {step} um, over {region.area() / unit**2 / 1e6:.3f} mm2")
     if small != "-":
         small, small_step = float(small), float(small_step)
-        cell = fill_cell(f"chip_fill_{name}_small", [((number, 22), (0, 0, small, small))])
-        fill(left, cell, small_step, small_step)
+        cell = filler.cell(f"chip_fill_{name}_small", [((number, 22), (0, 0, small, small))])
+        filler.fill(left, cell, small_step, small_step)
         say(f"{name} fill, {small} um squares at {small_step} um, over {left.area() / unit**2 / 1e6:.3f} mm2 left")
 
 # Check that the chip's fill keeps off the core
