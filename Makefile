@@ -124,6 +124,7 @@ include flow/bench.mk
 include eco/src.mk
 include eco/eco.mk
 include eco/base.mk
+include flow/core/fill.mk
 
 # Integration tables from the core's hand-off views as they stand
 .PHONY: core-integration-tables

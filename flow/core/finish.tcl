@@ -49,6 +49,22 @@ foreach fill [$block getFills] {
     }
 }
 
+# Fill TopMetal1 where the build asks for it
+# The rules file keeps the fill 3.1 um off TopMetal1 routes, straps, pins
+# and the outline, 0.1 um above the kit's TM1Fil.b and TM1Fil.c, so that
+# no rounding of a square brings it onto the rule. TopMetal2 belongs to the
+# chip's supply mesh and stays empty here.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+if {[info exists ::env(CORE_FILL_TOPMETAL1_RULES)] && $::env(CORE_FILL_TOPMETAL1_RULES) ne ""} {
+    set stream [open $::env(CORE_FILL_TOPMETAL1_RULES)]
+    regexp {"space_to_outline":\s*([0-9.]+)} [read $stream] match top_edge
+    close $stream
+    set top_box [list [expr {[$die xMin] / double($dbu) + $top_edge}] [expr {[$die yMin] / double($dbu) + $top_edge}] \
+        [expr {[$die xMax] / double($dbu) - $top_edge}] [expr {[$die yMax] / double($dbu) - $top_edge}]]
+    density_fill -rules $::env(CORE_FILL_TOPMETAL1_RULES) -area $top_box
+    lappend fill_layers TopMetal1
+}
+
 # Report the fill of each layer
 set fill_area [dict create]
 foreach fill [$block getFills] {
@@ -56,7 +72,7 @@ foreach fill [$block getFills] {
     dict incr fill_area [[$fill getTechLayer] getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
 }
 set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer $fill_layers {
     if {![dict exists $fill_area $layer]} {
         error "finish: no $layer fill"
     }
