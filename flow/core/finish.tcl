@@ -50,10 +50,11 @@ foreach fill [$block getFills] {
 }
 
 # Fill TopMetal1 where the build asks for it
-# The rules file keeps the fill 3.1 um off TopMetal1 routes, straps, pins
-# and the outline, 0.1 um above the kit's TM1Fil.b and TM1Fil.c, so that
-# no rounding of a square brings it onto the rule. TopMetal2 belongs to the
-# chip's supply mesh and stays empty here.
+# The rules file keeps the fill 6 um off TopMetal1 routes, straps and pins,
+# twice the kit's TM1Fil.c, because at 3.1 um the fill cost up to 32 ps of
+# slack beyond the lower metals' fill. Squares stand 3.1 um apart and off
+# the outline. TopMetal2 belongs to the chip's supply mesh and stays empty
+# here.
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 if {[info exists ::env(CORE_FILL_TOPMETAL1_RULES)] && $::env(CORE_FILL_TOPMETAL1_RULES) ne ""} {
     set stream [open $::env(CORE_FILL_TOPMETAL1_RULES)]
