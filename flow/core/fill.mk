@@ -17,25 +17,30 @@ CORE_FILL_ACTIV_MARGIN    := 1.1
 # Settings of the final and stream stages alone
 # They stay out of backend.mk, whose content every back-end stamp holds, so
 # that turning them on redoes neither the clock tree nor the route.
-core_fill_rules   = $(if $(filter 1,$(CORE_FILL_TOPMETAL1)),$(CORE_FILL_TOPMETAL1_RULES))
-core_fill_pattern = $(if $(filter 1,$(CORE_FILL_ACTIV)),$(CORE_FILL_ACTIV_PATTERN))
-core_fill_settings = CORE_FILL_TOPMETAL1_RULES=$(core_fill_rules) CORE_FILL_ACTIV_PATTERN=$(core_fill_pattern) \
-                     CORE_FILL_ACTIV_MARGIN=$(CORE_FILL_ACTIV_MARGIN)
-
-ifneq ($(core_fill_rules),)
-$(CORE)/stamp/final: $(core_fill_rules)
-$(CORE)/stamp/final: private backend_settings += CORE_FILL_TOPMETAL1_RULES=$(core_fill_rules)
-$(CORE)/final.odb $(CORE)/final.def: private export CORE_FILL_TOPMETAL1_RULES := $(core_fill_rules)
+# $(call core_fill_stages,FOLDER,RULES,PATTERN) gives a core build folder
+# TopMetal1 fill from RULES and Activ fill of PATTERN, either one empty for
+# none. The folder of CORE takes the switches.
+define core_fill_stages
+ifneq ($(2),)
+$(1)/stamp/final: $(2)
+$(1)/stamp/final: private backend_settings += CORE_FILL_TOPMETAL1_RULES=$(2)
+$(1)/final.odb $(1)/final.def: private export CORE_FILL_TOPMETAL1_RULES := $(2)
 endif
 
 # Stream through the fill script, which runs the stream script it is given
-ifneq ($(core_fill_rules)$(core_fill_pattern),)
-$(CORE)/stamp/gds: flow/core/stream_fill.py flow/device_fill.py
-$(CORE)/stamp/gds: private backend_settings += $(core_fill_settings)
-$(CORE)/final.gds: private export CORE_FILL_ACTIV_PATTERN := $(core_fill_pattern)
-$(CORE)/final.gds: private export CORE_FILL_ACTIV_MARGIN := $(CORE_FILL_ACTIV_MARGIN)
-$(CORE)/final.gds: private PYTHON_EXE := $(PYTHON_EXE) flow/core/stream_fill.py
+ifneq ($(2)$(3),)
+$(1)/stamp/gds: flow/core/stream_fill.py flow/device_fill.py
+$(1)/stamp/gds: private backend_settings += CORE_FILL_TOPMETAL1_RULES=$(2) CORE_FILL_ACTIV_PATTERN=$(3) \
+                                            CORE_FILL_ACTIV_MARGIN=$(CORE_FILL_ACTIV_MARGIN)
+$(1)/final.gds: private export CORE_FILL_ACTIV_PATTERN := $(3)
+$(1)/final.gds: private export CORE_FILL_ACTIV_MARGIN := $(CORE_FILL_ACTIV_MARGIN)
+$(1)/final.gds: private PYTHON_EXE := $(PYTHON_EXE) flow/core/stream_fill.py
 endif
+endef
+
+core_fill_rules   = $(if $(filter 1,$(CORE_FILL_TOPMETAL1)),$(CORE_FILL_TOPMETAL1_RULES))
+core_fill_pattern = $(if $(filter 1,$(CORE_FILL_ACTIV)),$(CORE_FILL_ACTIV_PATTERN))
+$(eval $(call core_fill_stages,$(CORE),$(core_fill_rules),$(core_fill_pattern)))
 
 # Chip fill patterns
 $(CHIP)/final.gds $(ECO_CHIP)/final.gds: flow/device_fill.py
