@@ -10,8 +10,9 @@ the switches off, and measures both fills on a copy of the release 1.2 core.
 
 All runs on 2026-12-25, branch ``r13-fill``, on the release 1.2 build
 (``build/core``, routed by release 1.1's scripts). Scripts as of commit
-79345da; the make file's rewrite in 25e849e left every stamp of both folders
-unchanged.
+79345da. The make file's rewrite that followed left every stamp of both
+folders unchanged, and the stream script's last edit streamed the same GDS
+(sha256 with the GDS dates zeroed ``374e7233...b7b902`` before and after).
 
 Mission core with the switches off
 ----------------------------------

@@ -10,6 +10,8 @@ import klayout.db as db
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 from device_fill import Filler  # noqa: E402
 
+if len(sys.argv) != 2:
+    sys.exit("stream_fill: give the stream script")
 core_dir = os.environ["CORE_DIR"]
 def_file = os.path.join(core_dir, "final.def")
 gds_file = os.path.join(core_dir, "final.gds")
@@ -59,8 +61,6 @@ with open(os.path.join(stream_dir, "final.def"), "w") as target:
 say(f"{len(top_fill)} TopMetal1 fill boxes taken from {def_file}")
 
 # Stream the rest by the stream script given
-if len(sys.argv) != 2:
-    sys.exit("stream_fill: give the stream script")
 environment = dict(os.environ, CORE_DIR=stream_dir)
 subprocess.run([sys.executable, sys.argv[1]], env=environment, check=True)
 
