@@ -4,21 +4,10 @@ CHIP := build/chip
 export CHIP_DIR := $(CHIP)
 
 # Core views
-# The routed core's hand-off views once they exist. Until then, and for a
-# chip flow that runs ahead of the core, the chip's own estimates from a
-# core database (CHIP_CORE_DB), which chip-views writes into build/chip/core.
-# Both are fixed here, since the layout stages' own CORE points at the chip.
-ifndef CHIP_VIEWS
-CHIP_VIEWS := $(if $(wildcard $(CORE)/views/gunnlod_core.lef),$(CORE)/views,$(CHIP)/core)
-endif
-export CHIP_VIEWS
-ifndef CHIP_CORE_DB
-CHIP_CORE_DB := $(CORE)/place.odb
-endif
-export CHIP_CORE_DB
+# Every chip stage reads the routed core's hand-off views, so make builds the
+# core's back end before the chip's first stage.
+CHIP_VIEWS := $(CORE)/views
 CHIP_CORNERS := slow fast typ
-CHIP_ESTIMATE_LEF := $(CHIP)/core/gunnlod_core.lef
-CHIP_ESTIMATE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP)/core/gunnlod_core_$(corner).lib)
 export CHIP_CORE_LEF := $(CHIP_VIEWS)/gunnlod_core.lef
 CHIP_CORE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEWS)/gunnlod_core_$(corner).lib)
 CHIP_CORE_VIEWS := $(CHIP_CORE_LEF) $(CHIP_CORE_LIBS)
@@ -33,9 +22,9 @@ CHIP_CORE_CELLS_typ  := $(TYP_LIB_FILES)
 export CHIP_IO_LEF   := $(PLATFORM_DIR)/lef/sg13g2_io.lef
 export CHIP_BOND_PAD := bondpad_70x70
 export CHIP_BOND_LEF := $(PLATFORM_DIR)/lef/$(CHIP_BOND_PAD).lef
-export CHIP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                         $(CHIP_VIEWS)/gunnlod_core_slow.lib
+CHIP_KIT_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export CHIP_SLOW_LIBS := $(CHIP_KIT_LIBS) $(CHIP_VIEWS)/gunnlod_core_slow.lib
 export CHIP_RTL_FILES := rtl/gunnlod.v
 export CHIP_SDC_FILE ?= constraints/gunnlod.sdc
 export CHIP_DONT_USE_CELLS := sg13g2_IOPad*
@@ -86,10 +75,7 @@ export CHIP_ANTENNA_MARGIN    := 10
 # The core's routed layout, and the kit's cells, pads and bond pad, are read
 # at run time. The core's layout carries its SRAMs, whose bit-cell kit
 # leaves a few empty cells.
-ifndef CHIP_CORE_GDS
-CHIP_CORE_GDS := $(CORE)/final.gds
-endif
-export CHIP_CORE_GDS
+export CHIP_CORE_GDS := $(CHIP_VIEWS)/gunnlod_core.gds
 export CHIP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                         $(PLATFORM_DIR)/gds/$(CHIP_BOND_PAD).gds
 export CHIP_GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_
@@ -109,116 +95,83 @@ export CHIP_FILL_METALS      := Metal1:8:4.8:6.0:-:-:0.5 Metal2:10:4.8:5.3:1.4:1
                                 Metal3:30:4.8:6.0:1.4:1.9:0.5 Metal4:50:4.8:6.0:1.4:1.9:0.5 Metal5:67:4.8:6.0:-:-:0.5
 CHIP_PYTHON ?= python3
 
-CHIP_SETTINGS = CHIP_CORE_DB CHIP_VIEWS CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
+CHIP_SETTINGS = CHIP_VIEWS CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
                 CHIP_RING_CORE_OFFSET CHIP_RING_PAD_GAP CHIP_CHANNEL CHIP_DIE_STEP CHIP_CORE_GRID_X \
                 CHIP_CORE_GRID_Y CHIP_CORE_HALO CHIP_STRAP_WIDTH CHIP_STRAP_PITCH CHIP_SUPPLY_PADS CHIP_PAD_STRAPS \
                 CHIP_PAD_STRAP_PITCH CHIP_ANTENNA_MARGIN
 chip_settings = $(foreach name,$(CHIP_SETTINGS),$(name)=$($(name)))
-CHIP_KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(CHIP_IO_LEF) $(CHIP_BOND_LEF) $(filter-out $(CHIP)/% $(CHIP_VIEWS)/%,$(CHIP_SLOW_LIBS))
+CHIP_KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(CHIP_IO_LEF) $(CHIP_BOND_LEF) $(CHIP_KIT_LIBS)
 CHIP_COMMON = flow/chip/chip.mk flow/common.mk tools/tools.mk
 
-# Views of the core that the stages read
-# The core's hand-off views are hashed into the stamps, not made here: the
-# core's own flow builds them. The estimates in the chip's folder are made
-# by chip-views.
-CHIP_VIEW_DEPS := $(filter $(CHIP)/%,$(CHIP_CORE_VIEWS))
-chip_views_stamp = $(CHIP_KIT_VIEWS) $(CHIP_CORE_VIEWS)
+.PHONY: chip-synth chip-floorplan chip-pdn chip-place chip-padlist chip-image chip-route chip-final chip-gds \
+        chip-final-image chip-signoff
 
-.PHONY: chip-views chip-synth chip-floorplan chip-pdn chip-place chip-padlist chip-image chip-early \
-        chip-route chip-final chip-gds chip-final-image chip-signoff
-
-chip-views: $(CHIP_ESTIMATE_LEF) $(CHIP_ESTIMATE_LIBS)
 chip-synth: $(CHIP)/synth/gunnlod.v
 chip-floorplan: $(CHIP)/floorplan.odb
 chip-pdn: $(CHIP)/pdn.odb
 chip-place: $(CHIP)/place.odb
 chip-padlist: doc/padlist.rst
 chip-image: doc/images/chip_floorplan.png
-chip-early: $(CHIP)/so_early/report.json
 chip-route: $(CHIP)/route.odb
 chip-final: $(CHIP)/final.odb
 chip-gds: $(CHIP)/final.gds
 chip-final-image: doc/images/chip_final.png
 
 # Layout stages write their logs under the chip's folder
-$(CHIP_ESTIMATE_LEF) $(CHIP_ESTIMATE_LIBS) $(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb \
-$(CHIP)/route.odb $(CHIP)/route.def $(CHIP)/final.odb $(CHIP)/final.def doc/padlist.rst doc/images/chip_floorplan.png \
-doc/images/chip_final.png: private CORE := $(CHIP)
-
-# Core abstract estimate
-$(CHIP)/stamp/core_lef: $(CHIP_CORE_DB) flow/chip/core_lef.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,,$(chip_settings))
-
-$(CHIP_ESTIMATE_LEF): export CHIP_VIEW_LEF = $@
-$(CHIP_ESTIMATE_LEF): $(CHIP)/stamp/core_lef
-	$(call run_layout,flow/chip/core_lef.tcl,core_lef)
-
-# Core timing view estimates, one session a corner
-# CORE_VIEW drops the core constraints' driving cells, which would count
-# into every input arc.
-$(CHIP)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) \
-                         $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES)) FORCE
-	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(chip_settings) $(settings))
-
-$(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_CORNER = $*
-$(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIB = $@
-$(CHIP)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIBS = $(CHIP_CORE_CELLS_$*)
-$(CHIP)/core/gunnlod_core_%.lib: export CORE_VIEW = 1
-
-$(CHIP)/core/gunnlod_core_%.lib: $(CHIP)/stamp/core_view
-	$(call run_layout,flow/chip/core_view.tcl,core_view_$*)
+$(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb $(CHIP)/route.odb $(CHIP)/route.def $(CHIP)/final.odb \
+$(CHIP)/final.def doc/padlist.rst doc/images/chip_floorplan.png doc/images/chip_final.png: private CORE := $(CHIP)
 
 # Synthesis: pads and the core as a black box
 define run_chip_synthesis
-mkdir -p $(CHIP)/synth $(CHIP)/logs
-$(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
+mkdir -p $(CHIP_DIR)/synth $(CHIP_DIR)/logs
+$(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP_DIR)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
 endef
 
-$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_VIEW_DEPS) tools/synth_chip.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+$(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_CORE_VIEWS) tools/synth_chip.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/synth/gunnlod.v: $(CHIP)/stamp/synth
 	$(run_chip_synthesis)
 
 # Floorplan and pad ring
-$(CHIP)/stamp/floorplan: $(CHIP)/synth/gunnlod.v $(CHIP_VIEW_DEPS) flow/chip/open.tcl flow/chip/floorplan.tcl \
+$(CHIP)/stamp/floorplan: $(CHIP)/synth/gunnlod.v $(CHIP_CORE_VIEWS) flow/chip/open.tcl flow/chip/floorplan.tcl \
                          $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/floorplan.odb: $(CHIP)/stamp/floorplan
 	$(call run_layout,flow/chip/floorplan.tcl,floorplan)
 
 # Power grid
-$(CHIP)/stamp/pdn: $(CHIP)/floorplan.odb flow/chip/pdn.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+$(CHIP)/stamp/pdn: $(CHIP)/floorplan.odb $(CHIP_CORE_VIEWS) flow/chip/pdn.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/pdn.odb: $(CHIP)/stamp/pdn
 	$(call run_layout,flow/chip/pdn.tcl,pdn)
 
 # Placement: antenna diodes at the core's edge
-$(CHIP)/stamp/place: $(CHIP)/pdn.odb flow/chip/place.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+$(CHIP)/stamp/place: $(CHIP)/pdn.odb $(CHIP_CORE_VIEWS) flow/chip/place.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/place.odb: $(CHIP)/stamp/place
 	$(call run_layout,flow/chip/place.tcl,place)
 
 # Routing with antenna repair
-$(CHIP)/stamp/route: $(CHIP)/place.odb flow/chip/route.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+$(CHIP)/stamp/route: $(CHIP)/place.odb $(CHIP_CORE_VIEWS) flow/chip/route.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/route.odb $(CHIP)/route.def &: $(CHIP)/stamp/route
 	$(call run_layout,flow/chip/route.tcl,route)
 
 # Final database
-$(CHIP)/stamp/final: $(CHIP)/route.odb flow/chip/final.tcl $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp),$(chip_settings))
+$(CHIP)/stamp/final: $(CHIP)/route.odb $(CHIP_CORE_VIEWS) flow/chip/final.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/final.odb $(CHIP)/final.def &: $(CHIP)/stamp/final
 	$(call run_layout,flow/chip/final.tcl,final)
 
 # Layout merge
-$(CHIP)/stamp/gds: $(CHIP)/final.def flow/chip/gds.py $(CHIP_COMMON) FORCE
-	$(call stamp,$(chip_views_stamp) $(CHIP_CORE_GDS) $(CHIP_CELL_GDS),$(chip_settings))
+$(CHIP)/stamp/gds: $(CHIP)/final.def $(CHIP_CORE_VIEWS) $(CHIP_CORE_GDS) flow/chip/gds.py $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS) $(CHIP_CELL_GDS),$(chip_settings))
 
 $(CHIP)/merged.gds: $(CHIP)/stamp/gds
 	mkdir -p $(CHIP)/logs
@@ -256,8 +209,60 @@ doc/images/chip_final.png: $(CHIP)/final.def flow/chip/image.tcl
 # Whole sign-off of the chip
 # The run takes its time in the decks; it needs the core's own whole run.
 chip-signoff: $(CHIP)/final.gds $(CHIP)/final.def
-	signoff run signoff/gunnlod.toml -D views=$(CHIP_VIEWS) --out $(CHIP)/so_full
+	signoff run signoff/gunnlod.toml --out $(CHIP)/so_full
 
-# Early sign-off on the chip's netlist
-$(CHIP)/so_early/report.json: $(CHIP)/synth/gunnlod.v $(CHIP_VIEW_DEPS) signoff/gunnlod.toml $(CHIP_SDC_FILE)
-	signoff run signoff/gunnlod.toml --early $< -D views=$(CHIP_VIEWS) --out $(@D)
+# Early chip on an estimate of the core
+# A chip can start before the core is routed, on an abstract and timing
+# views that chip-early writes from the core's placement. They stay in
+# CHIP_EARLY with the early netlist and its sign-off: no stage of build/chip,
+# no sign-off of record and no hand-off reads them.
+CHIP_EARLY := build/chip_early
+export CHIP_CORE_DB := $(CORE)/place.odb
+CHIP_EARLY_LEF := $(CHIP_EARLY)/core/gunnlod_core.lef
+CHIP_EARLY_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP_EARLY)/core/gunnlod_core_$(corner).lib)
+early_settings = CHIP_CORE_DB=$(CHIP_CORE_DB) $(chip_settings)
+
+.PHONY: chip-early-views chip-early-synth chip-early
+chip-early-views: $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS)
+chip-early-synth: $(CHIP_EARLY)/synth/gunnlod.v
+chip-early: $(CHIP_EARLY)/so_early/report.json
+
+$(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS): private CORE := $(CHIP_EARLY)
+
+# Core abstract estimate
+$(CHIP_EARLY)/stamp/core_lef: $(CHIP_CORE_DB) flow/chip/core_lef.tcl $(CHIP_COMMON) FORCE
+	$(call stamp,,$(early_settings))
+
+$(CHIP_EARLY_LEF): export CHIP_VIEW_LEF = $@
+$(CHIP_EARLY_LEF): $(CHIP_EARLY)/stamp/core_lef
+	$(call run_layout,flow/chip/core_lef.tcl,core_lef)
+
+# Core timing view estimates, one session a corner
+# CORE_VIEW drops the core constraints' driving cells, which would count
+# into every input arc.
+$(CHIP_EARLY)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) \
+                               $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES)) FORCE
+	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(early_settings) $(settings))
+
+$(CHIP_EARLY)/core/gunnlod_core_%.lib: export CHIP_VIEW_CORNER = $*
+$(CHIP_EARLY)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIB = $@
+$(CHIP_EARLY)/core/gunnlod_core_%.lib: export CHIP_VIEW_LIBS = $(CHIP_CORE_CELLS_$*)
+$(CHIP_EARLY)/core/gunnlod_core_%.lib: export CORE_VIEW = 1
+
+$(CHIP_EARLY)/core/gunnlod_core_%.lib: $(CHIP_EARLY)/stamp/core_view
+	$(call run_layout,flow/chip/core_view.tcl,core_view_$*)
+
+# Early netlist on the estimates
+$(CHIP_EARLY)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS) tools/synth_chip.tcl \
+                           $(CHIP_COMMON) FORCE
+	$(call stamp,$(CHIP_KIT_VIEWS),$(early_settings))
+
+$(CHIP_EARLY)/synth/gunnlod.v: private export CHIP_DIR = $(CHIP_EARLY)
+$(CHIP_EARLY)/synth/gunnlod.v: private export CHIP_SLOW_LIBS = $(CHIP_KIT_LIBS) $(CHIP_EARLY)/core/gunnlod_core_slow.lib
+$(CHIP_EARLY)/synth/gunnlod.v: $(CHIP_EARLY)/stamp/synth
+	$(run_chip_synthesis)
+
+# Early sign-off on the early netlist
+$(CHIP_EARLY)/so_early/report.json: $(CHIP_EARLY)/synth/gunnlod.v $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS) \
+                                    signoff/gunnlod.toml $(CHIP_SDC_FILE)
+	signoff run signoff/gunnlod.toml --early $< -D chip=$(CHIP_EARLY) -D views=$(CHIP_EARLY)/core --out $(@D)
