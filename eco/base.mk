@@ -1,17 +1,8 @@
 # Base layers of the metal-only ECO
 # Include from the Makefile after eco/eco.mk, or run alone:
 #   make -f Makefile -f eco/base.mk eco-base-layers
-#
-# eco-base-layers   scripts/gds_base_compare.py on each pair of RELEASE_GDS and
-#                   ECO_GDS (the nth file of one with the nth of the other):
-#                   every layer but Metal1..TopMetal2 and their vias (numbers
-#                   from the kit's layer map) must be identical. By default the
-#                   core (release 1.1's build/core/final.gds against
-#                   build/eco/core/final.gds) and the chip (build/chip/final.gds
-#                   against build/eco/chip/final.gds). Every pair runs; the
-#                   target fails when one differs or cannot be compared.
-#                   Reports: build/eco/base/<n>_<level>.rpt.
-#   make eco-base-layers RELEASE_GDS=a.gds ECO_GDS=b.gds   one pair
+# RELEASE_GDS and ECO_GDS pair their files in order. One pair:
+#   make eco-base-layers RELEASE_GDS=a.gds ECO_GDS=b.gds
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -20,18 +11,29 @@ ECO_BASE_DIR ?= build/eco/base
 RELEASE_GDS  ?= build/core/final.gds build/chip/final.gds
 ECO_GDS      ?= build/eco/core/final.gds build/eco/chip/final.gds
 
+# Delivered GDS
+# The ECO is compared with the GDS that was delivered, not with this build's
+# stream. A stream carries its write time, so each release GDS is written
+# again with its delivery's dates from DELIVERED_GDS, and the compare stops
+# unless that copy's sha256 is the delivered one.
+DELIVERED_GDS := eco/delivered_gds.sha256
+
 .PHONY: eco-base-layers
 
-eco-base-layers: $(RELEASE_GDS) $(ECO_GDS) scripts/gds_base_compare.py
+eco-base-layers: $(RELEASE_GDS) $(ECO_GDS) $(DELIVERED_GDS) eco/delivered_gds.py scripts/gds_base_compare.py
 	@test $(words $(RELEASE_GDS)) -gt 0 -a $(words $(RELEASE_GDS)) -eq $(words $(ECO_GDS)) \
 	    || { echo "eco-base-layers: RELEASE_GDS names $(words $(RELEASE_GDS)) files, ECO_GDS $(words $(ECO_GDS))"; exit 1; }
-	mkdir -p $(ECO_BASE_DIR)
+	rm -rf $(ECO_BASE_DIR)
+	mkdir -p $(ECO_BASE_DIR)/delivered
 	@failed=0; n=0; eco=($(ECO_GDS)); \
 	for release in $(RELEASE_GDS); do \
 	    level=$$(basename $$(dirname $$release)); \
+	    delivered=$(ECO_BASE_DIR)/delivered/$$((n + 1))_$$level.gds; \
+	    $(PYTHON_EXE) eco/delivered_gds.py --record $(DELIVERED_GDS) --gds $$release --out $$delivered \
+	        || { echo "eco-base-layers: stopped, $$release is not the delivered GDS"; exit 1; }; \
 	    report=$(ECO_BASE_DIR)/$$((n + 1))_$$level.rpt; \
-	    echo "eco-base-layers: $$release against $${eco[$$n]} ($$report)"; \
-	    $(PYTHON_EXE) scripts/gds_base_compare.py $$release $${eco[$$n]} 2>&1 | tee $$report || failed=$$((failed + 1)); \
+	    echo "eco-base-layers: $$delivered against $${eco[$$n]} ($$report)"; \
+	    $(PYTHON_EXE) scripts/gds_base_compare.py $$delivered $${eco[$$n]} 2>&1 | tee $$report || failed=$$((failed + 1)); \
 	    n=$$((n + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco-base-layers: FAIL, $$failed of $$n pairs differ or could not be compared"; exit 1; fi; \
