@@ -24,6 +24,13 @@ HANDOFF_GDS_gunnlod      := $(CHIP)/final.gds
 HANDOFF_SDC_gunnlod_core := $(SDC_FILE)
 HANDOFF_SDC_gunnlod      := $(CHIP_SDC_FILE)
 
+# Routing and sign-off of each level
+# The check finds the core views that the chip's routing read in its route
+# stamp, and the files that each sign-off judged in its report.
+HANDOFF_ROUTE_STAMP ?= $(HANDOFF_CHIP_DIR)/stamp/route
+HANDOFF_REPORT_gunnlod_core ?= build/signoff/gunnlod_core/report.json
+HANDOFF_REPORT_gunnlod      ?= build/signoff/gunnlod/report.json
+
 # Extraction rules by corner
 # The kit's rules for the flow's extraction hold one process corner, so every
 # corner takes RCX_RULES and the three files carry the same wires.
@@ -146,19 +153,43 @@ handoff-manifest:
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)), \
 	    printf '%s\t%s\t%s\t%s\t%s\n' $(level) $(view) $(call handoff_source,$(view),$(level)) >> $(HANDOFF_WORK)/sources.tsv;))
 	$(PYTHON_EXE) flow/handoff/manifest.py --sources $(HANDOFF_WORK)/sources.tsv \
-	    --built-on gunnlod $(HANDOFF_CHIP_DIR)/stamp/gds $(HANDOFF_CORE_LEF) $(call handoff_lib_views,gunnlod_core) \
-	    $(HANDOFF)/gunnlod_core/gunnlod_core.gds --out $(HANDOFF_MANIFEST)
+	    --built-on gunnlod $(HANDOFF_CHIP_DIR)/stamp/gds $(HANDOFF_CORE_LEF) $(HANDOFF)/gunnlod_core/gunnlod_core.gds \
+	    --routed-on gunnlod $(HANDOFF_ROUTE_STAMP) $(HANDOFF_CORE_LEF) $(call handoff_lib_views,gunnlod_core) \
+	    --signed-off gunnlod $(HANDOFF_REPORT_gunnlod) $(HANDOFF)/gunnlod/gunnlod.gds $(HANDOFF_CORE_LEF) \
+	        $(call handoff_lib_views,gunnlod_core) $(HANDOFF)/gunnlod_core/gunnlod_core.gds \
+	    --signed-off gunnlod_core $(HANDOFF_REPORT_gunnlod_core) $(HANDOFF)/gunnlod_core/gunnlod_core.gds \
+	    --out $(HANDOFF_MANIFEST)
 
 # Hand-off and its check
-handoff: $(HANDOFF_VIEWS)
+# Each set has a target of its own in HANDOFF_SETS, and make handoff writes
+# them all. make signoff writes them after its sign-off runs.
+HANDOFF_SETS := handoff-release
+.PHONY: handoff-release
+handoff: handoff-release
+
+handoff-release: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-manifest
 	$(MAKE) --no-print-directory handoff-check
+
+# Stop a hand-started hand-off while make signoff runs in this build, since
+# the sets must come from the layouts that its sign-off judged.
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifndef SIGNOFF_RUNNING
+ifneq ($(shell mkdir -p build && flock -n build/signoff.lock true || echo held),)
+$(error make signoff is running in this build and writes the hand-off sets itself)
+endif
+endif
+endif
 
 # Check that the set is complete and readable
 # Every view is present and not empty and matches the manifest, each GDS has
 # its level's top cell at the abstract's size, the chip's GDS holds the core
 # handed off, and each level's LEF, Liberty, netlists, SPEF and SDC are read
-# into the timer, one session a corner. This is no sign-off check.
+# into the timer, one session a corner. The chip must be merged with the
+# core's GDS and abstract handed off and routed on that abstract, and each
+# level's sign-off report must list the GDS handed off. Routing may have read
+# another Liberty of the core only where the chip's sign-off judged it with
+# the one handed off; the check then names both. This is no sign-off check.
 handoff_check_run = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
     HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_MODES="$(HANDOFF_MODES)" \
     timeout $(HANDOFF_TIMEOUT) $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \

@@ -75,6 +75,38 @@ def check_sdc(level, path):
         report(level, f"FAIL {path} holds test_mode and scan_en at {found}, not {list(MODE_CASES[mode])}")
 
 
+def check_built_on(entries, levels):
+    """Which views each level was merged, routed and signed off on.
+
+    The abstract and the GDS must be the ones handed off. Routing may have
+    read another Liberty than the one handed off only where the level's
+    sign-off judged it with the one handed off, and the check says so.
+    """
+    signed = {(entry["level"], entry["file"]): entry for entry in entries if entry.get("kind") == "signed_off"}
+    for entry in entries:
+        level, path, kind = entry["level"], entry["file"], entry.get("kind", "merged")
+        if level not in levels:
+            continue
+        if kind == "merged":
+            if entry["held"]:
+                report(level, f"merged with {path} ({entry['stamp']})")
+            else:
+                report(level, f"FAIL built on another {path} ({entry['stamp']} does not hold it)")
+        elif kind == "signed_off":
+            if entry["held"]:
+                report(level, f"signed off on {path} (read as {', '.join(entry['judged_as'])} by {entry['report']})")
+            else:
+                report(level, f"FAIL {entry['report']} did not judge {path}")
+        elif entry["routed_on"] is None:
+            report(level, f"FAIL {entry['stamp']} names no view like {path}")
+        elif entry["held"]:
+            report(level, f"routed on {entry['routed_on']}, equal byte for byte to {path}")
+        elif path.endswith(".lib") and signed.get((level, path), {}).get("held"):
+            report(level, f"routed on {entry['routed_on']}, timed and signed off on {path}, whose content differs")
+        else:
+            report(level, f"FAIL routed on {entry['routed_on']}, which differs from {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--manifest", required=True)
@@ -89,10 +121,8 @@ def main():
         report("manifest", f"FAIL {args.manifest} is missing")
     listed = {view["file"]: view for view in manifest.get("views", [])}
     levels = [level for level, *_ in args.level]
-    if manifest and not manifest.get("coherent"):
-        for entry in manifest["built_on"]:
-            if entry["level"] in levels and not entry["held"]:
-                report(entry["level"], f"FAIL built on another {entry['file']} ({entry['stamp']} does not hold it)")
+    if manifest:
+        check_built_on(manifest.get("built_on", []), levels)
 
     layouts = {}
     for level, folder, *names in args.level:

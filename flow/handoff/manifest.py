@@ -30,11 +30,29 @@ def described(path):
             .isoformat(timespec="seconds")}
 
 
+def stamp_lines(path):
+    """Lines of a stamp, or none where it is missing."""
+    if not os.path.isfile(path):
+        return []
+    return [line for line in open(path) if line.strip()]
+
+
+def timed_instead(entry, built_on):
+    """A Liberty that routing did not read but that sign-off judged the level with."""
+    return entry["kind"] == "routed" and entry["file"].endswith(".lib") and entry["routed_on"] is not None and any(
+        other["kind"] == "signed_off" and other["held"] and other["level"] == entry["level"]
+        and other["file"] == entry["file"] for other in built_on)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sources", required=True, help="level, view, sources (comma-separated), stamp and log a line")
     parser.add_argument("--built-on", nargs="+", action="append", default=[],
-                        metavar="LEVEL STAMP FILE", help="files whose content a level's stamp must hold")
+                        metavar="LEVEL STAMP FILE", help="files whose content a level's layout merge stamp must hold")
+    parser.add_argument("--routed-on", nargs="+", action="append", default=[],
+                        metavar="LEVEL STAMP FILE", help="views handed off beside the core views that routing read")
+    parser.add_argument("--signed-off", nargs="+", action="append", default=[],
+                        metavar="LEVEL REPORT FILE", help="files whose content a sign-off report lists as inputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -53,17 +71,38 @@ def main():
             print(f"manifest: {path} {views[-1]['bytes']} bytes")
 
     # Check that a level was built on the views handed off beside it
-    # A stamp holds the sha256 of every input of its stage.
+    # A stamp holds the sha256 and path of every input of its stage.
     built_on = []
     for level, stamp, *files in args.built_on:
-        held = set()
-        if os.path.isfile(stamp):
-            held = {line.split()[0] for line in open(stamp) if line.strip()}
+        held = {line.split()[0] for line in stamp_lines(stamp)}
         for path in files:
             digest = hashes.get(path) or sha256(path)
-            built_on.append({"level": level, "stamp": stamp, "file": path, "held": digest in held})
-            state = "held" if digest in held else "NOT held"
-            print(f"manifest: {level} stamp {stamp} {state}: {path}")
+            built_on.append({"level": level, "kind": "merged", "stamp": stamp, "file": path, "held": digest in held})
+            print(f"manifest: {level} stamp {stamp} {'held' if digest in held else 'NOT held'}: {path}")
+
+    # Find the core views that routing read, by name
+    for level, stamp, *files in args.routed_on:
+        read = {os.path.basename(words[1]): words for words in (line.split() for line in stamp_lines(stamp))
+                if len(words) == 2}
+        for path in files:
+            digest = hashes.get(path) or sha256(path)
+            routed_sha, routed = read.get(os.path.basename(path), (None, None))
+            built_on.append({"level": level, "kind": "routed", "stamp": stamp, "file": path, "routed_on": routed,
+                             "routed_sha256": routed_sha, "held": routed_sha == digest})
+            state = "none" if routed is None else ("equal" if routed_sha == digest else "differs")
+            print(f"manifest: {level} routed on {routed} ({state}): {path}")
+
+    # Find the files that each sign-off report judged
+    for level, report, *files in args.signed_off:
+        judged = {}
+        if os.path.isfile(report):
+            judged = json.load(open(report)).get("inputs", {})
+        for path in files:
+            digest = hashes.get(path) or sha256(path)
+            names = sorted(name for name, value in judged.items() if value == digest)
+            built_on.append({"level": level, "kind": "signed_off", "report": report, "file": path,
+                             "judged_as": names, "held": bool(names)})
+            print(f"manifest: {level} sign-off {report} {'judged' if names else 'did NOT judge'}: {path}")
 
     # Record the commit and the tree's state
     dirty = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
@@ -75,7 +114,7 @@ def main():
         "dirty_files": dirty,
         "views": views,
         "built_on": built_on,
-        "coherent": all(entry["held"] for entry in built_on),
+        "coherent": all(entry["held"] or timed_instead(entry, built_on) for entry in built_on),
     }
     os.makedirs(os.path.dirname(args.out), exist_ok=True)
     with open(args.out, "w") as handle:
