@@ -136,27 +136,77 @@ core-spare-table: export SPARE_TABLE = doc/integration_spares.rst
 core-spare-table:
 	$(call run_layout,scripts/spare_table.tcl,spare_table)
 
-# Sign-off of every level
-# Release 1.1 first, then the release 1.2 ECO on it (eco/eco.mk). At each
-# level the core runs first, since the chip's levels check reads the core's
-# verdict. Each chip's flat DRC starts in the background once its GDS exists
-# and the last step waits for both. Each step runs even when one before it
-# fails; the target then fails at the end.
-RELEASE_STEPS := signoff-core signoff-chip flat-start-release checks-feed-points checks checks-fill-timing \
-                 core-check-floorplan scan-flush-final scan-flush-chip scan-capture xcheck-netlist bench-scatter \
-                 bench-rate-envelope generated-docs signoff-core-density
-SIGNOFF_STEPS := $(RELEASE_STEPS) $(ECO_SIGNOFF_STEPS) flat-wait
+# Sign-off of every design
+# Designs that do not depend on one another run side by side in groups, and
+# the steps of a group run in order. The ECO starts from release 1.1's routed
+# core and chip and its chip's levels check reads their verdicts, so its
+# group waits for release-base. Each chip's flat DRC starts in the
+# background once its GDS exists. When every group has ended and the flat
+# DRCs are done, the hand-off sets are written and checked with nothing else
+# running. Each step runs even when one before it fails; the target then
+# fails at the end.
+RELEASE_BASE_STEPS := signoff-core signoff-chip flat-start-release
+RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorplan scan-flush-final scan-flush-chip \
+                 scan-capture xcheck-netlist bench-scatter bench-rate-envelope generated-docs signoff-core-density
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+# Compact die, from its own include when present
+COMPACT_SIGNOFF_STEPS ?=
+-include flow/compact.mk
+
+SIGNOFF_GROUPS := release-base release eco $(if $(strip $(COMPACT_SIGNOFF_STEPS)),compact)
+signoff_steps_release-base = $(RELEASE_BASE_STEPS)
+signoff_steps_release = $(RELEASE_STEPS)
+signoff_steps_eco = $(ECO_SIGNOFF_STEPS)
+signoff_steps_compact = $(COMPACT_SIGNOFF_STEPS)
+SIGNOFF_STEPS := $(RELEASE_BASE_STEPS) $(RELEASE_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) flat-wait
+
+# Groups at once and build lock
+# Three groups each with a whole sign-off, beside two flat DRCs, stay within
+# the machine's 48 GB (doc/flow.rst, Release run). The lock keeps a second
+# make signoff or a hand-started hand-off out of the build.
+SIGNOFF_JOBS := 3
+SIGNOFF_LOG  := build/signoff_run
+SIGNOFF_LOCK := build/signoff.lock
+
+# Whole sign-off runs start under SIGNOFF_WHOLE, a command that a shared
+# machine can use to limit them (empty by default).
+SIGNOFF_WHOLE ?=
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_LOG); \
+	exec 9> $(SIGNOFF_LOCK); \
+	flock -n 9 || { echo "signoff: another make signoff holds $(SIGNOFF_LOCK)"; exit 1; }; \
+	export SIGNOFF_RUNNING=1; \
+	rm -f $(SIGNOFF_LOG)/*.failed; \
+	echo "signoff: groups $(strip $(SIGNOFF_GROUPS)), $(SIGNOFF_JOBS) at once, logs in $(SIGNOFF_LOG)"; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
+	$(MAKE) --no-print-directory signoff-group-final; \
+	failed=$$(cat $(SIGNOFF_LOG)/*.failed 2>/dev/null | tr '\n' ' ' || true); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The last group: flat DRCs, then every hand-off set
+SIGNOFF_GROUPS_ALL := $(SIGNOFF_GROUPS) final
+signoff_steps_final = flat-wait $(HANDOFF_SETS)
+
+.PHONY: signoff $(filter-out flat-start-%,$(SIGNOFF_STEPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS_ALL))
+
+signoff-group-release signoff-group-eco: signoff-group-release-base
+
+# Run a group's steps in order
+# Each step's whole output goes to its own log, and its lines to the screen
+# with the group's name in front.
+$(addprefix signoff-group-,$(SIGNOFF_GROUPS_ALL)): signoff-group-%:
+	@mkdir -p $(SIGNOFF_LOG)
+	@for step in $(signoff_steps_$*); do \
+	    echo "signoff: $*: $$step started $$(date -u +%H:%M:%S)"; \
+	    if $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_LOG)/$*_$$step.log | sed -u 's/^/$*| /'; then \
+	        status=0; \
+	    else \
+	        status=$$?; echo $$step >> $(SIGNOFF_LOG)/$*.failed; \
+	    fi; \
+	    echo "signoff: $*: $$step ended $$(date -u +%H:%M:%S), exit $$status"; \
+	done
 
 # Generated documents and pictures of the final layouts
 # The pad list reads the routed chip; the integration tables read the core's
@@ -170,7 +220,7 @@ generated-docs: chip-final-image core-final-image core-integration-tables core-s
 SIGNOFF_FLAGS ?=
 
 signoff-core: core-backend
-	signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
 
 # The kit's density rules on the core with its own fill, in a variant of the
 # core's sign-off (its misses on the die-wide rules stand in signoff/pending).
@@ -178,7 +228,7 @@ signoff-core-density: core-gds
 	signoff run signoff/gunnlod_core_density.toml --only drc --out build/density/gunnlod_core
 
 signoff-chip: chip-gds
-	signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
 
 scan-flush-final: $(CORE)/final.odb
 	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(CORE)/final.odb

@@ -103,8 +103,10 @@ $(ECO_VIEW_DIR)/$(DESIGN).gds: $(ECO_CORE)/final.gds
 	cp $< $@
 
 # The chip on the ECO'd core
-# Release 1.1's chip database is kept whole; its layout merge, seal ring and
-# fill are redone with the ECO'd core's layout, by release 1.1's scripts.
+# Release 1.1's chip database is kept whole, routed on release 1.1's core
+# views. The ECO'd core's abstract equals release 1.1's byte for byte and only
+# its Liberty moves, so the chip is merged with the ECO'd core's layout and
+# abstract and timed on its Liberty. The hand-off check states both.
 ECO_CHIP := $(ECO)/chip
 .PHONY: eco-chip-gds
 eco-chip-gds: $(ECO_CHIP)/final.gds
@@ -116,12 +118,11 @@ $(ECO_CHIP)/final.def: $(CHIP)/final.def $(CHIP)/final.odb
 	cmp $(CHIP)/final.odb $(ECO_CHIP)/final.odb
 
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_DIR = $(ECO_CHIP)
-$(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_GDS = $(ECO_CORE)/final.gds
+$(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_GDS = $(ECO_VIEW_DIR)/gunnlod_core.gds
 $(ECO_CHIP)/merged.gds $(ECO_CHIP)/sealed.gds $(ECO_CHIP)/final.gds: private export CHIP_CORE_LEF = $(ECO_VIEW_DIR)/gunnlod_core.lef
 
-# The stamp holds the ECO'd core's views too: the chip on the ECO'd core is
-# judged with them, as release 1.1's chip with its own.
-$(ECO_CHIP)/stamp/gds: $(ECO_CHIP)/final.def $(ECO_CORE)/final.gds $(ECO_VIEWS) flow/chip/gds.py $(CHIP_COMMON) FORCE
+$(ECO_CHIP)/stamp/gds: $(ECO_CHIP)/final.def $(ECO_VIEW_DIR)/gunnlod_core.gds $(ECO_VIEW_DIR)/gunnlod_core.lef \
+                       flow/chip/gds.py $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_CELL_GDS),$(chip_settings))
 
 $(ECO_CHIP)/merged.gds: $(ECO_CHIP)/stamp/gds
@@ -198,10 +199,10 @@ ECO_CHIP_OUT := build/signoff/gunnlod-eco
 .PHONY: signoff-eco-core signoff-eco-chip
 
 signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC).stamp
-	signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
 
 signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC).stamp
-	signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
 
 # Own checks on the ECO, as on the release
 # Flat timing, clock tree and SRAM advance, supply EM, bus plan and output
@@ -284,7 +285,7 @@ ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco
                      signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density
-.PHONY: $(ECO_SIGNOFF_STEPS) eco-bench-netlists eco-docs signoff-eco-core-density
+.PHONY: $(filter-out flat-start-%,$(ECO_SIGNOFF_STEPS)) eco-bench-netlists eco-docs signoff-eco-core-density
 
 CHIP_FINAL_NETLIST := build/signoff/gunnlod/layout/final.v
 
@@ -307,40 +308,11 @@ signoff-eco-core-density: $(ECO_CORE)/final.gds
 	signoff run signoff/gunnlod_core_eco_density.toml -D variant=eco_density --only drc \
 	    --out build/density/gunnlod_core-eco
 
-# Flat chip DRC of both releases in the background
-# Each run's log and exit status go to its folder; flat-wait fails unless
-# both end with 0.
-FLAT_RUNS := release eco
-flat_chip_release := $(CHIP)
-flat_views_release := $(CORE)/views
+# Flat chip DRC of the ECO's chip (flow/flat.mk)
+FLAT_RUNS += eco
 flat_chip_eco := $(ECO_CHIP)
 flat_views_eco := $(ECO_VIEW_DIR)
-.PHONY: $(addprefix flat-start-,$(FLAT_RUNS)) flat-wait
-
-flat-start-release: $(CHIP)/final.gds $(CORE_VIEWS)
 flat-start-eco: $(ECO_CHIP)/final.gds $(ECO_VIEWS)
-$(addprefix flat-start-,$(FLAT_RUNS)): flat-start-%:
-	rm -rf build/chip_flat/$*
-	mkdir -p build/chip_flat/$*
-	setsid nohup bash -c '$(MAKE) --no-print-directory signoff-chip-flat FLAT_CHIP=$(flat_chip_$*) \
-	    FLAT_VIEWS=$(flat_views_$*) FLAT_DIR=build/chip_flat/$* > build/chip_flat/$*/run.log 2>&1; \
-	    echo $$? > build/chip_flat/$*/rc' > /dev/null 2>&1 &
-	echo "flat-start-$*: flat chip DRC started, log build/chip_flat/$*/run.log"
-
-flat-wait:
-	status=0; \
-	for run in $(FLAT_RUNS); do \
-	    waited=0; \
-	    while [ ! -f build/chip_flat/$$run/rc ]; do \
-	        if [ ! -d build/chip_flat/$$run ] || [ $$waited -gt 14400 ]; then echo "flat-wait: $$run not running or over 4 h"; break; fi; \
-	        sleep 60; waited=$$((waited + 60)); \
-	    done; \
-	    grep -h -E '^(PASS|FAIL|SIGNOFF|flat)' build/chip_flat/$$run/run.log 2>/dev/null | tail -n 6; \
-	    rc=$$(cat build/chip_flat/$$run/rc 2>/dev/null || echo none); \
-	    echo "flat-wait: $$run exit $$rc"; \
-	    [ "$$rc" = 0 ] || status=1; \
-	done; \
-	exit $$status
 
 # Nets that the ECO reroutes, and those that the router reroutes on its own
 # eco-net-changes compares release 1.1's routed core with the ECO's, net by
@@ -365,6 +337,7 @@ eco-reroute-noedit: $(CORE)/final.odb
 # additions after the core's own. make handoff writes both sets.
 ECO_HANDOFF_SDC := $(ECO)/handoff_sdc/gunnlod_core_eco.sdc
 .PHONY: handoff-eco
+HANDOFF_SETS += handoff-eco
 handoff: handoff-eco
 
 $(ECO_HANDOFF_SDC): $(SDC_FILE) $(ECO_SDC_FILE)
@@ -382,4 +355,5 @@ handoff-eco: $(ECO_CORE)/final.odb $(ECO_CORE)/final.gds $(ECO_CHIP)/final.def $
 ECO_HANDOFF_VARS = HANDOFF_DB_gunnlod_core=$(ECO_CORE)/final.odb HANDOFF_DB_gunnlod=$(ECO_CHIP)/final.odb \
     HANDOFF_GDS_gunnlod_core=$(ECO_CORE)/final.gds HANDOFF_GDS_gunnlod=$(ECO_CHIP)/final.gds \
     HANDOFF_SDC_gunnlod_core=$(ECO_HANDOFF_SDC) HANDOFF_CORE_DIR=$(ECO_CORE) HANDOFF_CHIP_DIR=$(ECO_CHIP) \
-    HANDOFF_VIEW_DIR=$(ECO_VIEW_DIR)
+    HANDOFF_VIEW_DIR=$(ECO_VIEW_DIR) HANDOFF_ROUTE_STAMP=$(CHIP)/stamp/route \
+    HANDOFF_REPORT_gunnlod_core=$(ECO_CORE_OUT)/report.json HANDOFF_REPORT_gunnlod=$(ECO_CHIP_OUT)/report.json

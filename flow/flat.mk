@@ -30,3 +30,51 @@ signoff-chip-flat: $(FLAT_CHIP)/final.gds $(FLAT_CHIP)/final.def $(FLAT_VIEWS)/g
 	signoff run signoff/gunnlod_flat.toml -D chip=$(FLAT_CHIP) -D views=$(FLAT_DIR)/views --only drc \
 	    --out $(FLAT_DIR)/so_drc
 	$(FLAT_PYTHON) scripts/flat_drc_core.py $(FLAT_DIR)/so_drc/report.json
+
+# Flat chip DRC of each chip in the background
+# flat-start-RUN queues the run of flat_chip_RUN on flat_views_RUN and
+# returns. A run starts in one of FLAT_SLOTS, and only while FLAT_START_GB of
+# memory is free, since each takes up to 17 GB at its peak. Its log and exit
+# status go to build/chip_flat/RUN, and flat-wait fails unless every run of
+# FLAT_RUNS ends with 0.
+FLAT_SLOTS := 2
+FLAT_START_GB := 20
+FLAT_RUNS := release
+flat_chip_release := $(CHIP)
+flat_views_release := $(CORE)/views
+flat-start-release: $(CHIP)/final.gds $(CORE_VIEWS)
+
+# The start targets name no file, so the pattern rule always runs them. The
+# background shell closes the sign-off lock's descriptor, so that the lock
+# ends with make signoff.
+flat-start-%:
+	rm -rf build/chip_flat/$*
+	mkdir -p build/chip_flat/$*
+	setsid nohup bash -c 'while :; do \
+	        free=$$(awk "/^MemAvailable/ {print int(\$$2 / 1048576)}" /proc/meminfo); \
+	        [ $$free -ge $(FLAT_START_GB) ] || { sleep 60; continue; }; \
+	        for slot in $$(seq $(FLAT_SLOTS)); do \
+	            flock -n -E 75 build/chip_flat/slot.$$slot $(MAKE) --no-print-directory signoff-chip-flat \
+	                FLAT_CHIP=$(flat_chip_$*) FLAT_VIEWS=$(flat_views_$*) FLAT_DIR=build/chip_flat/$* \
+	                > build/chip_flat/$*/run.log 2>&1; \
+	            rc=$$?; [ $$rc -ne 75 ] && break 2; \
+	        done; \
+	        sleep 60; \
+	    done; echo $$rc > build/chip_flat/$*/rc' > /dev/null 2>&1 9>&- &
+	echo "flat-start-$*: flat chip DRC queued, log build/chip_flat/$*/run.log"
+
+.PHONY: flat-wait
+flat-wait:
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    waited=0; \
+	    while [ ! -f build/chip_flat/$$run/rc ]; do \
+	        if [ ! -d build/chip_flat/$$run ] || [ $$waited -gt 14400 ]; then echo "flat-wait: $$run not running or over 4 h"; break; fi; \
+	        sleep 60; waited=$$((waited + 60)); \
+	    done; \
+	    grep -h -E '^(PASS|FAIL|SIGNOFF|flat)' build/chip_flat/$$run/run.log 2>/dev/null | tail -n 6; \
+	    rc=$$(cat build/chip_flat/$$run/rc 2>/dev/null || echo none); \
+	    echo "flat-wait: $$run exit $$rc"; \
+	    [ "$$rc" = 0 ] || status=1; \
+	done; \
+	exit $$status
