@@ -46,3 +46,4 @@ release_1_1,NBINS 36 guided placement; commit 00bb808,final; whole sign-off,make
 release_1_1_first,NBINS 36 guided placement; commit 65f715f,final; whole sign-off,make signoff from a clean checkout,1.630,0,0.069,2,0,0,,release_1.1.rst
 trial_aim_055,65f715f placement (release 1.1's); SRAM_CLOCK_AIM 0.55 with an earlier clock tree stage,route (stopped: 3 SRAM clocks outside 0.6 +/- 0.1 ns),flow extracted (/var/cache/gunnlod/trial55),1.612,0,0.080,2,0,,,sram_advance_check.rst
 cts_stop_tol_009,release 1.1 placement; SRAM_CLOCK_TOLERANCE 0.09; flow scripts of e902ec4,clock tree (stopped once legal: B3 0.612 ns outside 0.52 +/- 0.09 ns),flow legal placement estimate,1.541,0,0.100,,,,,sram_advance_check.rst
+chip_core_views,release 1.1 chip on build/core/views; commit c228444,final; whole sign-off,signoff run signoff/gunnlod.toml,2.117,0,0.327,0,0,0,6150400,chip_core_views.rst
