@@ -34,7 +34,7 @@ signoff-chip-flat: $(FLAT_CHIP)/final.gds $(FLAT_CHIP)/final.def $(FLAT_VIEWS)/g
 # Flat chip DRC of each chip in the background
 # flat-start-RUN queues the run of flat_chip_RUN on flat_views_RUN and
 # returns. A run starts in one of FLAT_SLOTS, and only while FLAT_START_GB of
-# memory is free, since each takes up to 17 GB at its peak. Its log and exit
+# memory is free, since each takes 19 GB or more at its peak. Its log and exit
 # status go to build/chip_flat/RUN, and flat-wait fails unless every run of
 # FLAT_RUNS ends with 0.
 FLAT_SLOTS := 2

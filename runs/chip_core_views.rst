@@ -96,11 +96,21 @@ Run on the sign-off folder above, each with its make target:
 Flat chip DRC
 -------------
 
-``make signoff-chip-flat`` on the new chip. The first run was ended by the
-kernel's out-of-memory killer after 2,932 s, while the machine was shared
-(``ERROR drc ... klayout exited with -9``, ``Out of memory: Killed process
-... (klayout.bin)``). It reached 16.5 GB for its own processes. The second
-run's verdict is given below.
+``make signoff-chip-flat`` on the new chip did not reach a verdict. Both
+runs were ended by the kernel's out-of-memory killer in the deck
+``extra0`` while the machine was shared, after 2,932 s and 3,254 s::
+
+    ERROR drc          2 of 3 items passed, 3254 s
+            error run: klayout exited with -9: no output; see .../so_drc/drc/extra0.log
+    Out of memory: Killed process 11609 (klayout.bin) total-vm:6301556kB, anon-rss:5765992kB
+
+The items that ran passed (``gds/wires``: 0 shapes of the database missing
+from the GDS, ``gds/cells``: 0 cells differ). The runs reached 16.5 GB and
+18.4 GB for their own processes, with 8.9 GB in the largest. The flat DRC of
+this chip stays unchecked. Its base layers equal release 1.1's delivered
+chip, whose flat run was open only on the kit SRAMs' off-grid pins, but its
+routes between the pads and the core are new and have only the chip's own
+DRC (``PASS drc``, the core as a black box).
 
 Hand-off
 --------
