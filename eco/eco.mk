@@ -1,6 +1,4 @@
-# Release 1.2: the pile-up veto as a metal-only ECO on release 1.1's routed core
-# (eco/README.rst). Release 1.1 is built first by its own rules; the ECO
-# stage reads its final database and writes build/eco.
+# Release 1.2 metal-only ECO
 
 ECO      := build/eco
 ECO_CORE := $(ECO)/core
@@ -10,17 +8,18 @@ ECO_CORE := $(ECO)/core
 # the kit's fanout limit, and stops on any slack under ECO_MIN_SLACK or any
 # slew, capacitance or fanout violation. A new branch longer than
 # ECO_REPEATER_REACH um gets a spare ECO_REPEATER beside its driver. Metal
-# fill is stripped ECO_FILL_MARGIN um round the tiles that new routes cross
-# and redrawn ECO_FILL_INSET um inside them (half the fill spacing). The ECO's
-# constraints add the new crossing's bound.
+# fill is stripped ECO_FILL_MARGIN um round the tiles that new routes cross,
+# and the whole block's fill is redrawn after routing. The touched nets are
+# routed in a scratch session of ECO_LAYOUT. The ECO's constraints add the
+# new crossing's bound.
 export ECO_SPARE_FLOP  := sg13g2_sdfrbpq_1
 export ECO_MAX_FANOUT  := 8
 export ECO_FILL_MARGIN := 1.0
-export ECO_FILL_INSET  := 0.3
 export ECO_MIN_SLACK   := 0.0
 export ECO_SDC_FILE    := constraints/gunnlod_core_eco.sdc
 export ECO_REPEATER    := sg13g2_buf_2
 export ECO_REPEATER_REACH := 600
+export ECO_LAYOUT = $(layout)
 ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) .*/\1/p' eco/eco.mk)
 eco_settings = $(backend_settings) $(foreach name,$(ECO_SETTINGS),$(name)=$($(name)))
 
@@ -29,7 +28,7 @@ eco_settings = $(backend_settings) $(foreach name,$(ECO_SETTINGS),$(name)=$($(na
 eco-core: $(ECO_CORE)/final.odb
 
 # ECO stage on release 1.1's routed core
-$(ECO_CORE)/stamp/eco: $(CORE)/final.odb flow/eco/eco.tcl $(CORE_FILL_RULES) $(SDC_FILE) $(ECO_SDC_FILE) \
+$(ECO_CORE)/stamp/eco: $(CORE)/final.odb flow/eco/eco.tcl flow/eco/route_held.tcl $(CORE_FILL_RULES) $(SDC_FILE) $(ECO_SDC_FILE) \
                        $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
 	$(call stamp,$(RCX_RULES),$(eco_settings))
 
@@ -280,7 +279,7 @@ eco-stage-trial: $(CORE)/final.odb
 # The equivalence runs and the bench on the ECO's netlists check its function
 # before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
 ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
-                     eco-shadow-fault \
+                     eco-shadow-fault eco-clock-rule eco-clock-rule-fault \
                      signoff-eco-core signoff-eco-chip flat-start-eco eco-base-layers eco-checks eco-fill-timing \
                      eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
                      eco-docs signoff-eco-core-density
@@ -350,6 +349,28 @@ flat-wait:
 eco-net-changes: $(ECO_CORE)/final.def
 	$(PYTHON_EXE) eco/net_changes.py $(CORE)/final.def $(ECO_CORE)/final.def \
 	    --touched $(ECO_CORE)/reports/eco_changes.txt | tee $(ECO_CORE)/reports/net_changes.txt
+
+# Clock nets against their non-default rule
+# Sign-off holds nets with a non-default rule to the LEF's spacing only.
+# eco-clock-rule measures every clock net that the ECO rerouted against its
+# rule's width and spacing, and every new wire against the spacing of the
+# rule nets it passes. eco-clock-rule-fault moves one wire of the root clock
+# net a track from its neighbour and must fail.
+.PHONY: eco-clock-rule eco-clock-rule-fault
+eco-clock-rule: $(ECO_CORE)/final.def
+	$(PYTHON_EXE) eco/ndr_check.py $(CORE)/final.def $(ECO_CORE)/final.def --lef $(TECH_LEF) \
+	    | tee $(ECO_CORE)/reports/clock_rule.txt
+
+eco-clock-rule-fault: $(ECO_CORE)/final.def
+	mkdir -p $(ECO)/clock_rule_fault
+	$(PYTHON_EXE) eco/ndr_fault.py $(ECO_CORE)/final.def $(ECO)/clock_rule_fault/moved.def \
+	    --net clknet_0__0459_ --layer Metal5 --pitch 420
+	if $(PYTHON_EXE) eco/ndr_check.py $(CORE)/final.def $(ECO)/clock_rule_fault/moved.def --lef $(TECH_LEF) \
+	    > $(ECO)/clock_rule_fault/check.txt; then \
+	    echo "eco-clock-rule-fault: the moved wire passed"; exit 1; \
+	fi; \
+	grep -q -E ' [1-9][0-9]* under its spacing' $(ECO)/clock_rule_fault/check.txt || { echo "eco-clock-rule-fault: failed without a spacing fault"; exit 1; }; \
+	tail -n 2 $(ECO)/clock_rule_fault/check.txt
 
 eco-reroute-noedit: private THREADS := $(BACKEND_THREADS)
 eco-reroute-noedit: $(CORE)/final.odb

@@ -1,8 +1,5 @@
-# Gunnlod-EVB core partition, release 1.2 (gunnlod_core-eco): sign-off
-# configuration of the metal-only ECO on release 1.1's routed core
-# (eco/README.rst). It is release 1.1's configuration (gunnlod_core.toml)
-# with the patched RTL and bench, the ECO's layout and constraints, the new
-# shadow bit's crossing, and the [frozen] comparison with release 1.1.
+# Core sign-off of the release 1.2 ECO
+
 include = "signoff/gunnlod_core.limits.toml"
 name = "gunnlod_core-$variant"
 design = "designs/gunnlod_core_eco.json"

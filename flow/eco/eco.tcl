@@ -1,11 +1,4 @@
-# ECO stage: configuration bit 55, pileup_veto, on the spare cells
-#
-# Reads release 1.1's routed core (CORE_DIR/final.odb) and writes the changed
-# core to ECO_DIR. Only spare cells that the placement stage put down are
-# used: no cell is added, removed, moved or resized, and only metal and via
-# layers change. The stage stops on an open or unrouted net, a router DRC
-# marker, an antenna violation, a fanout over the kit's limit or a negative
-# slack in any scene.
+# ECO stage: pile-up veto on spare cells
 
 set ::clock_tree_built 1
 set stage_input final
@@ -656,6 +649,25 @@ proc fill_areas {} {
     return $areas
 }
 set fill_before [fill_areas]
+proc fill_keys {} {
+    set keys [dict create]
+    foreach fill [$::block getFills] {
+        set box [$fill getRect]
+        dict set keys [list [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    return $keys
+}
+proc in_runs {key} {
+    lassign $key layer x0 y0 x1 y1
+    foreach run $::runs {
+        lassign $run rx0 ry0 rx1 ry1
+        if {$x1 > $rx0 - $::margin && $x0 < $rx1 + $::margin && $y1 > $ry0 - $::margin && $y0 < $ry1 + $::margin} {
+            return 1
+        }
+    }
+    return 0
+}
+set fill_release [fill_keys]
 set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
 proc strip_fill {runs} {
     set stripped 0
@@ -695,9 +707,156 @@ if {$fault eq "short"} {
     note "fault: supply shape over [plain [$config_flop getName]]/Q on Metal1"
 }
 
-# Route the touched nets
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# Route the touched nets in a scratch session
+# On any reload of this database the router routes the clock nets anew and
+# moves neighbours, whatever dont_touch or FIXED says. The scratch session
+# reads the patched DEF, holds every other net as special wires, and routes
+# the touched nets alone.
+write_def $eco_dir/patched.def
+set stream [open $eco_dir/touched.txt w]
+foreach net $touched {
+    puts $stream [$net getName]
+}
+close $stream
+set scratch_log $eco_dir/route_held.log
+if {[catch {exec {*}$::env(ECO_LAYOUT) flow/eco/route_held.tcl >& $scratch_log}]} {
+    error "eco: scratch route failed, see $scratch_log"
+}
+foreach line [split [exec grep -E {^held: } $scratch_log] \n] {
+    note "scratch route: [string range $line 6 end]"
+}
+
+# Read DEF entries of some nets
+proc def_entries {path names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set entries [dict create]
+    set stream [open $path]
+    set inside 0
+    set name ""
+    while {[gets $stream line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        set text [string trim $line]
+        if {[string match "- *" $text]} {
+            set name [lindex [regexp -inline {^- (\S+)} $text] 1]
+            set lines {}
+        }
+        if {$name eq ""} {
+            continue
+        }
+        lappend lines $text
+        if {[string index $text end] eq ";"} {
+            if {[dict exists $wanted $name]} {
+                dict set entries $name [join $lines \n]
+            }
+            set name ""
+        }
+    }
+    close $stream
+    return $entries
+}
+
+# Copy a net's routing from its DEF entry
+# Paths, points with extensions, patches (RECT), tapers and vias, as the
+# router writes them.
+proc copy_wiring {net entry} {
+    set tokens [regexp -all -inline {\S+} $entry]
+    set start -1
+    foreach type {ROUTED FIXED COVER} {
+        set at [lsearch -exact $tokens $type]
+        if {$at > 0 && [lindex $tokens [expr {$at - 1}]] eq "+"} {
+            set start $at
+            break
+        }
+    }
+    if {$start < 0} {
+        return 0
+    }
+    set rule [$net getNonDefaultRule]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set i [expr {$start + 1}]
+    set layer ""
+    set x 0
+    set y 0
+    while {$i < [llength $tokens]} {
+        set token [lindex $tokens $i]
+        if {$token in {";" "+"}} {
+            break
+        } elseif {$token eq "NEW"} {
+            set layer ""
+            incr i
+        } elseif {$layer eq ""} {
+            set layer [$::tech findLayer $token]
+            if {$layer eq "NULL"} {
+                error "eco: unknown layer $token in the route of [plain [$net getName]]"
+            }
+            incr i
+            if {[lindex $tokens $i] eq "TAPER"} {
+                $encoder newPath $layer $type
+                incr i
+            } elseif {$rule ne "NULL"} {
+                $encoder newPath $layer $type [$rule getLayerRule $layer]
+            } else {
+                $encoder newPath $layer $type
+            }
+        } elseif {$token eq "("} {
+            set close [lsearch -exact -start $i $tokens ")"]
+            set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+            lassign $values px py ext
+            if {$px ne "*"} {
+                set x $px
+            }
+            if {$py ne "*"} {
+                set y $py
+            }
+            if {$ext eq ""} {
+                $encoder addPoint $x $y
+            } else {
+                $encoder addPoint $x $y $ext
+            }
+            set i [expr {$close + 1}]
+        } elseif {$token eq "RECT"} {
+            $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+            incr i 7
+        } elseif {[$::tech findVia $token] ne "NULL"} {
+            $encoder addTechVia [$::tech findVia $token]
+            incr i
+        } elseif {[$::block findVia $token] ne "NULL"} {
+            $encoder addVia [$::block findVia $token]
+            incr i
+        } else {
+            error "eco: cannot read '$token' in the route of [plain [$net getName]]"
+        }
+    }
+    $encoder end
+    return 1
+}
+
+# Splice the scratch routes into this database
+set touched_names [lmap net $touched {$net getName}]
+set scratch_routes [def_entries $eco_dir/held_routed.def $touched_names]
+set copied 0
+foreach net $touched {
+    set name [$net getName]
+    if {![dict exists $scratch_routes $name]} {
+        error "eco: touched net [plain $name] is not in the scratch DEF"
+    }
+    if {[$net getWire] ne "NULL"} {
+        error "eco: touched net [plain $name] kept a wire"
+    }
+    incr copied [copy_wiring $net [dict get $scratch_routes $name]]
+}
+note "route: $copied touched nets spliced from the scratch route"
 
 # Stop on a router marker, an open net or an antenna violation
 set violations 0
@@ -735,6 +894,13 @@ if {$violations > 0 || [llength $opens] > 0 || $wiring > 0 || $antennas > 0} {
 # in its gcells as the touched nets did.
 flush $report
 write_def $eco_dir/routed.def
+set spliced [def_entries $eco_dir/routed.def $touched_names]
+foreach name $touched_names {
+    if {![dict exists $spliced $name] || [dict get $spliced $name] ne [dict get $scratch_routes $name]} {
+        error "eco: the route of [plain $name] differs from the scratch DEF after splicing"
+    }
+}
+note "route: every touched net's DEF entry equals the scratch route's"
 set compare [exec $::env(PYTHON_EXE) eco/net_changes.py $core_dir/final.def $eco_dir/routed.def \
     --touched $reports/eco_changes.txt]
 file delete $eco_dir/routed.def
@@ -759,18 +925,44 @@ set stripped [strip_fill $runs]
 note "route: [llength $others] other nets rerouted by the router: [lsort [lmap net $others {plain [$net getName]}]]"
 note "fill: $stripped more squares stripped round them, [array size tiles] gcells ([llength $runs] runs) in all"
 
-# Redraw the fill in the stripped runs
-# Each run is filled inside its tiles, kept half the fill spacing from the
-# run's edge, so fill of two runs stays the rule's distance apart.
-set inset [expr {round($::env(ECO_FILL_INSET) * $dbu)}]
-set before [llength [$block getFills]]
-foreach run $runs {
-    lassign $run x0 y0 x1 y1
-    set area [list [expr {($x0 + $inset) / double($dbu)}] [expr {($y0 + $inset) / double($dbu)}] \
-                   [expr {($x1 - $inset) / double($dbu)}] [expr {($y1 - $inset) / double($dbu)}]]
-    density_fill -rules $::env(CORE_FILL_RULES) -area $area
+# Redraw the fill over the whole block
+# The fill lies on one grid from the corner of the fill area, so a redraw of
+# the whole block puts back release 1.1's squares wherever the wiring is
+# unchanged. A redraw run by run, inside each run's edges, left every layer
+# up to 1.4 points thinner than release 1.1.
+set stream [open $::env(CORE_FILL_RULES)]
+set fill_edge 0.0
+foreach {match value} [regexp -all -inline {"space_to_outline":\s*([0-9.]+)} [read $stream]] {
+    set fill_edge [expr {max($fill_edge, $value)}]
 }
-note "fill: [expr {[llength [$block getFills]] - $before}] squares drawn"
+close $stream
+set edge [expr {round($fill_edge * $dbu)}]
+set fill_box [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] \
+    [expr {[$die xMax] - $edge}] [expr {[$die yMax] - $edge}]]
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+density_fill -rules $::env(CORE_FILL_RULES) -area [lmap value $fill_box {expr {$value / double($dbu)}}]
+
+# Compare the fill with release 1.1's
+# Squares that differ should all lie in the gcells of changed nets.
+set fill_new [fill_keys]
+set added 0
+set removed 0
+set outside 0
+foreach key [dict keys $fill_new] {
+    if {![dict exists $fill_release $key]} {
+        incr added
+        incr outside [expr {![in_runs $key]}]
+    }
+}
+foreach key [dict keys $fill_release] {
+    if {![dict exists $fill_new $key]} {
+        incr removed
+        incr outside [expr {![in_runs $key]}]
+    }
+}
+note "fill: [dict size $fill_new] squares drawn, $added new and $removed gone against release 1.1, $outside of them outside the stripped runs"
 set fill_after [fill_areas]
 set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

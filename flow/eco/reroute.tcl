@@ -1,7 +1,4 @@
-# Release 1.1's routed core routed again with no edit
-# The ECO stage's route, run on release 1.1's database as it stands: the nets
-# that this changes are the router's own reroutes on reload, which an ECO
-# cannot avoid. Writes ECO_DIR/reroute.def.
+# Release 1.1 routed again without an edit
 
 set ::clock_tree_built 1
 set stage_input final

@@ -1,0 +1,156 @@
+# Scratch route of the ECO's touched nets
+
+set_thread_count $::env(THREADS)
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+
+# Read the patched layout
+# From the DEF: a session that makes nets special on the database crashes.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $eco_dir/patched.def
+set block [ord::get_db_block]
+set instances [llength [$block getInsts]]
+
+# Read the nets to route
+set stream [open $eco_dir/touched.txt]
+set touched [dict create]
+foreach name [split [string trim [read $stream]] \n] {
+    dict set touched $name 1
+}
+close $stream
+puts "held: [dict size $touched] touched nets to route"
+
+# Hold every other net as special wires
+# The router loads regular wires anew and moves them, clock nets above all;
+# special wires it leaves where they are.
+# Widen a held shape of a rule net by the rule's extra spacing
+# Special wires are kept only at the LEF's spacing, so each shape of a net
+# with a non-default rule is drawn again as large as the rule's spacing asks;
+# a new wire then stays the rule's spacing away. Metal1 is left as drawn,
+# since it carries the cells' pins.
+proc keep_clear {swire rule layer x0 y0 x1 y1} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer getName] eq "Metal1"} {
+        return
+    }
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+        odb::dbSBox_create $swire $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+            [expr {$x1 + $extra}] [expr {$y1 + $extra}] NONE
+        incr ::widened
+    }
+}
+set widened 0
+set special_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        lappend special_nets [$net getName]
+    }
+}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+set boxes 0
+set held_wires {}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    lappend held_wires $swire
+    set rule [$net getNonDefaultRule]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            set x [expr {[$box xMin] - [$origin xMin]}]
+            set y [expr {[$box yMin] - [$origin yMin]}]
+            odb::dbSBox_create $swire $via $x $y NONE
+            if {$rule ne "NULL"} {
+                foreach part [$via getBoxes] {
+                    set layer [$part getTechLayer]
+                    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                        keep_clear $swire $rule $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+                    }
+                }
+            }
+        } else {
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            if {$rule ne "NULL"} {
+                keep_clear $swire $rule $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        incr boxes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "held: $held nets made special, $boxes shapes, $widened widened to a non-default rule's spacing"
+
+# Route the touched nets
+# Antennas are cured by metal alone, since a diode cell added here would not
+# reach the ECO's database.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+global_route -congestion_report_file $reports/eco_congestion_scratch.rpt
+detailed_route -output_drc $reports/eco_drc_scratch.rpt -verbose 1 -bridge_antennas \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# Split the router's markers
+# Markers between held shapes and fill alone come from the widened shapes and
+# are not in the layout; every marker on a touched net or a special net of
+# the patched DEF goes to eco_drc.rpt, which the stage counts.
+set stream [open $reports/eco_drc_scratch.rpt]
+set markers [regexp -all -inline {violation type:[^\n]*\n(?:\t[^\n]*\n?)*} [read $stream]]
+close $stream
+set kept [open $reports/eco_drc.rpt w]
+set dropped 0
+foreach marker $markers {
+    set sources [regexp -all -inline {net:(\S+)} $marker]
+    set held_only [expr {[llength $sources] > 0}]
+    foreach {match name} $sources {
+        if {[dict exists $touched $name] || [lsearch -exact $special_nets $name] >= 0} {
+            set held_only 0
+        }
+    }
+    if {$held_only} {
+        incr dropped
+    } else {
+        puts -nonewline $kept $marker
+    }
+}
+close $kept
+puts "held: [llength $markers] router markers, $dropped of them between held shapes and fill only"
+
+# Check that no cell came or went
+if {[llength [$block getInsts]] != $instances} {
+    error "held: the router changed the instance count from $instances to [llength [$block getInsts]]"
+}
+
+# Save the scratch routes
+# The held wires are dropped first: only the touched nets are read back, and
+# the router's small patches have no width that a special path can carry.
+foreach swire $held_wires {
+    odb::dbSWire_destroy $swire
+}
+write_def $eco_dir/held_routed.def
+puts "held: written $eco_dir/held_routed.def"
