@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Nets whose routing differs between two DEF files of one block.
-
-Compares the NETS sections of a start DEF (release 1.1) and an end DEF (the
-ECO, or a plain reroute) entry by entry: connections and wiring text. With
---touched, the ECO stage's list of touched nets (reports/eco_changes.txt),
-each changed net is classed as touched, new or other. Exit 1 when other
-nets exceed --max-other, 2 when a file cannot be read.
-
-usage: eco/net_changes.py START.def END.def [--touched eco_changes.txt] [--max-other N]
-"""
+"""Nets whose routing differs between two DEF files"""
 import argparse
 import re
 import sys
