@@ -7,14 +7,12 @@ ECO_CORE := $(ECO)/core
 # The change uses spare flip-flops of this type, keeps every touched net at
 # the kit's fanout limit, and stops on any slack under ECO_MIN_SLACK or any
 # slew, capacitance or fanout violation. A new branch longer than
-# ECO_REPEATER_REACH um gets a spare ECO_REPEATER beside its driver. Metal
-# fill is stripped ECO_FILL_MARGIN um round the tiles that new routes cross,
-# and the whole block's fill is redrawn after routing. The touched nets are
-# routed in a scratch session of ECO_LAYOUT. The ECO's constraints add the
-# new crossing's bound.
+# ECO_REPEATER_REACH um gets a spare ECO_REPEATER beside its driver. The
+# touched nets are routed in a scratch session of ECO_LAYOUT, which holds
+# every other wire and release 1.1's metal fill. The ECO's constraints add
+# the new crossing's bound.
 export ECO_SPARE_FLOP  := sg13g2_sdfrbpq_1
 export ECO_MAX_FANOUT  := 8
-export ECO_FILL_MARGIN := 1.0
 export ECO_MIN_SLACK   := 0.0
 export ECO_SDC_FILE    := constraints/gunnlod_core_eco.sdc
 export ECO_REPEATER    := sg13g2_buf_2

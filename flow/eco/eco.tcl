@@ -571,84 +571,9 @@ foreach net $touched {
 note "[llength $touched] nets touched: [lsort [lmap net $touched {plain [$net getName]}]]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Strip the metal fill where the new routes go
-# Every gcell that a touched net's guide covers, with its neighbours, loses
-# its fill on every fill layer; fill that reaches within ECO_FILL_MARGIN of
-# such a tile goes too, so that new fill stays clear of the fill kept.
-set grid_x [[$block getGCellGrid] getGridX]
-set grid_y [[$block getGCellGrid] getGridY]
-proc grid_index {grid value} {
-    set index 0
-    for {set i 0} {$i < [llength $grid]} {incr i} {
-        if {[lindex $grid $i] <= $value} {
-            set index $i
-        }
-    }
-    return $index
-}
-array unset tiles
-proc mark_tiles {nets} {
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set ix0 [grid_index $::grid_x [$box xMin]]
-            set ix1 [grid_index $::grid_x [expr {[$box xMax] - 1}]]
-            set iy0 [grid_index $::grid_y [$box yMin]]
-            set iy1 [grid_index $::grid_y [expr {[$box yMax] - 1}]]
-            for {set ix [expr {$ix0 - 1}]} {$ix <= $ix1 + 1} {incr ix} {
-                for {set iy [expr {$iy0 - 1}]} {$iy <= $iy1 + 1} {incr iy} {
-                    if {$ix >= 0 && $iy >= 0 && $ix < [llength $::grid_x] && $iy < [llength $::grid_y]} {
-                        set ::tiles($ix,$iy) 1
-                    }
-                }
-            }
-        }
-    }
-}
-mark_tiles $touched
-if {[array size tiles] == 0} {
-    error "eco: the touched nets have no global route guides"
-}
-set die [$block getDieArea]
-proc tile_box {key} {
-    lassign [split $key ,] ix iy
-    set x0 [lindex $::grid_x $ix]
-    set y0 [lindex $::grid_y $iy]
-    set x1 [expr {$ix + 1 < [llength $::grid_x] ? [lindex $::grid_x [expr {$ix + 1}]] : [$::die xMax]}]
-    set y1 [expr {$iy + 1 < [llength $::grid_y] ? [lindex $::grid_y [expr {$iy + 1}]] : [$::die yMax]}]
-    return [list $x0 $y0 $x1 $y1]
-}
-# Rows of tiles: runs of adjacent tiles in one gcell row
-proc tile_runs {} {
-    set runs {}
-    foreach iy [lsort -integer -unique [lmap key [array names ::tiles] {lindex [split $key ,] 1}]] {
-        set xs [lsort -integer [lmap key [array names ::tiles "*,$iy"] {lindex [split $key ,] 0}]]
-        set start [lindex $xs 0]
-        set last $start
-        foreach ix [concat [lrange $xs 1 end] [list ""]] {
-            if {$ix ne "" && $ix == $last + 1} {
-                set last $ix
-                continue
-            }
-            lassign [tile_box $start,$iy] x0 y0
-            lassign [tile_box $last,$iy] - - x1 y1
-            lappend runs [list $x0 $y0 $x1 $y1]
-            set start $ix
-            set last $ix
-        }
-    }
-    return $runs
-}
-set runs [tile_runs]
-proc fill_areas {} {
-    set areas [dict create]
-    foreach fill [$::block getFills] {
-        set box [$fill getRect]
-        dict incr areas [[$fill getTechLayer] getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-    }
-    return $areas
-}
-set fill_before [fill_areas]
+# Keep release 1.1's fill
+# The scratch route holds every fill square and keeps the new wires the fill
+# rules' distance from it, so the fill stays release 1.1's square for square.
 proc fill_keys {} {
     set keys [dict create]
     foreach fill [$::block getFills] {
@@ -657,36 +582,10 @@ proc fill_keys {} {
     }
     return $keys
 }
-proc in_runs {key} {
-    lassign $key layer x0 y0 x1 y1
-    foreach run $::runs {
-        lassign $run rx0 ry0 rx1 ry1
-        if {$x1 > $rx0 - $::margin && $x0 < $rx1 + $::margin && $y1 > $ry0 - $::margin && $y0 < $ry1 + $::margin} {
-            return 1
-        }
-    }
-    return 0
-}
 set fill_release [fill_keys]
-set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
-proc strip_fill {runs} {
-    set stripped 0
-    foreach fill [$::block getFills] {
-        set box [$fill getRect]
-        foreach run $runs {
-            lassign $run x0 y0 x1 y1
-            if {[$box xMax] > $x0 - $::margin && [$box xMin] < $x1 + $::margin &&
-                [$box yMax] > $y0 - $::margin && [$box yMin] < $y1 + $::margin} {
-                odb::dbFill_destroy $fill
-                incr stripped
-                break
-            }
-        }
-    }
-    return $stripped
+if {[dict size $fill_release] == 0} {
+    error "eco: release 1.1's core has no metal fill"
 }
-set stripped [strip_fill $runs]
-note "fill: $stripped squares stripped in [array size tiles] gcells ([llength $runs] runs)"
 
 # Bad input for the stage's own test (make eco-stage-faults)
 # ECO_FAULT=short puts a supply shape on the configuration bit's output pin,
@@ -919,58 +818,25 @@ foreach line [split $compare \n] {
         }
     }
 }
-mark_tiles $others
-set runs [tile_runs]
-set stripped [strip_fill $runs]
-note "route: [llength $others] other nets rerouted by the router: [lsort [lmap net $others {plain [$net getName]}]]"
-note "fill: $stripped more squares stripped round them, [array size tiles] gcells ([llength $runs] runs) in all"
-
-# Redraw the fill over the whole block
-# The fill lies on one grid from the corner of the fill area, so a redraw of
-# the whole block puts back release 1.1's squares wherever the wiring is
-# unchanged. A redraw run by run, inside each run's edges, left every layer
-# up to 1.4 points thinner than release 1.1.
-set stream [open $::env(CORE_FILL_RULES)]
-set fill_edge 0.0
-foreach {match value} [regexp -all -inline {"space_to_outline":\s*([0-9.]+)} [read $stream]] {
-    set fill_edge [expr {max($fill_edge, $value)}]
+if {[llength $others] > 0} {
+    write_db $eco_dir/eco_failed.odb
+    error "eco: the router changed [llength $others] nets that the change does not touch: [lsort [lmap net $others {plain [$net getName]}]]; written eco_failed.odb"
 }
-close $stream
-set edge [expr {round($fill_edge * $dbu)}]
-set fill_box [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] \
-    [expr {[$die xMax] - $edge}] [expr {[$die yMax] - $edge}]]
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-density_fill -rules $::env(CORE_FILL_RULES) -area [lmap value $fill_box {expr {$value / double($dbu)}}]
+note "route: 0 other nets changed"
 
-# Compare the fill with release 1.1's
-# Squares that differ should all lie in the gcells of changed nets.
-set fill_new [fill_keys]
-set added 0
-set removed 0
-set outside 0
-foreach key [dict keys $fill_new] {
-    if {![dict exists $fill_release $key]} {
-        incr added
-        incr outside [expr {![in_runs $key]}]
-    }
+# Check the fill
+set fill_now [fill_keys]
+set changed 0
+foreach key [dict keys $fill_now] {
+    incr changed [expr {![dict exists $fill_release $key]}]
 }
 foreach key [dict keys $fill_release] {
-    if {![dict exists $fill_new $key]} {
-        incr removed
-        incr outside [expr {![in_runs $key]}]
-    }
+    incr changed [expr {![dict exists $fill_now $key]}]
 }
-note "fill: [dict size $fill_new] squares drawn, $added new and $removed gone against release 1.1, $outside of them outside the stripped runs"
-set fill_after [fill_areas]
-set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set a [expr {[dict exists $fill_before $layer] ? [dict get $fill_before $layer] : 0}]
-    set b [expr {[dict exists $fill_after $layer] ? [dict get $fill_after $layer] : 0}]
-    note [format "fill: %s %.0f um2 before, %.0f um2 after, %.2f%% to %.2f%% of the block" $layer \
-        [expr {$a / double($dbu * $dbu)}] [expr {$b / double($dbu * $dbu)}] [expr {100.0 * $a / $die_area}] [expr {100.0 * $b / $die_area}]]
+if {$changed > 0} {
+    error "eco: $changed fill squares differ from release 1.1's"
 }
+note "fill: [dict size $fill_now] squares, equal to release 1.1's"
 
 # Save the stage
 write_db $eco_dir/final.odb

@@ -103,6 +103,31 @@ foreach net [$block getNets] {
 }
 puts "held: $held nets made special, $boxes shapes, $widened widened to a non-default rule's spacing"
 
+# Hold the fill
+# Each fill square becomes an obstruction larger by the fill rules' distance
+# to other metal less the layer's spacing, so new wires keep that distance
+# and release 1.1's fill can stay.
+set stream [open $::env(CORE_FILL_RULES)]
+set fill_rules [read $stream]
+close $stream
+set fill_space [dict create]
+foreach {match layer value} [regexp -all -inline {"name":\s*"(\w+)"[^\}]*?"space_to_non_fill":\s*([0-9.]+)} $fill_rules] {
+    dict set fill_space $layer [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+set held_fill {}
+foreach fill [$block getFills] {
+    set layer [$fill getTechLayer]
+    if {![dict exists $fill_space [$layer getName]]} {
+        error "held: no fill spacing for [$layer getName] in $::env(CORE_FILL_RULES)"
+    }
+    set extra [expr {max(0, [dict get $fill_space [$layer getName]] - [$layer getSpacing])}]
+    set box [$fill getRect]
+    lappend held_fill [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
+        [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+    odb::dbFill_destroy $fill
+}
+puts "held: [llength $held_fill] fill squares as obstructions"
+
 # Route the touched nets
 # Antennas are cured by metal alone, since a diode cell added here would not
 # reach the ECO's database.
@@ -117,8 +142,8 @@ detailed_route -output_drc $reports/eco_drc_scratch.rpt -verbose 1 -bridge_anten
 
 # Split the router's markers
 # Markers between held shapes and fill alone come from the widened shapes and
-# are not in the layout; every marker on a touched net or a special net of
-# the patched DEF goes to eco_drc.rpt, which the stage counts.
+# obstructions, which are not in the layout; every marker on a touched net or
+# a special net of the patched DEF goes to eco_drc.rpt, which the stage counts.
 set stream [open $reports/eco_drc_scratch.rpt]
 set markers [regexp -all -inline {violation type:[^\n]*\n(?:\t[^\n]*\n?)*} [read $stream]]
 close $stream
@@ -126,7 +151,7 @@ set kept [open $reports/eco_drc.rpt w]
 set dropped 0
 foreach marker $markers {
     set sources [regexp -all -inline {net:(\S+)} $marker]
-    set held_only [expr {[llength $sources] > 0}]
+    set held_only 1
     foreach {match name} $sources {
         if {[dict exists $touched $name] || [lsearch -exact $special_nets $name] >= 0} {
             set held_only 0
@@ -147,10 +172,14 @@ if {[llength [$block getInsts]] != $instances} {
 }
 
 # Save the scratch routes
-# The held wires are dropped first: only the touched nets are read back, and
-# the router's small patches have no width that a special path can carry.
+# The held wires and obstructions are dropped first: only the touched nets are
+# read back, and the router's small patches have no width that a special path
+# can carry.
 foreach swire $held_wires {
     odb::dbSWire_destroy $swire
+}
+foreach obstruction $held_fill {
+    odb::dbObstruction_destroy $obstruction
 }
 write_def $eco_dir/held_routed.def
 puts "held: written $eco_dir/held_routed.def"
