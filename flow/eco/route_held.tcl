@@ -24,9 +24,6 @@ foreach name [split [string trim [read $stream]] \n] {
 close $stream
 puts "held: [dict size $touched] touched nets to route"
 
-# Hold every other net as special wires
-# The router loads regular wires anew and moves them, clock nets above all;
-# special wires it leaves where they are.
 # Widen a held shape of a rule net by the rule's extra spacing
 # Special wires are kept only at the LEF's spacing, so each shape of a net
 # with a non-default rule is drawn again as large as the rule's spacing asks;
@@ -44,6 +41,10 @@ proc keep_clear {swire rule layer x0 y0 x1 y1} {
         incr ::widened
     }
 }
+
+# Hold every other net as special wires
+# The router loads regular wires anew and moves them, clock nets above all;
+# special wires it leaves where they are.
 set widened 0
 set special_nets {}
 foreach net [$block getNets] {
