@@ -46,3 +46,7 @@ release_1_1,NBINS 36 guided placement; commit 00bb808,final; whole sign-off,make
 release_1_1_first,NBINS 36 guided placement; commit 65f715f,final; whole sign-off,make signoff from a clean checkout,1.630,0,0.069,2,0,0,,release_1.1.rst
 trial_aim_055,65f715f placement (release 1.1's); SRAM_CLOCK_AIM 0.55 with an earlier clock tree stage,route (stopped: 3 SRAM clocks outside 0.6 +/- 0.1 ns),flow extracted (/var/cache/gunnlod/trial55),1.612,0,0.080,2,0,,,sram_advance_check.rst
 cts_stop_tol_009,release 1.1 placement; SRAM_CLOCK_TOLERANCE 0.09; flow scripts of e902ec4,clock tree (stopped once legal: B3 0.612 ns outside 0.52 +/- 0.09 ns),flow legal placement estimate,1.541,0,0.100,,,,,sram_advance_check.rst
+eco_edit_route,release 1.1 routed core; metal-only ECO routed in the edit session; fill redrawn run by run,ECO stage (40 nets changed: 8 clock and 3 signal nets besides the 29),make eco-core at 6fbf4cd (release 1.2),1.569,0,0.090,,0,,,eco_reroute.rst
+eco_held_plain,release 1.1 routed core; scratch route with every other net special; fill redrawn over the block,ECO stage trial (29 nets; 5 new shapes under a held clock net's rule spacing),make eco-stage-trial on the working tree before d3a863f,1.570,0,0.091,,0,,,eco_reroute.rst
+eco_held_rule,release 1.1 routed core; scratch route with held rule nets widened to their spacing; fill redrawn over the block,ECO stage (29 nets; sign-off count 30 with the fill),make eco-core at d3a863f,1.570,0,0.091,,0,,,eco_reroute.rst
+eco_held_fill,release 1.1 routed core; scratch route with held nets and release 1.1's fill held,ECO stage (29 nets; fill equal to release 1.1's),make eco-core at fd18f48,1.571,0,0.093,,0,,,eco_reroute.rst
