@@ -50,3 +50,4 @@ eco_edit_route,release 1.1 routed core; metal-only ECO routed in the edit sessio
 eco_held_plain,release 1.1 routed core; scratch route with every other net special; fill redrawn over the block,ECO stage trial (29 nets; 5 new shapes under a held clock net's rule spacing),make eco-stage-trial on the working tree before d3a863f,1.570,0,0.091,,0,,,eco_reroute.rst
 eco_held_rule,release 1.1 routed core; scratch route with held rule nets widened to their spacing; fill redrawn over the block,ECO stage (29 nets; sign-off count 30 with the fill),make eco-core at d3a863f,1.570,0,0.091,,0,,,eco_reroute.rst
 eco_held_fill,release 1.1 routed core; scratch route with held nets and release 1.1's fill held,ECO stage (29 nets; fill equal to release 1.1's),make eco-core at fd18f48,1.571,0,0.093,,0,,,eco_reroute.rst
+eco_signoff_core,release 1.1 routed core; ECO stage of fd18f48 (held nets and fill),whole core sign-off: SIGNOFF PASS (31 passed),signoff run signoff/gunnlod_core_eco.toml at 7c78b78,1.572,0,0.064,,0,0,,eco_reroute.rst
