@@ -147,8 +147,8 @@ attempt 3 ``final.def``                     PASS, 0 clock nets rerouted, 145 sha
                                             35 held rule nets, 0 under spacing
 attempt 1 ``final.def``                     FAIL, 5 new shapes under a held net's rule spacing
 release 1.2 ``final.def`` (8 rerouted)      PASS, 8 nets, 0 under width, 0 under spacing
-root net's Metal5 wire moved one track      FAIL, 4 shapes under spacing (``make
-(``make eco-clock-rule-fault``)             eco-clock-rule-fault``, ``eco/ndr_fault.py``)
+root net's Metal5 wire moved one track      FAIL, 4 shapes under spacing, made by
+(``make eco-clock-rule-fault``)             ``eco/ndr_fault.py``
 ==========================================  ====================================================
 
 Not checked
