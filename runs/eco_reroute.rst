@@ -120,6 +120,12 @@ Commands
   clock skew 0.217 ns (``runs/signoff_core_eco.txt``). Two earlier starts
   of it were killed by the machine's out-of-memory handler after
   ``frozen`` and ``sdc``, and gave no verdict.
+- ``make eco-chip-gds``, then the ECO chip's whole sign-off
+  (``signoff run signoff/gunnlod_eco.toml --out build/signoff/gunnlod-eco``
+  at 6b5f0e8): ``SIGNOFF OPEN gunnlod-eco: 31 passed; open: frozen``, setup
+  +2.117 ns, hold +0.327 ns, 61.807 mW, IR drop 0.587%. ``levels`` now
+  passes, since the core passes; ``frozen`` is the chip's pending row
+  (sign-off refuses a start equal to the final layout).
 - No clock net is rerouted, so none of the worst setup and hold paths of
   the excerpt runs through a clock net that the ECO rerouted.
 - ``make eco-stage-faults``: every bad input stops the stage with its own
