@@ -122,7 +122,7 @@ Commands
   ``frozen`` and ``sdc``, and gave no verdict.
 - ``make eco-chip-gds``, then the ECO chip's whole sign-off
   (``signoff run signoff/gunnlod_eco.toml --out build/signoff/gunnlod-eco``
-  at 6b5f0e8): ``SIGNOFF OPEN gunnlod-eco: 31 passed; open: frozen``, setup
+  at 0431dcb): ``SIGNOFF OPEN gunnlod-eco: 31 passed; open: frozen``, setup
   +2.117 ns, hold +0.327 ns, 61.807 mW, IR drop 0.587%. ``levels`` now
   passes, since the core passes; ``frozen`` is the chip's pending row
   (sign-off refuses a start equal to the final layout).
