@@ -1,11 +1,4 @@
-# ECO stage: configuration bit 55, pileup_veto, on the spare cells
-#
-# Reads release 1.1's routed core (CORE_DIR/final.odb) and writes the changed
-# core to ECO_DIR. Only spare cells that the placement stage put down are
-# used: no cell is added, removed, moved or resized, and only metal and via
-# layers change. The stage stops on an open or unrouted net, a router DRC
-# marker, an antenna violation, a fanout over the kit's limit or a negative
-# slack in any scene.
+# ECO stage: pile-up veto on spare cells
 
 set ::clock_tree_built 1
 set stage_input final
@@ -578,103 +571,21 @@ foreach net $touched {
 note "[llength $touched] nets touched: [lsort [lmap net $touched {plain [$net getName]}]]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Strip the metal fill where the new routes go
-# Every gcell that a touched net's guide covers, with its neighbours, loses
-# its fill on every fill layer; fill that reaches within ECO_FILL_MARGIN of
-# such a tile goes too, so that new fill stays clear of the fill kept.
-set grid_x [[$block getGCellGrid] getGridX]
-set grid_y [[$block getGCellGrid] getGridY]
-proc grid_index {grid value} {
-    set index 0
-    for {set i 0} {$i < [llength $grid]} {incr i} {
-        if {[lindex $grid $i] <= $value} {
-            set index $i
-        }
-    }
-    return $index
-}
-array unset tiles
-proc mark_tiles {nets} {
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set ix0 [grid_index $::grid_x [$box xMin]]
-            set ix1 [grid_index $::grid_x [expr {[$box xMax] - 1}]]
-            set iy0 [grid_index $::grid_y [$box yMin]]
-            set iy1 [grid_index $::grid_y [expr {[$box yMax] - 1}]]
-            for {set ix [expr {$ix0 - 1}]} {$ix <= $ix1 + 1} {incr ix} {
-                for {set iy [expr {$iy0 - 1}]} {$iy <= $iy1 + 1} {incr iy} {
-                    if {$ix >= 0 && $iy >= 0 && $ix < [llength $::grid_x] && $iy < [llength $::grid_y]} {
-                        set ::tiles($ix,$iy) 1
-                    }
-                }
-            }
-        }
-    }
-}
-mark_tiles $touched
-if {[array size tiles] == 0} {
-    error "eco: the touched nets have no global route guides"
-}
-set die [$block getDieArea]
-proc tile_box {key} {
-    lassign [split $key ,] ix iy
-    set x0 [lindex $::grid_x $ix]
-    set y0 [lindex $::grid_y $iy]
-    set x1 [expr {$ix + 1 < [llength $::grid_x] ? [lindex $::grid_x [expr {$ix + 1}]] : [$::die xMax]}]
-    set y1 [expr {$iy + 1 < [llength $::grid_y] ? [lindex $::grid_y [expr {$iy + 1}]] : [$::die yMax]}]
-    return [list $x0 $y0 $x1 $y1]
-}
-# Rows of tiles: runs of adjacent tiles in one gcell row
-proc tile_runs {} {
-    set runs {}
-    foreach iy [lsort -integer -unique [lmap key [array names ::tiles] {lindex [split $key ,] 1}]] {
-        set xs [lsort -integer [lmap key [array names ::tiles "*,$iy"] {lindex [split $key ,] 0}]]
-        set start [lindex $xs 0]
-        set last $start
-        foreach ix [concat [lrange $xs 1 end] [list ""]] {
-            if {$ix ne "" && $ix == $last + 1} {
-                set last $ix
-                continue
-            }
-            lassign [tile_box $start,$iy] x0 y0
-            lassign [tile_box $last,$iy] - - x1 y1
-            lappend runs [list $x0 $y0 $x1 $y1]
-            set start $ix
-            set last $ix
-        }
-    }
-    return $runs
-}
-set runs [tile_runs]
-proc fill_areas {} {
-    set areas [dict create]
+# Keep release 1.1's fill
+# The scratch route holds every fill square and keeps the new wires the fill
+# rules' distance from it, so the fill stays release 1.1's square for square.
+proc fill_keys {} {
+    set keys [dict create]
     foreach fill [$::block getFills] {
         set box [$fill getRect]
-        dict incr areas [[$fill getTechLayer] getName] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        dict set keys [list [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
     }
-    return $areas
+    return $keys
 }
-set fill_before [fill_areas]
-set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
-proc strip_fill {runs} {
-    set stripped 0
-    foreach fill [$::block getFills] {
-        set box [$fill getRect]
-        foreach run $runs {
-            lassign $run x0 y0 x1 y1
-            if {[$box xMax] > $x0 - $::margin && [$box xMin] < $x1 + $::margin &&
-                [$box yMax] > $y0 - $::margin && [$box yMin] < $y1 + $::margin} {
-                odb::dbFill_destroy $fill
-                incr stripped
-                break
-            }
-        }
-    }
-    return $stripped
+set fill_release [fill_keys]
+if {[dict size $fill_release] == 0} {
+    error "eco: release 1.1's core has no metal fill"
 }
-set stripped [strip_fill $runs]
-note "fill: $stripped squares stripped in [array size tiles] gcells ([llength $runs] runs)"
 
 # Bad input for the stage's own test (make eco-stage-faults)
 # ECO_FAULT=short puts a supply shape on the configuration bit's output pin,
@@ -695,9 +606,156 @@ if {$fault eq "short"} {
     note "fault: supply shape over [plain [$config_flop getName]]/Q on Metal1"
 }
 
-# Route the touched nets
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# Route the touched nets in a scratch session
+# On any reload of this database the router routes the clock nets anew and
+# moves neighbours, whatever dont_touch or FIXED says. The scratch session
+# reads the patched DEF, holds every other net as special wires, and routes
+# the touched nets alone.
+write_def $eco_dir/patched.def
+set stream [open $eco_dir/touched.txt w]
+foreach net $touched {
+    puts $stream [$net getName]
+}
+close $stream
+set scratch_log $eco_dir/route_held.log
+if {[catch {exec {*}$::env(ECO_LAYOUT) flow/eco/route_held.tcl >& $scratch_log}]} {
+    error "eco: scratch route failed, see $scratch_log"
+}
+foreach line [split [exec grep -E {^held: } $scratch_log] \n] {
+    note "scratch route: [string range $line 6 end]"
+}
+
+# Read DEF entries of some nets
+proc def_entries {path names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set entries [dict create]
+    set stream [open $path]
+    set inside 0
+    set name ""
+    while {[gets $stream line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        set text [string trim $line]
+        if {[string match "- *" $text]} {
+            set name [lindex [regexp -inline {^- (\S+)} $text] 1]
+            set lines {}
+        }
+        if {$name eq ""} {
+            continue
+        }
+        lappend lines $text
+        if {[string index $text end] eq ";"} {
+            if {[dict exists $wanted $name]} {
+                dict set entries $name [join $lines \n]
+            }
+            set name ""
+        }
+    }
+    close $stream
+    return $entries
+}
+
+# Copy a net's routing from its DEF entry
+# Paths, points with extensions, patches (RECT), tapers and vias, as the
+# router writes them.
+proc copy_wiring {net entry} {
+    set tokens [regexp -all -inline {\S+} $entry]
+    set start -1
+    foreach type {ROUTED FIXED COVER} {
+        set at [lsearch -exact $tokens $type]
+        if {$at > 0 && [lindex $tokens [expr {$at - 1}]] eq "+"} {
+            set start $at
+            break
+        }
+    }
+    if {$start < 0} {
+        return 0
+    }
+    set rule [$net getNonDefaultRule]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set i [expr {$start + 1}]
+    set layer ""
+    set x 0
+    set y 0
+    while {$i < [llength $tokens]} {
+        set token [lindex $tokens $i]
+        if {$token in {";" "+"}} {
+            break
+        } elseif {$token eq "NEW"} {
+            set layer ""
+            incr i
+        } elseif {$layer eq ""} {
+            set layer [$::tech findLayer $token]
+            if {$layer eq "NULL"} {
+                error "eco: unknown layer $token in the route of [plain [$net getName]]"
+            }
+            incr i
+            if {[lindex $tokens $i] eq "TAPER"} {
+                $encoder newPath $layer $type
+                incr i
+            } elseif {$rule ne "NULL"} {
+                $encoder newPath $layer $type [$rule getLayerRule $layer]
+            } else {
+                $encoder newPath $layer $type
+            }
+        } elseif {$token eq "("} {
+            set close [lsearch -exact -start $i $tokens ")"]
+            set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+            lassign $values px py ext
+            if {$px ne "*"} {
+                set x $px
+            }
+            if {$py ne "*"} {
+                set y $py
+            }
+            if {$ext eq ""} {
+                $encoder addPoint $x $y
+            } else {
+                $encoder addPoint $x $y $ext
+            }
+            set i [expr {$close + 1}]
+        } elseif {$token eq "RECT"} {
+            $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+            incr i 7
+        } elseif {[$::tech findVia $token] ne "NULL"} {
+            $encoder addTechVia [$::tech findVia $token]
+            incr i
+        } elseif {[$::block findVia $token] ne "NULL"} {
+            $encoder addVia [$::block findVia $token]
+            incr i
+        } else {
+            error "eco: cannot read '$token' in the route of [plain [$net getName]]"
+        }
+    }
+    $encoder end
+    return 1
+}
+
+# Splice the scratch routes into this database
+set touched_names [lmap net $touched {$net getName}]
+set scratch_routes [def_entries $eco_dir/held_routed.def $touched_names]
+set copied 0
+foreach net $touched {
+    set name [$net getName]
+    if {![dict exists $scratch_routes $name]} {
+        error "eco: touched net [plain $name] is not in the scratch DEF"
+    }
+    if {[$net getWire] ne "NULL"} {
+        error "eco: touched net [plain $name] kept a wire"
+    }
+    incr copied [copy_wiring $net [dict get $scratch_routes $name]]
+}
+note "route: $copied touched nets spliced from the scratch route"
 
 # Stop on a router marker, an open net or an antenna violation
 set violations 0
@@ -735,6 +793,13 @@ if {$violations > 0 || [llength $opens] > 0 || $wiring > 0 || $antennas > 0} {
 # in its gcells as the touched nets did.
 flush $report
 write_def $eco_dir/routed.def
+set spliced [def_entries $eco_dir/routed.def $touched_names]
+foreach name $touched_names {
+    if {![dict exists $spliced $name] || [dict get $spliced $name] ne [dict get $scratch_routes $name]} {
+        error "eco: the route of [plain $name] differs from the scratch DEF after splicing"
+    }
+}
+note "route: every touched net's DEF entry equals the scratch route's"
 set compare [exec $::env(PYTHON_EXE) eco/net_changes.py $core_dir/final.def $eco_dir/routed.def \
     --touched $reports/eco_changes.txt]
 file delete $eco_dir/routed.def
@@ -753,32 +818,25 @@ foreach line [split $compare \n] {
         }
     }
 }
-mark_tiles $others
-set runs [tile_runs]
-set stripped [strip_fill $runs]
-note "route: [llength $others] other nets rerouted by the router: [lsort [lmap net $others {plain [$net getName]}]]"
-note "fill: $stripped more squares stripped round them, [array size tiles] gcells ([llength $runs] runs) in all"
+if {[llength $others] > 0} {
+    write_db $eco_dir/eco_failed.odb
+    error "eco: the router changed [llength $others] nets that the change does not touch: [lsort [lmap net $others {plain [$net getName]}]]; written eco_failed.odb"
+}
+note "route: 0 other nets changed"
 
-# Redraw the fill in the stripped runs
-# Each run is filled inside its tiles, kept half the fill spacing from the
-# run's edge, so fill of two runs stays the rule's distance apart.
-set inset [expr {round($::env(ECO_FILL_INSET) * $dbu)}]
-set before [llength [$block getFills]]
-foreach run $runs {
-    lassign $run x0 y0 x1 y1
-    set area [list [expr {($x0 + $inset) / double($dbu)}] [expr {($y0 + $inset) / double($dbu)}] \
-                   [expr {($x1 - $inset) / double($dbu)}] [expr {($y1 - $inset) / double($dbu)}]]
-    density_fill -rules $::env(CORE_FILL_RULES) -area $area
+# Check the fill
+set fill_now [fill_keys]
+set changed 0
+foreach key [dict keys $fill_now] {
+    incr changed [expr {![dict exists $fill_release $key]}]
 }
-note "fill: [expr {[llength [$block getFills]] - $before}] squares drawn"
-set fill_after [fill_areas]
-set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set a [expr {[dict exists $fill_before $layer] ? [dict get $fill_before $layer] : 0}]
-    set b [expr {[dict exists $fill_after $layer] ? [dict get $fill_after $layer] : 0}]
-    note [format "fill: %s %.0f um2 before, %.0f um2 after, %.2f%% to %.2f%% of the block" $layer \
-        [expr {$a / double($dbu * $dbu)}] [expr {$b / double($dbu * $dbu)}] [expr {100.0 * $a / $die_area}] [expr {100.0 * $b / $die_area}]]
+foreach key [dict keys $fill_release] {
+    incr changed [expr {![dict exists $fill_now $key]}]
 }
+if {$changed > 0} {
+    error "eco: $changed fill squares differ from release 1.1's"
+}
+note "fill: [dict size $fill_now] squares, equal to release 1.1's"
 
 # Save the stage
 write_db $eco_dir/final.odb
