@@ -44,6 +44,24 @@ The worst hold path, for example, reads::
 
     clock_paths: func/fast_1p32V_m40C hold +0.0638 u_sbuf/u_sb1/u_mem/A_DIN[10] from u_sbuf/port_din[10]$_DFFE_PN0P_/Q: launch clknet_leaf_1_core_clk clknet_leaf_0_core_clk; capture clknet_leaf_0_core_clk; data -
 
+Release 1.3 ECO
+---------------
+
+The ECO stage of release 1.3 routes only the 29 touched nets and holds every
+other wire (``runs/eco_reroute.rst``), so ``make eco-net-changes`` lists no
+other changed net and no rerouted clock net. ``make eco-clock-paths`` on the
+ECO core's sign-off at commit 7c78b78 read and traced every scene::
+
+    clock_paths: 0 rerouted clock nets:
+    clock_paths: 0 of 180 worst endpoints (10 a side in 9 scenes) have a launch or capture clock through a rerouted clock net
+    clock_paths: 0 of 345 reported paths run through one; 533 reported clock paths agree with the trace
+    clock_paths: PASS, every worst path read and traced
+
+The script no longer stops on a list without clock nets, since that is now
+the expected list. It still stops on a report without the list
+(``--nets /dev/null``: ``FAIL: /dev/null has no list of other changed
+nets``, exit 1).
+
 How the paths are traced
 ------------------------
 

@@ -262,10 +262,7 @@ def read_listed_nets(path):
                 nets = match.group(2).split()
                 if len(nets) != int(match.group(1)):
                     raise TraceError("%s: %s nets counted, %d named" % (path, match.group(1), len(nets)))
-                clock_nets = [net for net in nets if net.startswith("clknet_")]
-                if not clock_nets:
-                    raise TraceError("%s names no clock net" % path)
-                return clock_nets
+                return [net for net in nets if net.startswith("clknet_")]
     raise TraceError("%s has no list of other changed nets" % path)
 
 
