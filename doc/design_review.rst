@@ -1040,7 +1040,7 @@ test or run passes. The states are those of the runs named in the README.
        none over an SRAM, station registers between x 788 and 888 um;
        ``make checks-bus-plan`` on the routed core
      - Open: release 1.1 run (commit 00bb808): placement leaves 2 gcell
-       edges over the adjusted capacity (GRT-9010, each with free tracks),
+       edges over the adjusted capacity (each with free tracks),
        the routed flow's global route 2, detailed routing 0 violations.
        Both placement edges are vertical, in channel B at B5's pin edge
        (x 1,216.8 to 1,224.0 um, y 1,216.8 to 1,231.2 um), none over B4.
@@ -1250,7 +1250,7 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
      - Medium
      - The plan lists the exception with its reason (ECO plan, Timing of the
        new paths). The patched bench's shadow assertion
-       (``scripts/bench_runs.sh --shadow``, in poppy and in Verilator) checks
+       (``scripts/bench_runs.sh --shadow``, in the four-state simulator and in Verilator) checks
        all 56 shadow bits, ``shadow_pileup`` included: at each core edge with
        ``load_event`` at 1 they read the same at that edge and the 2 before
        it, and they hold until a ``ring_clk`` edge finds the acknowledge back.
@@ -1262,7 +1262,7 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        the change; ``shadow_pileup`` loaded while the handshake is open:
        changed 10 core edges after the take), in both simulators, where no
        record or counter differs.
-     - ``make -f eco/src.mk eco-bench`` (``rtl``, poppy and Verilator, 13 of
+     - ``make -f eco/src.mk eco-bench`` (``rtl``, four-state and Verilator, 13 of
        13 runs; ``core-final`` on the corrected stage's trial netlist, 13 of
        13) and ``eco-shadow-fault``, commit 477909a, 2026-12-24
        (Release 1.2 bench record, Shadow assertion)
@@ -1285,9 +1285,8 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        scan, reset, repeater and tie nets. The goal takes that count. The
        stage stops when its touched list differs from the plan's list.
      - ECO stage report; sign-off goals of the ECO core
-     - Open: the goal stands at the plan's 29 touched nets; 40 are rerouted
-       (8 clock nets that the router routes anew on any reload, 3
-       neighbours moved), a pending row with its cause
+     - Closed in release 1.3 (R8-06): the stage routes the 29 touched nets
+       with every other wire held, and sign-off counts 29 (release 1.2: 40)
    * - R6-04
      - Nothing compares the masks. ``[frozen]`` ``base_layers`` compares the
        databases (cells, places, fill cells) at each level, but the chip GDS
@@ -1405,7 +1404,7 @@ R6-05 and R6-14 must be closed before the release 1.2 sign-off run.
        (the bit is 0 from the reset). The specification and the interface
        say that the bit is 0 after ``rst_n`` until the first accepted load,
        whichever domain stays in reset longer. The run stays one of the 12.
-     - ``pileup`` run (316 hits, 295 records) on the patched RTL in poppy and
+     - ``pileup`` run (316 hits, 295 records) on the patched RTL in the four-state simulator and
        Verilator and on the ECO core netlist, commit 477909a; sign-off
        ``design`` and ``bench`` of both ECO configurations (12 runs, 7.57 s
        of simulation)
@@ -1680,3 +1679,187 @@ above.
      - Release 1.2 run (``runs/release_1.2.rst``): chip final.def
        255498ff... at sign-off and after it
      - Open
+
+Release 1.3
+-----------
+
+A read of release 1.2 (records to b3b996d) found that the chip was not
+built on the core that it hands off, and left the ECO's open items and
+some records to correct. R8-01 to R8-16 give each finding, its fix and the
+run that covers it. The compact die's plan had a review of its own (R8-21
+to R8-25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R8-01
+     - R7-10 at its cause: ``CHIP_VIEWS`` is chosen at the first parse, so
+       a clean build routes the chip on the chip's placement-stage estimate
+       of the core (no antenna data in its LEF, a ``core_clk`` minimum
+       period of 8.119 ns against the hand-off view's 6.939 ns), while
+       sign-off judges it on the hand-off views.
+     - High
+     - Every chip stage from synthesis to the layout merge, sign-off,
+       flat timing and hand-off depend by content on the routed core's
+       hand-off views (``build/core/views``); no parse-time choice and no
+       ``CHIP_VIEWS`` option are left. The estimate lives only in
+       ``build/chip_early`` (``make chip-early``, CI).
+     - ``runs/chip_core_views.rst``: chip sign-off at c228444, SIGNOFF PASS
+       (31 passed, setup +2.117 ns, hold +0.327 ns)
+     - Closed
+   * - R8-02
+     - Commit 7743334 put the ECO core's views into the ECO chip's GDS
+       stamp, so its hand-off check passed without saying that the chip
+       was routed on release 1.1's core views.
+     - Medium
+     - The entry is taken out. The hand-off check names the abstract and
+       Liberty that the chip was merged, routed and signed off on, and
+       passes a Liberty that routing did not read only when the chip's
+       sign-off judged the one handed off.
+     - ``make handoff-eco``: PASS, stating routed on release 1.1's
+       abstract (equal byte for byte) and signed off on the ECO core's
+       Liberty; fails on release 1.2's estimate-routed manifest
+     - Closed
+   * - R8-03
+     - ``make signoff`` wrote no hand-off set. Release 1.2's record said
+       "exit 0, every step passed" of a run beside which a hand-started
+       ``make handoff-views`` routed the chip again, and the hand-off
+       afterwards exited 2.
+     - Medium
+     - ``make signoff`` writes and checks every hand-off set after the
+       sign-off runs, and a hand-started ``make handoff`` stops while it
+       runs. The release notes and the release 1.2 record state the facts.
+     - ``make handoff-release`` and ``handoff-eco``: PASS, 23 views of 2
+       levels each (``runs/chip_core_views.rst``)
+     - Closed; the whole release run is open (R8-16)
+   * - R8-04
+     - Release 1.1's sign-off judged the estimate-routed chip (final.def
+       ``255498ff...``), not the chip that its hand-off carried.
+     - Medium
+     - This checkout routes the chip on the hand-off views. Its final.def
+       is ``9f097a07...``, the chip that release 1.1 handed off, and its
+       GDS equals release 1.1's delivered ``949e33ae...`` apart from the
+       stream dates. That chip is now signed off.
+     - ``runs/chip_core_views.rst``
+     - Closed
+   * - R8-05
+     - ``make eco-base-layers`` compared the ECO's GDS with the same run's
+       rebuild of release 1.1, not with the delivered GDS.
+     - Medium
+     - ``eco/delivered_gds.sha256`` records the delivered core and chip
+       GDS. The rule writes each rebuild again with the delivery's dates
+       and stops unless its sha256 is the recorded one.
+     - ``make eco-base-layers``: PASS; stops on a spoiled record
+     - Closed
+   * - R8-06
+     - ``nets_rerouted`` 40 against the plan's 29: the router routed 8 clock
+       nets anew on any reload and moved 3 neighbours, so "clock tree kept"
+       was untrue. ``dont_touch`` changes nothing.
+     - Medium
+     - The ECO stage routes the 29 touched nets in a scratch session read
+       from the patched DEF, with every other net held as special wires
+       (rule nets at their spacing) and release 1.1's fill held, and
+       splices their wiring back. The stage stops if any other net or a
+       fill square changes.
+     - ``runs/eco_reroute.rst``: ECO core sign-off at 7c78b78, SIGNOFF PASS
+       (31 passed, ``nets_rerouted`` 29)
+     - Closed
+   * - R8-07
+     - Sign-off holds nets with a non-default rule only to the LEF's
+       spacing, so an ECO route beside a clock net could break the rule's
+       spacing unseen (the first held-net attempt did: 220 nm from
+       ``clknet_leaf_0_core_clk`` against 440 nm).
+     - Medium
+     - ``make eco-clock-rule`` measures every rerouted clock net and every
+       new wire beside a rule net against the rule's width and spacing.
+     - PASS on the ECO (0 rerouted clock nets, 145 shape pairs);
+       ``eco-clock-rule-fault`` fails on a moved Metal5 wire. The width
+       half has no bad input: a DEF rule wire takes the rule's width
+     - Closed
+   * - R8-08
+     - The ECO chip's ``[frozen]`` row blamed the tool, while sign-off
+       refuses a start equal to the final layout on purpose.
+     - Low
+     - The row is a plain miss with that cause. The ``cmp`` of the chip
+       databases and the base-layer compare stand in.
+     - ``signoff run signoff/gunnlod_eco.toml --only frozen``: open under
+       the row
+     - Open (pending row)
+   * - R8-09
+     - The ECO's fill redraw left every metal layer thinner (Metal5 42.92%
+       to 41.55% of the block).
+     - Low
+     - The ECO keeps release 1.1's fill square for square (R8-06).
+     - Density variant of the ECO core: Metal1 to Metal5 43.82, 38.56,
+       39.88, 49.92, 50.15% against 43.82, 38.56, 39.88, 49.91, 50.14%
+     - Closed
+   * - R8-10
+     - Equivalence with ``pileup_veto`` at 0 holds ``scan_en`` and
+       ``test_mode`` at 0 only, unstated; chains 0 and 3 grow to 882
+       flip-flops, so release 1.1's test patterns do not apply.
+     - Medium
+     - ``runs/eco_equivalence.rst`` states the condition and the compare
+       points (2,426 and 38,099). The integration guide gives release
+       1.2's chain table (``make eco-scan-table``).
+     - Both proofs exit 0; the table's script fails on 9 chains and on an
+       edited stitch report
+     - Closed
+   * - R8-11
+     - ``runs/eco_bench.rst`` gave "326 of 295" and "299 of 274" for one
+       run.
+     - Low
+     - They are two revisions of the pileup vectors; each count names its
+       vectors.
+     - ``make -f eco/src.mk eco-bench-fault``: 326 of 295
+     - Closed
+   * - R8-12
+     - ``doc/images/core_eco.png`` equalled ``core_final.png`` byte for
+       byte.
+     - Low
+     - ``scripts/eco_image.tcl`` marks the 29 touched nets and the 9 used
+       spares.
+     - ``make eco-docs``
+     - Closed
+   * - R8-13
+     - No record said whether the worst setup and hold paths run through a
+       clock net that the ECO rerouted.
+     - Low
+     - ``make eco-clock-paths`` traces the launch and capture clocks of the
+       10 worst endpoints of each side in every mode and corner.
+     - ``runs/eco_clock_paths.rst``: release 1.2, 160 of 180 through one
+       (slacks moved 0.0075 ns at most); release 1.3, 0 of 180; fails
+       without the net list
+     - Closed
+   * - R8-14
+     - The README was 31 KB and opened with release 1.2's details.
+     - Low
+     - Release histories move to the release notes; the README keeps the
+       design, the targets and the state.
+     - README
+     - Closed
+   * - R8-15
+     - Tool names and messages outside ``tools/``: the ECO's job file, the
+       simulator's product name in ``eco/``, quoted messages in the run
+       records; file openings that summarize.
+     - Low
+     - The job file and log excerpts move to ``tools/``; the others are
+       reworded and their openings cut to a title. The locked bench patch
+       still names the simulator and cannot change.
+     - ``git grep`` of the four names outside ``tools/`` finds only the
+       locked patch
+     - Closed but for the locked patch
+   * - R8-16
+     - Independent levels of ``make signoff`` ran one after another, and
+       the whole release run took 4 h 46 min.
+     - Low
+     - ``make signoff`` runs the mission, the ECO and the compact die in
+       groups side by side, with the flat chip DRCs bounded by memory.
+     - Whole release run
+     - Open: not run as a whole

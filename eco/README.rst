@@ -92,12 +92,13 @@ Nets:
 - Scan: each used flip-flop joins the chain of the nearest chain register
   of its clock, right after it; its ``SCE`` joins that register's scan
   enable net. Each of the two chains grows by one register.
-- Routing: the touched nets are rerouted: 29 nets, 9 of them new (the
-  plan's count, ``eco_changes.txt``). The router also reroutes nets that
-  the change does not touch: on any reload it routes 8 clock nets anew
-  (``make eco-reroute-noedit``: release 1.1's database routed again with no
-  edit), and it moves neighbours to make way. Metal fill is stripped and
-  redrawn in the gcells of every net that changed.
+- Routing: only the touched nets are rerouted, 29 nets, 9 of them new (the
+  plan's count, ``eco_changes.txt``). A scratch session reads the patched
+  DEF with every other net held as special wires and release 1.1's fill
+  held as obstructions, routes the 29 nets and splices their wiring back.
+  Routed in the edit session instead, the router also routed 8 clock nets
+  anew and moved 3 neighbours (release 1.2, ``make eco-reroute-noedit``).
+  Release 1.1's metal fill stays square for square.
 
 Timing of the new paths:
 
