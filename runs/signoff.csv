@@ -5,28 +5,28 @@ gunnlod,core_area_um2,3.13078e+06
 gunnlod,die_area_um2,6.1504e+06
 gunnlod,excepted_endpoints,18
 gunnlod,exceptions,8
-gunnlod,hold_slack_ns,0.324986
+gunnlod,hold_slack_ns,0.326885
 gunnlod,max_delays_ns,48.51
 gunnlod,period_ns,8.51
-gunnlod,power_mw,61.8201
-gunnlod,setup_slack_ns,2.14876
+gunnlod,power_mw,61.8186
+gunnlod,setup_slack_ns,2.11698
 gunnlod,synth_cells,39
 gunnlod,timed_endpoints,93
-gunnlod,wire_length_um,18832.8
+gunnlod,wire_length_um,18830.1
 gunnlod-eco,bench_sustained_mhits,25.746
 gunnlod-eco,cell_area_um2,212.285
 gunnlod-eco,core_area_um2,3.13078e+06
 gunnlod-eco,die_area_um2,6.1504e+06
 gunnlod-eco,excepted_endpoints,18
 gunnlod-eco,exceptions,8
-gunnlod-eco,hold_slack_ns,0.326216
+gunnlod-eco,hold_slack_ns,0.326885
 gunnlod-eco,max_delays_ns,48.51
 gunnlod-eco,period_ns,8.51
-gunnlod-eco,power_mw,61.8076
-gunnlod-eco,setup_slack_ns,2.14876
+gunnlod-eco,power_mw,61.8072
+gunnlod-eco,setup_slack_ns,2.11698
 gunnlod-eco,synth_cells,39
 gunnlod-eco,timed_endpoints,93
-gunnlod-eco,wire_length_um,18832.8
+gunnlod-eco,wire_length_um,18830.1
 gunnlod_core,bench_sustained_mhits,25.746
 gunnlod_core,cell_area_um2,762924
 gunnlod_core,core_area_um2,2.76144e+06
@@ -47,11 +47,11 @@ gunnlod_core-eco,core_area_um2,2.76144e+06
 gunnlod_core-eco,die_area_um2,2.81233e+06
 gunnlod_core-eco,excepted_endpoints,912
 gunnlod_core-eco,exceptions,34
-gunnlod_core-eco,hold_slack_ns,0.063769
+gunnlod_core-eco,hold_slack_ns,0.064479
 gunnlod_core-eco,max_delays_ns,166.02
 gunnlod_core-eco,period_ns,8.51
-gunnlod_core-eco,power_mw,27.9228
-gunnlod_core-eco,setup_slack_ns,1.5727
+gunnlod_core-eco,power_mw,27.9239
+gunnlod_core-eco,setup_slack_ns,1.57206
 gunnlod_core-eco,synth_cells,32124
 gunnlod_core-eco,timed_endpoints,65345
-gunnlod_core-eco,wire_length_um,2.43496e+06
+gunnlod_core-eco,wire_length_um,2.43517e+06
