@@ -8,7 +8,8 @@ SHELL := bash
 include flow/common.mk
 include tools/tools.mk
 
-CORE := build/core
+# A derivative's recursive make names its own core folder in the environment
+CORE ?= build/core
 export RTL_FILES := rtl/gunnlod_core.v $(sort $(wildcard rtl/gl_*.v))
 export CORE_DIR := $(CORE)
 export SDC_FILE ?= constraints/gunnlod_core.sdc
@@ -124,6 +125,7 @@ include flow/bench.mk
 include eco/src.mk
 include eco/eco.mk
 include eco/base.mk
+include flow/compact.mk
 
 # Integration tables from the core's hand-off views as they stand
 .PHONY: core-integration-tables
