@@ -125,6 +125,7 @@ include flow/bench.mk
 include eco/src.mk
 include eco/eco.mk
 include eco/base.mk
+include flow/core/fill.mk
 include flow/compact.mk
 
 # Integration tables from the core's hand-off views as they stand
