@@ -1146,6 +1146,47 @@ chip straps                 TopMetal2     10          75.6        the chip's, on
   the core's pins, 3% in all. The routed core draws 27.92 mW with 0.0695%
   drop. The chip shows 0.587% at 61.82 mW.
 
+Compact die
+~~~~~~~~~~~
+
+The compact die is a derivative with release 1.2's function (the patched
+RTL) on a die of at most 5,535,360 um2. It is built by the same scripts
+with the settings of ``flow/compact.mk``, and only the outline and what
+follows from it change. The die and the core's side are derived in Gunnlod-EVB
+chip floorplan and integration (Compact die).
+
+==========================  =======================================  ====================
+item                        compact die                              mission's die
+==========================  =======================================  ====================
+block (abstract)            1591.68 x 1591.38 um, 2.53 mm2           1675.68 x 1678.32 um
+core area                   1576.32 x 1576.26 um at (7.68, 7.56)     1660.32 x 1663.20 um
+utilisation, floorplan      62.0%                                    55.8%
+bank array                  x 149.28 to 1442.24, y 924.50 to         centred, north edge
+                            1583.82 um
+slice-buffer pair           x 403.68 to 1188.16, y 7.56 to 480.24    centred, south edge
+logic band                  y 490.24 to 914.50 um (424 um)           531 um
+beside the bank array       141.7 um a side                          183.5 um a side
+placement density           0.55, guides filled to 0.57              0.55, guides at 0.5
+==========================  =======================================  ====================
+
+- The SRAMs keep their arrangement, orientations, channels (90 um) and
+  spine (100 um). The data flow is unchanged: links to the banks through
+  the spine, banks to the sort down the spine, slice buffers to the east
+  pins. The channels carry the same buses, so their track count does not
+  change with the outline.
+- What the outline takes is the room beside the bank array: 283 um in all
+  against 367 um. Vertical wires between the channels and the logic band
+  run in the spine and in these margins on Metal2 and Metal4, or over the
+  banks on TopMetal1 alone. A wider spine (130 um) takes the same room from
+  the margins and was tried and dropped (Compact die runs).
+- The guides are the mission's. Each holds its unit at 0.57 instead of 0.5,
+  so that the control ring still has 75 um between the links and the
+  histogram in the shorter band (it needs 50 um).
+- Pins are placed by the same queries: west and east pins centred on the
+  logic band, south pins under the control ring.
+- TopMetal1 fill and Activ fill in the SRAM halos and the block margin are
+  drawn, since the base layers are new.
+
 Verification
 ------------
 

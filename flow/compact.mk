@@ -8,26 +8,157 @@ COMPACT_CORE := $(COMPACT)/core
 COMPACT_CHIP := $(COMPACT)/chip
 
 # Core outline
-# Sized from the die (Chip floorplan and integration, Compact die).
-COMPACT_CORE_SIDE        := 1576.2
-COMPACT_UTILISATION      := 65
-COMPACT_UTILISATION_MAX  := 71
+# The largest core whose block fits the 2350 um die at a 20 um channel,
+# 62.0% utilisation (Chip floorplan and integration, Compact die).
+COMPACT_CORE_SIDE       := 1576.2
+COMPACT_UTILISATION     := 62
+COMPACT_UTILISATION_MAX := 68
 
 # Pad ring channel
 COMPACT_CHIP_CHANNEL := 20
 
 # Placement
+# Every guide holds its unit at 0.57, so that the control ring still fits
+# between the links and the histogram in the shorter logic band.
 COMPACT_GUIDE_FILL    := 0.57
 COMPACT_PLACE_DENSITY := 0.55
-COMPACT_BANK_SPINE    := 100
 
 # Settings of the recursive make
-compact_settings = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gunnlod_core.v CHIP=$(COMPACT_CHIP) CHIP_CHANNEL=$(COMPACT_CHIP_CHANNEL) \
+# The core's folder goes through the environment, since the chip's rules set
+# CORE for their own stages. TopMetal1 and Activ fill are drawn, since the
+# base layers are new.
+compact_settings = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gunnlod_core.v \
+    CHIP=$(COMPACT_CHIP) CHIP_CHANNEL=$(COMPACT_CHIP_CHANNEL) \
     CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
-    PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
-    GUIDE_FILL=$(COMPACT_GUIDE_FILL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) BANK_SPINE=$(COMPACT_BANK_SPINE) \
-    CHIP_VIEWS=$(COMPACT_CORE)/views CHIP_CORE_DB=$(COMPACT_CORE)/place.odb CHIP_CORE_GDS=$(COMPACT_CORE)/final.gds
+    TARGET_UTILISATION=$(COMPACT_UTILISATION) PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
+    GUIDE_FILL=$(COMPACT_GUIDE_FILL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
+    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1
 compact_make = CORE=$(COMPACT_CORE) $(MAKE) --no-print-directory $(compact_settings)
 
 compact-%: eco-src
 	$(compact_make) $*
+
+# Sign-off of both levels
+# The core runs first: the chip's levels check reads its verdict.
+COMPACT_CORE_OUT := build/signoff/gunnlod_core-compact
+COMPACT_CHIP_OUT := build/signoff/gunnlod-compact
+COMPACT_CHECKS   := $(COMPACT)/checks
+.PHONY: signoff-compact-core signoff-compact-chip compact-flow
+
+compact-flow: eco-src
+	$(compact_make) core-views chip-gds
+
+signoff-compact-core: compact-flow
+	signoff run signoff/gunnlod_core_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CORE_OUT)
+
+signoff-compact-chip: compact-flow
+	signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
+
+# Own checks, as on the mission's die
+.PHONY: compact-feed-points compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
+        compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs compact-handoff
+
+compact-feed-points:
+	$(compact_make) checks-feed-points CHECKS=$(COMPACT_CHECKS) FEED_DATABASE=$(COMPACT_CHIP)/pdn.odb \
+	    FEED_CONFIG=signoff/gunnlod_compact.toml
+
+compact-checks:
+	$(compact_make) checks CHECKS=$(COMPACT_CHECKS) CHECKS_CORE_OUT=$(COMPACT_CORE_OUT) \
+	    CHECKS_CHIP_OUT=$(COMPACT_CHIP_OUT) CHECKS_CORE_LEF=$(COMPACT_CORE)/views/gunnlod_core.lef \
+	    BUS_DATABASE=$(COMPACT_CORE)/final.odb BUS_SPEF=$(COMPACT_CORE_OUT)/parasitics/slow_1p08V_125C.spef \
+	    BUS_DOC=doc/bus_plan_compact.rst
+
+compact-fill-timing:
+	$(compact_make) checks-fill-timing CHECKS=$(COMPACT_CHECKS) FILL_TIMING_DB=$(COMPACT_CORE)/final.odb \
+	    FILL_TIMING_DIR=$(COMPACT_CHECKS)/fill_timing
+
+compact-check-floorplan:
+	$(compact_make) core-check-floorplan
+
+compact-scan-flush:
+	$(compact_make) core-scan-flush FLUSH_DB=$(COMPACT_CORE)/final.odb FLUSH_REPORT=$(COMPACT_CORE)/logs/place.log \
+	    EQ=$(COMPACT)/eq
+
+compact-scan-flush-chip: compact-scan-flush
+	$(compact_make) scan-flush-chip -o scan-flush-final SCAN_CHIP=$(COMPACT)/scan_chip SCAN_CORE=$(COMPACT)/eq/flush
+
+compact-scan-capture: compact-scan-flush
+	scripts/scan_capture.sh --netlist $(COMPACT)/eq/flush/netlist.v --models $(COMPACT)/eq/flush/cells.v \
+	    --report $(COMPACT)/eq/flush/stitch.log --design designs/gunnlod_core_eco.json --out $(COMPACT)/scan_capture
+
+compact-xcheck: eco-src
+	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
+	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
+
+# The bench on the compact netlists, every run with the scatter and shadow
+# assertions, from the patched sources' copy
+compact-bench: eco-src
+	status=0; \
+	for level in core-synth core-final chip-final; do \
+	    (cd $(ECO_SRC) && CORE_SYNTH=$(abspath $(COMPACT_CORE)/synth/gunnlod_core.v) \
+	     CORE_FINAL=$(abspath $(COMPACT_CORE_OUT)/layout/final.v) CHIP_FINAL=$(abspath $(COMPACT_CHIP_OUT)/layout/final.v) \
+	     THREADS=$(ECO_BENCH_THREADS) scripts/bench_runs.sh --level $$level --scatter --shadow --sim $(ECO_BENCH_SIM) \
+	         --out $(abspath $(COMPACT)/bench/$$level)) || status=1; \
+	done; \
+	exit $$status
+
+# Pictures, pad list and bus plan of the compact die
+COMPACT_MACRO_LEFS := $(addprefix --lef ,$(MACRO_LEFS))
+compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/images/compact_chip.png
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/place.def \
+	    --report $(COMPACT_CORE)/reports/place_congestion.rpt $(COMPACT_MACRO_LEFS) --png doc/images/compact_congestion.png
+	$(compact_make) -B doc/padlist.rst -o $(COMPACT_CHIP)/place.odb PADLIST_STAGE=final PADLIST_RST=doc/padlist_compact.rst
+
+doc/images/compact_place.png doc/images/compact_final.png: private CORE := $(COMPACT_CORE)
+doc/images/compact_place.png doc/images/compact_final.png: private export CORE_DIR = $(COMPACT_CORE)
+doc/images/compact_place.png: private export IMAGE_FILE = doc/images/compact_place.png
+doc/images/compact_place.png: $(COMPACT_CORE)/place.def flow/core/image.tcl
+	$(call run_viewer,flow/core/image.tcl)
+
+doc/images/compact_final.png: private export IMAGE_STAGE = final
+doc/images/compact_final.png: private export IMAGE_FILE = doc/images/compact_final.png
+doc/images/compact_final.png: $(COMPACT_CORE)/final.def flow/core/image.tcl
+	$(call run_viewer,flow/core/image.tcl)
+
+doc/images/compact_chip.png: private CORE := $(COMPACT_CHIP)
+doc/images/compact_chip.png: private export CHIP_DIR = $(COMPACT_CHIP)
+doc/images/compact_chip.png: private export CHIP_CORE_LEF = $(COMPACT_CORE)/views/gunnlod_core.lef
+doc/images/compact_chip.png: private export IMAGE_STAGE = final
+doc/images/compact_chip.png: private export IMAGE_FILE = doc/images/compact_chip.png
+doc/images/compact_chip.png: $(COMPACT_CHIP)/final.def flow/chip/image.tcl
+	$(call run_viewer,flow/chip/image.tcl)
+
+# Hand-off of both levels and its check
+COMPACT_HANDOFF_VARS = HANDOFF=$(COMPACT)/handoff HANDOFF_WORK=$(COMPACT)/handoff_a
+compact-handoff:
+	$(compact_make) handoff-views $(COMPACT_HANDOFF_VARS)
+	$(compact_make) handoff-manifest $(COMPACT_HANDOFF_VARS)
+	$(compact_make) handoff-check $(COMPACT_HANDOFF_VARS)
+
+# Flat chip DRC in the background, and the wait for it
+COMPACT_FLAT := build/chip_flat/compact
+.PHONY: compact-flat-start compact-flat-wait
+
+compact-flat-start: compact-flow
+	rm -rf $(COMPACT_FLAT)
+	mkdir -p $(COMPACT_FLAT)
+	setsid nohup bash -c '$(MAKE) --no-print-directory signoff-chip-flat FLAT_CHIP=$(COMPACT_CHIP) \
+	    FLAT_VIEWS=$(COMPACT_CORE)/views FLAT_DIR=$(COMPACT_FLAT) > $(COMPACT_FLAT)/run.log 2>&1; \
+	    echo $$? > $(COMPACT_FLAT)/rc' > /dev/null 2>&1 &
+	echo "compact-flat-start: flat chip DRC started, log $(COMPACT_FLAT)/run.log"
+
+compact-flat-wait:
+	waited=0; \
+	while [ ! -f $(COMPACT_FLAT)/rc ]; do \
+	    if [ ! -d $(COMPACT_FLAT) ] || [ $$waited -gt 14400 ]; then echo "compact-flat-wait: not running or over 4 h"; exit 1; fi; \
+	    sleep 60; waited=$$((waited + 60)); \
+	done; \
+	grep -h -E '^(PASS|FAIL|SIGNOFF|flat)' $(COMPACT_FLAT)/run.log | tail -n 6; \
+	echo "compact-flat-wait: exit $$(cat $(COMPACT_FLAT)/rc)"; \
+	[ "$$(cat $(COMPACT_FLAT)/rc)" = 0 ]
+
+# Release steps of the compact die, in order
+COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip compact-flat-start compact-feed-points \
+                         compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
+                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
+                         compact-handoff compact-flat-wait

@@ -2,9 +2,10 @@
 
 # Targets
 # The requirements fix 8 scan chains, a starting utilisation of 56% and
-# signals on Metal1 to TopMetal1; the flow's settings must agree.
+# signals on Metal1 to TopMetal1; the flow's settings must agree. A
+# derivative outline sets its own utilisation in TARGET_UTILISATION.
 set target_chains 8
-set target_utilisation 56
+set target_utilisation [expr {[info exists ::env(TARGET_UTILISATION)] ? $::env(TARGET_UTILISATION) : 56}]
 set target_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Read the placed core

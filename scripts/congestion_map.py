@@ -14,7 +14,7 @@ def fail(text):
     sys.exit(1)
 
 
-# Read macro sizes from the LEF views
+# Read cell and macro sizes from the LEF views
 def macro_sizes(lef_files):
     sizes = {}
     for path in lef_files:
@@ -28,7 +28,7 @@ def macro_sizes(lef_files):
     return sizes
 
 
-# Read the die and the placed macros from the DEF
+# Read the die, the macros and the cells from the DEF
 def read_def(path, sizes):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -38,15 +38,20 @@ def read_def(path, sizes):
     dbu = float(units.group(1))
     die = [int(value) / dbu for value in die.groups()]
     macros = {}
+    cells = []
     pattern = r"- (\S+) (\S+)[^;]*?\+ (?:FIRM|FIXED|PLACED|LOCKED) \( (-?\d+) (-?\d+) \) (\w+)"
     for name, master, x, y, orient in re.findall(pattern, text):
-        if master in sizes:
-            width, height = sizes[master]
-            if orient in ("R90", "R270", "MXR90", "MYR90"):
-                width, height = height, width
-            name = name.replace("\\", "")
-            macros[name] = (int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)
-    return die, macros
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        box = (int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)
+        if width * height > 10000:
+            macros[name.replace("\\", "")] = box
+        else:
+            cells.append(box)
+    return die, macros, cells
 
 
 # Read the overflowing gcell edges
@@ -110,16 +115,18 @@ def main():
     parser = argparse.ArgumentParser(description="Congestion map and overflow by region of a placed core")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF views")
     parser.add_argument("--png", required=True)
     parser.add_argument("--size", type=int, default=400)
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
-    die, macros = read_def(args.def_file, sizes)
+    die, macros, cells = read_def(args.def_file, sizes)
+    if not cells:
+        fail(f"no placed cell of the given LEF views in {args.def_file}")
     edges = read_report(args.report)
     named = regions(macros)
-    print(f"congestion_map: {len(macros)} macros, {len(edges)} edges over the adjusted capacity")
+    print(f"congestion_map: {len(macros)} macros, {len(cells)} cells, {len(edges)} edges over the adjusted capacity")
 
     # Sum the overflow by region
     by_region = defaultdict(lambda: [0, 0])
@@ -130,7 +137,7 @@ def main():
     for (region, direction), (count, over) in sorted(by_region.items(), key=lambda item: -item[1][1]):
         print(f"congestion_map: {region:12s} {direction:10s} {count:4d} edges, {over:4d} tracks over")
 
-    # Draw macros grey and overflow red
+    # Draw cells grey, macros blue and overflow red
     scale = args.size / max(die[2] - die[0], die[3] - die[1])
     width = int((die[2] - die[0]) * scale) + 1
     height = int((die[3] - die[1]) * scale) + 1
@@ -146,10 +153,25 @@ def main():
             for x in range(x0, x1 + 1):
                 pixels[(row * width + x) * 3:(row * width + x) * 3 + 3] = bytes(colour)
 
+    # Shade each bin by the share of its area that cells cover
+    bin_size = 20.0
+    columns = int((die[2] - die[0]) / bin_size) + 1
+    rows = int((die[3] - die[1]) / bin_size) + 1
+    covered = [0.0] * (columns * rows)
+    for box in cells:
+        column = int(((box[0] + box[2]) / 2 - die[0]) / bin_size)
+        row = int(((box[1] + box[3]) / 2 - die[1]) / bin_size)
+        covered[row * columns + column] += (box[2] - box[0]) * (box[3] - box[1]) / bin_size ** 2
+    for row in range(rows):
+        for column in range(columns):
+            grey = int(255 - 200 * min(1.0, covered[row * columns + column]))
+            x0 = die[0] + column * bin_size
+            y0 = die[1] + row * bin_size
+            paint((x0, y0, x0 + bin_size, y0 + bin_size), (grey, grey, grey))
     for box in macros.values():
-        paint(box, (170, 170, 170))
+        paint(box, (150, 180, 210))
     for direction, capacity, usage, over, box in edges:
-        shade = max(0, 200 - 40 * over)
+        shade = max(0, 120 - 40 * over)
         paint(box, (255, shade, shade) if direction == "Vertical" else (shade, shade, 255))
     write_png(args.png, width, height, pixels)
     print(f"congestion_map: wrote {args.png}")
