@@ -1,0 +1,108 @@
+Compact die runs
+================
+
+The compact die is release 1.2's function on a square die of at most
+5,535,360 um2, which on the 10 um die step is a side of 2350 um. Every
+attempt below is at that die size. Each was judged at placement, with the
+global route estimate of the placement stage, before any later stage ran.
+
+Placement figures are at the slow corner with ideal clocks and wires from
+that estimate. "Edges over" counts gcell edges over the router's adjusted
+capacity (Metal2 at 35% of its tracks, Metal3 at 50%, Metal4 to TopMetal1 at
+85%). The global router reported every such edge with free tracks in each
+attempt, so none had a true overflow. The mission's core placed and routed
+with 2 such edges. Regions are those of ``scripts/congestion_map.py``, which
+writes each attempt's picture from the placed DEF and the congestion
+report: cells grey by the share of a 20 um bin that they cover, SRAMs blue,
+overflowing edges red. Each attempt was run as
+``make compact-core-place COMPACT_CORE=build/compact/RUN`` with the settings
+of the table on the command line.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 10 38
+
+   * - Run
+     - Outline and settings
+     - Edges over (tracks)
+     - WNS (ns)
+     - Overflow by region
+   * - a1
+     - mission's ring (40 um channel), core 1537.92 x 1538.46 um, 65.1%;
+       density 0.60, guides 0.62
+     - 193 (266)
+     - +1.155
+     - spine 142 edges (224 tracks), over the banks 19, band 10, channel B 4
+   * - a2
+     - a1 with a 130 um spine, density 0.55
+     - 682 (1149)
+     - +1.163
+     - spine 220 (514), margins beside the banks 200 (381), over the
+       banks 129
+   * - a3
+     - 20 um channel, core 1576.32 x 1576.26 um, 62.0%; density 0.60,
+       guides 0.62
+     - 39 (42)
+     - -1.054
+     - spine 17 (20), over the banks 15, channel B 6
+   * - a4
+     - a3 with density 0.55, guides 0.57
+     - 41 (48)
+     - +1.160
+     - spine 24 (33), over the banks 11, channel B 3, channel S 1
+   * - a5
+     - a4 with a guide for each channel's bank registers
+     - 46 (63)
+     - -0.955
+     - spine 40 (59), over the banks 3, channel B 1
+
+a1 keeps the mission's ring. The placement met timing, but the spine
+between the bank columns ran short of vertical tracks in its whole length,
+worst at channel B's junction (x 700 to 850 um, y 1,050 to 1,120 um) and at
+the spine's foot. The core's width is 84 um less than the mission's, and the
+whole loss falls beside the bank array, where the vertical wires between
+the channels and the logic band run on Metal2 and Metal4 (the banks block
+Metal1 to Metal4). The margins beside the array shrink from 183.5 to
+122.5 um a side while the spine stays at 100 um.
+
+a2 widened the spine by 30 um to give it those tracks back, and returned
+the placement density to the mission's 0.55. The margins lost the same
+30 um, and at the lower density the placer spread cells into the margins
+and the spine. Both ran far short, so the spine keeps its 100 um.
+
+a3 takes the margin from the pad ring's channel (Chip floorplan and
+integration, Compact die). The core grows by 38 um to 62.0%, and the
+overflow drops to 39 edges, none more than 2 tracks over. Its placed
+timing failed on one path group: the recovery checks of ``u_sbuf`` from the
+core's reset synchroniser, reached through a chain of 74 repair buffers
+that runs along channel S (``rebuffer6494`` to ``rebuffer7281``, arrival
+9.051 ns, slack -1.054 ns). Every register-to-register group met with
++1.147 ns.
+
+a4 returns the density to 0.55, which leaves the guides room at 0.57 (the
+control ring needs 50 um between the links and the histogram, and gets 75).
+The reset chain is gone (asynchronous group +1.726 ns), and the overflow
+stays at 41 edges, all at the pin edges of B4 and B5 and in the spine just
+above channel B.
+
+a5 tried a guide for each channel's registers, since some capture flops of
+banks 2 and 3 had been placed in channel B in a3. The overflow rose to 46
+edges, all in the spine, and the reset chain came back (-0.955 ns). The
+guide was dropped.
+
+a4 is the compact die's layout. Its placed timing is within 5% of the
+period, and the remaining edges each have free tracks. They are 1 or 2
+tracks over the adjusted capacity, at the SRAM pin edges where the mission
+also had its 2 edges.
+
+.. image:: ../doc/images/compact_a1.png
+   :width: 300
+
+.. image:: ../doc/images/compact_a4.png
+   :width: 300
+
+Routed core
+-----------
