@@ -380,6 +380,66 @@ Spare cells
   ``build/eco/core/final.odb``. ``make signoff`` runs it in its step
   ``eco-docs``; the table is ``integration_spares_eco.rst``.
 
+Compact die
+-----------
+
+The compact die is a derivative with release 1.2's function in a die of
+2350 x 2350 um. Its core ``gunnlod_core`` has the same ports, pin order,
+supply straps, constraints, scan chains and spare-cell plan as the
+mission's, in a smaller outline. What follows is what changes for you;
+everything else in this guide holds.
+
+Views
+~~~~~
+
+- ``make compact-flow`` builds the core and the chip in ``build/compact``.
+  The core's views are in ``build/compact/core/views`` and the hand-off set
+  of both levels in ``build/compact/handoff`` (``make compact-handoff``).
+- The abstract is 1591.68 x 1591.38 um. Its pins keep their layers,
+  order and pitch, centred on the compact core's logic band (the tables
+  under Pins give the mission's coordinates).
+- The Liberty views keep every pin and arc of the mission's views.
+
+Placement in the chip
+~~~~~~~~~~~~~~~~~~~~~
+
+- Place the core in R0 with its origin on the same 9.12 x 15.96 um grid.
+  The compact chip places it at (383.04, 383.04) um.
+- The channel between the core and the supply ring is 20 um or more. It
+  takes the pad nets and one row of antenna diodes (Chip floorplan and
+  integration, Compact die).
+- Halos, blockages and the rules for your supply straps are the mission's.
+  The core's TopMetal1 supply straps keep their width and 75.6 um pitch
+  over the smaller outline.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+- The 8 chains hold 881 flip-flops each (7,048 in all, with release 1.2's
+  two new flip-flops) and 17 lockup latches, so you shift 881 cycles to load
+  every chain. Chain k enters and leaves on the mission's pins
+  (``lk0_d[k]`` or ``lk1_d[k-6]``, ``out_d[k]``). The stitch follows the
+  compact core's placement, so the mission's test patterns do not apply to
+  it.
+- The spare-cell plan is the mission's: one cluster of 14 spares for every
+  400 um of a unit's spread. The compact core holds 42 clusters, 588
+  spares and 210 tie cells.
+
+Timing and supply
+~~~~~~~~~~~~~~~~~
+
+- Port budgets, drivers, loads, clocks and modes are the mission's.
+- The buses are longer than on the mission's die (Bus plan, compact die):
+
+  =====  =======================  ===========  ===========  ==========
+  bus    path                     length (um)  mission's    slack (ns)
+  =====  =======================  ===========  ===========  ==========
+  A      link receivers to banks  7,325        6,855        2.966
+  B      banks to the sort        4,673        4,293        2.223
+  C      slice buffers to pads    3,631        3,028        1.702
+  =====  =======================  ===========  ===========  ==========
+
+
 Package and board
 -----------------
 

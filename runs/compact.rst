@@ -101,7 +101,7 @@ also had its 2 edges.
 .. image:: ../doc/images/compact_a1.png
    :width: 300
 
-.. image:: ../doc/images/compact_a4.png
+.. image:: ../doc/images/compact_congestion.png
    :width: 300
 
 Routed core
