@@ -106,3 +106,58 @@ also had its 2 edges.
 
 Routed core
 -----------
+
+``make compact-flow`` at commit 113f7f3 routed a4's placement, with
+TopMetal1 and Activ fill drawn in the final and stream stages. Note that the
+route stage has no stop on overflow, only on setup, so the 47 edges of its
+global route (all with free tracks) went on to detailed routing, which
+ended clean. The stage logs read:
+
+.. code-block:: text
+
+   cts: legal: func_slow    setup   1.650 ns, hold   0.201 ns
+   cts: legal SRAM clock advance 0.514 to 0.576 ns, stage window 0.520 +/- 0.100 ns
+   route: 47 gcell edges over the adjusted capacity, setup 1.674 ns
+   route: detailed route done, 0 violations
+   route: 0 antenna violations
+   route: extracted: func_slow    setup   1.687 ns, hold   0.154 ns
+   route: extracted: func_fast    setup   3.486 ns, hold   0.057 ns
+   route: extracted: SRAM clock advance 0.551 to 0.633 ns, window 0.600 +/- 0.100 ns
+   stream_fill: TopMetal1 fill, 7677 shapes, 26.27% of the block (8 s)
+   stream_fill: Activ fill, 2880 squares, 72000 um2, 2.84% of the block (9 s)
+
+==========================  ==============  ==============
+figure                      compact core    mission's core
+==========================  ==============  ==============
+block                       2,532,988 um2   2,812,330 um2
+utilisation, placed         63.9%           57.5%
+utilisation, routed         65.2%           59.0%
+edges over, route stage     47              2
+router violations           0               0
+setup, extracted (func)     +1.687 ns       +1.564 ns
+hold, extracted (fast)      +0.057 ns       +0.082 ns
+==========================  ==============  ==============
+
+The floorplan check (``make compact-check-floorplan``) passed 42 of 42 on
+the compact core's own figures (utilisation 63.9% within 62 to 68%). The
+same script with the mission's figures (target 56%, ceiling 62%) fails it
+on ``utilisation 63.9% within 56..62%``, 41 passed and 1 failed.
+
+``scripts/congestion_map.py`` stops on a report that it cannot read: with
+``capacity:`` misspelt in a copy of the placement's report it printed
+``congestion_map: FAIL unparsed violation`` and exited 1.
+
+Sign-off
+--------
+
+The first whole core sign-off (``signoff run
+signoff/gunnlod_core_compact.toml --out build/signoff/gunnlod_core-compact``
+at commit 8ebc8d2) ended ``SIGNOFF FAIL gunnlod_core-compact: 28 passed;
+failed: gatesim, record``. Six gate-level runs could not open their
+stimulus files under ``build/eco/src``, because a make of the compact
+steps rebuilt that copy while the run read it: every commit that touches
+``scripts/`` changes the copy's stamp. The record check failed because the
+configuration had no row in ``runs/signoff.csv`` yet. Every other check
+passed, with setup +1.703 ns, hold +0.050 ns, 27.435 mW and a die area of
+2,533,000 um2 at the figure's rounding. The run was repeated with
+``--record`` and no make beside it.
