@@ -161,3 +161,26 @@ configuration had no row in ``runs/signoff.csv`` yet. Every other check
 passed, with setup +1.703 ns, hold +0.050 ns, 27.435 mW and a die area of
 2,533,000 um2 at the figure's rounding. The run was repeated with
 ``--record`` and no make beside it.
+
+Own checks
+----------
+
+Each ran with ``make TARGET`` at commit 1511afb or later, on the build of
+commit 113f7f3, while no sign-off read the patched sources' copy.
+
+======================  ============================================================
+step                    result
+======================  ============================================================
+compact-feed-points     ``signoff/gunnlod_compact.toml matches the pad ring: PASS``,
+                        8 VDD and 8 VSS feed points
+compact-check-floorplan ``42 passed, 0 failed``, utilisation 63.9% within 62..68%
+compact-scan-flush      ``SCAN FLUSH PASS: 8 chains``, 881 flip-flops each
+compact-scan-flush-chip ``SCAN FLUSH PASS: 8 chains`` through the compact chip's pads
+compact-scan-capture    ``SCAN CAPTURE PASS: 8 chains``, 6,505 bits compared, 990
+                        changed by the capture, 543 left unknown by the RTL
+compact-fill-timing     slow and fast PASS with the TopMetal1 and Activ fill: setup
+                        +1.6957 ns, hold +0.0717 ns (fast), net capacitance +6.98%
+compact-handoff         ``handoff-check: PASS, 23 views of 2 levels``
+bus plan                ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
+                        (C, slice-buffer SRAMs to capture)
+======================  ============================================================

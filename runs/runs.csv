@@ -46,3 +46,9 @@ release_1_1,NBINS 36 guided placement; commit 00bb808,final; whole sign-off,make
 release_1_1_first,NBINS 36 guided placement; commit 65f715f,final; whole sign-off,make signoff from a clean checkout,1.630,0,0.069,2,0,0,,release_1.1.rst
 trial_aim_055,65f715f placement (release 1.1's); SRAM_CLOCK_AIM 0.55 with an earlier clock tree stage,route (stopped: 3 SRAM clocks outside 0.6 +/- 0.1 ns),flow extracted (/var/cache/gunnlod/trial55),1.612,0,0.080,2,0,,,sram_advance_check.rst
 cts_stop_tol_009,release 1.1 placement; SRAM_CLOCK_TOLERANCE 0.09; flow scripts of e902ec4,clock tree (stopped once legal: B3 0.612 ns outside 0.52 +/- 0.09 ns),flow legal placement estimate,1.541,0,0.100,,,,,sram_advance_check.rst
+compact_a1,compact die 2350 um; 40 um channel; core 1537.92 x 1538.46 um (65.1%); density 0.60; guides 0.62,placement (dropped: spine overflow),flow placement estimate,1.155,0,,193,,,1586929,compact.rst
+compact_a2,compact_a1 with a 130 um spine and density 0.55,placement (dropped: spine and margin overflow),flow placement estimate,1.163,0,,682,,,1586871,compact.rst
+compact_a3,compact die 2350 um; 20 um channel; core 1576.32 x 1576.26 um (62.0%); density 0.60; guides 0.62,placement (dropped: reset recovery chain),flow placement estimate,-1.054,-13.638,,39,,,,compact.rst
+compact_a4,compact_a3 with density 0.55 and guides 0.57,placement (taken),flow placement estimate,1.160,0,,41,,,1587689,compact.rst
+compact_a5,compact_a4 with a guide for each channel's bank registers,placement (dropped),flow placement estimate,-0.955,-10.801,,46,,,,compact.rst
+compact_core,compact_a4 placement; commit 113f7f3,route; final with TopMetal1 and Activ fill,flow extracted,1.687,0,0.057,47,0,,1620689,compact.rst
