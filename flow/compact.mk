@@ -92,9 +92,10 @@ compact-xcheck: eco-src
 
 # The bench on the compact netlists, every run with the scatter and shadow
 # assertions, from the patched sources' copy
+COMPACT_BENCH_LEVELS ?= core-synth core-final chip-final
 compact-bench: eco-src
 	status=0; \
-	for level in core-synth core-final chip-final; do \
+	for level in $(COMPACT_BENCH_LEVELS); do \
 	    (cd $(ECO_SRC) && CORE_SYNTH=$(abspath $(COMPACT_CORE)/synth/gunnlod_core.v) \
 	     CORE_FINAL=$(abspath $(COMPACT_CORE_OUT)/layout/final.v) CHIP_FINAL=$(abspath $(COMPACT_CHIP_OUT)/layout/final.v) \
 	     THREADS=$(ECO_BENCH_THREADS) scripts/bench_runs.sh --level $$level --scatter --shadow --sim $(ECO_BENCH_SIM) \

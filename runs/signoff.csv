@@ -41,6 +41,20 @@ gunnlod_core,setup_slack_ns,1.57207
 gunnlod_core,synth_cells,32159
 gunnlod_core,timed_endpoints,65327
 gunnlod_core,wire_length_um,2.43028e+06
+gunnlod_core-compact,bench_sustained_mhits,25.746
+gunnlod_core-compact,cell_area_um2,753685
+gunnlod_core-compact,core_area_um2,2.48469e+06
+gunnlod_core-compact,die_area_um2,2.53297e+06
+gunnlod_core-compact,excepted_endpoints,912
+gunnlod_core-compact,exceptions,32
+gunnlod_core-compact,hold_slack_ns,0.049929
+gunnlod_core-compact,max_delays_ns,166.02
+gunnlod_core-compact,period_ns,8.51
+gunnlod_core-compact,power_mw,27.4345
+gunnlod_core-compact,setup_slack_ns,1.70311
+gunnlod_core-compact,synth_cells,32124
+gunnlod_core-compact,timed_endpoints,65345
+gunnlod_core-compact,wire_length_um,2.59605e+06
 gunnlod_core-eco,bench_sustained_mhits,25.746
 gunnlod_core-eco,cell_area_um2,762924
 gunnlod_core-eco,core_area_um2,2.76144e+06
