@@ -160,7 +160,26 @@ steps rebuilt that copy while the run read it: every commit that touches
 configuration had no row in ``runs/signoff.csv`` yet. Every other check
 passed, with setup +1.703 ns, hold +0.050 ns, 27.435 mW and a die area of
 2,533,000 um2 at the figure's rounding. The run was repeated with
-``--record`` and no make beside it.
+``--record`` and no make beside it (started at commit 8799002, excerpt in
+``runs/signoff_core_compact.txt``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 681 s
+   PASS  drc          3 of 3 items passed, 1564 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS gunnlod_core-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ==============  ==============
+figure (core sign-off)      compact core    mission's core
+==========================  ==============  ==============
+setup slack                 +1.703 ns       +1.572 ns
+hold slack                  +0.050 ns       +0.064 ns
+power                       27.435 mW       27.92 mW
+IR drop, VDD                0.086%          0.0695%
+die_area_um2 (block)        2,532,970       2,812,330
+wire length                 2,596,050 um    2,430,280 um
+==========================  ==============  ==============
 
 Own checks
 ----------
@@ -184,3 +203,48 @@ compact-handoff         ``handoff-check: PASS, 23 views of 2 levels``
 bus plan                ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
                         (C, slice-buffer SRAMs to capture)
 ======================  ============================================================
+
+The chip's whole sign-off followed the core's PASS (started at commit
+77557b3, excerpt in ``runs/signoff_chip_compact.txt``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 65 s
+   PASS  drc          3 of 3 items passed, 722 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS gunnlod-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +1.825 ns, hold +0.375 ns, 61.318 mW, IR drop VDD 0.743%
+and VSS 0.328% (limit 1.0%), die area 5,522,500 um2.
+
+The flat chip DRC ran as ``make signoff-chip-flat FLAT_CHIP=build/compact/chip
+FLAT_VIEWS=build/compact/core/views FLAT_DIR=build/chip_flat/compact`` (the
+step ``compact-flat-start``) in 4,300 s. Its DRC is open only on the 8,192
+``metal1_pin_Offgrid`` markers inside the kit's SRAMs, which the
+``gunnlod-flat`` row of ``signoff/pending`` holds, and
+``flat_drc_core: PASS`` found the core checked inside the chip.
+
+Own checks on both levels, after the chip's sign-off:
+
+======================  ============================================================
+step                    result
+======================  ============================================================
+compact-checks          flat timing PASS in func, shift and capture at slow and
+                        fast, worst setup +1.702 ns (func, slow), worst hold
+                        +0.050 ns (fast); clock tree: ``core_clk`` 2.189 to
+                        2.391 ns at slow, skew 0.202 ns over 5,955 registers,
+                        every SRAM inside the 0.6 +/- 0.1 ns window (0.569 to
+                        0.615 ns); EM PASS at both levels, worst 11.5% (core
+                        Metal1 VSS rails); output skew +1.807 to +3.594 ns at
+                        slow, +0.485 to +1.529 ns at fast
+compact-xcheck          ``xcheck: PASS (netlist)``
+compact-bench           ``BENCH RUNS PASS`` on core-synth, core-final and
+                        chip-final, 13 runs each (the twelve and pileup) with the
+                        scatter and shadow assertions
+======================  ============================================================
+
+Not run here: ``make signoff``'s own sequence of ``COMPACT_SIGNOFF_STEPS``
+as one make call. Every step was run alone, in that order, on one build.
+The rate run (sustained rate at the output pins) is sign-off's bench
+figure, 25.746 Mhits/s at both levels.
