@@ -439,6 +439,22 @@ Timing and supply
   C      slice buffers to pads    3,631        3,028        1.702
   =====  =======================  ===========  ===========  ==========
 
+- Core sign-off of the compact core: setup +1.703 ns, hold +0.050 ns,
+  27.435 mW, IR drop 0.086% (VDD). The chip on it: setup +1.825 ns, hold
+  +0.375 ns, 61.318 mW, IR drop 0.743% (VDD) against the chip's 1.0% share.
+- Flat timing of the compact chip and core: setup +1.702 ns (func, slow),
+  hold +0.050 ns (fast), every mode passes.
+- Output skew at the pads, data to ``out_clk``: +1.807 to +3.594 ns at
+  slow and +0.485 to +1.529 ns at fast (mission's die: +1.772 to +3.631 ns
+  and +0.478 to +1.544 ns). The chip's sign-off holds them to the board
+  budget.
+
+Package and board
+~~~~~~~~~~~~~~~~~
+
+The package, leads, bond plan and supply pairs are the mission's. Pad
+centres move with the smaller die: Pad list, compact die gives them.
+
 
 Package and board
 -----------------
