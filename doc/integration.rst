@@ -394,7 +394,7 @@ Views
 
 - ``make compact-flow`` builds the core and the chip in ``build/compact``.
   The core's views are in ``build/compact/core/views`` and the hand-off set
-  of both levels in ``build/compact/handoff`` (``make compact-handoff``).
+  of both levels in ``build/compact/handoff`` (``make handoff-compact``).
 - The abstract is 1591.68 x 1591.38 um. Its pins keep their layers,
   order and pitch, centred on the compact core's logic band (the tables
   under Pins give the mission's coordinates).

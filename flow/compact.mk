@@ -56,7 +56,7 @@ signoff-compact-chip: compact-flow
 
 # Own checks, as on the mission's die
 .PHONY: compact-feed-points compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-        compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs compact-handoff
+        compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs
 
 compact-feed-points:
 	$(compact_make) checks-feed-points CHECKS=$(COMPACT_CHECKS) FEED_DATABASE=$(COMPACT_CHIP)/pdn.odb \
@@ -130,37 +130,25 @@ doc/images/compact_chip.png: private export IMAGE_FILE = doc/images/compact_chip
 doc/images/compact_chip.png: $(COMPACT_CHIP)/final.def flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
-# Hand-off of both levels and its check
-COMPACT_HANDOFF_VARS = HANDOFF=$(COMPACT)/handoff HANDOFF_WORK=$(COMPACT)/handoff_a
-compact-handoff:
+# Hand-off of both levels and its check, one of make signoff's hand-off sets
+COMPACT_HANDOFF_VARS = HANDOFF=$(COMPACT)/handoff HANDOFF_WORK=$(COMPACT)/handoff_a \
+    HANDOFF_REPORT_gunnlod_core=$(COMPACT_CORE_OUT)/report.json HANDOFF_REPORT_gunnlod=$(COMPACT_CHIP_OUT)/report.json
+HANDOFF_SETS += handoff-compact
+.PHONY: handoff-compact
+handoff: handoff-compact
+
+handoff-compact: eco-src
 	$(compact_make) handoff-views $(COMPACT_HANDOFF_VARS)
 	$(compact_make) handoff-manifest $(COMPACT_HANDOFF_VARS)
 	$(compact_make) handoff-check $(COMPACT_HANDOFF_VARS)
 
-# Flat chip DRC in the background, and the wait for it
-COMPACT_FLAT := build/chip_flat/compact
-.PHONY: compact-flat-start compact-flat-wait
-
-compact-flat-start: compact-flow
-	rm -rf $(COMPACT_FLAT)
-	mkdir -p $(COMPACT_FLAT)
-	setsid nohup bash -c '$(MAKE) --no-print-directory signoff-chip-flat FLAT_CHIP=$(COMPACT_CHIP) \
-	    FLAT_VIEWS=$(COMPACT_CORE)/views FLAT_DIR=$(COMPACT_FLAT) > $(COMPACT_FLAT)/run.log 2>&1; \
-	    echo $$? > $(COMPACT_FLAT)/rc' > /dev/null 2>&1 &
-	echo "compact-flat-start: flat chip DRC started, log $(COMPACT_FLAT)/run.log"
-
-compact-flat-wait:
-	waited=0; \
-	while [ ! -f $(COMPACT_FLAT)/rc ]; do \
-	    if [ ! -d $(COMPACT_FLAT) ] || [ $$waited -gt 14400 ]; then echo "compact-flat-wait: not running or over 4 h"; exit 1; fi; \
-	    sleep 60; waited=$$((waited + 60)); \
-	done; \
-	grep -h -E '^(PASS|FAIL|SIGNOFF|flat)' $(COMPACT_FLAT)/run.log | tail -n 6; \
-	echo "compact-flat-wait: exit $$(cat $(COMPACT_FLAT)/rc)"; \
-	[ "$$(cat $(COMPACT_FLAT)/rc)" = 0 ]
+# Flat chip DRC in the background, which make signoff's flat-wait waits for
+FLAT_RUNS += compact
+flat_chip_compact := $(COMPACT_CHIP)
+flat_views_compact := $(COMPACT_CORE)/views
+flat-start-compact: compact-flow
 
 # Release steps of the compact die, in order
-COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip compact-flat-start compact-feed-points \
+COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
-                         compact-handoff compact-flat-wait
+                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs

@@ -199,7 +199,11 @@ compact-scan-capture    ``SCAN CAPTURE PASS: 8 chains``, 6,505 bits compared, 99
                         changed by the capture, 543 left unknown by the RTL
 compact-fill-timing     slow and fast PASS with the TopMetal1 and Activ fill: setup
                         +1.6957 ns, hold +0.0717 ns (fast), net capacitance +6.98%
-compact-handoff         ``handoff-check: PASS, 23 views of 2 levels``
+handoff-compact         ``handoff-check: PASS, 23 views of 2 levels``; after the
+                        merge of the hand-off rules that check the views routed on
+                        and signed off, again PASS: the chip routed on, merged with
+                        and signed off on the compact core's abstract and Liberty
+                        handed off, equal byte for byte
 bus plan                ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
                         (C, slice-buffer SRAMs to capture)
 ======================  ============================================================
@@ -220,7 +224,7 @@ and VSS 0.328% (limit 1.0%), die area 5,522,500 um2.
 
 The flat chip DRC ran as ``make signoff-chip-flat FLAT_CHIP=build/compact/chip
 FLAT_VIEWS=build/compact/core/views FLAT_DIR=build/chip_flat/compact`` (the
-step ``compact-flat-start``) in 4,300 s. Its DRC is open only on the 8,192
+step ``flat-start-compact``) in 4,300 s. Its DRC is open only on the 8,192
 ``metal1_pin_Offgrid`` markers inside the kit's SRAMs, which the
 ``gunnlod-flat`` row of ``signoff/pending`` holds, and
 ``flat_drc_core: PASS`` found the core checked inside the chip.
@@ -244,7 +248,17 @@ compact-bench           ``BENCH RUNS PASS`` on core-synth, core-final and
                         scatter and shadow assertions
 ======================  ============================================================
 
-Not run here: ``make signoff``'s own sequence of ``COMPACT_SIGNOFF_STEPS``
+Open and unchecked
+------------------
+
+- Overflow. The attempts were judged on gcell edges over the adjusted
+  capacity, and a4 was routed with 41 of them at placement and 47 at the
+  route stage, each 1 or 2 tracks over and each with free tracks (the
+  router's own count of true overflow was 0). The mission's core routed
+  with 2. No attempt at 2350 um reached 0 edges over the adjusted capacity.
+  Detailed routing of both levels ended with 0 violations and 0 antenna
+  violations, and both sign-offs pass their routing and DRC checks.
+- Not run here: ``make signoff``'s own sequence of ``COMPACT_SIGNOFF_STEPS``
 as one make call. Every step was run alone, in that order, on one build.
 The rate run (sustained rate at the output pins) is sign-off's bench
 figure, 25.746 Mhits/s at both levels.
