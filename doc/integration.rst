@@ -440,8 +440,8 @@ Timing and supply
   =====  =======================  ===========  ===========  ==========
 
 - Core sign-off of the compact core: setup +1.703 ns, hold +0.050 ns,
-  27.435 mW, IR drop 0.086% (VDD). The chip on it: setup +1.825 ns, hold
-  +0.375 ns, 61.318 mW, IR drop 0.743% (VDD) against the chip's 1.0% share.
+  27.435 mW, IR drop 0.086% (VDD). The chip on it: setup +1.824 ns, hold
+  +0.379 ns, 61.318 mW, IR drop 0.743% (VDD) against the chip's 1.0% share.
 - Flat timing of the compact chip and core: setup +1.702 ns (func, slow),
   hold +0.050 ns (fast), every mode passes.
 - Output skew at the pads, data to ``out_clk``: +1.807 to +3.594 ns at

@@ -160,8 +160,7 @@ steps rebuilt that copy while the run read it: every commit that touches
 configuration had no row in ``runs/signoff.csv`` yet. Every other check
 passed, with setup +1.703 ns, hold +0.050 ns, 27.435 mW and a die area of
 2,533,000 um2 at the figure's rounding. The run was repeated with
-``--record`` and no make beside it (started at commit 8799002, excerpt in
-``runs/signoff_core_compact.txt``):
+``--record`` and no make beside it (started at commit 8799002):
 
 .. code-block:: text
 
@@ -209,7 +208,7 @@ bus plan                ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
 ======================  ============================================================
 
 The chip's whole sign-off followed the core's PASS (started at commit
-77557b3, excerpt in ``runs/signoff_chip_compact.txt``):
+77557b3):
 
 .. code-block:: text
 
@@ -247,6 +246,44 @@ compact-bench           ``BENCH RUNS PASS`` on core-synth, core-final and
                         chip-final, 13 runs each (the twelve and pileup) with the
                         scatter and shadow assertions
 ======================  ============================================================
+
+TopMetal1 fill at 6 um
+----------------------
+
+The core's TopMetal1 fill rules then moved the fill from 3.1 to 6 um off
+TopMetal1 routes, straps and pins (merge of the fill branch, commit
+8900564). ``make compact-flow`` at that commit redid the compact core's
+final, stream and view stages and the chip from synthesis to fill. The
+placement, clock tree and routes are unchanged (their stamps held).
+
+=========================  ====================  ====================
+figure                     fill at 3.1 um        fill at 6 um
+                           (build of 113f7f3)    (build of 8900564)
+=========================  ====================  ====================
+TopMetal1 fill, core       7,677 shapes, 26.27%  6,546 shapes, 19.79%
+TopMetal1, chip die        45.4%                 42.4%
+fill timing, setup         +1.6957 ns            +1.6930 ns
+fill timing, hold (fast)   +0.0717 ns            +0.0705 ns
+net capacitance with fill  +6.98%                +6.65%
+core sign-off              PASS, 29 passed       PASS, 29 passed
+chip sign-off              PASS, 30 passed       PASS, 30 passed
+flat chip DRC              open only on the      not run
+                           kit SRAMs' off-grid
+                           pins
+=========================  ====================  ====================
+
+The core's sign-off figures are the same in both builds (setup +1.703 ns,
+hold +0.050 ns, 27.435 mW), since its extraction leaves the fill out. The
+chip's move with the core's new timing views: setup +1.824 ns, hold
++0.379 ns, 61.318 mW, IR drop VDD 0.743%. The hand-off of the second build
+passed again (``handoff-check: PASS, 23 views of 2 levels``). The sign-off
+excerpts in ``runs/`` and the rows of ``runs/signoff.csv`` are those of the
+second build. The
+feed points, the pad list and the pictures came out unchanged. The flat
+chip DRC, the scan flush and capture, the reset check and the bench on the
+netlists were not repeated on the second build, whose change is the
+core's TopMetal1 fill alone. The flat DRC takes over an hour and did not
+fit before this record was written.
 
 Open and unchecked
 ------------------

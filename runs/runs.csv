@@ -53,3 +53,5 @@ compact_a3,compact die 2350 um; 20 um channel; core 1576.32 x 1576.26 um (62.0%)
 compact_a4,compact_a3 with density 0.55 and guides 0.57,placement (taken),flow placement estimate,1.160,0,,41,,,1587689,compact.rst
 compact_a5,compact_a4 with a guide for each channel's bank registers,placement (dropped),flow placement estimate,-0.955,-10.801,,46,,,,compact.rst
 compact_core,compact_a4 placement; commit 113f7f3,route; final with TopMetal1 and Activ fill,flow extracted,1.687,0,0.057,47,0,,1620689,compact.rst
+compact_core_signoff,compact_a4 placement; commit 8900564 (TopMetal1 fill 6 um off routes),final; whole sign-off,signoff run signoff/gunnlod_core_compact.toml,1.703,0,0.050,47,0,0,2532970,compact.rst
+compact_chip_signoff,compact chip on the compact core's views; commit 8900564,final; whole sign-off,signoff run signoff/gunnlod_compact.toml,1.824,0,0.379,0,0,0,5522500,compact.rst

@@ -19,11 +19,11 @@ gunnlod-compact,core_area_um2,2.68373e+06
 gunnlod-compact,die_area_um2,5.5225e+06
 gunnlod-compact,excepted_endpoints,18
 gunnlod-compact,exceptions,8
-gunnlod-compact,hold_slack_ns,0.375422
+gunnlod-compact,hold_slack_ns,0.37892
 gunnlod-compact,max_delays_ns,48.51
 gunnlod-compact,period_ns,8.51
-gunnlod-compact,power_mw,61.3184
-gunnlod-compact,setup_slack_ns,1.82504
+gunnlod-compact,power_mw,61.3182
+gunnlod-compact,setup_slack_ns,1.82429
 gunnlod-compact,synth_cells,39
 gunnlod-compact,timed_endpoints,93
 gunnlod-compact,wire_length_um,16612.4
