@@ -386,8 +386,8 @@ Compact die
 The compact die is a derivative with release 1.2's function in a die of
 2350 x 2350 um. Its core ``gunnlod_core`` has the same ports, pin order,
 supply straps, constraints, scan chains and spare-cell plan as the
-mission's, in a smaller outline. What follows is what changes for you;
-everything else in this guide holds.
+mission's, in a smaller outline. What follows is what changes for you,
+and everything else in this guide holds.
 
 Views
 ~~~~~

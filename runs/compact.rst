@@ -31,7 +31,7 @@ Attempts
      - WNS (ns)
      - Overflow by region
    * - a1
-     - mission's ring (40 um channel), core 1537.92 x 1538.46 um, 65.1%;
+     - mission's ring (40 um channel), core 1537.92 x 1538.46 um, 65.1%,
        density 0.60, guides 0.62
      - 193 (266)
      - +1.155
@@ -43,7 +43,7 @@ Attempts
      - spine 220 (514), margins beside the banks 200 (381), over the
        banks 129
    * - a3
-     - 20 um channel, core 1576.32 x 1576.26 um, 62.0%; density 0.60,
+     - 20 um channel, core 1576.32 x 1576.26 um, 62.0%, density 0.60,
        guides 0.62
      - 39 (42)
      - -1.054
@@ -186,26 +186,26 @@ Own checks
 Each ran with ``make TARGET`` at commit 1511afb or later, on the build of
 commit 113f7f3, while no sign-off read the patched sources' copy.
 
-======================  ============================================================
-step                    result
-======================  ============================================================
-compact-feed-points     ``signoff/gunnlod_compact.toml matches the pad ring: PASS``,
-                        8 VDD and 8 VSS feed points
-compact-check-floorplan ``42 passed, 0 failed``, utilisation 63.9% within 62..68%
-compact-scan-flush      ``SCAN FLUSH PASS: 8 chains``, 881 flip-flops each
-compact-scan-flush-chip ``SCAN FLUSH PASS: 8 chains`` through the compact chip's pads
-compact-scan-capture    ``SCAN CAPTURE PASS: 8 chains``, 6,505 bits compared, 990
-                        changed by the capture, 543 left unknown by the RTL
-compact-fill-timing     slow and fast PASS with the TopMetal1 and Activ fill: setup
-                        +1.6957 ns, hold +0.0717 ns (fast), net capacitance +6.98%
-handoff-compact         ``handoff-check: PASS, 23 views of 2 levels``; after the
-                        merge of the hand-off rules that check the views routed on
-                        and signed off, again PASS: the chip routed on, merged with
-                        and signed off on the compact core's abstract and Liberty
-                        handed off, equal byte for byte
-bus plan                ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
-                        (C, slice-buffer SRAMs to capture)
-======================  ============================================================
+=========================  ============================================================
+step                       result
+=========================  ============================================================
+compact-feed-points        ``signoff/gunnlod_compact.toml matches the pad ring: PASS``,
+                           8 VDD and 8 VSS feed points
+compact-check-floorplan    ``42 passed, 0 failed``, utilisation 63.9% within 62..68%
+compact-scan-flush         ``SCAN FLUSH PASS: 8 chains``, 881 flip-flops each
+compact-scan-flush-chip    ``SCAN FLUSH PASS: 8 chains`` through the compact chip's pads
+compact-scan-capture       ``SCAN CAPTURE PASS: 8 chains``, 6,505 bits compared, 990
+                           changed by the capture, 543 left unknown by the RTL
+compact-fill-timing        slow and fast PASS with the TopMetal1 and Activ fill: setup
+                           +1.6957 ns, hold +0.0717 ns (fast), net capacitance +6.98%
+handoff-compact            ``handoff-check: PASS, 23 views of 2 levels``. After the
+                           merge of the hand-off rules that check the views routed on
+                           and signed off, again PASS: the chip routed on, merged with
+                           and signed off on the compact core's abstract and Liberty
+                           handed off, equal byte for byte
+bus plan                   ``doc/bus_plan_compact.rst``, worst bus slack +1.702 ns
+                           (C, slice-buffer SRAMs to capture)
+=========================  ============================================================
 
 The chip's whole sign-off followed the core's PASS (started at commit
 77557b3):
@@ -230,22 +230,22 @@ step ``flat-start-compact``) in 4,300 s. Its DRC is open only on the 8,192
 
 Own checks on both levels, after the chip's sign-off:
 
-======================  ============================================================
-step                    result
-======================  ============================================================
-compact-checks          flat timing PASS in func, shift and capture at slow and
-                        fast, worst setup +1.702 ns (func, slow), worst hold
-                        +0.050 ns (fast); clock tree: ``core_clk`` 2.189 to
-                        2.391 ns at slow, skew 0.202 ns over 5,955 registers,
-                        every SRAM inside the 0.6 +/- 0.1 ns window (0.569 to
-                        0.615 ns); EM PASS at both levels, worst 11.5% (core
-                        Metal1 VSS rails); output skew +1.807 to +3.594 ns at
-                        slow, +0.485 to +1.529 ns at fast
-compact-xcheck          ``xcheck: PASS (netlist)``
-compact-bench           ``BENCH RUNS PASS`` on core-synth, core-final and
-                        chip-final, 13 runs each (the twelve and pileup) with the
-                        scatter and shadow assertions
-======================  ============================================================
+=========================  ============================================================
+step                       result
+=========================  ============================================================
+compact-checks             flat timing PASS in func, shift and capture at slow and
+                           fast, worst setup +1.702 ns (func, slow), worst hold
+                           +0.050 ns (fast). Clock tree: ``core_clk`` 2.189 to
+                           2.391 ns at slow, skew 0.202 ns over 5,955 registers,
+                           every SRAM inside the 0.6 +/- 0.1 ns window (0.569 to
+                           0.615 ns). EM PASS at both levels, worst 11.5% (core
+                           Metal1 VSS rails). Output skew +1.807 to +3.594 ns at
+                           slow, +0.485 to +1.529 ns at fast
+compact-xcheck             ``xcheck: PASS (netlist)``
+compact-bench              ``BENCH RUNS PASS`` on core-synth, core-final and
+                           chip-final, 13 runs each (the twelve and pileup) with the
+                           scatter and shadow assertions
+=========================  ============================================================
 
 TopMetal1 fill at 6 um
 ----------------------
@@ -296,6 +296,10 @@ Open and unchecked
   Detailed routing of both levels ended with 0 violations and 0 antenna
   violations, and both sign-offs pass their routing and DRC checks.
 - Not run here: ``make signoff``'s own sequence of ``COMPACT_SIGNOFF_STEPS``
-as one make call. Every step was run alone, in that order, on one build.
-The rate run (sustained rate at the output pins) is sign-off's bench
-figure, 25.746 Mhits/s at both levels.
+  as one make call. Every step was run alone, in that order. The rate run
+  (sustained rate at the output pins) is sign-off's bench figure,
+  25.746 Mhits/s at both levels.
+- Not repeated on the build of 8900564: the flat chip DRC, the scan flush
+  and capture, the reset check, the bench on the netlists, flat timing,
+  clock tree, EM and output skew. Their figures above are of the build of
+  113f7f3.
