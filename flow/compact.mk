@@ -49,10 +49,10 @@ compact-flow: eco-src
 	$(compact_make) core-views chip-gds
 
 signoff-compact-core: compact-flow
-	signoff run signoff/gunnlod_core_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CORE_OUT)
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CORE_OUT)
 
 signoff-compact-chip: compact-flow
-	signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
+	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
 
 # Own checks, as on the mission's die
 .PHONY: compact-feed-points compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
