@@ -52,3 +52,11 @@ eco_held_plain,release 1.1 routed core; scratch route with every other net speci
 eco_held_rule,release 1.1 routed core; scratch route with held rule nets widened to their spacing; fill redrawn over the block,ECO stage (29 nets; sign-off count 30 with the fill),make eco-core at d3a863f,1.570,0,0.091,,0,,,eco_reroute.rst
 eco_held_fill,release 1.1 routed core; scratch route with held nets and release 1.1's fill held,ECO stage (29 nets; fill equal to release 1.1's),make eco-core at fd18f48,1.571,0,0.093,,0,,,eco_reroute.rst
 eco_signoff_core,release 1.1 routed core; ECO stage of fd18f48 (held nets and fill),whole core sign-off: SIGNOFF PASS (31 passed),signoff run signoff/gunnlod_core_eco.toml at 7c78b78,1.572,0,0.064,,0,0,,eco_reroute.rst
+compact_a1,compact die 2350 um; 40 um channel; core 1537.92 x 1538.46 um (65.1%); density 0.60; guides 0.62,placement (dropped: spine overflow),flow placement estimate,1.155,0,,193,,,1586929,compact.rst
+compact_a2,compact_a1 with a 130 um spine and density 0.55,placement (dropped: spine and margin overflow),flow placement estimate,1.163,0,,682,,,1586871,compact.rst
+compact_a3,compact die 2350 um; 20 um channel; core 1576.32 x 1576.26 um (62.0%); density 0.60; guides 0.62,placement (dropped: reset recovery chain),flow placement estimate,-1.054,-13.638,,39,,,,compact.rst
+compact_a4,compact_a3 with density 0.55 and guides 0.57,placement (taken),flow placement estimate,1.160,0,,41,,,1587689,compact.rst
+compact_a5,compact_a4 with a guide for each channel's bank registers,placement (dropped),flow placement estimate,-0.955,-10.801,,46,,,,compact.rst
+compact_core,compact_a4 placement; commit 113f7f3,route; final with TopMetal1 and Activ fill,flow extracted,1.687,0,0.057,47,0,,1620689,compact.rst
+compact_core_signoff,compact_a4 placement; commit 8900564 (TopMetal1 fill 6 um off routes),final; whole sign-off,signoff run signoff/gunnlod_core_compact.toml,1.703,0,0.050,47,0,0,2532970,compact.rst
+compact_chip_signoff,compact chip on the compact core's views; commit 8900564,final; whole sign-off,signoff run signoff/gunnlod_compact.toml,1.824,0,0.379,0,0,0,5522500,compact.rst
