@@ -1863,3 +1863,85 @@ to R8-25).
        groups side by side, with the flat chip DRCs bounded by memory.
      - Whole release run
      - Open: not run as a whole
+
+Compact die
+~~~~~~~~~~~
+
+The compact die's plan (the specification's Physical plan, Compact die,
+and the chip document's Compact die section) was read by a reviewer with
+only the requirements and the plan. Every budget that the rows below do not
+name was recomputed and holds: the die and origin rule, the core's rows and
+sites, the macro coordinates, the channels' and the spine's track counts,
+the scatter path, the pad slots, the chip channel's diode rows, the pad
+wires (shorter, so the skews shrink) and the supply ring's current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R8-21
+     - The guides are filled to 0.57 while the placement density is 0.55,
+       so no guide can meet 0.55 (the links guide holds 92,747 um2 of
+       cells in 162,714 um2, and 0.55 needs 168,631 um2). The placer then
+       raises its own target.
+     - Medium
+     - Seen in the placement log: the guided passes ran at 0.56, 0.57 and
+       0.58 (GPL warnings of a target too low for the free area). The
+       plan states what the run used. An explicit guided density of 0.60,
+       then 0.55 without guides, is the change for the next compact layout.
+     - ``build/compact/core/logs/place.log`` of ``make compact-core-place``
+     - Open: the signed-off layout keeps the raised density
+   * - R8-22
+     - Nothing in the plan showed that the chosen outline places and
+       routes, with its band at 78% of the guided units' need against the
+       mission's 62%.
+     - Medium
+     - The record gives five placements and the routed result: 41 gcell
+       edges over the adjusted capacity at placement, 47 at the route
+       stage, each 1 or 2 tracks over and none without a free track;
+       detailed routing 0 violations, 0 antenna violations.
+     - ``runs/compact.rst``: core and chip SIGNOFF PASS
+     - Closed; the 47 edges over the adjusted capacity stay open (R8-26)
+   * - R8-23
+     - The compact die's 62.0% departs from the requirements' starting 56%
+       without saying so.
+     - Low
+     - The plan derives it: at 56% the die would be at least 2,424 um, over
+       the 2,352.7 um side of the area goal. The floorplan check holds the
+       compact die to its own window.
+     - ``make compact-check-floorplan``: 42 passed
+     - Closed
+   * - R8-24
+     - The band's height was compared on two bases (424 um inside the
+       halos against 531 um across the core), and the plan left out the
+       87 um of band height and the 42 um from each corner beside the
+       slice-buffer pair that the outline takes.
+     - Low
+     - The plan gives 444 against 531 um on one basis, and the corners.
+     - Specification, Physical plan, Compact die
+     - Closed
+   * - R8-25
+     - The block area read 2,532,988 um2 for 1591.68 x 1591.38 um.
+     - Low
+     - 2,532,968 um2; the block is the largest that the origin rule
+       allows, so an ECO that needs area must find it inside the core.
+     - Chip floorplan and integration, Compact die
+     - Closed
+   * - R8-26
+     - The flow routes only with no overflow. The compact core reaches
+       detailed routing with 47 gcell edges over the router's adjusted
+       capacity (Metal2 at 35% of its tracks, Metal3 at 50%), each with
+       free tracks, against the mission's 2. The route stage stops on
+       setup alone.
+     - Low
+     - None yet: detailed routing closes with 0 violations, and sign-off's
+       routing and DRC pass. A stop on edges over the adjusted capacity
+       would need a bound that the mission's die also meets.
+     - ``runs/compact.rst``
+     - Open

@@ -1164,9 +1164,10 @@ utilisation, floorplan      62.0%                                    55.8%
 bank array                  x 149.28 to 1442.24, y 924.50 to         centred, north edge
                             1583.82 um
 slice-buffer pair           x 403.68 to 1188.16, y 7.56 to 480.24    centred, south edge
-logic band                  y 490.24 to 914.50 um (424 um)           531 um
+logic band                  y 480.24 to 924.50 um (444 um)           y 480.24 to 1011.44 um (531 um)
 beside the bank array       141.7 um a side                          183.5 um a side
-placement density           0.55, guides filled to 0.57              0.55, guides at 0.5
+placement density           0.55 set, 0.56 to 0.58 in the guided     0.55, guides at 0.5
+                            passes (see below), guides at 0.57
 ==========================  =======================================  ====================
 
 - The SRAMs keep their arrangement, orientations, channels (90 um) and
@@ -1174,14 +1175,28 @@ placement density           0.55, guides filled to 0.57              0.55, guide
   the spine, banks to the sort down the spine, slice buffers to the east
   pins. The channels carry the same buses, so their track count does not
   change with the outline.
-- What the outline takes is the room beside the bank array: 283 um in all
-  against 367 um. Vertical wires between the channels and the logic band
+- The outline takes room beside the bank array (283 um in all against
+  367 um), 87 um of the logic band's height, and 42 um from each corner
+  beside the slice-buffer pair (386.0 um wide against 427.8 um), where the
+  sort and the scanner are placed. Vertical wires between the channels and the logic band
   run in the spine and in these margins on Metal2 and Metal4, or over the
   banks on TopMetal1 alone. A wider spine (130 um) takes the same room from
   the margins and was tried and dropped (Compact die runs).
 - The guides are the mission's. Each holds its unit at 0.57 instead of 0.5,
-  so that the control ring still has 75 um between the links and the
-  histogram in the shorter band (it needs 50 um).
+  so that the control ring still has about 75 um between the links and the
+  histogram in the shorter band (it needs 50 um). A guide filled to 0.57
+  cannot meet a placement density of 0.55 inside it, so the placer raises
+  its target in the guided passes to 0.56, 0.57 and 0.58 (its log,
+  ``build/compact/core/logs/place.log``). The layout that signs off was
+  placed so. A guided pass at an explicit density of 0.60 or more, and the
+  release of the guides at 0.55, is the change for the next compact
+  layout.
+- The 62.0% utilisation is a departure from the requirements' starting
+  56%, which the area goal forces: at 56% the core side is
+  sqrt(1,540,956 um2 / 0.56) = 1,658.8 um, the block about 1,674 um and the
+  die at least 1,674 + 2 x 375 = 2,424 um, over the 2,352.7 um side that
+  5,535,360 um2 allows. The floorplan check holds the compact die to its
+  own utilisation window.
 - Pins are placed by the same queries: west and east pins centred on the
   logic band, south pins under the control ring.
 - TopMetal1 fill and Activ fill in the SRAM halos and the block margin are
