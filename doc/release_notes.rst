@@ -5,6 +5,33 @@ Each release is built, signed off and handed off by one ``make signoff``
 from a clean clone of its commit with an empty build folder. The run records
 in ``runs/`` hold the report lines behind every figure below.
 
+Release 1.3
+-----------
+
+Release 1.3 corrects the chip's build and closes the ECO's open items, and
+adds the compact die. The mission die's RTL (9e67a8e), core layout and
+sign-off configurations are release 1.1's, and the ECO's patches are
+release 1.2's. The run record is ``runs/release_1.3.rst``.
+
+- Every chip step reads the routed core's hand-off views, by content. The
+  mission chip is therefore the layout that release 1.1 handed off (final.def
+  ``9f097a07...``, GDS ``949e33ae...`` apart from its dates), and it is now
+  signed off: setup +2.117 ns, hold +0.327 ns, 61.819 mW. Release 1.1's
+  sign-off had judged a chip routed on the placement-stage estimate
+  (``255498ff...``: setup +2.149 ns, hold +0.325 ns).
+- The ECO routes only its 29 touched nets, with every other net and
+  release 1.1's fill held, so its core signs off (``nets_rerouted`` 29,
+  setup +1.572 ns, hold +0.064 ns) and each metal layer's density equals
+  release 1.1's within 0.01 points. The ECO chip stays open on
+  ``[frozen]`` alone.
+- The compact die carries release 1.2's function on a 2350 x 2350 um die
+  (5,522,500 um2, 89.8% of the mission's), with a 1576.32 um core at 62.0%
+  and TopMetal1 and Activ fill in the core. Both levels sign off (core setup
+  +1.703 ns, hold +0.050 ns; chip setup +1.824 ns, hold +0.379 ns).
+- ``make signoff`` runs the designs in groups side by side and writes and
+  checks every hand-off set. The release run at 80cb778 covered the mission
+  die and the ECO. The compact die's steps ran one by one on its branch.
+
 Release 1.2
 -----------
 

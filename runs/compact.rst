@@ -129,7 +129,7 @@ ended clean. The stage logs read:
 ==========================  ==============  ==============
 figure                      compact core    mission's core
 ==========================  ==============  ==============
-block                       2,532,988 um2   2,812,330 um2
+block                       2,532,968 um2   2,812,330 um2
 utilisation, placed         63.9%           57.5%
 utilisation, routed         65.2%           59.0%
 edges over, route stage     47              2
