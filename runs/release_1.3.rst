@@ -20,7 +20,9 @@ Release run
 - The layouts of that build equal the ones that the branch runs signed off,
   byte for byte: core final.def ``8aa1de73...`` (release 1.1's), chip
   final.def ``9f097a07...``, ECO core final.def ``12078e3a...``.
-- Started 05:52:19 UTC.
+- Started 05:52:19 UTC, ended 08:04:45 UTC with ``signoff: every step
+  passed``, exit 0, after 7,946 s (2 h 12 min) on 15 cores shared with
+  other runs. No other make ran in its build.
 
 Steps
 -----
@@ -69,6 +71,16 @@ eco-check-floorplan        ``42 passed, 0 failed``
 eco-scan-flush, -chip,     ``SCAN FLUSH PASS: 8 chains``, ``SCAN CAPTURE PASS: 8 chains``,
 -capture, eco-xcheck       ``xcheck: PASS (netlist)``
 eco-docs                   ECO picture, spare and scan tables
+signoff-eco-core-density   ``SIGNOFF PARTIAL gunnlod_core-eco_density``: drc open on
+                           AFil.g, TM1.c, TM2.c (pending rows)
+flat-wait                  ``flat-wait: release exit 0``, ``eco exit 0``: ``SIGNOFF
+                           PARTIAL gunnlod-flat`` at each, drc open on
+                           ``metal1_pin_Offgrid`` alone (8,192, pending row); the core
+                           checked inside the chip (3,490 s and 3,460 s)
+handoff-release            ``handoff-check: PASS, 23 views of 2 levels``
+handoff-eco                ``handoff-check: PASS, 23 views of 2 levels``, routed on
+                           release 1.1's core abstract (equal byte for byte) and timed
+                           and signed off on the ECO core's Liberty
 =========================  ===============================================================
 
 Flat chip DRC
@@ -84,7 +96,29 @@ steps (06:27 to 07:26, 3,490 s in the decks)::
 
 It is open only on the kit SRAMs' off-grid Metal1 pins, the pending row
 ``gunnlod-flat:drc:rule/metal1_pin_Offgrid``. The new routes between the
-pads and the core are therefore checked flat.
+pads and the core are therefore checked flat. The ECO chip's run (07:06 to
+08:04) ended the same way, with 8,192 markers of that rule alone.
+
+Hand-off
+--------
+
+Both sets were written and checked by the run's last group, in the same
+build. Their GDS files (sha256, the first 16 digits; a stream carries its
+write time, so ``eco/delivered_gds.sha256`` compares a rebuild with its
+dates set to the delivery's):
+
+=======================  ====================
+GDS                      sha256
+=======================  ====================
+mission core             ``c682c9804679846b``
+mission chip             ``ab2f929b143f8654``
+ECO core                 ``2fed835081cbe23c``
+ECO chip                 ``350d9e3e3cab1519``
+=======================  ====================
+
+The mission core's and chip's GDS equal release 1.1's delivered
+``ed7e7370...`` and ``949e33ae...`` once their dates are set equal
+(``make eco-base-layers`` in this run).
 
 Compact die
 -----------
@@ -112,3 +146,19 @@ flat chip DRC              open only on the 8,192 kit-SRAM off-grid pins, on the
                            113f7f3, before the TopMetal1 fill moved from 3.1 to 6 um off
                            the routes
 =========================  ===============================================================
+
+CI
+--
+
+``.ci/run`` on a clean clone of 023e60b (the compact die merged, the README
+not yet rewritten) with an empty HOME and ``CI=true``: ``14 passed, 0
+failed``.
+
+Not run
+-------
+
+- One ``make signoff`` with the compact die's group in it. The compact
+  die's steps ran one by one, and its flat chip DRC is on the build before
+  its last fill change.
+- The whole run's wall time with all three groups, so the aim of about 5
+  hours is not shown.

@@ -12,7 +12,7 @@ Three designs are built from this checkout, each at both levels:
 
 ## Targets and results
 
-The mission die's and the ECO's sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 80cb778, started in an empty build folder (`runs/release_1.3.rst`). The compact die's come from its own runs at commits 8900564 and 77557b3 (`runs/compact.rst`). The run column names any other source. "Same" means equal to the mission die's figure.
+The mission die's and the ECO's sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 80cb778, in a build folder filled from empty at that commit, which ended with `signoff: every step passed` after 2 h 12 min (`runs/release_1.3.rst`). The compact die's come from its own runs at commits 8900564 and 77557b3 (`runs/compact.rst`). The run column names any other source. "Same" means equal to the mission die's figure.
 
 | target | limit | mission die | ECO | compact die | run |
 |---|---|---|---|---|---|
@@ -29,7 +29,7 @@ The mission die's and the ECO's sign-off figures come from `make signoff SIGNOFF
 | static IR drop | 2.0% core, 1.0% pads to core | core 0.070%, chip 0.587% | same | core 0.086%, chip 0.743% | sign-off |
 | current density | DC limits of the LEF | 10.2% of the limit (core), 4.8% (chip) | same | 11.5% | `make checks-em`, `compact-checks` |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels | same | clean at both levels | sign-off |
-| flat chip DRC | clean, no waiver | see `runs/release_1.3.rst` | see `runs/release_1.3.rst` | open only on 8,192 off-grid pins in the kit's SRAMs (build before the last fill change) | `make signoff-chip-flat` |
+| flat chip DRC | clean, no waiver | open only on 8,192 off-grid pins in the kit's SRAMs | same | open only on 8,192 off-grid pins in the kit's SRAMs (build before the last fill change) | `make signoff-chip-flat` |
 | density of the core alone | the kit's density rules | AFil.g 32.69%, TM1.c 10.98%, TM2.c 0.00% under their minimum | TM1.c 11.00%, others same | TopMetal1 and Activ fill drawn | `make signoff-core-density` |
 | coverage | 90% lines and branches | 100% lines and branches with the extra bench (99.5% of branches by the twelve release runs alone) | same | 100% lines and branches | core sign-off |
 | mutants | 85%, 70% in control | core 93.3%, control 90%; chip 100%, 95% | same | same | sign-off |
