@@ -150,9 +150,10 @@ flat chip DRC              open only on the 8,192 kit-SRAM off-grid pins, on the
 CI
 --
 
-``.ci/run`` on a clean clone of 023e60b (the compact die merged, the README
-not yet rewritten) with an empty HOME and ``CI=true``: ``14 passed, 0
-failed``.
+``.ci/run`` on clean clones with an empty HOME and ``CI=true``: ``14
+passed, 0 failed`` at 023e60b (the compact die merged, the README not yet
+rewritten) and at 8ab7e1b (this record's figures; later commits change
+records only).
 
 Not run
 -------
