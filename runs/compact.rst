@@ -304,3 +304,17 @@ Open and unchecked
 - Not repeated on the build of 8900564: the flat chip DRC. Its result
   above is of the build of 113f7f3, whose core's TopMetal1 fill stood
   3.1 um off the routes.
+
+Flat chip DRC on the signed-off build
+-------------------------------------
+
+``make signoff-chip-flat FLAT_CHIP=build/compact/chip
+FLAT_VIEWS=build/compact/core/views FLAT_DIR=build/chip_flat/compact`` ran
+again on the build of 8900564 (TopMetal1 fill 6 um off the routes), 07:33
+to 08:38 UTC::
+
+    fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: ...'
+    SIGNOFF PARTIAL gunnlod-flat (not signed off): 0 passed; open: drc
+    flat_drc_core: PASS ...: gunnlod_core checked inside the chip (drc open, 3101.5 s)
+
+It is open only on the kit SRAMs' off-grid pins, the pending row.

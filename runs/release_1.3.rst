@@ -142,9 +142,10 @@ own checks                 feed points, floorplan targets (42 passed, utilisatio
                            skew, fill timing, scan flush at core and chip, scan capture,
                            four-state check, bench on three netlists: each PASS
 handoff-compact            ``handoff-check: PASS, 23 views of 2 levels``
-flat chip DRC              open only on the 8,192 kit-SRAM off-grid pins, on the build of
-                           113f7f3, before the TopMetal1 fill moved from 3.1 to 6 um off
-                           the routes
+flat chip DRC              open only on the 8,192 kit-SRAM off-grid pins (``make
+                           signoff-chip-flat`` on the signed-off build of 8900564, run
+                           at a0e2f93 from 07:33 to 08:38 UTC, 3,101 s in the decks;
+                           the core checked inside the chip)
 =========================  ===============================================================
 
 CI
@@ -159,7 +160,6 @@ Not run
 -------
 
 - One ``make signoff`` with the compact die's group in it. The compact
-  die's steps ran one by one, and its flat chip DRC is on the build before
-  its last fill change.
+  die's steps ran one by one.
 - The whole run's wall time with all three groups, so the aim of about 5
   hours is not shown.

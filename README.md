@@ -29,7 +29,7 @@ The mission die's and the ECO's sign-off figures come from `make signoff SIGNOFF
 | static IR drop | 2.0% core, 1.0% pads to core | core 0.070%, chip 0.587% | same | core 0.086%, chip 0.743% | sign-off |
 | current density | DC limits of the LEF | 10.2% of the limit (core), 4.8% (chip) | same | 11.5% | `make checks-em`, `compact-checks` |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels | same | clean at both levels | sign-off |
-| flat chip DRC | clean, no waiver | open only on 8,192 off-grid pins in the kit's SRAMs | same | open only on 8,192 off-grid pins in the kit's SRAMs (build before the last fill change) | `make signoff-chip-flat` |
+| flat chip DRC | clean, no waiver | open only on 8,192 off-grid pins in the kit's SRAMs | same | open only on 8,192 off-grid pins in the kit's SRAMs | `make signoff-chip-flat` |
 | density of the core alone | the kit's density rules | AFil.g 32.69%, TM1.c 10.98%, TM2.c 0.00% under their minimum | TM1.c 11.00%, others same | TopMetal1 and Activ fill drawn | `make signoff-core-density` |
 | coverage | 90% lines and branches | 100% lines and branches with the extra bench (99.5% of branches by the twelve release runs alone) | same | 100% lines and branches | core sign-off |
 | mutants | 85%, 70% in control | core 93.3%, control 90%; chip 100%, 95% | same | same | sign-off |
@@ -49,7 +49,7 @@ Closed:
 Open (each a row of `signoff/pending` where sign-off counts it):
 - The whole `make signoff` with the compact die included has not run in one call: the release 1.3 run at 80cb778 covers the mission die and the ECO, and the compact die's steps ran one by one on its branch (`runs/release_1.3.rst`).
 - ECO chip: `[frozen]` cannot judge a start equal to the final layout, a plain miss with the `cmp` and base-layer compare standing in.
-- Flat chip DRC: `metal1_pin_Offgrid` on the kit's SRAM pins. The compact chip's flat run was on the build before its last fill change.
+- Flat chip DRC of all three chips: `metal1_pin_Offgrid` on the kit's SRAM pins alone.
 - Core density alone on the mission die and the ECO: AFil.g, TM1.c and TM2.c, which are written for a whole die. TM2.c stays open on the compact core too.
 - Compact core: 47 gcell edges over the router's adjusted capacity at the route stage (each with free tracks, mission 2), and its guided placement ran at a density of 0.56 to 0.58 where 0.55 is set (R8-21, R8-26).
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` stands in (`runs/fill_timing.rst`).
