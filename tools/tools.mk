@@ -27,3 +27,6 @@ define run_viewer
 mkdir -p $(CORE)/logs
 QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(CORE)/logs/image.log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
 endef
+
+# Router hooks
+export ROUTE_HOOKS := tools/hooks/global_route.tcl

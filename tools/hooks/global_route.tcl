@@ -1,0 +1,24 @@
+# Global route with the router's overflow
+
+# Route and count the router's own overflow
+# The router calls a gcell edge short of tracks an overflow; edges over the
+# adjusted capacity that still have free tracks are no overflow to it. Its
+# last count after the call is returned, and a count that cannot be read
+# stops the stage.
+proc route_global {args} {
+    tee -variable output "global_route $args"
+    set short ""
+    foreach line [split $output \n] {
+        if {[regexp {GRT-9038\] Overflow(?: of the first routes)?: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $line -> count]} {
+            set short $count
+        } elseif {[regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $line]} {
+            set short 0
+        } elseif {[regexp {GRT-(9038|9010)\]} $line]} {
+            error "route_global: unread line of the router: $line"
+        }
+    }
+    if {$short eq ""} {
+        error "route_global: the router printed no overflow count"
+    }
+    return $short
+}
