@@ -97,7 +97,7 @@ $(CORE)/cts.odb $(CORE)/cts.def &: $(CORE)/stamp/cts
 	$(call run_layout,flow/core/cts.tcl,cts)
 
 # Global route, repair, antennas and detailed route
-$(CORE)/stamp/route: $(CORE)/cts.odb flow/core/route.tcl $(SDC_FILE) $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
+$(CORE)/stamp/route: $(CORE)/cts.odb flow/core/route.tcl $(ROUTE_HOOKS) $(SDC_FILE) $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
 	$(call stamp,$(RCX_RULES),$(backend_settings))
 
 $(CORE)/route.odb $(CORE)/route.def &: $(CORE)/stamp/route

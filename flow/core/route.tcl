@@ -7,7 +7,8 @@ set reports $core_dir/reports
 file mkdir $reports
 
 # Route globally
-global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+source $::env(ROUTE_HOOKS)
+route_global -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_scenes "route: global"
 
@@ -19,7 +20,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+set overflow [route_global -end_incremental -congestion_report_file $reports/route_congestion.rpt]
 estimate_parasitics -global_routing
 report_scenes "route: repaired"
 
@@ -42,17 +43,22 @@ set antennas [check_antennas -report_file $reports/route_antenna_global.rpt]
 puts "route: $antennas antenna violations left on the global routes"
 
 # Judge the global routes
-# Detailed routing starts only with no overflow and setup near met.
-set overflow 0
+# The router's own overflow stops the stage. The edges over the adjusted
+# capacity, which still have free tracks, are a figure beside it.
+set edges 0
 set congestion [open $reports/route_congestion.rpt]
 foreach line [split [read $congestion] \n] {
     if {[string match "violation type:*" $line]} {
-        incr overflow
+        incr edges
     }
 }
 close $congestion
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
-puts [format "route: %d gcell edges over the adjusted capacity, setup %.3f ns" $overflow $setup]
+puts [format "route: overflow %d gcell edges, %d gcell edges over the adjusted capacity, setup %.3f ns" \
+    $overflow $edges $setup]
+if {$overflow > 0} {
+    error "route: $overflow gcell edges overflow after global routing"
+}
 if {$setup < -$::env(ROUTE_SETUP_GATE)} {
     error [format "route: setup %.3f ns is too far from met to route" $setup]
 }
