@@ -4,9 +4,9 @@ CHIP := build/chip
 export CHIP_DIR := $(CHIP)
 
 # Core views
-# Every chip stage reads the routed core's hand-off views, so make builds the
-# core's back end before the chip's first stage.
-CHIP_VIEWS := $(CORE)/views
+# Every chip stage reads the hand-off views of the core that this build
+# routes. A command line cannot move them elsewhere.
+override CHIP_VIEWS := $(CORE)/views
 CHIP_CORNERS := slow fast typ
 export CHIP_CORE_LEF := $(CHIP_VIEWS)/gunnlod_core.lef
 CHIP_CORE_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEWS)/gunnlod_core_$(corner).lib)
@@ -95,7 +95,7 @@ export CHIP_FILL_METALS      := Metal1:8:4.8:6.0:-:-:0.5 Metal2:10:4.8:5.3:1.4:1
                                 Metal3:30:4.8:6.0:1.4:1.9:0.5 Metal4:50:4.8:6.0:1.4:1.9:0.5 Metal5:67:4.8:6.0:-:-:0.5
 CHIP_PYTHON ?= python3
 
-CHIP_SETTINGS = CHIP_VIEWS CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
+CHIP_SETTINGS = CHIP_SDC_FILE CHIP_SEAL_OFFSET CHIP_RING_WIDTH CHIP_RING_SPACING \
                 CHIP_RING_CORE_OFFSET CHIP_RING_PAD_GAP CHIP_CHANNEL CHIP_DIE_STEP CHIP_CORE_GRID_X \
                 CHIP_CORE_GRID_Y CHIP_CORE_HALO CHIP_STRAP_WIDTH CHIP_STRAP_PITCH CHIP_SUPPLY_PADS CHIP_PAD_STRAPS \
                 CHIP_PAD_STRAP_PITCH CHIP_ANTENNA_MARGIN
@@ -217,7 +217,7 @@ chip-signoff: $(CHIP)/final.gds $(CHIP)/final.def
 # CHIP_EARLY with the early netlist and its sign-off: no stage of build/chip,
 # no sign-off of record and no hand-off reads them.
 CHIP_EARLY := build/chip_early
-export CHIP_CORE_DB := $(CORE)/place.odb
+CHIP_CORE_DB := $(CORE)/place.odb
 CHIP_EARLY_LEF := $(CHIP_EARLY)/core/gunnlod_core.lef
 CHIP_EARLY_LIBS := $(foreach corner,$(CHIP_CORNERS),$(CHIP_EARLY)/core/gunnlod_core_$(corner).lib)
 early_settings = CHIP_CORE_DB=$(CHIP_CORE_DB) $(chip_settings)
@@ -228,6 +228,7 @@ chip-early-synth: $(CHIP_EARLY)/synth/gunnlod.v
 chip-early: $(CHIP_EARLY)/so_early/report.json
 
 $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS): private CORE := $(CHIP_EARLY)
+$(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS): private export CHIP_CORE_DB := $(CHIP_CORE_DB)
 
 # Core abstract estimate
 $(CHIP_EARLY)/stamp/core_lef: $(CHIP_CORE_DB) flow/chip/core_lef.tcl $(CHIP_COMMON) FORCE
