@@ -98,16 +98,23 @@ compact-bench: eco-src
 	for level in $(COMPACT_BENCH_LEVELS); do \
 	    (cd $(ECO_SRC) && CORE_SYNTH=$(abspath $(COMPACT_CORE)/synth/gunnlod_core.v) \
 	     CORE_FINAL=$(abspath $(COMPACT_CORE_OUT)/layout/final.v) CHIP_FINAL=$(abspath $(COMPACT_CHIP_OUT)/layout/final.v) \
-	     THREADS=$(ECO_BENCH_THREADS) scripts/bench_runs.sh --level $$level --scatter --shadow --sim $(ECO_BENCH_SIM) \
+	     THREADS=$(ECO_BENCH_THREADS) scripts/bench_runs.sh --level $$level --scatter --shadow \
+	         $(if $(filter verilator,$(ECO_BENCH_SIM)),--sim verilator) \
 	         --out $(abspath $(COMPACT)/bench/$$level)) || status=1; \
 	done; \
 	exit $$status
 
 # Pictures, pad list and bus plan of the compact die
-COMPACT_MACRO_LEFS := $(addprefix --lef ,$(MACRO_LEFS))
+# Map the congestion
+# The placement map has the estimate's edges, the route map the global
+# router's, which the route stage counts.
+COMPACT_MAP_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS))
 compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/images/compact_chip.png
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/place.def \
-	    --report $(COMPACT_CORE)/reports/place_congestion.rpt $(COMPACT_MACRO_LEFS) --png doc/images/compact_congestion.png
+	    --report $(COMPACT_CORE)/reports/place_congestion.rpt $(COMPACT_MAP_LEFS) --png doc/images/compact_congestion.png
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/route.def \
+	    --report $(COMPACT_CORE)/reports/route_congestion.rpt $(COMPACT_MAP_LEFS) \
+	    --png doc/images/compact_route_congestion.png
 	$(compact_make) -B doc/padlist.rst -o $(COMPACT_CHIP)/place.odb PADLIST_STAGE=final PADLIST_RST=doc/padlist_compact.rst \
 	    PADLIST_TITLE="Pad list, compact die"
 
