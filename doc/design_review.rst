@@ -6,10 +6,11 @@ design work and again at each change of plan and each release. Every finding
 is one row below, with its failing case, its severity (High, Medium or Low),
 the fix or the reason for none, the test or run that covers it and its
 state. Rows are named by round: DR for the first review of the plan, R2 to
-R8 for the later rounds, and BL for items held for the next base-layer
-release. A row stays open until its test or run passes. You can find the
-full case of each row, with its figures and the runs behind it, under the
-same name in the run record Review findings.
+R9 for the later rounds, and BL for items held for the next base-layer
+release. A row stays open until its test or run passes, and pending rows
+wait for the release 1.3 run. You can find the full case of each row, with
+its figures and the runs behind it, under the same name in the run record
+Review findings.
 
 Round 1: the plan
 -----------------
@@ -836,3 +837,119 @@ Round 8: the compact die's plan
      - None yet (R9-08)
      - Record *Compact die runs*
      - Open
+
+Round 9: release 1.3
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 25 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - State
+   * - R9-01
+     - ``make compact-bench`` failed, because its rule passed ``--sim
+       four-state`` to the patched bench script, which takes only the
+       simulator's own name or ``verilator``
+     - Medium
+     - Fixed at the rule
+     - Release 1.3 run, ``make compact-bench``
+     - Pending
+   * - R9-02
+     - ``make compact-docs`` failed (``congestion_map: no placed cell of the
+       given LEF views``), because its rule gave the script only the two
+       SRAM LEFs
+     - Medium
+     - Fixed at the rule
+     - Release 1.3 run, ``make compact-docs``
+     - Pending
+   * - R9-03
+     - ``make signoff`` exceeded the machine's 47 GB with two flat DRCs
+       beside whole sign-offs, and 8 processes were killed
+     - Medium
+     - Each heavy step books its measured peak from a memory budget, and
+       flat DRCs wait for room
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-04
+     - Records that no run of this release supported (older excerpts, pass
+       counts that disagree, density figures, figures of the estimate-routed
+       chip)
+     - Medium
+     - Excerpts and figures from the release 1.3 run
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-05
+     - Excerpts lacked the 10 worst setup and hold endpoints of each mode
+       and corner, and the full GDS sha256
+     - Low
+     - Excerpts give both
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-06
+     - Absolute paths of the build machine in committed files
+     - Low
+     - Paths relative to the checkout, or a setting
+     - Release 1.3 run, ``make signoff`` records
+     - Pending
+   * - R9-07
+     - The release record and the README named a wrapper command that is not
+       committed
+     - Low
+     - Only committed commands named
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-08
+     - The route stage stopped on setup alone
+     - Low
+     - Stop on the router's own overflow count, with the edges over the
+       adjusted capacity printed beside it
+     - Release 1.3 run, ``make core-route``, ``make compact-flow``
+     - Pending
+   * - R9-09
+     - The chip's views could be moved by a command-line variable, and the
+       placement database was exported to every chip recipe
+     - Medium
+     - Views fixed by the rules, no exported database
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-10
+     - The compact die had no density run of the core alone
+     - Low
+     - Density variant of the compact core
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-11
+     - The pending row ``bench_scatter:assertion`` blamed the tool
+     - Low
+     - Row dropped, since the assertion runs in ``make bench-scatter``
+       within ``make signoff``
+     - Release 1.3 run, ``make bench-scatter``
+     - Pending
+   * - R9-12
+     - Router-only options in the layout scripts, tool command lines outside
+       ``tools/`` and other content inside it
+     - Low
+     - Router-only options and tool command lines moved into ``tools/``,
+       other content out of it
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-13
+     - Comment style (labels, long blocks, file headers) and the ECO stage's
+       procs
+     - Low
+     - Comments cut to labels and short notes, procs kept for repeated work
+     - Release 1.3 run, ``make signoff``
+     - Pending
+   * - R9-14
+     - The design review was too long, the documents rarely addressed the
+       reader, and the README's Open list could not be followed
+     - Low
+     - Review as a short table with the full cases in a record, documents
+       written to the reader
+     - Release 1.3 run, README and documents
+     - Pending
