@@ -4,7 +4,7 @@ Items for the next base-layer release
 Release 1.2 changes metal and via layers only. The three items below need a
 change of cells, placement or Activ, and wait for the next base-layer
 release. Runs of 2026-12-24 with the scripts as committed with this record,
-on release 1.1's build (``/var/cache/gunnlod/release11b/build``, commit
+on the build folder of release 1.1's release run (``build`` below, commit
 00bb808).
 
 Decap cells and rule M1.b

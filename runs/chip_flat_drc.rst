@@ -264,7 +264,8 @@ From ``scripts/flat_drc_record.py markers`` on the run's ten marker files
 Own checks seen to fail
 -----------------------
 
-- ``scripts/flat_core_gds.py build/release11b/chip/final.def /tmp/x.gds``:
+- ``scripts/flat_core_gds.py build/release11b/chip/final.def`` with a
+  scratch output file:
   ``first record is 0x52, not HEADER``, exit 1.
 - ``scripts/flat_drc_core.py`` on release 1.1's chip sign-off report: exit 1
   (above).

@@ -50,11 +50,14 @@ Runs
 Script and fragment at commit d73e591 (the 17:20 run: commit 42a631c, same
 comparison without the metal/via information line). Machine: one process.
 
+Paths under ``build`` are those of the build folder in which the day's ECO
+stage ran, and ``REL`` is the build folder of release 1.1's release run.
+
 Identical files (2026-12-24, 17:23 UTC)::
 
     make -f Makefile -f eco/base.mk eco-base-layers ECO_BASE_DIR=build/base_identical \
-        RELEASE_GDS="/var/cache/gunnlod/build/core/final.gds /var/cache/gunnlod/build/chip/final.gds" \
-        ECO_GDS="/var/cache/gunnlod/release11b/build/core/final.gds /var/cache/gunnlod/release11b/build/chip/final.gds"
+        RELEASE_GDS="build/core/final.gds build/chip/final.gds" \
+        ECO_GDS="$REL/core/final.gds $REL/chip/final.gds"
 
 - Files: two copies of release 1.1's GDS, byte-identical (MD5 core
   ``58ed3f56...``, chip ``6d32ef81...``).
@@ -71,7 +74,7 @@ under ``build/base_fault``:
 
     $PYTHON_EXE -c '
     import klayout.db as db
-    ly = db.Layout(); ly.read("/var/cache/gunnlod/build/core/final.gds"); top = ly.top_cell()
+    ly = db.Layout(); ly.read("build/core/final.gds"); top = ly.top_cell()
     inst = next(i for i in top.each_inst() if i.cell.name == "sg13g2_sdfrbpq_1")
     print("core_inst_shift:", inst.cell.name, "at", inst.trans, "moved 0.005 um in x")
     inst.transform(db.Trans(5, 0))
@@ -82,7 +85,7 @@ under ``build/base_fault``:
 
     $PYTHON_EXE -c '
     import klayout.db as db
-    ly = db.Layout(); ly.read("/var/cache/gunnlod/build/core/final.gds")
+    ly = db.Layout(); ly.read("build/core/final.gds")
     cell = ly.cell("sg13g2_inv_1"); shapes = cell.shapes(ly.layer(1, 0))
     shape = next(iter(shapes.each()))
     print("core_activ_move: sg13g2_inv_1 Activ 1/0", shape.polygon, "moved 0.005 um in y")
@@ -95,7 +98,7 @@ under ``build/base_fault``:
 
 Fault run (2026-12-24, 17:24 UTC)::
 
-    C=/var/cache/gunnlod/build/core/final.gds
+    C=build/core/final.gds
     make -f Makefile -f eco/base.mk eco-base-layers ECO_BASE_DIR=build/base_fault/reports \
         RELEASE_GDS="$C $C $C" ECO_GDS="build/base_fault/core_inst_shift.gds \
         build/base_fault/core_activ_move.gds build/base_fault/core_metal_move.gds"
@@ -127,12 +130,11 @@ Result lines::
 Release 1.1 against the ECO
 ---------------------------
 
-Release 1.1: ``/var/cache/gunnlod/build/core/final.gds`` (2026-12-24 12:53
-UTC, 72,797,426 bytes) and ``/var/cache/gunnlod/build/chip/final.gds``
-(14:29 UTC, 117,041,026 bytes), byte-identical to release 1.1's build in
-``/var/cache/gunnlod/release11b/build``. ECO files from the ECO stage's
-runs of the day in ``/var/cache/gunnlod/build/eco``; each file was
-unchanged (MD5) from before to after its run.
+Release 1.1: ``build/core/final.gds`` (2026-12-24 12:53 UTC, 72,797,426
+bytes) and ``build/chip/final.gds`` (14:29 UTC, 117,041,026 bytes),
+byte-identical to those in ``REL``. ECO files from the ECO stage's runs of
+the day in ``build/eco``; each file was unchanged (MD5) from before to after
+its run.
 
 ===================  ============================  =========================  ======
 run (UTC)            ECO file                      result                     time
@@ -155,7 +157,7 @@ run (UTC)            ECO file                      result                     ti
 
 Last run (2026-12-24, 17:29 UTC, commit d73e591, wall 26.7 s, 407 MB)::
 
-    B=/var/cache/gunnlod/build
+    B=build
     make -f Makefile -f eco/base.mk eco-base-layers ECO_BASE_DIR=build/base_real2 \
         RELEASE_GDS="$B/core/final.gds $B/chip/final.gds" \
         ECO_GDS="$B/eco/core/final.gds $B/eco/chip/final.gds"

@@ -217,8 +217,8 @@ Runs at commits 477909a and 5e7e804
 
 ``build/eco/src`` from ``eco/make_src.sh`` (``eco-src: 34 vector files
 generated, equal to the copy's``), 2026-12-24, 17:25 to 17:35 UTC, 3
-threads, from the repository's root; ``REL`` is release 1.1's build,
-``/var/cache/gunnlod/release11b/build``. Verdict lines, each ending with its shadow check line, for example
+threads, from the repository's root; ``REL`` is the build folder of
+release 1.1's release run. Verdict lines, each ending with its shadow check line, for example
 ``shadow check: 14 loads taken, each 2 to 8157 core_clk edges after the
 shadow's last change (at least 2), the shadow held to ring_clk edge 3 to 3
 after the take`` (pileup).
@@ -262,7 +262,7 @@ after the take`` (pileup).
   aside) and 18 of 20 control mutants (90.0%); survivors 26, 30, 93 and 100,
   as at 7c27ad0.
 
-``<trial>`` is ``/var/cache/gunnlod/build/eco/trial``: the ECO stage's netlist
+``<trial>`` is ``build/eco/trial``: the ECO stage's netlist
 with R6-01's correction (``eco.log``: ``window_veto[7]: u_coinc/_05358_ stays
 on the raw bit for the register's own next state``; 9 spares, 29 nets
 touched; 0 DRC markers; 0 unrouted nets; every scene's setup and hold at 0.0
@@ -281,8 +281,8 @@ Runs of the first revision
 
 Commit 7c27ad0, ``build/eco/src`` from ``eco/make_src.sh``, on 2026-12-24
 (16:55 to 16:57 UTC), four-state simulation, 3 threads.
-Each command runs in ``build/eco/src``; ``REL`` is release 1.1's build,
-``/var/cache/gunnlod/release11b/build``. The pileup run of this revision
+Each command runs in ``build/eco/src``; ``REL`` is the build folder of
+release 1.1's release run. The pileup run of this revision
 was shorter than the current one: 289 hits, 274 records and 491.8 us, with
 no core-alone resets (its ``pileup.exp`` header in the patch of that
 commit).
@@ -293,7 +293,8 @@ commit).
 - ``scripts/bench_runs.sh --level rtl --runs "scanner close_phase lag_hold
   close_hold"``: PASS, 4 runs.
 - Release 1.1's RTL, ``scripts/bench_runs.sh --level rtl --rtl
-  /work/wt_bench/rtl --runs "pileup scanner"``: pileup FAIL (13 errors),
+  <rtl> --runs "pileup scanner"``, ``<rtl>`` being the ``rtl`` folder of a
+  checkout of release 1.1: pileup FAIL (13 errors),
   scanner PASS.
 - The patched RTL's netlist, ``CORE_SYNTH=<netlist>
   scripts/bench_runs.sh --level core-synth --scatter``: PASS, all 13 runs

@@ -13,18 +13,18 @@ Runs
 ----
 
 All on 2026-12-24, branch ``rel12-fillt``, on release 1.1's core
-(``/var/cache/gunnlod/release11b/build/core``, the build of the release
+(``$REL/core``, where ``REL`` is the build folder of release 1.1's release
 run). Scripts: ``scripts/fill_timing.tcl`` and the target in
 ``flow/checks.mk`` (commit 68b176e), ``scripts/fill_view.tcl`` (9d7eb24),
 ``scripts/fill_rc.tcl`` (28aabe7), ``scripts/spef_net_cap.py`` (68b176e).
 
 - Fill timing:
-  ``make checks-fill-timing FILL_TIMING_DB=/var/cache/gunnlod/release11b/build/core/final.odb``:
+  ``make checks-fill-timing FILL_TIMING_DB=$REL/core/final.odb``:
   exit 0, 10 s, the slow and fast sessions side by side on 2 threads each;
   table in ``build/checks/fill_timing/summary.txt``.
 - The same target on bad inputs, each seen to fail:
 
-  - ``FILL_TIMING_DB=/var/cache/gunnlod/release11b/build/core/route.odb``
+  - ``FILL_TIMING_DB=$REL/core/route.odb``
     (a routed database without fill): exit 2, both corners stop with
     ``fill_timing: .../route.odb holds no fill, so there is nothing to
     compare``.
@@ -42,7 +42,7 @@ run). Scripts: ``scripts/fill_timing.tcl`` and the target in
   router on 2 threads at slow, ``FILL_KEEP`` 1 and 0, each view
   compared with the release's ``build/core/views/gunnlod_core_slow.lib``.
 - Sign-off with fill:
-  ``signoff run signoff/gunnlod_core.toml -D core=/var/cache/gunnlod/release11b/build/core --only parasitics,slack --out build/so_fill``:
+  ``signoff run signoff/gunnlod_core.toml -D core=$REL/core --only parasitics,slack --out build/so_fill``:
   SIGNOFF PARTIAL, parasitics 3 of 3 and slack 63 of 63 items passed,
   2 min 4 s.
 - Sign-off without fill: the same with ``-D core=build/r11_nofill --out

@@ -72,7 +72,7 @@ Sign-off report lines
 
 Core (``runs/signoff_core.txt``)::
 
-    signoff 1.6d: gunnlod_core (block, ihp-sg13g2); logs in /var/cache/gunnlod/release/build_main/signoff/gunnlod_core
+    signoff 1.6d: gunnlod_core (block, ihp-sg13g2); logs in build/signoff/gunnlod_core
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
@@ -112,7 +112,7 @@ Core (``runs/signoff_core.txt``)::
 
 Chip (``runs/signoff_chip.txt``)::
 
-    signoff 1.6d: gunnlod (block, ihp-sg13g2); logs in /var/cache/gunnlod/release/build_main/signoff/gunnlod
+    signoff 1.6d: gunnlod (block, ihp-sg13g2); logs in build/signoff/gunnlod
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed

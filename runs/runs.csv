@@ -44,7 +44,7 @@ core_sram_5,NBINS 36 release placement; feeds nearest 0.55 ns on global routes,r
 core_sram_6,NBINS 36 release placement; core_sram_5 with outline checks (final DEF equal to core_sram_5's),final and GDS; clocks and power,signoff --only clocks and power (39ed284); slack from core_sram_5,1.744,0,0.069,2,0,,1607992,core_sram_clocks.rst
 release_1_1,NBINS 36 guided placement; commit 00bb808,final; whole sign-off,make signoff from a clean checkout,1.572,0,0.064,2,0,0,1629928,release_1.1.rst
 release_1_1_first,NBINS 36 guided placement; commit 65f715f,final; whole sign-off,make signoff from a clean checkout,1.630,0,0.069,2,0,0,,release_1.1.rst
-trial_aim_055,65f715f placement (release 1.1's); SRAM_CLOCK_AIM 0.55 with an earlier clock tree stage,route (stopped: 3 SRAM clocks outside 0.6 +/- 0.1 ns),flow extracted (/var/cache/gunnlod/trial55),1.612,0,0.080,2,0,,,sram_advance_check.rst
+trial_aim_055,65f715f placement (release 1.1's); SRAM_CLOCK_AIM 0.55 with an earlier clock tree stage,route (stopped: 3 SRAM clocks outside 0.6 +/- 0.1 ns),flow extracted (scratch build trial55),1.612,0,0.080,2,0,,,sram_advance_check.rst
 cts_stop_tol_009,release 1.1 placement; SRAM_CLOCK_TOLERANCE 0.09; flow scripts of e902ec4,clock tree (stopped once legal: B3 0.612 ns outside 0.52 +/- 0.09 ns),flow legal placement estimate,1.541,0,0.100,,,,,sram_advance_check.rst
 chip_core_views,release 1.1 chip on build/core/views; commit c228444,final; whole sign-off,signoff run signoff/gunnlod.toml,2.117,0,0.327,0,0,0,6150400,chip_core_views.rst
 eco_edit_route,release 1.1 routed core; metal-only ECO routed in the edit session; fill redrawn run by run,ECO stage (40 nets changed: 8 clock and 3 signal nets besides the 29),make eco-core at 6fbf4cd (release 1.2),1.569,0,0.090,,0,,,eco_reroute.rst

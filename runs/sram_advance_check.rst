@@ -34,8 +34,9 @@ Runs
 
 All on 2026-12-24, branch ``rel12-fillt``, with ``CHECKS_THREADS=2``, on
 release 1.1's sign-off folders
-(``/var/cache/gunnlod/release11b/build/signoff/gunnlod`` and
-``.../gunnlod_core``, as ``CHECKS_CHIP_OUT`` and ``CHECKS_CORE_OUT``).
+(``$REL/signoff/gunnlod`` and ``$REL/signoff/gunnlod_core``, as
+``CHECKS_CHIP_OUT`` and ``CHECKS_CORE_OUT``, where ``REL`` is the build folder
+of release 1.1's release run).
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ The stages' stops
      - Seen
      - Exit
    * - route
-     - ``/var/cache/gunnlod/trial55``: release 1.1's placement of 65f715f
+     - scratch build folder ``trial55``: release 1.1's placement of 65f715f
        (``place.odb`` sha256 82d5fa6e..., as release 1.1's),
        ``SRAM_CLOCK_AIM=0.55`` in the stage stamp
      - ``route: extracted: SRAM clock advance 0.565 to 0.707 ns``, B4 0.703,
@@ -185,7 +186,7 @@ The stages' stops
        route.odb taken back``
      - router 1; make's recipe ``Error 1``; make 2 (``trial55/rc``)
    * - route
-     - release 1.1 (``/var/cache/gunnlod/release11b``), aim 0.52
+     - release 1.1 (``REL``), aim 0.52
      - 0.537 to 0.650 ns, every SRAM ok
      - 0
    * - clock tree
