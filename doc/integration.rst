@@ -26,12 +26,13 @@ view                    content
 ``gunnlod_core_fast``   Liberty, 1.32 V -40 C (``.lib``)
 ======================  ==========================================================
 
-- ``make core-views`` writes them to ``build/core/views`` from the routed
-  core, the abstract from the final database and each Liberty view in a
-  session of its own with the core's routed wires extracted.
-- ``make handoff`` gathers the views of both levels into ``build/handoff``,
-  with the netlists, SPEF by corner and SDC by mode (Core flow, Hand-off
-  views).
+- You write them to ``build/core/views`` from the routed core with
+  ``make core-views``: the abstract from the final database and each
+  Liberty view in a session of its own with the core's routed wires
+  extracted.
+- You gather the views of both levels into ``build/handoff`` with
+  ``make handoff``, with the netlists, SPEF by corner and SDC by mode (Core
+  flow, Hand-off views).
 - Each Liberty view is written in func mode from the core's constraints with
   ``CORE_VIEW=1``: no driving cells on the inputs, since your pads drive the
   core themselves, and no generated ``out_clk``, so that the view keeps the
@@ -41,7 +42,8 @@ view                    content
 Pins
 ----
 
-The tables below are generated from the views of the routed core.
+The tables below are generated from the views of the routed core. Read
+each pin's side, layer and centre from them when you place your pads.
 
 .. include:: integration_views.rst
 
@@ -276,9 +278,9 @@ cells, gives the mix and the reason).
 - Gates, tie cells and tie nets are ``dont_touch``. A change that uses a
   spare clears the tie net's ``dont_touch``, moves the pin from the tie net
   to its new net, and reroutes only the nets it touches.
-- ``make core-spare-table`` writes the tables below from the routed
-  database. A spare whose output drives a net, or whose input has left its
-  tie, is listed as used.
+- You regenerate the tables below from the routed database with
+  ``make core-spare-table``. A spare whose output drives a net, or whose
+  input has left its tie, is listed as used.
 
 .. include:: integration_spares.rst
 
@@ -365,7 +367,7 @@ flip-flops move the pattern bits of chains 0 and 3 by one shift cycle, and
 loading every chain takes 882 shift cycles. Generate the patterns again from
 the ECO'd core's netlist.
 
-The table below gives what the tester needs. It is written by ``make
+The table below gives what your tester needs. It is written by ``make
 eco-scan-table`` (part of ``make eco-docs``), which walks each chain in the
 ECO'd core's database and stops if a chain forks or stops, or if its ports
 or length differ from the ECO stage's stitch report.
@@ -477,9 +479,10 @@ centres move with the smaller die: Pad list, compact die gives them.
 Package and board
 -----------------
 
-The pad list with bond order (Pad list) gives each pad's lead, cell, signal,
-side and the centres of the pad and its bond pad. ``make chip-padlist``
-writes it from the chip's database and checks the bond plan.
+You find each pad's lead, cell, signal, side and the centres of the pad and
+its bond pad in the pad list with bond order (Pad list). ``make
+chip-padlist`` writes it from the chip's database and checks the bond
+plan.
 
 - Package: QFN56, 14 leads a side. Lead 1 is at the top of the west side and
   leads count counter-clockwise.
