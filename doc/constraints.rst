@@ -6,7 +6,8 @@ timed at two levels: the hardened core and the chip around it. Each level
 has one SDC, ``constraints/gunnlod_core.sdc`` for the core partition and
 ``constraints/gunnlod.sdc`` for the chip. Both are arranged by
 clock and interface, and both take their mode from the Tcl or environment
-variable ``SIGNOFF_MODE``, which sign-off sets for each ``[[mode]]``. The
+variable ``SIGNOFF_MODE``, which sign-off sets for each ``[[mode]]``. When
+you time a level yourself, you select the mode with the same variable. The
 core's port budgets are the chip's budgets at the pins, widened by the skew
 that the pads add between a data pin and its clock pin.
 
@@ -37,14 +38,15 @@ core's own test modes time what lies behind the pins.
 Mode of the flow
 ~~~~~~~~~~~~~~~~
 
-With ``SIGNOFF_MODE`` unset both SDCs take func, and so does the flow. The
+If you leave ``SIGNOFF_MODE`` unset, both SDCs take func, and so does the
+flow. The
 kit's scan flip-flops check SCD against the clock whatever SCE is, so func
 timing already holds every shift step inside a domain, and repair fixes its
 hold. Two kinds of hold are left to the test modes: a chain's first
 flip-flop against the tester's input, which is seen only in shift, and the
 paths between the test-mode clock trees that are crossings in func, which
-are seen only in capture. Run a hold repair with ``SIGNOFF_MODE=shift`` and
-one with ``SIGNOFF_MODE=capture`` for those.
+are seen only in capture. For those you run a hold repair with
+``SIGNOFF_MODE=shift`` and one with ``SIGNOFF_MODE=capture``.
 
 Clocks
 ------
@@ -93,7 +95,8 @@ late derate (1.05) and the clock its rise with the early derate (0.95); for
 hold the reverse. A forwarded clock (``out_clk``) passes an output pad like
 its data; an input clock (``ring_clk``, ``core_clk`` in test) passes an input
 pad while the data leaves through an output pad. The worst corner sets each
-skew, and the core budget is the chip budget plus that skew, rounded outward:
+skew. In the table below you get each core budget by adding the skew to the
+chip budget and rounding outward:
 
 =============================  ===============  ================  ==================
 ports, clock                   chip (min, max)  skew (hold,       core (min, max)
@@ -252,8 +255,8 @@ first stage drives a scan lockup latch as well as its second stage
 may leave a synchroniser's first stage only into another scan flip-flop.
 
 Synthesis matches each ``*`` of a name to one level only, where the layout's
-timer matches any depth, so the SDC names nested cells at each depth that
-they have.
+timer matches any depth. When you add a name to an SDC, give nested cells at
+each depth that they have, as the SDCs do.
 
 The placed-core failure above was mended in the scan stitch. On the routed
 layouts of the release run (commit 54f5264) both whole sign-off runs pass.
