@@ -57,8 +57,8 @@ beat    lkN_frame    lkN_d
   to back, one each 80 ns.
 - A beat with ``lkN_frame = 1`` inside a hit is a frame error: the partial
   hit is dropped, ``frame_errN`` counts one, and the beat starts a new hit.
-- Beats with ``lkN_frame = 0`` always continue a hit in progress. A
-  front-end that stops in mid-hit must start its next hit within the eight
+- Beats with ``lkN_frame = 0`` always continue a hit in progress. If your
+  front-end stops in mid-hit, it must start its next hit within the eight
   beats, or the idle beats complete the hit with whatever they carry.
 - The first beat is accepted from the third rising edge of ``lkN_clk`` after
   ``rst_n`` rises. A hit whose first beat is earlier is dropped without a
@@ -131,15 +131,15 @@ Control ring
 
 The ring is a 128-bit shift register between ``ring_in`` and ``ring_out``.
 
-- A write: shift the 128-bit configuration word in on 128 rising edges of
-  ``ring_clk`` with ``ring_load = 0``, bit 127 first and bit 0 last, then hold
-  ``ring_load = 1`` for one rising edge. The word takes effect in the core 2 to
-  3 core cycles after that edge.
-- A read: the load edge also puts the status snapshot into the shift register.
-  The next 128 shift edges move it out on ``ring_out``, bit 127 first, while
-  the next word moves in. The snapshot was taken by the previous load, so a
-  read of the current status needs two loads, the second shifting in the same
-  configuration again.
+- To write, you shift the 128-bit configuration word in on 128 rising edges
+  of ``ring_clk`` with ``ring_load = 0``, bit 127 first and bit 0 last, then
+  hold ``ring_load = 1`` for one rising edge. The word takes effect in the
+  core 2 to 3 core cycles after that edge.
+- To read, you use the same load edge, which also puts the status snapshot
+  into the shift register. The next 128 shift edges move it out on
+  ``ring_out``, bit 127 first, while the next word moves in. The snapshot was
+  taken by the previous load, so to read the current status you load twice,
+  the second time shifting in the same configuration again.
 - ``ring_out`` shows bit 127 of the shift register. Several chips chain
   ``ring_out`` to the next ``ring_in`` and share ``ring_clk`` and
   ``ring_load``; the word of the last chip in the chain is shifted first.
@@ -174,7 +174,7 @@ bits       field         reset  meaning
 Every load writes every field. A reset restores the reset column.
 
 The configuration is write-only: no read returns it, and status bits 127:119
-read 0. The host knows that a field is in force from the load rules alone:
+read 0. You know that a field is in force from the load rules alone:
 
 - The load came at least 8 ``ring_clk`` cycles after the previous one, and
   on or after the third rising edge of ``ring_clk`` after the core left
@@ -203,7 +203,7 @@ event.
   carries the flag. A separate pile-up counter is left for a base-layer
   release.
 
-Switching ``pileup_veto`` at a known slice boundary:
+To switch ``pileup_veto`` at a known slice boundary, you take four steps:
 
 1. Pause the front-ends' hits on both links.
 2. Wait for the idle flush, ``idle_max`` core cycles after the last hit
@@ -249,8 +249,8 @@ and steps at most once per hit:
 - Longest interval between snapshots with no wrap lost: 2.62 ms, 65,535
   steps at the rated 25 Mhits/s (65,536 / 25e6 = 2.62 ms).
 - With both link clocks 3% fast (25.75 Mhits/s): 2.54 ms.
-- A host whose snapshots are at most that far apart gets each interval's
-  count as the difference of two reads, modulo 65,536.
+- If your host takes snapshots at most that far apart, you get each
+  interval's count as the difference of two reads, modulo 65,536.
 
 Every counter reads 0 after a reset. ``lat_max`` is 0 until the first write
 after a reset or clear, then 3.
@@ -273,6 +273,9 @@ lost, until the next hit of its link or an idle flush.
 
 Where requests meet
 -------------------
+
+Each row gives requests that can meet in one cycle or on one resource, and
+their outcome.
 
 ======================================  ======================================================
 requests                                outcome
