@@ -266,7 +266,8 @@ every flip-flop through the domain reset trees. It is then a test input timed
 on ``core_clk`` at 40 ns with an input delay of 0 to 10.0 ns, so the
 assertion reaches the last clear within 40 - 10.0 = 30.0 ns. With the release
 again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 34.14 ns, so
-35 ns. A tester that changes ``rst_n`` once a shift cycle gives 40 ns.
+35 ns. If your tester changes ``rst_n`` once a shift cycle, the pulse is
+40 ns.
 
 The testbench holds ``rst_n`` low for 400 ns in its functional resets and for
 13 ns in half of the release sweeps of the ``domain_resets`` run. Its one
@@ -731,8 +732,8 @@ These outputs depend on timing that the host and the front-ends do not
 control. On the testbench's clocks the reference model follows the merge, the
 closes and the sort cycle by cycle, so it predicts busy drops exactly when the
 output does not back-pressure. It predicts the other outputs only
-approximately, and a test that checks them exactly keeps a margin of at least
-1 us from each boundary below.
+approximately, so if you write a test that checks them exactly, keep a margin
+of at least 1 us from each boundary below.
 
 - Busy drops: a hit is dropped busy when its ring position is still sorting
   the slice four before it. A slice closes only when the later link has
@@ -773,9 +774,9 @@ approximately, and a test that checks them exactly keeps a margin of at least
 - Configuration loads: a load reaches the core 2 to 3 core cycles after its
   ``ring_clk`` edge. Hits taken from the next cycle use the new ``link_en``,
   and scanner decisions made from the next cycle use the new windows and the
-  new ``pileup_veto``. A test that changes ``pileup_veto`` loads it while the
-  scanner waits, so that every hit leaves the window at least 1 us from the
-  load.
+  new ``pileup_veto``. If your test changes ``pileup_veto``, load it while
+  the scanner waits, so that every hit leaves the window at least 1 us from
+  the load.
 - Status snapshots taken while hits flow.
 - Record timing on the output link, and how long the last hits of a slice
   wait in the veto window.
@@ -1257,9 +1258,10 @@ Lines starting with ``#`` are comments.
   quiet, reads the status over the ring with two loads that shift in the last
   configuration written (``clear_status = 0``), and checks.
 
-The plusarg ``+link_period_ns=P`` (5.0 to 10.0) runs both link clocks at P ns
-and offers each ``hit`` and ``ferr`` line at its time times P / 10, so a
-back-to-back stream stays back to back. Other lines keep their times.
+You can run both link clocks at P ns with the plusarg ``+link_period_ns=P``
+(5.0 to 10.0). Each ``hit`` and ``ferr`` line is then offered at its time
+times P / 10, so a back-to-back stream stays back to back. Other lines keep
+their times.
 
 Expected-results format
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1360,7 +1362,9 @@ run                what it covers
 
 Every run checks the records and status exactly, reads the scatter latency
 monitor (``lat_max = 3``, ``lat_viol = 0``), and checks that the ring's shift
-register reads 0 after each reset.
+register reads 0 after each reset. You can run any of them alone with
+``scripts/bench_runs.sh --runs NAME``, on the RTL unless you give
+``--level`` a netlist level.
 
 The release 1.2 bench adds a shadow assertion (``SHADOW_CHECK``), which
 probes the ring and so runs outside sign-off's bench. At each core edge that
