@@ -139,14 +139,11 @@ core-spare-table:
 	$(call run_layout,scripts/spare_table.tcl,spare_table)
 
 # Sign-off of every design
-# Designs that do not depend on one another run side by side in groups, and
-# the steps of a group run in order. The ECO starts from release 1.1's routed
-# core and chip and its chip's levels check reads their verdicts, so its
-# group waits for release-base. Each chip's flat DRC starts in the
-# background once its GDS exists. When every group has ended and the flat
-# DRCs are done, the hand-off sets are written and checked with nothing else
-# running. Each step runs even when one before it fails; the target then
-# fails at the end.
+# Groups run side by side and their steps in order. The ECO starts from
+# release 1.1's routed core and chip, so its group waits for release-base.
+# Each chip's flat DRC is queued in the background once its GDS exists, and
+# the hand-off sets are written once every group and flat DRC has ended. A
+# failing step does not stop the others; the target fails at the end.
 RELEASE_BASE_STEPS := signoff-core signoff-chip flat-start-release
 RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorplan scan-flush-final scan-flush-chip \
                  scan-capture xcheck-netlist bench-scatter bench-rate-envelope generated-docs signoff-core-density
@@ -162,25 +159,43 @@ signoff_steps_eco = $(ECO_SIGNOFF_STEPS)
 signoff_steps_compact = $(COMPACT_SIGNOFF_STEPS)
 SIGNOFF_STEPS := $(RELEASE_BASE_STEPS) $(RELEASE_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) flat-wait
 
-# Groups at once and build lock
-# Three groups each with a whole sign-off, beside two flat DRCs, stay within
-# the machine's 48 GB (doc/flow.rst, Release run). The lock keeps a second
-# make signoff or a hand-started hand-off out of the build.
-SIGNOFF_JOBS := 3
+SIGNOFF_JOBS := 4
 SIGNOFF_LOG  := build/signoff_run
 SIGNOFF_LOCK := build/signoff.lock
 
-# Whole sign-off runs start under SIGNOFF_WHOLE, a command that a shared
-# machine can use to limit them (empty by default).
-SIGNOFF_WHOLE ?=
+# Memory of the heavy steps
+# Each heavy step books its measured peak, rounded up with headroom, from
+# MEM_BUDGET_GB and waits its turn while the budget is short. The budget
+# leaves room for the light steps, which book nothing. Every step's peak
+# goes to MEM_LOG.
+MEM_BUDGET_GB := 38
+MEM_GB_LAYOUT := 6
+MEM_GB_CORE   := 10
+MEM_GB_CHIP   := 10
+MEM_GB_DENSITY := 6
+MEM_GB_FLAT   := 22
+MEM_GB_signoff-core := $(MEM_GB_CORE)
+MEM_GB_signoff-chip := $(MEM_GB_CHIP)
+MEM_GB_signoff-core-density := $(MEM_GB_DENSITY)
+MEM_GB_eco-equivalence := $(MEM_GB_LAYOUT)
+MEM_GB_signoff-eco-core := $(MEM_GB_CORE)
+MEM_GB_signoff-eco-chip := $(MEM_GB_CHIP)
+MEM_GB_signoff-eco-core-density := $(MEM_GB_DENSITY)
+MEM_GB_compact-flow := $(MEM_GB_LAYOUT)
+MEM_GB_signoff-compact-core := $(MEM_GB_CORE)
+MEM_GB_signoff-compact-chip := $(MEM_GB_CHIP)
+MEM_GB_signoff-compact-core-density := $(MEM_GB_DENSITY)
+MEM_POOL := $(SIGNOFF_LOG)/mem.pool
+MEM_LOG  := $(SIGNOFF_LOG)/mem.log
+mem_run = python3 scripts/mem_budget.py --budget $(MEM_BUDGET_GB) --pool $(MEM_POOL) --log $(MEM_LOG)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); \
 	exec 9> $(SIGNOFF_LOCK); \
 	flock -n 9 || { echo "signoff: another make signoff holds $(SIGNOFF_LOCK)"; exit 1; }; \
 	export SIGNOFF_RUNNING=1; \
-	rm -f $(SIGNOFF_LOG)/*.failed; \
-	echo "signoff: groups $(strip $(SIGNOFF_GROUPS)), $(SIGNOFF_JOBS) at once, logs in $(SIGNOFF_LOG)"; \
+	rm -f $(SIGNOFF_LOG)/*.failed $(MEM_POOL) $(MEM_LOG); \
+	echo "signoff: groups $(strip $(SIGNOFF_GROUPS)), $(MEM_BUDGET_GB) GB for heavy steps, logs in $(SIGNOFF_LOG)"; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
 	$(MAKE) --no-print-directory signoff-group-final; \
 	failed=$$(cat $(SIGNOFF_LOG)/*.failed 2>/dev/null | tr '\n' ' ' || true); \
@@ -200,9 +215,11 @@ signoff-group-release signoff-group-eco: signoff-group-release-base
 # with the group's name in front.
 $(addprefix signoff-group-,$(SIGNOFF_GROUPS_ALL)): signoff-group-%:
 	@mkdir -p $(SIGNOFF_LOG)
-	@for step in $(signoff_steps_$*); do \
+	@for entry in $(foreach step,$(signoff_steps_$*),$(step):$(or $(MEM_GB_$(step)),0)); do \
+	    step=$${entry%:*}; \
 	    echo "signoff: $*: $$step started $$(date -u +%H:%M:%S)"; \
-	    if $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_LOG)/$*_$$step.log | sed -u 's/^/$*| /'; then \
+	    if $(mem_run) --gb $${entry##*:} --label $*:$$step -- $(MAKE) --no-print-directory $$step 2>&1 \
+	        | tee $(SIGNOFF_LOG)/$*_$$step.log | sed -u 's/^/$*| /'; then \
 	        status=0; \
 	    else \
 	        status=$$?; echo $$step >> $(SIGNOFF_LOG)/$*.failed; \
@@ -222,7 +239,7 @@ generated-docs: chip-final-image core-final-image core-integration-tables core-s
 SIGNOFF_FLAGS ?=
 
 signoff-core: core-backend
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
+	signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
 
 # The kit's density rules on the core with its own fill, in a variant of the
 # core's sign-off (its misses on the die-wide rules stand in signoff/pending).
@@ -230,7 +247,7 @@ signoff-core-density: core-gds
 	signoff run signoff/gunnlod_core_density.toml --only drc --out build/density/gunnlod_core
 
 signoff-chip: chip-gds
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
+	signoff run signoff/gunnlod.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod
 
 scan-flush-final: $(CORE)/final.odb
 	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(CORE)/final.odb

@@ -196,10 +196,10 @@ ECO_CHIP_OUT := build/signoff/gunnlod-eco
 .PHONY: signoff-eco-core signoff-eco-chip
 
 signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC).stamp
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
+	signoff run signoff/gunnlod_core_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CORE_OUT)
 
 signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC).stamp
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
+	signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
 
 # Own checks on the ECO, as on the release
 # Flat timing, clock tree and SRAM advance, supply EM, bus plan and output

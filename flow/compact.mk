@@ -43,20 +43,26 @@ compact-%: eco-src
 COMPACT_CORE_OUT := build/signoff/gunnlod_core-compact
 COMPACT_CHIP_OUT := build/signoff/gunnlod-compact
 COMPACT_CHECKS   := $(COMPACT)/checks
-.PHONY: signoff-compact-core signoff-compact-chip compact-flow
+.PHONY: signoff-compact-core signoff-compact-chip signoff-compact-core-density compact-flow
 
 compact-flow: eco-src
 	$(compact_make) core-views chip-gds
 
 signoff-compact-core: compact-flow
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_core_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CORE_OUT)
+	signoff run signoff/gunnlod_core_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CORE_OUT)
 
 signoff-compact-chip: compact-flow
-	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
+	signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
+
+# Density rules on the core alone
+signoff-compact-core-density: compact-flow
+	signoff run signoff/gunnlod_core_compact_density.toml -D variant=compact_density --only drc \
+	    --out build/density/gunnlod_core-compact
 
 # Own checks, as on the mission's die
 .PHONY: compact-feed-points compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-        compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs
+        compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
+                         signoff-compact-core-density
 
 compact-feed-points:
 	$(compact_make) checks-feed-points CHECKS=$(COMPACT_CHECKS) FEED_DATABASE=$(COMPACT_CHIP)/pdn.odb \
@@ -158,4 +164,5 @@ flat-start-compact: compact-flow
 # Release steps of the compact die, in order
 COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs
+                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
+                         signoff-compact-core-density

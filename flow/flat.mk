@@ -32,13 +32,10 @@ signoff-chip-flat: $(FLAT_CHIP)/final.gds $(FLAT_CHIP)/final.def $(FLAT_VIEWS)/g
 	$(FLAT_PYTHON) scripts/flat_drc_core.py $(FLAT_DIR)/so_drc/report.json
 
 # Flat chip DRC of each chip in the background
-# flat-start-RUN queues the run of flat_chip_RUN on flat_views_RUN and
-# returns. A run starts in one of FLAT_SLOTS, and only while FLAT_START_GB of
-# memory is free, since each takes 19 GB or more at its peak. Its log and exit
-# status go to build/chip_flat/RUN, and flat-wait fails unless every run of
-# FLAT_RUNS ends with 0.
-FLAT_SLOTS := 2
-FLAT_START_GB := 20
+# flat-start-RUN queues the flat DRC of flat_chip_RUN on flat_views_RUN and
+# returns. The run books MEM_GB_FLAT from make signoff's memory budget and
+# waits its turn. Its log and exit status go to build/chip_flat/RUN, and
+# flat-wait fails unless every run of FLAT_RUNS ends with 0.
 FLAT_RUNS := release
 flat_chip_release := $(CHIP)
 flat_views_release := $(CORE)/views
@@ -49,18 +46,11 @@ flat-start-release: $(CHIP)/final.gds $(CORE_VIEWS)
 # ends with make signoff.
 flat-start-%:
 	rm -rf build/chip_flat/$*
-	mkdir -p build/chip_flat/$*
-	setsid nohup bash -c 'while :; do \
-	        free=$$(awk "/^MemAvailable/ {print int(\$$2 / 1048576)}" /proc/meminfo); \
-	        [ $$free -ge $(FLAT_START_GB) ] || { sleep 60; continue; }; \
-	        for slot in $$(seq $(FLAT_SLOTS)); do \
-	            flock -n -E 75 build/chip_flat/slot.$$slot $(MAKE) --no-print-directory signoff-chip-flat \
-	                FLAT_CHIP=$(flat_chip_$*) FLAT_VIEWS=$(flat_views_$*) FLAT_DIR=build/chip_flat/$* \
-	                > build/chip_flat/$*/run.log 2>&1; \
-	            rc=$$?; [ $$rc -ne 75 ] && break 2; \
-	        done; \
-	        sleep 60; \
-	    done; echo $$rc > build/chip_flat/$*/rc' > /dev/null 2>&1 9>&- &
+	mkdir -p build/chip_flat/$* $(SIGNOFF_LOG)
+	setsid nohup bash -c '$(mem_run) --gb $(MEM_GB_FLAT) --label flat:$* -- \
+	        $(MAKE) --no-print-directory signoff-chip-flat FLAT_CHIP=$(flat_chip_$*) FLAT_VIEWS=$(flat_views_$*) \
+	        FLAT_DIR=build/chip_flat/$* > build/chip_flat/$*/run.log 2>&1; \
+	    echo $$? > build/chip_flat/$*/rc' > /dev/null 2>&1 9>&- &
 	echo "flat-start-$*: flat chip DRC queued, log build/chip_flat/$*/run.log"
 
 .PHONY: flat-wait
