@@ -6,8 +6,8 @@ file mkdir $out_dir
 set_thread_count $::env(THREADS)
 
 # Read the views
-# The slow standard cells come first and set the units; the SRAMs come last.
-# The technology LEF gives the wire values in place of a wire load model.
+# The first Liberty sets the units, so the SRAMs come last. The technology LEF
+# gives the wire values in place of a wire load model.
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
@@ -15,23 +15,24 @@ read_lef $::env(TECH_LEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep every register
-# Registers that are constant or equal from reset on stay, so that the
-# sign-off's RTL check pairs them, and each stores its source's polarity for
-# the equivalence check. Clock gates come only from gl_ckgate instances,
-# since an inferred gate has no test enable and would stop the scan shift.
+# Constant and equal registers stay for sign-off's RTL check, each with its
+# source's polarity. An inferred clock gate would stop the scan shift.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_flatten_separator /
 
 # Keep the units apart
-# Each unit's cells then carry its instance name, for the counts by unit and
-# the floorplan's queries.
 set_keep_hierarchy {gl_lrx gl_merge gl_banks gl_hist gl_sort gl_slicebuf gl_coinc gl_framer gl_ring gl_clkrst}
 
 # Read the RTL
 read_rtl -top $design -parameter NBINS=$::env(NBINS) $::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Read the constraints
+if {![info exists ::env(SDC_HELPER_DIR)] || $::env(SDC_HELPER_DIR) eq ""} {
+    error "synth: SDC_HELPER_DIR is unset"
+}
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # Build
 synthesize -stages $out_dir/stages
@@ -41,7 +42,6 @@ report_cell_usage > $out_dir/cells.rpt
 write_netlist -flat -paths $out_dir/$design.v
 
 # Count cells by unit
-# Logic cells leave out buffers; the unit is the first level of the name.
 set units {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]

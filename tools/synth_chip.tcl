@@ -6,22 +6,24 @@ file mkdir $out_dir
 set_thread_count $::env(THREADS)
 
 # Read the views
-# Standard cells first for the units, then the pads, then the core's own
-# timing view, which makes u_core a black box with arcs.
+# The core's timing view comes last and makes u_core a black box with arcs.
 foreach lib $::env(CHIP_SLOW_LIBS) {
     read_liberty $lib
 }
 read_lef $::env(TECH_LEF)
 
-# Keep pads as written
-# No pad may stand in for a buffer, and no buffer goes between a pad and
-# the core, since the chip has no logic of its own.
+# Keep the pads as written
 set_dont_use $::env(CHIP_DONT_USE_CELLS)
 set_port_buffer -none
 
 # Read the RTL
 read_rtl -top $design $::env(CHIP_RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(CHIP_SDC_FILE)
+
+# Read the constraints
+if {![info exists ::env(SDC_HELPER_DIR)] || $::env(SDC_HELPER_DIR) eq ""} {
+    error "synth: SDC_HELPER_DIR is unset"
+}
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(CHIP_SDC_FILE)
 
 # Build
 synthesize

@@ -1,28 +1,42 @@
 # Tool commands
 
-# Tools and their versions
+# Tools
 SYNTHESIS := gatesyn
 ROUTER    := laypnr
 VIEWER    := openroad
 
-# Synthesis
-# The script reads its settings from the environment (flow/common.mk).
+# Router options of the layout stages
+# The stages pass these to OpenROAD's commands of the same name and stop
+# when one is unset.
+export REPAIR_DESIGN_OPTIONS  := -case_ports
+export EXTRACT_OPTIONS        := -for_timing
+export DETAILED_ROUTE_OPTIONS := -bridge_antennas
+
+# Folder of the sign-off command's SDC helper
+export SDC_HELPER_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
+
+# Core synthesis
 define run_synthesis
 mkdir -p $(CORE)/synth $(CORE)/logs
 $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(CORE)/logs/1_synth.log | awk '/^(synth|Note: \[FLOW-04[0-2]\]|ERROR|Error)/ {print; fflush()}'
 endef
 
-# Layout stage: script, log name
-# The router runs the OpenROAD scripts of flow/core with a pinned thread count.
+# Chip synthesis
+define run_chip_synthesis
+mkdir -p $(CHIP_DIR)/synth $(CHIP_DIR)/logs
+$(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP_DIR)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
+endef
+
+# Run a layout stage: script, log name
 layout = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 define run_layout
 mkdir -p $(CORE)/logs $(CORE)/reports
 $(layout) $(1) 2>&1 | tee $(CORE)/logs/$(2).log | awk '/^([a-z_]+: |\[ERROR|Error)|passed, [0-9]+ failed$$/ {print; fflush()}'
 endef
 
-# Picture of a DEF: script
-# The viewer draws only with its window, which stays off screen. The window
-# outlives a failing script, so a time limit ends it.
+# Draw a DEF: script
+# The viewer draws only in its window, kept off screen. A failing script
+# leaves the window open, so a time limit ends it.
 define run_viewer
 mkdir -p $(CORE)/logs
 QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(CORE)/logs/image.log | awk '/^([a-z_]+: |\[ERROR|Error)/ {print; fflush()}'
