@@ -4,12 +4,9 @@ EQ := build/eq
 
 .PHONY: core-equivalence core-equivalence-synth core-scan-flush
 
-# Job folder: name
-# Each run starts from an empty folder with the reference, the synthesis
-# stages as hints and the job file. The reference takes NBINS from the
-# synthesis report, so that it is built as the netlist was. eqcheck reads
-# the Liberty views by their real paths, since it refuses a path through a
-# symbolic link.
+# Lay out a job folder: name
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so the job runs in the real folder with its inputs in in/.
 EQ_SYNTH ?= $(CORE)/synth
 define prepare_job
 rm -rf $(EQ)/$(1)
@@ -25,27 +22,25 @@ libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib
 sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/core_job.yaml > $(EQ)/$(1)/job.yaml
 endef
 
-# Netlist of a layout database: database, output file, log
+# Write the netlist of a layout database: database, output file, log
 write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/equivalence/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
-# Placed core against the RTL
-# This is the last netlist of the CI flow, with the scan chains stitched.
+# Prove the placed core against the RTL
 EQ_DB ?= $(CORE)/place.odb
 core-equivalence: $(EQ_DB) $(SLOW_LIB_FILES)
 	$(call prepare_job,place)
 	$(call write_netlist,$(EQ_DB),$(EQ)/place/in/netlist.v,$(EQ)/place/netlist.log)
 	tools/equivalence/run.sh $(EQ)/place placed
 
-# Synthesized core against the RTL
+# Prove the synthesized core against the RTL
 core-equivalence-synth: $(EQ_SYNTH)/$(DESIGN).v $(SLOW_LIB_FILES)
 	$(call prepare_job,synth)
 	cp $(EQ_SYNTH)/$(DESIGN).v $(EQ)/synth/in/netlist.v
 	tools/equivalence/run.sh $(EQ)/synth synthesized
 
-# Scan flush on the placed core
-# The cell models come from the slow Liberty view. Their registers take the
-# clock by nonblocking assignment, so a flop behind a clock gate or buffer
-# still takes the bit from before the edge.
+# Flush the scan chains of the placed core
+# The cell models take the clock by nonblocking assignment, so a flop behind
+# a clock gate still takes the bit from before the edge.
 FLUSH_DB ?= $(CORE)/place.odb
 FLUSH_REPORT ?= $(CORE)/logs/place.log
 core-scan-flush: $(FLUSH_DB) $(SLOW_LIB_FILES)
@@ -56,3 +51,24 @@ core-scan-flush: $(FLUSH_DB) $(SLOW_LIB_FILES)
 	$(SYNTHESIS) models --lib $(word 1,$(SLOW_LIB_FILES)) -o $(EQ)/flush/cells.v > $(EQ)/flush/models.log 2>&1
 	grep -q 'IQ <= SCE ? SCD : D;' $(EQ)/flush/cells.v
 	scripts/scan_flush.sh --netlist $(EQ)/flush/netlist.v --models $(EQ)/flush/cells.v --report $(EQ)/flush/stitch.log --out $(EQ)/flush
+
+# Prove the ECO'd core against the patched RTL
+define eco_equivalence
+$(call prepare_job,patched)
+$(call write_netlist,$(ECO_CORE)/final.odb,$(ECO_EQ)/patched/in/netlist.v,$(ECO_EQ)/patched/netlist.log)
+tools/equivalence/run.sh $(ECO_EQ)/patched eco_patched_rtl
+endef
+
+# Prove the ECO'd core, pileup_veto held at 0, against release 1.1's core
+# The reference run writes only the SRAM boxes here.
+define eco_equivalence_release
+$(call prepare_job,release)
+rm -rf $(ECO_EQ)/release/in/stages $(ECO_EQ)/release/in/ref.v
+$(call write_netlist,$(CORE)/final.odb,$(ECO_EQ)/release/in/release.v,$(ECO_EQ)/release/release_netlist.log)
+$(call write_netlist,$(ECO_CORE)/final.odb,$(ECO_EQ)/release/eco.v,$(ECO_EQ)/release/eco_netlist.log)
+$(PYTHON_EXE) eco/hold_net.py --net eco_pileup_veto --value 0 $(ECO_EQ)/release/eco.v $(ECO_EQ)/release/in/eco_held.v
+libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
+sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/eco_release_job.yaml > $(ECO_EQ)/release/job.yaml
+tools/equivalence/run.sh $(ECO_EQ)/release eco_held_release
+endef
+eco-equivalence-release: tools/equivalence/eco_release_job.yaml
