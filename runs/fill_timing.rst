@@ -57,11 +57,11 @@ Method
 
 - Database: ``final.odb`` as read, then every fill shape deleted in the
   session (``odb::dbFill_destroy``); the file is not written.
-- Extraction: ``extract_parasitics -ext_model_file $RCX_RULES
-  -for_timing``, the route stage's and the timing views' command, with the
-  flow's rules (``rcx_patterns.rules`` of the platform, a link to the
-  kit's ``IHP_rcx_patterns.rules``). One nominal model, not scaled by
-  corner.
+- Extraction: ``extract_parasitics -ext_model_file $RCX_RULES`` with the
+  router's options of ``EXTRACT_OPTIONS``, the route stage's and the timing
+  views' command, with the flow's rules (``rcx_patterns.rules`` of the
+  platform, a link to the kit's ``IHP_rcx_patterns.rules``). One nominal
+  model, not scaled by corner.
 - Corners: slow views (``SLOW_LIB_FILES``) for setup and recovery, fast
   views (``FAST_LIB_FILES``) for hold and removal, a session each.
 - Constraints: ``constraints/gunnlod_core.sdc`` in func mode, propagated

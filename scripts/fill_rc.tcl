@@ -1,7 +1,7 @@
 # Net capacitance with and without fill
 
 # Check the settings
-foreach name {FILL_LAYOUT FILL_LIBS RCX_RULES THREADS} {
+foreach name {FILL_LAYOUT FILL_LIBS RCX_RULES EXTRACT_OPTIONS THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_rc: setting $name is missing"
     }
@@ -49,12 +49,12 @@ proc total {} {
 }
 
 # Extract with and without the fill
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 lassign [total] nets with_fill
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 lassign [total] nets without_fill
 puts [format "fill_rc: %s: %d fill shapes, %d nets; %.4f pF with fill, %.4f pF without (%+.2f%%)" \
           $layout $fills $nets $with_fill $without_fill [expr {100.0 * ($with_fill - $without_fill) / $without_fill}]]

@@ -4,7 +4,7 @@
 # A session times one corner (slow for setup and recovery, fast for hold and
 # removal). FILL_WINDOW is in ns: the endpoints within it of their group's
 # worst slack are compared.
-foreach name {FILL_DATABASE FILL_CORNER FILL_LIBS FILL_WINDOW FILL_OUT RCX_RULES SDC_FILE THREADS} {
+foreach name {FILL_DATABASE FILL_CORNER FILL_LIBS FILL_WINDOW FILL_OUT RCX_RULES EXTRACT_OPTIONS SDC_FILE THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_timing: setting $name is missing"
     }
@@ -77,7 +77,7 @@ dict for {layer area} $fill_area {
 # outputs and unused SRAM outputs drive no load and no wire); the total is
 # the sum of each net's wire capacitance, couplings grounded on both nets.
 proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
     set total 0.0
     set nets 0
     foreach net [get_nets -hierarchical *] {

@@ -40,10 +40,13 @@ read_sdc $::env(SDC_FILE)
 
 # Buffer the ports and repair slew, load and fanout
 # The test controls are held by case analysis in every mode, yet scan_en
-# reaches every flop and clock gate, so their nets get trees too.
+# reaches every flop and clock gate, so the repair must buffer their nets too.
+if {![info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
+    error "place: REPAIR_DESIGN_OPTIONS is unset"
+}
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 keep_output_drivers
 puts "place: design repaired"
 

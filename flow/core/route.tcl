@@ -81,7 +81,10 @@ write_def $core_dir/route.def
 puts "route: written $core_dir/route.odb"
 
 # Time the extracted routes
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+if {![info exists ::env(EXTRACT_OPTIONS)]} {
+    error "route: EXTRACT_OPTIONS is unset"
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 report_scenes "route: extracted"
 
 # Check the SRAM clocks on the extracted routes

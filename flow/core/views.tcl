@@ -35,7 +35,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+if {![info exists ::env(EXTRACT_OPTIONS)]} {
+    error "views: EXTRACT_OPTIONS is unset"
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 puts "views: $view_corner, wires extracted from $core_dir/final.odb"
 
 # Write the timing view

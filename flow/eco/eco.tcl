@@ -4,6 +4,14 @@ set ::clock_tree_built 1
 set stage_input final
 source flow/core/open_scenes.tcl
 set eco_dir $::env(ECO_DIR)
+
+# Check the router options
+foreach name {EXTRACT_OPTIONS DETAILED_ROUTE_OPTIONS} {
+    if {![info exists ::env($name)]} {
+        error "eco: $name is unset"
+    }
+}
+
 set reports $eco_dir/reports
 file mkdir $reports
 set report [open $reports/eco_changes.txt w]
@@ -847,7 +855,7 @@ note "written $eco_dir/final.odb, final.def and final.v"
 # Time the extracted routes
 # Every scene, both corners, the new paths among them; the stage fails on a
 # negative slack and takes its database back.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 report_scenes "eco: extracted"
 set failed {}
 foreach scene [get_scenes] {

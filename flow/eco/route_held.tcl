@@ -130,15 +130,18 @@ foreach fill [$block getFills] {
 puts "held: [llength $held_fill] fill squares as obstructions"
 
 # Route the touched nets
-# Antennas are cured by metal alone, since a diode cell added here would not
-# reach the ECO's database.
+# The route's options must cure antennas by metal alone, since a diode cell
+# added here would not reach the ECO's database.
+if {![info exists ::env(DETAILED_ROUTE_OPTIONS)]} {
+    error "held: DETAILED_ROUTE_OPTIONS is unset"
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 global_route -congestion_report_file $reports/eco_congestion_scratch.rpt
-detailed_route -output_drc $reports/eco_drc_scratch.rpt -verbose 1 -bridge_antennas \
+detailed_route -output_drc $reports/eco_drc_scratch.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_OPTIONS) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Split the router's markers
