@@ -18,8 +18,13 @@ $(SYNTHESIS) ref --top $(DESIGN) -G NBINS=$$bins $(addprefix --lib ,$(SLOW_LIB_F
     --findings $(EQ)/$(1)/in/ref.findings -o $(EQ)/$(1)/in/ref.v $(RTL_FILES) > $(EQ)/$(1)/ref.log 2>&1 \
     || { tail -n 20 $(EQ)/$(1)/ref.log; exit 1; }
 cp -r $(EQ_SYNTH)/stages $(EQ)/$(1)/in/stages
+$(call write_job,$(1),tools/equivalence/core_job.yaml)
+endef
+
+# Write a job file: name, template
+define write_job
 libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
-sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/core_job.yaml > $(EQ)/$(1)/job.yaml
+sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' $(2) > $(EQ)/$(1)/job.yaml
 endef
 
 # Write the netlist of a layout database: database, output file, log
@@ -67,8 +72,7 @@ rm -rf $(ECO_EQ)/release/in/stages $(ECO_EQ)/release/in/ref.v
 $(call write_netlist,$(CORE)/final.odb,$(ECO_EQ)/release/in/release.v,$(ECO_EQ)/release/release_netlist.log)
 $(call write_netlist,$(ECO_CORE)/final.odb,$(ECO_EQ)/release/eco.v,$(ECO_EQ)/release/eco_netlist.log)
 $(PYTHON_EXE) eco/hold_net.py --net eco_pileup_veto --value 0 $(ECO_EQ)/release/eco.v $(ECO_EQ)/release/in/eco_held.v
-libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
-sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/eco_release_job.yaml > $(ECO_EQ)/release/job.yaml
+$(call write_job,release,tools/equivalence/eco_release_job.yaml)
 tools/equivalence/run.sh $(ECO_EQ)/release eco_held_release
 endef
 eco-equivalence-release: tools/equivalence/eco_release_job.yaml
