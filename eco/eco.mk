@@ -147,19 +147,10 @@ eco-equivalence eco-equivalence-release: private EQ := $(ECO_EQ)
 eco-equivalence: private EQ_SYNTH := $(ECO)/synth
 eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence: $(ECO_CORE)/final.odb $(ECO)/synth/gunnlod_core.v $(SLOW_LIB_FILES)
-	$(call prepare_job,patched)
-	$(call write_netlist,$(ECO_CORE)/final.odb,$(ECO_EQ)/patched/in/netlist.v,$(ECO_EQ)/patched/netlist.log)
-	tools/equivalence/run.sh $(ECO_EQ)/patched eco_patched_rtl
+	$(eco_equivalence)
 
-eco-equivalence-release: $(ECO_CORE)/final.odb $(CORE)/final.odb tools/equivalence/eco_release_job.yaml eco/hold_net.py $(SLOW_LIB_FILES)
-	$(call prepare_job,release)
-	rm -rf $(ECO_EQ)/release/in/stages $(ECO_EQ)/release/in/ref.v
-	$(call write_netlist,$(CORE)/final.odb,$(ECO_EQ)/release/in/release.v,$(ECO_EQ)/release/release_netlist.log)
-	$(call write_netlist,$(ECO_CORE)/final.odb,$(ECO_EQ)/release/eco.v,$(ECO_EQ)/release/eco_netlist.log)
-	$(PYTHON_EXE) eco/hold_net.py --net eco_pileup_veto --value 0 $(ECO_EQ)/release/eco.v $(ECO_EQ)/release/in/eco_held.v
-	libraries=$$(for lib in $(SLOW_LIB_FILES); do printf "'%s', " "$$(realpath $$lib)"; done); \
-	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' tools/equivalence/eco_release_job.yaml > $(ECO_EQ)/release/job.yaml
-	tools/equivalence/run.sh $(ECO_EQ)/release eco_held_release
+eco-equivalence-release: $(ECO_CORE)/final.odb $(CORE)/final.odb eco/hold_net.py $(SLOW_LIB_FILES)
+	$(eco_equivalence_release)
 
 # The ECO stage's stops, each seen to fail once on a bad input
 # Each run writes to its own folder and must stop with its own message: no

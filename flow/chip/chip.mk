@@ -122,11 +122,6 @@ $(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb $(CHIP)/route.odb $(CHIP
 $(CHIP)/final.def doc/padlist.rst doc/images/chip_floorplan.png doc/images/chip_final.png: private CORE := $(CHIP)
 
 # Synthesis: pads and the core as a black box
-define run_chip_synthesis
-mkdir -p $(CHIP_DIR)/synth $(CHIP_DIR)/logs
-$(SYNTHESIS) tools/synth_chip.tcl 2>&1 | tee $(CHIP_DIR)/logs/synth.log | awk '/^(synth|ERROR|Error)/ {print; fflush()}'
-endef
-
 $(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_CORE_VIEWS) tools/synth_chip.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
