@@ -118,6 +118,7 @@ include flow/chip/chip.mk
 include flow/core/backend.mk
 include tools/equivalence.mk
 include tools/mutant_proofs.mk
+include flow/formal.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/flat.mk
