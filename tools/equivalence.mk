@@ -28,7 +28,7 @@ sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(THREADS)|' $(2) > $(EQ)
 endef
 
 # Write the netlist of a layout database: database, output file, log
-write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) tools/equivalence/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(layout) scripts/write_netlist.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 # Prove the placed core against the RTL
 EQ_DB ?= $(CORE)/place.odb
