@@ -1,18 +1,17 @@
 # Tool commands
 
-# Tools
+# Name the tools
 SYNTHESIS := gatesyn
 ROUTER    := laypnr
 VIEWER    := openroad
 
-# Router options of the layout stages
-# The stages pass these to OpenROAD's commands of the same name and stop
-# when one is unset.
+# Hand the router's options to the layout stages
+# Each stage passes them to OpenROAD's command and stops when one is unset.
 export REPAIR_DESIGN_OPTIONS  := -case_ports
 export EXTRACT_OPTIONS        := -for_timing
 export DETAILED_ROUTE_OPTIONS := -bridge_antennas
 
-# Folder of the sign-off command's SDC helper
+# Find the sign-off command's SDC helper
 export SDC_HELPER_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
 # Core synthesis
