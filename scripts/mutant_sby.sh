@@ -3,14 +3,13 @@
 set -u
 
 # Read the arguments
-# The patch is tests/mutants/NAME.patch and must change rtl/gl_merge.v alone.
-# A name ending in _func holds scan_en at 0, as eqcheck's job of that name
-# does; any other leaves scan_en free. MUTANT_SBY_TIMEOUT bounds the run (s).
+# A name ending in _func holds scan_en at 0, as the equivalence job of that
+# name does; any other leaves scan_en free.
 name=$1
 out=$2
 timeout_s=${MUTANT_SBY_TIMEOUT:-5400}
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$here/.." && pwd)
 patch_file=$root/tests/mutants/$name.patch
 miter=$root/tests/mutants/miter_merge.sv
 clock_gate=$root/tests/scan/sg13g2_slgcp_1.v
@@ -56,9 +55,8 @@ done
 cp "$root/rtl/gl_ckgate.v" "$clock_gate" "$miter" "$job/src/"
 
 # Write the job
-# multiclock turns the clock, the clock gates' latches and the asynchronous
-# resets into logic on the formal clock. The x of an out-of-range index read
-# (item_select is never 3) becomes 0 in both units alike.
+# multiclock puts the clock gates' latches and the asynchronous resets on the
+# formal clock. An out-of-range index read gives 0 in both units alike.
 cat > "$job/$name.sby" <<SBY
 [options]
 mode prove
@@ -85,8 +83,6 @@ src/miter_merge.sv
 SBY
 
 # Run it
-# PASS is a proof; FAIL a difference, with its trace; TIMEOUT or UNKNOWN no
-# answer; anything else the run failed.
 cd "$job" || exit 5
 echo "mutant-sby: $name: gl_merge, $claim, abc pdr, timeout $timeout_s s, job in $job"
 start=$SECONDS
