@@ -1,5 +1,10 @@
 # Core routing
 
+foreach setting {ROUTE_HOOKS EXTRACT_OPTIONS} {
+    if {![info exists ::env($setting)]} {
+        error "route: $setting is unset"
+    }
+}
 set ::clock_tree_built 1
 set stage_input cts
 source flow/core/open_scenes.tcl
@@ -87,9 +92,6 @@ write_def $core_dir/route.def
 puts "route: written $core_dir/route.odb"
 
 # Time the extracted routes
-if {![info exists ::env(EXTRACT_OPTIONS)]} {
-    error "route: EXTRACT_OPTIONS is unset"
-}
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 report_scenes "route: extracted"
 
