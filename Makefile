@@ -127,6 +127,7 @@ include eco/src.mk
 include eco/eco.mk
 include eco/base.mk
 include flow/core/fill.mk
+include flow/records.mk
 
 # Integration tables from the core's hand-off views as they stand
 .PHONY: core-integration-tables

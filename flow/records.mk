@@ -56,7 +56,7 @@ release-records:
 	echo "release-records: step table from $(SIGNOFF_LOG)"; \
 	rm -f runs/release_run_steps.rst; \
 	python3 scripts/release_record.py --console "$(RECORD_LOG)" --steps $(SIGNOFF_LOG) \
-	    --memory build/mem_budget.log --commit "$(RECORD_COMMIT)" \
+	    --memory $(SIGNOFF_LOG)/mem.log --commit "$(RECORD_COMMIT)" \
 	    --names $(RECORD_NAMES) --generated-by "make release-records" \
 	    --output runs/release_run_steps.rst || status=1; \
 	if [ $$status -ne 0 ]; then echo "release-records: FAIL, see the lines above"; fi; \

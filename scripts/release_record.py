@@ -145,7 +145,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the table of a make signoff run's steps.")
     parser.add_argument("--console", required=True, help="make signoff's own console log")
     parser.add_argument("--steps", default="build/signoff_run", help="folder of the step logs")
-    parser.add_argument("--memory", default="build/mem_budget.log")
+    parser.add_argument("--memory", default="build/signoff_run/mem.log")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--generated-by", default="scripts/release_record.py")
@@ -167,7 +167,7 @@ def main():
         used = set()
         for step in steps:
             matched = [n for n, entry in enumerate(memory)
-                       if entry["label"] == step["step"] and within(entry["time"], step["start"], step["end"])]
+                       if entry["label"] == f"{step['group']}:{step['step']}" and within(entry["time"], step["start"], step["end"])]
             if matched:
                 step["memory"] = memory[matched[-1]]
                 used.update(matched)
