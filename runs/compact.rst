@@ -108,10 +108,9 @@ Routed core
 -----------
 
 ``make compact-flow`` at commit 113f7f3 routed a4's placement, with
-TopMetal1 and Activ fill drawn in the final and stream stages. Note that the
-route stage has no stop on overflow, only on setup, so the 47 edges of its
-global route (all with free tracks) went on to detailed routing, which
-ended clean. The stage logs read:
+TopMetal1 and Activ fill drawn in the final and stream stages. The 47 edges
+of its global route (all with free tracks) went on to detailed routing,
+which ended clean. The stage logs read:
 
 .. code-block:: text
 
@@ -286,6 +285,33 @@ second build ``make compact-checks``, ``compact-xcheck``,
 figures (39 bench runs, 13 on each level). The flat chip DRC was not
 repeated: it takes over an hour and did not fit before this record was
 written.
+
+Overflow stop at route
+----------------------
+
+The route stage now stops on the global router's own overflow, the gcell
+edges short of tracks, and prints the edges over the adjusted capacity
+beside it. Routed again from the same tree database at commit b7015ec, the
+compact core printed the line below, and its route DEF was unchanged
+(sha256 ad158eb1d14a0f57ef395c024aad6130610b00e428c214a95418a80e9c5e2bc3).
+The router's own overflow is 0, so the core was not routed again.
+
+.. code-block:: text
+
+   route: overflow 0 gcell edges, 47 gcell edges over the adjusted capacity, setup 1.674 ns
+
+``scripts/congestion_map.py`` places the 47 edges on the routed DEF, all
+vertical (picture ``doc/images/compact_route_congestion.png`` from ``make
+compact-docs``):
+
+===========  =====  ============
+region       edges  tracks over
+===========  =====  ============
+spine        42     53
+channel B    3      4
+logic band   1      1
+bank array   1      1
+===========  =====  ============
 
 Open and unchecked
 ------------------

@@ -60,3 +60,4 @@ compact_a5,compact_a4 with a guide for each channel's bank registers,placement (
 compact_core,compact_a4 placement; commit 113f7f3,route; final with TopMetal1 and Activ fill,flow extracted,1.687,0,0.057,47,0,,1620689,compact.rst
 compact_core_signoff,compact_a4 placement; commit 8900564 (TopMetal1 fill 6 um off routes),final; whole sign-off,signoff run signoff/gunnlod_core_compact.toml,1.703,0,0.050,47,0,0,2532970,compact.rst
 compact_chip_signoff,compact chip on the compact core's views; commit 8900564,final; whole sign-off,signoff run signoff/gunnlod_compact.toml,1.824,0,0.379,0,0,0,5522500,compact.rst
+compact_core_route,compact_a4 placement; commit b7015ec; route stage with the router's overflow stop,"route; router overflow 0 gcell edges; the 47 edges over the adjusted capacity lie in the spine (42), channel B (3), the logic band (1) and the bank array (1)",flow global route after repair,1.674,0,,47,0,,,compact.rst
