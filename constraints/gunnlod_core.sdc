@@ -1,8 +1,6 @@
 # Core timing constraints
 
 # Select the mode
-# Sign-off sets SIGNOFF_MODE to func, shift or capture; the flow takes func
-# when it is unset.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -17,14 +15,14 @@ set test [expr {$mode in {shift capture}}]
 set view [expr {[info exists ::env(CORE_VIEW)] && $::env(CORE_VIEW)}]
 puts "constraints: gunnlod_core, mode $mode"
 
-# Periods
+# Set the periods
 set core_period 8.51
 set link_period 10.0
 set host_period 10.0
 set ring_period 100.0
 set test_period 40.0
 
-# Functional clocks
+# Create the functional clocks
 if {!$test} {
     create_clock -name core_clk -period $core_period [get_ports core_clk]
     create_clock -name lk0_clk -period $link_period [get_ports lk0_clk]
@@ -36,17 +34,15 @@ if {!$test} {
     set_clock_uncertainty -setup 3.0 [get_clocks ring_clk]
 }
 
-# Forwarded clock
-# The chip's timing views are written without it, so that they keep the
-# arc from host_clk to out_clk and the chip can generate out_clk at its pad.
+# Forward the output clock
+# Leave it out of the chip's timing views, so that they keep the arc from
+# host_clk to out_clk.
 if {!$test && !$view} {
     create_generated_clock -name out_clk -source [get_ports host_clk] -divide_by 1 [get_ports out_clk]
     set_clock_uncertainty -setup 0.30 [get_clocks out_clk]
 }
 
-# Test clock
-# In test mode the kit muxes u_clkrst/u_tm_* put every domain on core_clk, so
-# core_clk is the only clock. out_clk then forwards core_clk.
+# Create the test clock
 if {$test} {
     create_clock -name core_clk -period $test_period [get_ports core_clk]
     create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 1 [get_ports out_clk]
@@ -54,29 +50,23 @@ if {$test} {
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Test controls
-# test_mode selects the clock muxes and the reset bypass; scan_en selects the
-# scan path of every flip-flop and opens every clock gate. Each mode holds
-# them at its own values.
+# Hold the test controls
 set_case_analysis [expr {$test ? 1 : 0}] [get_ports test_mode]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
-# Drivers and loads
-# An input pad's p2c pin drives no harder than sg13g2_buf_2; an output pad's
-# c2p pin and its wire load each output with 80 fF. The chip's timing views
-# are written with CORE_VIEW = 1 and no driving cell, since the chip's pads
-# drive the core's inputs themselves.
+# Set drivers and loads
+# The views for the chip are written without a driving cell, because the chip's
+# pads drive the core.
 if {!$view} {
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
 set_load 0.080 [all_outputs]
 
-# Link inputs
-# Each link's data counts from its own forwarded clock at the core's port.
+# Constrain the link inputs
 set link0_inputs [get_ports {lk0_d[*] lk0_frame}]
 set link1_inputs [get_ports {lk1_d[*] lk1_frame}]
 if {!$test} {
@@ -86,16 +76,14 @@ if {!$test} {
     set_input_delay -clock lk1_clk -min 0.98 $link1_inputs
 }
 
-# Output link
-# out_clk leaves through the same pad type as the data, so the data counts
-# from out_clk at the core's port.
+# Constrain the output link
 set link_outputs [get_ports {out_d[*] out_frame}]
 if {!$test && !$view} {
     set_output_delay -clock out_clk -max 4.41 $link_outputs
     set_output_delay -clock out_clk -min -0.59 $link_outputs
 }
 
-# Control ring
+# Constrain the control ring
 set ring_inputs [get_ports {ring_in ring_load}]
 if {!$test} {
     set_input_delay -clock ring_clk -max 45.71 $ring_inputs
@@ -104,9 +92,7 @@ if {!$test} {
     set_output_delay -clock ring_clk -min 1.23 [get_ports ring_out]
 }
 
-# Tester timing
-# In test mode the tester drives and strobes every data pin on core_clk,
-# the reset included, since the reset synchronisers are bypassed.
+# Apply the tester timing
 if {$test} {
     set test_inputs [get_ports {lk0_d[*] lk0_frame lk1_d[*] lk1_frame ring_in ring_load rst_n}]
     set test_outputs [get_ports {out_d[*] out_frame ring_out}]
@@ -116,12 +102,9 @@ if {$test} {
     set_output_delay -clock core_clk -min 1.23 $test_outputs
 }
 
-# Crossings
-# Each crossing gets a delay bound and no hold check. A Gray code stays
-# readable only if all its bits land within one source period of each other,
-# and the destination needs it within one of its own periods, so its bound is
-# the shorter period less an allowance for the launch and capture clock skew.
-# Other crossings are bounded by one destination period.
+# Bound the crossings
+# A Gray pointer takes the shorter period less a skew allowance, so that its
+# bits land within one period.
 if {!$test} {
     set skew_allowance 1.0
     set gray_link [expr {min($link_period, $core_period) - $skew_allowance}]
@@ -132,27 +115,22 @@ if {!$test} {
         set link_clock [get_clocks lk${link}_clk]
         set core_clock [get_clocks core_clk]
 
-        # Link FIFO write pointer into core_clk
-        # The Gray pointer changes one bit a write, read through u_sync_wptr.
+        # Bound the write pointer into core_clk
         set sync_pins [get_pins $receiver/u_fifo/u_sync_wptr/stage1*/D]
         set_max_delay -ignore_clock_latency $gray_link -from $link_clock -to $sync_pins
         set_false_path -hold -from $link_clock -to $sync_pins
 
-        # Link FIFO read pointer into the link clock
-        # The Gray pointer changes one bit a pop, read through u_sync_rptr.
+        # Bound the read pointer into lkN_clk
         set sync_pins [get_pins $receiver/u_fifo/u_sync_rptr/stage1*/D]
         set_max_delay -ignore_clock_latency $gray_link -from $core_clock -to $sync_pins
         set_false_path -hold -from $core_clock -to $sync_pins
 
-        # Link FIFO words into core_clk
-        # A word is written two core edges or more before its write pointer
-        # arrives, so one core period bounds its path.
+        # Bound the link FIFO words
         set words [get_cells $receiver/u_fifo/storage*]
         set_max_delay -ignore_clock_latency $core_period -from $words -to $core_clock
         set_false_path -hold -from $words -to $core_clock
 
-        # Frame-error and overrun counts into core_clk
-        # Each event steps a 3-bit Gray count, read through its synchroniser.
+        # Bound the error counts
         set sync_pins [get_pins "$receiver/u_sync_frame_err/stage1*/D $receiver/u_sync_overrun/stage1*/D"]
         set_max_delay -ignore_clock_latency $gray_link -from $link_clock -to $sync_pins
         set_false_path -hold -from $link_clock -to $sync_pins
@@ -162,86 +140,60 @@ if {!$test} {
     set core_clock [get_clocks core_clk]
     set ring_clock [get_clocks ring_clk]
 
-    # Record FIFO write pointer into host_clk
-    # The Gray pointer changes one bit a write, read through u_sync_wptr.
+    # Bound the write pointer into host_clk
     set sync_pins [get_pins u_framer/u_records/u_sync_wptr/stage1*/D]
     set_max_delay -ignore_clock_latency $gray_host -from $core_clock -to $sync_pins
     set_false_path -hold -from $core_clock -to $sync_pins
 
-    # Record FIFO read pointer into core_clk
-    # The Gray pointer changes one bit a pop, read through u_sync_rptr.
+    # Bound the read pointer into core_clk
     set sync_pins [get_pins u_framer/u_records/u_sync_rptr/stage1*/D]
     set_max_delay -ignore_clock_latency $gray_host -from $host_clock -to $sync_pins
     set_false_path -hold -from $host_clock -to $sync_pins
 
-    # Record FIFO words into host_clk
-    # A record is written two host edges or more before its write pointer
-    # arrives, so one host period bounds its path.
+    # Bound the record FIFO words
     set words [get_cells u_framer/u_records/storage*]
     set_max_delay -ignore_clock_latency $host_period -from $words -to $host_clock
     set_false_path -hold -from $words -to $host_clock
 
-    # Ring load toggle into core_clk
-    # One bit that changes once a load, read through u_sync_load.
+    # Bound the ring load toggle
     set sync_pins [get_pins u_ring/u_sync_load/stage1*/D]
     set_max_delay -ignore_clock_latency $core_period -from $ring_clock -to $sync_pins
     set_false_path -hold -from $ring_clock -to $sync_pins
 
-    # Ring acknowledge into ring_clk
-    # One bit that changes once a load, read through u_sync_ack.
+    # Bound the ring acknowledge
     set sync_pins [get_pins u_ring/u_sync_ack/stage1*/D]
     set_max_delay -ignore_clock_latency $ring_period -from $core_clock -to $sync_pins
     set_false_path -hold -from $core_clock -to $sync_pins
 
-    # Configuration shadow into core_clk
-    # The shadow is written two core edges or more before its load toggle
-    # arrives and holds until the next acknowledged load, so one core period
-    # bounds its path.
+    # Bound the configuration shadow
     set shadow [get_cells u_ring/shadow*]
     set_max_delay -ignore_clock_latency $core_period -from $shadow -to $core_clock
     set_false_path -hold -from $shadow -to $core_clock
 
-    # Status holding register into ring_clk
-    # The holding register is written before the acknowledge returns and a
-    # load reads it only after that, so one ring period bounds its path.
+    # Bound the status holding register
     set holding [get_cells u_ring/holding*]
     set_max_delay -ignore_clock_latency $ring_period -from $holding -to $ring_clock
     set_false_path -hold -from $holding -to $ring_clock
 
-    # Reset assertion
-    # rst_n clears every domain at once and each domain releases it through
-    # its own synchroniser in u_clkrst, so the assertion is bounded by the
-    # shortest period from the chip pin and has no removal check. The pad
-    # takes 1.0 ns of it at most, so the core's share is 7.51 ns.
+    # Bound the reset assertion
+    # The pad takes up to 1.0 ns of the 8.51 ns period, which leaves the core
+    # 7.51 ns.
     set reset_pad 1.0
     set_max_delay -ignore_clock_latency [expr {$core_period - $reset_pad}] -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 
-    # Partner resets
-    # Each u_sync_*_alive takes another domain's synchronised reset as its
-    # clear and releases it in two stages of its own clock, so that path is
-    # bounded by the shortest period and has no removal check.
-    # Synthesis matches one level of the name for each *, so both depths are
-    # named.
+    # Bound the partner resets
+    # Name both depths, because synthesis matches one level of the name for each
+    # *.
     set alive_pins [get_pins {*/u_sync_*_alive/stage*/RESET_B */*/u_sync_*_alive/stage*/RESET_B}]
     set_max_delay -ignore_clock_latency $core_period -to $alive_pins
     set_false_path -hold -to $alive_pins
 
-    # Scan chain entries
-    # The scan flip-flops' SCD checks hold whatever scan_en is, so func
-    # timing covers the chains and repair fixes their hold. Outside shift a
-    # chain carries no data: scan_en deselects every first scan input. The
-    # entry from a link data pin matters only in shift, where the 40 ns test
-    # clock and the tester's budget time it, with the hold delay that repair
-    # puts behind the pad. Outside shift it is bounded by the test period,
-    # 40 ns, from the link clock's edge at the chip pin, which the input delay
-    # (board and pad, 5.21 ns) starts, as the chip states it, and has no hold
-    # check. A chain never begins on its entry pin's own link clock (the scan
-    # stitch stops on one), so this bound and its hold exception always join
-    # two clocks.
-    # The bound names the chains' first SCD pins alone, through the input
-    # buffers and hold delay cells behind them, so that the link pins keep
-    # their input delays as the only constraint on their data paths.
+    # Bound the scan chain entries
+    # Each first SCD pin takes the 40 ns test period without hold, because
+    # scan_en deselects it outside shift.
+    # The link pins keep their input delays as the only constraint on their
+    # data.
     if {[llength [get_pins -quiet */SCD]]} {
         set scan_heads {}
         set nets [get_nets {lk0_d[*] lk1_d[0] lk1_d[1]}]
@@ -263,10 +215,7 @@ if {!$test} {
         }
     }
 
-    # Scan lockup latches
-    # A lockup latch joins two domains in a chain and carries no data outside
-    # shift, so its path is bounded by the shortest period and has no hold
-    # check.
+    # Bound the scan lockup latches
     set lockups [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
     if {[llength $lockups]} {
         set_max_delay -ignore_clock_latency $core_period -from $lockups

@@ -1,8 +1,6 @@
-# Core timing constraints added by the release 1.2 ECO
-# Read after constraints/gunnlod_core.sdc in each mode. Without the ECO's
-# nets (release 1.1's netlist) it constrains nothing.
+# ECO timing constraints of the core
 
-# Select the mode, as the core's constraints do
+# Select the mode
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -15,12 +13,8 @@ if {$mode ni {func shift capture}} {
 }
 puts "constraints: gunnlod_core_eco, mode $mode"
 
-# Pile-up shadow bit into core_clk
-# The ECO's shadow bit, the spare register that drives eco_shadow_pileup, is
-# written on an accepted load with the other shadow bits and read on the same
-# load event, two core edges or more later, and holds until the next
-# acknowledged load. The shadow's bound applies: one core period, no hold
-# check. Test modes run every domain on core_clk and have no crossing.
+# Bound the pile-up shadow bit
+# The ECO's shadow bit takes the shadow's bound of one core period without hold.
 if {$mode eq "func"} {
     set core_period 8.51
     set shadow_nets [get_nets -quiet eco_shadow_pileup]

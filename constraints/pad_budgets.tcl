@@ -4,7 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set work build/constraints/pad_budgets
 file mkdir $work
 
-# Corners and their views
+# List the corners and views
 set corners {
     slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C
@@ -31,15 +31,12 @@ read_verilog $work/pads.v
 link_design pads
 
 # Apply the board and core loads
-# The board drives each input pad from sg13g2_buf_4 and loads each output pad
-# with 8 pF. The core side sees 40 fF at an input pad and drives an output
-# pad from sg13g2_buf_2.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports in_pad]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports out_core]
 set_load 0.040 [get_ports in_core]
 set_load 8.0 [get_ports out_pad]
 
-# Read one pad's delay for one edge
+# Read one pad delay
 proc pad_delay {corner from to edge side} {
     set command [list report_checks -unconstrained -corner $corner -path_delay $side \
         -from [get_ports $from] -${edge}_to [get_ports $to] -digits 4]
@@ -68,9 +65,7 @@ foreach corner $names {
     puts [format "pads: %-4s input rise %.3f fall %.3f ns, output rise %.3f fall %.3f ns" \
         $corner $in_rise $in_fall $out_rise $out_fall]
 
-    # Skews that the core must absorb, with the 5% derates
-    # Data takes its later edge against the clock's early rise for setup, and
-    # its earlier edge against the clock's late rise for hold.
+    # Derive the skews to absorb
     set in_data_max [expr {$late * max($in_rise, $in_fall)}]
     set in_data_min [expr {$early * min($in_rise_min, $in_fall_min)}]
     set out_data_max [expr {$late * max($out_rise, $out_fall)}]
