@@ -14,8 +14,7 @@ halo_um = float(sys.argv[2]) if len(sys.argv) > 2 else 10.0
 activ_percent = float(sys.argv[3]) if len(sys.argv) > 3 else None
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 
-# Read the rows, the SRAMs and the die area
-# SRAM sizes come from the kit's LEF.
+# Read the rows, SRAMs and die
 sizes = {}
 rows = db.Region()
 macros = db.Region()
@@ -45,7 +44,7 @@ for line in open(def_file):
 if block is None or rows.is_empty() or macros.is_empty():
     sys.exit("activ_room: no die area, rows or SRAMs in %s" % def_file)
 
-# Split the free area into halos, margin and the rest
+# Split the free area
 # Clearances to cells are not taken off, so the figures are upper bounds.
 rows.merge()
 macros.merge()
@@ -61,9 +60,9 @@ print("activ_room: %s: block %.0f um2, core area %.0f um2, rows %.0f um2, %d SRA
 print("activ_room: free of rows and SRAMs %.0f um2: SRAM halos (%.1f um) %.0f um2, block margin %.0f um2, rest %.0f um2"
       % (area(free), halo_um, area(halos), area(margin), area(rest)))
 
-# Compare with what AFil.g still needs
-# The chip's Activ fill pattern, 4.6 um squares on a 9.6 x 5.4 um step,
-# covers 40.8% of the area that it fills.
+# Compare with the AFil.g need
+# The chip's pattern (4.6 um squares on a 9.6 x 5.4 um step) covers 40.8% of the
+# area it fills.
 if activ_percent is not None:
     need = (35.0 - activ_percent) / 100.0 * area(block_region)
     print("activ_room: AFil.g needs %.0f um2 more Activ at %.2f%%; the chip's pattern (40.8%%) needs %.0f um2 of fill area"

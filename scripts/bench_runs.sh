@@ -46,8 +46,7 @@ while [ $# -gt 0 ]; do
 done
 
 # List each run with its plusargs
-# A run named in design.json keeps the plusargs that follow its +test=NAME there;
-# --plusargs go before them, so that they take precedence.
+# Put --plusargs ahead of the design's own, so that they take precedence.
 mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
 if [ -z "$runs" ]; then
     for entry in "${listed[@]}"; do
@@ -100,8 +99,8 @@ fi
 mkdir -p "$out"
 
 # Write the scatter check's probes
-# The RTL keeps its hierarchy. The netlists are flat, so the station's registers
-# and the SRAMs are found by their instance names in the core's netlist.
+# Find the station registers and SRAMs by instance name, because the netlists
+# are flat.
 if [ $scatter -eq 1 ]; then
     case $level in
         rtl) netlist="" ;;

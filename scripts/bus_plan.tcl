@@ -1,10 +1,7 @@
 # Cross-die bus plan
 
-# Settings
-# BUS_DATABASE is the core after placement or routing. BUS_SPEF, when set,
-# gives its extracted slow-corner parasitics; without it the wires are
-# estimated from global routes, and lengths read from placement are
-# estimates.
+# Check the settings
+# Without BUS_SPEF the wires are estimated from global routes.
 foreach name {BUS_DATABASE BUS_DOC SLOW_LIB_FILES SDC_FILE RC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)]} {
         error "bus_plan: setting $name is missing"
@@ -21,10 +18,7 @@ if {$spef ne "" && ![file readable $spef]} {
     error "bus_plan: $spef is missing"
 }
 
-# Buses by hop
-# Each hop names the registers or SRAMs that launch it and the registers,
-# SRAM pins or ports that take it. Stations are the registers that a bus
-# passes only to cover its distance.
+# List the buses by hop
 set buses {
     A "Link receivers to the banks" {u_merge/wr_*} {
         "receivers to merge register" {u_lrx0/u_fifo/storage* u_lrx1/u_fifo/storage*} {u_merge/merge_hit*}
@@ -55,7 +49,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
-# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+# Read the extra constraints
 if {[info exists ::env(CORE_EXTRA_SDC)]} {
     foreach constraints $::env(CORE_EXTRA_SDC) {
         if {![file exists $constraints]} {
@@ -89,8 +83,7 @@ if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-# Wires: extracted, or estimated from global routes
-# Global routes also give the layers before detailed routing.
+# Extract or estimate the wires
 if {!$routed} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_global_routing_layer_adjustment Metal2 0.65
@@ -111,7 +104,7 @@ if {$spef ne ""} {
 set source_kind [expr {$routed ? "routing" : "placement"}]
 puts "bus_plan: wires from $source_kind, parasitics $wires, $clocks clocks"
 
-# Registers and SRAMs by name
+# Collect registers and SRAMs
 set sequential {}
 foreach cell [all_registers -cells] {
     lappend sequential [get_full_name $cell] $cell
@@ -148,7 +141,7 @@ proc capture_objects {patterns} {
     return [launch_cells $patterns]
 }
 
-# Place of a pin or port in um
+# Place a pin in um
 proc pin_place {pin} {
     set port [$::block findBTerm [get_full_name $pin]]
     if {$port ne "NULL"} {
@@ -159,9 +152,8 @@ proc pin_place {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# Wire of a net by layer in um
-# Routed wires count their segments; global routes count each guide along
-# its longer side.
+# Measure a net's wire by layer
+# Global routes count each guide along its longer side.
 proc net_layers {net} {
     set lengths {}
     set wire [$net getWire]
@@ -185,8 +177,6 @@ proc net_layers {net} {
 }
 
 # Measure one hop
-# Every endpoint gives its worst path. Its length runs from pin to pin
-# through each net it uses, the routed wire of each net when routed.
 proc measure_hop {from to} {
     set launches [launch_cells $from]
     set captures [capture_objects $to]
@@ -267,7 +257,7 @@ proc measure_hop {from to} {
                 repeaters [dict size $repeaters] per_bit $most_repeaters delays [dict size $delays] layers $layers]
 }
 
-# Layers as shares of the wire
+# Format the layer shares
 proc layer_text {layers} {
     set total 0
     dict for {layer length} $layers {
@@ -322,7 +312,6 @@ foreach {letter title station_patterns hops} $buses {
 }
 
 # Write the bus plan
-# A table row is a list of cells; rows are written as a docutils list table.
 proc list_table {out title widths header rows} {
     puts $out ".. list-table:: $title"
     puts $out "   :header-rows: 1"

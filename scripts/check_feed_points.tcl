@@ -1,8 +1,6 @@
 # IR feed points against the pad ring
 
-# Settings
-# FEED_DATABASE is a chip database from the power-grid stage on, FEED_CONFIG
-# the sign-off configuration whose [power] sources are held to it.
+# Check the settings
 foreach name {FEED_DATABASE FEED_CONFIG CHIP_SUPPLY_PADS} {
     if {![info exists ::env($name)]} {
         error "feed_points: setting $name is missing"
@@ -18,14 +16,14 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "feed_points: pad ring of $::env(FEED_DATABASE)"
 
-# Format one point as the configuration writes it
+# Format one point
 proc point {layer x y} {
     return [format {["%s", %.2f, %.2f]} $layer $x $y]
 }
 
 # Read the configured feed points
-# Every element of a sources array must be a point, so a line that this
-# reader cannot take fails the check.
+# Fail on any line this reader cannot take, because every sources element must
+# be a point.
 set config [open $::env(FEED_CONFIG)]
 set section ""
 set key ""
@@ -73,8 +71,6 @@ if {[dict size $configured] == 0} {
 }
 
 # Find each supply pad's rail
-# The rail is the pad's supply pin on the highest ring layer at the pad's
-# inner edge, where the power-grid stage starts its straps to the ring.
 set ring_layers {TopMetal2 TopMetal1}
 set die [$block getDieArea]
 set derived {}
@@ -120,9 +116,7 @@ foreach inst [$block getInsts] {
     }
     lassign $rail layer rail_x0 rail_y0 rail_x1 rail_y1
 
-    # Take each strap that leaves the rail
-    # A feed point is the strap's centre line at the rail's middle, so the
-    # strap must cover that height.
+    # Take each strap off the rail
     set middle [expr {($rail_y0 + $rail_y1) / 2}]
     set found 0
     foreach swire [$net getSWires] {
@@ -169,7 +163,7 @@ foreach net [lsort -unique [concat [dict keys $configured] [dict keys $derived]]
     }
 }
 
-# Print the lists that the configuration needs
+# Print the needed lists
 if {$misses} {
     foreach net [lsort [dict keys $derived]] {
         puts "feed_points: pad ring sources.$net = \[[join [dict get $derived $net] {, }]\]"

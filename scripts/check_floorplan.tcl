@@ -1,9 +1,6 @@
 # Floorplan and scan targets
 
-# Targets
-# The requirements fix 8 scan chains, a starting utilisation of 56% and
-# signals on Metal1 to TopMetal1; the flow's settings must agree. A
-# derivative outline sets its own utilisation in TARGET_UTILISATION.
+# Set the targets
 set target_chains 8
 set target_utilisation [expr {[info exists ::env(TARGET_UTILISATION)] ? $::env(TARGET_UTILISATION) : 56}]
 set target_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -41,16 +38,14 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# Settings against the targets
+# Check the settings
 verdict [expr {$::env(SCAN_CHAINS) == $target_chains}] "the flow stitches $::env(SCAN_CHAINS) chains, target $target_chains"
 verdict [expr {$::env(CORE_UTILISATION) == $target_utilisation}] \
     "the flow sizes the core at $::env(CORE_UTILISATION)%, target $target_utilisation%"
 verdict [expr {$::env(MIN_ROUTING_LAYER) in $target_layers && $::env(MAX_ROUTING_LAYER) in $target_layers}] \
     "routing layers $::env(MIN_ROUTING_LAYER)..$::env(MAX_ROUTING_LAYER) within Metal1..TopMetal1"
 
-# Utilisation
-# The outline is sized for the planned utilisation before placement; repair
-# adds a few points, up to the set ceiling.
+# Check the utilisation
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
@@ -72,9 +67,9 @@ verdict [expr {$utilisation >= $target_utilisation && $utilisation <= $::env(PLA
 verdict [expr {abs([um [$core dx]] - [um [$core dy]]) < 4.0}] \
     [format "core %.2f x %.2f um is square" [um [$core dx]] [um [$core dy]]]
 
-# Macros: count, orientation and side
-# Banks stand in the north, R0 rows over MX rows; the slice-buffer pair in
-# the south, SB0 R0 over SB1 MX.
+# Check the macros
+# Banks sit in the north (R0 rows over MX rows), the slice-buffer pair in the
+# south (SB0 R0 over SB1 MX).
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set banks 0
 set slices 0
@@ -100,8 +95,7 @@ foreach inst $macros {
 }
 verdict [expr {$banks == 8 && $slices == 2}] "8 banks and 2 slice buffers ($banks, $slices)"
 
-# Keep-outs round the macros
-# No row and no cell may come within the halo of a macro.
+# Check the macro keep-outs
 set halo [expr {round($::env(MACRO_HALO) * $dbu) - 1}]
 set intrusions 0
 foreach inst $macros {
@@ -133,9 +127,8 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intrusions == 0}] "no row or cell within $::env(MACRO_HALO) um of a macro ($intrusions)"
 
-# Pin sides
-# West: both links. East: the output link and host_clk. South: the rest.
-# North: none.
+# Check the pin sides
+# West holds both links, east the output link and host_clk, south the rest.
 set die [$block getDieArea]
 set wrong_side 0
 set pin_count 0
@@ -164,8 +157,8 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$pin_count == 39 && $wrong_side == 0}] "39 signal pins on their sides ($pin_count, $wrong_side misplaced)"
 
-# Routing layers
-# Signals may use Metal1 to TopMetal1; TopMetal2 is the chip's supply layer.
+# Check the routing layers
+# TopMetal2 is the chip's supply layer, so signals stop at TopMetal1.
 set top_supply 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -178,15 +171,12 @@ foreach net [$block getNets] {
 }
 verdict [expr {$top_supply == 0}] "no core wire on TopMetal2 ($top_supply)"
 
-# Scan chains
-# Trace each chain from its input port through the scan inputs to the mux in
-# front of its output port. Every flop must be a scan flop on one chain.
+# Trace the scan chains
 set flops {}
 set plain 0
 
-# Spare flops stand outside the chains
-# A spare (spare_*) counts as such only while D, SCD and SCE sit on tie
-# cells and Q drives nothing; a spare that an ECO has used must be chained.
+# Check the spare flops
+# A spare that an ECO has used must be chained.
 proc tied {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -257,7 +247,7 @@ proc port_of {net} {
         }
         set net $next
     }
-    # A database read from DEF keeps the DEF's escapes in its names
+    # Drop the DEF escapes
     return [string map {\\ ""} [[lindex [$net getBTerms] 0] getName]]
 }
 proc scan_next {net} {
@@ -379,7 +369,7 @@ if {[llength $lengths]} {
     verdict [expr {$spread <= 0.02 * [tcl::mathfunc::max {*}$lengths]}] "chains balanced within 2% (lengths $lengths)"
 }
 
-# Verdict
+# Print the verdict
 puts "$passed passed, $failed failed"
 if {$failed} {
     exit 1

@@ -8,7 +8,7 @@ passed=0
 failed=0
 failures=()
 
-# Run one named check and count it
+# Run and count a check
 check() {
     local name=$1
     shift
@@ -25,7 +25,7 @@ check() {
     fi
 }
 
-# Require a verdict line in a sign-off log
+# Require a verdict line
 verdict() {
     local log=$1
     shift
@@ -50,7 +50,7 @@ check core_equivalence make core-equivalence THREADS="$THREADS"
 check core_equivalence_synth make core-equivalence-synth THREADS="$THREADS"
 check core_scan_flush make core-scan-flush THREADS="$THREADS"
 
-# Release 1.2's function on the patched sources (eco/patches)
+# Check the ECO sources
 check eco_sources make eco-src
 check eco_function_chip verdict build/ci/eco_function_chip.out \
     signoff run signoff/gunnlod_eco.toml -j 6 --only lock,design,bench --out build/ci/so_eco_function_chip

@@ -11,8 +11,6 @@ file mkdir $::env(FLAT_OUT)
 set summary $::env(FLAT_OUT)/clocks_${mode}_${corner}.txt
 
 # Refuse a design without a tree
-# Before the tree is built one net carries a whole domain, and its arrivals
-# would read as insertion.
 set largest 0
 foreach pin [all_registers -clock_pins] {
     set net [get_nets -quiet -of_objects $pin]
@@ -28,9 +26,7 @@ if {$largest > 64} {
     error "clock_tree: no clock tree is built: $largest_net drives $largest clock pins"
 }
 
-# Read the arrivals of one list of clock pins
-# Each pin gives its late arrival of the rising edge, derated as the
-# constraints say.
+# Read a pin list's arrivals
 proc arrivals {pins} {
     set values {}
     foreach pin $pins {
@@ -58,8 +54,8 @@ proc spread {values} {
 }
 
 # Measure each clock
-# Registers and latches count apart from the SRAMs, whose clock pins the
-# core runs early on purpose. The core's clock pin gives the chip's share.
+# Count the SRAMs apart, because the core runs their clock pins early on
+# purpose.
 set rows {}
 set sram_pins {}
 foreach clock [all_clocks] {
@@ -70,10 +66,9 @@ foreach clock [all_clocks] {
     set registers {}
     set memories {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-        # Keep only pins that the clock reaches under case analysis
-        # all_registers follows the clock through the test-mode clock muxes
-        # whatever their select, so a pin counts only when the timer gives it
-        # this clock.
+        # Keep pins the clock reaches
+        # all_registers ignores the test-mode mux selects, so a pin counts only
+        # when the timer gives it this clock.
         if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0} {
             continue
         }
@@ -100,9 +95,7 @@ foreach clock [all_clocks] {
                       $memory_low $memory_high $all_skew]
 }
 
-# Forwarded clock
-# out_clk leaves on its pad; its offset is taken against the host_clk
-# registers that launch the output link's data.
+# Measure the forwarded clock
 set port [get_ports out_clk]
 set forwarded [get_property $port arrival_max_rise]
 set launches {}
@@ -121,17 +114,9 @@ lassign [spread [arrivals $launches]] launch_low launch_mean launch_high launch_
 set forward_row [list out_clk [llength $launches] [format %.3f $forwarded] $launch_low $launch_high \
                      [format %.3f [expr {$forwarded - $launch_high}]] [format %.3f [expr {$forwarded - $launch_low}]]]
 
-# SRAM clock advance
-# Each SRAM clock pin against the mean arrival of the registers that launch
-# its other inputs, the measure by which the clock tree stage places it
-# SRAM_CLOCK_ADVANCE ahead, within SRAM_CLOCK_TOLERANCE. The window is the
-# slow corner's, as the stage sets it, and the check fails after writing its
-# table when an SRAM lies outside it there; other corners give the figure
-# alone. Beside the mean, the earliest and the latest launching register
-# are measured: the latest launches the data that reaches the advanced SRAM
-# clock with the least setup margin (the largest advance), the earliest the
-# data with the least hold margin (the smallest advance). They are figures,
-# not judged: the window is set on the mean.
+# Check the SRAM clock advance
+# The window is judged on the mean launch at the slow corner. The earliest and
+# latest launches are figures only.
 foreach name {SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE} {
     if {![info exists ::env($name)]} {
         error "clock_tree: setting $name is missing"
@@ -162,7 +147,7 @@ foreach pin $sram_pins {
     lassign [spread $launch_arrivals] - channel - -
     set arrival [lindex [arrivals [list $pin]] 0]
     set ahead [expr {$channel - $arrival}]
-    # Earliest and latest launching register
+    # Find the launch extremes
     set first_index 0
     set last_index 0
     for {set index 1} {$index < [llength $launch_arrivals]} {incr index} {
@@ -190,9 +175,7 @@ foreach pin $sram_pins {
                            $first_name [format %.3f $first_arrival] $last_name [format %.3f $last_arrival]]
 }
 
-# Delay cells
-# Every delay cell of the design, and those whose chain of buffers and
-# delay cells ends at an SRAM input, with their area from the Liberty view.
+# Count the delay cells
 set delay_cells [get_cells -hierarchical -quiet -filter "ref_name=~sg13g2_dlygate*"]
 set delay_list {}
 set delay_area 0.0

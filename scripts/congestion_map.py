@@ -14,7 +14,7 @@ def fail(text):
     sys.exit(1)
 
 
-# Read cell and macro sizes from the LEF views
+# Read the LEF sizes
 def macro_sizes(lef_files):
     sizes = {}
     for path in lef_files:
@@ -28,7 +28,7 @@ def macro_sizes(lef_files):
     return sizes
 
 
-# Read the die, the macros and the cells from the DEF
+# Read the DEF
 def read_def(path, sizes):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -54,7 +54,7 @@ def read_def(path, sizes):
     return die, macros, cells
 
 
-# Read the overflowing gcell edges
+# Read the overflowing edges
 def read_report(path):
     edges = []
     text = open(path).read()
@@ -70,7 +70,7 @@ def read_report(path):
     return edges
 
 
-# Name the regions of the floorplan
+# Name the floorplan regions
 def regions(macros):
     banks = {int(re.search(r"u_bank(\d)", name).group(1)): box for name, box in macros.items() if "u_bank" in name}
     slices = {int(re.search(r"u_sb(\d)", name).group(1)): box for name, box in macros.items() if "u_sb" in name}
@@ -97,7 +97,7 @@ def region_of(box, named):
     return "core margin"
 
 
-# Write an RGB picture as PNG
+# Write a PNG
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -128,7 +128,7 @@ def main():
     named = regions(macros)
     print(f"congestion_map: {len(macros)} macros, {len(cells)} cells, {len(edges)} edges over the adjusted capacity")
 
-    # Sum the overflow by region
+    # Sum overflow by region
     by_region = defaultdict(lambda: [0, 0])
     for direction, capacity, usage, over, box in edges:
         region = region_of(box, named)
@@ -137,7 +137,7 @@ def main():
     for (region, direction), (count, over) in sorted(by_region.items(), key=lambda item: -item[1][1]):
         print(f"congestion_map: {region:12s} {direction:10s} {count:4d} edges, {over:4d} tracks over")
 
-    # Draw cells grey, macros blue and overflow red
+    # Draw cells, macros and overflow
     scale = args.size / max(die[2] - die[0], die[3] - die[1])
     width = int((die[2] - die[0]) * scale) + 1
     height = int((die[3] - die[1]) * scale) + 1
@@ -153,7 +153,7 @@ def main():
             for x in range(x0, x1 + 1):
                 pixels[(row * width + x) * 3:(row * width + x) * 3 + 3] = bytes(colour)
 
-    # Shade each bin by the share of its area that cells cover
+    # Shade bins by cell cover
     bin_size = 20.0
     columns = int((die[2] - die[0]) / bin_size) + 1
     rows = int((die[3] - die[1]) / bin_size) + 1

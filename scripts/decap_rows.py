@@ -6,8 +6,7 @@ import sys
 import klayout.db as db
 
 # Read the arguments
-# GAP_UM leaves a gap between the cells of a row, which breaks the spacing
-# rules and serves as the bad input.
+# GAP_UM breaks the row spacing, which makes the bad input.
 if len(sys.argv) < 3:
     sys.exit("usage: decap_rows.py OUT.gds rows|neighbours [DECAP] [GAP_UM]")
 out, mode = sys.argv[1], sys.argv[2]
@@ -45,9 +44,6 @@ def place(name, x, row, flip):
 
 
 # Draw the rows
-# rows: two rail-sharing rows (N and FS) of abutted decap and inverter cells.
-# neighbours: DECAP between each of 17 cell types on both sides, in N, FN, FS
-# and S, in 34 rail-sharing rows.
 count = 0
 if mode == "rows":
     for row in (0, 1):
@@ -69,7 +65,5 @@ else:
     sys.exit("decap_rows: mode is rows or neighbours")
 
 # Write the block
-# Check it with the kit's deck: run_drc.py --path=OUT.gds --topcell=decap_rows
-# --no_density --mp=1.
 layout.write(out)
 print("decap_rows: %s: %d cells in %d rows, %s, gap %.3f um" % (out, count, rows, decap, gap))

@@ -76,7 +76,7 @@ def read_netlist(path):
         pins = {}
         for pin, net in connection.findall(body):
             if net.startswith("{"):
-                # Split a bus, most significant bit first
+                # Split a bus, MSB first
                 bits = [clean(bit) for bit in re.findall(r"\\\S+\s|[^,{}\s]+", net)]
                 for index, bit in enumerate(bits):
                     pins["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
@@ -150,10 +150,9 @@ class Design:
         if not clocks:
             raise TraceError("%s (%s) has no connected clock pin" % (inst, cell))
 
-        # Pick the clock of the data pin
-        # An SRAM has a functional and a BIST clock: the clock that shares the
-        # longest prefix with the data pin serves it (A_DIN with A_CLK,
-        # A_BIST_DIN with A_BIST_CLK).
+        # Pick the data pin's clock
+        # An SRAM has a functional and a BIST clock, so take the one sharing the
+        # longest prefix.
         def shared(clock):
             return len(os.path.commonprefix([clock, data_pin]))
         clocks.sort(key=lambda clock: (-shared(clock), len(clock)))
@@ -302,7 +301,7 @@ def main():
             for side, word in (("max", "setup"), ("min", "hold")):
                 paths = read_report(os.path.join(folder, word + ".rpt"), design)
 
-                # Check the trace against every reported clock path
+                # Check the trace
                 for path in paths:
                     reported += 1
                     for part, inst in (("launch", path["start"]), ("capture", path["end"])):

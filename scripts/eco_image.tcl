@@ -1,7 +1,6 @@
 # ECO picture
 
-# Find a name as the DEF wrote it
-# A database read from DEF keeps the DEF's escapes of '/' and brackets.
+# Find a DEF name
 proc def_name {name} {
     return [string map {/ \\/ [ \\[ ] \\]} $name]
 }
@@ -16,17 +15,15 @@ proc find_named {kind name} {
     return [$object getName]
 }
 
-# Run the picture inside one catch
-# The viewer's window outlives a failing script until the time limit, so
-# every error ends the session at once with its message.
+# Run inside one catch
+# The viewer outlives a failing script until the time limit, so every error ends
+# the session.
 if {[catch {
     set core_dir $::env(CORE_DIR)
     set changes_file $::env(ECO_CHANGES)
     set image $::env(IMAGE_FILE)
 
     # Read the ECO's changes
-    # The ECO stage lists its used spares, the nets it touched and the nets that
-    # the router moved on its own; the picture is refused without all three.
     set spares {}
     set touched {}
     set others {}
@@ -48,7 +45,7 @@ if {[catch {
     }
     puts "image: [llength $spares] used spares, [llength $touched] touched nets, [llength $others] other rerouted nets"
 
-    # Read the layout as DEF
+    # Read the layout
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
     foreach lef $::env(MACRO_LEFS) {
@@ -59,8 +56,6 @@ if {[catch {
     puts "image: read $core_dir/final.def"
 
     # Dim the core
-    # Macros and the outline only, so that the change stands out and the file
-    # stays small.
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/*" visible false
@@ -69,8 +64,6 @@ if {[catch {
     gui::set_display_controls "Misc/Scale bar" visible true
 
     # Highlight the change
-    # Touched nets in green, the router's own reroutes in yellow, the used
-    # spares in red.
     foreach name $touched {
         gui::highlight_net [find_named Net $name] 0
     }
@@ -98,7 +91,7 @@ if {[catch {
             set x [expr {$x + double($inst_x) / $dbu / [llength $insts]}]
             set y [expr {$y + double($inst_y) / $dbu / [llength $insts]}]
         }
-        # Write the label on the side with room for it
+        # Label the side with room
         set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
         if {$x > $width / 2} {
             add_label -position [list [expr {$x - 25}] $y] -anchor "right center" -color red -size 14 \

@@ -34,8 +34,6 @@ def progress(message):
 
 
 # Read the technology LEF
-# Routing layers give mA per um of width, cut layers mA per cut, as the
-# kit's LEF states them.
 def read_lef_layers(path):
     layers = {}
     order = []
@@ -101,7 +99,7 @@ def read_lef_vias_and_sizes(paths, layers):
     return vias, sizes
 
 
-# Read the layout's supply wiring
+# Read the supply wiring
 def def_sections(path):
     sections = {}
     name = None
@@ -260,12 +258,9 @@ def read_pad_boxes(text, unit, pattern, sizes):
     return boxes
 
 
-# Add the supply pins of the pad ring's cells
-# The net's own list names each connection, '*' for every instance with
-# that pin. A pin shape in a pad counts as a pad pin, in a filler, corner or
-# bond pad as the pad ring. The kit's I/O cells give their supply rails as
-# narrow stubs at the cell's edges, while the rails run across the cell, so
-# each stub is widened to the whole cell.
+# Add the pad ring's supply pins
+# Widen each pad's rail stub to the whole cell, because the kit's I/O cells draw
+# the rails as stubs at the edges.
 PLACE = {
     "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
     "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y),
@@ -343,10 +338,8 @@ def covering(tiles, x0, y0, x1, y1):
     return found
 
 
-# Cover a segment by abutting rectangles
-# A segment may run over several abutting cells' rails. It is covered when
-# the rectangles that hold its line leave no gap; the narrowest of them sets
-# the width.
+# Cover a segment by rectangles
+# The narrowest rectangle on the segment's line sets its width.
 def covering_chain(tiles, x0, y0, x1, y1):
     along_x = abs(x1 - x0) >= abs(y1 - y0)
     low, high = (min(x0, x1), max(x0, x1)) if along_x else (min(y0, y1), max(y0, y1))
@@ -381,7 +374,7 @@ def main():
     parser.add_argument("--level", required=True, help="level name for the table")
     arguments = parser.parse_args()
 
-    # Inputs
+    # Read the inputs
     layout_path = os.path.join(arguments.signoff_out, "layout", "final.def")
     currents = sorted(glob.glob(os.path.join(arguments.signoff_out, "ir", "*.current.csv")))
     for path in [arguments.lef, layout_path] + arguments.cell_lef + arguments.block_lef:
@@ -411,7 +404,7 @@ def main():
              f"{sum(len(value) for value in placed_vias.values())} supply vias, {cell_pins} pin shapes of "
              f"pad ring cells, {len(pad_boxes)} pads")
 
-    # Cut layer between two routing layers
+    # Find the cut layer
     def cut_between(lower, upper):
         first, second = sorted((order.index(lower), order.index(upper)))
         cuts = [name for name in order[first + 1:second] if layers[name]["type"] == "CUT"]
@@ -520,7 +513,7 @@ def main():
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
 
-    # Print the worst of each net and place
+    # Print the worst per net
     summary = defaultdict(lambda: (0.0, None))
     for key, value in worst.items():
         place = (key[0], names.get(key[1], key[1]))

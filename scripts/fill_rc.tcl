@@ -12,8 +12,7 @@ if {![file readable $layout]} {
 }
 
 # Read the layout
-# FILL_LAYOUT is a database or a DEF, and a DEF needs the LEF files in
-# FILL_LEFS.
+# A DEF needs its LEFs in FILL_LEFS.
 set_thread_count $::env(THREADS)
 foreach lib $::env(FILL_LIBS) {
     read_liberty $lib
@@ -36,7 +35,7 @@ if {$fills == 0} {
     error "fill_rc: $layout holds no fill"
 }
 
-# Total the wire capacitance of every net
+# Total the wire capacitance
 # Couplings are grounded on both nets, so each counts twice.
 proc total {} {
     set sum 0.0

@@ -1,9 +1,6 @@
 # Metal fill in the core's timing
 
 # Check the settings
-# A session times one corner (slow for setup and recovery, fast for hold and
-# removal). FILL_WINDOW is in ns: the endpoints within it of their group's
-# worst slack are compared.
 foreach name {FILL_DATABASE FILL_CORNER FILL_LIBS FILL_WINDOW FILL_OUT RCX_RULES SDC_FILE THREADS} {
     if {![info exists ::env($name)]} {
         error "fill_timing: setting $name is missing"
@@ -31,7 +28,7 @@ foreach path [list $database $::env(RCX_RULES) $::env(SDC_FILE) {*}$::env(FILL_L
 set_thread_count $::env(THREADS)
 file mkdir $out_dir
 
-# Read the views, the database and the func constraints
+# Read views, database and constraints
 foreach lib $::env(FILL_LIBS) {
     read_liberty $lib
 }
@@ -40,7 +37,7 @@ set block [ord::get_db_block]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+# Read the extra constraints
 if {[info exists ::env(CORE_EXTRA_SDC)]} {
     foreach constraints $::env(CORE_EXTRA_SDC) {
         if {![file exists $constraints]} {
@@ -50,8 +47,7 @@ if {[info exists ::env(CORE_EXTRA_SDC)]} {
     }
 }
 set_propagated_clock [all_clocks]
-# Sign-off's derate: 5% early and late on cells and nets ('signoff help
-# timing'), which the SDC sets too.
+# Derate like sign-off
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set scene [lindex [get_scenes] 0]
@@ -72,10 +68,7 @@ dict for {layer area} $fill_area {
     puts [format "fill_timing: %s fill %.0f um2" $layer [expr {$area / double($dbu) / $dbu}]]
 }
 
-# Extract and total the net capacitance
-# Every driver whose net has a load must carry extracted wire (spare cells'
-# outputs and unused SRAM outputs drive no load and no wire); the total is
-# the sum of each net's wire capacitance, couplings grounded on both nets.
+# Extract and total the capacitance
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     set total 0.0
@@ -116,13 +109,9 @@ proc extract {} {
     return [list $nets [expr {1e12 * $total}] $unannotated]
 }
 
-# Read the endpoints of one extraction
-# For each path group of the timer, its worst slack at this corner's delay
-# (max: setup, recovery, output and delay bounds; min: hold, removal and
-# output), and every endpoint within the window of it, or within the window
-# and REACH when the other extraction's window may need it. Returns a dict
-# keyed by check, group and pin, of slack in ns, and marks those within the
-# window.
+# Read one extraction's endpoints
+# Endpoints within REACH of the window are kept too, because the other
+# extraction may need them.
 set reach 0.5
 proc group_name {end timer_group} {
     set role [$end check_role]
@@ -161,7 +150,7 @@ proc endpoints {extra} {
     return [list $found $inside]
 }
 
-# Slack of one endpoint in the present extraction
+# Time one endpoint
 proc endpoint_slack {key} {
     lassign $key role group timer_group pin
     set target [get_pins -quiet $pin]
@@ -177,12 +166,12 @@ proc endpoint_slack {key} {
     error "fill_timing: no $role path to $pin in group $timer_group"
 }
 
-# With the fill, as the database holds it
+# Extract with the fill
 lassign [extract] nets cap_fill bare_fill
 puts [format "fill_timing: with fill: %d nets, %.4f pF; %d drivers without parasitics, none with a load" $nets $cap_fill $bare_fill]
 lassign [endpoints $reach] with_fill inside_fill
 
-# Without the fill
+# Extract without the fill
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
@@ -193,10 +182,7 @@ lassign [extract] nets cap_bare bare_bare
 puts [format "fill_timing: without fill: %d nets, %.4f pF; %d drivers without parasitics, none with a load" $nets $cap_bare $bare_bare]
 lassign [endpoints 0.0] without_fill inside_bare
 
-# Slack of every window endpoint in both extractions
-# An endpoint in the window with fill only is timed again without it by its
-# own path; one in the window without fill only was read with fill within
-# the window and REACH.
+# Time every window endpoint
 set keys [lsort -unique [concat $inside_fill $inside_bare]]
 foreach key $keys {
     if {![dict exists $without_fill $key]} {
@@ -208,7 +194,7 @@ foreach key $keys {
 }
 puts "fill_timing: [llength $keys] endpoints in the window, [llength $inside_fill] with fill and [llength $inside_bare] without"
 
-# Rows by group
+# Group the rows
 set rows [dict create]
 set negative 0
 set tsv [open $out_dir/endpoints_$corner.tsv w]
@@ -256,7 +242,7 @@ foreach key [lsort [dict keys $rows]] {
     lassign $key role group
     lappend table [summary $role $group [dict get $rows $key]]
 }
-# Every group together, within the window of the design's worst
+# Compare every group together
 foreach role [lsort -unique [lmap key $keys {lindex $key 0}]] {
     set design_worst 1e9
     foreach key $keys {
@@ -305,9 +291,9 @@ foreach row $table {
 }
 puts "fill_timing: wrote $summary_file and $out_dir/endpoints_$corner.tsv"
 
-# Fail on negative slack with the fill
+# Fail on negative slack
 # The core's sign-off extraction leaves the fill out, so this check stands in
-# for sign-off on the filled core.
+# for it.
 if {$negative} {
     error "fill_timing: $negative endpoints have negative $delay slack with the fill"
 }

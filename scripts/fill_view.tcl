@@ -19,14 +19,14 @@ if {$fills == 0} {
     error "fill_view: $::env(FILL_DATABASE) holds no fill"
 }
 
-# Delete the fill unless FILL_KEEP is set
+# Delete the fill unless kept
 if {!$::env(FILL_KEEP)} {
     foreach fill [$block getFills] {
         odb::dbFill_destroy $fill
     }
 }
 
-# Write the view as flow/core/views.tcl does
+# Write the view
 set ::env(CORE_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

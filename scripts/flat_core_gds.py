@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Run-time copy of a hardened block's GDS with its own library date.
-
-Usage: flat_core_gds.py SOURCE.gds COPY.gds
-
-Sign-off takes a macro of the project's own as a passed black box when a
-passed drc and lvs run has judged the same GDS file (by content). The copy
-differs from SOURCE only in the BGNLIB record's two dates, set to the time of
-the copy (UTC), so that no run has judged it and the chip's DRC checks the
-block inside the chip. Every other byte is SOURCE's: the shapes, cells and
-names are the same. The script stops unless the file opens with HEADER and a
-28-byte BGNLIB, the copy's hash differs from SOURCE's, and no byte outside
-the dates differs.
-"""
+"""Re-dated copy of a block's GDS"""
 import hashlib
 import struct
 import sys
@@ -36,6 +24,8 @@ def main():
     stamp = struct.pack(">6H", now.tm_year, now.tm_mon, now.tm_mday, now.tm_hour, now.tm_min, now.tm_sec)
     if stamp * 2 == bytes(data[dates]):
         sys.exit(f"flat_core_gds: {source}: already carries this second's date; run again")
+    # Re-date the copy, because sign-off passes a block whose GDS a passed run
+    # has already judged, and the chip's DRC must check this one inside
     original = bytes(data)
     data[dates] = stamp * 2
     open(copy, "wb").write(data)

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Stop unless a chip DRC run checked the hardened core inside the chip.
-
-Usage: flat_drc_core.py REPORT.json [MACRO]
-
-Reads sign-off's report.json of a `--only drc` run of the chip and fails
-when the drc check is missing, has no deck item, or its notes name MACRO
-(default gunnlod_core) among the black boxes not checked inside. It judges
-only how the run was set up, not the layout: the run's own verdict stands.
-"""
+"""Core coverage of a chip DRC run"""
 import json
 import sys
 

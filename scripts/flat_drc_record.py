@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Figures of a flat chip DRC run (make signoff-chip-flat) for its record.
-
-Usage:
-  flat_drc_record.py markers RUN CHIP.def CHIP.gds [CORE_INSTANCE]
-  flat_drc_record.py areas   RUN CHIP.def CHIP.gds [CORE_INSTANCE]
-
-RUN is the run's folder (build/chip_flat/so_drc). The core's outline in the
-chip is its instance's place in CHIP.def (default u_core) and the SIZE of
-its LEF macro in the same folder's views, read from the DEF's COMPONENTS
-line and the run's decks/*.lef or the views given by -D.
-
-markers: every marker of RUN/drc/*.lyrdb by deck file and rule, counted
-outside and inside the core's outline (by the centre of the marker's box),
-and those inside split by the kit SRAM instance that holds them (instances of
-RM_IHPSG13_1P_*_bm_bist found in CHIP.gds, named by their lower left corner); three examples of each class. Exits 1 if a
-report can't be read or RUN/drc holds no report.
-
-areas: for each layer and datatype, the merged area inside the core's
-outline in CHIP.gds (the delivered layout) and in RUN/drc/checked.gds (the
-copy that the decks read), and their difference. Exits 1 if checked.gds is
-missing.
-Needs the klayout Python module ($PYTHON_EXE).
-"""
+"""Flat chip DRC figures"""
 import glob
 import os
 import re

@@ -1,10 +1,6 @@
 # Flat chip for the own timing checks
 
-# Settings
-# FLAT_CHIP and FLAT_CORE are folders laid out as sign-off writes them:
-# layout/final.v and parasitics/CORNER.spef. FLAT_LIBS are the corner's views
-# of the cells, SRAMs and pads. FLAT_CLOCKS is propagated for a built tree,
-# ideal before it.
+# Check the settings
 foreach name {FLAT_CHIP FLAT_CORE FLAT_CORNER FLAT_LIBS FLAT_CLOCKS SIGNOFF_MODE CHIP_SDC_FILE SDC_FILE} {
     if {![info exists ::env($name)]} {
         error "flat: setting $name is missing"
@@ -29,9 +25,9 @@ foreach path [list {*}$::env(FLAT_LIBS) $chip_netlist $core_netlist $chip_spef $
 puts "flat: mode $mode, corner $corner, $clocks clocks"
 puts "flat: chip from $::env(FLAT_CHIP), core from $::env(FLAT_CORE)"
 
-# Read the views and both netlists
-# The core is linked from its netlist, never from its timing view, so that
-# paths run through its cells.
+# Read the views and netlists
+# Link the core from its netlist, not its timing view, so that paths run through
+# its cells.
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
@@ -43,10 +39,9 @@ if {[get_property $core_instance ref_name] ne "gunnlod_core" || [get_property $c
     error "flat: u_core is not linked to the core's netlist"
 }
 
-# Read the parasitics of each level
-# Tie cells, the board side of the pads and unloaded pins carry no wire. Any
-# other driver that a file leaves bare counts, and a file whose names miss
-# its level leaves thousands bare, which stops the check.
+# Read each level's parasitics
+# A file whose names miss its level leaves thousands of drivers bare, which
+# stops the check.
 read_spef $chip_spef
 read_spef -path u_core $core_spef
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -74,10 +69,8 @@ set ::SIGNOFF_MODE $mode
 read_sdc $::env(CHIP_SDC_FILE)
 
 # Promote the core's exceptions
-# The core's file also sets its clocks, port budgets, drivers and loads,
-# which the chip's file sets at the pads in the flat design: those commands
-# are skipped while it is read inside u_core. Its crossings, reset and scan
-# exceptions apply as written.
+# Skip the core's clock, budget, driver and load commands, because the chip sets
+# them at the pads.
 set skipped {create_clock create_generated_clock set_clock_uncertainty set_timing_derate
              set_case_analysis set_driving_cell set_load set_input_delay set_output_delay
              set_input_transition}
@@ -86,7 +79,7 @@ foreach command $skipped {
     proc $command {args} {}
 }
 current_instance u_core
-# CORE_EXTRA_SDC names constraints read after the core's own, as an ECO's.
+# Read the extra constraints
 set core_constraints [list $::env(SDC_FILE)]
 if {[info exists ::env(CORE_EXTRA_SDC)]} {
     lappend core_constraints {*}$::env(CORE_EXTRA_SDC)

@@ -8,9 +8,9 @@ file mkdir $::env(FLAT_OUT)
 set report $::env(FLAT_OUT)/${mode}_${corner}.rpt
 set summary $::env(FLAT_OUT)/${mode}_${corner}.txt
 
-# Worst and total slack of each check
-# The timer's totals are read before any report narrowed by -through, since
-# this version of the timer can crash on a full report after one.
+# Total the slack of each check
+# Read the totals before any -through report, because this timer version can
+# crash on a full report after one.
 proc ns {seconds} {
     return [format %.3f [expr {1e9 * $seconds}]]
 }
@@ -22,8 +22,7 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3 > $report.setup_ends
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3 > $report.hold_ends
 
-# Worst paths across the boundary
-# Inputs of u_core carry chip-to-core paths, its outputs core-to-chip paths.
+# Report the boundary paths
 set boundary [dict create \
     into [get_pins u_core/* -filter "direction == input"] \
     out_of [get_pins u_core/* -filter "direction == output"]]

@@ -1,46 +1,4 @@
-"""Base-layer comparison of two GDS files of one level (release and metal-only ECO).
-
-Usage: $PYTHON_EXE scripts/gds_base_compare.py RELEASE_GDS ECO_GDS
-           [--map FILE] [--lyp FILE] [--max-diffs N]
-
-A metal-only ECO may change only Metal1 to TopMetal2 and their vias, with
-their fill, pins and labels. Every other layer and datatype is a base layer
-and must be identical in the two files.
-
-Metal and via layers: the GDS layer numbers of Metal1..Metal5, TopMetal1,
-TopMetal2, Via1..Via4, TopVia1 and TopVia2 in the kit's layer map (default
-$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map), read at run time
-and checked against the kit's layer properties (sg13g2.lyp beside it): each
-name has one layer number, and no other layer of the properties uses it.
-Every datatype of those numbers (drawing, pin, fill, label, slit, no-fill,
-...) is skipped. Every other layer/datatype is a base layer.
-
-Comparison, by cell name (exact, not a flat XOR):
-- the top cells;
-- each cell's own base-layer shapes, per layer/datatype: a SHA-256 of the
-  sorted shapes (boxes, paths and polygons as their polygon, texts with
-  string, transformation and size);
-- each cell's instances of cells that hold a base-layer shape in their
-  hierarchy (in either file): cell name, transformation (rotation, mirror,
-  magnification, displacement) and array vectors and counts, as multisets.
-  Instances of cells that hold metal and via layers only (vias, metal fill)
-  are skipped.
-Equal top cells, equal own base shapes and equal base instances in every
-cell give equal flat base layers. Any difference in the hierarchy that
-could change a base layer (a base cell added, removed, moved, renamed or
-arrayed differently) is a difference; no flat XOR stands in for it. Such
-a difference is reported even where the flat base layers would come out
-equal (the same shapes under another cell name or array): the check is
-stricter than a flat XOR, never weaker.
-
-Information, not judged: flat shape counts of every base and metal/via
-layer in both files, and the cells whose own metal/via shapes or
-metal/via-only instances differ.
-
-Exit status: 0 every base layer identical; 1 a difference (the first
---max-diffs are listed); 2 the comparison could not run (missing file,
-layer map without a metal or via layer, different database units, ...).
-"""
+"""Base-layer comparison of two GDS files"""
 
 import argparse
 import collections
@@ -54,6 +12,7 @@ import traceback
 
 import klayout.db as db
 
+# List the layers a metal-only ECO may change
 METAL_NAMES = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
                "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 KIT_TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech")
@@ -149,7 +108,7 @@ class Side:
         self.base = {key: index for key, index in self.layers.items() if key[0] not in metal_numbers}
         self.metal = {key: index for key, index in self.layers.items() if key[0] in metal_numbers}
 
-        # Own base shapes per cell and layer: (count, digest)
+        # Own base shapes: count, digest
         self.own = {}
         for cell in layout.each_cell():
             own = {}
@@ -160,7 +119,7 @@ class Side:
                     own[key] = (len(keys), hashlib.sha256("\n".join(keys).encode()).hexdigest())
             self.own[cell.name] = own
 
-        # Placements per child, cells bottom-up: does a cell hold a base shape?
+        # Count placements per child
         self.children = collections.defaultdict(collections.Counter)
         for cell in layout.each_cell():
             for instance in cell.each_inst():
@@ -171,7 +130,7 @@ class Side:
                 self.bearing.add(index)
         self.bearing_names = {self.names[index] for index in self.bearing}
 
-        # Placements of each cell in the top cells, for flat shape counts
+        # Count placements in the tops
         self.placements = collections.Counter()
         for index in layout.each_cell_top_down():
             if layout.cell(index).is_top():
@@ -242,11 +201,11 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
     def differ(text):
         diffs.append(text)
 
-    # Top cells
+    # Compare the top cells
     if release.tops != eco.tops:
         differ(f"top cells: release {release.tops}, eco {eco.tops}")
 
-    # Cells that hold a base shape in their hierarchy, in either file
+    # Find the base-bearing cells
     bearing = release.bearing_names | eco.bearing_names
     cells = sorted(bearing)
     instances_compared = [0, 0]
@@ -298,7 +257,7 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
             for instance in new[:5]:
                 differ(f"  only in eco: {instance}")
 
-    # Summary
+    # Summarise
     metal_only = [len(side.names) - len(side.bearing) for side in sides]
     say(f"cells compared: {len(cells)} holding base shapes; cells with metal and vias only "
         f"(not compared): {metal_only[0]} release, {metal_only[1]} eco")

@@ -4,9 +4,9 @@ import re
 import statistics
 import sys
 
-# Guide boxes of release 1.1's placement (um)
-# The placement stage releases its guides after global placement, and the
-# incremental placement that follows can move the units out of them.
+# Release 1.1 guide boxes (um)
+# Incremental placement after the guides are released can move units out of
+# them.
 GUIDES = (
     ("ring, shift register", (372, 490, 529, 620), (r"u_ring/shift_register",)),
     ("ring unit", (372, 490, 529, 620), (r"u_ring/",)),
@@ -34,7 +34,7 @@ for line in open(def_file):
 if dbu is None or not places:
     sys.exit("guide_drift: no units or placed components in %s" % def_file)
 
-# Count the cells outside each box
+# Count cells outside each box
 failed = False
 for name, box, prefixes in GUIDES:
     cells = [(x / dbu, y / dbu) for inst, x, y in places if inst.startswith(prefixes)]

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Count a kit SRAM layout's Metal1 pin shapes off the manufacturing grid.
-
-Usage: kit_sram_offgrid.py [--grid NM] GDS...
-
-For each GDS file, its top cell's Metal1 pin shapes (layer 8, datatype 2),
-taken through every level of the hierarchy into the top cell's coordinates,
-are counted, and a shape counts as off the grid when a vertex has a
-coordinate that is no multiple of the grid (5 nm). The edges of such
-shapes are counted too: an edge is off the grid when one of its end points is
-off it. Prints one line per file and exits 1 if a file can't be read or has
-no such pin shapes. Needs the klayout Python module ($PYTHON_EXE).
-"""
+"""Off-grid pins of a kit SRAM"""
 import hashlib
 import sys
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Throughput, link skew and short slices against NBINS
+# NBINS sweep
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,7 +17,7 @@ for nbins in $sweep; do
     rm -rf "$folder"
     mkdir -p "$folder/rtl" "$folder/cases"
 
-    # Copy the RTL with the core's NBINS default changed
+    # Copy the RTL at this NBINS
     cp rtl/*.v "$folder/rtl/"
     sed -i "s/^\(    parameter NBINS = \)[0-9]*$/\1$nbins/" "$folder/rtl/gunnlod_core.v"
     if ! grep -q "^    parameter NBINS = $nbins$" "$folder/rtl/gunnlod_core.v"; then
@@ -25,7 +25,7 @@ for nbins in $sweep; do
         exit 1
     fi
 
-    # Generate the vectors at the same NBINS
+    # Generate the vectors
     echo "nbins: NBINS $nbins, vectors into $folder/cases"
     if ! python3 model/gen_cases.py --out "$folder/cases" --nbins "$nbins" > "$folder/gen_cases.log" 2>&1; then
         echo "nbins: the generator failed at NBINS $nbins"
@@ -37,7 +37,7 @@ for nbins in $sweep; do
         exit 1
     fi
 
-    # Run the bench with the scatter check on
+    # Run with the scatter check
     scripts/bench_runs.sh --level rtl --rtl "$folder/rtl" --cases "$folder/cases" --runs "$runs" \
         --scatter --out "$folder/bench" | tee "$folder/bench.txt"
     for run in $runs; do
@@ -53,9 +53,8 @@ for nbins in $sweep; do
     done
 done
 
-# Run the skew and short-slice sweeps on the same RTL copies
-# Each run simulates on one thread and builds on about two cores, so two runs
-# at a time (SWEEP_JOBS) hold the sweep to four cores.
+# Run the skew sweeps
+# Two runs at a time (SWEEP_JOBS) hold the sweep to four cores.
 rtl_folders=()
 for nbins in $sweep; do
     rtl_folders+=("$out/nbins$nbins/rtl")
@@ -70,7 +69,6 @@ if [ ! -s "$out/sweeps.rst" ]; then
 fi
 
 # Write the record
-# A tree exported from the repository names its commit in SWEEP_COMMIT
 if [ -n "${SWEEP_COMMIT:-}" ]; then
     commit=$SWEEP_COMMIT
     changed=""

@@ -1,8 +1,6 @@
 # Output link skew at the pads
 
-# Settings
-# The flat chip is opened as the flat timing check opens it, at one corner
-# with propagated clocks. SKEW_OUT is the report of this corner.
+# Check the settings
 if {![info exists ::env(SKEW_OUT)]} {
     error "output_skew: setting SKEW_OUT is missing"
 }
@@ -11,11 +9,9 @@ if {$::env(FLAT_CLOCKS) ne "propagated" || $::env(SIGNOFF_MODE) ne "func"} {
 }
 source scripts/flat_open.tcl
 
-# Read one check at a data pin
-# Each value is the timer's own: the data edge at the pad, and the out_clk
-# edge at its pad on the same host_clk edge, both from the host_clk pin.
-# The skew is data less clock. Setup takes late data against early clock,
-# hold early data against late clock, each with the 5% derate.
+# Read one pad check
+# Setup takes late data against early clock, hold the reverse, each with the 5%
+# derate.
 proc pad_check {port delay} {
     set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     if {[llength $ends] != 1} {
@@ -27,8 +23,7 @@ proc pad_check {port delay} {
     }
     set data [expr {1e9 * [$end data_arrival_time]}]
     set clock [expr {1e9 * ([$end target_clk_arrival] - [$end target_clk_time])}]
-    # The launching host_clk edge is one period before the capturing
-    # out_clk edge for setup and the same edge for hold.
+    # Setup launches one period before the capture, hold on the same edge.
     if {[get_name [$end startpoint_clock]] ne "host_clk"} {
         error "output_skew: the $delay path to [get_full_name $port] is not launched by host_clk"
     }
@@ -65,7 +60,6 @@ foreach port $ports {
 }
 
 # Summarise the corner
-# The spread is the difference between the most and the least skewed pin.
 set high [tcl::mathfunc::max {*}$skews_max]
 set low [tcl::mathfunc::min {*}$skews_min]
 set spread_max [expr {$high - [tcl::mathfunc::min {*}$skews_max]}]
@@ -76,5 +70,5 @@ puts $out $summary
 close $out
 puts $summary
 
-# Show one pin's paths in full
+# Show one pin in full
 report_checks -to [lindex $ports 0] -path_delay min_max -format full_clock_expanded -digits 3

@@ -11,7 +11,7 @@ set die [$block getDieArea]
 set side_length [expr {double([$die dx]) / $dbu}]
 puts "padlist: reading $chip_dir/$stage.odb"
 
-# Collect the pads with their bond pads
+# Collect the pads
 # A pad's signal is the net on its bond pad, so supply pads name their rail.
 set pads {}
 foreach inst [$block getInsts] {
@@ -34,12 +34,12 @@ foreach inst [$block getInsts] {
     set bond_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2.0 / $dbu}]
     set bond_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2.0 / $dbu}]
 
-    # Side by the nearest die edge
+    # Find the nearest die edge
     set edges [list [list WEST $x] [list SOUTH $y] [list EAST [expr {$side_length - $x}]] \
         [list NORTH [expr {$side_length - $y}]]]
     set side [lindex [lsort -real -index 1 $edges] 0 0]
 
-    # Position counter-clockwise from the top of the west side
+    # Count positions counter-clockwise
     set position [dict get {WEST 0 SOUTH 1 EAST 2 NORTH 3} $side]
     set along [dict get [list WEST [expr {-$y}] SOUTH $x EAST $y NORTH [expr {-$x}]] $side]
     lappend pads [list $position $along $name [[$inst getMaster] getName] [$net getName] $side $x $y $bond_x $bond_y]
@@ -48,10 +48,8 @@ set pads [lsort -real -index 1 $pads]
 set pads [lsort -integer -index 0 $pads]
 puts "padlist: [llength $pads] pads"
 
-# Lead plan
-# Each side's pads take consecutive leads counter-clockwise from the side's
-# first lead. Leads run counter-clockwise from pin 1 at the top of the west
-# side, a side at a time.
+# Plan the leads
+# Leads run counter-clockwise from pin 1 at the top of the west side.
 set per_side $::env(CHIP_LEADS_PER_SIDE)
 set lead_count [expr {4 * $per_side}]
 set lead_sides {WEST SOUTH EAST NORTH}
@@ -85,7 +83,7 @@ foreach row $rows {
     }
     lappend bonded $lead
 
-    # Own side, or at most two leads round a corner
+    # Allow two leads round a corner
     set own [lsearch $lead_sides $side]
     set other [lsearch $lead_sides [lead_side $lead]]
     if {$own != $other} {
@@ -99,7 +97,7 @@ foreach row $rows {
     }
 }
 
-# One lead left, at a corner
+# Leave one corner lead
 set unbonded {}
 for {set lead 1} {$lead <= $lead_count} {incr lead} {
     if {$lead ni $bonded} {
@@ -116,9 +114,7 @@ if {[llength $unbonded] != $lead_count - [llength $rows]} {
     lappend failures "leads [join $unbonded ,] are unbonded"
 }
 
-# No crossing bond wires
-# Wires cross unless the leads follow the pads' own order round the ring:
-# counted from the first pad's lead, every lead is further on than the last.
+# Check for crossing wires
 set first [lindex $rows 0 0]
 set last -1
 foreach row $rows {
@@ -130,7 +126,7 @@ foreach row $rows {
     set last $distance
 }
 
-# Supply pairs side by side
+# Pair the supplies
 foreach row $rows {
     lassign $row lead name
     if {[regexp {^u_pad_(io)?vdd_(.*)$} $name -> io suffix]} {
@@ -157,7 +153,7 @@ if {[llength $failures]} {
 puts "padlist: [llength $rows] pads on leads, unbonded [join $unbonded ,], no crossing wires, pairs side by side"
 
 # Write the CSV
-# lsort keeps equal keys in order, so each side stays in ring order.
+# lsort is stable, so each side stays in ring order.
 set rows [lsort -integer -index 0 $rows]
 set header {lead pad cell signal side pad_x_um pad_y_um bond_x_um bond_y_um}
 set csv [open $csv_file w]

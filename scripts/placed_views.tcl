@@ -1,9 +1,7 @@
-# Placed level views for the own checks
+# Placed level views
 
-# Inputs
-# CHECK_DATABASE is a placed level, CHECK_LIBS its slow views. The netlist and
-# the parasitics go under CHECK_OUT in the folders that sign-off writes
-# (layout/final.v, parasitics/CORNER.spef), so the flat checks read a placed
+# Check the inputs
+# The outputs take sign-off's folder layout, so the flat checks read a placed
 # level and a signed-off one alike.
 foreach name {CHECK_DATABASE CHECK_LIBS CHECK_OUT CHECK_CORNERS RC_FILE} {
     if {![info exists ::env($name)]} {
@@ -31,9 +29,9 @@ puts "placed_views: [$block getName] from $database, [llength [$block getInsts]]
 write_verilog $out/layout/final.v
 puts "placed_views: wrote $out/layout/final.v"
 
-# Estimate the wires from the placement
-# The kit's wire values are one set for every corner, so each corner's file
-# holds the same estimate.
+# Estimate the wires
+# The kit has one wire set for every corner, so each corner's file holds the
+# same estimate.
 source $::env(RC_FILE)
 set corners $::env(CHECK_CORNERS)
 set first [lindex $corners 0]

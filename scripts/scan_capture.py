@@ -87,7 +87,7 @@ def trace_chains(cells, drivers, spares=frozenset()):
             current = successor.get(("flop", current))
         chains.append(order)
 
-    # The scan-out mux behind each output takes the tail as one of its inputs
+    # Find the scan-out mux tails
     tails = []
     for chain in range(CHAINS):
         net = "out_d[%d]" % chain
@@ -120,8 +120,7 @@ def spare_flops(cells):
     return spares
 
 
-# Spare flops that an ECO put on a chain, by the RTL register that each holds
-# (stitch report lines "scan: spare NAME in chain K as PATH")
+# Spare flops an ECO chained
 ALIASES = {}
 
 
@@ -161,7 +160,7 @@ def prepare(arguments):
     print("scan capture: %d cells, %d scan flops in %s, %d tied spare flops apart"
           % (len(cells), flops, arguments.netlist, len(spares)))
 
-    # Hold the traced chains to the stitch report and the outputs
+    # Hold chains to the report
     faults = 0
     for chain, order in enumerate(chains):
         tail_ok = tails[chain] is not None and order and ("flop", order[-1]) in tails[chain]
@@ -177,7 +176,7 @@ def prepare(arguments):
     if faults:
         raise SystemExit("scan capture: %d chain faults" % faults)
 
-    # Draw the pattern: each chain's bit for each shift cycle, first cycle first
+    # Draw the pattern
     longest = max(len(order) for order in chains)
     generator = random.Random(arguments.seed)
     pattern = [[generator.randint(0, 1) for _ in range(CHAINS)] for _ in range(longest)]
@@ -188,7 +187,7 @@ def prepare(arguments):
         for bits in pattern:
             handle.write("".join(str(bits[chain]) for chain in reversed(range(CHAINS))) + "\n")
 
-    # After the load, position p (0 at the head) holds the bit of cycle longest - 1 - p
+    # Place the loaded bits
     loaded = {}
     with open(os.path.join(arguments.out, "capture_load.svh"), "w") as load, \
             open(os.path.join(arguments.out, "capture_dump.svh"), "w") as dump:
@@ -235,8 +234,7 @@ def judge(arguments):
         predicted[(chain, position)] = {"0": "1", "1": "0"}.get(value, value)
         print("scan capture: predicted bit of chain %d position %d flipped" % (chain, position))
 
-    # Compare each chain's unloaded bits with the prediction
-    # The bit unloaded in cycle j comes from position length - 1 - j.
+    # Compare the unloaded bits
     passed = 0
     failed = 0
     totals = [0, 0, 0]

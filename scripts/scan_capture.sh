@@ -33,8 +33,6 @@ if [ -z "$netlist" ] || [ -z "$models" ] || [ -z "$report" ]; then
 fi
 
 # Find every input
-# The RTL's kit cells and the SRAMs take the same models as the netlist. The
-# RTL is the design file's (an ECO's patched RTL with --design).
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 models_common=(
     "$models"
@@ -71,7 +69,7 @@ rtl_status=$?
 grep -E '^scan capture' "$out/rtl.log"
 echo "scan capture: RTL simulation ended with status $rtl_status after $((SECONDS - start)) s"
 
-# Shift, capture and unload the netlist
+# Shift, capture and unload
 { cat "$out/lengths.f"; printf '%s\n' "${models_common[@]}" "$netlist" tests/scan/gunnlod_scan_capture_tb.sv; } > "$out/netlist.f"
 start=$SECONDS
 tools/simulate.sh "$out/netlist.f" gunnlod_scan_capture_tb "$seed" "$threads" > "$out/netlist.log" 2>&1

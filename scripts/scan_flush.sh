@@ -29,10 +29,8 @@ if [ ${#netlists[@]} -eq 0 ] || [ -z "$models" ] || [ -z "$report" ]; then
 fi
 
 # Find every input
-# The cell models come from the Liberty views; the clock gate's model is the
-# project's own, since its Liberty function is a state table. The chip's
-# netlist comes with the core's and the pad models, and the bench then
-# drives the chip's pins.
+# Use the project's clock gate model, because its Liberty function is a state
+# table.
 inputs=(
     "$models"
     tests/scan/sg13g2_slgcp_1.v
@@ -54,8 +52,8 @@ if [ $missing -ne 0 ]; then
     exit 1
 fi
 
-# Read the chain lengths from the stitch report
-# Chain k must enter on lk0_d[k] (lk1_d[k-6] from k = 6) and leave on out_d[k].
+# Read the chain lengths
+# Chain k enters on lk0_d[k] (lk1_d[k-6] from k = 6) and leaves on out_d[k].
 mkdir -p "$out"
 file_list=$out/files.f
 { echo "+define+FLUSH_TOP=$top"; printf '%s\n' "${inputs[@]}"; } > "$file_list"
@@ -79,13 +77,9 @@ for ((chain = 0; chain < chains; chain++)); do
 done
 
 # Hold the report to the netlists
-# A report from another run of the stitch would give the wrong lengths.
-# Spare flops (spare_*) stand outside the chains; the floorplan check holds
-# each one to its ties.
 flops=$(cat "${netlists[@]}" | grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' | grep -c -v -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
 spares=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
-# A spare flop that an ECO put on a chain is named in the report and counts
-# with the chains.
+# Count the chained spares
 chained=$(grep -c -E '^scan: spare spare_[A-Za-z0-9_]+ in chain [0-9]+( as [^ ]+)?$' "$report" || true)
 flops=$((flops + chained))
 spares=$((spares - chained))

@@ -20,9 +20,8 @@ proc driver_of {net} {
     return ""
 }
 
-# Name the functional clock of a clock pin
-# Walk up through buffers, inverters and clock gates to a port. At the
-# test-mode muxes take A0, the input that test_mode = 0 selects.
+# Name a clock pin's domain
+# At the test-mode muxes take A0, the input that test_mode = 0 selects.
 proc clock_domain {iterm} {
     set net [$iterm getNet]
     for {set step 0} {$step < 64} {incr step} {
@@ -53,10 +52,7 @@ proc clock_domain {iterm} {
     return "?"
 }
 
-# Find the next scan input on a net
-# Buffers, inverters and delay cells pass the chain on, and each load comes
-# with the number of inverters before it. A mux named scan_out_mux is the
-# chain's scan-out mux.
+# Find the next scan input
 proc scan_loads {net {inverters 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -80,7 +76,7 @@ proc scan_loads {net {inverters 0}} {
     return $found
 }
 
-# Name the output port behind a scan-out mux
+# Find the port behind a mux
 proc output_port {net} {
     for {set step 0} {$step < 16} {incr step} {
         set bterms [$net getBTerms]
@@ -102,7 +98,7 @@ proc output_port {net} {
     return "?"
 }
 
-# Walk each chain from its scan-in port
+# Walk each chain
 set rows {}
 set problems 0
 set total 0
@@ -162,7 +158,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Compare with the stitch report
-# Each chain's ports and length must agree with what the stitch wrote.
 set report [open $::env(STITCH_REPORT)]
 set stitched 0
 while {[gets $report line] >= 0} {

@@ -16,12 +16,12 @@ STATUS_NAMES = ("late_cnt", "overflow_cnt", "busy_cnt", "jump_cnt", "forced_cnt"
 STEP_NS = 10
 LIMIT_NS = 1500
 
-# Skew series: NBINS, hits a slice, late link, and whether to go on to the first forced close
+# Skew series: NBINS, hits, late link, go on to the forced close
 SKEW_SERIES = [(36, hits, 1, False) for hits in (4, 5, 6, 8, 10)] + [(36, 3, 1, True)]
 SKEW_SERIES += [(nbins, hits, 1, False) for nbins in (16, 32, 48) for hits in (3, 4)]
 SKEW_SERIES += [(nbins, hits, 0, False) for nbins in (16, 32, 36, 48) for hits in (3, 4)]
 
-# Short slices at fixed rates: hits a slice, spacing in ns, guard percent
+# Short slices: hits, spacing (ns), guard (%)
 SHORT_STREAMS = [(2, 40, 50), (2, 40, 100), (1, 100, 0)]
 
 print_lock = threading.Lock()
@@ -160,7 +160,7 @@ class Sweep:
         return figures
 
 
-# Specification figures
+# Read the specification's figures
 def spec_text(path):
     return " ".join(open(path).read().split())
 
@@ -186,7 +186,7 @@ def check_spec(results, path):
             misses.append("%s: sentence not found in the specification" % what)
         return match
 
-    # Skew table at NBINS 36
+    # Read the skew table
     rows = re.findall(r"(\d+) (\d+) ns (\d+) ns (\d+) ns, ([\d,]+) of ([\d,]+) hits", text)
     stated = {int(row[0]): row for row in rows}
     for hits in (3, 4, 5, 6, 8, 10):
@@ -204,21 +204,21 @@ def check_spec(results, path):
     if sorted(stated) != [3, 4, 5, 6, 8, 10]:
         misses.append("skew table: rows for %s hits" % sorted(stated))
 
-    # Other NBINS, 3 and 4 hits
+    # Read the other NBINS
     match = find(r"tolerate (\d+) and (\d+) ns at NBINS 16, (\d+) and (\d+) ns at 32, and (\d+) and (\d+) ns at 48",
                  "3 and 4 hits at NBINS 16, 32 and 48")
     if match:
         measured = [skew[(nbins, hits, 1)]["tolerated"] for nbins in (16, 32, 48) for hits in (3, 4)]
         compare("3 and 4 hits at NBINS 16, 32 and 48", [int(group) for group in match.groups()], measured)
 
-    # Link 0 late at NBINS 36
+    # Read link 0 late
     match = find(r"With link 0 behind link 1 at NBINS 36 they tolerate (\d+) ns( or more)? \(3 hits\) "
                  r"and (\d+) ns( or more)? \(4 hits\)", "link 0 late at NBINS 36")
     if match:
         compare("link 0 late at NBINS 36", [match.group(1) + (match.group(2) or ""), match.group(3) + (match.group(4) or "")],
                 [str(skew[(36, 3, 0)]["tolerated"]), str(skew[(36, 4, 0)]["tolerated"])])
 
-    # Forced closes with 3 hits at NBINS 36
+    # Read the forced closes
     match = find(r"With 3 hits a slice at NBINS 36 this starts at ``D`` = (\d+) ns \((\d+) forced closes and "
                  r"(\d+) late drops of ([\d,]+) hits\)", "forced closes, 3 hits at NBINS 36")
     forced = skew[(36, 3, 1)]["first_forced"]
@@ -227,7 +227,7 @@ def check_spec(results, path):
                 [str(forced["delay"]), str(forced["status"]["forced_cnt"]), str(forced["status"]["late_cnt"]),
                  grouped(forced["hits"])] if forced else None)
 
-    # Throughput envelope: the smallest tolerance of 3 or more hits, either link late, any NBINS
+    # Read the throughput envelope
     match = find(r"neither link more than (\d+) ns behind the other", "envelope skew")
     if match:
         compare("envelope skew", int(match.group(1)), min(series["tolerated"] for series in results["skew"]))
@@ -236,7 +236,7 @@ def check_spec(results, path):
         compare("3-hit tolerance at 16 and 48", [int(group) for group in match.groups()],
                 [skew[(16, 3, 1)]["tolerated"], skew[(48, 3, 1)]["tolerated"]])
 
-    # Two-hit slices: none lost at 16, 32 and 36, about half (40 to 60%) at 48
+    # Read the two-hit losses
     match = find(r"Slices of 2 hits every 80 ns .{0,200}? lose no hit at NBINS 16, 32 and 36, and lose about half "
                  r"of them busy at 48", "2-hit slices")
     if match:
@@ -251,7 +251,7 @@ def check_spec(results, path):
     return misses
 
 
-# Record section
+# Write the record
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -348,7 +348,7 @@ def main():
             json.dump(results, handle, indent=1)
         say("sweeps: %d runs, results in %s" % (sweep.runs, os.path.join(arguments.out, "results.json")))
 
-    # Judge the runs, then the specification's figures
+    # Judge the runs and figures
     failed = [series["error"] for series in results["skew"] if series["error"]]
     failed += ["NBINS %d %s: %s" % (run["nbins"], run["name"], run["error"]) for run in results["short"] if not run["passed"]]
     complete = {(series["nbins"], series["hits"], series["late_link"]) for series in results["skew"]} \

@@ -12,9 +12,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "spare_table: reading $core_dir/$stage.odb"
 
-# Collect the spares and their ties
-# A spare is free while its output drives nothing and each input sits on a
-# tie net; an ECO that uses one shows it as used.
+# Collect the spares and ties
 set spares {}
 set clusters {}
 set problems 0
@@ -99,7 +97,6 @@ if {$problems} {
 }
 
 # Find each cluster's clock
-# Walk up the tree's buffers to the port or the test-mode clock mux.
 proc clock_source {net_name} {
     set net [$::block findNet $net_name]
     while {$net ne "NULL"} {
@@ -124,8 +121,7 @@ proc clock_source {net_name} {
 }
 
 # Measure each cluster's reach
-# A unit's cell belongs to the unit's nearest cluster; the reach is the
-# farthest such cell, centre to centre. Tie cells are left out.
+# Tie cells are left out.
 dict for {cluster info} $clusters {
     dict set clusters $cluster reach 0.0
     dict set clusters $cluster source [clock_source [dict get $info clock]]

@@ -6,8 +6,8 @@ import sys
 UNITS = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
 
 
-# Sum every *D_NET total
-# Each coupling counts on both of its nets, as the timer grounds it.
+# Sum every net total
+# Each coupling counts on both nets, as the timer grounds it.
 def total(path):
     unit = None
     raw = 0.0

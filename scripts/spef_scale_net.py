@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a SPEF with one net's capacitance scaled: a bad input for checks.
-
-    spef_scale_net.py IN.spef OUT.spef NET FACTOR
-
-Every ground and coupling capacitance in NET's *D_NET section and its total
-are multiplied by FACTOR; the rest of the file is copied unchanged. Stops
-when NET is not in the file.
-"""
+"""Copy a SPEF with one net's capacitance scaled"""
 import sys
 
 
