@@ -183,8 +183,7 @@ if {!$test} {
     set_false_path -hold -from [get_ports rst_n]
 
     # Bound the partner resets
-    # Name both depths, because synthesis matches one level of the name for each
-    # *.
+    # Name both depths, because synthesis matches one name level per *.
     set alive_pins [get_pins {*/u_sync_*_alive/stage*/RESET_B */*/u_sync_*_alive/stage*/RESET_B}]
     set_max_delay -ignore_clock_latency $core_period -to $alive_pins
     set_false_path -hold -to $alive_pins
@@ -192,8 +191,6 @@ if {!$test} {
     # Bound the scan chain entries
     # Each first SCD pin takes the 40 ns test period without hold, because
     # scan_en deselects it outside shift.
-    # The link pins keep their input delays as the only constraint on their
-    # data.
     if {[llength [get_pins -quiet */SCD]]} {
         set scan_heads {}
         set nets [get_nets {lk0_d[*] lk1_d[0] lk1_d[1]}]

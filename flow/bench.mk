@@ -2,12 +2,10 @@
 
 .PHONY: bench-scatter bench-scatter-fault bench-nbins bench-sweeps bench-sweeps-fault
 
-# Levels that the scatter-latency assertion runs on
-# core-synth and core-final put the core's netlist inside the RTL pad ring;
-# chip-synth and chip-final are the chip's netlists around the core's.
+# Levels for the scatter-latency assertion
 BENCH_LEVELS := rtl core-synth core-final chip-synth chip-final
 
-# Run every case with the scatter-latency assertion on each level
+# Run every case on each level
 bench-scatter:
 	status=0; \
 	for level in $(BENCH_LEVELS); do \
@@ -15,9 +13,9 @@ bench-scatter:
 	done; \
 	exit $$status
 
-# Hold bank 2's writes back at its SRAM pins
-# One cycle more lands at the bound of 4 and must pass; two cycles more must
-# fail on the assertion.
+# Hold bank 2's writes back
+# One cycle more lands at the bound of 4 and must pass. Two cycles more must
+# fail.
 bench-scatter-fault:
 	scripts/bench_runs.sh --level rtl --runs workload --scatter --delay-bank 2 --delay-cycles 1 \
 	    --out build/bench_scatter/delay1
@@ -27,16 +25,13 @@ bench-scatter-fault:
 	fi
 	grep -m 1 '^ERROR.*scatter check' build/bench_scatter/delay2/workload.log
 
-# Run the full-rate cases, the link-skew steps and the short slices at NBINS 16,
-# 32, 36 and 48, and write runs/nbins_sweep.rst
-# Each run is checked against the model at its NBINS, and the specification's
-# skew and envelope figures against the measured ones.
+# Sweep NBINS 16, 32, 36 and 48
 bench-sweeps:
 	scripts/nbins_sweep.sh
 
 bench-nbins: bench-sweeps
 
-# Judge the RTL at NBINS 36 against the model at NBINS 48
+# Judge NBINS 36 against the NBINS 48 model
 # The sweep must fail on the first run that differs.
 bench-sweeps-fault:
 	grep -q '^    parameter NBINS = 36$$' rtl/gunnlod_core.v
@@ -48,9 +43,8 @@ bench-sweeps-fault:
 	fi
 	grep -m 3 -E 'FAIL .*(ERROR|differ)' build/bench_nbins/fault/sweep.txt
 
-# Rate run: both link clocks at 9.709 ns, 25.749 Mhits/s offered
-# The run prints FIGURE sustained_mhits, the rate delivered at the output pins,
-# only when no hit is lost.
+# Run at 25.749 Mhits/s offered
+# The run prints FIGURE sustained_mhits only when no hit is lost.
 .PHONY: bench-rate bench-rate-fault
 RATE_LEVELS := rtl
 
@@ -62,9 +56,9 @@ bench-rate:
 	done; \
 	exit $$status
 
-# Offer 31.25 Mhits/s on link clocks of 8.0 ns, past the output link's 30.3 Mhits/s
-# for slices of 10 hits
-# The run must fail on its loss check and print no figure.
+# Offer 31.25 Mhits/s on 8.0 ns links
+# This is past the output link's 30.3 Mhits/s for 10-hit slices, so the loss
+# check must fail.
 bench-rate-fault:
 	if scripts/bench_runs.sh --level rtl --runs rate --plusargs +link_period_ns=8.0 \
 	    --out build/bench_rate/overrun; then \
@@ -75,12 +69,9 @@ bench-rate-fault:
 	    echo "bench-rate-fault: a run with lost hits printed a figure"; exit 1; \
 	fi
 
-# Rate at the envelope: slices of 3 hits at 25.0 Mhits/s on 10.0 ns link clocks,
-# where the output link runs at exactly its capacity (4 records in 120 ns)
-# The run prints FIGURE envelope_mhits, the events seen at the output pins
-# between the steady window's first and last headers over the time between them,
-# and FIGURE envelope_lost; it fails on any hit lost or below 99.8% of the
-# offered rate. Not one of sign-off's twelve runs.
+# Run at the envelope
+# Slices of 3 hits at 25.0 Mhits/s fill the output link exactly (4 records in
+# 120 ns). The run fails on a lost hit or below 99.8% of the offered rate.
 .PHONY: bench-rate-envelope
 bench-rate-envelope:
 	status=0; \
@@ -91,9 +82,8 @@ bench-rate-envelope:
 	done; \
 	exit $$status
 
-# The same stream on link clocks 3% fast (9.709 ns, 25.749 Mhits/s offered), past
-# the output link's capacity for slices of 3 hits
-# The run must fail on its loss check.
+# Run 3% past the envelope
+# The loss check must fail.
 .PHONY: bench-rate-envelope-fault
 bench-rate-envelope-fault:
 	if scripts/bench_runs.sh --level rtl --runs rate_envelope --plusargs +link_period_ns=9.709 \

@@ -4,15 +4,12 @@ CHECKS := build/checks
 CHECKS_THREADS := 3
 PYTHON_EXE ?= python3
 
-# Sign-off output folders of each level
-# Each holds layout/final.v, parasitics/CORNER.spef and ir/NET.current.csv,
-# as a whole sign-off run writes them. CHECKS_CLOCKS is ideal only for
-# placed views.
+# Sign-off output folders
 CHECKS_CHIP_OUT ?= build/signoff/gunnlod
 CHECKS_CORE_OUT ?= build/signoff/gunnlod_core
 CHECKS_CLOCKS   ?= propagated
 
-# Corners and their views
+# List the corners and views
 CHECKS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECKS_IO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 CHECKS_LIBS_slow_1p08V_125C := $(SLOW_LIB_FILES) $(CHECKS_IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -20,8 +17,6 @@ CHECKS_LIBS_fast_1p32V_m40C := $(FAST_LIB_FILES) $(CHECKS_IO_LIBS)/sg13g2_io_fas
 CHECKS_KIT_COPIES := $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
 # Bus plan input
-# The routed core with its extracted slow corner; checks-placed takes the
-# placed core and estimates.
 BUS_DATABASE ?= $(CORE)/final.odb
 BUS_SPEF     ?= $(CHECKS_CORE_OUT)/parasitics/slow_1p08V_125C.spef
 export BUS_DATABASE BUS_SPEF
@@ -32,13 +27,9 @@ checks: checks-flat-timing checks-clock-tree checks-em checks-bus-plan checks-ou
 
 checks-placed checks-flat-timing checks-clock-tree checks-bus-plan: private THREADS := $(CHECKS_THREADS)
 
-# Checks on the placed levels
-# The placed databases give netlists and estimated parasitics in the
-# folders that sign-off writes. The databases are read as they stand, never
-# rebuilt from here. Clocks are ideal before the tree, so hold and the
-# forwarded clock's setup read worse than they will, and the flat timing
-# fails on them as it would on a routed chip. The clock tree check waits
-# for a built tree.
+# Check the placed levels
+# Clocks are ideal before the tree, so hold and the forwarded clock's setup read
+# worse, and flat timing fails on them.
 checks-placed: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/logs
 	CHECK_DATABASE=$(CORE)/place.odb CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_OUT=$(CHECKS)/placed/core \
@@ -53,9 +44,9 @@ checks-placed: $(CHECKS_KIT_COPIES)
 	$(MAKE) --no-print-directory checks-bus-plan BUS_DATABASE=$(CORE)/place.odb BUS_SPEF= || status=1; \
 	exit $$status
 
-# Flat timing by mode and corner
-# Every mode and corner runs in a session of its own, and the check fails
-# after all have run if one has negative slack or cannot run.
+# Time the flat chip
+# Each mode and corner runs in its own session, and the check fails after all
+# have run.
 checks-flat-timing: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/flat_timing $(CHECKS)/logs
 	status=0; \
@@ -75,11 +66,8 @@ checks-flat-timing: $(CHECKS_KIT_COPIES)
 	echo "flat_timing: wrote $(CHECKS)/flat_timing/summary.txt"; \
 	exit $$status
 
-# Clock insertion and skew at both corners
-# The SRAM clock advance is judged at the slow corner, on sign-off's slow
-# SPEF of the core: the check fails when an SRAM lies outside
-# SRAM_CLOCK_ADVANCE +/- SRAM_CLOCK_TOLERANCE of its launching registers'
-# mean, and gives the earliest and latest launching register beside it.
+# Check clock insertion and skew
+# The SRAM clock advance is judged at the slow corner on sign-off's core SPEF.
 checks-clock-tree: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/clock_tree $(CHECKS)/logs
 	status=0; \
@@ -93,10 +81,7 @@ checks-clock-tree: $(CHECKS_KIT_COPIES)
 	done; \
 	exit $$status
 
-# Supply current density of both levels
-# The chip's pad pins and core ring, and the core's own grid, against the
-# technology LEF's limits. The core's abstract is the one that the chip's
-# sign-off reads.
+# Check supply current density
 CHECKS_CORE_LEF ?= build/core/views/gunnlod_core.lef
 
 checks-em:
@@ -109,16 +94,13 @@ checks-em:
 	    --report $(CHECKS)/em/gunnlod_core.txt || status=1; \
 	exit $$status
 
-# Bus plan
+# Write the bus plan
 checks-bus-plan: export BUS_DOC = doc/bus_plan.rst
 checks-bus-plan: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/logs
 	$(layout) scripts/bus_plan.tcl 2>&1 | tee $(CHECKS)/logs/bus_plan.log | grep -E '^bus_plan:|^Error'
 
-# Output link skew at the pads
-# The data pins' edges against out_clk's at the chip's pads, from the flat
-# chip at slow and fast, in sessions of their own. SKEW_CHIP_OUT and
-# SKEW_CORE_OUT are sign-off output folders of each level.
+# Measure the output link skew
 SKEW_CHIP_OUT ?= $(CHECKS_CHIP_OUT)
 SKEW_CORE_OUT ?= $(CHECKS_CORE_OUT)
 SKEW_DIR      ?= $(CHECKS)/output_skew
@@ -143,12 +125,7 @@ checks-output-skew: $(CHECKS_KIT_COPIES)
 	  for corner in $(CHECKS_CORNERS); do echo; cat $(SKEW_DIR)/$$corner.txt; done; } > $(SKEW_DIR)/summary.txt
 	echo "output_skew: wrote $(SKEW_DIR)/summary.txt"
 
-# Scan flush through the chip's pads
-# The chip's final netlist is read with the core's and the kit's pad models,
-# so each chain enters at its link pad and leaves at its output pad. The
-# core's final netlist, its cell models and the stitch report are those that
-# scan-flush-final has just used, so both databases are read as the current
-# build left them.
+# Flush the scan chains through the pads
 SCAN_CHIP := build/scan_chip
 SCAN_CHIP_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v views/bondpad_70x70.v
 SCAN_CORE := $(EQ)/flush
@@ -163,20 +140,16 @@ scan-flush-chip: scan-flush-final $(CHIP)/final.odb
 	    $(addprefix --netlist ,$(SCAN_CHIP_PADS)) --models $(SCAN_CORE)/cells.v \
 	    --report $(SCAN_CORE)/stitch.log --out $(SCAN_CHIP)
 
-# Scan capture on the core's final netlist
-# One pattern is shifted in, one capture edge is given in test mode, and the
-# bits shifted out are compared with the RTL's next state from the same load,
-# which the RTL takes directly into its registers.
+# Check the scan capture
 SCAN_CAPTURE := build/scan_capture
 
 scan-capture: scan-flush-final
 	scripts/scan_capture.sh --netlist $(SCAN_CORE)/netlist.v --models $(SCAN_CORE)/cells.v \
 	    --report $(SCAN_CORE)/stitch.log --out $(SCAN_CAPTURE)
 
-# IR feed points against the pad ring
-# Sign-off feeds the chip's supplies at the points that its configuration
-# lists. They must lie where the power-grid stage joins each supply pad's
-# rail to the ring, so the check fails on any point that differs.
+# Check the IR feed points
+# Sign-off feeds the supplies at the configured points, so every point must lie
+# where the grid joins a supply pad's rail.
 FEED_DATABASE ?= $(CHIP)/pdn.odb
 FEED_CONFIG   ?= signoff/gunnlod.toml
 export FEED_DATABASE FEED_CONFIG
@@ -187,15 +160,9 @@ checks-feed-points: private CORE := $(CHECKS)
 checks-feed-points: $(FEED_DATABASE)
 	$(call run_layout,scripts/check_feed_points.tcl,feed_points)
 
-# Metal fill in the core's timing
-# The router's extraction (RCX_RULES, as the route stage and the core's
-# timing views extract) of FILL_TIMING_DB with its fill and again with every
-# fill deleted: slow for setup and recovery, fast for hold and removal, func
-# constraints, propagated clocks, sign-off's 5% derate. Each path group's
-# endpoints within FILL_TIMING_WINDOW ns of its worst slack are compared.
+# Check the fill's effect on timing
 # The core's sign-off extraction leaves the fill out, so this check fails on
-# negative slack with the fill, and on a database without fill. Both
-# corners run side by side, in sessions of their own.
+# negative slack with fill and on a database without it.
 FILL_TIMING_DB     ?= $(CORE)/final.odb
 FILL_TIMING_WINDOW ?= 0.2
 FILL_TIMING_DIR    ?= $(CHECKS)/fill_timing

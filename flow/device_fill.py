@@ -14,16 +14,14 @@ class Filler:
     def um(self, value):
         return round(value * self.unit)
 
-    # Make a fill cell from boxes given in um
+    # Make a fill cell
     def cell(self, name, shapes):
         cell = self.layout.create_cell(name)
         for (number, datatype), box in shapes:
             cell.shapes(self.layout.layer(number, datatype)).insert(db.Box(*[self.um(value) for value in box]))
         return cell
 
-    # Fill on a grid from the layout's origin
-    # With a margin, the part of the region left at that distance from the
-    # fill is returned.
+    # Fill on a grid
     def fill(self, region, cell, step_x, step_y, margin=None):
         footprint = cell.bbox()
         left = db.Region() if margin is not None else None
@@ -32,9 +30,8 @@ class Filler:
                              db.Vector(self.um(margin or 0), self.um(margin or 0)))
         return left
 
-    # Fill again and again from shifted origins
-    # Narrow bands that miss a fixed grid take fill this way. Arrays of
-    # different origins stay the margin apart.
+    # Fill from shifted origins
+    # Narrow bands that miss a fixed grid take fill this way.
     def fill_narrow(self, region, cell, step_x, step_y, margin):
         self.top.fill_region_multi(region, cell.cell_index(), cell.bbox(), db.Vector(self.um(step_x), 0),
                                    db.Vector(0, self.um(step_y)), db.Vector(self.um(margin), self.um(margin)),
@@ -42,8 +39,7 @@ class Filler:
 
     # Make the device fill cell
     # Pattern: Activ square, GatPoly bar width (0 for none), row step and row
-    # pitch (um). The bar stands beside the square, centred in the gap left
-    # by the row step.
+    # pitch (um).
     def device_cell(self, name, pattern):
         activ, poly, step_x, step_y = (float(value) for value in pattern.split())
         shapes = [((1, 22), (0, 0, activ, activ))]

@@ -1,19 +1,13 @@
 # Hand-off views
 
-# Each level's views go into HANDOFF/LEVEL; stamps, logs and scratch into
-# HANDOFF_WORK.
+# Set the folders
 HANDOFF        := build/handoff
 HANDOFF_WORK   := build/handoff_a
 HANDOFF_LEVELS := gunnlod_core gunnlod
 HANDOFF_MODES  := func shift capture
 HANDOFF_CORNERS := slow typ fast
 
-# Sources of each level
-# The core's GDS, abstract and Liberty come from its own back end; the chip's
-# GDS is the sealed and filled one.
-# HANDOFF_CORE_DIR, HANDOFF_CHIP_DIR and HANDOFF_VIEW_DIR name the build
-# folders that the views come from: release 1.1's by default, the ECO's for
-# make handoff-eco (eco/eco.mk).
+# Pick each level's sources
 HANDOFF_CORE_DIR ?= $(CORE)
 HANDOFF_CHIP_DIR ?= $(CHIP)
 HANDOFF_VIEW_DIR ?= $(VIEW_DIR)
@@ -24,22 +18,19 @@ HANDOFF_GDS_gunnlod      := $(CHIP)/final.gds
 HANDOFF_SDC_gunnlod_core := $(SDC_FILE)
 HANDOFF_SDC_gunnlod      := $(CHIP_SDC_FILE)
 
-# Routing and sign-off of each level
-# The check finds the core views that the chip's routing read in its route
-# stamp, and the files that each sign-off judged in its report.
+# Find routing and sign-off records
 HANDOFF_ROUTE_STAMP ?= $(HANDOFF_CHIP_DIR)/stamp/route
 HANDOFF_REPORT_gunnlod_core ?= build/signoff/gunnlod_core/report.json
 HANDOFF_REPORT_gunnlod      ?= build/signoff/gunnlod/report.json
 
-# Extraction rules by corner
-# The kit's rules for the flow's extraction hold one process corner, so every
-# corner takes RCX_RULES and the three files carry the same wires.
+# Set extraction rules by corner
+# The kit's rules hold one process corner, so all three files carry the same
+# wires.
 HANDOFF_RCX_slow := $(RCX_RULES)
 HANDOFF_RCX_typ  := $(RCX_RULES)
 HANDOFF_RCX_fast := $(RCX_RULES)
 
-# Liberty and LEF by level and corner
-# The chip reads the core by its hand-off views.
+# Set Liberty and LEF by level
 HANDOFF_IO_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 HANDOFF_IO_LIB_typ  := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 HANDOFF_IO_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -50,7 +41,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_gunnlod_$(corner) := \
 HANDOFF_LEFS_gunnlod_core := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 HANDOFF_LEFS_gunnlod      := $(TECH_LEF) $(SC_LEF) $(CHIP_IO_LEF) $(CHIP_BOND_LEF) $(HANDOFF_CORE_LEF)
 
-# Views of each level
+# List each level's views
 handoff_lib_views = $(if $(filter gunnlod_core,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v) $(call handoff_lib_views,$(1)) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
@@ -60,9 +51,8 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 HANDOFF_COMMON = $(COMMON) flow/handoff.mk
 handoff_settings = $(foreach name,DESIGN RCX_RULES,$(name)=$($(name)))
 
-# Layout session: script, log name, environment
-# A session's own lines start with 'handoff:'; the log keeps the rest. A
-# session that hangs is ended after HANDOFF_TIMEOUT seconds, and fails.
+# Run a layout session
+# A session that hangs is ended after HANDOFF_TIMEOUT seconds and fails.
 HANDOFF_TIMEOUT := 900
 define handoff_run
 mkdir -p $(HANDOFF_WORK)/logs $(@D)
@@ -74,7 +64,7 @@ endef
 
 handoff-views: $(HANDOFF_VIEWS)
 
-# Copy a view made elsewhere: destination, source
+# Copy a view made elsewhere
 define handoff_copy
 $(HANDOFF_WORK)/stamp/copy_$(notdir $(1)): $(2) flow/handoff.mk FORCE
 	$$(call stamp,,)
@@ -89,14 +79,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/$(level)
 $(eval $(call handoff_copy,$(HANDOFF_CORE_LEF),$(HANDOFF_VIEW_DIR)/$(DESIGN).lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/gunnlod_core/gunnlod_core_$(corner).lib,$(HANDOFF_VIEW_DIR)/$(DESIGN)_$(corner).lib)))
 
-# Chip abstract with its bond pads
+# Write the chip abstract
 $(HANDOFF_WORK)/stamp/abstract_gunnlod: $(HANDOFF_DB_gunnlod) flow/handoff/abstract.tcl $(HANDOFF_COMMON) FORCE
 	$(call stamp,,$(handoff_settings))
 
 $(HANDOFF)/gunnlod/gunnlod.lef: $(HANDOFF_WORK)/stamp/abstract_gunnlod
 	$(call handoff_run,flow/handoff/abstract.tcl,abstract_gunnlod,HANDOFF_DB=$(HANDOFF_DB_gunnlod) HANDOFF_OUT=$@)
 
-# Netlists, SPEF and SDC of a level: level
+# Write netlists, SPEF and SDC
 define handoff_level
 $(HANDOFF_WORK)/stamp/netlist_$(1): $(HANDOFF_DB_$(1)) flow/handoff/netlist.tcl $(HANDOFF_COMMON) FORCE
 	$$(call stamp,,$$(handoff_settings))
@@ -108,7 +98,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 endef
 
-# SPEF of one corner, one session each: level, corner
+# Write one corner's SPEF
 define handoff_spef
 $(HANDOFF_WORK)/stamp/spef_$(1)_$(2): $(HANDOFF_DB_$(1)) flow/handoff/spef.tcl $(HANDOFF_COMMON) FORCE
 	$$(call stamp,$(HANDOFF_RCX_$(2)),$$(handoff_settings) HANDOFF_RCX=$(HANDOFF_RCX_$(2)))
@@ -118,8 +108,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/stamp/spef_$(1)_$(2)
 
 endef
 
-# SDC of one mode, one session each: level, mode
-# The slow views give the cells that the constraints name.
+# Write one mode's SDC
 define handoff_sdc
 $(HANDOFF_WORK)/stamp/sdc_$(1)_$(2): $(HANDOFF_DB_$(1)) $(HANDOFF_SDC_$(1)) $(HANDOFF_LIBS_$(1)_slow) flow/handoff/sdc.tcl $(HANDOFF_COMMON) FORCE
 	$$(call stamp,,$$(handoff_settings))
@@ -131,10 +120,9 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# Manifest
-# Each view with its size, hash, sources and the stage that made it. It is
-# written on every call, since the commit and the tree's state change without
-# any view changing.
+# Write the manifest
+# Write it on every call, because the commit and tree state change without any
+# view changing.
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.json
 handoff_source = $(strip \
     $(if $(filter %.gds,$(1)),$(HANDOFF_GDS_$(2)) $(if $(filter gunnlod,$(2)),$(HANDOFF_CHIP_DIR)/stamp/gds $(HANDOFF_CHIP_DIR)/logs/fill.log,$(HANDOFF_CORE_DIR)/stamp/gds $(HANDOFF_CORE_DIR)/logs/gds.log), \
@@ -160,9 +148,7 @@ handoff-manifest:
 	    --signed-off gunnlod_core $(HANDOFF_REPORT_gunnlod_core) $(HANDOFF)/gunnlod_core/gunnlod_core.gds \
 	    --out $(HANDOFF_MANIFEST)
 
-# Hand-off and its check
-# Each set has a target of its own in HANDOFF_SETS, and make handoff writes
-# them all. make signoff writes them after its sign-off runs.
+# List the hand-off sets
 HANDOFF_SETS := handoff-release
 .PHONY: handoff-release
 handoff: handoff-release
@@ -171,8 +157,8 @@ handoff-release: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-manifest
 	$(MAKE) --no-print-directory handoff-check
 
-# Stop a hand-started hand-off while make signoff runs in this build, since
-# the sets must come from the layouts that its sign-off judged.
+# Refuse a hand-off during make signoff
+# The sets must come from the layouts that its sign-off judged.
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 ifndef SIGNOFF_RUNNING
 ifneq ($(shell mkdir -p build && flock -n build/signoff.lock true || echo held),)
@@ -181,15 +167,9 @@ endif
 endif
 endif
 
-# Check that the set is complete and readable
-# Every view is present and not empty and matches the manifest, each GDS has
-# its level's top cell at the abstract's size, the chip's GDS holds the core
-# handed off, and each level's LEF, Liberty, netlists, SPEF and SDC are read
-# into the timer, one session a corner. The chip must be merged with the
-# core's GDS and abstract handed off and routed on that abstract, and each
-# level's sign-off report must list the GDS handed off. Routing may have read
-# another Liberty of the core only where the chip's sign-off judged it with
-# the one handed off; the check then names both. This is no sign-off check.
+# Check the set
+# Routing may have read another core Liberty only where the chip's sign-off
+# judged it with the one handed off.
 handoff_check_run = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
     HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_MODES="$(HANDOFF_MODES)" \
     timeout $(HANDOFF_TIMEOUT) $(layout) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/logs/check_$(1)_$(2).log 2>&1 || failed=1; \

@@ -11,8 +11,7 @@ puts [format "core_lef: %s from %s, %.2f x %.2f um" [$block getName] $::env(CHIP
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
 # Write the abstract
-# Every layer that the core uses is blocked whole, so the chip routes no
-# signal over the core and its TopMetal2 straps reach the TopMetal1 pins.
+# Every used layer is blocked whole, so the chip routes no signal over the core.
 file mkdir [file dirname $::env(CHIP_VIEW_LEF)]
 write_abstract_lef -bloat_occupied_layers $::env(CHIP_VIEW_LEF)
 puts "core_lef: written $::env(CHIP_VIEW_LEF)"

@@ -10,10 +10,7 @@ foreach lib $::env(CHIP_VIEW_LIBS) {
 read_db $::env(CHIP_CORE_DB)
 set block [ord::get_db_block]
 
-# Read its constraints without the driving cells
-# With CORE_VIEW set, the core's constraints leave out the driving cells,
-# which would count into every input arc of the view; the chip's pads
-# drive the core's inputs themselves.
+# Read the constraints
 if {![info exists ::env(CORE_VIEW)] || !$::env(CORE_VIEW)} {
     error "core_view: CORE_VIEW must be 1"
 }
@@ -21,7 +18,6 @@ read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 
 # Estimate the wires
-# A core that is not yet placed gives arcs of its cells alone.
 set placed 0
 foreach inst [$block getInsts] {
     if {[$inst isPlaced]} {

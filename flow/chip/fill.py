@@ -48,8 +48,7 @@ def um(value):
     return round(value * unit)
 
 
-# Find the inside of the seal ring
-# The seal ring's EdgeSeal outline holds the die's inner area in its hole.
+# Find the seal ring's inside
 edge_seal = flat((39, 0))
 inside = edge_seal.holes()
 if inside.is_empty():
@@ -58,8 +57,6 @@ inside = inside.sized(-um(seal_margin))
 say(f"inside the seal ring: {inside.area() / unit**2 / 1e6:.3f} mm2")
 
 # Find the placed cells
-# Cells that the LEF files name are pads, bond pads, corners, I/O fillers,
-# diodes and the core. Vias and the seal ring are not among them.
 macros = set()
 for path in lef_files:
     with open(path) as stream:
@@ -78,30 +75,22 @@ if core.is_empty():
     sys.exit("fill: the top cell holds no gunnlod_core")
 say(f"{outlines.count()} placed cells")
 
-# Fill Activ and GatPoly beside the cells
-# Device layers stay off every cell, and CHIP_FILL_CELL_MARGIN clear of
-# its outline. Activ squares and GatPoly bars alternate in each row, apart
-# by their rules' spacing.
+# Fill Activ and GatPoly
 filler = Filler(layout, top)
 device_cell, step_x, step_y = filler.device_cell("chip_fill_device", os.environ["CHIP_FILL_DEVICE"])
 device_region = inside - outlines.sized(um(cell_margin))
 filler.fill(device_region, device_cell, step_x, step_y)
 say(f"Activ and GatPoly fill over {device_region.area() / unit**2 / 1e6:.3f} mm2")
 
-# Read the kit's metal fill spacings
-# The core carries its own fill. Chip fill stays off the core's outline by
-# the larger of the fill-to-fill (MFil.b) and fill-to-metal (MFil.c)
-# spacings, so it keeps clear of the core's fill, wires and pins.
+# Read the metal fill spacings
+# Keep chip fill off the core by the larger of MFil.b and MFil.c, because the
+# core carries its own fill.
 with open(os.environ["CHIP_FILL_KIT_RULES"]) as stream:
     kit_rules = json.load(stream)["drc_rules"]
 core_spacing = max(kit_rules["MFil_b"], kit_rules["MFil_c"])
 say(f"metal fill {core_spacing} um off the core's outline")
 
 # Fill the metals
-# Metal fill stays clear of the chip's shapes by the layer's fill spacing,
-# of no-fill and transistor marks, and off every cell. The core's shapes
-# all lie inside its blocked outline, so they are not read. Large squares
-# go first; where a layer names small ones, they take what the large leave.
 core_cell = layout.cell("gunnlod_core")
 for entry in os.environ["CHIP_FILL_METALS"].split():
     name, number, size, step, small, small_step, spacing = entry.split(":")
@@ -120,8 +109,7 @@ for entry in os.environ["CHIP_FILL_METALS"].split():
         filler.fill(left, cell, small_step, small_step)
         say(f"{name} fill, {small} um squares at {small_step} um, over {left.area() / unit**2 / 1e6:.3f} mm2 left")
 
-# Check that the chip's fill keeps off the core
-# The core's own fill lies in the core's cell, which the check leaves out.
+# Check the fill keeps off the core
 near_core = core.sized(um(core_spacing))
 for entry in os.environ["CHIP_FILL_METALS"].split():
     name, number = entry.split(":")[:2]

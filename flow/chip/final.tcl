@@ -18,7 +18,7 @@ foreach net {VDD VSS} {
 check_placement
 puts "final: every supply pin on its net, placement legal"
 
-# Count what the layout holds
+# Count the layout's contents
 set counts [dict create]
 foreach inst [$block getInsts] {
     dict incr counts [[$inst getMaster] getType]

@@ -3,7 +3,7 @@
 set stage_input netlist
 source flow/chip/open.tcl
 
-# Measure the core, the pads and the bond pads
+# Measure core and pads
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
@@ -24,11 +24,8 @@ puts [format "floorplan: core %.2f x %.2f um, pad %.0f x %.0f um, bond pad %.0f 
     $core_w $core_h $pad_width $pad_length $bond_size]
 
 # Size the die
-# From each edge inwards: the seal ring's offset, the bond pad, the pad,
-# the supply ring with its clearances, and the channel round the core. The
-# core's origin must also sit on a multiple of both its Metal and TopMetal1
-# track pitches, so that its tracks run on without a step: the die grows in
-# steps until such an origin keeps the full channel on every side.
+# Grow the die until the core's origin lies on both the Metal and TopMetal1
+# pitches, so that its tracks run on without a step.
 set ring_zone [expr {$::env(CHIP_RING_PAD_GAP) + 2 * $::env(CHIP_RING_WIDTH) \
     + $::env(CHIP_RING_SPACING) + $::env(CHIP_RING_CORE_OFFSET)}]
 set pad_depth [expr {$seal_offset + $bond_size + $pad_length}]
@@ -61,14 +58,11 @@ puts [format "floorplan: margin %.1f um = pad ring %.1f + supply ring %.1f + cha
 puts [format "floorplan: die %.1f um square, pad rows %.1f um long" $side $row_length]
 
 # Set the outline
-# The chip's rows fill the ring's inside, so antenna diodes can stand in
-# the channel beside the core's pins.
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $side $side] \
     -core_area [list $inner $inner [expr {$side - $inner}] [expr {$side - $inner}]]
 
-# Make tracks
-# The core's own grid, so its pins and straps land on the chip's tracks.
+# Make tracks on the core's grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -82,11 +76,7 @@ make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
     -offset [expr {$seal_offset + $bond_size}]
 
-# List the pads of each side in ring order
-# The ring runs counter-clockwise from the top of the west side, as the
-# leads do: west north to south, south west to east, east south to north,
-# north east to west. Each link's clock and frame sit in the middle of its
-# data, in the order of the core's pins.
+# List each side's pads
 set side_pads(WEST) {
     u_pad_lk0_d5 u_pad_lk0_d4 u_pad_lk0_d3 u_pad_lk0_clk u_pad_lk0_frame
     u_pad_lk0_d2 u_pad_lk0_d1 u_pad_lk0_d0
@@ -108,7 +98,7 @@ set side_pads(NORTH) {
     u_pad_vss_n2 u_pad_vdd_n2 u_pad_vss_n1 u_pad_vdd_n1 u_pad_vss_n0 u_pad_vdd_n0
 }
 
-# Check that the lists hold every pad once
+# Check every pad is listed once
 set listed {}
 foreach row {WEST SOUTH EAST NORTH} {
     lappend listed {*}$side_pads($row)
@@ -126,10 +116,8 @@ puts "floorplan: [llength $pads] pads, W [llength $side_pads(WEST)], S [llength 
  E [llength $side_pads(EAST)], N [llength $side_pads(NORTH)]"
 
 # Place the pads
-# Each side spreads its pads evenly over the row on a whole-micron slot, so
-# a filler stands between any two pads, supply pads included. West and
-# north rows count from their far end, since their ring order runs down and
-# west.
+# Spread the pads on whole-micron slots, so that a filler stands between any
+# two.
 foreach row {WEST SOUTH EAST NORTH} {
     set names $side_pads($row)
     set count [llength $names]
@@ -158,9 +146,7 @@ place_bondpad -bond $::env(CHIP_BOND_PAD) u_pad_* -offset [list [expr {($pad_wid
 remove_io_rows
 
 # Put the signal ports on TopMetal1
-# The bond pad carries its pin on every layer from Metal2 up, and the ports
-# land on its TopMetal2, which the specification keeps for the supply. The
-# same bond pad on TopMetal1 holds each signal port instead.
+# TopMetal2 is kept for the supply, so signals use the bond pad's TopMetal1.
 set port_layer [$tech findLayer $::env(CHIP_MAX_ROUTING_LAYER)]
 set moved 0
 foreach port [$block getBTerms] {
@@ -195,8 +181,8 @@ puts [format "floorplan: u_core at %.2f %.2f, channel W %.1f E %.1f S %.1f N %.1
 cut_rows -halo_width_x $::env(CHIP_CORE_HALO) -halo_width_y $::env(CHIP_CORE_HALO)
 
 # Check the pad ring
-# Every pad is placed, and no two pads abut, since some supply pads break
-# the kit's rules against a neighbour without a filler between them.
+# Some supply pads break the kit's rules next to a neighbour without a filler,
+# so no two pads may abut.
 set by_row {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

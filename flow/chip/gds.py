@@ -16,9 +16,8 @@ core_name = "gunnlod_core"
 empty_allowed = os.environ["CHIP_GDS_EMPTY_CELLS"].split()
 
 # Read the kit's layer map
-# Paths are given in full, since the kit's technology file finds them from
-# the DEF's folder and drops vias without an error where it misses them.
-# The map puts pins on datatype 2 and their labels on 25.
+# Give paths in full, because vias are dropped without an error where the
+# technology misses them.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
@@ -28,9 +27,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 
-# Take pads, bond pads and cells from the kit's layouts
-# Mode 2 never draws a macro from its LEF, so the core stays an empty
-# ghost cell until its own layout is read.
+# Take cells from the kit's layouts
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
 
@@ -69,9 +66,8 @@ def drawn_differently(chip_cell, core_cell):
 
 
 # Stop on a cell-name clash
-# The merge keeps the chip's copy of a cell that both layouts name, so each
-# such cell must be drawn the same in both: the kit's cells and vias are.
-# The core's own top cell fills the chip's empty ghost.
+# The merge keeps the chip's copy of a shared cell, so both copies must be drawn
+# the same.
 shared = sorted((chip_names & core_names) - {core_name})
 clashes = []
 for name in shared:
@@ -83,7 +79,6 @@ if clashes:
     sys.exit(f"gds: cell-name clash between chip and core, drawn differently: {' '.join(clashes[:20])}")
 
 # Read the core into the ghost
-# The same-named cells are identical, so the chip's copies stay.
 core_options = db.LoadLayoutOptions()
 core_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 layout.read(core_gds, core_options)
@@ -93,8 +88,8 @@ if tops != ["gunnlod"]:
 core = layout.cell(core_name)
 print(f"gds: read {core_gds}, {core_name} holds {core.child_cells()} cells")
 
-# Check that every cell has a layout
-# The SRAMs' layouts hold a few empty cells of their bit-cell kit.
+# Check every cell has a layout
+# The SRAMs' layouts hold a few empty bit-cell kit cells.
 empty = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
@@ -108,7 +103,7 @@ if empty:
 if renamed:
     sys.exit(f"gds: {len(renamed)} cells were renamed on merging: {' '.join(sorted(renamed)[:20])}")
 
-# Count the placed instances
+# Count the instances
 instances = {}
 for instance in top.each_inst():
     name = instance.cell.name

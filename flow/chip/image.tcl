@@ -4,7 +4,7 @@ set chip_dir $::env(CHIP_DIR)
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "doc/images/chip_floorplan.png"}]
 
-# Read the layout as DEF
+# Read the layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(CHIP_IO_LEF)
@@ -13,9 +13,8 @@ read_lef $::env(CHIP_CORE_LEF)
 read_def $chip_dir/$stage.def
 puts "image: read $chip_dir/$stage.def"
 
-# Show pads, the core and the power grid
-# The routed chip shows its signal routes too. Turning every control off
-# first leaves the viewer drawing no layer at all.
+# Show pads, core and grid
+# Turning every control off first leaves the viewer drawing no layer at all.
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
@@ -28,8 +27,7 @@ if {$stage eq "final"} {
 gui::set_display_controls "Misc/Instances/names" visible true
 
 # Save the picture
-# The viewer writes only to a full path, and its window stays open unless
-# the script exits.
+# The viewer writes only to a full path and stays open unless the script exits.
 file mkdir [file dirname $image]
 file delete $image
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -3,8 +3,7 @@
 set_thread_count $::env(THREADS)
 set chip_dir $::env(CHIP_DIR)
 
-# Read the views
-# Standard cells, pads and the core's own view, all at the slow corner.
+# Read the slow views
 foreach lib $::env(CHIP_SLOW_LIBS) {
     read_liberty $lib
 }
@@ -20,15 +19,13 @@ if {$stage_input eq "netlist"} {
     read_db $chip_dir/$stage_input.odb
 }
 
-# Set constraints and wire values
+# Set constraints and wires
 read_sdc $::env(CHIP_SDC_FILE)
 source $::env(RC_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 # Name the supplies
-# Core cells and the core run on VDD and VSS; the pads carry both rings and
-# the I/O supply on IOVDD and IOVSS.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^vdd$} -power

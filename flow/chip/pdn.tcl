@@ -5,10 +5,7 @@ source flow/chip/open.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Chip grid
-# The ring takes its supply from every pad's core rails. TopMetal2 straps
-# cross the whole inside of the ring and the core, TopMetal1 straps and
-# Metal1 rails serve the channel rows.
+# Define the chip grid
 set width $::env(CHIP_STRAP_WIDTH)
 set pitch $::env(CHIP_STRAP_PITCH)
 define_pdn_grid -name chip -voltage_domains CORE
@@ -23,9 +20,7 @@ add_pdn_stripe -grid chip -layer TopMetal2 -width $width -pitch $pitch -offset [
 add_pdn_connect -grid chip -layers {Metal1 TopMetal1}
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}
 
-# Core connection
-# The core's supply pins are its TopMetal1 straps, so the chip's TopMetal2
-# straps drop vias onto them where they cross.
+# Connect the core
 define_pdn_grid -name core -voltage_domains CORE -macro -instances u_core -grid_over_boundary
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -34,13 +29,8 @@ pdngen
 puts "pdn: built the chip grid and its core connection"
 
 # Join the supply pads to the ring
-# The pads' core rails stop 2 um or more short of their inner edge, so the
-# ring's own pad connection finds none of them. Each core supply pad gets
-# straps of the ring's width from its rail on the highest ring layer to the
-# far edge of its net's ring wire, nearest its centre, at least
-# CHIP_PAD_STRAP_PITCH apart and clear of all wires but its ring. A strap on the
-# layer below the ring gets the ring's own corner via where it crosses its
-# wire.
+# The pads' rails stop 2 um or more short of their inner edge, so the ring's own
+# pad connection finds none, and straps are drawn here.
 set ring_width [expr {round($::env(CHIP_RING_WIDTH) * $dbu)}]
 set strap_pitch [expr {round($::env(CHIP_PAD_STRAP_PITCH) * $dbu)}]
 set strap_count $::env(CHIP_PAD_STRAPS)
@@ -104,7 +94,7 @@ foreach inst [$block getInsts] {
     set net_name [[$supply getNet] getName]
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
 
-    # Find the side and the inner edge
+    # Find side and inner edge
     set box [$inst getBBox]
     set gaps [list [list SOUTH [expr {[$box yMin] - [$die yMin]}]] [list NORTH [expr {[$die yMax] - [$box yMax]}]] \
         [list WEST [expr {[$box xMin] - [$die xMin]}]] [list EAST [expr {[$die xMax] - [$box xMax]}]]]
@@ -115,7 +105,7 @@ foreach inst [$block getInsts] {
     set depth [$box getDY]
     set inner [expr {$side eq "SOUTH" ? [$box yMax] : [$box yMin]}]
 
-    # Find the rail on the highest ring layer
+    # Find the top ring rail
     set rail ""
     set xf [$inst getTransform]
     foreach layer $ring_layers {
@@ -140,7 +130,7 @@ foreach inst [$block getInsts] {
     }
     lassign $rail layer rail_x0 rail_y0 rail_x1 rail_y1
 
-    # Find the ring wire of the net on this side
+    # Find this side's ring wire
     set ring ""
     foreach candidate [net_boxes $block TopMetal2 $net_name] {
         lassign $candidate x0 y0 x1 y1 type
@@ -157,7 +147,7 @@ foreach inst [$block getInsts] {
     set strap_y0 [expr {$side eq "SOUTH" ? $rail_y0 : $ring_y0}]
     set strap_y1 [expr {$side eq "SOUTH" ? $ring_y1 : $rail_y1}]
 
-    # Place the straps clear of the other net
+    # Clear the other net
     set blocked [net_boxes $block $layer $other]
     foreach candidate [net_boxes $block $layer $net_name] {
         if {[lindex $candidate 4] ne "RING"} {
@@ -208,9 +198,7 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: $straps straps join $pads supply pads to the ring"
 
-# List the straps' feed points
-# Sign-off feeds each supply net at these points, where the pads' rails
-# meet the straps.
+# List the feed points
 foreach net {VDD VSS} {
     set points {}
     foreach {point name} $sources {

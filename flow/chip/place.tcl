@@ -4,9 +4,8 @@ set stage_input pdn
 source flow/chip/open.tcl
 
 # Find the pins to protect
-# The core's abstract and the pads' views carry no antenna areas, so the
-# router's antenna check cannot see the gates at either end of a chip wire.
-# Each core input and each output pad's c2p input gets a diode beside it.
+# The core and pad views carry no antenna areas, so each core input and output
+# pad input gets a diode.
 set targets {}
 set core [$block findInst u_core]
 foreach iterm [$core getITerms] {
@@ -27,9 +26,7 @@ foreach inst [$block getInsts] {
 }
 puts "place: $core_inputs core inputs and [expr {[llength $targets] - $core_inputs}] output pad inputs to protect"
 
-# Place a diode beside each pin
-# The diode starts at the point of the chip's rows nearest the pin, and the
-# legaliser moves it onto a free site.
+# Place the diodes
 set diode_master [[ord::get_db] findMaster $::env(CHIP_DIODE_CELL)]
 set core_area [$block getCoreArea]
 set row_box [$core getBBox]
@@ -41,9 +38,7 @@ foreach iterm $targets {
     if {!$found} {
         error "place: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
-    # Keep out of the core and its halo
-    # A core pin lies just inside the core's box: the diode goes out past
-    # the nearest edge.
+    # Keep out of the core
     if {[[$iterm getInst] getName] eq "u_core"} {
         set edges [list \
             [list [expr {$x - [$row_box xMin]}] west] \

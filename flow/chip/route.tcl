@@ -7,13 +7,11 @@ file mkdir $reports
 file delete $reports/route_congestion.rpt
 
 # Route globally
-# Signals stay between Metal2 and TopMetal1, since TopMetal2 carries only
-# the supply straps.
 set bottom $::env(CHIP_MIN_ROUTING_LAYER)
 set top $::env(CHIP_MAX_ROUTING_LAYER)
 set_routing_layers -signal $bottom-$top
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
-# The router writes the congestion report only where it overflows.
+# Report congestion on overflow only
 set overflow 0
 if {[file exists $reports/route_congestion.rpt]} {
     set congestion [open $reports/route_congestion.rpt]
@@ -30,8 +28,6 @@ if {$overflow > 0} {
 }
 
 # Repair antennas
-# The diodes placed beside the core's inputs and the output pads' inputs
-# serve first, and the repair adds more where the routes need them.
 repair_antennas $::env(CHIP_DIODE_CELL) -ratio_margin $::env(CHIP_ANTENNA_MARGIN)
 check_placement
 set antennas [check_antennas -report_file $reports/route_antenna_global.rpt]
@@ -53,8 +49,7 @@ set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 # Check the signal nets
-# A net between a pad and the core must carry wires. The nets from a pad to
-# its bond pad and port join by abutment.
+# Nets from a pad to its bond pad and port join by abutment.
 set unrouted {}
 set routed 0
 foreach net [$block getNets] {

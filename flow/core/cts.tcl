@@ -6,28 +6,20 @@ set reports $core_dir/reports
 file mkdir $reports
 
 # Build the trees
-# The kit's fanout limit of 8 binds the clock nets too, so each leaf drives
-# 8 sinks at most. The skew bound keeps the builder from spending skew on
-# timing, which the port budgets would pay for.
+# Bound the skew, so that the builder spends none on timing that the port
+# budgets would pay for.
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $reports/cts_tree.rpt
 
 # Time the tree
-# The constraints are read again behind the tree, and their clocks are then
-# propagated as sign-off times them.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# SRAM clock settings
-# Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean arrival of the
-# registers that launch its inputs, so that their hold into DIN and ADDR
-# needs fewer delay cells and DOUT capture gains the same. The stage judges
-# on global routes, whose advances read up to 0.12 ns below the extracted
-# ones: it aims at SRAM_CLOCK_AIM and stops outside SRAM_CLOCK_TOLERANCE of
-# the aim. The route stage holds the extracted advance to the window
-# itself.
+# Set the SRAM clock window
+# Aim at SRAM_CLOCK_AIM, because global routes read the advance up to 0.12 ns
+# below the extracted one.
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 set aim $::env(SRAM_CLOCK_AIM)
@@ -52,19 +44,15 @@ foreach master [concat [list $branch_master $buffer_master] $buffer_sizes] {
 
 source flow/core/sram_clock.tcl
 
-# Wires of the SRAM clocks
-# SRAM clocks are judged on the global routes, whose delays follow the
-# extracted layout closer than the placement estimate, which reads long
-# trunk wires slow. The route stage routes afresh.
+# Estimate the SRAM clock wires
+# Judge on global routes, because the placement estimate reads long trunk wires
+# slow.
 proc sram_parasitics {} {
     global_route
     estimate_parasitics -global_routing
 }
 
-# Place of a cell just outside a macro edge
-# The edge is the one of the macro's outline, as placed and oriented, that
-# lies nearest the pin's centre. The cell stands beyond the halo, where the
-# rows begin, facing the pin.
+# Place a cell outside a macro edge
 proc outside_point {inst iterm master} {
     global halo
     set box [$inst getBBox]
@@ -84,7 +72,7 @@ proc outside_point {inst iterm master} {
     }
 }
 
-# Macro outlines, widened by the halo where no row stands
+# Widen the macro outlines
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -94,8 +82,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Move a cell's place off every widened macro outline
-# A place on a macro goes to the nearest side of its outline.
+# Move a place off the macros
 proc clear_of_macros {x y width height} {
     global macros
     foreach macro $macros {
@@ -112,7 +99,7 @@ proc clear_of_macros {x y width height} {
     return [list $x $y]
 }
 
-# Check that cells lie clear of every macro's outline
+# Check cells clear of macros
 proc check_clear {names stage} {
     global block macros
     foreach name $names {
@@ -129,7 +116,7 @@ proc check_clear {names stage} {
     puts "cts: [llength $names] SRAM clock buffers $stage, each outside every macro"
 }
 
-# Find each SRAM's clock pin, branch and channel registers
+# Find the SRAM clock pins
 set srams {}
 foreach sram [get_cells * -filter "is_memory==1"] {
     set clock_pin ""
@@ -145,7 +132,7 @@ foreach sram [get_cells * -filter "is_memory==1"] {
     set iterm [sta::sta_to_db_pin $clock_pin]
     set inst [sta::sta_to_db_inst $sram]
 
-    # Walk up the branch, leaf first
+    # Walk up the branch
     set branch {}
     set net [get_nets -of_objects $clock_pin]
     while {1} {
@@ -167,8 +154,6 @@ foreach sram [get_cells * -filter "is_memory==1"] {
 }
 
 # Group the SRAMs by channel
-# Pins on parallel edges whose outside points lie within one channel width
-# across face the same channel and share its branch.
 set groups {}
 foreach sram $srams {
     set joined -1
@@ -188,8 +173,7 @@ foreach sram $srams {
     }
 }
 
-# Hang each SRAM on a buffer of its own beside its pin
-# The SRAM leaves its leaf net, and the leaf buffers that this empties go.
+# Give each SRAM its own buffer
 set created {}
 set index 0
 for {set g 0} {$g < [llength $groups]} {incr g} {
@@ -226,8 +210,6 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 }
 
 # Measure a channel's SRAMs
-# Each gives its advance over the registers that launch its inputs, measured
-# afresh, and its distance from the aim.
 proc measure {members} {
     global aim
     set rows {}
@@ -243,9 +225,6 @@ proc measure {members} {
 }
 
 # Feed a channel from a tree net
-# A chain of branch buffers runs from beside the tree net's driver to the
-# channel's centre, one every SRAM_CLOCK_REPEATER_SPACING, so that the tree
-# net takes one short load and the chain's wire no more than the spacing.
 proc feed_length {tap_net cx cy} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $tap_net] -filter "direction==output"]]
     lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
@@ -257,7 +236,7 @@ proc build_feed {g tap_net cx cy repeaters} {
     set names {}
     set input [sta::sta_to_db_net [get_nets $tap_net]]
     for {set k 0} {$k <= $repeaters} {incr k} {
-        # Along the x leg first, then the y leg
+        # Lay the x leg first
         set along [expr {$repeaters == 0 ? 0.0 : double($k) / $repeaters * $length}]
         set leg [expr {abs($cx - $dx)}]
         if {$along <= $leg} {
@@ -297,14 +276,9 @@ proc remove_feed {names} {
     }
 }
 
-# Take each channel's feed from the net that lands it nearest its target
-# Every tree net above all of the channel's SRAMs that has room under the
-# kit's fanout limit is tried, deepest first, with one repeater every
-# SRAM_CLOCK_REPEATER_SPACING and with up to two fewer and two more, each
-# measured on the global routes. Of the feeds that keep every SRAM
-# of the channel inside the window, the one whose SRAM furthest from the
-# aim lies nearest it is kept; of feeds within 10 ps of that, the one with
-# the fewest buffers.
+# Choose each channel's feed
+# Of the feeds that keep every SRAM in the window, keep the one nearest the aim,
+# and within 10 ps of it the one with the fewest buffers.
 proc choose_feed {g members} {
     global max_fanout spacing tolerance advance aim
     set cx 0
@@ -385,8 +359,6 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 global_connect
 
 # Legalise the new buffers
-# Each is checked clear of the macros where the stage puts it, before the
-# legaliser moves it, and its move is reported.
 set created {}
 foreach sram [concat {*}$groups] {
     lappend created [dict get $sram buffer]
@@ -401,8 +373,7 @@ foreach name $created {
 detailed_placement
 sram_parasitics
 
-# Choose again where legalisation or a later channel moved a channel
-# The other channels' feeds stay as they are.
+# Choose again where moved
 for {set g 0} {$g < [llength $groups]} {incr g} {
     lassign [measure [lindex $groups $g]] worst rows
     set outside 0
@@ -427,9 +398,7 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
     sram_parasitics
 }
 
-# Size each SRAM's own buffer
-# The buffer size that brings its SRAM nearest the aim is kept; the
-# channel's other SRAMs are measured with it.
+# Size each SRAM's buffer
 for {set g 0} {$g < [llength $groups]} {incr g} {
     set members [lindex $groups $g]
     foreach sram $members {
@@ -451,9 +420,7 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 detailed_placement
 sram_parasitics
 
-# Keep the new buffers outside every macro
-# Each SRAM clock and branch buffer must lie clear of every macro's outline
-# once legal; the legaliser's largest move is reported.
+# Keep the buffers off the macros
 set created {}
 foreach sram [concat {*}$groups] {
     lappend created [dict get $sram buffer]
@@ -473,8 +440,6 @@ foreach name $created {
 puts [format "cts: the legaliser moved an SRAM clock buffer %.2f um at most" [expr {double($largest) / $dbu}]]
 
 # Check the SRAM clocks
-# The stage stops when an SRAM is clocked outside the stage window, the aim
-# +/- SRAM_CLOCK_TOLERANCE on global routes.
 proc check_sram_clocks {stage} {
     global groups feeds aim tolerance
     set misses 0
@@ -510,12 +475,9 @@ report_scenes "cts: tree"
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/cts_hold_before.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/cts_hold_before.rpt
 
-# Keep the scan enable tree out of timing repair
-# scan_en is held by case analysis in every mode, so its tree has no timed
-# path; setup repair would otherwise remove its buffers as it does on slack
-# paths and join their loads past the fanout limit (11 loads seen with the
-# spare cells in). Its buffers, inverters and nets are kept as built at
-# placement.
+# Keep the scan enable tree
+# Setup repair would remove its buffers on these untimed paths and join their
+# loads past the fanout limit (11 loads were seen).
 proc keep_scan_enable_tree {} {
     set nets [get_nets scan_en]
     set kept_cells 0
@@ -540,9 +502,7 @@ proc keep_scan_enable_tree {} {
 }
 keep_scan_enable_tree
 
-# Repair setup, then hold, at both corners
-# Hold into the SRAMs needs a margin that survives extraction; the same
-# margin holds at the fast corner on flop paths.
+# Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_scenes "cts: repaired"
@@ -556,10 +516,7 @@ sram_parasitics
 check_sram_clocks legal
 estimate_parasitics -placement
 
-# Check the scan enable tree
-# scan_en reaches every scan flop and clock gate through buffers and
-# inverter pairs, so each net of that tree must keep to the kit's fanout
-# limit.
+# Check the scan enable fanout
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set nets [get_nets scan_en]
 set levels 0

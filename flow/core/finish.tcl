@@ -7,7 +7,7 @@ set reports $core_dir/reports
 file mkdir $reports
 
 # Fill the rows
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Use plain fill cells only, because the kit's decap cells break rule M1.b.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -20,10 +20,8 @@ foreach inst [$block getInsts] {
 puts "finish: $fillers fill cells"
 
 # Fill Metal1 to Metal5
-# The rules file follows the kit's metal fill rules: squares of 2 to 5 um
-# (MFil.a1, MFil.a2), 0.6 um apart (MFil.b) and 0.42 um from other metal
-# (MFil.c). Metal5 squares stand 1.2 um apart, which keeps that layer under
-# its 60% density limit over the SRAMs.
+# Metal5 squares stand 1.2 um apart to keep that layer under its 60% density
+# over the SRAMs.
 set stream [open $::env(CORE_FILL_RULES)]
 set fill_rules [read $stream]
 close $stream
@@ -32,10 +30,9 @@ foreach {match value} [regexp -all -inline {"space_to_outline":\s*([0-9.]+)} $fi
     set fill_edge [expr {max($fill_edge, $value)}]
 }
 
-# Keep the fill inside the outline by the rules' outline spacing
-# density_fill takes the outline spacing from a GDS layer that the block
-# doesn't have, so the area is cut back here. The chip's fill stays as far
-# outside, so fill never meets fill or a chip wire at the core's edge.
+# Keep the fill inside the outline
+# Cut the area back here, because density_fill reads the outline spacing from a
+# GDS layer the block lacks.
 set die [$block getDieArea]
 set edge [expr {round($fill_edge * $dbu)}]
 set fill_box [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] \
@@ -49,12 +46,9 @@ foreach fill [$block getFills] {
     }
 }
 
-# Fill TopMetal1 where the build asks for it
-# The rules file keeps the fill 6 um off TopMetal1 routes, straps and pins,
-# twice the kit's TM1Fil.c, because at 3.1 um the fill cost up to 32 ps of
-# slack beyond the lower metals' fill. Squares stand 3.1 um apart and off
-# the outline. TopMetal2 belongs to the chip's supply mesh and stays empty
-# here.
+# Fill TopMetal1 on request
+# The fill keeps 6 um off TopMetal1 wires, twice TM1Fil.c, because at 3.1 um it
+# cost up to 32 ps more slack.
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 if {[info exists ::env(CORE_FILL_TOPMETAL1_RULES)] && $::env(CORE_FILL_TOPMETAL1_RULES) ne ""} {
     set stream [open $::env(CORE_FILL_TOPMETAL1_RULES)]
@@ -66,7 +60,7 @@ if {[info exists ::env(CORE_FILL_TOPMETAL1_RULES)] && $::env(CORE_FILL_TOPMETAL1
     lappend fill_layers TopMetal1
 }
 
-# Report the fill of each layer
+# Report the fill by layer
 set fill_area [dict create]
 foreach fill [$block getFills] {
     set box [$fill getRect]
@@ -83,7 +77,7 @@ foreach layer $fill_layers {
 }
 puts "finish: [llength [$block getFills]] fill shapes"
 
-# Check every supply pin
+# Check the supply pins
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -93,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 
 # Save the stage
-# Database and DEF are written before any extraction.
+# Write database and DEF before any extraction.
 write_db $core_dir/final.odb
 write_def $core_dir/final.def
 puts "finish: written $core_dir/final.odb and $core_dir/final.def"

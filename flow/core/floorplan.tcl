@@ -4,8 +4,8 @@ set stage_input netlist
 source flow/core/open.tcl
 
 # Measure cells and macros
-# Every flop becomes its scan twin before placement, so a flop counts with
-# the area of its twin.
+# Count each flop with its scan twin's area, because it becomes the twin before
+# placement.
 foreach pair $::env(SCAN_FLOP_MAP) {
     lassign [split $pair :] plain twin
     set twin_master($plain) [[ord::get_db] findMaster $twin]
@@ -26,13 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# Cells and macros fill the core to the utilisation (specification,
-# Physical plan):
-#   side = sqrt((cell area + macro area) / utilisation)
-# At NBINS 36, 675,844 um2 of cells and 867,004 um2 of macros at 56% give
-# 1,659.8 um. The macro plan sets a floor: two bank columns and the spine
-# across, and four bank rows, two channels, the slice-buffer pair and a logic
-# band of 300 um up the side.
+# The side is sqrt((cells + macros) / utilisation), 1,659.8 um at NBINS 36 and
+# 56%. The macro plan sets a floor.
 set bank_master [[ord::get_db] findMaster $::env(BANK_MACRO)]
 set slice_master [[ord::get_db] findMaster $::env(SLICE_MACRO)]
 set bank_w [expr {double([$bank_master getWidth]) / $dbu}]
@@ -74,8 +69,7 @@ initialize_floorplan -site CoreSite \
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f%%" \
     $core_w $core_h $die_w $die_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
-# Make tracks
-# Metal1 to Metal5 on the site grid, as the kit notes advise.
+# Make tracks on the site grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -84,9 +78,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place the bank array
-# Two columns of four across the north edge. R0 rows face their pins down,
-# MX rows up, so channel A serves banks 0-3 and channel B banks 4-7; the
-# spine between the columns joins both channels to the logic band.
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_w}]
@@ -113,8 +104,6 @@ foreach bank $banks {
 }
 
 # Place the slice-buffer pair
-# A mirrored pair centred on the south edge: SB1 pins up at the edge, SB0
-# pins down above it, with channel S between them.
 set slice_x [expr {$core_x0 + round(($core_w - $slice_w) / 2 / $site_w) * $site_w}]
 set slice_y(1) $core_y0
 set slice_y(0) [expr {$core_y0 + $slice_h + $slice_channel}]
@@ -147,10 +136,8 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Place the pins
-# Each side lists its pins in the pad ring's order: the ring runs
-# counter-clockwise from the top of the west side, so the west side reads
-# north to south, the south side west to east and the east side south to
-# north. Each link clock sits in the middle of its link.
+# List each side in the pad ring's counter-clockwise order, with each link clock
+# mid-link.
 set west_pins {
     lk0_d[5] lk0_d[4] lk0_d[3] lk0_clk lk0_frame lk0_d[2] lk0_d[1] lk0_d[0]
     lk1_d[5] lk1_d[4] lk1_d[3] lk1_clk lk1_frame lk1_d[2] lk1_d[1] lk1_d[0]
@@ -161,7 +148,7 @@ set east_pins {
     out_clk out_d[6] out_d[7] out_d[8] out_d[9] out_d[10] out_d[11]
 }
 
-# West and east pins centre on the logic band, south pins under the ring
+# Centre the side pins
 set band_y0 [expr {$core_y0 + $band_h}]
 set band_y1 [expr {[lindex $row_y 3]}]
 set band_centre [expr {($band_y0 + $band_y1) / 2}]
@@ -190,7 +177,7 @@ foreach pin $south_pins {
     incr index
 }
 
-# Check every port has a pin
+# Check every port's pin
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "floorplan: port [$bterm getName] has no pin"

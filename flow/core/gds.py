@@ -15,9 +15,8 @@ cell_gds = os.environ["CELL_GDS_FILES"].split()
 empty_allowed = os.environ["GDS_EMPTY_CELLS"].split()
 
 # Read the kit's layer map
-# The LEF and map paths are given in full, since the kit's technology file
-# finds them from the DEF's folder, and vias are lost without a warning
-# where it misses them.
+# Give the LEF and map paths in full, because vias are lost without a warning
+# where the technology misses them.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
@@ -27,8 +26,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 
-# Take the cells' layouts from the kit's GDS
-# Mode 2 takes every macro from the given layouts, never from its LEF.
+# Take the cells from the kit's GDS
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
 
@@ -40,8 +38,8 @@ print(f"gds: read {def_file}, top cell {top.name}, {layout.cells()} cells")
 if top.name != design:
     sys.exit(f"gds: top cell {top.name}, expected {design}")
 
-# Check that every cell has a layout
-# The SRAMs' GDS holds a few empty cells of their bit-cell kit.
+# Check every cell has a layout
+# The SRAMs' GDS holds a few empty bit-cell kit cells.
 empty = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
@@ -52,9 +50,8 @@ for cell in layout.each_cell():
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
-# Move the metal fill into the top cell
-# The DEF reader puts the FILLS section into a cell of its own, and
-# sign-off takes added shapes only in the design's top cell.
+# Move the fill into the top cell
+# Sign-off takes added shapes only in the top cell.
 fill_cell = layout.cell(f"{design}_DEF_FILL")
 if fill_cell is None:
     sys.exit(f"gds: no {design}_DEF_FILL cell after reading {def_file}")
@@ -64,8 +61,7 @@ for instance in list(top.each_inst()):
             top.shapes(layer_index).insert(fill_cell.shapes(layer_index), instance.cplx_trans)
 layout.delete_cell(fill_cell.cell_index())
 
-# Check that the metal fill is streamed
-# The DEF's FILLS section maps to datatype 22 of each metal, one box a fill.
+# Check the fill is streamed
 def_fills = 0
 with open(def_file) as stream:
     for line in stream:
@@ -84,7 +80,7 @@ for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 5
 if streamed != def_fills:
     sys.exit(f"gds: {streamed} fill shapes streamed of {def_fills} in the DEF")
 
-# Count the placed instances
+# Count the instances
 instances = {}
 for instance in top.each_inst():
     name = instance.cell.name

@@ -1,9 +1,5 @@
 # Placement guides
 
-# Sourced by the placement stage before global placement. Every box is
-# measured from the placed SRAMs, the core area and the east pins, and every
-# member is found by its name in the netlist.
-
 # Measure the floorplan
 proc guide_box {insts} {
     set x0 1e12
@@ -39,7 +35,7 @@ if {[llength $guide_banks] != 8 || [llength $guide_slices] != 2} {
 lassign [guide_box $guide_banks] array_x0 array_y0 array_x1 array_y1
 lassign [guide_box $guide_slices] slice_x0 slice_y0 slice_x1 slice_y1
 
-# Find the spine between the bank columns
+# Find the spine
 set spine_x0 $array_x0
 set spine_x1 $array_x1
 foreach bank $guide_banks {
@@ -53,18 +49,15 @@ foreach bank $guide_banks {
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
 
 # Bound the logic band
-# The band runs between the slice-buffer pair and the bank array, inside
-# their halos.
 set band_y0 [expr {$slice_y1 + $guide_halo}]
 set band_y1 [expr {$array_y0 - $guide_halo}]
 puts [format "guides: band %.2f to %.2f um, spine %.2f to %.2f um" \
     [expr {double($band_y0) / $dbu}] [expr {double($band_y1) / $dbu}] \
     [expr {double($spine_x0) / $dbu}] [expr {double($spine_x1) / $dbu}]]
 
-# Make a guide: name, box in database units, members
-# A region keeps its members inside its box. Global placement also keeps
-# every other cell out of it, whatever the region's kind, so each box is
-# sized to its unit.
+# Make a guide
+# Global placement keeps every other cell out of a region, so each box is sized
+# to its unit.
 proc make_guide {name box insts} {
     global block dbu
     if {[llength $insts] == 0} {
@@ -86,11 +79,7 @@ proc make_guide {name box insts} {
         [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $fill]
 }
 
-# Group the output stage at its pins
-# The link registers drive out_d and out_frame, and the host clock's
-# test-mode mux drives out_clk. All of them stand in one strip along the
-# east edge, over the span of the output pins, so that the data and its
-# forwarded clock leave side by side.
+# Group the output stage
 set output_ports {}
 foreach bterm [$block getBTerms] {
     if {[string match out_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -132,13 +121,8 @@ if {"output" in $::env(PLACE_GUIDES)} {
 }
 
 # Guide the units along the data flow
-# Each box holds its unit's cell area at GUIDE_FILL, so that the cells of no
-# guide still find room between the boxes. Link receivers at the band's
-# west end beside their pins, the merge at the spine's foot, the histogram
-# under the spine, the framer at the band's east end beside the output
-# group. The sort writes the slice buffers from channel S's west end, so it
-# fills the corner west of the slice-buffer pair, and the scanner, which
-# reads them from the east end, the corner east of it.
+# Each box holds its unit's cell area at GUIDE_FILL, so that unguided cells
+# still find room.
 proc unit_area {patterns} {
     set area 0.0
     foreach inst [guide_insts $patterns] {
@@ -152,11 +136,7 @@ proc unit_area {patterns} {
 set band_h [expr {$band_y1 - $band_y0}]
 set west_x1 [expr {$slice_x0 - $guide_halo}]
 set east_x0 [expr {$slice_x1 + $guide_halo}]
-# The clock and reset unit has no box of its own: each reset synchroniser
-# joins the box of its domain's units, beside that clock's pin and test-mode
-# mux (lk0 and lk1 at the links, host at the framer, core and the ring's
-# test-mode mux in the south-west corner with the south pins, ring in the
-# ring's box).
+# Put each reset synchroniser in its domain's box
 set links_units {u_lrx0/* u_lrx1/* u_clkrst/u_rst_lk0/* u_clkrst/u_rst_lk1/*}
 set framer_units {u_framer/* u_clkrst/u_rst_host/*}
 set sort_units {u_sort/* u_clkrst/u_rst_core/* u_clkrst/u_tm_ring/*}
@@ -173,12 +153,7 @@ set sort_box [list $core_x0 [expr {max($core_y0, $band_y0 - $height)}] $west_x1 
 set height [expr {round([unit_area {u_coinc/*}] / ($core_x1 - $east_x0))}]
 set coinc_box [list $east_x0 [expr {max($core_y0, $band_y0 - $height)}] $core_x1 $band_y0]
 
-# Guide the control ring's shift path beside the south pins
-# The shift register, the load mux in front of each of its stages, the load
-# and acknowledge logic with their synchronisers, and the ring's reset
-# synchroniser stand at the band's west end, on the sort's box, between the
-# links and the histogram. The configuration registers feed every unit and
-# stay free.
+# Guide the ring's shift path
 proc fanin_cells {sinks prefix} {
     set cells {}
     foreach inst $sinks {
@@ -217,10 +192,7 @@ if {$ring_x1 - $ring_x0 < 50 * $dbu} {
 set height [expr {round($ring_area / $::env(GUIDE_FILL) / ($ring_x1 - $ring_x0))}]
 set ring_box [list $ring_x0 $band_y0 $ring_x1 [expr {$band_y0 + $height}]]
 
-# Guide the bus B station to the spine's foot
-# The read data register and the two 4:1 read muxes in front of it stand
-# in the spine between the bank columns, at its south end, so that bus B
-# leaves the bank array by the spine and no read bus crosses a bank column.
+# Guide the bus B station
 set station_regs [guide_insts {u_banks/rd_data*}]
 if {[llength $station_regs] != 49} {
     error "guides: found [llength $station_regs] bus B station registers, expected 49"
@@ -242,8 +214,8 @@ set station_x1 [expr {$spine_x1 - $guide_halo}]
 set height [expr {round($station_area / $::env(GUIDE_FILL) / ($station_x1 - $station_x0))}]
 set station_box [list $station_x0 $band_y1 $station_x1 [expr {$band_y1 + $height}]]
 
-# The ring and the station come first, so that their members are theirs
-# and not a wider unit's.
+# List the ring and station first, so that their members are not taken by a
+# wider unit.
 set guides [list \
     ring    $ring_box    $ring_insts \
     station $station_box $station_insts \
@@ -282,10 +254,9 @@ foreach {name box patterns} $guides {
     make_guide $name $box $insts
 }
 
-# Release the guides after global placement
-# The legaliser keeps every cell outside a group out of its region, which
-# would bar the port buffers, the repair buffers and the clock tree from the
-# boxes. The places that global placement found stay.
+# Release the guides
+# The legaliser would bar port buffers, repair buffers and the tree from the
+# boxes.
 proc release_guides {} {
     set block [ord::get_db_block]
     foreach group [$block getGroups] {
@@ -297,11 +268,7 @@ proc release_guides {} {
     puts "guides: released"
 }
 
-# Set the output stage beside its pins
-# Each port's driving chain (the link register or the host clock's mux,
-# with any buffers and inverters that placement put after it) stands in the
-# row of its own pin, packed west from the place that the stitch gives the
-# scan-out mux. Legalisation then moves them by a few sites at most.
+# Set the output stage by its pins
 proc driving_chain {bterm} {
     set inst [port_driver $bterm]
     set chain [list $inst]
@@ -353,10 +320,8 @@ proc align_output_stage {} {
 }
 
 # Keep the output port buffers
-# Hold repair would otherwise turn each port buffer into a delay cell that
-# drives the chip's wire to its pad, so that the pin's delay follows that
-# wire. Every output port, out_clk too, keeps a buffer of one size, and hold
-# delay goes in front of it.
+# Hold repair would otherwise turn each into a delay cell on the pad wire, so
+# hold delay goes in front of a fixed buffer.
 proc keep_output_drivers {} {
     global output_ports
     set master [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
@@ -376,14 +341,8 @@ proc keep_output_drivers {} {
 }
 
 # Split the reset trunk at its pin
-# In shift and capture rst_n reaches every flip-flop's clear through the
-# bypass muxes, and hold repair at the fast corner puts delay in front of
-# each removal check. On one trunk that delay stands in front of every
-# synchroniser and takes the neediest branch's delay from the assertion
-# bound (7.51 ns) of all. Before global placement the port net gets one
-# buffer a synchroniser, which serves as that branch's input buffer; the
-# port net and the split buffers are kept from repair, so that hold delay
-# stands only on the branch whose removal check needs it.
+# Give each synchroniser its own buffered branch, so that hold delay for one
+# removal check does not eat every branch's 7.51 ns assertion bound.
 proc split_reset_trunk {} {
     global block
     set master [[ord::get_db] findMaster $::env(RESET_SPLIT_BUFFER)]
@@ -391,8 +350,7 @@ proc split_reset_trunk {} {
         error "guides: no cell $::env(RESET_SPLIT_BUFFER)"
     }
     set port_net [[$block findBTerm rst_n] getNet]
-    # Synthesis fans rst_n out through buffers and inverter pairs; each of
-    # its loads behind them is a synchroniser's pin, taken in true polarity.
+    # Collect the synchroniser loads
     set branches {}
     set tree {}
     set front [list $port_net 0]
@@ -427,7 +385,7 @@ proc split_reset_trunk {} {
     if {[dict size $branches] != 5} {
         error "guides: rst_n feeds [dict size $branches] synchronisers, expected 5"
     }
-    # The split buffers take the place of that tree.
+    # Replace that tree
     foreach inst $tree {
         set nets {}
         foreach iterm [$inst getITerms] {
@@ -461,10 +419,8 @@ proc split_reset_trunk {} {
     return $splits
 }
 
-# Set the split buffers beside the rst_n pin
-# Global placement draws each split buffer towards its synchroniser; the
-# port net, which is kept from repair, stays short only if they stand in
-# the row of the pin.
+# Set the split buffers by the pin
+# The kept port net stays short only if they stand in the pin's row.
 proc place_reset_split {splits} {
     global block dbu core_y0
     set site [[lindex [$block getRows] 0] getSite]

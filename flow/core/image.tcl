@@ -4,7 +4,7 @@ set core_dir $::env(CORE_DIR)
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "doc/images/core_place.png"}]
 
-# Read the layout as DEF
+# Read the layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -13,7 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $core_dir/$stage.def
 puts "image: read $core_dir/$stage.def"
 
-# Show cells, macros and pins, no grid or wires
+# Show cells, macros and pins
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false

@@ -19,7 +19,7 @@ if {$stage_input eq "netlist"} {
     read_db $core_dir/$stage_input.odb
 }
 
-# Set constraints and wire values
+# Set constraints and wires
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -4,17 +4,13 @@ set_thread_count $::env(THREADS)
 set core_dir $::env(CORE_DIR)
 
 # Read the views at slow and fast
-# Setup and hold are repaired at both corners, since SRAM hold binds at slow
-# and flop hold at fast.
+# Repair at both corners, because SRAM hold binds at slow and flop hold at fast.
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
     read_liberty $lib
 }
 read_db $core_dir/$stage_input.odb
 
-# Read the constraints of each mode
-# Every mode is timed and repaired together, since the test modes put every
-# domain on core_clk and their port hold differs from the functional one.
-# Behind the tree the clocks are propagated, as sign-off times them.
+# Read each mode's constraints
 proc read_constraints {} {
     foreach mode $::env(SCENE_MODES) {
         set ::SIGNOFF_MODE $mode
@@ -32,7 +28,7 @@ foreach mode $::env(SCENE_MODES) {
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
 
-# Set wire values and cells
+# Set wires and cells
 source $::env(RC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -41,15 +37,13 @@ set dbu [$tech getDbUnitsPerMicron]
 puts "open: $::env(DESIGN) from $stage_input, [llength [$block getInsts]] instances, modes $::env(SCENE_MODES) at slow and fast"
 
 # Set the routing layers
-# Lower layers carry the cells' pins, so global routing keeps more of them
-# free; TopMetal2 is the chip's power layer.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 
-# Report timing of every scene
+# Report every scene
 proc report_scenes {stage} {
     foreach scene [get_scenes] {
         set setup [expr {1e9 * [sta::worst_slack_scene $scene max]}]

@@ -4,7 +4,6 @@ set stage_input floorplan
 source flow/core/open.tcl
 
 # Join the supply pins
-# The SRAMs' array supply runs on VDD with the periphery.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -13,17 +12,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
-# Metal1 rails under the cell rows, joined by TopMetal1 straps, which are the
-# partition's supply pins. The chip crosses them with TopMetal2.
+# Build the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM grid
-# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them
-# and join the TopMetal1 straps above.
+# Build the SRAM grid
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells [list $::env(BANK_MACRO) $::env(SLICE_MACRO)]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 36.0 -offset 6.0

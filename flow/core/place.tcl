@@ -5,13 +5,12 @@ source flow/core/open.tcl
 set reports $core_dir/reports
 
 # Set the routing layers
-# Lower layers carry the cells' pins, so the estimate keeps more of them free.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
-# Guide the output stage and the units
+# Guide the output stage and units
 source flow/core/guides.tcl
 set reset_splits [split_reset_trunk]
 
@@ -19,14 +18,12 @@ set reset_splits [split_reset_trunk]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: global placement done"
 
-# Release the guides and place again from there
-# The guides set the arrangement. A second pass from those places spreads
-# the cells of no guide, which the boxes had kept out.
+# Release the guides and place again
 release_guides
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: incremental placement done"
 
-# Set the output stage beside its pins, and the reset split beside its pin
+# Align the output and reset stages
 align_output_stage
 place_reset_split $reset_splits
 
@@ -35,12 +32,10 @@ source flow/core/scan_stitch.tcl
 source flow/core/spares.tcl
 
 # Read the constraints again
-# Their scan exceptions find the lockup latches that the stitch has just added.
+# The scan exceptions must find the new lockup latches.
 read_sdc $::env(SDC_FILE)
 
-# Buffer the ports and repair slew, load and fanout
-# The test controls are held by case analysis in every mode, yet scan_en
-# reaches every flop and clock gate, so their nets get trees too.
+# Buffer ports, repair design
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports

@@ -1,16 +1,12 @@
 # Scan stitch by location
 
-# Sourced by the placement stage once the cells have places. Chain k enters
-# on lk0_d[k] (lk1_d[k-6] from k = 6) and leaves on out_d[k] through a mux on
-# scan_en in front of the port's driver.
 set chain_count $::env(SCAN_CHAINS)
 set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
 set mux_master [[ord::get_db] findMaster $::env(SCAN_MUX_CELL)]
 set tie_master [[ord::get_db] findMaster $::env(SCAN_TIE_CELL)]
 set scan_enable [$block findNet scan_en]
 
-# Find the clock root of a flop
-# Walk up through clock gates and buffers to a port or a test-mode clock mux.
+# Find a flop's clock root
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -40,8 +36,7 @@ proc clock_root {iterm} {
     }
 }
 
-# Collect the scan flops by domain
-# Domains run west to east in the chain: links, ring, core, host.
+# Collect scan flops by domain
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,9 +65,7 @@ dict for {root count} $domains {
     puts "scan: domain $root, $count flops"
 }
 
-# Cut the die into bands of equal flop count
-# Bands run north to south for chains 7 down to 0, so each chain meets its
-# output pin in the east pins' order.
+# Cut the die into bands
 set flops [lsort -real -decreasing -index 4 $flops]
 set per_chain [expr {double($flop_count) / $chain_count}]
 set column_width [expr {40 * $dbu}]
@@ -81,7 +74,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
     set first [expr {round($band * $per_chain)}]
     set last [expr {round(($band + 1) * $per_chain) - 1}]
 
-    # Order by domain, then in columns up and down
+    # Order by domain and column
     set keyed {}
     foreach flop [lrange $flops $first $last] {
         lassign $flop inst root rank x y
@@ -99,13 +92,9 @@ for {set band 0} {$band < $chain_count} {incr band} {
     }
 }
 
-# Begin no chain on its entry pin's own link clock
-# A chain enters on a link data pin, whose input delay counts from that
-# link's clock. Its first flop must be in another domain, so that the
-# func bound on the entry and its hold exception join two clocks and never
-# lie inside one. Where a band's order starts with the pin's own domain,
-# that run trades places with the run after it, which keeps the number of
-# domain changes.
+# Avoid the entry pin's link clock
+# The func bound on an entry and its hold exception must join two clocks, so a
+# chain never starts in its pin's own link domain.
 proc own_link {chain} {
     return [expr {$chain < 6 ? "lk0" : "lk1"}]
 }
@@ -131,12 +120,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan: chain $chain begins in [lindex $order $split 1], not in its entry pin's domain [lindex $order 0 1]"
 }
 
-# Keep synchroniser first stages off the end of each domain's run
-# The last flop of a run drives a lockup latch or the scan-out mux, and a
-# first stage must feed nothing but its second stage and flops of its own
-# domain. A run of first stages alone joins the start of another chain's run
-# of its domain; in other runs a first stage at the end trades places with
-# the latest flop of the run that is none.
+# Keep first stages off run ends
+# A synchroniser's first stage must feed only its second stage and its own
+# domain's flops, never a lockup latch or scan-out mux.
 proc first_stage {flop} {
     return [string match *stage1* [[lindex $flop 0] getName]]
 }
@@ -201,8 +187,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Check each chain's head
-# The moves above may put a run of first stages at a chain's start: the
-# stitch stops if any chain then begins in its entry pin's own link domain.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set head [lindex $chains($chain) 0]
     if {[string match *[own_link $chain]* [lindex $head 1]]} {
@@ -223,9 +207,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop $chains($chain) {
         lassign $flop inst root rank x y
 
-        # Put a lockup latch where the chain changes domain
-        # The latch opens while the launching clock is low, so the next
-        # domain takes the bit half a cycle late whatever their skew.
+        # Add a lockup latch
+        # The latch opens while the launching clock is low, so the next domain
+        # takes the bit half a cycle late.
         if {$previous_root ne "" && $root ne $previous_root} {
             set name "scan_lockup_${chain}_$index"
             set latch [odb::dbInst_create $block $lockup_master $name]
@@ -257,7 +241,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr index
     }
 
-    # Put the scan-out mux in front of the port's driver
+    # Add the scan-out mux
     set port [$block findBTerm $output_port]
     set port_net [$port getNet]
     set function_net [odb::dbNet_create $block "scan_function_$chain"]
@@ -280,5 +264,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: $chain_count chains stitched, $lockups lockup latches"
 
-# Join the new cells' supplies
+# Join the new supplies
 global_connect

@@ -3,7 +3,7 @@
 set stage_input pdn
 source flow/core/open.tcl
 
-# Map each flop to its scan twin
+# Map flops to scan twins
 foreach pair $::env(SCAN_FLOP_MAP) {
     lassign [split $pair :] plain twin
     set twin_of($plain) [[ord::get_db] findMaster $twin]
@@ -13,10 +13,9 @@ if {$scan_enable eq "NULL"} {
     error "scan: the design has no scan_en net"
 }
 
-# Replace every flop by its twin
-# The twin has two pins more, so the database cannot swap the master in
-# place: the flop is rebuilt under its own name with its own nets. Until the
-# stitch after placement each scan input loops back to its own output.
+# Replace each flop by its twin
+# Rebuild the flop under its own name, because the twin has two more pins and
+# cannot be swapped in place.
 set swapped 0
 set kinds {}
 foreach inst [$block getInsts] {
@@ -57,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
-# Join the new supply pins
+# Join the new supplies
 global_connect
 
 # Save the stage

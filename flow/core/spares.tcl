@@ -1,8 +1,5 @@
 # Spare cells
 
-# Sourced by the placement stage after the scan stitch, so no spare joins a
-# chain. Each cluster is placed on a cell of its unit; detailed placement
-# legalises them with the rest.
 set spare_cells_per_cluster 2000
 set spare_cells_min 250
 set spare_reach 400
@@ -16,8 +13,6 @@ set tie_low_master [[ord::get_db] findMaster sg13g2_tielo]
 set tie_high_master [[ord::get_db] findMaster sg13g2_tiehi]
 
 # Find the units
-# A unit is the first level of an instance's name (u_hist, u_sort, ...).
-# Its tie cells, which sit at the SRAM pins, take no part.
 set units {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -33,8 +28,6 @@ if {[dict size $units] == 0} {
 }
 
 # Find a flop's clock root net
-# Walk up through clock gates and buffers to the net that a port or a
-# test-mode clock mux drives, so that the tree builder takes the spare.
 proc spare_clock_root {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
@@ -62,8 +55,6 @@ proc spare_clock_root {net} {
 }
 
 # Tie an input pin
-# Tie nets keep to the kit's fanout limit; a cluster opens a new tie cell
-# each time the last one is full.
 proc spare_tie {cluster level iterm} {
     upvar ::spare_ties ties
     set key $cluster/$level
@@ -85,9 +76,7 @@ proc spare_tie {cluster level iterm} {
     set ties($key) [list $net [expr {$count + 1}] $index]
 }
 
-# Group a unit's cells round k centres
-# Seeds are taken farthest first from the median cell, then each centre
-# moves to its group's median for a few rounds (k-medians, Manhattan).
+# Cluster a unit's cells
 proc spare_median {cells} {
     set middle [expr {[llength $cells] / 2}]
     return [list [lindex [lsort -integer [lmap cell $cells {lindex $cell 1}]] $middle] \
@@ -144,8 +133,8 @@ proc spare_groups {cells k} {
 }
 
 # Place the clusters
-# A unit takes a cluster for each 2,000 of its cells, and more while one of
-# its cells lies over 400 um from the nearest, up to one for each 250 cells.
+# A unit takes a cluster for each 2,000 cells, and more while a cell lies over
+# 400 um from one, up to one for each 250 cells.
 set spare_insts {}
 set spare_clusters {}
 dict for {unit cells} $units {
@@ -166,7 +155,7 @@ dict for {unit cells} $units {
     foreach run $runs {
         incr index
 
-        # Take the run's cell nearest its median point
+        # Take the median cell
         set middle_x [lindex [lsort -integer [lmap cell $run {lindex $cell 1}]] [expr {[llength $run] / 2}]]
         set middle_y [lindex [lsort -integer [lmap cell $run {lindex $cell 2}]] [expr {[llength $run] / 2}]]
         set best ""
@@ -179,7 +168,7 @@ dict for {unit cells} $units {
             }
         }
 
-        # Clock the flops like most of the run's flops
+        # Pick the common clock
         set roots {}
         foreach cell $run {
             set clock [[lindex $cell 0] findITerm CLK]
@@ -217,8 +206,6 @@ dict for {unit cells} $units {
                 incr made
 
                 # Tie the inputs
-                # A flop gets RESET_B high, data and scan inputs low, and its
-                # clock from the tree.
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
@@ -235,8 +222,8 @@ dict for {unit cells} $units {
                 }
 
                 # Keep the gates
-                # The flops stay free: the tree builder reconnects their
-                # clock pins, which a dont_touch instance refuses.
+                # Leave the flops free, because the tree builder must reconnect
+                # their clock pins.
                 if {$master_name ne $spare_flop} {
                     $inst setDoNotTouch 1
                 }
@@ -250,7 +237,7 @@ dict for {unit cells} $units {
 }
 
 # Keep the tie nets
-# A dont_touch net takes no new connection, so they are marked last.
+# Mark them last, because a dont_touch net takes no new connection.
 foreach key [array names spare_ties] {
     [lindex $spare_ties($key) 0] setDoNotTouch 1
 }
@@ -271,5 +258,5 @@ foreach inst $spare_insts {
 puts [format "spares: %d clusters, %d spare cells and %d tie cells, %.1f um2" \
     [llength $spare_clusters] $spare_count $tie_count $spare_area]
 
-# Join the new cells' supplies
+# Join the new supplies
 global_connect

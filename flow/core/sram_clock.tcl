@@ -1,9 +1,6 @@
-# SRAM clock advance, shared by the clock tree and route stages
-# Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean arrival of the
-# registers that launch its inputs, within SRAM_CLOCK_TOLERANCE, at the slow
-# corner (specification, Physical plan, Read-path budgets).
+# SRAM clock advance
 
-# Mean launch arrival of an SRAM's inputs
+# Mean launch arrival
 proc launch_mean {sram} {
     set inputs [get_pins -of_objects $sram -filter "direction==input && is_clock==0"]
     set sum 0.0
@@ -20,9 +17,7 @@ proc launch_mean {sram} {
     return [list [expr {$sum / $count}] $count]
 }
 
-# Advance of every SRAM, as timed now
-# Returns one row a SRAM: clock pin, its arrival, the channel's mean launch
-# arrival, the number of launching registers and the advance, in ns.
+# Measure every SRAM's advance
 proc sram_advances {} {
     set rows {}
     foreach sram [get_cells * -filter "is_memory==1"] {
@@ -45,7 +40,7 @@ proc sram_advances {} {
     return $rows
 }
 
-# Report every SRAM's advance and count those outside the window
+# Report the advances
 proc report_sram_advances {stage} {
     set advance $::env(SRAM_CLOCK_ADVANCE)
     set tolerance $::env(SRAM_CLOCK_TOLERANCE)

@@ -25,10 +25,9 @@ def say(text):
     print(f"stream_fill: {text} ({time.time() - started:.0f} s)", flush=True)
 
 
-# Split the TopMetal1 fill off the DEF
-# The stream script holds its Metal1 to Metal5 fill to the DEF's FILLS
-# count, so it reads a copy without the TopMetal1 fill, which is streamed
-# here from the DEF's boxes.
+# Split the TopMetal1 fill off
+# The stream script holds its fill to the DEF's FILLS count, so it reads a copy
+# without TopMetal1 fill.
 os.makedirs(stream_dir, exist_ok=True)
 top_fill = []
 kept = []
@@ -60,7 +59,7 @@ with open(os.path.join(stream_dir, "final.def"), "w") as target:
     target.writelines(kept)
 say(f"{len(top_fill)} TopMetal1 fill boxes taken from {def_file}")
 
-# Stream the rest by the stream script given
+# Stream the rest
 environment = dict(os.environ, CORE_DIR=stream_dir)
 subprocess.run([sys.executable, sys.argv[1]], env=environment, check=True)
 
@@ -86,10 +85,7 @@ if top_fill:
     say(f"TopMetal1 fill, {streamed} shapes, {100 * share:.2f}% of the block")
 
 # Fill Activ off every cell
-# Standard cells, fill cells and SRAMs, each a cell with base layers, are
-# kept CORE_FILL_ACTIV_MARGIN um clear of the fill by their layouts'
-# extents, so the fill lands in the SRAM halos, the block margin and channels
-# without rows. Via cells hold no base layer and are passed over.
+# Via cells hold no base layer and are passed over.
 if device_pattern:
     base_layers = [layout.layer(number, 0) for number in (1, 5, 6, 7, 14, 26, 31, 32)]
     device_cells = {cell.cell_index() for cell in layout.each_cell()

@@ -5,7 +5,7 @@ source flow/core/open.tcl
 set mode $::env(SIGNOFF_MODE)
 set summary $core_dir/reports/place_timing_$mode.txt
 
-# Estimate the wires from global routes
+# Estimate wires from global routes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -14,7 +14,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # Write the summary
-# Clocks are ideal until the tree is built, so hold is shown, not judged.
+# Hold is shown, not judged, because clocks are ideal until the tree.
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set total [expr {1e9 * [sta::total_negative_slack_cmd max]}]
 set hold [expr {1e9 * [sta::worst_slack_cmd min]}]

@@ -7,8 +7,7 @@ set view_corner $::env(VIEW_CORNER)
 file mkdir $view_dir
 
 # Write the abstract
-# Every layer that the core uses is blocked whole, so the chip routes no
-# signal over the core and its TopMetal2 straps reach the TopMetal1 pins.
+# Every used layer is blocked whole, so the chip routes no signal over the core.
 if {$view_corner eq "abstract"} {
     read_db $core_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
@@ -17,16 +16,14 @@ if {$view_corner eq "abstract"} {
 }
 
 # Read one corner's views
-# Each corner has a session of its own: with several loaded, a view takes
-# the slow clock-to-output at the fast corner and hides hold at the chip.
+# Give each corner its own session, because with several loaded the view hides
+# hold at the chip.
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $core_dir/final.odb
 
-# Read the constraints without driving cells
-# CORE_VIEW leaves out the driving cells, which would count into every
-# input arc; the chip's pads drive the core's inputs themselves.
+# Read the constraints
 if {![info exists ::env(CORE_VIEW)] || !$::env(CORE_VIEW)} {
     error "views: CORE_VIEW must be 1"
 }

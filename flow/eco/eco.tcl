@@ -12,7 +12,7 @@ proc note {text} {
     puts $::report $text
 }
 
-# Names and places
+# Look up names and places
 proc plain {name} {
     return [string map {\\ ""} $name]
 }
@@ -57,9 +57,7 @@ proc fanout {net} {
     return [expr {$count + [llength [$net getBTerms]]}]
 }
 
-# Walk up a clock net to its root
-# Through clock gates and buffers to a port or a test-mode clock mux, as the
-# scan stitch does.
+# Walk up to the clock root
 proc clock_root {net} {
     while {1} {
         foreach bterm [$net getBTerms] {
@@ -88,9 +86,7 @@ proc clock_root {net} {
     }
 }
 
-# The enable of the clock gate that clocks a register
-# Walks up the register's clock through the tree's buffers to the first
-# clock gate and returns the net on its GATE pin.
+# Find a register's gate enable
 proc gate_enable {inst} {
     set net [pin_net $inst CLK]
     while {1} {
@@ -115,9 +111,9 @@ proc gate_enable {inst} {
     }
 }
 
-# Free spares
-# A spare is free while every signal input is on a tie net of its cluster
-# and its output drives nothing.
+# Test a spare for use
+# A spare is free while every signal input is on its cluster's tie net and its
+# output drives nothing.
 proc spare_free {inst} {
     set name [plain [$inst getName]]
     if {![regexp {^(spare_[a-z0-9]+_[0-9]+)_} $name -> cluster]} {
@@ -166,8 +162,7 @@ proc nearest_spare {master near {root ""}} {
     return $best
 }
 
-# Connections
-# Every net whose pins change is kept for rerouting.
+# Track the connections
 set touched {}
 proc touch {net} {
     if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
@@ -204,8 +199,7 @@ proc new_net {name} {
     return $net
 }
 
-# Find the logic that the change joins
-# Registers keep their RTL names through synthesis and layout.
+# Find the joined logic
 set shift_bit [find_inst {u_ring/shift_register\[55\]$*}]
 set shadow_ref [find_inst {u_ring/shadow\[54\]$*}]
 set config_ref [find_inst {u_ring/configuration\[0\]$*}]
@@ -233,9 +227,7 @@ set config_mux [nearest_spare sg13g2_mux2_1 $config_flop]
 set veto_and [nearest_spare sg13g2_and2_1 $veto_flop]
 set veto_or [nearest_spare sg13g2_or2_1 $veto_flop]
 
-# Find a chain register of a clock beside a flop
-# The nearest scan register on the same clock root whose output feeds the
-# scan input of one register on that root: the new flop goes between them.
+# Find a chain slot by a flop
 proc chain_slot {flop root} {
     set best ""
     set best_distance ""
@@ -278,7 +270,7 @@ proc chain_slot {flop root} {
     return $best
 }
 
-# Find a reset net of a domain with room for one more load
+# Find a reset net with room
 proc reset_net {flop pattern} {
     set best ""
     set best_distance ""
@@ -302,8 +294,7 @@ proc reset_net {flop pattern} {
     return $best
 }
 
-# Start the incremental global route
-# Moved pins take their routes in the same round.
+# Start the incremental route
 global_route -start_incremental
 
 # Connect the shadow bit
@@ -332,9 +323,8 @@ join_net $config_flop D $config_d
 join_net $config_flop RESET_B [reset_net $config_flop {u_coinc/*}]
 
 # Repeat the long branches
-# A branch longer than ECO_REPEATER_REACH from its driver gets a spare buffer
-# beside the driver, which then drives the long wire alone; the driver's own
-# net keeps its release 1.1 loads.
+# A branch past ECO_REPEATER_REACH gets a spare buffer beside its driver, so the
+# driver's own net keeps its release 1.1 loads.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -361,12 +351,9 @@ set repeaters {}
 repeat_branch $load_event $config_mux S eco_load_event_far
 repeat_branch $shadow_q $config_mux A1 eco_shadow_pileup_far
 
-# Veto a pile-up hit as it leaves the window
-# leaving_veto = window_veto[7] | (pileup_veto & window_hit[7][0]) takes the
-# place of window_veto[7] for every reader but two: the register's own
-# next-state gate, which holds the raw bit while the window stands, and its
-# scan load. A reader that is an inverter feeding that gate stays on the raw
-# bit, and its other loads take ~leaving_veto from a spare NOR.
+# Veto a pile-up hit as it leaves
+# leaving_veto replaces window_veto[7] for every reader but the register's own
+# next-state gate and its scan load.
 set veto_q [pin_net $veto_flop Q]
 set veto_d_gate [net_driver [pin_net $veto_flop D]]
 set pileup_hit [new_net eco_pileup_hit]
@@ -423,9 +410,7 @@ if {[llength $inverted] > 0} {
 }
 note "window_veto\[7\]: $moved functional loads moved to eco_leaving_veto, [llength $inverted] to eco_leaving_veto_n"
 
-# Put the new flops on scan chains
-# Each goes right after the nearest chain register of its clock, whose
-# scan enable net it shares.
+# Chain the new flops
 foreach flop [list $shadow_flop $config_flop] root [list $ring_root $core_root] {
     lassign [chain_slot $flop $root] previous next
     join_net $flop SCD [pin_net $previous Q]
@@ -435,7 +420,6 @@ foreach flop [list $shadow_flop $config_flop] root [list $ring_root $core_root] 
 }
 
 # Constrain the new crossing
-# The ECO's constraints name its nets, so each mode reads them now.
 foreach mode $::env(SCENE_MODES) {
     set ::SIGNOFF_MODE $mode
     read_sdc -mode $mode $::env(ECO_SDC_FILE)
@@ -444,14 +428,8 @@ foreach mode $::env(SCENE_MODES) {
 set_mode [lindex $::env(SCENE_MODES) 0]
 
 # Trace the scan chains
-# From each chain's scan input port through scan inputs and lockup latches
-# to its scan-out mux; the lines take the scan stitch's form, so the scan
-# flush reads the new lengths. A used spare is named in its chain with the
-# RTL register that it holds, for the scan capture's comparison.
-# The next chain pin from a net
-# Searches the net's loads through buffers, inverters and delay cells (timing
-# repair puts them on scan paths) for one scan input, lockup latch or
-# scan-out mux.
+# Write lines in the scan stitch's form, so that the scan flush and capture read
+# the new chains.
 proc chain_next {net chain} {
     set found {}
     set queue [list $net]
@@ -532,7 +510,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 close $stitch
 
-# Spares used
+# List the spares used
 puts $report "Spares"
 foreach {role inst} [list shadow_bit $shadow_flop shadow_mux $shadow_mux configuration_bit $config_flop \
                          configuration_mux $config_mux veto_and $veto_and veto_or $veto_or \
@@ -560,8 +538,7 @@ foreach net $touched {
     }
 }
 
-# Take up the touched nets' wires
-# Tie nets that lost a pin are rerouted too.
+# Take up the touched wires
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -572,8 +549,6 @@ note "[llength $touched] nets touched: [lsort [lmap net $touched {plain [$net ge
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Keep release 1.1's fill
-# The scratch route holds every fill square and keeps the new wires the fill
-# rules' distance from it, so the fill stays release 1.1's square for square.
 proc fill_keys {} {
     set keys [dict create]
     foreach fill [$::block getFills] {
@@ -587,10 +562,9 @@ if {[dict size $fill_release] == 0} {
     error "eco: release 1.1's core has no metal fill"
 }
 
-# Bad input for the stage's own test (make eco-stage-faults)
-# ECO_FAULT=short puts a supply shape on the configuration bit's output pin,
-# a short that the router cannot mend; ECO_FAULT=open takes that net's wire
-# back after routing.
+# Inject a fault on request
+# ECO_FAULT=short puts a supply shape on the configuration bit's output, and
+# open takes its wire back after routing.
 set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
 if {$fault ni {"" short open}} {
     error "eco: unknown ECO_FAULT '$fault'"
@@ -606,11 +580,9 @@ if {$fault eq "short"} {
     note "fault: supply shape over [plain [$config_flop getName]]/Q on Metal1"
 }
 
-# Route the touched nets in a scratch session
-# On any reload of this database the router routes the clock nets anew and
-# moves neighbours, whatever dont_touch or FIXED says. The scratch session
-# reads the patched DEF, holds every other net as special wires, and routes
-# the touched nets alone.
+# Route in a scratch session
+# Any reload of this database lets the router move clock nets and neighbours
+# whatever dont_touch says, so only the touched nets are routed.
 write_def $eco_dir/patched.def
 set stream [open $eco_dir/touched.txt w]
 foreach net $touched {
@@ -625,7 +597,7 @@ foreach line [split [exec grep -E {^held: } $scratch_log] \n] {
     note "scratch route: [string range $line 6 end]"
 }
 
-# Read DEF entries of some nets
+# Read some nets' DEF entries
 proc def_entries {path names} {
     set wanted [dict create]
     foreach name $names {
@@ -663,9 +635,7 @@ proc def_entries {path names} {
     return $entries
 }
 
-# Copy a net's routing from its DEF entry
-# Paths, points with extensions, patches (RECT), tapers and vias, as the
-# router writes them.
+# Copy a net's DEF routing
 proc copy_wiring {net entry} {
     set tokens [regexp -all -inline {\S+} $entry]
     set start -1
@@ -741,7 +711,7 @@ proc copy_wiring {net entry} {
     return 1
 }
 
-# Splice the scratch routes into this database
+# Splice the scratch routes
 set touched_names [lmap net $touched {$net getName}]
 set scratch_routes [def_entries $eco_dir/held_routed.def $touched_names]
 set copied 0
@@ -757,7 +727,7 @@ foreach net $touched {
 }
 note "route: $copied touched nets spliced from the scratch route"
 
-# Stop on a router marker, an open net or an antenna violation
+# Stop on markers, opens or antennas
 set violations 0
 set drc [open $reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {
@@ -786,11 +756,9 @@ if {$violations > 0 || [llength $opens] > 0 || $wiring > 0 || $antennas > 0} {
     error "eco: $violations DRC markers, unrouted [join $opens {, }], $wiring wiring faults, $antennas antenna violations; written eco_failed.odb"
 }
 
-# Strip the fill where the router moved other nets
-# The router reroutes some nets that the change does not touch (neighbours
-# that make way, and wires that it reloads anew). The routed DEF is compared
-# with release 1.1's net by net; each other net that changed loses the fill
-# in its gcells as the touched nets did.
+# Strip fill where nets moved
+# The router also reroutes some untouched nets, so each one that changed loses
+# its fill like the touched nets.
 flush $report
 write_def $eco_dir/routed.def
 set spliced [def_entries $eco_dir/routed.def $touched_names]
@@ -866,8 +834,7 @@ foreach name [concat {eco_pileup_veto eco_pileup_veto_d eco_shadow_pileup eco_sh
     report_checks -through [get_nets $name] -path_delay max -format full_clock_expanded -digits 3 >> $paths
     report_checks -through [get_nets $name] -path_delay min -format full_clock_expanded -digits 3 >> $paths
 }
-# Every pin of the used flip-flops: data, scan and reset (recovery and
-# removal), worst at each check
+# Report the used flops' pins
 foreach flop [list $shadow_flop $config_flop] {
     foreach pin {D SCD RESET_B} {
         set target [get_pins "[plain [$flop getName]]/$pin"]

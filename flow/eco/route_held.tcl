@@ -5,7 +5,8 @@ set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
 
 # Read the patched layout
-# From the DEF: a session that makes nets special on the database crashes.
+# Read it from DEF, because making nets special on the database crashes the
+# session.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -24,11 +25,9 @@ foreach name [split [string trim [read $stream]] \n] {
 close $stream
 puts "held: [dict size $touched] touched nets to route"
 
-# Widen a held shape of a rule net by the rule's extra spacing
-# Special wires are kept only at the LEF's spacing, so each shape of a net
-# with a non-default rule is drawn again as large as the rule's spacing asks;
-# a new wire then stays the rule's spacing away. Metal1 is left as drawn,
-# since it carries the cells' pins.
+# Widen a held rule-net shape
+# Special wires keep only the LEF spacing, so shapes of non-default rule nets
+# are redrawn at the rule's spacing.
 proc keep_clear {swire rule layer x0 y0 x1 y1} {
     set layer_rule [$rule getLayerRule $layer]
     if {$layer_rule eq "NULL" || [$layer getName] eq "Metal1"} {
@@ -42,9 +41,9 @@ proc keep_clear {swire rule layer x0 y0 x1 y1} {
     }
 }
 
-# Hold every other net as special wires
-# The router loads regular wires anew and moves them, clock nets above all;
-# special wires it leaves where they are.
+# Hold every other net
+# The router moves regular wires, clock nets above all, but leaves special wires
+# in place.
 set widened 0
 set special_nets {}
 foreach net [$block getNets] {
@@ -105,9 +104,6 @@ foreach net [$block getNets] {
 puts "held: $held nets made special, $boxes shapes, $widened widened to a non-default rule's spacing"
 
 # Hold the fill
-# Each fill square becomes an obstruction larger by the fill rules' distance
-# to other metal less the layer's spacing, so new wires keep that distance
-# and release 1.1's fill can stay.
 set stream [open $::env(CORE_FILL_RULES)]
 set fill_rules [read $stream]
 close $stream
@@ -130,8 +126,8 @@ foreach fill [$block getFills] {
 puts "held: [llength $held_fill] fill squares as obstructions"
 
 # Route the touched nets
-# Antennas are cured by metal alone, since a diode cell added here would not
-# reach the ECO's database.
+# Cure antennas by metal alone, because a diode added here would not reach the
+# ECO's database.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
@@ -142,9 +138,8 @@ detailed_route -output_drc $reports/eco_drc_scratch.rpt -verbose 1 -bridge_anten
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Split the router's markers
-# Markers between held shapes and fill alone come from the widened shapes and
-# obstructions, which are not in the layout; every marker on a touched net or
-# a special net of the patched DEF goes to eco_drc.rpt, which the stage counts.
+# Markers between held shapes and fill alone come from the widening and are
+# dropped.
 set stream [open $reports/eco_drc_scratch.rpt]
 set markers [regexp -all -inline {violation type:[^\n]*\n(?:\t[^\n]*\n?)*} [read $stream]]
 close $stream
@@ -167,15 +162,13 @@ foreach marker $markers {
 close $kept
 puts "held: [llength $markers] router markers, $dropped of them between held shapes and fill only"
 
-# Check that no cell came or went
+# Check no cell came or went
 if {[llength [$block getInsts]] != $instances} {
     error "held: the router changed the instance count from $instances to [llength [$block getInsts]]"
 }
 
 # Save the scratch routes
-# The held wires and obstructions are dropped first: only the touched nets are
-# read back, and the router's small patches have no width that a special path
-# can carry.
+# Drop the held wires first, because only the touched nets are read back.
 foreach swire $held_wires {
     odb::dbSWire_destroy $swire
 }

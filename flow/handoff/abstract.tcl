@@ -4,10 +4,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 
-# Check that every port stands on a bond pad
-# The floorplan puts each signal port on TopMetal1 and each supply port on
-# TopMetal2 of its bond pads, so an abstract without a pin shape means a
-# port left off the pad ring.
+# Check every port's bond pad
 set shapes 0
 foreach port [$block getBTerms] {
     set boxes [concat {*}[lmap pin [$port getBPins] {$pin getBoxes}]]

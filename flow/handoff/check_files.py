@@ -126,7 +126,7 @@ def main():
 
     layouts = {}
     for level, folder, *names in args.level:
-        # Check presence, size and the manifest
+        # Check presence and manifest
         for name in names:
             path = os.path.join(folder, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -140,7 +140,7 @@ def main():
         for name in sorted(set(os.listdir(folder)) - set(names)) if os.path.isdir(folder) else []:
             report(level, f"FAIL {os.path.join(folder, name)} is no hand-off view")
 
-        # Read the GDS and the modes of the constraints
+        # Read GDS and constraint modes
         for name in names:
             path = os.path.join(folder, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -151,9 +151,9 @@ def main():
                 check_sdc(level, path)
         report(level, f"{len(names)} views checked")
 
-    # Check that a level's GDS holds the GDS handed off for a level inside it
-    # The chip's copy of the core must have the core's own wires and placed
-    # cells, whatever the stamps say.
+    # Check the nested GDS
+    # The chip's copy of the core must hold the core's own wires and cells,
+    # whatever the stamps say.
     for level, layout in layouts.items():
         for inner, inner_layout in layouts.items():
             if inner == level or layout is None or inner_layout is None or not layout.has_cell(inner):

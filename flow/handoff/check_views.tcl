@@ -1,4 +1,4 @@
-# Hand-off check of one level at one corner
+# Hand-off check of one level
 
 set_thread_count $::env(THREADS)
 set level $::env(HANDOFF_LEVEL)
@@ -9,8 +9,7 @@ proc report {text} {
     puts "handoff-check: $::level $::corner: $text"
 }
 
-# Check the files before reading them
-# A missing or empty view stops the session.
+# Check the files first
 set files [list $dir/$level.lef $dir/$level.v $dir/$level.pg.v $dir/${level}_$corner.spef]
 foreach mode $::env(HANDOFF_MODES) {
     lappend files $dir/${level}_$mode.sdc
@@ -25,7 +24,7 @@ foreach file [concat $files $::env(HANDOFF_LEFS) $::env(HANDOFF_LIBS)] {
     }
 }
 
-# Read the views that the level sits on
+# Read the underlying views
 foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
 }
@@ -33,9 +32,8 @@ foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
 
-# Read the netlist with power pins
-# Its own design is linked first and dropped, so the plain netlist links the
-# design that the parasitics and constraints name.
+# Read the power netlist
+# Link and drop it first, so that the plain netlist links the named design.
 read_verilog $dir/$level.pg.v
 link_design $level
 set block [ord::get_db_block]
@@ -56,7 +54,7 @@ if {$instances == 0 || $instances != $pg_instances} {
     exit 1
 }
 
-# Check the chip's core against the core's views
+# Check the core views
 if {$level eq "gunnlod"} {
     set core [get_cells u_core]
     set cell [get_lib_cells -quiet */[get_property $core ref_name]]
@@ -67,8 +65,7 @@ if {$level eq "gunnlod"} {
     report "u_core is [get_name $cell] of [get_name [get_property $cell library]]"
 }
 
-# Read the level's own abstract and Liberty
-# Each must carry exactly the netlist's ports.
+# Read the level's abstract and Liberty
 read_lef $dir/$level.lef
 set master [[ord::get_db] findMaster $level]
 set pins [lsort [lmap term [$master getMTerms] {
@@ -93,8 +90,7 @@ if {[file exists $dir/${level}_$corner.lib]} {
 }
 
 # Read the parasitics
-# A driver may go without parasitics only where it has no load, as the
-# slice buffers' unused read bits.
+# Only unloaded drivers may go without parasitics.
 read_spef $dir/${level}_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -119,7 +115,7 @@ if {$loaded} {
 }
 report "parasitics read, $unannotated drivers without a load unannotated"
 
-# Read the constraints of each mode
+# Read each mode's constraints
 foreach mode $::env(HANDOFF_MODES) {
     read_sdc -mode $mode $dir/${level}_$mode.sdc
     set_mode $mode

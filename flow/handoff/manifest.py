@@ -70,8 +70,7 @@ def main():
                           "stamp": described(stamp), "log": described(log)})
             print(f"manifest: {path} {views[-1]['bytes']} bytes")
 
-    # Check that a level was built on the views handed off beside it
-    # A stamp holds the sha256 and path of every input of its stage.
+    # Check the views built on
     built_on = []
     for level, stamp, *files in args.built_on:
         held = {line.split()[0] for line in stamp_lines(stamp)}
@@ -80,7 +79,7 @@ def main():
             built_on.append({"level": level, "kind": "merged", "stamp": stamp, "file": path, "held": digest in held})
             print(f"manifest: {level} stamp {stamp} {'held' if digest in held else 'NOT held'}: {path}")
 
-    # Find the core views that routing read, by name
+    # Find routing's core views
     for level, stamp, *files in args.routed_on:
         read = {os.path.basename(words[1]): words for words in (line.split() for line in stamp_lines(stamp))
                 if len(words) == 2}
@@ -92,7 +91,7 @@ def main():
             state = "none" if routed is None else ("equal" if routed_sha == digest else "differs")
             print(f"manifest: {level} routed on {routed} ({state}): {path}")
 
-    # Find the files that each sign-off report judged
+    # Find each judged file
     for level, report, *files in args.signed_off:
         judged = {}
         if os.path.isfile(report):
@@ -104,7 +103,7 @@ def main():
                              "judged_as": names, "held": bool(names)})
             print(f"manifest: {level} sign-off {report} {'judged' if names else 'did NOT judge'}: {path}")
 
-    # Record the commit and the tree's state
+    # Record the commit and state
     dirty = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     manifest = {
         "generator": "flow/handoff/manifest.py, run by make handoff",

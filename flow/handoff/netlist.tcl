@@ -9,8 +9,7 @@ if {[$block getName] ne $level} {
 }
 
 # Find the spacer cells
-# Fill, I/O fill and corner cells join no signal, so both netlists leave them
-# out; the GDS keeps them. Supply pads stay, as the RTL holds them.
+# Supply pads stay, as the RTL holds them.
 set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

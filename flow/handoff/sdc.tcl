@@ -8,9 +8,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_DB)
 
-# Read the constraints in the mode
-# The sign-off form: the core's driving cells stay in. Behind the tree the
-# clocks are propagated, as sign-off times them.
+# Read the mode's constraints
 set ::env(CORE_VIEW) 0
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(HANDOFF_SDC)
