@@ -1,8 +1,4 @@
 # Base layers of the metal-only ECO
-# Include from the Makefile after eco/eco.mk, or run alone:
-#   make -f Makefile -f eco/base.mk eco-base-layers
-# RELEASE_GDS and ECO_GDS pair their files in order. One pair:
-#   make eco-base-layers RELEASE_GDS=a.gds ECO_GDS=b.gds
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -11,11 +7,9 @@ ECO_BASE_DIR ?= build/eco/base
 RELEASE_GDS  ?= build/core/final.gds build/chip/final.gds
 ECO_GDS      ?= build/eco/core/final.gds build/eco/chip/final.gds
 
-# Delivered GDS
-# The ECO is compared with the GDS that was delivered, not with this build's
-# stream. A stream carries its write time, so each release GDS is written
-# again with its delivery's dates from DELIVERED_GDS, and the compare stops
-# unless that copy's sha256 is the delivered one.
+# Rebuild the delivered GDS
+# Compare with the delivered GDS, not this build's stream, because a stream
+# carries its write time.
 DELIVERED_GDS := eco/delivered_gds.sha256
 
 .PHONY: eco-base-layers

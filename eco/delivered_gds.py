@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Find the delivery of this path
+    # Find this path's delivery
     found = None
     for line in open(args.record):
         words = line.split()
@@ -39,9 +39,9 @@ def main():
     stamp = datetime.datetime.fromisoformat(date)
     fields = struct.pack(">6h", stamp.year, stamp.month, stamp.day, stamp.hour, stamp.minute, stamp.second) * 2
 
-    # Write the rebuild with the delivery's dates
-    # The stream carries its write time in the library and in every cell,
-    # and nothing else differs between two streams of one database.
+    # Write it with the delivery's dates
+    # The write time, in the library and every cell, is the only difference
+    # between two streams of one database.
     data = bytearray(open(args.gds, "rb").read())
     dated = 0
     for offset, length, kind in records(data):

@@ -3,14 +3,7 @@
 ECO      := build/eco
 ECO_CORE := $(ECO)/core
 
-# ECO stage settings
-# The change uses spare flip-flops of this type, keeps every touched net at
-# the kit's fanout limit, and stops on any slack under ECO_MIN_SLACK or any
-# slew, capacitance or fanout violation. A new branch longer than
-# ECO_REPEATER_REACH um gets a spare ECO_REPEATER beside its driver. The
-# touched nets are routed in a scratch session of ECO_LAYOUT, which holds
-# every other wire and release 1.1's metal fill. The ECO's constraints add
-# the new crossing's bound.
+# Set the ECO stage
 export ECO_SPARE_FLOP  := sg13g2_sdfrbpq_1
 export ECO_MAX_FANOUT  := 8
 export ECO_MIN_SLACK   := 0.0
@@ -25,7 +18,7 @@ eco_settings = $(backend_settings) $(foreach name,$(ECO_SETTINGS),$(name)=$($(na
 
 eco-core: $(ECO_CORE)/final.odb
 
-# ECO stage on release 1.1's routed core
+# Run the ECO stage
 $(ECO_CORE)/stamp/eco: $(CORE)/final.odb flow/eco/eco.tcl flow/eco/route_held.tcl $(CORE_FILL_RULES) $(SDC_FILE) $(ECO_SDC_FILE) \
                        $(BACKEND_COMMON) $(BACKEND_VIEWS) FORCE
 	$(call stamp,$(RCX_RULES),$(eco_settings))
@@ -36,18 +29,13 @@ $(ECO_CORE)/final.odb $(ECO_CORE)/final.def $(ECO_CORE)/final.v &: private expor
 $(ECO_CORE)/final.odb $(ECO_CORE)/final.def $(ECO_CORE)/final.v &: $(ECO_CORE)/stamp/eco
 	$(call run_layout,flow/eco/eco.tcl,eco)
 
-# Patched sources
-# eco/patches applied in name order to a copy of the sources by
-# eco/make_src.sh (eco/src.mk), which rewrites the copy and its stamp only
-# when an input changes.
+# Patch the sources
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 $(ECO_SRC).stamp: FORCE
 	eco/make_src.sh $(ECO_SRC)
 
-# Synthesis of the patched RTL
-# The reference of the ECO's equivalence check (files.synth of its sign-off),
-# synthesised by release 1.1's script and settings.
+# Synthesise the patched RTL
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/gunnlod_core.v
 
@@ -60,8 +48,7 @@ $(ECO)/synth/gunnlod_core.v: private export RTL_FILES = $(ECO_RTL_FILES)
 $(ECO)/synth/gunnlod_core.v: $(ECO)/stamp/synth
 	$(run_synthesis)
 
-# Stream and views of the ECO'd core
-# Release 1.1's scripts, pointed at the ECO's folder.
+# Stream and write the views
 .PHONY: eco-gds eco-views
 eco-gds: $(ECO_CORE)/final.gds
 ECO_VIEW_DIR := $(ECO_CORE)/views
@@ -81,7 +68,7 @@ $(ECO_CORE)/stamp/views: $(ECO_CORE)/final.odb flow/core/views.tcl $(SDC_FILE) $
                          $(foreach corner,$(CORE_VIEW_CORNERS),$(CORE_VIEW_LIBS_$(corner))) FORCE
 	$(call stamp,,$(backend_settings))
 
-# Each view in a session of its own, as release 1.1's are written
+# Write each view alone
 ECO_VIEW_ENV = CORE_DIR=$(ECO_CORE) VIEW_DIR=$(ECO_VIEW_DIR)
 $(ECO_VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(CORE_VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib) &: \
         private THREADS := $(BACKEND_THREADS)
@@ -99,11 +86,9 @@ $(ECO_VIEW_DIR)/$(DESIGN).gds: $(ECO_CORE)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# The chip on the ECO'd core
-# Release 1.1's chip database is kept whole, routed on release 1.1's core
-# views. The ECO'd core's abstract equals release 1.1's byte for byte and only
-# its Liberty moves, so the chip is merged with the ECO'd core's layout and
-# abstract and timed on its Liberty. The hand-off check states both.
+# Build the chip on the ECO'd core
+# The core's abstract equals release 1.1's byte for byte, so the chip keeps its
+# routing and only the core's Liberty moves.
 ECO_CHIP := $(ECO)/chip
 .PHONY: eco-chip-gds
 eco-chip-gds: $(ECO_CHIP)/final.gds
@@ -189,8 +174,8 @@ eco-stage-faults: $(CORE)/final.odb
 	done; \
 	exit $$status
 
-# Sign-off of the ECO at both levels
-# The core runs first: the chip's levels check reads its verdict.
+# Sign off both levels
+# Run the core first, because the chip's levels check reads its verdict.
 ECO_CORE_OUT := build/signoff/gunnlod_core-eco
 ECO_CHIP_OUT := build/signoff/gunnlod-eco
 .PHONY: signoff-eco-core signoff-eco-chip
@@ -201,10 +186,7 @@ signoff-eco-core: $(ECO_VIEWS) $(ECO)/synth/gunnlod_core.v $(ECO_SRC).stamp
 signoff-eco-chip: $(ECO_CHIP)/final.gds $(ECO_SRC).stamp
 	$(SIGNOFF_WHOLE) signoff run signoff/gunnlod_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_CHIP_OUT)
 
-# Own checks on the ECO, as on the release
-# Flat timing, clock tree and SRAM advance, supply EM, bus plan and output
-# skew read the ECO's sign-off folders; the core's constraints take the ECO's
-# additions. The bus plan and the fill timing write under build/eco.
+# Run the own checks
 ECO_CHECKS := $(ECO)/checks
 .PHONY: eco-checks eco-check-floorplan eco-scan-flush eco-scan-flush-chip eco-scan-capture eco-xcheck \
         eco-fill-timing
@@ -218,15 +200,14 @@ eco-fill-timing:
 	$(MAKE) --no-print-directory checks-fill-timing FILL_TIMING_DB=$(ECO_CORE)/final.odb \
 	    FILL_TIMING_DIR=$(ECO_CHECKS)/fill_timing CORE_EXTRA_SDC=$(ECO_SDC_FILE)
 
-# Floorplan and scan targets on the ECO'd core: every used spare flop chained
+# Check floorplan and scan targets
 eco-check-floorplan: private CORE := $(ECO_CORE)
 eco-check-floorplan: private export CORE_DIR = $(ECO_CORE)
 eco-check-floorplan: private export CHECK_STAGE = final
 eco-check-floorplan: $(ECO_CORE)/final.odb
 	$(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
 
-# Scan flush through every chain with the ECO's lengths, at the core's and the
-# chip's netlists, and capture against the patched RTL
+# Flush and capture the chains
 eco-scan-flush: $(ECO_CORE)/final.odb
 	$(MAKE) --no-print-directory core-scan-flush FLUSH_DB=$(ECO_CORE)/final.odb \
 	    FLUSH_REPORT=$(ECO_CORE)/reports/eco_stitch.log EQ=$(ECO)/eq
@@ -243,14 +224,13 @@ eco-scan-capture: eco-scan-flush
 	scripts/scan_capture.sh --netlist $(ECO)/eq/flush/netlist.v --models $(ECO)/eq/flush/cells.v \
 	    --report $(ECO)/eq/flush/stitch.log --design designs/gunnlod_core_eco.json --out $(ECO)/scan_capture
 
-# Four-state reset check on the ECO's netlists with the patched RTL's pad ring
+# Check the four-state reset
 eco-xcheck:
 	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(ECO_CHIP_OUT)/layout/final.v \
 	    --netlist $(ECO_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(ECO)/xcheck_final
 
-# Picture of the ECO'd core
-# The used spares and the changed nets over a dimmed core. The viewer exits
-# with 0 even after an error, so the rule reads its log.
+# Draw the ECO'd core
+# The viewer exits with 0 even after an error, so the rule reads its log.
 doc/images/core_eco.png: private CORE := $(ECO_CORE)
 doc/images/core_eco.png: private export CORE_DIR = $(ECO_CORE)
 doc/images/core_eco.png: private export ECO_CHANGES = $(ECO_CORE)/reports/eco_changes.txt
@@ -259,7 +239,7 @@ doc/images/core_eco.png: $(ECO_CORE)/final.def $(ECO_CORE)/reports/eco_changes.t
 	$(call run_viewer,scripts/eco_image.tcl)
 	grep -q '^image: written' $(ECO_CORE)/logs/image.log
 
-# Spare table of the ECO'd core, with the spares it uses
+# Write the spare table
 .PHONY: eco-spare-table
 eco-spare-table: private CORE := $(ECO_CORE)
 eco-spare-table: private export CORE_DIR = $(ECO_CORE)
@@ -267,8 +247,7 @@ eco-spare-table: private export SPARE_TABLE = doc/integration_spares_eco.rst
 eco-spare-table: $(ECO_CORE)/final.odb
 	$(call run_layout,scripts/spare_table.tcl,spare_table)
 
-# A trial of the ECO stage in a folder of its own, with settings from the
-# command line; the ECO's database is left as it is
+# Try the stage elsewhere
 .PHONY: eco-stage-trial
 eco-stage-trial: private THREADS := $(BACKEND_THREADS)
 eco-stage-trial: $(CORE)/final.odb
@@ -277,9 +256,7 @@ eco-stage-trial: $(CORE)/final.odb
 	ECO_DIR=$(ECO)/trial $(layout) flow/eco/eco.tcl > $(ECO)/trial/eco.log 2>&1; \
 	status=$$?; grep -E '^(eco: |Error)' $(ECO)/trial/eco.log | grep -v 'eco: spare\|nets touched'; exit $$status
 
-# Release 1.2 steps of make signoff, after release 1.1's
-# The equivalence runs and the bench on the ECO's netlists check its function
-# before the sign-off runs; the flat DRC of the ECO's chip runs beside them.
+# Add the release 1.2 steps
 ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco-reroute-noedit eco-bench-netlists eco-bench-fault \
                      eco-shadow-fault eco-clock-rule eco-clock-rule-fault \
                      signoff-eco-core signoff-eco-chip eco-clock-paths flat-start-eco eco-base-layers eco-checks eco-fill-timing \
@@ -289,9 +266,7 @@ ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco
 
 CHIP_FINAL_NETLIST := build/signoff/gunnlod/layout/final.v
 
-# The bench on the patched RTL and the ECO's core and chip netlists, every run
-# with the scatter assertion; the chip's netlist is release 1.1's chip around
-# the ECO's core
+# Run the bench on the netlists
 eco-bench-netlists: $(ECO_CORE)/final.v
 	status=0; \
 	for level in rtl core-final chip-final; do \
@@ -300,10 +275,10 @@ eco-bench-netlists: $(ECO_CORE)/final.v
 	done; \
 	exit $$status
 
-# Pictures and tables of the ECO'd core
+# Draw and tabulate the core
 eco-docs: doc/images/core_eco.png eco-spare-table eco-scan-table
 
-# Scan chain table of the ECO'd core
+# Write the scan chain table
 .PHONY: eco-scan-table
 eco-scan-table: doc/integration_scan_eco.rst
 doc/integration_scan_eco.rst: private CORE := $(ECO_CORE)
@@ -313,41 +288,33 @@ doc/integration_scan_eco.rst: private export STITCH_REPORT = $(ECO_CORE)/reports
 doc/integration_scan_eco.rst: $(ECO_CORE)/final.odb $(ECO_CORE)/reports/eco_stitch.log scripts/scan_table.tcl
 	$(call run_layout,scripts/scan_table.tcl,scan_table)
 
-# The kit's density rules on the ECO'd core with its own fill
+# Check the density rules
 signoff-eco-core-density: $(ECO_CORE)/final.gds
 	signoff run signoff/gunnlod_core_eco_density.toml -D variant=eco_density --only drc \
 	    --out build/density/gunnlod_core-eco
 
-# Flat chip DRC of the ECO's chip (flow/flat.mk)
+# Run the flat chip DRC
 FLAT_RUNS += eco
 flat_chip_eco := $(ECO_CHIP)
 flat_views_eco := $(ECO_VIEW_DIR)
 flat-start-eco: $(ECO_CHIP)/final.gds $(ECO_VIEWS)
 
-# Worst sign-off paths through the rerouted clock nets
-# Reads the core sign-off's timing folder and the list that eco-net-changes
-# writes, so it runs after both.
+# Report the rerouted clock paths
 .PHONY: eco-clock-paths
 eco-clock-paths:
 	mkdir -p $(ECO_CHECKS)
 	$(PYTHON_EXE) scripts/eco_clock_paths.py --timing $(ECO_CORE_OUT)/timing --netlist $(ECO_CORE_OUT)/layout/final.v \
 	    $(addprefix --liberty ,$(SLOW_LIB_FILES)) --nets $(ECO_CORE)/reports/net_changes.txt | tee $(ECO_CHECKS)/clock_paths.txt
 
-# Nets that the ECO reroutes, and those that the router reroutes on its own
-# eco-net-changes compares release 1.1's routed core with the ECO's, net by
-# net, against the stage's list of touched nets; eco-reroute-noedit routes
-# release 1.1's database again with no edit and compares it the same way.
+# List the rerouted nets
 .PHONY: eco-net-changes eco-reroute-noedit
 eco-net-changes: $(ECO_CORE)/final.def
 	$(PYTHON_EXE) eco/net_changes.py $(CORE)/final.def $(ECO_CORE)/final.def \
 	    --touched $(ECO_CORE)/reports/eco_changes.txt | tee $(ECO_CORE)/reports/net_changes.txt
 
-# Clock nets against their non-default rule
-# Sign-off holds nets with a non-default rule to the LEF's spacing only.
-# eco-clock-rule measures every clock net that the ECO rerouted against its
-# rule's width and spacing, and every new wire against the spacing of the
-# rule nets it passes. eco-clock-rule-fault moves one wire of the root clock
-# net a track from its neighbour and must fail.
+# Check the clock rules
+# Sign-off holds rule nets to the LEF's spacing only, so rerouted clock nets are
+# measured against their rule here.
 .PHONY: eco-clock-rule eco-clock-rule-fault
 eco-clock-rule: $(ECO_CORE)/final.def
 	$(PYTHON_EXE) eco/ndr_check.py $(CORE)/final.def $(ECO_CORE)/final.def --lef $(TECH_LEF) \
@@ -372,10 +339,7 @@ eco-reroute-noedit: $(CORE)/final.odb
 	    || { tail -n 20 $(ECO)/reroute/reroute.log; exit 1; }
 	$(PYTHON_EXE) eco/net_changes.py $(CORE)/final.def $(ECO)/reroute/reroute.def | tee $(ECO)/reroute/net_changes.txt
 
-# Hand-off views of the ECO, as release 1.1's
-# Release 1.1's hand-off rules with the ECO's databases, layouts and core
-# views, into build/handoff_eco; the core's constraints view reads the ECO's
-# additions after the core's own. make handoff writes both sets.
+# Write the hand-off views
 ECO_HANDOFF_SDC := $(ECO)/handoff_sdc/gunnlod_core_eco.sdc
 .PHONY: handoff-eco
 HANDOFF_SETS += handoff-eco

@@ -1,18 +1,15 @@
 #!/usr/bin/env bash
-# Patched sources of release 1.2
+# Patched sources
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Read the output folder and the inputs
-# The bench's simulator hook and pad view come along, so that the copy's bench
-# runs as the committed one does.
+# Read the output and inputs
 out=${1:-build/eco/src}
 sources=(rtl tb model tests designs scripts design.json tools/simulate.sh views/bondpad_70x70.v)
 inputs=("${sources[@]}" eco/patches)
 
 # Skip an unchanged copy
-# The stamp holds the committed tree or blob of each input and this script's
-# content. Uncommitted changes are never copied.
+# Uncommitted changes are never copied.
 stamp=$(for path in "${inputs[@]}"; do
             printf '%s %s\n' "$(git rev-parse "HEAD:$path")" "$path"
         done
@@ -51,9 +48,7 @@ if [ -n "$(find "$work" -name '*.rej' -o -name '*.orig')" ]; then
 fi
 rm -rf "$work/eco"
 
-# Generate the vectors again and compare them with the copy's
-# They must equal byte for byte the vectors that the copy holds, release 1.1's
-# and those that the patches add.
+# Compare regenerated vectors
 mkdir -p "$work.vectors"
 if ! python3 "$work/model/gen_cases.py" --out "$work.vectors" > "$work.gen.log" 2>&1; then
     tail -n 5 "$work.gen.log"

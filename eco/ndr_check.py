@@ -14,7 +14,7 @@ def fail(text):
     sys.exit(1)
 
 
-# Read layer widths and fixed vias from the technology LEF
+# Read the technology LEF
 def read_lef(path, scale):
     widths = {}
     vias = {}
@@ -46,7 +46,7 @@ def read_lef(path, scale):
     return widths, vias
 
 
-# Read the generated vias of a DEF VIAS section
+# Read generated DEF vias
 def generated_via(text):
     fields = dict(re.findall(r"\+ (CUTSIZE|LAYERS|CUTSPACING|ENCLOSURE|ROWCOL) ([^+;]+)", text))
     if "LAYERS" not in fields:
@@ -62,7 +62,7 @@ def generated_via(text):
             (top, -half_x - enclosure[2], -half_y - enclosure[3], half_x + enclosure[2], half_y + enclosure[3])]
 
 
-# Read a DEF: rules, vias and each net's entry
+# Read a DEF
 def read_def(path):
     design = {"rules": {}, "vias": {}, "nets": {}, "special": {}}
     section = None
@@ -107,7 +107,7 @@ def read_def(path):
     return design
 
 
-# Turn a net's routing into rectangles
+# Turn routing into rectangles
 def net_rects(text, widths, rule, vias, special=False):
     rects = []
     for path in re.split(r"\+ (?:ROUTED|FIXED|COVER)\b|\bNEW\b", text)[1:]:
@@ -195,9 +195,7 @@ print("ndr_check: %d clock nets, %d rerouted: %s" % (len(clocks), len(rerouted),
 widths, vias = read_lef(args.lef, end["scale"])
 vias.update(end["vias"])
 
-# Check the held rule nets beside the new wires
-# A clock net that keeps its wires must still keep its rule's spacing from
-# every wire that the change routed beside it.
+# Check held rule nets
 held = {}
 for name in clocks:
     match = re.search(r"\+ NONDEFAULTRULE (\S+)", end["nets"][name])
@@ -235,7 +233,7 @@ if not rerouted:
     print("ndr_check: PASS, checked 0 nets: no clock net was rerouted")
     sys.exit(0)
 
-# Measure each rerouted net against its rule
+# Measure each rerouted net
 rule_of = {}
 for name in rerouted:
     match = re.search(r"\+ NONDEFAULTRULE (\S+)", end["nets"][name])

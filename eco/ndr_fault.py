@@ -14,7 +14,7 @@ parser.add_argument("--layer", required=True)
 parser.add_argument("--pitch", type=int, required=True, help="track pitch of the layer in DEF units")
 args = parser.parse_args()
 
-# Read the horizontal segments of the layer
+# Read the layer's segments
 with open(args.start) as stream:
     lines = stream.readlines()
 inside = False
@@ -41,7 +41,7 @@ for number, line in enumerate(lines):
 if target is None:
     sys.exit("ndr_fault: %s has no plain %s segment" % (args.net, args.layer))
 
-# Move the wire onto the track beside its nearest neighbour
+# Move the wire next to its neighbour
 number, match, x0, x1, y = target
 beside = [(abs(oy - y), oy, other) for ox0, ox1, oy, other in others if ox0 < x1 and ox1 > x0 and oy != y]
 if not beside:

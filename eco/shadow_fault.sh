@@ -6,19 +6,14 @@ src=${1:-build/eco/src}
 out=$(mkdir -p "${2:-build/eco/shadow_fault}" && cd "${2:-build/eco/shadow_fault}" && pwd)
 threads=${THREADS:-3}
 
-# Copy the patched RTL for each fault
-# Neither the committed RTL nor the ECO patches are touched.
+# Copy the patched RTL
 rm -rf "$out"/sync1 "$out"/hold
 for fault in sync1 hold; do
     mkdir -p "$out/$fault"
     cp -r "$src/rtl" "$out/$fault/rtl"
 done
 
-# Apply each fault to its copy of gl_ring.v
-# sync1 takes the load toggle into core_clk through one flop, so the core
-# takes the configuration one edge after it first sees the new shadow. hold
-# lets shadow_pileup follow shift_register[55] while the handshake is open, so
-# the shadow bit changes after the core has taken it.
+# Apply each fault
 python3 - "$out" <<'FAULTS' || { echo "shadow-fault: FAIL: a fault does not apply"; exit 1; }
 import sys
 
@@ -53,9 +48,8 @@ for fault, (old, new) in changes.items():
     open(path, "w").write(text.replace(old, new))
 FAULTS
 
-# Run pileup on each fault in both simulators
-# Each run must fail, and the shadow check must be its first error. The
-# four-state simulator is the bench's default, so only Verilator is named.
+# Run each fault in both simulators
+# Each run must fail with the shadow check as its first error.
 status=0
 for fault in sync1 hold; do
     diff -u "$src/rtl/gl_ring.v" "$out/$fault/rtl/gl_ring.v" > "$out/$fault.diff"

@@ -21,14 +21,11 @@ endif
 .PHONY: eco-src eco-bench eco-bench-fault eco-shadow-fault
 
 # Patch a copy of the sources
-# The copy is made again only when a source or patch changes.
 eco-src:
 	eco/make_src.sh $(ECO_SRC)
 
 # Run the bench on the copy
-# Every run of the copy's design.json, with the scatter and shadow assertions,
-# on the patched RTL or one of the ECO's netlists (ECO_BENCH_LEVEL). The
-# copy's scripts run from the copy's root, so every path they take is absolute.
+# The copy's scripts run from its root, so every path they take is absolute.
 eco-bench: eco-src
 	cd $(ECO_SRC) && \
 	CORE_SYNTH=$(abspath $(ECO_CORE_SYNTH)) CORE_FINAL=$(abspath $(ECO_CORE_FINAL)) \
@@ -36,8 +33,7 @@ eco-bench: eco-src
 	    scripts/bench_runs.sh --level $(ECO_BENCH_LEVEL) --scatter --shadow $(if $(filter verilator,$(ECO_BENCH_SIM)),--sim verilator) \
 	        --out $(abspath build/eco/bench/$(ECO_BENCH_LEVEL)-$(ECO_BENCH_SIM))
 
-# Fail the pileup run on release 1.1
-# Release 1.1's routed core must fail the run on its read-back of vetoed_cnt.
+# Fail pileup on release 1.1
 eco-bench-fault: eco-src
 	if (cd $(ECO_SRC) && CORE_FINAL=$(abspath $(RELEASE_CORE_FINAL)) THREADS=$(ECO_BENCH_THREADS) \
 	        scripts/bench_runs.sh --level core-final --runs pileup --out $(abspath build/eco/bench/release11)); then \
@@ -45,6 +41,6 @@ eco-bench-fault: eco-src
 	fi
 	grep -m 1 '^ERROR.*status read back after configuration [0-9]*: vetoed_cnt' build/eco/bench/release11/pileup.log
 
-# Fail the shadow assertion on two faults
+# Fail the shadow assertion twice
 eco-shadow-fault: eco-src
 	THREADS=$(ECO_BENCH_THREADS) eco/shadow_fault.sh $(ECO_SRC) build/eco/shadow_fault
