@@ -1,11 +1,8 @@
-# Core density rules (gunnlod_core_density)
+# Core density rules
 
-# Density of the block alone
-# The kit's density rules are written for a whole die. TopMetal2 belongs to
-# the chip's supply mesh over the core and the rows leave no room for Activ
-# fill, so AFil.g, TM1.c and TM2.c cannot pass on the block alone and stand in
-# signoff/pending. The chip's sign-off runs the same rules over the die with
-# the core's fill counted.
+# Judge the block alone
+# AFil.g, TM1.c and TM2.c are written for a whole die, so they stay pending here
+# and the chip's sign-off judges them.
 include = "signoff/gunnlod_core.toml"
 
 [decks]
