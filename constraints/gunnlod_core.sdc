@@ -115,12 +115,12 @@ if {!$test} {
         set link_clock [get_clocks lk${link}_clk]
         set core_clock [get_clocks core_clk]
 
-        # Bound the write pointer into core_clk
+        # Bound the link write pointer
         set sync_pins [get_pins $receiver/u_fifo/u_sync_wptr/stage1*/D]
         set_max_delay -ignore_clock_latency $gray_link -from $link_clock -to $sync_pins
         set_false_path -hold -from $link_clock -to $sync_pins
 
-        # Bound the read pointer into lkN_clk
+        # Bound the link read pointer
         set sync_pins [get_pins $receiver/u_fifo/u_sync_rptr/stage1*/D]
         set_max_delay -ignore_clock_latency $gray_link -from $core_clock -to $sync_pins
         set_false_path -hold -from $core_clock -to $sync_pins
@@ -140,12 +140,12 @@ if {!$test} {
     set core_clock [get_clocks core_clk]
     set ring_clock [get_clocks ring_clk]
 
-    # Bound the write pointer into host_clk
+    # Bound the record write pointer
     set sync_pins [get_pins u_framer/u_records/u_sync_wptr/stage1*/D]
     set_max_delay -ignore_clock_latency $gray_host -from $core_clock -to $sync_pins
     set_false_path -hold -from $core_clock -to $sync_pins
 
-    # Bound the read pointer into core_clk
+    # Bound the record read pointer
     set sync_pins [get_pins u_framer/u_records/u_sync_rptr/stage1*/D]
     set_max_delay -ignore_clock_latency $gray_host -from $host_clock -to $sync_pins
     set_false_path -hold -from $host_clock -to $sync_pins

@@ -30,7 +30,7 @@ close $netlist
 read_verilog $work/pads.v
 link_design pads
 
-# Apply the board and core loads
+# Apply board and core loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports in_pad]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports out_core]
 set_load 0.040 [get_ports in_core]

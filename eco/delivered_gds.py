@@ -39,7 +39,7 @@ def main():
     stamp = datetime.datetime.fromisoformat(date)
     fields = struct.pack(">6h", stamp.year, stamp.month, stamp.day, stamp.hour, stamp.minute, stamp.second) * 2
 
-    # Write it with the delivery's dates
+    # Restore the delivery dates
     # The write time, in the library and every cell, is the only difference
     # between two streams of one database.
     data = bytearray(open(args.gds, "rb").read())

@@ -86,7 +86,7 @@ $(ECO_VIEW_DIR)/$(DESIGN).gds: $(ECO_CORE)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# Build the chip on the ECO'd core
+# Build the ECO chip
 # The core's abstract equals release 1.1's byte for byte, so the chip keeps its
 # routing and only the core's Liberty moves.
 ECO_CHIP := $(ECO)/chip
@@ -266,7 +266,7 @@ ECO_SIGNOFF_STEPS := eco-equivalence eco-equivalence-release eco-net-changes eco
 
 CHIP_FINAL_NETLIST := build/signoff/gunnlod/layout/final.v
 
-# Run the bench on the netlists
+# Run the netlist benches
 eco-bench-netlists: $(ECO_CORE)/final.v
 	status=0; \
 	for level in rtl core-final chip-final; do \

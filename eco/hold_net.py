@@ -12,7 +12,7 @@ parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
 
-# Move the driver pin to NET_held
+# Hold the net
 # Exactly one driver pin must match, or the compare would hold the wrong net.
 text = open(args.source).read()
 pattern = re.compile(r"\.%s\(\s*%s\s*\)" % (re.escape(args.pin), re.escape(args.net)))

@@ -34,7 +34,7 @@ if [ -z "$patches" ]; then
     exit 1
 fi
 
-# Apply the patches in name order
+# Apply patches by name
 for patch_file in $patches; do
     if ! (cd "$work" && patch -p1 --forward --batch --no-backup-if-mismatch -s < "$patch_file"); then
         echo "eco-src: FAIL: $patch_file does not apply"

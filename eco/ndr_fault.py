@@ -41,7 +41,7 @@ for number, line in enumerate(lines):
 if target is None:
     sys.exit("ndr_fault: %s has no plain %s segment" % (args.net, args.layer))
 
-# Move the wire next to its neighbour
+# Move wire beside neighbour
 number, match, x0, x1, y = target
 beside = [(abs(oy - y), oy, other) for ox0, ox1, oy, other in others if ox0 < x1 and ox1 > x0 and oy != y]
 if not beside:

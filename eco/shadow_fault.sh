@@ -48,7 +48,7 @@ for fault, (old, new) in changes.items():
     open(path, "w").write(text.replace(old, new))
 FAULTS
 
-# Run each fault in both simulators
+# Simulate each fault
 # Each run must fail with the shadow check as its first error.
 status=0
 for fault in sync1 hold; do

@@ -20,11 +20,11 @@ endif
 
 .PHONY: eco-src eco-bench eco-bench-fault eco-shadow-fault
 
-# Patch a copy of the sources
+# Patch the sources
 eco-src:
 	eco/make_src.sh $(ECO_SRC)
 
-# Run the bench on the copy
+# Run the copied bench
 # The copy's scripts run from its root, so every path they take is absolute.
 eco-bench: eco-src
 	cd $(ECO_SRC) && \

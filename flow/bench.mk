@@ -2,10 +2,10 @@
 
 .PHONY: bench-scatter bench-scatter-fault bench-nbins bench-sweeps bench-sweeps-fault
 
-# Levels for the scatter-latency assertion
+# List the assertion's levels
 BENCH_LEVELS := rtl core-synth core-final chip-synth chip-final
 
-# Run every case on each level
+# Run every case per level
 bench-scatter:
 	status=0; \
 	for level in $(BENCH_LEVELS); do \
@@ -25,7 +25,7 @@ bench-scatter-fault:
 	fi
 	grep -m 1 '^ERROR.*scatter check' build/bench_scatter/delay2/workload.log
 
-# Sweep NBINS 16, 32, 36 and 48
+# Sweep NBINS 16 to 48
 bench-sweeps:
 	scripts/nbins_sweep.sh
 
@@ -56,7 +56,7 @@ bench-rate:
 	done; \
 	exit $$status
 
-# Offer 31.25 Mhits/s on 8.0 ns links
+# Offer 31.25 Mhits/s
 # This is past the output link's 30.3 Mhits/s for 10-hit slices, so the loss
 # check must fail.
 bench-rate-fault:

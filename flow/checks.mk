@@ -4,7 +4,7 @@ CHECKS := build/checks
 CHECKS_THREADS := 3
 PYTHON_EXE ?= python3
 
-# Sign-off output folders
+# Name the sign-off folders
 CHECKS_CHIP_OUT ?= build/signoff/gunnlod
 CHECKS_CORE_OUT ?= build/signoff/gunnlod_core
 CHECKS_CLOCKS   ?= propagated
@@ -16,7 +16,7 @@ CHECKS_LIBS_slow_1p08V_125C := $(SLOW_LIB_FILES) $(CHECKS_IO_LIBS)/sg13g2_io_slo
 CHECKS_LIBS_fast_1p32V_m40C := $(FAST_LIB_FILES) $(CHECKS_IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 CHECKS_KIT_COPIES := $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
-# Bus plan input
+# Pick the bus plan input
 BUS_DATABASE ?= $(CORE)/final.odb
 BUS_SPEF     ?= $(CHECKS_CORE_OUT)/parasitics/slow_1p08V_125C.spef
 export BUS_DATABASE BUS_SPEF
@@ -125,7 +125,7 @@ checks-output-skew: $(CHECKS_KIT_COPIES)
 	  for corner in $(CHECKS_CORNERS); do echo; cat $(SKEW_DIR)/$$corner.txt; done; } > $(SKEW_DIR)/summary.txt
 	echo "output_skew: wrote $(SKEW_DIR)/summary.txt"
 
-# Flush the scan chains through the pads
+# Flush chains through the pads
 SCAN_CHIP := build/scan_chip
 SCAN_CHIP_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v views/bondpad_70x70.v
 SCAN_CORE := $(EQ)/flush
@@ -160,7 +160,7 @@ checks-feed-points: private CORE := $(CHECKS)
 checks-feed-points: $(FEED_DATABASE)
 	$(call run_layout,scripts/check_feed_points.tcl,feed_points)
 
-# Check the fill's effect on timing
+# Time the core with fill
 # The core's sign-off extraction leaves the fill out, so this check fails on
 # negative slack with fill and on a database without it.
 FILL_TIMING_DB     ?= $(CORE)/final.odb

@@ -17,7 +17,7 @@ export SLICE_MACRO  := RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_LEFS   := $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(SLICE_MACRO).lef
 export RC_FILE      := $(PLATFORM_DIR)/setRC.tcl
 
-# List Liberty by corner, SRAMs last
+# List Liberty, SRAMs last
 export KIT_COPY_DIR   := build/core/kit
 export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(KIT_COPY_DIR)/$(BANK_MACRO)_slow_1p08V_125C.lib \
@@ -70,5 +70,5 @@ export PLACE_GUIDES       ?= output ring station links merge hist sort framer co
 export OUTPUT_GROUP_DEPTH ?= 40
 export GUIDE_FILL         ?= 0.5
 export OUTPUT_PORT_BUFFER ?= sg13g2_buf_4
-# Split rst_n at a buffer beside the pin
+# Split rst_n at its pin
 export RESET_SPLIT_BUFFER ?= sg13g2_buf_4

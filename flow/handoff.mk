@@ -30,7 +30,7 @@ HANDOFF_RCX_slow := $(RCX_RULES)
 HANDOFF_RCX_typ  := $(RCX_RULES)
 HANDOFF_RCX_fast := $(RCX_RULES)
 
-# Set Liberty and LEF by level
+# Set Liberty and LEF
 HANDOFF_IO_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 HANDOFF_IO_LIB_typ  := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 HANDOFF_IO_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -157,7 +157,7 @@ handoff-release: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-manifest
 	$(MAKE) --no-print-directory handoff-check
 
-# Refuse a hand-off during make signoff
+# Refuse a concurrent hand-off
 # The sets must come from the layouts that its sign-off judged.
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 ifndef SIGNOFF_RUNNING

@@ -14,7 +14,7 @@ halo_um = float(sys.argv[2]) if len(sys.argv) > 2 else 10.0
 activ_percent = float(sys.argv[3]) if len(sys.argv) > 3 else None
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 
-# Read the rows, SRAMs and die
+# Read rows, SRAMs and die
 sizes = {}
 rows = db.Region()
 macros = db.Region()

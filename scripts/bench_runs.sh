@@ -45,7 +45,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-# List each run with its plusargs
+# List runs and plusargs
 # Put --plusargs ahead of the design's own, so that they take precedence.
 mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
 if [ -z "$runs" ]; then
@@ -66,7 +66,7 @@ for run in $runs; do
     entries+=("+test=$run $plusargs $rest")
 done
 
-# List the design's files for the level
+# List the level's files
 design=()
 case $level in
     rtl)

@@ -40,7 +40,7 @@ set buses {
     }
 }
 
-# Read the core at the slow corner
+# Read the slow core
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
@@ -61,7 +61,7 @@ if {[info exists ::env(CORE_EXTRA_SDC)]} {
 source $::env(RC_FILE)
 puts "bus_plan: [$block getName] from $database, [llength [$block getInsts]] instances"
 
-# Tell placement from routing
+# Detect a routed core
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -70,7 +70,7 @@ foreach net [$block getNets] {
     }
 }
 
-# Tell a built clock tree from ideal clocks
+# Detect a built clock tree
 set largest 0
 foreach pin [all_registers -clock_pins] {
     set net [get_nets -quiet -of_objects $pin]
@@ -152,7 +152,7 @@ proc pin_place {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# Measure a net's wire by layer
+# Measure wire by layer
 # Global routes count each guide along its longer side.
 proc net_layers {net} {
     set lengths {}

@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
     }
     lassign $rail layer rail_x0 rail_y0 rail_x1 rail_y1
 
-    # Take each strap off the rail
+    # Take the rail's straps
     set middle [expr {($rail_y0 + $rail_y1) / 2}]
     set found 0
     foreach swire [$net getSWires] {
@@ -143,7 +143,7 @@ if {$pads == 0} {
     error "feed_points: no supply pad in $::env(FEED_DATABASE)"
 }
 
-# Compare both lists net by net
+# Compare both lists
 set misses 0
 foreach net [lsort -unique [concat [dict keys $configured] [dict keys $derived]]] {
     set have [expr {[dict exists $configured $net] ? [dict get $configured $net] : {}}]

@@ -1,4 +1,4 @@
-# Clock insertion and skew across the chip and the core
+# Clock insertion and skew
 
 source scripts/flat_open.tcl
 if {![info exists ::env(FLAT_OUT)]} {
@@ -10,7 +10,7 @@ if {$clocks ne "propagated"} {
 file mkdir $::env(FLAT_OUT)
 set summary $::env(FLAT_OUT)/clocks_${mode}_${corner}.txt
 
-# Refuse a design without a tree
+# Require a built tree
 set largest 0
 foreach pin [all_registers -clock_pins] {
     set net [get_nets -quiet -of_objects $pin]

@@ -258,7 +258,7 @@ def read_pad_boxes(text, unit, pattern, sizes):
     return boxes
 
 
-# Add the pad ring's supply pins
+# Add the pad ring pins
 # Widen each pad's rail stub to the whole cell, because the kit's I/O cells draw
 # the rails as stubs at the edges.
 PLACE = {

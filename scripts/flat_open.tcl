@@ -1,4 +1,4 @@
-# Flat chip for the own timing checks
+# Flat chip opening for timing checks
 
 # Check the settings
 foreach name {FLAT_CHIP FLAT_CORE FLAT_CORNER FLAT_LIBS FLAT_CLOCKS SIGNOFF_MODE CHIP_SDC_FILE SDC_FILE} {

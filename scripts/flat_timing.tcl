@@ -8,7 +8,7 @@ file mkdir $::env(FLAT_OUT)
 set report $::env(FLAT_OUT)/${mode}_${corner}.rpt
 set summary $::env(FLAT_OUT)/${mode}_${corner}.txt
 
-# Total the slack of each check
+# Total each check's slack
 # Read the totals before any -through report, because this timer version can
 # crash on a full report after one.
 proc ns {seconds} {

@@ -12,7 +12,7 @@ import traceback
 
 import klayout.db as db
 
-# List the layers a metal-only ECO may change
+# List the metal and via layers
 METAL_NAMES = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
                "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 KIT_TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech")
@@ -108,7 +108,7 @@ class Side:
         self.base = {key: index for key, index in self.layers.items() if key[0] not in metal_numbers}
         self.metal = {key: index for key, index in self.layers.items() if key[0] in metal_numbers}
 
-        # Own base shapes: count, digest
+        # Hash own base shapes
         self.own = {}
         for cell in layout.each_cell():
             own = {}
@@ -257,7 +257,7 @@ def compare(release_path, eco_path, map_file, lyp_file, max_diffs):
             for instance in new[:5]:
                 differ(f"  only in eco: {instance}")
 
-    # Summarise
+    # Summarise the differences
     metal_only = [len(side.names) - len(side.bearing) for side in sides]
     say(f"cells compared: {len(cells)} holding base shapes; cells with metal and vias only "
         f"(not compared): {metal_only[0]} release, {metal_only[1]} eco")

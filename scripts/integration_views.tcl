@@ -108,7 +108,7 @@ foreach corner $corners {
     puts "integration_views: read $view_dir/${design}_$corner.lib"
 }
 
-# Find each pin's side and layer
+# Find pin sides and layers
 proc side_of {box width height} {
     lassign $box x0 y0 x1 y1
     if {$x0 == 0} { return West }

@@ -17,7 +17,7 @@ for nbins in $sweep; do
     rm -rf "$folder"
     mkdir -p "$folder/rtl" "$folder/cases"
 
-    # Copy the RTL at this NBINS
+    # Copy the RTL
     cp rtl/*.v "$folder/rtl/"
     sed -i "s/^\(    parameter NBINS = \)[0-9]*$/\1$nbins/" "$folder/rtl/gunnlod_core.v"
     if ! grep -q "^    parameter NBINS = $nbins$" "$folder/rtl/gunnlod_core.v"; then

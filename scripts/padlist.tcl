@@ -83,7 +83,7 @@ foreach row $rows {
     }
     lappend bonded $lead
 
-    # Allow two leads round a corner
+    # Allow corner leads
     set own [lsearch $lead_sides $side]
     set other [lsearch $lead_sides [lead_side $lead]]
     if {$own != $other} {

@@ -120,7 +120,7 @@ def spare_flops(cells):
     return spares
 
 
-# Spare flops an ECO chained
+# Map chained spares
 ALIASES = {}
 
 

@@ -53,7 +53,7 @@ if [ $missing -ne 0 ]; then
     exit 1
 fi
 
-# Trace the chains and draw the pattern
+# Trace chains, draw pattern
 rm -rf "$out"
 mkdir -p "$out"
 if ! python3 scripts/scan_capture.py prepare --netlist "$netlist" --report "$report" --out "$out" --seed "$seed"; then
@@ -61,7 +61,7 @@ if ! python3 scripts/scan_capture.py prepare --netlist "$netlist" --report "$rep
     exit 1
 fi
 
-# Predict the capture in the RTL
+# Predict the RTL capture
 { echo "+incdir+$out"; echo "+define+CAPTURE_RTL"; printf '%s\n' "${models_common[@]}" $rtl tests/scan/gunnlod_scan_capture_tb.sv; } > "$out/rtl.f"
 start=$SECONDS
 tools/simulate.sh "$out/rtl.f" gunnlod_scan_capture_tb "$seed" "$threads" > "$out/rtl.log" 2>&1

@@ -76,7 +76,7 @@ for ((chain = 0; chain < chains; chain++)); do
     total=$((total + length))
 done
 
-# Hold the report to the netlists
+# Check the report's flop count
 flops=$(cat "${netlists[@]}" | grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' | grep -c -v -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
 spares=$(cat "${netlists[@]}" | grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ +spare_')
 # Count the chained spares

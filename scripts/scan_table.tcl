@@ -10,7 +10,7 @@ read_db $core_dir/final.odb
 set block [ord::get_db_block]
 puts "scan_table: reading $core_dir/final.odb"
 
-# Find the driver of a net
+# Find a net's driver
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -76,7 +76,7 @@ proc scan_loads {net {inverters 0}} {
     return $found
 }
 
-# Find the port behind a mux
+# Find a mux's port
 proc output_port {net} {
     for {set step 0} {$step < 16} {incr step} {
         set bterms [$net getBTerms]

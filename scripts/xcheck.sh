@@ -43,7 +43,7 @@ if [ ${#netlists[@]} -gt 0 ]; then
     name=netlist
     printf '%s\n' "${netlists[@]}" >> "$file_list"
 
-    # Add the pad ring if needed
+    # Add the pad ring
     if ! grep -q -E '^module gunnlod *\(' "${netlists[@]}"; then
         echo "$rtl_dir/gunnlod.v" >> "$file_list"
     fi

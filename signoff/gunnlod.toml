@@ -47,7 +47,7 @@ extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 name = "fast_1p32V_m40C"
 extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes
+# Sign-off modes
 [[mode]]
 name = "func"
 sdc = ["constraints/gunnlod.sdc"]
@@ -86,7 +86,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = ["u_pad_out_*/pad", "u_pad_ring_out/pad"]
 reason = "the board's 8 pF exceeds the pad's 2.63 pF max_capacitance; its delay tables reach 30 pF"
 
-# Crossings
+# Clock crossings
 # The reset synchronisers are judged inside the core.
 [[crossing]]
 scheme = "other"
@@ -100,7 +100,7 @@ from = ["lk0_d", "lk1_d"]
 to = ["u_core.lk0_d", "u_core.lk1_d"]
 reason = "scan chain entries: inside the core each link data pin also feeds the first scan input of a chain whose register may be on another clock; a chain carries data only in shift, where every domain runs on core_clk; the core's own crossings check judges the link receivers"
 
-# Coverage exclusions
+# Exclude from coverage
 [[coverage.exclude]]
 module = "gl_banks"
 text = ["end else if (write_late && lat_viol != 8'hff) begin"]

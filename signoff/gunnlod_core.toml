@@ -25,7 +25,7 @@ extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 name = "fast_1p32V_m40C"
 extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes
+# Sign-off modes
 [[mode]]
 name = "func"
 sdc = ["constraints/gunnlod_core.sdc"]
@@ -84,7 +84,7 @@ modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_2"
 load_ff = 80.0
 
-# Crossings
+# Clock crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lrx*/u_fifo/write_gray*", "u_lrx*/u_fifo/read_gray*",
@@ -145,7 +145,7 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and scan-out muxes are added by the layout flow; scan_en = 0 is functional mode"
 
-# Coverage exclusions
+# Exclude from coverage
 [[coverage.exclude]]
 module = "gl_banks"
 text = ["end else if (write_late && lat_viol != 8'hff) begin"]

@@ -30,7 +30,7 @@ extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 name = "fast_1p32V_m40C"
 extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Modes
+# Sign-off modes
 [[mode]]
 name = "func"
 sdc = ["constraints/gunnlod_core.sdc", "constraints/gunnlod_core_eco.sdc"]
@@ -89,7 +89,7 @@ modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_2"
 load_ff = 80.0
 
-# Crossings
+# Clock crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lrx*/u_fifo/write_gray*", "u_lrx*/u_fifo/read_gray*",
@@ -155,7 +155,7 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and scan-out muxes are added by the layout flow; scan_en = 0 is functional mode"
 
-# Coverage exclusions
+# Exclude from coverage
 [[coverage.exclude]]
 module = "gl_banks"
 text = ["end else if (write_late && lat_viol != 8'hff) begin"]
@@ -178,7 +178,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 reason = "metal-only ECO on the placed spares: the touched nets' wires and vias, and the metal fill stripped and redrawn where they run"
 
 # ECO targets
-# Only the plan's 29 touched nets are rerouted, and power and IR drop stay
+# Only the ECO's 29 touched nets are rerouted, and power and IR drop stay
 # within 1% of release 1.1's (27.922 mW, 0.0695%).
 [[goal]]
 figure = "cells_added"

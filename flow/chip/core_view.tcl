@@ -3,7 +3,7 @@
 set_thread_count $::env(THREADS)
 set corner $::env(CHIP_VIEW_CORNER)
 
-# Read the core and its views
+# Read the core
 foreach lib $::env(CHIP_VIEW_LIBS) {
     read_liberty $lib
 }

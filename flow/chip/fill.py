@@ -109,7 +109,7 @@ for entry in os.environ["CHIP_FILL_METALS"].split():
         filler.fill(left, cell, small_step, small_step)
         say(f"{name} fill, {small} um squares at {small_step} um, over {left.area() / unit**2 / 1e6:.3f} mm2 left")
 
-# Check the fill keeps off the core
+# Check the core clearance
 near_core = core.sized(um(core_spacing))
 for entry in os.environ["CHIP_FILL_METALS"].split():
     name, number = entry.split(":")[:2]

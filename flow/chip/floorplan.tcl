@@ -62,7 +62,7 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $side $side] \
     -core_area [list $inner $inner [expr {$side - $inner}] [expr {$side - $inner}]]
 
-# Make tracks on the core's grid
+# Match the core's tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -98,7 +98,7 @@ set side_pads(NORTH) {
     u_pad_vss_n2 u_pad_vdd_n2 u_pad_vss_n1 u_pad_vdd_n1 u_pad_vss_n0 u_pad_vdd_n0
 }
 
-# Check every pad is listed once
+# Check each pad once
 set listed {}
 foreach row {WEST SOUTH EAST NORTH} {
     lappend listed {*}$side_pads($row)
@@ -145,7 +145,7 @@ connect_by_abutment
 place_bondpad -bond $::env(CHIP_BOND_PAD) u_pad_* -offset [list [expr {($pad_width - $bond_size) / 2}] [expr {-$bond_size}]]
 remove_io_rows
 
-# Put the signal ports on TopMetal1
+# Put signal ports on TopMetal1
 # TopMetal2 is kept for the supply, so signals use the bond pad's TopMetal1.
 set port_layer [$tech findLayer $::env(CHIP_MAX_ROUTING_LAYER)]
 set moved 0

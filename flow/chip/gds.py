@@ -27,7 +27,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 
-# Take cells from the kit's layouts
+# Use the kit's layouts
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
 
@@ -78,7 +78,7 @@ print(f"gds: {len(shared)} cells named in both layouts, {len(clashes)} drawn dif
 if clashes:
     sys.exit(f"gds: cell-name clash between chip and core, drawn differently: {' '.join(clashes[:20])}")
 
-# Read the core into the ghost
+# Fill the core's ghost
 core_options = db.LoadLayoutOptions()
 core_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 layout.read(core_gds, core_options)
@@ -88,7 +88,7 @@ if tops != ["gunnlod"]:
 core = layout.cell(core_name)
 print(f"gds: read {core_gds}, {core_name} holds {core.child_cells()} cells")
 
-# Check every cell has a layout
+# Check every cell's layout
 # The SRAMs' layouts hold a few empty bit-cell kit cells.
 empty = []
 for cell in layout.each_cell():

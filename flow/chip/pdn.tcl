@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 pdngen
 puts "pdn: built the chip grid and its core connection"
 
-# Join the supply pads to the ring
+# Strap the supply pads
 # The pads' rails stop 2 um or more short of their inner edge, so the ring's own
 # pad connection finds none, and straps are drawn here.
 set ring_width [expr {round($::env(CHIP_RING_WIDTH) * $dbu)}]

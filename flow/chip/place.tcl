@@ -63,7 +63,7 @@ foreach iterm $targets {
 }
 global_connect
 
-# Legalise
+# Legalise the diodes
 detailed_placement
 check_placement -verbose
 puts "place: [llength $targets] diodes placed"

@@ -1,4 +1,4 @@
-# Core back end: clock tree, routing, fill, GDS and hand-off views
+# Core back end
 
 # Run on 8 threads
 BACKEND_THREADS := 8
@@ -24,7 +24,7 @@ export SRAM_CLOCK_MAX_FANOUT   := 8
 
 # Repair timing in every mode
 export SCENE_MODES  := func shift capture
-# Keep 0.1 ns hold into the SRAMs, so that some slack survives extraction.
+# Repair to 0.1 ns, so that SRAM hold keeps slack after extraction.
 export SETUP_MARGIN := 0.1
 export HOLD_MARGIN  := 0.1
 

@@ -52,7 +52,7 @@ proc sram_parasitics {} {
     estimate_parasitics -global_routing
 }
 
-# Place a cell outside a macro edge
+# Place beside a macro
 proc outside_point {inst iterm master} {
     global halo
     set box [$inst getBBox]
@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Move a place off the macros
+# Clear a place of macros
 proc clear_of_macros {x y width height} {
     global macros
     foreach macro $macros {
@@ -173,7 +173,7 @@ foreach sram $srams {
     }
 }
 
-# Give each SRAM its own buffer
+# Buffer each SRAM clock
 set created {}
 set index 0
 for {set g 0} {$g < [llength $groups]} {incr g} {
@@ -224,7 +224,7 @@ proc measure {members} {
     return [list $worst $rows]
 }
 
-# Feed a channel from a tree net
+# Feed a channel
 proc feed_length {tap_net cx cy} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $tap_net] -filter "direction==output"]]
     lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
@@ -420,7 +420,7 @@ for {set g 0} {$g < [llength $groups]} {incr g} {
 detailed_placement
 sram_parasitics
 
-# Keep the buffers off the macros
+# Check the buffers' places
 set created {}
 foreach sram [concat {*}$groups] {
     lappend created [dict get $sram buffer]
@@ -471,7 +471,7 @@ estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 3 > $reports/cts_latency.rpt
 report_scenes "cts: tree"
 
-# Report the hold misses before repair
+# Report hold before repair
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/cts_hold_before.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/cts_hold_before.rpt
 
@@ -507,7 +507,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_scenes "cts: repaired"
 
-# Legalise
+# Legalise the cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -6,12 +6,12 @@
 CORE_FILL_TOPMETAL1       ?= 0
 CORE_FILL_ACTIV           ?= 0
 CORE_FILL_TOPMETAL1_RULES := flow/core/fill_topmetal1.json
-# Activ square, GatPoly bar, row step and pitch (um)
+# Give Activ square, bar, step, pitch
 CORE_FILL_ACTIV_PATTERN   := 5.0 0 6.0 6.0
-# Keep cells the larger of AFil.c and AFil.d away
+# Clear cells by AFil.c or AFil.d
 CORE_FILL_ACTIV_MARGIN    := 1.1
 
-# Set the final and stream stages
+# Add the fill stages
 # Keep these out of backend.mk, so that turning them on redoes neither the tree
 # nor the route.
 define core_fill_stages

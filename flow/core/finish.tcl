@@ -30,7 +30,7 @@ foreach {match value} [regexp -all -inline {"space_to_outline":\s*([0-9.]+)} $fi
     set fill_edge [expr {max($fill_edge, $value)}]
 }
 
-# Keep the fill inside the outline
+# Trim fill to the outline
 # Cut the area back here, because density_fill reads the outline spacing from a
 # GDS layer the block lacks.
 set die [$block getDieArea]

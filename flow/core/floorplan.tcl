@@ -54,7 +54,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area
 puts [format "floorplan: side %.1f um from area at %d%%, %.1f um from the macro plan, %.1f um taken" \
     $side_from_area $::env(CORE_UTILISATION) $side_from_macros $side]
 
-# Snap the core to sites and rows
+# Snap the core to rows
 set site_w 0.48
 set row_h 3.78
 set core_w [expr {ceil($side / $site_w) * $site_w}]
@@ -69,7 +69,7 @@ initialize_floorplan -site CoreSite \
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f%%" \
     $core_w $core_h $die_w $die_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
-# Make tracks on the site grid
+# Make tracks on sites
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

@@ -26,7 +26,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 
-# Take the cells from the kit's GDS
+# Use the kit's GDS
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
 
@@ -38,7 +38,7 @@ print(f"gds: read {def_file}, top cell {top.name}, {layout.cells()} cells")
 if top.name != design:
     sys.exit(f"gds: top cell {top.name}, expected {design}")
 
-# Check every cell has a layout
+# Check every cell's layout
 # The SRAMs' GDS holds a few empty bit-cell kit cells.
 empty = []
 for cell in layout.each_cell():
@@ -50,7 +50,7 @@ for cell in layout.each_cell():
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
-# Move the fill into the top cell
+# Move fill to the top
 # Sign-off takes added shapes only in the top cell.
 fill_cell = layout.cell(f"{design}_DEF_FILL")
 if fill_cell is None:

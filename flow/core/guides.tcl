@@ -120,7 +120,7 @@ if {"output" in $::env(PLACE_GUIDES)} {
     }
 }
 
-# Guide the units along the data flow
+# Guide the units
 # Each box holds its unit's cell area at GUIDE_FILL, so that unguided cells
 # still find room.
 proc unit_area {patterns} {
@@ -136,7 +136,7 @@ proc unit_area {patterns} {
 set band_h [expr {$band_y1 - $band_y0}]
 set west_x1 [expr {$slice_x0 - $guide_halo}]
 set east_x0 [expr {$slice_x1 + $guide_halo}]
-# Put each reset synchroniser in its domain's box
+# Box the reset synchronisers
 set links_units {u_lrx0/* u_lrx1/* u_clkrst/u_rst_lk0/* u_clkrst/u_rst_lk1/*}
 set framer_units {u_framer/* u_clkrst/u_rst_host/*}
 set sort_units {u_sort/* u_clkrst/u_rst_core/* u_clkrst/u_tm_ring/*}
@@ -268,7 +268,7 @@ proc release_guides {} {
     puts "guides: released"
 }
 
-# Set the output stage by its pins
+# Align the output stage
 proc driving_chain {bterm} {
     set inst [port_driver $bterm]
     set chain [list $inst]
@@ -340,7 +340,7 @@ proc keep_output_drivers {} {
     puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER)"
 }
 
-# Split the reset trunk at its pin
+# Split the reset trunk
 # Give each synchroniser its own buffered branch, so that hold delay for one
 # removal check does not eat every branch's 7.51 ns assertion bound.
 proc split_reset_trunk {} {
@@ -419,7 +419,7 @@ proc split_reset_trunk {} {
     return $splits
 }
 
-# Set the split buffers by the pin
+# Place the split buffers
 # The kept port net stays short only if they stand in the pin's row.
 proc place_reset_split {splits} {
     global block dbu core_y0

@@ -3,7 +3,7 @@
 set_thread_count $::env(THREADS)
 set core_dir $::env(CORE_DIR)
 
-# Read the views at slow and fast
+# Read slow and fast views
 # Repair at both corners, because SRAM hold binds at slow and flop hold at fast.
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
     read_liberty $lib

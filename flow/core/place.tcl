@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
-# Guide the output stage and units
+# Guide the units
 source flow/core/guides.tcl
 set reset_splits [split_reset_trunk]
 
@@ -18,12 +18,12 @@ set reset_splits [split_reset_trunk]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: global placement done"
 
-# Release the guides and place again
+# Release guides, place again
 release_guides
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: incremental placement done"
 
-# Align the output and reset stages
+# Align output and reset stages
 align_output_stage
 place_reset_split $reset_splits
 
@@ -42,7 +42,7 @@ repair_design -case_ports
 keep_output_drivers
 puts "place: design repaired"
 
-# Legalise
+# Legalise the cells
 detailed_placement
 check_placement
 puts "place: legal"

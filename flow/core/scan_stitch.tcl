@@ -92,7 +92,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
     }
 }
 
-# Avoid the entry pin's link clock
+# Avoid the entry's clock
 # The func bound on an entry and its hold exception must join two clocks, so a
 # chain never starts in its pin's own link domain.
 proc own_link {chain} {
@@ -120,7 +120,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan: chain $chain begins in [lindex $order $split 1], not in its entry pin's domain [lindex $order 0 1]"
 }
 
-# Keep first stages off run ends
+# Move first stages inward
 # A synchroniser's first stage must feed only its second stage and its own
 # domain's flops, never a lockup latch or scan-out mux.
 proc first_stage {flop} {

@@ -13,7 +13,7 @@ if {$scan_enable eq "NULL"} {
     error "scan: the design has no scan_en net"
 }
 
-# Replace each flop by its twin
+# Replace each flop
 # Rebuild the flop under its own name, because the twin has two more pins and
 # cannot be swapped in place.
 set swapped 0
@@ -48,7 +48,7 @@ dict for {plain count} $kinds {
     puts "scan: $count $plain to [$twin_of($plain) getName]"
 }
 
-# Check no plain flop is left
+# Check for plain flops
 foreach inst [$block getInsts] {
     if {[info exists twin_of([[$inst getMaster] getName])]} {
         error "scan: [$inst getName] is still a plain flop"

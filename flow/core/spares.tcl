@@ -27,7 +27,7 @@ if {[dict size $units] == 0} {
     error "spares: no unit found"
 }
 
-# Find a flop's clock root net
+# Find a clock root net
 proc spare_clock_root {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {

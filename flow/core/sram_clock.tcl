@@ -1,6 +1,6 @@
 # SRAM clock advance
 
-# Mean launch arrival
+# Average the launch arrivals
 proc launch_mean {sram} {
     set inputs [get_pins -of_objects $sram -filter "direction==input && is_clock==0"]
     set sum 0.0

@@ -1,4 +1,4 @@
-# ECO stage: pile-up veto on spare cells
+# Pile-up veto ECO stage
 
 set ::clock_tree_built 1
 set stage_input final
@@ -57,7 +57,7 @@ proc fanout {net} {
     return [expr {$count + [llength [$net getBTerms]]}]
 }
 
-# Walk up to the clock root
+# Find the clock root
 proc clock_root {net} {
     while {1} {
         foreach bterm [$net getBTerms] {
@@ -227,7 +227,7 @@ set config_mux [nearest_spare sg13g2_mux2_1 $config_flop]
 set veto_and [nearest_spare sg13g2_and2_1 $veto_flop]
 set veto_or [nearest_spare sg13g2_or2_1 $veto_flop]
 
-# Find a chain slot by a flop
+# Find a chain slot
 proc chain_slot {flop root} {
     set best ""
     set best_distance ""
@@ -270,7 +270,7 @@ proc chain_slot {flop root} {
     return $best
 }
 
-# Find a reset net with room
+# Find a free reset net
 proc reset_net {flop pattern} {
     set best ""
     set best_distance ""
@@ -351,7 +351,7 @@ set repeaters {}
 repeat_branch $load_event $config_mux S eco_load_event_far
 repeat_branch $shadow_q $config_mux A1 eco_shadow_pileup_far
 
-# Veto a pile-up hit as it leaves
+# Veto the leaving pile-up hit
 # leaving_veto replaces window_veto[7] for every reader but the register's own
 # next-state gate and its scan load.
 set veto_q [pin_net $veto_flop Q]
@@ -727,7 +727,7 @@ foreach net $touched {
 }
 note "route: $copied touched nets spliced from the scratch route"
 
-# Stop on markers, opens or antennas
+# Stop on routing errors
 set violations 0
 set drc [open $reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {

@@ -162,7 +162,7 @@ foreach marker $markers {
 close $kept
 puts "held: [llength $markers] router markers, $dropped of them between held shapes and fill only"
 
-# Check no cell came or went
+# Check the cell count
 if {[llength [$block getInsts]] != $instances} {
     error "held: the router changed the instance count from $instances to [llength [$block getInsts]]"
 }

@@ -65,7 +65,7 @@ if {$level eq "gunnlod"} {
     report "u_core is [get_name $cell] of [get_name [get_property $cell library]]"
 }
 
-# Read the level's abstract and Liberty
+# Read abstract and Liberty
 read_lef $dir/$level.lef
 set master [[ord::get_db] findMaster $level]
 set pins [lsort [lmap term [$master getMTerms] {
