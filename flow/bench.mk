@@ -31,7 +31,7 @@ bench-sweeps:
 
 bench-nbins: bench-sweeps
 
-# Judge NBINS 36 against the NBINS 48 model
+# Judge NBINS 36 against 48
 # The sweep must fail on the first run that differs.
 bench-sweeps-fault:
 	grep -q '^    parameter NBINS = 36$$' rtl/gunnlod_core.v

@@ -60,7 +60,7 @@ print("activ_room: %s: block %.0f um2, core area %.0f um2, rows %.0f um2, %d SRA
 print("activ_room: free of rows and SRAMs %.0f um2: SRAM halos (%.1f um) %.0f um2, block margin %.0f um2, rest %.0f um2"
       % (area(free), halo_um, area(halos), area(margin), area(rest)))
 
-# Compare with the AFil.g need
+# Compare with AFil.g's need
 # The chip's pattern (4.6 um squares on a 9.6 x 5.4 um step) covers 40.8% of the
 # area it fills.
 if activ_percent is not None:

@@ -25,7 +25,7 @@ def main():
     if stamp * 2 == bytes(data[dates]):
         sys.exit(f"flat_core_gds: {source}: already carries this second's date; run again")
     # Re-date the copy, because sign-off passes a block whose GDS a passed run
-    # has already judged, and the chip's DRC must check this one inside
+    # has already judged, and the chip's DRC must check this one inside.
     original = bytes(data)
     data[dates] = stamp * 2
     open(copy, "wb").write(data)

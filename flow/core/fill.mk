@@ -6,9 +6,9 @@
 CORE_FILL_TOPMETAL1       ?= 0
 CORE_FILL_ACTIV           ?= 0
 CORE_FILL_TOPMETAL1_RULES := flow/core/fill_topmetal1.json
-# Give Activ square, bar, step, pitch
+# Square, GatPoly bar, row step, row pitch (um)
 CORE_FILL_ACTIV_PATTERN   := 5.0 0 6.0 6.0
-# Clear cells by AFil.c or AFil.d
+# Keep the AFil.c and AFil.d clearance
 CORE_FILL_ACTIV_MARGIN    := 1.1
 
 # Add the fill stages
