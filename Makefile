@@ -8,7 +8,7 @@ SHELL := bash
 include flow/common.mk
 include tools/tools.mk
 
-# A derivative's recursive make names its own core folder in the environment
+# Core folder, also from a derivative's environment
 CORE ?= build/core
 export RTL_FILES := rtl/gunnlod_core.v $(sort $(wildcard rtl/gl_*.v))
 export CORE_DIR := $(CORE)
@@ -27,25 +27,23 @@ core-image: doc/images/core_place.png
 core-timing: runs/core_place_timing.txt
 
 # Stamp a stage's inputs by content
-# A stamp is rewritten only when an input file or a setting differs, so a
-# stage reruns on content, never on dates. Each call writes its own scratch
-# file, so that two make runs that check one stamp at once do not collide.
+# Each call writes its own scratch file, so that two make runs checking one
+# stamp do not collide.
 define stamp
 @mkdir -p $(@D)
 @{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(2)'; } > $@.next.$$$$; \
 if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; echo "stamp: $(@F) changed"; fi
 endef
 
-# Settings that a stage's stamp holds: all of flow/common.mk and the inputs
+# Stage settings
 STAGE_SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/common.mk) SDC_FILE NETLIST RTL_FILES
 settings = $(foreach name,$(STAGE_SETTINGS),$(name)=$($(name)))
 KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(RC_FILE)
 COMMON = flow/common.mk tools/tools.mk
 
-# Run-time SRAM views
-# The kit's SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 under a
-# unit of 1 pF, which no load meets, so repair buffered every read bit. The
-# copy reads 0.064 pF, the range of the pin's own tables.
+# Copy the SRAM views
+# The kit gives A_DOUT a limit of 6.4e-14 pF, which no load meets; the copy
+# reads 0.064 pF, the range of the pin's own tables.
 $(KIT_COPY_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
@@ -89,9 +87,9 @@ $(CORE)/place.odb: $(CORE)/stamp/place
 # Placement guides
 $(CORE)/stamp/place: flow/core/guides.tcl
 
-# Placed timing by mode
-# Each mode needs a session of its own, since its constraints cannot be taken
-# back.
+# Time each placed mode
+# Each mode needs a session of its own, because its constraints cannot be
+# taken back.
 TIMING_MODES := func shift capture
 runs/core_place_timing.txt: $(CORE)/place.odb flow/core/timing.tcl $(SDC_FILE)
 	mkdir -p $(CORE)/logs $(CORE)/reports
@@ -140,17 +138,13 @@ core-spare-table: export SPARE_TABLE = doc/integration_spares.rst
 core-spare-table:
 	$(call run_layout,scripts/spare_table.tcl,spare_table)
 
-# Sign-off of every design
-# Groups run side by side and their steps in order. The ECO starts from
-# release 1.1's routed core and chip, so its group waits for release-base.
-# Each chip's flat DRC is queued in the background once its GDS exists, and
-# the hand-off sets are written once every group and flat DRC has ended. A
-# failing step does not stop the others; the target fails at the end.
+# Sign off every design
+# A failing step does not stop the others, and the target fails at the end.
 RELEASE_BASE_STEPS := signoff-core signoff-chip flat-start-release
 RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorplan scan-flush-final scan-flush-chip \
                  scan-capture xcheck-netlist bench-scatter bench-rate-envelope generated-docs signoff-core-density
 
-# Compact die, from its own include when present
+# Compact die steps
 COMPACT_SIGNOFF_STEPS ?=
 -include flow/compact.mk
 
@@ -165,11 +159,9 @@ SIGNOFF_JOBS := 4
 SIGNOFF_LOG  := build/signoff_run
 SIGNOFF_LOCK := build/signoff.lock
 
-# Memory of the heavy steps
-# Each heavy step books its measured peak, rounded up with headroom, from
-# MEM_BUDGET_GB and waits its turn while the budget is short. The budget
-# leaves room for the light steps, which book nothing. Every step's peak
-# goes to MEM_LOG.
+# Book memory for heavy steps
+# Each figure is a measured peak with headroom; light steps book nothing and
+# use what the budget leaves of the machine's 47 GB.
 MEM_BUDGET_GB := 38
 MEM_GB_LAYOUT := 6
 MEM_GB_CORE   := 10
@@ -204,7 +196,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The last group: flat DRCs, then every hand-off set
+# Wait for flat DRCs, hand off
 SIGNOFF_GROUPS_ALL := $(SIGNOFF_GROUPS) final
 signoff_steps_final = flat-wait $(HANDOFF_SETS)
 
@@ -213,8 +205,6 @@ signoff_steps_final = flat-wait $(HANDOFF_SETS)
 signoff-group-release signoff-group-eco: signoff-group-release-base
 
 # Run a group's steps in order
-# Each step's whole output goes to its own log, and its lines to the screen
-# with the group's name in front.
 $(addprefix signoff-group-,$(SIGNOFF_GROUPS_ALL)): signoff-group-%:
 	@mkdir -p $(SIGNOFF_LOG)
 	@for entry in $(foreach step,$(signoff_steps_$*),$(step):$(or $(MEM_GB_$(step)),0)); do \
@@ -229,22 +219,18 @@ $(addprefix signoff-group-,$(SIGNOFF_GROUPS_ALL)): signoff-group-%:
 	    echo "signoff: $*: $$step ended $$(date -u +%H:%M:%S), exit $$status"; \
 	done
 
-# Generated documents and pictures of the final layouts
-# The pad list reads the routed chip; the integration tables read the core's
-# hand-off views; the spare table reads the routed core.
+# Write documents and pictures
 .PHONY: generated-docs
 generated-docs: chip-final-image core-final-image core-integration-tables core-spare-table
 	PADLIST_STAGE=final $(MAKE) --no-print-directory -B chip-padlist -o $(CHIP)/place.odb
 
-# SIGNOFF_FLAGS passes options to both runs: --record renews
-# runs/signoff.csv after a change that moves the figures.
+# Sign off core and chip
 SIGNOFF_FLAGS ?=
 
 signoff-core: core-backend
 	signoff run signoff/gunnlod_core.toml $(SIGNOFF_FLAGS) --out build/signoff/gunnlod_core
 
-# The kit's density rules on the core with its own fill, in a variant of the
-# core's sign-off (its misses on the die-wide rules stand in signoff/pending).
+# Check core density alone
 signoff-core-density: core-gds
 	signoff run signoff/gunnlod_core_density.toml --only drc --out build/density/gunnlod_core
 

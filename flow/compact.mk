@@ -1,15 +1,10 @@
 # Compact die
 
-# The mission's rules and scripts on a smaller outline, in build folders of
-# their own: make compact-NAME makes the mission's target NAME with the
-# settings below. The function is release 1.2's (the patched sources).
 COMPACT      := build/compact
 COMPACT_CORE := $(COMPACT)/core
 COMPACT_CHIP := $(COMPACT)/chip
 
 # Core outline
-# The largest core whose block fits the 2350 um die at a 20 um channel,
-# 62.0% utilisation (Chip floorplan and integration, Compact die).
 COMPACT_CORE_SIDE       := 1576.2
 COMPACT_UTILISATION     := 62
 COMPACT_UTILISATION_MAX := 68
@@ -18,15 +13,13 @@ COMPACT_UTILISATION_MAX := 68
 COMPACT_CHIP_CHANNEL := 20
 
 # Placement
-# Every guide holds its unit at 0.57, so that the control ring still fits
-# between the links and the histogram in the shorter logic band.
+# Guides at 0.57 leave the control ring room in the shorter logic band.
 COMPACT_GUIDE_FILL    := 0.57
 COMPACT_PLACE_DENSITY := 0.55
 
-# Settings of the recursive make
-# The core's folder goes through the environment, since the chip's rules set
-# CORE for their own stages. TopMetal1 and Activ fill are drawn, since the
-# base layers are new.
+# Pass settings to the recursive make
+# The core's folder goes through the environment, because the chip's rules
+# set CORE for their own stages.
 compact_settings = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gunnlod_core.v \
     CHIP=$(COMPACT_CHIP) CHIP_CHANNEL=$(COMPACT_CHIP_CHANNEL) \
     CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
@@ -38,8 +31,7 @@ compact_make = CORE=$(COMPACT_CORE) $(MAKE) --no-print-directory $(compact_setti
 compact-%: eco-src
 	$(compact_make) $*
 
-# Sign-off of both levels
-# The core runs first: the chip's levels check reads its verdict.
+# Sign off core, then chip
 COMPACT_CORE_OUT := build/signoff/gunnlod_core-compact
 COMPACT_CHIP_OUT := build/signoff/gunnlod-compact
 COMPACT_CHECKS   := $(COMPACT)/checks
@@ -54,12 +46,12 @@ signoff-compact-core: compact-flow
 signoff-compact-chip: compact-flow
 	signoff run signoff/gunnlod_compact.toml $(SIGNOFF_FLAGS) --out $(COMPACT_CHIP_OUT)
 
-# Density rules on the core alone
+# Check core density alone
 signoff-compact-core-density: compact-flow
 	signoff run signoff/gunnlod_core_compact_density.toml -D variant=compact_density --only drc \
 	    --out build/density/gunnlod_core-compact
 
-# Own checks, as on the mission's die
+# Run own checks
 .PHONY: compact-feed-points compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
                          signoff-compact-core-density
@@ -96,8 +88,7 @@ compact-xcheck: eco-src
 	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
 	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
 
-# The bench on the compact netlists, every run with the scatter and shadow
-# assertions, from the patched sources' copy
+# Run the bench on the netlists
 COMPACT_BENCH_LEVELS ?= core-synth core-final chip-final
 compact-bench: eco-src
 	status=0; \
@@ -110,10 +101,7 @@ compact-bench: eco-src
 	done; \
 	exit $$status
 
-# Pictures, pad list and bus plan of the compact die
-# Map the congestion
-# The placement map has the estimate's edges, the route map the global
-# router's, which the route stage counts.
+# Map congestion, draw pictures
 COMPACT_MAP_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS))
 compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/images/compact_chip.png
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/place.def \
@@ -143,7 +131,7 @@ doc/images/compact_chip.png: private export IMAGE_FILE = doc/images/compact_chip
 doc/images/compact_chip.png: $(COMPACT_CHIP)/final.def flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
-# Hand-off of both levels and its check, one of make signoff's hand-off sets
+# Hand off both levels
 COMPACT_HANDOFF_VARS = HANDOFF=$(COMPACT)/handoff HANDOFF_WORK=$(COMPACT)/handoff_a \
     HANDOFF_REPORT_gunnlod_core=$(COMPACT_CORE_OUT)/report.json HANDOFF_REPORT_gunnlod=$(COMPACT_CHIP_OUT)/report.json
 HANDOFF_SETS += handoff-compact
@@ -155,13 +143,13 @@ handoff-compact: eco-src
 	$(compact_make) handoff-manifest $(COMPACT_HANDOFF_VARS)
 	$(compact_make) handoff-check $(COMPACT_HANDOFF_VARS)
 
-# Flat chip DRC in the background, which make signoff's flat-wait waits for
+# Queue the flat chip DRC
 FLAT_RUNS += compact
 flat_chip_compact := $(COMPACT_CHIP)
 flat_views_compact := $(COMPACT_CORE)/views
 flat-start-compact: compact-flow
 
-# Release steps of the compact die, in order
+# List release steps
 COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
                          compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \

@@ -1,18 +1,6 @@
 # Flat chip DRC
-# The chip's DRC with the hardened core checked inside the chip, in the
-# sign-off variant signoff/gunnlod_flat.toml (name gunnlod-flat). The chip's
-# own sign-off takes the core as a passed black box; this run checks the
-# chip's shapes that meet the core against the core's whole layout.
-#   FLAT_CHIP   folder with the chip's final.gds and final.def
-#   FLAT_VIEWS  folder with the core's views that the chip was built on
-#   FLAT_DIR    run-time copy of the views, and the run's folder so_drc
-# Release 1.1: make signoff-chip-flat FLAT_CHIP=RELEASE/build/chip
-#              FLAT_VIEWS=RELEASE/build/core/views
-# The views' copy carries a GDS with its own library date (scripts/flat_core_gds.py),
-# so that no passed run of the core has judged it. The run then stops unless
-# its drc notes leave the core out of the black boxes (scripts/flat_drc_core.py).
-# It runs beside the other steps; its KLayout decks take over an hour.
 
+# Chip, views and run folder
 FLAT_CHIP  ?= $(CHIP)
 FLAT_VIEWS ?= $(CORE)/views
 FLAT_DIR   ?= build/chip_flat
@@ -21,6 +9,9 @@ FLAT_CORE_VIEWS := gunnlod_core.lef gunnlod_core_slow.lib gunnlod_core_typ.lib g
 
 .PHONY: signoff-chip-flat
 
+# Check the chip with the core inside
+# The copy of the core's GDS gets its own library date, so that no passed run
+# of the core has judged it and sign-off checks it inside the chip.
 signoff-chip-flat: $(FLAT_CHIP)/final.gds $(FLAT_CHIP)/final.def $(FLAT_VIEWS)/gunnlod_core.gds \
                    $(addprefix $(FLAT_VIEWS)/,$(FLAT_CORE_VIEWS))
 	rm -rf $(FLAT_DIR)/views
@@ -31,19 +22,15 @@ signoff-chip-flat: $(FLAT_CHIP)/final.gds $(FLAT_CHIP)/final.def $(FLAT_VIEWS)/g
 	    --out $(FLAT_DIR)/so_drc
 	$(FLAT_PYTHON) scripts/flat_drc_core.py $(FLAT_DIR)/so_drc/report.json
 
-# Flat chip DRC of each chip in the background
-# flat-start-RUN queues the flat DRC of flat_chip_RUN on flat_views_RUN and
-# returns. The run books MEM_GB_FLAT from make signoff's memory budget and
-# waits its turn. Its log and exit status go to build/chip_flat/RUN, and
-# flat-wait fails unless every run of FLAT_RUNS ends with 0.
+# Queue each chip's flat DRC
 FLAT_RUNS := release
 flat_chip_release := $(CHIP)
 flat_views_release := $(CORE)/views
 flat-start-release: $(CHIP)/final.gds $(CORE_VIEWS)
 
-# The start targets name no file, so the pattern rule always runs them. The
-# background shell closes the sign-off lock's descriptor, so that the lock
-# ends with make signoff.
+# Start in the background
+# The shell closes the sign-off lock's descriptor, so that the lock ends with
+# make signoff.
 flat-start-%:
 	rm -rf build/chip_flat/$*
 	mkdir -p build/chip_flat/$* $(SIGNOFF_LOG)

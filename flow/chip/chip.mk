@@ -4,8 +4,7 @@ CHIP := build/chip
 export CHIP_DIR := $(CHIP)
 
 # Core views
-# Every chip stage reads the hand-off views of the core that this build
-# routes. A command line cannot move them elsewhere.
+# The override keeps a command line from moving the chip onto other views.
 override CHIP_VIEWS := $(CORE)/views
 CHIP_CORNERS := slow fast typ
 export CHIP_CORE_LEF := $(CHIP_VIEWS)/gunnlod_core.lef
@@ -30,14 +29,12 @@ export CHIP_SDC_FILE ?= constraints/gunnlod.sdc
 export CHIP_DONT_USE_CELLS := sg13g2_IOPad*
 
 # Pad ring
-# The kit's seal-ring offset and bond pad, 80 x 180 um pads.
 export CHIP_SEAL_OFFSET := 70
 export CHIP_IO_FILLERS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
                            sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 
 # Bond plan
-# QFN56, 14 leads a side counted counter-clockwise from pin 1 at the top of
-# the west side. Each side's pads take consecutive leads from its first.
+# QFN56 leads count counter-clockwise from pin 1 at the top of the west side.
 export CHIP_LEADS_PER_SIDE := 14
 export CHIP_LEAD_PLAN      := WEST 55 SOUTH 16 EAST 28 NORTH 45
 
@@ -50,8 +47,7 @@ export CHIP_CHANNEL          := 40
 export CHIP_DIE_STEP         := 10
 
 # Core placement
-# Origins on 9.12 um (0.48 and 2.28) by 15.96 um (0.42 and 2.28) keep the
-# core's tracks on the chip's.
+# Origins on 9.12 by 15.96 um keep the core's tracks on the chip's.
 export CHIP_CORE_GRID_X := 9.12
 export CHIP_CORE_GRID_Y := 15.96
 export CHIP_CORE_HALO   := 4
@@ -61,7 +57,7 @@ export CHIP_DIODE_CELL  := sg13g2_antennanp
 export CHIP_STRAP_WIDTH := 10
 export CHIP_STRAP_PITCH := 75.6
 
-# Supply pads to the ring: cell and supply pin, straps of the ring's width
+# Supply pads to the ring
 export CHIP_SUPPLY_PADS     := sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss
 export CHIP_PAD_STRAPS      := 2
 export CHIP_PAD_STRAP_PITCH := 15
@@ -72,9 +68,7 @@ export CHIP_MAX_ROUTING_LAYER := TopMetal1
 export CHIP_ANTENNA_MARGIN    := 10
 
 # Layout merge
-# The core's routed layout, and the kit's cells, pads and bond pad, are read
-# at run time. The core's layout carries its SRAMs, whose bit-cell kit
-# leaves a few empty cells.
+# The SRAMs' bit-cell kit leaves a few empty cells.
 export CHIP_CORE_GDS := $(CHIP_VIEWS)/gunnlod_core.gds
 export CHIP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                         $(PLATFORM_DIR)/gds/$(CHIP_BOND_PAD).gds
@@ -82,13 +76,10 @@ export CHIP_GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_
 CHIP_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # Fill
-# The core carries its own metal fill; the chip's fills the rest of the die.
-# Device fill: Activ square, GatPoly bar width, row step, row pitch (um).
-# Metal fill: layer, GDS number, square and pitch, small square and pitch
-# or -, spacing to the layer (um).
+# Device fill is Activ square, GatPoly bar, row step and pitch; metal fill is
+# layer, GDS number, square, pitch, small square, pitch and spacing (um).
 export CHIP_FILL_SEAL_MARGIN := 6
 export CHIP_FILL_CELL_MARGIN := 2
-# The kit's rule values, for the fill's spacing to the core's outline
 export CHIP_FILL_KIT_RULES   := $(CHIP_KLAYOUT_DIR)/tech/drc/rule_decks/sg13g2_tech_default.json
 export CHIP_FILL_DEVICE      := 4.6 3.8 9.6 5.4
 export CHIP_FILL_METALS      := Metal1:8:4.8:6.0:-:-:0.5 Metal2:10:4.8:5.3:1.4:1.9:0.5 \
@@ -117,11 +108,11 @@ chip-final: $(CHIP)/final.odb
 chip-gds: $(CHIP)/final.gds
 chip-final-image: doc/images/chip_final.png
 
-# Layout stages write their logs under the chip's folder
+# Log under the chip's folder
 $(CHIP)/floorplan.odb $(CHIP)/pdn.odb $(CHIP)/place.odb $(CHIP)/route.odb $(CHIP)/route.def $(CHIP)/final.odb \
 $(CHIP)/final.def doc/padlist.rst doc/images/chip_floorplan.png doc/images/chip_final.png: private CORE := $(CHIP)
 
-# Synthesis: pads and the core as a black box
+# Synthesis
 $(CHIP)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_CORE_VIEWS) tools/synth_chip.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
@@ -143,14 +134,14 @@ $(CHIP)/stamp/pdn: $(CHIP)/floorplan.odb $(CHIP_CORE_VIEWS) flow/chip/pdn.tcl $(
 $(CHIP)/pdn.odb: $(CHIP)/stamp/pdn
 	$(call run_layout,flow/chip/pdn.tcl,pdn)
 
-# Placement: antenna diodes at the core's edge
+# Placement
 $(CHIP)/stamp/place: $(CHIP)/pdn.odb $(CHIP_CORE_VIEWS) flow/chip/place.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
 $(CHIP)/place.odb: $(CHIP)/stamp/place
 	$(call run_layout,flow/chip/place.tcl,place)
 
-# Routing with antenna repair
+# Routing
 $(CHIP)/stamp/route: $(CHIP)/place.odb $(CHIP_CORE_VIEWS) flow/chip/route.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(chip_settings))
 
@@ -173,8 +164,6 @@ $(CHIP)/merged.gds: $(CHIP)/stamp/gds
 	$(CHIP_PYTHON) flow/chip/gds.py 2>&1 | tee $(CHIP)/logs/gds.log
 
 # Seal ring
-# The kit's script draws its seal-ring cell over the whole die, in the top
-# cell, from the die size in the DEF.
 $(CHIP)/sealed.gds: $(CHIP)/merged.gds $(CHIP)/final.def
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(CHIP)/final.def); \
 	echo "seal: $$die um die"; \
@@ -187,30 +176,27 @@ $(CHIP)/sealed.gds: $(CHIP)/merged.gds $(CHIP)/final.def
 $(CHIP)/final.gds: $(CHIP)/sealed.gds flow/chip/fill.py flow/chip/chip.mk $(CHIP_FILL_KIT_RULES)
 	$(CHIP_PYTHON) flow/chip/fill.py 2>&1 | tee $(CHIP)/logs/fill.log
 
-# Pad list from the placed chip
+# Pad list
 doc/padlist.rst: $(CHIP)/place.odb scripts/padlist.tcl flow/chip/chip.mk
 	$(call run_layout,scripts/padlist.tcl,padlist)
 
-# Picture of the placed chip
+# Draw the placed chip
 doc/images/chip_floorplan.png: $(CHIP)/place.odb flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
-# Picture of the routed chip
+# Draw the routed chip
 doc/images/chip_final.png: export IMAGE_STAGE = final
 doc/images/chip_final.png: export IMAGE_FILE = doc/images/chip_final.png
 doc/images/chip_final.png: $(CHIP)/final.def flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
 
-# Whole sign-off of the chip
-# The run takes its time in the decks; it needs the core's own whole run.
+# Sign off the chip
 chip-signoff: $(CHIP)/final.gds $(CHIP)/final.def
 	signoff run signoff/gunnlod.toml --out $(CHIP)/so_full
 
 # Early chip on an estimate of the core
-# A chip can start before the core is routed, on an abstract and timing
-# views that chip-early writes from the core's placement. They stay in
-# CHIP_EARLY with the early netlist and its sign-off: no stage of build/chip,
-# no sign-off of record and no hand-off reads them.
+# Only the rules below read the core's placement. No stage of build/chip, no
+# sign-off of record and no hand-off reads the estimates.
 CHIP_EARLY := build/chip_early
 CHIP_CORE_DB := $(CORE)/place.odb
 CHIP_EARLY_LEF := $(CHIP_EARLY)/core/gunnlod_core.lef
@@ -225,7 +211,7 @@ chip-early: $(CHIP_EARLY)/so_early/report.json
 $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS): private CORE := $(CHIP_EARLY)
 $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS): private export CHIP_CORE_DB := $(CHIP_CORE_DB)
 
-# Core abstract estimate
+# Estimate the core's abstract
 $(CHIP_EARLY)/stamp/core_lef: $(CHIP_CORE_DB) flow/chip/core_lef.tcl $(CHIP_COMMON) FORCE
 	$(call stamp,,$(early_settings))
 
@@ -233,9 +219,8 @@ $(CHIP_EARLY_LEF): export CHIP_VIEW_LEF = $@
 $(CHIP_EARLY_LEF): $(CHIP_EARLY)/stamp/core_lef
 	$(call run_layout,flow/chip/core_lef.tcl,core_lef)
 
-# Core timing view estimates, one session a corner
-# CORE_VIEW drops the core constraints' driving cells, which would count
-# into every input arc.
+# Estimate timing views, a corner a session
+# CORE_VIEW drops the driving cells, which would count into every input arc.
 $(CHIP_EARLY)/stamp/core_view: $(CHIP_CORE_DB) $(SDC_FILE) flow/chip/core_view.tcl $(CHIP_COMMON) \
                                $(filter $(KIT_COPY_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES)) FORCE
 	$(call stamp,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(early_settings) $(settings))
@@ -248,7 +233,7 @@ $(CHIP_EARLY)/core/gunnlod_core_%.lib: export CORE_VIEW = 1
 $(CHIP_EARLY)/core/gunnlod_core_%.lib: $(CHIP_EARLY)/stamp/core_view
 	$(call run_layout,flow/chip/core_view.tcl,core_view_$*)
 
-# Early netlist on the estimates
+# Synthesize on the estimates
 $(CHIP_EARLY)/stamp/synth: $(CHIP_RTL_FILES) $(CHIP_SDC_FILE) $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS) tools/synth_chip.tcl \
                            $(CHIP_COMMON) FORCE
 	$(call stamp,$(CHIP_KIT_VIEWS),$(early_settings))
@@ -258,7 +243,7 @@ $(CHIP_EARLY)/synth/gunnlod.v: private export CHIP_SLOW_LIBS = $(CHIP_KIT_LIBS) 
 $(CHIP_EARLY)/synth/gunnlod.v: $(CHIP_EARLY)/stamp/synth
 	$(run_chip_synthesis)
 
-# Early sign-off on the early netlist
+# Sign off early
 $(CHIP_EARLY)/so_early/report.json: $(CHIP_EARLY)/synth/gunnlod.v $(CHIP_EARLY_LEF) $(CHIP_EARLY_LIBS) \
                                     signoff/gunnlod.toml $(CHIP_SDC_FILE)
 	signoff run signoff/gunnlod.toml --early $< -D chip=$(CHIP_EARLY) -D views=$(CHIP_EARLY)/core --out $(@D)

@@ -18,7 +18,6 @@ estimate_parasitics -global_routing
 report_scenes "route: global"
 
 # Repair at the global routes
-# Moved and new cells take their routes in the same incremental round.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -30,7 +29,6 @@ estimate_parasitics -global_routing
 report_scenes "route: repaired"
 
 # Repair antennas
-# The diode is the library's antenna cell, found by its LEF class.
 set diode ""
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -48,8 +46,8 @@ set antennas [check_antennas -report_file $reports/route_antenna_global.rpt]
 puts "route: $antennas antenna violations left on the global routes"
 
 # Judge the global routes
-# The router's own overflow stops the stage. The edges over the adjusted
-# capacity, which still have free tracks, are a figure beside it.
+# Edges over the adjusted capacity still have free tracks, so they are only
+# reported; the router's own overflow stops the stage.
 set edges 0
 set congestion [open $reports/route_congestion.rpt]
 foreach line [split [read $congestion] \n] {
@@ -69,7 +67,6 @@ if {$setup < -$::env(ROUTE_SETUP_GATE)} {
 }
 
 # Route in detail
-# The thread count is pinned by the stage opening.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set violations 0
@@ -85,8 +82,7 @@ set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 # Save the stage
-# Database and DEF are written before extraction, which drops the router's
-# patches.
+# Write before extraction, which drops the router's patches.
 write_db $core_dir/route.odb
 write_def $core_dir/route.def
 puts "route: written $core_dir/route.odb"
@@ -96,9 +92,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 report_scenes "route: extracted"
 
 # Check the SRAM clocks on the extracted routes
-# The clock tree stage judges them on global routes; the routed advance is
-# the one that the read paths get. The stage stops and takes back its
-# database when an SRAM lies outside the window.
 source flow/core/sram_clock.tcl
 set outside [report_sram_advances "route: extracted"]
 if {$outside > 0} {
