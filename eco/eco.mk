@@ -122,10 +122,7 @@ $(ECO_CHIP)/sealed.gds: $(ECO_CHIP)/merged.gds $(ECO_CHIP)/final.def
 $(ECO_CHIP)/final.gds: $(ECO_CHIP)/sealed.gds flow/chip/fill.py flow/chip/chip.mk $(CHIP_FILL_KIT_RULES)
 	$(CHIP_PYTHON) flow/chip/fill.py 2>&1 | tee $(ECO_CHIP)/logs/fill.log
 
-# Equivalence
-# The ECO'd core against the patched RTL, with the patched RTL's synthesis
-# stages as hints; and the ECO'd core, pileup_veto held at 0, against release
-# 1.1's routed core. Only a proof (exit 0) passes.
+# Prove the ECO'd core equal
 ECO_EQ := $(ECO)/eq
 .PHONY: eco-equivalence eco-equivalence-release
 eco-equivalence eco-equivalence-release: private EQ := $(ECO_EQ)
@@ -137,10 +134,8 @@ eco-equivalence: $(ECO_CORE)/final.odb $(ECO)/synth/gunnlod_core.v $(SLOW_LIB_FI
 eco-equivalence-release: $(ECO_CORE)/final.odb $(CORE)/final.odb eco/hold_net.py $(SLOW_LIB_FILES)
 	$(eco_equivalence_release)
 
-# The ECO stage's stops, each seen to fail once on a bad input
-# Each run writes to its own folder and must stop with its own message: no
-# free spare of the type asked for, a short at a used pin, an open net after
-# routing, and a slack under a bound that release 1.1 does not meet.
+# Fail the ECO stage's stops once
+# Each run must stop with its own message.
 ECO_FAULTS := spare short open slack
 .PHONY: eco-stage-faults
 eco-stage-faults: private THREADS := $(BACKEND_THREADS)
