@@ -3,8 +3,8 @@
 MUTANT_PROOF_DIR := build/mutant_proofs
 
 # Proofs
-# A unit's name proves that unit alone, _func with scan_en at 0, _chain joined
-# to the units that its outputs reach, and _core in the whole core.
+# A name ending _func holds scan_en at 0, _chain adds the units that the
+# outputs reach, and _core proves the whole core.
 MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
 
 # Whole-core proofs, each undecided within its budget

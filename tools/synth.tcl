@@ -6,8 +6,7 @@ file mkdir $out_dir
 set_thread_count $::env(THREADS)
 
 # Read the views
-# The first Liberty sets the units, so the SRAMs come last. The technology LEF
-# gives the wire values in place of a wire load model.
+# The first Liberty sets the units, so the SRAMs come last.
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }

@@ -3,11 +3,7 @@
 set -u
 
 # Read the arguments
-# A proof is a patch of one RTL file that writes the mutant as the mutant
-# check draws it (tests/mutants, with the proof tops), and an eqcheck job
-# fragment that names the top, its clocks, its reset and the claim
-# (tools/equivalence/mutants). MUTANT_BUDGET_S, where set, replaces the
-# fragment's budget_wall_s.
+# MUTANT_BUDGET_S, where set, replaces the fragment's budget_wall_s.
 name=$1
 out=$2
 threads=${3:-4}
@@ -64,9 +60,7 @@ if diff -rq "$job/original/rtl" "$job/mutant/rtl" > /dev/null; then
     exit 4
 fi
 
-# Write the original as the reference and synthesize the mutant
-# The mutant is synthesized as the netlist that eqcheck proves, with its
-# synthesis stages as hints.
+# Write the reference, synthesize the mutant
 libraries=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
 for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist; do
     libraries+=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/${macro}_slow_1p08V_125C.lib")")

@@ -17,8 +17,7 @@ status=${PIPESTATUS[0]}
 elapsed=$((SECONDS - start))
 
 # Print the verdict
-# Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget,
-# 3 to 5 a refused input or a failed start.
+# Only exit 0 is a proof; 2 is no answer within the budget.
 verdict=$(grep -h 'Verdict:' eqcheck.out | tail -n 1 | sed 's/.*Verdict: //')
 if [ -z "$verdict" ]; then
     verdict="none, last lines of $job_dir/eqcheck.out:"
@@ -26,9 +25,7 @@ if [ -z "$verdict" ]; then
 fi
 echo "eqcheck: $name: exit $status after $elapsed s: $verdict"
 
-# Print how far the synthesis stages served
-# A run whose stages do not match its netlist searches unguided and takes
-# many times longer.
+# Print how far the stages served
 if [ -f report.json ]; then
     echo "eqcheck: $name: $(python3 -c 'import json; print(json.load(open("report.json")).get("hints", ""))')"
 fi

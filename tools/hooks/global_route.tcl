@@ -1,10 +1,8 @@
 # Global route with the router's overflow
 
 # Route and count the router's own overflow
-# The router calls a gcell edge short of tracks an overflow; edges over the
-# adjusted capacity that still have free tracks are no overflow to it. Its
-# last count after the call is returned, and a count that cannot be read
-# stops the stage.
+# The router counts only gcell edges short of tracks, and a count that cannot
+# be read stops the stage.
 proc route_global {args} {
     tee -variable output "global_route $args"
     set short ""
