@@ -162,12 +162,12 @@ SIGNOFF_LOCK := build/signoff.lock
 # Book memory for heavy steps
 # Each figure is a measured peak with headroom; light steps book nothing and
 # use what the budget leaves of the machine's 47 GB.
-MEM_BUDGET_GB := 38
-MEM_GB_LAYOUT := 6
-MEM_GB_CORE   := 10
-MEM_GB_CHIP   := 10
-MEM_GB_DENSITY := 6
-MEM_GB_FLAT   := 22
+MEM_BUDGET_GB  := 40
+MEM_GB_LAYOUT  := 6
+MEM_GB_CORE    := 16
+MEM_GB_CHIP    := 8
+MEM_GB_DENSITY := 12
+MEM_GB_FLAT    := 24
 MEM_GB_signoff-core := $(MEM_GB_CORE)
 MEM_GB_signoff-chip := $(MEM_GB_CHIP)
 MEM_GB_signoff-core-density := $(MEM_GB_DENSITY)

@@ -1628,8 +1628,8 @@ You start it alone in its build folder. It holds ``build/signoff.lock`` for
 the whole run, and a second ``make signoff`` or a hand-started ``make
 handoff`` in the same build stops at once.
 
-The steps run in groups. A group runs its steps in order, and up to
-``SIGNOFF_JOBS`` (3) groups run at once.
+The steps run in groups. A group runs its steps in order, and the groups
+run side by side (``SIGNOFF_JOBS``, 4).
 
 .. list-table::
    :header-rows: 1
@@ -1652,7 +1652,8 @@ The steps run in groups. A group runs its steps in order, and up to
        chip and read their verdicts
    * - ``compact``
      - at once, when ``flow/compact.mk`` sets ``COMPACT_SIGNOFF_STEPS``
-     - the compact die's steps, in its own build folders
+     - the compact die's steps, in its own build folders, with its density
+       variant
    * - ``final``
      - after every other group
      - ``flat-wait``, then every set of ``HANDOFF_SETS`` with its check
@@ -1661,35 +1662,64 @@ Each step writes its whole output to ``build/signoff_run/GROUP_STEP.log`` and
 its lines to the screen behind the group's name. A failed step is listed in
 ``build/signoff_run/GROUP.failed``. The other steps still run, and ``make
 signoff`` fails at the end and names them, so a failing hand-off check fails
-the run. On a shared machine, ``SIGNOFF_WHOLE`` names a command that every
-whole sign-off run starts under.
+the run.
 
-The flat chip DRCs run in the background. Each waits for one of
-``FLAT_SLOTS`` (2) and for ``FLAT_START_GB`` (20 GB) of free memory. These
-peaks were measured as the resident size of the run's processes together,
-sampled every 10 s:
+Memory
+~~~~~~
+
+The machine has 47 GB. Every step runs under ``scripts/mem_budget.py``,
+which samples the resident size of the step's processes every 5 s and writes
+its peak to ``build/signoff_run/mem.log``. A heavy step books its peak from
+a budget of ``MEM_BUDGET_GB`` before it starts, and waits in turn while the
+budget is short. Steps are served in the order they asked, so a flat DRC is
+not overtaken by later sign-offs. Light steps (own checks, scan, bench,
+pictures) book nothing and use the memory that the budget leaves.
+
+The bookings come from the peaks below, rounded up with headroom. Each was
+measured with ``scripts/mem_budget.py`` on a build of commit 80cb778, with
+the runs named in the last column going at the same time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 26 12 12 50
 
-   * - Run
+   * - Step
      - Peak
-     - Source
-   * - whole chip sign-off
-     - 5.9 GB
-     - ``signoff run signoff/gunnlod.toml``, commit c228444
-   * - flat chip DRC
+     - Booked
+     - Measured run
+   * - whole core sign-off (``signoff-core``, ``signoff-eco-core``,
+       ``signoff-compact-core``)
+     - 13.7 GB
+     - 16 GB
+     - mission core 13.7 GB and compact core 13.5 GB, beside the chip's
+       sign-off and the core's density variant
+   * - whole chip sign-off (``signoff-chip``, ``signoff-eco-chip``,
+       ``signoff-compact-chip``)
+     - 5.3 GB
+     - 8 GB
+     - mission chip, beside both core sign-offs and the density variant;
+       the booking also covers the chip's layout stages
+   * - density variant of a core (``signoff-*-density``)
+     - 9.8 GB
+     - 12 GB
+     - mission core, beside the three runs above
+   * - layout of a core (``compact-flow``, and the ECO's stage under
+       ``eco-equivalence``)
+     - 4.5 GB
+     - 6 GB
+     - the router's own peak in detailed routing of the compact core
+   * - flat chip DRC (``flat-start-*``)
      - 18.4 GB
-     - ``make signoff-chip-flat``, commit c228444 (ended by the
-       out-of-memory killer on a shared machine, so a whole run may need
-       more)
-   * - whole core sign-off
-     - about 4 GB in its DRC decks
-     - the decks' own logs of the core's sign-off, summed over the decks
-       that ran together; the whole run was not measured
+     - 24 GB
+     - ``make signoff-chip-flat`` at commit c228444, ended early by the
+       out-of-memory killer, so the booking leaves a third more
 
-Three groups at a whole sign-off each and one flat DRC stay well within the
-machine's 48 GB. A second flat DRC starts only while 20 GB are free, so it
-waits for a sign-off to end when memory is short.
 
+Flat DRCs book the most, so at most one runs beside a whole sign-off, and
+two run together only when no sign-off is running.
+
+You can watch the queue in ``build/signoff_run/mem.pool``, one line a step
+with its booking and ``run`` or ``wait``. After the run, ``make
+release-records RECORD_COMMIT=COMMIT RECORD_LOG=LOG`` writes an excerpt of
+each sign-off run and a table of every step with its memory peak into
+``runs/``.
