@@ -122,6 +122,7 @@ include flow/handoff.mk
 include flow/flat.mk
 include flow/bench.mk
 include eco/src.mk
+include revb/revb.mk
 include eco/eco.mk
 include eco/base.mk
 include flow/core/fill.mk

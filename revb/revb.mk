@@ -1,0 +1,18 @@
+# Revision B sources, bench comparison
+
+REVB_SRC     ?= build/revb/src
+REVB_PATCHES ?= revb/patches
+REVB_BENCH   ?= build/revb/bench
+
+.PHONY: revb-src revb-bench-compare
+
+# Patch release 1.2's copy
+revb-src: eco-src
+	revb/make_src.sh $(REVB_SRC) $(ECO_SRC) $(REVB_PATCHES)
+
+# Compare the bench on both designs
+# Every run of the copy's design and sign-off's three extra runs.
+REVB_EXTRA_RUNS := close_phase lag_hold close_hold
+revb-bench-compare: revb-src
+	revb/bench_compare.sh --revb $(REVB_SRC) --release $(ECO_SRC) \
+	    --out $(REVB_BENCH) --extra '$(REVB_EXTRA_RUNS)' --threads 2
