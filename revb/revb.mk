@@ -16,3 +16,10 @@ REVB_EXTRA_RUNS := close_phase lag_hold close_hold
 revb-bench-compare: revb-src
 	revb/bench_compare.sh --revb $(REVB_SRC) --release $(ECO_SRC) \
 	    --out $(REVB_BENCH) --extra '$(REVB_EXTRA_RUNS)' --threads 2
+
+# Synthesize revision B
+REVB_CORE      ?= build/revb/core
+REVB_RTL_FILES := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
+.PHONY: revb-synth
+revb-synth: revb-src
+	CORE=$(REVB_CORE) $(MAKE) --no-print-directory RTL_FILES="$(REVB_RTL_FILES)" core-synth
