@@ -76,3 +76,30 @@ $(call write_job,release,tools/equivalence/eco_release_job.yaml)
 tools/equivalence/run.sh $(ECO_EQ)/release eco_held_release
 endef
 eco-equivalence-release: tools/equivalence/eco_release_job.yaml
+
+# Prove revision B's netlist against an RTL: name, RTL files, template
+# The netlist and hints are revision B's synthesis, at its NBINS.
+define revb_job
+rm -rf $(EQ)/$(1)
+mkdir -p $(EQ)/$(1)/in
+bins=$$(sed -n 's/^NBINS \([0-9][0-9]*\)$$/\1/p' $(REVB_CORE)/synth/units.rpt); \
+test -n "$$bins"; \
+echo "eqcheck: $(1): reference at NBINS $$bins"; \
+$(SYNTHESIS) ref --top $(DESIGN) -G NBINS=$$bins $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(THREADS) \
+    --findings $(EQ)/$(1)/in/ref.findings -o $(EQ)/$(1)/in/ref.v $(2) > $(EQ)/$(1)/ref.log 2>&1 \
+    || { tail -n 20 $(EQ)/$(1)/ref.log; exit 1; }
+cp $(REVB_CORE)/synth/$(DESIGN).v $(EQ)/$(1)/in/netlist.v
+cp -r $(REVB_CORE)/synth/stages $(EQ)/$(1)/in/stages
+$(call write_job,$(1),$(3))
+tools/equivalence/run.sh $(EQ)/$(1) $(1)
+endef
+
+# Prove revision B against release 1.2's RTL, then against its own
+.PHONY: revb-equivalence revb-equivalence-paired
+revb-equivalence: revb-synth $(SLOW_LIB_FILES)
+	$(call revb_job,revb_release,$(ECO_RTL_FILES),tools/equivalence/revb_job.yaml)
+	$(call revb_job,revb_own,$(REVB_RTL_FILES),tools/equivalence/revb_own_job.yaml)
+
+# Try the register-for-register proof
+revb-equivalence-paired: revb-synth $(SLOW_LIB_FILES)
+	$(call revb_job,revb_paired,$(ECO_RTL_FILES),tools/equivalence/revb_paired_job.yaml)
