@@ -23,3 +23,10 @@ REVB_RTL_FILES := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: revb-synth
 revb-synth: revb-src
 	CORE=$(REVB_CORE) $(MAKE) --no-print-directory RTL_FILES="$(REVB_RTL_FILES)" core-synth
+
+# Count the flip-flops behind the new gates
+REVB_RELEASE_CORE ?= build/revb/release_core
+.PHONY: revb-gated-flops
+revb-gated-flops: revb-synth
+	CORE=$(REVB_RELEASE_CORE) $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" core-synth
+	python3 revb/gated_flops.py $(REVB_CORE)/synth/$(DESIGN).v $(REVB_RELEASE_CORE)/synth/$(DESIGN).v
