@@ -2,22 +2,21 @@ Clocking plan, compact die revision B
 =====================================
 
 Revision B of the compact die keeps release 1.2's function exactly and cuts
-the core's power by clock gating. The sources are release 1.2's, that is
+the core's power by clock gating. Its sources are release 1.2's, that is
 ``rtl/`` with the pile-up veto patch applied, as ``make eco-src`` writes them
-under ``build/eco/src``. Every register group that holds its value in most
-cycles at the sustained rate is clocked through a ``gl_ckgate``, the wrapper
-of ``sg13g2_slgcp_1`` that the 33 gates of release 1.2 already use. Each new
+under ``build/eco/src``, with the patch series of ``revb/patches`` on top
+(Delivery). Every register group that holds its value in most cycles at the
+sustained rate is clocked through a ``gl_ckgate``, the wrapper of
+``sg13g2_slgcp_1`` that the 33 gates of release 1.2 already use. Each new
 gate takes as its enable the load condition that the RTL already has for the
-group (a valid, a write enable, a shift condition), so every register holds
-the same value in every cycle as in release 1.2. Two registers of the sort
-load in every cycle today. Their gates take the valid that travels with their
-data, and they need a proof.
+group (a valid, a write enable, a shift condition), so every register loads
+in exactly the cycles in which it loads in release 1.2.
 
-The goal is 30% less core power on sign-off's sustained workload, from
-27.435 mW to at most 19.2 mW, which is 8.24 mW less. The compact chip then
-falls from 61.318 mW to at most 53.1 mW. This plan proposes 49 gates in front
-of 2,761 flip-flops, and estimates the saving at 9.9 to 10.9 mW, or 8.36 mW
-when the clock buffers below the gates are given no credit.
+The goal is 30% less core power on sign-off's workload, from 27.435 mW to at
+most 19.2 mW, which is 8.24 mW less. Revision B adds 43 gates in front of
+2,593 flip-flops. From the compact core's own power figures the saving is 8.7
+to 9.5 mW with no credit for the clock buffers below the gates or for the
+hold muxes that go.
 
 Line numbers below are those of ``build/eco/src/rtl``. They equal ``rtl/``
 for every file except ``gl_coinc.v``, ``gl_ring.v`` and ``gunnlod_core.v``.
@@ -25,83 +24,37 @@ for every file except ``gl_coinc.v``, ``gl_ring.v`` and ``gunnlod_core.v``.
 Figures used
 ------------
 
-Power per unit was measured in release 1.1's core on sign-off's sustained
-workload (27.922 mW in all). The compact core of release 1.2 has the same
-units and registers, plus the two pile-up bits of ``u_ring``.
+Power comes from the per-instance table of the compact core's sign-off
+(``power/instances.tsv`` of its ``gunnlod_core-compact`` run, 27.4345 mW in
+all). Sign-off takes its activity from the whole ``+test=workload`` run, and
+there the existing hit-rate gates (``u_merge_gate``, ``u_station_gate``,
+``u_read_data_gate``) pass 11.5% of the core clock's edges. The figures below
+sum the flip-flops of each group by instance name.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 10 25 25
+Today the proposed groups draw 10.990 mW, 4.1 to 5.1 uW a flip-flop, or 3.6
+uW in the link FIFOs, whose write clock runs at 100 MHz. Flip-flops that
+already sit behind a gate show what a gated flip-flop draws in this core:
 
-   * - Unit
-     - Flip-flops
-     - Gates
-     - Flip-flop power
-     - Unit power
-   * - u_coinc
-     - 893
-     - 0
-     - 3.98 mW
-     - 4.12 mW
-   * - u_sort
-     - 1,089
-     - 2
-     - 2.47 mW
-     - 2.50 mW
-   * - u_lrx0, u_lrx1
-     - 524 each
-     - 0
-     - 2.05 mW each
-     - 2.08 mW each
-   * - u_sbuf
-     - 467
-     - 2
-     - 1.70 mW
-     - 2.06 mW
-   * - u_framer
-     - 348
-     - 0
-     - 1.45 mW
-     - 1.49 mW
-   * - u_hist
-     - 1,470
-     - 4
-     - 1.24 mW
-     - 1.28 mW
-   * - u_merge
-     - 422
-     - 4
-     - 1.21 mW
-     - 1.26 mW
-   * - u_banks
-     - 931
-     - 17
-     - 0.80 mW
-     - 0.98 mW
-   * - u_ring
-     - 368
-     - 4
-     - 0.09 mW
-     - 0.10 mW
-   * - outside the units
-     - 833 as measured, see Core top
-     - 0
-     - 0.49 mW
-     - 9.92 mW
+==============================  ==========  ===========  ==================
+existing group                  flip-flops  power        a flip-flop
+==============================  ==========  ===========  ==================
+``u_merge`` ``merge_*``         49          0.069 mW     1.42 uW
+``u_merge`` ``wr_*``            62          0.070 mW     1.13 uW
+``u_banks`` ``rd_data``         48          0.057 mW     1.18 uW
+``u_sbuf`` ``hit``              96          0.042 mW     0.44 uW
+``u_banks`` ``din``             384         0.114 mW     0.30 uW
+``u_banks`` ``capture``         384         0.051 mW     0.13 uW
+==============================  ==========  ===========  ==================
 
-Clock buffers take 8.69 mW of the 9.92 mW outside the units. By cell,
-``sg13g2_sdfrbpq_1`` takes 17.44 mW, buffers, inverters and delay cells
-9.59 mW, the SRAMs 0.44 mW and other logic 0.32 mW. Behind a gate a
-flip-flop draws 0.3 to 0.9 uW, and without one 3.6 to 4.5 uW.
+The first three load with every hit, the last three with one bank's or one
+memory's share. The 33 existing gates draw 1.93 uW each on average.
 
-Enable duty is the share of cycles in which an enable is high. It was counted
-in an RTL simulation of the testbench's ``workload`` case on release 1.2's
-sources (2,000 hits offered at 25 Mhits/s, seed 1), over the stream between
-the first and last counted headers (6.8 to 78.4 us, 8,415 core cycles, or
-7,161 cycles of each link clock). The existing enables read 21.3%
-(``take``, ``write``, ``read_valid``), in line with a new hit in about one
-cycle of 4.7. The counting monitor was bound into the testbench for this plan
-and is not part of the repository, so make does not rebuild these figures.
+Duty, the share of cycles in which an enable is high, was counted in an RTL
+simulation of the bench's ``workload`` case on release 1.2's sources, over
+the stream between the first and last counted headers (6.8 to 78.4 us). The
+counting monitor was bound into the testbench for this plan and is not part
+of the repository. The duty column ranks the groups, and the estimate does
+not rest on it.
 
 Register groups
 ---------------
@@ -117,7 +70,8 @@ holds 7,048 flip-flops, and the compact layout adds 84 spare flip-flops.
 
 Every register in the core has an asynchronous reset, so a reset never needs
 the clock and a gate cannot delay it. "Holds" gives the duty of the group's
-load condition at the sustained rate.
+load condition over the stream of the bench's ``workload`` case (Figures
+used). The "Gate" column gives revision B as built.
 
 u_coinc
 ~~~~~~~
@@ -147,7 +101,7 @@ u_coinc
      - 504 (503)
      - yes (21.3%)
      - ``shift_go``, gl_coinc.v:130, loads at 188 and 211
-     - new, 4 (entries 0-1, 2-3, 4-5, 6-7)
+     - new, 2 (bit slices, see Clock tree)
    * - ``window_first``
      - 8
      - yes (23.4%)
@@ -157,7 +111,7 @@ u_coinc
      - 256
      - yes (20.6%)
      - ``event_go``, gl_coinc.v:132, load at 249
-     - new, 2 (entries 0-3, 4-7)
+     - new, 1
    * - ``history_valid``
      - 8
      - yes (20.6%)
@@ -284,12 +238,12 @@ u_sort
      - 48
      - yes (21.3%)
      - none, loads ``rd_data`` in every cycle (gl_sort.v:329)
-     - new, 1, on ``rd_data_valid``, needs proof or bench assertion
+     - none, see below
    * - ``write_data``
      - 48
      - yes (21.3%)
      - none, loads ``capture_hit`` in every cycle (gl_sort.v:419)
-     - new, 1, on ``capture_valid``, needs proof or bench assertion
+     - none, see below
    * - ``capture_select``, ``settle_select``
      - 108
      - no clear enable
@@ -312,6 +266,11 @@ u_sort
      - mixed
      - several
      - none, small groups
+
+``capture_hit`` and ``write_data`` stay on the free clock. A gate on the
+valid that travels with their data would hold them only in the states that
+a reset reaches, so in scan capture they would part from release 1.2, and
+the goal does not need their 0.43 mW.
 
 ``capture_select`` is not proposed. With ``rd_data_valid`` as its enable it
 changed 201 times in the ``workload`` case with the enable low, in the cycle
@@ -347,7 +306,7 @@ u_sbuf
      - 48
      - yes (21.3%)
      - ``sb_wr_valid``, gl_slicebuf.v:193
-     - new, 1
+     - none, launches the SRAM's DIN hold path
    * - ``entry_flush``, ``entry_sel``, ``entry_count``, ``entry_flags``
      - 60
      - yes (2.1%)
@@ -400,7 +359,7 @@ u_merge
      - 24
      - yes (21.3%)
      - ``write``, gl_merge.v:441
-     - on ``u_station_gate``, no new gate
+     - none, each keeps its own load condition
    * - ``slice_count`` (4 x 10)
      - 40
      - yes (22.7%)
@@ -545,183 +504,147 @@ Core top
 which must see every edge to release a reset, and the 84 spare flip-flops
 that the spare stage adds. No gate is proposed there.
 
+
 Proof of each gate
 ------------------
 
 A gate keeps every register of its group at the value of release 1.2 when its
 enable is high in each cycle in which any assignment of the group could give
 a new value. The table lists every assignment besides the asynchronous reset.
-Scan needs no row, since every gate passes the clock in shift, and in
-capture a closed gate holds the value that the hold branch of release 1.2
-would have loaded. Clear-cut rows are those whose enable is the OR of the
-group's own load conditions, so an equivalence check that models the gate as
-a hold proves them without any invariant.
+Every enable below is the OR of the group's own load conditions, so each
+register's next value equals release 1.2's in every state, reset-reachable or
+not. That holds in scan capture too, where a closed gate holds exactly what
+the hold branch of release 1.2 would have kept. In shift every gate passes
+the clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 22 14
+   :widths: 24 52 24
 
    * - Group
      - Assignments in release 1.2
      - Gate enable
-     - Verdict
    * - coinc input
      - load on ``out_ready && out_valid`` (gl_coinc.v:154-160)
      - the same
-     - clear-cut
    * - coinc window
      - shift on ``shift_go`` (gl_coinc.v:188-191, 211-220). A flush token
        shifts a bubble under the same condition
-     - ``shift_go``
-     - clear-cut
+     - ``shift_go``, on both slice gates
    * - coinc history
      - shift on ``event_go`` (gl_coinc.v:249-256). ``flush_go`` clears only
        ``history_valid``, which stays ungated
      - ``event_go``
-     - clear-cut
    * - coinc ``vetoed_count``
      - clear on ``status_clear`` (292), count on ``vetoed_go`` (294)
      - ``status_clear || vetoed_go``
-     - clear-cut
    * - FIFO storage (both receivers, framer)
      - write entry ``write_binary[2:0]`` on ``write_accept``
        (gl_afifo.v:102-103). The restart on ``!read_alive`` clears only the
        pointers (87-89)
      - ``write_accept`` and the entry's select
-     - clear-cut
    * - sort close queue
      - write entry ``write_ptr[2:0]`` on ``close_accept`` (gl_sort.v:146-151)
      - ``close_accept``
-     - clear-cut
    * - sort read pass
      - start on ``read_start`` (300-304), step on ``read_accept`` (305-307)
      - ``read_start || read_accept``
-     - clear-cut
-   * - sort ``capture_hit``
-     - ``rd_data`` in every cycle (329). ``rd_data`` changes only at an edge
-       after which ``rd_data_valid`` is high (gl_banks.v:242-263), and both
-       registers reset to zero together
-     - ``rd_data_valid``
-     - needs proof or bench assertion
-   * - sort ``write_data``
-     - ``capture_hit`` in every cycle (419). ``capture_hit`` changes only at
-       an edge after which ``capture_valid`` is high (325)
-     - ``capture_valid``
-     - needs proof or bench assertion
    * - sbuf output FIFO
      - write entry ``fifo_tail`` on ``capture_valid`` (gl_slicebuf.v:300-304)
      - ``capture_valid`` and the entry's select
-     - clear-cut
-   * - sbuf ``port_din``
-     - load on ``sb_wr_valid`` (193-195)
-     - ``sb_wr_valid``
-     - clear-cut
    * - sbuf descriptor queue
      - write entry ``write_ptr[1:0]`` on ``desc_accept`` (107-112)
      - ``desc_accept``
-     - clear-cut
-   * - merge watermarks
-     - load one of the two on ``write`` (gl_merge.v:441-448). ``flush_emit``
-       and a disabled link touch only ``watermark_valid``, which stays ungated
-     - ``write`` (``u_station_gate``)
-     - clear-cut
    * - merge ``slice_count``
      - clear on ``free_valid`` (469-472), step on ``write`` (477-479)
      - ``write || free_valid``
-     - clear-cut
    * - merge status counters
      - ``counter_next`` changes a count only on ``status_clear`` or its event
        (156-169, 604-608)
      - ``status_clear`` or any of the five events
-     - clear-cut
    * - merge close data
      - load on ``close_fire``, ``step_close`` or ``flush_emit`` (515-535).
        ``close_ready`` clears only ``close_valid``, which stays ungated
      - the OR of the three
-     - clear-cut
    * - hist ``step_bin``
      - load on ``inc_valid`` (gl_hist.v:79-83)
      - ``inc_valid``
-     - clear-cut
    * - hist group select
      - ``select_next`` in every cycle (114), ``group_number`` on
        ``pfx_start`` or ``reading`` (116-120). Without both,
        ``group_select`` is zero and ``select_next`` is its shift, zero
      - ``pfx_start || reading``
-     - clear-cut
    * - hist lanes
      - load on ``reading`` (194-201)
      - ``reading``
-     - clear-cut
    * - hist offsets
      - load on ``lane_valid`` (218-222)
      - ``lane_valid``
-     - clear-cut
 
-For the two sort groups the bench can carry the invariant as assertions
-that ``capture_hit`` equals ``rd_data`` whenever ``rd_data_valid`` is low,
-and that ``write_data`` equals ``capture_hit`` whenever ``capture_valid`` is
-low. A sequential equivalence proof of ``u_banks`` and ``u_sort`` together is
-the alternative. They carry 96 flip-flops and 0.26 mW of the estimate.
-
-The same simulation compared every proposed group, and the two sort selects
-that are not proposed, with its enable in all twelve bench cases, the resets
-and the status clears among them. No proposed group changed value across an
-edge with its enable low.
+The group select is the one row whose enable is not written in its
+assignment, and it holds from the select's own value alone, so no invariant
+of the reachable states is needed anywhere. ``make revb-equivalence`` proves
+revision B's synthesized core equal to release 1.2's RTL with each new gate
+read as an enable. The registers are matched by the equivalence tool there,
+not paired by name, because the paired form ends undecided. ``make
+revb-bench-compare`` compares the output pins of both designs over all 16
+bench runs (Delivery).
 
 Estimated saving
 ----------------
 
-The estimate counts each gated flip-flop at its unit's measured power per
-ungated flip-flop less 0.9 uW, the top of the gated range. For the units
-without gates the first figure is the unit's flip-flop power over its
-flip-flops. For units that already have gates it is taken as 3.6 uW, the
-bottom of the ungated range, because the split between their gated and free
-flip-flops was not measured. Synthesized counts are used. These are
-estimates from release 1.1's mission core, applied to the compact core.
+Each group is charged today's power from the table. After gating, each
+flip-flop is charged the range of the existing gated flip-flops whose load
+rate is nearest: 1.13 to 1.42 uW for groups that load with every hit, 0.13
+to 0.44 uW for FIFO entries and for groups that load once a slice or less.
+Each new gate is charged 1.93 uW.
 
-================  ==========  =====  ================  =========
-unit              gated       new    saving per        saving
-                  flip-flops  gates  flip-flop
-================  ==========  =====  ================  =========
-u_coinc           838         8      4.46 - 0.9 uW     2.98 mW
-u_lrx0, u_lrx1    768         16     3.91 - 0.9 uW     2.31 mW
-u_framer          296         8      4.17 - 0.9 uW     0.97 mW
-u_sort            245         4      3.6 - 0.9 uW      0.66 mW
-u_sbuf            308         6      3.6 - 0.9 uW      0.83 mW
-u_merge           140         3      3.6 - 0.9 uW      0.38 mW
-u_hist            166         4      3.6 - 0.9 uW      0.45 mW
-other units       0           0                        0
-flip-flops        2,761       49                       8.58 mW
-new gates                            4.5 uW each       -0.22 mW
-clock buffers                                          1.5 to 2.6 mW
-total                                                  9.9 to 10.9 mW
-================  ==========  =====  ================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 18 22
 
-A gate cell sees every edge, so each is charged at the top of the ungated
-flip-flop range. The buffer line assumes that the leaf level of the tree
-carries 30 to 50% of the 8.69 mW and toggles only with its registers, while
-the trunk toggles in every cycle. Today about 4,170 sinks see an edge in an
-average cycle (3,629 ungated flip-flops, 84 spares, 33 gates, 10 SRAM clocks,
-and 3,419 gated flip-flops at about 12% duty), so an always-clocked sink costs
-0.63 to 1.04 uW of buffer power. The proposed groups remove about 2,460 such
-sinks (2,761 flip-flops less their own duty). The split between trunk and
-leaves has not been measured.
+   * - Groups
+     - Flip-flops
+     - Today
+     - Gated
+   * - every hit: coinc input, window and history, sort read pass,
+       ``slice_count``, hist step, select, lanes and offsets
+     - 1,049
+     - 4.783 mW
+     - 1.19 to 1.49 mW
+   * - FIFO entries: both receivers, framer, sbuf output
+     - 1,264
+     - 4.821 mW
+     - 0.16 to 0.56 mW
+   * - once a slice or less: coinc ``vetoed_count``, sort and sbuf queues,
+       merge status and close data
+     - 280
+     - 1.386 mW
+     - 0.04 to 0.12 mW
+   * - 43 new gates
+     -
+     -
+     - 0.08 mW
+   * - total
+     - 2,593
+     - 10.990 mW
+     - 1.47 to 2.25 mW
 
-===============================  ================  ================
-figure                           with buffers      without buffers
-===============================  ================  ================
-core saving                      9.9 to 10.9 mW    8.36 mW
-core power, 27.435 mW today      16.5 to 17.5 mW   19.08 mW
-goal, core                       19.2 mW           19.2 mW
-chip power, 61.318 mW today      50.4 to 51.4 mW   52.96 mW
-goal, chip                       53.1 mW           53.1 mW
-===============================  ================  ================
+===============================  ==================
+figure                           revision B
+===============================  ==================
+core saving                      8.74 to 9.52 mW
+core power, 27.435 mW today      17.91 to 18.70 mW
+goal, core                       19.2 mW
+chip power, 61.318 mW today      51.80 to 52.58 mW
+goal, chip                       53.1 mW
+===============================  ==================
 
-Without the buffer credit the plan clears the goal by 0.12 mW, and without
-the two sort groups that need proof it misses by 0.14 mW. The goal therefore
-rests on the buffers below the gates, which the first power sign-off of
-revision B must show.
+The margin is 0.5 to 1.3 mW before any credit for the clock buffers below
+the gates, whose leaves stop with their registers, or for the hold muxes
+(``a22oi`` and ``inv``) that go. Sign-off ``power`` on revision B's final
+netlist, with the same per-group sums from its ``power/instances.tsv``, must
+confirm it.
 
 Clock tree
 ----------
@@ -731,32 +654,45 @@ Each gate is an instance inside its unit (``u_coinc/...``,
 ``flow/core/guides.tcl`` keeps it in the unit's box with its registers. That
 holds for the links, merge, histogram, sort, framer and coincidence boxes.
 ``u_sbuf`` has no guide, and its gates follow their registers into channel S.
-Before the tree is built, a gate's output reaches every clock pin of its
-group, so global placement puts the gate near the group's centre. For that
-reason the groups are cut by place. The coincidence window has a gate for
-each pair of entries, the history one for each half, and each FIFO entry a
-gate of its own.
+
+The compact placement slices the window and the history by bit, not by
+entry, so each entry spans almost the whole window area. A gate for each
+group of entries would share its enable with the others and only add shift
+paths from one gated subtree into the next. Revision B therefore gives the
+history one gate (256 flip-flops) and cuts the window by bit slice, so no
+shift path crosses from one gate to another:
+
+=========================  =============================================  ==========
+gate                       flip-flops                                     synthesized
+=========================  =============================================  ==========
+``u_window_upper_gate``    ``window_hit[*][47:20]``, ``window_valid``,    240
+                           ``window_veto``
+``u_window_lower_gate``    ``window_hit[*][19:0]``, ``window_count``,     263
+                           ``window_flags``
+``u_history_gate``         ``history_time``, ``history_channel``          256
+=========================  =============================================  ==========
+
+The FIFO gates stay one an entry, because each entry has an enable of its
+own. Their subtrees overlap as much as the window's do, and none of their
+flip-flops feeds another entry.
 
 The tree builder takes each gated net as a tree of its own, rooted at the
-gate's output, and the gate as a sink of the free tree. In the compact layout
-each of the 33 gates drives exactly one buffer (``sg13g2_buf_4`` to
-``sg13g2_buf_16``), the root of its subtree. Keep it so for the new gates. The
-gate is a drive-1 cell, so it must never drive a cluster of registers itself.
-The builder can leave a net of ten registers or fewer without a tree, which
-sign-off fails, so every proposed group has 16 flip-flops or more, and you
-should see a root buffer on every gated net in the clock-tree stage's report.
+gate's output, and the gate as a sink of the free tree. Each of the 33
+existing gates drives exactly one buffer, the root of its subtree. Keep it
+so for the new gates, and prefer ``sg13g2_buf_8`` roots. In the compact
+layout the histogram gate whose ``slgcp_1`` drives a ``buf_16`` reaches 0.140
+ns of slew at slow, against the 150 ps target. Every new group has 16 flip-flops or more, so the builder does not
+leave a net of ten or fewer without a tree, and you should see a root buffer
+on every gated net in the clock-tree stage's report, with its sink count and
+bounding box. Gated and free leaves are balanced to the same bound as today
+(``CTS_MAX_SKEW`` of 0.15 ns in ``flow/core/backend.mk``).
 
-Build every gated tree to the clock slew target of 150 ps at the slow corner,
-not only at typical, where sign-off reads it (Release notes, Results against
-the targets, 54 ps in release 1.1). The compact core's route stage reported
-no slew violation. Gated and free leaves are balanced to the same bound as
-today (``CTS_MAX_SKEW`` of 0.15 ns in ``flow/core/backend.mk``). The compact
-core measured 0.202 ns of skew over 5,955 ``core_clk`` registers at slow
-(Compact die runs, Own checks). ``port_din`` of the slice buffers moves
-behind a gate. The SRAM clock stage holds each SRAM clock ahead of the mean
-launch of the registers of its channel, within 0.6 +/- 0.1 ns after routing,
-so those gated leaves must land with the rest of the channel. The stage's
-``SRAM clock advance`` lines show it.
+``port_din`` of the slice buffers stays on the free clock. Its registers
+launch the core's worst hold path, ``u_sbuf/port_din[35]`` to
+``u_sb1/u_mem/A_DIN[35]`` at +0.050 ns at the fast corner, and the SRAM
+clock stage holds each SRAM clock against the mean launch of its channel, so
+a gated subtree there could cost that margin. The group saves about 0.16 mW,
+which the goal does not need.
 
 The receivers' FIFO gates sit on ``clk_lk0`` and ``clk_lk1`` below the
 test-mode muxes ``u_tm_lk0`` and ``u_tm_lk1``, and every other new gate on the
@@ -768,11 +704,13 @@ Scan
 Every new gate ties its test enable to ``scan_en``, as the 33 existing gates
 do (specification, Scan and test). In shift (``test_mode`` 1, ``scan_en`` 1)
 every gate passes every edge. In capture (``scan_en`` 0) each gate follows
-its functional enable, so the capture also tests the enable logic. A gate adds
-no scan cell, and the scan stitch follows a clock root through a gate
+its functional enable, so the capture also tests the enable logic, and every
+captured value equals release 1.2's (Proof of each gate). A gate adds no scan
+cell, and the scan stitch follows a clock root through a gate
 (``flow/core/scan_stitch.tcl``), so the domains and the eight chains of 881
-flip-flops (7,048 in all) stay as in the compact release. ``scan_en`` gains 49
-loads, which the clock-tree stage buffers and holds to a fanout of 8.
+flip-flops (7,048 in all) stay as in the compact release. ``scan_en`` gains 43
+loads, which the clock-tree stage buffers and holds to a fanout of 8. The
+capture patterns must be made again from revision B's RTL.
 
 Timing of the enables
 ---------------------
@@ -786,8 +724,10 @@ less the gate's setup. The data paths of a gated group lose their hold mux,
 which gains them one cell. The worst ``core_clk`` path of the routed compact
 core has +1.687 ns (slice-buffer SRAM to capture, Compact die runs, Routed
 core), so every load condition that becomes an enable should keep an estimated
-+0.7 ns or more. Time the synthesized netlist of revision B before layout to
-confirm it.
++0.7 ns or more. After routing, the existing gates' clock pins sit 0.33 to
+0.79 ns ahead of their leaves, less than the 0.9 ns above, so the estimate is
+on the safe side. Time revision B's netlist in all three modes before the
+layout is frozen.
 
 Every enable is the combinational load condition of its own cycle. None is
 registered ahead, so no register loads a cycle earlier or later than in
@@ -800,18 +740,20 @@ The group compare (``group_near``, gl_coinc.v:224-230) compares
 ``window_hit[7]`` with the eight history entries and ends in
 ``record_data[0]`` (gl_coinc.v:279). The ``record_*`` registers stay on the
 free clock, so its endpoint is unchanged. Its start points,
-``window_hit[7]`` behind the gate of entries 6 and 7 and the history
-registers behind both history gates, become gated leaves, which the builder
+``window_hit[7]`` behind both window gates and the history registers
+behind the history gate, become gated leaves, which the builder
 balances with the free leaves within the skew bound above. The
 compare and the select therefore stay in one cycle. The veto compare
 (gl_coinc.v:164-181) ends in ``window_veto``, which loses its hold mux.
 
 ``shift_go`` and ``event_go`` become enable paths. They start at
 ``window_valid[7]``, ``window_first[7]``, ``window_veto[7]``,
-``window_hit[7][0]``, ``pileup_veto``, ``input_valid``, ``input_flush``,
-``record_valid`` and the framer's ``rec_ready``, and do not pass through the
-compare. Their fanout falls, because four window gates take the place of the
-hold muxes of 504 flip-flops, and two history gates those of 256.
+``window_hit[7][0]``, ``window_valid[6:0]`` (through ``window_empty``),
+``pileup_veto``, ``input_valid``, ``input_flush``, ``record_valid`` and the
+framer's ``rec_ready``, which starts at the framer FIFO's pointer and alive
+flip-flops. None passes through the compare. Their fanout falls, because two
+window gates take the place of the hold muxes of 503 flip-flops, and one
+history gate those of 256.
 
 Slice close within 4 cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,34 +770,76 @@ it contains the 16-bit lag compare. The scatter assertion of ``make
 bench-scatter`` (at most 4 cycles, no violation) covers the chain on the RTL
 and on both netlists.
 
+
+Delivery
+--------
+
+Revision B's RTL is a patch series in ``revb/patches``, applied in name order
+by ``make revb-src`` to a copy of ``build/eco/src``, which gives
+``build/revb/src``. Neither ``rtl/`` nor the ECO's copy changes.
+
+==============================  ===============================================
+patch                           change
+==============================  ===============================================
+``10_scan_enable_ports``        ``scan_en`` input on ``gl_afifo``, ``gl_lrx``,
+                                ``gl_framer`` and ``gl_coinc``, passed on by
+                                ``u_lrx0`` and ``u_lrx1`` to ``u_fifo``, by
+                                ``u_framer`` to ``u_records``, and wired from
+                                the core's ``scan_en`` in ``gunnlod_core``
+``20_fifo_entry_gates``         one gate for each of the 8 entries of
+                                ``gl_afifo`` (24 gates in three instances)
+``30_coinc_gates``              input, two window slices, history,
+                                ``vetoed_count``
+``40_sort_gates``               close queue, read pass
+``50_slicebuf_gates``           descriptor queue, one gate for each of the 4
+                                output FIFO entries
+``60_merge_gates``              ``slice_count``, status counters, close data
+``70_hist_gates``               step, group select, lanes, offsets
+``90_bench_output_stream``      the bench's ``--stream`` option, which writes
+                                every change of the output pins to a file
+==============================  ===============================================
+
+The port changes reach no pin of the core. Each gated group loses its hold
+branch, and a register that shared an ``always`` block with an ungated one
+moves to a block of its own under its gate.
+
+The following make targets prove and test revision B. The results are in the
+run record *Revision B RTL*.
+
+==============================  ===============================================
+target                          what it does
+==============================  ===============================================
+``revb-src``                    builds ``build/revb/src``
+``revb-synth``                  synthesizes it into ``build/revb/core``
+``revb-equivalence``            proves that netlist equal to release 1.2's
+                                RTL with each gate read as an enable, and to
+                                revision B's own RTL
+``revb-equivalence-paired``     tries the same register for register
+``revb-bench-compare``          runs every bench run on both RTLs and compares
+                                the output streams
+``revb-gated-flops``            counts the flip-flops behind the new gates
+==============================  ===============================================
+
+Sign-off of revision B needs configurations of its own, copied from the
+compact core's and chip's and pointed at ``build/revb/src``, with the same
+limits and the capture check predicted from revision B's RTL.
+
 Risks and open questions
 ------------------------
 
-- The goal holds only with credit for the clock buffers below the gates
-  (8.36 mW against 8.24 mW without it). Measure the buffer power of revision
-  B's tree before the layout is frozen.
-- The per-unit figures are release 1.1's mission core. No per-unit figures
-  of the compact core exist.
+- The saving rests on gated flip-flops drawing what the existing gated groups
+  draw today. Sign-off ``power`` on revision B must show it group by group.
+- The window and history gates drive 240 to 263 flip-flops each, close to the
+  324 of the histogram's gates. Check their root slew at slow in the
+  clock-tree stage.
 - The test enable follows the existing gates and the specification
-  (``scan_en`` alone). Tying it to the OR of ``scan_en`` and ``test_mode``
-  would keep every gate open in capture, so the enables would go untested,
-  and it needs an OR cell at each gate. Decide which is meant before RTL.
-- The release 1.1 power figures count 833 flip-flops outside the units, but
-  the netlist has 10 there (reset synchronisers), and the layout adds 78
-  spares in the mission core and 84 in the compact. The 0.49 mW matches
-  about a hundred flip-flops, not 833.
-- ``capture_hit`` and ``write_data`` of ``u_sort`` need a proof or a bench
-  assertion (Proof of each gate).
+  (``scan_en`` alone), so the enables are tested in capture.
 - Enable slack is estimated from the compact tree, not timed.
-- ``port_din`` joins the slice-buffer SRAM clock window, which is held to
-  +/- 0.1 ns.
-- Shift registers that cross from one gate to the next (window entries 1 to
-  2, 3 to 4 and 5 to 6, history entries 3 to 4) have hold paths between two
-  subtrees. Hold repair covers them like any other path.
-- The duty figures come from the bench's workload case, whose slices hold 10
-  hits. Sign-off's own workload may differ.
 - ``gl_afifo.v`` changes for three instances with write clocks in three
   domains, so the crossings check must pass again.
-- The 84 spare flip-flops stay on free leaves (about 0.3 mW). Clocking them
+- Removing the hold muxes lowers the placed utilisation by about 1.4 points,
+  from 63.9%, which leaves about 0.5 points above the compact floorplan's 62%
+  floor. Check it after the first placement.
+- The 84 spare flip-flops stay on free leaves (about 0.40 mW). Clocking them
   from a gated net would save that, but a spare used in an ECO would then
   need a free clock.
