@@ -13,9 +13,10 @@ revb-src: eco-src
 # Compare the bench on both designs
 # Every run of the copy's design and sign-off's three extra runs.
 REVB_EXTRA_RUNS := close_phase lag_hold close_hold
+REVB_BENCH_SIM  ?= four-state
 revb-bench-compare: revb-src
-	revb/bench_compare.sh --revb $(REVB_SRC) --release $(ECO_SRC) \
-	    --out $(REVB_BENCH) --extra '$(REVB_EXTRA_RUNS)' --threads 2
+	revb/bench_compare.sh --revb $(REVB_SRC) --release $(ECO_SRC) --sim $(REVB_BENCH_SIM) \
+	    --out $(REVB_BENCH)/$(REVB_BENCH_SIM) --extra '$(REVB_EXTRA_RUNS)' --threads 2
 
 # Synthesize revision B
 REVB_CORE      ?= build/revb/core
