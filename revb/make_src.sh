@@ -36,8 +36,9 @@ mkdir -p "$(dirname "$work")"
 cp -r "$base" "$work"
 
 # Apply patches by name
+# Fuzz is off, because a hunk placed by fuzz can land on the wrong line.
 for patch_file in $patches; do
-    if ! patch -d "$work" -p1 --forward --batch --no-backup-if-mismatch -s < "$patch_file"; then
+    if ! patch -d "$work" -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -s < "$patch_file"; then
         echo "revb-src: FAIL: $patch_file does not apply"
         exit 1
     fi
