@@ -58,6 +58,10 @@ check eco_function_core verdict build/ci/eco_function_core.out \
     signoff run signoff/gunnlod_core_eco.toml -j 6 --only lock,design,bench --out build/ci/so_eco_function_core
 check eco_bench_rtl make eco-bench ECO_BENCH_LEVEL=rtl
 
+# Check revision B against release 1.2
+check revb_bench_compare make revb-bench-compare
+check revb_equivalence make revb-equivalence THREADS="$THREADS"
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
