@@ -953,3 +953,75 @@ Round 9: release 1.3
        written to the reader
      - Release 1.3 run, README and documents
      - Pending
+
+Round 10: the compact die's revision B clocking plan
+----------------------------------------------------
+
+The plan of revision B (Revision B clocking plan) was reviewed before its
+RTL was written, against release 1.2's patched RTL and the compact core's
+own sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 25 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - State
+   * - R10-01
+     - The window and history gates were split by entry, but each entry is
+       spread over the whole window area and the gates share one enable, so
+       the split only made 221 shift paths between gated subtrees
+     - Medium
+     - One history gate, and two window gates cut by bit slice, so that no
+       shift path crosses from one gate to another
+     - ``make revb-equivalence``, ``make revb-bench-compare``; hold across
+       the subtrees waits for revision B's layout
+     - Open
+   * - R10-02
+     - The power estimate used the mission core's figures and the bench's
+       stream window; the compact core's per-instance table and sign-off's
+       whole workload give other figures (gated flip-flops 1.13 to 1.42 uW,
+       duty 11.5%)
+     - Low
+     - Estimate rebased on the compact core's per-instance power: 8.7 to
+       9.5 mW saved against 8.24 mW needed, with no credit for the clock
+       buffers
+     - Sign-off ``power`` on revision B's layout, not yet run
+     - Open
+   * - R10-03
+     - Gating ``port_din`` moves the launch clock of the core's worst hold
+       path (``port_din[35]`` to the slice buffer's ``A_DIN[35]``, +0.050 ns
+       at the fast corner)
+     - Low
+     - ``port_din`` stays ungated
+     - ``make revb-gated-flops`` (no gate on ``port_din``)
+     - Closed
+   * - R10-04
+     - ``capture_hit`` and ``write_data`` load every cycle, so a closed gate
+       in scan capture would keep another value than release 1.2
+     - Low
+     - Both stay ungated, and every other enable is the OR of its group's
+       own load conditions
+     - ``make revb-equivalence`` (proved with the new gates read as
+       enables)
+     - Closed
+   * - R10-05
+     - The planned bench assertions for those two groups cannot run in
+       sign-off's bench, and the plan's check skipped three sign-off runs
+     - Low
+     - Assertions dropped with the two groups. All 16 bench runs compare the
+       output streams of release 1.2 and revision B
+     - ``make revb-bench-compare``, in both simulators
+     - Closed
+   * - R10-06
+     - 32 new gates sit in modules without a ``scan_en`` port, and the plan
+       named no port change, source folder or proof target
+     - Low
+     - Delivery section with the port and wiring changes, the patch series
+       in ``revb/patches`` and its make targets
+     - ``make revb-src``, ``make revb-equivalence``
+     - Closed
