@@ -957,7 +957,7 @@ Round 9: release 1.3
 Round 10: the compact die's revision B clocking plan
 ----------------------------------------------------
 
-The plan of revision B (Revision B clocking plan) was reviewed before its
+The plan of revision B (Clocking plan, compact die revision B) was reviewed before its
 RTL was written, against release 1.2's patched RTL and the compact core's
 own sign-off figures.
 
