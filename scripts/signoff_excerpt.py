@@ -89,6 +89,8 @@ def renamed_note(names_file):
 # (../../...), so both are cut back to build/. Any absolute path left fails.
 def relative_text(line, root, names=None):
     line = rename(line, names or NAMES)
+    # Name the lock folder in words
+    line = re.sub(r"(?<![\w/.])\.\./[^\s/]+/lock\b[^\s,;]*", "[the lock folder beside the checkout]", line)
     starts = r"(?<![^\s'\"=(,\[])"
     line = re.sub(starts + r"(/|(\.\./)+)[^\s'\",;()\[\]]*?/build/", "build/", line)
     for prefix in sorted({os.path.realpath(root), os.path.abspath(root)}, key=len, reverse=True):
