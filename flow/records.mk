@@ -21,6 +21,10 @@ RECORD_RUNS := \
     core_eco_density:build/density/gunnlod_core-eco:eco:signoff-eco-core-density \
     core_compact_density:build/density/gunnlod_core-compact:compact:signoff-compact-core-density
 
+# Hand-off sets and their manifests
+RECORD_HANDOFF_SETS := release=build/handoff/manifest.json eco=build/handoff_eco/manifest.json \
+    compact=build/compact/handoff/manifest.json
+
 # Flat chip DRC runs and the group that starts each
 RECORD_FLAT_RUNS := release:release-base eco:eco compact:compact
 
@@ -53,6 +57,10 @@ release-records:
 	        --names $(RECORD_NAMES) --generated-by "make release-records" \
 	        --output runs/signoff_chip_flat_$$name.txt || status=1; \
 	done; \
+	echo "release-records: hand-off manifests"; \
+	rm -f runs/release_handoff.txt; \
+	python3 scripts/manifest_table.py $(RECORD_HANDOFF_SETS) --commit "$(RECORD_COMMIT)" \
+	    --generated-by "make release-records" --output runs/release_handoff.txt || status=1; \
 	echo "release-records: step table from $(SIGNOFF_LOG)"; \
 	rm -f runs/release_run_steps.rst; \
 	python3 scripts/release_record.py --console "$(RECORD_LOG)" --steps $(SIGNOFF_LOG) \
