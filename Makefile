@@ -148,6 +148,7 @@ RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorpl
 # Compact die steps
 COMPACT_SIGNOFF_STEPS ?=
 -include flow/compact.mk
+include revb/flow.mk
 
 SIGNOFF_GROUPS := release-base release eco $(if $(strip $(COMPACT_SIGNOFF_STEPS)),compact)
 signoff_steps_release-base = $(RELEASE_BASE_STEPS)

@@ -23,7 +23,7 @@ REVB_CORE      ?= build/revb/core
 REVB_RTL_FILES := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: revb-synth
 revb-synth: revb-src
-	CORE=$(REVB_CORE) $(MAKE) --no-print-directory RTL_FILES="$(REVB_RTL_FILES)" core-synth
+	$(revb_make) core-synth
 
 # Count the flip-flops behind the new gates
 REVB_RELEASE_CORE ?= build/revb/release_core

@@ -1,0 +1,20 @@
+# Revision B layout
+
+REVB_CHIP := build/revb/chip
+
+# Pass the compact die's settings to the recursive make
+# The same settings go to revb-synth, so that its stamp matches the layout's and
+# a synthesis run does not force the layout stages again.
+revb_settings = RTL_FILES="$(REVB_RTL_FILES)" NETLIST=$(REVB_CORE)/synth/gunnlod_core.v \
+    CHIP=$(REVB_CHIP) CHIP_CHANNEL=$(COMPACT_CHIP_CHANNEL) \
+    CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
+    TARGET_UTILISATION=$(COMPACT_UTILISATION) PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
+    GUIDE_FILL=$(COMPACT_GUIDE_FILL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
+    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1
+revb_make = CORE=$(REVB_CORE) $(MAKE) --no-print-directory $(revb_settings)
+
+# Keep THREADS the same on every call, because the stage stamps hold it and a
+# change runs synthesis and every stage again.
+revb-%: revb-src
+	$(revb_make) $*
+
