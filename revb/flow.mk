@@ -18,3 +18,22 @@ revb_make = CORE=$(REVB_CORE) $(MAKE) --no-print-directory $(revb_settings)
 revb-%: revb-src
 	$(revb_make) $*
 
+# Report the gated clock trees of a stage
+GATE_STAGE ?= cts
+.PHONY: revb-gate-trees
+revb-gate-trees:
+	mkdir -p $(REVB_CORE)/reports
+	CORE_DIR=$(REVB_CORE) GATE_STAGE=$(GATE_STAGE) GATE_REPORT=$(REVB_CORE)/reports/gate_trees_$(GATE_STAGE).txt \
+	    $(layout) revb/gate_trees.tcl
+
+# Sign off the core's power alone
+REVB_POWER_OUT ?= build/signoff/gunnlod_core-revb_power
+.PHONY: signoff-revb-core-power revb-power-units
+signoff-revb-core-power: revb-core-gds
+	signoff run signoff/gunnlod_core_revb.toml --only power --out $(REVB_POWER_OUT)
+
+# Compare power by unit with the compact core
+REVB_POWER_BEFORE ?= $(COMPACT_CORE_OUT)
+revb-power-units:
+	python3 revb/power_units.py --before $(REVB_POWER_BEFORE)/power/instances.tsv $(REVB_POWER_BEFORE)/layout/final.v \
+	    --after $(REVB_POWER_OUT)/power/instances.tsv $(REVB_POWER_OUT)/layout/final.v
