@@ -108,12 +108,12 @@ def within(time_of_day, start, end):
 
 # Verdict line of a step log
 # Shell lines that make echoes can hold PASS or FAIL in a grep pattern, so
-# they are passed over.
+# they are passed over, as are the memory lines.
 def verdict_line(log):
     if not os.path.isfile(log):
         fail(f"{log} is missing")
     with open(log, errors="replace") as f:
-        lines = [line.rstrip("\n") for line in f if line.strip()]
+        lines = [line.rstrip("\n") for line in f if line.strip() and not line.startswith("mem_budget: ")]
     if not lines:
         fail(f"{log} is empty")
     signoff = [line for line in lines if line.startswith("SIGNOFF ")]
