@@ -1675,48 +1675,50 @@ budget is short. Steps are served in the order they asked, so a flat DRC is
 not overtaken by later sign-offs. Light steps (own checks, scan, bench,
 pictures) book nothing and use the memory that the budget leaves.
 
-The bookings come from the peaks below, rounded up with headroom. Each was
-measured with ``scripts/mem_budget.py`` on a build of commit 80cb778, with
-the runs named in the last column going at the same time.
+The bookings come from peaks measured with ``scripts/mem_budget.py`` on a
+build of commit 80cb778, with several runs going at once, rounded up with
+headroom. The release 1.3 run (``make signoff`` at commit 19479e1) measured
+every step again:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 50
+   :widths: 34 14 14 38
 
    * - Step
-     - Peak
      - Booked
-     - Measured run
+     - Peak before
+     - Peaks in the release 1.3 run
    * - whole core sign-off (``signoff-core``, ``signoff-eco-core``,
        ``signoff-compact-core``)
-     - 13.7 GB
      - 16 GB
-     - mission core 13.7 GB and compact core 13.5 GB, beside the chip's
-       sign-off and the core's density variant
-   * - whole chip sign-off (``signoff-chip``, ``signoff-eco-chip``,
-       ``signoff-compact-chip``)
-     - 5.3 GB
+     - 13.7 GB
+     - 13.2, 14.0 and 12.6 GB
+   * - whole chip sign-off with the chip's layout (``signoff-chip``,
+       ``signoff-eco-chip``, ``signoff-compact-chip``)
      - 8 GB
-     - mission chip, beside both core sign-offs and the density variant;
-       the booking also covers the chip's layout stages
+     - 5.3 GB
+     - 4.7, 5.0 and 4.7 GB
    * - density variant of a core (``signoff-*-density``)
-     - 9.8 GB
      - 12 GB
-     - mission core, beside the three runs above
+     - 9.8 GB
+     - 9.9, 9.9 and 9.1 GB
    * - layout of a core (``compact-flow``, and the ECO's stage under
        ``eco-equivalence``)
-     - 4.5 GB
      - 6 GB
-     - the router's own peak in detailed routing of the compact core
+     - 4.5 GB
+     - 5.0 and 3.7 GB
    * - flat chip DRC (``flat-start-*``)
-     - 18.4 GB
      - 24 GB
-     - ``make signoff-chip-flat`` at commit c228444, ended early by the
-       out-of-memory killer, so the booking leaves a third more
+     - at least 19.8 GB (a run stopped after 30 minutes)
+     - 20.6, 20.2 and 20.3 GB
 
+Light steps peaked at 1.5 GB (``checks-fill-timing``).
 
 Flat DRCs book the most, so at most one runs beside a whole sign-off, and
-two run together only when no sign-off is running.
+two never run together. Steps are served strictly in turn, so memory can
+stand idle: in the release 1.3 run the first flat DRC ran for an hour with
+8 to 20 GB in use while four steps waited behind the second. The run took
+about four and a half hours.
 
 You can watch the queue in ``build/signoff_run/mem.pool``, one line a step
 with its booking and ``run`` or ``wait``. After the run, ``make
