@@ -2,164 +2,161 @@ Release 1.3
 ===========
 
 Release 1.3 builds three designs from one checkout: the mission die
-(release 1.1's RTL, its chip now routed on the core's hand-off views), the
-ECO of release 1.2 with only its touched nets rerouted, and the compact die
-on a 2350 um die. This record gives the runs behind the README's figures.
+(release 1.1's RTL, its chip routed on the core's hand-off views), the ECO
+of release 1.2 with only its touched nets rerouted, and the compact die on a
+2350 um die. One ``make signoff`` builds, signs off and hands off all three.
+This record gives that run, which the README's figures come from.
 
 Release run
 -----------
 
-- Commit: 80cb778 (``main``), before the compact die's branch was merged,
-  so ``COMPACT_SIGNOFF_STEPS`` was empty and the run covers the mission die
-  and the ECO.
-- Command: ``make signoff SIGNOFF_FLAGS=--record
-  SIGNOFF_WHOLE=<slot wrapper>`` in a build folder that ``make chip-gds
-  eco-core eco-chip-gds`` had filled from empty at the same commit. The
-  wrapper only held each whole sign-off until one of two machine-wide slots
-  and 12 GB of memory were free, since other runs shared the machine.
-- The layouts of that build equal the ones that the branch runs signed off,
-  byte for byte: core final.def ``8aa1de73...`` (release 1.1's), chip
-  final.def ``9f097a07...``, ECO core final.def ``12078e3a...``.
-- Started 05:52:19 UTC, ended 08:04:45 UTC with ``signoff: every step
-  passed``, exit 0, after 7,946 s (2 h 12 min) on 15 cores shared with
-  other runs. No other make ran in its build.
+- Commit: 19479e1 (``main``). The commits after it add records, documents
+  and revision B of the compact die, which the run does not build.
+- Checkout: a clean clone of that commit, with ``build/`` a link to an empty
+  folder in the machine's cache.
+- Command: ``make signoff`` with the committed defaults (``MEM_BUDGET_GB``
+  40, ``SIGNOFF_JOBS`` 4), and no other setting.
+- Started 13:14:03 UTC, ended 17:23:55 UTC with ``signoff: every step
+  passed`` and exit 0, after 14,992 s (4 h 10 min), on 15 cores. All 57
+  steps ended with exit 0. No other make ran in its build.
+- Memory: the heavy steps booked 40 GB at most from the budget. The highest
+  peak of a step was 20.6 GB (the mission chip's flat DRC). The machine's
+  memory in use, sampled every 30 s, peaked at 40.4 GB at 13:26:56, while a
+  separate flat DRC measurement ran beside the run without a booking (13:03
+  to 13:32, ended then to keep the run safe). From 13:33 on it peaked at
+  29.4 GB, at 16:58:59, when revision B's first layout and sign-off runs
+  had booked their memory from the same pool.
+- Sign-off's ``lock`` check is N/A in the clone, which has no lock folder
+  beside it. ``signoff lock`` passes in the working checkout.
+
+Verdicts
+--------
+
+Every sign-off run, with its excerpt (``make release-records
+RECORD_COMMIT=19479e1``). Each excerpt holds the run's own summary lines,
+its figures, the worst 10 setup and 10 hold endpoints of every mode and
+corner, and the sha256 of each layout that it judged.
+
+==========================  ==================================================  ===========================================
+configuration               verdict line                                        excerpt
+==========================  ==================================================  ===========================================
+mission core                ``SIGNOFF PASS gunnlod_core: 29 passed``            ``runs/signoff_core.txt``
+mission chip                ``SIGNOFF PASS gunnlod: 30 passed``                 ``runs/signoff_chip.txt``
+ECO core                    ``SIGNOFF PASS gunnlod_core-eco: 30 passed``        ``runs/signoff_core_eco.txt``
+ECO chip                    ``SIGNOFF OPEN gunnlod-eco: 30 passed; open:        ``runs/signoff_chip_eco.txt``
+                            frozen``
+compact core                ``SIGNOFF PASS gunnlod_core-compact: 29 passed``    ``runs/signoff_core_compact.txt``
+compact chip                ``SIGNOFF PASS gunnlod-compact: 30 passed``         ``runs/signoff_chip_compact.txt``
+mission core density        ``SIGNOFF PARTIAL``, drc open on AFil.g (32.69%),   ``runs/signoff_core_density.txt``
+                            TM1.c (10.98%), TM2.c (0.00%)
+ECO core density            ``SIGNOFF PARTIAL``, drc open on AFil.g (32.69%),   ``runs/signoff_core_eco_density.txt``
+                            TM1.c (11.00%), TM2.c (0.00%)
+compact core density        ``SIGNOFF PARTIAL``, drc open on M2.j (34.90%),     ``runs/signoff_core_compact_density.txt``
+                            TM2.c (0.00%)
+mission chip flat DRC       ``SIGNOFF PARTIAL gunnlod-flat``, drc open on       ``runs/signoff_chip_flat_release.txt``
+                            ``metal1_pin_Offgrid`` (8,192)
+ECO chip flat DRC           the same                                            ``runs/signoff_chip_flat_eco.txt``
+compact chip flat DRC       the same                                            ``runs/signoff_chip_flat_compact.txt``
+==========================  ==================================================  ===========================================
+
+The pass counts leave out ``lock`` (N/A here) and count ``record``, which
+finds each run's main figures within 2% of ``runs/signoff.csv``. Runs made
+with ``--record`` count ``lock`` and leave ``record`` out, so the counts in
+older records differ by that.
+
+=====================  ==============  =============  ==========  ========
+level                  setup (slow)    hold (fast)    power       IR drop
+=====================  ==============  =============  ==========  ========
+mission core           +1.572 ns       +0.064 ns      27.922 mW   0.070%
+mission chip           +2.117 ns       +0.327 ns      61.819 mW   0.587%
+ECO core               +1.572 ns       +0.064 ns      27.924 mW   0.070%
+ECO chip               +2.117 ns       +0.327 ns      61.807 mW   0.587%
+compact core           +1.703 ns       +0.050 ns      27.435 mW   0.086%
+compact chip           +1.824 ns       +0.379 ns      61.318 mW   0.743%
+=====================  ==============  =============  ==========  ========
+
+Every open item is a row of ``signoff/pending`` with its figure and cause.
+Nothing else failed.
 
 Steps
 -----
 
-=========================  ===============================================================
-step                       verdict and report line
-=========================  ===============================================================
-signoff-core               ``SIGNOFF PASS gunnlod_core: 29 passed`` (setup +1.572 ns,
-                           hold +0.064 ns, 27.922 mW, IR 0.0695%), 05:52 to 06:16
-signoff-chip               ``SIGNOFF PASS gunnlod: 30 passed`` (setup +2.117 ns, hold
-                           +0.327 ns, 61.819 mW, IR 0.587%), 06:16 to 06:27
-checks-feed-points         ``signoff/gunnlod.toml matches the pad ring: PASS``
-checks                     flat timing PASS in every mode and corner (func slow setup
-                           +1.572 ns, fast hold +0.063 ns); every SRAM inside the
-                           window; EM PASS
-checks-fill-timing         ``fill_timing: slow PASS``, ``fast PASS``
-core-check-floorplan       ``42 passed, 0 failed``
-scan-flush-final, -chip    ``SCAN FLUSH PASS: 8 chains`` at each
-scan-capture               ``SCAN CAPTURE PASS: 8 chains``
-xcheck-netlist             ``xcheck: PASS (netlist)``
-bench-scatter              ``BENCH RUNS PASS`` on the RTL and four netlists, 3 cycles
-bench-rate-envelope        25.000 Mhits/s, 0 of 1,800 lost
-generated-docs             pad list ``55 pads on leads, unbonded 15, no crossing wires``
-signoff-core-density       ``SIGNOFF PARTIAL gunnlod_core_density``: drc open on AFil.g,
-                           TM1.c, TM2.c (pending rows)
-eco-equivalence, -release  both equivalent, exit 0, with ``scan_en`` and ``test_mode``
-                           held at 0 (``runs/eco_equivalence.rst``)
-eco-net-changes            20 changed, 9 new, 0 other
-eco-bench-netlists         ``BENCH RUNS PASS`` (rtl, core-final, chip-final), scatter and
-                           shadow assertions
-eco-bench-fault            the ``pileup`` run fails on release 1.1's routed core, as it
-                           must
-eco-shadow-fault           ``shadow-fault: PASS: both faults caught by the shadow check``
-eco-clock-rule             ``ndr_check: PASS, checked 0 nets: no clock net was rerouted``;
-                           its fault run fails as it must
-signoff-eco-core           ``SIGNOFF PASS gunnlod_core-eco: 30 passed`` (06:30 to 06:56)
-signoff-eco-chip           ``SIGNOFF OPEN gunnlod-eco: 30 passed; open: frozen`` (pending
-                           row), 06:56 to 07:06
-eco-clock-paths            0 of 180 worst endpoints through a rerouted clock net
-eco-base-layers            PASS: each rebuilt release GDS matched the delivered sha256
-                           (core ``ed7e7370...``, chip ``949e33ae...``), every base layer
-                           identical
-eco-checks                 flat timing PASS in every mode and corner; EM PASS
-eco-fill-timing            slow and fast PASS
-eco-check-floorplan        ``42 passed, 0 failed``
-eco-scan-flush, -chip,     ``SCAN FLUSH PASS: 8 chains``, ``SCAN CAPTURE PASS: 8 chains``,
--capture, eco-xcheck       ``xcheck: PASS (netlist)``
-eco-docs                   ECO picture, spare and scan tables
-signoff-eco-core-density   ``SIGNOFF PARTIAL gunnlod_core-eco_density``: drc open on
-                           AFil.g, TM1.c, TM2.c (pending rows)
-flat-wait                  ``flat-wait: release exit 0``, ``eco exit 0``: ``SIGNOFF
-                           PARTIAL gunnlod-flat`` at each, drc open on
-                           ``metal1_pin_Offgrid`` alone (8,192, pending row); the core
-                           checked inside the chip (3,490 s and 3,460 s)
-handoff-release            ``handoff-check: PASS, 23 views of 2 levels``
-handoff-eco                ``handoff-check: PASS, 23 views of 2 levels``, routed on
-                           release 1.1's core abstract (equal byte for byte) and timed
-                           and signed off on the ECO core's Liberty
-=========================  ===============================================================
+Every step of the run with its start, end, exit status, memory peak and
+verdict line, as ``make release-records`` wrote it from the step logs:
 
-Flat chip DRC
--------------
+.. include:: release_run_steps.rst
 
-``flat-start-release`` ran the mission chip's flat DRC beside the ECO's
-steps (06:27 to 07:26, 3,490 s in the decks)::
-
-    OPEN  drc          3 of 4 items passed, 3490 s
-            fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: ...'
-    SIGNOFF PARTIAL gunnlod-flat (not signed off): 0 passed; open: drc
-    flat_drc_core: PASS ...: gunnlod_core checked inside the chip (drc open, 3490.4 s)
-
-It is open only on the kit SRAMs' off-grid Metal1 pins, the pending row
-``gunnlod-flat:drc:rule/metal1_pin_Offgrid``. The new routes between the
-pads and the core are therefore checked flat. The ECO chip's run (07:06 to
-08:04) ended the same way, with 8,192 markers of that rule alone.
+The layouts are the ones of earlier release 1.3 builds, byte for byte: core
+final.def ``8aa1de73...`` (release 1.1's), chip final.def ``9f097a07...``,
+ECO core final.def ``12078e3a...``. ``make eco-base-layers`` found the
+rebuilt mission core's and chip's GDS to be release 1.1's delivered
+streams (``ed7e7370...`` and ``949e33ae...``) once their dates were set to
+the delivery's, and every base layer of the ECO's GDS equal to them.
 
 Hand-off
 --------
 
-Both sets were written and checked by the run's last group, in the same
-build. Their GDS files (sha256, the first 16 digits; a stream carries its
-write time, so ``eco/delivered_gds.sha256`` compares a rebuild with its
-dates set to the delivery's):
+The last group wrote and checked the three hand-off sets, each ``PASS, 23
+views of 2 levels``. Their manifests, with every view's sha256 in full, are
+in ``runs/release_handoff.txt``. The delivered GDS files:
 
-=======================  ====================
-GDS                      sha256
-=======================  ====================
-mission core             ``c682c9804679846b``
-mission chip             ``ab2f929b143f8654``
-ECO core                 ``2fed835081cbe23c``
-ECO chip                 ``350d9e3e3cab1519``
-=======================  ====================
+=============  ==================================================================
+GDS            sha256
+=============  ==================================================================
+mission core   ``6c977527a08ddd00aff427e6f5a1d16aa199135bb1b26861d91934308898eceb``
+mission chip   ``5f541b626a23348d3cf4297b60c6b9b5546905833f606f3ad4ef858f4e2c7b07``
+ECO core       ``d7d4f870fac4e7811978eef91417baad80755d1c210a449e128792671b2dea25``
+ECO chip       ``36808a4b450356f9271321d7ab4973fcee5534507697848ee2b3632559a9627b``
+compact core   ``bdabfe31ad515ba01fbfde83daabbb6e382430575941798faac8575a1257578a``
+compact chip   ``9b4ffce5c589d6660a8afd402b446b736a70f518b961348b7f5084419b188b20``
+=============  ==================================================================
 
-The mission core's and chip's GDS equal release 1.1's delivered
-``ed7e7370...`` and ``949e33ae...`` once their dates are set equal
-(``make eco-base-layers`` in this run).
+A stream carries its write time, so a rebuild gives other sha256 digests
+for the same layout. ``eco/delivered_gds.sha256`` holds release 1.1's
+delivered digests, which ``make eco-base-layers`` compares with the dates
+set equal.
 
-Compact die
------------
+Memory schedule
+---------------
 
-The compact die's steps (``COMPACT_SIGNOFF_STEPS``) ran one by one on its
-own branch and build, not in the release run (``runs/compact.rst``):
+The run is the first one of all three designs that stayed within the
+machine. The first attempt at ac3dc4b ran three groups with two flat DRCs
+beside whole sign-offs and filled 48 GB, and the out-of-memory killer
+ended eight processes: both flat DRCs and the ECO core's sign-off failed
+(12,261 s). Now each heavy step books its measured peak with headroom, and
+steps are served in turn:
 
-=========================  ===============================================================
-step                       verdict and report line
-=========================  ===============================================================
-compact-flow               core routed with 0 violations and 0 antenna violations; chip
-                           global route 0 edges over capacity
-signoff-compact-core       ``SIGNOFF PASS gunnlod_core-compact: 29 passed`` (setup
-                           +1.703 ns, hold +0.050 ns, 27.435 mW, IR 0.086%, block
-                           2,532,968 um2)
-signoff-compact-chip       ``SIGNOFF PASS gunnlod-compact: 30 passed`` at 8900564 (setup
-                           +1.824 ns, hold +0.379 ns, 61.318 mW, IR 0.743%, die
-                           5,522,500 um2)
-own checks                 feed points, floorplan targets (42 passed, utilisation 63.9%
-                           within 62..68%), flat timing, clock tree, EM (11.5%), output
-                           skew, fill timing, scan flush at core and chip, scan capture,
-                           four-state check, bench on three netlists: each PASS
-handoff-compact            ``handoff-check: PASS, 23 views of 2 levels``
-flat chip DRC              open only on the 8,192 kit-SRAM off-grid pins (``make
-                           signoff-chip-flat`` on the signed-off build of 8900564, run
-                           at a0e2f93 from 07:33 to 08:38 UTC, 3,101 s in the decks;
-                           the core checked inside the chip)
-=========================  ===============================================================
+===========================  ======  ========================  ==============
+step                         booked  peaks in this run         longest wait
+===========================  ======  ========================  ==============
+whole core sign-off          16 GB   13.2, 14.0, 12.6 GB       6,090 s (ECO)
+whole chip sign-off          8 GB    4.7, 5.0, 4.7 GB          10 s
+density variant              12 GB   9.9, 9.9, 9.1 GB          4,900 s
+layout (compact flow, ECO)   6 GB    5.0, 3.7 GB               0 s
+flat chip DRC                24 GB   20.6, 20.2, 20.3 GB       3,820 s
+===========================  ======  ========================  ==============
+
+Serving in turn keeps a flat DRC from being overtaken, but it leaves memory
+idle. While the mission chip's flat DRC ran (13:55 to 14:59), the compact
+chip's waited for room, and the two density variants and the ECO core's
+sign-off waited behind it, with 8 to 20 GB in use. The flat DRCs ran one
+after another, from 13:55 to 17:21.
+
+Earlier runs
+------------
+
+- ``make signoff SIGNOFF_FLAGS=--record`` at 80cb778, before the compact
+  die was merged, ran the mission die and the ECO in 7,946 s in a build
+  that held the layouts already. A wrapper command that is not part of the
+  checkout held its whole sign-offs until memory was free, so that run
+  does not show the committed schedule.
+- The compact die's steps ran one by one on its own branch
+  (``runs/compact.rst``). This run is the first in which they ran in
+  ``make signoff``. ``make compact-bench`` and ``make compact-docs`` failed
+  at ac3dc4b and pass here.
 
 CI
 --
 
-``.ci/run`` on clean clones with an empty HOME and ``CI=true``: ``14
-passed, 0 failed`` at 023e60b (the compact die merged, the README not yet
-rewritten) and at 8ab7e1b (this record's figures; later commits change
-records only).
-
-Not run
--------
-
-- One ``make signoff`` with the compact die's group in it. The compact
-  die's steps ran one by one.
-- The whole run's wall time with all three groups, so the aim of about 5
-  hours is not shown.
+``.ci/run`` on a clean clone with an empty HOME: ``16 passed, 0 failed`` at
+2c4e26a (the release run's commit with revision B's checks added).
