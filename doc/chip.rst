@@ -549,11 +549,10 @@ the bond plan on it as it does on the mission's die.
 Results
 ~~~~~~~
 
-The compact chip and core were built by ``make compact-flow`` at commit
-8900564 and signed off by their whole runs at that commit. Both give
-SIGNOFF PASS, with no waiver and no pending row of their own. The flat
-chip DRC ran on the build of commit 113f7f3, whose core drew its TopMetal1
-fill 3.1 um off the routes in place of 6 um (Compact die runs).
+The figures below come from the release 1.3 run (``make signoff`` at
+commit 19479e1, Release 1.3 record), which built and signed off both dies.
+Both levels of the compact die give SIGNOFF PASS, with no waiver and no
+pending row of their own.
 
 .. list-table::
    :header-rows: 1
@@ -570,19 +569,19 @@ fill 3.1 um off the routes in place of 6 um (Compact die runs).
      - 2,812,330 um2
    * - Chip sign-off
      - PASS, 30 passed
-     - PASS
+     - PASS, 30 passed
    * - Core sign-off
      - PASS, 29 passed
-     - PASS
+     - PASS, 29 passed
    * - Chip setup and hold
      - +1.824 ns, +0.379 ns
-     - +2.149 ns, +0.325 ns
+     - +2.117 ns, +0.327 ns
    * - Flat timing, every mode
      - setup +1.702 ns (func, slow), hold +0.050 ns (fast)
      - setup +1.572 ns, hold +0.063 ns
    * - Power
      - 61.318 mW, core 27.435 mW
-     - 61.82 mW, core 27.92 mW
+     - 61.819 mW, core 27.922 mW
    * - Static IR drop, chip
      - VDD 0.743% (8.92 mV), VSS 0.328%, limit 1.0%
      - VDD 0.587%, VSS 0.298%
@@ -592,5 +591,5 @@ fill 3.1 um off the routes in place of 6 um (Compact die runs).
      - Activ 37.1%, TopMetal1 32.0%
    * - Flat chip DRC
      - open only on the 8,192 ``metal1_pin_Offgrid`` markers of the kit's
-       SRAMs, as the mission's (its pending row), build of 113f7f3
+       SRAMs (its pending row)
      - the same

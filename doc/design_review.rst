@@ -783,9 +783,9 @@ Round 8: release 1.2
    * - R8-16
      - ``make signoff`` ran independent levels in series (4 h 46 min)
      - Low
-     - Groups side by side, flat DRCs bounded by memory
-     - Whole release run
-     - Open: not run as a whole
+     - Groups side by side, heavy steps bounded by a memory budget
+     - Release 1.3 run at 19479e1: 14,992 s for all three designs
+     - Closed
 
 Round 8: the compact die's plan
 -------------------------------
@@ -834,9 +834,10 @@ Round 8: the compact die's plan
      - The compact core routes with 47 gcell edges over the adjusted
        capacity, and the stage stops on setup alone
      - Low
-     - None yet (R9-08)
-     - Record *Compact die runs*
-     - Open
+     - The route stage stops on the router's own overflow, which is 0;
+       the 47 edges, each with free tracks, are printed beside it (R9-08)
+     - Release 1.3 run, record *Compact die runs*
+     - Closed
 
 Round 9: release 1.3
 --------------------
@@ -857,102 +858,102 @@ Round 9: release 1.3
        simulator's own name or ``verilator``
      - Medium
      - Fixed at the rule
-     - Release 1.3 run, ``make compact-bench``
-     - Pending
+     - Release 1.3 run (``runs/release_1.3.rst``): ``compact-bench`` ``BENCH RUNS PASS`` on three netlists
+     - Closed
    * - R9-02
      - ``make compact-docs`` failed (``congestion_map: no placed cell of the
        given LEF views``), because its rule gave the script only the two
        SRAM LEFs
      - Medium
      - Fixed at the rule
-     - Release 1.3 run, ``make compact-docs``
-     - Pending
+     - Release 1.3 run: ``compact-docs`` wrote both congestion maps and the pad list
+     - Closed
    * - R9-03
      - ``make signoff`` exceeded the machine's 47 GB with two flat DRCs
        beside whole sign-offs, and 8 processes were killed
      - Medium
      - Each heavy step books its measured peak from a memory budget, and
        flat DRCs wait for room
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run: 14,992 s, every step passed, heavy steps within 40 GB, highest step peak 20.6 GB
+     - Closed
    * - R9-04
      - Records that no run of this release supported (older excerpts, pass
        counts that disagree, density figures, figures of the estimate-routed
        chip)
      - Medium
      - Excerpts and figures from the release 1.3 run
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, ``make release-records`` (``runs/signoff_*.txt``)
+     - Closed
    * - R9-05
      - Excerpts lacked the 10 worst setup and hold endpoints of each mode
        and corner, and the full GDS sha256
      - Low
      - Excerpts give both
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, ``make release-records``; the excerpt script stops on a missing or unparsed section
+     - Closed
    * - R9-06
      - Absolute paths of the build machine in committed files
      - Low
      - Paths relative to the checkout, or a setting
-     - Release 1.3 run, ``make signoff`` records
-     - Pending
+     - Release 1.3 run records, none with a machine path
+     - Closed
    * - R9-07
      - The release record and the README named a wrapper command that is not
        committed
      - Low
      - Only committed commands named
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, ``make signoff`` with the committed defaults
+     - Closed
    * - R9-08
      - The route stage stopped on setup alone
      - Low
      - Stop on the router's own overflow count, with the edges over the
        adjusted capacity printed beside it
-     - Release 1.3 run, ``make core-route``, ``make compact-flow``
-     - Pending
+     - Release 1.3 run: ``route: overflow 0 gcell edges, 2 gcell edges over the adjusted capacity`` (mission), ``overflow 0``, 47 (compact)
+     - Closed
    * - R9-09
      - The chip's views could be moved by a command-line variable, and the
        placement database was exported to every chip recipe
      - Medium
      - Views fixed by the rules, no exported database
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, ``make signoff``; ``make chip-early`` in CI
+     - Closed
    * - R9-10
      - The compact die had no density run of the core alone
      - Low
      - Density variant of the compact core
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, ``signoff-compact-core-density``: open on M2.j (34.90%) and TM2.c (0.00%), pending rows
+     - Closed
    * - R9-11
      - The pending row ``bench_scatter:assertion`` blamed the tool
      - Low
      - Row dropped, since the assertion runs in ``make bench-scatter``
        within ``make signoff``
-     - Release 1.3 run, ``make bench-scatter``
-     - Pending
+     - Release 1.3 run, ``bench-scatter``: ``BENCH RUNS PASS`` on the RTL and four netlists
+     - Closed
    * - R9-12
      - Router-only options in the layout scripts, tool command lines outside
        ``tools/`` and other content inside it
      - Low
      - Router-only options and tool command lines moved into ``tools/``,
        other content out of it
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run; ``make -n`` of every stage unchanged, outputs equal byte for byte
+     - Closed
    * - R9-13
      - Comment style (labels, long blocks, file headers) and the ECO stage's
        procs
      - Low
      - Comments cut to labels and short notes, procs kept for repeated work
-     - Release 1.3 run, ``make signoff``
-     - Pending
+     - Release 1.3 run, layouts equal byte for byte to the earlier builds
+     - Closed
    * - R9-14
      - The design review was too long, the documents rarely addressed the
        reader, and the README's Open list could not be followed
      - Low
      - Review as a short table with the full cases in a record, documents
        written to the reader
-     - Release 1.3 run, README and documents
-     - Pending
+     - README and documents at the release 1.3 records
+     - Closed
 
 Round 10: the compact die's revision B clocking plan
 ----------------------------------------------------

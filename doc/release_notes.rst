@@ -29,8 +29,18 @@ release 1.2's. The run record is ``runs/release_1.3.rst``.
   and TopMetal1 and Activ fill in the core. Both levels sign off (core setup
   +1.703 ns, hold +0.050 ns; chip setup +1.824 ns, hold +0.379 ns).
 - ``make signoff`` runs the designs in groups side by side and writes and
-  checks every hand-off set. The release run at 80cb778 covered the mission
-  die and the ECO. The compact die's steps ran one by one on its branch.
+  checks every hand-off set. Each heavy step books its measured memory peak
+  from a 40 GB budget and waits its turn, so the whole run fits the
+  machine. The release run at 19479e1, from a clean clone with an empty
+  build folder, took 14,992 s and ended with every step passed: SIGNOFF
+  PASS for the mission's and the compact die's core and chip and for the
+  ECO core, the ECO chip open on ``[frozen]`` alone, each flat chip DRC open
+  on the kit SRAMs' off-grid pins alone, and every own check and hand-off
+  set passing. Excerpts of every sign-off run stand in ``runs/``.
+- The route stage stops on the global router's own overflow and prints the
+  edges over the adjusted capacity beside it. The compact core has a
+  density run of its own, open on M2.j and TM2.c like the other cores'
+  die-wide rules.
 
 Release 1.2
 -----------
