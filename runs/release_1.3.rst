@@ -10,8 +10,9 @@ This record gives that run, which the README's figures come from.
 Release run
 -----------
 
-- Commit: 19479e1 (``main``). The commits after it add records, documents
-  and revision B of the compact die, which the run does not build.
+- Commit: 19479e1 (``main``). The commits after it add records, documents,
+  comments, the record scripts and revision B of the compact die, which the
+  run does not build.
 - Checkout: a clean clone of that commit, with ``build/`` a link to an empty
   folder in the machine's cache.
 - Command: ``make signoff`` with the committed defaults (``MEM_BUDGET_GB``

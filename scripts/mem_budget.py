@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run a command within a shared memory budget and report its peak."""
+"""Memory budget of a step"""
 
 import argparse
 import fcntl
@@ -10,8 +10,8 @@ import sys
 import time
 
 
+# Sum a process tree
 def tree_rss_kb(root):
-    """Sum the resident memory of a process and all its descendants."""
     children = {}
     rss = {}
     for name in os.listdir("/proc"):
@@ -35,8 +35,8 @@ def tree_rss_kb(root):
     return total
 
 
+# Change the live bookings under the lock
 def update(pool, change):
-    """Apply `change` to the pool's live entries under the pool's lock."""
     with open(pool, "a+") as f:
         fcntl.flock(f, fcntl.LOCK_EX)
         f.seek(0)
@@ -49,12 +49,12 @@ def update(pool, change):
         return result
 
 
+# Queue, then book in turn
 def take(pool, budget, need, label):
-    """Queue for `need` GB of the pool's `budget` and book them in turn."""
     me = str(os.getpid())
     update(pool, lambda entries: entries.append([me, str(need), "wait", str(time.time_ns()), label]))
 
-    # Start when first in the queue and the booked memory leaves room
+    # Start first in line, with room
     def start(entries):
         running = sum(int(e[1]) for e in entries if e[2] == "run")
         queue = sorted((e for e in entries if e[2] == "wait"), key=lambda e: int(e[3]))
@@ -72,6 +72,7 @@ def take(pool, budget, need, label):
         waited += 10
 
 
+# Return the booking
 def give(pool):
     me = str(os.getpid())
     update(pool, lambda entries: entries.__setitem__(slice(None), [e for e in entries if e[0] != me]))
