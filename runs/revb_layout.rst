@@ -2,16 +2,21 @@ Revision B layout
 =================
 
 Revision B's core was laid out once on the compact die's flow and settings,
-and sign-off's power check was run on the result. The core draws 14.579 mW
-on sign-off's workload, against 27.435 mW for release 1.3's compact core and
-a goal of at most 19.2 mW. No whole sign-off of revision B has run, and the
-chip has not been laid out, so the chip's goal of 53.1 mW is not measured.
+and the chip was laid out on the core's views. Both levels pass their whole
+sign-off. The core draws 14.579 mW on sign-off's workload, against 27.435 mW
+for release 1.3's compact core and a goal of at most 19.2 mW. The chip draws
+48.461 mW, against 61.318 mW for the compact chip and a goal of at most
+53.1 mW.
 
 What ran
 --------
 
-The run used this branch's working tree at commit 1fd1db3 with
-``revb/flow.mk`` as committed in 7f38e3a, on 2026-12-25. The heavy steps
+The core's layout used this branch's working tree at commit 1fd1db3 with
+``revb/flow.mk`` as committed in 7f38e3a, on 2026-12-25. The core's views,
+the chip's layout and both levels' whole sign-off followed on the same day at
+commit 5f856cd, the merge of this branch into main. The core's stage stamps
+held there, so its DEF and GDS kept the sha256 that every sign-off run of the
+core read (``final.def`` 508be37f, ``final.gds`` 86e88193). The heavy steps
 booked their memory in the release run's pool (40 GB budget) and ran on 4
 threads, with one slip described below the table:
 
@@ -23,20 +28,31 @@ threads, with one slip described below the table:
    make revb-core-check-floorplan THREADS=4
    make revb-gate-trees GATE_STAGE=place   # and cts, final
    make revb-power-units REVB_POWER_BEFORE=<copy of the compact core's sign-off run>
+   make revb-core-views revb-chip-gds THREADS=4
+   signoff run signoff/gunnlod_core_revb.toml --out build/signoff/gunnlod_core-revb
+   signoff run signoff/gunnlod_core_revb.toml --record --out build/signoff/gunnlod_core-revb
+   signoff run signoff/gunnlod_revb.toml --record --out build/signoff/gunnlod-revb
 
 ``make revb-core-gds`` synthesizes ``build/revb/src`` into
-``build/revb/core`` and runs every stage to the streamed layout. The compact
+``build/revb/core`` and runs every stage to the streamed layout. ``make
+revb-core-views revb-chip-gds`` is the compact die's ``compact-flow`` on
+revision B, which writes the core's abstract, timing views and GDS and takes
+the chip from synthesis to fill in ``build/revb/chip``. The compact
 figures below are from release 1.3's compact run (commit 19479e1), its stage
 logs and its sign-off folder.
 
-=================================  =======  ======  ======  =======
-step                               peak     booked  wall    waited
-=================================  =======  ======  ======  =======
-layout, synthesis to GDS           5.8 GB   6 GB    406 s   6,950 s
-sign-off ``power``                 1.8 GB   6 GB    110 s   0 s
-synthesis to placement, again      0.4 GB   6 GB    20 s    0 s
-floorplan check                    0.0 GB   6 GB    5 s     1,080 s
-=================================  =======  ======  ======  =======
+=================================  =======  ======  =======  =======
+step                               peak     booked  wall     waited
+=================================  =======  ======  =======  =======
+layout, synthesis to GDS           5.8 GB   6 GB    406 s    6,950 s
+sign-off ``power``                 1.8 GB   6 GB    110 s    0 s
+synthesis to placement, again      0.4 GB   6 GB    20 s     0 s
+floorplan check                    0.0 GB   6 GB    5 s      1,080 s
+core views, chip to GDS            2.2 GB   8 GB    180 s    460 s
+core sign-off, first run           12.2 GB  16 GB   1,279 s  0 s
+core sign-off, ``--record``        12.3 GB  16 GB   1,178 s  30 s
+chip sign-off, ``--record``        4.2 GB   8 GB    511 s    0 s
+=================================  =======  ======  =======  =======
 
 The third row repaired a slip. A first call of the floorplan check with
 ``THREADS=1`` changed the stage stamps, so it ran synthesis and every stage
@@ -106,6 +122,82 @@ so afterwards none stands more than 164 um from that centre
 (``u_merge/u_merge_gate`` went from 557 to 135 um), against 241 um in the
 compact core. No guide was changed for that reason.
 
+Chip layout
+-----------
+
+The chip flow ran unchanged on revision B's core views, with the compact
+die's 2350 um outline and 20 um channel. Its stages printed the same lines as
+the compact chip's. The 55 pads stand in the same slots, the core sits at
+(383.04, 383.04), 39 antenna diodes guard the core's inputs and the output
+pads, global routing left no gcell edge over capacity, and the detailed
+router finished with no violation and no antenna fault. The supply points
+printed by the power grid stage equal the 16 points of ``[power]`` in the
+chip's configuration. The fill came within 1 point of the compact chip's on
+every layer over the die (Metal2 36.9% against 36.0%, TopMetal1 42.5%
+against 42.4%).
+
+Sign-off
+--------
+
+The first whole run of the core failed on one check, with the other 29
+passing::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for gunnlod_core-revb: run once with --record, and commit it
+   SIGNOFF FAIL gunnlod_core-revb (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record check compares a run's main figures with ``runs/signoff.csv``,
+which held no row for a configuration that had never run. The miss lies in
+the record, not in the design. The core was signed off again with
+``--record``, which wrote its 14 figures to ``runs/signoff.csv``, and the
+chip ran with ``--record`` from the start. Of the 105 figures in the core's
+two reports, only the simulator's wall time differs, so the second run
+judged the same layout with the same result. Both runs of record pass::
+
+   SIGNOFF PASS gunnlod_core-revb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS gunnlod-revb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The checks that no earlier run of revision B had made pass on both levels,
+among them timing, crossings (with ``gl_afifo`` changed for three write
+clocks), gate-level simulation and the equivalence of the routed netlist.
+The chip's ``levels`` check found the core's report PASS. The excerpts of
+both runs are ``runs/signoff_core_revb.txt`` and ``runs/signoff_chip_revb.txt``.
+The compact figures are those of release 1.3's compact sign-off.
+
+==========================  ==============  ==============  ==============  ==============
+figure                      compact core    rev. B core     compact chip    rev. B chip
+==========================  ==============  ==============  ==============  ==============
+verdict                     PASS, 29        PASS, 29        PASS, 30        PASS, 30
+worst setup (ns)            +1.703          +1.538          +1.824          +2.181
+worst hold (ns)             +0.050          +0.046          +0.379          +0.348
+power (mW)                  27.435          14.579          61.318          48.461
+power goal (mW)                             19.2                            53.1
+IR drop, VDD                0.0861%         0.0693%         0.743%          0.395%
+IR drop, VSS                0.0808%         0.0825%         0.328%          0.174%
+IR drop limit               2%              2%              1%              1%
+cell area (um2)             753,685         717,134
+wire length (um)            2,596,051       2,357,069       16,612          16,604
+DRC violations              0               0               0               0
+==========================  ==============  ==============  ==============  ==============
+
+Every mode meets setup and hold at every corner on both levels. The core's
+worst setup is the recovery path from ``u_clkrst/u_rst_core/stage2`` to
+``u_banks/bank_regs[5].capture[28]`` at slow, the path that the tree stage
+left worst. Its worst hold is at fast, from ``u_sbuf/port_din[10]`` to the
+slice buffer SRAM's ``A_DIN[10]``, the same kind of path as the compact
+core's worst (``A_DIN[35]``, +0.050 ns). The chip's worst setup is at the
+output ``out_d[0]`` and its worst hold at ``ring_load`` into the core. The
+IR drop is static. The core is fed over its 21 pin shapes on TopMetal1, and
+the chip at the supply pads' 8 points on each net. The chip's worst VDD
+drop, 4.74 mV at the core, is about half the compact chip's 8.92 mV,
+because the core draws 12.9 mW less.
+
+The mutant check passes on both levels. The core keeps the compact core's
+four survivors, with 93.3% of all mutants and 90.0% of the control mutants
+killed. The chip keeps one, ``u_core.u_sort.entry_flush is never reset``,
+with 96.7% and 95.0% killed, where the compact chip kept
+``u_core.u_merge.flush_emit`` stuck at 0.
+
 Power
 -----
 
@@ -163,6 +255,17 @@ so the free tree falls from 8.06 to 4.17 mW, while the buffers below the
 gates, which switch only with their enables, rise from 0.38 to 0.69 mW. The
 plan took no credit for either.
 
+The chip's power check counts the core with the 14.58 mW of its own run. The
+pads are unchanged, so the chip falls by the core's saving.
+
+=======================  ============  ============
+figure (mW)              compact chip  rev. B chip
+=======================  ============  ============
+chip                     61.318        48.461
+core                     27.435        14.579
+pads                     33.884        33.883
+=======================  ============  ============
+
 Attempts
 --------
 
@@ -182,11 +285,17 @@ a change of the netlist should watch them:
 Open
 ----
 
-- No whole sign-off of revision B has run. Only the ``power`` check ran, and
-  the goals check did not, so the 19.2 mW goal was compared by hand.
-- The chip was not laid out, so the chip's power is not measured. With the
-  rest of the compact chip unchanged it would be about 61.318 - 12.856 =
-  48.5 mW, an estimate only.
-- Sign-off's timing, crossings (``gl_afifo`` changed for three write
-  clocks), gate-level simulation and equivalence of the routed netlist were
-  not run, and the scan capture patterns were not made again.
+- The core's ``rtl`` check proved 7,018 of 7,019 registers' next states
+  equal to the RTL and left ``u_hist.running[8]`` undecided. That register
+  rests on 64 random runs of 20,000 cycles, which found no difference. The
+  check passes with the note ``not a full proof``, where the compact core's
+  proved every register.
+- The record check compared nothing, since both runs of record wrote the
+  rows it reads. It compares from the next run on.
+- The core's density variant, the flat chip DRC and the hand-off were not
+  run for revision B. The core's own ``drc`` note says density was not
+  checked there, while the chip's ``drc`` checked density over the die.
+- The own checks of the compact die were not run on revision B (feed points
+  by their target, flat timing and EM, fill timing, scan flush through the
+  core and the chip, scan capture patterns, the X check and the bench on
+  the routed netlists).
