@@ -979,9 +979,9 @@ own sign-off figures.
      - Medium
      - One history gate, and two window gates cut by bit slice, so that no
        shift path crosses from one gate to another
-     - ``make revb-equivalence``, ``make revb-bench-compare``; hold across
-       the subtrees waits for revision B's layout
-     - Open
+     - ``make revb-equivalence``, ``make revb-bench-compare``; revision B's
+       core sign-off: PASS, hold +0.046 ns at the fast corner
+     - Closed
    * - R10-02
      - The power estimate used the mission core's figures and the bench's
        stream window; the compact core's per-instance table and sign-off's
@@ -991,8 +991,9 @@ own sign-off figures.
      - Estimate rebased on the compact core's per-instance power: 8.7 to
        9.5 mW saved against 8.24 mW needed, with no credit for the clock
        buffers
-     - Sign-off ``power`` on revision B's layout, not yet run
-     - Open
+     - Revision B's whole sign-offs: core 14.579 mW, chip 48.461 mW
+       (``runs/revb_layout.rst``)
+     - Closed
    * - R10-03
      - Gating ``port_din`` moves the launch clock of the core's worst hold
        path (``port_din[35]`` to the slice buffer's ``A_DIN[35]``, +0.050 ns

@@ -14,7 +14,7 @@ What ran
 The core's layout used this branch's working tree at commit 1fd1db3 with
 ``revb/flow.mk`` as committed in 7f38e3a, on 2026-12-25. The core's views,
 the chip's layout and both levels' whole sign-off followed on the same day at
-commit 5f856cd, the merge of this branch into main. The core's stage stamps
+commit 87c3489, the merge of this branch into main. The core's stage stamps
 held there, so its DEF and GDS kept the sha256 that every sign-off run of the
 core read (``final.def`` 508be37f, ``final.gds`` 86e88193). The heavy steps
 booked their memory in the release run's pool (40 GB budget) and ran on 4

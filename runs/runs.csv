@@ -61,5 +61,5 @@ compact_core,compact_a4 placement; commit 113f7f3,route; final with TopMetal1 an
 compact_core_signoff,compact_a4 placement; commit 8900564 (TopMetal1 fill 6 um off routes),final; whole sign-off,signoff run signoff/gunnlod_core_compact.toml,1.703,0,0.050,47,0,0,2532970,compact.rst
 compact_chip_signoff,compact chip on the compact core's views; commit 8900564,final; whole sign-off,signoff run signoff/gunnlod_compact.toml,1.824,0,0.379,0,0,0,5522500,compact.rst
 compact_core_route,compact_a4 placement; commit b7015ec; route stage with the router's overflow stop,"route; router overflow 0 gcell edges; the 47 edges over the adjusted capacity lie in the spine (42), channel B (3), the logic band (1) and the bank array (1)",flow global route after repair,1.674,0,,47,0,,,compact.rst
-revb_core_signoff,revision B attempt 1 on the compact outline; layout at commit 1fd1db3,final; whole sign-off at commit 5f856cd,signoff run signoff/gunnlod_core_revb.toml,1.538,0,0.046,41,0,0,2532968,revb_layout.rst
-revb_chip_signoff,revision B chip on revision B's core views; commit 5f856cd,final; whole sign-off,signoff run signoff/gunnlod_revb.toml,2.181,0,0.348,0,0,0,5522500,revb_layout.rst
+revb_core_signoff,revision B attempt 1 on the compact outline; layout at commit 1fd1db3,final; whole sign-off at commit 87c3489,signoff run signoff/gunnlod_core_revb.toml,1.538,0,0.046,41,0,0,2532968,revb_layout.rst
+revb_chip_signoff,revision B chip on revision B's core views; commit 87c3489,final; whole sign-off,signoff run signoff/gunnlod_revb.toml,2.181,0,0.348,0,0,0,5522500,revb_layout.rst

@@ -10,7 +10,7 @@ Three designs are built from this checkout, each at both levels:
 - The ECO (release 1.2): configuration bit 55 (`pileup_veto`) on release 1.1's routed core, by a metal-only change on 9 spare cells that reroutes only the 29 touched nets (`eco/README.rst`).
 - The compact die: release 1.2's function on a 2350 x 2350 um die (5,522,500 um2), laid out anew by the same scripts with the settings of `flow/compact.mk`.
 
-Revision B of the compact die, with 43 more clock gates for less power, is in progress: its RTL is proved equal to release 1.2's and its plan reviewed, but it has no layout of record yet (Revision B below).
+Revision B of the compact die, with 43 more clock gates for less power, is in progress. Both of its levels sign off, at 14.579 mW for the core and 48.461 mW for the chip, but it has no release run yet (Revision B below).
 
 ## Targets and results
 
@@ -58,11 +58,21 @@ Open (each a row of `signoff/pending` where sign-off counts it):
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` times both corners with it.
 - Three mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`).
 - The locked bench patch names the simulator outside `tools/`.
-- Revision B of the compact die: its layout, power figure and sign-off are still to come. The register-for-register form of its equivalence proof is undecided, as it is for release 1.2 itself (`runs/revb_rtl.rst`).
+- Revision B of the compact die has no release run yet, and so no flat chip DRC, density run, hand-off or own checks of its layout. The register-for-register form of its RTL proof is undecided, as it is for release 1.2 itself, and sign-off's RTL check leaves one register of `u_hist` undecided (`runs/revb_layout.rst`).
 
 ## Revision B
 
-Revision B keeps release 1.2's function and puts 43 more clock gates on 2,593 flip-flops that hold their value in most cycles, for a core power goal of 19.2 mW (30% below the compact core's 27.435 mW). The plan (`doc/clocking_revb.rst`) was reviewed before the RTL was written, and its six findings are round 10 of `doc/design_review.rst`. The RTL is a patch series in `revb/patches`, applied by `make revb-src` to a copy of release 1.2's sources. `make revb-equivalence` proves the synthesized revision B equal to release 1.2's RTL with the new gates read as enables, and `make revb-bench-compare` finds the output streams of all 16 bench runs equal on both designs. A first layout of its core draws 14.579 mW in sign-off's power check on the sustained workload (`runs/revb_layout.rst`). Its whole sign-off, its chip and a release run of it are still to come.
+Revision B keeps release 1.2's function and puts 43 more clock gates on 2,593 flip-flops that hold their value in most cycles, for a core power goal of 19.2 mW (30% below the compact core's 27.435 mW). The plan (`doc/clocking_revb.rst`) was reviewed before the RTL was written, and its six findings are round 10 of `doc/design_review.rst`. The RTL is a patch series in `revb/patches`, applied by `make revb-src` to a copy of release 1.2's sources. `make revb-equivalence` proves the synthesized revision B equal to release 1.2's RTL with the new gates read as enables, and `make revb-bench-compare` finds the output streams of all 16 bench runs equal on both designs. Its first layout signs off at both levels (`runs/revb_layout.rst`, sign-off runs at 87c3489):
+
+| figure | goal | revision B | compact die |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | core PASS, chip PASS | core PASS, chip PASS |
+| core power, sustained workload | 19.2 mW at most | 14.579 mW | 27.435 mW |
+| chip power | 53.1 mW at most | 48.461 mW | 61.318 mW |
+| setup, slow corner | 0 ns or more | core +1.538 ns, chip +2.181 ns | core +1.703 ns, chip +1.824 ns |
+| hold, every corner | 0 ns or more | core +0.046 ns, chip +0.348 ns | core +0.050 ns, chip +0.379 ns |
+
+Its release run, with `compact` made revision B, is the next step.
 
 ## Building
 
