@@ -146,11 +146,9 @@ RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorpl
                  scan-capture xcheck-netlist bench-scatter bench-rate-envelope generated-docs signoff-core-density
 
 # Compact die steps
-COMPACT_SIGNOFF_STEPS ?=
--include flow/compact.mk
-include revb/flow.mk
+include flow/compact.mk
 
-SIGNOFF_GROUPS := release-base release eco $(if $(strip $(COMPACT_SIGNOFF_STEPS)),compact)
+SIGNOFF_GROUPS := release-base release eco compact
 signoff_steps_release-base = $(RELEASE_BASE_STEPS)
 signoff_steps_release = $(RELEASE_STEPS)
 signoff_steps_eco = $(ECO_SIGNOFF_STEPS)

@@ -1,4 +1,4 @@
-# Compact die
+# Compact die, revision B
 
 COMPACT      := build/compact
 COMPACT_CORE := $(COMPACT)/core
@@ -20,7 +20,7 @@ COMPACT_PLACE_DENSITY := 0.55
 # Pass settings to the recursive make
 # The core's folder goes through the environment, because the chip's rules
 # set CORE for their own stages.
-compact_settings = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gunnlod_core.v \
+compact_settings = RTL_FILES="$(REVB_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gunnlod_core.v \
     CHIP=$(COMPACT_CHIP) CHIP_CHANNEL=$(COMPACT_CHIP_CHANNEL) \
     CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
     TARGET_UTILISATION=$(COMPACT_UTILISATION) PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
@@ -28,7 +28,7 @@ compact_settings = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/gu
     CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1
 compact_make = CORE=$(COMPACT_CORE) $(MAKE) --no-print-directory $(compact_settings)
 
-compact-%: eco-src
+compact-%: revb-src
 	$(compact_make) $*
 
 # Sign off core, then chip
@@ -37,7 +37,7 @@ COMPACT_CHIP_OUT := build/signoff/gunnlod-compact
 COMPACT_CHECKS   := $(COMPACT)/checks
 .PHONY: signoff-compact-core signoff-compact-chip signoff-compact-core-density compact-flow
 
-compact-flow: eco-src
+compact-flow: revb-src
 	$(compact_make) core-views chip-gds
 
 signoff-compact-core: compact-flow
@@ -82,18 +82,18 @@ compact-scan-flush-chip: compact-scan-flush
 
 compact-scan-capture: compact-scan-flush
 	scripts/scan_capture.sh --netlist $(COMPACT)/eq/flush/netlist.v --models $(COMPACT)/eq/flush/cells.v \
-	    --report $(COMPACT)/eq/flush/stitch.log --design designs/gunnlod_core_eco.json --out $(COMPACT)/scan_capture
+	    --report $(COMPACT)/eq/flush/stitch.log --design designs/gunnlod_core_revb.json --out $(COMPACT)/scan_capture
 
-compact-xcheck: eco-src
-	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
+compact-xcheck: revb-src
+	bash scripts/xcheck.sh --rtl $(REVB_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
 	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
 
 # Run the bench on the netlists
 COMPACT_BENCH_LEVELS ?= core-synth core-final chip-final
-compact-bench: eco-src
+compact-bench: revb-src
 	status=0; \
 	for level in $(COMPACT_BENCH_LEVELS); do \
-	    (cd $(ECO_SRC) && CORE_SYNTH=$(abspath $(COMPACT_CORE)/synth/gunnlod_core.v) \
+	    (cd $(REVB_SRC) && CORE_SYNTH=$(abspath $(COMPACT_CORE)/synth/gunnlod_core.v) \
 	     CORE_FINAL=$(abspath $(COMPACT_CORE_OUT)/layout/final.v) CHIP_FINAL=$(abspath $(COMPACT_CHIP_OUT)/layout/final.v) \
 	     THREADS=$(ECO_BENCH_THREADS) scripts/bench_runs.sh --level $$level --scatter --shadow \
 	         $(if $(filter verilator,$(ECO_BENCH_SIM)),--sim verilator) \
@@ -138,7 +138,7 @@ HANDOFF_SETS += handoff-compact
 .PHONY: handoff-compact
 handoff: handoff-compact
 
-handoff-compact: eco-src
+handoff-compact: revb-src
 	$(compact_make) handoff-views $(COMPACT_HANDOFF_VARS)
 	$(compact_make) handoff-manifest $(COMPACT_HANDOFF_VARS)
 	$(compact_make) handoff-check $(COMPACT_HANDOFF_VARS)

@@ -1,7 +1,7 @@
-# Compact chip sign-off configuration
+# Compact chip sign-off configuration, revision B
 include = "signoff/gunnlod.limits.toml"
 name = "gunnlod-compact"
-design = "designs/gunnlod_eco.json"
+design = "designs/gunnlod_revb.json"
 cells = 56                         # planned: 55 pads and the hardened core
 
 # Name the build folders
@@ -110,12 +110,17 @@ reason = "the scatter-latency violation count steps only on a write over 4 cycle
 # Extra survivor and branch runs
 [[extra_bench]]
 top = "gunnlod_tb"
-files = ["build/eco/src/tb/gunnlod_tb.sv"]
+files = ["build/revb/src/tb/gunnlod_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=close_phase +cases=build/eco/src/tests/cases", "+test=lag_hold +cases=build/eco/src/tests/cases",
-            "+test=close_hold +cases=build/eco/src/tests/cases"]
+plusargs = ["+test=close_phase +cases=build/revb/src/tests/cases", "+test=lag_hold +cases=build/revb/src/tests/cases",
+            "+test=close_hold +cases=build/revb/src/tests/cases"]
 
 # Compact die of 2350 x 2350 um
 [[goal]]
 figure = "die_area_um2"
 max = 5535360.0
+
+# Chip power on the workload
+[[goal]]
+figure = "power_mw"
+max = 53.1

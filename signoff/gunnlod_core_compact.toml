@@ -1,7 +1,7 @@
-# Compact core sign-off configuration
+# Compact core sign-off configuration, revision B
 include = "signoff/gunnlod_core.limits.toml"
 name = "gunnlod_core-$variant"
-design = "designs/gunnlod_core_eco.json"
+design = "designs/gunnlod_core_revb.json"
 
 # Name the build folder
 [vars]
@@ -156,13 +156,19 @@ reason = "the scatter-latency violation count steps only on a write over 4 cycle
 # Extra survivor and branch runs
 [[extra_bench]]
 top = "gunnlod_tb"
-files = ["build/eco/src/rtl/gunnlod.v", "build/eco/src/tb/gunnlod_tb.sv"]
+files = ["build/revb/src/rtl/gunnlod.v", "build/revb/src/tb/gunnlod_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=close_phase +cases=build/eco/src/tests/cases", "+test=lag_hold +cases=build/eco/src/tests/cases",
-            "+test=close_hold +cases=build/eco/src/tests/cases"]
+plusargs = ["+test=close_phase +cases=build/revb/src/tests/cases", "+test=lag_hold +cases=build/revb/src/tests/cases",
+            "+test=close_hold +cases=build/revb/src/tests/cases"]
 
 # Compact core outline
 # The 1591.68 x 1591.38 um block leaves a 20 um channel in the 2350 um die.
 [[goal]]
 figure = "die_area_um2"
 max = 2533000.0
+
+# Core power on the workload
+# 30% under release 1.3's compact core, 27.435 mW.
+[[goal]]
+figure = "power_mw"
+max = 19.2
