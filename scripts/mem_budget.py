@@ -35,6 +35,19 @@ def tree_rss_kb(root):
     return total
 
 
+# Machine memory in use
+def machine_used_kb():
+    fields = {}
+    with open("/proc/meminfo") as f:
+        for line in f:
+            name, _, rest = line.partition(":")
+            fields[name] = rest.split()
+    try:
+        return int(fields["MemTotal"][0]) - int(fields["MemAvailable"][0])
+    except (KeyError, IndexError, ValueError):
+        raise OSError("/proc/meminfo gives no MemTotal or MemAvailable")
+
+
 # Change the live bookings under the lock
 def update(pool, change):
     with open(pool, "a+") as f:
@@ -92,6 +105,10 @@ def main():
     if args.budget and args.gb > args.budget:
         sys.exit(f"mem_budget: FAIL {args.label} needs {args.gb} GB, over the budget of {args.budget} GB")
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
+    try:
+        machine_used_kb()
+    except OSError as error:
+        sys.exit(f"mem_budget: FAIL {error}")
 
     waited = 0
     if args.budget and args.gb:
@@ -101,15 +118,24 @@ def main():
     start = time.time()
     proc = subprocess.Popen(args.command[1:], start_new_session=False)
     signal.signal(signal.SIGTERM, lambda *_: proc.terminate())
-    peak = 0
-    while proc.poll() is None:
-        peak = max(peak, tree_rss_kb(proc.pid))
+
+    # Sample the step and the machine
+    # The first sample is taken before the exit is polled, so that a step
+    # which ends at once still logs the machine's use.
+    samples = []
+    while True:
+        samples.append((tree_rss_kb(proc.pid), machine_used_kb()))
+        if proc.poll() is not None:
+            break
         time.sleep(5)
+    peak, machine_at_peak = max(samples, key=lambda sample: sample[0])
+    machine_highest = max(machine for _, machine in samples)
     if args.budget and args.gb:
         give(args.pool)
     peak_gb = peak / 1048576
-    line = (f"{args.label} peak {peak_gb:.1f} GB booked {args.gb} GB wall {time.time() - start:.0f} s "
-            f"waited {waited} s exit {proc.returncode}")
+    line = (f"{args.label} peak {peak_gb:.1f} GB booked {args.gb} GB "
+            f"machine at peak {machine_at_peak / 1048576:.1f} GB machine highest {machine_highest / 1048576:.1f} GB "
+            f"wall {time.time() - start:.0f} s waited {waited} s exit {proc.returncode}")
     with open(args.log, "a") as f:
         f.write(time.strftime("%H:%M:%S ", time.gmtime()) + line + "\n")
     print(f"mem_budget: {line}", flush=True)
