@@ -10,6 +10,7 @@ from signoff_excerpt import NAMES, Fail, fail, read_names, relative_text, rename
 
 STEP_LINE = re.compile(r"^signoff: (\S+): (\S+) (started|ended) (\d\d):(\d\d):(\d\d)(, exit (\d+))?$")
 MEMORY_LINE = re.compile(r"^(\d\d):(\d\d):(\d\d) (\S+) peak (\d+(?:\.\d+)?) GB booked (\d+) GB "
+                         r"(?:machine at peak (\d+(?:\.\d+)?) GB machine highest (\d+(?:\.\d+)?) GB )?"
                          r"wall (\d+) s waited (\d+) s exit (-?\d+)$")
 OWN_VERDICT = re.compile(r"^\S.*\b(PASS|FAIL)\b")
 DAY = 86400
@@ -74,6 +75,8 @@ def read_steps(console):
 
 
 # Memory log
+# Lines written before the machine's use was logged are read with no machine
+# figures, and the table shows them as not logged.
 def read_memory(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
@@ -89,7 +92,9 @@ def read_memory(path):
             entries.append({
                 "time": int(match.group(1)) * 3600 + int(match.group(2)) * 60 + int(match.group(3)),
                 "label": match.group(4), "peak": float(match.group(5)), "booked": int(match.group(6)),
-                "wall": int(match.group(7)), "waited": int(match.group(8)), "exit": int(match.group(9)),
+                "machine_at_peak": float(match.group(7)) if match.group(7) else None,
+                "machine_highest": float(match.group(8)) if match.group(8) else None,
+                "wall": int(match.group(9)), "waited": int(match.group(10)), "exit": int(match.group(11)),
             })
     if not entries:
         fail(f"{path} holds no lines")
@@ -121,6 +126,11 @@ def verdict_line(log):
         return signoff[-1]
     own = [line for line in lines if OWN_VERDICT.match(line) and "grep" not in line and "$" not in line]
     return own[-1] if own else lines[-1]
+
+
+# Memory cells
+def gigabytes(value):
+    return "not logged" if value is None else f"{value:.1f} GB"
 
 
 # Table cells
@@ -178,6 +188,10 @@ def main():
         if not in_run:
             fail(f"{args.memory} has no line within the run ({clock(run_start)} to {clock(run_end)})")
         highest = max(in_run, key=lambda entry: entry["peak"])
+        machine_logged = [entry for entry in in_run if entry["machine_highest"] is not None]
+        machine_highest = max(machine_logged, key=lambda entry: entry["machine_highest"]) if machine_logged else None
+        over = [entry for entry in sorted(in_run, key=lambda entry: entry["time"])
+                if entry["booked"] and entry["peak"] > entry["booked"]]
 
         # Read each verdict
         rows = []
@@ -186,8 +200,9 @@ def main():
             progress(f"{step['group']} {step['step']}: exit {step['exit']}")
             verdict = relative_text(verdict_line(log), ".")
             peak = f"{step['memory']['peak']:.1f} GB" if "memory" in step else ""
+            machine = gigabytes(step["memory"]["machine_at_peak"]) if "memory" in step else ""
             rows.append([step["group"], step["step"], clock(step["start"]), clock(step["end"]),
-                         str(step["exit"]), peak, cell(verdict)])
+                         str(step["exit"]), peak, machine, cell(verdict)])
         failed = sum(1 for step in steps if step["exit"] != 0)
     except Fail as error:
         print(f"release_record: FAIL {error}", file=sys.stderr)
@@ -201,21 +216,44 @@ def main():
                  f"{clock(run_end)} UTC. Of its {len(steps)} steps, {failed} ended with a nonzero exit status. "
                  f"The highest memory peak was {highest['peak']:.1f} GB ({highest['label']}, "
                  f"{highest['booked']} GB booked).")
+    if machine_highest:
+        lines[-1] += (f" The machine's memory in use reached {machine_highest['machine_highest']:.1f} GB "
+                      f"(during {machine_highest['label']}).")
+    unlogged = len(in_run) - len(machine_logged)
+    if unlogged == len(in_run):
+        lines[-1] += " The memory log of this run predates the machine figures, so none are given."
+    elif unlogged:
+        noun = "line gives" if unlogged == 1 else "lines give"
+        lines[-1] += f" {unlogged} of the run's {len(in_run)} memory {noun} no machine figures."
     lines.append("")
     lines.append("Each verdict is the step log's last SIGNOFF line, else its last PASS or FAIL line, "
                  "else its last line. A step shows a memory peak where the memory log has a line with "
-                 "the step's name that ended within the step.")
+                 "the step's name that ended within the step. The machine column gives the whole "
+                 "machine's memory in use (MemTotal less MemAvailable) when the step's peak was sampled.")
     lines.append("")
-    lines += list_table(["Group", "Step", "Start", "End", "Exit", "Peak", "Verdict"],
-                        [8, 14, 6, 6, 4, 6, 56], rows)
+    lines += list_table(["Group", "Step", "Start", "End", "Exit", "Peak", "Machine", "Verdict"],
+                        [8, 14, 6, 6, 4, 6, 6, 50], rows)
     if others:
         lines += ["", "Lines of the memory log that name no step and ended during the run are listed "
                   "below with their own labels.", ""]
-        lines += list_table(["Label", "End", "Wall", "Waited", "Peak", "Booked", "Exit"],
-                            [24, 8, 8, 8, 8, 8, 6],
+        lines += list_table(["Label", "End", "Wall", "Waited", "Peak", "Booked", "Machine", "Exit"],
+                            [22, 8, 8, 8, 8, 8, 8, 6],
                             [[cell(entry["label"]), clock(entry["time"]), f"{entry['wall']} s",
                               f"{entry['waited']} s", f"{entry['peak']:.1f} GB", f"{entry['booked']} GB",
-                              str(entry["exit"])] for entry in others])
+                              gigabytes(entry["machine_at_peak"]), str(entry["exit"])] for entry in others])
+
+    # List peaks over their booking
+    lines += ["", "Peaks over their booking", "-" * len("Peaks over their booking"), ""]
+    if over:
+        lines += [f"{len(over)} of the run's booked steps peaked above their booking.", ""]
+        lines += list_table(["Label", "Peak", "Booked", "Machine at peak", "Machine highest"],
+                            [36, 16, 16, 16, 16],
+                            [[cell(entry["label"]), f"{entry['peak']:.1f} GB", f"{entry['booked']} GB",
+                              gigabytes(entry["machine_at_peak"]), gigabytes(entry["machine_highest"])]
+                             for entry in over])
+    else:
+        lines.append("No step peaked above its booking.")
+    lines += ["", "Steps that book nothing (0 GB) run on what the budget leaves, and are not compared."]
     if outside:
         noun = "line" if outside == 1 else "lines"
         lines += ["", f"The memory log holds {outside} further {noun} from outside this run, which are left out."]
@@ -227,6 +265,10 @@ def main():
     print(f"release_record: total wall time {duration(run_end - run_start)}, "
           f"from {clock(run_start)} to {clock(run_end)} UTC", flush=True)
     print(f"release_record: highest peak {highest['peak']:.1f} GB ({highest['label']})", flush=True)
+    if machine_highest:
+        print(f"release_record: machine's highest use {machine_highest['machine_highest']:.1f} GB "
+              f"({machine_highest['label']})", flush=True)
+    print(f"release_record: {len(over)} peaks over their booking", flush=True)
     print(f"release_record: written {args.output} ({len(steps)} steps, {failed} failed)", flush=True)
 
 
