@@ -160,6 +160,7 @@ SIGNOFF_STEPS := $(RELEASE_BASE_STEPS) $(RELEASE_STEPS) $(ECO_SIGNOFF_STEPS) $(C
 SIGNOFF_JOBS := 4
 SIGNOFF_LOG  := build/signoff_run
 SIGNOFF_LOCK := build/signoff.lock
+SIGNOFF_CHECKOUT := $(SIGNOFF_LOG)/checkout.txt
 
 # Book memory for heavy steps
 # Each figure is a measured peak with headroom; light steps book nothing and
@@ -190,7 +191,8 @@ signoff:
 	exec 9> $(SIGNOFF_LOCK); \
 	flock -n 9 || { echo "signoff: another make signoff holds $(SIGNOFF_LOCK)"; exit 1; }; \
 	export SIGNOFF_RUNNING=1; \
-	rm -f $(SIGNOFF_LOG)/*.failed $(MEM_POOL) $(MEM_LOG); \
+	rm -f $(SIGNOFF_LOG)/*.failed $(MEM_POOL) $(MEM_LOG) $(SIGNOFF_CHECKOUT); \
+	python3 scripts/checkout_record.py write $(SIGNOFF_CHECKOUT); \
 	echo "signoff: groups $(strip $(SIGNOFF_GROUPS)), $(MEM_BUDGET_GB) GB for heavy steps, logs in $(SIGNOFF_LOG)"; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
 	$(MAKE) --no-print-directory signoff-group-final; \

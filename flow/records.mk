@@ -1,8 +1,9 @@
 # Release records
 
 # The run to record
-# RECORD_COMMIT is the commit that make signoff ran at, and RECORD_LOG its
-# console log, which alone holds each step's start and end.
+# The records name the commit that make signoff wrote to its log folder at
+# its start. RECORD_COMMIT, when given, must be that commit. RECORD_LOG is the
+# run's console log, which alone holds each step's start and end.
 RECORD_COMMIT ?=
 RECORD_LOG ?=
 RECORD_COMMAND ?= make signoff
@@ -30,19 +31,22 @@ RECORD_FLAT_RUNS := release:release-base eco:eco compact:compact
 
 # Excerpts and the step table
 # A record that fails is deleted first, so that no excerpt of an older run
-# is left in its place.
+# is left in its place. A run of another commit, from a checkout with
+# uncommitted changes or without its commit file, stops before any record is
+# touched.
 .PHONY: release-records
 release-records:
-	@if [ -z "$(RECORD_COMMIT)" ] || [ -z "$(RECORD_LOG)" ]; then \
-	    echo "release-records: FAIL set RECORD_COMMIT and RECORD_LOG"; exit 1; \
-	fi
-	@status=0; \
+	@if [ -z "$(RECORD_LOG)" ]; then echo "release-records: FAIL set RECORD_LOG"; exit 1; fi
+	@commit=$$(python3 scripts/checkout_record.py check $(SIGNOFF_CHECKOUT) --expect "$(RECORD_COMMIT)") || { \
+	    echo "release-records: FAIL the run's commit is not of record, no record was written"; exit 1; }; \
+	echo "release-records: run of make signoff at $$commit"; \
+	status=0; \
 	for run in $(RECORD_RUNS); do \
 	    IFS=: read -r config folder group step <<< "$$run"; \
 	    echo "release-records: $$config from $$folder"; \
 	    rm -f runs/signoff_$$config.txt; \
 	    python3 scripts/signoff_excerpt.py $$folder --config $$config --log $(SIGNOFF_LOG)/$${group}_$$step.log \
-	        --commit "$(RECORD_COMMIT)" --step "$$step (group $$group)" --command "$(RECORD_COMMAND)" \
+	        --commit "$$commit" --step "$$step (group $$group)" --command "$(RECORD_COMMAND)" \
 	        --names $(RECORD_NAMES) --generated-by "make release-records" \
 	        --output runs/signoff_$$config.txt || status=1; \
 	done; \
@@ -52,19 +56,19 @@ release-records:
 	    echo "release-records: chip_flat_$$name from $$flat/so_drc"; \
 	    rm -f runs/signoff_chip_flat_$$name.txt; \
 	    python3 scripts/signoff_excerpt.py $$flat/so_drc --config chip_flat_$$name --log $$flat/run.log --rc $$flat/rc \
-	        --commit "$(RECORD_COMMIT)" --command "$(RECORD_COMMAND)" \
+	        --commit "$$commit" --command "$(RECORD_COMMAND)" \
 	        --step "flat-start-$$name (group $$group), make signoff-chip-flat in the background" \
 	        --names $(RECORD_NAMES) --generated-by "make release-records" \
 	        --output runs/signoff_chip_flat_$$name.txt || status=1; \
 	done; \
 	echo "release-records: hand-off manifests"; \
 	rm -f runs/release_handoff.txt; \
-	python3 scripts/manifest_table.py $(RECORD_HANDOFF_SETS) --commit "$(RECORD_COMMIT)" \
+	python3 scripts/manifest_table.py $(RECORD_HANDOFF_SETS) --commit "$$commit" \
 	    --generated-by "make release-records" --output runs/release_handoff.txt || status=1; \
 	echo "release-records: step table from $(SIGNOFF_LOG)"; \
 	rm -f runs/release_run_steps.rst; \
 	python3 scripts/release_record.py --console "$(RECORD_LOG)" --steps $(SIGNOFF_LOG) \
-	    --memory $(SIGNOFF_LOG)/mem.log --commit "$(RECORD_COMMIT)" \
+	    --memory $(SIGNOFF_LOG)/mem.log --commit "$$commit" \
 	    --names $(RECORD_NAMES) --generated-by "make release-records" \
 	    --output runs/release_run_steps.rst || status=1; \
 	if [ $$status -ne 0 ]; then echo "release-records: FAIL, see the lines above"; fi; \
