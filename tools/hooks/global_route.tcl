@@ -2,15 +2,21 @@
 
 # Route and count the router's own overflow
 # The router counts only gcell edges short of tracks, and a count that cannot
-# be read stops the stage.
+# be read stops the stage. The highest count read stands. A GRT-9010 line
+# gives 0 only when no count came before it, since it follows a GRT-9038 line
+# that may have counted short edges.
 proc route_global {args} {
     tee -variable output "global_route $args"
     set short ""
     foreach line [split $output \n] {
         if {[regexp {GRT-9038\] Overflow(?: of the first routes)?: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $line -> count]} {
-            set short $count
+            if {$short eq "" || $count > $short} {
+                set short $count
+            }
         } elseif {[regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $line]} {
-            set short 0
+            if {$short eq ""} {
+                set short 0
+            }
         } elseif {[regexp {GRT-(9038|9010)\]} $line]} {
             error "route_global: unread line of the router: $line"
         }
