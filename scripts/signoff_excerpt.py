@@ -217,6 +217,14 @@ def key_figures(report):
     return rows
 
 
+# Path type of a check
+# Setup, output setup, latch setup and recovery are max checks, hold, output
+# hold and removal min checks.
+def path_type(check):
+    last = check.split()[-1] if check.split() else ""
+    return {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}.get(last)
+
+
 # Worst slack of each endpoint, setup (max) and hold (min)
 def read_slacks(tsv):
     worst = {"max": {}, "min": {}}
@@ -234,6 +242,8 @@ def read_slacks(tsv):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 7 or fields[1] not in worst:
                 fail(f"{tsv}:{number}: cannot parse: {line.strip()[:120]}")
+            if path_type(fields[2]) != fields[1]:
+                fail(f"{tsv}:{number}: check '{fields[2]}' is not of path type {fields[1]}")
             try:
                 slack = float(fields[4])
             except ValueError:
@@ -250,19 +260,23 @@ def read_slacks(tsv):
     return worst, stated
 
 
-# Lowest slack of a path report
+# Lowest slack and paths of each type in a path report
 def report_worst(rpt):
     if not os.path.isfile(rpt):
         fail(f"{rpt} is missing")
     slacks = []
+    types = {"max": 0, "min": 0}
     with open(rpt, errors="replace") as f:
         for line in f:
             match = re.match(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", line)
             if match:
                 slacks.append(float(match.group(1)))
+            match = re.match(r"^Path Type: (max|min)\s*$", line)
+            if match:
+                types[match.group(1)] += 1
     if not slacks:
         fail(f"{rpt} has no slack lines")
-    return min(slacks)
+    return min(slacks), types
 
 
 # Worst endpoints of each mode and corner
@@ -297,6 +311,7 @@ def timing_section(folder, shown, report):
             worst, stated = read_slacks(tsv)
 
             # Compare with the figures and path reports
+            reported = {}
             for kind, name, rpt in (("max", "setup", "setup.rpt"), ("min", "hold", "hold.rpt")):
                 lowest = min(entry[0] for entry in worst[kind].values())
                 figure = figures.get(f"{name}_slack_{mode}_{corner}_ns")
@@ -305,17 +320,24 @@ def timing_section(folder, shown, report):
                 if abs(lowest - stated[kind]) > 1e-6 or abs(lowest - figure) > 1e-6:
                     fail(f"{tsv}: worst {name} {lowest} differs from its 'worst {kind}' line "
                          f"{stated[kind]} or report.json's {figure}")
-                in_report = report_worst(os.path.join(here, rpt))
+                in_report, types = report_worst(os.path.join(here, rpt))
                 if abs(in_report - lowest) > 6e-5:
                     fail(f"{os.path.join(here, rpt)}: worst slack {in_report} differs from {tsv}'s {lowest}")
+                reported[kind] = (rpt, types[kind])
 
+            # List the worst endpoints of each path type
+            # A list short of ten stops the excerpt when the path report holds
+            # more paths of its type than the list.
             for kind, name in (("max", "setup"), ("min", "hold")):
-                ranked = sorted(worst[kind].items(), key=lambda entry: (entry[1][0], entry[0]))
+                ranked = sorted(worst[kind].items(), key=lambda entry: (entry[1][0], entry[0]))[:WORST_COUNT]
+                rpt, paths = reported[kind]
+                if len(ranked) < WORST_COUNT and paths > len(ranked):
+                    fail(f"{tsv}: only {len(ranked)} {name} endpoints, while {rpt} holds {paths} {name} paths")
                 lines.append("")
                 lines.append(f"Worst {name} endpoints, mode {mode}, corner {corner} "
                              f"({len(worst[kind])} endpoints, {shown}/timing/{mode}/{corner}/sta.tsv)")
                 lines.append(f"  {'slack ns':>10}  {'check':<13} endpoint")
-                for endpoint, (slack, check, _) in ranked[:WORST_COUNT]:
+                for endpoint, (slack, check, _) in ranked:
                     lines.append(f"  {slack:>10.4f}  {check:<13} {endpoint}")
     return lines
 
