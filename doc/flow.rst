@@ -1669,7 +1669,10 @@ Memory
 
 The machine has 47 GB. Every step runs under ``scripts/mem_budget.py``,
 which samples the resident size of the step's processes every 5 s and writes
-its peak to ``build/signoff_run/mem.log``. A heavy step books its peak from
+its peak to ``build/signoff_run/mem.log``. Each sample also reads the
+machine's memory in use (``MemTotal`` less ``MemAvailable``), and the step's
+line gives that figure at the step's peak and the highest during the step,
+beside the step's booking. A heavy step books its peak from
 a budget of ``MEM_BUDGET_GB`` before it starts, and waits in turn while the
 budget is short. Steps are served in the order they asked, so a flat DRC is
 not overtaken by later sign-offs. Light steps (own checks, scan, bench,
@@ -1721,7 +1724,28 @@ stand idle: in the release 1.3 run the first flat DRC ran for an hour with
 about four and a half hours.
 
 You can watch the queue in ``build/signoff_run/mem.pool``, one line a step
-with its booking and ``run`` or ``wait``. After the run, ``make
-release-records RECORD_COMMIT=COMMIT RECORD_LOG=LOG`` writes an excerpt of
-each sign-off run and a table of every step with its memory peak into
-``runs/``.
+with its booking and ``run`` or ``wait``.
+
+Records
+~~~~~~~
+
+``make signoff`` writes the commit of its checkout and its uncommitted
+changes to ``build/signoff_run/checkout.txt`` as it starts. Untracked files
+that ``.gitignore`` does not cover count as changes, because a new
+``rtl/gl_*.v`` would enter the build.
+
+After the run, ``make release-records RECORD_LOG=LOG`` writes an excerpt of
+each sign-off run, the hand-off manifests and a table of every step into
+``runs/``, each naming the recorded commit. The step table gives each step's
+memory peak with the machine's memory in use at that peak, and lists every
+booked step whose peak went over its booking. Memory log lines written
+before the machine's use was logged are shown as not logged. Each excerpt
+lists the ten worst setup endpoints and the ten worst hold endpoints of
+every mode and corner. A row whose check does not match its path type stops
+the excerpt, as does a list of fewer than ten while the path report holds
+more paths of that type.
+
+The target stops before any record is touched when ``checkout.txt`` is
+missing, when the checkout had uncommitted changes, or when you give
+``RECORD_COMMIT`` and it differs from the recorded commit. You must
+therefore start the release run from a clean clone.
