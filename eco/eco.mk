@@ -271,6 +271,7 @@ doc/integration_scan_eco.rst: private CORE := $(ECO_CORE)
 doc/integration_scan_eco.rst: private export CORE_DIR = $(ECO_CORE)
 doc/integration_scan_eco.rst: private export SCAN_TABLE = doc/integration_scan_eco.rst
 doc/integration_scan_eco.rst: private export STITCH_REPORT = $(ECO_CORE)/reports/eco_stitch.log
+doc/integration_scan_eco.rst: private export SCAN_TABLE_TARGET = eco-scan-table
 doc/integration_scan_eco.rst: $(ECO_CORE)/final.odb $(ECO_CORE)/reports/eco_stitch.log scripts/scan_table.tcl
 	$(call run_layout,scripts/scan_table.tcl,scan_table)
 

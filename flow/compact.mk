@@ -103,7 +103,8 @@ compact-bench: revb-src
 
 # Map congestion, draw pictures
 COMPACT_MAP_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS))
-compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/images/compact_chip.png
+compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/images/compact_chip.png \
+              doc/integration_scan_compact.rst
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/place.def \
 	    --report $(COMPACT_CORE)/reports/place_congestion.rpt $(COMPACT_MAP_LEFS) --png doc/images/compact_congestion.png
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_CORE)/route.def \
@@ -130,6 +131,15 @@ doc/images/compact_chip.png: private export IMAGE_STAGE = final
 doc/images/compact_chip.png: private export IMAGE_FILE = doc/images/compact_chip.png
 doc/images/compact_chip.png: $(COMPACT_CHIP)/final.def flow/chip/image.tcl
 	$(call run_viewer,flow/chip/image.tcl)
+
+# Write the scan chain table
+doc/integration_scan_compact.rst: private CORE := $(COMPACT_CORE)
+doc/integration_scan_compact.rst: private export CORE_DIR = $(COMPACT_CORE)
+doc/integration_scan_compact.rst: private export SCAN_TABLE = doc/integration_scan_compact.rst
+doc/integration_scan_compact.rst: private export STITCH_REPORT = $(COMPACT_CORE)/logs/place.log
+doc/integration_scan_compact.rst: private export SCAN_TABLE_TARGET = compact-docs
+doc/integration_scan_compact.rst: $(COMPACT_CORE)/final.odb scripts/scan_table.tcl
+	$(call run_layout,scripts/scan_table.tcl,scan_table)
 
 # Hand off both levels
 COMPACT_HANDOFF_VARS = HANDOFF=$(COMPACT)/handoff HANDOFF_WORK=$(COMPACT)/handoff_a \
