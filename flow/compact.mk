@@ -162,5 +162,5 @@ flat-start-compact: compact-flow
 # List release steps
 COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
-                         signoff-compact-core-density
+                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench revb-equivalence \
+                         revb-bench-compare compact-docs signoff-compact-core-density
