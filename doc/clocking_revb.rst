@@ -810,7 +810,7 @@ run record *Revision B RTL*.
 target                          what it does
 ==============================  ===============================================
 ``revb-src``                    builds ``build/revb/src``
-``revb-synth``                  synthesizes it into ``build/revb/core``
+``revb-synth``                  synthesizes it into ``build/compact/core``
 ``revb-equivalence``            proves that netlist equal to release 1.2's
                                 RTL with each gate read as an enable, and to
                                 revision B's own RTL
@@ -820,9 +820,11 @@ target                          what it does
 ``revb-gated-flops``            counts the flip-flops behind the new gates
 ==============================  ===============================================
 
-Sign-off of revision B needs configurations of its own, copied from the
-compact core's and chip's and pointed at ``build/revb/src``, with the same
-limits and the capture check predicted from revision B's RTL.
+Revision B is the compact die. ``make compact-flow`` lays it out in
+``build/compact``, and the compact core's and chip's sign-off configurations
+read ``build/revb/src`` and hold the power goals of 19.2 and 53.1 mW. Release
+1.3's compact die, with release 1.2's RTL, is rebuilt from its release commit
+19479e1.
 
 Risks and open questions
 ------------------------
