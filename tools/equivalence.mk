@@ -95,10 +95,12 @@ tools/equivalence/run.sh $(EQ)/$(1) $(1)
 endef
 
 # Prove revision B against release 1.2's RTL, then against its own
+# The third job repeats the first in test mode, with scan_en still at 0.
 .PHONY: revb-equivalence revb-equivalence-paired
 revb-equivalence: revb-synth $(SLOW_LIB_FILES)
 	$(call revb_job,revb_release,$(ECO_RTL_FILES),tools/equivalence/revb_job.yaml)
 	$(call revb_job,revb_own,$(REVB_RTL_FILES),tools/equivalence/revb_own_job.yaml)
+	$(call revb_job,revb_test_mode,$(ECO_RTL_FILES),tools/equivalence/revb_test_mode_job.yaml)
 
 # Try the register-for-register proof
 revb-equivalence-paired: revb-synth $(SLOW_LIB_FILES)
