@@ -105,3 +105,16 @@ revb-equivalence: revb-synth $(SLOW_LIB_FILES)
 # Try the register-for-register proof
 revb-equivalence-paired: revb-synth $(SLOW_LIB_FILES)
 	$(call revb_job,revb_paired,$(ECO_RTL_FILES),tools/equivalence/revb_paired_job.yaml)
+
+# Prove each unit with new gates against release 1.2's, register for register
+# Entries are name:module:parameters:clocks. gl_afifo runs at the widths of
+# the receivers and of the framer.
+REVB_UNITS := gl_afifo_48:gl_afifo:WIDTH=48:wclk,rclk gl_afifo_37:gl_afifo:WIDTH=37:wclk,rclk \
+              gl_coinc:gl_coinc::clk gl_sort:gl_sort:NBINS=@NBINS@:clk gl_slicebuf:gl_slicebuf::clk \
+              gl_merge:gl_merge::clk gl_hist:gl_hist:NBINS=@NBINS@:clk
+.PHONY: revb-equivalence-units
+revb-equivalence-units: revb-synth $(SLOW_LIB_FILES)
+	bins=$$(sed -n 's/^NBINS \([0-9][0-9]*\)$$/\1/p' $(REVB_CORE)/synth/units.rpt); \
+	test -n "$$bins"; \
+	tools/equivalence/revb_units.sh --revb $(REVB_SRC)/rtl --release $(ECO_SRC)/rtl --out $(EQ) --nbins $$bins \
+	    --units '$(REVB_UNITS)'
