@@ -11,12 +11,16 @@ revb-src: eco-src
 	revb/make_src.sh $(REVB_SRC) $(ECO_SRC) $(REVB_PATCHES)
 
 # Compare the bench on both designs
-# Every run of the copy's design and sign-off's three extra runs.
-REVB_EXTRA_RUNS := close_phase lag_hold close_hold
-REVB_BENCH_SIM  ?= four-state
+# Every run of the copy's design and sign-off's three extra runs, unless
+# REVB_BENCH_RUNS names some. REVB_RUNNING_RUN must set u_hist.running[8].
+REVB_EXTRA_RUNS  := close_phase lag_hold close_hold
+REVB_BENCH_SIM   ?= four-state
+REVB_BENCH_RUNS  ?=
+REVB_RUNNING_RUN ?= drops
 revb-bench-compare: revb-src
 	revb/bench_compare.sh --revb $(REVB_SRC) --release $(ECO_SRC) --sim $(REVB_BENCH_SIM) \
-	    --out $(REVB_BENCH)/$(REVB_BENCH_SIM) --extra '$(REVB_EXTRA_RUNS)' --threads 2
+	    --out $(REVB_BENCH)/$(REVB_BENCH_SIM) --extra '$(REVB_EXTRA_RUNS)' --threads 2 \
+	    $(if $(REVB_BENCH_RUNS),--runs '$(REVB_BENCH_RUNS)') --running-run $(REVB_RUNNING_RUN)
 
 # Synthesize revision B
 REVB_CORE      ?= build/revb/core
