@@ -286,10 +286,17 @@ Open
 ----
 
 - The core's ``rtl`` check proved 7,018 of 7,019 registers' next states
-  equal to the RTL and left ``u_hist.running[8]`` undecided. That register
-  rests on 64 random runs of 20,000 cycles, which found no difference. The
-  check passes with the note ``not a full proof``, where the compact core's
-  proved every register.
+  equal to the RTL and left ``u_hist.running[8]`` undecided. Its report
+  gives the random simulation behind that register twice. The item
+  ``random`` reads ``0 differences from the RTL in 64 random runs of 20000
+  cycles``, and the note reads ``1 of 23384 compare points rest on 20000
+  random cycles``. The check's folder keeps the proof's files and
+  ``points.txt`` but no log of the random runs, so neither figure can be
+  traced to a log, and nothing shows that a random run ever set the bit.
+  The check passes with the note ``not a full proof``, where the compact
+  core's proved every register. The bench comparison's ``drops`` and
+  ``capacity`` runs do set the bit, with equal streams on both RTLs (run
+  record *Revision B RTL*, section Bench comparison).
 - The record check compared nothing, since both runs of record wrote the
   rows it reads. It compares from the next run on.
 - The core's density variant, the flat chip DRC and the hand-off were not

@@ -17,6 +17,11 @@ fewer. A copy of the patches in a scratch folder with one context line of
 .../30_coinc_gates.patch does not apply``, exit 1). Before fuzz was turned
 off the same copy applied. Layout, power and sign-off of revision B were not run.
 
+The test-mode proof, the unit proofs and the count of ``u_hist.running[8]``
+came later. They were run on the same day at commit a32de7d, with 8 threads
+for equivalence and two bench runs at a time, in a build folder seeded with
+the ``build/eco`` and ``build/revb`` of revision B's layout run.
+
 Patches
 -------
 
@@ -92,8 +97,9 @@ Equivalence
 
 The equivalence tool compares a netlist with an RTL reference, and it reads
 no RTL as the second design. Revision B's RTL was therefore proved through
-its synthesized core in two steps. ``make revb-equivalence`` runs both, and
-``make revb-equivalence-paired`` tries the register-for-register form.
+its synthesized core in two steps. ``make revb-equivalence`` runs both,
+then repeats the first in test mode, and ``make revb-equivalence-paired``
+tries the register-for-register form.
 
 ======================  =================================  ====================================
 job                     claim                              verdict
@@ -105,6 +111,9 @@ job                     claim                              verdict
 ``revb_own``            revision B's core against its own  proved (exit 0) in 3 s, 2,555
                         RTL, same claim, gates compared    compare points
                         as cells
+``revb_test_mode``      as ``revb_release``, with          proved (exit 0) in 8 s, 2,426
+                        ``test_mode`` at 1 and             compare points
+                        ``scan_en`` at 0
 ``revb_paired``         as ``revb_release``, each          undecided (exit 2): the registers
                         register paired by name            do not pair one to one, the data
                                                            of ``u_merge/close_valid`` differs
@@ -112,9 +121,19 @@ job                     claim                              verdict
 ======================  =================================  ====================================
 
 The two proofs together make revision B's RTL equal to release 1.2's at the
-outputs and macro pins. Every proof holds ``scan_en`` and ``test_mode`` at 0,
-lets an x of the reference take any value, and does not look for glitches on
-clocks and resets.
+outputs and macro pins. Every proof holds ``scan_en`` at 0, lets an x of the
+reference take any value, and does not look for glitches on clocks and
+resets. All but ``revb_test_mode`` hold ``test_mode`` at 0.
+
+In test mode every domain runs on ``core_clk`` and the reset synchronizers
+pass ``rst_n``, in both designs, and the new gates still take their
+functional enables because ``scan_en`` is 0. That is the state of a scan
+capture cycle. The job was seen to fail once. In a scratch copy of release
+1.2's RTL, the ring clock's test mux was held on ``ring_clk``
+(``.sel (1'b0)`` in ``gl_clkrst``), and the same job, typed by hand on that
+reference, ended not equivalent (exit 1) after 17 s, with a difference at
+``u_banks.u_bank4.u_mem.A_WEN`` in frame 29. Scan shift (``scan_en`` at 1)
+is still not proved.
 
 The register-for-register form is undecided. With registers paired by name
 the tool keeps the reference's x values free (it refuses to treat them as
@@ -130,6 +149,57 @@ alone, was built with ``REVB_PATCHES``, ``REVB_SRC``, ``REVB_CORE`` and
 ``EQ`` pointed at scratch folders. ``revb_release`` ended not equivalent
 (exit 1) after 26 s, with a difference at ``u_bank6``'s ``A_ADDR[0]`` in
 frame 82 and the suspect cell ``u_merge/u_count_gate``.
+
+Unit proofs
+-----------
+
+The register-for-register form does decide when each unit is taken alone.
+``make revb-equivalence-units`` synthesizes each unit that got new gates on
+its own, with the unit as the top and every register kept, and proves it
+against the same module of release 1.2's RTL with registers paired by name,
+new gates read as enables and ``scan_en`` at 0. ``gl_afifo`` runs at the
+receivers' width (48 bits) and at the framer's (37 bits), and ``gl_sort``
+and ``gl_hist`` at the core's ``NBINS`` of 36. Release 1.2's ``gl_afifo`` and
+``gl_coinc`` have no ``scan_en`` port, so the target gives their references
+one that drives nothing, because the tool refuses a port that only one
+design has.
+
+.. code-block:: sh
+
+   make revb-equivalence-units THREADS=8
+
+======================  ==========  ===========  ==============  =========
+unit                    registers   clock gates  verdict         wall time
+                        paired      (new)
+======================  ==========  ===========  ==============  =========
+``gl_afifo`` (48 bits)  421         8 (8)        equal (exit 0)  1 s
+``gl_afifo`` (37 bits)  333         8 (8)        equal (exit 0)  1 s
+``gl_coinc``            893         5 (5)        equal (exit 0)  1 s
+``gl_sort``             1,089       4 (2)        equal (exit 0)  2 s
+``gl_slicebuf``         467         7 (5)        equal (exit 0)  0 s
+``gl_merge``            434         7 (3)        equal (exit 0)  1 s
+``gl_hist``             1,623       8 (4)        equal (exit 0)  1 s
+======================  ==========  ===========  ==============  =========
+
+The target took 9 s in all. The new gates add up to 43, counting
+``gl_afifo`` at 48 bits twice (``u_lrx0``, ``u_lrx1``) and at 37 bits once
+(``u_framer``). Every register of revision B's units found a partner. Of
+the reference registers, 73 bits in ``gl_sort`` and 1 in ``gl_coinc`` have
+no partner, since synthesis does not keep them, and the paired proof still
+passes. The compact core, built from release 1.2's RTL, has the same 1,089
+flip-flops in ``u_sort`` (run record *Revision B layout*, section Power).
+
+The proof of ``gl_hist`` pairs ``running[8]``, the register that sign-off's
+``rtl`` check left undecided, and proves its next state equal to release
+1.2's. It does so on revision B's synthesis of the unit, not on the laid-out
+core that sign-off judged.
+
+The target was seen to fail on the broken ``60_merge_gates.patch`` above,
+built with ``REVB_PATCHES``, ``REVB_SRC``, ``REVB_CORE`` and ``EQ`` in
+scratch folders. ``gl_merge`` ended not equal (exit 1) after 1 s, with a
+difference at ``close_coarse[0]`` in frame 11 and the suspect cell
+``u_count_gate/u_cell``. The other six units were still proved and listed,
+and make stopped with exit 2.
 
 Bench comparison
 ----------------
@@ -168,8 +238,45 @@ close_hold      167                  166
 ==============  ===================  ==================
 
 The four-state streams hold one line more, because ``ring_out`` starts at x
-there and falls to 0 at 250 ns, while Verilator starts it at 0. The scatter check saw every bank write 3 cycles after the
-merge register in every run on both designs (bound 4).
+there and falls to 0 at 250 ns, while Verilator starts it at 0.
+
+The scatter check saw every bank write 3 cycles after the merge register in
+every run on both designs (bound 4).
+
+The comparison also counts how often ``u_hist.running[8]`` is set, because
+that bit rests on no proof of the laid-out core. It is bit 8 of the prefix
+sum, so it is set only once a slice's prefix reaches 256 hits. A probe in
+the bench copy (``tb/hist_running.sv``, bound to
+``dut.u_core.u_hist.running[8]`` by the bench patch) counts its rises and
+the ``u_hist`` clock cycles in which it is set, and writes them for every
+run. The target fails if either design's ``drops`` run never sets the bit
+(``REVB_RUNNING_RUN`` names another run). Only two runs set it, with the
+same counts on both designs and in both simulators:
+
+===========  ====================  ====================
+run          revision B, rises     release 1.2, rises
+             and cycles set        and cycles set
+===========  ====================  ====================
+drops        1, 4                  1, 4
+capacity     2, 9                  2, 9
+===========  ====================  ====================
+
+.. code-block:: sh
+
+   make revb-bench-compare REVB_BENCH_RUNS=drops
+   make revb-bench-compare REVB_BENCH_RUNS=drops REVB_BENCH_SIM=verilator
+   make revb-bench-compare
+   make revb-bench-compare REVB_BENCH_SIM=verilator
+
+The ``drops`` run alone took 3 s in the four-state simulator and 15 s in
+Verilator, most of it the build. The whole comparison passed again in both
+(43 s and 31 s), with the stream line counts of the table above. The other
+14 runs never set the bit. With ``REVB_BENCH_RUNS='drops idle'`` and
+``REVB_RUNNING_RUN=idle`` the target failed as it should::
+
+   bench compare: idle: u_hist.running[8] never set in revb
+   bench compare: idle: u_hist.running[8] never set in release
+   BENCH COMPARE FAIL
 
 With the same broken patch, the target failed (``BENCH COMPARE FAIL``).
 Revision B failed 15 of the 16 runs, the first error of ``close_phase`` being
@@ -186,5 +293,9 @@ Open
   gate-level timing.
 - Revision B has no sign-off configuration yet, and its scan capture patterns
   have not been made.
-- The proofs hold ``scan_en`` and ``test_mode`` at 0, so scan shift and
-  capture are covered only by the argument of the plan.
+- Every proof holds ``scan_en`` at 0, so scan shift is covered only by the
+  argument of the plan. Test mode with ``scan_en`` at 0, the state of a
+  capture cycle, is proved by ``revb_test_mode``.
+- The unit proofs judge revision B's synthesis of each unit, not the
+  laid-out core, so they do not close the point that sign-off's ``rtl``
+  check left open on ``u_hist.running[8]``.
