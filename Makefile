@@ -181,6 +181,7 @@ MEM_GB_signoff-compact-core := $(MEM_GB_CORE)
 MEM_GB_signoff-compact-chip := $(MEM_GB_CHIP)
 MEM_GB_signoff-compact-core-density := $(MEM_GB_DENSITY)
 MEM_GB_revb-equivalence := $(MEM_GB_LAYOUT)
+MEM_GB_revb-equivalence-units := $(MEM_GB_LAYOUT)
 MEM_POOL := $(SIGNOFF_LOG)/mem.pool
 MEM_LOG  := $(SIGNOFF_LOG)/mem.log
 mem_run = python3 scripts/mem_budget.py --budget $(MEM_BUDGET_GB) --pool $(MEM_POOL) --log $(MEM_LOG)

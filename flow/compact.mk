@@ -163,4 +163,4 @@ flat-start-compact: compact-flow
 COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
                          compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench revb-equivalence \
-                         revb-bench-compare compact-docs signoff-compact-core-density
+                         revb-equivalence-units revb-bench-compare compact-docs signoff-compact-core-density

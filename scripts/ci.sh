@@ -64,6 +64,7 @@ check eco_bench_rtl make eco-bench ECO_BENCH_LEVEL=rtl
 # Check revision B against release 1.2
 check revb_bench_compare make revb-bench-compare
 check revb_equivalence make revb-equivalence THREADS="$THREADS"
+check revb_equivalence_units make revb-equivalence-units THREADS="$THREADS"
 
 echo
 for name in "${failures[@]}"; do
