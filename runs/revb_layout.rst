@@ -12,12 +12,12 @@ What ran
 --------
 
 The core's layout used this branch's working tree at commit 1fd1db3 with
-``revb/flow.mk`` as committed in 7f38e3a, on 2026-12-25. The core's views,
-the chip's layout and both levels' whole sign-off followed on the same day at
+``revb/flow.mk`` as committed in 7f38e3a, on 2026-12-25. The core's views, the
+chip's layout and both levels' whole sign-off followed on the same day at
 commit 87c3489, the merge of this branch into main. The core's stage stamps
-held there, so its DEF and GDS kept the sha256 that every sign-off run of the
-core read (``final.def`` 508be37f, ``final.gds`` 86e88193). The heavy steps
-booked their memory in the release run's pool (40 GB budget) and ran on 4
+held there. Its DEF and GDS therefore kept the sha256 that every sign-off run
+of the core read (``final.def`` 508be37f, ``final.gds`` 86e88193). The heavy
+steps booked their memory in the release run's pool (40 GB budget) and ran on 4
 threads, with one slip described below the table:
 
 .. code-block:: sh
@@ -55,10 +55,10 @@ chip sign-off, ``--record``        4.2 GB   8 GB    511 s    0 s
 =================================  =======  ======  =======  =======
 
 The third row repaired a slip. A first call of the floorplan check with
-``THREADS=1`` changed the stage stamps, so it ran synthesis and every stage
+``THREADS=1`` changed the stage stamps. It then ran synthesis and every stage
 to placement again (0.4 GB, 25 s) without booking. The run above with
-``THREADS=4`` put the stamps back and wrote a ``place.odb`` equal byte for
-byte to the first, so the tree, route and final stages were not run again,
+``THREADS=4`` put the stamps back and wrote a ``place.odb`` equal byte for byte
+to the first. The tree, route and final stages were therefore not run again,
 and the DEFs and the GDS kept the hashes that sign-off read. ``revb/flow.mk``
 now says to keep ``THREADS`` the same on every call.
 
@@ -95,10 +95,10 @@ instances at the final stage           40,112                  35,004
 cell area after route                  1,620,689 um2 (65%)     1,584,138 um2 (64%)
 =====================================  ======================  ======================
 
-Every mode meets setup and hold at every stage. The kit's gate cell carries
-a setup and a hold check on its ``GATE`` pin, so the worst slack above
-includes every enable. The clock tree stage's repair left +0.885 ns at slow,
-on the recovery path from ``u_clkrst/u_rst_core/stage2`` to
+Every mode meets setup and hold at every stage. The worst slack above includes
+every enable, because the kit's gate cell carries a setup and a hold check on
+its ``GATE`` pin. The clock tree stage's repair left +0.885 ns at slow, on the
+recovery path from ``u_clkrst/u_rst_core/stage2`` to
 ``u_banks/bank_regs[5].capture[28]``, and routing recovered it.
 
 The tree builder rooted every gated net at one buffer. ``make
@@ -109,16 +109,16 @@ revb-gate-trees`` on the tree stage prints::
 
 66 roots are ``sg13g2_buf_8``, 8 are ``buf_4`` and 2 are ``buf_2`` (the
 16-flip-flop nets of ``vetoed_count`` and the merge close data). The final
-stage reports the same. The clock tree stage's electrical report is empty, so
-no root of the window or history gates breaks the slew limit. Scan stitching
-found the same five domains with the same counts as the compact core (5,878
-on ``core_clk``), because the stitch follows a clock through a gate, and the
+stage reports the same. The clock tree stage's electrical report is empty. No
+root of the window or history gates breaks the slew limit. Scan stitching found
+the same five domains with the same counts as the compact core (5,878 on
+``core_clk``), because the stitch follows a clock through a gate, and the
 floorplan check passes all 42 of its items.
 
-After placement the new gates stand up to 256 um (x plus y) from the centre
-of their flip-flops, and the existing gates up to 557 um, as in the compact
-core (524 um). The clock tree stage moves the gates toward their flip-flops,
-so afterwards none stands more than 164 um from that centre
+After placement the new gates stand up to 256 um (x plus y) from the centre of
+their flip-flops, and the existing gates up to 557 um, as in the compact core
+(524 um). The clock tree stage moves the gates toward their flip-flops.
+Afterwards none stands more than 164 um from that centre
 (``u_merge/u_merge_gate`` went from 557 to 135 um), against 241 um in the
 compact core. No guide was changed for that reason.
 
@@ -146,13 +146,13 @@ passing::
            error run: runs/signoff.csv has no row for gunnlod_core-revb: run once with --record, and commit it
    SIGNOFF FAIL gunnlod_core-revb (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The record check compares a run's main figures with ``runs/signoff.csv``,
-which held no row for a configuration that had never run. The miss lies in
-the record, not in the design. The core was signed off again with
-``--record``, which wrote its 14 figures to ``runs/signoff.csv``, and the
-chip ran with ``--record`` from the start. Of the 105 figures in the core's
-two reports, only the simulator's wall time differs, so the second run
-judged the same layout with the same result. Both runs of record pass::
+The record check compares a run's main figures with ``runs/signoff.csv``, which
+held no row for a configuration that had never run. The miss lies in the
+record, not in the design. The core was signed off again with ``--record``,
+which wrote its 14 figures to ``runs/signoff.csv``, and the chip ran with
+``--record`` from the start. Of the 105 figures in the core's two reports, only
+the simulator's wall time differs. The second run judged the same layout with
+the same result. Both runs of record pass::
 
    SIGNOFF PASS gunnlod_core-revb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS gunnlod-revb: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -201,10 +201,10 @@ with 96.7% and 95.0% killed, where the compact chip kept
 Power
 -----
 
-Sign-off's power check annotated 100% of 129,091 pins from the workload run
-on the final netlist. That run printed ``BENCH PASS`` with 2,139 of 2,139
-records, as the compact core's did. The activity comes from a run without
-cell delays, so glitch power is left out in both.
+Sign-off's power check annotated 100% of 129,091 pins from the workload run on
+the final netlist. That run printed ``BENCH PASS`` with 2,139 of 2,139 records,
+as the compact core's did. Glitch power is left out in both, because the
+activity comes from a run without cell delays.
 
 =======================  ==========  ==========
 figure (mW)              compact     revision B
@@ -245,18 +245,16 @@ spares            0.399     0.371
 total             27.435    14.579    7,048       3,419 (49%)      6,012 (85%)
 ================  ========  ========  ==========  ===============  ===============
 
-The 2,593 newly gated flip-flops are those of the run record *Revision B
-RTL*, unit by unit.
-The flip-flops themselves fall from 17.099 to 8.000 mW, a saving of 9.10 mW,
-inside the estimate of 8.7 to 9.5 mW in *Clocking plan, compact die
-revision B*. The rest of the 12.86 mW comes
-from the tree. The gates take 2,593 sinks off the free tree and give it 43,
-so the free tree falls from 8.06 to 4.17 mW, while the buffers below the
-gates, which switch only with their enables, rise from 0.38 to 0.69 mW. The
-plan took no credit for either.
+The 2,593 newly gated flip-flops are those of the run record *Revision B RTL*,
+unit by unit. The flip-flops themselves fall from 17.099 to 8.000 mW, a saving
+of 9.10 mW, inside the estimate of 8.7 to 9.5 mW in *Clocking plan, compact die
+revision B*. The rest of the 12.86 mW comes from the tree. The gates take 2,593
+sinks off the free tree and give it 43. The free tree falls from 8.06 to 4.17
+mW, while the buffers below the gates, which switch only with their enables,
+rise from 0.38 to 0.69 mW. The plan took no credit for either.
 
-The chip's power check counts the core with the 14.58 mW of its own run. The
-pads are unchanged, so the chip falls by the core's saving.
+The chip's power check counts the core with the 14.58 mW of its own run.
+Because the pads are unchanged, the chip falls by the core's saving.
 
 =======================  ============  ============
 figure (mW)              compact chip  rev. B chip
@@ -269,9 +267,9 @@ pads                     33.884        33.883
 Attempts
 --------
 
-Attempt 1 is the compact die's flow unchanged on revision B's netlist. Its
-stage logs showed nothing that needed a change, so no second attempt was
-made. Three figures are closer to their limits than in the compact core, and
+Attempt 1 is the compact die's flow unchanged on revision B's netlist. No
+second attempt was made, because its stage logs showed nothing that needed a
+change. Three figures are closer to their limits than in the compact core, and
 a change of the netlist should watch them:
 
 - Placed utilisation is 62.2%, 0.2 points above the floor of the floorplan
@@ -285,18 +283,17 @@ a change of the netlist should watch them:
 Open
 ----
 
-- The core's ``rtl`` check proved 7,018 of 7,019 registers' next states
-  equal to the RTL and left ``u_hist.running[8]`` undecided. Its report
-  gives the random simulation behind that register twice. The item
-  ``random`` reads ``0 differences from the RTL in 64 random runs of 20000
-  cycles``, and the note reads ``1 of 23384 compare points rest on 20000
-  random cycles``. The check's folder keeps the proof's files and
-  ``points.txt`` but no log of the random runs, so neither figure can be
-  traced to a log, and nothing shows that a random run ever set the bit.
-  The check passes with the note ``not a full proof``, where the compact
-  core's proved every register. The bench comparison's ``drops`` and
-  ``capacity`` runs do set the bit, with equal streams on both RTLs (run
-  record *Revision B RTL*, section Bench comparison).
+- The core's ``rtl`` check proved 7,018 of 7,019 registers' next states equal
+  to the RTL and left ``u_hist.running[8]`` undecided. Its report gives the
+  random simulation behind that register twice. The item ``random`` reads ``0
+  differences from the RTL in 64 random runs of 20000 cycles``, and the note
+  reads ``1 of 23384 compare points rest on 20000 random cycles``. The check's
+  folder keeps the proof's files and ``points.txt`` but no log of the random
+  runs. Neither figure can be traced to a log, and nothing shows that a random
+  run ever set the bit. The check passes with the note ``not a full proof``,
+  where the compact core's proved every register. The bench comparison's
+  ``drops`` and ``capacity`` runs do set the bit, with equal streams on both
+  RTLs (run record *Revision B RTL*, section Bench comparison).
 - The record check compared nothing, since both runs of record wrote the
   rows it reads. It compares from the next run on.
 - The core's density variant, the flat chip DRC and the hand-off were not
