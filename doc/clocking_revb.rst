@@ -1,16 +1,16 @@
 Clocking plan, compact die revision B
 =====================================
 
-Revision B of the compact die keeps release 1.2's function exactly and cuts
-the core's power by clock gating. Its sources are release 1.2's, that is
-``rtl/`` with the pile-up veto patch applied, as ``make eco-src`` writes them
-under ``build/eco/src``, with the patch series of ``revb/patches`` on top
-(Delivery). Every register group that holds its value in most cycles at the
-sustained rate is clocked through a ``gl_ckgate``, the wrapper of
-``sg13g2_slgcp_1`` that the 33 gates of release 1.2 already use. Each new
-gate takes as its enable the load condition that the RTL already has for the
-group (a valid, a write enable, a shift condition), so every register loads
-in exactly the cycles in which it loads in release 1.2.
+Revision B of the compact die keeps release 1.2's function exactly and cuts the
+core's power by clock gating. Its sources are release 1.2's, that is ``rtl/``
+with the pile-up veto patch applied, as ``make eco-src`` writes them under
+``build/eco/src``, with the patch series of ``revb/patches`` on top (Delivery).
+Every register group that holds its value in most cycles at the sustained rate
+is clocked through a ``gl_ckgate``, the wrapper of ``sg13g2_slgcp_1`` that the
+33 gates of release 1.2 already use. Each new gate takes as its enable the load
+condition that the RTL already has for the group (a valid, a write enable, a
+shift condition). Every register therefore loads in exactly the cycles in which
+it loads in release 1.2.
 
 The goal is 30% less core power on sign-off's workload, from 27.435 mW to at
 most 19.2 mW, which is 8.24 mW less. Revision B adds 43 gates in front of
@@ -65,13 +65,13 @@ because a bit is never read, the synthesized count follows in parentheses.
 Those bits are ``window_hit[7][1]`` in ``u_coinc``, ``close_coarse`` in
 ``u_merge`` (the sort ignores it), and bit 9 of the sort's offsets and of the
 histogram's counters, lanes, running sum and offsets. The sort's bit 9 feeds
-only itself, so none of these bits reaches an output. The synthesized core
-holds 7,048 flip-flops, and the compact layout adds 84 spare flip-flops.
+only itself. None of these bits reaches an output. The synthesized core holds
+7,048 flip-flops, and the compact layout adds 84 spare flip-flops.
 
-Every register in the core has an asynchronous reset, so a reset never needs
-the clock and a gate cannot delay it. "Holds" gives the duty of the group's
-load condition over the stream of the bench's ``workload`` case (Figures
-used). The "Gate" column gives revision B as built.
+Every register in the core has an asynchronous reset. A reset never needs the
+clock, and a gate cannot delay it. "Holds" gives the duty of the group's load
+condition over the stream of the bench's ``workload`` case (Figures used). The
+"Gate" column gives revision B as built.
 
 u_coinc
 ~~~~~~~
@@ -133,7 +133,7 @@ u_lrx0 and u_lrx1
 ~~~~~~~~~~~~~~~~~
 
 Each receiver has the same registers. The FIFO is ``gl_afifo``, which the
-framer also uses, so one change of ``gl_afifo.v`` gates all three FIFOs.
+framer also uses. One change of ``gl_afifo.v`` therefore gates all three FIFOs.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +267,10 @@ u_sort
      - several
      - none, small groups
 
-``capture_hit`` and ``write_data`` stay on the free clock. A gate on the
-valid that travels with their data would hold them only in the states that
-a reset reaches, so in scan capture they would part from release 1.2, and
-the goal does not need their 0.43 mW.
+``capture_hit`` and ``write_data`` stay on the free clock. A gate on the valid
+that travels with their data would hold them only in the states that a reset
+reaches. In scan capture they would then part from release 1.2, and the goal
+does not need their 0.43 mW.
 
 ``capture_select`` is not proposed. With ``rd_data_valid`` as its enable it
 changed 201 times in the ``workload`` case with the enable low, in the cycle
@@ -509,13 +509,13 @@ Proof of each gate
 ------------------
 
 A gate keeps every register of its group at the value of release 1.2 when its
-enable is high in each cycle in which any assignment of the group could give
-a new value. The table lists every assignment besides the asynchronous reset.
-Every enable below is the OR of the group's own load conditions, so each
-register's next value equals release 1.2's in every state, reset-reachable or
-not. That holds in scan capture too, where a closed gate holds exactly what
-the hold branch of release 1.2 would have kept. In shift every gate passes
-the clock.
+enable is high in each cycle in which any assignment of the group could give a
+new value. The table lists every assignment besides the asynchronous reset.
+Every enable below is the OR of the group's own load conditions. Each
+register's next value therefore equals release 1.2's in every state,
+reset-reachable or not. That holds in scan capture too, where a closed gate
+holds exactly what the hold branch of release 1.2 would have kept. In shift
+every gate passes the clock.
 
 .. list-table::
    :header-rows: 1
@@ -581,14 +581,13 @@ the clock.
      - load on ``lane_valid`` (218-222)
      - ``lane_valid``
 
-The group select is the one row whose enable is not written in its
-assignment, and it holds from the select's own value alone, so no invariant
-of the reachable states is needed anywhere. ``make revb-equivalence`` proves
-revision B's synthesized core equal to release 1.2's RTL with each new gate
-read as an enable. The registers are matched by the equivalence tool there,
-not paired by name, because the paired form ends undecided. ``make
-revb-bench-compare`` compares the output pins of both designs over all 16
-bench runs (Delivery).
+The group select is the one row whose enable is not written in its assignment,
+and it holds from the select's own value alone. No invariant of the reachable
+states is needed anywhere. ``make revb-equivalence`` proves revision B's
+synthesized core equal to release 1.2's RTL with each new gate read as an
+enable. The registers are matched by the equivalence tool there, not paired by
+name, because the paired form ends undecided. ``make revb-bench-compare``
+compares the output pins of both designs over all 16 bench runs (Delivery).
 
 Estimated saving
 ----------------
@@ -650,17 +649,17 @@ Clock tree
 ----------
 
 Each gate is an instance inside its unit (``u_coinc/...``,
-``u_lrx0/u_fifo/...``), so the unit's placement guide in
-``flow/core/guides.tcl`` keeps it in the unit's box with its registers. That
-holds for the links, merge, histogram, sort, framer and coincidence boxes.
-``u_sbuf`` has no guide, and its gates follow their registers into channel S.
+``u_lrx0/u_fifo/...``). The unit's placement guide in ``flow/core/guides.tcl``
+therefore keeps it in the unit's box with its registers. That holds for the
+links, merge, histogram, sort, framer and coincidence boxes. ``u_sbuf`` has no
+guide, and its gates follow their registers into channel S.
 
-The compact placement slices the window and the history by bit, not by
-entry, so each entry spans almost the whole window area. A gate for each
-group of entries would share its enable with the others and only add shift
-paths from one gated subtree into the next. Revision B therefore gives the
-history one gate (256 flip-flops) and cuts the window by bit slice, so no
-shift path crosses from one gate to another:
+The compact placement slices the window and the history by bit, not by entry.
+Each entry therefore spans almost the whole window area. A gate for each group
+of entries would share its enable with the others and only add shift paths from
+one gated subtree into the next. Revision B therefore gives the history one
+gate (256 flip-flops) and cuts the window by bit slice. With the gates below,
+no shift path crosses from one gate to another:
 
 =========================  =============================================  ==========
 gate                       flip-flops                                     synthesized
@@ -677,22 +676,22 @@ own. Their subtrees overlap as much as the window's do, and none of their
 flip-flops feeds another entry.
 
 The tree builder takes each gated net as a tree of its own, rooted at the
-gate's output, and the gate as a sink of the free tree. Each of the 33
-existing gates drives exactly one buffer, the root of its subtree. Keep it
-so for the new gates, and prefer ``sg13g2_buf_8`` roots. In the compact
-layout the histogram gate whose ``slgcp_1`` drives a ``buf_16`` reaches 0.140
-ns of slew at slow, against the 150 ps target. Every new group has 16 flip-flops or more, so the builder does not
-leave a net of ten or fewer without a tree, and you should see a root buffer
-on every gated net in the clock-tree stage's report, with its sink count and
-bounding box. Gated and free leaves are balanced to the same bound as today
-(``CTS_MAX_SKEW`` of 0.15 ns in ``flow/core/backend.mk``).
+gate's output, and the gate as a sink of the free tree. Each of the 33 existing
+gates drives exactly one buffer, the root of its subtree. Keep it so for the
+new gates, and prefer ``sg13g2_buf_8`` roots. In the compact layout the
+histogram gate whose ``slgcp_1`` drives a ``buf_16`` reaches 0.140 ns of slew
+at slow, against the 150 ps target. Every new group has 16 flip-flops or more.
+The builder therefore leaves no net of ten or fewer without a tree, and you
+should see a root buffer on every gated net in the clock-tree stage's report,
+with its sink count and bounding box. Gated and free leaves are balanced to the
+same bound as today (``CTS_MAX_SKEW`` of 0.15 ns in ``flow/core/backend.mk``).
 
-``port_din`` of the slice buffers stays on the free clock. Its registers
-launch the core's worst hold path, ``u_sbuf/port_din[35]`` to
-``u_sb1/u_mem/A_DIN[35]`` at +0.050 ns at the fast corner, and the SRAM
-clock stage holds each SRAM clock against the mean launch of its channel, so
-a gated subtree there could cost that margin. The group saves about 0.16 mW,
-which the goal does not need.
+``port_din`` of the slice buffers stays on the free clock. Its registers launch
+the core's worst hold path, ``u_sbuf/port_din[35]`` to
+``u_sb1/u_mem/A_DIN[35]`` at +0.050 ns at the fast corner, and the SRAM clock
+stage holds each SRAM clock against the mean launch of its channel. A gated
+subtree there could cost that margin. The group saves about 0.16 mW, which the
+goal does not need.
 
 The receivers' FIFO gates sit on ``clk_lk0`` and ``clk_lk1`` below the
 test-mode muxes ``u_tm_lk0`` and ``u_tm_lk1``, and every other new gate on the
@@ -701,49 +700,48 @@ core clock.
 Scan
 ~~~~
 
-Every new gate ties its test enable to ``scan_en``, as the 33 existing gates
-do (specification, Scan and test). In shift (``test_mode`` 1, ``scan_en`` 1)
-every gate passes every edge. In capture (``scan_en`` 0) each gate follows
-its functional enable, so the capture also tests the enable logic, and every
+Every new gate ties its test enable to ``scan_en``, as the 33 existing gates do
+(specification, Scan and test). In shift (``test_mode`` 1, ``scan_en`` 1) every
+gate passes every edge. In capture (``scan_en`` 0) each gate follows its
+functional enable. The capture therefore also tests the enable logic, and every
 captured value equals release 1.2's (Proof of each gate). A gate adds no scan
 cell, and the scan stitch follows a clock root through a gate
-(``flow/core/scan_stitch.tcl``), so the domains and the eight chains of 881
-flip-flops (7,048 in all) stay as in the compact release. ``scan_en`` gains 43
-loads, which the clock-tree stage buffers and holds to a fanout of 8. The
-capture patterns must be made again from revision B's RTL.
+(``flow/core/scan_stitch.tcl``). The domains and the eight chains of 881
+flip-flops (7,048 in all) therefore stay as in the compact release. ``scan_en``
+gains 43 loads, which the clock-tree stage buffers and holds to a fanout of 8.
+The capture patterns must be made again from revision B's RTL.
 
 Timing of the enables
 ---------------------
 
-A gate samples its enable at its own clock pin, which lies ahead of the
-subtree below it. In the compact tree ``u_hist/group_select[30]``, which
-launches the enable of ``u_hist/gen_position[3].u_gate``, is clocked at 1.955
-ns, and the gate at 1.056 ns (``build/compact/core/reports/cts_skew.rpt``). An
-enable path therefore has about 0.9 ns less than the same path to a flip-flop,
-less the gate's setup. The data paths of a gated group lose their hold mux,
-which gains them one cell. The worst ``core_clk`` path of the routed compact
-core has +1.687 ns (slice-buffer SRAM to capture, Compact die runs, Routed
-core), so every load condition that becomes an enable should keep an estimated
-+0.7 ns or more. After routing, the existing gates' clock pins sit 0.33 to
-0.79 ns ahead of their leaves, less than the 0.9 ns above, so the estimate is
-on the safe side. Time revision B's netlist in all three modes before the
-layout is frozen.
+A gate samples its enable at its own clock pin, which lies ahead of the subtree
+below it. In the compact tree ``u_hist/group_select[30]``, which launches the
+enable of ``u_hist/gen_position[3].u_gate``, is clocked at 1.955 ns, and the
+gate at 1.056 ns (``build/compact/core/reports/cts_skew.rpt``). An enable path
+therefore has about 0.9 ns less than the same path to a flip-flop, less the
+gate's setup. The data paths of a gated group lose their hold mux, which gains
+them one cell. The worst ``core_clk`` path of the routed compact core has
++1.687 ns (slice-buffer SRAM to capture, Compact die runs, Routed core). Every
+load condition that becomes an enable should therefore keep an estimated +0.7
+ns or more. After routing, the existing gates' clock pins sit 0.33 to 0.79 ns
+ahead of their leaves, less than the 0.9 ns above. That puts the estimate on
+the safe side. Time revision B's netlist in all three modes before the layout
+is frozen.
 
-Every enable is the combinational load condition of its own cycle. None is
-registered ahead, so no register loads a cycle earlier or later than in
-release 1.2.
+Every enable is the combinational load condition of its own cycle. Because none
+is registered ahead, no register loads a cycle earlier or later than in release
+1.2.
 
 Window compare and group select
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The group compare (``group_near``, gl_coinc.v:224-230) compares
-``window_hit[7]`` with the eight history entries and ends in
-``record_data[0]`` (gl_coinc.v:279). The ``record_*`` registers stay on the
-free clock, so its endpoint is unchanged. Its start points,
-``window_hit[7]`` behind both window gates and the history registers
-behind the history gate, become gated leaves, which the builder
-balances with the free leaves within the skew bound above. The
-compare and the select therefore stay in one cycle. The veto compare
+``window_hit[7]`` with the eight history entries and ends in ``record_data[0]``
+(gl_coinc.v:279). Its endpoint is unchanged, because the ``record_*`` registers
+stay on the free clock. Its start points, ``window_hit[7]`` behind both window
+gates and the history registers behind the history gate, become gated leaves,
+which the builder balances with the free leaves within the skew bound above.
+The compare and the select therefore stay in one cycle. The veto compare
 (gl_coinc.v:164-181) ends in ``window_veto``, which loses its hold mux.
 
 ``shift_go`` and ``event_go`` become enable paths. They start at
@@ -835,10 +833,10 @@ Risks and open questions
   324 of the histogram's gates. Check their root slew at slow in the
   clock-tree stage.
 - The test enable follows the existing gates and the specification
-  (``scan_en`` alone), so the enables are tested in capture.
+  (``scan_en`` alone). The enables are therefore tested in capture.
 - Enable slack is estimated from the compact tree, not timed.
-- ``gl_afifo.v`` changes for three instances with write clocks in three
-  domains, so the crossings check must pass again.
+- The crossings check must pass again, because ``gl_afifo.v`` changes for three
+  instances with write clocks in three domains.
 - Removing the hold muxes lowers the placed utilisation by about 1.4 points,
   from 63.9%, which leaves about 0.5 points above the compact floorplan's 62%
   floor. Check it after the first placement.
