@@ -1,13 +1,13 @@
 Revision B RTL
 ==============
 
-Revision B's RTL is release 1.2's patched RTL with 43 clock gates added, as
-the clocking plan (*Clocking plan, compact die revision B*) describes. The
-changes are the patch series in ``revb/patches``. ``make revb-src`` copies
-``build/eco/src`` to ``build/revb/src`` and applies the patches in name
-order with ``patch -p1`` and no fuzz. It stops on the first patch that does
-not apply exactly, and it stamps the copy with the ECO copy's stamp and the hash of every patch,
-so a second call with nothing changed only prints ``revb-src:
+Revision B's RTL is release 1.2's patched RTL with 43 clock gates added, as the
+clocking plan (*Clocking plan, compact die revision B*) describes. The changes
+are the patch series in ``revb/patches``. ``make revb-src`` copies
+``build/eco/src`` to ``build/revb/src`` and applies the patches in name order
+with ``patch -p1`` and no fuzz. It stops on the first patch that does not apply
+exactly, and it stamps the copy with the ECO copy's stamp and the hash of every
+patch. A second call with nothing changed then only prints ``revb-src:
 build/revb/src is up to date``. ``rtl/`` and ``build/eco/src`` stay as they
 are.
 
@@ -48,9 +48,9 @@ patch                           change
 
 Each gate's enable is the load condition that release 1.2 already has for its
 group, and each gated group lost its hold branch. The arrays that are now
-written on several gated clocks (``storage``, ``fifo_*``, ``window_hit``)
-keep their names, so the constraints' name patterns still match, and carry a
-lint waiver for Verilator's MULTIDRIVEN warning.
+written on several gated clocks (``storage``, ``fifo_*``, ``window_hit``) keep
+their names and carry a lint waiver for Verilator's MULTIDRIVEN warning. The
+constraints' name patterns therefore still match.
 
 Gated flip-flops
 ----------------
@@ -88,9 +88,8 @@ estimated worst slack   -0.72 ns     -0.69 ns
 
 The 5,380 fewer cells are the hold muxes of the gated groups. The worst
 estimated path in both runs from the input ``ring_load`` into
-``u_ring/shift_register``, which revision B does not touch. The estimate
-takes the clocks as ideal, so it does not time the new enables against their
-gates.
+``u_ring/shift_register``, which revision B does not touch. The estimate takes
+the clocks as ideal and does not time the new enables against their gates.
 
 Equivalence
 -----------
@@ -135,13 +134,13 @@ reference, ended not equivalent (exit 1) after 17 s, with a difference at
 ``u_banks.u_bank4.u_mem.A_WEN`` in frame 29. Scan shift (``scan_en`` at 1)
 is still not proved.
 
-The register-for-register form is undecided. With registers paired by name
-the tool keeps the reference's x values free (it refuses to treat them as
+The register-for-register form is undecided. With registers paired by name the
+tool keeps the reference's x values free (it refuses to treat them as
 don't-care there), and it reports 213 reference registers that nothing reads
 and that synthesis drops. The same paired job of release 1.2's RTL against
 release 1.2's own synthesized core ends with the same verdict on the same
-register, so the paired form cannot decide this design, with or without the
-new gates. The tool's lines are in ``tools/logs/README.rst``.
+register. The paired form therefore cannot decide this design, with or without
+the new gates. The tool's lines are in ``tools/logs/README.rst``.
 
 The proof does fail on a broken patch. A copy of ``60_merge_gates.patch`` in
 a scratch folder, with the ``slice_count`` gate's enable cut to ``write``
@@ -158,11 +157,11 @@ The register-for-register form does decide when each unit is taken alone.
 its own, with the unit as the top and every register kept, and proves it
 against the same module of release 1.2's RTL with registers paired by name,
 new gates read as enables and ``scan_en`` at 0. ``gl_afifo`` runs at the
-receivers' width (48 bits) and at the framer's (37 bits), and ``gl_sort``
-and ``gl_hist`` at the core's ``NBINS`` of 36. Release 1.2's ``gl_afifo`` and
-``gl_coinc`` have no ``scan_en`` port, so the target gives their references
-one that drives nothing, because the tool refuses a port that only one
-design has.
+receivers' width (48 bits) and at the framer's (37 bits), and ``gl_sort`` and
+``gl_hist`` at the core's ``NBINS`` of 36. Release 1.2's ``gl_afifo`` and
+``gl_coinc`` have no ``scan_en`` port. The target gives their references one
+that drives nothing, because the tool refuses a port that only one design
+has.
 
 .. code-block:: sh
 
@@ -207,10 +206,10 @@ Bench comparison
 ``make revb-bench-compare`` runs every bench run of the copy's
 ``design.json`` and sign-off's three extra runs (``close_phase``,
 ``lag_hold``, ``close_hold``) on both RTLs, with the scatter and shadow
-assertions and the output stream capture. Both designs take the bench,
-the vectors and the scripts of ``build/revb/src``, and release 1.2's RTL
-comes in through ``--rtl``, so only the RTL differs. The target fails unless
-every run passes on both and each pair of streams is byte for byte equal.
+assertions and the output stream capture. Both designs take the bench, the
+vectors and the scripts of ``build/revb/src``, and release 1.2's RTL comes
+in through ``--rtl``. Only the RTL differs. The target fails unless every
+run passes on both and each pair of streams is byte for byte equal.
 
 All 16 runs passed on both designs, with equal streams, in the four-state
 simulator (47 s) and in Verilator (``REVB_BENCH_SIM=verilator``, 30 s).
@@ -243,15 +242,14 @@ there and falls to 0 at 250 ns, while Verilator starts it at 0.
 The scatter check saw every bank write 3 cycles after the merge register in
 every run on both designs (bound 4).
 
-The comparison also counts how often ``u_hist.running[8]`` is set, because
-that bit rests on no proof of the laid-out core. It is bit 8 of the prefix
-sum, so it is set only once a slice's prefix reaches 256 hits. A probe in
-the bench copy (``tb/hist_running.sv``, bound to
-``dut.u_core.u_hist.running[8]`` by the bench patch) counts its rises and
-the ``u_hist`` clock cycles in which it is set, and writes them for every
-run. The target fails if either design's ``drops`` run never sets the bit
-(``REVB_RUNNING_RUN`` names another run). Only two runs set it, with the
-same counts on both designs and in both simulators:
+The comparison also counts how often ``u_hist.running[8]`` is set, because that
+bit rests on no proof of the laid-out core. It is bit 8 of the prefix sum and
+is set only once a slice's prefix reaches 256 hits. A probe in the bench copy
+(``tb/hist_running.sv``, bound to ``dut.u_core.u_hist.running[8]`` by the bench
+patch) counts its rises and the ``u_hist`` clock cycles in which it is set, and
+writes them for every run. The target fails if either design's ``drops`` run
+never sets the bit (``REVB_RUNNING_RUN`` names another run). Only two runs set
+it, with the same counts on both designs and in both simulators:
 
 ===========  ====================  ====================
 run          revision B, rises     release 1.2, rises
@@ -287,15 +285,15 @@ passed with equal streams.
 Open
 ----
 
-- Layout, power and sign-off of revision B were not run, so the saving of 8.7
+- Layout, power and sign-off of revision B were not run. The saving of 8.7
   to 9.5 mW is still the plan's estimate.
 - The new enable paths are not timed. Neither is the slice close bound on
   gate-level timing.
 - Revision B has no sign-off configuration yet, and its scan capture patterns
   have not been made.
-- Every proof holds ``scan_en`` at 0, so scan shift is covered only by the
+- Every proof holds ``scan_en`` at 0. Scan shift is covered only by the
   argument of the plan. Test mode with ``scan_en`` at 0, the state of a
   capture cycle, is proved by ``revb_test_mode``.
-- The unit proofs judge revision B's synthesis of each unit, not the
-  laid-out core, so they do not close the point that sign-off's ``rtl``
-  check left open on ``u_hist.running[8]``.
+- The unit proofs judge revision B's synthesis of each unit, not the laid-out
+  core. They do not close the point that sign-off's ``rtl`` check left open on
+  ``u_hist.running[8]``.
