@@ -55,8 +55,8 @@ beat    lkN_frame    lkN_d
 
 - A beat with ``lkN_frame = 0`` outside a hit is idle. Hits may follow back
   to back, one each 80 ns.
-- A beat with ``lkN_frame = 1`` inside a hit is a frame error: the partial
-  hit is dropped, ``frame_errN`` counts one, and the beat starts a new hit.
+- A beat with ``lkN_frame = 1`` inside a hit is a frame error. The partial hit
+  is dropped, ``frame_errN`` counts one, and the beat starts a new hit.
 - Beats with ``lkN_frame = 0`` always continue a hit in progress. If your
   front-end stops in mid-hit, it must start its next hit within the eight
   beats, or the idle beats complete the hit with whatever they carry.
@@ -93,14 +93,14 @@ idle      any        0                     0
   group_start}``. With ``pileup_veto`` at 1 no event has ``pileup`` set. A
   record starts on the beat after the previous record ends, or after idle
   beats.
-- A header starts with ``out_frame = 1`` on three beats in a row; an event has
+- A header starts with ``out_frame = 1`` on three beats in a row. An event has
   ``out_frame = 1`` on its first beat only. Two headers in a row mean that the
   first slice had every hit vetoed.
 - Slices appear in close order, which is coarse-time order within each run of
   traffic. A slice with hits gives exactly one header followed by its sent
   events in sorted order. An empty slice gives nothing.
-- ``count`` is the number of hits written into the slice, guard and vetoed
-  hits included; at most 512.
+- ``count`` is the number of hits written into the slice, guard and vetoed hits
+  included. It is at most 512.
 - ``flags``: bit 0 the slice was closed by the lag timer, bit 1 by a forced
   close (confirmed jump or idle flush), bit 2 a hit was dropped as overflow.
 - The output is idle from ``rst_n`` falling until the first record after the
@@ -108,7 +108,7 @@ idle      any        0                     0
 - A record that waits in the chip while ``host_clk`` is stopped starts on the
   third rising edge of ``host_clk`` after the restart.
 - The host cannot stall the link except by slowing ``host_clk``. A slower
-  ``host_clk`` slows every record; when the slices waiting for the output fill
+  ``host_clk`` slows every record. When the slices waiting for the output fill
   the ring, new hits are dropped and counted busy.
 
 Sorted order inside a slice
@@ -116,15 +116,14 @@ Sorted order inside a slice
 
 The chip is built with NBINS = 36. Hits leave a slice in order of
 ``bin = (fine * 36) >> 10``, and within a bin in the order in which the merge
-took them, not in fine-time order. Bin ``b`` starts at fine time
-``ceil(1024 * b / 36)``, so each bin is 28 or 29 fine units wide. For example,
-fine 30 (bin 1) leaves after fine 28 (bin 0) whichever came first, while fine
-20 and fine 5 (both bin 0) leave in the order in which the merge took them.
-The merge takes the older of the two links' FIFO heads each core cycle, link 0
-on equal coarse times.
-Hits of one link keep their link order. For two hits of different links in
-the same slice and bin that reach the chip within a few core cycles of each
-other, the order is free.
+took them, not in fine-time order. Bin ``b`` starts at fine time ``ceil(1024 * b / 36)``. Each
+bin is therefore 28 or 29 fine units wide. For example, fine 30 (bin 1) leaves
+after fine 28 (bin 0) whichever came first, while fine 20 and fine 5 (both bin
+0) leave in the order in which the merge took them. The merge takes the older
+of the two links' FIFO heads each core cycle, link 0 on equal coarse times.
+Hits of one link keep their link order. For two hits of different links in the
+same slice and bin that reach the chip within a few core cycles of each other,
+the order is free.
 
 Control ring
 ------------
@@ -138,20 +137,20 @@ The ring is a 128-bit shift register between ``ring_in`` and ``ring_out``.
 - To read, you use the same load edge, which also puts the status snapshot
   into the shift register. The next 128 shift edges move it out on
   ``ring_out``, bit 127 first, while the next word moves in. The snapshot was
-  taken by the previous load, so to read the current status you load twice,
-  the second time shifting in the same configuration again.
+  taken by the previous load. To read the current status you load twice, the
+  second time shifting in the same configuration again.
 - ``ring_out`` shows bit 127 of the shift register. Several chips chain
   ``ring_out`` to the next ``ring_in`` and share ``ring_clk`` and
-  ``ring_load``; the word of the last chip in the chain is shifted first.
+  ``ring_load``. The word of the last chip in the chain is shifted first.
 - Loads must be at least 8 ``ring_clk`` cycles apart. A load that comes
   earlier, while the core has not acknowledged the previous one, or while the
-  core is in reset, is refused: the shift register holds for that edge, and
+  core is in reset, is refused. The shift register holds for that edge, and
   neither the configuration nor the snapshot changes.
 - Shifts and loads are accepted from the third rising edge of ``ring_clk``
   after ``rst_n`` rises, or after its restart when it was stopped through the
   reset. A load is also refused until the third rising edge of ``ring_clk``
   after the core leaves reset. The shift register reads 0 after a reset.
-- A refused load is not reported. The shift register holds for its edge, so
+- A refused load is not reported. The shift register holds for its edge, and
   the next 128 shift edges return the word shifted in, not a snapshot.
 
 Configuration word
@@ -173,32 +172,31 @@ bits       field         reset  meaning
 
 Every load writes every field. A reset restores the reset column.
 
-The configuration is write-only: no read returns it, and status bits 127:119
+The configuration is write-only. No read returns it, and status bits 127:119
 read 0. You know that a field is in force from the load rules alone:
 
 - The load came at least 8 ``ring_clk`` cycles after the previous one, and
   on or after the third rising edge of ``ring_clk`` after the core left
   reset.
-- The read after the load returned a snapshot, not the word shifted in. A
-  word with one reserved bit of 127:119 set makes this plain: that bit reads
-  back 1 after a refused load and 0 in every snapshot.
+- The read after the load returned a snapshot, not the word shifted in. A word
+  with one reserved bit of 127:119 set makes this plain. That bit reads back 1
+  after a refused load and 0 in every snapshot.
 - The chip is of a release that has the field. Release 1.1 ignores bit 55,
   and no register gives the release.
 
-With ``pileup_veto`` at 1 no event has ``pileup`` set, so an event with
-``pileup`` set shows that the bit was 0 when that hit left the veto window.
+With ``pileup_veto`` at 1 no event has ``pileup`` set. An event with ``pileup``
+set therefore shows that the bit was 0 when that hit left the veto window.
 
-``pileup_veto`` (release 1.2): at 1, a non-guard hit with its pile-up flag
+With ``pileup_veto`` (release 1.2) at 1, a non-guard hit with its pile-up flag
 (hit bit 0) set is vetoed as a hit near a guard hit is. It sends no event,
-counts once in ``vetoed_cnt``, and takes no part in coincidence groups; its
-slice's header and ``count`` are as before. Guard hits are unchanged. At 0,
-the default, the chip behaves as release 1.1 and the flag rides in the
-event.
+counts once in ``vetoed_cnt``, and takes no part in coincidence groups. Its
+slice's header and ``count`` are as before. Guard hits are unchanged. At 0, the
+default, the chip behaves as release 1.1 and the flag rides in the event.
 
-- After ``rst_n`` the bit is 0 until the first accepted load, whichever
-  domain stays in reset longer: every domain enters reset when ``rst_n``
+- After ``rst_n`` the bit is 0 until the first accepted load, whichever domain
+  stays in reset longer, because every domain enters reset when ``rst_n``
   falls.
-- With the bit at 1 the pile-up count is not available: pile-up vetoes add
+- With the bit at 1 the pile-up count is not available. Pile-up vetoes add
   to ``vetoed_cnt`` with guard hits and the hits near them, and no event
   carries the flag. A separate pile-up counter is left for a base-layer
   release.
@@ -341,12 +339,12 @@ hit into a full link FIFO               dropped, ``overrunN``
 Timing
 ------
 
-- A written hit reaches its SRAM 3 core cycles after the merge register,
-  4 at most; ``lat_max`` and ``lat_viol`` report it.
+- A written hit reaches its SRAM 3 core cycles after the merge register, 4 at
+  most. ``lat_max`` and ``lat_viol`` report it.
 - A slice closes once every enabled link has passed it, or once one enabled
   link has passed it for ``lag_max`` core cycles, counted from the later of
   that passing and the previous close.
-- A slice's header leaves when its first hit leaves the veto window; its last
+- A slice's header leaves when its first hit leaves the veto window. Its last
   hits leave when the next slice's hits or a flush token push them out.
 - The outputs that depend on timing are listed in the specification,
   section Timing-dependent outputs.
