@@ -8,12 +8,12 @@ the stage before it saved and writes its own database and DEF under
 
     make core-place
 
-``make`` reruns a stage only when the content of one of its inputs changes: a
+``make`` reruns a stage only when the content of one of its inputs changes. A
 stamp under ``build/core/stamp`` holds the hash of every input file, kit view
 and setting of the stage, and a stage that is run again with equal inputs
 leaves the stamps of the stages after it unchanged. Dates play no part. The
-tools that run each step are listed in Tools (Steps and their tools). Every tool call
-runs on ``THREADS`` threads (4 unless you set it).
+tools that run each step are listed in Tools (Steps and their tools). Every
+tool call runs on ``THREADS`` threads (4 unless you set it).
 
 .. image:: images/core_place.png
    :width: 600
@@ -64,7 +64,7 @@ Stages
 Settings by stage
 -----------------
 
-The settings live in ``flow/common.mk``; each one is exported to the stage
+The settings live in ``flow/common.mk``. Each one is exported to the stage
 scripts.
 
 .. list-table::
@@ -169,15 +169,14 @@ Outline).
      - 57.0%
 
 These figures come from ``make core-floorplan`` and ``make
-core-check-floorplan`` on the frozen RTL. Without the scan growth
-(573,343 um2 of synthesized cells at NBINS 36) the same rule gives 1,604 um.
-At NBINS 32 that rule gave 1,591 um, and a core of that side was tried:
-placed setup was -0.067 ns in func mode and 23 gcell edges were over the
-reduced capacity, against +1.160 ns and none at 1,646 um (Core placement
-runs, Core side).
+core-check-floorplan`` on the frozen RTL. Without the scan growth (573,343 um2
+of synthesized cells at NBINS 36) the same rule gives 1,604 um. At NBINS 32
+that rule gave 1,591 um, and a core of that side was tried. Placed setup was
+-0.067 ns in func mode and 23 gcell edges were over the reduced capacity,
+against +1.160 ns and none at 1,646 um (Core placement runs, Core side).
 
-The rows stop 10 um short of every SRAM. No further placement blockage is
-set: at a target density of 0.55 the channels and the spine hold their logic
+The rows stop 10 um short of every SRAM. No further placement blockage is set,
+because at a target density of 0.55 the channels and the spine hold their logic
 with no gcell edge over capacity.
 
 The pins stand on the west, east and south edges in the pad ring's order
@@ -192,20 +191,20 @@ The scan swap rebuilds each flip-flop as its scan twin under its own name
 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the like), with its scan
 enable on ``scan_en``. After global placement the stitch cuts the flip-flops
 into eight bands of equal count from north to south, and orders each band by
-clock domain (links, ring, core, host) and then in 40 um columns up and down.
-A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low)
-stands wherever a chain changes domain, and a mux on ``scan_en`` in front of
-each ``out_d[k]`` driver takes the chain's last bit. No domain's run ends on a
-synchroniser's first stage, so no first stage drives a latch or the output
-mux.
+clock domain (links, ring, core, host) and then in 40 um columns up and down. A
+lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) stands
+wherever a chain changes domain, and a mux on ``scan_en`` in front of each
+``out_d[k]`` driver takes the chain's last bit. No domain's run ends on a
+synchroniser's first stage. No first stage therefore drives a latch or the
+output mux.
 
 Spare cells
 -----------
 
 The placement stage adds a set of spare cells for metal-only changes
-(``flow/core/spares.tcl``). It runs right after the scan stitch, so no spare
-joins a chain, and before port buffering and repair, so that detailed
-placement legalises the spares with the rest.
+(``flow/core/spares.tcl``). It runs right after the scan stitch, which keeps
+every spare out of the chains, and before port buffering and repair, so that
+detailed placement legalises the spares with the rest.
 
 Clusters:
 
@@ -277,7 +276,7 @@ Connections:
 - A tie cell drives 8 pins at most, the kit's fanout limit.
 - Each flip-flop's ``CLK`` is on the clock root (port or test-mode clock
   mux) that most flip-flops of its cluster's cells use. The tree builder
-  takes it as a sink, so a metal-only change finds it clocked.
+  takes it as a sink, and a metal-only change finds it clocked.
 - Gates, tie cells and tie nets are ``dont_touch``. Flip-flops are not,
   because the tree builder must reconnect their clock pins and stops on a
   ``dont_touch`` instance.
@@ -287,7 +286,7 @@ Connections:
   fails them.
 
 Size, from the release 1.1 run (commit 00bb808, ``make signoff`` from a clean
-checkout; placement log and ``doc/integration_spares.rst``):
+checkout, placement log and ``doc/integration_spares.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -376,14 +375,13 @@ GDS passes with no marker (density rules not run). Against the release run
      - 0
      - 0
 
-The cell area grew by 15,451 um2: 10,411 um2 of spares and ties, and
-5,040 um2 of tree, repair and hold cells of the new placement. The clock
-power rises by 0.43 mW with the 78 spare flip-flops on the trees (count of
+The cell area grew by 15,451 um2: 10,411 um2 of spares and ties, and 5,040 um2
+of tree, repair and hold cells of the new placement. The clock power rises by
+0.43 mW with the 78 spare flip-flops on the trees (count of
 ``sg13g2_sdfrbpq_1`` instances named ``spare_*`` in release 1.1's
-``build/core/final.def``). An earlier
-set of 32 clusters (commit e9856c6) passed the same checks and the DRC deck
-with setup +1.538 ns, hold +0.083 ns and clock skew 0.656 ns, so slack and
-skew follow each run's placement.
+``build/core/final.def``). An earlier set of 32 clusters (commit e9856c6)
+passed the same checks and the DRC deck with setup +1.538 ns, hold +0.083 ns
+and clock skew 0.656 ns. Slack and skew follow each run's placement.
 
 Results at placement
 --------------------
@@ -421,11 +419,11 @@ run (commit 54f5264).
      -
      - 18
 
-The worst func path is the slice buffers' read: 6.759 ns from the SRAM clock
-to ``A_DOUT`` and 0.334 ns of setup leave 1.161 ns, as the specification's
-budget gives (Physical plan, Read-path budgets). Hold reads -0.735 ns before
-the clock tree (the SRAMs' data and address hold at the slow corner); the
-clock tree stage repairs it.
+The worst func path is the slice buffers' read: 6.759 ns from the SRAM clock to
+``A_DOUT`` and 0.334 ns of setup leave 1.161 ns, as the specification's budget
+gives (Physical plan, Read-path budgets). Hold reads -0.735 ns before the clock
+tree (the SRAMs' data and address hold at the slow corner). The clock tree
+stage repairs it.
 
 The estimate misses its own target of no gcell edge over capacity: 1 edge
 is one track over the reduced capacity (24 tracks, 25 used), where channel B
@@ -437,11 +435,10 @@ Units at placement
 ------------------
 
 The placer arranges the logic band by connectivity, not by the floorplan's
-intent (specification, Physical plan, Logic band). The table gives the
-median lower-left corner of each unit's cells in ``place.def`` at NBINS 36
-of the release run (commit 54f5264; um, from the block's south-west corner)
-against that intent. Timing is met
-either way.
+intent (specification, Physical plan, Logic band). The table gives the median
+lower-left corner of each unit's cells in ``place.def`` at NBINS 36 of the
+release run (commit 54f5264, in um from the block's south-west corner)
+against that intent. Timing is met either way.
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +575,11 @@ Logic cells leave out buffers. The counts come from ``units.rpt`` of
      - 36,254
      - 28,000
 
-A bin costs 319 logic cells (339 with buffers). Logic cells come nearest
-30,000 at NBINS 36 (30,044); all cells at NBINS 32 (30,785) or 28 (29,173).
-NBINS is set on logic cells: the mapper's buffers follow the synthesis
-script and the period, not the function, and the flow counts cells and area
-without them.
+A bin costs 319 logic cells (339 with buffers). Logic cells come nearest 30,000
+at NBINS 36 (30,044), and all cells at NBINS 32 (30,785) or 28 (29,173). NBINS
+is set on logic cells, because the mapper's buffers follow the synthesis script
+and the period, not the function, and the flow counts cells and area without
+them.
 
 Run times
 ---------
@@ -658,8 +655,9 @@ Clock tree
 ~~~~~~~~~~
 
 Tree
-  - One tree a clock; leaves of 8 sinks at most (``CTS_CLUSTER_SIZE``, the
-    kit's fanout limit); skew bound 0.15 ns (``CTS_MAX_SKEW``).
+  - Every clock has one tree. Leaves have 8 sinks at most
+    (``CTS_CLUSTER_SIZE``, the kit's fanout limit), and the skew bound is 0.15
+    ns (``CTS_MAX_SKEW``).
 
 SRAM clock advance
   - Each SRAM clock pin runs 0.6 ns ahead of the mean arrival of the
@@ -676,12 +674,12 @@ Channels
   - SRAM pins on parallel edges whose outside points lie within 90 um
     across (``SRAM_CLOCK_CHANNEL``) share one channel: B0 to B3, B4 to B7,
     and the slice-buffer pair.
-  - Each SRAM leaves its leaf net for a buffer of its own beside its pin;
-    the leaf buffers that this empties are removed.
+  - Each SRAM leaves its leaf net for a buffer of its own beside its pin. The
+    leaf buffers that this empties are removed.
 
 Buffer places
-  - The pin's edge is the edge of the macro's placed outline nearest the
-    pin's centre, read from the database, so R0 and MX macros alike.
+  - The pin's edge is the edge of the macro's placed outline nearest the pin's
+    centre, read from the database. This holds for R0 and MX macros alike.
   - The SRAM buffer stands beyond the 10 um halo, facing the pin.
   - Branch buffers that would fall on a macro move to the nearest side of
     its halo.
@@ -689,25 +687,23 @@ Buffer places
     puts it and once legal.
 
 Feeds
-  - A channel's feed is a chain of ``sg13g2_buf_16`` from beside a tree
-    net's driver to the channel's centre, one every 400 um
-    (``SRAM_CLOCK_REPEATER_SPACING``), so the tree net takes one short
-    load.
+  - A channel's feed is a chain of ``sg13g2_buf_16`` from beside a tree net's
+    driver to the channel's centre, one every 400 um
+    (``SRAM_CLOCK_REPEATER_SPACING``). The tree net then takes one short load.
   - Tried: every tree net above all of the channel's SRAMs with room under
     the fanout limit, each with two fewer to two more repeaters.
-  - Kept: of the feeds that hold every SRAM of the channel within 0.1 ns
-    of the aim, the one nearest the aim; of feeds within 10 ps of it, the one
-    with the fewest buffers.
+  - Kept: the feed nearest the aim among those that hold every SRAM of the
+    channel within 0.1 ns of the aim. Among feeds within 10 ps of that one, the
+    one with the fewest buffers is kept.
   - Each SRAM buffer then takes the size, ``sg13g2_buf_2`` to
     ``sg13g2_buf_16``, that brings its SRAM nearest the aim.
 
 Measure and aim
-  - SRAM clocks are measured on global routes; the route stage routes
-    afresh.
-  - Global routes read the advance 0.00 to 0.12 ns below the extracted
-    routes, by channel and feed, and the placement estimate read it up to
-    0.13 ns above (SRAM clock runs, Aim and Routed check): the stage aims
-    at 0.52 ns (``SRAM_CLOCK_AIM``).
+  - SRAM clocks are measured on global routes. The route stage routes afresh.
+  - Global routes read the advance 0.00 to 0.12 ns below the extracted routes,
+    by channel and feed, and the placement estimate read it up to 0.13 ns above
+    (SRAM clock runs, Aim and Routed check). The stage aims at 0.52 ns
+    (``SRAM_CLOCK_AIM``).
   - The measure is shared by both stages (``flow/core/sram_clock.tcl``).
 
 Routed report
@@ -727,7 +723,7 @@ stops).
 
 Metal fill in timing
   - The core's timing views and hand-off SPEF extract ``final.odb`` with the
-    router, which reads the metal fill; the chip is timed on those views.
+    router, which reads the metal fill. The chip is timed on those views.
     The core's sign-off and the flat checks read sign-off's SPEF, whose
     extraction leaves the fill out.
   - ``make checks-fill-timing`` (``scripts/fill_timing.tcl``) times
@@ -806,12 +802,12 @@ scripts in ``flow/handoff``, one session a step.
 
 - The SPEF files come from the flow's own extraction with ``RCX_RULES``, one
   session a corner, with the coupling capacitances kept. The kit's rules hold
-  one process corner, so the three files of a level carry the same nominal
-  wires. Sign-off extracts its corners itself.
+  one process corner. The three files of a level therefore carry the same
+  nominal wires. Sign-off extracts its corners itself.
 - The SDC files are the level's constraints as the timer holds them once
-  ``SIGNOFF_MODE`` selects the mode, with clocks propagated as behind the
-  tree. The core's are the sign-off form, with ``sg13g2_buf_2`` driving its
-  inputs; its Liberty views are written from the form without driving cells.
+  ``SIGNOFF_MODE`` selects the mode, with clocks propagated as behind the tree.
+  The core's are the sign-off form, with ``sg13g2_buf_2`` driving its inputs.
+  Its Liberty views are written from the form without driving cells.
 - In the chip's netlist without power pins, the bond pads of the supply pads
   are tied to constants (``1'b1``, ``1'b0``), since the layout tool writes
   supply nets so.
@@ -843,18 +839,18 @@ only that the set is complete and readable, and is no sign-off check. It
 fails on any of these:
 
 - a view that is missing or empty, a file in a folder that is no view, or a
-  view whose size or sha256 differs from the manifest;
+  view whose size or sha256 differs from the manifest
 - a GDS whose top cell is not its level, or whose size differs from its
-  abstract's;
+  abstract's
 - a chip GDS whose core cell differs from the core GDS handed off (a hash of
   the core cell's own shapes and placed instances), or a chip merged with
-  another core GDS or abstract than the ones handed off;
+  another core GDS or abstract than the ones handed off
 - a chip routed on another core abstract than the one handed off, or on
   another core Liberty unless the chip's sign-off judged it with the one
-  handed off (the check then names both files);
+  handed off (the check then names both files)
 - a GDS, core abstract or core Liberty handed off that the level's sign-off
-  report does not list among its inputs;
-- an SDC whose case analysis does not select its mode;
+  report does not list among its inputs
+- an SDC whose case analysis does not select its mode
 - a timer session that cannot read a view. For each level and corner the
   session reads the LEF and Liberty that the level sits on, both netlists,
   the level's own abstract and Liberty (each must carry the netlist's ports
@@ -872,11 +868,11 @@ ECO stage (release 1.2)
 
 Release 1.2 adds configuration bit 55, ``pileup_veto``, to the taped-out
 release 1.1 as a metal-only change on release 1.1's routed core
-(``eco/README.rst`` gives the function and the plan; Interface, Control ring,
-Configuration word gives the bit). ``flow/eco/eco.tcl`` is the stage. It
-connects spare cells that release 1.1's placement stage put down and
-reroutes the nets that it touches, while every other wire and release 1.1's
-metal fill are held. You build it with::
+(``eco/README.rst`` gives the function and the plan, and Interface, Control
+ring, Configuration word gives the bit). ``flow/eco/eco.tcl`` is the stage. It
+connects spare cells that release 1.1's placement stage put down and reroutes
+the nets that it touches, while every other wire and release 1.1's metal fill
+are held. You build it with::
 
     make eco-core
 
@@ -1010,7 +1006,7 @@ Open and find
   - Finds the logic by name query: ``u_ring/shift_register[55]``,
     ``u_ring/shadow[54]``, ``u_ring/configuration[0]``,
     ``u_coinc/window_veto[7]``, ``u_coinc/window_hit[7][0]``. Registers keep
-    their RTL names through synthesis and layout; a pattern that matches
+    their RTL names through synthesis and layout. A pattern that matches
     other than one instance stops the stage.
   - Finds ``load_accept`` and ``load_event`` as the ``GATE`` nets of the
     first clock gates above ``u_ring/shadow[54]`` and
@@ -1024,10 +1020,9 @@ Open and find
 Spares
   - A spare is free while every signal input is on a tie net of its own
     cluster and its output drives nothing.
-  - Each new cell takes the nearest free spare of its type (Manhattan
-    distance between lower-left corners) to the logic that it joins; a
-    flip-flop only a spare on the same clock root. No free spare stops the
-    stage.
+  - Each new cell takes the nearest free spare of its type (Manhattan distance
+    between lower-left corners) to the logic that it joins. A flip-flop takes
+    only a spare on the same clock root. No free spare stops the stage.
 
 Connections
   - ``eco_shadow_pileup``: shadow bit, ``D = load_accept ? sr[55] : Q``.
@@ -1041,12 +1036,11 @@ Connections
     ``net6627`` (core).
 
 Repeaters
-  - A branch longer than ``ECO_REPEATER_REACH`` takes the free
-    ``ECO_REPEATER`` nearest its driver. The buffer drives the far load
-    alone; the driver's net keeps its release 1.1 loads and the buffer's
-    input.
+  - A branch longer than ``ECO_REPEATER_REACH`` takes the free ``ECO_REPEATER``
+    nearest its driver. The buffer drives the far load alone. The driver's net
+    keeps its release 1.1 loads and the buffer's input.
   - Run: ``spare_ring_0_buf_2_0`` on ``load_event`` to the configuration
-    mux, 1,437.60 um from its driver; ``spare_coinc_1_buf_2_0`` on
+    mux, 1,437.60 um from its driver. ``spare_coinc_1_buf_2_0`` on
     ``eco_shadow_pileup`` to the configuration mux, 1,413.90 um from the
     shadow bit.
 
@@ -1057,12 +1051,12 @@ Veto gates
     driver of its ``D``), which holds the raw bit while the window stands,
     and its scan load.
   - An inverter on ``window_veto[7]`` that feeds that gate stays on the raw
-    bit; its other loads take ``eco_leaving_veto_n`` from a spare NOR2.
+    bit, and its other loads take ``eco_leaving_veto_n`` from a spare NOR2.
     Without this a pile-up veto was held while a hit waits (Design review,
     R6-01).
   - Run: 2 loads to ``eco_leaving_veto`` (``u_coinc/_08396_/C``,
-    ``u_coinc/_05618_/B``); ``u_coinc/_05358_`` stays on the raw bit; its
-    2 other loads to ``eco_leaving_veto_n`` (``u_coinc/_05360_/A1``,
+    ``u_coinc/_05618_/B``). ``u_coinc/_05358_`` stays on the raw bit, and its 2
+    other loads go to ``eco_leaving_veto_n`` (``u_coinc/_05360_/A1``,
     ``u_coinc/_05359_/A1``).
 
 Scan
@@ -1072,9 +1066,8 @@ Scan
     than ``ECO_MAX_FANOUT`` loads. Its ``SCE`` joins that register's scan
     enable net.
   - Run: the shadow bit between ``u_ring/shift_register[31]`` and
-    ``u_ring/shift_register[47]`` (chain 3); the configuration bit between
-    ``u_coinc/window_hit[4][42]`` and ``u_coinc/window_hit[5][42]``
-    (chain 0).
+    ``u_ring/shift_register[47]`` (chain 3), and the configuration bit between
+    ``u_coinc/window_hit[4][42]`` and ``u_coinc/window_hit[5][42]`` (chain 0).
   - The stage traces every chain from its scan input port through scan
     inputs, lockup latches, and the buffers, inverters and delay cells
     that timing repair put on scan paths, to its scan-out mux. It writes the
@@ -1088,8 +1081,8 @@ Constraints
   - Every mode reads ``ECO_SDC_FILE`` once the new nets exist.
 
 Global route
-  - The incremental global route starts before the first edit and ends
-    after the touched nets' wires are taken up, so moved pins take their
+  - The incremental global route starts before the first edit and ends after
+    the touched nets' wires are taken up. Moved pins therefore take their
     routes in the same round.
   - Run: 29 nets touched (9 new, 20 of release 1.1's, tie nets among them).
 
@@ -1100,17 +1093,16 @@ Detailed route in a scratch session
     touched nets in a second session of the layout tool
     (``flow/eco/route_held.tcl``), which reads that DEF and turns every
     other net into special wires that the router leaves in place.
-  - Special wires are held only to the LEF's spacing. Each held shape of a
-    net with a non-default rule, except on Metal1, is drawn again larger by
-    the rule's spacing less the LEF's, so new wires keep the rule's
-    spacing.
+  - Special wires are held only to the LEF's spacing. Each held shape of a net
+    with a non-default rule, except on Metal1, is drawn again larger by the
+    rule's spacing less the LEF's. New wires then keep the rule's spacing.
   - Each fill square is held as an obstruction, larger by the fill rules'
-    distance to other metal (0.42 um) less the layer's spacing, so new wires
-    keep that distance and the fill can stay. The router's markers between
-    held shapes and fill alone come from these larger shapes and are left
-    out of ``eco_drc.rpt``.
-  - Diodes would not reach the database, so antennas are cured with metal
-    alone, and a change in the instance count stops the scratch route.
+    distance to other metal (0.42 um) less the layer's spacing. New wires then
+    keep that distance, and the fill can stay. The router's markers between
+    held shapes and fill alone come from these larger shapes and are left out
+    of ``eco_drc.rpt``.
+  - Antennas are cured with metal alone, because diodes would not reach the
+    database. A change in the instance count stops the scratch route.
   - The touched nets' wiring is read from ``held_routed.def`` into the
     database. Each touched net's DEF entry must then equal the scratch
     route's, or the stage stops.
@@ -1238,10 +1230,10 @@ Results of the run
      - +18.218 / +0.093 ns
      - +18.224 / +0.082 ns
 
-- Release 1.1's column is its route stage's extraction (``route.log`` of
-  the clean ``make signoff`` of commit e8dd32f, 2026-12-24), on
-  ``route.odb`` before fill cells and metal fill; the ECO stage extracts the
-  filled ``final.odb``. Sign-off's figures stand in the release record.
+- Release 1.1's column is its route stage's extraction (``route.log`` of the
+  clean ``make signoff`` of commit e8dd32f, 2026-12-24), on ``route.odb``
+  before fill cells and metal fill. The ECO stage extracts the filled
+  ``final.odb``. Sign-off's figures stand in the release record.
 - Worst setup through a new net: +2.283 ns (``func`` slow),
   ``u_coinc/window_hit[7][0]`` through the veto gates to
   ``u_sbuf/port_addr[0][2]``.
@@ -1392,10 +1384,9 @@ Sign-off configurations
   sign-off's comparison counts as one more net when it changes.
 - At the chip, sign-off refuses ``[frozen]`` because its start is the final
   layout itself. The chip's database is release 1.1's byte for byte, and a
-  compare of a layout with itself would judge nothing, so the refusal is
-  meant. The pending row records it as a miss. ``cmp`` of the two chip DEFs
-  and databases in ``make eco-chip-gds`` and ``make eco-base-layers`` stand
-  in.
+  compare of a layout with itself would judge nothing. The refusal is therefore
+  meant. The pending row records it as a miss. ``cmp`` of the two chip DEFs and
+  databases in ``make eco-chip-gds`` and ``make eco-base-layers`` stand in.
 - ``signoff/gunnlod_core_eco_density.toml`` (``gunnlod_core-eco_density``)
   runs the kit's density rules on the ECO'd core with its own fill, as the
   release's density variant does (``make signoff-eco-core-density``).
@@ -1407,19 +1398,19 @@ Equivalence
   ``build/eco/core/final.odb``, against the patched RTL, with the patched
   RTL's synthesis (``make eco-synth``, release 1.1's script and settings) as
   hints. Only exit 0 of the equivalence tool passes.
-- ``make eco-equivalence-release``: the ECO'd core with ``pileup_veto``
-  held at 0 against release 1.1's routed core. ``eco/hold_net.py`` moves the
+- ``make eco-equivalence-release``: the ECO'd core with ``pileup_veto`` held at
+  0 against release 1.1's routed core. ``eco/hold_net.py`` moves the
   configuration bit's ``Q`` to ``eco_pileup_veto_held`` and ties
-  ``eco_pileup_veto`` to 0; it stops unless it finds one driver pin.
-  The job file (``tools/equivalence/eco_release_job.yaml``) frees the registers, holds ``rst_n`` low 4 cycles,
-  ``scan_en`` and ``test_mode`` at 0, with five asynchronous clocks and a
-  1,800 s budget.
+  ``eco_pileup_veto`` to 0. It stops unless it finds one driver pin. The job
+  file (``tools/equivalence/eco_release_job.yaml``) frees the registers, holds
+  ``rst_n`` low 4 cycles, ``scan_en`` and ``test_mode`` at 0, with five
+  asynchronous clocks and a 1,800 s budget.
 - Sign-off's ``equiv`` and ``rtl`` judge the ECO'd core against the patched
   RTL.
-- Results (release 1.2 run): ECO core against the patched RTL EQUIVALENT
-  (exit 0, 9 s); with ``pileup_veto`` held at 0 against release 1.1's
-  core EQUIVALENT (exit 0, 2 s); sign-off ``equiv`` and ``rtl`` pass.
-- Both proofs hold ``scan_en`` and ``test_mode`` at 0, so neither covers
+- Results (release 1.2 run): the ECO core against the patched RTL is EQUIVALENT
+  (exit 0, 9 s), and with ``pileup_veto`` held at 0 against release 1.1's core
+  it is EQUIVALENT (exit 0, 2 s). Sign-off ``equiv`` and ``rtl`` pass.
+- Both proofs hold ``scan_en`` and ``test_mode`` at 0. Neither covers
   shift, capture or the test-mode clocks. They compare 2,426 and 38,099
   points (record Release 1.2 equivalence).
 
@@ -1434,7 +1425,7 @@ run it alone with ``make -f eco/src.mk TARGET``.
   (``10_rtl_pileup_veto.patch``, ``20_bench_pileup_veto.patch``) and stops
   on one that fails. A stamp of the inputs skips an unchanged copy.
 - ``eco-bench``: every run of the copy's ``design.json`` with the scatter
-  assertion, at ``ECO_BENCH_LEVEL`` (default ``rtl``; ``core-synth``,
+  assertion, at ``ECO_BENCH_LEVEL`` (default ``rtl``, or ``core-synth``,
   ``core-final``, ``chip-synth``, ``chip-final``), on
   ``ECO_BENCH_THREADS`` (3) threads. The netlists are set by
   ``ECO_CORE_SYNTH``, ``ECO_CORE_FINAL``, ``ECO_CHIP_SYNTH`` and
@@ -1456,9 +1447,9 @@ The chip on the ECO'd core
   and abstract by release 1.1's scripts (``flow/chip/gds.py``, the kit's
   seal ring script, ``flow/chip/fill.py``): ``make eco-chip-gds``.
 - The core's abstract is byte for byte release 1.1's (Integration, Release
-  1.2), so the chip's routes to the core's pins stand. The chip stays routed
-  on release 1.1's core views (``build/core/views``) and is timed and signed
-  off on the ECO'd core's Liberty. Its hand-off check states both.
+  1.2). The chip's routes to the core's pins therefore stand. The chip stays
+  routed on release 1.1's core views (``build/core/views``) and is timed and
+  signed off on the ECO'd core's Liberty. Its hand-off check states both.
 
 Flat chip DRC
 ~~~~~~~~~~~~~
@@ -1477,24 +1468,23 @@ Flat chip DRC
   (``flat-start-release``, ``flat-start-eco``), each with its log and exit
   status in ``build/chip_flat/RUN``. ``flat-wait`` waits up to 4 h for each
   and fails unless every run exits 0.
-- Markers and verdict (release 1.2 run): SIGNOFF PARTIAL at both chips,
-  drc open on ``metal1_pin_Offgrid`` alone (8,192 markers in the kit's
-  SRAM layouts, pending row); the core checked inside the chip (3,872 s and
+- Markers and verdict (release 1.2 run): SIGNOFF PARTIAL at both chips, drc
+  open on ``metal1_pin_Offgrid`` alone (8,192 markers in the kit's SRAM
+  layouts, pending row), and the core checked inside the chip (3,872 s and
   3,877 s).
 
 Base layers
 ~~~~~~~~~~~
 
-``make eco-base-layers`` compares the ECO's core and chip GDS with the GDS
-that was delivered, layer by layer (``scripts/gds_base_compare.py``). A
-stream carries its write time, so two streams of one database differ only in
+``make eco-base-layers`` compares the ECO's core and chip GDS with the GDS that
+was delivered, layer by layer (``scripts/gds_base_compare.py``). A stream
+carries its write time. Two streams of one database therefore differ only in
 those dates. The rule writes each rebuilt release GDS again with the dates
-recorded in ``eco/delivered_gds.sha256`` and stops, before any compare,
-unless the copy's sha256 is the delivered one. Both lines of the record are
-release 1.1's hand-off: the core (``ed7e7370...``) and the chip
-(``949e33ae...``), which is the chip that this checkout routes on the core's
-hand-off views. When a release delivers a new GDS of a level, you add its
-line to the record.
+recorded in ``eco/delivered_gds.sha256`` and stops, before any compare, unless
+the copy's sha256 is the delivered one. Both lines of the record are release
+1.1's hand-off: the core (``ed7e7370...``) and the chip (``949e33ae...``),
+which is the chip that this checkout routes on the core's hand-off views. When
+a release delivers a new GDS of a level, you add its line to the record.
 
 Release 1.2 steps of make signoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1555,11 +1545,11 @@ Limits of the stage
   a cluster (Spare cells). A change that needs a cell type missing from the
   clusters, or more of a type than lie near its logic, cannot be made.
 - A spare flip-flop is clocked only from the clock root of its cluster, and
-  no spare is a clock gate: a new register holds its value through a spare
+  no spare is a clock gate. A new register holds its value through a spare
   mux, as the two new bits do.
 - No spare delay cell: a hold miss on a new path can be mended only by
   wire or by another spare in the path.
-- The nearest free spare may lie far from the logic: both new branches
+- The nearest free spare may lie far from the logic. Both new branches
   here run 1,414 to 1,438 um and need repeaters.
 - The router does not hold untouched routes in the database it loads.
   Release 1.1's database routed again with no edit changes 8 clock nets
@@ -1568,10 +1558,9 @@ Limits of the stage
   ``eco/net_changes.py``), 2026-12-24. Routed in the edit session itself,
   the ECO changed those 8 and moved 3 signal nets beside the new routes.
   The scratch route with held nets is the stage's answer to this.
-- Special wires and obstructions are held to the LEF's spacing only, so
-  the stage widens the held shapes of rule nets and the fill squares
-  itself. ``make eco-clock-rule`` measures the result against every
-  non-default rule.
+- Special wires and obstructions are held to the LEF's spacing only. The stage
+  therefore widens the held shapes of rule nets and the fill squares itself.
+  ``make eco-clock-rule`` measures the result against every non-default rule.
 - The stage's timing uses the router's extraction. Sign-off's extraction,
   the SRAM clock advance and the flat timing are judged by the release 1.2
   steps of ``make signoff``, not by the stage.
@@ -1661,22 +1650,22 @@ run side by side (``SIGNOFF_JOBS``, 4).
 Each step writes its whole output to ``build/signoff_run/GROUP_STEP.log`` and
 its lines to the screen behind the group's name. A failed step is listed in
 ``build/signoff_run/GROUP.failed``. The other steps still run, and ``make
-signoff`` fails at the end and names them, so a failing hand-off check fails
-the run.
+signoff`` fails at the end and names them. A failing hand-off check therefore
+fails the run.
 
 Memory
 ~~~~~~
 
-The machine has 47 GB. Every step runs under ``scripts/mem_budget.py``,
-which samples the resident size of the step's processes every 5 s and writes
-its peak to ``build/signoff_run/mem.log``. Each sample also reads the
-machine's memory in use (``MemTotal`` less ``MemAvailable``), and the step's
-line gives that figure at the step's peak and the highest during the step,
-beside the step's booking. A heavy step books its peak from
-a budget of ``MEM_BUDGET_GB`` before it starts, and waits in turn while the
-budget is short. Steps are served in the order they asked, so a flat DRC is
-not overtaken by later sign-offs. Light steps (own checks, scan, bench,
-pictures) book nothing and use the memory that the budget leaves.
+The machine has 47 GB. Every step runs under ``scripts/mem_budget.py``, which
+samples the resident size of the step's processes every 5 s and writes its peak
+to ``build/signoff_run/mem.log``. Each sample also reads the machine's memory
+in use (``MemTotal`` less ``MemAvailable``), and the step's line gives that
+figure at the step's peak and the highest during the step, beside the step's
+booking. A heavy step books its peak from a budget of ``MEM_BUDGET_GB`` before
+it starts, and waits in turn while the budget is short. Because steps are
+served in the order they asked, a flat DRC is not overtaken by later sign-offs.
+Light steps (own checks, scan, bench, pictures) book nothing and use the memory
+that the budget leaves.
 
 The bookings come from peaks measured with ``scripts/mem_budget.py`` on a
 build of commit 80cb778, with several runs going at once, rounded up with
@@ -1717,11 +1706,11 @@ every step again:
 
 Light steps peaked at 1.5 GB (``checks-fill-timing``).
 
-Flat DRCs book the most, so at most one runs beside a whole sign-off, and
-two never run together. Steps are served strictly in turn, so memory can
-stand idle: in the release 1.3 run the first flat DRC ran for an hour with
-8 to 20 GB in use while four steps waited behind the second. The run took
-about four and a half hours.
+Flat DRCs book the most. At most one runs beside a whole sign-off, and two
+never run together. Because steps are served strictly in turn, memory can stand
+idle. In the release 1.3 run the first flat DRC ran for an hour with 8 to 20 GB
+in use while four steps waited behind the second. The run took about four and a
+half hours.
 
 You can watch the queue in ``build/signoff_run/mem.pool``, one line a step
 with its booking and ``run`` or ``wait``.
