@@ -31,8 +31,8 @@ A hit travels through these stages, one hit per core cycle in each:
    its slice. When a slice closes, a prefix sum turns the counts into offsets.
 4. The counting sort (``gl_sort``) reads the closed slice from its banks and
    writes each hit to its offset in the free one of two 512x64 slice buffers
-   (``gl_slicebuf``), so each slice leaves in bin order (36 bins of the fine
-   time), and in arrival order within a bin.
+   (``gl_slicebuf``). Each slice therefore leaves in bin order (36 bins of the
+   fine time), and in arrival order within a bin.
 5. The scanner (``gl_coinc``) reads the slice buffer, vetoes hits near a guard
    hit, and marks the start of each coincidence group.
 6. The framer (``gl_framer``) sends a header for each slice and three beats for
@@ -143,16 +143,15 @@ Reset
 - Minimum ``rst_n`` low time: 13 ns in functional use, with the clocks
   running or stopped, and 35 ns in test mode (derived below).
 - Every domain enters reset at once when ``rst_n`` falls. Each domain leaves
-  reset on the second rising edge of its own clock after ``rst_n`` rises, so
-  with every clock running the whole chip is out of reset 200 ns after the
-  release.
+  reset on the second rising edge of its own clock after ``rst_n`` rises. With
+  every clock running, the whole chip is out of reset 200 ns after the release.
 - No port accepts a transfer while the logic behind it is in reset. A link
-  accepts a frame beat from the third rising edge of its clock after
-  ``rst_n`` rises; a hit whose frame beat comes earlier is lost without a
-  count, and its remaining beats are idle beats. The ring accepts a shift or a
-  load from the third rising edge of ``ring_clk``. The output link is idle
-  (``out_frame = 0``, ``out_d = 0``) from ``rst_n`` falling until the first
-  record after the release.
+  accepts a frame beat from the third rising edge of its clock after ``rst_n``
+  rises. A hit whose frame beat comes earlier is lost without a count, and its
+  remaining beats are idle beats. The ring accepts a shift or a load from the
+  third rising edge of ``ring_clk``. The output link is idle (``out_frame =
+  0``, ``out_d = 0``) from ``rst_n`` falling until the first record after the
+  release.
 
 A domain whose clock is stopped stays in reset after ``rst_n`` rises, until
 its clock gives two edges. That is how one domain is in reset alone:
@@ -191,11 +190,11 @@ power-up: the next hit loads the ring base.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Every flip-flop, synchroniser stage and partner flag resets asynchronously, so
-``rst_n`` needs no clock edge while it is low. Both ends of every crossing are
-cleared at the same moment and restart from their reset values, so no pipeline
-or handshake has to drain during the pulse. The pulse only has to reach the
-clear of every reset synchroniser and be long enough there:
+Every flip-flop, synchroniser stage and partner flag resets asynchronously.
+``rst_n`` therefore needs no clock edge while it is low. Both ends of every
+crossing are cleared at the same moment and restart from their reset values. No
+pipeline or handshake has to drain during the pulse. The pulse only has to
+reach the clear of every reset synchroniser and be long enough there:
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +262,11 @@ the clock stays stopped.
 
 In test mode the synchronisers are bypassed and ``rst_n`` drives the clear of
 every flip-flop through the domain reset trees. It is then a test input timed
-on ``core_clk`` at 40 ns with an input delay of 0 to 10.0 ns, so the
-assertion reaches the last clear within 40 - 10.0 = 30.0 ns. With the release
-again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 34.14 ns, so
-35 ns. If your tester changes ``rst_n`` once a shift cycle, the pulse is
-40 ns.
+on ``core_clk`` at 40 ns with an input delay of 0 to 10.0 ns. The assertion
+therefore reaches the last clear within 40 - 10.0 = 30.0 ns. With the release
+again bounded only by 0 ns and the 4.14 ns pulse, the minimum is 34.14 ns,
+rounded up to 35 ns. If your tester changes ``rst_n`` once a shift cycle, the
+pulse is 40 ns.
 
 The testbench holds ``rst_n`` low for 400 ns in its functional resets and for
 13 ns in half of the release sweeps of the ``domain_resets`` run. Its one
@@ -290,8 +289,8 @@ bits    field      width
 ======  =========  =====
 
 The time of a hit is ``t = {coarse, fine}`` (22 bits). Two times are compared
-by their difference modulo 2^22 read as a signed number, so ``|t_a - t_b|``
-is that difference's magnitude.
+by their difference modulo 2^22 read as a signed number, and ``|t_a - t_b|`` is
+that difference's magnitude.
 
 An event is 36 bits: ``{fine[9:0], channel[9:0], energy[13:0], pileup,
 group_start}``.
@@ -319,17 +318,18 @@ Link receiver (gl_lrx)
 Merge and slices (gl_merge)
 ---------------------------
 
-State: ``base`` and ``base_valid``; per link a watermark ``wm[L]`` with
-``wm_valid[L]``; per link a held hit ``held[L]`` with ``held_valid[L]``; per
-ring position ``q`` (0..3) a hit count ``count[q]`` (0..512) and ``busy[q]``.
+The state is ``base`` and ``base_valid``. Each link has a watermark ``wm[L]``
+with ``wm_valid[L]`` and a held hit ``held[L]`` with ``held_valid[L]``. Each
+ring position ``q`` (0..3) has a hit count ``count[q]`` (0..512) and
+``busy[q]``.
 
 Slice ``s`` lives in ring position ``q = s mod 4``. Banks ``2q`` and ``2q+1``
-hold its hits 0..255 and 256..511; hit number ``k`` goes to bank
-``2q + k[8]`` at address ``k[7:0]``.
+hold its hits 0..255 and 256..511. Hit number ``k`` goes to bank ``2q +
+k[8]`` at address ``k[7:0]``.
 
-Selection. Each core cycle the merge takes at most one hit. It takes from
-the link whose FIFO head is older, comparing the two coarse times by their
-difference modulo 4096 read as signed; on a tie it takes link 0. A hit from a
+Selection. Each core cycle the merge takes at most one hit. It takes from the
+link whose FIFO head is older, comparing the two coarse times by their
+difference modulo 4096 read as signed. On a tie it takes link 0. A hit from a
 link whose ``link_en`` bit is 0 is popped and discarded without a count.
 
 Judgement of a hit with coarse time ``c`` from link ``L``:
@@ -379,39 +379,40 @@ Close. Slice ``base`` closes when ``base_valid`` and either
 
 The first condition needs at least one enabled link. The lag timer counts the
 core cycles in which at least one enabled link has passed ``base``, and stays
-at 0 while none has. It stops at 65,535: with ``lag_max`` 65,535 it holds
-there in each cycle in which the close cannot fire (a close waiting for the
-close queue, or a forced close under way). A hit of slice ``base`` that the
-merge would judge in the cycle in which ``base`` closes is judged after the
-close, so it is late.
+at 0 while none has. It stops at 65,535: with ``lag_max`` 65,535 it holds there
+in each cycle in which the close cannot fire (a close waiting for the close
+queue, or a forced close under way). A hit of slice ``base`` that the merge
+would judge in the cycle in which ``base`` closes is judged after the close and
+is therefore late.
 
 At most one slice closes per cycle. A closed slice with ``count > 0`` goes to
-the sort and ``busy[q]`` is set until the sort's read pass over its banks
-ends; an empty slice sends a flush token instead. Then ``base`` steps by one.
-The sort starts a slice's read pass no earlier than 4 cycles after its close,
-so every write in flight has landed.
+the sort and ``busy[q]`` is set until the sort's read pass over its banks ends.
+An empty slice sends a flush token instead. Then ``base`` steps by one. The
+sort starts a slice's read pass no earlier than 4 cycles after its close, when
+every write in flight has landed.
 
 Close queue. Each close, a slice or a flush token, takes an entry of the
 sort's close queue, and then of the slice buffer's descriptor queue:
 
-- close queue: 8 entries, each from its close until the slice buffer takes
-  its descriptor;
-- descriptor queue: 4 entries, each until the slice's first beat has left for
-  the scanner and its last read is issued (a flush token: until it leaves);
-- the merge's close register: 1 close, from the cycle after its close until
+- Close queue: 8 entries, each from its close until the slice buffer takes its
+  descriptor.
+- Descriptor queue: 4 entries, each until the slice's first beat has left for
+  the scanner and its last read is issued (a flush token until it leaves).
+- The merge's close register: 1 close, from the cycle after its close until
   the close queue has room for it.
 
 With the output stalled, 12 closes fill the two queues and the 13th waits in
 the merge's close register. While it waits:
 
-- no slice closes: ``base`` stays at the slice after the waiting close, and
-  the lag timer runs on to its stop at 65,535;
-- the merge judges hits against that ``base`` by the rules above: a hit of a
+- No slice closes. ``base`` stays at the slice after the waiting close, and the
+  lag timer runs on to its stop at 65,535.
+- The merge judges hits against that ``base`` by the rules above. A hit of a
   ring position whose slice is still sorting is dropped and counted in
-  ``busy_cnt``, a hit of a free position is written, a far-ahead hit is held;
-- an idle flush or a confirmed jump starts as usual, and each of its closes
-  and its flush token waits for the close register in turn;
-- the waiting close enters the close queue in the first cycle in which the
+  ``busy_cnt``, a hit of a free position is written, and a far-ahead hit is
+  held.
+- An idle flush or a confirmed jump starts as usual, and each of its closes and
+  its flush token waits for the close register in turn.
+- The waiting close enters the close queue in the first cycle in which the
   queue has room, and closes resume in order.
 
 Idle flush. The idle timer counts core cycles in which no hit is taken. When
@@ -421,17 +422,16 @@ it reaches ``idle_max``: every open slice closes (a forced close, counted in
 a new hit (so a held hit loads the base). ``idle_max`` is set above
 ``lag_max``.
 
-The idle timer restarts at each hit taken and at each idle flush. With no
-slice open and no hit held, an idle flush changes nothing. A close due in the
-cycle in which the idle timer reaches ``idle_max`` goes first, and the flush
-follows in the next cycle. A hit taken in the close's cycle restarts the idle
-timer, so no flush follows. When both links
-hold a hit, the older one (coarse time compared as in the selection, link 0
-on a tie) is judged first.
+The idle timer restarts at each hit taken and at each idle flush. With no slice
+open and no hit held, an idle flush changes nothing. A close due in the cycle
+in which the idle timer reaches ``idle_max`` goes first, and the flush follows
+in the next cycle. A hit taken in the close's cycle restarts the idle timer,
+and no flush follows. When both links hold a hit, the older one (coarse time
+compared as in the selection, link 0 on a tie) is judged first.
 
 Link enable. A load that clears ``link_en[L]`` also clears ``wm_valid[L]`` and
 discards ``held[L]`` without a count. A link that is enabled again starts with
-no watermark, so it holds slices open once its first hit is written.
+no watermark. It holds slices open once its first hit is written.
 
 Header flags carried with each closed slice: bit 0 closed by the lag timer,
 bit 1 closed by a forced close (jump or idle flush), bit 2 a hit of this
@@ -446,22 +446,21 @@ the cycle of its SRAM write, keeps the maximum (3 bits) and counts writes over
 Counting sort (gl_hist, gl_sort)
 --------------------------------
 
-- Bin of a hit: ``bin = (fine * NBINS) >> 10``. NBINS is 16..48, and the
-  chip is built with NBINS = 36 (the ``NBINS`` parameter of
-  ``gunnlod_core``). Bin ``b`` then starts at fine time
-  ``ceil(1024 * b / 36)``, so 16 bins are 29 fine units wide and 20 are 28
-  wide.
+- Bin of a hit: ``bin = (fine * NBINS) >> 10``. NBINS is 16..48, and the chip
+  is built with NBINS = 36 (the ``NBINS`` parameter of ``gunnlod_core``). Bin
+  ``b`` then starts at fine time ``ceil(1024 * b / 36)``. Of the 36 bins, 16
+  are 29 fine units wide and 20 are 28 wide.
 - Each position has NBINS 10-bit counters in flops, counting written hits.
 - At close the prefix sum reads and clears the position's counters, 4 bins a
   cycle in ``(NBINS + 3) / 4`` groups (9 at NBINS 36), into an offset array:
   ``offset[b] = sum of count[0..b-1]``. Two offset arrays let the prefix of
   the next closed slice run during the current slice's read pass.
-- The read pass reads the slice's hits in bank address order (arrival
-  order), one a cycle when the bank is free (a write always wins; a read that
-  loses retries the next cycle), and writes each to the free slice buffer at
+- The read pass reads the slice's hits in bank address order (arrival order),
+  one a cycle when the bank is free (a write always wins, and a read that loses
+  retries the next cycle), and writes each to the free slice buffer at
   ``offset[bin]``, then increments ``offset[bin]``. Within a bin the order is
-  arrival order, not fine-time order: at NBINS 36, fine 20 and fine 5 share
-  bin 0, and the one that the merge took first leaves first.
+  arrival order, not fine-time order: at NBINS 36, fine 20 and fine 5 share bin
+  0, and the one that the merge took first leaves first.
 - Timing, in core cycles after the cycle in which the merge closes the slice.
   The prefix starts 2 cycles later and reads one group a cycle, and the next
   slice's prefix may start in the cycle of the last group. The read pass
@@ -471,8 +470,8 @@ Counting sort (gl_hist, gl_sort)
   offset array. With the sort idle at the close, the position is therefore
   busy for ``(NBINS + 3) / 4 + hits + 9`` cycles after the close (21 cycles,
   179 ns, for 3 hits at NBINS 36).
-- An offset array and its slice buffer take the next slice but one, so the
-  prefix of slice ``n + 2`` waits until the position of slice ``n`` is free.
+- An offset array and its slice buffer take the next slice but one. The prefix
+  of slice ``n + 2`` therefore waits until the position of slice ``n`` is free.
 - The two slice buffers are ping-pong: the sort fills one while the scanner
   reads the other.
 - Slices and flush tokens keep close order all the way to the output.
@@ -495,35 +494,34 @@ With ``pileup_veto`` at 0 the flag only rides in the event, as in release 1.1.
 
 - A pile-up hit that also lies near a guard hit is vetoed once and counts
   once in ``vetoed_cnt``.
-- A vetoed pile-up hit is a vetoed hit in every other rule: it sends no
-  record, it does not enter the coincidence history, so it neither starts a
-  group nor joins one, and the sent hits after it are judged against the
-  sent hits alone. It still counts as a stream position.
-- A pile-up hit vetoes no other hit; only guard hits do. A guard hit with
+- A vetoed pile-up hit is a vetoed hit in every other rule: it sends no record
+  and does not enter the coincidence history. It neither starts a group nor
+  joins one, and the sent hits after it are judged against the sent hits alone.
+  It still counts as a stream position.
+- A pile-up hit vetoes no other hit. Only guard hits do. A guard hit with
   its pile-up flag set is a guard hit and counts once.
 - A slice whose hits are all vetoed, by guard hits, by ``pileup_veto`` or by
   both, sends its header alone.
 - With ``pileup_veto`` at 1, no event leaves with its pile-up bit set.
-- A load that changes ``pileup_veto`` is taken on one core edge, with the
-  other configuration fields (Control ring). Every hit that leaves the window
-  from that edge on is judged with the new value, every hit that left before
-  it with the old one. The window holds the last 8 hits of the stream until
-  more hits or a flush token push them out, so those 8 hits, the last hits of
-  earlier slices, are judged with the new value, as are all hits that reach
-  the scanner after the load. A slice whose hits are in the window at the
-  load splits there: with the stream waiting, its hits before the last 8 of
-  the stream see the old value and the rest the new one.
-- ``pileup_veto`` is 0 after a reset until the first accepted load:
-  ``rst_n`` clears the ring's shadow bit and the core's configuration bit,
-  and every domain enters reset when it falls, whichever domain stays in
-  reset longer (Reset). A load is refused until the third rising edge of
-  ``ring_clk`` after the core leaves reset; the first load on or after that
-  edge sets the bit.
-- ``vetoed_cnt`` counts pile-up vetoes, hits vetoed near a guard hit and
-  guard hits together, in one 16-bit wrapping counter. With the bit at 1 no
-  counter and no event gives the number of pile-up hits, so the rate of
-  rejected pile-up cannot be told from the guard channels' rate. A separate
-  pile-up counter is a base-layer change.
+- A load that changes ``pileup_veto`` is taken on one core edge, with the other
+  configuration fields (Control ring). Every hit that leaves the window from
+  that edge on is judged with the new value, every hit that left before it with
+  the old one. The window holds the last 8 hits of the stream until more hits
+  or a flush token push them out. Those 8 hits, the last hits of earlier
+  slices, are therefore judged with the new value, as are all hits that reach
+  the scanner after the load. A slice whose hits are in the window at the load
+  splits there: with the stream waiting, its hits before the last 8 of the
+  stream see the old value and the rest the new one.
+- ``pileup_veto`` is 0 after a reset until the first accepted load: ``rst_n``
+  clears the ring's shadow bit and the core's configuration bit, and every
+  domain enters reset when it falls, whichever domain stays in reset longer
+  (Reset). A load is refused until the third rising edge of ``ring_clk`` after
+  the core leaves reset. The first load on or after that edge sets the bit.
+- ``vetoed_cnt`` counts pile-up vetoes, hits vetoed near a guard hit and guard
+  hits together, in one 16-bit wrapping counter. With the bit at 1 no counter
+  and no event gives the number of pile-up hits. The rate of rejected pile-up
+  therefore cannot be told from the guard channels' rate. A separate pile-up
+  counter is a base-layer change.
 - A switch at a known slice boundary: the host pauses the front-ends' hits
   until an idle flush (``idle_max`` core cycles after the last hit) has
   emptied the window and the last slice's records have left the output link,
@@ -534,10 +532,10 @@ With ``pileup_veto`` at 0 the flag only rides in the event, as in release 1.1.
   reset value, 558 us at 65,535), and the output does not show which value a
   hit saw.
 
-Coincidence stage. Over the surviving (sent) stream of a segment, hit ``k``
-has ``group_start = 0`` when one of the previous 8 sent hits ``m`` of the same
-segment has ``|channel_k - channel_m| <= 1`` and ``|t_k - t_m| <= coinc_win``;
-otherwise ``group_start = 1``. The host rebuilds the groups from channel and
+Coincidence stage. Over the surviving (sent) stream of a segment, hit ``k`` has
+``group_start = 0`` when one of the previous 8 sent hits ``m`` of the same
+segment has ``|channel_k - channel_m| <= 1`` and ``|t_k - t_m| <= coinc_win``.
+Otherwise ``group_start = 1``. The host rebuilds the groups from channel and
 time by this rule.
 
 A flush token empties the veto window in order and clears the coincidence
@@ -545,25 +543,25 @@ history.
 
 Positions count every hit of the stream, guard and vetoed hits included.
 Because times compare as ``{coarse, fine}``, both windows reach across the
-boundary between two consecutive slices unless a flush token lies between
-them. A hit leaves the veto window when the eighth hit after it arrives or a
-flush token empties the window, so the last hits of a slice wait for the next
+boundary between two consecutive slices unless a flush token lies between them.
+A hit leaves the veto window when the eighth hit after it arrives or a flush
+token empties the window. The last hits of a slice therefore wait for the next
 slice or for the next flush token.
 
 Output link (gl_framer)
 -----------------------
 
-- Data and strobe launch on the rising edge of ``host_clk``; ``out_clk`` is
+- Data and strobe launch on the rising edge of ``host_clk``. ``out_clk`` is
   ``host_clk`` forwarded in phase, and the host captures on its rising edge.
 - A record is three 12-bit beats, most significant first.
-- Header: ``coarse[11:0]``, then ``{2'b00, hit count[9:0]}``, then
-  ``{9'b0, flags[2:0]}``; ``out_frame`` is 1 on all three beats. The hit count
-  is the number of hits sorted in the slice.
-- Event: the 36-bit event; ``out_frame`` is 1 on the first beat only.
+- Header: ``coarse[11:0]``, then ``{2'b00, hit count[9:0]}``, then ``{9'b0,
+  flags[2:0]}``, with ``out_frame`` 1 on all three beats. The hit count is the
+  number of hits sorted in the slice.
+- Event: the 36-bit event, with ``out_frame`` 1 on the first beat only.
 - Idle: ``out_frame = 0`` and ``out_d = 0``.
 - A slice's header is sent when its first hit leaves the veto stage, sent or
-  vetoed, so every slice with hits has exactly one header, and events follow
-  their own slice's header.
+  vetoed. Every slice with hits therefore has exactly one header, and events
+  follow their own slice's header.
 - Records cross into ``host_clk`` through an asynchronous FIFO, which
   back-pressures the scanner.
 - An empty slice sends nothing. A slice whose hits are all vetoed sends its
@@ -575,8 +573,9 @@ Output link (gl_framer)
 Control ring (gl_ring)
 ----------------------
 
-- A 128-bit shift register ``sr`` on ``ring_clk`` (rising edge). Each cycle with
-  ``ring_load = 0``: ``sr <= {sr[126:0], ring_in}``; ``ring_out = sr[127]``.
+- A 128-bit shift register ``sr`` on ``ring_clk`` (rising edge). Each cycle
+  with ``ring_load = 0`` performs ``sr <= {sr[126:0], ring_in}``, and
+  ``ring_out = sr[127]``.
 - A cycle with ``ring_load = 1`` does not shift. It copies ``sr`` into the
   configuration shadow and loads ``sr`` with the status holding register.
 - The load toggles a flag into ``core_clk``. There the core copies the shadow
@@ -585,27 +584,27 @@ Control ring (gl_ring)
   toggles an acknowledge back. A read therefore returns the snapshot of the
   previous load. Loads must be at least 8 ``ring_clk`` cycles apart.
 - The snapshot holds each counter as it stood before the cycle of the copy.
-  With ``clear_status`` the counter restarts from the events of that cycle, so
-  no event is lost or counted twice.
+  With ``clear_status`` the counter restarts from the events of that cycle. No
+  event is lost or counted twice.
 - A load while the previous handshake is still open, or while the core is in
-  reset, is refused: ``sr`` holds for that cycle and nothing else changes.
+  reset, is refused. ``sr`` holds for that cycle and nothing else changes.
 - A value shifted in most significant bit first is in place after 128
   shifts. The bits that leave on ``ring_out`` are the previous content, most
   significant first, and enter the next chip's ring.
-- The configuration is write-only: no read returns it, and status bits
+- The configuration is write-only. No read returns it, and status bits
   127:119 read 0. A load is known to be in force only from the load rules:
   at least 8 ``ring_clk`` cycles after the previous load, from the third
   rising edge of ``ring_clk`` after the core leaves reset, and on a chip of
   the release that has the field (release 1.1 ignores bit 55, and no
   register gives the release). A refused load is not reported, but ``sr``
-  holds for its cycle, so the next 128 shifts return the word that was
+  holds for its cycle, and the next 128 shifts return the word that was
   shifted in, not a snapshot. A word with a reserved bit of 127:119 set
-  therefore shows a refused load at the next read: that bit reads back 1,
+  therefore shows a refused load at the next read. That bit reads back 1,
   and a snapshot has it 0.
-- ``vetoed_cnt`` wraps at 65,536 and steps at most once per hit. At the
-  links' rated 25 Mhits/s it passes 65,535 steps in 65,535 / 25e6 = 2.62 ms
-  (2.54 ms with both link clocks 3% fast), so snapshots at most 2.62 ms
-  apart give every count as the difference of two reads, modulo 65,536.
+- ``vetoed_cnt`` wraps at 65,536 and steps at most once per hit. At the links'
+  rated 25 Mhits/s it passes 65,535 steps in 65,535 / 25e6 = 2.62 ms (2.54 ms
+  with both link clocks 3% fast). Snapshots at most 2.62 ms apart therefore
+  give every count as the difference of two reads, modulo 65,536.
 
 Configuration, taken from ``sr`` at a load:
 
@@ -645,23 +644,22 @@ bits       field          meaning
 =========  =============  =====================================
 
 At the default ``lag_max`` (1024 cycles) a slice waits at most 8.7 us for a
-lagging link; at the default ``idle_max`` (8192 cycles) the chip flushes after
+lagging link. At the default ``idle_max`` (8192 cycles) the chip flushes after
 69.7 us without a hit.
 
 Throughput
 ----------
 
-- The links offer at most 25 Mhits/s together (one hit every 4.7 core
-  cycles); each link alone can send one hit every 80 ns (12.5 Mhits/s).
+- The links offer at most 25 Mhits/s together (one hit every 4.7 core cycles).
+  Each link alone can send one hit every 80 ns (12.5 Mhits/s).
 - The merge, the write pipe and the scanner each move one hit per core cycle
   (117.5 Mhits/s).
 - The sort takes a new slice every ``max((NBINS + 3) / 4, hits + 1)`` core
-  cycles, and two slices of the same size take at least
-  ``(NBINS + 3) / 4 + hits + 7`` cycles, because the two offset arrays
-  alternate. A slice of 3 hits costs 9.5 cycles (81 ns) at NBINS 36 and
-  12 cycles (102 ns) at NBINS 48, where the prefix reads 12 groups. Slices of
-  3 hits arrive every 120 ns (14.1 cycles) at 25 Mhits/s, so the sort keeps up
-  at every NBINS from 16 to 48.
+  cycles, and two slices of the same size take at least ``(NBINS + 3) / 4 +
+  hits + 7`` cycles, because the two offset arrays alternate. A slice of 3 hits
+  costs 9.5 cycles (81 ns) at NBINS 36 and 12 cycles (102 ns) at NBINS 48,
+  where the prefix reads 12 groups. Slices of 3 hits arrive every 120 ns (14.1
+  cycles) at 25 Mhits/s, and the sort keeps up at every NBINS from 16 to 48.
 - Throughput does not depend on NBINS from 16 to 48 within this envelope:
   slices of 3 hits or more each at 25 Mhits/s, neither link more than 110 ns
   behind the other, and no output back-pressure. Outside it NBINS sets the
@@ -671,17 +669,17 @@ Throughput
   between 36 and 37. The link skew that 3-hit slices tolerate falls from
   200 ns at NBINS 16 to 110 ns at 48 (see Timing-dependent outputs).
 - The output link carries one record in 30 ns, 33.3 Mrecords/s. A slice of
-  ``n`` hits needs ``n + 1`` records, so the link carries 25 Mhits/s when the
-  slices hold 3 hits or more on average (4 records in 120 ns, exactly its
-  rate). Vetoed and guard hits send no record.
+  ``n`` hits needs ``n + 1`` records. The link therefore carries 25 Mhits/s
+  when the slices hold 3 hits or more on average (4 records in 120 ns, exactly
+  its rate). Vetoed and guard hits send no record.
 - The throughput figure (``sustained_mhits``) is the rate of hits delivered
   at the output pins, in Mhits/s, measured in the ``rate`` run, in which no
   hit may be lost. It is the least-squares slope of the hits delivered before
   each slice header against that header's arrival, over the steady window
-  (the 11th slice received to the 11th before the last), printed to
-  0.001 Mhits/s. A header's arrival moves by up to one ``core_clk`` and one
-  ``host_clk`` period (18.5 ns) with the clocks' phases, 0.03% of the
-  61.8 us window, so the figure resolves about 0.008 Mhits/s.
+  (the 11th slice received to the 11th before the last), printed to 0.001
+  Mhits/s. A header's arrival moves by up to one ``core_clk`` and one
+  ``host_clk`` period (18.5 ns) with the clocks' phases, 0.03% of the 61.8 us
+  window. The figure therefore resolves about 0.008 Mhits/s.
 - The ``rate`` run offers more than the links' 25 Mhits/s. The testbench
   runs both link clocks at 9.709 ns (103.0 MHz) and offers each hit at
   0.9709 of its stimulus time, 25.749 Mhits/s back to back, in slices of
@@ -715,11 +713,11 @@ Link clocks of the rate run
   below.
 - The constraints time ``lk0_clk`` and ``lk1_clk`` at 10.0 ns with 0.30 ns
   setup uncertainty. At 9.709 ns each setup path launched or captured on a
-  link clock, the link inputs included, loses 0.291 ns; hold does not change.
-- The worst link-clock setup slack at the slow corner in func is +2.156 ns
-  at the chip (``lk1_frame`` to the core's pin) and +2.327 ns in the core
-  (``lk1_frame`` to ``u_lrx1/beat_frame``), so +1.865 and +2.036 ns at
-  9.709 ns. These are the sign-off timing checks of both levels in the
+  link clock, the link inputs included, loses 0.291 ns. Hold does not change.
+- The worst link-clock setup slack at the slow corner in func is +2.156 ns at
+  the chip (``lk1_frame`` to the core's pin) and +2.327 ns in the core
+  (``lk1_frame`` to ``u_lrx1/beat_frame``), which become +1.865 and +2.036 ns
+  at 9.709 ns. These are the sign-off timing checks of both levels in the
   release 1.1 run (commit 00bb808, ``make signoff``).
 - The link FIFOs' Gray-pointer paths are bounded at the shorter of the link
   and ``core_clk`` periods less the skew allowance. ``core_clk`` (8.51 ns)
@@ -728,20 +726,20 @@ Link clocks of the rate run
 Timing-dependent outputs
 ------------------------
 
-These outputs depend on timing that the host and the front-ends do not
-control. On the testbench's clocks the reference model follows the merge, the
-closes and the sort cycle by cycle, so it predicts busy drops exactly when the
-output does not back-pressure. It predicts the other outputs only
-approximately, so if you write a test that checks them exactly, keep a margin
-of at least 1 us from each boundary below.
+These outputs depend on timing that the host and the front-ends do not control.
+On the testbench's clocks the reference model follows the merge, the closes and
+the sort cycle by cycle. It predicts busy drops exactly when the output does
+not back-pressure. It predicts the other outputs only approximately. If you
+write a test that checks them exactly, keep a margin of at least 1 us from each
+boundary below.
 
-- Busy drops: a hit is dropped busy when its ring position is still sorting
-  the slice four before it. A slice closes only when the later link has
-  passed it, so link skew shortens the time between a position's close and
-  its next hit. The table gives the largest delay ``D`` of link 1 behind
-  link 0 with no busy drop at 25 Mhits/s, the links sending alternately,
-  without output back-pressure, at NBINS 36. It comes from RTL runs of 300
-  slices in 10 ns steps of ``D``.
+- Busy drops: a hit is dropped busy when its ring position is still sorting the
+  slice four before it. A slice closes only when the later link has passed it.
+  Link skew therefore shortens the time between a position's close and its next
+  hit. The table gives the largest delay ``D`` of link 1 behind link 0 with no
+  busy drop at 25 Mhits/s, the links sending alternately, without output
+  back-pressure, at NBINS 36. It comes from RTL runs of 300 slices in 10 ns
+  steps of ``D``.
 
   ==========  ============  ===========  ==================================
   hits        slice length  tolerated D  first busy drops
@@ -758,16 +756,17 @@ of at least 1 us from each boundary below.
   160 and 230 ns at 32, and 110 and 200 ns at 48. With link 0 behind link 1 at
   NBINS 36 they tolerate 160 ns (3 hits) and 320 ns (4 hits).
 - Busy drops further beyond the tolerance hold the base back. A hit dropped
-  busy does not move its link's watermark, so the slice before it stays open,
+  busy does not move its link's watermark. The slice before it stays open,
   and the earlier link's next slice is 4 ahead of the base. Its first hit is
   held and its second confirms a jump, which force-closes every open slice
   (flag bit 1, ``forced_cnt``), and the later link's hits of those slices are
   late. With 3 hits a slice at NBINS 36 this starts at ``D`` = 250 ns (31
   forced closes and 59 late drops of 900 hits).
-- Lag closes: the cycle in which ``lag_max`` runs out, so flag bit 0 and the
-  late drops of a link that lags by close to ``lag_max``.
-- Idle flush: the cycle in which ``idle_max`` runs out, so whether a hit that
-  arrives after about ``idle_max`` cycles of silence joins the open slices.
+- Lag closes: the cycle in which ``lag_max`` runs out. Flag bit 0 and the late
+  drops of a link that lags by close to ``lag_max`` depend on it.
+- Idle flush: the cycle in which ``idle_max`` runs out. Whether a hit that
+  arrives after about ``idle_max`` cycles of silence joins the open slices
+  depends on it.
 - Merge order: the order of two hits of different links that reach the merge
   within a few core cycles of each other. It sets their order inside one bin
   and, in a full slice, which of them is the 513th hit.
@@ -788,9 +787,9 @@ Scan and test
 - ``test_mode = 1``: kit clock muxes ``u_tm_lk0``, ``u_tm_lk1``, ``u_tm_host``,
   ``u_tm_ring`` put every domain on ``core_clk``, and the reset synchronisers
   are bypassed.
-- Scan: 8 chains; chain k enters on ``lk0_d[k]`` (k < 6) or ``lk1_d[k-6]`` and
+- Scan: 8 chains. Chain k enters on ``lk0_d[k]`` (k < 6) or ``lk1_d[k-6]`` and
   leaves on ``out_d[k]``. The scan stitch stage of the flow inserts the
-  scan-out muxes on ``scan_en``; the RTL has none.
+  scan-out muxes on ``scan_en``, and the RTL has none.
 - Register groups with a common enable use clock gates through the wrapper
   ``gl_ckgate`` (kit ``sg13g2_slgcp_1``), test enable on ``scan_en``.
 - Every flop is a scan flop. A chain that changes clock domain does so through
@@ -831,10 +830,10 @@ chip die                      2480 x 2480 um, core at (401.28, 399.00) um
   102,000 um2 to the synthesized cells.
 - The side is rounded up to whole sites (0.48 um) across and whole rows
   (3.78 um) up: 1,660.32 x 1,663.20 um.
-- The macro plan sets a floor of 1,432.0 um: the bank array's
-  height (659.32 um), the slice-buffer band (472.68 um) and a logic band of
-  300 um. Across, the array and its halos need 1,312.96 um. The area sets
-  the side, so the logic band is 531.20 um tall.
+- The macro plan sets a floor of 1,432.0 um: the bank array's height (659.32
+  um), the slice-buffer band (472.68 um) and a logic band of 300 um. Across,
+  the array and its halos need 1,312.96 um. The area sets the side, and the
+  logic band is 531.20 um tall.
 - The outline is fixed at RTL freeze.
 
 Macros
@@ -973,7 +972,7 @@ Logic band
      - beside each pin
 
 - Medians are of each unit's cells' lower-left corners in the placed core
-  of the release 1.1 run; the station's is of its 49 registers.
+  of the release 1.1 run. The station's is of its 49 registers.
 - The sort writes the slice buffers from channel S's west end, and the
   scanner reads them from its east end.
 - The ring's configuration registers, the clock and reset unit, the bank
@@ -1040,8 +1039,8 @@ South   8      Metal4          40          from x = 67.68 um, under the control 
 North   0      \-              \-          no pin
 ======  =====  ==============  ==========  ===========================================
 
-- Each side lists its pins in the pad ring's order, so no wire between a
-  pad and its pin crosses another on the same side.
+- Each side lists its pins in the pad ring's order. No wire between a pad and
+  its pin therefore crosses another on the same side.
 - Each link clock sits in the middle of its link's six data pins.
 
 Read-path budgets
@@ -1079,9 +1078,9 @@ slack, routed                    1.572         2.122   ns
   most). Routed, it is 0.552 to 0.667 ns at slow (B7 least, B2 most), every
   SRAM inside the window (``make checks-clock-tree``).
 - SRAM input hold at slow is about 1.08 ns on ``A_DIN`` and 0.85 ns on
-  ``A_ADDR``. Delay cells take the rest: 738 in the routed core, 598 of them
-  at SRAM inputs; worst SRAM input hold +0.241 ns at slow and +0.064 ns at
-  fast (SB1, ``A_DIN``).
+  ``A_ADDR``. Delay cells take the rest, 738 in the routed core and 598 of them
+  at SRAM inputs. The worst SRAM input hold is +0.241 ns at slow and +0.064 ns
+  at fast (SB1, ``A_DIN``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1171,11 +1170,11 @@ placement density           0.55 set, 0.56 to 0.58 in the guided     0.55, guide
                             passes (see below), guides at 0.57
 ==========================  =======================================  ====================
 
-- The SRAMs keep their arrangement, orientations, channels (90 um) and
-  spine (100 um). The data flow is unchanged: links to the banks through
-  the spine, banks to the sort down the spine, slice buffers to the east
-  pins. The channels carry the same buses, so their track count does not
-  change with the outline.
+- The SRAMs keep their arrangement, orientations, channels (90 um) and spine
+  (100 um). The data flow is unchanged: links to the banks through the spine,
+  banks to the sort down the spine, slice buffers to the east pins. Because
+  the channels carry the same buses, their track count does not change with
+  the outline.
 - The outline takes room beside the bank array (283 um in all against
   367 um), 87 um of the logic band's height, and 42 um from each corner
   beside the slice-buffer pair (386.0 um wide against 427.8 um), where the
@@ -1183,15 +1182,14 @@ placement density           0.55 set, 0.56 to 0.58 in the guided     0.55, guide
   run in the spine and in these margins on Metal2 and Metal4, or over the
   banks on TopMetal1 alone. A wider spine (130 um) takes the same room from
   the margins and was tried and dropped (Compact die runs).
-- The guides are the mission's. Each holds its unit at 0.57 instead of 0.5,
-  so that the control ring still has about 75 um between the links and the
-  histogram in the shorter band (it needs 50 um). A guide filled to 0.57
-  cannot meet a placement density of 0.55 inside it, so the placer raises
-  its target in the guided passes to 0.56, 0.57 and 0.58 (its log,
-  ``build/compact/core/logs/place.log``). The layout that signs off was
-  placed so. A guided pass at an explicit density of 0.60 or more, and the
-  release of the guides at 0.55, is the change for the next compact
-  layout.
+- The guides are the mission's. Each holds its unit at 0.57 instead of 0.5, so
+  that the control ring still has about 75 um between the links and the
+  histogram in the shorter band (it needs 50 um). A guide filled to 0.57 cannot
+  meet a placement density of 0.55 inside it. The placer therefore raises its
+  target in the guided passes to 0.56, 0.57 and 0.58 (its log,
+  ``build/compact/core/logs/place.log``). The layout that signs off was placed
+  so. A guided pass at an explicit density of 0.60 or more, and the release of
+  the guides at 0.55, is the change for the next compact layout.
 - The 62.0% utilisation is a departure from the requirements' starting
   56%, which the area goal forces: at 56% the core side is
   sqrt(1,540,956 um2 / 0.56) = 1,658.8 um, the block about 1,674 um and the
@@ -1228,8 +1226,8 @@ the cycle timing, is taken from the testbench's clocks alone, and the variants
 are compared on the run before it.
 
 Hits of the two links that share a slice and a bin are sent at least 200 ns
-apart in every case, so the order inside each bin does not depend on link
-timing. The expected records are then exact, in order.
+apart in every case. The order inside each bin therefore does not depend on
+link timing. The expected records are then exact, in order.
 
 Stimulus format
 ~~~~~~~~~~~~~~~
@@ -1241,18 +1239,18 @@ Lines starting with ``#`` are comments.
   hit H (12 hex digits) at its first link clock edge at or after T.
   Consecutive hits of a link may be back to back.
 - ``ferr T L K``: link L sends K beats (1..7) of a hit starting with
-  ``lkN_frame = 1`` and then stops; the next hit then counts a frame error.
+  ``lkN_frame = 1`` and then stops. The next hit then counts a frame error.
 - ``cfg T HHHHHHHHHHHHHHHH``: shift configuration bits 63:0 (bits 127:64
   zero) into the ring, most significant bit first, and pulse ``ring_load``,
   starting at T. The load takes effect about 12.9 us later.
 - ``hostclk T P``: from T the host clock period is P ns (10 is nominal).
-- ``reset T D``: drive ``rst_n`` low for D ns from T; later times still count
+- ``reset T D``: drive ``rst_n`` low for D ns from T. Later times still count
   from the first release. T may carry one decimal.
 - ``clkstop T CLOCK D``: CLOCK (``core_clk``, ``lk0_clk``, ``lk1_clk``,
   ``host_clk`` or ``ring_clk``) gives no rising edge from T to T + D, and its
   other edges keep their times. A link's transmitter and the ring's driver
-  follow their clocks, so no hit or configuration line falls inside the stop.
-  A ``reset`` inside the stop puts that domain in reset alone until its clock
+  follow their clocks. No hit or configuration line falls inside the stop. A
+  ``reset`` inside the stop puts that domain in reset alone until its clock
   has restarted.
 - ``end T``: the last event. The testbench then waits for the output to go
   quiet, reads the status over the ring with two loads that shift in the last
@@ -1260,7 +1258,7 @@ Lines starting with ``#`` are comments.
 
 You can run both link clocks at P ns with the plusarg ``+link_period_ns=P``
 (5.0 to 10.0). Each ``hit`` and ``ferr`` line is then offered at its time
-times P / 10, so a back-to-back stream stays back to back. Other lines keep
+times P / 10. A back-to-back stream stays back to back. Other lines keep
 their times.
 
 Expected-results format
@@ -1268,8 +1266,8 @@ Expected-results format
 
 One line each, in output order. Lines starting with ``#`` are comments.
 
-- ``O exact``: the records must match in order; ``O slices``: compare per
-  slice as a multiset. This is the first line after the opening comments.
+- ``O exact``: the records must match in order. ``O slices``: compare per slice
+  as a multiset. This is the first line after the opening comments.
 - ``H CCC NNN F``: header with coarse time, hit count and flags (hex).
 - ``E HHHHHHHHH``: event, 36 bits (hex).
 - ``S FIELD VALUE``: final status counter (decimal), named as in the status
@@ -1282,9 +1280,9 @@ One line each, in output order. Lines starting with ``#`` are comments.
   The generator writes these lines only where both loads are taken and no
   reset lies between them, and spaces the next configuration 26.5 us after
   configuration K, so that the read ends before it starts.
-- ``F K`` (release 1.2 bench): the load of configuration K is refused, so the
-  128 shifts right after it must return the word shifted in. The generator
-  writes one for each refused load of a run that has ``R`` lines.
+- ``F K`` (release 1.2 bench): the load of configuration K is refused. The 128
+  shifts right after it must return the word shifted in. The generator writes
+  one for each refused load of a run that has ``R`` lines.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -1389,7 +1387,7 @@ gl_clkrst (u_clkrst)
 gl_lrx (u_lrx0, u_lrx1)
   in ``lk_clk, lk_rst_n, lk_d[5:0], lk_frame, clk, rst_n, hit_pop,
   status_clear``; out ``hit_valid, hit_data[47:0], frame_err_cnt[7:0],
-  overrun_cnt[7:0]``. ``hit_valid`` and ``hit_data`` show the FIFO head;
+  overrun_cnt[7:0]``. ``hit_valid`` and ``hit_data`` show the FIFO head, and
   ``hit_pop`` removes it.
 
 gl_merge (u_merge)
