@@ -162,7 +162,7 @@ domain in reset          what the others see
 core                     Slices, sort, scanner, counters and configuration are at their
                          reset values. A completed hit is not passed to the core and is
                          not counted. The ring refuses loads. The output link is idle.
-lk0 or lk1               The link's FIFO is empty, so the link delivers no hit and no
+lk0 or lk1               The link's FIFO is empty. The link delivers no hit and no
                          count. An enabled link holds slices open only until
                          ``lag_max`` runs out once the other link has passed them.
 host                     The output link is idle. The scanner waits on the full output
