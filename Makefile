@@ -147,6 +147,7 @@ RELEASE_STEPS := checks-feed-points checks checks-fill-timing core-check-floorpl
 
 # Compact die steps
 include flow/compact.mk
+include flow/power.mk
 
 SIGNOFF_GROUPS := release-base release eco compact
 signoff_steps_release-base = $(RELEASE_BASE_STEPS)
