@@ -118,7 +118,7 @@ def read_run(folder):
     return report["figures"]
 
 
-# Share of core_clk edges that the hit-rate gates pass
+# Measure the share of core_clk edges that the hit-rate gates pass
 def read_duty(folder):
     path = Path(folder) / "activity" / "activity.tcl"
     if not path.is_file():
