@@ -59,7 +59,7 @@ apart. The first two columns are sign-off's figure, over the whole run, and
 the last two are the steady window's.
 
 =================  ==============  ==============  ==============  ==============
-figure (mW)        compact,        revision B,     compact,        revision B,
+figure (mW)        release 1.3,    revision B,     release 1.3,    revision B,
                    whole run       whole run       steady          steady
 =================  ==============  ==============  ==============  ==============
 u_coinc            4.113           1.003           4.301           1.453
@@ -128,8 +128,8 @@ design      level  window (ns)          duty in  duty,    sign-off  rated-duty  
                                         window   whole    (mW)      figure      (mW)
                                                  run                (mW)
 ==========  =====  ===================  =======  =======  ========  ==========  ======
-compact     core   2,613.3 to 95,073.3  18.2%    11.5%    27.435    29.472      none
-compact     chip   2,613.3 to 95,073.3  18.2%    11.5%    61.318    75.137      none
+rel. 1.3    core   2,613.3 to 95,073.3  18.2%    11.5%    27.435    29.472      none
+rel. 1.3    chip   2,613.3 to 95,073.3  18.2%    11.5%    61.318    75.137      none
 revision B  core   2,613.3 to 95,073.3  18.2%    11.5%    14.579    17.806      19.2
 revision B  chip   2,613.3 to 95,073.3  18.2%    11.5%    48.461    63.471      53.1
 ==========  =====  ===================  =======  =======  ========  ==========  ======
@@ -173,7 +173,8 @@ and the build folder
 1.3's ``make signoff`` at 19479e1 (``/var/cache/gunnlod/rel13/build``) and of
 revision B's layout at 1fd1db3 and 87c3489
 (``/var/cache/gunnlod/wt_revb_layout/build``). The whole-run figures and
-duties are read from those runs' own sign-off folders.
+duties are read from the sign-off folders of release 1.3's ``make signoff``
+at 19479e1 and of revision B's sign-off runs of record at 87c3489.
 
 .. code-block:: sh
 
@@ -203,7 +204,7 @@ duties are read from those runs' own sign-off folders.
 ==========================  ========  =========  ========  =======
 run                         commit    wall       peak      verdict
 ==========================  ========  =========  ========  =======
-compact, steady, both       e8f83f6   122 s      0.69 GB   PARTIAL
+release 1.3, steady, both   e8f83f6   122 s      0.69 GB   PARTIAL
 levels
 revision B, steady, both    e8f83f6   137 s      0.73 GB   PARTIAL
 levels
