@@ -88,6 +88,18 @@ compact-xcheck: eco-src
 	bash scripts/xcheck.sh --rtl $(ECO_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
 	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
 
+# Check the clock slew on sign-off's wires
+.PHONY: compact-clock-slew
+compact-clock-slew:
+	$(compact_make) checks-clock-slew CHECKS=$(COMPACT_CHECKS) CLOCK_SLEW_DATABASE=$(COMPACT_CORE)/final.odb \
+	    CLOCK_SLEW_SPEF_DIR=$(COMPACT_CORE_OUT)/parasitics
+
+# List the shift steps across gates
+.PHONY: compact-shift-crossings
+compact-shift-crossings:
+	$(compact_make) checks-shift-crossings CHECKS=$(COMPACT_CHECKS) CROSSINGS_DATABASE=$(COMPACT_CORE)/final.odb \
+	    CROSSINGS_SPEF=$(COMPACT_CORE_OUT)/parasitics/fast_1p32V_m40C.spef CROSSINGS_TARGET=compact-shift-crossings
+
 # Run the bench on the netlists
 COMPACT_BENCH_LEVELS ?= core-synth core-final chip-final
 compact-bench: eco-src
@@ -150,7 +162,7 @@ flat_views_compact := $(COMPACT_CORE)/views
 flat-start-compact: compact-flow
 
 # List release steps
-COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
+COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core compact-clock-slew signoff-compact-chip flat-start-compact compact-feed-points \
                          compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
                          compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench compact-docs \
                          signoff-compact-core-density
