@@ -21,6 +21,11 @@ export SRAM_CLOCK_BUFFER       := sg13g2_buf_4
 export SRAM_CLOCK_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Limit the tree net fanout
 export SRAM_CLOCK_MAX_FANOUT   := 8
+# Sharpen slow clock edges
+# Empty leaves the tree as the builder made it. The placement estimate read up to
+# 5% under the extracted slew, so aim below the target.
+export CTS_CLOCK_SLEW          :=
+export CTS_CLOCK_SLEW_BUFFER   := sg13g2_buf_16
 
 # Repair timing in every mode
 export SCENE_MODES  := func shift capture

@@ -17,6 +17,153 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Sharpen the clock edges
+# The builder leaves edges near 0.16 ns at slow below some gated roots and the
+# test-mode muxes. Where a net is over CTS_CLOCK_SLEW, upsize its buffer, split
+# the loads of a buffer at the largest size, or put a buffer behind any other
+# driver, and measure again.
+if {[info exists ::env(CTS_CLOCK_SLEW)] && $::env(CTS_CLOCK_SLEW) ne ""} {
+    set edge_aim $::env(CTS_CLOCK_SLEW)
+    set edge_buffer [[ord::get_db] findMaster $::env(CTS_CLOCK_SLEW_BUFFER)]
+    if {$edge_buffer eq "NULL"} {
+        error "cts: CTS_CLOCK_SLEW_BUFFER names no cell of the kit"
+    }
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        estimate_parasitics -placement
+        set nets {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                if {[get_property $source is_port] && [get_property $source direction] eq "input"} {
+                    lappend nets [get_nets -of_objects $source]
+                }
+            }
+        }
+        set seen {}
+        set slow_nets {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                set name [get_full_name $net]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                set worst 0.0
+                foreach pin [get_pins -quiet -of_objects $net] {
+                    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                }
+                set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+                if {$worst > $edge_aim && [llength $driver] == 1} {
+                    lappend slow_nets [list $name $driver $worst]
+                }
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                    set cell [get_cells -of_objects $pin]
+                    if {[get_property $cell is_memory] || ([get_property $cell is_sequential] && ![get_property $cell is_clock_gate])} {
+                        continue
+                    }
+                    if {[get_property $cell is_clock_gate] && ![get_property $pin is_clock]} {
+                        continue
+                    }
+                    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                        set output_net [get_nets -quiet -of_objects $output]
+                        if {[llength $output_net]} {
+                            lappend next $output_net
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {![llength $slow_nets]} {
+            puts "cts: every clock net within $edge_aim ns at slow after [expr {$pass - 1}] passes"
+            break
+        }
+        set changes 0
+        foreach entry $slow_nets {
+            lassign $entry name driver worst
+            set cell [get_cells -of_objects $driver]
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            set larger NULL
+            if {[get_property $cell is_buffer] && [regexp {^(.*_)([0-9]+)$} [$master getName] - stem size]} {
+                foreach step {2 4 8 16} {
+                    if {$step > $size && $larger eq "NULL"} {
+                        set larger [[ord::get_db] findMaster $stem$step]
+                    }
+                }
+            }
+            if {[$inst isDoNotTouch]} {
+                puts [format "cts: %s at %.3f ns, %s is kept as it is" $name $worst [$inst getName]]
+            } elseif {$larger ne "NULL"} {
+                puts [format "cts: %s at %.3f ns, %s from %s to %s" $name $worst [$inst getName] [$master getName] [$larger getName]]
+                $inst swapMaster $larger
+                incr changes
+            } elseif {![get_property $cell is_buffer]} {
+                set iterm [sta::sta_to_db_pin $driver]
+                set net [$iterm getNet]
+                set buffer_name "clock_edge_[$inst getName]"
+                regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+                set buffer [odb::dbInst_create $block $edge_buffer $buffer_name]
+                set inner [odb::dbNet_create $block "${buffer_name}_net"]
+                $inner setSigType CLOCK
+                $iterm disconnect
+                $iterm connect $inner
+                [$buffer findITerm A] connect $inner
+                [$buffer findITerm X] connect $net
+                lassign [$inst getLocation] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                puts [format "cts: %s at %.3f ns, %s put behind %s" $name $worst $buffer_name [$inst getName]]
+                incr changes
+            } else {
+                # Split the loads
+                set iterm [sta::sta_to_db_pin $driver]
+                set net [$iterm getNet]
+                lassign [$inst getLocation] x0 y0
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    lassign [[$load getInst] getLocation] x y
+                    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
+                }
+                set loads [lsort -integer -decreasing -index 0 $loads]
+                set moved [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+                if {[llength $loads] < 2} {
+                    puts [format "cts: %s at %.3f ns, %s is the largest size and drives one load" $name $worst [$inst getName]]
+                    continue
+                }
+                set clone_name "[$inst getName]_split"
+                regsub -all {[^A-Za-z0-9_]} $clone_name _ clone_name
+                set clone [odb::dbInst_create $block $master $clone_name]
+                set outer [odb::dbNet_create $block "${clone_name}_net"]
+                $outer setSigType CLOCK
+                [$clone findITerm A] connect [[$inst findITerm A] getNet]
+                [$clone findITerm X] connect $outer
+                set cx 0
+                set cy 0
+                foreach entry $moved {
+                    lassign $entry - load x y
+                    $load disconnect
+                    $load connect $outer
+                    incr cx $x
+                    incr cy $y
+                }
+                set cx [expr {($x0 + $cx / [llength $moved]) / 2}]
+                set cy [expr {($y0 + $cy / [llength $moved]) / 2}]
+                $clone setLocation $cx $cy
+                $clone setPlacementStatus PLACED
+                puts [format "cts: %s at %.3f ns, %d of its %d loads moved to %s" $name $worst [llength $moved] [llength $loads] $clone_name]
+                incr changes
+            }
+        }
+        if {!$changes} {
+            break
+        }
+    }
+}
+
 # Set the SRAM clock window
 # Aim at SRAM_CLOCK_AIM, because global routes read the advance up to 0.12 ns
 # below the extracted one.
