@@ -661,6 +661,24 @@ Tree
   - One tree a clock; leaves of 8 sinks at most (``CTS_CLUSTER_SIZE``, the
     kit's fanout limit); skew bound 0.15 ns (``CTS_MAX_SKEW``).
 
+Clock edges
+  - With ``CTS_CLOCK_SLEW`` set, the stage measures every clock net at the
+    slow corner on the placement estimate once the trees are built. Where a
+    net is over that slew, it upsizes the driving buffer, moves the farther
+    half of the loads of an ``sg13g2_buf_16`` to a copy of it, or puts a
+    ``CTS_CLOCK_SLEW_BUFFER`` behind a test-mode mux or gate. It measures
+    again until no net is over, six passes at most.
+  - The setting is empty by default, which leaves the trees as built.
+    Revision B's compact core sets 0.135 ns, because the estimate read up to
+    17% under sign-off's extraction. A lower aim of 0.12 ns put a buffer
+    behind 11 gates and moved an SRAM clock out of its window in the route
+    stage.
+  - You read the slew at every pin of the clock network on sign-off's SPEF
+    with ``make checks-clock-slew`` (``make compact-clock-slew`` for the
+    compact die, ``scripts/clock_slew.tcl``), one session a corner and
+    mode. It fails where a pin is over 0.150 ns (``CLOCK_SLEW_TARGET``) or
+    where a clock net has no parasitics.
+
 SRAM clock advance
   - Each SRAM clock pin runs 0.6 ns ahead of the mean arrival of the
     registers that launch its inputs (``SRAM_CLOCK_ADVANCE``), within

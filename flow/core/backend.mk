@@ -23,7 +23,7 @@ export SRAM_CLOCK_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_
 export SRAM_CLOCK_MAX_FANOUT   := 8
 # Sharpen slow clock edges
 # Empty leaves the tree as the builder made it. The placement estimate read up to
-# 5% under the extracted slew, so aim below the target.
+# 17% under the extracted slew (0.123 against 0.148 ns), so aim below the target.
 export CTS_CLOCK_SLEW          :=
 export CTS_CLOCK_SLEW_BUFFER   := sg13g2_buf_16
 
