@@ -1,0 +1,137 @@
+Revision B clock slew
+=====================
+
+The clocking plan of revision B sets a slew target of 150 ps at the slow
+corner on every pin of the clock network. Revision B's signed-off layout
+missed it on 10 pins, all at the slow corner, with 0.169 ns at worst. The
+tree stage now sharpens every clock net over ``CTS_CLOCK_SLEW`` (0.135 ns on
+revision B), and a new layout of the core meets the target at every corner
+and in every mode, with 0.148 ns at worst. Setup and hold of the new layout
+both improve on sign-off's slack check.
+
+What ran
+--------
+
+``make checks-clock-slew`` reads the slew at every pin of the clock network
+in one session a corner and mode: the clock ports, every buffer and
+inverter, the test-mode muxes, the clock gates' inputs and outputs, and the
+clock pins of every flip-flop, lockup latch and SRAM. It judges rise and
+fall on the late side against ``CLOCK_SLEW_TARGET`` (0.150 ns) at every
+corner.
+
+.. code-block:: sh
+
+   make compact-clock-slew COMPACT_CORE=build/revb/core \
+       COMPACT_CORE_OUT=build/signoff/gunnlod_core-revb
+   make revb-core-final THREADS=4
+   signoff run signoff/gunnlod_core_revb.toml --only parasitics,slack,electrical \
+       --out build/signoff/clock_try
+   make compact-clock-slew COMPACT_CORE=build/revb/core \
+       COMPACT_CORE_OUT=build/signoff/clock_try
+
+The first line measured the layout of the revision B record (``final.def``
+508be37f) on its sign-off's SPEF. The new layout was built from the working
+tree of commit ab5145a, whose tree stage differs from the one that ran only
+in its header comment, so a rebuild at that commit runs the tree stage again.
+Its ``final.def`` is 4675cb58. The tree stage was judged by the same check on
+``cts.odb`` with ``CLOCK_SLEW_SPEF_DIR`` empty, which estimates the wires
+from placement.
+
+Cause
+-----
+
+The check on the signed-off layout printed::
+
+   clock_slew: func slow_1p08V_125C 10008 pins (6 port, 2688 buffer, 12 mux, 152 gate, 7124 flop, 16 latch, 10 sram), worst 0.169 ns at clkbuf_leaf_6_u_merge__0006_/A (buffer)
+   clock_slew: func slow_1p08V_125C FAIL, 10 pins over 0.150 ns
+
+Nine of the ten pins lie on one net below ``u_merge/u_merge_gate``, a gate
+of release 1.2. Its root ``sg13g2_buf_8`` drives seven leaf buffers spread
+over a box of 738 by 309 um. The tenth is the output of the test-mode mux
+``u_clkrst/u_tm_lk1/u_cell`` (``sg13g2_mux2_2``), which drives the root of
+the ``lk1_clk`` tree 285 um away at 0.152 ns. The tree builder sizes its
+leaves for about 84 ps at the registers and leaves these inner nets as they
+are. The library's limit is 2.507 ns, so the tree stage's electrical report
+stayed empty.
+
+Fix
+---
+
+With ``CTS_CLOCK_SLEW`` set, the tree stage measures every clock net on the
+placement estimate right after the builder. Over the aim, it upsizes the
+driving buffer, moves the farther half of the loads of an ``sg13g2_buf_16``
+to a copy of it, or puts an ``sg13g2_buf_16`` behind a mux or gate. On
+revision B it made nine changes in its first pass, and the second found no
+net over the aim that it could change:
+
+=====================================  ======================================
+change                                 nets
+=====================================  ======================================
+``sg13g2_buf_8`` to ``buf_16``         roots below ``u_merge_gate``,
+                                       ``u_window_upper_gate``,
+                                       ``u_window_lower_gate``,
+                                       ``u_sort/gen_offsets[0].u_gate``,
+                                       ``u_lrx0/u_fifo/gen_entry[5].u_gate``,
+                                       and the ``ring_clk`` root
+``sg13g2_buf_1`` to ``buf_2``          ``clkbuf_3_1_0_core_clk``
+loads split                            ``clkbuf_2_0__f_core_clk``, 3 of 5
+buffer behind the mux                  ``u_clkrst/u_tm_lk1/u_cell``
+=====================================  ======================================
+
+The output buffer of ``out_clk`` (0.149 ns on the estimate) is
+``dont_touch`` and stays as placed. Every gate still drives exactly one root
+buffer (``make revb-gate-trees GATE_STAGE=final``). The setting is empty by
+default, so the mission and ECO cores keep their trees. The mission core's
+release 1.3 layout misses the same target (59 pins over at slow, 0.171 ns at
+worst, on its release 1.3 sign-off SPEF).
+
+The placement estimate read up to 17% under the extraction on the same nets
+(0.123 against 0.148 ns at ``clkbuf_leaf_10_core_clk/A``). An aim of 0.12 ns
+was tried and rejected: it put a buffer behind 11 gates, and the route stage
+stopped with ``u_banks/u_bank6`` 0.494 ns ahead of its channel, 6 ps outside
+the SRAM clock window.
+
+Results
+-------
+
+Worst slew of every corner, from the check. The three modes give equal
+figures at each corner.
+
+=======================  ====================  ====================
+corner                   signed-off layout     new layout
+=======================  ====================  ====================
+slow, worst              0.169 ns, 10 over     0.148 ns, 0 over
+slow, worst pin          ``u_merge_gate`` leaf ``clkbuf_leaf_10_core_clk/A``
+typical, worst           0.114 ns              0.111 ns
+fast, worst              0.078 ns              0.091 ns
+tree stage, slow         0.169 ns, 15 over     0.149 ns (``out_clk``),
+(estimate)                                     0 over
+=======================  ====================  ====================
+
+Sign-off's slack check, worst of every mode and corner:
+
+=======================  ====================  ====================
+figure                   signed-off layout     new layout
+=======================  ====================  ====================
+setup (func, slow)       +1.538 ns             +1.695 ns
+hold (func, fast)        +0.046 ns             +0.052 ns
+setup (shift, slow)      +17.385 ns            +17.391 ns
+hold (shift, fast)       +0.046 ns             +0.052 ns
+electrical, parasitics   pass                  pass
+=======================  ====================  ====================
+
+The tree stage's repaired setup fell from +0.884 to +0.603 ns (``func``,
+slow), and routing recovered it. The extracted SRAM clock advance is 0.534
+to 0.570 ns against a window of 0.6 +/- 0.1 ns.
+
+Open items
+----------
+
+- The margin is 2 ps. The worst pins (``clkbuf_leaf_10_core_clk/A``,
+  ``out_clk`` at 0.148 ns) sit on nets that the estimate put under the aim.
+- Only ``parasitics``, ``slack`` and ``electrical`` of sign-off ran on the
+  new layout. Power, equivalence, LVS and the chip were not run on it.
+- The check fails when a file is missing. Pointed at a folder without SPEF
+  (``COMPACT_CORE_OUT=build/signoff/nowhere``), every session stopped with
+  ``clock_slew: build/signoff/nowhere/parasitics/slow_1p08V_125C.spef is
+  missing or empty`` and the target exited with status 2.
