@@ -86,10 +86,19 @@ release 1.3 layout misses the same target (59 pins over at slow, 0.171 ns at
 worst, on its release 1.3 sign-off SPEF).
 
 The placement estimate read up to 17% under the extraction on the same nets
-(0.123 against 0.148 ns at ``clkbuf_leaf_10_core_clk/A``). An aim of 0.12 ns
-was tried and rejected: it put a buffer behind 11 gates, and the route stage
-stopped with ``u_banks/u_bank6`` 0.494 ns ahead of its channel, 6 ps outside
-the SRAM clock window.
+(0.123 against 0.148 ns at ``clkbuf_leaf_10_core_clk/A``). Two lower aims
+were tried and rejected:
+
+========  =============================================================
+aim       result
+========  =============================================================
+0.12 ns   a buffer behind 11 gates, and the route stage stopped with
+          ``u_banks/u_bank6`` 0.494 ns ahead of its channel, 6 ps outside
+          the SRAM clock window
+0.125 ns  a buffer behind 7 gates, tree pins 0.142 ns at worst, but the
+          worst pin stays the ``out_clk`` buffer at 0.148 ns, hold falls to
+          +0.042 ns and the lowest SRAM advance to 0.507 ns
+========  =============================================================
 
 Results
 -------
@@ -97,28 +106,29 @@ Results
 Worst slew of every corner, from the check. The three modes give equal
 figures at each corner.
 
-=======================  ====================  ====================
-corner                   signed-off layout     new layout
-=======================  ====================  ====================
-slow, worst              0.169 ns, 10 over     0.148 ns, 0 over
-slow, worst pin          ``u_merge_gate`` leaf ``clkbuf_leaf_10_core_clk/A``
-typical, worst           0.114 ns              0.111 ns
-fast, worst              0.078 ns              0.091 ns
-tree stage, slow         0.169 ns, 15 over     0.149 ns (``out_clk``),
-(estimate)                                     0 over
-=======================  ====================  ====================
+=======================  ========================  ==============================
+corner                   signed-off layout         new layout
+=======================  ========================  ==============================
+slow, worst              0.169 ns, 10 over         0.148 ns, 0 over
+slow, worst pin          ``u_merge_gate`` leaf     ``clkbuf_leaf_10_core_clk/A``
+typical, worst           0.114 ns                  0.111 ns
+fast, worst              0.078 ns                  0.091 ns
+tree stage, slow         0.169 ns, 15 over         0.149 ns (``out_clk``),
+(estimate)                                         0 over
+=======================  ========================  ==============================
 
-Sign-off's slack check, worst of every mode and corner:
+Sign-off's slack check gives its worst at the slow corner for setup and at
+the fast corner for hold. Capture gives the same figures as shift.
 
-=======================  ====================  ====================
-figure                   signed-off layout     new layout
-=======================  ====================  ====================
-setup (func, slow)       +1.538 ns             +1.695 ns
-hold (func, fast)        +0.046 ns             +0.052 ns
-setup (shift, slow)      +17.385 ns            +17.391 ns
-hold (shift, fast)       +0.046 ns             +0.052 ns
-electrical, parasitics   pass                  pass
-=======================  ====================  ====================
+=================================  ====================  ====================
+figure                             signed-off layout     new layout
+=================================  ====================  ====================
+setup, ``func``                    +1.538 ns             +1.695 ns
+hold, ``func``                     +0.046 ns             +0.052 ns
+setup, ``shift`` and ``capture``   +17.385 ns            +17.391 ns
+hold, ``shift`` and ``capture``    +0.046 ns             +0.052 ns
+electrical, parasitics             pass                  pass
+=================================  ====================  ====================
 
 The tree stage's repaired setup fell from +0.884 to +0.603 ns (``func``,
 slow), and routing recovered it. The extracted SRAM clock advance is 0.534
@@ -127,8 +137,10 @@ to 0.570 ns against a window of 0.6 +/- 0.1 ns.
 Open items
 ----------
 
-- The margin is 2 ps. The worst pins (``clkbuf_leaf_10_core_clk/A``,
-  ``out_clk`` at 0.148 ns) sit on nets that the estimate put under the aim.
+- The margin is 2 ps. The worst tree pin (``clkbuf_leaf_10_core_clk/A``,
+  0.148 ns) lies on a net that the estimate put at 0.123 ns, and the
+  ``out_clk`` port buffer (0.148 ns) is ``dont_touch``, so the tree stage
+  leaves it as placed.
 - Only ``parasitics``, ``slack`` and ``electrical`` of sign-off ran on the
   new layout. Power, equivalence, LVS and the chip were not run on it.
 - The check fails when a file is missing. Pointed at a folder without SPEF
