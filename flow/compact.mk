@@ -17,6 +17,11 @@ COMPACT_CHIP_CHANNEL := 20
 COMPACT_GUIDE_FILL    := 0.57
 COMPACT_PLACE_DENSITY := 0.55
 
+# Clock slew aim of the tree stage
+# Below the check's 0.150 ns, because the tree stage's estimate reads up to 17%
+# under the extracted slew.
+COMPACT_CLOCK_SLEW := 0.135
+
 # Pass settings to the recursive make
 # The core's folder goes through the environment, because the chip's rules
 # set CORE for their own stages.
@@ -25,7 +30,7 @@ compact_settings = RTL_FILES="$(REVB_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/g
     CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
     TARGET_UTILISATION=$(COMPACT_UTILISATION) PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
     GUIDE_FILL=$(COMPACT_GUIDE_FILL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
-    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1
+    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1 CTS_CLOCK_SLEW=$(COMPACT_CLOCK_SLEW)
 compact_make = CORE=$(COMPACT_CORE) $(MAKE) --no-print-directory $(compact_settings)
 
 compact-%: revb-src
@@ -87,6 +92,18 @@ compact-scan-capture: compact-scan-flush
 compact-xcheck: revb-src
 	bash scripts/xcheck.sh --rtl $(REVB_SRC)/rtl --netlist $(COMPACT_CHIP_OUT)/layout/final.v \
 	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
+
+# Check the clock slew on sign-off's wires
+.PHONY: compact-clock-slew
+compact-clock-slew:
+	$(compact_make) checks-clock-slew CHECKS=$(COMPACT_CHECKS) CLOCK_SLEW_DATABASE=$(COMPACT_CORE)/final.odb \
+	    CLOCK_SLEW_SPEF_DIR=$(COMPACT_CORE_OUT)/parasitics
+
+# List the shift steps across gates
+.PHONY: compact-shift-crossings
+compact-shift-crossings:
+	$(compact_make) checks-shift-crossings CHECKS=$(COMPACT_CHECKS) CROSSINGS_DATABASE=$(COMPACT_CORE)/final.odb \
+	    CROSSINGS_SPEF=$(COMPACT_CORE_OUT)/parasitics/fast_1p32V_m40C.spef CROSSINGS_TARGET=compact-shift-crossings
 
 # Run the bench on the netlists
 COMPACT_BENCH_LEVELS ?= core-synth core-final chip-final
@@ -160,7 +177,8 @@ flat_views_compact := $(COMPACT_CORE)/views
 flat-start-compact: compact-flow
 
 # List release steps
-COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core signoff-compact-chip flat-start-compact compact-feed-points \
-                         compact-checks compact-fill-timing compact-check-floorplan compact-scan-flush \
-                         compact-scan-flush-chip compact-scan-capture compact-xcheck compact-bench revb-equivalence \
-                         revb-equivalence-units revb-bench-compare compact-docs signoff-compact-core-density
+COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core compact-clock-slew compact-shift-crossings \
+                         signoff-compact-chip flat-start-compact compact-feed-points compact-checks compact-fill-timing \
+                         compact-check-floorplan compact-scan-flush compact-scan-flush-chip compact-scan-capture \
+                         compact-xcheck compact-bench revb-equivalence revb-equivalence-units revb-bench-compare \
+                         compact-docs signoff-compact-core-density
