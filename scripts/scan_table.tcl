@@ -161,7 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set report [open $::env(STITCH_REPORT)]
 set stitched 0
 while {[gets $report line] >= 0} {
-    if {![regexp {^scan: chain ([0-9]+) from (\S+) to (\S+), ([0-9]+) flops$} $line -> chain scan_in scan_out length]} {
+    if {![regexp {^scan: chain ([0-9]+) from (\S+) to (\S+), ([0-9]+) flops(, ends at \S+)?$} $line -> chain scan_in scan_out length]} {
         continue
     }
     incr stitched
