@@ -69,7 +69,7 @@ compact-checks:
 	$(compact_make) checks CHECKS=$(COMPACT_CHECKS) CHECKS_CORE_OUT=$(COMPACT_CORE_OUT) \
 	    CHECKS_CHIP_OUT=$(COMPACT_CHIP_OUT) CHECKS_CORE_LEF=$(COMPACT_CORE)/views/gunnlod_core.lef \
 	    BUS_DATABASE=$(COMPACT_CORE)/final.odb BUS_SPEF=$(COMPACT_CORE_OUT)/parasitics/slow_1p08V_125C.spef \
-	    BUS_DOC=doc/bus_plan_compact.rst BUS_TITLE="Bus plan, compact die" BUS_TARGET=compact-checks
+	    BUS_DOC=doc/bus_plan_compact.rst BUS_TITLE="Bus plan, compact die revision B" BUS_TARGET=compact-checks
 
 compact-fill-timing:
 	$(compact_make) checks-fill-timing CHECKS=$(COMPACT_CHECKS) FILL_TIMING_DB=$(COMPACT_CORE)/final.odb \
@@ -128,7 +128,7 @@ compact-docs: doc/images/compact_place.png doc/images/compact_final.png doc/imag
 	    --report $(COMPACT_CORE)/reports/route_congestion.rpt $(COMPACT_MAP_LEFS) \
 	    --png doc/images/compact_route_congestion.png
 	$(compact_make) -B doc/padlist.rst -o $(COMPACT_CHIP)/place.odb PADLIST_STAGE=final PADLIST_RST=doc/padlist_compact.rst \
-	    PADLIST_TITLE="Pad list, compact die"
+	    PADLIST_TITLE="Pad list, compact die revision B"
 
 doc/images/compact_place.png doc/images/compact_final.png: private CORE := $(COMPACT_CORE)
 doc/images/compact_place.png doc/images/compact_final.png: private export CORE_DIR = $(COMPACT_CORE)
