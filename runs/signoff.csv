@@ -19,14 +19,14 @@ gunnlod-compact,core_area_um2,2.68373e+06
 gunnlod-compact,die_area_um2,5.5225e+06
 gunnlod-compact,excepted_endpoints,18
 gunnlod-compact,exceptions,8
-gunnlod-compact,hold_slack_ns,0.347995
+gunnlod-compact,hold_slack_ns,0.317175
 gunnlod-compact,max_delays_ns,48.51
 gunnlod-compact,period_ns,8.51
-gunnlod-compact,power_mw,48.4614
-gunnlod-compact,setup_slack_ns,2.18138
+gunnlod-compact,power_mw,48.6569
+gunnlod-compact,setup_slack_ns,2.09338
 gunnlod-compact,synth_cells,39
 gunnlod-compact,timed_endpoints,93
-gunnlod-compact,wire_length_um,16603.9
+gunnlod-compact,wire_length_um,16606.2
 gunnlod-eco,bench_sustained_mhits,25.746
 gunnlod-eco,cell_area_um2,212.285
 gunnlod-eco,core_area_um2,3.13078e+06
@@ -56,19 +56,19 @@ gunnlod_core,synth_cells,32159
 gunnlod_core,timed_endpoints,65327
 gunnlod_core,wire_length_um,2.43028e+06
 gunnlod_core-compact,bench_sustained_mhits,25.746
-gunnlod_core-compact,cell_area_um2,717134
+gunnlod_core-compact,cell_area_um2,716443
 gunnlod_core-compact,core_area_um2,2.48469e+06
 gunnlod_core-compact,die_area_um2,2.53297e+06
 gunnlod_core-compact,excepted_endpoints,910
 gunnlod_core-compact,exceptions,32
-gunnlod_core-compact,hold_slack_ns,0.045816
+gunnlod_core-compact,hold_slack_ns,0.052423
 gunnlod_core-compact,max_delays_ns,166.02
 gunnlod_core-compact,period_ns,8.51
-gunnlod_core-compact,power_mw,14.5786
-gunnlod_core-compact,setup_slack_ns,1.53845
+gunnlod_core-compact,power_mw,14.7744
+gunnlod_core-compact,setup_slack_ns,1.69532
 gunnlod_core-compact,synth_cells,26744
 gunnlod_core-compact,timed_endpoints,65471
-gunnlod_core-compact,wire_length_um,2.35707e+06
+gunnlod_core-compact,wire_length_um,2.35159e+06
 gunnlod_core-eco,bench_sustained_mhits,25.746
 gunnlod_core-eco,cell_area_um2,762924
 gunnlod_core-eco,core_area_um2,2.76144e+06
