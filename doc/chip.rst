@@ -437,7 +437,8 @@ checks passed, 3 not applicable).
 Compact die
 -----------
 
-The compact die carries the same core function (release 1.2's patched RTL),
+The compact die carries revision B of the core function (release 1.2's
+patched RTL with 43 more clock gates, Clocking plan, compact die revision B),
 the same 55 pads on the same sides and in the same order, and the same bond
 plan to the QFN56. Its die is at most 5,535,360 um2, 90% of the mission's
 6,150,400 um2, and square. On the 10 um die step that allows a side of
@@ -549,23 +550,27 @@ the bond plan on it as it does on the mission's die.
 Results
 ~~~~~~~
 
-The figures below come from the release 1.3 run (``make signoff`` at
-commit 19479e1, Release 1.3 record), which built and signed off both dies.
-Both levels of the compact die give SIGNOFF PASS, with no waiver and no
-pending row of their own.
+The compact die's figures below come from the compact group of ``make
+signoff`` on revision B's layout (``make signoff-group-compact``, layout
+scripts of ae75e0e), ahead of the release 1.4 run. The mission's come from
+the release 1.3 run (``make signoff`` at commit 19479e1, Release 1.3
+record). Both levels of the compact die give SIGNOFF PASS, with no waiver
+and no pending row of their own. Release 1.3's compact die, with release
+1.2's RTL, gave setup +1.824 ns, hold +0.379 ns and 61.318 mW at the chip in
+that run.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Compact die
+     - Compact die, revision B
      - Mission's die
    * - Die area
      - 5,522,500 um2 (goal at most 5,535,360)
      - 6,150,400 um2
    * - Core block area
-     - 2,532,970 um2 (goal at most 2,533,000)
+     - 2,532,968 um2 (goal at most 2,533,000)
      - 2,812,330 um2
    * - Chip sign-off
      - PASS, 30 passed
@@ -574,20 +579,20 @@ pending row of their own.
      - PASS, 29 passed
      - PASS, 29 passed
    * - Chip setup and hold
-     - +1.824 ns, +0.379 ns
+     - +2.093 ns, +0.317 ns
      - +2.117 ns, +0.327 ns
    * - Flat timing, every mode
-     - setup +1.702 ns (func, slow), hold +0.050 ns (fast)
+     - setup +1.695 ns (func, slow), hold +0.053 ns (fast)
      - setup +1.572 ns, hold +0.063 ns
    * - Power
-     - 61.318 mW, core 27.435 mW
+     - 48.657 mW, core 14.774 mW (goals 53.1 and 19.2 mW)
      - 61.819 mW, core 27.922 mW
    * - Static IR drop, chip
-     - VDD 0.743% (8.92 mV), VSS 0.328%, limit 1.0%
+     - VDD 0.400% (4.80 mV), limit 1.0%
      - VDD 0.587%, VSS 0.298%
    * - Fill, share of the die
-     - Activ 38.5%, GatPoly 15.0%, Metal1 42.9%, Metal2 36.0%, Metal3 51.3%,
-       Metal4 55.5%, Metal5 55.2%, TopMetal1 42.4%, TopMetal2 33.7%
+     - Activ 38.4%, GatPoly 15.2%, Metal1 43.0%, Metal2 36.9%, Metal3 52.0%,
+       Metal4 56.4%, Metal5 55.4%, TopMetal1 42.6%, TopMetal2 33.7%
      - Activ 37.1%, TopMetal1 32.0%
    * - Flat chip DRC
      - open only on the 8,192 ``metal1_pin_Offgrid`` markers of the kit's

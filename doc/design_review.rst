@@ -6,11 +6,11 @@ design work and again at each change of plan and each release. Every finding
 is one row below, with its failing case, its severity (High, Medium or Low),
 the fix or the reason for none, the test or run that covers it and its
 state. Rows are named by round: DR for the first review of the plan, R2 to
-R9 for the later rounds, and BL for items held for the next base-layer
-release. A row stays open until its test or run passes, and pending rows
-wait for the release 1.3 run. You can find the full case of each row, with
-its figures and the runs behind it, under the same name in the run record
-Review findings.
+R11 for the later rounds, and BL for items held for the next base-layer
+release. A row stays open until its test or run passes. You can find the
+full case of each row up to round 9, with its figures and the runs behind
+it, under the same name in the run record Review findings. Rounds 10 and 11
+give their cases in the rows and in the run records they name.
 
 Round 1: the plan
 -----------------
@@ -977,10 +977,14 @@ own sign-off figures.
        spread over the whole window area and the gates share one enable, so
        the split only made 221 shift paths between gated subtrees
      - Medium
-     - One history gate, and two window gates cut by bit slice, so that no
-       shift path crosses from one gate to another
-     - ``make revb-equivalence``, ``make revb-bench-compare``; revision B's
-       core sign-off: PASS, hold +0.046 ns at the fast corner
+     - One history gate, and two window gates cut by bit slice. The stitch
+       orders flip-flops by domain and column, not by gate, and on the laid-out
+       core 2,758 scan steps still cross from one gate's subtree to another's
+       in the ten units with several gates (281 in ``u_coinc``, 77 of them
+       between its two window gates). Each has hold slack, at least +0.090 ns
+       at the fast corner in shift mode (``u_hist``, 436 steps)
+     - ``make compact-shift-crossings`` (run record Shift paths across clock
+       gate subtrees), ``make revb-equivalence``, ``make revb-bench-compare``
      - Closed
    * - R10-02
      - The power estimate used the mission core's figures and the bench's
@@ -1008,9 +1012,11 @@ own sign-off figures.
      - Low
      - Both stay ungated, and every other enable is the OR of its group's
        own load conditions
-     - ``make revb-equivalence`` (proved with the new gates read as
-       enables)
-     - Closed
+     - ``make revb-equivalence`` with ``test_mode`` at 1 (job
+       ``revb_test_mode``), and scan flush and capture on revision B's core
+       and chip (``compact-scan-flush``, ``compact-scan-flush-chip``,
+       ``compact-scan-capture``)
+     - Open until the release 1.4 run
    * - R10-05
      - The planned bench assertions for those two groups cannot run in
        sign-off's bench, and the plan's check skipped three sign-off runs
@@ -1026,4 +1032,143 @@ own sign-off figures.
      - Delivery section with the port and wiring changes, the patch series
        in ``revb/patches`` and its make targets
      - ``make revb-src``, ``make revb-equivalence``
+     - Closed
+
+Round 11: release 1.4 before its run
+------------------------------------
+
+Revision B as it stood at ce42020 was read again before its release run, by
+a reviewer who had no part in the work. Rows that the release 1.4 run covers
+stay open until it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 25 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - State
+   * - R11-01
+     - Revision B's test mode was never checked. Every proof held
+       ``scan_en`` and ``test_mode`` at 0, scan flush, capture and the X check
+       had not run on revision B, and R10-04 was closed by a proof with
+       ``test_mode`` at 0
+     - Medium
+     - A proof with ``test_mode`` at 1 and ``scan_en`` at 0 against release
+       1.2's RTL (decided equal, 2,426 compare points), and the compact group
+       of ``make signoff`` flushes the chains of revision B's core and chip,
+       compares a capture through the pads and runs the X check. R10-04 is
+       open again until both pass. Scan shift (``scan_en`` at 1) has no proof
+     - ``make revb-equivalence``; ``compact-scan-flush``,
+       ``compact-scan-flush-chip``, ``compact-scan-capture``,
+       ``compact-xcheck``
+     - Open until the release 1.4 run
+   * - R11-02
+     - Sign-off's RTL check leaves ``u_hist.running[8]`` undecided. The bit
+       sets only after 256 hits in one slice's prefix, and the layout record
+       named 64 random runs that no committed log shows
+     - Medium
+     - The record now says what ran: sign-off's report gives 64 random runs
+       of 20,000 cycles in its random item and 20,000 random cycles in its
+       note, and keeps no log of them. The bench comparison counts the bit in
+       both designs and fails if the ``drops`` run never sets it (``drops``
+       1 rise and 4 cycles, ``capacity`` 2 and 9, equal in both designs and
+       both simulators). Each of the six units with new gates is proved
+       register for register against release 1.2's unit (seven jobs, all
+       decided equal). Sign-off's own point on the laid-out core stays
+       undecided
+     - ``make revb-bench-compare``, ``make revb-equivalence-units``
+     - Closed
+   * - R11-03
+     - Sign-off's power figure averages the whole workload run, where the
+       hit-rate gates pass 11.5% of edges, about half the rated duty
+     - Medium
+     - ``make compact-power-steady`` runs sign-off's power check between the
+       first and last slice header at the output pins (2,613.3 to 95,073.3
+       ns, duty 18.2%). Revision B's core draws 17.806 mW there, under its
+       19.2 mW goal, and its chip 63.471 mW, over the chip's 53.1 mW because
+       the pads draw 45.665 mW while the link streams. The goals stay on
+       sign-off's figure (run record Power of revision B at the rated duty)
+     - ``make compact-power-steady``
+     - Open until the release 1.4 run
+   * - R11-04
+     - The slew below the new gates was never measured, and the tree report
+       checked only the library's limits. The ``u_merge_gate`` subtree
+       reached 0.169 ns at slow against the plan's 150 ps
+     - Medium
+     - ``make checks-clock-slew`` reads every clock pin in each corner and
+       mode with sign-off's wires and fails over 0.150 ns, and the compact
+       core's tree stage sharpens every clock net over 0.135 ns
+       (``CTS_CLOCK_SLEW``). Worst 0.148 ns at slow (run record Clock slew of
+       revision B)
+     - ``compact-clock-slew`` after the compact core's sign-off
+     - Open until the release 1.4 run
+   * - R11-05
+     - R10-01's fix keeps shift paths within one gate's subtree only in
+       ``u_coinc``, and sign-off lists a shift path between subtrees in
+       ``u_hist`` (+0.069 ns)
+     - Low
+     - ``make compact-shift-crossings`` lists every scan step between gate
+       subtrees with its hold slack at fast in shift mode. 2,758 cross in ten
+       units, none below +0.090 ns on the sharpened tree, and the fix did not
+       hold even in ``u_coinc`` (R10-01)
+     - Run record Shift paths across clock gate subtrees
+     - Closed
+   * - R11-06
+     - The release 1.3 run shared its machine with an unbooked flat DRC and
+       booked runs of revision B, so its wall time and waits do not describe
+       ``make signoff`` alone
+     - Medium
+     - Each step's log line carries the machine's memory in use at the
+       step's peak and its highest during the step, and the step table lists
+       every step over its booking. Release 1.4 runs alone on the machine
+     - Release 1.4 run
+     - Open until the release 1.4 run
+   * - R11-07
+     - Revision B's layout came from an uncommitted tree, and the excerpt
+       script took the commit from its caller
+     - Low
+     - ``make signoff`` records its checkout's commit and changes at its
+       start, and ``make release-records`` stops on a missing record, a
+       changed checkout or another ``RECORD_COMMIT`` (seen to stop on
+       19479e1 against e08b3cb)
+     - ``make release-records``
+     - Closed
+   * - R11-08
+     - The compact core's density variant kept M2.j pending at 34.90% with no
+       attempt
+     - Low
+     - Revision B's new layout reads 36.7% Metal2 over the block with the
+       mission core's fill settings, and the pending row is gone
+     - ``signoff-compact-core-density``
+     - Open until the release 1.4 run
+   * - R11-09
+     - The route hook set the count to 0 on a GRT-9010 line after an
+       earlier count
+     - Low
+     - The hook keeps the highest count it reads, and GRT-9010 gives 0 only
+       before any count. Six sample logs, two of which fail the old hook
+     - CI check ``route_hook``
+     - Closed
+   * - R11-10
+     - A missing ``flow/compact.mk`` dropped the compact group from
+       ``make signoff`` without a word
+     - Low
+     - Included with ``include``, so make stops on a missing file
+     - ``make`` in a clone without the file stops
+     - Closed
+   * - R11-11
+     - Excerpts listed setup rows under a hold heading, one record ran two
+       paragraphs together, revision B's pictures were not committed, and
+       several documents strung facts with semicolons and "X, so Y"
+     - Low
+     - Every committed excerpt list was read again (144 lists, each ten rows
+       of its own type), and the excerpt script now picks rows by path type
+       and fails on a short list. The record's paragraphs are split, the
+       compact die's pictures come from revision B, and eight documents are
+       reworded
+     - ``make release-records``, ``compact-docs``
      - Closed

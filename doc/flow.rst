@@ -1658,9 +1658,11 @@ run side by side (``SIGNOFF_JOBS``, 4).
      - ``ECO_SIGNOFF_STEPS``, which start from release 1.1's routed core and
        chip and read their verdicts
    * - ``compact``
-     - at once, when ``flow/compact.mk`` sets ``COMPACT_SIGNOFF_STEPS``
-     - the compact die's steps, in its own build folders, with its density
-       variant
+     - at once
+     - ``COMPACT_SIGNOFF_STEPS`` of ``flow/compact.mk``: revision B's layout,
+       sign-off, clock slew, own checks, proofs against release 1.2, bench
+       comparison, steady-stream power and density variant, in the compact
+       die's build folders
    * - ``final``
      - after every other group
      - ``flat-wait``, then every set of ``HANDOFF_SETS`` with its check

@@ -403,11 +403,15 @@ Spare cells
 Compact die
 -----------
 
-The compact die is a derivative with release 1.2's function in a die of
-2350 x 2350 um. Its core ``gunnlod_core`` has the same ports, pin order,
-supply straps, constraints, scan chains and spare-cell plan as the
-mission's, in a smaller outline. What follows is what changes for you,
-and everything else in this guide holds.
+The compact die is revision B of release 1.2's function in a die of
+2350 x 2350 um. Revision B adds 43 clock gates in front of 2,593 flip-flops
+that hold their value in most cycles, and every register loads in the same
+cycles as in release 1.2 (Clocking plan, compact die revision B). Its core
+``gunnlod_core`` has the same ports, pin order, supply straps, constraints,
+scan chains and spare-cell plan as the mission's, in a smaller outline. What
+follows is what changes for you, and everything else in this guide holds.
+Release 1.3's compact die, with release 1.2's RTL, is rebuilt from its
+release commit 19479e1.
 
 Views
 ~~~~~
@@ -418,7 +422,8 @@ Views
 - The abstract is 1591.68 x 1591.38 um. Its pins keep their layers,
   order and pitch, centred on the compact core's logic band (the tables
   under Pins give the mission's coordinates).
-- The Liberty views keep every pin and arc of the mission's views.
+- The Liberty views keep every pin and arc of the mission's views. The new
+  gates are inside the core and add no pin.
 
 Placement in the chip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -435,37 +440,51 @@ Placement in the chip
 Scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-- The 8 chains hold 881 flip-flops each (7,048 in all, with release 1.2's
-  two new flip-flops) and 17 lockup latches, so you shift 881 cycles to load
-  every chain. Chain k enters and leaves on the mission's pins
-  (``lk0_d[k]`` or ``lk1_d[k-6]``, ``out_d[k]``). The stitch follows the
-  compact core's placement, so the mission's test patterns do not apply to
-  it.
+- The 8 chains hold 881 flip-flops each (7,048 in all) and 16 lockup
+  latches, so you shift 881 cycles to load every chain. Chain k enters and
+  leaves on the mission's pins (``lk0_d[k]`` or ``lk1_d[k-6]``,
+  ``out_d[k]``). The stitch follows the compact core's placement, so the
+  mission's test patterns do not apply to it.
+- Every new gate takes ``scan_en`` as its test enable, as the existing gates
+  do. With ``scan_en`` at 1 every gate is open and the chains shift on every
+  clock edge. In capture each gate opens only on its group's own load
+  condition, so generate the patterns from revision B's netlist.
+- The table below is written by ``make compact-docs`` from the routed core.
+  It walks each chain through the clock gates and stops if a chain forks or
+  stops, or if its ports or length differ from the stitch report.
 - The spare-cell plan is the mission's: one cluster of 14 spares for every
-  400 um of a unit's spread. The compact core holds 42 clusters, 588
-  spares and 210 tie cells.
+  400 um of a unit's spread. Revision B's compact core holds 38 clusters,
+  532 spares and 190 tie cells.
+
+.. include:: integration_scan_compact.rst
 
 Timing and supply
 ~~~~~~~~~~~~~~~~~
 
 - Port budgets, drivers, loads, clocks and modes are the mission's.
-- The buses are longer than on the mission's die (Bus plan, compact die):
+- The buses are longer than on the mission's die (Bus plan, compact die
+  revision B):
 
   =====  =======================  ===========  ===========  ==========
   bus    path                     length (um)  mission's    slack (ns)
   =====  =======================  ===========  ===========  ==========
-  A      link receivers to banks  7,325        6,855        2.966
-  B      banks to the sort        4,673        4,293        2.223
-  C      slice buffers to pads    3,631        3,028        1.702
+  A      link receivers to banks  6,414        6,855        3.137
+  B      banks to the sort        4,272        4,293        2.442
+  C      slice buffers to pads    2,555        3,028        1.695
   =====  =======================  ===========  ===========  ==========
 
-- Core sign-off of the compact core: setup +1.703 ns, hold +0.050 ns,
-  27.435 mW, IR drop 0.086% (VDD). The chip on it: setup +1.824 ns, hold
-  +0.379 ns, 61.318 mW, IR drop 0.743% (VDD) against the chip's 1.0% share.
-- Flat timing of the compact chip and core: setup +1.702 ns (func, slow),
-  hold +0.050 ns (fast), every mode passes.
-- Output skew at the pads, data to ``out_clk``: +1.807 to +3.594 ns at
-  slow and +0.485 to +1.529 ns at fast (mission's die: +1.772 to +3.631 ns
+- Core sign-off of the compact core: setup +1.695 ns, hold +0.052 ns,
+  14.774 mW, IR drop 0.082% (VDD). The chip on it: setup +2.093 ns, hold
+  +0.317 ns, 48.657 mW, IR drop 0.400% (VDD) against the chip's 1.0% share.
+  These come from the compact group of ``make signoff`` ahead of the
+  release 1.4 run. Over the steady stream alone the chip draws more
+  (Power of revision B at the rated duty).
+- Flat timing of the compact chip and core: setup +1.695 ns (func, slow),
+  hold +0.053 ns (fast), every mode passes.
+- The clock tree's slew is 0.148 ns at most at the slow corner, against
+  the 150 ps that the clocking plan sets.
+- Output skew at the pads, data to ``out_clk``: +1.780 to +3.596 ns at
+  slow and +0.477 to +1.525 ns at fast (mission's die: +1.772 to +3.631 ns
   and +0.478 to +1.544 ns). The chip's sign-off holds them to the board
   budget.
 
@@ -473,7 +492,8 @@ Package and board
 ~~~~~~~~~~~~~~~~~
 
 The package, leads, bond plan and supply pairs are the mission's. Pad
-centres move with the smaller die: Pad list, compact die gives them.
+centres move with the smaller die: Pad list, compact die revision B gives
+them.
 
 
 Package and board

@@ -5,6 +5,43 @@ Each release is built, signed off and handed off by one ``make signoff``
 from a clean clone of its commit with an empty build folder. The run records
 in ``runs/`` hold the report lines behind every figure below.
 
+Release 1.4
+-----------
+
+Release 1.4 makes revision B the compact die. Revision B is release 1.2's
+function with 43 more clock gates in front of 2,593 flip-flops that hold
+their value in most cycles (Clocking plan, compact die revision B). The
+mission die and the ECO are release 1.3's. Release 1.3's compact die, with
+release 1.2's RTL, is rebuilt from 19479e1.
+
+- ``make signoff`` lays out, signs off, checks and hands off revision B as
+  the compact die, and the compact die's configurations hold the power goals
+  of 19.2 mW for the core and 53.1 mW for the chip. A missing
+  ``flow/compact.mk`` stops make.
+- The compact die's tree stage sharpens every clock net over 0.135 ns, and
+  ``compact-clock-slew`` fails where a clock pin is over the clocking plan's
+  150 ps in any corner and mode. Revision B reads 0.148 ns at slow, where
+  its first layout had read 0.169 ns below ``u_merge_gate``.
+- Revision B is proved against release 1.2's RTL with ``test_mode`` at 0
+  and at 1, and unit by unit register for register. The bench comparison
+  shows that the ``drops`` and ``capacity`` runs set ``u_hist.running[8]``
+  with equal output streams.
+- ``make compact-power-steady`` runs sign-off's power check over the steady
+  stream of the workload run. There revision B's core draws 17.806 mW and
+  its chip 63.471 mW, above the chip's goal because of the pads (run record
+  Power of revision B at the rated duty).
+- ``make compact-shift-crossings`` lists the scan steps between gate
+  subtrees with their hold slack (2,758 steps, +0.090 ns at worst).
+- ``make signoff`` records the commit of its checkout and the machine's
+  memory beside each step's peak, and ``make release-records`` stops when
+  the run's checkout differs from the commit asked for or had changes. The
+  route stage's overflow count keeps the highest figure it reads.
+
+The compact group of ``make signoff`` on revision B's layout gives SIGNOFF
+PASS at both levels (core setup +1.695 ns, hold +0.052 ns, 14.774 mW; chip
+setup +2.093 ns, hold +0.317 ns, 48.657 mW). Release 1.4's run, from a clean
+clone alone on the machine, has not been made at this commit.
+
 Release 1.3
 -----------
 
