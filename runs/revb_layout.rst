@@ -303,3 +303,55 @@ Open
   by their target, flat timing and EM, fill timing, scan flush through the
   core and the chip, scan capture patterns, the X check and the bench on
   the routed netlists).
+
+Second layout, sharpened tree
+-----------------------------
+
+The clock slew check (run record Clock slew of revision B) found the first
+layout 10 pins over the clocking plan's 150 ps at slow, below
+``u_merge_gate`` and at the output of the test mux ``u_tm_lk1``. With the
+compact die now revision B, ``make signoff-group-compact
+SIGNOFF_FLAGS=--record`` ran the compact group of ``make signoff`` on the
+layout scripts of ae75e0e, with the tree stage's ``CTS_CLOCK_SLEW`` at
+0.135 ns, from 19:24 to 20:00 UTC on 2026-12-25. Synthesis, the floorplan and
+placement kept their stamps, and the tree, route and final stages ran again.
+Both levels sign off::
+
+   SIGNOFF PASS gunnlod_core-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS gunnlod-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+===========================  ===============  ===============  ===============  ===============
+figure                       core, first      core, second     chip, first      chip, second
+===========================  ===============  ===============  ===============  ===============
+worst setup (ns)             +1.538           +1.695           +2.181           +2.093
+worst hold (ns)              +0.046           +0.052           +0.348           +0.317
+power (mW)                   14.579           14.774           48.461           48.657
+IR drop, VDD                 0.0693%          0.0822%          0.395%           0.400%
+cell area (um2)              717,134          716,443
+wire length (um)             2,357,069        2,351,593        16,604           16,606
+clock slew at slow (ns)      0.169            0.148
+===========================  ===============  ===============  ===============  ===============
+
+The larger roots below the gates draw 0.195 mW more in the core. Every own
+check of the group that ran passed: clock slew (0.148 ns at slow, 0.111 ns at
+typical, 0.091 ns at fast), shift crossings, feed points, EM and flat timing
+(setup +1.695 ns, hold +0.053 ns), fill timing, the floorplan check, scan
+flush through the core and the chip, scan capture through the pads, the X
+check, the bench with its scatter assertion on the three netlists, the
+proofs against release 1.2 and the bench comparison.
+
+The step ``compact-docs`` failed on its new scan chain table, whose reader
+did not take the placement log's form of the stitch lines, and the script was
+corrected. While the density variant and the flat chip DRC ran, a make call
+with the mission's settings on ``build/compact/core`` rebuilt that folder's
+layout from the mission's RTL. Both runs were stopped, and their results are
+left to the release 1.4 run. The sign-off folders and the record rows above
+come from the revision B layout and were not touched. The pictures
+``doc/images/compact_final.png`` and ``doc/images/compact_chip.png`` show
+this layout.
+
+.. image:: ../doc/images/compact_final.png
+   :width: 400
+
+.. image:: ../doc/images/compact_chip.png
+   :width: 400
