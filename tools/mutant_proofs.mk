@@ -4,8 +4,9 @@ MUTANT_PROOF_DIR := build/mutant_proofs
 
 # Proofs
 # A name ending _func holds scan_en at 0, _chain adds the units that the
-# outputs reach, and _core proves the whole core.
-MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain
+# outputs reach, and _core proves the whole core. A name that begins with
+# revb_ proves a mutant of revision B's RTL copy, which the target builds first.
+MUTANT_PROOFS ?= core92 core99_core core26_func chip90_chain core30_chain revb_chip32_chain
 
 # Whole-core proofs, each undecided within its budget
 MUTANT_PROOFS_CORE := chip90_core core26_core core30_core
@@ -13,7 +14,7 @@ MUTANT_PROOFS_CORE := chip90_core core26_core core30_core
 # Run the proofs
 # MUTANT_BUDGET_S in the environment replaces each fragment's budget_wall_s.
 .PHONY: mutant-proofs mutant-proofs-core
-mutant-proofs:
+mutant-proofs: revb-src
 	@$(call run_mutant_proofs,$(MUTANT_PROOFS))
 
 mutant-proofs-core:

@@ -32,6 +32,14 @@ if [ -n "$extra" ] && [ ! -f "$tests/$extra" ]; then
     echo "mutant-proof: $name: no $tests/$extra"
     exit 4
 fi
+# A revision B proof reads the RTL copy named on a line '# RTL FOLDER' of the
+# fragment, relative to the repository, in place of rtl/.
+rtl_dir=$(sed -n 's/^# RTL \(.*\)$/\1/p' "$fragment")
+rtl=$root/${rtl_dir:-rtl}
+if [ ! -f "$rtl/gunnlod_core.v" ]; then
+    echo "mutant-proof: $name: no RTL in $rtl"
+    exit 4
+fi
 if [ -z "$top" ]; then
     echo "mutant-proof: $name: the job fragment names no top"
     exit 4
@@ -44,10 +52,10 @@ mkdir -p "$out"
 job=$(realpath "$out")/$name
 rm -rf "$job"
 mkdir -p "$job/in" "$job/original" "$job/mutant"
-cp -r "$root/rtl" "$job/original/rtl"
-cp -r "$root/rtl" "$job/mutant/rtl"
+cp -r "$rtl" "$job/original/rtl"
+cp -r "$rtl" "$job/mutant/rtl"
 if ! patch -s -d "$job/mutant" -p1 < "$patch_file"; then
-    echo "mutant-proof: $name: the patch does not apply to rtl/"
+    echo "mutant-proof: $name: the patch does not apply to ${rtl_dir:-rtl}"
     exit 4
 fi
 if [ -n "$extra" ]; then
