@@ -1172,3 +1172,14 @@ stay open until it has passed.
        reworded
      - ``make release-records``, ``compact-docs``
      - Closed
+   * - R11-12
+     - Revision B's chip keeps a mutant survivor that the mission's chip
+       draw did not have: ``u_core.u_sort.entry_flush`` never reset
+     - Low
+     - Every read of a flag waits for an entry written after reset, and the
+       one read of an empty queue's flag is used only with ``desc_valid``.
+       The proof of the sort and slice buffer with ``scan_en`` at 0 ends
+       undecided (exit 2 after 1,188 s), and a planted fault of the same
+       kind is found in 3 s (run record Verification)
+     - ``make mutant-proofs`` (``revb_chip32_chain``)
+     - Open

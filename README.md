@@ -63,7 +63,7 @@ Open (each a row of `signoff/pending` where sign-off counts it):
 - Revision B's clock slew has 2 ps to spare at slow (0.148 ns at a leaf buffer and at the `out_clk` port). Scan shift (`scan_en` at 1) has no equivalence proof, and sign-off's RTL check leaves one register of `u_hist` (`running[8]`) undecided, though the unit proof of `gl_hist` decides it and the `drops` and `capacity` runs set it with equal output streams.
 - The compact core's placer raised the density from the 0.55 set to 0.56 to 0.58, and its global route leaves gcell edges over the router's adjusted capacity in the bank spine. Each has free tracks, the router's own overflow is 0 and detailed routing ends clean.
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` times both corners with it.
-- Three mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`).
+- Four mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`). Three are for the mission die's survivors (chip 90, core 26 and 30) and one for revision B's chip survivor 32 (`u_sort.entry_flush` never reset), whose reset value no read can reach by the argument in that record.
 - The locked bench patch names the simulator outside `tools/`.
 
 ## Revision B
