@@ -1088,10 +1088,11 @@ stay open until it has passed.
      - Medium
      - ``make compact-power-steady`` runs sign-off's power check between the
        first and last slice header at the output pins (2,613.3 to 95,073.3
-       ns, duty 18.2%). Revision B's core draws 17.806 mW there, under its
-       19.2 mW goal, and its chip 63.471 mW, over the chip's 53.1 mW because
-       the pads draw 45.665 mW while the link streams. The goals stay on
-       sign-off's figure (run record Power of revision B at the rated duty)
+       ns, duty 18.2%). On the sharpened tree revision B's core draws
+       18.003 mW there, under its 19.2 mW goal, and its chip 63.667 mW, over
+       the chip's 53.1 mW because of the pads (45.665 mW on the first
+       layout). The goals stay on sign-off's figure (run record Power of
+       revision B at the rated duty)
      - ``make compact-power-steady``
      - Open until the release 1.4 run
    * - R11-04
@@ -1142,7 +1143,8 @@ stay open until it has passed.
        attempt
      - Low
      - Revision B's new layout reads 36.7% Metal2 over the block with the
-       mission core's fill settings, and the pending row is gone
+       mission core's fill settings, and the pending row is gone. The
+       density variant of a trial run at dafb6fe is open on TM2.c alone
      - ``signoff-compact-core-density``
      - Open until the release 1.4 run
    * - R11-09

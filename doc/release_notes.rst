@@ -27,8 +27,8 @@ release 1.2's RTL, is rebuilt from 19479e1.
   shows that the ``drops`` and ``capacity`` runs set ``u_hist.running[8]``
   with equal output streams.
 - ``make compact-power-steady`` runs sign-off's power check over the steady
-  stream of the workload run. There revision B's core draws 17.806 mW and
-  its chip 63.471 mW, above the chip's goal because of the pads (run record
+  stream of the workload run. There revision B's core draws 18.003 mW and
+  its chip 63.667 mW, above the chip's goal because of the pads (run record
   Power of revision B at the rated duty).
 - ``make compact-shift-crossings`` lists the scan steps between gate
   subtrees with their hold slack (2,758 steps, +0.090 ns at worst).

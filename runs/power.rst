@@ -143,6 +143,25 @@ The window ends with the last slices, which the lag and idle timers close,
 so its duty of 18.2% lies below the 21% that the rated rate gives. The
 bench's settled window (the 11th to the 190th header) was not measured.
 
+Second layout
+-------------
+
+The figures above come from revision B's first layout. Its second layout,
+whose tree stage sharpens every clock net over 0.135 ns (run record Clock
+slew of revision B), was measured by the same target in a trial ``make
+signoff`` from a clean clone of dafb6fe (build folder of that clone,
+``build/compact/checks/power_steady/report.txt``)::
+
+   level   whole run     steady   goal     averaged
+                  mW         mW     mW           ns
+   core       14.774     18.003   19.2      92460.0
+   chip       48.657     63.667   53.1      92460.0
+
+The window and the duty are unchanged (18.2% in the window, 11.5% over the
+whole run). The larger roots below the gates cost 0.195 mW over the whole
+run and 0.197 mW in the window. The core stays 1.197 mW under its goal at
+the rated duty, and the chip is 10.567 mW over the chip's goal there.
+
 Attempts
 --------
 

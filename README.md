@@ -14,7 +14,7 @@ Release 1.3's compact die, with release 1.2's RTL, is rebuilt from its release c
 
 ## Targets and results
 
-The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25), which is not a release run, and whose flat chip DRC and density run were stopped. Release 1.4's run, from a clean clone alone on the machine, has not been made at this commit. "Same" means equal to the mission die's figure.
+The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25). A trial `make signoff` from a clean clone of dafb6fe with an empty build folder, started at 20:08 UTC beside other work, laid out the same core (`final.def` 4675cb58) and gave the same sign-off figures, and its flat chip DRC, density run and steady-stream power are in the table. Neither is a release run. Release 1.4's run, from a clean clone alone on the machine, has not been made at this commit. "Same" means equal to the mission die's figure.
 
 | target | limit | mission die | ECO | compact die, revision B | run |
 |---|---|---|---|---|---|
@@ -22,7 +22,7 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | setup, slow corner, every mode | 8.51 ns, 5% OCV, 0.256 ns uncertainty | core +1.572 ns, chip +2.117 ns | core +1.572 ns, chip +2.117 ns | core +1.695 ns, chip +2.093 ns | sign-off |
 | hold, every mode and corner | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns, chip +0.327 ns | core +0.064 ns, chip +0.327 ns | core +0.052 ns, chip +0.317 ns | sign-off |
 | power, sustained workload | reported; revision B 19.2 mW core, 53.1 mW chip | core 27.922 mW, chip 61.819 mW | core 27.924 mW, chip 61.807 mW | core 14.774 mW, chip 48.657 mW | sign-off |
-| power at the rated duty | reported | not measured | not measured | core 17.806 mW, chip 63.471 mW (18.2% duty, earlier layout) | `make compact-power-steady` |
+| power at the rated duty | reported | not measured | not measured | core 18.003 mW, chip 63.667 mW (18.2% duty, trial run) | `make compact-power-steady` |
 | clock tree slew | 150 ps at slow (revision B's plan) | not checked | not checked | 0.148 ns | `compact-clock-slew` |
 | timing across both levels | met in every mode and corner | setup +1.572 ns, hold +0.063 ns | setup +1.572 ns, hold +0.064 ns | setup +1.695 ns, hold +0.053 ns | `make checks`, `compact-checks` |
 | throughput at the output pins | 25 Mhits/s sustained | 25.746 Mhits/s, links 3% fast, 0 lost; 25.000 at the envelope, no margin | 25.746 Mhits/s | 25.746 Mhits/s | sign-off bench, `make bench-rate-envelope` |
@@ -32,8 +32,8 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | die area, chip and block | 6,150,400 and 2,812,400 um2; compact 5,535,360 and 2,533,000 | 6,150,400 and 2,812,327 | same | 5,522,500 and 2,532,968 | sign-off goals |
 | static IR drop | 2.0% core, 1.0% pads to core | core 0.070%, chip 0.587% | core 0.070%, chip 0.587% | core 0.082%, chip 0.400% | sign-off |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels | same | clean at both levels | sign-off |
-| flat chip DRC | clean, no waiver | open only on 8,192 off-grid pins in the kit's SRAMs | same | not yet run on this layout | `make signoff-chip-flat` |
-| density of the core alone | the kit's density rules | AFil.g 32.69%, TM1.c 10.98%, TM2.c 0.00% | TM1.c 11.00%, others same | not yet run on this layout (M2.j reads 36.7% by own count) | density variants |
+| flat chip DRC | clean, no waiver | open only on 8,192 off-grid pins in the kit's SRAMs | same | open only on the same 8,192 off-grid pins (clean-clone run at dafb6fe) | `make signoff-chip-flat` |
+| density of the core alone | the kit's density rules | AFil.g 32.69%, TM1.c 10.98%, TM2.c 0.00% | TM1.c 11.00%, others same | TM2.c 0.00% only, M2.j passes (trial run) | density variants |
 | coverage | 90% lines and branches | 100% lines and branches | same | same | core sign-off |
 | mutants | 85%, 70% in control | core 93.3%, control 90%; chip 100%, 95% | same | core 93.3%, control 90%; chip 96.7%, control 100% | sign-off |
 | scan | 8 chains through the pads | 880 to 881 flops a chain | chains 0 and 3 at 882 | 881 a chain, flush and capture pass | scan flush and capture |
@@ -41,7 +41,7 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | rerouted nets (ECO) | the plan's 29 | not an ECO | 29 | not an ECO | ECO core sign-off goals |
 | memory of `make signoff` | within the machine's 47 GB | heavy steps booked 40 GB at most; the highest step peak was 20.6 GB (a flat chip DRC) | same run | not a whole run | `runs/release_1.3.rst` |
 
-Revision B's chip draws 63.471 mW over the steady stream, above its 53.1 mW goal. The goal is judged on sign-off's figure over the whole workload run, which it meets. Over the steady stream the pads draw 45.665 mW, and the core 17.806 mW, under its own goal (`runs/power.rst`, measured on revision B's layout before its tree was sharpened).
+Revision B's chip draws 63.667 mW over the steady stream, above its 53.1 mW goal. The goal is judged on sign-off's figure over the whole workload run, which it meets. Over the steady stream the core draws 18.003 mW, under its own goal, and the pads draw the rest (`runs/power.rst`; trial run at dafb6fe).
 
 Excerpts of each sign-off run, with the worst 10 setup and hold endpoints of every mode and corner and the sha256 of each judged GDS, stand in `runs/signoff_*.txt`.
 
@@ -56,7 +56,7 @@ Closed:
 
 Open (each a row of `signoff/pending` where sign-off counts it):
 - Release 1.4's run has not been made. Revision B's figures above come from the compact group alone, and the release run must confirm them with the other designs, alone on the machine.
-- Revision B's chip draws 63.471 mW over the steady stream, 10.371 mW over the chip's goal, because of the pads.
+- Revision B's chip draws 63.667 mW over the steady stream, 10.567 mW over the chip's goal, because of the pads.
 - The ECO chip's `[frozen]` check cannot judge a start equal to the final layout. A byte compare of the chip databases and a base-layer compare of the GDS stand in.
 - The flat chip DRC of each chip finds 8,192 off-grid Metal1 pin shapes, all inside the kit's SRAM layouts.
 - The kit's density rules are written for a whole die and fail on each core alone: AFil.g, TM1.c and TM2.c on the mission and ECO cores, TM2.c on the compact core. Each chip passes them over its die.
@@ -74,8 +74,8 @@ Revision B keeps release 1.2's function and puts 43 more clock gates on 2,593 fl
 |---|---|---|---|
 | core power, sustained workload | 19.2 mW at most | 14.774 mW | 27.435 mW |
 | chip power | 53.1 mW at most | 48.657 mW | 61.318 mW |
-| core power, steady stream | reported | 17.806 mW | 29.472 mW |
-| chip power, steady stream | reported | 63.471 mW | 75.137 mW |
+| core power, steady stream | reported | 18.003 mW | 29.472 mW |
+| chip power, steady stream | reported | 63.667 mW | 75.137 mW |
 | setup, slow corner | 0 ns or more | core +1.695 ns, chip +2.093 ns | core +1.703 ns, chip +1.824 ns |
 | hold, every corner | 0 ns or more | core +0.052 ns, chip +0.317 ns | core +0.050 ns, chip +0.379 ns |
 
