@@ -40,7 +40,9 @@ release 1.2's RTL, is rebuilt from 19479e1.
 The compact group of ``make signoff`` on revision B's layout gives SIGNOFF
 PASS at both levels (core setup +1.695 ns, hold +0.052 ns, 14.774 mW; chip
 setup +2.093 ns, hold +0.317 ns, 48.657 mW). Release 1.4's run, from a clean
-clone alone on the machine, has not been made at this commit.
+clone alone on the machine, has not been made at this commit. A trial
+``make signoff`` from a clean clone of dafb6fe, beside other work, ended in
+13,735 s with every step passed and the same revision B layout.
 
 Release 1.3
 -----------

@@ -14,7 +14,7 @@ Release 1.3's compact die, with release 1.2's RTL, is rebuilt from its release c
 
 ## Targets and results
 
-The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25). A trial `make signoff` from a clean clone of dafb6fe with an empty build folder, started at 20:08 UTC beside other work, laid out the same core (`final.def` 4675cb58) and gave the same sign-off figures, and its flat chip DRC, density run and steady-stream power are in the table. Neither is a release run. Release 1.4's run, from a clean clone alone on the machine, has not been made at this commit. "Same" means equal to the mission die's figure.
+The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25). A trial `make signoff` from a clean clone of dafb6fe with an empty build folder and the committed defaults, started at 20:08 UTC beside other work, ended at 23:57 UTC (13,735 s) with `signoff: every step passed`: it laid out the same revision B core (`final.def` 4675cb58), gave the same sign-off figures, passed all three hand-off checks (23 views each) with the machine at 31.4 GB at most, and its flat chip DRC, density run and steady-stream power are in the table. Neither is a release run. Release 1.4's run, from a clean clone alone on the machine, has not been made at this commit. "Same" means equal to the mission die's figure.
 
 | target | limit | mission die | ECO | compact die, revision B | run |
 |---|---|---|---|---|---|
