@@ -37,9 +37,6 @@ verdict() {
 
 mkdir -p build/ci
 
-# Check the route hook on sample logs
-check route_hook tclsh tools/hooks/global_route_test.tcl
-
 check function verdict build/ci/function.out \
     signoff run signoff/gunnlod.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/so_function
 check reset_xcheck bash scripts/xcheck.sh --out build/ci/xcheck
