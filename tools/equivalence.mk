@@ -102,6 +102,31 @@ revb-equivalence: revb-synth $(SLOW_LIB_FILES)
 	$(call revb_job,revb_own,$(REVB_RTL_FILES),tools/equivalence/revb_own_job.yaml)
 	$(call revb_job,revb_test_mode,$(ECO_RTL_FILES),tools/equivalence/revb_test_mode_job.yaml)
 
+# Prove revision B's routed core against its own RTL: name, test_mode
+# The netlist is written from the routed database, so it holds scan, the clock
+# tree and the repair buffers.
+define revb_routed_job
+rm -rf $(EQ)/$(1)
+mkdir -p $(EQ)/$(1)/in
+bins=$$(sed -n 's/^NBINS \([0-9][0-9]*\)$$/\1/p' $(REVB_CORE)/synth/units.rpt); \
+test -n "$$bins"; \
+echo "eqcheck: $(1): reference at NBINS $$bins"; \
+$(SYNTHESIS) ref --top $(DESIGN) -G NBINS=$$bins $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(THREADS) \
+    --findings $(EQ)/$(1)/in/ref.findings -o $(EQ)/$(1)/in/ref.v $(REVB_RTL_FILES) > $(EQ)/$(1)/ref.log 2>&1 \
+    || { tail -n 20 $(EQ)/$(1)/ref.log; exit 1; }
+$(call write_netlist,$(REVB_CORE)/final.odb,$(EQ)/$(1)/in/netlist.v,$(EQ)/$(1)/netlist.log)
+cp -r $(REVB_CORE)/synth/stages $(EQ)/$(1)/in/stages
+$(call write_job,$(1),tools/equivalence/revb_routed_job.yaml)
+sed -i 's|@TEST_MODE@|$(2)|' $(EQ)/$(1)/job.yaml
+tools/equivalence/run.sh $(EQ)/$(1) $(1)
+endef
+
+# Prove the routed core with test_mode at 0, then at 1
+.PHONY: revb-equivalence-routed
+revb-equivalence-routed: $(REVB_CORE)/final.odb $(SLOW_LIB_FILES)
+	$(call revb_routed_job,revb_routed,0)
+	$(call revb_routed_job,revb_routed_test_mode,1)
+
 # Try the register-for-register proof
 revb-equivalence-paired: revb-synth $(SLOW_LIB_FILES)
 	$(call revb_job,revb_paired,$(ECO_RTL_FILES),tools/equivalence/revb_paired_job.yaml)
