@@ -123,7 +123,10 @@ endef
 
 # Prove the routed core with test_mode at 0, then at 1
 .PHONY: revb-equivalence-routed
-revb-equivalence-routed: $(REVB_CORE)/final.odb $(SLOW_LIB_FILES)
+# The layout's folder is set after this file is read, so the database is
+# checked in the recipe.
+revb-equivalence-routed: $(SLOW_LIB_FILES)
+	@test -s $(REVB_CORE)/final.odb || { echo "eqcheck: $(REVB_CORE)/final.odb is missing"; exit 1; }
 	$(call revb_routed_job,revb_routed,0)
 	$(call revb_routed_job,revb_routed_test_mode,1)
 
