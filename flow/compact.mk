@@ -94,10 +94,17 @@ compact-xcheck: revb-src
 	    --netlist $(COMPACT_CORE_OUT)/layout/final.v --netlist views/bondpad_70x70.v --out $(COMPACT)/xcheck_final
 
 # Check the clock slew on sign-off's wires
+# The core alone, behind its port budgets' driver and load, then the chip with
+# both levels' parasitics, which reads the pads' clock nets.
 .PHONY: compact-clock-slew
 compact-clock-slew:
+	status=0; \
 	$(compact_make) checks-clock-slew CHECKS=$(COMPACT_CHECKS) CLOCK_SLEW_DATABASE=$(COMPACT_CORE)/final.odb \
-	    CLOCK_SLEW_SPEF_DIR=$(COMPACT_CORE_OUT)/parasitics
+	    CLOCK_SLEW_SPEF_DIR=$(COMPACT_CORE_OUT)/parasitics CLOCK_SLEW_DIR=$(COMPACT_CHECKS)/clock_slew/core || status=1; \
+	$(compact_make) checks-clock-slew CHECKS=$(COMPACT_CHECKS) CLOCK_SLEW_LEVEL=chip \
+	    CLOCK_SLEW_CHIP_OUT=$(COMPACT_CHIP_OUT) CLOCK_SLEW_CORE_OUT=$(COMPACT_CORE_OUT) \
+	    CLOCK_SLEW_DIR=$(COMPACT_CHECKS)/clock_slew/chip || status=1; \
+	exit $$status
 
 # List the shift steps across gates
 .PHONY: compact-shift-crossings
@@ -177,8 +184,9 @@ flat_views_compact := $(COMPACT_CORE)/views
 flat-start-compact: compact-flow
 
 # List release steps
-COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core compact-clock-slew compact-shift-crossings \
-                         signoff-compact-chip flat-start-compact compact-feed-points compact-checks compact-fill-timing \
+COMPACT_SIGNOFF_STEPS := compact-flow signoff-compact-core compact-shift-crossings signoff-compact-chip \
+                         compact-clock-slew flat-start-compact compact-feed-points compact-checks compact-fill-timing \
                          compact-check-floorplan compact-scan-flush compact-scan-flush-chip compact-scan-capture \
-                         compact-xcheck compact-bench revb-equivalence revb-equivalence-units revb-bench-compare \
+                         compact-xcheck compact-bench revb-equivalence revb-equivalence-units revb-equivalence-routed \
+                         revb-bench-compare \
                          compact-docs signoff-compact-core-density

@@ -1,56 +1,91 @@
 # Clock network slew
 
 # Check the settings
-# SLEW_PARASITICS names a SPEF file, or is "estimate" to time the placed wires.
-foreach name {SLEW_DATABASE SLEW_CORNER SLEW_LIBS SLEW_PARASITICS SLEW_TARGET SLEW_OUT SIGNOFF_MODE SDC_FILE THREADS} {
+# SLEW_LEVEL is core or chip. The core is read from its routed database, with
+# SLEW_PARASITICS naming a SPEF file, or "estimate" to time the placed wires.
+# The chip is read as scripts/flat_open.tcl reads it: both netlists and both
+# levels' sign-off parasitics, from the folders SLEW_CHIP and SLEW_CORE.
+# Inside make signoff (SIGNOFF_RUNNING 1) an estimate fails.
+foreach name {SLEW_LEVEL SLEW_CORNER SLEW_LIBS SLEW_TARGET SLEW_OUT SIGNOFF_MODE SDC_FILE THREADS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "clock_slew: setting $name is missing"
     }
 }
-set database $::env(SLEW_DATABASE)
+set level $::env(SLEW_LEVEL)
 set corner $::env(SLEW_CORNER)
 set mode $::env(SIGNOFF_MODE)
-set parasitics $::env(SLEW_PARASITICS)
 set target $::env(SLEW_TARGET)
 if {![string is double -strict $target] || $target <= 0} {
     error "clock_slew: SLEW_TARGET is '$target', not a positive number of ns"
 }
-set estimated [expr {$parasitics eq "estimate"}]
-set inputs [list $database $::env(SDC_FILE) {*}$::env(SLEW_LIBS)]
-if {$estimated} {
-    if {![info exists ::env(RC_FILE)]} {
-        error "clock_slew: setting RC_FILE is missing"
+if {$level eq "core"} {
+    foreach name {SLEW_DATABASE SLEW_PARASITICS} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "clock_slew: setting $name is missing"
+        }
     }
-    lappend inputs $::env(RC_FILE)
+    set database $::env(SLEW_DATABASE)
+    set parasitics $::env(SLEW_PARASITICS)
+    set estimated [expr {$parasitics eq "estimate"}]
+    if {$estimated && [info exists ::env(SIGNOFF_RUNNING)] && $::env(SIGNOFF_RUNNING) eq "1"} {
+        error "clock_slew: make signoff needs extracted wires, and SLEW_PARASITICS is 'estimate'"
+    }
+    set inputs [list $database $::env(SDC_FILE) {*}$::env(SLEW_LIBS)]
+    if {$estimated} {
+        if {![info exists ::env(RC_FILE)]} {
+            error "clock_slew: setting RC_FILE is missing"
+        }
+        lappend inputs $::env(RC_FILE)
+    } else {
+        lappend inputs $parasitics
+    }
+    foreach path $inputs {
+        if {![file readable $path] || [file size $path] == 0} {
+            error "clock_slew: $path is missing or empty"
+        }
+    }
+    set source "database $database"
+    set wires [expr {$estimated ? "estimated from placement" : "from $parasitics"}]
+} elseif {$level eq "chip"} {
+    foreach name {SLEW_CHIP SLEW_CORE CHIP_SDC_FILE} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "clock_slew: setting $name is missing"
+        }
+    }
+    set estimated 0
+    set source "chip $::env(SLEW_CHIP)/layout/final.v, core $::env(SLEW_CORE)/layout/final.v"
+    set wires "from $::env(SLEW_CHIP)/parasitics/$corner.spef and $::env(SLEW_CORE)/parasitics/$corner.spef"
 } else {
-    lappend inputs $parasitics
-}
-foreach path $inputs {
-    if {![file readable $path] || [file size $path] == 0} {
-        error "clock_slew: $path is missing or empty"
-    }
+    error "clock_slew: SLEW_LEVEL is '$level', not core or chip"
 }
 set_thread_count $::env(THREADS)
 file mkdir $::env(SLEW_OUT)
 
-# Read views, layout and wires
-foreach lib $::env(SLEW_LIBS) {
-    read_liberty $lib
-}
-read_db $database
-if {$estimated} {
-    source $::env(RC_FILE)
-    estimate_parasitics -placement
+# Read views, layout, wires and the mode's constraints
+if {$level eq "core"} {
+    foreach lib $::env(SLEW_LIBS) {
+        read_liberty $lib
+    }
+    read_db $database
+    if {$estimated} {
+        source $::env(RC_FILE)
+        estimate_parasitics -placement
+    } else {
+        read_spef $parasitics
+    }
+    set ::SIGNOFF_MODE $mode
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 } else {
-    read_spef $parasitics
+    set ::env(FLAT_CHIP) $::env(SLEW_CHIP)
+    set ::env(FLAT_CORE) $::env(SLEW_CORE)
+    set ::env(FLAT_CORNER) $corner
+    set ::env(FLAT_LIBS) $::env(SLEW_LIBS)
+    set ::env(FLAT_CLOCKS) propagated
+    source scripts/flat_open.tcl
 }
-
-# Read the mode's constraints
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-puts "clock_slew: $database, mode $mode, corner $corner, wires [expr {$estimated ? "estimated from placement" : "from $parasitics"}]"
+puts "clock_slew: $level, $source, mode $mode, corner $corner, wires $wires"
 
 # Find the clock roots
 set roots {}
@@ -65,7 +100,22 @@ if {![llength $roots]} {
     error "clock_slew: mode $mode defines no clock on an input port"
 }
 
+# Name the pins outside the die
+# On the chip a port and a pad's pad pin face the board: they are listed as
+# board and not judged, since their slew is the board's drive or load.
+set port_kind [expr {$level eq "chip" ? "board" : "port"}]
+proc is_pad {cell} {
+    return [string match sg13g2_IOPad* [get_property $cell ref_name]]
+}
+proc is_board_pin {pin} {
+    return [expr {$::level eq "chip" && [get_property $pin port_name] eq "pad"
+                  && [is_pad [get_cells -of_objects $pin]]}]
+}
+
 # Walk the clock network
+# On the chip a net that ends at u_core's input pin goes on inside on the
+# net of the same name, and an inner net with the name of an output pin of
+# u_core goes on outside.
 set latch_pins {}
 foreach pin [all_registers -level_sensitive -clock_pins] {
     dict set latch_pins [get_full_name $pin] 1
@@ -74,7 +124,7 @@ set network {}
 set drivers {}
 set nets {}
 foreach root $roots {
-    dict set network [get_full_name $root] port
+    dict set network [get_full_name $root] $port_kind
     lappend nets [get_nets -of_objects $root]
 }
 set seen {}
@@ -87,16 +137,38 @@ while {[llength $nets]} {
         }
         dict set seen $net_name 1
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            dict set drivers [get_full_name $driver] $net_name
+            set cell [get_cells -of_objects $driver]
+            if {![get_property $cell is_hierarchical] && ![is_board_pin $driver]} {
+                dict set drivers [get_full_name $driver] $net_name
+            }
         }
         foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
-            dict set network [get_full_name $port] port
+            dict set network [get_full_name $port] $port_kind
+        }
+        if {$level eq "chip"} {
+            set boundary [get_pins -quiet $net_name]
+            if {[llength $boundary] == 1 && [get_property $boundary direction] eq "output"
+                && [get_property [get_cells -of_objects $boundary] is_hierarchical]} {
+                dict set network $net_name boundary
+                lappend next [get_nets -of_objects $boundary]
+            }
         }
         foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
             set pin_name [get_full_name $pin]
             set cell [get_cells -of_objects $pin]
             set outputs {}
-            if {[get_property $cell is_memory]} {
+            if {[get_property $cell is_hierarchical]} {
+                set inner [get_nets -quiet $pin_name]
+                if {[llength $inner] != 1} {
+                    error "clock_slew: no net $pin_name inside [get_full_name $cell]"
+                }
+                dict set network $pin_name boundary
+                lappend next $inner
+                continue
+            } elseif {[is_board_pin $pin]} {
+                set kind board
+                set outputs [get_pins -of_objects $cell -filter "direction==output"]
+            } elseif {[get_property $cell is_memory]} {
                 set kind sram
             } elseif {[get_property $cell is_clock_gate]} {
                 set kind gate
@@ -108,16 +180,20 @@ while {[llength $nets]} {
                 if {![get_property $pin is_register_clock]} {
                     set kind other
                 }
+            } elseif {[is_pad $cell]} {
+                set kind pad
+                set outputs [get_pins -of_objects $cell -filter "direction==output"]
             } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
                 set kind buffer
                 set outputs [get_pins -of_objects $cell -filter "direction==output"]
             } else {
-                set kind mux
-                set outputs [get_pins -of_objects $cell -filter "direction==output"]
+                set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+                set kind [expr {[llength $outputs] ? "mux" : "other"}]
             }
             dict set network $pin_name $kind
             foreach output $outputs {
-                dict set network [get_full_name $output] $kind
+                set output_kind [expr {[is_board_pin $output] ? "board" : $kind}]
+                dict set network [get_full_name $output] $output_kind
                 set output_net [get_nets -quiet -of_objects $output]
                 if {[llength $output_net]} {
                     lappend next $output_net
@@ -133,7 +209,11 @@ set counts {}
 dict for {name kind} $network {
     dict incr counts $kind
 }
-foreach kind {flop sram} {
+set required {flop sram}
+if {$level eq "chip"} {
+    lappend required boundary pad
+}
+foreach kind $required {
     if {![dict exists $counts $kind]} {
         error "clock_slew: mode $mode, no $kind clock pin found on the clock network"
     }
@@ -144,7 +224,7 @@ foreach pin [all_registers -clock_pins] {
         lappend missed [get_full_name $pin]
     }
 }
-foreach sram [get_cells -quiet * -filter "is_memory==1"] {
+foreach sram [get_cells -quiet -hierarchical * -filter "is_memory==1"] {
     set reached 0
     foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
         if {[dict exists $network [get_full_name $pin]]} {
@@ -170,16 +250,15 @@ if {!$estimated} {
         }
     }
     if {[llength $bare]} {
-        error "clock_slew: [llength $bare] clock nets have no parasitics in $parasitics: [lrange $bare 0 4]"
+        error "clock_slew: [llength $bare] clock nets have no parasitics: [lrange $bare 0 4]"
     }
 }
 
 # Read each pin's slew
 set rows {}
 dict for {name kind} $network {
-    if {$kind eq "port"} {
-        set pin [get_ports $name]
-    } else {
+    set pin [get_ports -quiet $name]
+    if {![llength $pin]} {
         set pin [get_pins $name]
     }
     set rise [get_property $pin slew_max_rise]
@@ -190,11 +269,13 @@ dict for {name kind} $network {
     lappend rows [list [expr {max($rise, $fall)}] $kind $name]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
+set judged [lsearch -all -inline -not -index 1 $rows board]
 
 # Describe a pin's net
-proc describe {name kind} {
-    if {$kind eq "port"} {
-        set net [get_nets -of_objects [get_ports $name]]
+proc describe {name} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+        set net [get_nets -of_objects $port]
         set cell port
     } else {
         set pin [get_pins $name]
@@ -207,6 +288,7 @@ proc describe {name kind} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     set driver_cell port
     if {[llength $driver]} {
+        set driver [lindex $driver 0]
         set driver_cell "[get_full_name [get_cells -of_objects $driver]] ([get_property [get_cells -of_objects $driver] ref_name])"
     }
     set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
@@ -214,6 +296,7 @@ proc describe {name kind} {
 }
 
 # Count the pins over target
+# Pins facing the board are listed but not judged.
 set over [dict create]
 set worst [dict create]
 foreach row $rows {
@@ -221,7 +304,7 @@ foreach row $rows {
     if {![dict exists $worst $kind]} {
         dict set worst $kind $row
     }
-    if {$slew > $target + 1e-6} {
+    if {$kind ne "board" && $slew > $target + 1e-6} {
         dict incr over $kind
     }
 }
@@ -233,39 +316,43 @@ dict for {kind count} $over {
 # Write the report
 set report $::env(SLEW_OUT)/${mode}_$corner.txt
 set out [open $report w]
-puts $out "Clock network slew, generated by scripts/clock_slew.tcl"
-puts $out "database $database"
-puts $out "mode $mode, corner $corner, wires [expr {$estimated ? "estimated from placement" : "from $parasitics"}]"
+puts $out "Clock network slew of the $level, generated by scripts/clock_slew.tcl"
+puts $out $source
+puts $out "mode $mode, corner $corner, wires $wires"
 puts $out "worst of rise and fall, late side, in ns, against a target of $target ns"
+if {$level eq "chip"} {
+    puts $out "board pins (ports and the pads' pad pins) are listed and not judged"
+}
 puts $out ""
 puts $out [format "%-8s %6s %6s %9s  %s" kind pins over worst "worst pin"]
-foreach kind {port buffer mux gate flop latch sram other} {
+foreach kind {board port pad boundary buffer mux gate flop latch sram other} {
     if {![dict exists $counts $kind]} {
         continue
     }
     lassign [dict get $worst $kind] slew - name
     set count_over [expr {[dict exists $over $kind] ? [dict get $over $kind] : 0}]
-    puts $out [format "%-8s %6d %6d %9.3f  %s" $kind [dict get $counts $kind] $count_over $slew $name]
+    puts $out [format "%-8s %6d %6s %9.3f  %s" $kind [dict get $counts $kind] \
+        [expr {$kind eq "board" ? "-" : $count_over}] $slew $name]
 }
-puts $out [format "%-8s %6d %6d %9.3f" all [llength $rows] $over_total [lindex $rows 0 0]]
+puts $out [format "%-8s %6d %6d %9.3f" judged [llength $judged] $over_total [lindex $judged 0 0]]
 puts $out ""
-puts $out "Worst 25 pins"
-puts $out [format "%7s  %-7s %-58s %-18s %6s  %s" slew kind pin cell fanout "net driver"]
-foreach row [lrange $rows 0 24] {
+puts $out "Worst 25 judged pins"
+puts $out [format "%7s  %-8s %-58s %-18s %6s  %s" slew kind pin cell fanout "net driver"]
+foreach row [lrange $judged 0 24] {
     lassign $row slew kind name
-    lassign [describe $name $kind] cell net fanout driver_cell
-    puts $out [format "%7.3f  %-7s %-58s %-18s %6s  %s" $slew $kind $name $cell $fanout $driver_cell]
+    lassign [describe $name] cell net fanout driver_cell
+    puts $out [format "%7.3f  %-8s %-58s %-18s %6s  %s" $slew $kind $name $cell $fanout $driver_cell]
 }
 close $out
 
 # Print the verdict
-lassign [lindex $rows 0] slew kind name
-set summary [format "clock_slew: %s %s %d pins (%s), worst %.3f ns at %s (%s)" $mode $corner [llength $rows] \
-    [join [lmap {key value} $counts {format "%d %s" $value $key}] ", "] $slew $name $kind]
+lassign [lindex $judged 0] slew kind name
+set summary [format "clock_slew: %s %s %s %d pins (%s), worst judged %.3f ns at %s (%s)" $level $mode $corner \
+    [llength $rows] [join [lmap {key value} $counts {format "%d %s" $value $key}] ", "] $slew $name $kind]
 puts $summary
 puts "clock_slew: wrote $report"
 if {$over_total} {
-    puts "clock_slew: $mode $corner FAIL, $over_total pins over $target ns"
+    puts "clock_slew: $level $mode $corner FAIL, $over_total pins over $target ns"
     exit 1
 }
-puts "clock_slew: $mode $corner PASS, every pin within $target ns"
+puts "clock_slew: $level $mode $corner PASS, every judged pin within $target ns"
