@@ -70,5 +70,7 @@ export PLACE_GUIDES       ?= output ring station links merge hist sort framer co
 export OUTPUT_GROUP_DEPTH ?= 40
 export GUIDE_FILL         ?= 0.5
 export OUTPUT_PORT_BUFFER ?= sg13g2_buf_4
+# Give out_clk a larger buffer, or the same when empty
+export OUTPUT_CLOCK_BUFFER ?=
 # Split rst_n at its pin
 export RESET_SPLIT_BUFFER ?= sg13g2_buf_4

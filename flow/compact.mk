@@ -22,6 +22,12 @@ COMPACT_PLACE_DENSITY := 0.55
 # under the extracted slew.
 COMPACT_CLOCK_SLEW := 0.135
 
+# Forwarded clock's port buffer
+# The chip's wire from the core's out_clk to its pad (about 270 um, 76 fF with
+# the pad) took the buf_4's edge from 0.142 to 0.195 ns at slow; with a buf_16
+# the clock slew check read 0.079 ns at the pad on the same wires.
+COMPACT_CLOCK_OUTPUT_BUFFER := sg13g2_buf_16
+
 # Pass settings to the recursive make
 # The core's folder goes through the environment, because the chip's rules
 # set CORE for their own stages.
@@ -30,7 +36,8 @@ compact_settings = RTL_FILES="$(REVB_RTL_FILES)" NETLIST=$(COMPACT_CORE)/synth/g
     CORE_SIDE=$(COMPACT_CORE_SIDE) CORE_UTILISATION=$(COMPACT_UTILISATION) \
     TARGET_UTILISATION=$(COMPACT_UTILISATION) PLACED_UTILISATION_MAX=$(COMPACT_UTILISATION_MAX) \
     GUIDE_FILL=$(COMPACT_GUIDE_FILL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
-    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1 CTS_CLOCK_SLEW=$(COMPACT_CLOCK_SLEW)
+    CORE_FILL_TOPMETAL1=1 CORE_FILL_ACTIV=1 CTS_CLOCK_SLEW=$(COMPACT_CLOCK_SLEW) \
+    OUTPUT_CLOCK_BUFFER=$(COMPACT_CLOCK_OUTPUT_BUFFER)
 compact_make = CORE=$(COMPACT_CORE) $(MAKE) --no-print-directory $(compact_settings)
 
 compact-%: revb-src

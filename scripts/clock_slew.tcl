@@ -44,7 +44,7 @@ if {$level eq "core"} {
             error "clock_slew: $path is missing or empty"
         }
     }
-    set source "database $database"
+    set opened "database $database"
     set wires [expr {$estimated ? "estimated from placement" : "from $parasitics"}]
 } elseif {$level eq "chip"} {
     foreach name {SLEW_CHIP SLEW_CORE CHIP_SDC_FILE} {
@@ -53,7 +53,7 @@ if {$level eq "core"} {
         }
     }
     set estimated 0
-    set source "chip $::env(SLEW_CHIP)/layout/final.v, core $::env(SLEW_CORE)/layout/final.v"
+    set opened "chip $::env(SLEW_CHIP)/layout/final.v, core $::env(SLEW_CORE)/layout/final.v"
     set wires "from $::env(SLEW_CHIP)/parasitics/$corner.spef and $::env(SLEW_CORE)/parasitics/$corner.spef"
 } else {
     error "clock_slew: SLEW_LEVEL is '$level', not core or chip"
@@ -85,7 +85,7 @@ if {$level eq "core"} {
     set ::env(FLAT_CLOCKS) propagated
     source scripts/flat_open.tcl
 }
-puts "clock_slew: $level, $source, mode $mode, corner $corner, wires $wires"
+puts "clock_slew: $level, $opened, mode $mode, corner $corner, wires $wires"
 
 # Find the clock roots
 set roots {}
@@ -100,15 +100,19 @@ if {![llength $roots]} {
     error "clock_slew: mode $mode defines no clock on an input port"
 }
 
-# Name the pins outside the die
+# Name the pins outside the die and on the pads' nets
 # On the chip a port and a pad's pad pin face the board: they are listed as
-# board and not judged, since their slew is the board's drive or load.
+# board and not judged, since their slew is the board's drive or load. An
+# input pad's p2c pin and the loads of its net are listed as padnet and not
+# judged either, since the kit's input pad gives slower edges than the target
+# at any load: sg13g2_IOPadIn's fall transition at slow is 0.208 ns at its
+# smallest table load of 0.024 pF. Pins after the first cell are judged.
 set port_kind [expr {$level eq "chip" ? "board" : "port"}]
 proc is_pad {cell} {
     return [string match sg13g2_IOPad* [get_property $cell ref_name]]
 }
 proc is_board_pin {pin} {
-    return [expr {$::level eq "chip" && [get_property $pin port_name] eq "pad"
+    return [expr {$::level eq "chip" && [get_property $pin name] eq "pad"
                   && [is_pad [get_cells -of_objects $pin]]}]
 }
 
@@ -128,6 +132,7 @@ foreach root $roots {
     lappend nets [get_nets -of_objects $root]
 }
 set seen {}
+set pad_nets {}
 while {[llength $nets]} {
     set next {}
     foreach net $nets {
@@ -136,6 +141,7 @@ while {[llength $nets]} {
             continue
         }
         dict set seen $net_name 1
+        set on_pad_net [dict exists $pad_nets $net_name]
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
             set cell [get_cells -of_objects $driver]
             if {![get_property $cell is_hierarchical] && ![is_board_pin $driver]} {
@@ -162,7 +168,10 @@ while {[llength $nets]} {
                 if {[llength $inner] != 1} {
                     error "clock_slew: no net $pin_name inside [get_full_name $cell]"
                 }
-                dict set network $pin_name boundary
+                dict set network $pin_name [expr {$on_pad_net ? "padnet" : "boundary"}]
+                if {$on_pad_net} {
+                    dict set pad_nets [get_full_name $inner] 1
+                }
                 lappend next $inner
                 continue
             } elseif {[is_board_pin $pin]} {
@@ -190,11 +199,20 @@ while {[llength $nets]} {
                 set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
                 set kind [expr {[llength $outputs] ? "mux" : "other"}]
             }
-            dict set network $pin_name $kind
+            dict set network $pin_name [expr {$on_pad_net && $kind ne "board" ? "padnet" : $kind}]
             foreach output $outputs {
-                set output_kind [expr {[is_board_pin $output] ? "board" : $kind}]
-                dict set network [get_full_name $output] $output_kind
                 set output_net [get_nets -quiet -of_objects $output]
+                if {[is_board_pin $output]} {
+                    set output_kind board
+                } elseif {[is_pad $cell]} {
+                    set output_kind padnet
+                    if {[llength $output_net]} {
+                        dict set pad_nets [get_full_name $output_net] 1
+                    }
+                } else {
+                    set output_kind $kind
+                }
+                dict set network [get_full_name $output] $output_kind
                 if {[llength $output_net]} {
                     lappend next $output_net
                 }
@@ -269,7 +287,7 @@ dict for {name kind} $network {
     lappend rows [list [expr {max($rise, $fall)}] $kind $name]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
-set judged [lsearch -all -inline -not -index 1 $rows board]
+set judged [lsearch -all -inline -not -index 1 [lsearch -all -inline -not -index 1 $rows board] padnet]
 
 # Describe a pin's net
 proc describe {name} {
@@ -304,7 +322,7 @@ foreach row $rows {
     if {![dict exists $worst $kind]} {
         dict set worst $kind $row
     }
-    if {$kind ne "board" && $slew > $target + 1e-6} {
+    if {$kind ni {board padnet} && $slew > $target + 1e-6} {
         dict incr over $kind
     }
 }
@@ -317,22 +335,23 @@ dict for {kind count} $over {
 set report $::env(SLEW_OUT)/${mode}_$corner.txt
 set out [open $report w]
 puts $out "Clock network slew of the $level, generated by scripts/clock_slew.tcl"
-puts $out $source
+puts $out $opened
 puts $out "mode $mode, corner $corner, wires $wires"
 puts $out "worst of rise and fall, late side, in ns, against a target of $target ns"
 if {$level eq "chip"} {
-    puts $out "board pins (ports and the pads' pad pins) are listed and not judged"
+    puts $out "board pins (ports and the pads' pad pins) and padnet pins (an input pad's p2c and its net's loads)"
+    puts $out "are listed and not judged: the kit's input pad's edge is slower than the target at any load"
 }
 puts $out ""
 puts $out [format "%-8s %6s %6s %9s  %s" kind pins over worst "worst pin"]
-foreach kind {board port pad boundary buffer mux gate flop latch sram other} {
+foreach kind {board padnet port pad boundary buffer mux gate flop latch sram other} {
     if {![dict exists $counts $kind]} {
         continue
     }
     lassign [dict get $worst $kind] slew - name
     set count_over [expr {[dict exists $over $kind] ? [dict get $over $kind] : 0}]
     puts $out [format "%-8s %6d %6s %9.3f  %s" $kind [dict get $counts $kind] \
-        [expr {$kind eq "board" ? "-" : $count_over}] $slew $name]
+        [expr {$kind in {board padnet} ? "-" : $count_over}] $slew $name]
 }
 puts $out [format "%-8s %6d %6d %9.3f" judged [llength $judged] $over_total [lindex $judged 0 0]]
 puts $out ""

@@ -338,6 +338,26 @@ proc keep_output_drivers {} {
         [$bterm getNet] setDoNotTouch 1
     }
     puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER)"
+
+    # Drive the forwarded clock harder
+    # An empty OUTPUT_CLOCK_BUFFER leaves out_clk's buffer as the others.
+    if {[info exists ::env(OUTPUT_CLOCK_BUFFER)] && $::env(OUTPUT_CLOCK_BUFFER) ne ""} {
+        set clock_master [[ord::get_db] findMaster $::env(OUTPUT_CLOCK_BUFFER)]
+        if {$clock_master eq "NULL"} {
+            error "guides: no cell $::env(OUTPUT_CLOCK_BUFFER)"
+        }
+        set found 0
+        foreach bterm $output_ports {
+            if {[$bterm getName] eq "out_clk"} {
+                [port_driver $bterm] swapMaster $clock_master
+                set found 1
+            }
+        }
+        if {!$found} {
+            error "guides: no output port out_clk"
+        }
+        puts "guides: out_clk's port buffer kept as $::env(OUTPUT_CLOCK_BUFFER)"
+    }
 }
 
 # Split the reset trunk
