@@ -1,11 +1,12 @@
 # Compact chip sign-off configuration, revision B
 include = "signoff/gunnlod.limits.toml"
-name = "gunnlod-compact"
+name = "gunnlod-$variant"
 design = "designs/gunnlod_revb.json"
 cells = 56                         # planned: 55 pads and the hardened core
 
 # Name the build folders
 [vars]
+variant = "compact"
 chip = "build/compact/chip"
 views = "build/compact/core/views"
 io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
