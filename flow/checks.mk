@@ -238,6 +238,7 @@ checks-clock-slew: $(CHECKS_KIT_COPIES) $(filter $(KIT_COPY_DIR)/%,$(CORE_VIEW_L
 CROSSINGS_DATABASE ?= $(CORE)/final.odb
 CROSSINGS_SPEF     ?= $(CHECKS_CORE_OUT)/parasitics/fast_1p32V_m40C.spef
 CROSSINGS_RECORD   ?= runs/shift_crossings.rst
+CROSSINGS_TABLE    ?= runs/shift_crossings_table.txt
 CROSSINGS_TARGET   ?= checks-shift-crossings
 
 .PHONY: checks-shift-crossings
@@ -246,6 +247,7 @@ checks-shift-crossings: private THREADS := $(CHECKS_THREADS)
 checks-shift-crossings: $(CHECKS_KIT_COPIES)
 	mkdir -p $(CHECKS)/logs
 	CROSSINGS_DATABASE=$(CROSSINGS_DATABASE) CROSSINGS_SPEF=$(CROSSINGS_SPEF) CROSSINGS_RECORD=$(CROSSINGS_RECORD) \
+	CROSSINGS_TABLE=$(CROSSINGS_TABLE) \
 	CROSSINGS_TARGET=$(CROSSINGS_TARGET) CROSSINGS_LIBS="$(CHECKS_LIBS_fast_1p32V_m40C)" \
 	    $(layout) scripts/shift_crossings.tcl > $(CHECKS)/logs/shift_crossings.log 2>&1 \
 	    || { grep -E '^(shift_crossings:|Error)' $(CHECKS)/logs/shift_crossings.log; exit 1; }
