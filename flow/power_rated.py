@@ -180,8 +180,8 @@ def report(args):
     for level, whole, rated, goal, averaged in rows:
         lines.append(f"{level:6} {whole:10.3f} {rated:10.3f} {goal if goal else '-':>6} {averaged:12.1f}")
     lines += ["",
-              "This report judges no goal. Sign-off judges the power goals on its own figure, over the whole run;",
-              "the goal column is given for comparison.",
+              "This report judges no goal. Sign-off judges the power goals on its own figure over the whole run,",
+              "and the goal column is there for comparison.",
               "",
               f"rated runs: {args.core_rated}, {args.chip_rated} (make compact-power-rated at {args.commit})",
               f"whole runs: {args.core_whole}, {args.chip_whole}",
