@@ -161,7 +161,14 @@ The checks that no earlier run of revision B had made pass on both levels,
 among them timing, crossings (with ``gl_afifo`` changed for three write
 clocks), gate-level simulation and the equivalence of the routed netlist.
 The chip's ``levels`` check found the core's report PASS. The excerpts of
-both runs are ``runs/signoff_core_revb.txt`` and ``runs/signoff_chip_revb.txt``.
+both runs are ``runs/signoff_core_revb_first_layout.txt`` and
+``runs/signoff_chip_revb_first_layout.txt``. They describe this first
+layout, signed off under ``signoff/gunnlod_core_revb.toml`` and
+``signoff/gunnlod_revb.toml``, which stood in the repository until revision
+B became the compact die. A checkout of 87c3489 repeats them with ``make
+revb-core-views revb-chip-gds``, then ``signoff run
+signoff/gunnlod_core_revb.toml --record --out
+build/signoff/gunnlod_core-revb`` and the same for ``gunnlod_revb.toml``.
 The compact figures are those of release 1.3's compact sign-off.
 
 ==========================  ==============  ==============  ==============  ==============
