@@ -17,6 +17,30 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Drive the forwarded clock harder
+# The swap waits for the tree, so that placement stays as it was. An empty
+# OUTPUT_CLOCK_BUFFER leaves out_clk's port buffer as placed.
+if {[info exists ::env(OUTPUT_CLOCK_BUFFER)] && $::env(OUTPUT_CLOCK_BUFFER) ne ""} {
+    set clock_master [[ord::get_db] findMaster $::env(OUTPUT_CLOCK_BUFFER)]
+    set clock_port [$block findBTerm out_clk]
+    if {$clock_master eq "NULL" || $clock_port eq "NULL"} {
+        error "cts: no cell $::env(OUTPUT_CLOCK_BUFFER) or no port out_clk"
+    }
+    set clock_driver ""
+    foreach iterm [[$clock_port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set clock_driver [$iterm getInst]
+        }
+    }
+    if {$clock_driver eq "" || ![string match sg13g2_buf_* [[$clock_driver getMaster] getName]]} {
+        error "cts: out_clk is not driven by a port buffer"
+    }
+    $clock_driver setDoNotTouch 0
+    $clock_driver swapMaster $clock_master
+    $clock_driver setDoNotTouch 1
+    puts "cts: out_clk's port buffer [$clock_driver getName] is now [$clock_master getName]"
+}
+
 # Sharpen the clock edges
 # The builder leaves edges near 0.16 ns at slow below some gated roots and the
 # test-mode muxes. Where a net is over CTS_CLOCK_SLEW, upsize its buffer, split

@@ -328,29 +328,16 @@ proc keep_output_drivers {} {
     if {$master eq "NULL"} {
         error "guides: no cell $::env(OUTPUT_PORT_BUFFER)"
     }
-
-    # Drive the forwarded clock harder
-    # An empty OUTPUT_CLOCK_BUFFER leaves out_clk's buffer as the others.
-    set clock_master $master
-    if {[info exists ::env(OUTPUT_CLOCK_BUFFER)] && $::env(OUTPUT_CLOCK_BUFFER) ne ""} {
-        set clock_master [[ord::get_db] findMaster $::env(OUTPUT_CLOCK_BUFFER)]
-        if {$clock_master eq "NULL"} {
-            error "guides: no cell $::env(OUTPUT_CLOCK_BUFFER)"
-        }
-        if {[lsearch -exact [lmap bterm $output_ports {$bterm getName}] out_clk] < 0} {
-            error "guides: no output port out_clk"
-        }
-    }
     foreach bterm $output_ports {
         set inst [port_driver $bterm]
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             error "guides: [$bterm getName] is driven by [$inst getName], not by a port buffer"
         }
-        $inst swapMaster [expr {[$bterm getName] eq "out_clk" ? $clock_master : $master}]
+        $inst swapMaster $master
         $inst setDoNotTouch 1
         [$bterm getNet] setDoNotTouch 1
     }
-    puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER), out_clk's as [$clock_master getName]"
+    puts "guides: [llength $output_ports] output port buffers kept as $::env(OUTPUT_PORT_BUFFER)"
 }
 
 # Split the reset trunk
