@@ -1661,7 +1661,7 @@ run side by side (``SIGNOFF_JOBS``, 4).
      - at once
      - ``COMPACT_SIGNOFF_STEPS`` of ``flow/compact.mk``: revision B's layout,
        sign-off, clock slew, own checks, proofs against release 1.2, bench
-       comparison, steady-stream power and density variant, in the compact
+       comparison, rated-duty power and density variant, in the compact
        die's build folders
    * - ``final``
      - after every other group

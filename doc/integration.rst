@@ -477,12 +477,14 @@ Timing and supply
   14.774 mW, IR drop 0.082% (VDD). The chip on it: setup +2.093 ns, hold
   +0.317 ns, 48.657 mW, IR drop 0.400% (VDD) against the chip's 1.0% share.
   These come from the compact group of ``make signoff`` ahead of the
-  release 1.4 run. Over the steady stream alone the chip draws more
-  (Power of revision B at the rated duty).
+  release 1.4 run. At the rated duty the core draws 19.507 mW and the chip
+  70.250 mW (Power of revision B at the rated duty).
 - Flat timing of the compact chip and core: setup +1.695 ns (func, slow),
   hold +0.053 ns (fast), every mode passes.
-- The clock tree's slew is 0.148 ns at most at the slow corner, against
-  the 150 ps that the clocking plan sets.
+- The clock tree's slew is 0.148 ns at most at the slow corner inside the
+  core, against the 150 ps that the clocking plan sets. The input clock
+  pads' nets are slower (up to 0.308 ns at slow for ``lk0_clk``), because
+  the kit's input pad gives 0.208 ns even at its smallest table load.
 - Output skew at the pads, data to ``out_clk``: +1.780 to +3.596 ns at
   slow and +0.477 to +1.525 ns at fast (mission's die: +1.772 to +3.631 ns
   and +0.478 to +1.544 ns). The chip's sign-off holds them to the board

@@ -20,22 +20,29 @@ release 1.2's RTL, is rebuilt from 19479e1.
   ``flow/compact.mk`` stops make.
 - The compact die's tree stage sharpens every clock net over 0.135 ns, and
   ``compact-clock-slew`` fails where a clock pin is over the clocking plan's
-  150 ps in any corner and mode. Revision B reads 0.148 ns at slow, where
-  its first layout had read 0.169 ns below ``u_merge_gate``.
-- Revision B is proved against release 1.2's RTL with ``test_mode`` at 0
-  and at 1, and unit by unit register for register. The bench comparison
-  shows that the ``drops`` and ``capacity`` runs set ``u_hist.running[8]``
-  with equal output streams.
-- ``make compact-power-steady`` runs sign-off's power check over the steady
-  stream of the workload run. There revision B's core draws 18.003 mW and
-  its chip 63.667 mW, above the chip's goal because of the pads (run record
-  Power of revision B at the rated duty).
+  150 ps in any corner and mode, on the core alone and on the chip with both
+  levels' parasitics. The core reads 0.148 ns at slow, where revision B's
+  first layout had read 0.169 ns below ``u_merge_gate``. The chip check
+  found ``out_clk`` at 0.195 ns at its pad, so the compact core now drives
+  it with a ``buf_16``. It lists the input pads' nets without judging them,
+  because the kit's input pad is slower than 150 ps at slow at any load.
+- Revision B's synthesized core is proved against release 1.2's RTL with
+  ``test_mode`` at 0 and at 1, its routed core against its own RTL with
+  ``test_mode`` at 0 and at 1, and each unit register for register. The
+  bench comparison shows that the ``drops`` and ``capacity`` runs set
+  ``u_hist.running[8]`` with equal output streams.
+- ``make compact-power-rated`` runs sign-off's power check over the bench's
+  settled window of the workload run, where the hit-rate gates pass 21.3%
+  of the core clock's edges. There revision B's core draws 19.507 mW, over
+  its 19.2 mW goal, and its chip 70.250 mW (dafb6fe layout). The goals are
+  judged on sign-off's whole-run figure (run record Power of revision B at
+  the rated duty).
 - ``make compact-shift-crossings`` lists the scan steps between gate
   subtrees with their hold slack (2,758 steps, +0.090 ns at worst).
 - ``make signoff`` records the commit of its checkout and the machine's
   memory beside each step's peak, and ``make release-records`` stops when
   the run's checkout differs from the commit asked for or had changes. The
-  route stage's overflow count keeps the highest figure it reads.
+  route stage judges the router's last overflow count after repair.
 
 The compact group of ``make signoff`` on revision B's layout gives SIGNOFF
 PASS at both levels (core setup +1.695 ns, hold +0.052 ns, 14.774 mW; chip

@@ -14,7 +14,7 @@ Release 1.3's compact die, with release 1.2's RTL, is rebuilt from its release c
 
 ## Targets and results
 
-The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25). A trial `make signoff` from a clean clone of dafb6fe with an empty build folder and the committed defaults, started at 20:08 UTC beside other work, ended at 23:57 UTC (13,735 s) with `signoff: every step passed`: it laid out the same revision B core (`final.def` 4675cb58), gave the same sign-off figures, passed all three hand-off checks (23 views each) with the machine at 31.4 GB at most, and its flat chip DRC, density run and steady-stream power are in the table. Neither is a release run. Release 1.4's run, from a clean clone alone on the machine, has not been made at this commit. "Same" means equal to the mission die's figure.
+The mission die's and the ECO's figures come from one `make signoff` at commit 19479e1, run from a clean clone with an empty build folder and the committed defaults (13:14 to 17:24 UTC, 14,992 s, ending with `signoff: every step passed`, `runs/release_1.3.rst`). Revision B's figures come from the compact group of `make signoff` on the layout scripts of commit ae75e0e (`make signoff-group-compact SIGNOFF_FLAGS=--record`, 19:24 to 20:00 UTC on 2026-12-25). A trial `make signoff` from a clean clone of dafb6fe with an empty build folder and the committed defaults, started at 20:08 UTC beside other work, ended at 23:57 UTC (13,735 s) with `signoff: every step passed`. It laid out the same revision B core (`final.def` 4675cb58), gave the same sign-off figures and passed all three hand-off checks (23 views each) with the machine at 31.4 GB at most. Its flat chip DRC and density run are in the table, and the rated-duty power, the chip's clock slew and the routed proofs were measured on its layout with the scripts of this commit. Neither is a release run. Since then the compact core drives `out_clk` with a `buf_16`, so the layout that release 1.4 hands off is not the one measured here. Release 1.4's run, from a clean clone alone on the machine, has not been made. "Same" means equal to the mission die's figure.
 
 | target | limit | mission die | ECO | compact die, revision B | run |
 |---|---|---|---|---|---|
@@ -22,8 +22,8 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | setup, slow corner, every mode | 8.51 ns, 5% OCV, 0.256 ns uncertainty | core +1.572 ns, chip +2.117 ns | core +1.572 ns, chip +2.117 ns | core +1.695 ns, chip +2.093 ns | sign-off |
 | hold, every mode and corner | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns, chip +0.327 ns | core +0.064 ns, chip +0.327 ns | core +0.052 ns, chip +0.317 ns | sign-off |
 | power, sustained workload | reported; revision B 19.2 mW core, 53.1 mW chip | core 27.922 mW, chip 61.819 mW | core 27.924 mW, chip 61.807 mW | core 14.774 mW, chip 48.657 mW | sign-off |
-| power at the rated duty | reported | not measured | not measured | core 18.003 mW, chip 63.667 mW (18.2% duty, trial run) | `make compact-power-steady` |
-| clock tree slew | 150 ps at slow (revision B's plan) | not checked | not checked | 0.148 ns | `compact-clock-slew` |
+| power at the rated duty | reported | not measured | not measured | core 19.507 mW, over its 19.2 mW goal there, chip 70.250 mW (21.3% duty, dafb6fe layout) | `make compact-power-rated` |
+| clock tree slew | 150 ps at slow, revision B's target only | 0.171 ns at slow, 59 pins over 150 ps (release 1.3 layout, core alone) | same tree | core alone 0.148 ns; chip 0.195 ns at the `out_clk` pad on the dafb6fe layout, since driven by a `buf_16`; input pads' nets up to 0.308 ns, not judged | `compact-clock-slew` |
 | timing across both levels | met in every mode and corner | setup +1.572 ns, hold +0.063 ns | setup +1.572 ns, hold +0.064 ns | setup +1.695 ns, hold +0.053 ns | `make checks`, `compact-checks` |
 | throughput at the output pins | 25 Mhits/s sustained | 25.746 Mhits/s, links 3% fast, 0 lost; 25.000 at the envelope, no margin | 25.746 Mhits/s | 25.746 Mhits/s | sign-off bench, `make bench-rate-envelope` |
 | scatter latency | 4 cycles at most | 3 cycles | 3 cycles | 3 cycles | `make bench-scatter`, `eco-bench-netlists`, `compact-bench` |
@@ -37,13 +37,13 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | coverage | 90% lines and branches | 100% lines and branches | same | same | core sign-off |
 | mutants | 85%, 70% in control | core 93.3%, control 90%; chip 100%, 95% | same | core 93.3%, control 90%; chip 96.7%, control 100% | sign-off |
 | scan | 8 chains through the pads | 880 to 881 flops a chain | chains 0 and 3 at 882 | 881 a chain, flush and capture pass | scan flush and capture |
-| equivalence | netlists equal to the RTL | equal at both levels | equal to the patched RTL, and to release 1.1 with the bit at 0 | equal at both levels, and to release 1.2's RTL with `test_mode` at 0 and at 1 | sign-off, `make revb-equivalence` |
+| equivalence | netlists equal to the RTL | equal at both levels | equal to the patched RTL, and to release 1.1 with the bit at 0 | equal at both levels; synthesized core equal to release 1.2's RTL with `test_mode` at 0 and at 1; routed core equal to its own RTL with `test_mode` at 0 and at 1 (dafb6fe layout) | sign-off, `make revb-equivalence`, `make revb-equivalence-routed` |
 | rerouted nets (ECO) | the plan's 29 | not an ECO | 29 | not an ECO | ECO core sign-off goals |
 | memory of `make signoff` | within the machine's 47 GB | heavy steps booked 40 GB at most; the highest step peak was 20.6 GB (a flat chip DRC) | same run | not a whole run | `runs/release_1.3.rst` |
 
-Revision B's chip draws 63.667 mW over the steady stream, above its 53.1 mW goal. The goal is judged on sign-off's figure over the whole workload run, which it meets. Over the steady stream the core draws 18.003 mW, under its own goal, and the pads draw the rest (`runs/power.rst`; trial run at dafb6fe).
+At the rated duty revision B's core draws 19.507 mW, 0.307 mW over its 19.2 mW goal, and its chip 70.250 mW, 17.150 mW over its 53.1 mW goal. Both goals are judged on sign-off's figure over the whole workload run, which meets them (14.774 and 48.657 mW). The rated duty is the bench's settled window, where the hit-rate gates pass 21.3% of the core clock's edges, against 11.5% over the whole run (`runs/power.rst`, dafb6fe layout).
 
-Excerpts of each sign-off run, with the worst 10 setup and hold endpoints of every mode and corner and the sha256 of each judged GDS, stand in `runs/signoff_*.txt`.
+Excerpts of each sign-off run, with the worst 10 setup and hold endpoints of every mode and corner and the sha256 of each judged GDS, stand in `runs/signoff_*.txt`. The `compact` excerpts are still release 1.3's compact die (19479e1), and the `revb_first_layout` excerpts are revision B's first layout (87c3489). The release 1.4 run replaces the `compact` excerpts.
 
 ## State
 
@@ -51,16 +51,17 @@ Closed:
 - One `make signoff` builds, signs off and hands off all three designs within the machine's memory: heavy steps book their measured peaks from a 40 GB budget and wait their turn. Each step's log line gives its peak, its booking and the machine's memory in use, and `make signoff` records the commit of its checkout.
 - Every chip is routed, signed off and handed off on the routed core's hand-off views. The mission chip's layout is the one that release 1.1 handed off.
 - The ECO core signs off with only its 29 touched nets rerouted.
-- Revision B signs off at both levels on the compact die, with its clock tree within the plan's 150 ps at slow, and its own checks pass: scan flush through the core and the chip, scan capture through the pads, the X check, flat timing, EM, fill timing, the bench with its scatter assertion on the routed netlists, the proofs against release 1.2's RTL (with `test_mode` at 0 and at 1, and unit by unit register for register) and the bench comparison with release 1.2.
 - The scatter-latency assertion (every bank write at its SRAM pins within 4 core clock cycles of the merge register) runs in `make bench-scatter`, `eco-bench-netlists` and `compact-bench` within `make signoff`, on the RTL and the netlists. Sign-off's own bench refuses a testbench that reaches inside the design, so it is not there.
+- Revision B's RTL is proved equal to release 1.2's, unit by unit register for register, and its output streams equal release 1.2's in all 16 bench runs.
 
 Open (each a row of `signoff/pending` where sign-off counts it):
-- Release 1.4's run has not been made. Revision B's figures above come from the compact group alone, and the release run must confirm them with the other designs, alone on the machine.
-- Revision B's chip draws 63.667 mW over the steady stream, 10.567 mW over the chip's goal, because of the pads.
+- Release 1.4's run has not been made. Revision B's sign-off at both levels and its own checks (scan flush through the core and the chip, scan capture through the pads, the X check, flat timing, EM, fill timing, the bench on the routed netlists, the clock slew of both levels, the proofs in test mode, the rated-duty power and the density variant) passed in the compact group and in the trial run at dafb6fe, or were measured on that layout since. They stay open until the release run, alone on the machine, passes them on the layout that it hands off (review rows R10-04, R11-01, R11-03, R11-04, R11-06, R11-08 and R12-01 to R12-04).
+- At the rated duty revision B's core is 0.307 mW over its goal and its chip 17.150 mW over the chip's goal, the chip because of the pads. The goals are judged on sign-off's whole-run figure.
+- The chip's clock slew check lists the input pads' nets without judging them, because the kit's input pad gives a fall edge of 0.208 ns at slow at its smallest table load. They reach 0.308 ns at slow (`lk0_clk`), since the chip's wires from the pads to the core's clock pins run up to 470 um. Moving the core's clock pins to face their pads waits for a new floorplan.
 - The ECO chip's `[frozen]` check cannot judge a start equal to the final layout. A byte compare of the chip databases and a base-layer compare of the GDS stand in.
 - The flat chip DRC of each chip finds 8,192 off-grid Metal1 pin shapes, all inside the kit's SRAM layouts.
 - The kit's density rules are written for a whole die and fail on each core alone: AFil.g, TM1.c and TM2.c on the mission and ECO cores, TM2.c on the compact core. Each chip passes them over its die.
-- Revision B's clock slew has 2 ps to spare at slow (0.148 ns at a leaf buffer and at the `out_clk` port). Scan shift (`scan_en` at 1) has no equivalence proof, and sign-off's RTL check leaves one register of `u_hist` (`running[8]`) undecided, though the unit proof of `gl_hist` decides it and the `drops` and `capacity` runs set it with equal output streams.
+- Revision B's clock slew has 2 ps to spare at slow in the core (0.148 ns at a leaf buffer). Scan shift (`scan_en` at 1) has no equivalence proof, and sign-off's RTL check leaves one register of `u_hist` (`running[8]`) undecided, though the unit proof of `gl_hist` decides it and the `drops` and `capacity` runs set it with equal output streams.
 - The compact core's placer raised the density from the 0.55 set to 0.56 to 0.58, and its global route leaves gcell edges over the router's adjusted capacity in the bank spine. Each has free tracks, the router's own overflow is 0 and detailed routing ends clean.
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` times both corners with it.
 - Four mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`). Three are for the mission die's survivors (chip 90, core 26 and 30) and one for revision B's chip survivor 32 (`u_sort.entry_flush` never reset), whose reset value no read can reach by the argument in that record.
@@ -68,14 +69,14 @@ Open (each a row of `signoff/pending` where sign-off counts it):
 
 ## Revision B
 
-Revision B keeps release 1.2's function and puts 43 more clock gates on 2,593 flip-flops that hold their value in most cycles, for a core power goal of 19.2 mW (30% below release 1.3's compact core at 27.435 mW). The plan (`doc/clocking_revb.rst`) was reviewed before the RTL was written (round 10 of `doc/design_review.rst`), and reviewed again before its release run (round 11). The RTL is a patch series in `revb/patches`, applied by `make revb-src` to a copy of release 1.2's sources. `make revb-equivalence` proves the synthesized revision B equal to release 1.2's RTL with the new gates read as enables, with `test_mode` at 0 and at 1, `make revb-equivalence-units` proves each unit with new gates register for register, and `make revb-bench-compare` finds the output streams of all 16 bench runs equal on both designs. Power by unit and at the rated duty is in `runs/power.rst`, the clock slew in `runs/revb_clock_slew.rst` and the scan paths between gate subtrees in `runs/shift_crossings.rst`.
+Revision B keeps release 1.2's function and puts 43 more clock gates on 2,593 flip-flops that hold their value in most cycles, for a core power goal of 19.2 mW (30% below release 1.3's compact core at 27.435 mW). The plan (`doc/clocking_revb.rst`) was reviewed before the RTL was written (round 10 of `doc/design_review.rst`), and reviewed again before its release run (round 11). The RTL is a patch series in `revb/patches`, applied by `make revb-src` to a copy of release 1.2's sources. `make revb-equivalence` proves the synthesized revision B equal to release 1.2's RTL with the new gates read as enables, with `test_mode` at 0 and at 1, `make revb-equivalence-routed` proves the routed core's netlist equal to revision B's RTL with `test_mode` at 0 and at 1, `make revb-equivalence-units` proves each unit with new gates register for register, and `make revb-bench-compare` finds the output streams of all 16 bench runs equal on both designs. Power by unit and at the rated duty is in `runs/power.rst`, the clock slew in `runs/revb_clock_slew.rst` and the scan paths between gate subtrees in `runs/shift_crossings.rst`.
 
 | figure | goal | revision B | release 1.3's compact die |
 |---|---|---|---|
 | core power, sustained workload | 19.2 mW at most | 14.774 mW | 27.435 mW |
 | chip power | 53.1 mW at most | 48.657 mW | 61.318 mW |
-| core power, steady stream | reported | 18.003 mW | 29.472 mW |
-| chip power, steady stream | reported | 63.667 mW | 75.137 mW |
+| core power, rated duty | reported (goal on the row above) | 19.507 mW | 30.512 mW |
+| chip power, rated duty | reported | 70.250 mW | 81.255 mW |
 | setup, slow corner | 0 ns or more | core +1.695 ns, chip +2.093 ns | core +1.703 ns, chip +1.824 ns |
 | hold, every corner | 0 ns or more | core +0.052 ns, chip +0.317 ns | core +0.050 ns, chip +0.379 ns |
 
@@ -94,7 +95,8 @@ You need the machine's `signoff` command, OpenROAD (pictures), KLayout (GDS), Ve
 | `make compact-NAME` | the mission's target NAME for the compact die, in `build/compact` (`make compact-flow` to GDS) |
 | `make eco-core`, `make eco-bench` | the ECO stage, and the bench on the patched sources |
 | `make revb-src`, `make revb-equivalence`, `make revb-equivalence-units`, `make revb-bench-compare` | revision B's sources, its proofs against release 1.2, and the bench on both |
-| `make compact-power-steady` | the compact die's power over the steady stream of the workload run |
+| `make revb-equivalence-routed` | the routed compact core's netlist against revision B's RTL, with `test_mode` at 0 and at 1 |
+| `make compact-power-rated` | the compact die's power over the bench's settled window of the workload run |
 | `make bench-rate-envelope`, `make bench-sweeps`, `make mutant-proofs` | longer runs outside CI |
 
 You rebuild an earlier release with `git checkout COMMIT && make signoff`.
