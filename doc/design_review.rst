@@ -1092,8 +1092,9 @@ stay open until it has passed.
        18.003 mW there, under its 19.2 mW goal, and its chip 63.667 mW, over
        the chip's 53.1 mW because of the pads (45.665 mW on the first
        layout). The goals stay on sign-off's figure (run record Power of
-       revision B at the rated duty)
-     - ``make compact-power-steady``
+       revision B at the rated duty). The window did not hold the rated
+       duty (R12-01)
+     - ``make compact-power-steady``, now ``make compact-power-rated``
      - Open until the release 1.4 run
    * - R11-04
      - The slew below the new gates was never measured, and the tree report
