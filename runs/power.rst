@@ -6,8 +6,8 @@ Figures of record
 
 Sign-off judges the power goals (19.2 mW for revision B's core, 53.1 mW for
 its chip) on its own figure, which averages the whole workload run of
-148,020 ns. Revision B meets both there. At the rated duty it does not:
-over the bench's settled window its core draws 19.507 mW, 0.307 mW over the
+148,020 ns. Revision B meets both there. At the rated duty it does not.
+Over the bench's settled window its core draws 19.507 mW, 0.307 mW over the
 core's goal, and its chip 70.250 mW, 17.150 mW over the chip's goal.
 
 ==========  =====  ========  ===========  ======  ========  ===========
@@ -43,7 +43,7 @@ The release 1.4 run measures the layout that it hands off, with
 Window
 ------
 
-The window is the one that the bench's throughput line counts: from the
+The window is the one that the bench's throughput line counts, from the
 11th to the 190th slice header at the output pins, captured at 6,808.3 and
 78,418.3 ns, which spans slices 10 to 188 (179 of 200). Reset,
 configuration, the first ten slices and the slices that the lag and idle
