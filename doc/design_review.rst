@@ -1234,7 +1234,9 @@ it has passed.
        every corner and mode. Inside ``make signoff`` a check on estimated
        wires fails. On the dafb6fe layout the chip check found the
        ``out_clk`` pad's input at 0.195 ns at slow, so the compact core now
-       drives ``out_clk`` with a ``buf_16`` (0.079 ns on the same wires).
+       drives ``out_clk`` with a ``buf_16``, swapped in after the tree is
+       built. A test build of 62005a6 read 0.080 ns there, and 0.142 ns at
+       worst on both levels, with both sign-offs passing.
        An input pad's net is listed and not judged, because the kit's
        ``sg13g2_IOPadIn`` gives a fall edge of 0.208 ns at slow even at its
        smallest table load of 0.024 pF. These nets reach 0.308 ns at slow

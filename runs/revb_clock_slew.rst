@@ -134,13 +134,72 @@ The tree stage's repaired setup fell from +0.884 to +0.603 ns (``func``,
 slow), and routing recovered it. The extracted SRAM clock advance is 0.534
 to 0.570 ns against a window of 0.6 +/- 0.1 ns.
 
+The chip
+--------
+
+The checks above read the core alone, whose clock ports are timed behind the
+port budgets' driver (``sg13g2_buf_2``) and load (80 fF). ``compact-clock-slew``
+now also reads the chip (``CLOCK_SLEW_LEVEL=chip``), with both netlists and
+both levels' sign-off parasitics opened as flat timing opens them, in every
+corner and mode, after the chip's sign-off in ``make signoff``. It judges
+every pin from the core's boundary to the pads. Ports and the pads' board
+pins are listed as ``board`` and not judged. An input pad's ``p2c`` pin and
+the loads of its net are listed as ``padnet`` and not judged either, because
+the kit's ``sg13g2_IOPadIn`` gives a fall edge of 0.208 ns at slow even at
+its smallest table load of 0.024 pF.
+
+On the layout of the trial run at dafb6fe the chip failed at slow, with one
+pin over::
+
+   clock_slew: chip func slow_1p08V_125C FAIL, 1 pins over 0.150 ns
+   pad           1      1     0.195  u_pad_out_clk/c2p
+
+The core's ``buf_4`` drives ``out_clk`` at 0.142 ns, and about 270 um of the
+chip's Metal4 and Metal5 with the pad's 33 to 40 fF input take the edge to
+0.195 ns. Swapped in the same timing session, a ``buf_8`` gave 0.113 ns at
+the pad and a ``buf_16`` 0.079 ns. The compact core now takes a ``buf_16``
+for ``out_clk`` (``COMPACT_CLOCK_OUTPUT_BUFFER``). A first try swapped it in
+placement, which changed the whole placement, and the route stage stopped
+with three SRAM clock advances out of their window (0.465 ns at the slice
+buffers against 0.5). The tree stage now swaps it after the tree is built,
+so that placement stays as it was.
+
+A test build of commit 62005a6 from a clean clone (``compact-flow``, both
+sign-offs, ``compact-clock-slew``, ``compact-checks``,
+``compact-fill-timing``, both scan flushes, ``compact-bench`` and
+``revb-equivalence-routed``) passed every step:
+
+==============================  ====================  ====================
+figure                          dafb6fe layout        62005a6 test build
+==============================  ====================  ====================
+``out_clk`` port buffer         ``buf_4``             ``buf_16``
+core alone, worst at slow       0.148 ns              0.142 ns
+chip, worst judged at slow      0.195 ns (``c2p``)    0.142 ns
+``out_clk`` pad ``c2p``         0.195 ns              0.080 ns
+input pads' nets (not judged)   0.308 ns              0.308 ns
+core sign-off                   PASS 29, +1.695 /     PASS 29, +1.673 /
+                                +0.052 ns, 14.774 mW  +0.061 ns, 14.779 mW
+chip sign-off                   PASS 30, +2.093 /     PASS 30, +2.090 /
+                                +0.317 ns, 48.657 mW  +0.277 ns, 48.664 mW
+flat timing, setup / hold       +1.695 / +0.053 ns    +1.673 / +0.061 ns
+output skew at slow             1.780 to 3.596 ns     1.822 to 3.579 ns
+==============================  ====================  ====================
+
+The worst judged pin of the test build is ``clkbuf_0_u_lrx0__0007_/A``
+below a gate of ``u_lrx0``'s FIFO, at 0.142 ns in both checks. The input
+pads' nets reach 0.308 ns at ``u_pad_lk0_clk/p2c``, because the chip's wire
+from that pad to the core's ``lk0_clk`` pin runs about 470 um (55 fF). The
+``ring_clk`` net runs about 360 um, ``lk1_clk`` and ``host_clk`` about 200
+um, and ``core_clk`` 50 um. Shorter nets need the core's clock pins moved to
+face their pads, which waits for a new floorplan.
+
 Open items
 ----------
 
-- The margin is 2 ps. The worst tree pin (``clkbuf_leaf_10_core_clk/A``,
-  0.148 ns) lies on a net that the estimate put at 0.123 ns, and the
-  ``out_clk`` port buffer (0.148 ns) is ``dont_touch``, so the tree stage
-  leaves it as placed.
+- The margin was 2 ps on the dafb6fe layout and is 8 ps on the test build.
+  The worst tree pin of the dafb6fe layout (``clkbuf_leaf_10_core_clk/A``,
+  0.148 ns) lies on a net that the estimate put at 0.123 ns.
+- The input pads' nets are not judged, and reach 0.308 ns at slow.
 - Only ``parasitics``, ``slack`` and ``electrical`` of sign-off ran on the
   new layout. Power, equivalence, LVS and the chip were not run on it.
 - The check fails when a file is missing. Pointed at a folder without SPEF

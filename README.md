@@ -23,7 +23,7 @@ The mission die's and the ECO's figures come from one `make signoff` at commit 1
 | hold, every mode and corner | 0 ns or more, 0.05 ns uncertainty | core +0.064 ns, chip +0.327 ns | core +0.064 ns, chip +0.327 ns | core +0.052 ns, chip +0.317 ns | sign-off |
 | power, sustained workload | reported; revision B 19.2 mW core, 53.1 mW chip | core 27.922 mW, chip 61.819 mW | core 27.924 mW, chip 61.807 mW | core 14.774 mW, chip 48.657 mW | sign-off |
 | power at the rated duty | reported | not measured | not measured | core 19.507 mW, over its 19.2 mW goal there, chip 70.250 mW (21.3% duty, dafb6fe layout) | `make compact-power-rated` |
-| clock tree slew | 150 ps at slow, revision B's target only | 0.171 ns at slow, 59 pins over 150 ps (release 1.3 layout, core alone) | same tree | core alone 0.148 ns; chip 0.195 ns at the `out_clk` pad on the dafb6fe layout, since driven by a `buf_16`; input pads' nets up to 0.308 ns, not judged | `compact-clock-slew` |
+| clock tree slew | 150 ps at slow, revision B's target only | 0.171 ns at slow, 59 pins over 150 ps (release 1.3 layout, core alone) | same tree | core alone 0.148 ns and chip 0.195 ns at the `out_clk` pad on the dafb6fe layout. With `out_clk` on a `buf_16`, a test build of 62005a6 read 0.142 ns on both levels and 0.080 ns at that pad. Input pads' nets up to 0.308 ns, not judged | `compact-clock-slew` |
 | timing across both levels | met in every mode and corner | setup +1.572 ns, hold +0.063 ns | setup +1.572 ns, hold +0.064 ns | setup +1.695 ns, hold +0.053 ns | `make checks`, `compact-checks` |
 | throughput at the output pins | 25 Mhits/s sustained | 25.746 Mhits/s, links 3% fast, 0 lost; 25.000 at the envelope, no margin | 25.746 Mhits/s | 25.746 Mhits/s | sign-off bench, `make bench-rate-envelope` |
 | scatter latency | 4 cycles at most | 3 cycles | 3 cycles | 3 cycles | `make bench-scatter`, `eco-bench-netlists`, `compact-bench` |
