@@ -61,7 +61,7 @@ Open (each a row of `signoff/pending` where sign-off counts it):
 - The ECO chip's `[frozen]` check cannot judge a start equal to the final layout. A byte compare of the chip databases and a base-layer compare of the GDS stand in.
 - The flat chip DRC of each chip finds 8,192 off-grid Metal1 pin shapes, all inside the kit's SRAM layouts.
 - The kit's density rules are written for a whole die and fail on each core alone: AFil.g, TM1.c and TM2.c on the mission and ECO cores, TM2.c on the compact core. Each chip passes them over its die.
-- Revision B's clock slew has 2 ps to spare at slow in the core (0.148 ns at a leaf buffer). Scan shift (`scan_en` at 1) has no equivalence proof, and sign-off's RTL check leaves one register of `u_hist` (`running[8]`) undecided, though the unit proof of `gl_hist` decides it and the `drops` and `capacity` runs set it with equal output streams.
+- Revision B's clock slew had 2 ps to spare at slow on the dafb6fe layout (0.148 ns at a leaf buffer) and 8 ps on a test build of 62005a6 (0.142 ns). Scan shift (`scan_en` at 1) has no equivalence proof, and sign-off's RTL check leaves one register of `u_hist` (`running[8]`) undecided, though the unit proof of `gl_hist` decides it and the `drops` and `capacity` runs set it with equal output streams.
 - The compact core's placer raised the density from the 0.55 set to 0.56 to 0.58, and its global route leaves gcell edges over the router's adjusted capacity in the bank spine. Each has free tracks, the router's own overflow is 0 and detailed routing ends clean.
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` times both corners with it.
 - Four mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`). Three are for the mission die's survivors (chip 90, core 26 and 30) and one for revision B's chip survivor 32 (`u_sort.entry_flush` never reset), whose reset value no read can reach by the argument in that record.
