@@ -37,8 +37,11 @@ layout (the commands are under What ran). The pads draw 33.883 mW over the
 whole run and 50.743 mW in the window, the same in both designs, so the
 chip's saving is the core's.
 
-The release 1.4 run measures the layout that it hands off, with
-``out_clk`` on a ``buf_16``, inside ``make signoff``.
+A test build of 62005a6 from a clean clone, with ``out_clk`` on a
+``buf_16`` (run record Revision B clock slew), gave 14.779 mW for the core
+and 48.664 mW for the chip on sign-off's figure, and 19.511 and 70.255 mW in
+the window (``make compact-power-rated`` in that build). The release 1.4 run
+measures the layout that it hands off inside ``make signoff``.
 
 Window
 ------
