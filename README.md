@@ -48,7 +48,7 @@ Excerpts of each sign-off run, with the worst 10 setup and hold endpoints of eve
 ## State
 
 Closed:
-- One `make signoff` builds, signs off and hands off all three designs within the machine's memory: heavy steps book their measured peaks from a 40 GB budget and wait their turn. Each step's log line gives its peak, its booking and the machine's memory in use, and `make signoff` records the commit of its checkout.
+- One `make signoff` builds, signs off and hands off all three designs within the machine's memory. Heavy steps book their measured peaks from a 40 GB budget and wait their turn. Each step's log line gives its peak, its booking and the machine's memory in use, and `make signoff` records the commit of its checkout.
 - Every chip is routed, signed off and handed off on the routed core's hand-off views. The mission chip's layout is the one that release 1.1 handed off.
 - The ECO core signs off with only its 29 touched nets rerouted.
 - The scatter-latency assertion (every bank write at its SRAM pins within 4 core clock cycles of the merge register) runs in `make bench-scatter`, `eco-bench-netlists` and `compact-bench` within `make signoff`, on the RTL and the netlists. Sign-off's own bench refuses a testbench that reaches inside the design, so it is not there.
