@@ -185,6 +185,10 @@ flat timing, setup / hold       +1.695 / +0.053 ns    +1.673 / +0.061 ns
 output skew at slow             1.780 to 3.596 ns     1.822 to 3.579 ns
 ==============================  ====================  ====================
 
+The setting is empty for the mission core, whose ``make core-backend`` in
+the same clone (at 063868c) wrote a ``final.def`` equal to the trial run's
+(sha256 8aa1de73...).
+
 The worst judged pin of the test build is ``clkbuf_0_u_lrx0__0007_/A``
 below a gate of ``u_lrx0``'s FIFO, at 0.142 ns in both checks. The input
 pads' nets reach 0.308 ns at ``u_pad_lk0_clk/p2c``, because the chip's wire
