@@ -24,8 +24,8 @@ COMPACT_CLOCK_SLEW := 0.135
 
 # Forwarded clock's port buffer
 # The chip's wire from the core's out_clk to its pad (about 270 um, 76 fF with
-# the pad) took a buf_4's edge from 0.142 to 0.195 ns at slow. With a buf_16 on
-# the same wires the timer read 0.079 ns at the pad. The tree stage swaps it.
+# the pad) took a buf_4's edge from 0.142 to 0.195 ns at slow. A layout with a
+# buf_16 read 0.080 ns at the pad. The tree stage swaps it in.
 COMPACT_CLOCK_OUTPUT_BUFFER := sg13g2_buf_16
 
 # Pass settings to the recursive make

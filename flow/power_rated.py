@@ -168,7 +168,7 @@ def report(args):
     duty_rated, duty_whole = read_duty(args.core_rated), read_duty(args.core_whole)
 
     # Write the report
-    # Sign-off judges the goals on the whole run; this report judges none.
+    # Sign-off judges the goals on the whole run, and this report judges none.
     lines = [f"Power of {args.label} at the rated duty",
              "",
              f"window: {span['from_ns']:.1f} to {span['to_ns']:.1f} ns, slices {span['first_slice']} to {span['last_slice']}"

@@ -314,7 +314,7 @@ proc describe {name} {
 }
 
 # Count the pins over target
-# Pins facing the board are listed but not judged.
+# Board and padnet pins are listed but not judged.
 set over [dict create]
 set worst [dict create]
 foreach row $rows {
