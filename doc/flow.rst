@@ -675,7 +675,14 @@ Clock edges
     with ``make checks-clock-slew`` (``make compact-clock-slew`` for the
     compact die, ``scripts/clock_slew.tcl``), one session a corner and
     mode. It fails where a pin is over 0.150 ns (``CLOCK_SLEW_TARGET``) or
-    where a clock net has no parasitics.
+    where a clock net has no parasitics. ``CLOCK_SLEW_LEVEL=chip`` reads the
+    chip with both levels' parasitics, and lists the ports, the pads' board
+    pins and each input pad's net without judging them. Inside ``make
+    signoff`` a check on estimated wires fails.
+  - The compact core drives ``out_clk`` with ``OUTPUT_CLOCK_BUFFER``
+    (``sg13g2_buf_16``), which the tree stage swaps in once the tree is
+    built, because the chip's wire to the pad slowed a ``buf_4``'s edge to
+    0.195 ns. The setting is empty for the mission core.
 
 SRAM clock advance
   - Each SRAM clock pin runs 0.6 ns ahead of the mean arrival of the
