@@ -105,8 +105,12 @@ idle      any        0                     0
   close (confirmed jump or idle flush), bit 2 a hit was dropped as overflow.
 - The output is idle from ``rst_n`` falling until the first record after the
   release. A record being sent when ``rst_n`` falls is cut off.
-- A record that waits in the chip while ``host_clk`` is stopped starts on the
-  third rising edge of ``host_clk`` after the restart.
+- A record written into the output FIFO while ``host_clk`` is stopped starts
+  on the third rising edge of ``host_clk`` after the restart. After a reset
+  released while ``host_clk`` is stopped, the host domain stays in reset until
+  the restart, and the first record starts on the sixth or seventh rising edge
+  of ``host_clk`` after it. In both cases the records behind the first follow
+  without a gap.
 - The host cannot stall the link except by slowing ``host_clk``. A slower
   ``host_clk`` slows every record. When the slices waiting for the output fill
   the ring, new hits are dropped and counted busy.

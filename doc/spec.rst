@@ -667,7 +667,8 @@ Throughput
   more, so that the output link keeps up) lose no hit at NBINS 16, 32 and 36,
   and lose about half of them busy at 48. The formula above puts the limit
   between 36 and 37. The link skew that 3-hit slices tolerate falls from
-  200 ns at NBINS 16 to 110 ns at 48 (see Timing-dependent outputs).
+  200 ns at NBINS 16 to 110 ns at 48, the latter read on the testbench's clock
+  phases alone (see Timing-dependent outputs).
 - The output link carries one record in 30 ns, 33.3 Mrecords/s. A slice of
   ``n`` hits needs ``n + 1`` records. The link therefore carries 25 Mhits/s
   when the slices hold 3 hits or more on average (4 records in 120 ns, exactly
@@ -754,7 +755,10 @@ boundary below.
 
   With 3 and 4 hits a slice the same runs tolerate 200 and 270 ns at NBINS 16,
   160 and 230 ns at 32, and 110 and 200 ns at 48. With link 0 behind link 1 at
-  NBINS 36 they tolerate 160 ns (3 hits) and 320 ns (4 hits).
+  NBINS 36 they tolerate 160 ns (3 hits) and 310 ns (4 hits). Each tolerated
+  delay holds at any phase of the five clocks, except the NBINS 32 and 48
+  figures, which were read on the testbench's clock phases alone. The counts
+  of first busy drops are those of the testbench's phases.
 - Busy drops further beyond the tolerance hold the base back. A hit dropped
   busy does not move its link's watermark. The slice before it stays open,
   and the earlier link's next slice is 4 ahead of the base. Its first hit is
