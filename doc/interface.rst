@@ -287,6 +287,9 @@ two links' hits in one slice and bin    merge order; free when they reach the ch
                                         few core cycles of each other
 hit of slice ``base`` in the cycle      the close goes first and the hit is late
 ``base`` closes
+hit of slice ``base + 4`` in the cycle  the close goes first; the hit is judged in the
+``base`` closes                         closed slice's position and dropped busy while that
+                                        slice sorts
 watermark close and lag close in one    watermark close, flag bit 0 clear
 cycle
 close and idle flush in one cycle       the close goes first, with its own flags; the idle
@@ -315,7 +318,11 @@ load that clears ``link_en[N]``         link N's FIFO heads, watermark and held 
                                         discarded without a count
 load that changes a window or a limit   hits taken and scanner decisions from the next core
                                         cycle use the new value; a timer already at or above
-                                        a new limit acts in the next cycle
+                                        a new limit acts in the next cycle; ``veto_win``
+                                        applies to a pair of hits in the cycle in which the
+                                        later one enters the veto window, and
+                                        ``coinc_win``, like ``pileup_veto``, in the cycle
+                                        in which a hit leaves it
 load that changes ``pileup_veto``       hits that leave the veto window from the next core
                                         cycle use the new value: the last 8 hits of the
                                         stream, held in the window until more hits or a

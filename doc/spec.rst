@@ -330,14 +330,17 @@ k[8]`` at address ``k[7:0]``.
 Selection. Each core cycle the merge takes at most one hit. It takes from the
 link whose FIFO head is older, comparing the two coarse times by their
 difference modulo 4096 read as signed. On a tie it takes link 0. A hit from a
-link whose ``link_en`` bit is 0 is popped and discarded without a count.
+link whose ``link_en`` bit is 0 is popped and discarded without a count. It is
+not taken and does not restart the idle timer.
 
 Judgement of a hit with coarse time ``c`` from link ``L``:
 
 1. With ``base_valid = 0`` the hit loads ``base = c`` and is written. While
    ring position ``c mod 4`` is still busy from an earlier slice, the merge
    waits and takes no other hit, and writes the hit once that position's sort
-   pass has ended.
+   pass has ended. The waiting hit has left its link's FIFO and is written even
+   if a load disables its link meanwhile, unless it is a held hit (see Link
+   enable).
 2. Otherwise ``d = (c - base) mod 4096``.
 3. ``d >= 2048``: late. Dropped, ``late_cnt`` counts it.
 4. ``d <= 3``: position ``q = c mod 4``. If ``busy[q]``: dropped,
@@ -354,7 +357,8 @@ Jump rule. A far-ahead hit from link ``L`` with ``held_valid[L] = 0`` is held in
 
 1. The held hit is judged again against the current base. If it is no longer
    far ahead, it takes its normal judgement (write, busy, overflow or late),
-   and then ``n`` is judged normally.
+   and then ``n`` is judged normally, after any close that the held hit's
+   write makes due.
 2. If it is still far ahead and ``(c_n - c_held) mod 4096 < 2048`` (``n`` is at
    the same time or later), the jump is confirmed: every open slice is
    closed (a forced close, ``forced_cnt`` counts the event), a flush token
@@ -381,9 +385,10 @@ The first condition needs at least one enabled link. The lag timer counts the
 core cycles in which at least one enabled link has passed ``base``, and stays
 at 0 while none has. It stops at 65,535: with ``lag_max`` 65,535 it holds there
 in each cycle in which the close cannot fire (a close waiting for the close
-queue, or a forced close under way). A hit of slice ``base`` that the merge
-would judge in the cycle in which ``base`` closes is judged after the close and
-is therefore late.
+queue, or a forced close under way). A hit that the merge would judge in the
+cycle in which ``base`` closes is judged after the close. A hit of slice
+``base`` is therefore late, and a hit of slice ``base + 4`` falls in the closed
+slice's position.
 
 At most one slice closes per cycle. A closed slice with ``count > 0`` goes to
 the sort and ``busy[q]`` is set until the sort's read pass over its banks ends.
@@ -428,6 +433,11 @@ in which the idle timer reaches ``idle_max`` goes first, and the flush follows
 in the next cycle. A hit taken in the close's cycle restarts the idle timer,
 and no flush follows. When both links hold a hit, the older one (coarse time
 compared as in the selection, link 0 on a tie) is judged first.
+
+The idle timer runs during a base-load wait (Judgement step 1). A flush that
+falls due then follows in the cycle after the waiting hit's write, unless a hit
+is taken in the write's cycle, and closes that hit's slice with flag bit 1. A
+later hit of that slice loads the base again, as after any idle flush.
 
 Link enable. A load that clears ``link_en[L]`` also clears ``wm_valid[L]`` and
 discards ``held[L]`` without a count. A link that is enabled again starts with
