@@ -66,6 +66,7 @@ Open (each a row of `signoff/pending` where sign-off counts it):
 - Sign-off's extraction leaves the metal fill out. `make checks-fill-timing` times both corners with it.
 - Four mutant proofs of `make mutant-proofs` stay undecided (`runs/verification.rst`). Three are for the mission die's survivors (chip 90, core 26 and 30) and one for revision B's chip survivor 32 (`u_sort.entry_flush` never reset), whose reset value no read can reach by the argument in that record.
 - The locked bench patch names the simulator outside `tools/`.
+- `make bench-sweeps` reads the link skew on the testbench's clock phases, where 4-hit slices at NBINS 36 tolerate link 0 up to 320 ns behind link 1. The specification gives 310 ns, the delay that holds at any phase, so the sweep reports that figure as different and fails. Its other figures and all 650 runs agree (`runs/nbins_sweep.rst`, commit 306eded).
 
 ## Revision B
 
